@@ -1,0 +1,213 @@
+Marigold-RAKE interface specification
+=====================================
+
+The slice has four AXI4-Stream interfaces, two clocks with their resets, and the test
+controls. All streams follow AXI4-Stream: a beat transfers in a cycle where ``tvalid`` and
+``tready`` are both high, and a source holds its beat until it transfers. The behaviour
+behind the ports is in the slice specification (``specification.rst``).
+
+Ports
+-----
+
+=============  ====  =====  =========  ====  ==========================================
+port           dir   width  clock      edge  function
+=============  ====  =====  =========  ====  ==========================================
+core_clk       in    1                 S     core clock, 1.06 GHz
+smp_clk        in    1                 S     sample clock, 122.88 MHz, asynchronous
+core_rst_n     in    1      async      S     core reset, active low
+smp_rst_n      in    1      async      S     sample reset, active low
+test_mode      in    1      static     S     scan and test: bypass resets, open gates
+scan_en        in    1      core_clk   S     scan shift enable
+scan_in        in    8      core_clk   S     scan chain inputs
+scan_out       out   8      core_clk   S     scan chain outputs
+smp_tdata      in    32     smp_clk    W     samples, see below
+smp_tuser      in    2      smp_clk    W     bit 0 block start, bit 1 frame start
+smp_tvalid     in    1      smp_clk    W
+smp_tready     out   1      smp_clk    W
+pkt_tdata      in    64     core_clk   N     packets from the searcher
+pkt_tvalid     in    1      core_clk   N
+pkt_tlast      in    1      core_clk   N
+pkt_tready     out   1      core_clk   N
+rpt_tdata      out   32     core_clk   N     reports to the searcher
+rpt_tvalid     out   1      core_clk   N
+rpt_tlast      out   1      core_clk   N
+rpt_tready     in    1      core_clk   N
+sym_tdata      out   64     core_clk   E     soft symbols to the decoder
+sym_tvalid     out   1      core_clk   E
+sym_tlast      out   1      core_clk   E
+sym_tready     in    1      core_clk   E
+=============  ====  =====  =========  ====  ==========================================
+
+In scan_shift mode both clocks come from the tester at 10 ns in phase, with ``test_mode``
+and ``scan_en`` high. Eight chains of near-equal length run from ``scan_in[i]`` to
+``scan_out[i]``.
+
+Samples
+-------
+
+One beat carries one sample of each antenna, at four samples per chip (15.36 Msample/s, a
+beat every eight ``smp_clk`` cycles in operation). The stream may pause; the time base comes
+from the markers, not from the beat rate.
+
+=========  =======================
+bits       field
+=========  =======================
+7:0        antenna 0, I
+15:8       antenna 0, Q
+23:16      antenna 1, I
+31:24      antenna 1, Q
+=========  =======================
+
+``smp_tuser[0]`` marks the first sample of a cell block (1,024 samples) and
+``smp_tuser[1]`` the first sample of a radio frame (150 blocks); a frame marker is also a
+block marker.
+
+Packets
+-------
+
+A packet is one or two 64-bit beats, the last with ``tlast``. The first beat is the header:
+
+=======  =========================================================
+bits     field
+=======  =========================================================
+63:60    type: 0 no-op, 1 user setup, 2 finger setup, 3 finger query,
+         4 status query
+59:52    user ``u``
+51:49    finger ``f`` (finger setup and query, else ignored)
+48:41    cell block ``B``, 0 to 149 (types 1 to 3, else ignored)
+40:0     ignored
+=======  =========================================================
+
+Types 0, 3 and 4 are one beat; types 1 and 2 carry a second beat.
+
+User setup, second beat:
+
+=======  ===============================================
+bits     field
+=======  ===============================================
+24:0     ``x`` register at chip 0 of block ``B``
+49:25    ``y`` register at chip 0 of block ``B``
+57:50    the user's block index at ``B``, 0 to 149
+61:58    node set, 0 to 9
+62       valid
+63       ignored
+=======  ===============================================
+
+Finger setup, second beat:
+
+=======  ===============================================
+bits     field
+=======  ===============================================
+10:0     delay in quarter chips
+11       antenna
+19:12    channel estimate, I (signed)
+27:20    channel estimate, Q (signed)
+30:28    slot format code
+31       valid
+63:32    ignored
+=======  ===============================================
+
+A packet is refused, dropped up to its ``tlast`` and reported if its type is above 4, its
+user is ``32 x LANES`` or more (types 1 to 3), its ``B`` or block index is above 149, its
+node set is above 9, or its ``tlast`` comes early or late. A late packet (see the slice
+specification) is reported as well. A no-op is dropped silently.
+
+Context words
+-------------
+
+The finger context word, as a finger query returns it:
+
+=======  ===============================================
+bits     field
+=======  ===============================================
+10:0     delay
+11       antenna
+19:12    channel estimate, I
+27:20    channel estimate, Q
+43:28    timing accumulator ``acc`` (signed)
+46:44    slot format code
+47       valid
+63:48    zero
+=======  ===============================================
+
+The user context word has the user setup's second-beat layout.
+
+Reports
+-------
+
+Reports are 32-bit beats, the last with ``tlast``, sent in the order of their events.
+
+Finger report, the answer to a finger query, three beats:
+
+=====  ==========================================================
+beat   content
+=====  ==========================================================
+0      ``{4'h1, u[7:0], f[2:0], B[7:0], 9'b0}``
+1      context word bits 31:0
+2      context word bits 63:32
+=====  ==========================================================
+
+Error report, one beat:
+``{4'h2, reason[3:0], type[3:0], u[7:0], B[7:0], 4'b0}`` with reason 1 bad type, 2 user out of
+range, 3 ``tlast`` early, 4 ``tlast`` late, 5 field out of range, 6 late packet. The fields
+are those of the refused header.
+
+Status report, the answer to a status query, two beats:
+
+=====  ==========================================================
+beat   content
+=====  ==========================================================
+0      ``{4'h3, 12'b0, dropped user-blocks[15:0]}``
+1      ``{refused packets[15:0], overruns[7:0], late packets[7:0]}``
+=====  ==========================================================
+
+The counters saturate and are cleared by the core reset only. Refused packets count every
+error report, late ones included.
+
+Soft symbols
+------------
+
+Each valid user of each round gives one packet on ``sym_``: a header beat and
+``ceil(N / 2)`` symbol beats for its ``N`` symbols.
+
+=======  =========================================================
+bits     header field
+=======  =========================================================
+63:56    user ``u``
+55:48    the user's block index
+47:40    cell block of the round
+39:36    node set
+35:28    symbol count ``N``
+27       a block was dropped since the previous header
+26:16    zero
+15:0     dropped user-blocks since reset (saturating)
+=======  =========================================================
+
+Symbol beat ``i`` carries entries ``2i`` (bits 31:0) and ``2i + 1`` (bits 63:32), each
+``{Q[15:0], I[15:0]}``; the odd half of a last beat with no entry is zero. Entry numbering is
+in the slice specification.
+
+Where requests meet
+-------------------
+
+==============================================  =============================================
+requests                                        outcome
+==============================================  =============================================
+packet write and update write-back,             the write-back of block ``B - 1`` first, the
+one context entry                               packet after it, before the read for ``B``
+packet write and pass read, one entry           a packet inside its window goes first; after
+                                                the read of block ``B`` it is late
+two packets for one entry and block             applied in arrival order, the later wins
+finger query and write-back, one entry          the query sees the write-back of ``B - 1``
+sample word write and lane read, one buffer     the write takes the even lane's slot; the
+                                                lane reads later; no sample is lost
+tree memory read and write, one word            never in one cycle (RTL assertion)
+``sym_`` back-pressure and a half's claim       see Streaming: a block not started is
+                                                dropped, one in transfer keeps its half
+status query and counter increments             order free: the report holds the counts of
+                                                the cycle in which it is formed
+error report and finger report                  in order of their events
+core reset and a packet in transfer             beats in reset are refused, beats after it
+                                                are discarded to the next ``tlast``
+sample reset and a running pass                 the pass finishes, no other starts
+==============================================  =============================================

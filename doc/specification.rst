@@ -1,0 +1,347 @@
+Marigold-RAKE slice specification
+=================================
+
+The slice despreads and combines the WCDMA uplink of up to 128 users of one sector-carrier.
+Samples of two antennas are written into circular sample buffers. Four correlator lanes read
+them at each finger's delay, descramble with the user's long code, weight by the conjugate
+channel estimate and run the OVSF code tree from SF4 to SF256. A combiner sums the lanes,
+accumulates a user's two passes and streams soft symbols to the decoder. The path searcher
+configures users and fingers with in-band packets and receives reports. The ports, packets,
+reports and symbol format are in the interface specification (``interface.rst``), and the
+floorplan and clocking in the implementation plan (``plan.rst``).
+
+This document fixes the behaviour bit-exactly. The reference model in ``model/`` follows it
+line by line, and the testbench compares the RTL against the model.
+
+Sizes
+-----
+
+``LANES`` is the one sizing parameter. It is 4 in this design, and the RTL also elaborates
+at 2 and 8.
+
+============================  ===============================  ==============
+figure                        formula                          at LANES = 4
+============================  ===============================  ==============
+users                         32 x LANES                       128
+finger-paths per user         8 (4 per antenna)                8
+passes per user, P            8 / LANES                        2
+passes per round              users x P                        256
+pass period                   fixed                            260 cycles
+round length                  256 x 260                        66,560 cycles
+block period                  256 chips at 3.84 Mcps           70,667 cycles
+spare                         1 - 66,560 / 70,667              5.8%
+sample buffer copies          LANES / 2 per antenna            2
+finger context entries        users x P, per lane              256
+user context entries          users                            128
+============================  ===============================  ==============
+
+Cycles are ``core_clk`` cycles at 0.943 ns.
+
+Time base
+---------
+
+The sample stream marks the first sample of every cell block (``smp_tuser[0]``) and of every
+radio frame (``smp_tuser[1]``). A block is 256 chips, 1,024 samples, and a frame is 150
+blocks. A beat with ``smp_tuser[1]`` set is also a block marker, whatever ``smp_tuser[0]``
+holds.
+
+Each antenna's samples are assembled into 256-bit words of 16 samples (four chips). Sample
+``k`` of a word occupies bits ``16k+15:16k`` as ``{Q[7:0], I[7:0]}``. A block marker beat
+starts a new word at sample 0 and sets the word index to 0; a partly filled word is then
+discarded. Other beats fill the next sample position, and the word is written to the
+buffers when its 16th sample arrives. Word ``k`` of block ``m`` is written at address
+``64 x (m mod 4) + k``, and the word index stops at 63 (later samples of an over-long block
+are discarded). So sample ``s`` of the stream, counted from a block start at a multiple of
+1,024, lies in word ``(s >> 4) mod 256`` at position ``s mod 16``.
+
+The cell block index ``cbi`` of a block is 0 at a frame marker, else the previous block's
+index plus 1, modulo 150. The block count ``m`` mod 4 comes from the markers.
+
+The core is *aligned* from the first frame marker after either reset. Let ``W(m)`` be the
+cycle in which word 0 of block ``m`` is written. If the core is aligned and block ``m`` is
+at least the third block after the aligning frame marker, the round for block ``n = m - 3``
+starts a fixed number of cycles after ``W(m)``. A round that would start while the previous
+one runs is skipped and counted as an overrun (status report). So the first round after
+alignment processes the frame marker's block.
+
+Finger delays and the delay window
+----------------------------------
+
+A finger's delay ``D`` is an 11-bit count of quarter chips, 0 to 2,047 (0 to 511.75
+chips). For chip ``c`` (0 to 255) of block ``n`` the prompt sample is
+
+    ``sP = 1024 n + 4 c + D``,
+
+and the early and late samples are ``sP - 2`` and ``sP + 2`` (half a chip either side). All
+three come from the finger's antenna. Because the round for block ``n`` starts once word 0
+of block ``n + 3`` is written, every sample of the whole delay range is in the buffer when
+the round starts, and the oldest one (the early sample of chip 0 at ``D < 2``, in block
+``n - 1``) is overwritten only when word 63 of block ``n + 3`` arrives, about 69,550 cycles
+later, after the last pass has read it. The supported delay window is therefore the whole
+field, 0 to 511.75 chips, against the 10 km cell's round trip (about 256 chips), a
+multipath spread of some tens of chips and a soft-handover leg's grid offset of up to 255
+chips, which together can exceed it. A finger outside the window cannot be configured.
+
+Schedule
+--------
+
+Pass ``p`` of a round (0 to 255) serves user ``u = p div P`` and pass index
+``k = p mod P``. Lane ``l`` runs finger ``f = k x LANES + l`` of that user. With
+``LANES = 4`` fingers 0 to 3 run in pass 0 and fingers 4 to 7 in pass 1. Passes start
+exactly 260 cycles apart, so the lanes' output streams never overlap. Every pass runs, valid
+or not; an invalid user or finger produces no output and no context update.
+
+Finger context entry ``u x P + k`` of lane ``l`` holds finger ``f``. User context entry
+``u`` holds user ``u``.
+
+Long scrambling code
+--------------------
+
+The uplink long scrambling code follows 3GPP TS 25.213, section 4.3.2.2. The generator holds
+two 25-bit registers. Bit ``i`` of ``x`` is ``x_n(t + i)`` and bit ``i`` of ``y`` is
+``y(t + i)`` for the current chip ``t``. One step is
+
+    ``x' = {x[3] ^ x[0], x[24:1]}``,
+    ``y' = {y[3] ^ y[2] ^ y[1] ^ y[0], y[24:1]}``.
+
+For chip ``t`` the code bits are
+
+    ``z1 = x[0] ^ y[0]``,
+    ``z2 = x[4] ^ x[7] ^ x[18] ^ y[4] ^ y[6] ^ y[17]``,
+
+where ``z2`` is the sequence shifted by 16,777,232 chips (the masks were computed from the
+recursions). A bit ``b`` stands for the value ``1 - 2b``. The complex code of chip ``t`` is
+``c1(t) (1 + j s(t))`` with ``c1 = 1 - 2 z1(t)`` and
+``s(t) = (-1)^t (1 - 2 z2(2 floor(t/2)))``, so odd chips reuse the ``z2`` of the chip before,
+with its sign inverted.
+
+At a frame start the registers hold ``x = {1, n[23:0]}`` for scrambling code ``n`` and
+``y = all ones``. A user context holds the registers at chip 0 of the user's next block.
+Each pass loads them, and after the user's last pass the state 256 steps on is written back.
+When the block just processed was block 149 of the user's frame, ``y`` is written back as all
+ones and ``x`` as ``J x``, where ``x`` is the state 256 steps on and ``J`` is the fixed
+25 x 25 GF(2) matrix of 2^25 - 1 - 38,400 steps of the ``x`` recursion. That returns ``x``
+to its frame start. The chip index ``t`` within the user's frame is ``256 b + c`` for the
+user's block index ``b`` and chip ``c``; only its parity enters ``s``.
+
+Descrambling
+------------
+
+For a sample ``x = xI + j xQ`` (8-bit signed components) of chip ``t`` the descrambled value
+is ``y = x conj(c1 (1 + j s))``:
+
+    ``yI = c1 (xI + s xQ)``,  ``yQ = c1 (xQ - s xI)``,
+
+10-bit signed. The prompt, early and late samples of a chip use the same code.
+
+Weighting
+---------
+
+The prompt value is weighted by the conjugate channel estimate ``h = hI + j hQ`` (8-bit
+signed, from the finger context):
+
+    ``zI = yI hI + yQ hQ``,  ``zQ = yQ hI - yI hQ``  (18-bit signed),
+
+    ``w = sat8((z + 128) >>> 8)`` per component,
+
+where ``>>>`` is an arithmetic shift and ``sat8`` clamps to -128 to 127. An invalid finger
+has ``w = 0``.
+
+Code tree
+---------
+
+The weighted chips ``w(0) .. w(255)`` of a finger-block enter a radix-2 single-path
+delay-feedback tree of eight levels. Level ``L`` (1 to 8) values are complex with
+``8 + L``-bit signed components and never overflow. With ``v0(t) = w(t)``, the node values
+are
+
+    ``vL(2j,   g) = v(L-1)(j, 2g) + v(L-1)(j, 2g+1)``,
+    ``vL(2j+1, g) = v(L-1)(j, 2g) - v(L-1)(j, 2g+1)``,
+
+for code ``j`` at spreading factor ``2^L`` and symbol ``g`` (0 to ``256 / 2^L - 1``). This
+is the despread value of OVSF code ``C(2^L, j)`` over chips ``g 2^L`` to ``g 2^L + 2^L - 1``
+in the tree ordering of TS 25.213, section 4.3.1.
+
+Level ``L`` holds a delay line of ``2^(L-1)`` values and emits one value per cycle. Counted
+from the cycle in which chip 0 enters level ``L``'s input (after the levels before it, see
+below), the input position is ``i``, the group is ``g = i div 2^L`` and the phase is
+``r = i mod 2^L``. In the first half of a group (``r < 2^(L-1)``) the input is stored and the
+level emits the difference that it stored in the previous group; in the second half it emits
+the sum of the stored value and the input, and stores their difference. So the output at
+position ``r = 2^(L-1) + q`` of group ``g`` is the sum ``vL(j, g)`` whose code ``j`` has
+position ``q`` in the bit-reversed order of the level (``q = bitrev_L(j)``, ``q`` below
+``2^(L-1)``), and the output at position ``r = q - 2^(L-1)`` of group ``g + 1`` is the
+difference for position ``q`` at or above ``2^(L-1)``. Outputs in the first half of group 0
+carry the previous pass's differences, which no node uses.
+
+The delay lines of levels 1 to 6 are registers. Levels 7 and 8 (SF128 and SF256) keep theirs
+in the lane's 128x64 tree memory, two entries of 16-bit I and Q a word, level 7 and level 8
+on alternate cycles. The levels run every cycle, and each restarts its group count when
+the pass's chip 0 reaches it, so the four idle cycles between passes need no special case.
+
+Node sets and code select
+-------------------------
+
+A user's node set (4 bits) lists the nodes that are streamed, after TS 25.213, section
+4.3.1.2:
+
+========  ===================================================  ===========
+node set  DPDCH codes                                          symbols
+========  ===================================================  ===========
+0         none                                                 1
+1 to 7    one DPDCH on ``C(SF, SF/4)``, ``SF = 2^(set + 1)``    1 + 256/SF
+8         ``C(4,1)`` (DPDCH 1 and 2)                            65
+9         ``C(4,1)``, ``C(4,3)``, ``C(4,2)`` (DPDCH 1 to 6)        193
+10 to 15  not valid, refused at the packet receiver             
+========  ===================================================  ===========
+
+DPCCH is always ``C(256,0)``. The symbols of a user-block are numbered: entry 0 is the DPCCH
+value ``v8(0, 0)``, and entry ``1 + r x (256/SF) + g`` is symbol ``g`` of the ``r``-th DPDCH
+code in the order of the table. Code select sits in each lane next to the tree and passes
+only the selected values, tagged with their entry, to the combiner.
+
+Exit cycles
+-----------
+
+Count cycles from the cycle ``T`` in which chip 0 enters level 1, with one output register
+per level. Chip 0 then reaches level ``L`` at ``T + 2^(L-1) - 1 + (L - 1)``, since level
+``L - 1`` emits its first sum of the pass at position ``2^(L-2)``. The sum at position
+``2^(L-1) + q`` of the last group leaves level ``L`` at ``T + 255 + L + q``, and a
+difference ``2^(L-1)`` positions later. For the nodes of the table this is at most ten
+cycles after the last chip enters the tree: ``C(256,0)`` leaves at ``T + 263``,
+``C(SF, SF/4)`` for SF 8 to 256 at ``T + 257 + L``, and the SF4 codes 1 and 3 (differences at
+positions 2 and 3) and 2 (a sum at position 1) by ``T + 260``. The model prints every node's
+exit cycle (``model/schedule.py``), and the latency check adds the fixed pipeline around the
+tree from the RTL's stage counts. The plan's assumption that a node can drain the whole tree
+(255 cycles) does not hold for the nodes that the node sets use.
+
+Combining
+---------
+
+The combiner sums the selected values of the lanes in the cycle they arrive and keeps a
+running value for each entry of the user-block:
+
+    ``a(entry) = sat16(a_prev + sum over lanes of v)``,
+
+with ``a_prev = 0`` in the user's first pass and the stored value after it, ``sat16``
+clamping to -32,768 to 32,767 per component. Values of invalid fingers are 0. After the last
+pass the entries are the user-block's soft symbols.
+
+The combine buffer (256x64) has two halves of 128 words, each word two 32-bit entries
+(``{Q[15:0], I[15:0]}``, the even entry in bits 31:0). User ``u`` uses half ``u mod 2``.
+
+Streaming and back-pressure
+---------------------------
+
+A user-block becomes ready after its last combine write and is streamed in order of
+readiness, as one AXI4-Stream packet on ``sym_`` (format in the interface specification).
+A user claims its half when its first pass starts, and only a valid user claims one. If the
+half still holds a block that has not been sent completely:
+
+- a block that has not started is dropped whole, and
+- a block that is being sent keeps the half, and the claiming user's block is dropped whole
+  instead (nothing of it is written or sent).
+
+Either way the drop is counted and flagged in the next header. No block is ever sent in
+part. At LANES = 4 a block is ready at most 320 cycles after its last pass starts and its
+half is next claimed 780 cycles after that start. With ``sym_tready`` high otherwise, a
+stall of up to 460 cycles less the block's beats (98 at node set 9), so 362 cycles, loses
+nothing, and the testbench holds a stall of 280 cycles to that. A stall of 800 cycles or more
+that starts when a block becomes ready always loses one.
+
+Channel estimation
+------------------
+
+The lane's early, prompt and late correlators sum the descrambled (not weighted) samples of
+the block, ``E``, ``P``, ``L`` with 18-bit signed components. Since ``C(256,0)`` is all
+ones, ``P`` is the DPCCH despread value before weighting, and the DPDCH codes cancel in it.
+
+The update unit runs for every valid finger of a valid user after each pass. The user's block
+index ``b`` (from the user context, before its write-back) gives the DPCCH symbol's place in
+the slot, ``b mod 10``. The finger's slot format (TS 25.211, uplink DPCCH fields) gives the
+number of pilot bits:
+
+=============  ====  ====  ====  ====  ====  ====  ====  ====
+code           0     1     2     3     4     5     6     7
+slot format    0     0A    0B    1     2     2A    2B    3
+N_pilot        6     5     4     8     5     4     3     7
+=============  ====  ====  ====  ====  ====  ====  ====  ====
+
+When ``b mod 10 < N_pilot`` the symbol is a pilot and the estimate is updated:
+
+    ``p = P >>> 8``  (10-bit components),
+    ``r = (pQ, -pI)``  (``P`` turned by ``-j``, since DPCCH is on the Q branch),
+    ``d = +1`` if ``rI hI + rQ hQ >= 0``, else ``-1``,
+    ``m = sat8(d r)``,
+    ``h' = h + ((m - h) >>> 2)``.
+
+``h'`` lies between ``h`` and ``m`` and needs no clamp. The frame synchronisation words of
+the pilot field are not stored; the sign of each pilot symbol is decided against the running
+estimate instead, which makes the estimator independent of the pattern but lets it lock with
+an inverted sign if the initial estimate from the searcher is wrong by more than 90 degrees.
+
+Early-late timing
+-----------------
+
+For every valid finger of a valid user, after every pass:
+
+    ``e = (EI >>> 8)^2 + (EQ >>> 8)^2``,  ``l = (LI >>> 8)^2 + (LQ >>> 8)^2``,
+    ``a = sat16(acc + ((e - l) >>> 4))``.
+
+If ``a >= 4096`` the delay decreases by one quarter chip (the early sample is stronger, so
+the path arrived earlier) unless it is 0, and ``acc`` becomes 0. If ``a <= -4096`` the delay
+increases by one unless it is 2,047, and ``acc`` becomes 0. Otherwise ``acc = a``. A delay
+that would leave the window stays at its end, and ``acc`` is still cleared.
+
+The new delay, estimate and ``acc`` are written back to the finger's context entry.
+
+Contexts and packets
+--------------------
+
+The formats are in the interface specification. Every context write goes through the context
+unit: pass reads, update write-backs, user write-backs, packet writes and the reset sweep.
+
+A packet names the cell block ``B`` (its ``cbi``) in which it takes effect. Its entry is the
+finger context entry ``u x P + k`` of lane ``f mod LANES`` (``k = f div LANES``) for a finger
+setup or query, and user context entry ``u`` for a user setup. Its window opens when that
+entry's write-back in the round for block ``B - 1`` is done and closes when the entry is read
+for the round for block ``B``. The context unit holds one packet at a time and applies it
+(or answers the query) in its window, so both passes of a user see the same context and a
+write-back never restores a field that a packet changed. While it holds a packet,
+``pkt_tready`` is low. A packet that reaches the context unit while the round for block
+``B`` runs and its entry has been read is late: it is dropped and reported. Packets are
+applied in arrival order; a packet waits for its window, which can take up to a frame. The
+searcher therefore sends packets sorted by block, user and finger. The window rule uses
+``cbi`` only, modulo 150.
+
+A user setup loads the long-code registers for chip 0 of block ``B``, the user's block index
+at ``B``, its node set and valid bit. A finger setup loads delay, antenna, channel estimate,
+slot format and valid, and clears ``acc``. A finger query returns the entry as it stands in
+the window, that is after the update of block ``B - 1``.
+
+Resets
+------
+
+Each domain has an asynchronous active-low reset, synchronised in its own domain. The
+synchroniser output closes the domain's ports (``tready`` and ``tvalid`` low) in the cycle
+the reset is asserted, so no port accepts a transfer while the logic behind it is in reset.
+Either reset clears both sides of the sample FIFO.
+
+- ``core_rst_n`` alone: the core logic, its counters and the alignment are reset. Then the
+  context unit writes every finger and user context entry to zero (1 to 256 cycles), with
+  ``pkt_tready`` low until the sweep ends. The packet receiver then discards beats up to and
+  including the first beat with ``tlast``; a searcher that starts cleanly sends a one-beat
+  no-op packet first. ``sym_`` and ``rpt_`` send nothing until new results exist. Samples are
+  refused while the core is in reset.
+- ``smp_rst_n`` alone: ``smp_tready`` is low while it is asserted. The core finishes the
+  running pass (its combine and streaming included), starts no other, and drops the blocks of
+  users whose passes did not all run. It waits for the next frame marker and resumes three
+  blocks after it. Contexts keep their contents, so the long-code states of the users are
+  those of the first block that was not processed; the searcher re-sends user setups naming
+  the block of resumption or later.
+
+Test mode
+---------
+
+``test_mode`` bypasses the reset synchronisers and enables every clock gate; ``scan_en``
+selects the shift path of the scan flops. Neither changes function when low.
