@@ -110,7 +110,10 @@ bits     field
 A packet is refused, dropped up to its ``tlast`` and reported if its type is above 4, its
 user is ``32 x LANES`` or more (types 1 to 3), its ``B`` or block index is above 149, its
 node set is above 9, or its ``tlast`` comes early or late. A late packet (see the slice
-specification) is reported as well. A no-op is dropped silently.
+specification) is reported as well. A no-op is dropped silently. The reason reported is that of the first fault in beat order,
+and within one beat the lowest reason number; a one-beat type without ``tlast`` on its
+header is reason 4. Packets are handled strictly in arrival order, so a query or a bad
+packet behind a held packet waits too.
 
 Context words
 -------------

@@ -28,8 +28,8 @@ passes per user, P            8 / LANES                        2
 passes per round              users x P                        256
 pass period                   fixed                            260 cycles
 round length                  256 x 260                        66,560 cycles
-block period                  256 chips at 3.84 Mcps           70,667 cycles
-spare                         1 - 66,560 / 70,667              5.8%
+block period                  256 chips at 3.84 Mcps           70,697 cycles
+spare                         1 - 66,560 / 70,697              5.9%
 sample buffer copies          LANES / 2 per antenna            2
 finger context entries        users x P, per lane              256
 user context entries          users                            128
@@ -243,11 +243,19 @@ half still holds a block that has not been sent completely:
   instead (nothing of it is written or sent).
 
 Either way the drop is counted and flagged in the next header. No block is ever sent in
-part. At LANES = 4 a block is ready at most 320 cycles after its last pass starts and its
-half is next claimed 780 cycles after that start. With ``sym_tready`` high otherwise, a
-stall of up to 460 cycles less the block's beats (98 at node set 9), so 362 cycles, loses
-nothing, and the testbench holds a stall of 280 cycles to that. A stall of 800 cycles or more
-that starts when a block becomes ready always loses one.
+part. A block is being sent from the cycle in which the streamer presents its header,
+whatever ``sym_tready`` does, and the streamer takes the next ready block as soon as it is
+idle.
+
+The combine buffer has one port, which a user's later passes share with the streamer. At
+``LANES = 4`` a block is ready at most 320 cycles after its last pass starts, and its half is
+next claimed 780 cycles after that start. With ``sym_tready`` high otherwise, a stall of up to
+140 cycles from the moment a block becomes ready loses nothing. When the user after the
+stalled one has node set 8 or lighter, its passes leave the port free enough that a stall of
+up to 360 cycles loses nothing. A stall of 600 cycles always loses a block.
+
+A user whose passes did not all run, because a sample reset stopped the round, leaves a half
+that is never ready. It is discarded at the next claim of its half, without a count or flag.
 
 Channel estimation
 ------------------
@@ -314,8 +322,15 @@ applied in arrival order; a packet waits for its window, which can take up to a 
 searcher therefore sends packets sorted by block, user and finger. The window rule uses
 ``cbi`` only, modulo 150.
 
+The window is the same whether the entry is valid or not: it opens where the entry's
+write-back would be. Before the first round after a reset no write-back has happened, so
+every packet waits for that round and is applied at its start, before the first read. Only
+one packet gets ahead of the first pass's fetch, so user 0 can be configured no earlier than
+for the second round after a reset.
+
 A user setup loads the long-code registers for chip 0 of block ``B``, the user's block index
-at ``B``, its node set and valid bit. A finger setup loads delay, antenna, channel estimate,
+at ``B``, its node set and valid bit. The user write-back after the user's last pass stores
+the registers 256 steps on and the block index plus one, 0 after 149. A finger setup loads delay, antenna, channel estimate,
 slot format and valid, and clears ``acc``. A finger query returns the entry as it stands in
 the window, that is after the update of block ``B - 1``.
 

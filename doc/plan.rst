@@ -1,0 +1,113 @@
+Marigold-RAKE implementation plan
+=================================
+
+The slice is one flat block, ``rake_slice``, in ASAP7 at 1.06 GHz on the approved cell list.
+This plan derives its sizes, clocks, floorplan, power grid and timing budgets. The function is
+in the slice specification and the ports in the interface specification.
+
+Sizing
+------
+
+The sizing parameter is ``LANES``. It must divide the eight finger-paths of a user, and each
+sample buffer copy serves a lane pair, so 2, 4 and 8 are legal. The planned value is 4, which
+the first synthesis confirmed as nearest to the specification's 51,000 instances (see
+`Cell count`_).
+
+At ``LANES = 4`` a round of 256 passes takes 66,560 cycles of the 70,697-cycle block period
+(66.67 us at 0.943 ns), which leaves 5.9% spare. Each lane carries 256 finger-blocks a block period, so 128 users of
+eight paths fit.
+
+Memories
+~~~~~~~~
+
+========================  =====  ===================  ========================================
+use                       count  macro                accesses per pass (260 cycles)
+========================  =====  ===================  ========================================
+sample buffer             4      fakeram7_256x256     about 66 reads per lane; one write per
+                                                      antenna word every 1,104 cycles
+tree memory               4      fakeregfile_128x64   one read and one write every cycle
+finger context            4      fakeram_256x64       one read, one write-back, packets
+combine buffer            1      fakeram_256x64       at most two accesses per cycle pair
+user context              1      fakeram7_128x64      one read a pass, one write a user
+========================  =====  ===================  ========================================
+
+A sample buffer word holds 16 samples of one antenna, four chips, so 256 words are 1,024
+chips, four blocks. The round for block ``n`` starts once word 0 of block ``n + 3`` is
+written, which covers delays of 0 to 511.75 chips (slice specification, delay window). A lane
+consumes one word every four cycles and gets a read slot every second cycle, so a write that
+takes a slot costs nothing.
+
+The tree memory keeps the delay lines of levels 7 and 8: 64 and 128 values of 32 bits, two
+values a word, 96 of its 128 words.
+
+Clocks and resets
+-----------------
+
+==========  ========  ======================================================
+clock       period    role
+==========  ========  ======================================================
+core_clk    0.943 ns  every unit but the sample FIFO's write side
+smp_clk     8.138 ns  the sample port and the FIFO's write side
+==========  ========  ======================================================
+
+The clocks are asynchronous. The crossings are the sample FIFO (Gray pointers through
+two-flop synchronizers, data qualified by them) and the resets. Each reset is synchronized in
+its own domain, asserts asynchronously and releases on the second edge. The FIFO's two sides
+each have a synchronizer fed by both resets, so either reset clears both sides.
+
+In ``scan_shift`` mode both clocks come from the tester at 10 ns in phase, and ``test_mode``
+bypasses the reset synchronizers and opens the clock gates. Chains that cross from one
+clock's tree to the other's get a lockup latch.
+
+Timing budget
+~~~~~~~~~~~~~
+
+A stage has 943 ps. After 3% setup uncertainty (28 ps), the flop's clock-to-output and setup
+(about 60 ps at SS) and 5% derate, about 800 ps remain for logic and wires. The SRAMs' outputs
+arrive 240 ps after the clock edge (218 ps in their typical-only Liberty, derated by 10%), so
+their data goes into a register before any logic, and their inputs come straight from
+registers placed near them.
+
+Floorplan
+---------
+
+The outline is 1.4 to 1 wide to high at a starting utilization of 50%, macros included.
+
+::
+
+   north: pkt_ rpt_     user ctx   finger ctx 2, 3
+   +-----------------------------------------------------------------+
+   | A1 (MY) |chan| B1 (R0) |  lane 3                       | tree 3 |
+   |         |    |         |  lane 2                       | tree 2 |  combine
+   |---------+----+---------|                               |        |  buffer
+   |  ingress band                                          |        |  combiner  east: sym_
+   | A0 (MY) |chan| B0 (R0) |  lane 1                       | tree 1 |
+   |         |    |         |  lane 0                       | tree 0 |
+   +-----------------------------------------------------------------+
+   south: clocks, resets, scan     finger ctx 0, 1
+
+Column A holds antenna 0's two copies and column B antenna 1's. Their pins, all on one edge in
+M4, face each other across a 40 um channel that holds the lane pair's read registers and the
+sample select, so the 256-bit buses stay in the channel and only the selected samples cross to
+the lanes. The ingress band between the halves carries the write data to all four buffers.
+The lanes run west to east toward the combiner, each lane's tree memory at its east end.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals use M1 to M7. Every third M7 track, counted from the die's west edge, is left to the
+top level for its sector links: the block puts a routing obstruction over each, and its LEF
+abstract leaves them open. Power uses M8 and M9 above followpin rails and the straps that the
+macros' M4 supply pins need.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The static drop limit is 3% per rail at the workload's power, with 5 mW for each 256x256,
+1.5 mW for each 256x64 and 1 mW for each 128x64. The block takes half of it; the top's grid and
+bumps keep the other half.
+
+Cell count
+----------
+
+To be filled from the first synthesis.

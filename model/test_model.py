@@ -1,0 +1,292 @@
+#!/usr/bin/env python3
+# Reference model self-tests
+
+import os
+import sys
+import traceback
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import air
+import formats as fmt
+import lane
+import longcode as lc
+import slice_model as sm
+import update
+
+
+# Long code
+
+def test_z2_masks_follow_from_the_shift():
+    mask_x, mask_y = lc.z2_masks_from_shift()
+    assert mask_x == lc.Z2_MASK_X == (1 << 4) | (1 << 7) | (1 << 18)
+    assert mask_y == lc.Z2_MASK_Y == (1 << 4) | (1 << 6) | (1 << 17)
+
+
+def test_z2_is_the_shifted_z1_sequence():
+    x, y = lc.frame_start(0x35A7C1)
+    jump_x = lc.mat_pow(lc.STEP_X, lc.Z2_SHIFT)
+    jump_y = lc.mat_pow(lc.STEP_Y, lc.Z2_SHIFT)
+    for _ in range(64):
+        _, z2 = lc.chip_bits(x, y)
+        shifted = (lc.mat_apply(jump_x, x) ^ lc.mat_apply(jump_y, y)) & 1
+        assert z2 == shifted
+        x, y = lc.step_x(x), lc.step_y(y)
+
+
+def test_frame_wrap_matrix_returns_x_to_its_frame_start():
+    for code_number in (0, 1, 0xABCDEF):
+        start_x, start_y = lc.frame_start(code_number)
+        x, y = start_x, start_y
+        for block in range(lc.FRAME_BLOCKS):
+            x, y = lc.write_back_state(x, y, block)
+        assert (x, y) == (start_x, start_y)
+
+
+def test_block_code_advances_the_state_256_steps():
+    x, y = lc.frame_start(77)
+    _, _, x_next, y_next = lc.block_code(x, y)
+    assert (x_next, y_next) == lc.advance_block(x, y)
+    assert (x_next, y_next) == lc.state_at_block(77, 1)
+
+
+def test_first_chips_of_code_zero_by_hand():
+    # x holds a single 1 at bit 24 and y is all ones, so z1 = y = 1 until x's 1 reaches bit 0
+    c1_neg, s_neg, _, _ = lc.block_code(*lc.frame_start(0))
+    assert c1_neg[:24] == [1] * 24
+    assert c1_neg[24:26] == [0, 0]
+    assert s_neg[0] == 1 and s_neg[1] == 0
+
+
+# Datapath
+
+def test_descramble_by_hand():
+    y_i, y_q = lane.descramble(np.array([[3]]), np.array([[5]]), [1], [0])
+    assert (int(y_i[0, 0]), int(y_q[0, 0])) == (-8, -2)
+    y_i, y_q = lane.descramble(np.array([[3]]), np.array([[5]]), [0], [1])
+    assert (int(y_i[0, 0]), int(y_q[0, 0])) == (-2, 8)
+
+
+def test_weight_rounds_and_saturates():
+    y_i = np.array([[100, 256, -256, 0, 0]])
+    y_q = np.array([[50, 0, 0, 0, 0]])
+    w_i, w_q = lane.weight(y_i, y_q, [20], [-10], [1])
+    assert w_i[0, 0] == 6 and w_q[0, 0] == 8
+    w_i, _ = lane.weight(np.array([[256, -256, -1, 1]]), np.zeros((1, 4), dtype=np.int64), [127], [0], [1])
+    assert list(w_i[0]) == [127, -127, 0, 0]
+    w_i, w_q = lane.weight(y_i, y_q, [20], [-10], [0])
+    assert not w_i.any() and not w_q.any()
+
+
+def test_tree_cycle_model_matches_butterfly_and_ovsf():
+    rng = np.random.default_rng(11)
+    chips = rng.integers(-128, 128, (6, 256)) + 1j * rng.integers(-128, 128, (6, 256))
+    following = rng.integers(-128, 128, (6, 256)) + 1j * rng.integers(-128, 128, (6, 256))
+    idle = rng.integers(-128, 128, (6, 4)) + 1j * rng.integers(-128, 128, (6, 4))
+    outputs, first_cycles = lane.tree_cycles(chips, following, idle, rng=rng)
+    nodes, exits = lane.tree_nodes_from_cycles(outputs)
+    direct = lane.tree_direct(chips)
+    for level in range(1, lane.LEVELS + 1):
+        assert first_cycles[level] == lane.entry_input_cycle(level)
+        assert np.array_equal(nodes[level], direct[level])
+        for code in range(1 << level):
+            assert np.array_equal(direct[level][:, code, :], lane.ovsf_correlate(chips, 1 << level, code))
+            for symbol in range(256 >> level):
+                assert exits[level][code, symbol] == lane.node_exit_cycle(level, code, symbol)
+
+
+def test_exit_cycles_of_the_specification():
+    assert lane.node_exit_cycle(8, 0, 0) == 263
+    for level in range(3, 9):
+        sf = 1 << level
+        assert lane.node_exit_cycle(level, sf // 4, 256 // sf - 1) == 257 + level
+    assert max(lane.node_exit_cycle(2, code, 63) for code in (1, 2, 3)) == 260
+
+
+def test_ovsf_codes_by_hand():
+    assert list(lane.ovsf_code(4, 1)) == [1, 1, -1, -1]
+    assert list(lane.ovsf_code(4, 2)) == [1, -1, 1, -1]
+    assert list(lane.ovsf_code(4, 3)) == [1, -1, -1, 1]
+    assert list(lane.ovsf_code(8, 2)) == [1, 1, -1, -1, 1, 1, -1, -1]
+
+
+def test_entry_numbering():
+    counts = [lane.symbol_count(node_set) for node_set in range(10)]
+    assert counts == [1, 65, 33, 17, 9, 5, 3, 2, 65, 193]
+    entries = lane.entry_nodes(9)
+    assert entries[0] == (8, 0, 0)
+    assert entries[1] == (2, 1, 0) and entries[65] == (2, 3, 0) and entries[129] == (2, 2, 0)
+    assert entries[192] == (2, 2, 63)
+
+
+def test_air_signal_despreads_to_its_symbols():
+    rng = np.random.default_rng(5)
+    user = air.random_user(0, rng, node_set=9)
+    user.paths = [air.Path(0, 40, 10 * np.exp(0.5j))]
+    draws = np.random.default_rng(9)
+    chips = air.transmitted_chips(user, 2, draws)
+    draws = np.random.default_rng(9)
+    if not update.is_pilot(user.block_index(2), user.slot_format):
+        draws.choice((-1.0, 1.0))
+    symbols = [draws.choice((-1.0, 1.0), 256 // sf) for sf, _, _ in air.DPDCH_LAYOUT[9]]
+
+    received = np.repeat(chips, 4)[4 * np.arange(256)] * user.paths[0].gain
+    x, y = user.state(2)
+    c1_neg, s_neg, _, _ = lc.block_code(x, y)
+    y_i, y_q = lane.descramble(np.round(received.real)[None].astype(np.int64),
+                               np.round(received.imag)[None].astype(np.int64), c1_neg, s_neg)
+    est = user.estimate(user.paths[0])
+    w_i, w_q = lane.weight(y_i, y_q, [est[0]], [est[1]], [1])
+    entries = lane.select_entries(lane.tree_direct((w_i + 1j * w_q).astype(complex)), 9)[0]
+    for index in range(3):
+        values = entries[1 + 64 * index:65 + 64 * index]
+        assert np.array_equal(np.sign(values.real), symbols[2 * index])
+        assert np.array_equal(np.sign(values.imag), symbols[2 * index + 1])
+
+
+# Update unit
+
+def test_estimate_by_hand():
+    # P = (0, 25600) turned by -j is (100, 0); pilot at block 3 of slot format 0
+    assert update.update_estimate(40, 0, 0, 25600, 3, 0) == (55, 0)
+    assert update.update_estimate(-40, 0, 0, 25600, 3, 0) == (-55, 0)
+    assert update.update_estimate(40, 0, 0, 25600, 6, 0) == (40, 0)
+    assert update.update_estimate(0, 0, 0, 65535, 13, 3) == (31, 0)
+
+
+def test_pilot_fields():
+    for slot_format, pilots in enumerate(update.PILOT_BITS):
+        assert [update.is_pilot(b, slot_format) for b in range(20)].count(True) == 2 * pilots
+
+
+def test_early_late_loop_by_hand():
+    big = 100 << 8
+    assert update.update_timing(10, 4000, big, 0, 0, 0) == (9, 0)
+    assert update.update_timing(0, 4000, big, 0, 0, 0) == (0, 0)
+    assert update.update_timing(2047, -4000, 0, 0, big, 0) == (2047, 0)
+    assert update.update_timing(10, -4000, 0, 0, big, 0) == (11, 0)
+    assert update.update_timing(10, 0, big, 0, 0, 0) == (10, 625)
+    assert update.update_timing(10, 32767, big, 0, 0, 0) == (9, 0)
+
+
+# Formats
+
+def test_context_words():
+    finger = fmt.FingerContext(delay=2047, antenna=1, est_i=-128, est_q=127, acc=-2, slot_format=7, valid=1)
+    word = finger.word()
+    assert word == 0xFFFF_E7F8_0FFF
+    assert fmt.FingerContext.from_setup(finger.setup_word()) == finger.with_update(acc=0)
+    user = fmt.UserContext(x=0x1FFFFFF, y=1, block_index=149, node_set=9, valid=1)
+    assert fmt.UserContext.from_word(user.word() | 1 << 63) == user
+
+
+def test_reports_and_headers():
+    assert fmt.error_report(2, 2, 128, 0) == [0x22280000]
+    assert fmt.status_report(1, 0x22, 0, 5) == [0x30000001, 0x00220005]
+    assert fmt.finger_report(5, 6, 2, 0x1234_5678_9ABC_DEF0) == [0x105C_0400, 0x9ABC_DEF0, 0x1234_5678]
+    head = fmt.symbol_header(13, 0x88, 0, 9, 193, 1, 1)
+    assert head == 0x0D88_009C_1800_0001
+    beats = fmt.symbol_packet(0, [1, -1, 5], [2, -2, -32768])
+    assert beats[1:] == [0xFFFE_FFFF_0002_0001, 0x0000_0000_8000_0005]
+
+
+# Packet receiver
+
+def test_refusal_reasons_in_beat_order():
+    model = sm.SliceModel(sm.Stimulus(lanes=4, release=20, samples=[], packets=[], events=[]))
+    user_word = fmt.UserContext(block_index=3, node_set=2, valid=1).word()
+    cases = [
+        ([fmt.header(9, 200, 0, 200)], ("error", fmt.ERR_TYPE)),
+        ([fmt.header(fmt.TYPE_FINGER, 128, 0, 200), 0], ("error", fmt.ERR_USER)),
+        ([fmt.header(fmt.TYPE_USER, 5, 0, 200)], ("error", fmt.ERR_SHORT)),
+        ([fmt.header(fmt.TYPE_QUERY, 5, 0, 200), 0], ("error", fmt.ERR_LONG)),
+        ([fmt.header(fmt.TYPE_USER, 5, 0, 200), user_word, 0], ("error", fmt.ERR_FIELD)),
+        ([fmt.header(fmt.TYPE_USER, 5, 0, 3), user_word | 200 << 50, 0], ("error", fmt.ERR_LONG)),
+        ([fmt.header(fmt.TYPE_USER, 5, 0, 3), user_word | 12 << 58], ("error", fmt.ERR_FIELD)),
+        ([fmt.header(fmt.TYPE_NOP), 0], ("error", fmt.ERR_LONG)),
+        ([fmt.header(fmt.TYPE_NOP, 255, 7, 255)], ("nop",)),
+        ([fmt.header(fmt.TYPE_STATUS, 255, 7, 255)], ("status",)),
+        ([fmt.header(fmt.TYPE_USER, 127, 0, 149), user_word], ("command",)),
+    ]
+    for beats, verdict in cases:
+        assert model.classify(beats) == verdict, (hex(beats[0]), verdict)
+
+
+# Time base and margins
+
+def test_margin_check_refuses_close_calls():
+    assert sm.before(sm.Span(0, 10), sm.Span(200, 210), "clear")
+    assert not sm.before(sm.Span(300, 310), sm.Span(0, 10), "clear")
+    try:
+        sm.before(sm.Span(0, 10), sm.Span(50, 60), "close")
+    except sm.MarginError:
+        return
+    raise AssertionError("a close call passed")
+
+
+def small_run(lanes):
+    rng = np.random.default_rng(3)
+    user = air.random_user(3, rng, node_set=9)
+    blocks = 5
+    quant_i, quant_q = air.received([user], blocks, 2.0, rng)
+    data = air.pack_beats(quant_i, quant_q)
+    samples = []
+    for beat in range(4 * 1024 + 32):
+        block = beat // 1024
+        tuser = 0
+        if beat % 1024 == 0:
+            tuser = 3 if block == 1 else 1
+        samples.append((1 if block < 4 else 8, tuser, data[beat]))
+    x, y = user.state(1)
+    user_ctx = fmt.UserContext(x=x, y=y, block_index=user.block_index(1), node_set=9, valid=1)
+    packets = [(27000, 0, fmt.header(fmt.TYPE_USER, 3, 0, 0)), (27000, 1, user_ctx.word())]
+    for finger in range(8):
+        path = user.paths[finger]
+        est = user.estimate(path)
+        ctx = fmt.FingerContext(delay=path.delay, antenna=path.antenna, est_i=est[0], est_q=est[1], valid=1)
+        packets += [(27000, 0, fmt.header(fmt.TYPE_FINGER, 3, finger, 0)), (27000, 1, ctx.setup_word())]
+    model = sm.SliceModel(sm.Stimulus(lanes=lanes, release=20, samples=samples, packets=packets, events=[]))
+    blocks_out, reports = model.run()
+    return model, blocks_out
+
+
+def test_model_runs_at_two_and_eight_lanes():
+    results = {}
+    for lanes in (2, 4, 8):
+        model, blocks = small_run(lanes)
+        assert len(model.rounds) == 1
+        assert len(model.rounds[0].passes) == 256
+        assert model.passes_per_user == 8 // lanes
+        assert len(blocks) == 1 and len(blocks[0].beats) == 1 + 97
+        results[lanes] = blocks[0]
+    # the same fingers and samples give the same symbols whichever way the lanes split them
+    # (saturation can differ between the splits, so compare only where no entry reached the rails)
+    reference = results[4]
+    for lanes in (2, 8):
+        other = results[lanes]
+        inside = (np.abs(reference.entries_i) < 32767) & (np.abs(other.entries_i) < 32767)
+        assert np.array_equal(reference.entries_i[inside], other.entries_i[inside])
+
+
+def run_all():
+    tests = [(name, item) for name, item in sorted(globals().items())
+             if name.startswith("test_") and callable(item)]
+    passed = failed = 0
+    for name, test in tests:
+        try:
+            test()
+        except Exception:
+            failed += 1
+            print(f"FAIL {name}")
+            traceback.print_exc()
+        else:
+            passed += 1
+            print(f"ok   {name}")
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(run_all())
