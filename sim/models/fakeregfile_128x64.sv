@@ -1,0 +1,30 @@
+// 128x64 register file model, one read and one write port
+module fakeregfile_128x64 (
+  output logic [63:0] rdata_out,
+  input  logic [6:0]  raddr_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        ren_in,
+  input  logic        wen_in,
+  input  logic        rclk,
+  input  logic        wclk
+);
+
+  logic [63:0] memory [0:127];
+
+  // read port
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+  // write port, bit mask
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule
