@@ -1,0 +1,412 @@
+#!/usr/bin/env python3
+"""Floorplan rules of rake_slice, checked on a placed DEF and the layout settings."""
+
+import argparse
+import os
+import re
+import sys
+
+# Rules
+#   utilization  cells, taps and macros over the core lie between --util-min and --util-max
+#   keep-outs    rows are cut round each macro and its row halo, and no fixed cell lies there
+#   pins         smp_ west, pkt_ and rpt_ north, sym_ east, all others south; bus bits in order
+#   orientation  column A sample buffers (u_buf_ant0) MY (DEF FN), pins facing east; every other
+#                macro R0 (DEF N), pins facing west; the combine buffer flush with the core's east edge,
+#                within one site
+#   layers       MAX_ROUTING_LAYER is M7, no pin above M7, supply wires only on VDD and VSS
+#   tracks       an M7 obstruction over the full die height on tracks 3, 6, 9 and so on from the
+#                die's west edge, none elsewhere, and no M7 supply wire within 0.032 um of one
+#   scan         --scan-chains N requires N chains in the DEF's SCANCHAINS
+
+MUTATIONS = {
+    "orientation": "turn column A's copy 0 to R0",
+    "pin-side": "move smp_tdata[0] to the east edge",
+    "bus-order": "swap the places of sym_tdata[0] and sym_tdata[1]",
+    "keep-out": "move the first row into a macro's keep-out",
+    "track": "drop the obstruction over the 300th reserved M7 track",
+    "layer": "raise MAX_ROUTING_LAYER to M8",
+    "utilization": "double the size of every macro in the area count",
+}
+
+
+def log(message):
+    print(f"check_floorplan: {message}", flush=True)
+
+
+# Reading the layout
+
+def read_config(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            start = re.match(r"\s*MACRO\s+(\S+)", line)
+            if start:
+                name = start.group(1)
+                continue
+            size = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+            if size and name:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+                name = None
+    return sizes
+
+
+def sections(text, name):
+    """Body of a DEF section such as COMPONENTS, split into statements."""
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.S | re.M)
+    if not match:
+        return []
+    return [s.strip() for s in match.group(1).split(";") if s.strip()]
+
+
+def read_def(path):
+    text = open(path).read()
+    layout = {}
+    layout["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    layout["die"] = tuple(int(v) for v in die.groups())
+
+    rows = re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)", text, re.M)
+    layout["rows"] = [tuple(int(v) for v in row) for row in rows]
+
+    tracks = re.findall(r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\S+)", text, re.M)
+    layout["tracks"] = [(axis, int(start), int(count), int(step), layer) for axis, start, count, step, layer in tracks]
+
+    components = []
+    for statement in sections(text, "COMPONENTS"):
+        head = re.match(r"-\s+(\S+)\s+(\S+)", statement)
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+        if head:
+            components.append({
+                "name": head.group(1).replace("\\", ""),
+                "master": head.group(2),
+                "status": place.group(1) if place else "UNPLACED",
+                "x": int(place.group(2)) if place else None,
+                "y": int(place.group(3)) if place else None,
+                "orient": place.group(4) if place else None,
+            })
+    layout["components"] = components
+
+    pins = []
+    for statement in sections(text, "PINS"):
+        head = re.match(r"-\s+(\S+)", statement)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", statement)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        use = re.search(r"\+\s+USE\s+(\S+)", statement)
+        pins.append({
+            "name": head.group(1).replace("\\", ""),
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(1)) if place else None,
+            "y": int(place.group(2)) if place else None,
+            "use": use.group(1) if use else "SIGNAL",
+        })
+    layout["pins"] = pins
+
+    blockages = []
+    for statement in sections(text, "BLOCKAGES"):
+        layer = re.match(r"-\s+LAYER\s+(\S+)", statement)
+        if layer:
+            for rect in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
+                blockages.append((layer.group(1),) + tuple(int(v) for v in rect))
+    layout["blockages"] = blockages
+
+    supply_wires = []
+    for statement in sections(text, "SPECIALNETS"):
+        net = re.match(r"-\s+(\S+)", statement).group(1)
+        for layer, width, x0, y0, rest in re.findall(
+                r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\(\s*[-\d*]+\s+[-\d*]+\s*\))?",
+                statement):
+            x1, y1 = x0, y0
+            if rest:
+                end = re.findall(r"[-\d*]+", rest)
+                x1 = x0 if end[0] == "*" else end[0]
+                y1 = y0 if end[1] == "*" else end[1]
+            supply_wires.append((net, layer, int(width), int(x0), int(y0), int(x1), int(y1)))
+    layout["supply_wires"] = supply_wires
+
+    layout["scan_chains"] = len(sections(text, "SCANCHAINS"))
+    return layout
+
+
+# Mutations for showing that each rule can fail
+
+def mutate(layout, settings, sizes, name):
+    log(f"mutation '{name}': {MUTATIONS[name]}")
+    components = layout["components"]
+    if name == "orientation":
+        for component in components:
+            if re.search(r"g_copy\[0\]\.u_bank\.u_buf_ant0\.", component["name"]):
+                component["orient"] = "N"
+    elif name == "pin-side":
+        for pin in layout["pins"]:
+            if pin["name"] == "smp_tdata[0]":
+                pin["x"] = layout["die"][2]
+    elif name == "bus-order":
+        first = next(p for p in layout["pins"] if p["name"] == "sym_tdata[0]")
+        second = next(p for p in layout["pins"] if p["name"] == "sym_tdata[1]")
+        first["y"], second["y"] = second["y"], first["y"]
+    elif name == "keep-out":
+        macro = next(c for c in components if c["master"] in MACRO_MASTERS)
+        row = layout["rows"][0]
+        layout["rows"][0] = (macro["x"] - layout["dbu"], macro["y"] + 10 * layout["dbu"]) + row[2:]
+    elif name == "track":
+        reserved = sorted((b for b in layout["blockages"] if b[0] == "M7"), key=lambda b: b[1])
+        layout["blockages"].remove(reserved[min(299, len(reserved) - 1)])
+    elif name == "layer":
+        settings["MAX_ROUTING_LAYER"] = "M8"
+    elif name == "utilization":
+        for master in MACRO_MASTERS:
+            width, height = sizes[master]
+            sizes[master] = (width * 2, height)
+
+
+# Checks
+
+MACRO_MASTERS = ("fakeram7_256x256", "fakeram_256x64", "fakeregfile_128x64", "fakeram7_128x64")
+PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+
+
+def macro_box(component, sizes, dbu):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + round(width * dbu), component["y"] + round(height * dbu))
+
+
+def check_utilization(layout, settings, sizes, arguments, faults):
+    dbu = layout["dbu"]
+    core = [float(v) for v in settings["CORE_AREA"].split()]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0.0
+    for component in layout["components"]:
+        if component["master"] in sizes and not re.match(r"^(FILLER|DECAP)", component["master"]):
+            width, height = sizes[component["master"]]
+            used += width * height
+    utilization = used / core_area
+    log(f"utilization {100 * utilization:.1f}% of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core "
+        f"(limits {100 * arguments.util_min:.0f} to {100 * arguments.util_max:.0f}%)")
+    if not arguments.util_min <= utilization <= arguments.util_max:
+        faults.append(f"utilization {100 * utilization:.1f}% is outside the limits")
+    die = layout["die"]
+    width = (die[2] - die[0]) / dbu
+    height = (die[3] - die[1]) / dbu
+    log(f"die {width:.3f} x {height:.3f} um, aspect {width / height:.3f}")
+
+
+def check_keep_outs(layout, settings, sizes, faults):
+    dbu = layout["dbu"]
+    halo_x = round(float(settings.get("MACRO_ROWS_HALO_X", "0")) * dbu)
+    halo_y = round(float(settings.get("MACRO_ROWS_HALO_Y", "0")) * dbu)
+    if halo_x <= 0 or halo_y <= 0:
+        faults.append("MACRO_ROWS_HALO_X and _Y must give every macro a keep-out")
+    macros = [c for c in layout["components"] if c["master"] in MACRO_MASTERS]
+    zones = []
+    for macro in macros:
+        x0, y0, x1, y1 = macro_box(macro, sizes, dbu)
+        zones.append((macro["name"], x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y))
+
+    # Rows must be cut round every macro and its keep-out
+    row_height = round(0.27 * dbu)
+    for x, y, count, _, step in layout["rows"]:
+        for name, x0, y0, x1, y1 in zones:
+            if x < x1 and x0 < x + count * step and y < y1 and y0 < y + row_height:
+                faults.append(f"a row at y {y / dbu:.3f} reaches into the keep-out of {name}")
+
+    # Fixed cells (taps, end caps) must stay out; placed cells are counted, since global
+    # placement leaves some overlap that legalization removes
+    fixed_inside = 0
+    placed_inside = 0
+    for cell in layout["components"]:
+        if cell["master"] in MACRO_MASTERS or cell["x"] is None or cell["master"] not in sizes:
+            continue
+        width, height = sizes[cell["master"]]
+        cx = cell["x"] + width * dbu / 2
+        cy = cell["y"] + height * dbu / 2
+        for name, x0, y0, x1, y1 in zones:
+            if x0 < cx < x1 and y0 < cy < y1:
+                if cell["status"] == "FIXED":
+                    fixed_inside += 1
+                    faults.append(f"fixed cell {cell['name']} lies in the keep-out of {name}")
+                else:
+                    placed_inside += 1
+                break
+    log(f"keep-outs: {len(zones)} macros, {len(layout['rows'])} rows clear of them, "
+        f"{fixed_inside} fixed and {placed_inside} unlegalized cells inside")
+
+
+def expected_side(name):
+    if name in ("core_clk", "smp_clk", "core_rst_n", "smp_rst_n"):
+        return "south"
+    if name.startswith("smp_"):
+        return "west"
+    if name.startswith(("pkt_", "rpt_")):
+        return "north"
+    if name.startswith("sym_"):
+        return "east"
+    return "south"
+
+
+def check_pins(layout, faults):
+    x0, y0, x1, y1 = layout["die"]
+    buses = {}
+    placed = 0
+    for pin in layout["pins"]:
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if pin["x"] is None:
+            faults.append(f"pin {pin['name']} is not placed")
+            continue
+        placed += 1
+        distances = {"west": pin["x"] - x0, "east": x1 - pin["x"], "south": pin["y"] - y0, "north": y1 - pin["y"]}
+        side = min(distances, key=distances.get)
+        if side != expected_side(pin["name"]):
+            faults.append(f"pin {pin['name']} is on the {side} edge, not {expected_side(pin['name'])}")
+        bit = re.match(r"(.+)\[(\d+)\]$", pin["name"])
+        if bit:
+            along = pin["y"] if side in ("west", "east") else pin["x"]
+            buses.setdefault(bit.group(1), []).append((int(bit.group(2)), along))
+    for bus, bits in buses.items():
+        places = [along for _, along in sorted(bits)]
+        if places != sorted(places) and places != sorted(places, reverse=True):
+            faults.append(f"bus {bus} is not in bit order along its edge")
+    log(f"pins: {placed} placed, {len(buses)} buses")
+
+
+def check_orientation(layout, settings, sizes, faults):
+    dbu = layout["dbu"]
+    core_x1 = round(float(settings["CORE_AREA"].split()[2]) * dbu)
+    count = 0
+    for macro in layout["components"]:
+        if macro["master"] not in MACRO_MASTERS:
+            continue
+        count += 1
+        want = "FN" if re.search(r"\.u_buf_ant0\.", macro["name"]) else "N"
+        if macro["orient"] != want:
+            faults.append(f"{macro['name']} is {macro['orient']}, expected {want}")
+        if macro["status"] not in ("FIXED", "PLACED", "COVER"):
+            faults.append(f"{macro['name']} is not placed")
+        if re.search(r"u_comb\.u_cbuf\.", macro["name"]):
+            if abs(macro_box(macro, sizes, dbu)[2] - core_x1) >= round(0.054 * dbu):
+                faults.append(f"{macro['name']} is not flush with the core's east edge")
+    log(f"orientation: {count} macros")
+    if count != 14:
+        faults.append(f"{count} macros found, expected 14")
+
+
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+
+def check_layers(layout, settings, faults):
+    top = settings.get("MAX_ROUTING_LAYER", "")
+    if top != "M7":
+        faults.append(f"MAX_ROUTING_LAYER is {top or 'unset'}, expected M7")
+    for pin in layout["pins"]:
+        if pin["use"] in ("POWER", "GROUND") or pin["layer"] is None:
+            continue
+        if LAYER_ORDER.index(pin["layer"]) > LAYER_ORDER.index("M7"):
+            faults.append(f"pin {pin['name']} is on {pin['layer']}")
+    supply_nets = {wire[0] for wire in layout["supply_wires"]}
+    if supply_nets - {"VDD", "VSS"}:
+        faults.append(f"special wiring on nets other than VDD and VSS: {sorted(supply_nets - {'VDD', 'VSS'})}")
+    high = sum(1 for wire in layout["supply_wires"] if wire[1] in ("M8", "M9"))
+    log(f"layers: signals up to {top}, {high} supply wires on M8 and M9")
+
+
+def check_tracks(layout, faults):
+    dbu = layout["dbu"]
+    x0, y0, x1, y1 = layout["die"]
+    grids = [t for t in layout["tracks"] if t[0] == "X" and t[4] == "M7"]
+    if not grids:
+        faults.append("no M7 tracks in the DEF")
+        return
+    _, start, count, step, _ = grids[0]
+    reserved = {start + step * index for index in range(2, count, 3)}
+    obstructions = [b for b in layout["blockages"] if b[0] == "M7"]
+    covered = set()
+    for _, bx0, by0, bx1, by1 in obstructions:
+        centre = (bx0 + bx1) // 2
+        if centre not in reserved:
+            faults.append(f"M7 obstruction at x {centre / dbu:.3f} is not on a reserved track")
+        elif by0 > y0 or by1 < y1:
+            faults.append(f"M7 obstruction at x {centre / dbu:.3f} does not span the die")
+        else:
+            covered.add(centre)
+    missing = sorted(reserved - covered)
+    if missing:
+        faults.append(f"{len(missing)} reserved M7 tracks have no obstruction, the first at x {missing[0] / dbu:.3f}")
+    clearance = round(0.032 * dbu)
+    clashes = 0
+    for net, layer, width, wx0, wy0, wx1, wy1 in layout["supply_wires"]:
+        if layer != "M7" or wx0 != wx1:
+            continue
+        for _, bx0, _, bx1, _ in obstructions:
+            if wx0 - width // 2 < bx1 + clearance and bx0 - clearance < wx0 + width // 2:
+                clashes += 1
+                break
+    if clashes:
+        faults.append(f"{clashes} M7 supply straps come within 0.032 um of a reserved track")
+    log(f"tracks: {len(covered)} of {len(reserved)} reserved M7 tracks obstructed (of {count}), "
+        f"{sum(1 for w in layout['supply_wires'] if w[1] == 'M7')} M7 supply straps")
+
+
+def check_scan(layout, arguments, faults):
+    log(f"scan: {layout['scan_chains']} chains in the DEF")
+    if arguments.scan_chains is not None and layout["scan_chains"] != arguments.scan_chains:
+        faults.append(f"{layout['scan_chains']} scan chains, expected {arguments.scan_chains}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True, help="flow/config.mk")
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                           "platforms", "asap7"))
+    parser.add_argument("--util-min", type=float, default=0.30)
+    parser.add_argument("--util-max", type=float, default=0.65)
+    parser.add_argument("--scan-chains", type=int)
+    parser.add_argument("--mutate", choices=sorted(MUTATIONS), help="break one rule on purpose; the check must fail")
+    arguments = parser.parse_args()
+
+    # Read the settings, libraries and layout
+    settings = read_config(arguments.config)
+    lefs = [os.path.join(arguments.platform, "lef", f"asap7sc7p5t_28_{flavor}_1x_220121a.lef") for flavor in ("L", "R", "SL")]
+    lefs += [os.path.join(arguments.platform, "lef", f"{master}.lef") for master in MACRO_MASTERS]
+    for path in lefs + [arguments.def_file]:
+        if not os.path.isfile(path):
+            log(f"ERROR: missing {path}")
+            sys.exit(2)
+    sizes = read_lef_sizes(lefs)
+    log(f"reading {arguments.def_file}")
+    layout = read_def(arguments.def_file)
+    if arguments.mutate:
+        mutate(layout, settings, sizes, arguments.mutate)
+
+    # Run every rule
+    faults = []
+    check_utilization(layout, settings, sizes, arguments, faults)
+    check_keep_outs(layout, settings, sizes, faults)
+    check_pins(layout, faults)
+    check_orientation(layout, settings, sizes, faults)
+    check_layers(layout, settings, faults)
+    check_tracks(layout, faults)
+    check_scan(layout, arguments, faults)
+
+    for fault in faults:
+        log(f"FAIL: {fault}")
+    if faults:
+        log(f"{len(faults)} faults")
+        sys.exit(1)
+    log("floorplan rules hold")
+
+
+if __name__ == "__main__":
+    main()
