@@ -1,0 +1,50 @@
+# Tool commands for the flow
+# Everything that names the synthesis, layout and equivalence tools lives here, so the rest
+# of the build can move to other tools by changing this file.
+
+SYNTH_EXE     ?= gatesyn
+PNR_EXE       ?= /usr/local/bin/laypnr
+EQUIV_EXE     ?= eqcheck
+SYNTH_SCRIPT  := tools/synth.tcl
+EQUIV_JOB_GEN := tools/eqcheck_job.py
+
+# Synthesis run, with settings passed in the environment
+SYNTH_RUN = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+
+# Reference netlist for the equivalence check
+SYNTH_REF_RUN = $(SYNTH_EXE) ref --top rake_slice
+
+# Layout tool in batch, pinned to NUM_CORES threads
+PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
+
+# Summary lines of a synthesis log
+SYNTH_SUMMARY = grep -E "FLOW-040|FLOW-046|ERROR"
+
+# Versions, part of every stamp
+TOOL_VERSIONS := $(shell $(SYNTH_EXE) --version 2>/dev/null | head -1) $(shell $(PNR_EXE) -version 2>/dev/null | head -1) $(shell $(EQUIV_EXE) --version 2>/dev/null | head -1)
+
+# Equivalence of the synthesized netlist and the RTL
+# eqcheck refuses paths through symbolic links and inputs in its working folder, so it runs
+# in the real folder of the build, with its inputs one folder below.
+EQUIV_DIR = $(FLOW_BUILD)/eqcheck
+
+$(FLOW_BUILD)/stamps/eqcheck: FORCE $(FLOW_BUILD)/synth/rake_slice.v
+	@$(STAMP) $@ $(FLOW_BUILD)/synth/rake_slice.v $(SOURCES) tools/tools.mk $(EQUIV_JOB_GEN)
+
+$(EQUIV_DIR)/pass: $(FLOW_BUILD)/stamps/eqcheck
+	@echo "flow: equivalence of the netlist and the RTL"
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/inputs
+	$(SYNTH_REF_RUN) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	  --findings $(EQUIV_DIR)/inputs/findings.txt -o $(EQUIV_DIR)/inputs/reference.v $(SOURCES) \
+	  > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	cp $(FLOW_BUILD)/synth/rake_slice.v $(EQUIV_DIR)/inputs/rake_slice.v
+	cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_DIR)/inputs/stages
+	$(PYTHON) $(EQUIV_JOB_GEN) --job $(EQUIV_DIR)/job.yaml --reference inputs/reference.v \
+	  --netlist inputs/rake_slice.v --hints inputs/stages $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	  --clock core_clk --clock smp_clk --constant scan_en=0 --threads $(NUM_CORES)
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -3 run.log; exit $$status
+	@touch $@
+
+equiv: $(EQUIV_DIR)/pass
