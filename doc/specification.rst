@@ -324,9 +324,11 @@ searcher therefore sends packets sorted by block, user and finger. The window ru
 
 The window is the same whether the entry is valid or not: it opens where the entry's
 write-back would be. Before the first round after a reset no write-back has happened, so
-every packet waits for that round and is applied at its start, before the first read. Only
-one packet gets ahead of the first pass's fetch, so user 0 can be configured no earlier than
-for the second round after a reset.
+every packet waits for that round and is applied at its start, before the first read. The
+fetch of a pass waits while the context unit holds a packet in its window, for up to 16
+cycles at pass 0 and 8 cycles at later passes, so a user setup and its first pass's finger
+setups that wait for the first round are all applied before pass 0 reads them. A packet still
+waiting when the fetch goes is late.
 
 A user setup loads the long-code registers for chip 0 of block ``B``, the user's block index
 at ``B``, its node set and valid bit. The user write-back after the user's last pass stores
