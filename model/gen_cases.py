@@ -65,8 +65,11 @@ class Case:
         return beats
 
     def stimulus(self):
+        # a searcher that starts cleanly sends a no-op first, which the receiver's resync takes
+        first = min([cycle for cycle, _, _ in self.packets] + [RELEASE + 1])
+        resync = [(first, 1, fmt.header(fmt.TYPE_NOP))]
         return sm.Stimulus(lanes=self.lanes, release=RELEASE, samples=self.samples(),
-                           packets=sorted(self.packets, key=lambda p: p[0]), events=sorted(self.events))
+                           packets=sorted(resync + self.packets, key=lambda p: p[0]), events=sorted(self.events))
 
     def timebase(self):
         model = sm.SliceModel(self.stimulus())

@@ -438,8 +438,10 @@ class SliceModel:
         """
         resets = list(self.core_resets())
         actions = []
-        free = Span.at(0)
-        discard = False
+        # the power-up reset is a core reset: the port opens after the sweep, and the receiver
+        # then discards beats up to the first tlast
+        free = Span.at(self.stim.release) + SWEEP_END
+        discard = True
         known = None
 
         for cycle, beats in self.group_packets():
