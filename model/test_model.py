@@ -241,7 +241,9 @@ def small_run(lanes):
         samples.append((1 if block < 4 else 8, tuser, data[beat]))
     x, y = user.state(1)
     user_ctx = fmt.UserContext(x=x, y=y, block_index=user.block_index(1), node_set=9, valid=1)
-    packets = [(27000, 0, fmt.header(fmt.TYPE_USER, 3, 0, 0)), (27000, 1, user_ctx.word())]
+    # the receiver's resync after power-up takes the no-op
+    packets = [(26990, 1, fmt.header(fmt.TYPE_NOP))]
+    packets += [(27000, 0, fmt.header(fmt.TYPE_USER, 3, 0, 0)), (27000, 1, user_ctx.word())]
     for finger in range(8):
         path = user.paths[finger]
         est = user.estimate(path)
