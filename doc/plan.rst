@@ -110,4 +110,30 @@ bumps keep the other half.
 Cell count
 ----------
 
-To be filled from the first synthesis.
+The first synthesis of the whole slice at ``LANES = 4`` gave 67,951 cells with 21,515
+registers, about 10,450 um2 of cells beside 16,170 um2 of macros. A lane takes about 11,200
+cells, of which about 1,650 are the registers of tree levels 1 to 6 and 512 the fetch's word
+queue; the bank of a lane pair about 2,200; the shared units about 18,000. At 2 lanes the
+slice would have about 43,000 cells and at 8 about 118,000 (estimates from the per-unit
+counts), so 4 lanes is the value nearest
+the specification's 51,000 instances. The design is 33% above that figure. Nothing was added
+to reach a size, and no function was cut to meet it.
+
+The core was sized at 50% of the estimated area before synthesis: 270 x 193 um. With the
+synthesized cells it starts at 52.3% utilization (cells, taps and macros over the core), and
+was kept at that size.
+
+Approved cell list
+------------------
+
+``scripts/cell_list.py`` builds the list from the installed Liberty at build time. It bars
+
+- every cell below x1 drive (the ``xp`` drives, hold buffers included); x1p5 and up stay,
+- the three-wide AND-OR and OR-AND compounds: a two-level compound with an input group of
+  three or more, decided from each cell's function (AO31, AO32, AO322, AO33, AO331, AO332,
+  AO333, OA31, OA33, OA331, OA332, OA333; the AOI and OAI three-wide cells are all ``xp``
+  drives and already barred), and
+- every SLVT sequential cell (flip-flops, latches and clock gates).
+
+It bars 273 cells and allows 363. Synthesis and every layout step read its list, and the
+routed netlist is checked against it, with SLVT at most 32% of instances.
