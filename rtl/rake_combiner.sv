@@ -37,7 +37,10 @@ module rake_combiner
   localparam int LEVELS = $clog2(LANES);
   localparam int SUM_W = SYM_W + LEVELS;
   localparam int SLOTS = 8;
-  localparam int OPS = 4;
+  // At node set 9 the last SF4 words, the DPCCH word and the block end arrive
+  // while three read-modify-writes hold the port, so five operations can wait.
+  localparam int OPS = 8;
+  localparam int OP_BITS = $clog2(OPS);
   localparam int FIFO_DEPTH = 4;
 
   typedef enum logic [1:0] {
@@ -496,9 +499,9 @@ module rake_combiner
   logic signed [SUM_W-1:0] op_even_q [OPS];
   logic signed [SUM_W-1:0] op_odd_i [OPS];
   logic signed [SUM_W-1:0] op_odd_q [OPS];
-  logic [2:0]              op_write_ptr;
-  logic [2:0]              op_issue_ptr;
-  logic [2:0]              op_retire_ptr;
+  logic [OP_BITS:0]        op_write_ptr;
+  logic [OP_BITS:0]        op_issue_ptr;
+  logic [OP_BITS:0]        op_retire_ptr;
 
   logic                    item_odd;
 
@@ -506,19 +509,19 @@ module rake_combiner
 
   always_ff @(posedge clk) begin
     if (push_op) begin
-      op_done[op_write_ptr[1:0]] <= sum_item.done;
-      op_rmw[op_write_ptr[1:0]] <= ~sum_item.first;
-      op_addr[op_write_ptr[1:0]] <= {sum_item.half, item_word};
+      op_done[op_write_ptr[OP_BITS-1:0]] <= sum_item.done;
+      op_rmw[op_write_ptr[OP_BITS-1:0]] <= ~sum_item.first;
+      op_addr[op_write_ptr[OP_BITS-1:0]] <= {sum_item.half, item_word};
       if (sum_item.solo || !item_odd) begin
-        op_even_i[op_write_ptr[1:0]] <= sum_i;
-        op_even_q[op_write_ptr[1:0]] <= sum_q;
-        op_odd_i[op_write_ptr[1:0]] <= sum_item.solo ? '0 : partner_i;
-        op_odd_q[op_write_ptr[1:0]] <= sum_item.solo ? '0 : partner_q;
+        op_even_i[op_write_ptr[OP_BITS-1:0]] <= sum_i;
+        op_even_q[op_write_ptr[OP_BITS-1:0]] <= sum_q;
+        op_odd_i[op_write_ptr[OP_BITS-1:0]] <= sum_item.solo ? '0 : partner_i;
+        op_odd_q[op_write_ptr[OP_BITS-1:0]] <= sum_item.solo ? '0 : partner_q;
       end else begin
-        op_even_i[op_write_ptr[1:0]] <= partner_i;
-        op_even_q[op_write_ptr[1:0]] <= partner_q;
-        op_odd_i[op_write_ptr[1:0]] <= sum_i;
-        op_odd_q[op_write_ptr[1:0]] <= sum_q;
+        op_even_i[op_write_ptr[OP_BITS-1:0]] <= partner_i;
+        op_even_q[op_write_ptr[OP_BITS-1:0]] <= partner_q;
+        op_odd_i[op_write_ptr[OP_BITS-1:0]] <= sum_i;
+        op_odd_q[op_write_ptr[OP_BITS-1:0]] <= sum_q;
       end
     end
   end
@@ -528,11 +531,11 @@ module rake_combiner
   // A token follows each issue for three cycles. Read data lands in
   // read_word in the third, where the write-back or the stream takes it.
   token_kind_t token_kind [1:3];
-  logic [1:0]  token_index [1:3];
+  logic [OP_BITS-1:0] token_index [1:3];
   logic        token_last [1:3];
 
   logic        head_avail;
-  logic [1:0]  head;
+  logic [OP_BITS-1:0] head;
   logic        retire_write;
   logic        issue_op;
   logic        issue_stream;
@@ -540,7 +543,7 @@ module rake_combiner
   logic        stream_last_word;
 
   assign head_avail = (op_issue_ptr != op_write_ptr);
-  assign head = op_issue_ptr[1:0];
+  assign head = op_issue_ptr[OP_BITS-1:0];
   assign retire_write = (token_kind[3] == TOKEN_WRITE);
   assign retire_done = (token_kind[3] == TOKEN_DONE);
   assign retire_half = op_addr[token_index[3]][7];
@@ -581,13 +584,13 @@ module rake_combiner
       op_retire_ptr <= '0;
     end else begin
       if (push_op) begin
-        op_write_ptr <= op_write_ptr + 3'd1;
+        op_write_ptr <= op_write_ptr + 1'b1;
       end
       if (issue_op) begin
-        op_issue_ptr <= op_issue_ptr + 3'd1;
+        op_issue_ptr <= op_issue_ptr + 1'b1;
       end
       if (retire_write || retire_done) begin
-        op_retire_ptr <= op_retire_ptr + 3'd1;
+        op_retire_ptr <= op_retire_ptr + 1'b1;
       end
     end
   end
@@ -820,7 +823,8 @@ module rake_combiner
         else $error("entry matches two parked halves");
       assert (!sum_item.valid || !pair_found || partner_odd != sum_item.entry[0])
         else $error("entry %0d meets a parked half of the same parity", sum_item.entry);
-      assert (!(push_op && !retire_write && !retire_done && (op_write_ptr - op_retire_ptr) == 3'(OPS)))
+      assert (!(push_op && !retire_write && !retire_done
+                && (op_write_ptr - op_retire_ptr) == (OP_BITS + 1)'(OPS)))
         else $error("word operation queue overflow");
       assert (!(fifo_push && fifo_count == 3'(FIFO_DEPTH)))
         else $error("stream queue overflow");
@@ -850,8 +854,9 @@ module rake_combiner
           else $error("stream read of half %0d behind a pending write", stream_half);
       end
       for (int o = 0; o < OPS; o++) begin
-        if (3'(o) < op_write_ptr - op_retire_ptr) begin
-          assert (op_done[2'(op_retire_ptr + 3'(o))] || op_addr[2'(op_retire_ptr + 3'(o))][7] != stream_half)
+        if ((OP_BITS + 1)'(o) < op_write_ptr - op_retire_ptr) begin
+          assert (op_done[OP_BITS'(op_retire_ptr + (OP_BITS + 1)'(o))]
+                  || op_addr[OP_BITS'(op_retire_ptr + (OP_BITS + 1)'(o))][7] != stream_half)
             else $error("stream read of half %0d with a queued operation", stream_half);
         end
       end

@@ -193,9 +193,12 @@ module rake_context_unit
   assign same_round = round_valid & (held_block == round_block);
   assign next_round = round_valid
                     & (held_block == ((round_block == 8'(FRAME_BLOCKS - 1)) ? 8'd0 : round_block + 8'd1));
-  assign packet_late = round_running & same_round & entry_read;
-  assign packet_in_window = (round_running & same_round & ~entry_read)
-                          | (next_round & (~round_running | entry_written_back));
+  // Judge nothing in a round start cycle, because the counters and the round's block
+  // still describe the round before it.
+  assign packet_late = ~round_start & round_running & same_round & entry_read;
+  assign packet_in_window = ~round_start
+                          & ((round_running & same_round & ~entry_read)
+                             | (next_round & (~round_running | entry_written_back)));
 
   // arbitrate the memory ports
   logic                  fetch_staged;

@@ -9,6 +9,7 @@ PASS_CYCLES = 260
 TREE_START = 14        # pass start to chip 0 entering the tree
 START_LEAD = 5         # out_start at T + 5, with the previous pass's last output
 READY_LATENCY = 12     # last lane output to block ready, approximate
+SF4_DELAY = 3          # code select holds the SF4 stream back against the others
 SYMBOLS = {0: 1, 1: 65, 2: 33, 3: 17, 4: 9, 5: 5, 6: 3, 7: 2, 8: 65, 9: 193}
 
 
@@ -44,9 +45,10 @@ def node_entries(nodeset):
     else:
         level, codes = 2, [1, 3, 2]
     count = 256 >> level
+    delay = SF4_DELAY if level == 2 else 0
     for rank, code in enumerate(codes):
         for group in range(count):
-            entries.append((exit_offset(level, code, group), 1 + rank * count + group))
+            entries.append((exit_offset(level, code, group) + delay, 1 + rank * count + group))
     return sorted(entries)
 
 

@@ -340,11 +340,30 @@ module rake_context_unit_tb
     @(negedge clk);
     expected_finger[0][200] = finger_word(data_b);
 
-    // in round 2: a query in its window, then a setup far ahead stays held
+    // in round 2: a query in its window
     wait (round_start);
     wait_pass(3);
     send(PKT_QUERY, 250 / P, (250 % P) * LANES + 1, 0, '0);
     expect_answer(250 / P, (250 % P) * LANES + 1, 0, expected_finger[1][250]);
+
+    // A setup naming the block of a round that has ended waits for the next round for
+    // that block, as after a sample reset, and is applied at its start, not late.
+    wait (round_number == 3);
+    send(PKT_USER, 1, 0, 0, data_e);
+    expected_user[1] = data_e[62:0];
+    repeat (10) @(negedge clk);
+    if (cmd_ready) begin
+      $error("user setup for the next round of its block was not held");
+      errors++;
+    end
+
+    // in round 3: a setup far ahead stays held
+    wait (round_start);
+    wait_pass(3);
+    if (late_valid) begin
+      $error("held user setup reported late at the start of its round");
+      errors++;
+    end
     send(PKT_FINGER, 0, 0, 3, data_a);
   end
 
@@ -377,13 +396,15 @@ module rake_context_unit_tb
     run_round(8'd149);
     repeat (50) @(negedge clk);
     run_round(8'd0);
+    repeat (200) @(negedge clk);
+    run_round(8'd0);
     repeat (50) @(negedge clk);
     if (cmd_ready || late_valid || ans_valid) begin
       $error("setup for a later block was not held");
       errors++;
     end
-    if (fetches_checked != 3 * 256) begin
-      $error("%0d fetches checked, expected %0d", fetches_checked, 3 * 256);
+    if (fetches_checked != 4 * 256) begin
+      $error("%0d fetches checked, expected %0d", fetches_checked, 4 * 256);
       errors++;
     end
     if (errors == 0) begin
