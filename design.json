@@ -58,10 +58,6 @@
  "bench": {
   "top": "rake_slice_tb",
   "files": [
-   "sim/models/fakeram7_256x256.sv",
-   "sim/models/fakeram_256x64.sv",
-   "sim/models/fakeregfile_128x64.sv",
-   "sim/models/fakeram7_128x64.sv",
    "tb/rake_stream_checker.sv",
    "tb/rake_slice_tb.sv"
   ],
@@ -69,7 +65,8 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 13,
+  "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
    "+test=reset_core",
@@ -77,7 +74,8 @@
    "+test=packet_phases",
    "+test=bad_packets",
    "+test=sym_stall",
-   "+test=delay_window"
+   "+test=delay_window",
+   "+test=smoke"
   ]
  },
  "spec": "doc/specification.rst",
