@@ -4,3 +4,17 @@
 
 include tools/tools.mk
 include flow/flow.mk
+
+# Continuous integration: model, bench and mutants, the flow through global placement with its
+# checks, equivalence of the placed netlist, and the early sign-off of the placed layout
+.PHONY: ci model_check
+
+model_check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/schedule.py
+
+ci: model_check
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) signoff_early

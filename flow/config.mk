@@ -14,12 +14,21 @@ FLOW_BUILD            ?= $(PROJECT_DIR)/build/flow
 export CORNER       = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 MACRO_MASTERS       = fakeram7_256x256 fakeram_256x64 fakeregfile_128x64 fakeram7_128x64
-export ADDITIONAL_LEFS = $(foreach m,$(MACRO_MASTERS),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
+# The register file's view is a build copy whose M4 obstruction covers the pin strip
+# (flow/flow.mk tells why).
+export ADDITIONAL_LEFS = $(foreach m,$(filter-out fakeregfile_128x64,$(MACRO_MASTERS)),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef) \
+                         $(FLOW_BUILD)/macros/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(foreach m,$(MACRO_MASTERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
 
 # Synthesis
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/rake_slice.v
 export SDC_FILE            = $(FLOW_DIR)constraints/rake_slice_func.sdc
+
+# Corners
+# Setup closes at SS and hold at SS and FF. The macros have one view, read at both.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # Area from the first synthesis: macros 16,170 um2 (4 x 2,793 + 5 x 702 + 4 x 281 + 361)
@@ -32,7 +41,7 @@ export DIE_AREA  = 0 0 273.888 196.830
 export FOOTPRINT_TCL  = $(FLOW_DIR)floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)pins.tcl
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)hooks/dont_use.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)hooks/check_constraints.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)hooks/post_floorplan.tcl
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 
@@ -55,8 +64,16 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)hooks/check_placed.tcl
 
+# Scan chains
+# The flops are swapped after the floorplan and stitched after a first placement.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)hooks/scan_stitch.tcl
+export SCAN_CHAINS                   = $(FLOW_BUILD)/scan/chains.tsv
+
 # Runs
 export NUM_CORES = 8
+
+# Clock tree, routing and finishing
+include $(FLOW_DIR)closing.mk
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)hooks/layer_rc.tcl

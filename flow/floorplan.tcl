@@ -49,6 +49,17 @@ proc put_macro {inst x y orientation} {
   if {$y + $height > $core_y1} {
     set y [expr {$y - 0.048}]
   }
+
+  # Keep a vertical track inside the pin column
+  # The M4 pins are 0.024 um wide at the pin edge, and the router reaches them cleanly only
+  # where an M3 track (0.009 + n x 0.036 um) crosses them. On every second site none
+  # does, and the pins are then reached through one M5 track along the edge, which shorts.
+  set edge [expr {$orientation eq "MY" ? $x + $width - 0.024 : $x}]
+  set edge_nm [expr {round($edge * 1000)}]
+  set track_nm [expr {9 + 36 * int(ceil(($edge_nm - 9) / 36.0))}]
+  if {$track_nm > $edge_nm + 24} {
+    set x [expr {$x - $site >= $core_x0 - 1e-6 ? $x - $site : $x + $site}]
+  }
   $inst setOrient $orientation
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM

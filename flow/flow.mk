@@ -11,6 +11,7 @@ PYTHON      ?= python3
 
 FUNC_SDC  := flow/constraints/rake_slice_func.sdc
 SHIFT_SDC := flow/constraints/rake_slice_scan_shift.sdc
+FLOW_SDC  := $(FLOW_BUILD)/constraints/rake_slice_flow.sdc
 
 # Libraries at SS, cells first, then macros
 MACROS     := fakeram7_256x256 fakeram_256x64 fakeregfile_128x64 fakeram7_128x64
@@ -32,7 +33,8 @@ STAMP        = $(PYTHON) scripts/stamp.py
 
 FORCE:
 .PHONY: FORCE cells synth check_constraints floorplan place picture check_floorplan_mutations check_flow_faults equiv \
-        signoff_early cts route gds signoff
+        signoff_early cts grt route gds final eco signoff signoff_quick check_layout \
+        check_layout_mutations
 
 # Approved cells
 $(FLOW_BUILD)/stamps/cells: FORCE
@@ -84,11 +86,30 @@ $(FLOW_BUILD)/checks/constraints.ok: $(FLOW_BUILD)/stamps/constraints
 
 check_constraints: $(FLOW_BUILD)/checks/constraints.ok
 
-# Floorplan: floorplan, pins, macros, taps and power grid
-$(FLOW_BUILD)/stamps/floorplan: FORCE $(FLOW_BUILD)/checks/constraints.ok
-	@$(STAMP) $@ $(FLOW_BUILD)/synth/rake_slice.v $(FUNC_SDC) $(FLOW_BUILD)/cells/dont_use.txt \
+# Layout constraints: the functional mode with the layout's additions
+$(FLOW_SDC): FORCE
+	@mkdir -p $(dir $@)
+	@cat $(FUNC_SDC) flow/constraints/rake_slice_flow.sdc > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# Register file view for the layout
+# The platform's fakeregfile leaves the first 0.1 um of M4 open beside its pins, unlike the
+# other memories, and the router then reaches the pins through that strip and through one
+# M5 track along the edge, which left 1,400 violations. The copy obstructs all of M4 as
+# the other memories' views do. Pins and size are unchanged.
+REGFILE_LEF := $(FLOW_BUILD)/macros/fakeregfile_128x64.lef
+
+$(REGFILE_LEF): $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef flow/flow.mk
+	@mkdir -p $(dir $@)
+	sed '/^  OBS/,/^  END/ s/^    RECT 0.1 0 8.260 33.600 ;/    RECT 0 0 8.360 33.600 ;/' $< > $@
+	@grep -q "RECT 0 0 8.360 33.600 ;" $@ && ! grep -q "RECT 0.1 0 8.260" $@ || { echo "flow: the regfile view was not changed"; exit 1; }
+
+# Floorplan: floorplan, pins, macros, taps, power grid and scan flops
+$(FLOW_BUILD)/stamps/floorplan: FORCE $(FLOW_BUILD)/checks/constraints.ok $(FLOW_SDC) $(REGFILE_LEF)
+	@$(STAMP) $@ $(FLOW_BUILD)/synth/rake_slice.v $(FLOW_SDC) $(FLOW_BUILD)/cells/dont_use.txt $(REGFILE_LEF) \
 	  flow/flow.mk flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
 	  flow/hooks/dont_use.tcl flow/hooks/check_constraints.tcl flow/hooks/check_macros.tcl flow/hooks/check_supplies.tcl \
+	  flow/hooks/post_floorplan.tcl flow/hooks/scan_swap.tcl \
 	  --text "$(TOOL_VERSIONS) $(NUM_CORES)"
 
 $(ORFS_RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/stamps/floorplan
@@ -96,7 +117,7 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/stamps/floorplan
 	rm -rf $(FLOW_BUILD)/orfs
 	mkdir -p $(ORFS_RESULTS)
 	cp $(FLOW_BUILD)/synth/rake_slice.v $(ORFS_RESULTS)/1_2_yosys.v
-	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS_MAKE) do-1_synth do-floorplan
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
@@ -105,7 +126,8 @@ floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 PLACED_DEF := $(FLOW_BUILD)/place/rake_slice_placed.def
 
 $(FLOW_BUILD)/stamps/place: FORCE $(ORFS_RESULTS)/2_floorplan.odb
-	@$(STAMP) $@ $(FLOW_BUILD)/stamps/floorplan flow/hooks/check_placed.tcl flow/write_def.tcl flow/report_timing.tcl
+	@$(STAMP) $@ $(FLOW_BUILD)/stamps/floorplan flow/hooks/scan_stitch.tcl flow/hooks/check_placed.tcl \
+	  flow/write_def.tcl flow/report_timing.tcl
 
 $(PLACED_DEF): $(FLOW_BUILD)/stamps/place
 	@echo "flow: global placement"
@@ -163,6 +185,165 @@ SIGNOFF_CONFIG ?= signoff/rake_slice.toml
 signoff_early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-# Stages not built yet
-cts route gds signoff:
-	@echo "flow: the $@ stage is not implemented yet"; exit 1
+# Libraries of both corners, for reports outside the flow
+FAST_CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA INVBUF SIMPLE,$(lastword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib.gz)))) $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+CORNER_LIBS_slow = $(CELL_LIBS) $(MACRO_LIBS)
+CORNER_LIBS_fast = $(FAST_CELL_LIBS) $(MACRO_LIBS)
+
+# Report a layout's clock tree at both corners
+# $(1) database, $(2) 1 if routed, $(3) report folder
+define clock_report
+	@mkdir -p $(3)
+	$(foreach corner,slow fast,CLOCK_CORNER=$(corner) CLOCK_LIBS="$(CORNER_LIBS_$(corner))" LAYOUT_DB=$(1) \
+	  LAYOUT_ROUTED=$(2) LAYOUT_SDC=$(FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR_RUN) scripts/clock_report.tcl > $(3)/clock_$(corner).rpt 2>&1 \
+	  || { tail -20 $(3)/clock_$(corner).rpt; exit 1; }; \
+	grep "^clock_report:" $(3)/clock_$(corner).rpt | grep -v "clock_report:     ";)
+endef
+
+# Report a layout's timing at both corners
+# $(1) database, $(2) 1 if routed, $(3) report folder
+define timing_report
+	@mkdir -p $(3)
+	$(foreach corner,slow fast,TIMING_CORNER=$(corner) TIMING_LIBS="$(CORNER_LIBS_$(corner))" LAYOUT_DB=$(1) \
+	  LAYOUT_ROUTED=$(2) LAYOUT_SDC=$(FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR_RUN) flow/report_corner.tcl > $(3)/timing_$(corner).rpt 2>&1 \
+	  || { tail -20 $(3)/timing_$(corner).rpt; exit 1; }; \
+	grep -E "^(timing:|worst slack|tns)" $(3)/timing_$(corner).rpt | tr '\n' ' '; echo;)
+endef
+
+# Clock tree: repair of the placement, detailed placement, tree and timing repair
+CTS_DB := $(ORFS_RESULTS)/4_cts.odb
+
+$(FLOW_BUILD)/stamps/cts: FORCE $(PLACED_DEF)
+	@$(STAMP) $@ $(FLOW_BUILD)/stamps/place flow/closing.mk flow/hooks/cts_setup.tcl flow/hooks/cts_repair.tcl \
+	  scripts/clock_report.tcl flow/report_corner.tcl
+
+$(CTS_DB): $(FLOW_BUILD)/stamps/cts
+	@echo "flow: placement repair and clock tree"
+	$(ORFS_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+
+$(FLOW_BUILD)/cts/reports.done: $(CTS_DB) scripts/clock_report.tcl flow/report_corner.tcl
+	$(call clock_report,$(CTS_DB),0,$(FLOW_BUILD)/cts)
+	$(call timing_report,$(CTS_DB),0,$(FLOW_BUILD)/cts)
+	@touch $@
+
+cts: $(FLOW_BUILD)/cts/reports.done
+
+# Global routing, with repair on its wires
+GRT_DB := $(ORFS_RESULTS)/5_1_grt.odb
+
+$(FLOW_BUILD)/stamps/grt: FORCE $(CTS_DB)
+	@$(STAMP) $@ $(FLOW_BUILD)/stamps/cts
+
+$(GRT_DB): $(FLOW_BUILD)/stamps/grt
+	@echo "flow: global routing"
+	$(ORFS_MAKE) do-5_1_grt
+	@grep -E "GRT-0096|GRT-0018|Total|overflow" $(FLOW_BUILD)/orfs/logs/asap7/rake_slice/base/5_1_grt.log | tail -15
+
+grt: $(GRT_DB)
+
+# Detailed routing and filler cells
+ROUTE_DB := $(ORFS_RESULTS)/5_route.odb
+
+$(FLOW_BUILD)/stamps/route: FORCE $(GRT_DB)
+	@$(STAMP) $@ $(FLOW_BUILD)/stamps/grt
+
+$(ROUTE_DB): $(FLOW_BUILD)/stamps/route
+	@echo "flow: detailed routing"
+	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@grep -E "DRT-0199|Number of violations|Total wire length" $(FLOW_BUILD)/orfs/logs/asap7/rake_slice/base/5_2_route.log | tail -4
+
+route: $(ROUTE_DB)
+
+# Final database, DEF and GDS
+FINAL_DIR := $(FLOW_BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/rake_slice.def
+FINAL_GDS := $(FINAL_DIR)/rake_slice.gds
+
+$(FLOW_BUILD)/stamps/gds: FORCE $(ROUTE_DB)
+	@$(STAMP) $@ $(FLOW_BUILD)/stamps/route
+
+$(FINAL_GDS): $(FLOW_BUILD)/stamps/gds
+	@echo "flow: final database and GDS"
+	$(ORFS_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@mkdir -p $(FINAL_DIR)
+	LAYOUT_DB=$(ORFS_RESULTS)/6_final.odb LAYOUT_DEF=$(FINAL_DEF) $(PNR_RUN) flow/write_def.tcl
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+gds: $(FINAL_GDS)
+
+# Picture of the routed layout
+runs/rake_slice_routed.png: $(FINAL_GDS) flow/save_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) IMAGE=$@ FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init flow/save_image.tcl > $(FINAL_DIR)/image.log 2>&1
+
+# Everything to the GDS, with reports and own checks
+$(FINAL_DIR)/reports.done: $(FINAL_GDS) scripts/clock_report.tcl flow/report_corner.tcl
+	$(call clock_report,$(ORFS_RESULTS)/6_final.odb,1,$(FINAL_DIR))
+	$(call timing_report,$(ORFS_RESULTS)/6_final.odb,1,$(FINAL_DIR))
+	@touch $@
+
+final: $(FINAL_GDS) runs/rake_slice_routed.png $(FINAL_DIR)/reports.done
+	$(MAKE) --no-print-directory check_layout
+
+# Own checks of the routed layout
+check_layout: $(FINAL_GDS)
+	$(PYTHON) scripts/check_cells.py --def $(FINAL_DEF) --cells $(FLOW_BUILD)/cells
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk --chains $(FLOW_BUILD)/scan/chains.tsv \
+	  --util-max 0.80
+
+# Show that every rule of the layout checks can fail
+CELL_MUTATIONS := barred slvt hold
+
+check_layout_mutations: $(FINAL_GDS)
+	@for mutation in $(CELL_MUTATIONS); do \
+	  if $(PYTHON) scripts/check_cells.py --def $(FINAL_DEF) --cells $(FLOW_BUILD)/cells --mutate $$mutation \
+	      > $(FINAL_DIR)/mutation_$$mutation.log 2>&1; then \
+	    echo "flow: mutation $$mutation was not caught"; exit 1; \
+	  else \
+	    echo "flow: mutation $$mutation caught: $$(grep -m1 FAIL $(FINAL_DIR)/mutation_$$mutation.log)"; \
+	  fi; \
+	done
+	@if $(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk --util-max 0.80 \
+	    --chains $(FLOW_BUILD)/scan/chains.tsv --mutate chain > $(FINAL_DIR)/mutation_chain.log 2>&1; then \
+	  echo "flow: mutation chain was not caught"; exit 1; \
+	else \
+	  echo "flow: mutation chain caught: $$(grep -m1 FAIL $(FINAL_DIR)/mutation_chain.log)"; \
+	fi
+
+# Last repairs on the routed database
+# One round in the functional mode (setup, and hold that misses), then one in the shift
+# mode (hold alone), where both clocks come from the tester in phase and the crossings
+# between them are timed. The finishing steps then run on the result.
+ECO_DIR := $(FLOW_BUILD)/eco
+ECO_RUN  = ECO_LIBS_SLOW="$(CORNER_LIBS_slow)" ECO_LIBS_FAST="$(CORNER_LIBS_fast)" \
+           ECO_DONT_USE=$(FLOW_BUILD)/cells/dont_use.txt ECO_REPORTS=$(ECO_DIR) SETUP_SLACK_MARGIN=0 \
+           FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) flow/eco.tcl
+
+eco: $(ROUTE_DB)
+	@echo "flow: repairs on the routed layout"
+	@mkdir -p $(ECO_DIR)
+	cp $(ROUTE_DB) $(ECO_DIR)/5_route_start.odb
+	ECO_DB=$(ECO_DIR)/5_route_start.odb ECO_SDC=$(ORFS_RESULTS)/5_route.sdc ECO_SETUP=1 HOLD_SLACK_MARGIN=0 \
+	  ECO_OUT=$(ECO_DIR)/5_route_func.odb $(ECO_RUN) > $(ECO_DIR)/eco_func.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/eco_func.log; exit 1; }
+	@grep -E "^(eco:|worst slack)|RSZ-0032|DRT-0199" $(ECO_DIR)/eco_func.log | tail -8
+	ECO_DB=$(ECO_DIR)/5_route_func.odb ECO_SDC=$(SHIFT_SDC) ECO_SETUP=0 HOLD_SLACK_MARGIN=5 \
+	  ECO_OUT=$(ECO_DIR)/5_route_shift.odb $(ECO_RUN) > $(ECO_DIR)/eco_shift.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/eco_shift.log; exit 1; }
+	@grep -E "^(eco:|worst slack)|RSZ-0032|DRT-0199" $(ECO_DIR)/eco_shift.log | tail -8
+	cp $(ECO_DIR)/5_route_shift.odb $(ROUTE_DB)
+	$(ORFS_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	LAYOUT_DB=$(ORFS_RESULTS)/6_final.odb LAYOUT_DEF=$(FINAL_DEF) $(PNR_RUN) flow/write_def.tcl
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_GDS)
+	rm -f $(FINAL_DIR)/reports.done runs/rake_slice_routed.png
+	$(MAKE) --no-print-directory -o $(FINAL_GDS) $(FINAL_DIR)/reports.done runs/rake_slice_routed.png
+	$(MAKE) --no-print-directory -o $(FINAL_GDS) check_layout
+
+# Sign-off of the final layout
+signoff_quick: $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff_quick
+
+signoff: $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG)

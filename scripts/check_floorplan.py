@@ -17,6 +17,11 @@ import sys
 #   tracks       an M7 obstruction over the full die height on tracks 3, 6, 9 and so on from the
 #                die's west edge, none elsewhere, and no M7 supply wire within 0.032 um of one
 #   scan         --scan-chains N requires N chains in the DEF's SCANCHAINS
+#   chains       with --chains LIST (the stitcher's chains.tsv): each chain is traced in the DEF's
+#                nets from scan_in[i] to scan_out[i] through buffers and inverters, every scan flop
+#                lies on one chain, lengths are within 2% of each other, no reset synchronizer is
+#                on a chain, no chain ends on a synchronizer's first stage, and a lockup latch
+#                stands wherever a chain passes from one clock to the other
 
 MUTATIONS = {
     "orientation": "turn column A's copy 0 to R0",
@@ -26,6 +31,7 @@ MUTATIONS = {
     "track": "drop the obstruction over the 300th reserved M7 track",
     "layer": "raise MAX_ROUTING_LAYER to M8",
     "utilization": "double the size of every macro in the area count",
+    "chain": "cut the link into the 100th flop of chain 3",
 }
 
 
@@ -163,6 +169,9 @@ def mutate(layout, settings, sizes, name):
         layout["blockages"].remove(reserved[min(299, len(reserved) - 1)])
     elif name == "layer":
         settings["MAX_ROUTING_LAYER"] = "M8"
+    elif name == "chain":
+        flop = next(row for row in layout["chain_list"] if row["chain"] == 3 and row["position"] == 100)
+        layout["cut_pins"] = {(flop["instance"], "SI")}
     elif name == "utilization":
         for master in MACRO_MASTERS:
             width, height = sizes[master]
@@ -364,6 +373,110 @@ def check_scan(layout, arguments, faults):
         faults.append(f"{layout['scan_chains']} scan chains, expected {arguments.scan_chains}")
 
 
+def read_chain_list(path):
+    rows = []
+    with open(path) as handle:
+        header = handle.readline().split()
+        for line in handle:
+            fields = dict(zip(header, line.rstrip("\n").split("\t")))
+            fields["chain"] = int(fields["chain"])
+            fields["position"] = int(fields["position"])
+            fields["instance"] = fields["instance"].replace("\\", "")
+            rows.append(fields)
+    return rows
+
+
+def read_nets(text):
+    """Pin lists of the DEF's nets: {net: [(instance, pin)]}, ports as ('PIN', name)."""
+    match = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.S | re.M)
+    nets = {}
+    for statement in match.group(1).split(";"):
+        head = re.match(r"\s*-\s+(\S+)(.*?)(?:\+|$)", statement, re.S)
+        if head:
+            pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head.group(2))
+            nets[head.group(1).replace("\\", "")] = [(a.replace("\\", ""), b.replace("\\", "")) for a, b in pins]
+    return nets
+
+
+def check_chains(layout, text, arguments, faults):
+    rows = layout["chain_list"]
+    nets = read_nets(text)
+    cut = layout.get("cut_pins", set())
+    masters = {c["name"]: c["master"] for c in layout["components"]}
+    net_of = {}
+    for net, pins in nets.items():
+        for pin in pins:
+            if pin not in cut:
+                net_of[pin] = net
+
+    # Follow a net through buffers and inverters to a given pin
+    def reaches(net, target):
+        seen = set()
+        todo = [net]
+        while todo:
+            current = todo.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for pin in nets.get(current, []):
+                if pin in cut:
+                    continue
+                if pin == target:
+                    return True
+                master = masters.get(pin[0], "")
+                if pin[1] == "A" and re.match(r"^(BUF|INV|HB)", master):
+                    output = net_of.get((pin[0], "Y"))
+                    if output:
+                        todo.append(output)
+        return False
+
+    chains = {}
+    for row in rows:
+        chains.setdefault(row["chain"], []).append(row)
+    broken = 0
+    for chain, elements in sorted(chains.items()):
+        elements.sort(key=lambda row: row["position"])
+        source = net_of.get(("PIN", f"scan_in[{chain}]"))
+        for index, element in enumerate(elements):
+            name = element["instance"]
+            into = ("D" if element["kind"] == "lockup" else "SI")
+            if source is None or not reaches(source, (name, into)):
+                faults.append(f"chain {chain} does not reach {name}/{into} at position {element['position']}")
+                broken += 1
+                break
+            if index and element["kind"] == "flop" and elements[index - 1]["kind"] == "flop" \
+                    and elements[index - 1]["clock"] != element["clock"]:
+                faults.append(f"chain {chain} passes from {elements[index - 1]['clock']} to {element['clock']} "
+                              f"at {name} without a lockup latch")
+            source = net_of.get((name, "Q" if element["kind"] == "lockup" else "QN"))
+        else:
+            if source is None or not reaches(source, ("PIN", f"scan_out[{chain}]")):
+                faults.append(f"chain {chain} does not reach scan_out[{chain}]")
+                broken += 1
+
+    # Check lengths, membership and the chains' ends
+    lengths = {chain: sum(1 for e in elements if e["kind"] == "flop") for chain, elements in chains.items()}
+    if arguments.chain_count is not None and len(chains) != arguments.chain_count:
+        faults.append(f"{len(chains)} chains, expected {arguments.chain_count}")
+    if lengths and max(lengths.values()) > 1.02 * min(lengths.values()):
+        faults.append(f"chain lengths {min(lengths.values())} to {max(lengths.values())} differ by over 2%")
+    on_chains = [e["instance"] for e in rows if e["kind"] == "flop"]
+    scan_flops = {c["name"] for c in layout["components"] if c["master"].startswith("SDFH")}
+    if set(on_chains) != scan_flops or len(on_chains) != len(set(on_chains)):
+        faults.append(f"{len(scan_flops - set(on_chains))} scan flops on no chain, "
+                      f"{len(on_chains) - len(set(on_chains))} on two")
+    for name in on_chains:
+        if re.search(r"stage[12]_n", name):
+            faults.append(f"reset synchronizer {name} is on a chain")
+    for chain, elements in chains.items():
+        last = [e for e in elements if e["kind"] == "flop"][-1]["instance"]
+        if re.search(r"\.stage1\$", last):
+            faults.append(f"chain {chain} ends on the synchronizer stage {last}")
+    lockups = sum(1 for e in rows if e["kind"] == "lockup")
+    log(f"chains: {len(chains)} traced, {broken} broken, {min(lengths.values())} to {max(lengths.values())} flops, "
+        f"{lockups} lockup latches")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -373,6 +486,8 @@ def main():
     parser.add_argument("--util-min", type=float, default=0.30)
     parser.add_argument("--util-max", type=float, default=0.65)
     parser.add_argument("--scan-chains", type=int)
+    parser.add_argument("--chains", help="chain list from the stitcher; traces every chain in the DEF")
+    parser.add_argument("--chain-count", type=int, default=8)
     parser.add_argument("--mutate", choices=sorted(MUTATIONS), help="break one rule on purpose; the check must fail")
     arguments = parser.parse_args()
 
@@ -387,6 +502,8 @@ def main():
     sizes = read_lef_sizes(lefs)
     log(f"reading {arguments.def_file}")
     layout = read_def(arguments.def_file)
+    if arguments.chains:
+        layout["chain_list"] = read_chain_list(arguments.chains)
     if arguments.mutate:
         mutate(layout, settings, sizes, arguments.mutate)
 
@@ -399,6 +516,8 @@ def main():
     check_layers(layout, settings, faults)
     check_tracks(layout, faults)
     check_scan(layout, arguments, faults)
+    if arguments.chains:
+        check_chains(layout, open(arguments.def_file).read(), arguments, faults)
 
     for fault in faults:
         log(f"FAIL: {fault}")

@@ -1,0 +1,91 @@
+# Repairs on the routed layout
+
+# Read both corners and the routed layout
+define_corners slow fast
+foreach lib $::env(ECO_LIBS_SLOW) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_LIBS_FAST) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_DB)
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use [split [string trim [read [open $::env(ECO_DONT_USE)]]] "\n"]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+# Time the extracted wires
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+puts "eco: before the repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# Note every cell's place and every net's pins
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set pins [$net getName] [net_pins $net]
+}
+
+# Repair setup, then hold, with the fillers out of the rows
+# A round in the shift mode repairs hold alone, since its 10 ns period leaves setup free
+# and the functional round before it has closed setup.
+remove_fillers
+global_route -start_incremental
+if {$::env(ECO_SETUP)} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+# Drop the wires of every net whose cells moved or whose pins changed
+# The router keeps wires it is given, so a net that kept its old wire after a cell moved
+# would stay open at that cell.
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set now [list [$inst getLocation] [[$inst getMaster] getName]]
+      if {![dict exists $places [$inst getName]] || [dict get $places [$inst getName]] ne $now} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "eco: $touched nets to route again"
+
+# Route the changed nets
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# Fill the rows and connect the supplies
+filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+global_connect
+check_placement
+
+# Time the new wires
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+puts "eco: after the repair"
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(ECO_OUT)
