@@ -21,7 +21,12 @@ module rake_reset_sync (
     end
   end
 
-  // bypass in test mode
-  assign rst_sync_n = test_mode ? rst_async_n : stage2_n;
+  logic bypass_n;
+
+  // Bypass in test mode with an AND and an OR rather than a mux. stage2_n is low whenever
+  // rst_async_n is, so this equals the mux, and test_mode = 0 cuts the raw reset off by
+  // constant propagation alone, where synthesis would build the mux with a consensus term.
+  assign bypass_n = test_mode & rst_async_n;
+  assign rst_sync_n = stage2_n | bypass_n;
 
 endmodule

@@ -68,12 +68,9 @@ set_false_path -hold -from [get_ports {core_rst_n smp_rst_n}]
 # Reset assertion passes through the synchronizers' clear pins to their outputs without a
 # clock, by design, so that arc is not timed. The clear pins keep their recovery and removal
 # checks, and the release is timed from the second stage's clock.
-set_disable_timing -from RESETN -to QN [get_cells -hierarchical {*stage1_n* *stage2_n*}]
-# The ports reach the block's outputs only through the synchronizers' test bypass, which
-# test_mode=0 shuts. Synthesis merges the bypass mux into other gates, where case analysis
-# cannot see that, and the bound above would then hold against the output budgets.
-set_false_path -from [get_ports {core_rst_n smp_rst_n}] -to [all_outputs]
-
+# The filter keeps the tie cells that the layout names after these flops out of the list.
+set_disable_timing -from RESETN -to QN \
+  [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*" {*stage1_n* *stage2_n*}]
 # Clock domain crossings
 # The sample FIFO's Gray write pointer and the status bits enter core_clk through two-flop
 # synchronizers, and its storage is read only after the pointer has crossed. One core_clk
