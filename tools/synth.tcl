@@ -36,6 +36,11 @@ puts "synth: [llength $sources] source files"
 read_rtl -top rake_slice {*}$includes {*}$sources
 link_design rake_slice
 
+# Keep the reset synchronizers as written
+# Their test bypass must stay an AND and an OR, so that test_mode = 0 visibly cuts the raw
+# reset off from the logic behind them.
+set_dont_touch {u_core_reset u_fifo_reset_core u_fifo_reset_smp}
+
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $sdc_file
 
