@@ -137,12 +137,14 @@ module rake_packet_rx
   end
 
   // Both output slots must be free before a beat raises anything, so packets
-  // leave in arrival order whichever unit takes them.
+  // leave in arrival order whichever unit takes them. The command slot counts as free
+  // only once the context unit holds no packet, since it answers a held query or
+  // reports a late packet later, and a refusal behind it must not overtake that report.
   logic event_valid;
   logic event_status;
   logic slots_free;
 
-  assign slots_free = (~cmd_valid | cmd_ready) & (~event_valid | err_ready);
+  assign slots_free = ~cmd_valid & cmd_ready & (~event_valid | err_ready);
 
   // consume the head beat
   logic       head_valid;
