@@ -65,7 +65,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 13,
+  "seconds": 20,
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
@@ -75,7 +75,11 @@
    "+test=bad_packets",
    "+test=sym_stall",
    "+test=delay_window",
-   "+test=smoke"
+   "+test=smoke",
+   "+test=test_mode",
+   "+test=overrun",
+   "+test=stream_rounds",
+   "+test=report_order"
   ]
  },
  "spec": "doc/specification.rst",

@@ -21,6 +21,8 @@ RELEASE = 20
 FRAME_MARKER = 3
 BLOCK_MARKER = 1
 END_SLACK = 600
+OVERRUN_BLOCKS = 310
+THROTTLE_BEATS = 110
 WATCHDOG_SLACK = 20000
 
 
@@ -38,6 +40,7 @@ class Case:
         self.flags = 0
         self.gaps = []
         self.markers = {}
+        self.block_beats = lane.BLOCK_SAMPLES
         self.beat_count = None
         self.model = None
         self.notes = []
@@ -59,8 +62,8 @@ class Case:
         count = self.beat_count or len(self.beat_data)
         for beat in range(count):
             tuser = 0
-            if beat % lane.BLOCK_SAMPLES == 0:
-                tuser = self.markers.get(beat // lane.BLOCK_SAMPLES, BLOCK_MARKER)
+            if beat % self.block_beats == 0:
+                tuser = self.markers.get(beat // self.block_beats, BLOCK_MARKER)
             beats.append((self.gaps[beat], tuser, self.beat_data[beat]))
         return beats
 
@@ -616,6 +619,143 @@ def case_delay_window():
     return case
 
 
+def case_test_mode():
+    case = Case("test_mode", seed=909)
+    case.make_stream(1)
+    case.gaps = [2] * lane.BLOCK_SAMPLES
+    case.markers[0] = FRAME_MARKER
+    case.beat_count = 240
+
+    # count a refused packet in functional mode
+    case.raw(400, [fmt.header(6, 1, 0, 0)])
+    case.status(600)
+
+    # With test_mode set the resets bypass their synchronizers, so the ports close in the
+    # cycle a reset is asserted. The counters read zero after the core reset.
+    case.events.append((1000, sm.EV_TEST_MODE, 1))
+    case.events.append((1100, sm.EV_CORE_LOW, 0))
+    case.events.append((1200, sm.EV_CORE_HIGH, 0))
+    case.events.append((1700, sm.EV_SMP_LOW, 0))
+    case.events.append((1800, sm.EV_SMP_HIGH, 0))
+    case.nop(1500)
+    case.status(1600)
+    case.finish(2400)
+    return case
+
+
+def case_overrun():
+    case = Case("overrun", seed=1010)
+
+    # Blocks of 16 beats write only word 0, so a round request comes every 16 beats
+    # while the first round runs, and each one is an overrun.
+    case.block_beats = 16
+    blocks = 4 + OVERRUN_BLOCKS
+    case.make_stream(blocks * case.block_beats // lane.BLOCK_SAMPLES + 1)
+    case.gaps = [1] * (blocks * case.block_beats)
+    case.beat_count = blocks * case.block_beats
+    case.markers[0] = FRAME_MARKER
+    model = case.timebase()
+    round_start = model.rounds[0].start.mid
+
+    # The round reads word 0 of its own block near every pass start, so delay each block
+    # that rewrites that word until its write lands in the middle of a pass.
+    edge = sm.smp_edge_after_cycle(RELEASE) + 2
+    for beat in range(1, case.beat_count):
+        edge += case.gaps[beat]
+        block, position = divmod(beat, case.block_beats)
+        if block < 4 or block % 4 or position:
+            continue
+        while True:
+            written = sm.core_cycle_of_smp_edge(edge + case.block_beats - 1) + sum(sm.WORD_WRITE_DELAY) / 2
+            if 110 <= (written - round_start) % sm.PASS_CYCLES <= 190:
+                break
+            case.gaps[beat] += 1
+            edge += 1
+    model = case.timebase()
+
+    # read the count below 64, between 64 and 127, and saturated
+    requests = model.overruns
+    for count in (40, 100, 300):
+        case.status(quiet_cycle(requests[count - 1], requests[count]))
+    case.finish(int(requests[300].hi) + 2000)
+    return case
+
+
+def quiet_cycle(earlier, later_start):
+    """Cycle halfway between two round requests, for a status query that sees the first only."""
+    return int((earlier.hi + later_start.lo) / 2) - 2
+
+
+def case_stream_rounds():
+    case = Case("stream_rounds", seed=1111)
+    air_user_mix(case, (20, 24, 126, 127), (9, 3, 9, 5))
+    users = [u.user for u in case.air_users] + [6, 7, 40, 41, 70]
+
+    blocks = 6
+    case.make_stream(blocks)
+    primed_stream(case, blocks)
+    model = case.timebase()
+    start = setups_start(case, model, 3)
+    case.setups(start, 0, 1, users)
+
+    def last_pass(user, cbi=0):
+        return int(case.pass_start(model, cbi, user * case.passes + case.passes - 1).mid)
+
+    # User 20's block leaves at one beat in eight, with no claims and no combining behind
+    # it (users 21 to 23 are invalid), so the stream queue runs full and empty in turn.
+    throttle = last_pass(20) + 240
+    for beat in range(THROTTLE_BEATS):
+        case.events.append((throttle + 8 * beat, sm.EV_SYM_LOW, 0))
+        case.events.append((throttle + 8 * beat + 7, sm.EV_SYM_HIGH, 0))
+
+    # Stall user 126's block into the next round, so that user 127's block waits ready
+    # while the invalid users 0 and 1 of the next round pass by. Its header must still
+    # name the first round's cell block.
+    case.events.append((last_pass(126) + 240, sm.EV_SYM_LOW, 0))
+    case.events.append((int(case.pass_start(model, 1, 3).mid) + 100, sm.EV_SYM_HIGH, 0))
+
+    last = model.rounds[-1]
+    case.status(round_end(last) + 1000)
+    case.finish(round_end(last) + 1000 + END_SLACK)
+    return case
+
+
+def case_report_order():
+    case = Case("report_order", seed=1212)
+    air_user_mix(case, (3, 12, 33, 47), (0, 9, 2, 5))
+    users = [u.user for u in case.air_users]
+
+    blocks = 5
+    case.make_stream(blocks)
+    primed_stream(case, blocks)
+    model = case.timebase()
+    start = setups_start(case, model, 3)
+    case.setups(start, 0, 1, users)
+
+    def at(pass_index, offset):
+        return int(case.pass_start(model, 0, pass_index).mid) + offset
+
+    # A one-beat packet right behind a query must wait for the query's answer.
+    case.query(at(100, 1200), 33, 2, 1)
+    case.raw(at(100, 1200), [fmt.header(9, 1, 1, 1)])
+    case.query(at(120, 1200), 47, 5, 1)
+    case.status(at(120, 1200))
+
+    # A refused packet right behind a late one, with the report queue full, so that the
+    # late and the error events meet in the report sender.
+    case.events.append((at(200, -600), sm.EV_RPT_LOW, 0))
+    case.query(at(200, -500), 3, 0, 1)
+    case.query(at(200, -500), 12, 0, 1)
+    case.query(at(200, 0), 12, 7, 0)
+    case.raw(at(200, 0), [fmt.header(10, 2, 2, 2)])
+    case.events.append((at(200, 400), sm.EV_RPT_HIGH, 0))
+
+    last = model.rounds[-1]
+    case.status(round_end(last) + 1000)
+    case.finish(round_end(last) + 1000 + END_SLACK)
+    return case
+
+
 RUNS = {
     "workload": case_workload,
     "reset_core": case_reset_core,
@@ -624,19 +764,28 @@ RUNS = {
     "bad_packets": case_bad_packets,
     "sym_stall": case_sym_stall,
     "delay_window": case_delay_window,
+    "test_mode": case_test_mode,
+    "overrun": case_overrun,
+    "stream_rounds": case_stream_rounds,
+}
+
+# Runs that show an open fault of the RTL, written only when named
+OPEN_RUNS = {
+    "report_order": case_report_order,
 }
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of the slice")
-    parser.add_argument("runs", nargs="*", default=list(RUNS), help="runs to write (default: all)")
+    parser.add_argument("runs", nargs="*", default=list(RUNS),
+                        help=f"runs to write (default: all but {', '.join(OPEN_RUNS)})")
     args = parser.parse_args()
 
     total = 0
     for name in args.runs:
         began = time.time()
         print(f"generating {name}", flush=True)
-        case = RUNS[name]()
+        case = {**RUNS, **OPEN_RUNS}[name]()
         total += case.end_cycle
         print(f"  {case.summary()} ({time.time() - began:.1f} s)", flush=True)
         for line in case.notes + case.model.log:

@@ -48,6 +48,7 @@ EV_RPT_LOW = 7
 EV_RPT_HIGH = 8
 EV_END = 12
 EV_MARK = 13
+EV_TEST_MODE = 14
 
 
 class MarginError(Exception):
@@ -919,7 +920,8 @@ class SliceModel:
                 counts[name] += packet < report.packet
             elif before(when, time, f"{name} count against a status query", 20):
                 counts[name] += 1
-        overruns = sum(1 for start in self.overruns if start.hi < time.lo)
+        overruns = sum(1 for start in self.overruns
+                       if before(start, time, "overrun against a status query", 20))
         return fmt.status_report(min(counts["dropped"], 0xFFFF), min(counts["refused"], 0xFFFF),
                                  min(overruns, 0xFF), min(counts["late"], 0xFF))
 

@@ -1,0 +1,204 @@
+Marigold-RAKE verification
+==========================
+
+The slice is verified at its ports against the bit-exact reference model in ``model/``. The
+model turns a stimulus (samples, packets and port events) into the exact ``sym_`` and
+``rpt_`` packets that the specification requires, and the testbench
+``tb/rake_slice_tb.sv`` drives the RTL with the same stimulus and compares every packet. The
+testbench never looks inside the design, so the same runs serve the RTL, the gate-level
+netlists and the mutants of the sign-off command. Three checks of the project's own look
+where the ports cannot: unknown values after reset, the lane latency and the scan chains of
+the layout.
+
+Testbench runs
+--------------
+
+Each run reads one folder of ``tests/cases/`` (format in ``tests/cases/README.rst``), which
+``model/gen_cases.py`` writes from a fixed seed. You regenerate the cases after a change of
+the model with ``python3 model/gen_cases.py`` and run the testbench with
+``scripts/run_bench.sh [RUN ...]``. Besides the packet comparison the testbench checks the
+port rules in every cycle: no ``tready`` or ``tvalid`` high while the reset behind the port
+is asserted, no unknown ``tvalid`` or ``tlast`` after the first release, and a beat held
+stable until it is taken.
+
+================  ==========  =======  ==========================================================
+run               cycles      time     what it covers
+================  ==========  =======  ==========================================================
+workload          174,450     2.5 s    127 and then 128 users of eight fingers, node sets 0 to 9,
+                                       ``FIGURE block_cycles``
+reset_core        173,232     2.0 s    core reset inside a pass and inside a packet, resync, the
+                                       next frame
+reset_smp         173,534     1.9 s    sample reset inside a user's last pass, resumption three
+                                       blocks after the next frame marker
+packet_phases     175,450     1.9 s    setups and queries before, between and after a user's
+                                       passes, late packets
+bad_packets       104,754     1.6 s    every refusal reason, late packets, status counters
+sym_stall         104,754     1.2 s    ``sym_tready`` low for 100, 300 and 600 cycles, one drop
+delay_window      176,702     2.3 s    delays 0 and 2,047, a frame wrap, pilot fields, the
+                                       early-late loop
+smoke             2,500       0.0 s    hand-written bring-up case around a core reset
+test_mode         2,400       0.0 s    both resets asserted with ``test_mode`` set
+overrun           48,294      0.9 s    overrun count at 40, 100 and saturated at 255
+stream_rounds     175,450     2.1 s    throttled ``sym_tready``, a stall across two rounds
+================  ==========  =======  ==========================================================
+
+The eleven runs take about 16 s together on one core, against the 40 s that the sign-off
+command allows, and the build adds about 20 s.
+
+The last three runs were added for mutants that the first eight missed:
+
+- test_mode sets ``test_mode`` (event kind 14) and then asserts the core reset and the
+  sample reset. The reset synchronizers are bypassed, so the port rules must hold in the
+  cycle of the assertion. The status report after the core reset must read zero.
+- overrun sends blocks of 16 beats once the core is aligned. Each block writes its word 0
+  and requests a round, and every request during the first round counts as an overrun, so
+  the count passes 64 and saturates within 48,000 cycles. The blocks whose word 0 shares an
+  address with the running round's block are delayed until the write lands in the middle
+  of a pass. Otherwise a lane can read that word while its write is pending, which trips
+  an assertion of the sample bank (see `Open items`_).
+- stream_rounds sends user 20's node set 9 block at one beat in eight with no claims or
+  combining behind it, so the stream queue fills and drains in turn. It then stalls user
+  126's block from the end of the first round into the second, so that user 127's block
+  waits ready while the invalid users 0 and 1 of the next round pass the combiner. Its
+  header must still name cell block 0.
+
+Four-state reset check
+----------------------
+
+``scripts/check_reset_x.sh`` simulates ``tb/checks/reset_x_tb.sv`` in the four-state
+simulator, where every register and memory starts unknown. Both resets are asserted from
+the start and released at cycle 20. Four blocks of 16 beats then start a round that reads
+sample buffer words that were never written, user 0 streams one block of node set 1, and a
+status query and a refused packet get their reports. From cycle 3 to cycle 2,500 every
+``tvalid``, ``tready``, ``tlast`` and ``scan_out`` must be 0 or 1 in every cycle of its
+clock.
+
+==========================  ========  ===========================================================
+command                     result    notes
+==========================  ========  ===========================================================
+``check_reset_x.sh``        PASS      2,497 cycles checked, 2 reports, 1 symbol packet, 33 of its
+                                      34 beats carry unknown data (unwritten samples)
+``--fault no_reset``        FAIL      the resets are never asserted, all outputs unknown from
+                                      cycle 3
+``--fault x_input``         FAIL      ``pkt_tvalid`` unknown after the last packet,
+                                      ``pkt_tready`` unknown two cycles later
+==========================  ========  ===========================================================
+
+Unknown symbol data is expected here, because the round reads words that were never
+written. Only the control outputs are judged.
+
+Latency check
+-------------
+
+``scripts/check_latency.sh`` runs the workload case inside ``tb/checks/latency_tb.sv``, a
+probe around the testbench that follows every finger-block from its last sample buffer
+read to its last combine buffer write, both counted at the macro pins. A write is traced
+to its pass through the combiner's operation queue by the pass tag. The check fails above
+290 cycles, and ``--limit N`` sets another limit (``--limit 40`` fails).
+
+=========  =================  =========================
+node set   RTL (cycles)       ``model/schedule.py``
+=========  =================  =========================
+0 to 4     37 to 42           24
+5          38 to 42           24
+6          38 to 42           25
+7          39 to 43           26
+8          37 to 41           24
+9          38 to 47           24
+=========  =================  =========================
+
+The worst case is 47 cycles at node set 9, far below the limit of 290, which assumed that a
+node drains the whole tree. The model's figure is 13 to 23 cycles lower for two reasons:
+
+- The model counts from the read of the last chip's word with three cycles of read
+  latency. The lane fetch reads ahead into its four-word queue, so its last read comes 15
+  to 19 cycles before the last chip leaves the fetch.
+- At node set 9 the combine buffer port is shared by three read-modify-writes in flight
+  and the queued operations, so the last write waits up to 6 cycles more than in the
+  lighter sets.
+
+Scan shift check
+----------------
+
+The layout stitches eight chains after global placement and lists them in
+``build/flow/scan/chains.tsv`` (chain, position, flop or lockup latch, instance, clock).
+``scripts/check_scan.sh`` writes a Verilog netlist from the layout's DEF
+(``scripts/def_netlist.py``, the routed DEF if it exists), models its cells from the SS
+Liberty (``scripts/cell_models.py``) and runs ``tb/checks/scan_shift_tb.sv`` in the
+four-state simulator. Both clocks come from one 10 ns tester clock, ``test_mode`` and
+``scan_en`` are high and the resets stay released. The testbench flushes every chain with
+zeros, shifts a one followed by a pseudo-random pattern long enough to pass twice the
+longest chain, and requires for each chain:
+
+- the output known after the flush,
+- the one at the output after exactly the listed number of flops,
+- the output inverted when the flop count is odd, since every ASAP7 scan flop drives only
+  QN, and
+- every later bit equal to the input that many shifts before, with that inversion.
+
+=====================================  ========  =================================================
+command                                result    notes
+=====================================  ========  =================================================
+``check_scan.sh`` (routed DEF)         PASS      chains of 2,729 and 2,730 flops, one lockup
+                                                 latch in chain 0, about 2,800 bits compared
+                                                 a chain, 11 s of simulation
+``check_scan.sh --def`` (placed DEF)   PASS      the same lengths
+``--wrong-length 3``                   FAIL      chain 3 listed as 2,731 flops, measured 2,730
+=====================================  ========  =================================================
+
+Mutants
+-------
+
+``signoff run signoff/rake_slice.toml --only mutants`` draws 30 mutants over all modules and
+20 in control logic. With the eleven runs it catches 27 of the 30 (the bar is 26) and all
+20 control mutants (19 caught, one proved equivalent). The three survivors cannot be
+caught at the ports:
+
+======  ==============================================  ===============================================
+number  mutant                                          reason
+======  ==============================================  ===============================================
+10      ``rake_report_tx.sv:63``, ``~err_valid`` stuck  It shows only when an error event and a late
+        at 1 in ``late_ready``                          event meet in the report sender. That happens
+                                                        only when a one-beat packet follows a late one
+                                                        within a cycle, which is the report order fault
+                                                        of `Open items`_. Once a packet behind a held
+                                                        one waits, the two events can never meet.
+21      ``rake_combine_ram.sv:11``, ``we`` stuck at 1   Every read of the combine buffer then also
+                                                        writes the last write's data to the word read.
+                                                        The read returns the old word, and the word is
+                                                        always written again before its next read: a
+                                                        read-modify-write is followed by its own
+                                                        write-back, and a streamed word is next written
+                                                        by the first pass of the half's next claim.
+22      ``rake_clock_gate.sv:9``, ``test_mode``         The gate of the update unit's correlation
+        inverted at ``SE`` of ``u_update.u_corr_gate``  registers stays open in functional mode. The
+                                                        lanes hold their correlations from one
+                                                        ``corr_valid`` to the next, so the registers
+                                                        load the same value every cycle and only power
+                                                        changes.
+======  ==============================================  ===============================================
+
+Before the last three runs the draw left 25 of 30 and 17 of 20. test_mode catches 23 (the
+reset bypass), stream_rounds catches 27 (a stream queue count that misses one stage, which
+overflows the queue under throttling) and 90 (a cell block tag loaded without a claim), and
+overrun catches 96 and 109 (the saturation and bit 6 of the overrun counter).
+
+Open items
+----------
+
+- Report order. A one-beat packet (a refused packet or a status query) that follows a
+  finger query or a late packet within a cycle is reported before it. The packet receiver
+  raises the second packet's event as soon as it has handed the first to the context unit,
+  while the interface specification requires a packet behind a held one to wait. The case
+  ``report_order`` shows it: ``python3 model/gen_cases.py report_order`` and
+  ``scripts/run_bench.sh report_order`` fail at cycle 63,712 with the error report of the
+  second packet where the answer to the query is expected. It is not in the sign-off runs
+  until the receiver is fixed.
+- Sample bank assertion. A stream with blocks much shorter than 1,024 samples during a
+  round makes a lane read a word whose write is pending, and the sample bank's assertion
+  fires. The samples read are those of a block that no longer exists, so no result is
+  wrong, but a testbench must not send such a stream without timing it as the overrun run
+  does.
+- The four-state reset check and the scan check run outside the sign-off command, and
+  the scan check judges shifting only: it does not capture, and it does not simulate
+  delays.

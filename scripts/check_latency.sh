@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# Lane latency check
+set -euo pipefail
+
+usage() {
+  cat <<'USAGE'
+usage: scripts/check_latency.sh [--limit CYCLES] [--test RUN]
+
+Runs the slice testbench on the workload case (or RUN) inside a probe that
+times every finger-block from its last sample-buffer read to its last
+combine-buffer write, both at the macro pins, and fails above the limit
+(290 cycles unless given).
+USAGE
+}
+
+cd "$(dirname "$0")/.."
+
+limit=290
+test=workload
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --limit) limit="$2"; shift ;;
+    --test) test="$2"; shift ;;
+    -h|--help) usage; exit 0 ;;
+    *) usage; exit 2 ;;
+  esac
+  shift
+done
+
+mapfile -t rtl_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+work=build/checks/latency
+mkdir -p "$work"
+
+# build, unless the probe is newer than every source
+binary=$work/obj/latency_tb
+sources=("${rtl_files[@]}" sim/models/*.sv tb/rake_stream_checker.sv tb/rake_slice_tb.sv tb/checks/latency_tb.sv)
+stale=1
+if [ -x "$binary" ] && [ -z "$(find "${sources[@]}" -newer "$binary" | head -n 1)" ]; then
+  stale=0
+  echo "latency: probe in $work is up to date"
+fi
+if [ "$stale" -eq 1 ]; then
+  echo "latency: building the probe into $work"
+  start=$(date +%s)
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+    --x-initial unique --x-assign unique -j "$(nproc)" --top-module latency_tb -Mdir "$work/obj" -o latency_tb \
+    "${sources[@]}" > "$work/build.log" 2>&1 || {
+      grep -E '%Error' "$work/build.log" | head -20
+      echo "latency: build failed, see $work/build.log"
+      exit 1
+    }
+  echo "latency: built in $(( $(date +%s) - start )) s"
+fi
+
+# run
+log=$work/$test.log
+echo "latency: running case $test, log in $log"
+start=$(date +%s)
+status=0
+"$work/obj/latency_tb" "+test=$test" "+limit=$limit" +period_ns=0.943 > "$log" 2>&1 || status=$?
+echo "latency: ran in $(( $(date +%s) - start )) s"
+grep -E '^latency' "$log" || true
+
+# judge
+if grep -q -E 'BENCH FAIL|%Error|Assertion failed' "$log" || ! grep -q '^BENCH PASS' "$log"; then
+  grep -m1 -E 'BENCH FAIL|%Error|Assertion failed' "$log" || echo "latency: the bench did not pass"
+  echo "LATENCY FAIL"
+  exit 1
+fi
+if [ "$status" -ne 0 ] || ! grep -q '^LATENCY PASS' "$log"; then
+  echo "LATENCY FAIL"
+  exit 1
+fi
+echo "LATENCY PASS"

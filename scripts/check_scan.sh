@@ -1,0 +1,109 @@
+#!/usr/bin/env bash
+# Scan shift check on the layout netlist
+set -euo pipefail
+
+usage() {
+  cat <<'USAGE'
+usage: scripts/check_scan.sh [--def FILE] [--chains FILE] [--wrong-length CHAIN]
+
+Writes a netlist from the layout's DEF (the routed one if it exists, else the
+placed one), models its cells from the SS Liberty, and shifts a pattern
+through every scan chain in the four-state simulator with test_mode and
+scan_en high and both clocks in phase at 10 ns. Each chain must show the
+length of the chain list and invert once per flop. --wrong-length CHAIN
+adds one flop to that chain's listed length, which must fail.
+USAGE
+}
+
+cd "$(dirname "$0")/.."
+
+def=""
+chains=${SCAN_CHAINS:-build/flow/scan/chains.tsv}
+wrong=-1
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --def) def="$2"; shift ;;
+    --chains) chains="$2"; shift ;;
+    --wrong-length) wrong="$2"; shift ;;
+    -h|--help) usage; exit 0 ;;
+    *) usage; exit 2 ;;
+  esac
+  shift
+done
+
+# find the layout
+if [ -z "$def" ]; then
+  for candidate in build/flow/final/rake_slice.def build/flow/place/rake_slice_placed.def; do
+    if [ -f "$candidate" ]; then
+      def=$candidate
+      break
+    fi
+  done
+fi
+if [ -z "$def" ] || [ ! -f "$def" ]; then
+  echo "scan: no layout DEF yet (looked for build/flow/final/rake_slice.def and build/flow/place/rake_slice_placed.def)"
+  echo "FAIL"
+  exit 1
+fi
+if [ ! -f "$chains" ]; then
+  echo "scan: no chain list at $chains"
+  echo "FAIL"
+  exit 1
+fi
+echo "scan: layout $def, chain list $chains"
+
+work=build/checks/scan
+mkdir -p "$work"
+
+# write the netlist and the models of its cells
+netlist=$work/$(basename "$def" .def).v
+masters=$work/$(basename "$def" .def).cells
+if [ ! -f "$netlist" ] || [ "$def" -nt "$netlist" ] || [ scripts/def_netlist.py -nt "$netlist" ]; then
+  python3 scripts/def_netlist.py "$def" -o "$netlist" --masters "$masters"
+fi
+lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+libraries=()
+for vt in LVT RVT SLVT; do
+  for group in AO OA INVBUF SIMPLE; do
+    libraries+=("$(ls "$lib_dir"/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz | sort | tail -n 1)")
+  done
+  libraries+=("$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
+done
+models=$work/$(basename "$def" .def)_cells.v
+if [ ! -f "$models" ] || [ "$masters" -nt "$models" ] || [ scripts/cell_models.py -nt "$models" ]; then
+  grep '_ASAP7_75t_' "$masters" > "$masters.kit"
+  python3 scripts/cell_models.py --cells "$masters.kit" -o "$models" "${libraries[@]}"
+fi
+
+# chain lengths, flops only
+mapfile -t lengths < <(awk -F'\t' 'NR > 1 && $3 == "flop" { n[$1]++ } END { for (c = 0; c < 8; c++) print n[c] + 0 }' "$chains")
+lockups=$(awk -F'\t' 'NR > 1 && $3 == "lockup"' "$chains" | wc -l)
+plusargs=()
+for chain in 0 1 2 3 4 5 6 7; do
+  length=${lengths[$chain]}
+  if [ "$chain" -eq "$wrong" ]; then
+    length=$((length + 1))
+    echo "scan: chain $chain listed one flop too long ($length) on request"
+  fi
+  plusargs+=("+length$chain=$length")
+done
+echo "scan: chain lengths ${lengths[*]}, $lockups lockup latches"
+
+# shift
+log=$work/scan_shift.log
+start=$(date +%s)
+status=0
+tools/four_state_sim.sh scan_shift_tb "$work/cache" "$models" sim/models/fakeram7_128x64.sv \
+  sim/models/fakeram7_256x256.sv sim/models/fakeram_256x64.sv sim/models/fakeregfile_128x64.sv "$netlist" \
+  tb/checks/scan_shift_tb.sv "${plusargs[@]}" > "$log" 2>&1 || status=$?
+echo "scan: simulated in $(( $(date +%s) - start )) s, log in $log"
+grep '^scan:' "$log" || true
+
+# judge
+if [ "$status" -eq 0 ] && ! grep -q -E '^ERROR|%Error' "$log" && [ "$(tail -n 1 "$log")" = PASS ]; then
+  echo "PASS"
+else
+  grep -m1 -E '^ERROR|%Error' "$log" || true
+  echo "FAIL"
+  exit 1
+fi

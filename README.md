@@ -27,6 +27,11 @@ way the build calls them are described in [tools/README.rst](tools/README.rst).
 | `make final` | the layout to a routed, filled GDS |
 | `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the project's own checks |
 | `scripts/run_bench.sh [RUN]` | the top-level testbench outside the sign-off command |
+| `scripts/check_reset_x.sh` | four-state simulation from reset: no control output unknown |
+| `scripts/check_latency.sh` | lane latency from the last sample read to the last combine write, limit 290 cycles |
+| `scripts/check_scan.sh` | shifts a pattern through the eight scan chains of the layout netlist |
 
 The documents are in `doc/`: the specification, the interface specification, the
-implementation plan, the design review and integration notes. Run records are in `runs/`.
+implementation plan, the design review, integration notes and the verification guide
+(`doc/verification.rst`, with the bench runs, the checks and the mutant results). Run records
+are in `runs/`.
