@@ -2,8 +2,8 @@
 # Run the CONTROL unit testbenches
 set -u
 simulator=verilator
-if [ "${1:-}" = "--poppy" ]; then
-  simulator=poppy
+if [ "${1:-}" = "--four-state" ]; then
+  simulator=four_state
   shift
 fi
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -24,11 +24,11 @@ run_unit() {
   local lanes=$2
   shift 2
   local dir=$out/obj_${name}_$lanes
-  if [ "$simulator" = poppy ]; then
-    # run four-state in the simulator, which compiles and runs in one step
-    dir=$out/poppy_${name}_$lanes
+  if [ "$simulator" = four_state ]; then
+    # the four-state simulator compiles and runs in one step
+    dir=$out/four_state_${name}_$lanes
     echo "running $name at LANES = $lanes, four-state"
-    (cd "$root" && poppy sim "${common[@]}" "$@" --top "$name" -G LANES="$lanes" +vectors_dir="$out") \
+    (cd "$root" && tools/four_state_sim.sh "$name" "$dir" "${common[@]}" "$@" -G LANES="$lanes" +vectors_dir="$out") \
       > "$dir.run" 2>&1
   else
     echo "building $name at LANES = $lanes"
