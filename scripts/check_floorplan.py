@@ -424,7 +424,7 @@ def check_chains(layout, text, arguments, faults):
                 if pin == target:
                     return True
                 master = masters.get(pin[0], "")
-                if pin[1] == "A" and re.match(r"^(BUF|INV|HB)", master):
+                if pin[1] == "A" and re.match(r"^(BUF|INV|HB|CKINV)", master):
                     output = net_of.get((pin[0], "Y"))
                     if output:
                         todo.append(output)
