@@ -5,7 +5,7 @@
 include tools/tools.mk
 include flow/flow.mk
 
-# Continuous integration: model, bench and mutants, the flow through global placement with its
+# Continuous integration: model, bench, coverage and mutants, the flow through global placement with its
 # checks, equivalence of the placed netlist, and the early sign-off of the placed layout
 .PHONY: ci model_check
 
@@ -14,7 +14,7 @@ model_check:
 	$(PYTHON) model/schedule.py
 
 ci: model_check
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) signoff_early

@@ -33,7 +33,7 @@ STAMP        = $(PYTHON) scripts/stamp.py
 
 FORCE:
 .PHONY: FORCE cells synth check_constraints floorplan place picture check_floorplan_mutations check_flow_faults equiv \
-        signoff_early cts grt route gds final eco signoff signoff_quick check_layout \
+        signoff_early cts grt route gds final eco signoff signoff_quick check_layout own_scripts \
         check_layout_mutations
 
 # Approved cells
@@ -345,5 +345,17 @@ eco: $(ROUTE_DB)
 signoff_quick: $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff_quick
 
-signoff: $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG)
+# Everything from the sources: the layout to GDS with its ECO, the sign-off command, and the
+# project's own checks of what the command does not measure
+OWN_CHECKS := model_check check_layout own_scripts
+
+own_scripts:
+	scripts/check_latency.sh
+	scripts/check_reset_x.sh
+	scripts/check_scan.sh --def $(FINAL_DEF) --chains $(FLOW_BUILD)/scan/chains.tsv
+
+signoff:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory eco
+	signoff run $(SIGNOFF_CONFIG) || status=$$?; \
+	  $(MAKE) --no-print-directory $(OWN_CHECKS) || exit 1; exit $${status:-0}
