@@ -2,6 +2,9 @@
 # Everything that names the synthesis, layout and equivalence tools lives here, so the rest
 # of the build can move to other tools by changing this file.
 
+# The build folder, as flow/flow.mk sets it; rules below name it before that file is read
+FLOW_BUILD    ?= $(CURDIR)/build/flow
+
 SYNTH_EXE     ?= gatesyn
 PNR_EXE       ?= /usr/local/bin/laypnr
 EQUIV_EXE     ?= eqcheck
@@ -23,25 +26,32 @@ SYNTH_SUMMARY = grep -E "FLOW-040|FLOW-046|ERROR"
 # Versions, part of every stamp
 TOOL_VERSIONS := $(shell $(SYNTH_EXE) --version 2>/dev/null | head -1) $(shell $(PNR_EXE) -version 2>/dev/null | head -1) $(shell $(EQUIV_EXE) --version 2>/dev/null | head -1)
 
-# Equivalence of the synthesized netlist and the RTL
-# eqcheck refuses paths through symbolic links and inputs in its working folder, so it runs
-# in the real folder of the build, with its inputs one folder below.
-EQUIV_DIR = $(FLOW_BUILD)/eqcheck
+# Equivalence of the placed netlist and the RTL
+# The placed netlist is the last one of the flow that CI runs: scan flops swapped in and
+# stitched, buffers of placement added. Scan is compared with scan_en held at 0, and scan_out,
+# which the RTL ties low, is taken off both designs. eqcheck refuses paths through symbolic
+# links and inputs in its working folder, so it runs in the real folder of the build, with its
+# inputs one folder below.
+EQUIV_DIR     = $(FLOW_BUILD)/eqcheck
+PLACED_DB     = $(ORFS_RESULTS)/3_3_place_gp.odb
+PLACED_NET    = $(FLOW_BUILD)/place/rake_slice_placed.v
 
-$(FLOW_BUILD)/stamps/eqcheck: FORCE $(FLOW_BUILD)/synth/rake_slice.v
-	@$(STAMP) $@ $(FLOW_BUILD)/synth/rake_slice.v $(SOURCES) tools/tools.mk $(EQUIV_JOB_GEN)
+$(FLOW_BUILD)/stamps/eqcheck: FORCE $(FLOW_BUILD)/place/rake_slice_placed.def
+	@$(STAMP) $@ $(FLOW_BUILD)/place/rake_slice_placed.def $(SOURCES) tools/tools.mk $(EQUIV_JOB_GEN)
 
 $(EQUIV_DIR)/pass: $(FLOW_BUILD)/stamps/eqcheck
-	@echo "flow: equivalence of the netlist and the RTL"
+	@echo "flow: equivalence of the placed netlist and the RTL"
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/inputs
-	$(SYNTH_REF_RUN) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	LAYOUT_DB=$(PLACED_DB) LAYOUT_NETLIST=$(PLACED_NET) $(PNR_RUN) flow/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
+	$(SYNTH_REF_RUN) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/inputs/findings.txt -o $(EQUIV_DIR)/inputs/reference.v $(SOURCES) \
 	  > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
-	cp $(FLOW_BUILD)/synth/rake_slice.v $(EQUIV_DIR)/inputs/rake_slice.v
 	cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_DIR)/inputs/stages
 	$(PYTHON) $(EQUIV_JOB_GEN) --job $(EQUIV_DIR)/job.yaml --reference inputs/reference.v \
-	  --netlist inputs/rake_slice.v --hints inputs/stages $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	  --netlist inputs/rake_slice.v --source-netlist $(PLACED_NET) --remove-output scan_out \
+	  --hints inputs/stages $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	  --clock core_clk --clock smp_clk --constant scan_en=0 --threads $(NUM_CORES)
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -3 run.log; exit $$status
