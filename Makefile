@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 
 # Continuous integration: model, bench, coverage and mutants, the flow through global placement with its
 # checks, equivalence of the placed netlist, and the early sign-off of the placed layout

@@ -8,23 +8,32 @@ specification, and sizes and the floorplan in the implementation plan.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database into ``build/handoff/``:
+``make handoff`` builds the views into ``build/handoff/`` from the final layout, the DEF and
+GDS that ``make signoff`` leaves after its ECO round, and reads each view back. It does not
+rebuild the layout itself.
 
 =============================  ==================================================
 view                           use
 =============================  ==================================================
-``rake_slice.gds``             layout, merged with the kit's cells and macros
+``rake_slice.gds``             layout with the kit's cells merged in; the memories
+                               are empty cells of their own names
+``rake_slice.def``             routed layout
 ``rake_slice.lef``             abstract; the reserved M7 tracks are left open
-``rake_slice_ss.lib``,         timing views, one corner a session
-``rake_slice_ff.lib``
+``rake_slice_ss.lib``,         timing views of the functional mode, one corner a
+``rake_slice_ff.lib``          session, written without the SDC's driving cells
 ``rake_slice.v``               routed netlist
-``rake_slice_ss.spef``,        parasitics
-``rake_slice_ff.spef``
+``rake_slice_ss.spef``,        parasitics; the kit has one set of extraction
+``rake_slice_ff.spef``         rules, so both corners carry the same values
 ``rake_slice_func.sdc``,       constraints by mode
 ``rake_slice_scan_shift.sdc``
-``pin_order.tcl``              pin order by edge
+``pin_order.tcl``              signal pins by edge in order, with layer and centre
 ``cell_list.txt``              the approved cell list the block was built on
 =============================  ==================================================
+
+In the abstract each reserved track is open over a channel 0.096 um wide (the 0.032 um
+wire and 0.032 um of spacing on each side), and the rest of M7 is obstructed. The timing
+views leave out the driving cells because the model would otherwise count the clock
+port's driver into every arc. Give the ports your own drivers at the top.
 
 Clocks and resets
 -----------------
