@@ -59,6 +59,28 @@ In ``scan_shift`` mode both clocks come from the tester at 10 ns in phase, and `
 bypasses the reset synchronizers and opens the clock gates. Chains that cross from one
 clock's tree to the other's get a lockup latch.
 
+Clock tree
+~~~~~~~~~~
+
+The tree of each clock is built from LVT buffers of the approved list (BUFx4, BUFx8 and
+BUFx12f, with a BUFx16f root), no inverters, a skew bound of 20 ps and wires estimated on
+M5. The tree's trunk nets get a double-spacing rule. The SRAMs' clock pins, 25 fF each, are
+taken off the clock net while the tree is built, and each is then driven by a BUFx8 of its own
+from the trunk net that feeds the nearest leaf buffer, so it sees the same single leaf stage
+as the registers around it. Hung directly on leaf nets they came out about 100 ps late and
+needed 6,618 hold buffers instead of 4,141 (run 01). At SS the core_clk insertion is about
+230 ps with 22 ps spread, and the registers on port paths lie within 8 ps of the mean.
+
+Scan
+~~~~
+
+The flip-flops are swapped for scan flip-flops after the floorplan and stitched by location
+after a first global placement into eight chains of 2,729 or 2,730 flip-flops. ASAP7's scan
+flip-flop has only an inverted output, so every stage inverts. The one place where a chain
+passes from smp_clk flip-flops to core_clk flip-flops has a DLLx1 lockup latch. The reset
+synchronizers are not on the chains, and no chain ends on a synchronizer's first stage.
+``scan_en`` is buffered as a tree by the placement repair.
+
 Timing budget
 ~~~~~~~~~~~~~
 
@@ -104,8 +126,17 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The static drop limit is 3% per rail at the workload's power, with 5 mW for each 256x256,
-1.5 mW for each 256x64 and 1 mW for each 128x64. The block takes half of it; the top's grid and
-bumps keep the other half.
+1.5 mW for each 256x64 and 1 mW for each 128x64 on top of the cells. The SoC feeds each rail
+from a bump array over the block at a 40 um pitch, VDD and VSS offset by half a pitch in both
+directions, and the drop is judged from those feed points on the M9 straps
+(``scripts/power_sources.py`` writes them for the sign-off configuration). The drop of the
+package and the bumps themselves belongs to the SoC's budget.
+
+The grid has M1 and M2 followpin rails, M5 straps at 10.8 um and M6 at 5.4 um over the rows
+(the macros' supply pins are on M4), M7 straps of 0.032 um between the reserved tracks at
+2.688 um, and a mesh of 1.6 um straps on M8 and M9 at 10.8 um. A drop analysis of the first
+placement (98 mW of cells) gave 7.8% with M6 at 10.8 um and the mesh at 21.6 um, and 1.7%
+at the pitches above.
 
 Cell count
 ----------

@@ -1,4 +1,4 @@
-include = "signoff/rake_slice.limits.toml"
+include = ["signoff/rake_slice.limits.toml", "signoff/rake_slice.power.toml"]
 design = "design.json"
 patience = 4
 
