@@ -46,9 +46,22 @@ set clocks [lmap item [lsort -integer -index 0 [lmap clock_name [dict keys $flop
   list [llength [dict get $flops_by_clock $clock_name]] $clock_name
 }]] {lindex $item 1}]
 foreach clock_name $clocks {
-  set flops [dict get $flops_by_clock $clock_name]
+  set flops [serpentine [dict get $flops_by_clock $clock_name] $stripe_height $dbu]
   puts "scan: [llength $flops] flops on $clock_name"
-  lappend order {*}[serpentine $flops $stripe_height $dbu]
+
+  # Keep a synchronizer's first stage from ending a clock's run
+  # The lockup latch that follows would read the first stage, which the crossing rules bar.
+  set last [expr {[llength $flops] - 1}]
+  set position $last
+  while {$position > 0 && [regexp {\.stage1\$} [[lindex $flops $position] getName]]} {
+    incr position -1
+  }
+  if {$position != $last} {
+    set moved [lindex $flops $last]
+    set flops [lreplace $flops $last $last [lindex $flops $position]]
+    set flops [lreplace $flops $position $position $moved]
+  }
+  lappend order {*}$flops
 }
 
 # Cut the order into chains of equal length
