@@ -40,12 +40,15 @@ smoke             2,500       0.0 s    hand-written bring-up case around a core 
 test_mode         2,400       0.0 s    both resets asserted with ``test_mode`` set
 overrun           48,294      0.9 s    overrun count at 40, 100 and saturated at 255
 stream_rounds     175,450     2.1 s    throttled ``sym_tready``, a stall across two rounds
+report_order      about 70k   1.5 s    a refused packet and a status query behind a held query
+                                       and a late packet, reported in arrival order
 ================  ==========  =======  ==========================================================
 
-The eleven runs take about 16 s together on one core, against the 40 s that the sign-off
+The twelve runs take about 18 s together on one core, against the 40 s that the sign-off
 command allows, and the build adds about 20 s.
 
-The last three runs were added for mutants that the first eight missed:
+Three runs were added for mutants that the first eight missed, and report_order for a fault
+that one of them showed (see `Open items`_):
 
 - test_mode sets ``test_mode`` (event kind 14) and then asserts the core reset and the
   sample reset. The reset synchronizers are bypassed, so the port rules must hold in the
@@ -150,7 +153,7 @@ Mutants
 -------
 
 ``signoff run signoff/rake_slice.toml --only mutants`` draws 30 mutants over all modules and
-20 in control logic. With the eleven runs it catches 27 of the 30 (the bar is 26) and all
+20 in control logic. With the eleven runs before report_order it caught 27 of the 30 (the bar is 26) and all
 20 control mutants (19 caught, one proved equivalent). The three survivors cannot be
 caught at the ports:
 
@@ -186,14 +189,12 @@ overrun catches 96 and 109 (the saturation and bit 6 of the overrun counter).
 Open items
 ----------
 
-- Report order. A one-beat packet (a refused packet or a status query) that follows a
-  finger query or a late packet within a cycle is reported before it. The packet receiver
-  raises the second packet's event as soon as it has handed the first to the context unit,
-  while the interface specification requires a packet behind a held one to wait. The case
-  ``report_order`` shows it: ``python3 model/gen_cases.py report_order`` and
-  ``scripts/run_bench.sh report_order`` fail at cycle 63,712 with the error report of the
-  second packet where the answer to the query is expected. It is not in the sign-off runs
-  until the receiver is fixed.
+- Report order (fixed). A one-beat packet (a refused packet or a status query) that
+  followed a finger query or a late packet within a cycle was reported before it: the
+  packet receiver raised the second packet's event as soon as it had handed the first to
+  the context unit. The receiver now waits until the context unit holds no packet, and the
+  run ``report_order`` passes. Survivor 10 above rested on this fault, so it can no longer
+  be caught at the ports at all.
 - Sample bank assertion. A stream with blocks much shorter than 1,024 samples during a
   round makes a lane read a word whose write is pending, and the sample bank's assertion
   fires. The samples read are those of a block that no longer exists, so no result is
