@@ -15,6 +15,8 @@ Run                             Stage       WNS (SS)   TNS (SS)    Hold SS   Hol
 `01_macro_clocks.rst`_ after    cts         +20.5      0           +19.4     +4.5      not run     not run     not counted  4,141
 `02_regfile_pins.rst`_ before   route       not read   not read    not read  not read  1 track     1,407       not counted  not counted
 `02_regfile_pins.rst`_ after    final       +25.7      0           +11.3     +3.9      1 track     0           13,418 um2   5,216 (3.2%)
+`04_signoff_reset_bypass.rst`_  eco         +36.6      0           +29.8     +10.8     not read    0           13,467 um2   not counted
+`05_signoff_bumps.rst`_         eco         +22.4      0           +29.2     +6.7      not read    0           13,548 um2   6,802 (4.1%)
 ==============================  ==========  =========  ==========  ========  ========  ==========  ==========  ===========  ==============
 
 The first try of run 01 was read only in the flow's own session, which times both corners
@@ -24,3 +26,10 @@ cells. The hold buffers' share is of that cell area, and must stay under 10%.
 
 .. _01_macro_clocks.rst: 01_macro_clocks.rst
 .. _02_regfile_pins.rst: 02_regfile_pins.rst
+.. _04_signoff_reset_bypass.rst: 04_signoff_reset_bypass.rst
+.. _05_signoff_bumps.rst: 05_signoff_bumps.rst
+
+Sign-off runs: run 03 (``03_signoff.rst``) failed slack in the shift mode, crossings, sdc,
+mutants and record; run 04 failed crossings and record; run 05 failed only the static drop
+(3.42% VDD, 5.34% VSS from the bump feed points). Run 00 (``00_trial_placement.rst``) is the
+first placement. The figures of the last whole run are in ``runs/signoff.csv``.
