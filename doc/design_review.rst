@@ -89,7 +89,9 @@ The bench runs are those of the top-level testbench (``+test=NAME``).
        about 70% density, with 1,024 macro pins ending in it.
      - minor
      - The channel is about 40 um wide.
-     - placement run: channel density and the congestion map (``runs/``).
+     - ``scripts/channel_density.py`` on the routed layout: the cells cover 36.2% and 33.2%
+       of the two channels (sign-off run 05), and global routing had one track over
+       capacity on one gcell edge (run 02).
    * - DR-12
      - The latency table assumed that every node drains the whole tree.
      - note

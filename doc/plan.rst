@@ -142,7 +142,8 @@ Cell count
 ----------
 
 The first synthesis of the whole slice at ``LANES = 4`` gave 67,951 cells with 21,515
-registers, about 10,450 um2 of cells beside 16,170 um2 of macros. A lane takes about 11,200
+registers (68,754 cells at RTL freeze, after the fixes that the bench and the sign-off
+runs called for), about 10,450 um2 of cells beside 16,170 um2 of macros. A lane takes about 11,200
 cells, of which about 1,650 are the registers of tree levels 1 to 6 and 512 the fetch's word
 queue; the bank of a lane pair about 2,200; the shared units about 18,000. At 2 lanes the
 slice would have about 43,000 cells and at 8 about 118,000 (estimates from the per-unit
