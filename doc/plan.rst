@@ -132,11 +132,19 @@ directions, and the drop is judged from those feed points on the M9 straps
 (``scripts/power_sources.py`` writes them for the sign-off configuration). The drop of the
 package and the bumps themselves belongs to the SoC's budget.
 
-The grid has M1 and M2 followpin rails, M5 straps at 10.8 um and M6 at 5.4 um over the rows
-(the macros' supply pins are on M4), M7 straps of 0.032 um between the reserved tracks at
-2.688 um, and a mesh of 1.6 um straps on M8 and M9 at 10.8 um. A drop analysis of the first
-placement (98 mW of cells) gave 7.8% with M6 at 10.8 um and the mesh at 21.6 um, and 1.7%
-at the pitches above.
+The grid has M1 and M2 followpin rails, M5 and M6 straps at 5.4 um over the rows (the
+macros' supply pins are on M4), M7 straps of 0.032 um between the reserved tracks at
+2.688 um, and a mesh of 1.6 um straps on M8 and M9 at 5.4 um. Each M8 pair straddles an M6
+pair, so the thin M7 straps only bridge 0.16 um gaps. A drop analysis of the first placement
+(98 mW of cells, fed over all M9 straps) set the M6 and M7 pitches.
+
+Fed at the bumps, the routed block first dropped 3.4% on VDD and 5.3% on VSS with M5, M8 and
+M9 at 10.8 um, worst east of x = 200 um beside the tree memories. VSS has 24 bumps over the
+block against VDD's 35, because its lattice's outer rows fall on the die's south and west
+edges and beyond its north and east edges, and most of its drop was spread through the M8
+and M9 mesh between them. Most of VDD's was in the rails at the row ends beside the tree
+memories. Halving the M5, M8 and M9 pitches gave 2.0% on VDD and 2.1% on VSS on the same
+placement, with the same bumps.
 
 Cell count
 ----------

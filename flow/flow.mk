@@ -33,7 +33,7 @@ STAMP        = $(PYTHON) scripts/stamp.py
 
 FORCE:
 .PHONY: FORCE cells synth check_constraints floorplan place picture check_floorplan_mutations check_flow_faults equiv \
-        signoff_early cts grt route gds final eco signoff signoff_quick check_layout own_scripts \
+        signoff_early cts grt route gds final eco signoff signoff_quick check_layout own_scripts power_sources \
         check_layout_mutations
 
 # Approved cells
@@ -345,6 +345,10 @@ eco: $(ROUTE_DB)
 signoff_quick: $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff_quick
 
+# Supply feed points of the static drop, from the final layout's M9 straps
+power_sources:
+	$(PYTHON) scripts/power_sources.py --def $(FINAL_DEF) --out signoff/rake_slice.power.toml
+
 # Everything from the sources: the layout to GDS with its ECO, the sign-off command, and the
 # project's own checks of what the command does not measure
 OWN_CHECKS := model_check check_layout own_scripts
@@ -357,5 +361,6 @@ own_scripts:
 signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory power_sources
 	signoff run $(SIGNOFF_CONFIG) || status=$$?; \
 	  $(MAKE) --no-print-directory $(OWN_CHECKS) || exit 1; exit $${status:-0}

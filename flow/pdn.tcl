@@ -7,14 +7,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell rails and straps
-# The pitches were set by a drop analysis of the first placement at SS (98 mW of cells at
-# an input activity of 0.2, fed over the M9 straps). With M6 at 10.8 um, M7 at 5.376 um and
-# the mesh at 21.6 um the drop was 7.8%. M6 at 5.4 um, M7 at 2.688 um and the mesh at
-# 10.8 um bring it to 1.7%, which leaves room for the macros' power under the 3% limit.
+# The pitches come from the static drop of the routed block fed at the SoC's bumps (40 um
+# a rail). With M5, M8 and M9 at 10.8 um it dropped 3.4% on VDD and 5.3% on VSS, worst
+# east of x = 200 um. VSS lost most of it spreading through the M8 and M9 mesh between
+# its bumps, and VDD in the rails at the row ends beside the tree memories. M5, M8 and
+# M9 at 5.4 um bring both rails to 2.1%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
 
 # M7 straps between the reserved tracks
@@ -32,8 +33,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.160 -pitch 2.688 -st
   -offset [expr {$first_vdd - $core_x0}]
 
 # Mesh on M8 and M9
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
+# Each M8 pair straddles an M6 pair (VSS below, VDD above, 0.16 um clear of it), so the
+# thin M7 straps between them stay short. The 5.4 um pitch leaves 1.0 and 1.2 um between
+# the 1.6 um straps, and the deck wants 1.0.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 0.892
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 4.0
 
 # Connections
 # The cut pitches keep V6 and V8 arrays at the deck's spacing.
