@@ -137,14 +137,21 @@ module rake_packet_rx
   end
 
   // Both output slots must be free before a beat raises anything, so packets
-  // leave in arrival order whichever unit takes them. The command slot counts as free
-  // only once the context unit holds no packet, since it answers a held query or
-  // reports a late packet later, and a refusal behind it must not overtake that report.
+  // leave in arrival order whichever unit takes them. A beat that raises an error or a
+  // status report also waits until the context unit holds no packet, because that unit
+  // answers a held query or reports a late packet later, and the report behind it must
+  // not overtake. A command may still queue behind a held one, so that setups waiting for
+  // the same slot boundary follow each other closely.
   logic event_valid;
   logic event_status;
+  logic head_event;
+  logic cmd_slot_free;
+  logic event_slot_free;
   logic slots_free;
 
-  assign slots_free = ~cmd_valid & cmd_ready & (~event_valid | err_ready);
+  assign cmd_slot_free = (~cmd_valid | cmd_ready) & (~event_valid | err_ready);
+  assign event_slot_free = ~cmd_valid & cmd_ready & (~event_valid | err_ready);
+  assign slots_free = head_event ? event_slot_free : cmd_slot_free;
 
   // consume the head beat
   logic       head_valid;
@@ -156,8 +163,16 @@ module rake_packet_rx
 
   assign head_valid = (beat_count != 2'd0);
 
-  // Every beat that is not dropped waits for both slots, so the buffer shift
-  // does not depend on the header decode.
+  // beats that raise a report
+  always_comb begin
+    case (state)
+      RX_HEADER: head_event = (header_reason != 4'd0) | (beat_type == PKT_STATUS);
+      RX_DATA: head_event = (data_reason != 4'd0);
+      default: head_event = 1'b0;
+    endcase
+  end
+
+  // Every beat that is not dropped waits for the slots that it needs
   assign beat_out = head_valid & ((state == RX_DROP) | slots_free);
 
   always_comb begin
