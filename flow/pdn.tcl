@@ -29,8 +29,10 @@ set dbu [$block getDbUnitsPerMicron]
 set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set first_gap 0.240
 set first_vdd [expr {$first_gap + ceil(($core_x0 + 2.0 - $first_gap) / 0.192) * 0.192}]
+# The straps run to the die's edges: trimmed to the outermost M8 straps, some ended 4 nm past
+# their last via, and the deck wants 11 nm of M7 beyond a V7 (V7.M7.EN.1, run 06).
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.160 -pitch 2.688 -starts_with POWER \
-  -offset [expr {$first_vdd - $core_x0}]
+  -offset [expr {$first_vdd - $core_x0}] -extend_to_boundary
 
 # Mesh on M8 and M9
 # Each M8 pair straddles an M6 pair (VSS below, VDD above, 0.16 um clear of it), so the
