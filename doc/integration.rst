@@ -59,3 +59,21 @@ Scan
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, stitched by location, and shift at
 100 MHz with ``test_mode`` and ``scan_en`` high. The reset synchronizers are not on the
 chains; ``test_mode`` bypasses them.
+
+Macro views
+-----------
+
+The layout uses a copy of the platform's ``fakeregfile_128x64`` abstract in which the M4
+obstruction also covers the 0.1 um strip beside the pins, as the other memories' views do.
+With the platform's view the router reached the pins through that strip and left 1,407
+spacing and short markers at the four tree memories. Use the same copy
+(``build/flow/macros/fakeregfile_128x64.lef``, written by ``make final``) wherever the top
+level routes near the block's tree memories. The sizes and pins are the platform's.
+
+Power
+-----
+
+The grid ends on M9 with 1.6 um straps at a 5.4 um pitch. The static drop of 3% per rail was
+met with the block fed from bump points at 40 um per rail on those straps (see the plan),
+so a top-level grid that feeds the block's M9 straps at least that densely keeps the block
+within its limit. The drop of the package and the bumps is the SoC's.
