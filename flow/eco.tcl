@@ -46,6 +46,26 @@ if {$::env(ECO_SETUP)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Keep a buffer at every signal port
+# Repair after the tree can take out the buffer that placement put behind a port (run 07
+# left scan_in[0] driving a scan flop directly), and sign-off wants one at each port.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+  incr port_buffers
+}
+puts "eco: $port_buffers port buffers added"
 detailed_placement
 check_placement -verbose
 
