@@ -12,35 +12,37 @@ fab's approved cell list, with 14 SRAM macros.
 
 ## Targets and results
 
-The figures are from the whole sign-off run 05 (`runs/05_signoff_bumps.rst`, recorded in
-`runs/signoff.csv`) on the layout built at commit d0c6521 (RTL of commit 0df6c02), and from the project's own
-checks on that layout. SRAM timing and power rest on typical-only views, so those figures are
-estimates.
+The figures are from the whole sign-off run 07 (`runs/07_signoff_m7.rst`, recorded in
+`runs/signoff.csv`) on the layout built at commit a8044b3 from the RTL of commit efdd3b5, and
+from the project's own checks on that layout. SRAM timing and power rest on typical-only
+views, so those figures are estimates.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.06 GHz (0.943 ns) | worst setup slack +28.6 ps over both modes and corners | met |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +10.1 ps worst (FF) | met |
+| core clock, setup at SS 0.63 V 100 C | 1.06 GHz (0.943 ns) | worst setup slack +34.9 ps over both modes and corners | met |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +10.2 ps worst (FF) | met |
 | sample clock, asynchronous | 122.88 MHz | met, crossings listed and checked | met |
 | scan shift, eight chains | 100 MHz, lengths within 2% | 2,729 to 2,730 flops, one lockup latch; shift through every chain passes | met |
-| port budgets and skew at port registers | per interface | sdc and clocks checks pass; port registers within 8.7 ps of the mean | met |
-| outline | 1.4:1, 50% starting utilization | 273.9 x 196.8 um die, 52.3% at placement, 57.3% routed | met |
+| port budgets and skew at port registers | per interface | sdc and clocks checks pass; port registers within 12.6 ps of the mean | met |
+| a buffer at every port | sign-off's electrical check | **scan_in[0] drives a scan flop directly** | **open** |
+| outline | 1.4:1, 50% starting utilization | 273.9 x 196.8 um die, 52.3% at placement, 57.4% routed | met |
 | signal layers, reserved M7 tracks, power on M8/M9 | M1 to M7, every third M7 track free | no net above M7, 1,426 of 1,426 reserved tracks obstructed | met |
-| static IR drop per rail | 3% | **3.42% VDD, 5.34% VSS** from the bump feed points | **open** |
-| hold buffers | < 10% of cell area | 4.1% | met |
+| static IR drop per rail, from the bump points | 3% | 2.06% VDD, 2.08% VSS | met |
+| hold buffers | < 10% of cell area | 3.7% | met |
 | latency, last sample read to last combine write | 290 cycles | 47 cycles (measured on the RTL, node set 9) | met |
 | finger-block throughput | 260 cycles | `FIGURE block_cycles 260` | met |
-| approved cell list, SLVT share | no instance off the list, SLVT <= 32% | 0 off the list, SLVT 3.1% of logic cells | met |
-| size | 51,000 instances planned, 102,000 cells ceiling | 68,754 cells after synthesis (33% above the plan) | within the ceiling |
+| approved cell list, SLVT share | no instance off the list, SLVT <= 32% | 0 off the list, SLVT 3.7% of logic cells | met |
+| size | 51,000 instances planned, 102,000 cells ceiling | 69,205 cells after synthesis (36% above the plan) | within the ceiling |
 | DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | met |
 | coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.5% and 98.5%; 27 of 30, 20 of 20 | met |
 
-The block is **not signed off**: run 05 ends SIGNOFF FAIL on the static drop alone, which
-stands in `signoff/pending` with its figures. Every other check of the sign-off command
-passes.
+The block is **not signed off**: run 07 ends SIGNOFF FAIL on one item, the missing buffer
+behind `scan_in[0]`, which stands in `signoff/pending`. Every other check of the sign-off
+command passes.
 
-RTL freeze: the RTL is frozen at commit 0df6c02. A later RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit.
+RTL freeze: the RTL was frozen at commit 0df6c02. One change followed, with its reason from a
+failing check in its commit (efdd3b5). A later RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit.
 
 ## Using the repository
 
