@@ -17,6 +17,9 @@ Run                             Stage       WNS (SS)   TNS (SS)    Hold SS   Hol
 `02_regfile_pins.rst`_ after    final       +25.7      0           +11.3     +3.9      1 track     0           13,418 um2   5,216 (3.2%)
 `04_signoff_reset_bypass.rst`_  eco         +36.6      0           +29.8     +10.8     not read    0           13,467 um2   not counted
 `05_signoff_bumps.rst`_         eco         +22.4      0           +29.2     +6.7      not read    0           13,548 um2   6,802 (4.1%)
+`06_signoff_grid.rst`_          eco         +22.1      0           +27.0     +6.8      not read    0           13,565 um2   6,108 (3.7%)
+`07_signoff_m7.rst`_            eco         +28.9      0           +32.8     +10.4     not read    0           13,545 um2   not counted
+`08_signoff_pass.rst`_          eco         +28.9      0           +32.8     +10.4     not read    0           13,552 um2   6,123 (3.7%)
 ==============================  ==========  =========  ==========  ========  ========  ==========  ==========  ===========  ==============
 
 The first try of run 01 was read only in the flow's own session, which times both corners
@@ -28,8 +31,12 @@ cells. The hold buffers' share is of that cell area, and must stay under 10%.
 .. _02_regfile_pins.rst: 02_regfile_pins.rst
 .. _04_signoff_reset_bypass.rst: 04_signoff_reset_bypass.rst
 .. _05_signoff_bumps.rst: 05_signoff_bumps.rst
+.. _06_signoff_grid.rst: 06_signoff_grid.rst
+.. _07_signoff_m7.rst: 07_signoff_m7.rst
+.. _08_signoff_pass.rst: 08_signoff_pass.rst
 
 Sign-off runs: run 03 (``03_signoff.rst``) failed slack in the shift mode, crossings, sdc,
 mutants and record; run 04 failed crossings and record; run 05 failed only the static drop
-(3.42% VDD, 5.34% VSS from the bump feed points). Run 00 (``00_trial_placement.rst``) is the
+(3.42% VDD, 5.34% VSS from the bump feed points); run 06 met the drop and failed seven V7
+enclosure markers; run 07 failed one missing port buffer; run 08 ends SIGNOFF PASS. Run 00 (``00_trial_placement.rst``) is the
 first placement. The figures of the last whole run are in ``runs/signoff.csv``.

@@ -12,8 +12,9 @@ fab's approved cell list, with 14 SRAM macros.
 
 ## Targets and results
 
-The figures are from the whole sign-off run 07 (`runs/07_signoff_m7.rst`, recorded in
-`runs/signoff.csv`) on the layout built at commit a8044b3 from the RTL of commit efdd3b5, and
+The figures are from the whole sign-off run 08 (`runs/08_signoff_pass.rst`, recorded in
+`runs/signoff.csv`) on the layout built at commits a8044b3 and e4fb352 (the ECO's port
+buffers) from the RTL of commit efdd3b5, and
 from the project's own checks on that layout. SRAM timing and power rest on typical-only
 views, so those figures are estimates.
 
@@ -24,21 +25,21 @@ views, so those figures are estimates.
 | sample clock, asynchronous | 122.88 MHz | met, crossings listed and checked | met |
 | scan shift, eight chains | 100 MHz, lengths within 2% | 2,729 to 2,730 flops, one lockup latch; shift through every chain passes | met |
 | port budgets and skew at port registers | per interface | sdc and clocks checks pass; port registers within 12.6 ps of the mean | met |
-| a buffer at every port | sign-off's electrical check | **scan_in[0] drives a scan flop directly** | **open** |
+| a buffer at every port | sign-off's electrical check | every signal port buffered | met |
 | outline | 1.4:1, 50% starting utilization | 273.9 x 196.8 um die, 52.3% at placement, 57.4% routed | met |
 | signal layers, reserved M7 tracks, power on M8/M9 | M1 to M7, every third M7 track free | no net above M7, 1,426 of 1,426 reserved tracks obstructed | met |
 | static IR drop per rail, from the bump points | 3% | 2.06% VDD, 2.08% VSS | met |
 | hold buffers | < 10% of cell area | 3.7% | met |
 | latency, last sample read to last combine write | 290 cycles | 47 cycles (measured on the RTL, node set 9) | met |
 | finger-block throughput | 260 cycles | `FIGURE block_cycles 260` | met |
-| approved cell list, SLVT share | no instance off the list, SLVT <= 32% | 0 off the list, SLVT 3.7% of logic cells | met |
+| approved cell list, SLVT share | no instance off the list, SLVT <= 32% | 0 off the list, SLVT 2.4% of logic cells | met |
 | size | 51,000 instances planned, 102,000 cells ceiling | 69,205 cells after synthesis (36% above the plan) | within the ceiling |
 | DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | met |
 | coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.5% and 98.5%; 27 of 30, 20 of 20 | met |
 
-The block is **not signed off**: run 07 ends SIGNOFF FAIL on one item, the missing buffer
-behind `scan_in[0]`, which stands in `signoff/pending`. Every other check of the sign-off
-command passes.
+The block is **signed off**: run 08 ends SIGNOFF PASS, with `signoff/pending` empty, and the
+project's own checks pass on the same layout. Not made in this state: a `make signoff`
+from a clean checkout in one pass (the layout was built by the committed scripts in stages).
 
 RTL freeze: the RTL was frozen at commit 0df6c02. One change followed, with its reason from a
 failing check in its commit (efdd3b5). A later RTL change needs a reason from a report, a
