@@ -35,6 +35,13 @@ wire and 0.032 um of spacing on each side), and the rest of M7 is obstructed. Th
 views leave out the driving cells because the model would otherwise count the clock
 port's driver into every arc. Give the ports your own drivers at the top.
 
+The timing views were read back and report setup and hold at the port registers, but read
+in OpenROAD the checks at ``pkt_tvalid`` differ from the tables by about 220 ps (setup
+404 ps against 183 ps, hold -113 ps against +113 ps), probably because the model's
+clock-path arcs enter the checks. The top's use of these views has not been validated;
+time the top flat with the routed netlist and its SPEF until it is. The views also leave
+out the clock-to-clock exceptions, and there are no views of the scan shift mode.
+
 Clocks and resets
 -----------------
 
