@@ -109,8 +109,9 @@ bits     field
 
 A packet is refused, dropped up to its ``tlast`` and reported if its type is above 4, its
 user is ``32 x LANES`` or more (types 1 to 3), its ``B`` or block index is above 149, its
-node set is above 9, or its ``tlast`` comes early or late. A late packet (see the slice
-specification) is reported as well. A no-op is dropped silently. The reason reported is that of the first fault in beat order,
+node set is above 9, or its ``tlast`` comes early or late. A late packet (one whose entry
+the round for its block has read, or whose block lies 1 to 75 blocks behind the latest round;
+see the slice specification) is reported as well. A no-op is dropped silently. The reason reported is that of the first fault in beat order,
 and within one beat the lowest reason number; a one-beat type without ``tlast`` on its
 header is reason 4. Packets are handled strictly in arrival order, so a query or a bad
 packet behind a held packet waits too.
@@ -154,6 +155,9 @@ Error report, one beat:
 ``{4'h2, reason[3:0], type[3:0], u[7:0], B[7:0], 4'b0}`` with reason 1 bad type, 2 user out of
 range, 3 ``tlast`` early, 4 ``tlast`` late, 5 field out of range, 6 late packet. The fields
 are those of the refused header.
+
+Sample reset report, one beat, sent when the context sweep after a sample reset ends (see the
+slice specification): ``{4'h4, 28'b0}``. Every context is zero from then on.
 
 Status report, the answer to a status query, two beats:
 
@@ -212,5 +216,9 @@ status query and counter increments             order free: the report holds the
 error report and finger report                  in order of their events
 core reset and a packet in transfer             beats in reset are refused, beats after it
                                                 are discarded to the next ``tlast``
-sample reset and a running pass                 the pass finishes, no other starts
+sample reset and a running pass                 the pass finishes, no other starts; then
+                                                every context is cleared and reported
+packet held through a sample reset              waits, judged at the next round's start
+packet for a block whose slot has passed        late: dropped and reported, never applied
+                                                to a later block
 ==============================================  =============================================

@@ -315,16 +315,31 @@ setup or query, and user context entry ``u`` for a user setup. Its window opens 
 entry's write-back in the round for block ``B - 1`` is done and closes when the entry is read
 for the round for block ``B``. The context unit holds one packet at a time and applies it
 (or answers the query) in its window, so both passes of a user see the same context and a
-write-back never restores a field that a packet changed. While it holds a packet,
-``pkt_tready`` is low. A packet that reaches the context unit while the round for block
-``B`` runs and its entry has been read is late: it is dropped and reported. Packets are
-applied in arrival order; a packet waits for its window, which can take up to a frame. The
-searcher therefore sends packets sorted by block, user and finger. The window rule uses
-``cbi`` only, modulo 150.
+write-back never restores a field that a packet changed. The receiver keeps one more command
+ready behind the held one and takes at most one further beat; ``pkt_tready`` is then low.
+Packets are applied in arrival order. The searcher therefore sends packets sorted by block,
+user and finger.
+
+Early and late are told apart by the latest round that has started since the last reset,
+of either kind. Let ``d = (B - n) mod 150`` for that round's block ``n``:
+
+- ``d = 0``: the packet is applied if the round has not read its entry yet, and is late once
+  the round has read it, whether the round still runs or has ended;
+- ``d = 1``: the packet is applied once the round has written its entry back, or at once if
+  the round has ended;
+- ``2 <= d <= 74``: the packet waits for the next round, and is judged again at its start;
+- ``d >= 75``: the block has passed (it lies 1 to 75 blocks behind), and the packet is late.
+
+A late packet is dropped and reported, and nothing of it is applied, so a setup that arrives
+after its slot can never be applied to a later block with the state of an earlier one. A
+packet waits at most 74 blocks (about 5 ms), and while it waits it holds the context unit.
+Before the first round after a core reset, and from a sample reset until the next round
+starts, there is no latest round and every packet waits; it is judged by the same rule at
+the next round's start.
 
 The window is the same whether the entry is valid or not: it opens where the entry's
-write-back would be. Before the first round after a reset no write-back has happened, so
-every packet waits for that round and is applied at its start, before the first read. The
+write-back would be. A packet that waits for the first round after a reset and names that
+round's block is applied at its start, before the first read. The
 fetch of a pass waits while the context unit holds a packet in its window, for up to 16
 cycles at pass 0 and 8 cycles at later passes, so a user setup and its first pass's finger
 setups that wait for the first round are all applied before pass 0 reads them. A packet still
@@ -352,10 +367,17 @@ Either reset clears both sides of the sample FIFO.
   refused while the core is in reset.
 - ``smp_rst_n`` alone: ``smp_tready`` is low while it is asserted. The core finishes the
   running pass (its combine and streaming included), starts no other, and drops the blocks of
-  users whose passes did not all run. It waits for the next frame marker and resumes three
-  blocks after it. Contexts keep their contents, so the long-code states of the users are
-  those of the first block that was not processed; the searcher re-sends user setups naming
-  the block of resumption or later.
+  users whose passes did not all run. The contexts then hold the long-code states and block
+  indices of a block that will not be processed, while the core resumes at a frame start, so
+  none of them can be used again. Once the sample reset is released in the core and the
+  running pass is written back, the context unit therefore writes every finger and user context
+  entry to zero (256 cycles, packets wait meanwhile) and sends a sample reset report. From the
+  sample reset until the next round there is no latest round, so a packet held through the
+  sweep keeps waiting and is judged when that round starts. The core waits for the next frame
+  marker and resumes three blocks after it. Every user is then invalid until the searcher,
+  told by the report, sets it up again with user and finger setups naming the block of
+  resumption or later. Setups applied before the report are cleared by the sweep. A sample
+  reset still asserted when a core reset ends is a sample reset on its own.
 
 Test mode
 ---------

@@ -118,6 +118,10 @@ def status_report(dropped, refused, overruns, late):
     return [(3 << 28) | dropped, (refused << 16) | (overruns << 8) | late]
 
 
+def sample_reset_report():
+    return [4 << 28]
+
+
 def symbol_header(user, block_index, cell_block, node_set, count, drop_flag, drop_count):
     return ((user << 56) | (block_index << 48) | (cell_block << 40) | (node_set << 36)
             | (count << 28) | (drop_flag << 27) | drop_count)

@@ -369,14 +369,11 @@ def case_reset_smp():
     case.beat_count = 9 * lane.BLOCK_SAMPLES + 32
     model = case.timebase()
 
-    # re-send the user setups, and the fingers of the user whose last pass ran at the reset
+    # the sweep after the reset clears every context, so the searcher sets every user up
+    # again; a query before that shows a finger cleared
     start = setups_start(case, model, 8)
-    for user in users:
-        user_ctx, fingers = case.contexts_for(user, 6)
-        case.user_setup(start, user, 0, user_ctx)
-        if user == stopped // 2:
-            for finger, context in enumerate(fingers):
-                case.finger_setup(start, user, finger, 0, context)
+    case.query(start - 50, users[0], 2, 0)
+    case.setups(start, 0, 6, users)
     last = model.rounds[-1]
     case.status(round_end(last) + 1000)
     case.finish(round_end(last) + 1000 + END_SLACK)
@@ -513,9 +510,14 @@ def case_bad_packets():
     case.query(at(230, 100), 127, 1, 1)
     case.query(at(230, 300), 101, 1, 1)
 
+    # After the round for block 0 has ended: its block again, and blocks 75 and 80 ahead of it,
+    # which lie behind it across the frame wrap. All three are late and none is applied.
     last = model.rounds[-1]
-    case.status(round_end(last) + 1000)
-    case.finish(round_end(last) + 1000 + END_SLACK)
+    case.user_setup(round_end(last) + 1200, 3, 0, user_ctx)
+    case.finger_setup(round_end(last) + 1400, 12, 5, 75, fingers[5])
+    case.finger_setup(round_end(last) + 1600, 66, 0, 80, fingers[0])
+    case.status(round_end(last) + 2000)
+    case.finish(round_end(last) + 2000 + END_SLACK)
     return case
 
 

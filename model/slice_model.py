@@ -16,6 +16,8 @@ SMP_FIRST_EDGE_NS = 1.337
 
 PASS_CYCLES = 260
 FRAME_BLOCKS = 150
+EARLY_BLOCKS = 74
+SWEEP_CYCLES = 256
 BLOCK_BEATS = 1024
 MARGIN = 100
 
@@ -29,6 +31,7 @@ WRITE_BACK = (256, 900)
 BLOCK_READY = (270, 320)
 PASS_END = 320
 SWEEP_END = (2, 300)
+SMP_RELEASE = (2, 4)
 RX_BEAT = 1
 CTX_ACCEPT = (1, 3)
 CTX_APPLY = (1, 4)
@@ -212,6 +215,25 @@ class SliceModel:
             if start <= time:
                 found = (start, end)
         return found
+
+    def sample_resets(self):
+        return [(start, end) for name, start, end in self.resets if name == "smp"]
+
+    def sample_sweeps(self):
+        """Span of each sample reset's context sweep.
+
+        The sweep starts once the sample reset is released in the core and the running pass
+        of the round that the reset stopped is written back, and lasts SWEEP_CYCLES.
+        """
+        sweeps = []
+        for start, end in self.sample_resets():
+            begin = Span.at(end) + SMP_RELEASE
+            for round_ in self.rounds:
+                ran = [p for p in round_.passes if not p.cancelled]
+                if ran and round_.start.lo < start:
+                    begin = later(begin, ran[-1].start + WRITE_BACK)
+            sweeps.append((start, begin, begin + SWEEP_CYCLES))
+        return sweeps
 
     # Sample stream as the testbench drives it
 
@@ -486,6 +508,9 @@ class SliceModel:
 
             # command: the context unit holds it until its window opens or finds it late
             accepted = done + CTX_ACCEPT
+            for reset_start, sweep_start, sweep_end in self.sample_sweeps():
+                if reset_start - 20 <= accepted.hi and accepted.lo <= sweep_end.hi + 20:
+                    raise MarginError(f"packet at {cycle} reaches the context unit around a sample reset")
             if kind == fmt.TYPE_USER:
                 entry = ("user", 0, user)
             else:
@@ -510,11 +535,13 @@ class SliceModel:
     def window(self, entry, block, accepted, cycle, known=None):
         """Late, applied or waiting, by the window rule of the context unit.
 
-        Within the latest round R: late when R is for the packet's block, still runs and has
-        read the entry; applied when R is for its block and has not read the entry yet, or when
-        R is for the block before and has written the entry back or no longer runs. Otherwise
-        the packet waits for the next round to start. Before the first round after a core reset
-        every packet waits.
+        Within the latest round R, with the packet's block d blocks after R's modulo the frame:
+        late when d is more than EARLY_BLOCKS (the block has passed), or when d is 0 and R has
+        read the entry, whether R still runs or not; applied when d is 0 and R has not read the
+        entry yet, or when d is 1 and R has written the entry back or no longer runs. Otherwise
+        the packet waits for the next round to start. Before the first round after a core reset,
+        and from a sample reset to the next round, there is no latest round and every packet
+        waits.
         """
         begin, end = self.epoch(accepted)
         rounds = [r for r in self.rounds if begin < r.start.lo < end]
@@ -539,9 +566,21 @@ class SliceModel:
                     upcoming = round_
             self.seen_round = current
 
+            # a sample reset after the latest round's start makes it unknown
             if current is not None:
-                same = block == current.cbi
-                following = block == (current.cbi + 1) % FRAME_BLOCKS
+                for reset_start, _ in self.sample_resets():
+                    reset = Span.at(reset_start) + (0, 2)
+                    if before(self.round_pulse(current), reset, what + " round against a sample reset", 0) \
+                            and before(reset, now, what + " against a sample reset", 20):
+                        current = None
+                        break
+
+            if current is not None:
+                ahead = (block - current.cbi) % FRAME_BLOCKS
+                if ahead > EARLY_BLOCKS:
+                    return "late", now + (1, 2)
+                same = ahead == 0
+                following = ahead == 1
                 written = self.write_back_span(entry, current, now)
                 done = written is not None and written.hi <= now.lo
                 running = (same or (following and not done)) and \
@@ -554,6 +593,8 @@ class SliceModel:
                     if read is not None:
                         before(applied, read, what + " applied before the entry read")
                     return "apply", applied
+                if same:
+                    return "late", now + (1, 2)
                 if following:
                     opened = now
                     if running and not done:
@@ -587,6 +628,10 @@ class SliceModel:
                 events.append((action[1].mid, 0, action[0], action))
         for start, end in self.core_resets():
             events.append((start, -1, "reset", (start, end)))
+        self.smp_notes = []
+        for reset_start, sweep_start, sweep_end in self.sample_sweeps():
+            events.append((sweep_start.mid, -1, "reset", (reset_start, sweep_end)))
+            self.smp_notes.append(sweep_end + REPORT_DELAY)
         events.sort(key=lambda item: (item[0], item[1]))
 
         # every report comes from one packet, and packets are handled strictly in arrival order
@@ -633,6 +678,16 @@ class SliceModel:
                                       f"late u{user}", packet=order[id(item)]))
                 self.counter_events.append((when, "refused", order[id(item)]))
                 self.counter_events.append((when, "late", order[id(item)]))
+
+        # a sample reset's report goes between the packet reports around it
+        for time in self.smp_notes:
+            key = len(actions)
+            for report in sorted(reports, key=lambda r: r.packet):
+                if before(report.time, time, "sample reset report against a packet report", 20):
+                    continue
+                key = report.packet
+                break
+            reports.append(Report(time, 4, fmt.sample_reset_report(), "sample reset", packet=key - 0.5))
 
         self.compute_symbols()
         blocks = self.stream_blocks()

@@ -7,6 +7,7 @@ module rake_context_unit
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   test_mode,
+  input  logic                   sample_rst,
 
   input  logic                   round_start,
   input  logic [7:0]             round_cbi,
@@ -53,7 +54,10 @@ module rake_context_unit
   output logic [7:0]             ans_user,
   output logic [2:0]             ans_finger,
   output logic [7:0]             ans_block,
-  output logic [63:0]            ans_word
+  output logic [63:0]            ans_word,
+
+  output logic                   smp_note_valid,
+  input  logic                   smp_note_ready
 );
 
   localparam int PASSES_PER_USER = FINGERS / LANES;
@@ -62,18 +66,53 @@ module rake_context_unit
   localparam int USER_DEPTH = (LANES > 4) ? 256 : 128;
 
   // reset sweep
+  // A core reset sweeps at once. A sample reset sweeps once it is released and the
+  // running pass is written back, since the contexts then hold the code states of a block
+  // that will not be processed; the sweep ends with a report to the searcher.
   logic       sweeping;
+  logic       sweep_from_smp;
   logic [7:0] sweep_index;
+  logic       smp_pending;
+  logic       smp_sweep_start;
+  logic       round_running_int;
+
+  assign smp_sweep_start = smp_pending & ~sample_rst & ~round_running_int & ~sweeping;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      smp_pending <= 1'b0;
+    end else if (sample_rst) begin
+      smp_pending <= 1'b1;
+    end else if (smp_sweep_start) begin
+      smp_pending <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sweeping <= 1'b1;
+      sweep_from_smp <= 1'b0;
+      sweep_index <= '0;
+    end else if (smp_sweep_start) begin
+      sweeping <= 1'b1;
+      sweep_from_smp <= 1'b1;
       sweep_index <= '0;
     end else if (sweeping) begin
       sweep_index <= sweep_index + 8'd1;
       if (sweep_index == 8'd255) begin
         sweeping <= 1'b0;
       end
+    end
+  end
+
+  // the sample reset report, raised when its sweep ends
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      smp_note_valid <= 1'b0;
+    end else if (sweeping && sweep_from_smp && sweep_index == 8'd255) begin
+      smp_note_valid <= 1'b1;
+    end else if (smp_note_ready) begin
+      smp_note_valid <= 1'b0;
     end
   end
 
@@ -92,13 +131,11 @@ module rake_context_unit
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      round_valid <= 1'b0;
       read_count <= '0;
       started_count <= '0;
       wb_count <= '0;
       uwb_count <= '0;
     end else if (round_start) begin
-      round_valid <= 1'b1;
       read_count <= '0;
       started_count <= '0;
       wb_count <= '0;
@@ -119,6 +156,16 @@ module rake_context_unit
     end
   end
 
+  // The sample stream restarts at a frame marker after a sample reset, so the latest
+  // round then says nothing about the blocks that follow.
+  always_ff @(posedge clk) begin
+    if (rst || sample_rst) begin
+      round_valid <= 1'b0;
+    end else if (round_start) begin
+      round_valid <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (round_start) begin
       round_block <= round_cbi;
@@ -126,9 +173,10 @@ module rake_context_unit
   end
 
   // The round runs until the write-backs of every started pass and user are done.
-  assign round_running = passes_active
-                       | (wb_count != started_count)
-                       | (uwb_count != (started_count >> PASS_SHIFT));
+  assign round_running_int = passes_active
+                           | (wb_count != started_count)
+                           | (uwb_count != (started_count >> PASS_SHIFT));
+  assign round_running = round_running_int;
 
   // hold the pass fetch until granted
   always_ff @(posedge clk) begin
@@ -182,23 +230,29 @@ module rake_context_unit
   logic [8:0] entry_read_pass;
   logic       entry_read;
   logic       entry_written_back;
+  logic [7:0] block_ahead;
   logic       same_round;
   logic       next_round;
+  logic       block_passed;
   logic       packet_late;
   logic       packet_in_window;
 
   assign entry_read_pass = held_is_user ? (9'(held_user) << PASS_SHIFT) : 9'(held_entry);
   assign entry_read = (read_count > entry_read_pass);
   assign entry_written_back = held_is_user ? (uwb_count > 9'(held_user)) : (wb_count > 9'(held_entry));
-  assign same_round = round_valid & (held_block == round_block);
-  assign next_round = round_valid
-                    & (held_block == ((round_block == 8'(FRAME_BLOCKS - 1)) ? 8'd0 : round_block + 8'd1));
+  // blocks from the latest round's block to the packet's, modulo the frame
+  assign block_ahead = (held_block >= round_block) ? (held_block - round_block)
+                                                   : (held_block + 8'(FRAME_BLOCKS) - round_block);
+  assign same_round = round_valid & (block_ahead == 8'd0);
+  assign next_round = round_valid & (block_ahead == 8'd1);
+  assign block_passed = round_valid & (block_ahead > 8'(EARLY_BLOCKS));
   // Judge nothing in a round start cycle, because the counters and the round's block
-  // still describe the round before it.
-  assign packet_late = ~round_start & round_running & same_round & entry_read;
+  // still describe the round before it. Once the round for the packet's block has read
+  // the entry, whether it still runs or not, the packet is late.
+  assign packet_late = ~round_start & ((same_round & entry_read) | block_passed);
   assign packet_in_window = ~round_start
-                          & ((round_running & same_round & ~entry_read)
-                             | (next_round & (~round_running | entry_written_back)));
+                          & ((round_running_int & same_round & ~entry_read)
+                             | (next_round & (~round_running_int | entry_written_back)));
 
   // arbitrate the memory ports
   logic                  fetch_staged;
@@ -536,6 +590,10 @@ module rake_context_unit
         else $error("write-back of entry %0d before its read in this round", wb_entry);
       assert (!(fetch_req && fetch_pending))
         else $error("pass fetch requested while the previous one waits");
+      assert (!(smp_sweep_start && packet_state == PACKET_HOLD && packet_in_window))
+        else $error("sample reset sweep while a packet is in its window");
+      assert (!(sweeping && packet_grant))
+        else $error("packet granted during the context sweep");
     end
   end
 

@@ -7,6 +7,10 @@ package rake_pkg;
   localparam int FRAME_BLOCKS = 150;
   localparam int FINGERS = 8;
 
+  // A packet that names a block 1 to EARLY_BLOCKS ahead of the latest round waits for
+  // its window; one further ahead names a block that has passed and is late.
+  localparam int EARLY_BLOCKS = 74;
+
   // Cycles from a pass_start pulse to the cycle that carries chip 0's code bits.
   // The lanes and the long-code generator both depend on it.
   localparam int CHIP_LEAD = 12;

@@ -26,6 +26,8 @@ module rake_report_tx
   input  logic [2:0]  ans_finger,
   input  logic [7:0]  ans_block,
   input  logic [63:0] ans_word,
+  input  logic        note_valid,
+  output logic        note_ready,
 
   // counters kept elsewhere
   input  logic [7:0]  overrun_count,
@@ -52,11 +54,12 @@ module rake_report_tx
   assign queue_count = queue_write_ptr - queue_read_ptr;
   assign queue_space = (queue_count != 2'd2);
 
-  // take one event a cycle: error, late, answer, status
+  // take one event a cycle: error, late, answer, status, sample reset
   logic take_error;
   logic take_late;
   logic take_answer;
   logic take_status;
+  logic take_note;
   logic take_any;
 
   assign err_ready = queue_space & (err_valid | ~(late_valid | ans_valid));
@@ -67,7 +70,9 @@ module rake_report_tx
   assign take_late = late_valid & late_ready;
   assign take_answer = ans_valid & ans_ready;
   assign take_status = status_req & err_ready;
-  assign take_any = take_error | take_late | take_answer | take_status;
+  assign note_ready = queue_space & ~err_valid & ~status_req & ~late_valid & ~ans_valid;
+  assign take_note = note_valid & note_ready;
+  assign take_any = take_error | take_late | take_answer | take_status | take_note;
 
   // counters
   logic [15:0] refused_count;
@@ -105,10 +110,14 @@ module rake_report_tx
       new_beats = 2'd2;
       new_first = {4'h1, ans_user, ans_finger, ans_block, 9'h0};
       new_rest = ans_word;
-    end else begin
+    end else if (status_req) begin
       new_beats = 2'd1;
       new_first = {4'h3, 12'h0, drop_count};
       new_rest = {32'h0, refused_count, overrun_count, late_count};
+    end else begin
+      new_beats = 2'd0;
+      new_first = {4'h4, 28'h0};
+      new_rest = '0;
     end
   end
 

@@ -241,10 +241,14 @@ module rake_slice #(
   logic [7:0]  wb_entry;
   logic [47:0] wb_word;
 
+  logic        smp_note_valid;
+  logic        smp_note_ready;
+
   rake_context_unit #(.LANES(LANES)) u_ctx (
     .clk               (core_clk),
     .rst               (rst),
     .test_mode         (test_mode),
+    .sample_rst        (fifo_rst),
     .round_start       (round_start),
     .round_cbi         (round_cbi),
     .passes_active     (passes_active),
@@ -284,7 +288,9 @@ module rake_slice #(
     .ans_user          (ans_user),
     .ans_finger        (ans_finger),
     .ans_block         (ans_block),
-    .ans_word          (ans_word)
+    .ans_word          (ans_word),
+    .smp_note_valid    (smp_note_valid),
+    .smp_note_ready    (smp_note_ready)
   );
 
   // lanes and sample banks
@@ -507,6 +513,8 @@ module rake_slice #(
     .ans_finger    (ans_finger),
     .ans_block     (ans_block),
     .ans_word      (ans_word),
+    .note_valid    (smp_note_valid),
+    .note_ready    (smp_note_ready),
     .status_req    (status_req),
     .overrun_count (overrun_count),
     .drop_count    (drop_count),

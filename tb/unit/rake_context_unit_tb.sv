@@ -12,6 +12,9 @@ module rake_context_unit_tb
   logic                   clk = 1'b0;
   logic                   rst = 1'b1;
   logic                   test_mode = 1'b0;
+  logic                   sample_rst = 1'b0;
+  logic                   smp_note_valid;
+  logic                   smp_note_ready = 1'b0;
   logic                   round_start = 1'b0;
   logic [7:0]             round_cbi = '0;
   logic                   passes_active = 1'b0;
@@ -346,16 +349,13 @@ module rake_context_unit_tb
     send(PKT_QUERY, 250 / P, (250 % P) * LANES + 1, 0, '0);
     expect_answer(250 / P, (250 % P) * LANES + 1, 0, expected_finger[1][250]);
 
-    // A setup naming the block of a round that has ended waits for the next round for
-    // that block, as after a sample reset, and is applied at its start, not late.
+    // A setup naming the block of a round that has ended is late, and so is one that names
+    // a block more than EARLY_BLOCKS ahead, which has passed.
     wait (round_number == 3);
     send(PKT_USER, 1, 0, 0, data_e);
-    expected_user[1] = data_e[62:0];
-    repeat (10) @(negedge clk);
-    if (cmd_ready) begin
-      $error("user setup for the next round of its block was not held");
-      errors++;
-    end
+    expect_late(PKT_USER, 1, 0);
+    send(PKT_FINGER, 2, 0, 1 + EARLY_BLOCKS, data_b);
+    expect_late(PKT_FINGER, 2, 1 + EARLY_BLOCKS);
 
     // in round 3: a setup far ahead stays held
     wait (round_start);
@@ -403,8 +403,52 @@ module rake_context_unit_tb
       $error("setup for a later block was not held");
       errors++;
     end
-    if (fetches_checked != 4 * 256) begin
-      $error("%0d fetches checked, expected %0d", fetches_checked, 4 * 256);
+
+    // A sample reset clears every context once released and reports it; the held setup
+    // keeps waiting and is judged at the first round after it.
+    sample_rst <= 1'b1;
+    repeat (5) @(negedge clk);
+    sample_rst <= 1'b0;
+    @(negedge clk);
+    if (ctx_ready) begin
+      $error("no context sweep after the sample reset");
+      errors++;
+    end
+    wait (ctx_ready);
+    repeat (2) @(negedge clk);
+    if (!smp_note_valid || cmd_ready || late_valid) begin
+      $error("sample reset report %b, held setup released %b, late %b", smp_note_valid, cmd_ready, late_valid);
+      errors++;
+    end
+    smp_note_ready <= 1'b1;
+    @(negedge clk);
+    smp_note_ready <= 1'b0;
+    @(negedge clk);
+    if (smp_note_valid) begin
+      $error("sample reset report raised twice");
+      errors++;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      for (int e = 0; e < 256; e++) begin
+        expected_finger[l][e] = '0;
+      end
+    end
+    for (int u = 0; u < 256; u++) begin
+      expected_user[u] = '0;
+    end
+    expected_finger[0][0] = finger_word(data_a);
+    repeat (100) @(negedge clk);
+    run_round(8'd3);
+    repeat (50) @(negedge clk);
+    // a query EARLY_BLOCKS ahead of the latest round waits
+    send(PKT_QUERY, 4, 1, 3 + EARLY_BLOCKS, '0);
+    repeat (50) @(negedge clk);
+    if (cmd_ready || late_valid || ans_valid) begin
+      $error("query %0d blocks ahead was not held", EARLY_BLOCKS);
+      errors++;
+    end
+    if (fetches_checked != 5 * 256) begin
+      $error("%0d fetches checked, expected %0d", fetches_checked, 5 * 256);
       errors++;
     end
     if (errors == 0) begin

@@ -28,6 +28,8 @@ module rake_report_tx_tb;
   logic [2:0]  ans_finger;
   logic [7:0]  ans_block;
   logic [63:0] ans_word;
+  logic        note_valid;
+  logic        note_ready;
   logic [7:0]  overrun_count;
   logic [15:0] drop_count;
   logic [31:0] rpt_tdata;
@@ -46,6 +48,7 @@ module rake_report_tx_tb;
   int          rx_left;
   int          late_left;
   int          ans_left;
+  int          note_left;
   int          rx_gap;
   int          ctx_gap;
   int          ready_percent;
@@ -110,6 +113,20 @@ module rake_report_tx_tb;
     end
   end
 
+  // sample reset reports from the context unit
+  always @(negedge clk) begin
+    if (rst) begin
+      note_valid <= 1'b0;
+    end else if (!note_valid || note_ready_seen) begin
+      if ((note_left > 0) && ($urandom_range(99) >= ctx_gap)) begin
+        note_valid <= 1'b1;
+        note_left--;
+      end else begin
+        note_valid <= 1'b0;
+      end
+    end
+  end
+
   // other units' counters move on their own
   always @(negedge clk) begin
     if ($urandom_range(9) == 0) begin
@@ -123,8 +140,10 @@ module rake_report_tx_tb;
   logic err_ready_seen;
   logic late_ready_seen;
   logic ans_ready_seen;
+  logic note_ready_seen;
 
   always @(posedge clk) begin
+    note_ready_seen <= note_ready;
     err_ready_seen <= err_ready;
     late_ready_seen <= late_ready;
     ans_ready_seen <= ans_ready;
@@ -151,16 +170,20 @@ module rake_report_tx_tb;
         expected.push_back({1'b0, 4'h3, 12'h0, drop_count});
         expected.push_back({1'b1, 16'(refused_model), overrun_count, 8'(late_model)});
         taken++;
+      end else if (note_valid && note_ready) begin
+        expected.push_back({1'b1, 4'h4, 28'h0});
+        taken++;
       end
 
-      // one event a cycle, in the order error, late, answer, status
+      // one event a cycle, in the order error, late, answer, status, sample reset
       if ((err_valid && err_ready) + (late_valid && late_ready) + (ans_valid && ans_ready)
-          + (status_req && err_ready) > 1) begin
+          + (status_req && err_ready) + (note_valid && note_ready) > 1) begin
         $display("tx: FAIL, two events taken in one cycle");
         errors++;
       end
       if ((late_valid && late_ready && err_valid) || (ans_valid && ans_ready && (err_valid || late_valid))
-          || (status_req && err_ready && (late_valid || ans_valid))) begin
+          || (status_req && err_ready && (late_valid || ans_valid))
+          || (note_valid && note_ready && (err_valid || status_req || late_valid || ans_valid))) begin
         $display("tx: FAIL, an event was taken ahead of a higher one");
         errors++;
       end
@@ -212,10 +235,11 @@ module rake_report_tx_tb;
     rx_left = rx_count;
     late_left = late_count;
     ans_left = ans_count;
+    note_left = late_count / 4;
     fork
       begin
-        wait (rx_left == 0 && late_left == 0 && ans_left == 0 && !err_valid && !status_req && !late_valid
-              && !ans_valid && expected.size() == 0);
+        wait (rx_left == 0 && late_left == 0 && ans_left == 0 && note_left == 0 && !err_valid && !status_req
+              && !late_valid && !ans_valid && !note_valid && expected.size() == 0);
         repeat (5) @(negedge clk);
       end
       begin
@@ -238,6 +262,7 @@ module rake_report_tx_tb;
     rx_left = 0;
     late_left = 0;
     ans_left = 0;
+    note_left = 0;
     ready_percent = 100;
     overrun_count = 8'd0;
     drop_count = 16'd0;
