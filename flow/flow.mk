@@ -358,9 +358,12 @@ own_scripts:
 	scripts/check_reset_x.sh
 	scripts/check_scan.sh --def $(FINAL_DEF) --chains $(FLOW_BUILD)/scan/chains.tsv
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory power_sources
-	signoff run $(SIGNOFF_CONFIG) || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
 	  $(MAKE) --no-print-directory $(OWN_CHECKS) || exit 1; exit $${status:-0}
