@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part in it. Each row
-is a fault shown with a concrete case, the change made, and the test or run that covers it.
-The bench runs are those of the top-level testbench (``+test=NAME``).
+Each row is a fault found by reading the plan against the requirements, shown with a concrete
+case, with the change made and the test or run that covers it. Rows DR-13 to DR-17 come from a
+second reading of the plan; where the design already handled a case, the row says so and names
+the run that shows it. The bench runs are those of the top-level testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +99,27 @@ The bench runs are those of the top-level testbench (``+test=NAME``).
      - The specification gives each node's exit cycle from the model's schedule. In the tree
        order used, every selectable node leaves within ten cycles of the last chip.
      - the project's latency check over every node set (``model/schedule.py``).
+   * - DR-13
+     - After a sample reset alone the users' contexts keep the code state and block index of
+       a block that is never processed, while the core resumes at a frame start. Every user
+       then descrambles with the wrong part of its long code, valid and unreported, for good.
+     - serious
+     - Once the sample reset is released and the running pass written back, the context unit
+       clears every finger and user entry (256 cycles) and sends a sample reset report. A
+       partly combined block is discarded as before, and packets held through the sweep are
+       judged at the next round.
+     - bench run ``reset_smp``: a finger query after the sweep reads zero, the report
+       arrives, and all users are set up again; the run fails on the RTL before the change
+       (report mismatch). Context unit bench: sweep, report and a setup held through it.
+   * - DR-14
+     - A user setup for block 40 accepted after block 40's round has read the entry, once that
+       round has ended, waited a whole frame for block 40 again and held the context unit
+       meanwhile; the rule for telling late from early across the frame wrap was not stated.
+     - serious
+     - A packet is judged against the latest round's block ``n`` by ``d = (B - n) mod 150``:
+       late at ``d = 0`` once the entry is read, and at ``d`` of 75 or more; waiting at ``d``
+       of 2 to 74. The specification states the rule and the packets that can be held.
+     - bench run ``bad_packets``: setups for the ended round's block and for blocks 75 and
+       80 ahead are late, with the late count; the run times out on the RTL before the
+       change. Context unit bench: the same at ``d`` of 0 and 75, and a query held at 74.
+
