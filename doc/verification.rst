@@ -42,6 +42,10 @@ overrun           48,294      0.9 s    overrun count at 40, 100 and saturated at
 stream_rounds     175,450     2.1 s    throttled ``sym_tready``, a stall across two rounds
 report_order      about 70k   1.5 s    a refused packet and a status query behind a held query
                                        and a late packet, reported in arrival order
+stall_mid_packet  104,754     0.9 s    node set 9 blocks stalled after 50 beats and at the
+                                       header, past the claim of their half
+stall_drain       175,450     2.3 s    a node set 9 block stalled 140 and 280 cycles past its
+                                       readiness, drained against the next user's passes
 ================  ==========  =======  ==========================================================
 
 The twelve runs take about 18 s together on one core, against the 40 s that the sign-off
@@ -64,6 +68,48 @@ that one of them showed (see `Open items`_):
   126's block from the end of the first round into the second, so that user 127's block
   waits ready while the invalid users 0 and 1 of the next round pass the combiner. Its
   header must still name cell block 0.
+
+Two runs check the combine buffer's halves under ``sym_`` back-pressure.
+``scripts/run_bench.sh`` runs them with the others, but the sign-off command takes twelve runs
+at most and ``design.json`` lists twelve already, so they are not among the gate-level and
+mutant runs.
+
+- stall_mid_packet stalls the node set 9 blocks of users 20 and 60 until 320 cycles after users
+  22 and 62, also of node set 9, claim the same halves. User 20's block is stalled once its
+  header and 49 symbol beats are taken, and user 60's in the cycle its header is first
+  presented. Each stalled block must still end with ``tlast`` on its 98th beat, users 22 and 62
+  send nothing, and the headers of users 21 and 61 carry the drop flag with the counts 1 and 2.
+  The two events name the beat after which their stall must land, and the testbench checks it
+  (see *Test cases*).
+- stall_drain streams node set 9 users 122 to 127 in two rounds, and users 0 and 1 in the
+  second. User 126's block is stalled from 270 cycles after its last pass starts until 140
+  cycles (first round) and 280 cycles (second round) after the latest readiness that the
+  specification allows, 320 cycles. Its 98 beats then leave while user 127's passes
+  accumulate, in 365 and 286 cycles, and every symbol of user 127 must match the model. The
+  next claim of user 126's half comes in the next round, so nothing is dropped.
+
+The hold rule is checked on ``sym_`` and ``rpt_`` by ``tb/rake_stream_checker.sv``. Once
+``tvalid`` is high and ``tready`` low, ``tvalid`` must stay high and ``tdata`` and ``tlast``
+unchanged in the next cycle, unless the core reset is asserted. The plusarg
+``+hold_fault=sym_`` (or ``rpt_``) flips data bit 0 as the checker sees it in the second
+cycle of the port's first stall. You give it to the testbench that ``run_bench.sh`` builds,
+for example ``build/bench/obj/rake_slice_tb +test=stall_mid_packet +hold_fault=sym_
++period_ns=0.943``. The stall position check was shown to fail on scratch copies of
+stall_mid_packet with one event moved by a cycle.
+
+=========================================  ======  ============================================
+run                                        result  notes
+=========================================  ======  ============================================
+stall_mid_packet                           PASS    stalls land after 50 beats and at a header
+stall_mid_packet ``+hold_fault=sym_``      FAIL    ``sym_ beat changed before it was taken`` at
+                                                   cycle 47,558
+report_order ``+hold_fault=rpt_``          FAIL    ``rpt_ beat changed before it was taken`` at
+                                                   cycle 88,017
+first stall a cycle late (scratch copy)    FAIL    ``sym_ stall missed its beat``, 51 beats
+                                                   taken
+second stall a cycle early (scratch copy)  FAIL    ``sym_ stall missed its beat``, no beat
+                                                   presented
+=========================================  ======  ============================================
 
 Four-state reset check
 ----------------------
@@ -200,6 +246,17 @@ Open items
   fires. The samples read are those of a block that no longer exists, so no result is
   wrong, but a testbench must not send such a stream without timing it as the overrun run
   does.
+- Stall bounds against a claim. The model lets a node set 9 block with node set 9 users behind
+  it take 1 to 3.3 cycles a beat and keeps 100 cycles of margin at a claim. When the half is
+  next claimed 780 cycles after the block's last pass starts, it therefore cannot call a stall
+  that ends between about 10 and 490 cycles after the latest readiness. Neither the 140-cycle
+  bound nor a stall just past it can be a run, and stall_drain stalls user 126 instead. In
+  scratch runs of stall_mid_packet with user 21 of node set 9 and user 20's block stalled from
+  its readiness, user 22 kept its block for stalls of up to 144 cycles and lost it from 148
+  cycles on. The bound holds with about 5 cycles to spare.
+- Stream rate at node set 9. An unstalled node set 9 block with node set 9 users behind it
+  takes 376 cycles in the RTL (3.9 cycles a beat), and its last beat comes up to 50 cycles
+  after the model's latest estimate. The 100-cycle margin has absorbed the difference so far.
 - The four-state reset check and the scan check run outside the sign-off command, and
   the scan check judges shifting only: it does not capture, and it does not simulate
   delays.

@@ -24,6 +24,7 @@ END_SLACK = 600
 OVERRUN_BLOCKS = 310
 THROTTLE_BEATS = 110
 WATCHDOG_SLACK = 20000
+STALL_CHECK = 1 << 23
 
 
 class Case:
@@ -722,6 +723,74 @@ def case_stream_rounds():
     return case
 
 
+def case_stall_mid_packet():
+    case = Case("stall_mid_packet", seed=1313)
+    air_user_mix(case, (20, 21, 22, 24, 60, 61, 62, 64), (9, 2, 9, 3, 9, 9, 9, 1))
+    users = [u.user for u in case.air_users] + [5, 100]
+
+    blocks = 5
+    case.make_stream(blocks)
+    primed_stream(case, blocks)
+    model = case.timebase()
+    start = setups_start(case, model, 3)
+    case.setups(start, 0, 1, users)
+
+    def last_pass(user):
+        return int(model.rounds[0].passes[user * case.passes + case.passes - 1].start.mid)
+
+    # Hold both stalls until 320 cycles after users 22 and 62 claim the halves. Users 23
+    # and 63 are invalid, so the blocks queued behind the stalls meet no claim.
+    release = 3 * sm.PASS_CYCLES + 320
+
+    # Stall user 20's block after its header and 49 symbol beats. The model may finish a
+    # block 98 cycles after its header, and a stall that starts later is too close to call
+    # against the claim. User 21 is light, so that the stream reaches beat 50 in time.
+    after_beats = 390
+    case.events.append((last_pass(20) + after_beats, sm.EV_SYM_LOW, STALL_CHECK | 50))
+    case.events.append((last_pass(20) + release, sm.EV_SYM_HIGH, 0))
+
+    # stall user 60's header as it is presented
+    at_header = 321
+    case.events.append((last_pass(60) + at_header, sm.EV_SYM_LOW, STALL_CHECK))
+    case.events.append((last_pass(60) + release, sm.EV_SYM_HIGH, 0))
+
+    case.status(last_pass(60) + 3000)
+    last = model.rounds[-1]
+    case.status(round_end(last) + 1000)
+    case.finish(round_end(last) + 1000 + END_SLACK)
+    return case
+
+
+def case_stall_drain():
+    case = Case("stall_drain", seed=1414)
+    air_user_mix(case, (122, 123, 124, 125, 126, 127, 0, 1), (9,) * 8)
+
+    blocks = 6
+    case.make_stream(blocks)
+    primed_stream(case, blocks)
+    model = case.timebase()
+    start = setups_start(case, model, 3)
+    case.setups(start, 0, 1, range(122, 128))
+
+    # users 0 and 1 join for the second round
+    case.setups(int(case.pass_start(model, 0, 3).mid) + 1500, 1, 2, [0, 1])
+
+    def last_pass(user, cbi):
+        return int(case.pass_start(model, cbi, user * case.passes + case.passes - 1).mid)
+
+    # Stall user 126, whose half is next claimed in the following round. With a claim 780
+    # cycles on, as elsewhere in a round, the model cannot call either stall.
+    ready_first, ready_last = sm.BLOCK_READY
+    for cbi, length in ((0, 140), (1, 280)):
+        case.events.append((last_pass(126, cbi) + ready_first, sm.EV_SYM_LOW, 0))
+        case.events.append((last_pass(126, cbi) + ready_last + length, sm.EV_SYM_HIGH, 0))
+
+    last = model.rounds[-1]
+    case.status(round_end(last) + 1000)
+    case.finish(round_end(last) + 1000 + END_SLACK)
+    return case
+
+
 def case_report_order():
     case = Case("report_order", seed=1212)
     air_user_mix(case, (3, 12, 33, 47), (0, 9, 2, 5))
@@ -769,6 +838,8 @@ RUNS = {
     "test_mode": case_test_mode,
     "overrun": case_overrun,
     "stream_rounds": case_stream_rounds,
+    "stall_mid_packet": case_stall_mid_packet,
+    "stall_drain": case_stall_drain,
 }
 
 # Runs that show an open fault of the RTL, written only when named
