@@ -247,12 +247,17 @@ part. A block is being sent from the cycle in which the streamer presents its he
 whatever ``sym_tready`` does, and the streamer takes the next ready block as soon as it is
 idle.
 
-The combine buffer has one port, which a user's later passes share with the streamer. At
-``LANES = 4`` a block is ready at most 320 cycles after its last pass starts, and its half is
-next claimed 780 cycles after that start. With ``sym_tready`` high otherwise, a stall of up to
-140 cycles from the moment a block becomes ready loses nothing. When the user after the
-stalled one has node set 8 or lighter, its passes leave the port free enough that a stall of
-up to 360 cycles loses nothing. A stall of 600 cycles always loses a block.
+The combine buffer has one port, which a user's later passes share with the streamer. The
+passes' writes and read-modify-writes always take the port first, since the lanes cannot
+pause, and the streamer reads only in cycles that they leave free. A stall therefore never
+costs a combined value, only time to drain. At ``LANES = 4`` a block is ready at most 320
+cycles after its last pass starts, and its half is next claimed 780 cycles after that start.
+With ``sym_tready`` high otherwise, a stall of up to 140 cycles from the moment a block becomes
+ready loses nothing, even when the next user has node set 9 and its second pass holds the port
+for two of every three cycles. When the next user has node set 8 or lighter, its passes leave
+the port free enough that a stall of up to 360 cycles loses nothing. A stall of 600 cycles
+loses a block whenever the user two places after the stalled one is valid in the same round,
+since that user claims the half 780 cycles after the stalled block's last pass starts.
 
 A user whose passes did not all run, because a sample reset stopped the round, leaves a half
 that is never ready. It is discarded at the next claim of its half, without a count or flag.
