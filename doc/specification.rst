@@ -253,8 +253,8 @@ pause, and the streamer reads only in cycles that they leave free. A stall there
 costs a combined value, only time to drain. At ``LANES = 4`` a block is ready at most 320
 cycles after its last pass starts, and its half is next claimed 780 cycles after that start.
 With ``sym_tready`` high otherwise, a stall of up to 140 cycles from the moment a block becomes
-ready loses nothing, even when the next user has node set 9 and its second pass holds the port
-for two of every three cycles. When the next user has node set 8 or lighter, its passes leave
+ready loses nothing, even when the next user has node set 9, whose second pass reads and writes
+97 words. When the next user has node set 8 or lighter, its passes leave
 the port free enough that a stall of up to 360 cycles loses nothing. A stall of 600 cycles
 loses a block whenever the user two places after the stalled one is valid in the same round,
 since that user claims the half 780 cycles after the stalled block's last pass starts.

@@ -22,6 +22,10 @@ import sys
 #                lies on one chain, lengths are within 2% of each other, no reset synchronizer is
 #                on a chain, no chain ends on a synchronizer's first stage, and a lockup latch
 #                stands wherever a chain passes from one clock to the other
+#   lockups      each listed flop's clock pin traces to the port of its listed clock; a lockup
+#                latch stands only between two flops of different clocks, is a DLLx latch (open
+#                while its clock is low) and is clocked from its launching flop's clock net, with
+#                only buffers or inverters of the tree between them and the same polarity
 
 MUTATIONS = {
     "orientation": "turn column A's copy 0 to R0",
@@ -32,7 +36,12 @@ MUTATIONS = {
     "layer": "raise MAX_ROUTING_LAYER to M8",
     "utilization": "double the size of every macro in the area count",
     "chain": "cut the link into the 100th flop of chain 3",
+    "lockup-clock": "clock the first lockup latch from its capturing flop's clock net",
+    "lockup-master": "make the first lockup latch a DHLx1, open while its clock is high",
+    "lockup-spare": "put a lockup latch between flops 99 and 100 of chain 3, which share a clock",
+    "clock-label": "list every flop of chain 5 on smp_clk",
 }
+CHAIN_MUTATIONS = ("chain", "lockup-clock", "lockup-master", "lockup-spare", "clock-label")
 
 
 def log(message):
@@ -172,10 +181,58 @@ def mutate(layout, settings, sizes, name):
     elif name == "chain":
         flop = next(row for row in layout["chain_list"] if row["chain"] == 3 and row["position"] == 100)
         layout["cut_pins"] = {(flop["instance"], "SI")}
+    elif name.startswith("lockup-"):
+        mutate_lockup(layout, name)
+    elif name == "clock-label":
+        for row in layout["chain_list"]:
+            if row["chain"] == 5:
+                row["clock"] = "smp_clk"
     elif name == "utilization":
         for master in MACRO_MASTERS:
             width, height = sizes[master]
             sizes[master] = (width * 2, height)
+
+
+def mutate_lockup(layout, name):
+    rows = layout["chain_list"]
+    nets = layout["nets"]
+
+    def move_pin(pin, net):
+        for pins in nets.values():
+            if pin in pins:
+                pins.remove(pin)
+        nets[net].append(pin)
+
+    def net_on(pin):
+        return next(net for net, pins in nets.items() if pin in pins)
+
+    # Change the first listed lockup latch
+    if name in ("lockup-clock", "lockup-master"):
+        lockup = next(row for row in rows if row["kind"] == "lockup")
+        capture = next(row for row in rows if row["chain"] == lockup["chain"]
+                       and row["position"] == lockup["position"] + 1)
+        if name == "lockup-clock":
+            move_pin((lockup["instance"], "CLK"), net_on((capture["instance"], "CLK")))
+        else:
+            component = next(c for c in layout["components"] if c["name"] == lockup["instance"])
+            component["master"] = "DHLx1_ASAP7_75t_R"
+        return
+
+    # Add a latch in front of a flop of chain 3, fed from the net on that flop's SI
+    launch = next(row for row in rows if row["chain"] == 3 and row["position"] == 99)
+    capture = next(row for row in rows if row["chain"] == 3 and row["position"] == 100)
+    spare = "scan_lockup_spare"
+    nets[net_on((capture["instance"], "SI"))].append((spare, "D"))
+    nets["scan_lockup_spare_q"] = []
+    move_pin((capture["instance"], "SI"), "scan_lockup_spare_q")
+    nets["scan_lockup_spare_q"].append((spare, "Q"))
+    nets[net_on((launch["instance"], "CLK"))].append((spare, "CLK"))
+    layout["components"].append({"name": spare, "master": "DLLx1_ASAP7_75t_R", "status": "PLACED",
+                                 "x": None, "y": None, "orient": None})
+    for row in rows:
+        if row["chain"] == 3 and row["position"] >= 100:
+            row["position"] += 1
+    rows.append({"chain": 3, "position": 100, "kind": "lockup", "instance": spare, "clock": launch["clock"]})
 
 
 # Checks
@@ -398,9 +455,13 @@ def read_nets(text):
     return nets
 
 
-def check_chains(layout, text, arguments, faults):
+LOCKUP_MASTER = re.compile(r"^DLLx\d+_ASAP7_75t_(L|R|SL)$")
+TREE_BUFFER = re.compile(r"^(BUF|INV|HB|CKINV)")
+
+
+def check_chains(layout, arguments, faults):
     rows = layout["chain_list"]
-    nets = read_nets(text)
+    nets = layout["nets"]
     cut = layout.get("cut_pins", set())
     masters = {c["name"]: c["master"] for c in layout["components"]}
     net_of = {}
@@ -424,11 +485,65 @@ def check_chains(layout, text, arguments, faults):
                 if pin == target:
                     return True
                 master = masters.get(pin[0], "")
-                if pin[1] == "A" and re.match(r"^(BUF|INV|HB|CKINV)", master):
+                if pin[1] == "A" and TREE_BUFFER.match(master):
                     output = net_of.get((pin[0], "Y"))
                     if output:
                         todo.append(output)
         return False
+
+    # Trace a clock net up through the tree's buffers and inverters, and through clock gates if asked
+    def clock_source(net, through_gates=False):
+        inverted = False
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            step = None
+            for inst, pin in nets.get(net, []):
+                master = masters.get(inst, "")
+                if pin == "Y" and TREE_BUFFER.match(master):
+                    step = (inst, "A")
+                    inverted ^= "INV" in master
+                elif pin == "GCLK" and through_gates and master.startswith("ICG"):
+                    step = (inst, "CLK")
+            if step is None:
+                break
+            net = net_of.get(step)
+        return net, inverted
+
+    port_of_leaf = {}
+
+    def clock_port(instance):
+        leaf = net_of.get((instance, "CLK"))
+        if leaf not in port_of_leaf:
+            source, _ = clock_source(leaf, through_gates=True)
+            port_of_leaf[leaf] = next((pin for inst, pin in nets.get(source, []) if inst == "PIN"), None)
+        return port_of_leaf[leaf]
+
+    def describe(clock):
+        net, inverted = clock
+        return f"{net or 'no net'}{' inverted' if inverted else ''}"
+
+    # Judge a lockup latch by its neighbours, its master and its clock
+    def check_lockup(chain, elements, index):
+        lockup = elements[index]
+        name = lockup["instance"]
+        launch = elements[index - 1] if index else None
+        capture = elements[index + 1] if index + 1 < len(elements) else None
+        if launch is None or capture is None or launch["kind"] != "flop" or capture["kind"] != "flop":
+            faults.append(f"lockup latch {name} of chain {chain} does not stand between two flops")
+            return
+        if launch["clock"] == capture["clock"]:
+            faults.append(f"lockup latch {name} of chain {chain} stands where the chain stays on {launch['clock']}")
+        master = masters.get(name, "no master")
+        if not LOCKUP_MASTER.match(master):
+            faults.append(f"lockup latch {name} is a {master}, not a latch that is open while its clock is low")
+        latch_clock = clock_source(net_of.get((name, "CLK")))
+        flop_clock = clock_source(net_of.get((launch["instance"], "CLK")))
+        if latch_clock[0] is None or latch_clock != flop_clock:
+            faults.append(f"lockup latch {name} is clocked from {describe(latch_clock)}, its launching flop "
+                          f"{launch['instance']} from {describe(flop_clock)}")
+        log(f"lockups: {name} ({master}) in chain {chain} from {launch['clock']} to {capture['clock']}, "
+            f"clock from {describe(latch_clock)}, launching flop's clock from {describe(flop_clock)}")
 
     chains = {}
     for row in rows:
@@ -448,11 +563,24 @@ def check_chains(layout, text, arguments, faults):
                     and elements[index - 1]["clock"] != element["clock"]:
                 faults.append(f"chain {chain} passes from {elements[index - 1]['clock']} to {element['clock']} "
                               f"at {name} without a lockup latch")
+            if element["kind"] == "lockup":
+                check_lockup(chain, elements, index)
             source = net_of.get((name, "Q" if element["kind"] == "lockup" else "QN"))
         else:
             if source is None or not reaches(source, ("PIN", f"scan_out[{chain}]")):
                 faults.append(f"chain {chain} does not reach scan_out[{chain}]")
                 broken += 1
+
+    # Compare each flop's listed clock with the port its clock pin traces to
+    flops = [row for row in rows if row["kind"] == "flop"]
+    mislabelled = [row for row in flops if clock_port(row["instance"]) != row["clock"]]
+    if mislabelled:
+        first = mislabelled[0]
+        faults.append(f"{len(mislabelled)} flops are clocked from another port than the list gives, the first "
+                      f"{first['instance']} from {clock_port(first['instance'])}, not {first['clock']}")
+    ports = sorted({str(port) for port in port_of_leaf.values()})
+    log(f"clocks: {len(flops) - len(mislabelled)} of {len(flops)} flops are on the clock the list gives, "
+        f"{len(port_of_leaf)} leaf nets from {', '.join(ports)}")
 
     # Check lengths, membership and the chains' ends
     lengths = {chain: sum(1 for e in elements if e["kind"] == "flop") for chain, elements in chains.items()}
@@ -504,7 +632,11 @@ def main():
     layout = read_def(arguments.def_file)
     if arguments.chains:
         layout["chain_list"] = read_chain_list(arguments.chains)
+        layout["nets"] = read_nets(open(arguments.def_file).read())
     if arguments.mutate:
+        if arguments.mutate in CHAIN_MUTATIONS and not arguments.chains:
+            log(f"ERROR: mutation '{arguments.mutate}' needs --chains")
+            sys.exit(2)
         mutate(layout, settings, sizes, arguments.mutate)
 
     # Run every rule
@@ -517,7 +649,7 @@ def main():
     check_tracks(layout, faults)
     check_scan(layout, arguments, faults)
     if arguments.chains:
-        check_chains(layout, open(arguments.def_file).read(), arguments, faults)
+        check_chains(layout, arguments, faults)
 
     for fault in faults:
         log(f"FAIL: {fault}")

@@ -4,13 +4,20 @@ set -euo pipefail
 
 usage() {
   cat <<'USAGE'
-usage: scripts/check_scan.sh [--def FILE] [--chains FILE] [--wrong-length CHAIN]
+usage: scripts/check_scan.sh [--def FILE] [--chains FILE] [--skew PS] [--bypass-lockup]
+                             [--wrong-length CHAIN]
 
 Writes a netlist from the layout's DEF (the routed one if it exists, else the
 placed one), models its cells from the SS Liberty, and shifts a pattern
 through every scan chain in the four-state simulator with test_mode and
-scan_en high and both clocks in phase at 10 ns. Each chain must show the
-length of the chain list and invert once per flop. --wrong-length CHAIN
+scan_en high and both clocks at 10 ns. Each chain must show the length of the
+chain list and invert once per flop. Flop and latch outputs switch after the
+smallest clock-to-output of their Liberty tables, and the clock tree is ideal.
+
+--skew PS sets smp_clk PS picoseconds later than core_clk at the ports
+(earlier if negative), up to 4000 either way. --bypass-lockup connects the
+SI pin behind each lockup latch to the latch's D net, which must fail once
+smp_clk leads core_clk by more than a clock-to-output. --wrong-length CHAIN
 adds one flop to that chain's listed length, which must fail.
 USAGE
 }
@@ -20,16 +27,25 @@ cd "$(dirname "$0")/.."
 def=""
 chains=${SCAN_CHAINS:-build/flow/scan/chains.tsv}
 wrong=-1
+skew=0
+bypass=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --def) def="$2"; shift ;;
     --chains) chains="$2"; shift ;;
+    --skew) skew="$2"; shift ;;
+    --bypass-lockup) bypass=1 ;;
     --wrong-length) wrong="$2"; shift ;;
     -h|--help) usage; exit 0 ;;
     *) usage; exit 2 ;;
   esac
   shift
 done
+if ! [[ "$skew" =~ ^-?(0|[1-9][0-9]*)$ ]]; then
+  echo "scan: --skew takes whole picoseconds, not '$skew'"
+  echo "FAIL"
+  exit 2
+fi
 
 # find the layout
 if [ -z "$def" ]; then
@@ -70,9 +86,58 @@ for vt in LVT RVT SLVT; do
   libraries+=("$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
 done
 models=$work/$(basename "$def" .def)_cells.v
-if [ ! -f "$models" ] || [ "$masters" -nt "$models" ] || [ scripts/cell_models.py -nt "$models" ]; then
+if [ ! -f "$models" ] || [ "$masters" -nt "$models" ] || [ scripts/cell_models.py -nt "$models" ] \
+    || [ scripts/check_scan.sh -nt "$models" ]; then
   grep '_ASAP7_75t_' "$masters" > "$masters.kit"
-  python3 scripts/cell_models.py --cells "$masters.kit" -o "$models" "${libraries[@]}"
+  python3 scripts/cell_models.py --clock-to-output --cells "$masters.kit" -o "$models" "${libraries[@]}"
+fi
+
+# bypass the lockup latches on request
+if [ "$bypass" -eq 1 ]; then
+  bypassed=$work/$(basename "$def" .def)_bypassed.v
+  python3 - "$netlist" "$chains" "$bypassed" <<'PYTHON'
+import re
+import sys
+
+netlist, chains, output = sys.argv[1:]
+text = open(netlist).read()
+with open(chains) as handle:
+    header = handle.readline().split()
+    rows = [dict(zip(header, line.rstrip("\n").split("\t"))) for line in handle]
+elements = {(row["chain"], int(row["position"])): row for row in rows}
+
+
+def ports(instance):
+    name = instance.replace("\\", "")
+    if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
+        name = "\\" + name + " "
+    match = re.search(r"^  \w+ " + re.escape(name) + r" \(\n.*?\n  \);\n", text, re.M | re.S)
+    if not match:
+        sys.exit(f"scan: {instance} is not in {netlist}")
+    return match
+
+
+lockups = [row for row in rows if row["kind"] == "lockup"]
+if not lockups:
+    sys.exit(f"scan: {chains} lists no lockup latch to bypass")
+for lockup in lockups:
+    capture = elements.get((lockup["chain"], int(lockup["position"]) + 1))
+    if capture is None or capture["kind"] != "flop":
+        sys.exit(f"scan: no flop follows {lockup['instance']}")
+    data = re.search(r"\.D\((.*?)\)", ports(lockup["instance"]).group(0))
+    flop = ports(capture["instance"])
+    if not data:
+        sys.exit(f"scan: {lockup['instance']} has no D connection")
+    rewired, count = re.subn(r"\.SI\((.*?)\)", lambda _: f".SI({data.group(1)})", flop.group(0))
+    if count != 1:
+        sys.exit(f"scan: {capture['instance']} has {count} SI connections")
+    text = text[:flop.start()] + rewired + text[flop.end():]
+    name = capture["instance"].replace("\\", "")
+    net = data.group(1).strip().removeprefix("\\n:")
+    print(f"scan: chain {lockup['chain']}: {lockup['instance']} bypassed, {name}/SI now on {net}")
+open(output, "w").write(text)
+PYTHON
+  netlist=$bypassed
 fi
 
 # chain lengths, flops only
@@ -87,10 +152,21 @@ for chain in 0 1 2 3 4 5 6 7; do
   fi
   plusargs+=("+length$chain=$length")
 done
+plusargs+=("+skew_ps=$skew")
 echo "scan: chain lengths ${lengths[*]}, $lockups lockup latches"
+if [ "$skew" -gt 0 ]; then
+  echo "scan: smp_clk $skew ps later than core_clk at the ports"
+elif [ "$skew" -lt 0 ]; then
+  echo "scan: smp_clk ${skew#-} ps earlier than core_clk at the ports"
+else
+  echo "scan: smp_clk and core_clk in phase at the ports"
+fi
 
 # shift
 log=$work/scan_shift.log
+if [ "$skew" -ne 0 ] || [ "$bypass" -eq 1 ]; then
+  log=$work/scan_shift_skew${skew}$([ "$bypass" -eq 0 ] || echo _bypassed).log
+fi
 start=$(date +%s)
 status=0
 tools/four_state_sim.sh scan_shift_tb "$work/cache" "$models" sim/models/fakeram7_128x64.sv \

@@ -8,6 +8,8 @@ module scan_shift_tb;
   localparam int TAIL = 64;
 
   logic        tester_clk = 1'b0;
+  logic        core_clk = 1'b0;
+  logic        smp_clk = 1'b0;
   logic        test_mode = 1'b1;
   logic        scan_en = 1'b1;
   logic [7:0]  scan_in = '0;
@@ -21,11 +23,11 @@ module scan_shift_tb;
   logic        sym_tvalid;
   logic        sym_tlast;
 
-  // Both clocks come from the tester in phase, and the resets stay released, which test
-  // mode passes straight through.
+  // Both clocks come from the tester, and the resets stay released, which test mode passes
+  // straight through.
   rake_slice dut (
-    .core_clk   (tester_clk),
-    .smp_clk    (tester_clk),
+    .core_clk   (core_clk),
+    .smp_clk    (smp_clk),
     .core_rst_n (1'b1),
     .smp_rst_n  (1'b1),
     .test_mode  (test_mode),
@@ -51,6 +53,35 @@ module scan_shift_tb;
   );
 
   always #5ns tester_clk = ~tester_clk;
+
+  // Skew between the clock ports
+  // Only the later clock is delayed from the tester clock. The bench drives and strobes on
+  // the tester's falling edge, which stays at least 1 ns clear of both rising edges up to
+  // MAX_SKEW_PS either way.
+  localparam int MAX_SKEW_PS = 4000;
+  int      skew_ps = 0;
+  realtime core_delay = 0.0;
+  realtime smp_delay = 0.0;
+
+  initial begin
+    void'($value$plusargs("skew_ps=%d", skew_ps));
+    if (skew_ps > MAX_SKEW_PS || skew_ps < -MAX_SKEW_PS) begin
+      $display("scan: a skew of %0d ps is beyond the bench's %0d ps either way", skew_ps, MAX_SKEW_PS);
+      $display("FAIL");
+      $finish;
+    end
+    if (skew_ps > 0)
+      smp_delay = skew_ps * 1ps;
+    else
+      core_delay = -skew_ps * 1ps;
+    $display("scan: core_clk %0d ps and smp_clk %0d ps behind the tester clock", skew_ps < 0 ? -skew_ps : 0,
+             skew_ps > 0 ? skew_ps : 0);
+  end
+
+  always @(tester_clk) begin
+    core_clk <= #(core_delay) tester_clk;
+    smp_clk <= #(smp_delay) tester_clk;
+  end
 
   // chain lengths from the chain list
   int length [CHAINS];
