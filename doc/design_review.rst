@@ -123,3 +123,28 @@ the run that shows it. The bench runs are those of the top-level testbench (``+t
        80 ahead are late, with the late count; the run times out on the RTL before the
        change. Context unit bench: the same at ``d`` of 0 and 75, and a query held at 74.
 
+   * - DR-15
+     - A node set 9 block is stalled after 50 of its 98 beats until the user two places on
+       claims its half. Stopping would leave the decoder a packet without ``tlast``, going on
+       would send the claimer's partial sums, and ``sym_tvalid`` may not be withdrawn.
+     - serious
+     - Already handled by the fix of DR-5: a block being sent, from the cycle its header is
+       presented, keeps its half until ``tlast`` is taken, and the claiming user's block is
+       dropped whole, counted and flagged.
+     - bench run ``stall_mid_packet``: stalls after 50 beats and at a presented header, each
+       past the claim; both blocks end with ``tlast`` on beat 98, the claimers send nothing,
+       and the next headers carry the drop. The stream checker's hold rule on ``sym_`` and
+       ``rpt_`` fails when a plusarg changes a stalled beat.
+   * - DR-17
+     - A node set 9 block stalled for the next user's whole first pass drains during its
+       second pass, which needs 291 accesses of the single-port combine buffer in 260 cycles.
+       Whichever side loses, sums or symbols go missing.
+     - serious
+     - Already handled: the passes take the port first and the streamer reads only in free
+       cycles, so no sum is ever lost. The specification derives the lossless stall from
+       those free cycles (140 cycles from readiness, 360 behind a light user) and now states
+       the priority.
+     - bench run ``stall_drain``: a node set 9 block drains for 365 and 286 cycles against
+       the next node set 9 user's passes, whose symbols all match the model. The bound of
+       140 cycles was met with about 5 cycles to spare in runs that are not kept, since the
+       model cannot decide a stall so close to the claim.
