@@ -305,12 +305,14 @@ check_layout_mutations: $(FINAL_GDS)
 	    echo "flow: mutation $$mutation caught: $$(grep -m1 FAIL $(FINAL_DIR)/mutation_$$mutation.log)"; \
 	  fi; \
 	done
-	@if $(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk --util-max 0.80 \
-	    --chains $(FLOW_BUILD)/scan/chains.tsv --mutate chain > $(FINAL_DIR)/mutation_chain.log 2>&1; then \
-	  echo "flow: mutation chain was not caught"; exit 1; \
-	else \
-	  echo "flow: mutation chain caught: $$(grep -m1 FAIL $(FINAL_DIR)/mutation_chain.log)"; \
-	fi
+	@for mutation in chain lockup-clock lockup-master lockup-spare clock-label; do \
+	  if $(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk --util-max 0.80 \
+	      --chains $(FLOW_BUILD)/scan/chains.tsv --mutate $$mutation > $(FINAL_DIR)/mutation_$$mutation.log 2>&1; then \
+	    echo "flow: mutation $$mutation was not caught"; exit 1; \
+	  else \
+	    echo "flow: mutation $$mutation caught: $$(grep -m1 FAIL $(FINAL_DIR)/mutation_$$mutation.log)"; \
+	  fi; \
+	done
 
 # Last repairs on the routed database
 # One round in the functional mode (setup, and hold that misses), then one in the shift
@@ -353,10 +355,23 @@ power_sources:
 # project's own checks of what the command does not measure
 OWN_CHECKS := model_check check_layout own_scripts
 
+# The shift is also run with smp_clk 3 ns after and before core_clk, and must break with the
+# lockup latch bypassed when smp_clk leads.
+SCAN_CHECK = scripts/check_scan.sh --def $(FINAL_DEF) --chains $(FLOW_BUILD)/scan/chains.tsv
+
 own_scripts:
 	scripts/check_latency.sh
 	scripts/check_reset_x.sh
-	scripts/check_scan.sh --def $(FINAL_DEF) --chains $(FLOW_BUILD)/scan/chains.tsv
+	$(SCAN_CHECK)
+	$(SCAN_CHECK) --skew 3000
+	$(SCAN_CHECK) --skew -3000
+	@if $(SCAN_CHECK) --bypass-lockup --skew -3000 > $(FINAL_DIR)/scan_bypass.log 2>&1; then \
+	  echo "scan: the bypassed lockup latch was not caught"; exit 1; \
+	elif grep -q "bits wrong" $(FINAL_DIR)/scan_bypass.log; then \
+	  echo "scan: bypassed lockup latch caught: $$(grep -m1 'bits wrong' $(FINAL_DIR)/scan_bypass.log)"; \
+	else \
+	  tail -5 $(FINAL_DIR)/scan_bypass.log; echo "scan: the bypassed run failed for another reason"; exit 1; \
+	fi
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
