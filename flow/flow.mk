@@ -367,8 +367,8 @@ own_scripts:
 	$(SCAN_CHECK) --skew -3000
 	@if $(SCAN_CHECK) --bypass-lockup --skew -3000 > $(FINAL_DIR)/scan_bypass.log 2>&1; then \
 	  echo "scan: the bypassed lockup latch was not caught"; exit 1; \
-	elif grep -q "bits wrong" $(FINAL_DIR)/scan_bypass.log; then \
-	  echo "scan: bypassed lockup latch caught: $$(grep -m1 'bits wrong' $(FINAL_DIR)/scan_bypass.log)"; \
+	elif grep -qE ', [1-9][0-9]* of [0-9]+ bits wrong' $(FINAL_DIR)/scan_bypass.log; then \
+	  echo "scan: bypassed lockup latch caught: $$(grep -m1 -E ', [1-9][0-9]* of [0-9]+ bits wrong' $(FINAL_DIR)/scan_bypass.log)"; \
 	else \
 	  tail -5 $(FINAL_DIR)/scan_bypass.log; echo "scan: the bypassed run failed for another reason"; exit 1; \
 	fi
