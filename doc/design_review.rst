@@ -135,6 +135,20 @@ the run that shows it. The bench runs are those of the top-level testbench (``+t
        past the claim; both blocks end with ``tlast`` on beat 98, the claimers send nothing,
        and the next headers carry the drop. The stream checker's hold rule on ``sym_`` and
        ``rpt_`` fails when a plusarg changes a stalled beat.
+   * - DR-16
+     - A chain passing from the earlier clock tree to the later one races: a sample flop's new
+       bit reaches a core flop that captures later and overwrites its old bit. Hold repair
+       covers only the modelled skew, and a zero-delay shift simulation shows nothing.
+     - serious
+     - Already handled: the smp_clk flops come first in every chain, so a chain changes clock
+       at most once, and there a DLLx1 latch, open while the launching flop's clock is low,
+       holds the bit for half a period. Whichever tree comes later, the junction is safe for
+       skews up to about half the shift period.
+     - ``scripts/check_floorplan.py`` on the routed layout: every clock change has such a
+       latch clocked from the launching flop's clock, and none stands elsewhere (five
+       mutations fail). ``scripts/check_scan.sh`` with flop and latch clock-to-output in the
+       models: every chain shifts with smp_clk 3 ns and 4 ns before or after core_clk, and
+       with the latch bypassed the chain breaks once smp_clk leads by 80 ps.
    * - DR-17
      - A node set 9 block stalled for the next user's whole first pass drains during its
        second pass, which needs 291 accesses of the single-port combine buffer in 260 cycles.
