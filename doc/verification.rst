@@ -174,8 +174,11 @@ The layout stitches eight chains after global placement and lists them in
 ``scripts/check_scan.sh`` writes a Verilog netlist from the layout's DEF
 (``scripts/def_netlist.py``, the routed DEF if it exists), models its cells from the SS
 Liberty (``scripts/cell_models.py``) and runs ``tb/checks/scan_shift_tb.sv`` in the
-four-state simulator. Both clocks come from one 10 ns tester clock, ``test_mode`` and
-``scan_en`` are high and the resets stay released. The testbench flushes every chain with
+four-state simulator. The models give every flop and latch its smallest clock-to-output
+from the SS Liberty (SDFHx4 67.7 ps, SDFHx1 70.9 ps, DLLx1 31.3 ps), and clock buffers and
+gates no delay. Both clocks come from a 10 ns tester clock, and ``--skew PS`` delays
+``smp_clk`` (positive) or ``core_clk`` (negative) by up to 4 ns at the ports. ``test_mode``
+and ``scan_en`` are high and the resets stay released. The testbench flushes every chain with
 zeros, shifts a one followed by a pseudo-random pattern long enough to pass twice the
 longest chain, and requires for each chain:
 
@@ -193,7 +196,21 @@ command                                result    notes
                                                  a chain, 11 s of simulation
 ``check_scan.sh --def`` (placed DEF)   PASS      the same lengths
 ``--wrong-length 3``                   FAIL      chain 3 listed as 2,731 flops, measured 2,730
+``--skew 3000``, ``--skew -3000``      PASS      every chain, either clock 3 ns later (also at
+                                                 4 ns)
+``--bypass-lockup --skew -3000``       FAIL      the latch's input drives the next flop:
+                                                 chain 0 measures 2,728 flops, 1,399 bits
+                                                 wrong
+``--bypass-lockup --skew -60``         PASS      smp_clk leads by less than the clock-to-output
+``--bypass-lockup --skew -80``         FAIL      the same fault as at -3,000 ps
 =====================================  ========  =================================================
+
+``make own_scripts`` runs the plain and the two skewed shifts and requires the bypassed run to
+fail with wrong bits. The floorplan check (``scripts/check_floorplan.py --chains``) requires a
+DLLx1 latch at every change of clock in a chain, clocked from the same clock port and phase as
+the flop before it, and no latch elsewhere; ``make check_layout_mutations`` shows each of its
+lockup rules failing on a mutated copy (``lockup-clock``, ``lockup-master``, ``lockup-spare``,
+``clock-label``, ``chain``).
 
 Mutants
 -------
@@ -257,6 +274,9 @@ Open items
 - Stream rate at node set 9. An unstalled node set 9 block with node set 9 users behind it
   takes 376 cycles in the RTL (3.9 cycles a beat), and its last beat comes up to 50 cycles
   after the model's latest estimate. The 100-cycle margin has absorbed the difference so far.
-- The four-state reset check and the scan check run outside the sign-off command, and
-  the scan check judges shifting only: it does not capture, and it does not simulate
-  delays.
+- The four-state reset check and the scan check run outside the sign-off command. The
+  scan check judges shifting only (no capture cycle), with an ideal clock tree inside each
+  domain and one clock-to-output a cell, so skew within a domain, wire delays and the
+  latch and its launching flop on different tree leaves are left to static timing in the
+  scan_shift mode. A latch and its launching flop behind different clock gates of one clock
+  would fail the floorplan check's lockup rule although the design would work.
