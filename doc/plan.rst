@@ -57,7 +57,7 @@ each have a synchronizer fed by both resets, so either reset clears both sides.
 
 In ``scan_shift`` mode both clocks come from the tester at 10 ns in phase, and ``test_mode``
 bypasses the reset synchronizers and opens the clock gates. Chains that cross from one
-clock's tree to the other's get a lockup latch.
+clock's tree to the other's get a lockup latch (see Scan).
 
 Clock tree
 ~~~~~~~~~~
@@ -76,8 +76,10 @@ Scan
 
 The flip-flops are swapped for scan flip-flops after the floorplan and stitched by location
 after a first global placement into eight chains of 2,729 or 2,730 flip-flops. ASAP7's scan
-flip-flop has only an inverted output, so every stage inverts. The one place where a chain
-passes from smp_clk flip-flops to core_clk flip-flops has a DLLx1 lockup latch. The reset
+flip-flop has only an inverted output, so every stage inverts. The smp_clk flip-flops come
+first in the order, so a chain changes clock at most once, from smp_clk to core_clk. That one
+place has a DLLx1 lockup latch clocked by smp_clk, open while smp_clk is low, so the bit waits
+half a period whichever clock's tree comes later. The reset
 synchronizers are not on the chains, and no chain ends on a synchronizer's first stage.
 ``scan_en`` is buffered as a tree by the placement repair.
 
