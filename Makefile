@@ -8,13 +8,19 @@ include flow/handoff.mk
 
 # Continuous integration: model, bench, coverage and mutants, the flow through global placement with its
 # checks, equivalence of the placed netlist, and the early sign-off of the placed layout
-.PHONY: ci model_check
+.PHONY: ci model_check bench_extra
 
 model_check:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/schedule.py
 
-ci: model_check
+# The sign-off command runs at most twelve bench runs, so the rest run here
+BENCH_EXTRA := stall_mid_packet stall_drain
+
+bench_extra:
+	scripts/run_bench.sh $(BENCH_EXTRA)
+
+ci: model_check bench_extra
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) place
 	$(MAKE) equiv
