@@ -28,11 +28,13 @@ workload          174,450     2.5 s    127 and then 128 users of eight fingers, 
                                        ``FIGURE block_cycles``
 reset_core        173,232     2.0 s    core reset inside a pass and inside a packet, resync, the
                                        next frame
-reset_smp         173,534     1.9 s    sample reset inside a user's last pass, resumption three
-                                       blocks after the next frame marker
+reset_smp         173,534     1.9 s    sample reset inside a user's last pass, the context sweep
+                                       and its report, a query reading a cleared finger, every
+                                       user set up again, resumption after the next frame marker
 packet_phases     175,450     1.9 s    setups and queries before, between and after a user's
                                        passes, late packets
-bad_packets       104,754     1.6 s    every refusal reason, late packets, status counters
+bad_packets       105,754     1.6 s    every refusal reason, late packets (also for an ended
+                                       round's block and 75 and 80 blocks ahead), status counters
 sym_stall         104,754     1.2 s    ``sym_tready`` low for 100, 300 and 600 cycles, one drop
 delay_window      176,702     2.3 s    delays 0 and 2,047, a frame wrap, pilot fields, the
                                        early-late loop
@@ -48,8 +50,9 @@ stall_drain       175,450     2.3 s    a node set 9 block stalled 140 and 280 cy
                                        readiness, drained against the next user's passes
 ================  ==========  =======  ==========================================================
 
-The twelve runs take about 18 s together on one core, against the 40 s that the sign-off
-command allows, and the build adds about 20 s.
+The fourteen runs take about 22 s together on one core, and the build adds about 20 s. The
+sign-off command runs the first twelve (its limit) in about 18 s, against the 40 s that it
+allows, and ``make bench_extra`` runs the last two, in CI as well.
 
 Three runs were added for mutants that the first eight missed, and report_order for a fault
 that one of them showed (see `Open items`_):
