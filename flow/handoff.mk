@@ -70,19 +70,32 @@ $(HANDOFF_DIR)/cell_list.txt: $(FLOW_BUILD)/cells/dont_use.txt
 	@mkdir -p $(dir $@)
 	cp $(FLOW_BUILD)/cells/allowed.txt $@
 
+# Flat timing at the ports, one corner a session
+$(HANDOFF_WORK)/ports_%.tsv: $(HANDOFF_DIR)/rake_slice_%.spef $(HANDOFF_SDC) flow/handoff/flat_ports.tcl \
+  flow/handoff/read_layout.tcl
+	@echo "handoff: flat timing at the ports at $*"
+	$(HANDOFF_RUN) HANDOFF_WORK=$(HANDOFF_WORK) CHECK_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" \
+	  HANDOFF_SDC=$(HANDOFF_SDC) openroad -exit -no_init -threads $(NUM_CORES) flow/handoff/flat_ports.tcl \
+	  > $(HANDOFF_WORK)/flat_$*.log 2>&1 || { rm -f $@; tail -20 $(HANDOFF_WORK)/flat_$*.log; exit 1; }
+	@grep "^flat:" $(HANDOFF_WORK)/flat_$*.log
+
 # Read every view back
+# A port path through a timing view may differ from the flat timing by this much (ps).
+HANDOFF_TOLERANCE ?= 10
+
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,rake_slice.gds rake_slice.def rake_slice.v rake_slice.lef pin_order.tcl \
                  rake_slice_ss.lib rake_slice_ff.lib rake_slice_ss.spef rake_slice_ff.spef \
                  rake_slice_func.sdc rake_slice_scan_shift.sdc cell_list.txt)
 
-$(HANDOFF_WORK)/checks.ok: $(HANDOFF_VIEWS) flow/handoff/check_views.tcl scripts/check_handoff.py
+$(HANDOFF_WORK)/checks.ok: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/ports_ss.tsv $(HANDOFF_WORK)/ports_ff.tsv \
+  flow/handoff/check_views.tcl scripts/check_handoff.py FORCE
 	@rm -f $@
 	@for corner in ss ff; do \
-	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) CHECK_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
-	    openroad -exit -no_init flow/handoff/check_views.tcl > $(HANDOFF_WORK)/check_$$corner.log 2>&1 \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SDC=$(HANDOFF_SDC) CHECK_CORNER=$$corner \
+	    FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init flow/handoff/check_views.tcl > $(HANDOFF_WORK)/check_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/check_$$corner.log; exit 1; }; \
 	done
-	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --logs $(HANDOFF_WORK)
+	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --logs $(HANDOFF_WORK) --tolerance $(HANDOFF_TOLERANCE)
 	@touch $@
 
 handoff: $(HANDOFF_WORK)/checks.ok

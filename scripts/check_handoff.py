@@ -2,6 +2,7 @@
 """Summary of the rake_slice hand-off views."""
 
 import argparse
+import csv
 import os
 import re
 import sys
@@ -49,10 +50,38 @@ def spef_nets(path):
     return count
 
 
+def read_log(path, faults):
+    if not os.path.isfile(path):
+        faults.append(f"{os.path.basename(path)} is missing")
+        return ""
+    with open(path) as handle:
+        return handle.read()
+
+
+def flat_slacks(path, faults):
+    """Setup and hold slack of each port path in the flat timing, by port and check."""
+    slacks = {}
+    if not os.path.isfile(path):
+        faults.append(f"{os.path.basename(path)} is missing")
+        return slacks
+    with open(path) as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    for row in rows:
+        try:
+            slacks[(row["port"], row["check"])] = float(row["slack"])
+        except (KeyError, TypeError, ValueError):
+            faults.append(f"{os.path.basename(path)}: unreadable row {row}")
+    if not rows:
+        faults.append(f"{os.path.basename(path)} lists no port paths")
+    return slacks
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True, help="hand-off folder")
-    parser.add_argument("--logs", required=True, help="folder of the check logs")
+    parser.add_argument("--logs", required=True, help="folder of the check logs and the flat port timing")
+    parser.add_argument("--tolerance", type=float, required=True,
+                        help="largest difference in ps between a port's slack through a view and flat")
     arguments = parser.parse_args()
     faults = []
 
@@ -70,25 +99,34 @@ def main():
         if count != routed:
             faults.append(f"rake_slice_{corner}.spef has {count} nets, the DEF {routed} with wires")
 
-    # Collect the read-back lines
+    # Compare port paths with flat timing
     for corner in ("ss", "ff"):
-        text = open(os.path.join(arguments.logs, f"check_{corner}.log")).read()
+        text = read_log(os.path.join(arguments.logs, f"check_{corner}.log"), faults)
         for line in re.findall(r"^check: (?:lef|lib) .*$", text, re.M):
             log(f"{corner}: {line[len('check: '):]}")
-        arcs = 0
-        check = None
+        view = {}
         for line in text.splitlines():
-            heading = re.match(r"^(max_delay/setup|min_delay/hold) group (\S+)", line)
-            if heading:
-                check = f"{heading.group(1).split('/')[1]} on {heading.group(2)}"
+            if not line.startswith("check: view "):
                 continue
-            row = re.match(r"^(\S+) \(\S+\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((?:MET|VIOLATED)\)", line)
-            if row and check:
-                endpoint, required, arrival = row.group(1, 2, 3)
-                log(f"{corner}: {check} at {endpoint.split('/')[-1]}: required {required} ps, arrival {arrival} ps")
-                arcs += 1
-        if arcs != 8:
-            faults.append(f"the {corner} read-back reported {arcs} arcs, not 8")
+            row = re.match(r"^check: view (\S+) (setup|hold) slack (-?[\d.]+) ps$", line)
+            if not row:
+                faults.append(f"check_{corner}.log: unreadable line '{line}'")
+                continue
+            view[row.group(1, 2)] = float(row.group(3))
+        flat = flat_slacks(os.path.join(arguments.logs, f"ports_{corner}.tsv"), faults)
+        for key, flat_slack in flat.items():
+            port, check = key
+            if key not in view:
+                faults.append(f"{corner}: the view gave no {check} slack at {port}")
+                continue
+            difference = view[key] - flat_slack
+            log(f"{corner}: {check} at {port}: flat {flat_slack:.2f} ps, view {view[key]:.2f} ps, "
+                f"difference {difference:+.2f} ps")
+            if abs(difference) > arguments.tolerance:
+                faults.append(f"{corner}: {check} at {port} differs from the flat timing by {difference:+.2f} ps "
+                              f"(tolerance {arguments.tolerance:g} ps)")
+        for key in sorted(set(view) - set(flat)):
+            faults.append(f"{corner}: the view gave a {key[1]} slack at {key[0]} that the flat timing lacks")
 
     for fault in faults:
         log(f"FAIL {fault}")

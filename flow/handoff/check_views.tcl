@@ -67,14 +67,45 @@ if {$lib_pins != $signal_pins} {
   error "check: the timing view has $lib_pins pins and the abstract $signal_pins"
 }
 
-# Report a few arcs
-# The ports carry no delay of their own, so each path is the block's arc alone.
-create_clock -name core_clk -period 943 [get_ports core_clk]
-create_clock -name smp_clk -period 8138 [get_ports smp_clk]
-set_input_delay 0 -clock core_clk [get_ports pkt_tvalid]
-set_input_delay 0 -clock smp_clk [get_ports smp_tvalid]
-set_output_delay 0 -clock core_clk [get_ports rpt_tvalid]
-set_output_delay 0 -clock smp_clk [get_ports smp_tready]
-foreach port {pkt_tvalid smp_tvalid rpt_tvalid smp_tready} {
-  report_checks -through [get_ports $port] -path_delay min_max -format end
+# Apply the block's constraints
+# The hand-off SDC gives the clocks, uncertainty, derates and loads. The clocks are
+# propagated with zero latency at the wrapper's ports, so the block's clock pin sees each edge
+# at its ideal time, as the view's tables assume. Under an ideal clock OpenSTA would move that
+# pin earlier by the view's clock tree delay (at an input, min_clock_tree_path for setup and
+# max_clock_tree_path for hold).
+set ::clock_tree_built 1
+source $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+
+# Take the port delays of the flat timing
+set file [open $work/ports_$corner.tsv]
+set rows [lrange [split [string trim [read $file]] "\n"] 1 end]
+close $file
+if {![llength $rows]} {
+  error "check: ports_$corner.tsv lists no port paths"
+}
+foreach row $rows {
+  lassign [split $row "\t"] port direction clock check delay
+  set side [expr {$check eq "setup" ? "-max" : "-min"}]
+  if {$direction eq "input"} {
+    set_input_delay $delay -clock $clock $side [get_ports $port]
+  } else {
+    set_output_delay $delay -clock $clock $side [get_ports $port]
+  }
+}
+
+# Time the same port paths through the view
+foreach row $rows {
+  lassign [split $row "\t"] port direction clock check
+  set side [expr {$check eq "setup" ? "max" : "min"}]
+  if {$direction eq "input"} {
+    set ends [find_timing_paths -from [get_ports $port] -path_delay $side -sort_by_slack]
+  } else {
+    set ends [find_timing_paths -to [get_ports $port] -path_delay $side -sort_by_slack]
+  }
+  set end [lindex $ends 0]
+  if {$end eq "" || [$end is_unconstrained]} {
+    error "check: no $check path at $port through the view"
+  }
+  puts [format "check: view %s %s slack %.2f ps" $port $check [get_property $end slack]]
 }
