@@ -35,12 +35,80 @@ wire and 0.032 um of spacing on each side), and the rest of M7 is obstructed. Th
 views leave out the driving cells because the model would otherwise count the clock
 port's driver into every arc. Give the ports your own drivers at the top.
 
-The timing views were read back and report setup and hold at the port registers, but read
-in OpenROAD the checks at ``pkt_tvalid`` differ from the tables by about 220 ps (setup
-404 ps against 183 ps, hold -113 ps against +113 ps), probably because the model's
-clock-path arcs enter the checks. The top's use of these views has not been validated;
-time the top flat with the routed netlist and its SPEF until it is. The views also leave
-out the clock-to-clock exceptions, and there are no views of the scan shift mode.
+Timing views
+~~~~~~~~~~~~
+
+Each timing view counts from the clock at the block's own clock pins. Its setup and hold
+checks at the inputs and its clock-to-output arcs contain the block's clock tree, and the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``core_clk`` and ``smp_clk``
+give the tree builder at the top the insertion delay to balance against. For a rising edge
+with no slew at the pin they are:
+
+======  ============  =============  ============
+corner  clock         shortest (ps)  longest (ps)
+======  ============  =============  ============
+SS      ``core_clk``  203            245
+SS      ``smp_clk``   140            155
+FF      ``core_clk``  126            157
+FF      ``smp_clk``   93             103
+======  ============  =============  ============
+
+Time the top with propagated clocks. Under an ideal clock, OpenROAD moves the block's clock
+pin earlier by one of these delays, as if your tree had already balanced the block's
+registers with your own (at an input, the shortest for setup and the longest for hold). That is why a read-back with ideal
+clocks shows the setup check at ``pkt_tvalid`` at SS 203 ps above the view's table and the
+hold check 245 ps below it. With ideal clocks and the functional SDC's port delays,
+the port paths came out up to 43 ps more optimistic than flat timing at SS and 33 ps at FF.
+
+The port budgets of the functional SDC count from the clock's arrival at a register near the
+mean of the block's tree, the early arrival for ``-min`` and the late one for ``-max``. To
+give the block's ports budgets of your own before your tree exists, count them from the
+block's clock pin and add these arrivals:
+
+======  ============  ==========  =========
+corner  clock         early (ps)  late (ps)
+======  ============  ==========  =========
+SS      ``core_clk``  201.3       235.4
+SS      ``smp_clk``   138.7       161.2
+FF      ``core_clk``  124.7       144.0
+FF      ``smp_clk``   92.3        106.6
+======  ============  ==========  =========
+
+``make handoff`` validates the views against the routed layout. For each corner it times the
+ports below flat, with the view's SPEF and the hand-off SDC, and again through a top made of
+a single instance of the view. The top's clocks are propagated with zero latency at its ports,
+its port delays are the flat ones counted from the block's clock pin, and the SDC gives the
+uncertainty, derates and loads at both. The check fails where a setup or hold slack through
+a view differs from the flat one by more than 10 ps (``HANDOFF_TOLERANCE``). On the routed
+layout of sign-off run 08 the views differed from flat timing by these amounts (view minus
+flat, in ps):
+
+================  ========  =======  ========  =======
+port              SS setup  SS hold  FF setup  FF hold
+================  ========  =======  ========  =======
+``pkt_tvalid``     -0.4      -5.2     -0.2      -2.5
+``pkt_tdata[0]``    0.0      -0.1      0.1      -0.1
+``rpt_tready``      0.0      -1.0      0.0      -0.4
+``sym_tready``      0.1      -2.3      0.0       0.0
+``smp_tvalid``     -0.3       0.0     -0.2       0.1
+``smp_tdata[0]``    0.0       0.0      0.0       0.0
+``pkt_tready``     -0.3      -0.4     -0.6       0.1
+``rpt_tvalid``     -0.6      -0.2     -0.2      -0.1
+``sym_tvalid``     -0.6      -0.1     -0.4      -0.1
+``sym_tdata[0]``   -0.2      -0.1     -0.1       0.0
+``smp_tready``     -0.8      -0.1     -0.4       0.0
+================  ========  =======  ========  =======
+
+Some uses of the views are not validated:
+
+- The ports outside the table are not checked, among them the reset and scan ports.
+- The views leave out the clock-to-clock exceptions and the reset ports' exceptions.
+- There are no views of the scan shift mode or of the TT corner.
+- Ideal clocks at the top differ from flat timing as described above.
+- Drivers at the ports are left out of the check, as they are of the views.
+- The extraction itself is not checked, because the flat timing reads the same SPEF as the
+  views. With its own extraction and the SDC's driving cells, sign-off run 08 read a setup
+  slack of 101 ps at ``pkt_tvalid`` at SS, where the check reads 108 ps without them.
 
 Clocks and resets
 -----------------
