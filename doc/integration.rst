@@ -120,6 +120,14 @@ they can be driven directly from the SoC's reset controller, asserted asynchrono
 with ``pkt_tready`` low; the searcher then sends a one-beat no-op packet before its first
 real packet.
 
+A sample reset alone also clears every context, once it is released and the running pass is
+written back, because the contexts then refer to a block that will not be processed. The
+slice sends a one-beat sample reset report (``4'h4`` in bits 31:28) when the contexts are
+clear. The searcher must then set every user up again, with user and finger setups that name
+the block of resumption or later. Packets that name a block whose round has passed, or one
+75 or more blocks ahead of the latest round, are late and reported; keep setups within 74
+blocks ahead.
+
 Placement at the top
 --------------------
 
