@@ -219,33 +219,35 @@ Mutants
 -------
 
 ``signoff run signoff/rake_slice.toml --only mutants`` draws 30 mutants over all modules and
-20 in control logic. With the eleven runs before report_order it caught 27 of the 30 (the bar is 26) and all
-20 control mutants (19 caught, one proved equivalent). The three survivors cannot be
-caught at the ports:
+20 in control logic. In sign-off run 09, on the RTL of commit 56c8a1b, the twelve runs caught
+28 of the 30 (the bar is 26; one more, number 11, was proved equivalent) and all 20 control
+mutants (one more proved equivalent). Number 11, ``~err_valid`` stuck at 1 in ``late_ready``
+of the report sender, survived earlier runs; it is now proved equivalent because a packet
+behind a held one waits, so an error event and a late event never meet. The two survivors
+cannot be caught at the ports:
 
 ======  ==============================================  ===============================================
 number  mutant                                          reason
 ======  ==============================================  ===============================================
-10      ``rake_report_tx.sv:63``, ``~err_valid`` stuck  It shows only when an error event and a late
-        at 1 in ``late_ready``                          event meet in the report sender. That happens
-                                                        only when a one-beat packet follows a late one
-                                                        within a cycle, which is the report order fault
-                                                        of `Open items`_. Once a packet behind a held
-                                                        one waits, the two events can never meet.
-21      ``rake_combine_ram.sv:11``, ``we`` stuck at 1   Every read of the combine buffer then also
+22      ``rake_combine_ram.sv:11``, ``we`` stuck at 1   Every read of the combine buffer then also
                                                         writes the last write's data to the word read.
                                                         The read returns the old word, and the word is
                                                         always written again before its next read: a
                                                         read-modify-write is followed by its own
                                                         write-back, and a streamed word is next written
                                                         by the first pass of the half's next claim.
-22      ``rake_clock_gate.sv:9``, ``test_mode``         The gate of the update unit's correlation
+23      ``rake_clock_gate.sv:9``, ``test_mode``         The gate of the update unit's correlation
         inverted at ``SE`` of ``u_update.u_corr_gate``  registers stays open in functional mode. The
                                                         lanes hold their correlations from one
                                                         ``corr_valid`` to the next, so the registers
                                                         load the same value every cycle and only power
                                                         changes.
 ======  ==============================================  ===============================================
+
+The draw depends on the RTL, so the numbers move when it changes; the same two mutants were
+numbers 21 and 22 in run 08. Survivor 22 rests on the combine buffer model reading before it
+writes, as the project's own SRAM model does; a macro that returned the written data on a
+write cycle would make it visible. No test was found that reaches either of them.
 
 Before the last three runs the draw left 25 of 30 and 17 of 20. test_mode catches 23 (the
 reset bypass), stream_rounds catches 27 (a stream queue count that misses one stage, which
