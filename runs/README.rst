@@ -20,6 +20,7 @@ Run                             Stage       WNS (SS)   TNS (SS)    Hold SS   Hol
 `06_signoff_grid.rst`_          eco         +22.1      0           +27.0     +6.8      not read    0           13,565 um2   6,108 (3.7%)
 `07_signoff_m7.rst`_            eco         +28.9      0           +32.8     +10.4     not read    0           13,545 um2   not counted
 `08_signoff_pass.rst`_          eco         +28.9      0           +32.8     +10.4     not read    0           13,552 um2   6,123 (3.7%)
+`09_release.rst`_               eco         +26.1      0           +28.8     +9.7      not read    0           13,537 um2   5,870 (3.5%)
 ==============================  ==========  =========  ==========  ========  ========  ==========  ==========  ===========  ==============
 
 The first try of run 01 was read only in the flow's own session, which times both corners
@@ -34,6 +35,7 @@ cells. The hold buffers' share is of that cell area, and must stay under 10%.
 .. _06_signoff_grid.rst: 06_signoff_grid.rst
 .. _07_signoff_m7.rst: 07_signoff_m7.rst
 .. _08_signoff_pass.rst: 08_signoff_pass.rst
+.. _09_release.rst: 09_release.rst
 
 Sign-off runs: run 03 (``03_signoff.rst``) failed slack in the shift mode, crossings, sdc,
 mutants and record; run 04 failed crossings and record; run 05 failed only the static drop
