@@ -99,6 +99,11 @@ port              SS setup  SS hold  FF setup  FF hold
 ``smp_tready``     -0.8      -0.1     -0.4       0.0
 ================  ========  =======  ========  =======
 
+On the layout of sign-off run 09 the check passes as well: all 44 comparisons lie within
+5.4 ps, the largest again the SS hold at ``pkt_tvalid`` (-5.4 ps, on the pessimistic side,
+not explained). The delay tables above are from run 08's layout and move a few ps with the
+layout.
+
 Some uses of the views are not validated:
 
 - The ports outside the table are not checked, among them the reset and scan ports.
