@@ -41,38 +41,42 @@ Timing views
 Each timing view counts from the clock at the block's own clock pins. Its setup and hold
 checks at the inputs and its clock-to-output arcs contain the block's clock tree, and the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``core_clk`` and ``smp_clk``
-give the tree builder at the top the insertion delay to balance against. For a rising edge
-with no slew at the pin they are:
+give the tree builder at the top the insertion delay to balance against. In the views of
+sign-off run 09's layout, for a rising edge at the smallest slew of the tables, they are:
 
 ======  ============  =============  ============
 corner  clock         shortest (ps)  longest (ps)
 ======  ============  =============  ============
-SS      ``core_clk``  203            245
-SS      ``smp_clk``   140            155
-FF      ``core_clk``  126            157
-FF      ``smp_clk``   93             103
+SS      ``core_clk``  247            285
+SS      ``smp_clk``   146            160
+FF      ``core_clk``  154            182
+FF      ``smp_clk``   97             106
 ======  ============  =============  ============
 
 Time the top with propagated clocks. Under an ideal clock, OpenROAD moves the block's clock
 pin earlier by one of these delays, as if your tree had already balanced the block's
-registers with your own (at an input, the shortest for setup and the longest for hold). That is why a read-back with ideal
-clocks shows the setup check at ``pkt_tvalid`` at SS 203 ps above the view's table and the
-hold check 245 ps below it. With ideal clocks and the functional SDC's port delays,
-the port paths came out up to 43 ps more optimistic than flat timing at SS and 33 ps at FF.
+registers with your own (at an input, the shortest for setup and the longest for hold). A
+read-back with ideal clocks therefore shows an input's setup check above the view's table by
+the shortest delay and its hold check below it by the longest. On run 08's layout, with ideal
+clocks and the functional SDC's port delays, the port paths came out up to 43 ps more
+optimistic than flat timing at SS and 33 ps at FF.
 
 The port budgets of the functional SDC count from the clock's arrival at a register near the
 mean of the block's tree, the early arrival for ``-min`` and the late one for ``-max``. To
 give the block's ports budgets of your own before your tree exists, count them from the
-block's clock pin and add these arrivals:
+block's clock pin and add these arrivals (run 09's layout):
 
 ======  ============  ==========  =========
 corner  clock         early (ps)  late (ps)
 ======  ============  ==========  =========
-SS      ``core_clk``  201.3       235.4
-SS      ``smp_clk``   138.7       161.2
-FF      ``core_clk``  124.7       144.0
-FF      ``smp_clk``   92.3        106.6
+SS      ``core_clk``  241.9       282.2
+SS      ``smp_clk``   141.9       165.2
+FF      ``core_clk``  155.4       179.6
+FF      ``smp_clk``   94.2        108.8
 ======  ============  ==========  =========
+
+Both tables move with the layout: on run 08's layout the SS ``core_clk`` figures were about
+40 ps smaller.
 
 ``make handoff`` validates the views against the routed layout. For each corner it times the
 ports below flat, with the view's SPEF and the hand-off SDC, and again through a top made of
@@ -101,8 +105,7 @@ port              SS setup  SS hold  FF setup  FF hold
 
 On the layout of sign-off run 09 the check passes as well: all 44 comparisons lie within
 5.4 ps, the largest again the SS hold at ``pkt_tvalid`` (-5.4 ps, on the pessimistic side,
-not explained). The delay tables above are from run 08's layout and move a few ps with the
-layout.
+not explained).
 
 Some uses of the views are not validated:
 
