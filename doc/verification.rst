@@ -279,6 +279,9 @@ Open items
 - Stream rate at node set 9. An unstalled node set 9 block with node set 9 users behind it
   takes 376 cycles in the RTL (3.9 cycles a beat), and its last beat comes up to 50 cycles
   after the model's latest estimate. The 100-cycle margin has absorbed the difference so far.
+  With the model's rate raised to 4.0 cycles a beat, the model can no longer decide the claims
+  of sym_stall and stall_drain (a claim against a block's end within the margin), so the rate
+  stays at 3.3 and the gap stands.
 - The four-state reset check and the scan check run outside the sign-off command. The
   scan check judges shifting only (no capture cycle), with an ideal clock tree inside each
   domain and one clock-to-output a cell, so skew within a domain, wire delays and the
