@@ -249,10 +249,11 @@ numbers 21 and 22 in run 08. Survivor 22 rests on the combine buffer model readi
 writes, as the project's own SRAM model does; a macro that returned the written data on a
 write cycle would make it visible. No test was found that reaches either of them.
 
-Before the last three runs the draw left 25 of 30 and 17 of 20. test_mode catches 23 (the
-reset bypass), stream_rounds catches 27 (a stream queue count that misses one stage, which
+In the draw of an earlier RTL, before test_mode, overrun and stream_rounds were added, the runs
+left 25 of 30 and 17 of 20. In that draw's numbering test_mode caught 23 (the
+reset bypass), stream_rounds caught 27 (a stream queue count that misses one stage, which
 overflows the queue under throttling) and 90 (a cell block tag loaded without a claim), and
-overrun catches 96 and 109 (the saturation and bit 6 of the overrun counter).
+overrun caught 96 and 109 (the saturation and bit 6 of the overrun counter).
 
 Open items
 ----------
