@@ -116,13 +116,70 @@ sample select, so the 256-bit buses stay in the channel and only the selected sa
 the lanes. The ingress band between the halves carries the write data to all four buffers.
 The lanes run west to east toward the combiner, each lane's tree memory at its east end.
 
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's outline goal allows a die of at most 56,100 um2: the die that a 50%
+starting utilization gives to the frozen netlist, with the core-to-die margin below. The
+die is 273.888 x 196.830 um (53,909 um2, 1.391 to 1). The core inside it is 270.000 x
+193.050 um (52,123.5 um2, 5,000 sites by 715 rows), and the margin of 1.944 um at the sides
+and 1.890 um at the bottom and top holds the pins and keeps the core on the site and row
+grid. The core was fixed on the estimate before synthesis, so the frozen netlist, whose
+cells came out about 1,200 um2 larger than the estimate of 9,700 um2, starts 2.0 points
+above 50%. Scan, taps and placement
+then add to it:
+
+=========================================================  ==========  ===========
+content of the core                                        area (um2)  utilization
+=========================================================  ==========  ===========
+frozen netlist at the floorplan (69,130 cells, 14 macros)  27,082      52.0%
+scan flops in place of the 21,841 plain flops              +1,597      +3.1
+taps (7,081)                                               +206        +0.4
+sizing and buffers of global placement                     +293        +0.6
+placed layout                                              29,178      56.0%
+=========================================================  ==========  ===========
+
+The figures come from the floorplan and the placed DEF of the release run, with each
+cell at its LEF size. ``scripts/check_floorplan.py`` holds the placed layout to 50%
+utilization from 3 points below to 7 points above, so 47% to 57%. Above 50%, the 6.0 points
+that the table explains are known from the netlist and the flow, and one more point
+(520 um2, about 5% of the logic cells' area) is left for a change of the netlist that keeps
+this outline. Below 47%, even the placed layout with its scan flops and taps would fill a
+core more than 6% larger than a 50% outline of it needs, so the die should be redrawn. The
+routed layout, with its clock tree, hold buffers and repairs, is held to 80% only, since
+the router's congestion, not the outline, bounds it. The die must also be 1.4 to 1 within
+0.02 (1.38 to 1.42). Whole rows and sites and the pin margin move the ratio by 0.009 here,
+and 0.02 (1.4%) is about 2.8 um of height or 3.9 um of width at this size.
+
 Routing layers
 ~~~~~~~~~~~~~~
 
 Signals use M1 to M7. Every third M7 track, counted from the die's west edge, is left to the
 top level for its sector links: the block puts a routing obstruction over each, and its LEF
-abstract leaves them open. Power uses M8 and M9 above followpin rails and the straps that the
-macros' M4 supply pins need.
+abstract leaves them open.
+
+Supply is carried on every layer from M1 to M9 except M3 and M4 (the macros' own supply pins
+are M4 stripes inside the macros). The cells' rails are followpins on M1 and M2. Straps on
+M5 and M6 at a 5.4 um pitch, thin M7 straps between the reserved tracks and a mesh on M8 and
+M9 carry the current from the bumps to the rails, and extra M5 straps at 2.16 um over each
+macro reach its M4 pins. The straps take these shares of the signal tracks over the core
+(``scripts/supply_tracks.py`` on the routed DEF of the release run):
+
+=====  ==============================  ====================================================
+layer  straps                          tracks taken
+=====  ==============================  ====================================================
+M5     0.12 um pairs at 5.4 um, and    10.0% (7.1% between the macros, where only the
+       at 2.16 um over the macros      core's straps run)
+M6     0.288 um pairs at 5.4 um        14.2%
+M7     0.032 um, two in each 2.688 um  14.2% of the free tracks (4 of every 28), none of
+                                       the reserved ones
+=====  ==============================  ====================================================
+
+The drop needed all of them. M8 has no via to M6, so the current passes M7, and the
+reserved tracks leave room only for single 0.032 um wires there, two in every 14 gaps. M5
+and M6 spread the current along the rows, and the first routed block, with M5, M8 and M9 at
+10.8 um, dropped 3.4% on VDD and 5.3% on VSS (see `Power grid and IR drop`_). Halving those
+pitches brought both rails near 2%, inside the 3% limit.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -161,9 +218,9 @@ counts), so 4 lanes is the value nearest
 the specification's 51,000 instances. The design is 33% above that figure. Nothing was added
 to reach a size, and no function was cut to meet it.
 
-The core was sized at 50% of the estimated area before synthesis: 270 x 193 um. With the
-synthesized cells it starts at 52.3% utilization (cells, taps and macros over the core), and
-was kept at that size.
+The core was sized at 50% of the estimated area before synthesis: 270 x 193 um. The
+frozen netlist starts at 52.0% on it (see `Outline and utilization`_), and the core was
+kept at that size.
 
 Approved cell list
 ------------------

@@ -7,7 +7,9 @@ import re
 import sys
 
 # Rules
-#   utilization  cells, taps and macros over the core lie between --util-min and --util-max
+#   utilization  cells, taps and macros over the core lie between --util-min and --util-max, by default
+#                50% from 3 points below to 7 above, as the implementation plan derives them
+#   outline      the die is 1.4 to 1 wide to high, within --aspect-tolerance
 #   keep-outs    rows are cut round each macro and its row halo, and no fixed cell lies there
 #   pins         smp_ west, pkt_ and rpt_ north, sym_ east, all others south; bus bits in order
 #   orientation  column A sample buffers (u_buf_ant0) MY (DEF FN), pins facing east; every other
@@ -35,6 +37,8 @@ MUTATIONS = {
     "track": "drop the obstruction over the 300th reserved M7 track",
     "layer": "raise MAX_ROUTING_LAYER to M8",
     "utilization": "double the size of every macro in the area count",
+    "utilization-low": "grow the core by 10% in each direction where utilization is measured",
+    "aspect": "widen the die by 4% where the outline is measured",
     "chain": "cut the link into the 100th flop of chain 3",
     "lockup-clock": "clock the first lockup latch from its capturing flop's clock net",
     "lockup-master": "make the first lockup latch a DHLx1, open while its clock is high",
@@ -191,6 +195,12 @@ def mutate(layout, settings, sizes, name):
         for master in MACRO_MASTERS:
             width, height = sizes[master]
             sizes[master] = (width * 2, height)
+    elif name == "utilization-low":
+        x0, y0, x1, y1 = (float(v) for v in settings["CORE_AREA"].split())
+        layout["utilization_core"] = (x0, y0, x0 + 1.1 * (x1 - x0), y0 + 1.1 * (y1 - y0))
+    elif name == "aspect":
+        die = layout["die"]
+        layout["outline"] = (die[0], die[1], die[0] + round(1.04 * (die[2] - die[0])), die[3])
 
 
 def mutate_lockup(layout, name):
@@ -250,7 +260,7 @@ def macro_box(component, sizes, dbu):
 
 def check_utilization(layout, settings, sizes, arguments, faults):
     dbu = layout["dbu"]
-    core = [float(v) for v in settings["CORE_AREA"].split()]
+    core = layout.get("utilization_core") or [float(v) for v in settings["CORE_AREA"].split()]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
     for component in layout["components"]:
@@ -262,10 +272,14 @@ def check_utilization(layout, settings, sizes, arguments, faults):
         f"(limits {100 * arguments.util_min:.0f} to {100 * arguments.util_max:.0f}%)")
     if not arguments.util_min <= utilization <= arguments.util_max:
         faults.append(f"utilization {100 * utilization:.1f}% is outside the limits")
-    die = layout["die"]
+    die = layout.get("outline", layout["die"])
     width = (die[2] - die[0]) / dbu
     height = (die[3] - die[1]) / dbu
-    log(f"die {width:.3f} x {height:.3f} um, aspect {width / height:.3f}")
+    aspect = width / height
+    log(f"die {width:.3f} x {height:.3f} um, {width * height:.0f} um2, aspect {aspect:.3f} "
+        f"(limits {arguments.aspect - arguments.aspect_tolerance:.2f} to {arguments.aspect + arguments.aspect_tolerance:.2f})")
+    if abs(aspect - arguments.aspect) > arguments.aspect_tolerance:
+        faults.append(f"aspect {aspect:.3f} is not {arguments.aspect} within {arguments.aspect_tolerance}")
 
 
 def check_keep_outs(layout, settings, sizes, faults):
@@ -611,8 +625,10 @@ def main():
     parser.add_argument("--config", required=True, help="flow/config.mk")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
-    parser.add_argument("--util-min", type=float, default=0.30)
-    parser.add_argument("--util-max", type=float, default=0.65)
+    parser.add_argument("--util-min", type=float, default=0.47)
+    parser.add_argument("--util-max", type=float, default=0.57)
+    parser.add_argument("--aspect", type=float, default=1.4, help="die width over height")
+    parser.add_argument("--aspect-tolerance", type=float, default=0.02)
     parser.add_argument("--scan-chains", type=int)
     parser.add_argument("--chains", help="chain list from the stitcher; traces every chain in the DEF")
     parser.add_argument("--chain-count", type=int, default=8)
