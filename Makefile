@@ -5,9 +5,10 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/record.mk
 
 # Continuous integration: model, bench, coverage and mutants, the flow through global placement with its
-# checks, equivalence of the placed netlist, and the early sign-off of the placed layout
+# checks and their mutations, equivalence of the placed netlist, and the early sign-off of the placed layout
 .PHONY: ci model_check bench_extra
 
 model_check:
@@ -23,5 +24,6 @@ bench_extra:
 ci: model_check bench_extra
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) place
+	$(MAKE) check_floorplan_mutations
 	$(MAKE) equiv
 	$(MAKE) signoff_early

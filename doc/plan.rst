@@ -150,6 +150,10 @@ routed layout, with its clock tree, hold buffers and repairs, is held to 80% onl
 the router's congestion, not the outline, bounds it. The die must also be 1.4 to 1 within
 0.02 (1.38 to 1.42). Whole rows and sites and the pin margin move the ratio by 0.009 here,
 and 0.02 (1.4%) is about 2.8 um of height or 3.9 um of width at this size.
+``make check_floorplan_mutations``, which CI runs after the placement, breaks each rule of
+the check once on a copy of the placed layout and requires the check to fail: among them a
+core 10% larger each way (46.3%), macros twice their size (87.0%) and a die 4% wider
+(1.447 to 1).
 
 Routing layers
 ~~~~~~~~~~~~~~

@@ -160,7 +160,7 @@ check_flow_faults: $(FLOW_BUILD)/checks/constraints.ok $(ORFS_RESULTS)/2_floorpl
 	@grep "^faults:" $(FLOW_BUILD)/checks/hook_faults.log
 
 # Show that every floorplan rule can fail
-FLOORPLAN_MUTATIONS := orientation pin-side bus-order keep-out track layer utilization
+FLOORPLAN_MUTATIONS := orientation pin-side bus-order keep-out track layer utilization utilization-low aspect
 
 check_floorplan_mutations: $(PLACED_DEF)
 	@for mutation in $(FLOORPLAN_MUTATIONS); do \
@@ -373,7 +373,8 @@ own_scripts:
 	  tail -5 $(FINAL_DIR)/scan_bypass.log; echo "scan: the bypassed run failed for another reason"; exit 1; \
 	fi
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures. The
+# release run applies the release bars too: SIGNOFF_FLAGS="--release --record".
 SIGNOFF_FLAGS ?=
 
 signoff:
