@@ -45,6 +45,7 @@ class Case:
         self.beat_count = None
         self.model = None
         self.notes = []
+        self.measured = {}
 
     # Air signal and stream
 
@@ -168,7 +169,12 @@ class Case:
 
     def finish(self, end_cycle):
         self.events.append((end_cycle, sm.EV_END, 0))
-        self.model = sm.SliceModel(self.stimulus())
+        stimulus = self.stimulus()
+        for cycle in self.measured:
+            starts = sum(1 for first, _, _ in packet_starts(stimulus.packets) if first == cycle)
+            if starts != 1:
+                raise ValueError(f"{starts} packets start at cycle {cycle}, which has a measured verdict")
+        self.model = MeasuredModel(stimulus, self.measured)
         blocks, reports = self.model.run()
         stuck = [a for a in self.model.actions if a[0] in ("waits", "held")]
         if stuck:
@@ -214,6 +220,31 @@ class Case:
         return (f"{self.name}: {len(self.model.stim.samples)} sample beats, {len(self.model.stim.packets)} packet beats, "
                 f"{sym_packets} sym_ packets ({optional} optional), {rpt_packets} reports, end at cycle "
                 f"{self.end_cycle}; rounds {rounds}")
+
+
+class MeasuredModel(sm.SliceModel):
+    """The model, with the verdicts of packets that a case places from cycles measured on the RTL."""
+
+    def __init__(self, stimulus, measured):
+        super().__init__(stimulus)
+        self.measured = measured
+
+    def window(self, entry, block, accepted, cycle, known=None):
+        if cycle not in self.measured:
+            return super().window(entry, block, accepted, cycle, known)
+
+        # such a packet lies within cycles of its entry's read, closer than the model can call
+        rounds = [r for r in self.rounds if r.cbi == block and r.start.lo <= accepted.hi]
+        self.seen_round = rounds[-1] if rounds else None
+        return self.measured[cycle], accepted + (1, 2)
+
+
+def packet_starts(packets):
+    first = True
+    for cycle, tlast, data in packets:
+        if first:
+            yield cycle, tlast, data
+        first = bool(tlast)
 
 
 def ignored(first, second):
@@ -434,6 +465,16 @@ def case_packet_phases():
     case.query(at(11, 130, cbi=1), 5, 0, 1)
     case.query(at(11, 1500, cbi=1), 5, 0, 2)
     case.query(at(11, 1800, cbi=1), 5, 6, 2)
+
+    # A query for a pass 0 entry that reaches the context unit 9 cycles after the second
+    # round's first fetch request. Nothing is held then, so the fetch has gone and the query
+    # is late. The query before it (user 110, finger 7, block 1) would still lie in its window,
+    # and a fetch that waited on it would answer this one instead. The cycle is measured on
+    # the RTL (fetch request at cycle 107,199), and both outcomes stay apart with the query up
+    # to 7 cycles earlier or later. Move it when the round start timing changes.
+    after_fetch = at(0, 2, cbi=1)
+    case.query(after_fetch, 0, 1, 1)
+    case.measured[after_fetch] = "late"
 
     last = model.rounds[-1]
     case.status(round_end(last) + 1000)
