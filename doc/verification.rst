@@ -24,35 +24,37 @@ stable until it is taken.
 ================  ==========  =======  ==========================================================
 run               cycles      time     what it covers
 ================  ==========  =======  ==========================================================
-workload          174,450     2.5 s    127 and then 128 users of eight fingers, node sets 0 to 9,
+workload          174,450     1.3 s    127 and then 128 users of eight fingers, node sets 0 to 9,
                                        ``FIGURE block_cycles``
-reset_core        173,232     2.0 s    core reset inside a pass and inside a packet, resync, the
+reset_core        173,232     1.3 s    core reset inside a pass and inside a packet, resync, the
                                        next frame
-reset_smp         173,534     1.9 s    sample reset inside a user's last pass, the context sweep
+reset_smp         173,534     1.1 s    sample reset inside a user's last pass, the context sweep
                                        and its report, a query reading a cleared finger, every
                                        user set up again, resumption after the next frame marker
-packet_phases     175,450     1.9 s    setups and queries before, between and after a user's
-                                       passes, late packets
-bad_packets       105,754     1.6 s    every refusal reason, late packets (also for an ended
+packet_phases     175,450     1.3 s    setups and queries before, between and after a user's
+                                       passes, late packets, a query just after the fetch of
+                                       pass 0
+bad_packets       105,754     0.6 s    every refusal reason, late packets (also for an ended
                                        round's block and 75 and 80 blocks ahead), status counters
-sym_stall         104,754     1.2 s    ``sym_tready`` low for 100, 300 and 600 cycles, one drop
-delay_window      176,702     2.3 s    delays 0 and 2,047, a frame wrap, pilot fields, the
+sym_stall         104,754     0.7 s    ``sym_tready`` low for 100, 300 and 600 cycles, one drop
+delay_window      176,702     1.4 s    delays 0 and 2,047, a frame wrap, pilot fields, the
                                        early-late loop
 smoke             2,500       0.0 s    hand-written bring-up case around a core reset
 test_mode         2,400       0.0 s    both resets asserted with ``test_mode`` set
-overrun           48,294      0.9 s    overrun count at 40, 100 and saturated at 255
-stream_rounds     175,450     2.1 s    throttled ``sym_tready``, a stall across two rounds
-report_order      about 70k   1.5 s    a refused packet and a status query behind a held query
+overrun           48,294      0.5 s    overrun count at 40, 100 and saturated at 255
+stream_rounds     175,450     0.9 s    throttled ``sym_tready``, a stall across two rounds
+report_order      104,754     0.8 s    a refused packet and a status query behind a held query
                                        and a late packet, reported in arrival order
-stall_mid_packet  104,754     0.9 s    node set 9 blocks stalled after 50 beats and at the
+stall_mid_packet  104,754     0.6 s    node set 9 blocks stalled after 50 beats and at the
                                        header, past the claim of their half
-stall_drain       175,450     2.3 s    a node set 9 block stalled 140 and 280 cycles past its
+stall_drain       175,450     1.0 s    a node set 9 block stalled 140 and 280 cycles past its
                                        readiness, drained against the next user's passes
 ================  ==========  =======  ==========================================================
 
-The fourteen runs take about 22 s together on one core, and the build adds about 20 s. The
-sign-off command runs the first twelve (its limit) in about 18 s, against the 40 s that it
-allows, and ``make bench_extra`` runs the last two, in CI as well.
+The fourteen runs take about 12 s together on one core, and the build adds about 10 s on
+four. The sign-off command runs the first twelve (its limit) and allows them 40 s. Its bench
+step simulated them for 11.6 s and 11.9 s in the two mutant draws of `Second mutant draw`_.
+``make bench_extra`` runs the last two, in CI as well.
 
 Three runs were added for mutants that the first eight missed, and report_order for a fault
 that one of them showed (see `Open items`_):
@@ -254,6 +256,105 @@ left 25 of 30 and 17 of 20. In that draw's numbering test_mode caught 23 (the
 reset bypass), stream_rounds caught 27 (a stream queue count that misses one stage, which
 overflows the queue under throttling) and 90 (a cell block tag loaded without a claim), and
 overrun caught 96 and 109 (the saturation and bit 6 of the overrun counter).
+
+Second mutant draw
+------------------
+
+``--seed 2`` draws another 30 mutants and 20 control mutants from the same RTL. On commit
+56c8a1b the twelve runs caught 26 of the 30 and 17 of the 20 (two more control mutants were
+proved equivalent), so seven survived. packet_phases now catches one of them, 104. The other
+six change nothing at the ports.
+
+Mutant 104 inverts bit 0 of ``PACKET_HOLD`` in ``fetch_yield`` of the context unit
+(``rake_context_unit.sv:286``). The fetch of a pass then waits while the context unit is idle
+and the fields of its last packet still lie in their window, instead of while it holds a
+packet. The term that the mutant loses is redundant. A held packet in its window stops the
+fetch anyway through its own grant or its target's write-back, and a held query that waits for
+staged words has no fetch pending behind it. The term that the mutant gains makes a fetch wait
+up to 16 cycles at pass 0 (8 later) with nothing to wait for, and a packet for that pass's
+entry arriving meanwhile is applied instead of late. packet_phases therefore sends a query for
+user 0, finger 1, block 1 that reaches the context unit 9 cycles after the second round's
+first fetch request (cycle 107,199), right behind the tail queries that name block 1. The
+design has read the entry by then and reports the query late (``0x26300010``). The mutant
+answers it with a finger report and fails with ``rpt_ header mismatch at cycle 107214``.
+
+The model cannot call a packet this close to the read, so the generator gives this query its
+verdict itself (``Case.measured``). Its cycle is measured on the RTL, like the stall events
+of stall_mid_packet. Both outcomes stay apart with the query placed up to 7 cycles earlier or
+later, and you move it when the timing of the round start changes.
+
+The six survivors that no run can catch:
+
+======  ============================================  ===============================================
+number  mutant                                        reason
+======  ============================================  ===============================================
+0       ``rake_combiner.sv:455``, pairing slot 7      A half is parked in slot 7 only when slots 0 to
+        never chosen in ``u_comb.slot_alloc``         6 are all taken. The entries of a pass reach the
+                                                      pairing stage in an order that depends on the
+                                                      node set alone, and the halves of two passes
+                                                      never meet there. At most six halves are parked
+                                                      at once (node set 9), so slot 7 is never needed.
+20      ``rake_descramble.sv:52``, core reset stuck   While the reset is asserted, ``first_out``
+        inactive for ``first_out`` of lane 1's        follows ``chip_first``, which the same reset
+        descrambler                                   clears at its first edge. It can differ for one
+                                                      cycle, and the weight stage behind it is still
+                                                      in reset then, since the synchronized reset
+                                                      lasts two edges or more. A one-edge reset in
+                                                      test mode could start lane 1's tree, but the
+                                                      combiner and the update unit take their strobes
+                                                      and tags from lane 0 only.
+21      ``rake_lane.sv:113``, bit 1 of                Only stage 0's ``c1`` bit resets to 1. The first
+        ``code_pipe``'s reset value inverted          edge after the reset overwrites it, and it has
+        (lane 2)                                      left the four stages four edges later. No pass
+                                                      starts within the 256-cycle context sweep after
+                                                      a core reset, so no chip is descrambled with it.
+24      ``rake_finger_context_ram.sv:11``, ``ce``     The memory also reads in idle cycles. Writes are
+        of finger context 3 stuck at 1                unchanged, since ``we`` is never high without
+                                                      ``ce``. The word register takes the memory
+                                                      output only in the cycle after a requested read,
+                                                      when both designs hold the same word. Only
+                                                      ``test_mode``, which opens every clock gate,
+                                                      lets the idle reads through, and the
+                                                      specification gives no function then.
+91      ``rake_lane.sv:263``, ``tags_load``           The register follows the pass bus in every cycle
+        inverted as the load condition of lane 0's    except the one in which it should load. The bus
+        ``out_cell_block``                            changes only with ``pass_start``, 28 cycles
+                                                      before ``tags_load``, and passes start 260 cycles
+                                                      apart. The register therefore holds the right
+                                                      cell block whenever the combiner takes it for a
+                                                      claim, two cycles after ``tags_load``, and no
+                                                      stimulus moves these distances.
+108     ``rake_tree_level.sv:46``,                    ``first_group`` toggles every cycle instead of
+        ``in_first_group && !midpoint`` inverted in   marking the first half group. Chip 0 sets the
+        lane 1's tree level 7                         phase to 0, so the toggling runs in step with the
+                                                      phase, high at even phases up to the midpoint
+                                                      (phase 64) and at odd phases after it. The
+                                                      midpoint, and with it ``start_out``, is found
+                                                      after each chip 0 exactly as in the design and
+                                                      never elsewhere. No other output of the level
+                                                      uses ``first_group``.
+======  ============================================  ===============================================
+
+Survivors 91 and 108 looked like gaps in the stimulus (the cell block in the header and the
+deepest tree levels), but both follow from fixed timing that no stimulus changes. Survivor 0
+was measured with the pairing slots counted in a scratch copy of the RTL over every run.
+
+You get the figures below from
+``signoff run signoff/rake_slice.toml --only design,bench,coverage,mutants -j 4`` and from
+the same command with ``--seed 2``. Both come from the RTL of this checkout (commit 56c8a1b,
+unchanged since) with the twelve runs of ``design.json`` as listed above.
+
+=========  ============  ============  ==================  ===========================
+draw       all modules   control       proved equivalent   survivors
+=========  ============  ============  ==================  ===========================
+default    29 of 30      20 of 20      11, 23, 100         22
+seed 2     26 of 30      18 of 20      97, 109             0, 20, 21, 24, 91, 108
+=========  ============  ============  ==================  ===========================
+
+The bars are 26 of 30 and 14 of 20, so the second draw meets the first bar with nothing to
+spare. Survivor 23 of the default draw was proved equivalent this time, where run 09 left it
+undecided. Its proof is cut off after about a minute, so it can come back as a survivor, and
+the reason given for it above still holds.
 
 Open items
 ----------
