@@ -332,7 +332,10 @@ number  mutant                                        reason
                                                       midpoint, and with it ``start_out``, is found
                                                       after each chip 0 exactly as in the design and
                                                       never elsewhere. No other output of the level
-                                                      uses ``first_group``.
+                                                      uses ``first_group``. A k-induction proof of
+                                                      the level alone against the mutant, from reset
+                                                      with free inputs, found every output equal. It
+                                                      ran in a scratch folder and is not kept.
 ======  ============================================  ===============================================
 
 Survivors 91 and 108 looked like gaps in the stimulus (the cell block in the header and the
