@@ -67,30 +67,90 @@ if {$lib_pins != $signal_pins} {
   error "check: the timing view has $lib_pins pins and the abstract $signal_pins"
 }
 
-# Apply the block's constraints
-# The hand-off SDC gives the clocks, uncertainty, derates and loads. The clocks are
-# propagated with zero latency at the wrapper's ports, so the block's clock pin sees each edge
-# at its ideal time, as the view's tables assume. Under an ideal clock OpenSTA would move that
-# pin earlier by the view's clock tree delay (at an input, min_clock_tree_path for setup and
-# max_clock_tree_path for hold).
-set ::clock_tree_built 1
-source $::env(HANDOFF_SDC)
-set_propagated_clock [all_clocks]
-
-# Take the port delays of the flat timing
+# Take the port paths of the flat timing
 set file [open $work/ports_$corner.tsv]
 set rows [lrange [split [string trim [read $file]] "\n"] 1 end]
 close $file
 if {![llength $rows]} {
   error "check: ports_$corner.tsv lists no port paths"
 }
-foreach row $rows {
-  lassign [split $row "\t"] port direction clock check delay
-  set side [expr {$check eq "setup" ? "-max" : "-min"}]
-  if {$direction eq "input"} {
-    set_input_delay $delay -clock $clock $side [get_ports $port]
-  } else {
-    set_output_delay $delay -clock $clock $side [get_ports $port]
+
+if {[info exists ::env(CHECK_TOP_SDC)]} {
+  set mode $::env(CHECK_MODE)
+  set label "top $mode"
+
+  # Make every query that finds nothing an error
+  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    proc ::$command {args} [string map [list COMMAND $command] {
+      set found [::sta::COMMAND {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        error "check: COMMAND $args matches nothing"
+      }
+      return $found
+    }]
+  }
+
+  # Read the top's constraints
+  # The summary counts every warning between these two lines as a fault.
+  puts "check: $label reading $::env(CHECK_TOP_SDC)"
+  read_sdc $::env(CHECK_TOP_SDC)
+  puts "check: $label read $::env(CHECK_TOP_SDC)"
+
+  # Look for unconstrained logic
+  puts "check: $label check_setup [check_setup -verbose]"
+
+  # Look for ports without constraints
+  # Clock ports and constants need none. Every other input needs a -max arrival and every
+  # output both required times. The -min arrival of an input is not asked for, because the
+  # reset ports have none where their hold check is a false path.
+  set loose {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set pin [sta::find_pin $name]
+    if {[sta::is_clock_src $pin] || [sta::pin_case_logic_value $pin] ne "X"} continue
+    if {[get_property $port direction] eq "input"} {
+      with_output_to_variable text [list report_arrival $port]
+      set pattern {\) r \S+:-?[0-9.]+ f \S+:-?[0-9.]+}
+    } else {
+      with_output_to_variable text [list report_required $port]
+      set pattern {\) r -?[0-9.]+:-?[0-9.]+ f -?[0-9.]+:-?[0-9.]+}
+    }
+    if {![regexp $pattern $text]} {
+      lappend loose $name
+    }
+  }
+  puts "check: $label unconstrained ports [llength $loose] [lrange $loose 0 9]"
+
+  # Write the port times for comparison with the block's constraints
+  source [file join [file dirname [info script]] port_times.tcl]
+  write_port_times $work/top_times_${mode}_$corner.tsv
+
+  # Only the functional mode is compared with flat timing
+  if {$mode ne "func"} {
+    set rows {}
+  }
+} else {
+  set label view
+
+  # Apply the block's constraints
+  # The hand-off SDC gives the clocks, uncertainty, derates and loads. The clocks are
+  # propagated with zero latency at the wrapper's ports, so the block's clock pin sees each
+  # edge at its ideal time, as the view's tables assume. Under an ideal clock OpenSTA would
+  # move that pin earlier by the view's clock tree delay (at an input, min_clock_tree_path for
+  # setup and max_clock_tree_path for hold).
+  set ::clock_tree_built 1
+  source $::env(HANDOFF_SDC)
+  set_propagated_clock [all_clocks]
+
+  # Take the port delays of the flat timing
+  foreach row $rows {
+    lassign [split $row "\t"] port direction clock check delay
+    set side [expr {$check eq "setup" ? "-max" : "-min"}]
+    if {$direction eq "input"} {
+      set_input_delay $delay -clock $clock $side [get_ports $port]
+    } else {
+      set_output_delay $delay -clock $clock $side [get_ports $port]
+    }
   }
 }
 
@@ -105,7 +165,7 @@ foreach row $rows {
   }
   set end [lindex $ends 0]
   if {$end eq "" || [$end is_unconstrained]} {
-    error "check: no $check path at $port through the view"
+    error "check: no $check path at $port through the view ($label)"
   }
-  puts [format "check: view %s %s slack %.2f ps" $port $check [get_property $end slack]]
+  puts [format "check: %s %s %s slack %.2f ps" $label $port $check [get_property $end slack]]
 }
