@@ -12,23 +12,25 @@ Hand-off views
 GDS that ``make signoff`` leaves after its ECO round, and reads each view back. It does not
 rebuild the layout itself.
 
-=============================  ==================================================
-view                           use
-=============================  ==================================================
-``rake_slice.gds``             layout with the kit's cells merged in; the memories
-                               are empty cells of their own names
-``rake_slice.def``             routed layout
-``rake_slice.lef``             abstract; the reserved M7 tracks are left open
-``rake_slice_ss.lib``,         timing views of the functional mode, one corner a
-``rake_slice_ff.lib``          session, written without the SDC's driving cells
-``rake_slice.v``               routed netlist
-``rake_slice_ss.spef``,        parasitics; the kit has one set of extraction
-``rake_slice_ff.spef``         rules, so both corners carry the same values
-``rake_slice_func.sdc``,       constraints by mode
-``rake_slice_scan_shift.sdc``
-``pin_order.tcl``              signal pins by edge in order, with layer and centre
-``cell_list.txt``              the approved cell list the block was built on
-=============================  ==================================================
+==================================  ==================================================
+view                                use
+==================================  ==================================================
+``rake_slice.gds``                  layout with the kit's cells merged in; the memories
+                                    are empty cells of their own names
+``rake_slice.def``                  routed layout
+``rake_slice.lef``                  abstract; the reserved M7 tracks are left open
+``rake_slice_ss.lib``,              timing views of the functional mode, one corner a
+``rake_slice_ff.lib``               session, written without the SDC's driving cells
+``rake_slice.v``                    routed netlist
+``rake_slice_ss.spef``,             parasitics; the kit has one set of extraction
+``rake_slice_ff.spef``              rules, so both corners carry the same values
+``rake_slice_func.sdc``,            the block's constraints by mode, for its layout and
+``rake_slice_scan_shift.sdc``       sign-off; they need the sign-off command's helper
+``rake_slice_func_top.sdc``,        constraints by mode for the top, in plain SDC with
+``rake_slice_scan_shift_top.sdc``   port delays from this layout
+``pin_order.tcl``                   signal pins by edge in order, with layer and centre
+``cell_list.txt``                   the approved cell list the block was built on
+==================================  ==================================================
 
 In the abstract each reserved track is open over a channel 0.096 um wide (the 0.032 um
 wire and 0.032 um of spacing on each side), and the rest of M7 is obstructed. The timing
@@ -64,7 +66,8 @@ optimistic than flat timing at SS and 33 ps at FF.
 The port budgets of the functional SDC count from the clock's arrival at a register near the
 mean of the block's tree, the early arrival for ``-min`` and the late one for ``-max``. To
 give the block's ports budgets of your own before your tree exists, count them from the
-block's clock pin and add these arrivals (run 09's layout):
+block's clock pin and add these arrivals (run 09's layout). The top SDCs described under
+Constraints below contain these sums.
 
 ======  ============  ==========  =========
 corner  clock         early (ps)  late (ps)
@@ -110,13 +113,129 @@ not explained).
 Some uses of the views are not validated:
 
 - The ports outside the table are not checked, among them the reset and scan ports.
-- The views leave out the clock-to-clock exceptions and the reset ports' exceptions.
+- The views leave out the clock-to-clock exceptions and the reset ports' exceptions. The top
+  SDCs carry them, but none of the compared paths is subject to them.
 - There are no views of the scan shift mode or of the TT corner.
 - Ideal clocks at the top differ from flat timing as described above.
 - Drivers at the ports are left out of the check, as they are of the views.
 - The extraction itself is not checked, because the flat timing reads the same SPEF as the
   views. With its own extraction and the SDC's driving cells, sign-off run 08 read a setup
   slack of 101 ps at ``pkt_tvalid`` at SS, where the check reads 108 ps without them.
+
+Constraints
+~~~~~~~~~~~
+
+The block's SDCs, ``rake_slice_func.sdc`` and ``rake_slice_scan_shift.sdc``, are the
+constraints of the block's layout and sign-off. They source the sign-off command's helper and
+take each port budget from the clock's arrival at a register of the layout, so they cannot be
+read without that helper and their port delays change with every layout. Use them only to
+repeat the block's own timing.
+
+At the top, use ``rake_slice_func_top.sdc`` and ``rake_slice_scan_shift_top.sdc``. They are
+plain SDC with literal numbers and port and clock names. ``make handoff`` writes them from the
+routed layout with ``flow/handoff/top_sdc.tcl``, from the arrivals that
+``flow/handoff/clock_arrivals.tcl`` measures one corner and mode a session, and their first
+lines name the layout and its digest. Do not edit them by hand. They have the clocks,
+uncertainty, derates, case analysis and exceptions of the block's SDCs, and they propagate
+the clocks. Each port delay counts from an ideal clock edge at the block's clock pin and
+contains the block's own tree. For an input it is the block's budget plus the clock's arrival
+at the register that the helper chooses as reference, and for an output the budget minus that
+arrival. The ``-max`` delays take the late arrival at SS and the ``-min`` delays the early
+arrival at FF, the corners where setup and hold bind. In the functional mode these are the
+arrivals of the table above. In the scan shift mode the helper chooses other registers
+(``core_clk`` late 280.4 ps at SS and early 150.5 ps at FF on this layout).
+
+Three parts of the block's SDCs are left out:
+
+- The driving cells, because the views are written without them. The outputs keep the
+  block's load of 4 fF until you know the top's own.
+- The ``set_disable_timing`` on the reset synchronizers' clear-to-output arcs, which names
+  cells inside the block. The views were written with those arcs disabled, so the reset ports
+  have release checks against both clocks and no assertion paths through the block.
+- The memories' derates, which name library cells inside the block. The views' setup and hold
+  arcs already contain them, and no port path passes a memory.
+
+Time setup at SS and hold at FF with the top SDCs. At the other corner each port delay is off
+by the change in the clock's arrival between the corners, 102.6 ps late and 86.4 ps early for
+``core_clk`` and 56.4 ps and 47.7 ps for ``smp_clk`` on this layout. The inputs are then
+pessimistic, and their hold checks at SS go negative (down to -48.6 ps at ``rpt_tready``,
+where flat timing has 37.9 ps). The outputs are optimistic by the same amounts, in setup at FF
+and in hold at SS, so do not sign off those two checks at the outputs with these files.
+
+The output delays follow OpenROAD's reading of the block's budgets, which the sign-off command
+and the flat timing share. It measures an output's ``-max`` budget from the reference
+register's late arrival and its ``-min`` budget from the early one. The router's timer takes
+the other arrival and removes the common clock path's pessimism, which leaves ``pkt_tready``
+31.5 ps less setup slack at SS (170.2 ps against 201.7 ps).
+
+The scan shift mode has no timing view of its own. ``rake_slice_scan_shift_top.sdc`` is read
+on the functional views, which hold ``scan_en`` and ``test_mode`` low inside the block, so its
+check shows only that every command applies, that no port is left unconstrained and that its
+port delays are the block's. Note that in OpenROAD's reading of the block's scan shift SDC no
+rising clock edge passes the 31 clock gates, whose ``SE`` pins ``test_mode`` holds high. The
+2,250 registers behind them are not clocked in that mode. They drop out of the helper's mean,
+and no path reaches ``scan_out[3]``. The router's timer passes the edge.
+
+``make handoff`` reads both files back on the one-instance top of each corner's view. The
+check fails in any of these cases:
+
+- A line is not a plain SDC command (it uses a variable, proc, loop or sourced file), or the
+  header does not name the generator and the layout.
+- A query matches nothing, or reading the file gives any warning.
+- ``check_setup`` reports unconstrained or unclocked logic, or a port has no constraint. Every
+  input other than the clocks and the case-analysis ports needs a ``-max`` delay, and every
+  output both.
+- A port delay, counted from the clock pin, differs by more than 0.5 ps from the one that the
+  block's own SDC gives in the same mode (``-max`` at SS, ``-min`` at FF). Every port is
+  compared, except an output that no path reaches in the block.
+- At the ports of the table above, a setup slack at SS or a hold slack at FF through the
+  functional file differs from the flat one by more than ``HANDOFF_TOLERANCE``.
+- At the other corner, an input's slack is more optimistic than the flat one by more than the
+  tolerance, or an output's by more than the tolerance plus the change in its delay between
+  the corners.
+
+On the layout built from commit 2c4eed0 the check passes. The port delays of both files lie
+within 0.03 ps of the block's, and ``scan_out[3]`` is the only port not compared. The slacks
+through the functional file differ from flat timing by these amounts (top SDC minus flat, in
+ps):
+
+================  ========  =======  ========  =======
+port              SS setup  SS hold  FF setup  FF hold
+================  ========  =======  ========  =======
+``pkt_tvalid``     -0.4     -91.8    -102.7     -2.5
+``pkt_tdata[0]``   -0.1     -86.4    -102.5     -0.1
+``rpt_tready``      0.0     -86.4    -102.6     -0.1
+``sym_tready``     -0.4     -89.2    -102.7     -0.1
+``smp_tvalid``     -0.4     -47.7     -56.5      0.0
+``smp_tdata[0]``   -0.1     -47.7     -56.4      0.0
+``pkt_tready``     -0.8      86.3     102.0     -0.1
+``rpt_tvalid``     -0.6      86.1     102.2     -0.1
+``sym_tvalid``     -0.3      86.3     102.2      0.0
+``sym_tdata[0]``    0.0      86.4     102.3      0.0
+``smp_tready``     -0.8      47.5      55.9     -0.1
+================  ========  =======  ========  =======
+
+The SS setup and FF hold columns agree within 2.5 ps, no more than the views themselves differ
+from flat timing. The other two columns are the arrival changes above.
+
+To see the comparison fail, read back a copy with one ``-max`` number raised by 30 ps.
+``HANDOFF_CHECK_SHIFT_TOP`` does the same for the scan shift file.
+
+.. code-block:: sh
+
+   awk '/^set_input_delay -clock core_clk -max/ && !done {$5 += 30; done = 1} 1' \
+     build/handoff/rake_slice_func_top.sdc > /tmp/func_top_bad.sdc
+   make handoff HANDOFF_CHECK_FUNC_TOP=/tmp/func_top_bad.sdc
+
+On the same layout this fails at the packet inputs with::
+
+   check_handoff: FAIL top func ss: 66 -max port delays differ from the block's constraints by more than 0.5 ps, first pkt_tdata[0] on core_clk: block 702.178 ps, top 732.200 ps
+   check_handoff: FAIL ss: setup at pkt_tvalid through the top SDC is -30.39 ps off the flat timing and must agree, within 10 ps
+   check_handoff: FAIL ss: setup at pkt_tdata[0] through the top SDC is -30.07 ps off the flat timing and must agree, within 10 ps
+
+Copies with a Tcl variable, with an input delay on a clock port, with the memories' derates
+and without the scan shift outputs' ``-max`` line failed the plain SDC, warning, query and
+port checks in the same way.
 
 Clocks and resets
 -----------------
