@@ -273,12 +273,18 @@ chains; ``test_mode`` bypasses them.
 Macro views
 -----------
 
-The layout uses a copy of the platform's ``fakeregfile_128x64`` abstract in which the M4
-obstruction also covers the 0.1 um strip beside the pins, as the other memories' views do.
-With the platform's view the router reached the pins through that strip and left 1,407
-spacing and short markers at the four tree memories. Use the same copy
-(``build/flow/macros/fakeregfile_128x64.lef``, written by ``make final``) wherever the top
-level routes near the block's tree memories. The sizes and pins are the platform's.
+The block's layout uses a copy of the platform's ``fakeregfile_128x64`` abstract in which the
+M4 obstruction also covers the 0.1 um strip beside the pins, as the other memories' views
+do. With the platform's view the router reached the pins through that strip and left 1,407
+spacing and short markers at the four tree memories. The copy changes only that obstruction:
+the size, the pins and their shapes are the platform's. ``make`` writes it at build time from
+the installed view (``build/flow/macros/fakeregfile_128x64.lef``), and the sign-off
+configuration reads the same copy, so it is not a file of the repository.
+
+The top level does not need the copy. It sees the block only through ``rake_slice.lef``,
+whose obstructions cover the tree memories with the rest of the block on M1 to M6, and it
+routes over the block only on the reserved M7 tracks. Use the platform's own views for any
+memory that the top places itself.
 
 Power
 -----
