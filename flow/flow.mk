@@ -374,7 +374,8 @@ own_scripts:
 	fi
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures. The
-# release run applies the release bars too: SIGNOFF_FLAGS="--release --record".
+# release run takes SIGNOFF_FLAGS=--release, which applies the release bars and compares the
+# figures with runs/signoff.csv; the command refuses --record in the same run.
 SIGNOFF_FLAGS ?=
 
 signoff:
