@@ -44,7 +44,8 @@ Each timing view counts from the clock at the block's own clock pins. Its setup 
 checks at the inputs and its clock-to-output arcs contain the block's clock tree, and the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``core_clk`` and ``smp_clk``
 give the tree builder at the top the insertion delay to balance against. In the views of
-sign-off run 09's layout, for a rising edge at the smallest slew of the tables, they are:
+the release layout (runs 09 and 10 built the same one), for a rising edge at the smallest
+slew of the tables, they are:
 
 ======  ============  =============  ============
 corner  clock         shortest (ps)  longest (ps)
@@ -66,8 +67,8 @@ optimistic than flat timing at SS and 33 ps at FF.
 The port budgets of the functional SDC count from the clock's arrival at a register near the
 mean of the block's tree, the early arrival for ``-min`` and the late one for ``-max``. To
 give the block's ports budgets of your own before your tree exists, count them from the
-block's clock pin and add these arrivals (run 09's layout). The top SDCs described under
-Constraints below contain these sums.
+block's clock pin and add these arrivals (the release layout of runs 09 and 10). The top
+SDCs described under Constraints below contain these sums.
 
 ======  ============  ==========  =========
 corner  clock         early (ps)  late (ps)
@@ -106,7 +107,7 @@ port              SS setup  SS hold  FF setup  FF hold
 ``smp_tready``     -0.8      -0.1     -0.4       0.0
 ================  ========  =======  ========  =======
 
-On the layout of sign-off run 09 the check passes as well: all 44 comparisons lie within
+On the release layout (runs 09 and 10) the check passes as well: all 44 comparisons lie within
 5.4 ps, the largest again the SS hold at ``pkt_tvalid`` (-5.4 ps, on the pessimistic side,
 not explained).
 
@@ -194,7 +195,7 @@ check fails in any of these cases:
   tolerance, or an output's by more than the tolerance plus the change in its delay between
   the corners.
 
-On the layout built from commit 2c4eed0 the check passes. The port delays of both files lie
+On the layout of release run 10 (commit 8f32592) the check passes. The port delays of both files lie
 within 0.03 ps of the block's, and ``scan_out[3]`` is the only port not compared. The slacks
 through the functional file differ from flat timing by these amounts (top SDC minus flat, in
 ps):

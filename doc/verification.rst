@@ -221,12 +221,13 @@ Mutants
 -------
 
 ``signoff run signoff/rake_slice.toml --only mutants`` draws 30 mutants over all modules and
-20 in control logic. In sign-off run 09, on the RTL of commit 56c8a1b, the twelve runs caught
-28 of the 30 (the bar is 26; one more, number 11, was proved equivalent) and all 20 control
-mutants (one more proved equivalent). Number 11, ``~err_valid`` stuck at 1 in ``late_ready``
-of the report sender, survived earlier runs; it is now proved equivalent because a packet
-behind a held one waits, so an error event and a late event never meet. The two survivors
-cannot be caught at the ports:
+20 in control logic. In release run 10 (commit 8f32592, with the RTL of commit 56c8a1b), the
+twelve runs caught 29 of the 30 (the bar is 26; numbers 11 and 23 were proved equivalent) and
+all 20 control mutants (number 100 was proved equivalent). Number 11, ``~err_valid`` stuck at
+1 in ``late_ready`` of the report sender, survived earlier runs; it is proved equivalent
+because a packet behind a held one waits, so an error event and a late event never meet.
+Number 23 was left undecided in run 09 and survived there. The proof is cut off after about a
+minute, so it can come back as a survivor. Neither 22 nor 23 can be caught at the ports:
 
 ======  ==============================================  ===============================================
 number  mutant                                          reason

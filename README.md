@@ -8,15 +8,17 @@ SF256; a combiner sums the lanes and streams soft symbols to the decoder, for up
 of eight finger-paths. The block, `rake_slice`, is closed flat in ASAP7 at 1.06 GHz on the
 fab's approved cell list, with 14 SRAM macros.
 
-![routed layout](runs/rake_slice_routed.png)
+<img src="runs/rake_slice_routed.png" alt="routed layout of rake_slice" width="480">
 
-## Targets and results
+## Release 1.0
 
-The figures are from sign-off run 09 (`runs/09_release.rst`, recorded in `runs/signoff.csv`):
-a `make signoff` in one pass from a clean checkout of commit 7e30bc1, with the RTL of commit
-56c8a1b, and the project's own checks on that layout. Later commits change checks and
-documents only. SRAM timing and power rest on typical-only views, so those figures are
-estimates.
+Release 1.0 is commit 8f32592 (tag `v1.0`). Its figures come from release run 10
+(`runs/10_release.rst`): a clean checkout of that commit with an empty build folder and an
+empty `HOME` ran `make signoff SIGNOFF_FLAGS=--release` in one pass of 19 minutes at 8
+threads, then `make handoff` and `make timing_record`. The sign-off command ended
+`SIGNOFF PASS` under its release bars, with `signoff/pending` empty, and every check of the
+project's own passed on the same layout. Later commits change only documents. SRAM timing and
+power rest on typical-only views, so those figures are estimates.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -26,24 +28,40 @@ estimates.
 | scan shift, eight chains | 100 MHz, lengths within 2% | 2,730 to 2,731 flops, one lockup latch; shift through every chain passes, also with either clock 3 ns late | met |
 | port budgets and skew at port registers | per interface | sdc and clocks checks pass; port registers within 7.7 ps of the mean | met |
 | a buffer at every port | sign-off's electrical check | every signal port buffered | met |
-| outline | 1.4:1, 50% starting utilization | 273.9 x 196.8 um die, 52.3% at placement, 57.4% routed | met |
-| signal layers, reserved M7 tracks, power on M8/M9 | M1 to M7, every third M7 track free | no net above M7, 1,426 of 1,426 reserved tracks obstructed | met |
+| outline: die area | at most 56,100 um2 (goal) | 53,909 um2 (273.9 x 196.8 um) | met |
+| outline: shape and starting utilization | 1.4:1, 50% | 1.391:1; 52.0% at the floorplan, 56.0% placed (check: 47 to 57%), 57.4% routed | met |
+| signal layers, reserved M7 tracks | M1 to M7, every third M7 track free | no net above M7, 1,426 of 1,426 reserved tracks obstructed | met |
+| supply layers | as the implementation plan gives | M1 and M2 rails, M5 and M6 straps (10.0% and 14.2% of their tracks), thin M7 straps (14.2% of the free M7 tracks), M8 and M9 mesh | met |
 | static IR drop per rail, from the bump points | 3% | 2.07% VDD, 2.13% VSS | met |
-| hold buffers | < 10% of cell area | 3.5% | met |
+| hold buffers | < 10% of cell area | 3.5% (5,870, none on an SRAM output) | met |
 | latency, last sample read to last combine write | 290 cycles | 47 cycles (measured on the RTL, node set 9) | met |
 | finger-block throughput | 260 cycles | `FIGURE block_cycles 260` | met |
 | approved cell list, SLVT share | no instance off the list, SLVT <= 32% | 0 off the list, SLVT 3.7% of logic cells | met |
 | size | 51,000 instances planned, 102,000 cells ceiling | 69,130 cells after synthesis (36% above the plan) | within the ceiling |
-| DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | met |
-| coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.6% and 99.1%; 28 of 30, 20 of 20 | met |
+| DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules); DRC see below | met |
+| coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.6% and 99.1%; 29 of 30, 20 of 20 (a second draw: 26 of 30, 18 of 20) | met |
 
-The block is **signed off**: run 09, the release run from a clean checkout, ends SIGNOFF PASS
-with `signoff/pending` empty, and the project's own checks pass on the same layout.
+On ASAP7 the sign-off command's DRC deck checks 112 of the die's 560 windows of 10 um in
+each draw, a fifth of the die. The release run used the default draw. Draws 2, 3, 4 and 5
+(`signoff run signoff/rake_slice.toml --only drc --seed N`) ran on the same layout and each
+passed. How many distinct windows the five draws covered together was not counted.
 
-Open, and listed in the verification guide: two mutants that no test reaches at the ports,
-a stall bound that holds with about 5 cycles to spare and cannot be a bench run, scan checks
-that simulate shifting only with an ideal tree inside each clock domain, and hand-off timing
-views checked on 11 ports against flat timing, not at a real top.
+The worst setup paths are ripple-carry adder chains in the update unit, the weight units and
+the tree (24 cell stages, 843 ps of the period); `runs/10_release.rst` gives the worst paths
+of each group, the hold endpoints and the clock tree, with what to try first for margin.
+
+The block is **signed off**. These stay open, each listed with its reason in the
+verification guide or the integration notes:
+
+- mutant survivors that no test reaches at the ports: 22 in the default draw, and 0, 20, 21,
+  24, 91 and 108 in the second draw (`--seed 2`), which meets its bar of 26 with nothing to
+  spare; 23 can come back when its proof is cut off;
+- the scan checks simulate shifting only, with an ideal tree inside each clock domain;
+- the hand-off timing views and the plain top-level SDCs are checked against flat timing at
+  11 ports, not at a real top; there are no scan-mode or TT views, and the top SDCs' outputs
+  are optimistic at the corner where they do not bind;
+- a stall bound that holds with about 5 cycles to spare and cannot be a bench run, and the
+  model's stream rate below the RTL's at node set 9.
 
 RTL freeze: the RTL was frozen at commit 0df6c02. Two changes followed, each with its reason
 named in its commit: efdd3b5 (a failing bench check) and 56c8a1b (design review DR-13 and
@@ -61,8 +79,9 @@ way the build calls them are described in [tools/README.rst](tools/README.rst).
 | `make ci` | the test command: model self-tests and latency, the two bench runs beyond the sign-off command's twelve, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, equivalence of the placed netlist, and the early sign-off of the placed layout |
 | `make place` | synthesis, floorplan, power grid and global placement |
 | `make final` | the layout to a routed, filled GDS |
-| `make signoff` | everything from a clean checkout to GDS with the ECO, then the sign-off command and the project's own checks |
-| `make handoff` | the hand-off views from the final layout (GDS, DEF, netlist, LEF, timing views, SPEF, constraints, pin order, cell list) |
+| `make signoff` | everything from a clean checkout to GDS with the ECO, then the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make handoff` | the hand-off views from the final layout (GDS, DEF, netlist, LEF, timing views, SPEF, the block's and the top's constraints, pin order, cell list) and their checks |
+| `make timing_record` | the worst paths by group, hold endpoints, hold buffers and clock arrivals of the final layout, with the last sign-off run's parasitics |
 | `scripts/run_bench.sh [RUN]` | the top-level testbench outside the sign-off command |
 | `scripts/check_reset_x.sh` | four-state simulation from reset: no control output unknown |
 | `scripts/check_latency.sh` | lane latency from the last sample read to the last combine write, limit 290 cycles |
