@@ -76,7 +76,7 @@ way the build calls them are described in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-tests and latency, the two bench runs beyond the sign-off command's twelve, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, equivalence of the placed netlist, and the early sign-off of the placed layout |
+| `make ci` | the test command: model self-tests and latency, the two bench runs beyond the sign-off command's twelve, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and each floorplan rule shown failing once, equivalence of the placed netlist, and the early sign-off of the placed layout |
 | `make place` | synthesis, floorplan, power grid and global placement |
 | `make final` | the layout to a routed, filled GDS |
 | `make signoff` | everything from a clean checkout to GDS with the ECO, then the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
