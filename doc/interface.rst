@@ -2,7 +2,9 @@ Marigold-RAKE interface specification
 =====================================
 
 The slice has four AXI4-Stream interfaces, two clocks with their resets, and the test
-controls. All streams follow AXI4-Stream: a beat transfers in a cycle where ``tvalid`` and
+controls. This specification describes release 1.1, which adds the interval status query
+(packet type 5) to release 1.0. Release 1.0 refuses type 5 with reason 1, and is otherwise
+the same at every port. All streams follow AXI4-Stream: a beat transfers in a cycle where ``tvalid`` and
 ``tready`` are both high, and a source holds its beat until it transfers. The behaviour
 behind the ports is in the slice specification (``specification.rst``).
 
@@ -71,14 +73,14 @@ A packet is one or two 64-bit beats, the last with ``tlast``. The first beat is 
 bits     field
 =======  =========================================================
 63:60    type: 0 no-op, 1 user setup, 2 finger setup, 3 finger query,
-         4 status query
+         4 status query, 5 interval status query
 59:52    user ``u``
 51:49    finger ``f`` (finger setup and query, else ignored)
 48:41    cell block ``B``, 0 to 149 (types 1 to 3, else ignored)
 40:0     ignored
 =======  =========================================================
 
-Types 0, 3 and 4 are one beat; types 1 and 2 carry a second beat.
+Types 0, 3, 4 and 5 are one beat; types 1 and 2 carry a second beat.
 
 User setup, second beat:
 
@@ -107,7 +109,7 @@ bits     field
 63:32    ignored
 =======  ===============================================
 
-A packet is refused, dropped up to its ``tlast`` and reported if its type is above 4, its
+A packet is refused, dropped up to its ``tlast`` and reported if its type is above 5, its
 user is ``32 x LANES`` or more (types 1 to 3), its ``B`` or block index is above 149, its
 node set is above 9, or its ``tlast`` comes early or late. A late packet (one whose entry
 the round for its block has read, or whose block lies 1 to 75 blocks behind the latest round;
@@ -171,6 +173,23 @@ beat   content
 The counters saturate and are cleared by the core reset only. Refused packets count every
 error report, late ones included.
 
+Interval status report, the answer to an interval status query, two beats:
+
+=====  ==========================================================
+beat   content
+=====  ==========================================================
+0      ``{4'h5, 12'b0, dropped user-blocks[15:0]}``
+1      ``{refused packets[15:0], overruns[7:0], late packets[7:0]}``
+=====  ==========================================================
+
+The interval counters count the same events as the status report's counters, with the same
+widths and saturation, but since the previous interval status report, or since the core
+reset if there was none. Each restarts from zero in the cycle in which an interval report
+takes its value, and the status report's counters and the soft-symbol header's count are
+not changed by it. The slice specification (Status counters) gives the interval of an event
+that falls near that cycle. Status and interval status queries are answered in arrival
+order, each with the counts of the cycle in which its report is formed.
+
 Soft symbols
 ------------
 
@@ -213,6 +232,27 @@ tree memory read and write, one word            never in one cycle (RTL assertio
                                                 dropped, one in transfer keeps its half
 status query and counter increments             order free: the report holds the counts of
                                                 the cycle in which it is formed
+interval query and a refused or late packet      never in one cycle: the sender forms an
+                                                interval report only when no error or late
+                                                report waits, so a refusal reported before
+                                                it is in its interval and one after it in
+                                                the next
+interval query and an overrun or a dropped       in the report if the event lies two or more
+user-block                                       cycles before the cycle in which the report
+                                                is formed, else in the next interval
+two interval queries                             each report covers the events since the one
+                                                before, none twice; back to back, the second
+                                                holds what came between the two cycles of
+                                                forming, often zero
+interval query and status query                  answered in arrival order; the status report
+                                                keeps the totals since the core reset, and
+                                                the interval query clears nothing in it
+interval query behind a held packet              waits with every packet behind the held one,
+                                                and covers the events up to its own forming
+interval query and core reset                    the interval counters are zero after the
+                                                reset; a report not yet sent when the reset
+                                                is asserted is lost, and a packet in the
+                                                first cycle after the reset is discarded
 error report and finger report                  in order of their events
 core reset and a packet in transfer             beats in reset are refused, beats after it
                                                 are discarded to the next ``tlast``

@@ -356,6 +356,42 @@ the registers 256 steps on and the block index plus one, 0 after 149. A finger s
 slot format and valid, and clears ``acc``. A finger query returns the entry as it stands in
 the window, that is after the update of block ``B - 1``.
 
+Status counters
+---------------
+
+The slice counts four kinds of event: a dropped user-block (the combiner's drop rule), a
+refused packet (every error report, late ones included), an overrun (a round request that
+finds the previous round still running) and a late packet. Each kind has two counters with
+the widths of the status report, both saturating. The total counters run from the core
+reset, and feed the status report and the soft-symbol header. The interval counters,
+added in release 1.1, run from the core reset or the previous interval status report and
+feed the interval status report.
+
+The report sender forms a report in the cycle in which it takes the report's event, one
+event a cycle, and the report holds the counter values of that cycle (the forming cycle
+``S``). An interval report restarts the interval counters at the end of ``S``. Which
+interval an event falls in depends on where it is counted:
+
+==================  ==================================  ======================================
+event               counted at                          in the interval report formed in ``S``
+==================  ==================================  ======================================
+refused packet      the sender, in the cycle it takes   if taken before ``S``; never taken in
+                    the error or late report            ``S``, since the sender forms a status
+                                                        or interval report only when no error
+                                                        or late report waits
+late packet         the same                            the same
+overrun             the scheduler, registered once on   if the overrun is in ``S - 2`` or
+                    its way to the sender               earlier, else in the next interval
+dropped user-block  the combiner, registered once on    the same
+                    its way to the sender
+==================  ==================================  ======================================
+
+So no event is lost or counted twice, and an overrun or drop in ``S - 1`` or ``S`` counts in
+the next interval. The status report's totals count an overrun or drop of ``S - 1``, since
+those counters sit at the event, so after a burst of events a status report and an interval
+report formed in the same cycle can differ by one. A core reset clears both sets of counters
+and the pulse registers.
+
 Resets
 ------
 
