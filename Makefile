@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/record.mk
+include eco/eco1.mk
 
 # Continuous integration: model, bench, coverage and mutants, the flow through global placement with its
 # checks and their mutations, equivalence of the placed netlist, and the early sign-off of the placed layout
