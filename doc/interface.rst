@@ -2,9 +2,9 @@ Marigold-RAKE interface specification
 =====================================
 
 The slice has four AXI4-Stream interfaces, two clocks with their resets, and the test
-controls. This specification describes release 1.1, which adds the interval status query
-(packet type 5) to release 1.0. Release 1.0 refuses type 5 with reason 1, and is otherwise
-the same at every port. All streams follow AXI4-Stream: a beat transfers in a cycle where ``tvalid`` and
+controls. This specification describes release 1.1, which adds the interval status
+query (packet type 5) to release 1.0. Release 1.0 refuses type 5 with reason 1, and is
+otherwise the same at every port. All streams follow AXI4-Stream: a beat transfers in a cycle where ``tvalid`` and
 ``tready`` are both high, and a source holds its beat until it transfers. The behaviour
 behind the ports is in the slice specification (``specification.rst``).
 
@@ -184,9 +184,9 @@ beat   content
 
 The interval counters count the same events as the status report's counters, with the same
 widths and saturation, but since the previous interval status report, or since the core
-reset if there was none. Each restarts from zero in the cycle in which an interval report
-takes its value, and the status report's counters and the soft-symbol header's count are
-not changed by it. The slice specification (Status counters) gives the interval of an event
+reset if there was none. Each restarts from zero at the end of the forming cycle of an
+interval report, the cycle in which the report takes the counts. The status report's
+counters and the soft-symbol header's count are not changed by it. The slice specification (Status counters) gives the interval of an event
 that falls near that cycle. Status and interval status queries are answered in arrival
 order, each with the counts of the cycle in which its report is formed.
 
@@ -232,33 +232,28 @@ tree memory read and write, one word            never in one cycle (RTL assertio
                                                 dropped, one in transfer keeps its half
 status query and counter increments             order free: the report holds the counts of
                                                 the cycle in which it is formed
-interval query and a refused or late packet      never in one cycle: the sender forms an
-                                                interval report only when no error or late
-                                                report waits, so a refusal reported before
-                                                it is in its interval and one after it in
-                                                the next
+interval query and a refused or late packet      never in one cycle, because the sender forms
+                                                an interval report only when no error or late
+                                                report waits, so a refusal reported before it
+                                                is in its interval and one after it in the next
 interval query and an overrun or a dropped       in the report if the event lies two or more
-user-block                                       cycles before the cycle in which the report
-                                                is formed, else in the next interval
-two interval queries                             each report covers the events since the one
-                                                before, none twice; back to back, the second
-                                                holds what came between the two cycles of
-                                                forming, often zero
-interval query and status query                  answered in arrival order; the status report
-                                                keeps the totals since the core reset, and
-                                                the interval query clears nothing in it
+user-block                                       cycles before the forming cycle, else in the
+                                                next interval
+two interval queries                             the second holds the refusals taken after the
+                                                first forming cycle, and the overruns and drops
+                                                from one cycle before the first forming cycle to
+                                                two cycles before the second, so none is counted
+                                                twice
+interval query and status query                  answered in arrival order, and the status
+                                                report keeps the totals since the core reset,
+                                                which the interval query does not clear
 interval query behind a held packet              waits with every packet behind the held one,
-                                                and covers the events up to its own forming
-interval query and core reset                    the interval counters are zero after the
-                                                reset; a report not yet sent when the reset
-                                                is asserted is lost, and a packet in the
-                                                first cycle after the reset is discarded
-error report and finger report                  in order of their events
-core reset and a packet in transfer             beats in reset are refused, beats after it
-                                                are discarded to the next ``tlast``
-sample reset and a running pass                 the pass finishes, no other starts; then
-                                                every context is cleared and reported
-packet held through a sample reset              waits, judged at the next round's start
-packet for a block whose slot has passed        late: dropped and reported, never applied
-                                                to a later block
+                                                and its forming cycle sets its interval as above
+interval query and core reset                    the interval counters are zero after the reset,
+                                                and a report not yet sent is lost. A report in
+                                                transfer is cut after its transferred beats,
+                                                without its ``tlast`` beat, so the searcher
+                                                discards a partial report when it resets the
+                                                core. A packet in the first cycle after the
+                                                reset is discarded
 ==============================================  =============================================

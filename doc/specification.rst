@@ -363,13 +363,14 @@ The slice counts four kinds of event: a dropped user-block (the combiner's drop 
 refused packet (every error report, late ones included), an overrun (a round request that
 finds the previous round still running) and a late packet. Each kind has two counters with
 the widths of the status report, both saturating. The total counters run from the core
-reset, and feed the status report and the soft-symbol header. The interval counters,
+reset and feed the status report, and the drop count also feeds the soft-symbol header. The
+interval counters,
 added in release 1.1, run from the core reset or the previous interval status report and
 feed the interval status report.
 
 The report sender forms a report in the cycle in which it takes the report's event, one
 event a cycle, and the report holds the counter values of that cycle (the forming cycle
-``S``). An interval report restarts the interval counters at the end of ``S``. Which
+``S``). An interval report restarts the interval counters at the end of the forming cycle. Which
 interval an event falls in depends on where it is counted:
 
 ==================  ==================================  ======================================
@@ -386,11 +387,17 @@ dropped user-block  the combiner, registered once on    the same
                     its way to the sender
 ==================  ==================================  ======================================
 
-So no event is lost or counted twice, and an overrun or drop in ``S - 1`` or ``S`` counts in
-the next interval. The status report's totals count an overrun or drop of ``S - 1``, since
-those counters sit at the event, so after a burst of events a status report and an interval
-report formed in the same cycle can differ by one. A core reset clears both sets of counters
-and the pulse registers.
+So no event is lost or counted twice short of saturation, and an overrun or drop in ``S - 1``
+or ``S`` counts in the next interval. A saturated count reads as that many events or more. The
+totals count an overrun or drop of ``S - 1`` in a report formed in ``S``, since those counters
+sit at the event. A status report formed just after an interval report can therefore be one
+higher per kind than the sum of the interval reports, while the refused and late counts
+agree exactly. A core reset clears both sets of counters and the pulse registers, and the
+events since the last interval report are then in no interval report.
+
+With ``rpt_`` idle, the first beat of a report is presented two cycles after ``S``. The
+interval boundary of an overrun or drop is therefore not visible at the ports to the cycle,
+and is checked in the report sender's unit testbench.
 
 Resets
 ------
@@ -404,8 +411,9 @@ Either reset clears both sides of the sample FIFO.
   context unit writes every finger and user context entry to zero (1 to 256 cycles), with
   ``pkt_tready`` low until the sweep ends. The packet receiver then discards beats up to and
   including the first beat with ``tlast``; a searcher that starts cleanly sends a one-beat
-  no-op packet first. ``sym_`` and ``rpt_`` send nothing until new results exist. Samples are
-  refused while the core is in reset.
+  no-op packet first. ``sym_`` and ``rpt_`` send nothing until new results exist, and a packet
+  or report in transfer is cut after its transferred beats, without its ``tlast`` beat. Samples
+  are refused while the core is in reset.
 - ``smp_rst_n`` alone: ``smp_tready`` is low while it is asserted. The core finishes the
   running pass (its combine and streaming included), starts no other, and drops the blocks of
   users whose passes did not all run. The contexts then hold the long-code states and block

@@ -87,15 +87,18 @@ diff -ru a/rtl/rake_packet_rx.sv b/rtl/rake_packet_rx.sv
              raise_status = 1'b1;
            end else if (beat_type == PKT_QUERY) begin
              raise_cmd = 1'b1;
-@@ -268,6 +272,7 @@
-   always_ff @(posedge clk) begin
-     if (raise_error || raise_status) begin
-       event_status <= raise_status;
-+      event_interval <= raise_status & (beat_type == PKT_INTERVAL);
-       err_reason <= reason;
-       if (state == RX_DATA) begin
-         err_type <= cmd_type;
-@@ -285,6 +290,7 @@
+@@ -281,10 +285,18 @@
+     end
+   end
+ 
++  // kind of the last status event
++  always_ff @(posedge clk) begin
++    if (raise_status) begin
++      event_interval <= (beat_type == PKT_INTERVAL);
++    end
++  end
++
+   // The status request is held like an error and taken on err_ready, so the
    // report sender can order it behind a late or answer event of the same cycle.
    assign err_valid = event_valid & ~event_status;
    assign status_req = event_valid & event_status;
