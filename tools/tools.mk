@@ -14,6 +14,10 @@ EQUIV_JOB_GEN := tools/eqcheck_job.py
 # Synthesis run, with settings passed in the environment
 SYNTH_RUN = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 
+# Synthesis of an ECO's gate patch
+ECO_SYNTH_SCRIPT := tools/eco_synth.tcl
+ECO_SYNTH_RUN     = $(SYNTH_EXE) $(ECO_SYNTH_SCRIPT)
+
 # Reference netlist for the equivalence check
 SYNTH_REF_RUN = $(SYNTH_EXE) ref --top rake_slice
 
