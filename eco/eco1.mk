@@ -50,3 +50,78 @@ eco1_synth: $(ECO1_DIR)/files.f
 	@$(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_FLOW) FILE_LIST=$(ECO1_DIR)/files.f synth
 
 .PHONY: eco1_synth
+
+# Gate patch: the logic that the change adds to the released netlist, synthesized alone
+# The patch gets a period of 450 ps, so that its paths leave the released layout's clock tree,
+# wires and register pins the rest of the 943 ps.
+ECO1_PATCH_SOURCES := $(sort $(wildcard eco/patch/*.sv))
+ECO1_PATCH         := $(ECO1_DIR)/patch/rake_eco1_patch.v
+ECO1_PATCH_PERIOD  := 450
+
+$(ECO1_DIR)/stamps/patch: FORCE $(FLOW_BUILD)/cells/dont_use.txt
+	@$(STAMP) $@ $(ECO1_PATCH_SOURCES) $(ECO_SYNTH_SCRIPT) $(FLOW_BUILD)/cells/dont_use.txt \
+	  --text "$(TOOL_VERSIONS) $(CELL_LIBS) $(ECO1_PATCH_PERIOD)"
+
+$(ECO1_PATCH): $(ECO1_DIR)/stamps/patch
+	@echo "eco1: synthesis of the gate patch"
+	mkdir -p $(dir $@)
+	SYNTH_OUT=$(dir $@) SYNTH_TOP=rake_eco1_patch SYNTH_SOURCES="$(ECO1_PATCH_SOURCES)" \
+	SYNTH_DONT_USE=$(FLOW_BUILD)/cells/dont_use.txt SYNTH_CELL_LIBS="$(CELL_LIBS)" \
+	SYNTH_PERIOD_PS=$(ECO1_PATCH_PERIOD) SYNTH_THREADS=$(NUM_CORES) \
+	$(ECO_SYNTH_RUN) > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(dir $@)synth.log || true
+
+# Edit list: the patch's cells in free sites near their loads, the fill under them, and
+# their joins to the released layout, with the new registers on the scan chains
+ECO1_START  := $(ORFS_RESULTS)/6_final.odb
+ECO1_EDITS  := $(ECO1_DIR)/edits.tsv
+ECO1_CHAINS := $(ECO1_DIR)/chains.tsv
+CELL_LEFS    = $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef))
+
+$(ECO1_DIR)/stamps/edits: FORCE $(ECO1_PATCH) eco1_synth
+	@$(STAMP) $@ $(ECO1_PATCH) eco/eco1_ports.tsv eco/make_edits.py $(FINAL_DEF) $(FLOW_BUILD)/scan/chains.tsv \
+	  $(ECO1_SYNTH) $(FLOW_BUILD)/synth/rake_slice.v
+
+$(ECO1_EDITS): $(ECO1_DIR)/stamps/edits
+	$(PYTHON) eco/make_edits.py --patch $(ECO1_PATCH) --ports eco/eco1_ports.tsv --def $(FINAL_DEF) \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) --synth $(ECO1_SYNTH) --released-synth $(FLOW_BUILD)/synth/rake_slice.v \
+	  --chains $(FLOW_BUILD)/scan/chains.tsv --edits $@ --chains-out $(ECO1_CHAINS)
+
+# Layout: the edits on the released routed database, routing of the changed nets and fill
+ECO1_LAYOUT := $(ECO1_DIR)/layout
+ECO1_ROUTE  := $(ECO1_LAYOUT)/eco1_route.odb
+
+$(ECO1_DIR)/stamps/layout: FORCE $(ECO1_EDITS)
+	@$(STAMP) $@ $(ECO1_EDITS) eco/eco1_layout.tcl $(ECO1_START) $(ORFS_RESULTS)/6_final.sdc \
+	  --text "$(TOOL_VERSIONS) $(NUM_CORES)"
+
+$(ECO1_ROUTE): $(ECO1_DIR)/stamps/layout
+	@echo "eco1: edits, routing and fill on the released layout"
+	rm -rf $(ECO1_LAYOUT)
+	mkdir -p $(ECO1_LAYOUT)
+	ECO_LIBS_SLOW="$(CORNER_LIBS_slow)" ECO_LIBS_FAST="$(CORNER_LIBS_fast)" ECO_DONT_USE=$(FLOW_BUILD)/cells/dont_use.txt \
+	ECO_START=$(ECO1_START) ECO_SDC=$(ORFS_RESULTS)/6_final.sdc ECO_EDITS=$(ECO1_EDITS) ECO_REPORTS=$(ECO1_LAYOUT) \
+	ECO_OUT=$@.new FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) eco/eco1_layout.tcl > $(ECO1_LAYOUT)/eco1.log 2>&1 \
+	  || { grep -E "^eco1|Error|ERROR" $(ECO1_LAYOUT)/eco1.log | tail -20; exit 1; }
+	@grep -E "^(eco1:|worst slack)|DRT-0199" $(ECO1_LAYOUT)/eco1.log | tail -14
+	mv $@.new $@
+
+# Final database, DEF and GDS, by the flow's last steps in a variant of their own
+ECO1_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/rake_slice/eco1
+ECO1_FINAL   := $(ECO1_DIR)/final
+ECO1_DEF     := $(ECO1_FINAL)/rake_slice.def
+ECO1_GDS     := $(ECO1_FINAL)/rake_slice.gds
+
+$(ECO1_GDS): $(ECO1_ROUTE)
+	@echo "eco1: final database and GDS"
+	rm -rf $(ECO1_RESULTS) $(FLOW_BUILD)/orfs/logs/asap7/rake_slice/eco1 $(FLOW_BUILD)/orfs/reports/asap7/rake_slice/eco1
+	mkdir -p $(ECO1_RESULTS) $(ECO1_FINAL)
+	cp $(ECO1_ROUTE) $(ECO1_RESULTS)/6_1_fill.odb
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc
+	$(ORFS_MAKE) FLOW_VARIANT=eco1 do-6_final.sdc do-6_report do-gds
+	LAYOUT_DB=$(ECO1_RESULTS)/6_final.odb LAYOUT_DEF=$(ECO1_DEF) $(PNR_RUN) flow/write_def.tcl
+	cp $(ECO1_RESULTS)/6_final.gds $@
+
+.PHONY: eco1_layout
+eco1_layout: $(ECO1_GDS)
