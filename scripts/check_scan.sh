@@ -4,8 +4,8 @@ set -euo pipefail
 
 usage() {
   cat <<'USAGE'
-usage: scripts/check_scan.sh [--def FILE] [--chains FILE] [--skew PS] [--bypass-lockup]
-                             [--wrong-length CHAIN]
+usage: scripts/check_scan.sh [--def FILE] [--chains FILE] [--work DIR] [--skew PS]
+                             [--bypass-lockup] [--wrong-length CHAIN] [--netlist-only]
 
 Writes a netlist from the layout's DEF (the routed one if it exists, else the
 placed one), models its cells from the SS Liberty, and shifts a pattern
@@ -19,6 +19,13 @@ smallest clock-to-output of their Liberty tables, and the clock tree is ideal.
 SI pin behind each lockup latch to the latch's D net, which must fail once
 smp_clk leads core_clk by more than a clock-to-output. --wrong-length CHAIN
 adds one flop to that chain's listed length, which must fail.
+
+The netlist, the cell models, the logs and the simulator's cache are kept in
+a work folder named after the DEF's path (build/checks/scan/build_flow_final_rake_slice
+for build/flow/final/rake_slice.def), or in --work DIR. The netlist is written
+again when the DEF's SHA-256 differs from the one it was written from.
+--netlist-only stops after that and prints the paths of the netlist and of
+the cell models.
 USAGE
 }
 
@@ -29,6 +36,8 @@ chains=${SCAN_CHAINS:-build/flow/scan/chains.tsv}
 wrong=-1
 skew=0
 bypass=0
+work=""
+netlist_only=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --def) def="$2"; shift ;;
@@ -36,6 +45,8 @@ while [ $# -gt 0 ]; do
     --skew) skew="$2"; shift ;;
     --bypass-lockup) bypass=1 ;;
     --wrong-length) wrong="$2"; shift ;;
+    --work) work="$2"; shift ;;
+    --netlist-only) netlist_only=1 ;;
     -h|--help) usage; exit 0 ;;
     *) usage; exit 2 ;;
   esac
@@ -61,22 +72,48 @@ if [ -z "$def" ] || [ ! -f "$def" ]; then
   echo "FAIL"
   exit 1
 fi
-if [ ! -f "$chains" ]; then
+if [ "$netlist_only" -eq 1 ]; then
+  echo "scan: layout $def"
+elif [ ! -f "$chains" ]; then
   echo "scan: no chain list at $chains"
   echo "FAIL"
   exit 1
+else
+  echo "scan: layout $def, chain list $chains"
 fi
-echo "scan: layout $def, chain list $chains"
 
-work=build/checks/scan
+# name the work folder after the layout
+if [ -z "$work" ]; then
+  layout=$(realpath -m -s --relative-to=. "$def")
+  case "$layout" in
+    ../*) layout=$(realpath -m -s "$def") ;;
+  esac
+  layout=${layout#/}
+  work=build/checks/scan/$(printf '%s' "${layout%.def}" | tr -c 'A-Za-z0-9_.-' '_')
+fi
 mkdir -p "$work"
 
-# write the netlist and the models of its cells
+# Hold the folder's lock while the netlist and models are written, because
+# check_reset_x.sh --def takes them from the same folder.
+exec 9> "$work/.lock"
+flock 9
+
+# write the netlist
 netlist=$work/$(basename "$def" .def).v
 masters=$work/$(basename "$def" .def).cells
-if [ ! -f "$netlist" ] || [ "$def" -nt "$netlist" ] || [ scripts/def_netlist.py -nt "$netlist" ]; then
+stamp=$work/$(basename "$def" .def).sha256
+digest=$(sha256sum < "$def" | cut -d ' ' -f 1)
+if [ ! -f "$netlist" ] || [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$digest" ] \
+    || [ scripts/def_netlist.py -nt "$netlist" ]; then
+  rm -f "$stamp"
   python3 scripts/def_netlist.py "$def" -o "$netlist" --masters "$masters"
+  echo "$digest" > "$stamp"
+  netlist_state=written
+else
+  netlist_state=reused
 fi
+
+# write the cell models
 lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 libraries=()
 for vt in LVT RVT SLVT; do
@@ -86,10 +123,21 @@ for vt in LVT RVT SLVT; do
   libraries+=("$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
 done
 models=$work/$(basename "$def" .def)_cells.v
+models_state=reused
 if [ ! -f "$models" ] || [ "$masters" -nt "$models" ] || [ scripts/cell_models.py -nt "$models" ] \
     || [ scripts/check_scan.sh -nt "$models" ]; then
   grep '_ASAP7_75t_' "$masters" > "$masters.kit"
-  python3 scripts/cell_models.py --clock-to-output --cells "$masters.kit" -o "$models" "${libraries[@]}"
+  python3 scripts/cell_models.py --clock-to-output --cells "$masters.kit" -o "$models.part" "${libraries[@]}"
+  mv "$models.part" "$models"
+  models_state=written
+fi
+flock -u 9
+echo "scan: work folder $work, netlist $netlist_state (DEF SHA-256 ${digest:0:12}), cell models $models_state"
+
+# hand over the netlist on request
+if [ "$netlist_only" -eq 1 ]; then
+  echo "scan: netlist $netlist, cell models $models"
+  exit 0
 fi
 
 # bypass the lockup latches on request
