@@ -136,11 +136,17 @@ module reset_x_tb;
       reports <= reports + 1;
 
   // check the control outputs
+  int unknown_by_output[string];
+
   task automatic check(input string name, input logic [7:0] value);
     if ($isunknown(value)) begin
       if (unknown < 10)
         $display("reset_x: cycle %0d: %s is %b", cycle, name, value);
       unknown++;
+      if (unknown_by_output.exists(name))
+        unknown_by_output[name]++;
+      else
+        unknown_by_output[name] = 1;
     end
   endtask
 
@@ -174,6 +180,8 @@ module reset_x_tb;
       $display("FAIL");
     end else begin
       $display("reset_x: %0d unknown values on the control outputs", unknown);
+      foreach (unknown_by_output[name])
+        $display("reset_x: %s unknown in %0d cycles of its clock", name, unknown_by_output[name]);
       $display("FAIL");
     end
     $finish;
