@@ -119,8 +119,12 @@ fi
 # run
 start=$(date +%s%N)
 status=0
+plusargs=("+fault=$fault")
+if [ -n "$def" ]; then
+  plusargs+=("+scan_out_free")
+fi
 tools/four_state_sim.sh reset_x_tb "$work/cache" "${sources[@]}" "$bench" \
-  "+fault=$fault" > "$log" 2>&1 || status=$?
+  "${plusargs[@]}" > "$log" 2>&1 || status=$?
 seconds=$(( ($(date +%s%N) - start) / 1000000 ))
 grep '^reset_x:' "$log" || true
 

@@ -38,6 +38,16 @@ module reset_x_tb;
   int    cycle = 0;
   int    checked = 0;
   int    unknown = 0;
+
+  // In a layout netlist scan_out follows the last flop of each chain, which has no reset,
+  // so it is known only once a shift has filled it; +scan_out_free leaves it unjudged.
+  bit    scan_out_free;
+
+  initial begin
+    scan_out_free = $test$plusargs("scan_out_free");
+    if (scan_out_free)
+      $display("reset_x: scan_out not judged, since it follows chain flops without reset");
+  end
   int    reports = 0;
 
   initial begin
@@ -157,7 +167,8 @@ module reset_x_tb;
       check("rpt_tlast", 8'(rpt_tlast));
       check("sym_tvalid", 8'(sym_tvalid));
       check("sym_tlast", 8'(sym_tlast));
-      check("scan_out", scan_out);
+      if (!scan_out_free)
+        check("scan_out", scan_out);
       checked++;
     end
   end
