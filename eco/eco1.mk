@@ -82,7 +82,11 @@ $(ECO1_DIR)/stamps/edits: FORCE $(ECO1_PATCH) eco1_synth
 	@$(STAMP) $@ $(ECO1_PATCH) eco/eco1_ports.tsv eco/make_edits.py $(FINAL_DEF) $(FLOW_BUILD)/scan/chains.tsv \
 	  $(ECO1_SYNTH) $(FLOW_BUILD)/synth/rake_slice.v
 
+# The released layout is the one after its repair stage (make eco), which writes the routed
+# database in place; a route stage run again since then would give the ECO the wrong start.
 $(ECO1_EDITS): $(ECO1_DIR)/stamps/edits
+	@cmp -s $(ROUTE_DB) $(ECO_DIR)/5_route_shift.odb && test $(ECO1_START) -nt $(ECO_DIR)/5_route_shift.odb \
+	  || { echo "eco1: the released layout lacks its repair stage; run make eco first"; exit 1; }
 	$(PYTHON) eco/make_edits.py --patch $(ECO1_PATCH) --ports eco/eco1_ports.tsv --def $(FINAL_DEF) \
 	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) --synth $(ECO1_SYNTH) --released-synth $(FLOW_BUILD)/synth/rake_slice.v \
 	  --chains $(FLOW_BUILD)/scan/chains.tsv --edits $@ --chains-out $(ECO1_CHAINS)
@@ -125,3 +129,47 @@ $(ECO1_GDS): $(ECO1_ROUTE)
 
 .PHONY: eco1_layout
 eco1_layout: $(ECO1_GDS)
+
+# Own checks of the ECO's layout: cell list and hold buffers, floorplan and chains, the scan
+# shift through every chain (also with either clock 3 ns late, and failing with the lockup
+# latch bypassed), and the four-state reset check on the patched RTL and on the netlist
+ECO1_SCAN_CHECK = scripts/check_scan.sh --def $(ECO1_DEF) --chains $(ECO1_CHAINS)
+
+.PHONY: eco1_checks
+eco1_checks: $(ECO1_GDS)
+	$(PYTHON) scripts/check_cells.py --def $(ECO1_DEF) --cells $(FLOW_BUILD)/cells
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO1_DEF) --config flow/config.mk --chains $(ECO1_CHAINS) --util-max 0.80
+	$(ECO1_SCAN_CHECK)
+	$(ECO1_SCAN_CHECK) --skew 3000
+	$(ECO1_SCAN_CHECK) --skew -3000
+	@if $(ECO1_SCAN_CHECK) --bypass-lockup --skew -3000 > $(ECO1_FINAL)/scan_bypass.log 2>&1; then \
+	  echo "scan: the bypassed lockup latch was not caught"; exit 1; \
+	elif grep -qE ', [1-9][0-9]* of [0-9]+ bits wrong' $(ECO1_FINAL)/scan_bypass.log; then \
+	  echo "scan: bypassed lockup latch caught: $$(grep -m1 -E ', [1-9][0-9]* of [0-9]+ bits wrong' $(ECO1_FINAL)/scan_bypass.log)"; \
+	else \
+	  tail -5 $(ECO1_FINAL)/scan_bypass.log; echo "scan: the bypassed run failed for another reason"; exit 1; \
+	fi
+	scripts/check_reset_x.sh --design $(ECO1_SRC)/design.json
+	scripts/check_reset_x.sh --def $(ECO1_DEF)
+
+# Sign-off of the ECO: its layout from the released one, the sign-off command on the ECO's
+# configuration, the equivalence of its netlist and the patched RTL, and its own checks
+ECO1_CONFIG := signoff/rake_slice_eco1.toml
+
+.PHONY: signoff_eco1
+signoff_eco1:
+	$(MAKE) --no-print-directory eco1_layout eco1_src
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
+	  $(MAKE) --no-print-directory eco1_equiv eco1_checks || exit 1; exit $${status:-0}
+
+# Slack of the new paths at SS (setup) and FF (hold), with the ECO's sign-off parasitics
+ECO1_SIGNOFF := $(CURDIR)/build/signoff/rake_slice_eco1
+
+.PHONY: eco1_paths
+eco1_paths: NUM_CORES = 4
+eco1_paths:
+	@$(foreach corner,SS FF,PATHS_CORNER=$(corner) PATHS_LIBS="$(if $(filter SS,$(corner)),$(CORNER_LIBS_slow),$(CORNER_LIBS_fast))" \
+	  PATHS_SPEF=$(ECO1_SIGNOFF)/parasitics/$(corner).spef LAYOUT_DB=$(ECO1_RESULTS)/6_final.odb LAYOUT_SDC=$(FUNC_SDC) \
+	  $(PNR_RUN) eco/eco1_paths.tcl > $(ECO1_FINAL)/paths_$(corner).log 2>&1 \
+	  || { grep "^eco1_paths:" $(ECO1_FINAL)/paths_$(corner).log || tail -20 $(ECO1_FINAL)/paths_$(corner).log; exit 1; }; \
+	grep "^eco1_paths:" $(ECO1_FINAL)/paths_$(corner).log;)

@@ -68,11 +68,27 @@ foreach edit $edits {
     }
     dict set found $ref [$iterm getNet]
   } elseif {[string match "port:*" $ref]} {
+    # Join a port behind its input buffer, which sign-off wants between every port and logic
     set bterm [$block findBTerm [string range $ref 5 end]]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       error "eco1: no port net for $ref"
     }
-    dict set found $ref [$bterm getNet]
+    set buffered ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [string match "BUF*" [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} {
+            set buffered [$output getNet]
+          }
+        }
+        break
+      }
+    }
+    if {$buffered eq ""} {
+      error "eco1: port [string range $ref 5 end] has no input buffer"
+    }
+    dict set found $ref $buffered
   }
 }
 puts "eco1: [dict size $found] released nets found"

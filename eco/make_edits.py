@@ -430,7 +430,10 @@ def main():
         out.write("\t".join(header) + "\n")
         for row in chains_out:
             out.write("\t".join(row[key] for key in header) + "\n")
+    released = {ref for _, _, ref in joins if ref.startswith(("pin:", "port:"))}
     print(f"make_edits: {len(removed)} fill cells out, {len(cells)} cells in, edit list {arguments.edits}")
+    print(f"make_edits: at most {len(nets) + len(released)} nets to route: {len(nets)} new nets "
+          f"and {len(released)} released nets that the edits join")
 
 
 def port_net(prefix, port):
