@@ -8,8 +8,8 @@ include flow/handoff.mk
 include flow/record.mk
 include eco/eco1.mk
 
-# Continuous integration: model, bench, coverage and mutants, ECO 1's lock, design and bench on the
-# patched copy, the flow through global placement with its checks and their mutations, equivalence
+# Continuous integration: model, bench, coverage and mutants, ECO 1's lock, design, bench and unit
+# testbenches on the patched copy, the flow through global placement with its checks and their mutations, equivalence
 # of the placed netlist, and the early sign-off of the placed layout
 .PHONY: ci model_check bench_extra
 
@@ -25,7 +25,7 @@ bench_extra:
 
 ci: model_check bench_extra
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
-	$(MAKE) eco1_src
+	$(MAKE) eco1_src eco1_units
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff_ci_eco1
 	$(MAKE) place
 	$(MAKE) check_floorplan_mutations

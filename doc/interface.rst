@@ -254,6 +254,9 @@ interval query and core reset                    the interval counters are zero 
                                                 transfer is cut after its transferred beats,
                                                 without its ``tlast`` beat, so the searcher
                                                 discards a partial report when it resets the
-                                                core. A packet in the first cycle after the
-                                                reset is discarded
+                                                core. The receiver then discards beats up to
+                                                the first ``tlast``, so a one-beat query in the
+                                                first cycle after the reset is discarded,
+                                                unless the reset cut a packet whose last beat
+                                                comes first
 ==============================================  =============================================

@@ -240,3 +240,50 @@ Approved cell list
 
 It bars 273 cells and allows 363. Synthesis and every layout step read its list, and the
 routed netlist is checked against it, with SLVT at most 32% of instances.
+
+ECO 1: interval status counters
+-------------------------------
+
+Release 1.1 adds the interval status query (interface specification, Packets and Reports) to
+release 1.0 as a functional ECO on the released layout. The release's RTL, scripts and database
+stay as they are, and ``make`` still builds release 1.0. The RTL change is ``eco/rtl.patch``,
+which make applies to a copy of the sources in ``build/eco1/src``. The patched RTL is synthesized
+with the release's script and serves as the reference netlist of the ECO's sign-off.
+
+The layout change is a gate patch (``eco/patch/``), written as RTL against the released
+registers and synthesized alone. Its inputs are the inverted outputs of released registers, the
+nets on the D pins of the registers whose next state changes, and two ports. Its outputs drive
+those D pins, so the old next-state logic stays and only a multiplexer follows it. The patch
+holds the 51 new registers (four interval counters of 48 bits, the registered overrun and drop
+pulses and the receiver's interval flag) and the logic around them. It is synthesized at
+450 ps, because its paths start and end at released registers with the released clock tree,
+wires and pins around them, and they have to fit the 943 ps period with room to spare.
+
+``eco/make_edits.py`` turns the patch into an edit list. Each released object is found by
+register name (``eco/eco1_ports.tsv``). Each new cell goes to the mean place of the cells that
+it joins, then to the nearest free span of its row, where only fill and decap cells lie. The
+fill under its box is removed and the gaps that are left are filled again. No released cell
+moves. A new register joins the scan chain between two released registers of one chain that
+share an ungated ``core_clk`` leaf net, and joins that net, so neither scan link gets skew and
+the tree gains a sink but no buffer. A leaf net takes at most three new registers. The chains
+then hold 2,730 to 2,751 registers, within the 2% rule. ``eco/eco1_layout.tcl`` applies the
+list to the released routed database, routes the changed nets (global routing in an
+incremental session, then detailed routing), fills the gaps and checks that no released cell
+moved.
+
+The ECO's own targets follow from the patch before the ECO runs:
+
+========================  ========  ======================================================
+figure                    target    derivation
+========================  ========  ======================================================
+cells moved               0         new cells go only where fill was
+cells removed             0         the old next-state logic stays in front of the patch
+cells added               402       the patch's 51 registers and 351 gates
+nets rerouted             897       402 new nets and the 316 released nets that the edits
+                                    join, plus a quarter for released nets that the router
+                                    moves out of the way of new wires
+========================  ========  ======================================================
+
+Fill is counted apart. The patch's cells take 452 fill cells out (1,907 sites of decap among
+them), and 286 fill cells, 240 sites of decap, go into the gaps left. The die keeps 99.7% of
+the release's 538,129 sites of decap.

@@ -38,6 +38,12 @@ eco1_src: $(ECO1_DESIGN)
 eco1_bench: $(ECO1_SRC)/copy.done
 	cd $(ECO1_SRC) && scripts/run_bench.sh
 
+# Unit testbenches of the patched copy's control units, with the report sender's cases at
+# the exact cycle of an interval report
+.PHONY: eco1_units
+eco1_units: $(ECO1_SRC)/copy.done
+	cd $(ECO1_SRC) && tb/unit/run_control_units.sh && tb/unit/run_search_units.sh
+
 # Synthesis of the patched RTL, with the release's script and settings
 ECO1_FLOW  := $(ECO1_DIR)/flow
 ECO1_SYNTH := $(ECO1_FLOW)/synth/rake_slice.v
@@ -173,3 +179,10 @@ eco1_paths:
 	  $(PNR_RUN) eco/eco1_paths.tcl > $(ECO1_FINAL)/paths_$(corner).log 2>&1 \
 	  || { grep "^eco1_paths:" $(ECO1_FINAL)/paths_$(corner).log || tail -20 $(ECO1_FINAL)/paths_$(corner).log; exit 1; }; \
 	grep "^eco1_paths:" $(ECO1_FINAL)/paths_$(corner).log;)
+
+# Hand-off views of the ECO's layout, beside the release's, from the layout as it stands
+.PHONY: eco1_handoff
+eco1_handoff:
+	@test -f $(ECO1_DEF) -a -f $(ECO1_GDS) || { echo "handoff: no ECO 1 layout in $(ECO1_FINAL); make signoff builds it"; exit 1; }
+	$(MAKE) --no-print-directory handoff HANDOFF_ECO=1 FINAL_DIR=$(ECO1_FINAL) FINAL_DEF=$(ECO1_DEF) FINAL_GDS=$(ECO1_GDS) \
+	  HANDOFF_DIR=$(CURDIR)/build/handoff/eco1
