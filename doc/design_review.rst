@@ -4,7 +4,9 @@ Design review
 Each row is a fault found by reading the plan against the requirements, shown with a concrete
 case, with the change made and the test or run that covers it. Rows DR-13 to DR-17 come from a
 second reading of the plan; where the design already handled a case, the row says so and names
-the run that shows it. The bench runs are those of the top-level testbench (``+test=NAME``).
+the run that shows it. Rows DR-18 to DR-22 are the review of the ECO 1 change request, and the
+last table the review of its specification change. The bench runs are those of the top-level
+testbench (``+test=NAME``); for release 1.1 they are the runs of the patched copy.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +164,125 @@ the run that shows it. The bench runs are those of the top-level testbench (``+t
        the next node set 9 user's passes, whose symbols all match the model. The bound of
        140 cycles was met with about 5 cycles to spare in runs that are not kept, since the
        model cannot decide a stall so close to the claim.
+   * - DR-18
+     - A plain query reports 12 refused packets, a clearing query 15, and the next plain query
+       2, so a reader of totals since reset sees a wrap or a reset. The soft-symbol header's
+       drop count falls from 7 to 0 with the drop flag set.
+     - serious
+     - The existing counters, the plain status query and the soft-symbol header stay as
+       released. Four separate interval counters are reported, and only an interval query
+       restarts them.
+     - bench run ``bad_packets``: status and interval reports after 21 refusals (21 and 21)
+       and after 9 more (30 and 9), and a status report of the totals (302 refused, 255
+       late) after the saturated interval. ``overrun`` and ``sym_stall``: interval reports
+       beside status reports of the same events.
+   * - DR-19
+     - Header bits 40:0 are ignored by every type, so a searcher could send a plain status
+       query with bit 40 set and clear the counters without meaning to.
+     - serious
+     - The interval query is a new type 5, which release 1.0 refuses with reason 1.
+     - bench run ``bad_packets``: type 5 with two and three beats refused with reason 4, type
+       6 refused with reason 1; ``smoke``: type 5 answered, type 6 refused. The packet
+       receiver's testbench: type 5 and 6 at LANES 2, 4 and 8.
+   * - DR-20
+     - The bench has twelve runs, the sign-off command's limit, and extra runs do not count
+       at a release, so new runs would leave the interval logic untested there and a
+       stuck-at mutant surviving.
+     - serious
+     - The new cases are folded into the patched copies of smoke, bad_packets, sym_stall,
+       overrun, reset_core and report_order. No run was merged.
+     - mutants of the patched RTL in the ECO configuration: 29 of 30 and 20 of 20 in the
+       default draw, the survivor being release 1.0's number 22 (verification guide).
+   * - DR-21
+     - Fill and decap fill every gap of the routed database, so any new cell displaces
+       start cells, and refilling the whole core renames every fill cell.
+     - serious
+     - Only the fill under each new cell's box is removed, and only the gaps left are
+       filled, with new names. A trial with one buffer over one decap cell showed that the
+       frozen check's placement item does not count fill, while its base-layers item does.
+     - the frozen check of the ECO configuration: placement 0 changes, cells moved and
+       removed 0 (run 11).
+   * - DR-22
+     - A configuration must include the locked limits of its own name, and only
+       rake_slice's were locked, so the ECO's lock check would fail on its first landing.
+     - serious
+     - The lock carries ``rake_slice_eco1.limits.toml`` with the same limits.
+     - CI's lock check of the ECO configuration (``make ci``).
+
+Review of the ECO 1 specification change
+----------------------------------------
+
+The change to the slice specification (Status counters) and the interface specification
+(Packets, Reports, Where requests meet) was reviewed against the requirements, with the RTL
+patch, by a reviewer who had no part in it. The cycle rules were found true of the patch. The
+findings and what followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - EC-1
+     - The specification compared a status report and an interval report formed in one
+       cycle, which cannot happen because the sender takes one event a cycle. With an
+       overrun in 15 and a drop in 16, an interval report formed in 16 holds neither and a
+       status report formed in 17 holds both.
+     - minor
+     - The specification states that a status report just behind an interval report can be
+       one higher per kind than the sum of the interval reports, and that the refused and
+       late counts agree exactly.
+     - the report sender's testbench: a status report between two interval reports.
+   * - EC-2
+     - Two rows of the interface table gave a looser boundary than the two-cycle rule: with
+       reports formed in 16 and 17, an overrun in 15 lands in the second report.
+     - minor
+     - The rows give the rule of the overrun and drop row, and both documents restart the
+       counters at the end of the forming cycle.
+     - the report sender's testbench: pulses in ``S - 2``, ``S - 1``, ``S`` and ``S + 1``
+       and reports formed back to back.
+   * - EC-3
+     - A core reset after the first beat of a report left the searcher holding a beat
+       without ``tlast``, which the interface did not cover.
+     - minor
+     - The interface and the slice specification state that a report in transfer is cut
+       after its transferred beats, so the searcher discards a partial report when it
+       resets the core.
+     - not covered by a run: the model cannot place a report within 10 cycles of a core
+       reset (verification guide, what is not covered).
+   * - EC-4
+     - "No event is lost or counted twice" ignored saturation and the core reset.
+     - note
+     - The specification adds both limits.
+     - bench run ``bad_packets`` (263 late packets read as 255) and the report sender's
+       testbench (all four counts saturated and restarted).
+   * - EC-5
+     - The RTL patch had no model or bench change, and the release's bad_packets failed on
+       the patched RTL.
+     - serious (for the ECO's sign-off)
+     - ``eco/bench.patch`` adds the model's interval query and the new cases, written from
+       the specification by someone other than the RTL's author.
+     - the twelve runs of the patched copy in the ECO configuration's bench check.
+   * - EC-6
+     - The patched copy lost the hand-written smoke case and report_order, which is written
+       only when named, and smoke expected type 5 to be refused.
+     - serious (for the ECO's sign-off)
+     - The copy keeps every case folder, writes report_order by default, and the bench
+       patch changes smoke's type 5 into an interval query.
+     - CI's bench check of the ECO configuration.
+   * - EC-7
+     - The interval boundary was given in internal cycles only, with no tie to the ports.
+     - note
+     - The specification states that the first beat is presented two cycles after the
+       forming cycle when ``rpt_`` is idle, and that the boundary is checked in the report
+       sender's testbench.
+     - the report sender's testbench.
+   * - EC-8
+     - The new rows strung clauses together against the team's style, and the specification
+       said that every total feeds the soft-symbol header, where only the drop count does.
+     - note
+     - Reworded.
+     - none needed.

@@ -360,6 +360,202 @@ spare. Survivor 23 of the default draw was proved equivalent this time, where ru
 undecided. Its proof is cut off after about a minute, so it can come back as a survivor, and
 the reason given for it above still holds.
 
+Interval status counters (release 1.1)
+--------------------------------------
+
+Release 1.1 adds packet type 5, the interval status query. Its report carries the four counts of
+the status report since the previous interval report or the core reset (slice specification,
+Status counters). The bench side of the change is ``eco/bench.patch``, which ``make eco1_src``
+applies after ``eco/rtl.patch`` before it generates the cases again. The patched testbench takes
+``+cases=DIR`` in place of ``tests/cases``, so that the sign-off command can run the patched
+copy's cases from the project root. ``model/gen_cases.py`` now writes smoke and report_order
+with the other runs, and the list of twelve runs in ``design.json`` is unchanged.
+
+The model answers type 5 with an interval report and refuses types above 5. It counts refused
+and late packets in packet order and drops and overruns by time, and it restarts every count at
+each interval report and at a core reset. A report that waits behind a low ``rpt_tready`` until
+a core reset is lost. The model calls a drop or an overrun against an interval report only when
+the two lie 20 cycles or more apart, so the cycles around the forming cycle ``S`` are checked
+in the report sender's unit testbench.
+
+Runs that the change alters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the release 1.0 testbench and cases on the patched RTL, every run passes except these two:
+
+===========  ==================================  ==========================================
+run          release 1.0 expects                 release 1.1 sends
+===========  ==================================  ==========================================
+bad_packets  ``0x215232d0``, type 5 with three   ``0x245232d0``, the same packet refused
+             beats refused as a bad type         with ``tlast`` late (reason 4)
+smoke        ``0x21512340``, type 5 refused as   ``0x50000000 0x00000000``, an interval
+             a bad type                          report, so that the status report after
+                                                 it counts one refusal fewer
+===========  ==================================  ==========================================
+
+The unit testbenches of the scheduler, the combiner, the packet receiver and the report sender
+do not build on the patched RTL until their new ports are declared, and the patch declares them.
+
+New cases
+~~~~~~~~~
+
+==================  ======================================================================
+run                 interval cases
+==================  ======================================================================
+smoke               an interval query before any traffic (all zero), type 6 refused with
+                    reason 1, an interval query in the first cycle after the core reset,
+                    which the receiver discards, and an interval report of zero after the
+                    reset where three refusals were counted before it
+bad_packets         an interval query before any traffic, status and interval reports after
+                    21 refusals (both 21) and after 9 more (30 against 9), type 5 with two
+                    and with three beats refused with reason 4, type 6 refused with reason 1,
+                    an interval query behind a finger query held for the round's write-back,
+                    263 late packets in one interval (late 255, refused 263), then three
+                    more (3 and 3), two interval queries back to back (the second all zero)
+                    and a status report with the totals (refused 302, late 255)
+sym_stall           interval reports of 0, 1 and 0 drops around the one drop, status
+                    reports of 1
+overrun             an interval report of 40 beside the status report at 40, and one of 255
+                    (260 overruns) beside the saturated status report
+reset_core          an interval report of one refusal, a refusal and an interval report lost
+                    with ``rpt_tready`` low from 600 cycles before the core reset to 100
+                    cycles after its release, an interval query in the first cycle after the
+                    reset, answered with zero counts, and one refusal counted after the reset
+report_order        an interval query behind a late packet and a refused packet that wait
+                    for a full report queue (refused 3, late 1)
+stall_mid_packet    interval reports with one drop on each side (outside the twelve runs)
+==================  ======================================================================
+
+In reset_core the core reset cuts a finger setup, and the receiver's discard after the reset
+takes the rest of that packet. The interval query in the first cycle after the reset is
+therefore answered, while in smoke, where no packet is in transfer, it is discarded.
+
+The unit testbenches check what the ports cannot show to the cycle. CI runs those of the
+patched copy's control and search units (``make eco1_units``):
+
+=======================  ===================================================================
+testbench                cases
+=======================  ===================================================================
+``rake_report_tx_tb``    random traffic with interval queries and overrun and drop pulses,
+                         compared with a model of the interval counts, a drop or overrun
+                         pulse in ``S - 2``, ``S - 1``, ``S`` and ``S + 1`` (an event one
+                         cycle earlier), which counts in the report formed in ``S`` for the
+                         first two and in the next for the others, reports formed back to
+                         back, a late report in the cycle of an interval query, a status
+                         report between two interval reports, and all four counts saturated
+                         (65,535, 65,535, 255 and 255) with the restart after them
+``rake_packet_rx_tb``    type 5 raised as an interval status event with its fields ignored,
+                         type 5 with two and three beats refused with reason 4, type 6 with
+                         one and three beats refused with reason 1, at LANES 2, 4 and 8
+``rake_scheduler_tb``    ``overrun_pulse`` high exactly in the cycle after the overrun count
+                         steps, and two pulses for two overruns
+``rake_combiner_tb``     ``drop_pulse`` likewise, one pulse a drop (1 at LANES 4, 3 at 8)
+``reset_x_tb``           an interval query after the status query, three reports, and every
+                         control output known
+=======================  ===================================================================
+
+Run times
+~~~~~~~~~
+
+The twelve runs of ``design.json``, run on one core each, median of three:
+
+=============  ==============  ==============
+run            release 1.0     release 1.1
+=============  ==============  ==============
+workload       1.37 s          1.32 s
+reset_core     1.46 s          1.22 s
+reset_smp      1.51 s          1.54 s
+packet_phases  1.42 s          1.03 s
+bad_packets    0.98 s          0.87 s
+sym_stall      0.76 s          0.86 s
+delay_window   1.26 s          1.24 s
+smoke          0.02 s          0.02 s
+test_mode      0.03 s          0.02 s
+overrun        0.41 s          0.47 s
+stream_rounds  1.45 s          1.44 s
+report_order   0.74 s          0.94 s
+total          11.4 s          11.0 s
+=============  ==============  ==============
+
+The machine was shared, so the differences between the columns are noise. Only bad_packets
+runs longer, by 6,000 cycles (111,754 in all).
+
+Faults shown
+~~~~~~~~~~~~
+
+Every new check was seen to fail once. The RTL faults were made in scratch copies only.
+
+=========================================  ==================================================
+fault                                      caught by
+=========================================  ==================================================
+release 1.0 RTL with the patched bench     reset_core, bad_packets, sym_stall, smoke, overrun,
+                                           report_order and stall_mid_packet (``rpt_ header
+                                           mismatch``, ``0x21500000`` for ``0x50000000``),
+                                           the report sender, scheduler and combiner
+                                           testbenches, and the packet receiver testbench,
+                                           which does not build
+pulse rule moved a cycle in the report     ``tx: FAIL, drop pulse in S, report formed in S``
+sender testbench
+type 6 expected as an interval query in    ``rx: FAIL at event 8``
+the packet receiver testbench
+drop count restarted at zero, losing the   report sender testbench only (``got 50000037,
+pulse of ``S``                             expected 50000038``)
+interval late count without saturation     bad_packets (``010700ff`` expected, ``01070007``
+                                           received) and the report sender testbench
+refused count not restarted                bad_packets, report_order, report sender testbench
+type 5 still refused                       seven runs and the packet receiver testbench
+every status query flagged as an interval  twelve of the fourteen runs and the packet
+query                                      receiver testbench
+overrun pulse stopped at a saturated       overrun only (``0000ff00`` expected, ``0000d700``
+total                                      received)
+drop pulse for unstarted blocks only       sym_stall, stall_mid_packet, combiner testbench
+a changed hand-written smoke report        ``model/gen_cases.py`` stops
+reports lost at a reset not modelled       ``model/test_model.py`` and reset_core
+``+cases`` naming an empty folder          ``BENCH FAIL: case file missing``
+=========================================  ==================================================
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+- No run checks the overrun or drop path at the cycle from the scheduler or combiner to the
+  report. The report sender testbench drives the pulses, and the scheduler and combiner
+  testbenches check only that each pulse follows its count by one register. The scheduler
+  testbench never saturates the count, so a pulse that stops at 255 is caught by overrun alone.
+- The 16-bit drop and refused counts saturate in the report sender testbench only. A run would
+  need 65,535 drops or refusals, and the testbench takes 16,384 packet beats.
+- A report cut in transfer by a core reset is not covered. The model cannot place a report
+  within 10 cycles of a core reset, and the stream checker would expect the cut report again.
+- The twelve runs hold one drop (sym_stall). Drops on both sides of an interval report are in
+  stall_mid_packet, which the sign-off command does not run, so no gate-level or mutant run
+  sees them.
+- The held query in bad_packets waits through no drop or overrun, so the events counted up to
+  the forming of a query behind a held packet are refusals and late packets only.
+- No interval query meets a sample reset or ``test_mode``.
+- The four-state reset check passes on release 1.0 as well, since it judges unknown values
+  only.
+- No run sends a packet that a core reset cuts and then a query in the first cycle after the
+  reset without the cut packet's last beat. reset_core shows the case that the interface
+  specification names as the exception, and smoke the case with no packet in transfer.
+
+Mutants of the patched RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command drew its mutants from the patched RTL in the ECO configuration
+(``signoff run signoff/rake_slice_eco1.toml --only mutants``):
+
+=========  ============  ============  ==================  ===========================
+draw       all           control       proved equivalent   survivors
+=========  ============  ============  ==================  ===========================
+default    29 of 30      20 of 20      11, 23, 100         22
+seed 2     26 of 30      18 of 20      98, 110             0, 20, 21, 24, 91, 109
+=========  ============  ============  ==================  ===========================
+
+The survivors are release 1.0's, with the reasons given above. Number 109 of the second draw
+is the ``first_group`` mutant of ``rake_tree_level.sv:46`` that release 1.0's draw numbered
+108, since the patch moved the numbering. No mutant of the default draw falls in the new
+logic. The second draw has two there, both caught: bit 6 of the constant in the interval
+overrun count's saturation test (14) and the status type stuck out of ``type_status`` (92).
+
 Open items
 ----------
 
