@@ -5,6 +5,30 @@ These notes are for the SoC team that places six slices, one per sector-carrier.
 and their protocols are in the interface specification, the function in the slice
 specification, and sizes and the floorplan in the implementation plan.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, the interval status counters, made on the released
+layout. For the top nothing changes: the outline, the ports, the pin shapes and their order
+and the reserved M7 tracks are those of release 1.0, and the sign-off command's frozen check
+holds the ECO to them. The abstract differs only in obstruction shapes inside the block.
+Take the views of the release that you integrate. ``make handoff`` writes release 1.0's into
+``build/handoff/`` and release 1.1's into ``build/handoff/eco1/``. Their timing views and top
+SDCs are built from each layout. The functional top SDC of release 1.1 carries the same port
+delays as release 1.0's, and the shift-mode one moves by 1 ps, because the new registers
+shift the mean clock arrival that its tester budget counts from.
+
+For the searcher's software, release 1.1 answers packet type 5, the interval status query,
+with a two-beat report tagged ``4'h5`` that holds the four counts since the previous interval
+report or the core reset (interface specification, Reports). The status query, its report
+and the soft-symbol header are unchanged, so software written for release 1.0 runs as before.
+Release 1.0 refuses type 5 with reason 1, which also tells software which release it talks
+to. To compute statistics per interval, send an interval query at each interval's end and
+take its counts as they stand. Do not subtract consecutive status reports, which saturate.
+A saturated interval count (255 or 65,535) means that many events or more. An overrun or a
+drop in the last two cycles before the report is formed counts in the next interval, so the
+sum of the interval reports can lag a status report by one event per kind.
+
 Hand-off views
 --------------
 
