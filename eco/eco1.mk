@@ -186,3 +186,8 @@ eco1_handoff:
 	@test -f $(ECO1_DEF) -a -f $(ECO1_GDS) || { echo "handoff: no ECO 1 layout in $(ECO1_FINAL); make signoff builds it"; exit 1; }
 	$(MAKE) --no-print-directory handoff HANDOFF_ECO=1 FINAL_DIR=$(ECO1_FINAL) FINAL_DEF=$(ECO1_DEF) FINAL_GDS=$(ECO1_GDS) \
 	  HANDOFF_DIR=$(CURDIR)/build/handoff/eco1
+
+# Picture of the ECO's routed layout
+runs/rake_slice_eco1_routed.png: $(ECO1_GDS) flow/save_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO1_DEF) IMAGE=$@ FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init flow/save_image.tcl > $(ECO1_FINAL)/image.log 2>&1

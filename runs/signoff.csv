@@ -13,3 +13,17 @@ rake_slice,setup_slack_ns,0.029851
 rake_slice,synth_cells,69130
 rake_slice,timed_endpoints,91149
 rake_slice,wire_length_um,484474
+rake_slice_eco1,bench_block_cycles,260
+rake_slice_eco1,cell_area_um2,13590.7
+rake_slice_eco1,core_area_um2,52123.5
+rake_slice_eco1,die_area_um2,53909.4
+rake_slice_eco1,excepted_endpoints,112
+rake_slice_eco1,exceptions,11
+rake_slice_eco1,hold_slack_ns,0.009669
+rake_slice_eco1,max_delays_ns,0.943
+rake_slice_eco1,period_ns,0.943
+rake_slice_eco1,power_mw,137.018
+rake_slice_eco1,setup_slack_ns,0.029851
+rake_slice_eco1,synth_cells,69156
+rake_slice_eco1,timed_endpoints,91354
+rake_slice_eco1,wire_length_um,491050
