@@ -22,6 +22,7 @@ Run                             Stage       WNS (SS)   TNS (SS)    Hold SS   Hol
 `08_signoff_pass.rst`_          eco         +28.9      0           +32.8     +10.4     not read    0           13,552 um2   6,123 (3.7%)
 `09_release.rst`_               eco         +26.1      0           +28.8     +9.7      not read    0           13,537 um2   5,870 (3.5%)
 `10_release.rst`_               eco         +26.1      0           +28.8     +9.7      not read    0           13,537 um2   5,870 (3.5%)
+`11_eco1.rst`_                  eco1        +26.1      0           +31.7     +10.0     not read    0           13,591 um2   5,870 (3.5%)
 ==============================  ==========  =========  ==========  ========  ========  ==========  ==========  ===========  ==============
 
 The first try of run 01 was read only in the flow's own session, which times both corners
@@ -38,11 +39,13 @@ cells. The hold buffers' share is of that cell area, and must stay under 10%.
 .. _08_signoff_pass.rst: 08_signoff_pass.rst
 .. _09_release.rst: 09_release.rst
 .. _10_release.rst: 10_release.rst
+.. _11_eco1.rst: 11_eco1.rst
 
 Sign-off runs: run 03 (``03_signoff.rst``) failed slack in the shift mode, crossings, sdc,
 mutants and record; run 04 failed crossings and record; run 05 failed only the static drop
 (3.42% VDD, 5.34% VSS from the bump feed points); run 06 met the drop and failed seven V7
 enclosure markers; run 07 failed one missing port buffer; run 08 ends SIGNOFF PASS. Runs 09
 and 10 are one-pass runs from a clean checkout; run 10 is release 1.0, with the release bars,
-and built the same layout as run 09. Run 00 (``00_trial_placement.rst``) is the
+and built the same layout as run 09. Run 11 is ECO 1 (release 1.1) on that layout, read with
+the same report of each corner; its sign-off run recorded the ECO configuration's figures. Run 00 (``00_trial_placement.rst``) is the
 first placement. The figures of the last whole run are in ``runs/signoff.csv``.

@@ -8,11 +8,49 @@ SF256; a combiner sums the lanes and streams soft symbols to the decoder, for up
 of eight finger-paths. The block, `rake_slice`, is closed flat in ASAP7 at 1.06 GHz on the
 fab's approved cell list, with 14 SRAM macros.
 
-<img src="runs/rake_slice_routed.png" alt="routed layout of rake_slice" width="480">
+<img src="runs/rake_slice_eco1_routed.png" alt="routed layout of rake_slice, release 1.1" width="480">
+
+## Releases
+
+| release | what it is | commit | run | sign-off |
+|---|---|---|---|---|
+| 1.1 | release 1.0 with ECO 1, the interval status query (packet type 5), made on the released layout | RELEASE11_COMMIT | run 12 (`runs/12_release.rst`) | RELEASE11_VERDICT |
+| 1.0 | the slice as first signed off | 8f32592 | run 10 (`runs/10_release.rst`) | `SIGNOFF PASS` under the release bars |
+
+## Release 1.1 (ECO 1)
+
+Release 1.1 answers a new packet type 5, the interval status query, with the four status
+counts since the previous interval report (interface specification, Reports). Everything
+else at the ports is as in release 1.0. It was made as a functional ECO on release 1.0's
+routed layout: the release's RTL and scripts are unchanged, the RTL and bench changes are
+patches in `eco/` that make applies to a copy, and `eco/eco1_layout.tcl` adds the change's
+cells to the released database in free sites, moving none. The layout is the one in the
+picture above. Its figures come from release run 12, one clean-checkout `make signoff
+SIGNOFF_FLAGS=--release` that rebuilt release 1.0 and the ECO and ran both configurations.
+
+| ECO 1's own target | bound | measured |
+|---|---|---|
+| cells moved | 0 | 0 |
+| cells removed | 0 | 0 (452 fill cells taken from under new cells, 286 put into the gaps left, counted apart) |
+| cells added | 402, the gate patch's 51 registers and 351 gates | 402 |
+| nets rerouted | 897, from the joined nets in the implementation plan | 737 |
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged, the 51 new registers on leaf nets excepted | 0 changes |
+| new registers on the scan chains | chain lengths within 2% | 2,730 to 2,751 |
+| equivalence | the routed netlist equal to the patched RTL | the sign-off command against the patched synthesis (21,898 registers), and the equivalence checker against the patched RTL |
+
+Every limit of release 1.0 holds on the ECO's layout, with release 1.0's figures unless the
+table says otherwise: setup +29.9 ps at SS and hold +9.7 ps at FF in both modes (the new
+paths have 112 ps or more of setup slack at SS and 26 ps or more of hold slack at FF), static
+drop 2.07% VDD and 2.13% VSS, power 137.0 mW (136.9), 0 cells off the list and SLVT 3.7%,
+hold buffers 3.5%, no signal above M7 and every reserved M7 track free, die 53,909 um2,
+`FIGURE block_cycles 260`, coverage of the patched RTL 99.6% and 99.1%, and mutants of the
+patched RTL 29 of 30 and 20 of 20 (a second draw 26 of 30 and 18 of 20). Run 11
+(`runs/11_eco1.rst`) gives the change list, the layers touched, timing before and after and
+the new paths' slack.
 
 ## Release 1.0
 
-Release 1.0 is commit 8f32592 (tag `v1.0`). Its figures come from release run 10
+Release 1.0 is commit 8f32592. Its figures come from release run 10
 (`runs/10_release.rst`): a clean checkout of that commit with an empty build folder and an
 empty `HOME` ran `make signoff SIGNOFF_FLAGS=--release` in one pass of 19 minutes at 8
 threads, then `make handoff` and `make timing_record`. The sign-off command ended
@@ -50,8 +88,8 @@ The worst setup paths are ripple-carry adder chains in the update unit, the weig
 the tree (24 cell stages, 843 ps of the period); `runs/10_release.rst` gives the worst paths
 of each group, the hold endpoints and the clock tree, with what to try first for margin.
 
-The block is **signed off**. These stay open, each listed with its reason in the
-verification guide or the integration notes:
+Release 1.0 is **signed off**. These stay open for both releases, each listed with its
+reason in the verification guide or the integration notes:
 
 - mutant survivors that no test reaches at the ports: 22 in the default draw, and 0, 20, 21,
   24, 91 and 108 in the second draw (`--seed 2`), which meets its bar of 26 with nothing to
@@ -61,7 +99,13 @@ verification guide or the integration notes:
   11 ports, not at a real top; there are no scan-mode or TT views, and the top SDCs' outputs
   are optimistic at the corner where they do not bind;
 - a stall bound that holds with about 5 cycles to spare and cannot be a bench run, and the
-  model's stream rate below the RTL's at node set 9.
+  model's stream rate below the RTL's at node set 9;
+- for release 1.1: no run checks an overrun or drop at the exact cycle from its source to the
+  report (the report sender's unit testbench covers the cycle rule), the 16-bit interval
+  counts saturate only in that testbench, and no run covers a report cut by a core reset or
+  an interval query meeting a sample reset;
+- the four-state reset check on a layout netlist does not judge `scan_out`, which follows
+  chain flops without reset there.
 
 RTL freeze: the RTL was frozen at commit 0df6c02. Two changes followed, each with its reason
 named in its commit: efdd3b5 (a failing bench check) and 56c8a1b (design review DR-13 and
@@ -76,14 +120,16 @@ way the build calls them are described in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-tests and latency, the two bench runs beyond the sign-off command's twelve, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and each floorplan rule shown failing once, equivalence of the placed netlist, and the early sign-off of the placed layout |
+| `make ci` | the test command: model self-tests and latency, the two bench runs beyond the sign-off command's twelve, `signoff run --only lock,design,bench,coverage,mutants`, ECO 1's lock, design and bench on the patched copy with its control unit testbenches, the flow through global placement with its checks and each floorplan rule shown failing once, equivalence of the placed netlist, and the early sign-off of the placed layout |
 | `make place` | synthesis, floorplan, power grid and global placement |
 | `make final` | the layout to a routed, filled GDS |
-| `make signoff` | everything from a clean checkout to GDS with the ECO, then the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make handoff` | the hand-off views from the final layout (GDS, DEF, netlist, LEF, timing views, SPEF, the block's and the top's constraints, pin order, cell list) and their checks |
+| `make signoff` | everything from a clean checkout: release 1.0 to GDS with its repair stage, the sign-off command and the project's own checks, then ECO 1 on that layout, its sign-off configuration, its equivalence check and own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make handoff` | the hand-off views from the final layouts (GDS, DEF, netlist, LEF, timing views, SPEF, the block's and the top's constraints, pin order, cell list) and their checks, release 1.0's in `build/handoff/` and release 1.1's in `build/handoff/eco1/` |
+| `make eco1_src`, `eco1_bench`, `eco1_units` | the patched copy of the sources, its bench runs and its control unit testbenches |
+| `make eco1_layout`, `eco1_checks`, `eco1_paths` | ECO 1 on the released layout, its own checks, and the slack of its new paths |
 | `make timing_record` | the worst paths by group, hold endpoints, hold buffers and clock arrivals of the final layout, with the last sign-off run's parasitics |
 | `scripts/run_bench.sh [RUN]` | the top-level testbench outside the sign-off command |
-| `scripts/check_reset_x.sh` | four-state simulation from reset: no control output unknown |
+| `scripts/check_reset_x.sh` | four-state simulation from reset: no control output unknown, on the RTL or (`--def`) a layout's netlist |
 | `scripts/check_latency.sh` | lane latency from the last sample read to the last combine write, limit 290 cycles |
 | `scripts/check_scan.sh` | shifts a pattern through the eight scan chains of the layout netlist, with `--skew` between the clocks |
 
