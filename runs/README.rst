@@ -23,6 +23,7 @@ Run                             Stage       WNS (SS)   TNS (SS)    Hold SS   Hol
 `09_release.rst`_               eco         +26.1      0           +28.8     +9.7      not read    0           13,537 um2   5,870 (3.5%)
 `10_release.rst`_               eco         +26.1      0           +28.8     +9.7      not read    0           13,537 um2   5,870 (3.5%)
 `11_eco1.rst`_                  eco1        +26.1      0           +31.7     +10.0     not read    0           13,591 um2   5,870 (3.5%)
+`12_release.rst`_               eco1        +26.1      0           +31.7     +10.0     not read    0           13,591 um2   5,870 (3.5%)
 ==============================  ==========  =========  ==========  ========  ========  ==========  ==========  ===========  ==============
 
 The first try of run 01 was read only in the flow's own session, which times both corners
@@ -40,6 +41,7 @@ cells. The hold buffers' share is of that cell area, and must stay under 10%.
 .. _09_release.rst: 09_release.rst
 .. _10_release.rst: 10_release.rst
 .. _11_eco1.rst: 11_eco1.rst
+.. _12_release.rst: 12_release.rst
 
 Sign-off runs: run 03 (``03_signoff.rst``) failed slack in the shift mode, crossings, sdc,
 mutants and record; run 04 failed crossings and record; run 05 failed only the static drop
@@ -47,5 +49,7 @@ mutants and record; run 04 failed crossings and record; run 05 failed only the s
 enclosure markers; run 07 failed one missing port buffer; run 08 ends SIGNOFF PASS. Runs 09
 and 10 are one-pass runs from a clean checkout; run 10 is release 1.0, with the release bars,
 and built the same layout as run 09. Run 11 is ECO 1 (release 1.1) on that layout, read with
-the same report of each corner; its sign-off run recorded the ECO configuration's figures. Run 00 (``00_trial_placement.rst``) is the
+the same report of each corner; its sign-off run recorded the ECO configuration's figures.
+Run 12 is release 1.1: one clean-checkout run that rebuilt release 1.0 and the ECO, with the
+same layouts as runs 10 and 11, and passed both configurations under the release bars. Run 00 (``00_trial_placement.rst``) is the
 first placement. The figures of the last whole run are in ``runs/signoff.csv``.

@@ -14,8 +14,8 @@ fab's approved cell list, with 14 SRAM macros.
 
 | release | what it is | commit | run | sign-off |
 |---|---|---|---|---|
-| 1.1 | release 1.0 with ECO 1, the interval status query (packet type 5), made on the released layout | RELEASE11_COMMIT | run 12 (`runs/12_release.rst`) | RELEASE11_VERDICT |
-| 1.0 | the slice as first signed off | 8f32592 | run 10 (`runs/10_release.rst`) | `SIGNOFF PASS` under the release bars |
+| 1.1 | release 1.0 with ECO 1, the interval status query (packet type 5), made on the released layout | d411b29 | run 12 (`runs/12_release.rst`) | `SIGNOFF PASS` under the release bars, for both its configurations |
+| 1.0 | the slice as first signed off | 8f32592 | run 10 (`runs/10_release.rst`), and again in run 12 | `SIGNOFF PASS` under the release bars |
 
 ## Release 1.1 (ECO 1)
 
@@ -26,7 +26,15 @@ routed layout: the release's RTL and scripts are unchanged, the RTL and bench ch
 patches in `eco/` that make applies to a copy, and `eco/eco1_layout.tcl` adds the change's
 cells to the released database in free sites, moving none. The layout is the one in the
 picture above. Its figures come from release run 12, one clean-checkout `make signoff
-SIGNOFF_FLAGS=--release` that rebuilt release 1.0 and the ECO and ran both configurations.
+SIGNOFF_FLAGS=--release` of commit d411b29 (41 minutes at 8 threads) that rebuilt release
+1.0 and the ECO and ran both configurations:
+
+    SIGNOFF PASS rake_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rake_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both reports carry `release: true`, `signoff/pending` is empty, the equivalence checker
+proved the ECO's routed netlist equal to the patched RTL, and every own check passed on both
+layouts. Later commits change only documents. Release 1.1 is **signed off**.
 
 | ECO 1's own target | bound | measured |
 |---|---|---|
@@ -39,7 +47,7 @@ SIGNOFF_FLAGS=--release` that rebuilt release 1.0 and the ECO and ran both confi
 | equivalence | the routed netlist equal to the patched RTL | the sign-off command against the patched synthesis (21,898 registers), and the equivalence checker against the patched RTL |
 
 Every limit of release 1.0 holds on the ECO's layout, with release 1.0's figures unless the
-table says otherwise: setup +29.9 ps at SS and hold +9.7 ps at FF in both modes (the new
+table says otherwise: setup +29.9 ps at SS and hold +9.7 ps at FF, the worst of both modes (the new
 paths have 112 ps or more of setup slack at SS and 26 ps or more of hold slack at FF), static
 drop 2.07% VDD and 2.13% VSS, power 137.0 mW (136.9), 0 cells off the list and SLVT 3.7%,
 hold buffers 3.5%, no signal above M7 and every reserved M7 track free, die 53,909 um2,
@@ -55,8 +63,9 @@ Release 1.0 is commit 8f32592. Its figures come from release run 10
 empty `HOME` ran `make signoff SIGNOFF_FLAGS=--release` in one pass of 19 minutes at 8
 threads, then `make handoff` and `make timing_record`. The sign-off command ended
 `SIGNOFF PASS` under its release bars, with `signoff/pending` empty, and every check of the
-project's own passed on the same layout. Later commits change only documents. SRAM timing and
-power rest on typical-only views, so those figures are estimates.
+project's own passed on the same layout. Later commits leave its RTL and layout scripts as
+they are, and run 12 built the same layout and passed it again. SRAM timing and power rest on
+typical-only views, so those figures are estimates, for both releases.
 
 | target | limit | measured | status |
 |---|---|---|---|
