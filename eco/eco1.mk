@@ -38,10 +38,11 @@ eco1_src: $(ECO1_DESIGN)
 eco1_bench: $(ECO1_SRC)/copy.done
 	cd $(ECO1_SRC) && scripts/run_bench.sh
 
-# Unit testbenches of the patched copy's control units, with the report sender's cases at
-# the exact cycle of an interval report
+# Self-tests of the patched model, and the unit testbenches of the patched copy's control
+# units, with the report sender's cases at the exact cycle of an interval report
 .PHONY: eco1_units
 eco1_units: $(ECO1_SRC)/copy.done
+	cd $(ECO1_SRC) && $(PYTHON) model/test_model.py
 	cd $(ECO1_SRC) && tb/unit/run_control_units.sh && tb/unit/run_search_units.sh
 
 # Synthesis of the patched RTL, with the release's script and settings

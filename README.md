@@ -129,7 +129,7 @@ way the build calls them are described in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-tests and latency, the two bench runs beyond the sign-off command's twelve, `signoff run --only lock,design,bench,coverage,mutants`, ECO 1's lock, design and bench on the patched copy with its control unit testbenches, the flow through global placement with its checks and each floorplan rule shown failing once, equivalence of the placed netlist, and the early sign-off of the placed layout |
+| `make ci` | the test command: model self-tests and latency, the two bench runs beyond the sign-off command's twelve, `signoff run --only lock,design,bench,coverage,mutants`, ECO 1's lock, design and bench on the patched copy with its model self-tests and control unit testbenches, the flow through global placement with its checks and each floorplan rule shown failing once, equivalence of the placed netlist, and the early sign-off of the placed layout |
 | `make place` | synthesis, floorplan, power grid and global placement |
 | `make final` | the layout to a routed, filled GDS |
 | `make signoff` | everything from a clean checkout: release 1.0 to GDS with its repair stage, the sign-off command and the project's own checks, then ECO 1 on that layout, its sign-off configuration, its equivalence check and own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
