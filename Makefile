@@ -8,9 +8,10 @@ include flow/handoff.mk
 include flow/record.mk
 include eco/eco1.mk
 
-# Continuous integration: model, bench, coverage and mutants, ECO 1's lock, design, bench, model and unit
-# testbenches on the patched copy, the flow through global placement with its checks and their mutations, equivalence
-# of the placed netlist, and the early sign-off of the placed layout
+# Continuous integration: model, bench, coverage and mutants; ECO 1's lock, design and bench,
+# with the patched model's self-tests and unit testbenches, on the patched copy; the flow through
+# global placement with its checks and their mutations, equivalence of the placed netlist, and
+# the early sign-off of the placed layout
 .PHONY: ci model_check bench_extra
 
 model_check:
