@@ -11,7 +11,8 @@ reports and symbol format are in the interface specification (``interface.rst``)
 floorplan and clocking in the implementation plan (``plan.rst``).
 
 This document fixes the behaviour bit-exactly. The reference model in ``model/`` follows it
-line by line, and the testbench compares the RTL against the model.
+line by line, and the testbench compares the RTL against the model. The model of release 1.1,
+with the interval status query, is the one that ``eco/bench.patch`` makes of it.
 
 Sizes
 -----
