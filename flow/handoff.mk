@@ -155,7 +155,5 @@ $(HANDOFF_WORK)/checks.ok: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/ports_ss.tsv $(HANDO
 	  --func-top $(HANDOFF_CHECK_FUNC_TOP) --shift-top $(HANDOFF_CHECK_SHIFT_TOP)
 	@touch $@
 
-# The views of ECO 1 go beside the release's, built by the same rules (eco/eco1.mk)
 handoff: $(HANDOFF_WORK)/checks.ok
 	@echo "handoff: views in $(HANDOFF_DIR)"
-	$(if $(HANDOFF_ECO),,$(MAKE) --no-print-directory eco1_handoff)

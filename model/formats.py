@@ -7,6 +7,7 @@ TYPE_USER = 1
 TYPE_FINGER = 2
 TYPE_QUERY = 3
 TYPE_STATUS = 4
+TYPE_INTERVAL = 5
 
 ERR_TYPE = 1
 ERR_USER = 2
@@ -116,6 +117,10 @@ def error_report(reason, kind, user, block):
 
 def status_report(dropped, refused, overruns, late):
     return [(3 << 28) | dropped, (refused << 16) | (overruns << 8) | late]
+
+
+def interval_report(dropped, refused, overruns, late):
+    return [(5 << 28) | dropped, (refused << 16) | (overruns << 8) | late]
 
 
 def sample_reset_report():

@@ -25,6 +25,7 @@ OVERRUN_BLOCKS = 310
 THROTTLE_BEATS = 110
 WATCHDOG_SLACK = 20000
 STALL_CHECK = 1 << 23
+LATE_BURST = 260
 
 
 class Case:
@@ -97,6 +98,13 @@ class Case:
 
     def status(self, cycle):
         self.packets.append((cycle, 1, fmt.header(fmt.TYPE_STATUS)))
+
+    # The model calls a drop or an overrun against an interval query only 20 cycles or more
+    # apart, so it cannot decide an event in S - 2, S - 1 or S of a report formed in S, nor the
+    # events between two reports formed back to back. Those cases, and the saturation of the
+    # 16-bit drop and refused counts, are in the report sender's unit testbench.
+    def interval(self, cycle):
+        self.packets.append((cycle, 1, fmt.header(fmt.TYPE_INTERVAL)))
 
     def nop(self, cycle, junk=0):
         self.packets.append((cycle, 1, fmt.header(fmt.TYPE_NOP) | junk))
@@ -326,6 +334,7 @@ def case_reset_core():
 
     # count a refused packet before the reset
     case.raw(start + 2000, [fmt.header(7, 3, 0, 0)])
+    case.interval(start + 2000)
 
     # core reset in the middle of a pass and of a finger setup
     reset_at, stopped, held = quiet_point(case, model, range(97, 111))
@@ -334,7 +343,17 @@ def case_reset_core():
     release_at = reset_at + 200
     case.events.append((reset_at, sm.EV_CORE_LOW, 0))
     case.events.append((release_at, sm.EV_CORE_HIGH, 0))
-    case.nop(release_at + 1)
+
+    # Hold rpt_tready low across the reset, so that the reports of a refused packet and
+    # an interval query wait in the sender and are lost with it.
+    case.events.append((reset_at - 600, sm.EV_RPT_LOW, 0))
+    case.raw(reset_at - 500, [fmt.header(8, 4, 0, 0)])
+    case.interval(reset_at - 400)
+    case.events.append((release_at + 100, sm.EV_RPT_HIGH, 0))
+
+    # The receiver's discard after the reset takes the rest of the cut finger setup, so an
+    # interval query in the first cycle after the reset is answered, with nothing counted.
+    case.interval(release_at + 1)
 
     # prime again after the release: the held beat keeps its gap, the rest go back to back
     for beat in range(held + 2, 9 * lane.BLOCK_SAMPLES):
@@ -349,6 +368,10 @@ def case_reset_core():
     case.setups(start, 0, 6, users)
     last = model.rounds[-1]
     case.status(round_end(last) + 1000)
+
+    # the interval counters start from the reset too
+    case.raw(round_end(last) + 1000, [fmt.header(9, 5, 0, 0)])
+    case.interval(round_end(last) + 1000)
     case.finish(round_end(last) + 1000 + END_SLACK)
     return case
 
@@ -501,6 +524,12 @@ def case_bad_packets():
     second_finger = fingers[0].setup_word()
     cycle = int(case.word0(model, 1).hi) + 300
     step = 150
+
+    # an interval query with nothing counted yet
+    case.interval(cycle - step)
+
+    # Type 5 is an interval query, so the three beats that the loop below gives it are
+    # refused with tlast late (reason 4), while types 6 and above stay bad types.
     sequence = [
         [fmt.header(fmt.TYPE_FINGER, 128, 1, 0), second_finger],
         [fmt.header(fmt.TYPE_QUERY, 255, 7, 0)],
@@ -523,6 +552,9 @@ def case_bad_packets():
         [fmt.header(fmt.TYPE_FINGER, 33, 2, 0), second_finger, 0],
         [fmt.header(fmt.TYPE_STATUS, 0, 0, 0), 0],
         [fmt.header(fmt.TYPE_STATUS, 200, 5, 200)],
+        [fmt.header(fmt.TYPE_INTERVAL, 200, 5, 200)],
+        [fmt.header(fmt.TYPE_INTERVAL, 0, 0, 0), 0],
+        [fmt.header(6, 0, 0, 0)],
         [fmt.header(fmt.TYPE_FINGER, 47, 4, 150), second_finger],
         [fmt.header(fmt.TYPE_QUERY, 47, 4, 255)],
         [fmt.header(fmt.TYPE_USER, 47, 0, 200), second_user],
@@ -532,6 +564,7 @@ def case_bad_packets():
         [fmt.header(fmt.TYPE_USER, 90, 0, 0), fmt.UserContext(**{**user_ctx.__dict__, "node_set": 15}).word()],
         [fmt.header(fmt.TYPE_NOP)],
         [fmt.header(fmt.TYPE_STATUS)],
+        [fmt.header(fmt.TYPE_INTERVAL)],
     ]
     for beats in sequence:
         case.raw(cycle, beats)
@@ -552,14 +585,28 @@ def case_bad_packets():
     case.query(at(230, 100), 127, 1, 1)
     case.query(at(230, 300), 101, 1, 1)
 
+    # wait behind the query for user 127, which is held until the round writes it back
+    case.interval(at(230, 200))
+
     # After the round for block 0 has ended: its block again, and blocks 75 and 80 ahead of it,
     # which lie behind it across the frame wrap. All three are late and none is applied.
     last = model.rounds[-1]
-    case.user_setup(round_end(last) + 1200, 3, 0, user_ctx)
-    case.finger_setup(round_end(last) + 1400, 12, 5, 75, fingers[5])
-    case.finger_setup(round_end(last) + 1600, 66, 0, 80, fingers[0])
-    case.status(round_end(last) + 2000)
-    case.finish(round_end(last) + 2000 + END_SLACK)
+    tail = round_end(last)
+    case.user_setup(tail + 1200, 3, 0, user_ctx)
+    case.finger_setup(tail + 1400, 12, 5, 75, fingers[5])
+    case.finger_setup(tail + 1600, 66, 0, 80, fingers[0])
+    case.status(tail + 2000)
+
+    # saturate the interval's late count, which then starts again from zero
+    for index in range(LATE_BURST):
+        case.query(tail + 2400, index % case.users, index % 8, 75 + index % 75)
+    case.interval(tail + 2400)
+    for index in range(3):
+        case.query(tail + 8000, 100 + index, index, 149)
+    case.interval(tail + 8000)
+    case.interval(tail + 8000)
+    case.status(tail + 8000)
+    case.finish(tail + 8000 + END_SLACK)
     return case
 
 
@@ -589,9 +636,13 @@ def case_sym_stall():
     case.events.append((last_pass(10) + 240, sm.EV_SYM_LOW, 0))
     case.events.append((last_pass(10) + 840, sm.EV_SYM_HIGH, 0))
 
+    # the drop falls between the first two interval queries
+    case.interval(last_pass(10))
     case.status(last_pass(10) + 3000)
+    case.interval(last_pass(10) + 3000)
     last = model.rounds[-1]
     case.status(round_end(last) + 1000)
+    case.interval(round_end(last) + 1000)
     case.finish(round_end(last) + 1000 + END_SLACK)
     return case
 
@@ -687,6 +738,95 @@ def case_test_mode():
     return case
 
 
+# The smoke run's stimulus and reports are written by hand, and the model must agree with them.
+# Its samples give a frame marker and 23 more beats, so no round runs.
+SMOKE_SAMPLES = [
+    0x200ffc805, 0x001fcd32a, 0x004f9de4f, 0x009f6e974, 0x010f3f499, 0x019f0ffbe, 0x024ed0ae3, 0x031ea1508,
+    0x040e7202d, 0x051e42b52, 0x064e13677, 0x079de419c, 0x090db4cc1, 0x0a9d857e6, 0x0c4d5620b, 0x0e1d26d30,
+    0x000cf7855, 0x021cc837a, 0x044c98e9f, 0x069c699c4, 0x090c3a4e9, 0x0b9c0af0e, 0x0e4bdba33, 0x011bac558,
+]
+
+SMOKE_PACKETS = [
+    (30, 1, 0x0000000000000000, "no-op"),
+    (40, 1, 0x5120680000000000, "interval status query, user 0x12, block 0x34"),
+    (40, 1, 0x6120680000000000, "type 6, user 0x12, block 0x34"),
+    (40, 0, 0x2C860A0000000000, "finger setup for user 200"),
+    (40, 1, 0x0000000000012345, None),
+    (40, 1, 0x1070140000000000, "user setup with tlast on its header"),
+    (40, 1, 0x4000000000000000, "status query"),
+    (1021, 1, 0x5000000000000000, "interval status query in the first cycle after the core reset"),
+    (1100, 1, 0x4000000000000000, "status query"),
+    (1100, 1, 0x5000000000000000, "interval status query"),
+]
+
+SMOKE_EVENTS = [
+    (100, sm.EV_MARK, 1, "mark 1"),
+    (900, sm.EV_MARK, 2, "mark 2"),
+    (1000, sm.EV_CORE_LOW, 0, "core_rst_n low"),
+    (1020, sm.EV_CORE_HIGH, 0, "core_rst_n high"),
+    (1250, sm.EV_RPT_LOW, 0, "rpt_tready low"),
+    (1600, sm.EV_RPT_HIGH, 0, "rpt_tready high"),
+    (2500, sm.EV_END, 0, "end"),
+]
+
+SMOKE_REPORTS = [
+    (0, 0x50000000, "interval: nothing counted yet"),
+    (1, 0x00000000, None),
+    (1, 0x21612340, "error: bad type"),
+    (1, 0x222C8050, "error: user out of range"),
+    (1, 0x231070A0, "error: tlast early"),
+    (0, 0x30000000, "status: no drops"),
+    (1, 0x00030000, "status: three refused"),
+    (0, 0x30000000, "status after the core reset, whose resync discards the interval query"),
+    (1, 0x00000000, "status: counters cleared"),
+    (0, 0x50000000, "interval: counters cleared"),
+    (1, 0x00000000, None),
+]
+
+
+def case_smoke():
+    case = Case("smoke", seed=0)
+    samples = [(word >> 34, (word >> 32) & 3, word & 0xFFFFFFFF) for word in SMOKE_SAMPLES]
+    packets = [(cycle, tlast, data) for cycle, tlast, data, _ in SMOKE_PACKETS]
+    events = [(cycle, kind, arg) for cycle, kind, arg, _ in SMOKE_EVENTS]
+    case.model = sm.SliceModel(sm.Stimulus(lanes=case.lanes, release=RELEASE, samples=samples, packets=packets,
+                                           events=events))
+    blocks, reports = case.model.run()
+    case.sym, case.rpt = sm.expected_beats(blocks, reports)
+    hand = [(flags, data) for flags, data, _ in SMOKE_REPORTS]
+    if case.sym or case.rpt != hand:
+        model_beats = " ".join(f"{flags:x}{data:08x}" for flags, data in case.rpt)
+        raise ValueError(f"the model disagrees with the hand-written smoke reports: {model_beats}")
+    case.end_cycle = SMOKE_EVENTS[-1][0]
+
+    # write the files with a comment on each entry
+    def lines(rows, form):
+        return [form(row) + (f" // {row[-1]}" if row[-1] else "") for row in rows]
+
+    config = [len(samples), len(packets), len(events), 0, len(hand), 5000, 8, 0, 0, 0, case.lanes, RELEASE]
+    config += [0] * 4
+    folder = os.path.join(CASES_DIR, case.name)
+    os.makedirs(folder, exist_ok=True)
+    files = {
+        "config.hex": ("no-op, refused packets, status and interval queries around a core reset",
+                       [f"{value:08x}" for value in config]),
+        "samples.hex": ("a frame marker and 23 more samples", [f"{word:09x}" for word in SMOKE_SAMPLES]),
+        "packets.hex": ("packet beats {cycle, 31'b0, tlast, tdata}",
+                        lines(SMOKE_PACKETS, lambda row: f"{(row[0] << 96) | (row[1] << 64) | row[2]:032x}")),
+        "events.hex": ("events {cycle, kind, arg}",
+                       lines(SMOKE_EVENTS, lambda row: f"{(row[0] << 32) | (row[1] << 24) | row[2]:016x}")),
+        "expect_sym.hex": ("no symbols, since no round runs", []),
+        "expect_rpt.hex": ("report beats {flags, tdata}",
+                           lines(SMOKE_REPORTS, lambda row: f"{row[0]:x}{row[1]:08x}")),
+    }
+    for name, (title, entries) in files.items():
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write(f"// hand-written bring-up case: {title}\n")
+            for entry in entries:
+                handle.write(entry + "\n")
+    return case
+
+
 def case_overrun():
     case = Case("overrun", seed=1010)
 
@@ -717,10 +857,15 @@ def case_overrun():
             edge += 1
     model = case.timebase()
 
-    # read the count below 64, between 64 and 127, and saturated
+    # Read the count below 64, between 64 and 127, and saturated. The interval queries
+    # behind the first and the last status query see 40 and then 260 overruns, which
+    # saturate the interval count as well.
     requests = model.overruns
     for count in (40, 100, 300):
-        case.status(quiet_cycle(requests[count - 1], requests[count]))
+        quiet = quiet_cycle(requests[count - 1], requests[count])
+        case.status(quiet)
+        if count != 100:
+            case.interval(quiet)
     case.finish(int(requests[300].hi) + 2000)
     return case
 
@@ -795,9 +940,13 @@ def case_stall_mid_packet():
     case.events.append((last_pass(60) + at_header, sm.EV_SYM_LOW, STALL_CHECK))
     case.events.append((last_pass(60) + release, sm.EV_SYM_HIGH, 0))
 
+    # one drop on each side of the first interval query
+    case.interval(last_pass(20) + 3000)
     case.status(last_pass(60) + 3000)
+    case.interval(last_pass(60) + 3000)
     last = model.rounds[-1]
     case.status(round_end(last) + 1000)
+    case.interval(round_end(last) + 1000)
     case.finish(round_end(last) + 1000 + END_SLACK)
     return case
 
@@ -860,10 +1009,12 @@ def case_report_order():
     case.query(at(200, -500), 12, 0, 1)
     case.query(at(200, 0), 12, 7, 0)
     case.raw(at(200, 0), [fmt.header(10, 2, 2, 2)])
+    case.interval(at(200, 0))
     case.events.append((at(200, 400), sm.EV_RPT_HIGH, 0))
 
     last = model.rounds[-1]
     case.status(round_end(last) + 1000)
+    case.interval(round_end(last) + 1000)
     case.finish(round_end(last) + 1000 + END_SLACK)
     return case
 
@@ -881,25 +1032,20 @@ RUNS = {
     "stream_rounds": case_stream_rounds,
     "stall_mid_packet": case_stall_mid_packet,
     "stall_drain": case_stall_drain,
-}
-
-# Runs that show an open fault of the RTL, written only when named
-OPEN_RUNS = {
     "report_order": case_report_order,
+    "smoke": case_smoke,
 }
-
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of the slice")
-    parser.add_argument("runs", nargs="*", default=list(RUNS),
-                        help=f"runs to write (default: all but {', '.join(OPEN_RUNS)})")
+    parser.add_argument("runs", nargs="*", default=list(RUNS), help="runs to write (default: all)")
     args = parser.parse_args()
 
     total = 0
     for name in args.runs:
         began = time.time()
         print(f"generating {name}", flush=True)
-        case = {**RUNS, **OPEN_RUNS}[name]()
+        case = RUNS[name]()
         total += case.end_cycle
         print(f"  {case.summary()} ({time.time() - began:.1f} s)", flush=True)
         for line in case.notes + case.model.log:

@@ -431,7 +431,7 @@ class SliceModel:
         count = len(beats)
         length = {fmt.TYPE_USER: 2, fmt.TYPE_FINGER: 2}.get(kind, 1)
         addressed = kind in (fmt.TYPE_USER, fmt.TYPE_FINGER, fmt.TYPE_QUERY)
-        if kind > fmt.TYPE_STATUS:
+        if kind > fmt.TYPE_INTERVAL:
             return ("error", fmt.ERR_TYPE)
         if addressed and user >= self.users:
             return ("error", fmt.ERR_USER)
@@ -451,6 +451,8 @@ class SliceModel:
             return ("nop",)
         if kind == fmt.TYPE_STATUS:
             return ("status",)
+        if kind == fmt.TYPE_INTERVAL:
+            return ("interval",)
         return ("command",)
 
     def packet_plan(self):
@@ -497,8 +499,8 @@ class SliceModel:
             verdict = self.classify(beats)
             if verdict[0] == "nop":
                 continue
-            if verdict[0] == "status":
-                actions.append(("status", done + (0, 2), beats))
+            if verdict[0] in ("status", "interval"):
+                actions.append((verdict[0], done + (0, 2), beats))
                 free = done + (0, 2)
                 continue
             if verdict[0] == "error":
@@ -645,8 +647,8 @@ class SliceModel:
                 reports.append(Report(when + REPORT_DELAY, 0, fmt.error_report(reason, kind, user, block),
                                       f"error {reason}", packet=order[id(action)]))
                 self.counter_events.append((when, "refused", order[id(action)]))
-            elif action[0] == "status":
-                reports.append(Report(action[1] + REPORT_DELAY, 3, None, "status", packet=order[id(action)]))
+            elif action[0] in ("status", "interval"):
+                reports.append(Report(action[1] + REPORT_DELAY, 3, None, action[0], packet=order[id(action)]))
 
         for _, _, kind, item in events:
             if kind == "reset":
@@ -954,31 +956,66 @@ class SliceModel:
     # Reports
 
     def finish_reports(self, reports):
+        reports.sort(key=lambda r: r.packet)
+        since = None
         for report in reports:
             if report.beats is None:
-                report.beats = self.status_beats(report)
-        reports.sort(key=lambda r: r.packet)
+                report.beats = self.status_beats(report, since)
+            if report.what == "interval":
+                since = report
         for start, _ in self.core_resets():
             for report in reports:
                 if report.time.lo - 10 <= start <= report.time.hi + 10:
                     raise MarginError(f"report {report.what} near a core reset")
-        return reports
+        lost = [id(report) for report in self.reports_lost_at_reset(reports)]
+        return [report for report in reports if id(report) not in lost]
 
-    def status_beats(self, report):
+    def status_beats(self, report, since=None):
+        """Counts of a status report, or of an interval report since the interval report before it.
+
+        Refusals and late packets are counted in the order in which the sender takes their reports,
+        which is packet order. Drops and overruns are counted by time, and one that lies within 20
+        cycles of either end of the interval is too close to call.
+        """
         time = report.time
-        counts = {"refused": 0, "late": 0, "dropped": 0}
         reset = self.last_core_reset_before(time.hi)
-        for when, name, packet in self.counter_events:
+        if report.what != "interval" or (since is not None and reset is not None and since.time.hi < reset[0]):
+            since = None
+        counts = {"refused": 0, "late": 0, "dropped": 0, "overrun": 0}
+        events = self.counter_events + [(start, "overrun", None) for start in self.overruns]
+        for when, name, packet in events:
             if reset is not None and when.hi < reset[0]:
                 continue
             if packet is not None:
-                counts[name] += packet < report.packet
-            elif before(when, time, f"{name} count against a status query", 20):
-                counts[name] += 1
-        overruns = sum(1 for start in self.overruns
-                       if before(start, time, "overrun against a status query", 20))
-        return fmt.status_report(min(counts["dropped"], 0xFFFF), min(counts["refused"], 0xFFFF),
-                                 min(overruns, 0xFF), min(counts["late"], 0xFF))
+                counts[name] += (since is None or packet > since.packet) and packet < report.packet
+            elif before(when, time, f"{name} count against a {report.what} query", 20):
+                counts[name] += since is None or before(since.time, when, f"{name} count after an interval query", 20)
+        make = fmt.interval_report if report.what == "interval" else fmt.status_report
+        return make(min(counts["dropped"], 0xFFFF), min(counts["refused"], 0xFFFF), min(counts["overrun"], 0xFF),
+                    min(counts["late"], 0xFF))
+
+    def reports_lost_at_reset(self, reports):
+        """Reports that wait in the sender behind a low rpt_tready until a core reset clears them."""
+        stalls = []
+        low = None
+        for cycle, kind, _ in sorted(self.stim.events):
+            if kind == EV_RPT_LOW:
+                low = cycle
+            elif kind == EV_RPT_HIGH and low is not None:
+                stalls.append((low, cycle))
+                low = None
+        if low is not None:
+            stalls.append((low, float("inf")))
+        lost = []
+        for start, _ in self.core_resets():
+            for low, high in stalls:
+                if not low < start <= high:
+                    continue
+                for report in reports:
+                    if report.time.hi < start and \
+                            before(Span.at(low), report.time, f"report {report.what} against a stall of rpt_", 20):
+                        lost.append(report)
+        return lost
 
 
 def expected_beats(blocks, reports):

@@ -185,6 +185,7 @@ def test_context_words():
 def test_reports_and_headers():
     assert fmt.error_report(2, 2, 128, 0) == [0x22280000]
     assert fmt.status_report(1, 0x22, 0, 5) == [0x30000001, 0x00220005]
+    assert fmt.interval_report(2, 0x22, 1, 5) == [0x50000002, 0x00220105]
     assert fmt.finger_report(5, 6, 2, 0x1234_5678_9ABC_DEF0) == [0x105C_0400, 0x9ABC_DEF0, 0x1234_5678]
     head = fmt.symbol_header(13, 0x88, 0, 9, 193, 1, 1)
     assert head == 0x0D88_009C_1800_0001
@@ -208,10 +209,36 @@ def test_refusal_reasons_in_beat_order():
         ([fmt.header(fmt.TYPE_NOP), 0], ("error", fmt.ERR_LONG)),
         ([fmt.header(fmt.TYPE_NOP, 255, 7, 255)], ("nop",)),
         ([fmt.header(fmt.TYPE_STATUS, 255, 7, 255)], ("status",)),
+        ([fmt.header(fmt.TYPE_INTERVAL, 255, 7, 255)], ("interval",)),
+        ([fmt.header(fmt.TYPE_INTERVAL), 0], ("error", fmt.ERR_LONG)),
+        ([fmt.header(6, 0, 0, 0)], ("error", fmt.ERR_TYPE)),
         ([fmt.header(fmt.TYPE_USER, 127, 0, 149), user_word], ("command",)),
     ]
     for beats, verdict in cases:
         assert model.classify(beats) == verdict, (hex(beats[0]), verdict)
+
+
+def test_interval_counts_restart_at_each_report():
+    packets = [(30, 1, fmt.header(fmt.TYPE_NOP)), (400, 1, fmt.header(7)), (500, 1, fmt.header(fmt.TYPE_INTERVAL)),
+               (600, 1, fmt.header(6)), (600, 1, fmt.header(9)), (700, 1, fmt.header(fmt.TYPE_STATUS)),
+               (800, 1, fmt.header(fmt.TYPE_INTERVAL)), (800, 1, fmt.header(fmt.TYPE_INTERVAL))]
+    model = sm.SliceModel(sm.Stimulus(lanes=4, release=20, samples=[], packets=packets, events=[]))
+    _, reports = model.run()
+    counts = [report.beats for report in reports if report.what in ("status", "interval")]
+    assert counts == [fmt.interval_report(0, 1, 0, 0), fmt.status_report(0, 3, 0, 0),
+                      fmt.interval_report(0, 2, 0, 0), fmt.interval_report(0, 0, 0, 0)]
+
+
+def test_reports_waiting_at_a_core_reset_are_lost():
+    packets = [(30, 1, fmt.header(fmt.TYPE_NOP)), (400, 1, fmt.header(7)), (1200, 1, fmt.header(8)),
+               (1300, 1, fmt.header(fmt.TYPE_INTERVAL)), (2001, 1, fmt.header(fmt.TYPE_INTERVAL)),
+               (2500, 1, fmt.header(fmt.TYPE_INTERVAL))]
+    events = [(1100, sm.EV_RPT_LOW, 0), (1500, sm.EV_CORE_LOW, 0), (2000, sm.EV_CORE_HIGH, 0),
+              (2100, sm.EV_RPT_HIGH, 0)]
+    model = sm.SliceModel(sm.Stimulus(lanes=4, release=20, samples=[], packets=packets, events=events))
+    _, reports = model.run()
+    assert [report.beats for report in reports] == [fmt.error_report(fmt.ERR_TYPE, 7, 0, 0),
+                                                   fmt.interval_report(0, 0, 0, 0)]
 
 
 # Time base and margins

@@ -31,7 +31,8 @@ module rake_combiner
   output logic                         sym_tlast,
   input  logic                         sym_tready,
 
-  output logic [15:0]                  drop_count
+  output logic [15:0]                  drop_count,
+  output logic                         drop_pulse
 );
 
   localparam int LEVELS = $clog2(LANES);
@@ -229,6 +230,16 @@ module rake_combiner
         drop_count <= drop_count + 16'd1;
       end
       drop_flag <= (drop_flag & ~commit) | drop_event;
+    end
+  end
+
+  // The interval counter sits in the report sender, so the drop is registered
+  // on its way there and counts one cycle later.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_pulse <= 1'b0;
+    end else begin
+      drop_pulse <= drop_event;
     end
   end
 

@@ -30,7 +30,8 @@ module rake_packet_rx
   output logic [3:0]  err_type,
   output logic [7:0]  err_user,
   output logic [7:0]  err_block,
-  output logic        status_req
+  output logic        status_req,
+  output logic        status_interval
 );
 
   localparam int USERS = 32 * LANES;
@@ -95,7 +96,7 @@ module rake_packet_rx
   assign beat_finger = head_data[51:49];
   assign beat_block = head_data[48:41];
 
-  assign type_bad = (beat_type > PKT_STATUS);
+  assign type_bad = (beat_type > PKT_INTERVAL);
   assign type_addressed = (beat_type == PKT_USER) | (beat_type == PKT_FINGER) | (beat_type == PKT_QUERY);
   assign type_two_beats = (beat_type == PKT_USER) | (beat_type == PKT_FINGER);
   assign user_bad = (int'(beat_user) >= USERS);
@@ -144,6 +145,7 @@ module rake_packet_rx
   // the same slot boundary follow each other closely.
   logic event_valid;
   logic event_status;
+  logic event_interval;
   logic head_event;
   logic cmd_slot_free;
   logic event_slot_free;
@@ -157,16 +159,18 @@ module rake_packet_rx
   logic       head_valid;
   logic       raise_error;
   logic       raise_status;
+  logic       type_status;
   logic       raise_cmd;
   logic       store_header;
   logic [3:0] reason;
 
   assign head_valid = (beat_count != 2'd0);
+  assign type_status = (beat_type == PKT_STATUS) | (beat_type == PKT_INTERVAL);
 
   // beats that raise a report
   always_comb begin
     case (state)
-      RX_HEADER: head_event = (header_reason != 4'd0) | (beat_type == PKT_STATUS);
+      RX_HEADER: head_event = (header_reason != 4'd0) | type_status;
       RX_DATA: head_event = (data_reason != 4'd0);
       default: head_event = 1'b0;
     endcase
@@ -186,7 +190,7 @@ module rake_packet_rx
         RX_HEADER: begin
           if (header_reason != 4'd0) begin
             raise_error = 1'b1;
-          end else if (beat_type == PKT_STATUS) begin
+          end else if (type_status) begin
             raise_status = 1'b1;
           end else if (beat_type == PKT_QUERY) begin
             raise_cmd = 1'b1;
@@ -281,10 +285,18 @@ module rake_packet_rx
     end
   end
 
+  // kind of the last status event
+  always_ff @(posedge clk) begin
+    if (raise_status) begin
+      event_interval <= (beat_type == PKT_INTERVAL);
+    end
+  end
+
   // The status request is held like an error and taken on err_ready, so the
   // report sender can order it behind a late or answer event of the same cycle.
   assign err_valid = event_valid & ~event_status;
   assign status_req = event_valid & event_status;
+  assign status_interval = event_interval;
 
   // registered ready
   // The port is closed while the context unit holds a packet (cmd_ready low)

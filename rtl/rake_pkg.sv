@@ -28,6 +28,7 @@ package rake_pkg;
   localparam logic [3:0] PKT_FINGER = 4'd2;
   localparam logic [3:0] PKT_QUERY = 4'd3;
   localparam logic [3:0] PKT_STATUS = 4'd4;
+  localparam logic [3:0] PKT_INTERVAL = 4'd5;
 
   // error report reasons
   localparam logic [3:0] ERR_TYPE = 4'd1;

@@ -13,6 +13,7 @@ module rake_report_tx
   input  logic [7:0]  err_user,
   input  logic [7:0]  err_block,
   input  logic        status_req,
+  input  logic        status_interval,
 
   // context unit
   input  logic        late_valid,
@@ -32,6 +33,8 @@ module rake_report_tx
   // counters kept elsewhere
   input  logic [7:0]  overrun_count,
   input  logic [15:0] drop_count,
+  input  logic        overrun_pulse,
+  input  logic        drop_pulse,
 
   // searcher reports
   output logic [31:0] rpt_tdata,
@@ -92,6 +95,48 @@ module rake_report_tx
     end
   end
 
+  // interval counters
+  // Each restarts in the cycle in which an interval report takes its value. An
+  // overrun or drop pulse of that cycle counts in the next interval; an error or
+  // late report is never taken in that cycle.
+  logic        take_interval;
+  logic [15:0] interval_dropped;
+  logic [15:0] interval_refused;
+  logic [7:0]  interval_overruns;
+  logic [7:0]  interval_late;
+
+  assign take_interval = take_status & status_interval;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      interval_dropped <= '0;
+      interval_refused <= '0;
+      interval_overruns <= '0;
+      interval_late <= '0;
+    end else begin
+      if (take_interval) begin
+        interval_dropped <= 16'(drop_pulse);
+      end else if (drop_pulse && interval_dropped != 16'hffff) begin
+        interval_dropped <= interval_dropped + 16'd1;
+      end
+      if (take_interval) begin
+        interval_overruns <= 8'(overrun_pulse);
+      end else if (overrun_pulse && interval_overruns != 8'hff) begin
+        interval_overruns <= interval_overruns + 8'd1;
+      end
+      if (take_interval) begin
+        interval_refused <= '0;
+      end else if ((take_error || take_late) && interval_refused != 16'hffff) begin
+        interval_refused <= interval_refused + 16'd1;
+      end
+      if (take_interval) begin
+        interval_late <= '0;
+      end else if (take_late && interval_late != 8'hff) begin
+        interval_late <= interval_late + 8'd1;
+      end
+    end
+  end
+
   // format the report
   logic [1:0]  new_beats;
   logic [31:0] new_first;
@@ -110,6 +155,10 @@ module rake_report_tx
       new_beats = 2'd2;
       new_first = {4'h1, ans_user, ans_finger, ans_block, 9'h0};
       new_rest = ans_word;
+    end else if (status_req && status_interval) begin
+      new_beats = 2'd1;
+      new_first = {4'h5, 12'h0, interval_dropped};
+      new_rest = {32'h0, interval_refused, interval_overruns, interval_late};
     end else if (status_req) begin
       new_beats = 2'd1;
       new_first = {4'h3, 12'h0, drop_count};
@@ -178,6 +227,8 @@ module rake_report_tx
     if (!rst) begin
       assert (!(err_valid && status_req))
         else $error("error and status request together");
+      assert (!(take_interval && (take_error || take_late)))
+        else $error("interval report taken with an error or late report");
     end
   end
 

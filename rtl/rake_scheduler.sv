@@ -48,7 +48,8 @@ module rake_scheduler
   output logic [LANES-1:0]       pass_first,
   output logic [LANES-1:0]       pass_last,
 
-  output logic [7:0]             overrun_count
+  output logic [7:0]             overrun_count,
+  output logic                   overrun_pulse
 );
 
   localparam int PASSES_PER_USER = FINGERS / LANES;
@@ -82,6 +83,16 @@ module rake_scheduler
       overrun_count <= '0;
     end else if (round_request & ctx_ready & (passes_active | round_running) & (overrun_count != 8'hff)) begin
       overrun_count <= overrun_count + 8'd1;
+    end
+  end
+
+  // The interval counter sits in the report sender, so the overrun is
+  // registered on its way there and counts one cycle later.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      overrun_pulse <= 1'b0;
+    end else begin
+      overrun_pulse <= round_request & ctx_ready & (passes_active | round_running);
     end
   end
 

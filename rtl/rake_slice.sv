@@ -146,6 +146,7 @@ module rake_slice #(
   logic [62:0]            cur_user_word;
   logic                   cur_last;
   logic [7:0]             overrun_count;
+  logic                   overrun_pulse;
 
   rake_scheduler #(.LANES(LANES)) u_sched (
     .clk               (core_clk),
@@ -186,7 +187,8 @@ module rake_slice #(
     .pass_cell_block   (pass_cell_block),
     .pass_first        (pass_first),
     .pass_last         (pass_last),
-    .overrun_count     (overrun_count)
+    .overrun_count     (overrun_count),
+    .overrun_pulse     (overrun_pulse)
   );
 
   // long-code generator
@@ -425,6 +427,7 @@ module rake_slice #(
   // combiner and symbol stream
   logic        comb_sym_tvalid;
   logic [15:0] drop_count;
+  logic        drop_pulse;
 
   rake_combiner #(.LANES(LANES)) u_comb (
     .clk            (core_clk),
@@ -449,7 +452,8 @@ module rake_slice #(
     .sym_tvalid     (comb_sym_tvalid),
     .sym_tlast      (sym_tlast),
     .sym_tready     (sym_tready),
-    .drop_count     (drop_count)
+    .drop_count     (drop_count),
+    .drop_pulse     (drop_pulse)
   );
 
   assign sym_tvalid = comb_sym_tvalid & core_rst_sync_n;
@@ -463,6 +467,7 @@ module rake_slice #(
   logic [7:0] err_user;
   logic [7:0] err_block;
   logic       status_req;
+  logic       status_interval;
 
   rake_packet_rx #(.LANES(LANES)) u_pkt_rx (
     .clk        (core_clk),
@@ -485,7 +490,8 @@ module rake_slice #(
     .err_type   (err_type),
     .err_user   (err_user),
     .err_block  (err_block),
-    .status_req (status_req)
+    .status_req (status_req),
+    .status_interval (status_interval)
   );
 
   assign pkt_tready = rx_ready & core_rst_sync_n;
@@ -516,8 +522,11 @@ module rake_slice #(
     .note_valid    (smp_note_valid),
     .note_ready    (smp_note_ready),
     .status_req    (status_req),
+    .status_interval (status_interval),
     .overrun_count (overrun_count),
     .drop_count    (drop_count),
+    .overrun_pulse (overrun_pulse),
+    .drop_pulse    (drop_pulse),
     .rpt_tdata     (rpt_tdata),
     .rpt_tvalid    (tx_rpt_tvalid),
     .rpt_tlast     (rpt_tlast),

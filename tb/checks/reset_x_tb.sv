@@ -109,7 +109,7 @@ module reset_x_tb;
   endtask
 
   // User 0 with one finger and node set 1 waits for the round of cell block 0, then a
-  // status query and a refused packet follow.
+  // status query, an interval status query and a refused packet follow.
   initial begin
     wait (cycle == 300);
     @(posedge core_clk);
@@ -119,6 +119,7 @@ module reset_x_tb;
     send({4'h2, 8'd0, 3'd0, 8'd0, 41'd0}, 1'b0);
     send({32'd0, 1'b1, 3'd0, 8'sd0, 8'sd64, 1'b0, 11'd0}, 1'b1);
     send({4'h4, 60'd0}, 1'b1);
+    send({4'h5, 60'd0}, 1'b1);
     send({4'h7, 8'h12, 3'd0, 8'h34, 41'd0}, 1'b1);
     if (fault == "x_input") begin
       $display("reset_x: pkt_tvalid driven unknown from cycle %0d", cycle);
@@ -183,11 +184,11 @@ module reset_x_tb;
     $display("reset_x: %0d core cycles checked, %0d sample beats taken, %0d reports, %0d symbol packets", checked,
              beats, reports, symbols);
     $display("reset_x: %0d of %0d symbol beats carry unknown data", unknown_beats, symbol_beats);
-    if (unknown == 0 && reports == 2 && symbols == 1) begin
+    if (unknown == 0 && reports == 3 && symbols == 1) begin
       $display("reset_x: every control output known from cycle %0d on", CHECK_FROM);
       $display("PASS");
     end else if (unknown == 0) begin
-      $display("reset_x: expected 2 reports and 1 symbol packet");
+      $display("reset_x: expected 3 reports and 1 symbol packet");
       $display("FAIL");
     end else begin
       $display("reset_x: %0d unknown values on the control outputs", unknown);

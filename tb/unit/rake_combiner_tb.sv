@@ -40,6 +40,7 @@ module rake_combiner_tb;
   logic        sym_tlast;
   logic        sym_tready;
   logic [15:0] drop_count;
+  logic        drop_pulse;
 
   rake_combiner #(.LANES(LANES)) dut (.*);
 
@@ -111,12 +112,32 @@ module rake_combiner_tb;
       $display("combiner: FAIL, drop count %0d, expected %0d", drop_count, config_word[2]);
       errors++;
     end
+    if (drop_pulses != int'(config_word[2])) begin
+      $display("combiner: FAIL, %0d drop pulses, expected %0d", drop_pulses, config_word[2]);
+      errors++;
+    end
     if (errors == 0) begin
       $display("combiner: PASS, %0d beats, %0d drops", received, drop_count);
     end else begin
       $error("combiner: %0d errors", errors);
     end
     $finish;
+  end
+
+  // The drop pulse is registered once: it is high in the cycle after the count steps
+  logic [15:0] count_before = '0;
+  int          drop_pulses = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (count_before != 16'hffff && drop_pulse != (drop_count != count_before)) begin
+        $display("combiner: FAIL, drop pulse %0d with the count going from %0d to %0d", drop_pulse, count_before,
+                 drop_count);
+        errors++;
+      end
+      drop_pulses += int'(drop_pulse);
+    end
+    count_before <= drop_count;
   end
 
   // compare every beat

@@ -33,10 +33,11 @@ module rake_packet_rx_tb;
   logic [7:0]  err_user;
   logic [7:0]  err_block;
   logic        status_req;
+  logic        status_interval;
 
   rake_packet_rx #(.LANES(LANES)) dut (.*);
 
-  // expected events: kind 1 command, 2 error, 3 status
+  // expected events: kind 1 command, 2 error, 3 status, 4 interval status
   typedef struct {
     int          kind;
     logic [3:0]  code;
@@ -108,11 +109,19 @@ module rake_packet_rx_tb;
     packet(h, 0, 1'b1, 64'h0, 1'b0, make(1, PKT_QUERY, h, 64'h0));
     h = header(PKT_STATUS, 8'd255, 3'd0, 8'd255);
     packet(h, 0, 1'b1, 64'h0, 1'b0, make(3, 4'd0, h, 64'h0));
+    h = header(PKT_INTERVAL, 8'd255, 3'd7, 8'd255);
+    packet(h, 0, 1'b1, 64'h0, 1'b0, make(4, 4'd0, h, 64'h0));
+    h = header(PKT_INTERVAL, 8'd1, 3'd0, 8'd2);
+    packet(h, 0, 1'b1, 64'h0, 1'b0, make(4, 4'd0, h, 64'h0));
+    h = header(PKT_STATUS, 8'd1, 3'd0, 8'd2);
+    packet(h, 0, 1'b1, 64'h0, 1'b0, make(3, 4'd0, h, 64'h0));
     packet(header(PKT_NOP, 8'd255, 3'd7, 8'd255), 0, 1'b1, 64'h0, 1'b0, none);
 
     // bad type, one beat and three beats
-    h = header(4'd5, 8'd1, 3'd0, 8'd2);
+    h = header(4'd6, 8'd1, 3'd0, 8'd2);
     packet(h, 0, 1'b1, 64'h0, 1'b0, make(2, ERR_TYPE, h, 64'h0));
+    h = header(4'd6, 8'd1, 3'd0, 8'd2);
+    packet(h, 2, 1'b0, 64'h0, 1'b0, make(2, ERR_TYPE, h, 64'h0));
     h = header(4'd15, 8'd200, 3'd0, 8'd250);
     packet(h, 2, 1'b0, 64'h0, 1'b0, make(2, ERR_TYPE, h, 64'h0));
 
@@ -136,6 +145,10 @@ module rake_packet_rx_tb;
     h = header(PKT_NOP, 8'd4, 3'd2, 8'd4);
     packet(h, 1, 1'b0, 64'h0, 1'b1, make(2, ERR_LONG, h, 64'h0));
     h = header(PKT_STATUS, 8'd4, 3'd2, 8'd4);
+    packet(h, 2, 1'b0, 64'h0, 1'b0, make(2, ERR_LONG, h, 64'h0));
+    h = header(PKT_INTERVAL, 8'd4, 3'd2, 8'd4);
+    packet(h, 1, 1'b0, 64'h0, 1'b1, make(2, ERR_LONG, h, 64'h0));
+    h = header(PKT_INTERVAL, 8'd250, 3'd2, 8'd200);
     packet(h, 2, 1'b0, 64'h0, 1'b0, make(2, ERR_LONG, h, 64'h0));
 
     // fields out of range
@@ -161,8 +174,8 @@ module rake_packet_rx_tb;
     for (int n = 0; n < 40; n++) begin
       h = header(PKT_FINGER, 8'(n % USERS), 3'(n), 8'(n));
       packet(h, 1, 1'b0, 64'(n * 977), 1'b1, make(1, PKT_FINGER, h, 64'(n * 977)));
-      h = header(PKT_STATUS, 8'(n), 3'(n), 8'(n));
-      packet(h, 0, 1'b1, 64'h0, 1'b0, make(3, 4'd0, h, 64'h0));
+      h = header((n % 2 == 1) ? PKT_INTERVAL : PKT_STATUS, 8'(n), 3'(n), 8'(n));
+      packet(h, 0, 1'b1, 64'h0, 1'b0, make((n % 2 == 1) ? 4 : 3, 4'd0, h, 64'h0));
       h = header(4'(6 + n % 10), 8'(n), 3'(n), 8'(n));
       packet(h, n % 3, (n % 3) == 0, 64'h0, (n % 3) == 1, make(2, ERR_TYPE, h, 64'h0));
     end
@@ -243,7 +256,7 @@ module rake_packet_rx_tb;
         check(got);
       end
       if (status_req && err_ready) begin
-        got.kind = 3;
+        got.kind = status_interval ? 4 : 3;
         check(got);
       end
       if (!ctx_accept && pkt_tready) begin

@@ -46,6 +46,7 @@ module rake_scheduler_tb
   logic [LANES-1:0]       pass_first;
   logic [LANES-1:0]       pass_last;
   logic [7:0]             overrun_count;
+  logic                   overrun_pulse;
 
   rake_scheduler #(.LANES(LANES)) dut (.*);
 
@@ -167,6 +168,22 @@ module rake_scheduler_tb
     end
   end
 
+  // The overrun pulse is registered once: it is high in the cycle after the count steps
+  logic [7:0] count_before = '0;
+  int         pulses = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (count_before != 8'hff && overrun_pulse != (overrun_count != count_before)) begin
+        $error("overrun pulse %0d with the count going from %0d to %0d", overrun_pulse, count_before,
+               overrun_count);
+        errors++;
+      end
+      pulses += int'(overrun_pulse);
+    end
+    count_before <= overrun_count;
+  end
+
   // check the retire pulse
   always @(posedge clk) begin
     if (!rst && pass_retire && cycle - last_start != PASS_CYCLES - 1) begin
@@ -255,6 +272,10 @@ module rake_scheduler_tb
     $display("round 3: %0d passes, %0d fetches in all", starts, fetched);
     if (starts != 256 || overrun_count != 8'd2) begin
       $error("round 3 ran %0d passes with %0d overruns", starts, overrun_count);
+      errors++;
+    end
+    if (pulses != 2) begin
+      $error("%0d overrun pulses for 2 overruns", pulses);
       errors++;
     end
     if (errors == 0) begin
