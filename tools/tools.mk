@@ -14,10 +14,6 @@ EQUIV_JOB_GEN := tools/eqcheck_job.py
 # Synthesis run, with settings passed in the environment
 SYNTH_RUN = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 
-# Synthesis of an ECO's gate patch
-ECO_SYNTH_SCRIPT := tools/eco_synth.tcl
-ECO_SYNTH_RUN     = $(SYNTH_EXE) $(ECO_SYNTH_SCRIPT)
-
 # Reference netlist for the equivalence check
 SYNTH_REF_RUN = $(SYNTH_EXE) ref --top rake_slice
 
@@ -62,32 +58,3 @@ $(EQUIV_DIR)/pass: $(FLOW_BUILD)/stamps/eqcheck
 	@touch $@
 
 equiv: $(EQUIV_DIR)/pass
-
-# Equivalence of ECO 1's routed netlist and the patched RTL
-# The same job as for the placed netlist, with the patched copy's sources and the ECO's
-# final database. The hints are those of the patched RTL's synthesis, whose register names
-# the ECO's netlist carries.
-ECO1_EQUIV_DIR = $(FLOW_BUILD)/../eco1/eqcheck
-ECO1_EQUIV_NET = $(FLOW_BUILD)/../eco1/final/rake_slice.v
-ECO1_SOURCES   = $(shell cat $(FLOW_BUILD)/../eco1/files.f 2>/dev/null)
-
-$(ECO1_EQUIV_DIR)/pass: $(FLOW_BUILD)/../eco1/final/rake_slice.gds $(FLOW_BUILD)/../eco1/files.f
-	@echo "eco1: equivalence of the ECO's netlist and the patched RTL"
-	rm -rf $(ECO1_EQUIV_DIR)
-	mkdir -p $(ECO1_EQUIV_DIR)/inputs
-	LAYOUT_DB=$(FLOW_BUILD)/orfs/results/asap7/rake_slice/eco1/6_final.odb LAYOUT_NETLIST=$(ECO1_EQUIV_NET) \
-	  $(PNR_RUN) flow/write_netlist.tcl > $(ECO1_EQUIV_DIR)/netlist.log 2>&1 || { tail -20 $(ECO1_EQUIV_DIR)/netlist.log; exit 1; }
-	$(SYNTH_REF_RUN) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
-	  --findings $(ECO1_EQUIV_DIR)/inputs/findings.txt -o $(ECO1_EQUIV_DIR)/inputs/reference.v $(ECO1_SOURCES) \
-	  > $(ECO1_EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(ECO1_EQUIV_DIR)/reference.log; exit 1; }
-	cp -r $(FLOW_BUILD)/../eco1/flow/synth/stages $(ECO1_EQUIV_DIR)/inputs/stages
-	$(PYTHON) $(EQUIV_JOB_GEN) --job $(ECO1_EQUIV_DIR)/job.yaml --reference inputs/reference.v \
-	  --netlist inputs/rake_slice.v --source-netlist $(ECO1_EQUIV_NET) --remove-output scan_out \
-	  --hints inputs/stages $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-	  --clock core_clk --clock smp_clk --constant scan_en=0 --threads $(NUM_CORES)
-	cd $$(realpath $(ECO1_EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
-	  status=$$?; tail -3 run.log; exit $$status
-	@touch $@
-
-.PHONY: eco1_equiv
-eco1_equiv: $(ECO1_EQUIV_DIR)/pass
