@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/record.mk
+include flow/power.mk
 
 # Continuous integration: model, unit testbenches, bench, coverage and mutants; the flow through
 # global placement with its checks and their mutations, equivalence of the placed netlist, and
