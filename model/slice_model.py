@@ -804,14 +804,20 @@ class SliceModel:
                 first, last = passes[0], passes[-1]
                 if first.cancelled or first.user_context is None or not first.user_context.valid:
                     continue
-                if last.cancelled:
+                stopped = last.cancelled and last.cancelled_at in [start for start, _ in self.sample_resets()]
+                if last.cancelled and not stopped:
                     raise MarginError(f"user {user} of round {round_.index} ran only part of its passes")
                 ctx = first.user_context
                 # claims and readiness of one round move together, so they count from its nominal start
                 block = SymbolBlock(round_index=round_.index, user=user, claim=Span.at(first.start.mid),
                                     ready=Span.at(last.start.mid) + BLOCK_READY, block_index=ctx.block_index,
                                     cbi=round_.cbi, node_set=ctx.node_set)
-                block.cut = last.killed
+
+                # A sample reset that stops a user before its last pass leaves a half that is never
+                # ready, and the next claim of the half discards it without a count.
+                block.cut = last.killed or stopped
+                if stopped:
+                    self.log.append(f"sample reset stops user {user} of round {round_.index} before its last pass")
                 if not block.cut:
                     total = None
                     for pass_ in passes:
@@ -967,7 +973,10 @@ class SliceModel:
             for report in reports:
                 if report.time.lo - 10 <= start <= report.time.hi + 10:
                     raise MarginError(f"report {report.what} near a core reset")
-        lost = [id(report) for report in self.reports_lost_at_reset(reports)]
+        lost, cut = self.reports_at_reset(reports)
+        for report in cut:
+            report.optional = True
+        lost = [id(report) for report in lost]
         return [report for report in reports if id(report) not in lost]
 
     def status_beats(self, report, since=None):
@@ -994,28 +1003,63 @@ class SliceModel:
         return make(min(counts["dropped"], 0xFFFF), min(counts["refused"], 0xFFFF), min(counts["overrun"], 0xFF),
                     min(counts["late"], 0xFF))
 
-    def reports_lost_at_reset(self, reports):
-        """Reports that wait in the sender behind a low rpt_tready until a core reset clears them."""
-        stalls = []
-        low = None
+    def rpt_ready_windows(self):
+        """Cycles in which rpt_tready is sampled high, as half-open ranges.
+
+        An event at cycle c changes rpt_tready after that edge, so the port first samples the
+        new level at c + 1.
+        """
+        windows = []
+        opened = 0
         for cycle, kind, _ in sorted(self.stim.events):
-            if kind == EV_RPT_LOW:
-                low = cycle
-            elif kind == EV_RPT_HIGH and low is not None:
-                stalls.append((low, cycle))
-                low = None
-        if low is not None:
-            stalls.append((low, float("inf")))
+            if kind == EV_RPT_LOW and opened is not None:
+                windows.append((opened, cycle + 1))
+                opened = None
+            elif kind == EV_RPT_HIGH and opened is None:
+                opened = cycle + 1
+        if opened is not None:
+            windows.append((opened, float("inf")))
+        return windows
+
+    def reports_at_reset(self, reports):
+        """Reports that a core reset clears before they are sent, and those that it cuts.
+
+        The reports formed since the core reset before are sent beat by beat in order, one beat
+        in every cycle in which rpt_tready is high. A report with no beat sent at the reset is
+        lost, and one with some beats sent is cut after them. A report is presented two cycles
+        after its span or right after the report before it, and one whose count would change if
+        it were formed 20 cycles earlier or later is too close to call.
+        """
+        windows = self.rpt_ready_windows()
         lost = []
-        for start, _ in self.core_resets():
-            for low, high in stalls:
-                if not low < start <= high:
+        cut = []
+        begin = -1.0
+        for start, release in self.core_resets():
+            for low, high in windows:
+                for edge in (low, high):
+                    if abs(edge - start) < 20:
+                        raise MarginError(f"rpt_tready changes at {edge}, within 20 cycles of the core reset "
+                                          f"at {start}")
+            free = Span.at(begin)
+            epoch = [r for r in sorted(reports, key=lambda r: r.packet) if begin < r.time.lo and r.time.hi < start]
+            for report in epoch:
+                count = len(report.beats)
+                present = later(report.time + 2, free)
+                early = beats_sent(max(report.time.lo + 2 - 20, free.lo), count, windows, start)
+                late = beats_sent(max(report.time.hi + 2 + 20, free.hi), count, windows, start)
+                if early != late:
+                    raise MarginError(f"report {report.what} sends {late} to {early} beats before the core reset "
+                                      f"at {start}")
+                if early == 0:
+                    lost.append(report)
+                elif early < count:
+                    cut.append(report)
+                if early < count:
+                    free = Span.at(float("inf"))
                     continue
-                for report in reports:
-                    if report.time.hi < start and \
-                            before(Span.at(low), report.time, f"report {report.what} against a stall of rpt_", 20):
-                        lost.append(report)
-        return lost
+                free = Span(last_beat(present.lo, count, windows), last_beat(present.hi, count, windows)) + 1
+            begin = release
+        return lost, cut
 
 
 def expected_beats(blocks, reports):
@@ -1032,6 +1076,32 @@ def expected_beats(blocks, reports):
             last = index == len(report.beats) - 1
             rpt.append((flags | int(last), beat))
     return sym, rpt
+
+
+def beats_sent(start, count, windows, until):
+    """Beats of a report presented from a cycle that are taken before another cycle."""
+    sent = 0
+    for low, high in windows:
+        low = max(low, np.ceil(start))
+        high = min(high, until)
+        if high > low:
+            sent += high - low
+        if sent >= count:
+            return count
+    return int(sent)
+
+
+def last_beat(start, count, windows):
+    """Cycle in which the last beat of a report presented from a cycle is taken."""
+    remaining = count
+    for low, high in windows:
+        low = max(low, np.ceil(start))
+        if high <= low:
+            continue
+        if high - low >= remaining:
+            return low + remaining - 1
+        remaining -= high - low
+    return float("inf")
 
 
 def finish_time(start, beats, stalls):

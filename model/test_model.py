@@ -241,6 +241,97 @@ def test_reports_waiting_at_a_core_reset_are_lost():
                                                    fmt.interval_report(0, 0, 0, 0)]
 
 
+def cut_report_run(pulse):
+    """Status, refusal and interval reports waiting behind rpt_tready, which is high for a few
+    cycles before a core reset."""
+    packets = [(30, 1, fmt.header(fmt.TYPE_NOP)), (400, 1, fmt.header(fmt.TYPE_STATUS)), (500, 1, fmt.header(7)),
+               (600, 1, fmt.header(fmt.TYPE_INTERVAL)), (1500, 1, fmt.header(fmt.TYPE_NOP)),
+               (1500, 1, fmt.header(fmt.TYPE_INTERVAL))]
+    events = [(300, sm.EV_RPT_LOW, 0), (800, sm.EV_RPT_HIGH, 0), (800 + pulse, sm.EV_RPT_LOW, 0),
+              (1000, sm.EV_CORE_LOW, 0), (1200, sm.EV_CORE_HIGH, 0), (1300, sm.EV_RPT_HIGH, 0)]
+    model = sm.SliceModel(sm.Stimulus(lanes=4, release=20, samples=[], packets=packets, events=events))
+    _, reports = model.run()
+    return [(report.what, report.optional) for report in reports]
+
+
+def test_core_reset_cuts_the_report_in_transfer():
+    status = ("status", False)
+    interval = ("interval", False)
+    refusal = ("error 1", False)
+    assert cut_report_run(1) == [("status", True), interval]
+    assert cut_report_run(2) == [status, interval]
+    assert cut_report_run(3) == [status, refusal, interval]
+    assert cut_report_run(4) == [status, refusal, ("interval", True), interval]
+    assert cut_report_run(5) == [status, refusal, interval, interval]
+
+
+def test_cut_report_beats_are_optional():
+    packets = [(30, 1, fmt.header(fmt.TYPE_NOP)), (400, 1, fmt.header(fmt.TYPE_STATUS))]
+    events = [(300, sm.EV_RPT_LOW, 0), (800, sm.EV_RPT_HIGH, 0), (801, sm.EV_RPT_LOW, 0),
+              (1000, sm.EV_CORE_LOW, 0), (1200, sm.EV_CORE_HIGH, 0), (1300, sm.EV_RPT_HIGH, 0)]
+    model = sm.SliceModel(sm.Stimulus(lanes=4, release=20, samples=[], packets=packets, events=events))
+    _, reports = model.run()
+    _, rpt = sm.expected_beats([], reports)
+    assert rpt == [(2, 0x30000000), (3, 0x00000000)]
+
+
+def test_rpt_tready_change_near_a_core_reset_is_refused():
+    events = [(300, sm.EV_RPT_LOW, 0), (990, sm.EV_RPT_HIGH, 0), (1000, sm.EV_CORE_LOW, 0),
+              (1200, sm.EV_CORE_HIGH, 0)]
+    model = sm.SliceModel(sm.Stimulus(lanes=4, release=20, samples=[], packets=[(30, 1, 0)], events=events))
+    try:
+        model.run()
+    except sm.MarginError:
+        return
+    raise AssertionError("a change of rpt_tready 10 cycles before a core reset passed")
+
+
+# Sample reset
+
+def stopped_user_model(reset_kind):
+    """Round 0 stopped by a reset between the passes of user 59, and user 9 of round 1 claiming the same half."""
+    events = [(5000, reset_kind, 0), (5500, reset_kind + 1, 0)]
+    model = sm.SliceModel(sm.Stimulus(lanes=4, release=20, samples=[], packets=[], events=events))
+    context = fmt.UserContext(block_index=7, node_set=1, valid=1)
+    model.rounds = []
+    for index, start in enumerate((0, 100000)):
+        round_ = sm.Round(index=index, block=index, cbi=0, start=sm.Span.at(start))
+        for number in range(256):
+            round_.passes.append(sm.Pass(round_index=index, index=number, user=number // 2, k=number % 2,
+                                         start=sm.Span.at(start + 260 * number)))
+        model.rounds.append(round_)
+    nodes = lane.tree_direct(np.ones((4, 256), dtype=np.complex128))
+    for pass_ in model.rounds[0].passes[118:120] + model.rounds[1].passes[18:20]:
+        pass_.user_context = context
+        pass_.weighted = np.ones((4, 256), dtype=np.complex128)
+        pass_.nodes = nodes
+    stopped = model.rounds[0].passes[119]
+    stopped.cancelled = True
+    stopped.cancelled_at = 5000
+    model.counter_events = []
+    return model
+
+
+def test_sample_reset_leaves_a_stopped_user_without_a_drop():
+    model = stopped_user_model(sm.EV_SMP_LOW)
+    blocks = model.stream_blocks()
+    assert [block.user for block in model.user_blocks()] == [59, 9]
+    assert model.user_blocks()[0].cut
+    assert [block.user for block in blocks] == [9]
+    header = blocks[0].beats[0]
+    assert header >> 27 & 1 == 0 and header & 0xFFFF == 0
+    assert model.counter_events == []
+
+
+def test_core_reset_between_a_users_passes_is_refused():
+    model = stopped_user_model(sm.EV_CORE_LOW)
+    try:
+        model.user_blocks()
+    except sm.MarginError:
+        return
+    raise AssertionError("a user stopped by a core reset between its passes passed")
+
+
 # Time base and margins
 
 def test_margin_check_refuses_close_calls():
