@@ -344,11 +344,16 @@ def case_reset_core():
     case.events.append((reset_at, sm.EV_CORE_LOW, 0))
     case.events.append((release_at, sm.EV_CORE_HIGH, 0))
 
-    # Hold rpt_tready low across the reset, so that the reports of a refused packet and
-    # an interval query wait in the sender and are lost with it.
+    # Hold rpt_tready low across the reset but for one cycle, which takes the first beat of
+    # a status report. The reset cuts that report, and the reports of a refused packet and
+    # an interval query queued behind it are lost. The cut report is optional in the case,
+    # since the testbench drops a cut packet and expects it again.
     case.events.append((reset_at - 600, sm.EV_RPT_LOW, 0))
+    case.status(reset_at - 550)
     case.raw(reset_at - 500, [fmt.header(8, 4, 0, 0)])
     case.interval(reset_at - 400)
+    case.events.append((reset_at - 100, sm.EV_RPT_HIGH, 0))
+    case.events.append((reset_at - 99, sm.EV_RPT_LOW, 0))
     case.events.append((release_at + 100, sm.EV_RPT_HIGH, 0))
 
     # The receiver's discard after the reset takes the rest of the cut finger setup, so an
@@ -409,13 +414,29 @@ def case_reset_smp():
     start = setups_start(case, model, 3)
     case.setups(start, 0, 1, users)
 
-    # sample reset in the middle of the last pass of a user
-    reset_at, stopped, held = quiet_point(case, model, range(89, 121, 2))
+    def at(pass_index, offset, after=0):
+        return int(case.pass_start(model, 0, pass_index, after).mid) + offset
+
+    # count a refusal, a late query for user 2's entry and another refusal around an interval query
+    case.raw(at(20, 100), [fmt.header(9, 2, 0, 0)])
+    case.interval(at(20, 200))
+    case.query(at(60, 100), 2, 0, 0)
+    case.raw(at(80, 100), [fmt.header(10, 3, 0, 0)])
+
+    # sample reset in the middle of the first pass of a user, whose half is then never ready
+    reset_at, stopped, held = quiet_point(case, model, range(88, 120, 2))
     case.notes.append(f"sample reset in pass {stopped}, user {stopped // 2}")
     release_at = reset_at + 500
     case.events.append((reset_at, sm.EV_SMP_LOW, 0))
     case.events.append((release_at, sm.EV_SMP_HIGH, 0))
+
+    # The receiver stays open while the sample reset is asserted, so this interval report
+    # comes ahead of the sample reset report. The refusal after it counts in the interval
+    # report after the sweep, since a sample reset does not restart the counters.
+    case.interval(reset_at + 200)
+    case.raw(reset_at + 300, [fmt.header(11, 4, 0, 0)])
     case.status(release_at + 1)
+    case.interval(release_at + 1500)
 
     for beat in range(held + 2, 9 * lane.BLOCK_SAMPLES):
         case.gaps[beat] = 1
@@ -429,8 +450,24 @@ def case_reset_smp():
     start = setups_start(case, model, 8)
     case.query(start - 50, users[0], 2, 0)
     case.setups(start, 0, 6, users)
+
+    # The stopped user's half is claimed again early in the resumed round, which discards
+    # it without a drop.
+    first_round = model.rounds[0].start.hi
+    case.interval(at(40, 0, first_round))
+
+    # second sample reset, in the middle of the last pass of the resumed round's last user
+    case.raw(at(150, 0, first_round), [fmt.header(12, 5, 0, 0)])
+    last_user = max(users)
+    second_at = at(last_user * case.passes + case.passes - 1, 130, first_round)
+    case.notes.append(f"second sample reset in the last pass of user {last_user}")
+    case.events.append((second_at, sm.EV_SMP_LOW, 0))
+    case.events.append((second_at + 500, sm.EV_SMP_HIGH, 0))
+    case.interval(second_at + 200)
+
     last = model.rounds[-1]
     case.status(round_end(last) + 1000)
+    case.interval(round_end(last) + 1000)
     case.finish(round_end(last) + 1000 + END_SLACK)
     return case
 
