@@ -556,6 +556,23 @@ is the ``first_group`` mutant of ``rake_tree_level.sv:46`` that release 1.0's dr
 logic. The second draw has two there, both caught: bit 6 of the constant in the interval
 overrun count's saturation test (14) and the status type stuck out of ``type_status`` (92).
 
+Resets meeting reports (release 1.2)
+------------------------------------
+
+Release 1.2 folds both reset gaps of release 1.1 into existing runs. In reset_core
+``rpt_tready`` is high for one cycle inside the stall across the core reset, so the first beat
+of a status report is taken at cycle 62,797. The reset at cycle 62,896 cuts that report and
+loses the refusal and interval reports queued behind it. The cut report is optional in the case,
+since the testbench drops a cut packet and expects it again, so a sender that presented nothing
+until the reset would also pass. In reset_smp the sample reset at cycle 67,316 stops user 59
+after its first pass, and a second one at cycle 161,023 lands in user 99's last pass. Interval
+reports before, during and after the first read 1, 2 (one late) and 1 refusals in order with the
+sample reset report, one in the resumed round reads no drop after user 9's claim discards user
+59's half, and one during the second reads 1. Still open are a query that arrives during the
+context sweep after a sample reset, whose report the specification does not order against the
+sample reset report (the RTL sends it after), and a core reset that cuts a report while
+``rpt_tready`` is high, which the model cannot place to the cycle.
+
 Open items
 ----------
 
