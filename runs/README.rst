@@ -24,6 +24,7 @@ Run                             Stage       WNS (SS)   TNS (SS)    Hold SS   Hol
 `10_release.rst`_               eco         +26.1      0           +28.8     +9.7      not read    0           13,537 um2   5,870 (3.5%)
 `11_eco1.rst`_                  eco1        +26.1      0           +31.7     +10.0     not read    0           13,591 um2   5,870 (3.5%)
 `12_release.rst`_               eco1        +26.1      0           +31.7     +10.0     not read    0           13,591 um2   5,870 (3.5%)
+`13_baseline.rst`_              eco         +21.5      0           +30.8     +9.4      not read    0           13,609 um2   6,481 (3.9%)
 ==============================  ==========  =========  ==========  ========  ========  ==========  ==========  ===========  ==============
 
 The first try of run 01 was read only in the flow's own session, which times both corners
@@ -42,6 +43,7 @@ cells. The hold buffers' share is of that cell area, and must stay under 10%.
 .. _10_release.rst: 10_release.rst
 .. _11_eco1.rst: 11_eco1.rst
 .. _12_release.rst: 12_release.rst
+.. _13_baseline.rst: 13_baseline.rst
 
 Sign-off runs: run 03 (``03_signoff.rst``) failed slack in the shift mode, crossings, sdc,
 mutants and record; run 04 failed crossings and record; run 05 failed only the static drop
@@ -51,5 +53,8 @@ and 10 are one-pass runs from a clean checkout; run 10 is release 1.0, with the 
 and built the same layout as run 09. Run 11 is ECO 1 (release 1.1) on that layout, read with
 the same report of each corner; its sign-off run recorded the ECO configuration's figures.
 Run 12 is release 1.1: one clean-checkout run that rebuilt release 1.0 and the ECO, with the
-same layouts as runs 10 and 11, and passed both configurations under the release bars. Run 00 (``00_trial_placement.rst``) is the
+same layouts as runs 10 and 11, and passed both configurations under the release bars.
+Run 13 implements release 1.1's function from RTL with the release scripts. It is release
+1.2's power baseline, 53.23 mW of cells on the workload's rounds, and fails only the new
+power goal and the record of that figure. Run 00 (``00_trial_placement.rst``) is the
 first placement. The figures of the last whole run are in ``runs/signoff.csv``.
