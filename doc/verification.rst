@@ -8,7 +8,9 @@ model turns a stimulus (samples, packets and port events) into the exact ``sym_`
 testbench never looks inside the design, so the same runs serve the RTL, the gate-level
 netlists and the mutants of the sign-off command. Three checks of the project's own look
 where the ports cannot: unknown values after reset, the lane latency and the scan chains of
-the layout.
+the layout. The units also have testbenches of their own in ``tb/unit/``, for what the ports
+cannot show to the cycle. ``make units`` runs every one of them (the control, search and lane
+units, the tree among them), and ``make ci`` runs it after the model's self-tests.
 
 Testbench runs
 --------------
@@ -26,15 +28,17 @@ run               cycles      time     what it covers
 ================  ==========  =======  ==========================================================
 workload          174,450     1.3 s    127 and then 128 users of eight fingers, node sets 0 to 9,
                                        ``FIGURE block_cycles``
-reset_core        173,232     1.3 s    core reset inside a pass and inside a packet, resync, the
-                                       next frame
-reset_smp         173,534     1.1 s    sample reset inside a user's last pass, the context sweep
-                                       and its report, a query reading a cleared finger, every
-                                       user set up again, resumption after the next frame marker
+reset_core        173,232     1.3 s    core reset inside a pass, inside a packet and inside a
+                                       status report after its first beat, resync, the next frame
+reset_smp         177,400     1.2 s    sample resets at cycle 67,316 (user 59's first pass) and
+                                       161,023 (user 99's last pass), the context sweep and its
+                                       report, interval queries around both, a query reading a
+                                       cleared finger, every user set up again, resumption after
+                                       the next frame marker
 packet_phases     175,450     1.3 s    setups and queries before, between and after a user's
                                        passes, late packets, a query just after the fetch of
                                        pass 0
-bad_packets       105,754     0.6 s    every refusal reason, late packets (also for an ended
+bad_packets       111,754     0.6 s    every refusal reason, late packets (also for an ended
                                        round's block and 75 and 80 blocks ahead), status counters
 sym_stall         104,754     0.7 s    ``sym_tready`` low for 100, 300 and 600 cycles, one drop
 delay_window      176,702     1.4 s    delays 0 and 2,047, a frame wrap, pilot fields, the
@@ -51,7 +55,7 @@ stall_drain       175,450     1.0 s    a node set 9 block stalled 140 and 280 cy
                                        readiness, drained against the next user's passes
 ================  ==========  =======  ==========================================================
 
-The fourteen runs take about 12 s together on one core, and the build adds about 10 s on
+The fourteen runs take about 14 s together on one core, and the build adds about 13 s on
 four. The sign-off command runs the first twelve (its limit) and allows them 40 s. Its bench
 step simulated them for 11.6 s and 11.9 s in the two mutant draws of `Second mutant draw`_.
 ``make bench_extra`` runs the last two, in CI as well.
@@ -345,8 +349,9 @@ was measured with the pairing slots counted in a scratch copy of the RTL over ev
 
 You get the figures below from
 ``signoff run signoff/rake_slice.toml --only design,bench,coverage,mutants -j 4`` and from
-the same command with ``--seed 2``. Both come from the RTL of this checkout (commit 56c8a1b,
-unchanged since) with the twelve runs of ``design.json`` as listed above.
+the same command with ``--seed 2``. Both come from release 1.0's RTL (commit 56c8a1b) with
+its twelve runs of ``design.json``. The draws of the main line's RTL are under `Mutants of
+release 1.1's RTL`_.
 
 =========  ============  ============  ==================  ===========================
 draw       all modules   control       proved equivalent   survivors
@@ -365,11 +370,12 @@ Interval status counters (release 1.1)
 
 Release 1.1 adds packet type 5, the interval status query. Its report carries the four counts of
 the status report since the previous interval report or the core reset (slice specification,
-Status counters). The bench side of the change is ``eco/bench.patch``, which ``make eco1_src``
-applies after ``eco/rtl.patch`` before it generates the cases again. The patched testbench takes
-``+cases=DIR`` in place of ``tests/cases``, so that the sign-off command can run the patched
-copy's cases from the project root. ``model/gen_cases.py`` now writes smoke and report_order
-with the other runs, and the list of twelve runs in ``design.json`` is unchanged.
+Status counters). The main line's RTL, model, testbenches and cases carry the change, so every
+run and unit testbench in this guide checks it. Release 1.1 itself was signed off as an ECO on
+release 1.0's layout at commit d411b29 (run 12), with the change applied as patches to a copy
+of the sources. The testbench reads its cases from another folder with ``+cases=DIR``,
+``model/gen_cases.py`` writes smoke and report_order with the other runs, and the list of
+twelve runs in ``design.json`` is unchanged.
 
 The model answers type 5 with an interval report and refuses types above 5. It counts refused
 and late packets in packet order and drops and overruns by time, and it restarts every count at
@@ -381,7 +387,7 @@ in the report sender's unit testbench.
 Runs that the change alters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the release 1.0 testbench and cases on the patched RTL, every run passes except these two:
+With release 1.0's testbench and cases on release 1.1's RTL, every run passes except these two:
 
 ===========  ==================================  ==========================================
 run          release 1.0 expects                 release 1.1 sends
@@ -394,7 +400,7 @@ smoke        ``0x21512340``, type 5 refused as   ``0x50000000 0x00000000``, an i
 ===========  ==================================  ==========================================
 
 The unit testbenches of the scheduler, the combiner, the packet receiver and the report sender
-do not build on the patched RTL until their new ports are declared, and the patch declares them.
+declare the new ports, so release 1.0's versions of them do not build on this RTL.
 
 New cases
 ~~~~~~~~~
@@ -417,10 +423,15 @@ sym_stall           interval reports of 0, 1 and 0 drops around the one drop, st
                     reports of 1
 overrun             an interval report of 40 beside the status report at 40, and one of 255
                     (260 overruns) beside the saturated status report
-reset_core          an interval report of one refusal, a refusal and an interval report lost
-                    with ``rpt_tready`` low from 600 cycles before the core reset to 100
-                    cycles after its release, an interval query in the first cycle after the
-                    reset, answered with zero counts, and one refusal counted after the reset
+reset_core          an interval report of one refusal, a status report cut by the core reset
+                    after its first beat (optional in the case, see `Resets meeting reports
+                    (release 1.2)`_), a refusal and an interval report queued behind it and
+                    lost with ``rpt_tready`` low from 600 cycles before the core reset to 100
+                    cycles after its release but for one cycle, an interval query in the
+                    first cycle after the reset, answered with zero counts, and one refusal
+                    counted after the reset
+reset_smp           interval queries before, during and after two sample resets, answered in
+                    order with the sample reset report and counting across it
 report_order        an interval query behind a late packet and a refused packet that wait
                     for a full report queue (refused 3, late 1)
 stall_mid_packet    interval reports with one drop on each side (outside the twelve runs)
@@ -430,8 +441,8 @@ In reset_core the core reset cuts a finger setup, and the receiver's discard aft
 takes the rest of that packet. The interval query in the first cycle after the reset is
 therefore answered, while in smoke, where no packet is in transfer, it is discarded.
 
-The unit testbenches check what the ports cannot show to the cycle. CI runs those of the
-patched copy's control and search units (``make eco1_units``):
+The unit testbenches check what the ports cannot show to the cycle, and CI runs every one of
+them with ``make units``. These and the four-state reset check test the interval counters:
 
 =======================  ===================================================================
 testbench                cases
@@ -457,28 +468,34 @@ testbench                cases
 Run times
 ~~~~~~~~~
 
-The twelve runs of ``design.json``, run on one core each, median of three:
+The twelve runs of ``design.json``, run on one core each. The release columns are the median
+of three. The main line's is the median of five calls of ``scripts/run_bench.sh`` that name the
+twelve runs, with four cores allowed.
 
-=============  ==============  ==============
-run            release 1.0     release 1.1
-=============  ==============  ==============
-workload       1.37 s          1.32 s
-reset_core     1.46 s          1.22 s
-reset_smp      1.51 s          1.54 s
-packet_phases  1.42 s          1.03 s
-bad_packets    0.98 s          0.87 s
-sym_stall      0.76 s          0.86 s
-delay_window   1.26 s          1.24 s
-smoke          0.02 s          0.02 s
-test_mode      0.03 s          0.02 s
-overrun        0.41 s          0.47 s
-stream_rounds  1.45 s          1.44 s
-report_order   0.74 s          0.94 s
-total          11.4 s          11.0 s
-=============  ==============  ==============
+=============  ==============  ==============  ==============
+run            release 1.0     release 1.1     main line
+=============  ==============  ==============  ==============
+workload       1.37 s          1.32 s          1.33 s
+reset_core     1.46 s          1.22 s          1.56 s
+reset_smp      1.51 s          1.54 s          1.65 s
+packet_phases  1.42 s          1.03 s          1.45 s
+bad_packets    0.98 s          0.87 s          1.06 s
+sym_stall      0.76 s          0.86 s          0.90 s
+delay_window   1.26 s          1.24 s          1.52 s
+smoke          0.02 s          0.02 s          0.02 s
+test_mode      0.03 s          0.02 s          0.02 s
+overrun        0.41 s          0.47 s          0.47 s
+stream_rounds  1.45 s          1.44 s          1.24 s
+report_order   0.74 s          0.94 s          0.75 s
+total          11.4 s          11.0 s          12.0 s
+=============  ==============  ==============  ==============
 
-The machine was shared, so the differences between the columns are noise. Only bad_packets
-runs longer, by 6,000 cycles (111,754 in all).
+The machine was shared, so the differences between the columns are mostly noise. Two runs of
+one case on the main line differed by up to 1.0 s (reset_core, 0.92 s and 1.95 s). Against
+release 1.0, bad_packets runs 6,000 cycles longer (111,754 in all), and on the main line
+reset_smp runs 3,866 cycles longer (177,400). Run as a pair, with
+``scripts/run_bench.sh reset_smp reset_core`` (median of five), reset_smp took 1.20 s and
+reset_core 1.29 s.
 
 Faults shown
 ~~~~~~~~~~~~
@@ -488,7 +505,7 @@ Every new check was seen to fail once. The RTL faults were made in scratch copie
 =========================================  ==================================================
 fault                                      caught by
 =========================================  ==================================================
-release 1.0 RTL with the patched bench     reset_core, bad_packets, sym_stall, smoke, overrun,
+release 1.0 RTL with release 1.1's bench   reset_core, bad_packets, sym_stall, smoke, overrun,
                                            report_order and stall_mid_packet (``rpt_ header
                                            mismatch``, ``0x21500000`` for ``0x50000000``),
                                            the report sender, scheduler and combiner
@@ -498,8 +515,8 @@ pulse rule moved a cycle in the report     ``tx: FAIL, drop pulse in S, report f
 sender testbench
 type 6 expected as an interval query in    ``rx: FAIL at event 8``
 the packet receiver testbench
-drop count restarted at zero, losing the   report sender testbench only (``got 50000037,
-pulse of ``S``                             expected 50000038``)
+drop count restarted at zero, losing the   report sender testbench only
+pulse of ``S``                             (``got 50000037, expected 50000038``)
 interval late count without saturation     bad_packets (``010700ff`` expected, ``01070007``
                                            received) and the report sender testbench
 refused count not restarted                bad_packets, report_order, report sender testbench
@@ -523,25 +540,37 @@ What is not covered
   testbench never saturates the count, so a pulse that stops at 255 is caught by overrun alone.
 - The 16-bit drop and refused counts saturate in the report sender testbench only. A run would
   need 65,535 drops or refusals, and the testbench takes 16,384 packet beats.
-- A report cut in transfer by a core reset is not covered. The model cannot place a report
-  within 10 cycles of a core reset, and the stream checker would expect the cut report again.
+- A report cut in transfer by a core reset is covered by reset_core only with ``rpt_tready``
+  low around the cut, and the cut report is optional there, because the testbench drops a cut
+  packet and expects it again. A sender that presented nothing until the reset would therefore
+  pass as well. No run cuts a report while ``rpt_tready`` is high, because the model cannot
+  place such a cut to the cycle.
 - The twelve runs hold one drop (sym_stall). Drops on both sides of an interval report are in
   stall_mid_packet, which the sign-off command does not run, so no gate-level or mutant run
   sees them.
 - The held query in bad_packets waits through no drop or overrun, so the events counted up to
   the forming of a query behind a held packet are refusals and late packets only.
-- No interval query meets a sample reset or ``test_mode``.
+- No interval query meets ``test_mode`` or arrives during the context sweep after a sample
+  reset. The specification does not order the report of such a query against the sample reset
+  report, and the RTL sends it after.
 - The four-state reset check passes on release 1.0 as well, since it judges unknown values
   only.
 - No run sends a packet that a core reset cuts and then a query in the first cycle after the
   reset without the cut packet's last beat. reset_core shows the case that the interface
   specification names as the exception, and smoke the case with no packet in transfer.
 
-Mutants of the patched RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Mutants of release 1.1's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command drew its mutants from the patched RTL in the ECO configuration
-(``signoff run signoff/rake_slice_eco1.toml --only mutants``):
+``make ci`` draws the default mutants of the main line's RTL with the sign-off command's
+mutants check. In run 13 the twelve runs caught 28 of 30 and 20 of 20, with survivors 22 and
+23. Number 23 is the inverted test enable at ``SE`` of ``u_update.u_corr_gate``, which costs
+only power and is listed above. Release 1.1's draw proved it equivalent, but its proof is cut
+off after about a minute, so it can survive a draw, and the reason above still holds. The second
+draw (``--seed 2``) has not been run on the main line's RTL.
+
+For release 1.1 the sign-off command drew the mutants from the patched copy in its ECO
+configuration:
 
 =========  ============  ============  ==================  ===========================
 draw       all           control       proved equivalent   survivors
