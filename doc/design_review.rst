@@ -4,9 +4,16 @@ Design review
 Each row is a fault found by reading the plan against the requirements, shown with a concrete
 case, with the change made and the test or run that covers it. Rows DR-13 to DR-17 come from a
 second reading of the plan; where the design already handled a case, the row says so and names
-the run that shows it. Rows DR-18 to DR-22 are the review of the ECO 1 change request, and the
-last table the review of its specification change. The bench runs are those of the top-level
-testbench (``+test=NAME``); for release 1.1 they are the runs of the patched copy.
+the run that shows it. Rows DR-18 to DR-22 are the review of the ECO 1 change request (release
+1.1), the second table the review of its specification change, and the last table the review
+of the release 1.2 power request.
+
+The bench runs are those of the top-level testbench (``+test=NAME``) on the main line, whose
+RTL now carries release 1.1's function. The twelve runs of the sign-off command's bench check
+are also its gate-level and mutant runs, and ``make ci`` runs that check, the mutants and every
+unit testbench. Release 1.1 itself was signed off as an ECO on release 1.0's layout at commit
+d411b29 (run 12). The rows about that layout and its configuration (DR-21 and DR-22) stand on
+runs 11 and 12.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +182,7 @@ testbench (``+test=NAME``); for release 1.1 they are the runs of the patched cop
      - bench run ``bad_packets``: status and interval reports after 21 refusals (21 and 21)
        and after 9 more (30 and 9), and a status report of the totals (302 refused, 255
        late) after the saturated interval. ``overrun`` and ``sym_stall``: interval reports
-       beside status reports of the same events.
+       beside status reports of the same events. All three are among the twelve runs.
    * - DR-19
      - Header bits 40:0 are ignored by every type, so a searcher could send a plain status
        query with bit 40 set and clear the counters without meaning to.
@@ -183,16 +190,18 @@ testbench (``+test=NAME``); for release 1.1 they are the runs of the patched cop
      - The interval query is a new type 5, which release 1.0 refuses with reason 1.
      - bench run ``bad_packets``: type 5 with two and three beats refused with reason 4, type
        6 refused with reason 1; ``smoke``: type 5 answered, type 6 refused. The packet
-       receiver's testbench: type 5 and 6 at LANES 2, 4 and 8.
+       receiver's testbench in ``make units``: type 5 and 6 at LANES 2, 4 and 8.
    * - DR-20
      - The bench has twelve runs, the sign-off command's limit, and extra runs do not count
        at a release, so new runs would leave the interval logic untested there and a
        stuck-at mutant surviving.
      - serious
-     - The new cases are folded into the patched copies of smoke, bad_packets, sym_stall,
-       overrun, reset_core and report_order. No run was merged.
-     - mutants of the patched RTL in the ECO configuration: 29 of 30 and 20 of 20 in the
-       default draw, the survivor being release 1.0's number 22 (verification guide).
+     - The new cases are folded into smoke, bad_packets, sym_stall, overrun, reset_core and
+       report_order. No run was merged.
+     - the mutants check in ``make ci``. On the main line's RTL the default draw of run 13
+       caught 28 of 30 and 20 of 20, with survivors 22 and 23, both listed in the
+       verification guide (Mutants of release 1.1's RTL). Release 1.1's ECO configuration
+       caught 29 of 30 and 20 of 20.
    * - DR-21
      - Fill and decap fill every gap of the routed database, so any new cell displaces
        start cells, and refilling the whole core renames every fill cell.
@@ -201,21 +210,23 @@ testbench (``+test=NAME``); for release 1.1 they are the runs of the patched cop
        filled, with new names. A trial with one buffer over one decap cell showed that the
        frozen check's placement item does not count fill, while its base-layers item does.
      - the frozen check of the ECO configuration: placement 0 changes, cells moved and
-       removed 0 (run 11).
+       removed 0 (run 11, and again in release run 12). The main line no longer builds the
+       ECO layout, so no later run covers it.
    * - DR-22
      - A configuration must include the locked limits of its own name, and only
        rake_slice's were locked, so the ECO's lock check would fail on its first landing.
      - serious
      - The lock carries ``rake_slice_eco1.limits.toml`` with the same limits.
-     - CI's lock check of the ECO configuration (``make ci``).
+     - the lock check of the ECO configuration in runs 11 and 12. The main line has no ECO
+       configuration, and its own lock check runs in ``make ci``.
 
 Review of the ECO 1 specification change
 ----------------------------------------
 
 The change to the slice specification (Status counters) and the interface specification
-(Packets, Reports, Where requests meet) was reviewed against the requirements, with the RTL
-patch, by a reviewer who had no part in it. The cycle rules were found true of the patch. The
-findings and what followed:
+(Packets, Reports, Where requests meet) was reviewed against the requirements together with
+the RTL change, independently of their writing. The cycle rules were found true of the RTL.
+The unit testbenches named below run in ``make units``. The findings and what followed:
 
 .. list-table::
    :header-rows: 1
@@ -251,8 +262,11 @@ findings and what followed:
      - The interface and the slice specification state that a report in transfer is cut
        after its transferred beats, so the searcher discards a partial report when it
        resets the core.
-     - not covered by a run: the model cannot place a report within 10 cycles of a core
-       reset (verification guide, what is not covered).
+     - bench run ``reset_core``: a status report cut by the core reset after its first beat,
+       with the reports queued behind it lost. The cut report is optional in the case,
+       because the testbench drops a cut packet and expects it again, so a sender that
+       presented nothing until the reset would also pass. A cut while ``rpt_tready`` is high
+       is not covered (verification guide, Resets meeting reports).
    * - EC-4
      - "No event is lost or counted twice" ignored saturation and the core reset.
      - note
@@ -263,16 +277,19 @@ findings and what followed:
      - The RTL patch had no model or bench change, and the release's bad_packets failed on
        the patched RTL.
      - serious (for the ECO's sign-off)
-     - ``eco/bench.patch`` adds the model's interval query and the new cases, written from
-       the specification by someone other than the RTL's author.
-     - the twelve runs of the patched copy in the ECO configuration's bench check.
+     - The bench change adds the model's interval query and the new cases, written from the
+       specification independently of the RTL. The main line carries it in its model and
+       cases.
+     - the twelve runs in the sign-off command's bench check (``make ci``). At release 1.1,
+       the same runs of the patched copy in the ECO configuration (run 12).
    * - EC-6
      - The patched copy lost the hand-written smoke case and report_order, which is written
        only when named, and smoke expected type 5 to be refused.
      - serious (for the ECO's sign-off)
-     - The copy keeps every case folder, writes report_order by default, and the bench
-       patch changes smoke's type 5 into an interval query.
-     - CI's bench check of the ECO configuration.
+     - Every case folder is kept, the generator writes report_order by default, and smoke's
+       type 5 is an interval query.
+     - the main line's smoke and report_order in the sign-off command's bench check
+       (``make ci``).
    * - EC-7
      - The interval boundary was given in internal cycles only, with no tie to the ports.
      - note
@@ -286,3 +303,71 @@ findings and what followed:
      - note
      - Reworded.
      - none needed.
+
+Release 1.2 power request
+-------------------------
+
+Release 1.2 is to cut the cells' power by 15%. These rows are the review of that request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-23
+     - Each SRAM model charges 1.345 pJ on either edge of every clock pin, and the sign-off
+       command adds its fixed macro figures on top. The 18 SRAM clock pins draw about 51 mW,
+       so the cells account for only about half of release 1.1's 137.0 mW. Clock gates on the
+       clocks of the five context RAMs would meet a 10% cut of the whole figure with no cell
+       drawing less.
+     - serious
+     - The target applies to the cells alone, as a locked goal on
+       ``power_mw - macro_power_mw`` set from release 1.1's measured figure. A change at an
+       SRAM's clock or pins earns nothing toward it. The breakdown by unit lists the macros
+       apart.
+     - the goals check of the release run (``cell_power_mw``), and the baseline's breakdown
+       by unit (run 13).
+   * - DR-24
+     - The lock now carries release 1.1's testbench, which neither release commit holds in
+       ``tb/``, so ``make signoff SIGNOFF_FLAGS=--release`` at commit 8f32592 or d411b29 fails
+       its lock check in this workspace.
+     - serious
+     - The earlier releases are not signed off again. The README gives each release's commit
+       and rebuild command, and their sign-off stands on runs 10 and 12.
+     - no new run. Runs 10 (release 1.0) and 12 (release 1.1) stand.
+   * - DR-25
+     - Storage written one entry a cycle needs a read select of about 6,000 two-input
+       selects, 600 to 800 um2 since the library has no multiplexer cell. That is more than
+       the one point of utilization (520 um2) left at 56.0% placed. An outline at 50% for the
+       new content would be about 57,600 um2, above the die goal, and any new outline moves
+       the bump points.
+     - serious
+     - The die stays within the locked goal of 56,100 um2 at 1.4:1. If the content no longer
+       fits, the plan derives the new outline and utilization range, the static drop's feed
+       points are written again by their script, and the integration notes tell the top. Each
+       change's area is stated in the implementation plan, Power.
+     - the floorplan check and the die goal (``die_area_um2``) in the release run.
+   * - DR-26
+     - The power goal stood in the project's own sign-off configuration, where it could be
+       changed with every check still passing.
+     - serious
+     - The goal is among the locked limits.
+     - the lock check in ``make ci``.
+   * - DR-27
+     - The whole workload run spends 23.7% of its time in setup before the first round,
+       against about 6% idle in the field, so a saving made only while idle counts about four
+       times its weight.
+     - serious
+     - The locked power window starts at the first round (cycle 36,479, 34,400 ns), and
+       release 1.1's reference figure is taken on the same window.
+     - the baseline record (run 13) and the release run's goals check.
+
+Three smaller points stand as instructions for the change. ``make ci`` keeps running every
+unit testbench. A mutant that survives needs a better case in one of the twelve runs, because
+the unit testbenches are not among the runs that judge mutants. The delay lines' read is taken
+a cycle ahead, since the tree's level 4 paths have only about 35 ps of slack, and latches are
+not used, since the library has no scan latch.
