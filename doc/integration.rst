@@ -8,15 +8,13 @@ specification, and sizes and the floorplan in the implementation plan.
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0 with ECO 1, the interval status counters, made on the released
-layout. For the top nothing changes: the outline, the ports, the pin shapes and their order
-and the reserved M7 tracks are those of release 1.0, and the sign-off command's frozen check
-holds the ECO to them. The abstract differs only in obstruction shapes inside the block.
-Take the views of the release that you integrate. ``make handoff`` writes release 1.0's into
-``build/handoff/`` and release 1.1's into ``build/handoff/eco1/``. Their timing views and top
-SDCs are built from each layout. The functional top SDC of release 1.1 carries the same port
-delays as release 1.0's, and the shift-mode one moves by 1 ps, because the new registers
-shift the mean clock arrival that its tester budget counts from.
+Release 1.1 is release 1.0 with ECO 1, the interval status counters. It was signed off as an
+ECO on release 1.0's layout at commit d411b29 (run 12), so its outline, ports, pin shapes and
+order and reserved M7 tracks are those of release 1.0. The main line now carries its function
+in the RTL and builds the block from that RTL in one layout. ``make handoff`` writes one set of
+views, into ``build/handoff/`` only, and its timing views and top SDCs are built from that
+layout. Take the views of the commit that you integrate, since the port delays of the top SDCs
+move with every layout.
 
 For the searcher's software, release 1.1 answers packet type 5, the interval status query,
 with a two-beat report tagged ``4'h5`` that holds the four counts since the previous interval
