@@ -241,49 +241,118 @@ Approved cell list
 It bars 273 cells and allows 363. Synthesis and every layout step read its list, and the
 routed netlist is checked against it, with SLVT at most 32% of instances.
 
-ECO 1: interval status counters
--------------------------------
+Release 1.1: interval status counters
+-------------------------------------
 
-Release 1.1 adds the interval status query (interface specification, Packets and Reports) to
-release 1.0 as a functional ECO on the released layout. The release's RTL, scripts and database
-stay as they are, and ``make`` still builds release 1.0. The RTL change is ``eco/rtl.patch``,
-which make applies to a copy of the sources in ``build/eco1/src``. The patched RTL is synthesized
-with the release's script and serves as the reference netlist of the ECO's sign-off.
+Release 1.1 added the interval status query (interface specification, Packets and Reports).
+It was first made as a functional ECO on release 1.0's routed layout, with the RTL change as
+a patch applied to a copy of the sources and a gate patch of 51 registers and 351 gates placed
+over fill, and was signed off that way at commit d411b29 (run 12). That commit still rebuilds
+it with ``make final eco eco1_layout``. The main line now carries the change in its RTL, bench
+and cases, and release 1.2 is implemented from that RTL by the release scripts (run 13).
 
-The layout change is a gate patch (``eco/patch/``), written as RTL against the released
-registers and synthesized alone. Its inputs are the inverted outputs of released registers, the
-nets on the D pins of the registers whose next state changes, and two ports. Its outputs drive
-those D pins, so the old next-state logic stays and only a multiplexer follows it. The patch
-holds the 51 new registers (four interval counters of 48 bits, the registered overrun and drop
-pulses and the receiver's interval flag) and the logic around them. It is synthesized at
-450 ps, because its paths start and end at released registers with the released clock tree,
-wires and pins around them, and they have to fit the 943 ps period with room to spare.
+Power
+-----
 
-``eco/make_edits.py`` turns the patch into an edit list. Each released object is found by
-register name (``eco/eco1_ports.tsv``). Each new cell goes to the mean place of the cells that
-it joins, then to the nearest free span of its row, where only fill and decap cells lie. The
-fill under its box is removed and the gaps that are left are filled again. No released cell
-moves. A new register joins the scan chain between two released registers of one chain that
-share an ungated ``core_clk`` leaf net, and joins that net, so neither scan link gets skew and
-the tree gains a sink but no buffer. A leaf net takes at most three new registers. The chains
-then hold 2,730 to 2,751 registers, within the 2% rule. ``eco/eco1_layout.tcl`` applies the
-list to the released routed database, routes the changed nets (global routing in an
-incremental session, then detailed routing), fills the gaps and checks that no released cell
-moved.
+The slice's cells must draw at most 46.8 mW over the workload's rounds (from 34,400 ns to
+the end of the workload run, at TT), which is 85% of release 1.1's 55.1 mW on its ECO layout.
+The figure is the sign-off command's ``power_mw`` less its ``macro_power_mw``. The SRAMs'
+figure is a fixed estimate plus their models' own energy at each clock edge, so a change at
+an SRAM's clock or pins earns nothing toward the target. The SoC carries six slices, and the
+clock stays at 943 ps.
 
-The ECO's own targets follow from the patch before the ECO runs:
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
 
-========================  ========  ======================================================
-figure                    target    derivation
-========================  ========  ======================================================
-cells moved               0         new cells go only where fill was
-cells removed             0         the old next-state logic stays in front of the patch
-cells added               402       the patch's 51 registers and 351 gates
-nets rerouted             897       402 new nets and the 316 released nets that the edits
-                                    join, plus a quarter for released nets that the router
-                                    moves out of the way of new wires
-========================  ========  ======================================================
+Run 13 implemented release 1.1's function from RTL with the release scripts. On the same
+window its cells draw 53.2 mW: ``make power_breakdown`` sums the instances of the power report
+by unit, and places synthesis's unnamed gates with the registers that they feed.
 
-Fill is counted apart. The patch's cells take 452 fill cells out (1,907 sites of decap among
-them), and 286 fill cells, 240 sites of decap, go into the gaps left. The die keeps 99.7% of
-the release's 538,129 sites of decap.
+========================================  ======  =====================================
+unit                                      mW      what draws it
+========================================  ======  =====================================
+tree delay lines, levels 1 to 6           14.1    6,600 flops clocked every cycle
+clock tree buffers                        10.1    21,900 sinks, 31 of them behind gates
+tree butterflies and outputs              7.1
+fetch                                     6.0     2,048 queue flops with hold selects
+combiner                                  3.0     864 slot and operand flops with selects
+weights, correlators, code select         7.0
+sample banks                              1.9     1,024 read hold flops with selects
+other units, hold and port buffers        4.0
+cells                                     53.2
+========================================  ======  =====================================
+
+A flop that holds is synthesized as a plain flop with a select in front (the library has no
+enable flop and the approved list no mux), so every register of the slice is clocked on every
+edge. Only 31 clock gates stood in the design, in the context, update, scheduler and ingress
+units. The sequential cells draw 33.9 mW of the 53.2, and most of that is their clock pins.
+
+Changes
+~~~~~~~
+
+The changes take clock edges away from registers that do not change. Each gate is a
+``rake_clock_gate`` (an ICGx2 whose test enable is ``test_mode``), and its enable comes
+straight from a flop or through one or two gates, because the gate is clocked one stage
+earlier than its registers and its enable must meet setup there. The estimates below scale
+each unit's power in run 13 by the share of its flops' clock edges that remain.
+
+Tree delay lines
+   Level ``L`` delays its value by ``2^(L-1)`` cycles. Levels 3 to 6 keep that delay in
+   storage that is written one word a cycle: the words are split into groups of 1 (level 3),
+   2 (level 4) and 4 (levels 5 and 6), each group a short shift register behind its own
+   clock gate, and only the group whose turn it is shifts. A rotating one-hot register gives
+   the turn and drives the gates' enables. The tail of the group on turn is taken a cycle
+   ahead, through an AND-OR select, into a pop register, so the butterfly reads a flop as
+   before and no select lies in its path. Levels 4 to 6 also register the push value before
+   the groups, so that the adders into it, the tree's worst paths, keep one load per bit.
+   Levels 1 and 2 stay shift registers (18 and 40 flops a lane), where grouping saves
+   nothing. Per lane, 464 of levels 3 to 6's 1,592 bits are clocked in a cycle (29%), so the
+   lines should fall from 14.1 to about 4.5 mW with their selects and gates.
+
+Fetch word queue
+   Each lane's four queue entries of 128 bits are written in 6.0% of the workload's cycles.
+   Each entry gets a gate enabled by the read-data strobe and the write pointer. Saving about
+   2 mW.
+
+Sample bank read hold
+   Each antenna's 256-bit hold register loads in 25.7% and 22.5% of the cycles. One gate
+   each, enabled by its read strobe flop. Saving about 1 mW.
+
+Tree memory words
+   The pair and read word registers of levels 7 and 8 load on alternate cycles. An even and
+   an odd gate, enabled by two copies of the cycle parity, halve the edges of 188 flops a
+   lane. Saving about 0.5 mW.
+
+Combiner
+   The slot and operation entries, the write-back operands, the memory words, the DPCCH bank
+   and the beat queue hold in most cycles (enable duty 0.4% to 12.3%). One gate for each
+   group, 24 in all. Saving about 1.5 mW.
+
+Clock tree
+   About 11,000 of the 21,900 sinks move behind gates that are open in a quarter of the
+   cycles or fewer, so the leaf nets that toggle every cycle shrink by about half. Saving
+   about 3 mW, to be confirmed by the layout, since the tree builder balances gated and free
+   branches together.
+
+The estimates add to about 17.5 mW, which would take the cells to about 36 mW, with 10 mW of
+margin to the target. Operand isolation in the weights, correlators and butterflies, whose
+inputs change every cycle while a pass runs, would save little on the workload. Leakage is
+1.9 mW, so Vt recovery on paths with slack can give at most a few tenths of a milliwatt;
+the repair stage keeps to the cells it has and adds no SLVT.
+
+Cost
+~~~~
+
+The select that replaces a flop's hold costs more area than a gate for each group of 16 or
+more flops. Synthesis of the changed RTL gives 26,085.8 um2 of cells and macros against
+26,830.7 um2 (-745 um2, 2.8%): the delay lines add 72 gates, 92 registers and their selects
+(+126 um2), and the other gates remove 3,824 selects (-871 um2). The outline therefore stays,
+with the placed utilization expected about 1.4 points lower than release 1.1's 56.0%, and
+the floorplan check's range of 47% to 57% unchanged.
+
+The 124 gates and 104 new registers join the chains, which stay within 2% of each other
+after the stitch. Every gate is open in ``scan_shift``. The tree's butterfly paths still start
+and end at flops with a single load, and the gates' enables come from flops, so the worst
+paths are expected to stay the adders'. What the tree builder makes of 155 gates, whose
+branches it balances coarsely against the free ones, is the main risk to hold and skew, and
+is read at the clock tree stage of each run.

@@ -12,8 +12,7 @@ MACRO_OUTPUT = re.compile(r"^rd_out")
 
 # unit of a named instance, first match wins
 UNIT_RULES = [
-    (r"^g_lane\[(\d)\]\.u_lane\.u_tree\.g_level\[\d\]\.g_register", "lane {0} tree delay lines"),
-    (r"^g_lane\[(\d)\]\.u_lane\.u_tree\.g_level\[\d\]\.u_line", "lane {0} tree delay lines"),
+    (r"^g_lane\[(\d)\]\.u_lane\.u_tree\.g_level\[\d\]\.(g_register|g_line)", "lane {0} tree delay lines"),
     (r"^g_lane\[(\d)\]\.u_lane\.u_tree\.", "lane {0} tree, other"),
     (r"^g_lane\[(\d)\]\.u_lane\.u_correlators\.", "lane {0} correlators"),
     (r"^g_lane\[(\d)\]\.u_lane\.u_descramble\.", "lane {0} correlators"),
