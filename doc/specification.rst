@@ -175,7 +175,10 @@ position ``q`` in the bit-reversed order of the level (``q = bitrev_L(j)``, ``q`
 difference for position ``q`` at or above ``2^(L-1)``. Outputs in the first half of group 0
 carry the previous pass's differences, which no node uses.
 
-The delay lines of levels 1 to 6 are registers. Levels 7 and 8 (SF128 and SF256) keep theirs
+The delay lines of levels 1 to 6 are registers. Levels 1 and 2 shift every cycle. Levels 3
+to 6 hold their values in groups of registers behind clock gates, and only one group shifts
+in a cycle, with the value leaving the line taken a cycle ahead into a register, so the delay
+is exactly ``2^(L-1)`` cycles as above. Levels 7 and 8 (SF128 and SF256) keep theirs
 in the lane's 128x64 tree memory, two entries of 16-bit I and Q a word, level 7 and level 8
 on alternate cycles. The levels run every cycle, and each restarts its group count when
 the pass's chip 0 reaches it, so the four idle cycles between passes need no special case.
