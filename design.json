@@ -9,6 +9,7 @@
   "rtl/rake_combiner.sv",
   "rtl/rake_context_unit.sv",
   "rtl/rake_correlators.sv",
+  "rtl/rake_delay_line.sv",
   "rtl/rake_descramble.sv",
   "rtl/rake_finger_context_ram.sv",
   "rtl/rake_lane.sv",

@@ -7,6 +7,7 @@ module rake_lane
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_mode,
 
   input  logic         pass_start,
   input  logic [10:0]  pass_delay,
@@ -200,6 +201,7 @@ module rake_lane
   rake_tree u_tree (
     .clk         (clk),
     .rst         (rst),
+    .test_mode   (test_mode),
     .start       (tree_start),
     .w_i         (w_i),
     .w_q         (w_q),

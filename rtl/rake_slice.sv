@@ -350,6 +350,7 @@ module rake_slice #(
     rake_lane #(.LANES(LANES), .LANE_INDEX(l)) u_lane (
       .clk               (core_clk),
       .rst               (rst),
+      .test_mode         (test_mode),
       .pass_start        (pass_start[l]),
       .pass_delay        (pass_delay[l]),
       .pass_antenna      (pass_antenna[l]),

@@ -2,6 +2,7 @@
 module rake_tree (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_mode,
 
   input  logic              start,
   input  logic signed [7:0] w_i,
@@ -82,7 +83,7 @@ module rake_tree (
     assign level_i[L] = 16'(out_i);
     assign level_q[L] = 16'(out_q);
 
-    // registers for levels 1 to 6, the tree memory above
+    // registers for levels 1 and 2, gated lines for 3 to 6, the tree memory above
     if (L == 1) begin : g_register
       logic [2*OUT_W-1:0] line;
 
@@ -91,7 +92,7 @@ module rake_tree (
       end
 
       assign {pop_q, pop_i} = line;
-    end else if (L <= 6) begin : g_registers
+    end else if (L == 2) begin : g_registers
       logic [DEPTH-1:0][2*OUT_W-1:0] line;
 
       always_ff @(posedge clk) begin
@@ -99,6 +100,32 @@ module rake_tree (
       end
 
       assign {pop_q, pop_i} = line[DEPTH-1];
+    end else if (L == 3) begin : g_line
+      rake_delay_line #(.WIDTH(2 * OUT_W), .DEPTH(DEPTH), .GROUP(1)) u_line (
+        .clk       (clk),
+        .rst       (rst),
+        .test_mode (test_mode),
+        .push      ({push_q, push_i}),
+        .pop       ({pop_q, pop_i})
+      );
+    end else if (L <= 6) begin : g_line
+      // Register the push ahead of the groups. The adders into it set the
+      // tree's worst paths, so each push bit keeps a single load.
+      localparam int GROUP = L == 4 ? 2 : 4;
+
+      logic [2*OUT_W-1:0] head;
+
+      always_ff @(posedge clk) begin
+        head <= {push_q, push_i};
+      end
+
+      rake_delay_line #(.WIDTH(2 * OUT_W), .DEPTH(DEPTH - 1), .GROUP(GROUP)) u_line (
+        .clk       (clk),
+        .rst       (rst),
+        .test_mode (test_mode),
+        .push      (head),
+        .pop       ({pop_q, pop_i})
+      );
     end else if (L == 7) begin : g_memory7
       assign level7_push_i = push_i;
       assign level7_push_q = push_q;

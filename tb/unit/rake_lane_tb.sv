@@ -79,6 +79,7 @@ module rake_lane_tb;
     rake_lane #(.LANES(4), .LANE_INDEX(l)) u_lane (
       .clk               (clk),
       .rst               (rst),
+      .test_mode         (1'b0),
       .pass_start        (pass_start),
       .pass_delay        (pass_delay[l]),
       .pass_antenna      (pass_antenna[l]),

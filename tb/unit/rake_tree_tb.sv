@@ -16,6 +16,7 @@ module rake_tree_tb;
   rake_tree dut (
     .clk         (clk),
     .rst         (rst),
+    .test_mode   (1'b0),
     .start       (start),
     .w_i         (w_i),
     .w_q         (w_q),

@@ -9,7 +9,9 @@ rtl=$root/rtl
 models=$root/sim/models
 lane_files=(
   "$rtl/rake_pkg.sv"
+  "$models/ICGx2_ASAP7_75t_R.sv"
   "$models/fakeram7_256x256.sv"
+  "$rtl/rake_clock_gate.sv"
   "$models/fakeregfile_128x64.sv"
   "$rtl/rake_sample_ram.sv"
   "$rtl/rake_sample_bank.sv"
@@ -17,6 +19,7 @@ lane_files=(
   "$rtl/rake_descramble.sv"
   "$rtl/rake_weight.sv"
   "$rtl/rake_correlators.sv"
+  "$rtl/rake_delay_line.sv"
   "$rtl/rake_tree_level.sv"
   "$rtl/rake_tree_mem.sv"
   "$rtl/rake_tree.sv"
@@ -66,6 +69,7 @@ run_unit() {
 
 run_unit rake_descramble_tb
 run_unit rake_weight_tb
+run_unit rake_delay_line_tb
 run_unit rake_tree_tb
 run_unit rake_sample_bank_tb
 
