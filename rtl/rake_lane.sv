@@ -85,6 +85,7 @@ module rake_lane
   rake_lane_fetch #(.SAMPLE_LEAD(SAMPLE_LEAD)) u_fetch (
     .clk            (clk),
     .rst            (rst),
+    .test_mode      (test_mode),
     .pass_start     (pass_start),
     .pass_delay     (pass_delay),
     .pass_antenna   (pass_antenna),

@@ -8,6 +8,7 @@ module rake_lane_fetch
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_mode,
 
   input  logic         pass_start,
   input  logic [10:0]  pass_delay,
@@ -134,7 +135,7 @@ module rake_lane_fetch
     end
   end
 
-  // word queue
+  // word queue, each entry clocked only when written
   logic [7:0][15:0] queue [DEPTH];
   logic [PTR_W:0]   write_ptr;
   logic [PTR_W:0]   read_ptr;
@@ -153,10 +154,22 @@ module rake_lane_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_data_valid) begin
-      queue[write_ptr[PTR_W-1:0]] <= reduced;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic             entry_clk;
+    logic [7:0][15:0] word;
+
+    rake_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (rd_data_valid && write_ptr[PTR_W-1:0] == PTR_W'(e)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= reduced;
     end
+
+    assign queue[e] = word;
   end
 
   // window schedule
