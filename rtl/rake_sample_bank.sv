@@ -2,6 +2,7 @@
 module rake_sample_bank (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_mode,
 
   input  logic                  wr_valid,
   input  logic [7:0]            wr_addr,
@@ -105,10 +106,17 @@ module rake_sample_bank (
   end
 
   for (genvar a = 0; a < 2; a++) begin : g_hold
-    always_ff @(posedge clk) begin
-      if (ram_read[a]) begin
-        hold[a] <= ram_rdata[a];
-      end
+    logic hold_clk;
+
+    rake_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (ram_read[a]),
+      .test_mode (test_mode),
+      .gated_clk (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold[a] <= ram_rdata[a];
     end
   end
 

@@ -333,6 +333,7 @@ module rake_slice #(
     rake_sample_bank u_bank (
       .clk           (core_clk),
       .rst           (rst),
+      .test_mode     (test_mode),
       .wr_valid      (wr_valid),
       .wr_addr       (wr_addr),
       .wr_data_ant0  (wr_data_ant0),

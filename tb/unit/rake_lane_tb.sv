@@ -24,6 +24,7 @@ module rake_lane_tb;
   rake_sample_bank u_bank (
     .clk           (clk),
     .rst           (rst),
+    .test_mode     (1'b0),
     .wr_valid      (wr_valid),
     .wr_addr       (wr_addr),
     .wr_data_ant0  (wr_data_ant0),

@@ -20,6 +20,7 @@ module rake_sample_bank_tb;
   rake_sample_bank dut (
     .clk           (clk),
     .rst           (rst),
+    .test_mode     (1'b0),
     .wr_valid      (wr_valid),
     .wr_addr       (wr_addr),
     .wr_data_ant0  (wr_data_ant0),
