@@ -40,6 +40,7 @@ module rake_tree (
   rake_tree_mem u_tree_mem (
     .clk           (clk),
     .rst           (rst),
+    .test_mode     (test_mode),
     .level7_push_i (level7_push_i),
     .level7_push_q (level7_push_q),
     .level7_pop_i  (level7_pop_i),

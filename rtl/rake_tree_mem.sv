@@ -2,6 +2,7 @@
 module rake_tree_mem (
   input  logic               clk,
   input  logic               rst,
+  input  logic               test_mode,
 
   input  logic signed [14:0] level7_push_i,
   input  logic signed [14:0] level7_push_q,
@@ -30,23 +31,48 @@ module rake_tree_mem (
     end
   end
 
-  // Copy the cycle parity for each group of selects. One flop would drive
-  // some 350 loads and set the level 7 and 8 butterfly path.
+  // Copy the cycle parity for each group of selects and for the clock gates.
+  // One flop would drive some 350 loads and set the level 7 and 8 butterfly
+  // path.
   logic setup_turn;
   logic pop_turn7;
   logic pop_turn8;
+  logic even_turn;
+  logic odd_turn;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       setup_turn <= 1'b0;
       pop_turn7 <= 1'b0;
       pop_turn8 <= 1'b0;
+      even_turn <= 1'b1;
+      odd_turn <= 1'b0;
     end else begin
       setup_turn <= !setup_turn;
       pop_turn7 <= !pop_turn7;
       pop_turn8 <= !pop_turn8;
+      even_turn <= !even_turn;
+      odd_turn <= !odd_turn;
     end
   end
+
+  // clock the pair registers on their own turn
+  logic even_clk;
+  logic odd_clk;
+
+  rake_clock_gate u_even_gate (
+    .clk       (clk),
+    .enable    (even_turn),
+    .test_mode (test_mode),
+    .gated_clk (even_clk)
+  );
+
+  rake_clock_gate u_odd_gate (
+    .clk       (clk),
+    .enable    (odd_turn),
+    .test_mode (test_mode),
+    .gated_clk (odd_clk)
+  );
 
   // hold the first entry of each pair
   logic [31:0] level7_first;
@@ -57,13 +83,12 @@ module rake_tree_mem (
   assign level7_entry = {16'(level7_push_q), 16'(level7_push_i)};
   assign level8_entry = {level8_push_q, level8_push_i};
 
-  always_ff @(posedge clk) begin
-    if (!setup_turn) begin
-      level7_first <= level7_entry;
-    end
-    if (setup_turn) begin
-      level8_first <= level8_entry;
-    end
+  always_ff @(posedge even_clk) begin
+    level7_first <= level7_entry;
+  end
+
+  always_ff @(posedge odd_clk) begin
+    level8_first <= level8_entry;
   end
 
   // Set up the next cycle's access from registers. The read is two words ahead
@@ -123,12 +148,12 @@ module rake_tree_mem (
   logic [3:0][14:0] level7_word;
   logic [63:0]      level8_word;
 
-  always_ff @(posedge clk) begin
-    if (setup_turn) begin
-      level7_word <= {ram_rdata[62:48], ram_rdata[46:32], ram_rdata[30:16], ram_rdata[14:0]};
-    end else begin
-      level8_word <= ram_rdata;
-    end
+  always_ff @(posedge odd_clk) begin
+    level7_word <= {ram_rdata[62:48], ram_rdata[46:32], ram_rdata[30:16], ram_rdata[14:0]};
+  end
+
+  always_ff @(posedge even_clk) begin
+    level8_word <= ram_rdata;
   end
 
   // pop the earlier entry first
