@@ -6,6 +6,7 @@ module rake_combiner
 ) (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         test_mode,
 
   // lane outputs
   input  logic [LANES-1:0]             out_start,
@@ -131,12 +132,19 @@ module rake_combiner
   end
 
   // The DPCCH bank loads once a pass and holds until the tree is free.
-  always_ff @(posedge clk) begin
-    if (dpcch_valid[0]) begin
-      for (int l = 0; l < LANES; l++) begin
-        dpcch_i_a[l] <= dpcch_i[l];
-        dpcch_q_a[l] <= dpcch_q[l];
-      end
+  logic dpcch_clk;
+
+  rake_clock_gate u_dpcch_gate (
+    .clk       (clk),
+    .enable    (dpcch_valid[0]),
+    .test_mode (test_mode),
+    .gated_clk (dpcch_clk)
+  );
+
+  always_ff @(posedge dpcch_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      dpcch_i_a[l] <= dpcch_i[l];
+      dpcch_q_a[l] <= dpcch_q[l];
     end
   end
 
@@ -488,17 +496,40 @@ module rake_combiner
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (park && slot_alloc[s]) begin
-        slot_word[s] <= item_word;
-        slot_half[s] <= sum_item.half;
-        slot_tag[s] <= sum_item.tag;
-        slot_odd[s] <= sum_item.entry[0];
-        slot_i[s] <= sum_i;
-        slot_q[s] <= sum_q;
-      end
+  // Load the lowest free slot with every entry, which keeps the compare
+  // out of the gate's enable. Only a parked entry marks the slot valid, and
+  // a free slot is never read.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic                    slot_clk;
+    logic [6:0]              word;
+    logic                    half;
+    logic                    tag;
+    logic                    odd;
+    logic signed [SUM_W-1:0] value_i;
+    logic signed [SUM_W-1:0] value_q;
+
+    rake_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (sum_item.valid & slot_alloc[s]),
+      .test_mode (test_mode),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      word <= item_word;
+      half <= sum_item.half;
+      tag <= sum_item.tag;
+      odd <= sum_item.entry[0];
+      value_i <= sum_i;
+      value_q <= sum_q;
     end
+
+    assign slot_word[s] = word;
+    assign slot_half[s] = half;
+    assign slot_tag[s] = tag;
+    assign slot_odd[s] = odd;
+    assign slot_i[s] = value_i;
+    assign slot_q[s] = value_q;
   end
 
   // word operations in order
@@ -515,26 +546,58 @@ module rake_combiner
   logic [OP_BITS:0]        op_retire_ptr;
 
   logic                    item_odd;
+  logic                    item_any;
+  logic                    op_full;
+  logic                    op_room;
 
   assign item_odd = sum_item.entry[0];
+  assign item_any = sum_item.valid | sum_item.done;
 
-  always_ff @(posedge clk) begin
-    if (push_op) begin
-      op_done[op_write_ptr[OP_BITS-1:0]] <= sum_item.done;
-      op_rmw[op_write_ptr[OP_BITS-1:0]] <= ~sum_item.first;
-      op_addr[op_write_ptr[OP_BITS-1:0]] <= {sum_item.half, item_word};
+  // Load the entry at the write pointer with every entry or block end, which
+  // keeps the pairing out of the gates' enables. The pointer moves only for
+  // an operation, so the entry stays free until then. A full queue is
+  // loaded only as its oldest entry retires.
+  for (genvar o = 0; o < OPS; o++) begin : g_op
+    logic                    op_clk;
+    logic                    done;
+    logic                    rmw;
+    logic [7:0]              addr;
+    logic signed [SUM_W-1:0] even_i;
+    logic signed [SUM_W-1:0] even_q;
+    logic signed [SUM_W-1:0] odd_i;
+    logic signed [SUM_W-1:0] odd_q;
+
+    rake_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (item_any & op_room & (op_write_ptr[OP_BITS-1:0] == OP_BITS'(o))),
+      .test_mode (test_mode),
+      .gated_clk (op_clk)
+    );
+
+    always_ff @(posedge op_clk) begin
+      done <= sum_item.done;
+      rmw <= ~sum_item.first;
+      addr <= {sum_item.half, item_word};
       if (sum_item.solo || !item_odd) begin
-        op_even_i[op_write_ptr[OP_BITS-1:0]] <= sum_i;
-        op_even_q[op_write_ptr[OP_BITS-1:0]] <= sum_q;
-        op_odd_i[op_write_ptr[OP_BITS-1:0]] <= sum_item.solo ? '0 : partner_i;
-        op_odd_q[op_write_ptr[OP_BITS-1:0]] <= sum_item.solo ? '0 : partner_q;
+        even_i <= sum_i;
+        even_q <= sum_q;
+        odd_i <= sum_item.solo ? '0 : partner_i;
+        odd_q <= sum_item.solo ? '0 : partner_q;
       end else begin
-        op_even_i[op_write_ptr[OP_BITS-1:0]] <= partner_i;
-        op_even_q[op_write_ptr[OP_BITS-1:0]] <= partner_q;
-        op_odd_i[op_write_ptr[OP_BITS-1:0]] <= sum_i;
-        op_odd_q[op_write_ptr[OP_BITS-1:0]] <= sum_q;
+        even_i <= partner_i;
+        even_q <= partner_q;
+        odd_i <= sum_i;
+        odd_q <= sum_q;
       end
     end
+
+    assign op_done[o] = done;
+    assign op_rmw[o] = rmw;
+    assign op_addr[o] = addr;
+    assign op_even_i[o] = even_i;
+    assign op_even_q[o] = even_q;
+    assign op_odd_i[o] = odd_i;
+    assign op_odd_q[o] = odd_q;
   end
 
   // memory port: write-backs first, then operations, then the streamer
@@ -557,6 +620,8 @@ module rake_combiner
   assign head = op_issue_ptr[OP_BITS-1:0];
   assign retire_write = (token_kind[3] == TOKEN_WRITE);
   assign retire_done = (token_kind[3] == TOKEN_DONE);
+  assign op_full = (op_write_ptr == {~op_retire_ptr[OP_BITS], op_retire_ptr[OP_BITS-1:0]});
+  assign op_room = ~op_full | retire_write | retire_done;
   assign retire_half = op_addr[token_index[3]][7];
   assign issue_op = head_avail & (op_done[head] | ~op_rmw[head] | ~retire_write);
   assign issue_stream = ~issue_op & stream_want & ~retire_write;
@@ -614,15 +679,22 @@ module rake_combiner
   logic signed [SUM_W-1:0] wb_odd_i;
   logic signed [SUM_W-1:0] wb_odd_q;
 
-  always_ff @(posedge clk) begin
-    if (token_kind[2] == TOKEN_WRITE) begin
-      wb_rmw <= op_rmw[token_index[2]];
-      wb_addr <= op_addr[token_index[2]];
-      wb_even_i <= op_even_i[token_index[2]];
-      wb_even_q <= op_even_q[token_index[2]];
-      wb_odd_i <= op_odd_i[token_index[2]];
-      wb_odd_q <= op_odd_q[token_index[2]];
-    end
+  logic wb_clk;
+
+  rake_clock_gate u_wb_gate (
+    .clk       (clk),
+    .enable    (token_kind[2] == TOKEN_WRITE),
+    .test_mode (test_mode),
+    .gated_clk (wb_clk)
+  );
+
+  always_ff @(posedge wb_clk) begin
+    wb_rmw <= op_rmw[token_index[2]];
+    wb_addr <= op_addr[token_index[2]];
+    wb_even_i <= op_even_i[token_index[2]];
+    wb_even_q <= op_even_q[token_index[2]];
+    wb_odd_i <= op_odd_i[token_index[2]];
+    wb_odd_q <= op_odd_q[token_index[2]];
   end
 
   // add the stored value and saturate
@@ -660,12 +732,25 @@ module rake_combiner
   always_ff @(posedge clk) begin
     if (retire_write) begin
       ram_addr <= wb_addr;
-      ram_wdata <= new_word;
     end else if (issue_op) begin
       ram_addr <= op_addr[head];
     end else begin
       ram_addr <= {stream_half, stream_word};
     end
+  end
+
+  // clock the write word on a write-back only
+  logic write_clk;
+
+  rake_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (retire_write),
+    .test_mode (test_mode),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    ram_wdata <= new_word;
   end
 
   rake_combine_ram u_cbuf (
@@ -677,7 +762,17 @@ module rake_combiner
     .rdata (ram_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  // take the read word only for a write-back or the stream
+  logic read_clk;
+
+  rake_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    ((token_kind[2] == TOKEN_WRITE) | (token_kind[2] == TOKEN_STREAM)),
+    .test_mode (test_mode),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_word <= ram_rdata;
   end
 
@@ -747,6 +842,7 @@ module rake_combiner
   logic [2:0]  fifo_read_ptr;
   logic        fifo_push;
   logic        fifo_pop;
+  logic        fifo_may_push;
   logic        load;
 
   assign fifo_count = fifo_write_ptr - fifo_read_ptr;
@@ -754,11 +850,31 @@ module rake_combiner
   assign load = ~sym_tvalid | sym_tready;
   assign fifo_pop = load & (fifo_count != 3'd0);
 
-  always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo_data[fifo_write_ptr[1:0]] <= commit ? header : read_word;
-      fifo_last[fifo_write_ptr[1:0]] <= ~commit & token_last[3];
+  // Load the entry at the write pointer whenever a header or beat may come.
+  // The enable leaves out the claim that can hold a header back, and the
+  // entry stays free until the pointer moves.
+  assign fifo_may_push = (~stream_busy & ((half_state[0] == HALF_READY) | (half_state[1] == HALF_READY)))
+                       | (token_kind[3] == TOKEN_STREAM);
+
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_fifo
+    logic        entry_clk;
+    logic [63:0] data;
+    logic        last;
+
+    rake_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (fifo_may_push & (fifo_count != 3'(FIFO_DEPTH)) & (fifo_write_ptr[1:0] == 2'(e))),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= commit ? header : read_word;
+      last <= ~commit & token_last[3];
     end
+
+    assign fifo_data[e] = data;
+    assign fifo_last[e] = last;
   end
 
   always_ff @(posedge clk) begin

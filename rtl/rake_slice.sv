@@ -434,6 +434,7 @@ module rake_slice #(
   rake_combiner #(.LANES(LANES)) u_comb (
     .clk            (core_clk),
     .rst            (rst),
+    .test_mode      (test_mode),
     .out_start      (out_start),
     .out_end        (out_end),
     .out_user       (out_user),

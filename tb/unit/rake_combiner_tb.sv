@@ -13,6 +13,7 @@ module rake_combiner_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic test_mode = 1'b0;
 
   always #0.5 clk = ~clk;
 

@@ -39,7 +39,8 @@ for lanes in 2 4 8; do
   build rake_packet_rx "$lanes" "$rtl/rake_packet_rx.sv"
   run "rx_$lanes" "$out/obj_rake_packet_rx_$lanes/Vrake_packet_rx_tb"
 
-  build rake_combiner "$lanes" "$root/sim/models/fakeram_256x64.sv" "$rtl/rake_combine_ram.sv" "$rtl/rake_combiner.sv"
+  build rake_combiner "$lanes" "$root/sim/models/fakeram_256x64.sv" "$root/sim/models/ICGx2_ASAP7_75t_R.sv" \
+    "$rtl/rake_clock_gate.sv" "$rtl/rake_combine_ram.sv" "$rtl/rake_combiner.sv"
   for scenario in basic stall; do
     python3 "$root/tb/unit/rake_combiner_vectors.py" --lanes "$lanes" --scenario "$scenario" \
       --out "$out/vectors_${scenario}_$lanes"
