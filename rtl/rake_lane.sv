@@ -7,6 +7,7 @@ module rake_lane
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_mode,
 
   input  logic         pass_start,
   input  logic [10:0]  pass_delay,
@@ -84,6 +85,7 @@ module rake_lane
   rake_lane_fetch #(.SAMPLE_LEAD(SAMPLE_LEAD)) u_fetch (
     .clk            (clk),
     .rst            (rst),
+    .test_mode      (test_mode),
     .pass_start     (pass_start),
     .pass_delay     (pass_delay),
     .pass_antenna   (pass_antenna),
@@ -200,6 +202,7 @@ module rake_lane
   rake_tree u_tree (
     .clk         (clk),
     .rst         (rst),
+    .test_mode   (test_mode),
     .start       (tree_start),
     .w_i         (w_i),
     .w_q         (w_q),

@@ -333,6 +333,7 @@ module rake_slice #(
     rake_sample_bank u_bank (
       .clk           (core_clk),
       .rst           (rst),
+      .test_mode     (test_mode),
       .wr_valid      (wr_valid),
       .wr_addr       (wr_addr),
       .wr_data_ant0  (wr_data_ant0),
@@ -350,6 +351,7 @@ module rake_slice #(
     rake_lane #(.LANES(LANES), .LANE_INDEX(l)) u_lane (
       .clk               (core_clk),
       .rst               (rst),
+      .test_mode         (test_mode),
       .pass_start        (pass_start[l]),
       .pass_delay        (pass_delay[l]),
       .pass_antenna      (pass_antenna[l]),
@@ -432,6 +434,7 @@ module rake_slice #(
   rake_combiner #(.LANES(LANES)) u_comb (
     .clk            (core_clk),
     .rst            (rst),
+    .test_mode      (test_mode),
     .out_start      (out_start),
     .out_end        (out_end),
     .out_user       (out_user),
