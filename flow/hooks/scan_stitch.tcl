@@ -41,12 +41,48 @@ proc serpentine {flops stripe_height dbu} {
   }
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
+# Keep the flops behind one clock gate together
+# The gate's branch of the tree is balanced against the free branches only coarsely, so a
+# scan link between a gated flop and a free neighbour needs hold buffers. Each gate's flops
+# go into the order at once, where the serpentine meets the first of them.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+proc group_gated {flops} {
+  set members [dict create]
+  foreach inst $flops {
+    set group [clock_group $inst]
+    if {$group ne ""} {
+      dict lappend members $group $inst
+    }
+  }
+  set grouped {}
+  set done [dict create]
+  foreach inst $flops {
+    set group [clock_group $inst]
+    if {$group eq ""} {
+      lappend grouped $inst
+    } elseif {![dict exists $done $group]} {
+      lappend grouped {*}[dict get $members $group]
+      dict set done $group 1
+    }
+  }
+  puts "scan: [dict size $members] clock gates, their flops kept together"
+  return $grouped
+}
+
 set order {}
 set clocks [lmap item [lsort -integer -index 0 [lmap clock_name [dict keys $flops_by_clock] {
   list [llength [dict get $flops_by_clock $clock_name]] $clock_name
 }]] {lindex $item 1}]
 foreach clock_name $clocks {
-  set flops [serpentine [dict get $flops_by_clock $clock_name] $stripe_height $dbu]
+  set flops [group_gated [serpentine [dict get $flops_by_clock $clock_name] $stripe_height $dbu]]
   puts "scan: [llength $flops] flops on $clock_name"
 
   # Keep a synchronizer's first stage from ending a clock's run
