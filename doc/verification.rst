@@ -602,6 +602,43 @@ context sweep after a sample reset, whose report the specification does not orde
 sample reset report (the RTL sends it after), and a core reset that cuts a report while
 ``rpt_tready`` is high, which the model cannot place to the cycle.
 
+Clock gates (release 1.2)
+-------------------------
+
+Release 1.2 adds 124 clock gates: the gated delay lines of tree levels 3 to 6 and the gates on
+the fetch queue, the sample banks' read hold, the tree memory's words and the combiner's
+registers (implementation plan, Power). The ports see the same function, so the twelve runs
+and their cases are those of release 1.1. They pass on the RTL and, in the sign-off command's
+gate-level check, on the netlists of run 15, and the workload still prints ``FIGURE
+block_cycles 260``. The latency check gives 47 cycles at node set 9, as before.
+
+The delay line has a unit testbench of its own, ``tb/unit/rake_delay_line_tb.sv``, which the
+lane runner includes. It compares the line with a plain shift register on random data at the
+tree's four sizes and six others, over 40,000 cycles with random resets and ``test_mode``
+phases, and checks that every group is clocked while ``test_mode`` is high. It was shown to
+fail on five broken lines: the last group taken as full, the select removed, ``test_mode``
+cut, a gate tied open and the tail taken from the head. The tree, lane, sample bank and
+combiner testbenches gained the ``test_mode`` port, tied low.
+
+The scan shift check passes through the eight chains with every gate opened by
+``test_mode``, plain and with either clock 3 ns late (run 15).
+
+In run 15 the sign-off command's default draw caught 29 of 30 mutants and 20 of 20 control
+mutants, with survivor 22 as in release 1.0. Some mutants of the new logic cannot be caught at
+the ports at all, because they cost only power: a gate tied open on the banks' read hold or on
+the combiner's write-back operands, memory words and read word, the combiner's slot, operation
+and beat queue enables widened further or their room guards removed, and ``test_mode`` tied
+low at a tree line's gates, which only the scan shift check of a layout would show. A scratch
+sweep of these against the fourteen runs left each of them alive. A test enable inverted at
+one of the new gates, like survivor 23 of the earlier gates, was not in the sweep and is
+expected to survive for the same reason. A draw that lands on one of these gets this reason. The tree memory's even gate tied open is caught by
+reset_core and reset_smp alone.
+
+The delay lines' registers have no reset, like the shift registers before them, so a line
+gives its exact delay for values pushed after a core reset. The outputs that come from older
+values are the first half of a pass's group 0, which no node uses (slice specification, Code
+tree).
+
 Open items
 ----------
 
