@@ -245,6 +245,7 @@ grt: $(GRT_DB)
 
 # Detailed routing and filler cells
 ROUTE_DB := $(ORFS_RESULTS)/5_route.odb
+ROUTE_UNREPAIRED := $(ORFS_RESULTS)/5_route_unrepaired.odb
 
 $(FLOW_BUILD)/stamps/route: FORCE $(GRT_DB)
 	@$(STAMP) $@ $(FLOW_BUILD)/stamps/grt
@@ -252,6 +253,7 @@ $(FLOW_BUILD)/stamps/route: FORCE $(GRT_DB)
 $(ROUTE_DB): $(FLOW_BUILD)/stamps/route
 	@echo "flow: detailed routing"
 	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ROUTE_DB) $(ROUTE_UNREPAIRED)
 	@grep -E "DRT-0199|Number of violations|Total wire length" $(FLOW_BUILD)/orfs/logs/asap7/rake_slice/base/5_2_route.log | tail -4
 
 route: $(ROUTE_DB)
@@ -323,10 +325,11 @@ ECO_RUN  = ECO_LIBS_SLOW="$(CORNER_LIBS_slow)" ECO_LIBS_FAST="$(CORNER_LIBS_fast
            ECO_DONT_USE=$(FLOW_BUILD)/cells/dont_use.txt ECO_REPORTS=$(ECO_DIR) SETUP_SLACK_MARGIN=0 \
            FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) flow/eco.tcl
 
+# The round starts from the routed database as the router left it, so that it can run again.
 eco: $(ROUTE_DB)
 	@echo "flow: repairs on the routed layout"
 	@mkdir -p $(ECO_DIR)
-	cp $(ROUTE_DB) $(ECO_DIR)/5_route_start.odb
+	cp $(ROUTE_UNREPAIRED) $(ECO_DIR)/5_route_start.odb
 	ECO_DB=$(ECO_DIR)/5_route_start.odb ECO_SDC=$(ORFS_RESULTS)/5_route.sdc ECO_SETUP=1 HOLD_SLACK_MARGIN=0 \
 	  ECO_OUT=$(ECO_DIR)/5_route_func.odb $(ECO_RUN) > $(ECO_DIR)/eco_func.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/eco_func.log; exit 1; }
