@@ -371,3 +371,66 @@ unit testbench. A mutant that survives needs a better case in one of the twelve 
 the unit testbenches are not among the runs that judge mutants. The delay lines' read is taken
 a cycle ahead, since the tree's level 4 paths have only about 35 ps of slack, and latches are
 not used, since the library has no scan latch.
+
+Review of the release 1.2 power change
+--------------------------------------
+
+The change (the implementation plan, Power, and the RTL of the clock gates) was read against
+the requirements and the slice specification by a reviewer who had no part in it. The
+reviewer worked the delay lines' timing by hand and in simulation, ran the changed RTL beside
+release 1.1's in lockstep through every bench case (no output differed in any cycle), and laid
+out the change with the release scripts. No functional fault was found. The findings and what
+followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PR-1
+     - The first layout of the gates needed about twice the hold buffers of release 1.1
+       (14,421 against 6,481), most on the scan inputs of gated flops whose chain neighbours
+       sat on other branches of the tree. The plan's cost said nothing of hold.
+     - minor
+     - The scan stitch keeps each gate's flops together, so a chain crosses between a gate's
+       branch and the rest only at the gate's first and last flop. The plan states the hold
+       cost.
+     - run 14 (before) and runs 15 and 16: 6,287 hold buffers, 4.1% of cell area, with the
+       hold-buffer rule of the own cell check.
+   * - PR-2
+     - Two terms of the gates' enables are never active in any run: the operation queue's
+       room guard and the beat queue's full guard. Removing either leaves all fourteen runs
+       cycle for cycle the same, since the queues never hold more than 5 entries.
+     - minor
+     - The guards stay, since they keep a full queue from being overwritten if the
+       schedule changes. A mutant that removes one survives, with this reason, in the
+       verification guide.
+     - none at the ports; the combiner's testbench at 2, 4 and 8 lanes reaches 5 entries at
+       most.
+   * - PR-3
+     - The plan's estimate of 36 mW was optimistic: the reviewer's layout read 38.42 mW. The
+       clock tree saved 1.5 mW, not 3, and the new gates (0.28 mW) and hold buffers were not
+       in the estimate. About 3,000 gated flops are open more than a quarter of the cycles.
+     - note
+     - The plan gives the measured figures beside the estimates and says which gates are
+       open more often.
+     - the goals check of runs 15 and 16 and of the release run (``cell_power_mw``).
+   * - PR-4
+     - The plan's text differed from the RTL in four places: the combiner's enables are
+       longer than one or two gates, the removed selects were 5,047 and not 3,824, the gates
+       are not on the chains, and level 3's adders drive three group heads.
+     - note
+     - Reworded, with level 3's 21 ps stated.
+     - the implementation plan, Power; setup slack in the release run.
+   * - PR-5
+     - A one-cycle pulse on ``test_mode`` in the middle of the workload now corrupts symbols
+       86 cycles later, where release 1.1 failed 58,000 cycles later, since every gate opens
+       while it is high.
+     - note
+     - ``test_mode`` is static in functional use (interface specification). The slice
+       specification now states that a core reset must follow a change of ``test_mode``.
+     - none needed.

@@ -436,4 +436,7 @@ Test mode
 ---------
 
 ``test_mode`` bypasses the reset synchronisers and enables every clock gate; ``scan_en``
-selects the shift path of the scan flops. Neither changes function when low.
+selects the shift path of the scan flops. Neither changes function when low. While
+``test_mode`` is high every gated register loads on every edge, so the tree's delay lines and
+the registers that hold lose their contents. A core reset must follow any change of
+``test_mode``.

@@ -3,7 +3,11 @@ Run 15: release 1.2's layout, whole sign-off
 
 The working build of commit 9868693 (the release 1.2 RTL, with each gate's flops kept
 together on the scan chains) ran ``make signoff NUM_CORES=8`` in one pass of 25 minutes. The
-layout came from the release scripts with no other change.
+layout came from the release scripts, but ``make eco`` had already run once on it before
+``make signoff`` ran it again, and the repair round then started from the repaired database.
+So this layout had two repair rounds (29 more hold buffers than one round gives), where a
+clean build has one. Commit cb7d127 makes the round start from the router's database, and run
+16 is the layout with one round.
 
 The verdict line::
 
