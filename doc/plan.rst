@@ -291,10 +291,12 @@ Changes
 ~~~~~~~
 
 The changes take clock edges away from registers that do not change. Each gate is a
-``rake_clock_gate`` (an ICGx2 whose test enable is ``test_mode``), and its enable comes
-straight from a flop or through one or two gates, because the gate is clocked one stage
-earlier than its registers and its enable must meet setup there. The estimates below scale
-each unit's power in run 13 by the share of its flops' clock edges that remain.
+``rake_clock_gate`` (an ICGx2 whose test enable is ``test_mode``). The gate is clocked one
+stage earlier than its registers and its enable must meet setup there, so most enables come
+straight from a flop. The combiner's slot, operation and beat queue gates take short cones of
+flops instead (the operation gates' is the longest, 10 cells with 443 ps of slack in
+synthesis). The estimates below scale each unit's power in run 13 by the share of its flops'
+clock edges that remain.
 
 Tree delay lines
    Level ``L`` delays its value by ``2^(L-1)`` cycles. Levels 3 to 6 keep that delay in
@@ -305,6 +307,8 @@ Tree delay lines
    ahead, through an AND-OR select, into a pop register, so the butterfly reads a flop as
    before and no select lies in its path. Levels 4 to 6 also register the push value before
    the groups, so that the adders into it, the tree's worst paths, keep one load per bit.
+   Level 3's adders drive its three group heads directly, which took about 21 ps from those
+   paths in synthesis, away from the worst ones.
    Levels 1 and 2 stay shift registers (18 and 40 flops a lane), where grouping saves
    nothing. Per lane, 464 of levels 3 to 6's 1,592 bits are clocked in a cycle (29%), so the
    lines should fall from 14.1 to about 4.5 mW with their selects and gates.
@@ -329,10 +333,11 @@ Combiner
    group, 24 in all. Saving about 1.5 mW.
 
 Clock tree
-   About 11,000 of the 21,900 sinks move behind gates that are open in a quarter of the
-   cycles or fewer, so the leaf nets that toggle every cycle shrink by about half. Saving
-   about 3 mW, to be confirmed by the layout, since the tree builder balances gated and free
-   branches together.
+   About 11,000 of the 21,900 sinks move behind gates. Most of them are open in a quarter of
+   the cycles or fewer, but the tree memory's words (752 flops) are open in half of them, and
+   the groups of levels 3 to 5 (2,296 flops) in 29% to 33%. The leaf nets that toggle every
+   cycle shrink by about half. Saving about 3 mW, to be confirmed by the layout, since the
+   tree builder balances gated and free branches together.
 
 The estimates add to about 17.5 mW, which would take the cells to about 36 mW, with 10 mW of
 margin to the target. Operand isolation in the weights, correlators and butterflies, whose
@@ -346,13 +351,47 @@ Cost
 The select that replaces a flop's hold costs more area than a gate for each group of 16 or
 more flops. Synthesis of the changed RTL gives 26,085.8 um2 of cells and macros against
 26,830.7 um2 (-745 um2, 2.8%): the delay lines add 72 gates, 92 registers and their selects
-(+126 um2), and the other gates remove 3,824 selects (-871 um2). The outline therefore stays,
+(+126 um2), and the other gates remove 5,047 AO22 selects (-871 um2). The outline therefore stays,
 with the placed utilization expected about 1.4 points lower than release 1.1's 56.0%, and
 the floorplan check's range of 47% to 57% unchanged.
 
-The 124 gates and 104 new registers join the chains, which stay within 2% of each other
-after the stitch. Every gate is open in ``scan_shift``. The tree's butterfly paths still start
+The 104 new registers join the chains, which stay within 2% of each other after the stitch.
+The gates are not on the chains, and every one is open in ``scan_shift``. The tree's butterfly paths still start
 and end at flops with a single load, and the gates' enables come from flops, so the worst
 paths are expected to stay the adders'. What the tree builder makes of 155 gates, whose
 branches it balances coarsely against the free ones, is the main risk to hold and skew, and
 is read at the clock tree stage of each run.
+
+Measured
+~~~~~~~~
+
+Run 16 signed off the change with the release scripts. The cells draw 38.61 mW on the
+window, 29.9% below release 1.1's 55.08 mW on its own layout and 8.19 mW under the target.
+Release 1.1's column is the sign-off command's power check alone on release 1.1's routed
+layout, with the locked window.
+
+=====================================  ===========  ===========  ==========
+unit (mW, rounds)                      release 1.1  release 1.2  estimate
+=====================================  ===========  ===========  ==========
+tree delay lines, four lanes           14.00        5.64         4.5
+clock tree buffers                     11.78        9.05         7.1
+tree, other                            7.24         6.69
+fetch                                  5.99         3.80         4.0
+combiner                               3.05         1.25         1.5
+weights, correlators, code select      7.09         7.07
+sample banks                           1.86         0.79         0.9
+hold buffers                           0.69         0.62
+clock gates                            0.02         0.35
+other units and ports                  3.36         3.36
+cells                                  55.08        38.61        36
+=====================================  ===========  ===========  ==========
+
+The delay lines kept 40% of their power, against the estimate's 32%: each line's pop register
+and, at levels 4 to 6, its head register are clocked every cycle, and the selects switch. The
+clock tree saved 2.7 mW against release 1.1's layout (1.0 mW against run 13's), less than
+estimated, because the path from the root to the 155 gates toggles every cycle and the gates
+themselves draw 0.35 mW. The first layout of the gates (run 14) needed 14,421 hold buffers
+(8.6% of cell area), most on scan links between gated flops and their free neighbours, until
+the scan stitch kept each gate's flops together: 6,287 (4.1%) in run 16. Setup slack at SS
+is +23.4 ps and hold slack at FF +10.3 ps, against +24.9 and +9.6 ps in run 13. The placed
+utilization is 54.5% and the routed cell area 12,958 um2, 651 um2 below run 13's.

@@ -79,7 +79,7 @@ registers                       21,898        22,002
 clock gates                     31            155
 cell area                       13,609 um2    12,960 um2
 placed utilization              56.0%         54.5%
-hold buffers                    6,481 (3.9%)  6,287 (4.1%)
+hold buffers                    6,481 (3.9%)  6,316 (4.1%)
 scan chains                     2,736-2,737   2,749-2,750
 wire length                     488,589 um    474,180 um
 coverage, lines and branches    99.6%, 99.1%  99.6%, 99.1%

@@ -26,7 +26,8 @@ Run                             Stage       WNS (SS)   TNS (SS)    Hold SS   Hol
 `12_release.rst`_               eco1        +26.1      0           +31.7     +10.0     not read    0           13,591 um2   5,870 (3.5%)
 `13_baseline.rst`_              eco         +21.5      0           +30.8     +9.4      not read    0           13,609 um2   6,481 (3.9%)
 `14_gates_first.rst`_           eco         +34.3      0           +30.8     +9.7      not read    0           13,628 um2   14,421 (8.6%)
-`15_gates_signoff.rst`_         eco         +22.9      0           +31.2     +10.3     not read    0           12,958 um2   6,287 (4.1%)
+`15_gates_signoff.rst`_         eco, twice  not read   not read    not read  not read  not read    0           12,960 um2   6,316 (4.1%)
+`16_record.rst`_                eco         +22.9      0           +31.2     +10.3     not read    0           12,958 um2   6,287 (4.1%)
 ==============================  ==========  =========  ==========  ========  ========  ==========  ==========  ===========  ==============
 
 The first try of run 01 was read only in the flow's own session, which times both corners
@@ -48,6 +49,7 @@ cells. The hold buffers' share is of that cell area, and must stay under 10%.
 .. _13_baseline.rst: 13_baseline.rst
 .. _14_gates_first.rst: 14_gates_first.rst
 .. _15_gates_signoff.rst: 15_gates_signoff.rst
+.. _16_record.rst: 16_record.rst
 
 Sign-off runs: run 03 (``03_signoff.rst``) failed slack in the shift mode, crossings, sdc,
 mutants and record; run 04 failed crossings and record; run 05 failed only the static drop
@@ -63,5 +65,8 @@ Run 13 implements release 1.1's function from RTL with the release scripts. It i
 power goal and the record of that figure. Run 14 is the first layout of release 1.2's clock
 gates, with 38.66 mW of cells and twice the hold buffers, on scan links between gated and
 free flops; keeping each gate's flops together on the chains fixed that, and run 15 signed
-the layout off but for the record of the figures that moved (38.61 mW of cells). Run 00 (``00_trial_placement.rst``) is the
+the layout off but for the record of the figures that moved (38.61 mW of cells). Its layout
+had two repair rounds; run 16 is the same layout with one, as a clean checkout builds it, and
+renewed the record with SIGNOFF PASS. The ``rake_slice_eco1`` rows of ``runs/signoff.csv``
+are release 1.1's (run 11). Run 00 (``00_trial_placement.rst``) is the
 first placement. The figures of the last whole run are in ``runs/signoff.csv``.

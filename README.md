@@ -8,53 +8,103 @@ SF256; a combiner sums the lanes and streams soft symbols to the decoder, for up
 of eight finger-paths. The block, `rake_slice`, is closed flat in ASAP7 at 1.06 GHz on the
 fab's approved cell list, with 14 SRAM macros.
 
-<img src="runs/rake_slice_eco1_routed.png" alt="routed layout of rake_slice, release 1.1" width="480">
+<img src="runs/rake_slice_routed.png" alt="routed layout of rake_slice, release 1.2" width="480">
 
 ## Releases
 
 | release | what it is | commit | run | sign-off |
 |---|---|---|---|---|
+| 1.2 | release 1.1's function built from RTL, with 124 more clock gates that cut the cells' power by 30% | RELEASE_COMMIT | run 17 (`runs/17_release.rst`) | `SIGNOFF PASS` under the release bars |
 | 1.1 | release 1.0 with ECO 1, the interval status query (packet type 5), made on the released layout | d411b29 | run 12 (`runs/12_release.rst`) | `SIGNOFF PASS` under the release bars, for both its configurations |
 | 1.0 | the slice as first signed off | 8f32592 | run 10 (`runs/10_release.rst`), and again in run 12 | `SIGNOFF PASS` under the release bars |
+
+Each release rebuilds from its own commit in a fresh clone with an empty build folder:
+
+| release | commands |
+|---|---|
+| 1.2 | `git checkout RELEASE_COMMIT && make signoff SIGNOFF_FLAGS=--release` (layout, sign-off and own checks), then `make handoff` |
+| 1.1 | `git checkout d411b29 && make final && make eco && make eco1_layout` |
+| 1.0 | `git checkout 8f32592 && make final && make eco` |
+
+At commits d411b29 and 8f32592, run `make eco` once only, since the repair round there starts
+from whatever the routed database holds. Their sign-off stands on runs 10 and 12: the sign-off
+command's lock check now expects release 1.1's testbench and release 1.2's power goal, so it
+fails at those commits.
+
+## Release 1.2 (power)
+
+Release 1.2 has release 1.1's function and ports. Its RTL puts the code tree's delay lines of
+levels 3 to 6 into register groups behind clock gates, with only one group shifting in a cycle,
+and gates the fetch queue, the sample banks' read hold, the tree memory's words and the
+combiner's registers, which hold in most cycles (implementation plan, Power). It is laid out
+from RTL by the release scripts in the same outline. The figures below come from release run
+17, one clean-checkout `make signoff SIGNOFF_FLAGS=--release` of commit RELEASE_COMMIT at 8 threads,
+which ended
+
+    RELEASE_VERDICT
+
+with `release: true`, `signoff/pending` empty and every own check passing. The layout is the
+one in the picture above. The SRAMs' timing and power rest on typical-only views, so those
+figures are estimates.
+
+| target | limit | release 1.2 | status |
+|---|---|---|---|
+| cells' power on the workload's rounds (`power_mw - macro_power_mw` from 34,400 ns) | at most 46.8 mW (85% of release 1.1's 55.1) | 38.61 mW (total 124.45 mW, SRAMs 85.84 mW) | met |
+| core clock, setup at SS 0.63 V 100 C | 1.06 GHz (0.943 ns) | worst setup slack +23.4 ps over both modes | met |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +10.3 ps worst (FF) | met |
+| sample clock, asynchronous | 122.88 MHz | met, crossings listed and checked | met |
+| scan shift, eight chains | 100 MHz, lengths within 2% | 2,749 to 2,750 flops, one lockup latch; shift through every chain passes, also with either clock 3 ns late | met |
+| new clock gates | behind the wrapper, opened by `test_mode`, enables timed at both corners in both modes | 124 gates (155 in all), each a `rake_clock_gate`; the sign-off command times every enable | met |
+| port budgets and skew at port registers | per interface | sdc and clocks checks pass; port registers within 11.1 ps of the mean | met |
+| outline: die area | at most 56,100 um2 (goal) | 53,909 um2 (273.9 x 196.8 um), release 1.1's outline | met |
+| outline: shape and starting utilization | 1.4:1, 50% | 1.391:1; 54.5% placed (check: 47 to 57%), 56.3% routed | met |
+| signal layers, reserved M7 tracks | M1 to M7, every third M7 track free | no net above M7, 1,426 of 1,426 reserved tracks obstructed | met |
+| static IR drop per rail, from the bump points | 3% | 1.97% worst rail | met |
+| hold buffers | < 10% of cell area | 4.1% (6,287) | met |
+| latency, last sample read to last combine write | 290 cycles | 47 cycles (RTL, node set 9) | met |
+| finger-block throughput | 260 cycles | `FIGURE block_cycles 260` | met |
+| approved cell list, SLVT share | no instance off the list, SLVT <= 32% | 0 off the list, SLVT 3.2% of logic cells | met |
+| size | 51,000 instances planned | 59,521 cells after synthesis, 22,002 of them registers | above the plan, as in every release |
+| DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules; the DRC deck's default draw of 112 of 560 windows) | met |
+| coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.6% and 99.1%; 29 of 30, 20 of 20 | met |
+
+The cells' power by unit on the same window, from `make power_breakdown`. Release 1.1's
+column is the sign-off command's power check alone on release 1.1's routed layout, with the
+locked window (`runs/16_record.rst`). Release 1.2's is run 16, whose layout run 17 rebuilt:
+
+| unit | release 1.1 (mW) | release 1.2 (mW) |
+|---|---|---|
+| tree delay lines, four lanes | 14.00 | 5.64 |
+| clock tree buffers | 11.78 | 9.05 |
+| tree butterflies and outputs | 7.24 | 6.69 |
+| fetch | 5.99 | 3.80 |
+| weights, correlators, code select | 7.09 | 7.07 |
+| combiner | 3.05 | 1.25 |
+| sample banks | 1.86 | 0.79 |
+| hold buffers | 0.69 | 0.62 |
+| clock gates | 0.02 | 0.35 |
+| other units and ports | 3.36 | 3.36 |
+| cells | 55.08 | 38.61 |
+| SRAMs (`macro_power_mw`, fixed figures and their models' clock energy) | 85.85 | 85.84 |
+
+For the top, the ports and outline are release 1.1's, but the south edge's pins lie 36.0 um
+further west and the `sym_` pins 2.112 um further north, and the timing views and top SDCs
+are new (integration notes, Release 1.2). Release 1.2 is **signed off**.
 
 ## Release 1.1 (ECO 1)
 
 Release 1.1 answers a new packet type 5, the interval status query, with the four status
-counts since the previous interval report (interface specification, Reports). Everything
-else at the ports is as in release 1.0. It was made as a functional ECO on release 1.0's
-routed layout: the release's RTL and scripts are unchanged, the RTL and bench changes are
-patches in `eco/` that make applies to a copy, and `eco/eco1_layout.tcl` adds the change's
-cells to the released database in free sites, moving none. The layout is the one in the
-picture above. Its figures come from release run 12, one clean-checkout `make signoff
-SIGNOFF_FLAGS=--release` of commit d411b29 (41 minutes at 8 threads) that rebuilt release
-1.0 and the ECO and ran both configurations:
+counts since the previous interval report (interface specification, Reports). It was made
+as a functional ECO on release 1.0's routed layout and signed off in release run 12
+(`runs/12_release.rst`), a clean-checkout `make signoff SIGNOFF_FLAGS=--release` of commit
+d411b29:
 
     SIGNOFF PASS rake_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS rake_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Both reports carry `release: true`, `signoff/pending` is empty, the equivalence checker
-proved the ECO's routed netlist equal to the patched RTL, and every own check passed on both
-layouts. Later commits change only documents. Release 1.1 is **signed off**.
-
-| ECO 1's own target | bound | measured |
-|---|---|---|
-| cells moved | 0 | 0 |
-| cells removed | 0 | 0 (452 fill cells taken from under new cells, 286 put into the gaps left, counted apart) |
-| cells added | 402, the gate patch's 51 registers and 351 gates | 402 |
-| nets rerouted | 897, from the joined nets in the implementation plan | 737 |
-| frozen ports, pins, pin order, outline, placement, clock tree | unchanged, the 51 new registers on leaf nets excepted | 0 changes |
-| new registers on the scan chains | chain lengths within 2% | 2,730 to 2,751 |
-| equivalence | the routed netlist equal to the patched RTL | the sign-off command against the patched synthesis (21,898 registers), and the equivalence checker against the patched RTL |
-
-Every limit of release 1.0 holds on the ECO's layout, with release 1.0's figures unless the
-table says otherwise: setup +29.9 ps at SS and hold +9.7 ps at FF, the worst of both modes (the new
-paths have 112 ps or more of setup slack at SS and 26 ps or more of hold slack at FF), static
-drop 2.07% VDD and 2.13% VSS, power 137.0 mW (136.9), 0 cells off the list and SLVT 3.7%,
-hold buffers 3.5%, no signal above M7 and every reserved M7 track free, die 53,909 um2,
-`FIGURE block_cycles 260`, coverage of the patched RTL 99.6% and 99.1%, and mutants of the
-patched RTL 29 of 30 and 20 of 20 (a second draw 26 of 30 and 18 of 20). Run 11
-(`runs/11_eco1.rst`) gives the change list, the layers touched, timing before and after and
-the new paths' slack.
+Its ECO added 402 cells and moved none, with setup +29.9 ps at SS, hold +9.7 ps at FF and a
+static drop of 2.13%. Run 11 (`runs/11_eco1.rst`) gives its change list and its own targets.
+The main line now carries its function in the RTL, bench and cases.
 
 ## Release 1.0
 
@@ -63,9 +113,9 @@ Release 1.0 is commit 8f32592. Its figures come from release run 10
 empty `HOME` ran `make signoff SIGNOFF_FLAGS=--release` in one pass of 19 minutes at 8
 threads, then `make handoff` and `make timing_record`. The sign-off command ended
 `SIGNOFF PASS` under its release bars, with `signoff/pending` empty, and every check of the
-project's own passed on the same layout. Later commits leave its RTL and layout scripts as
-they are, and run 12 built the same layout and passed it again. SRAM timing and power rest on
-typical-only views, so those figures are estimates, for both releases.
+project's own passed on the same layout. Run 12 built the same layout again from release
+1.1's commit and passed it again. SRAM timing and power rest on typical-only views, so those
+figures are estimates, in every release.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -97,29 +147,41 @@ The worst setup paths are ripple-carry adder chains in the update unit, the weig
 the tree (24 cell stages, 843 ps of the period); `runs/10_release.rst` gives the worst paths
 of each group, the hold endpoints and the clock tree, with what to try first for margin.
 
-Release 1.0 is **signed off**. These stay open for both releases, each listed with its
-reason in the verification guide or the integration notes:
+Release 1.0 is **signed off**.
 
-- mutant survivors that no test reaches at the ports: 22 in the default draw, and 0, 20, 21,
-  24, 91 and 108 in the second draw (`--seed 2`), which meets its bar of 26 with nothing to
-  spare; 23 can come back when its proof is cut off;
+## Open items
+
+These stay open, each listed with its reason in the verification guide or the integration
+notes:
+
+- mutant survivors that no test reaches at the ports: 22 in the default draw of every
+  release; for releases 1.0 and 1.1, 0, 20, 21, 24, 91 and 108 (109) in the second draw
+  (`--seed 2`), which met its bar of 26 with nothing to spare and has not been run on
+  release 1.2's RTL; 23 can come back when its proof is cut off;
+- release 1.2's clock gates bring mutants that cost only power and that no run at the ports
+  can catch (a gate tied open, an enable widened, the operation and beat queue guards, which
+  no run reaches, removed, `test_mode` tied low at a gate); a draw that lands on one leaves
+  it alive;
 - the scan checks simulate shifting only, with an ideal tree inside each clock domain;
 - the hand-off timing views and the plain top-level SDCs are checked against flat timing at
   11 ports, not at a real top; there are no scan-mode or TT views, and the top SDCs' outputs
   are optimistic at the corner where they do not bind;
 - a stall bound that holds with about 5 cycles to spare and cannot be a bench run, and the
   model's stream rate below the RTL's at node set 9;
-- for release 1.1: no run checks an overrun or drop at the exact cycle from its source to the
-  report (the report sender's unit testbench covers the cycle rule), the 16-bit interval
-  counts saturate only in that testbench, and no run covers a report cut by a core reset or
-  an interval query meeting a sample reset;
+- no run checks an overrun or drop at the exact cycle from its source to the report (the
+  report sender's unit testbench covers the cycle rule), and the 16-bit interval counts
+  saturate only in that testbench;
+- reset_core's report cut by the core reset is optional in its case, since the locked
+  testbench drops a cut packet, so a sender that presented nothing until the reset would also
+  pass; a core reset that cuts a report while `rpt_tready` is high, and a query that arrives
+  during the context sweep after a sample reset, are not covered;
 - the four-state reset check on a layout netlist does not judge `scan_out`, which follows
   chain flops without reset there.
 
-RTL freeze: the RTL was frozen at commit 0df6c02. Two changes followed, each with its reason
-named in its commit: efdd3b5 (a failing bench check) and 56c8a1b (design review DR-13 and
-DR-14: the sample reset sweep and the late-packet rule). A later RTL change needs a reason
-from a report, a review finding or a failing test, named in its commit.
+RTL changes after the freeze at commit 0df6c02 each name their reason in the commit: efdd3b5
+(a failing bench check), 56c8a1b (design review DR-13 and DR-14), ECO 1's function rolled
+into the RTL (8ac8adc) and release 1.2's clock gates (the merge 6620acf, with the plan's
+Power section).
 
 ## Using the repository
 
@@ -129,13 +191,13 @@ way the build calls them are described in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-tests and latency, the two bench runs beyond the sign-off command's twelve, `signoff run --only lock,design,bench,coverage,mutants`, ECO 1's lock, design and bench on the patched copy with its model self-tests and control unit testbenches, the flow through global placement with its checks and each floorplan rule shown failing once, equivalence of the placed netlist, and the early sign-off of the placed layout |
+| `make ci` | the test command: model self-tests and latency, every unit testbench (`make units`), the two bench runs beyond the sign-off command's twelve, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and each floorplan rule shown failing once, equivalence of the placed netlist, and the early sign-off of the placed layout |
 | `make place` | synthesis, floorplan, power grid and global placement |
 | `make final` | the layout to a routed, filled GDS |
-| `make signoff` | everything from a clean checkout: release 1.0 to GDS with its repair stage, the sign-off command and the project's own checks, then ECO 1 on that layout, its sign-off configuration, its equivalence check and own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make handoff` | the hand-off views from the final layouts (GDS, DEF, netlist, LEF, timing views, SPEF, the block's and the top's constraints, pin order, cell list) and their checks, release 1.0's in `build/handoff/` and release 1.1's in `build/handoff/eco1/` |
-| `make eco1_src`, `eco1_bench`, `eco1_units` | the patched copy of the sources, its bench runs and its control unit testbenches |
-| `make eco1_layout`, `eco1_checks`, `eco1_paths` | ECO 1 on the released layout, its own checks, and the slack of its new paths |
+| `make eco` | the repair round on the routed layout, from the router's database, then the final GDS |
+| `make signoff` | everything from a clean checkout: the layout to GDS with its repair round, the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars, `--record` renews `runs/signoff.csv` |
+| `make power_breakdown` | the cells' power by unit from the last sign-off run's power report |
+| `make handoff` | the hand-off views from the final layout (GDS, DEF, netlist, LEF, timing views, SPEF, the block's and the top's constraints, pin order, cell list) in `build/handoff/`, and their checks |
 | `make timing_record` | the worst paths by group, hold endpoints, hold buffers and clock arrivals of the final layout, with the last sign-off run's parasitics |
 | `scripts/run_bench.sh [RUN]` | the top-level testbench outside the sign-off command |
 | `scripts/check_reset_x.sh` | four-state simulation from reset: no control output unknown, on the RTL or (`--def`) a layout's netlist |
