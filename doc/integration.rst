@@ -5,6 +5,27 @@ These notes are for the SoC team that places six slices, one per sector-carrier.
 and their protocols are in the interface specification, the function in the slice
 specification, and sizes and the floorplan in the implementation plan.
 
+Release 1.2
+-----------
+
+Release 1.2 has release 1.1's function, ports, pin order and outline, and is laid out afresh
+from its RTL, which adds 124 clock gates to cut the cells' power (implementation plan, Power).
+For the top this changes:
+
+- Power. On the workload's rounds at TT the block draws 124.45 mW, of which the cells draw
+  38.61 mW and the SRAMs' estimate 85.84 mW (release 1.1: 140.93, 55.08 and 85.85 mW). The
+  static drop from the bump points is 1.97% on the worse rail. The supply feed points of the
+  sign-off configuration are unchanged.
+- Pins. The south edge's group (clocks, resets, ``test_mode`` and scan) lies 36.0 um further
+  west, from x = 138.156 um for ``core_clk``, and the east edge's ``sym_`` group 2.112 um
+  further north. The west and north groups are where they were. Take the positions from the
+  release's LEF or ``pin_order.tcl``.
+- Timing views and top SDCs. They come from the new layout, so every arc and port delay moves
+  by a few picoseconds. The tables below are release 1.2's.
+- Clock gates. 155 gates now stand behind ``rake_clock_gate``, with about 13,300 registers
+  behind them, and ``test_mode`` opens every one. A change of ``test_mode`` must be followed by
+  a core reset (slice specification, Test mode).
+
 Release 1.1
 -----------
 
@@ -66,16 +87,16 @@ Each timing view counts from the clock at the block's own clock pins. Its setup 
 checks at the inputs and its clock-to-output arcs contain the block's clock tree, and the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``core_clk`` and ``smp_clk``
 give the tree builder at the top the insertion delay to balance against. In the views of
-the release layout (runs 09 and 10 built the same one), for a rising edge at the smallest
-slew of the tables, they are:
+release 1.2's layout (runs 16 and 17), for a rising edge at the smallest slew of the tables,
+they are (release 1.0's layout in brackets):
 
 ======  ============  =============  ============
 corner  clock         shortest (ps)  longest (ps)
 ======  ============  =============  ============
-SS      ``core_clk``  247            285
-SS      ``smp_clk``   146            160
-FF      ``core_clk``  154            182
-FF      ``smp_clk``   97             106
+SS      ``core_clk``  228 (247)      281 (285)
+SS      ``smp_clk``   130 (146)      144 (160)
+FF      ``core_clk``  143 (154)      180 (182)
+FF      ``smp_clk``   88 (97)        97 (106)
 ======  ============  =============  ============
 
 Time the top with propagated clocks. Under an ideal clock, OpenROAD moves the block's clock
@@ -89,17 +110,17 @@ optimistic than flat timing at SS and 33 ps at FF.
 The port budgets of the functional SDC count from the clock's arrival at a register near the
 mean of the block's tree, the early arrival for ``-min`` and the late one for ``-max``. To
 give the block's ports budgets of your own before your tree exists, count them from the
-block's clock pin and add these arrivals (the release layout of runs 09 and 10). The top
-SDCs described under Constraints below contain these sums.
+block's clock pin and add these arrivals (release 1.2's layout, release 1.0's in brackets).
+The top SDCs described under Constraints below contain these sums.
 
-======  ============  ==========  =========
-corner  clock         early (ps)  late (ps)
-======  ============  ==========  =========
-SS      ``core_clk``  241.9       282.2
-SS      ``smp_clk``   141.9       165.2
-FF      ``core_clk``  155.4       179.6
-FF      ``smp_clk``   94.2        108.8
-======  ============  ==========  =========
+======  ============  ==============  ==============
+corner  clock         early (ps)      late (ps)
+======  ============  ==============  ==============
+SS      ``core_clk``  228.8 (241.9)   268.3 (282.2)
+SS      ``smp_clk``   129.9 (141.9)   150.9 (165.2)
+FF      ``core_clk``  141.9 (155.4)   166.5 (179.6)
+FF      ``smp_clk``   87.6 (94.2)     101.1 (108.8)
+======  ============  ==============  ==============
 
 Both tables move with the layout: on run 08's layout the SS ``core_clk`` figures were about
 40 ps smaller.
@@ -131,7 +152,8 @@ port              SS setup  SS hold  FF setup  FF hold
 
 On the release layout (runs 09 and 10) the check passes as well: all 44 comparisons lie within
 5.4 ps, the largest again the SS hold at ``pkt_tvalid`` (-5.4 ps, on the pessimistic side,
-not explained).
+not explained). On release 1.2's layout (run 16) they lie within 5.6 ps, the largest the same
+one (-5.6 ps).
 
 Some uses of the views are not validated:
 
@@ -195,8 +217,9 @@ The scan shift mode has no timing view of its own. ``rake_slice_scan_shift_top.s
 on the functional views, which hold ``scan_en`` and ``test_mode`` low inside the block, so its
 check shows only that every command applies, that no port is left unconstrained and that its
 port delays are the block's. Note that in OpenROAD's reading of the block's scan shift SDC no
-rising clock edge passes the 31 clock gates, whose ``SE`` pins ``test_mode`` holds high. The
-2,250 registers behind them are not clocked in that mode. They drop out of the helper's mean,
+rising clock edge passes the clock gates (31 in release 1.1, 155 in release 1.2), whose ``SE``
+pins ``test_mode`` holds high. The registers behind them (about 2,250 and 13,300) are not
+clocked in that mode. They drop out of the helper's mean,
 and no path reaches ``scan_out[3]``. The router's timer passes the edge.
 
 ``make handoff`` reads both files back on the one-instance top of each corner's view. The
