@@ -329,8 +329,8 @@ Release 1.2 is to cut the cells' power by 15%. These rows are the review of that
        ``power_mw - macro_power_mw`` set from release 1.1's measured figure. A change at an
        SRAM's clock or pins earns nothing toward it. The breakdown by unit lists the macros
        apart.
-     - the goals check of the release run (``cell_power_mw``), and the baseline's breakdown
-       by unit (run 13).
+     - the goals check of release run 17 (``cell_power_mw`` 38.61), and the baseline's
+       breakdown by unit (run 13).
    * - DR-24
      - The lock now carries release 1.1's testbench, which neither release commit holds in
        ``tb/``, so ``make signoff SIGNOFF_FLAGS=--release`` at commit 8f32592 or d411b29 fails
@@ -350,7 +350,8 @@ Release 1.2 is to cut the cells' power by 15%. These rows are the review of that
        fits, the plan derives the new outline and utilization range, the static drop's feed
        points are written again by their script, and the integration notes tell the top. Each
        change's area is stated in the implementation plan, Power.
-     - the floorplan check and the die goal (``die_area_um2``) in the release run.
+     - the floorplan check and the die goal (``die_area_um2``) in release run 17: the outline
+       stays, at 54.5% placed.
    * - DR-26
      - The power goal stood in the project's own sign-off configuration, where it could be
        changed with every check still passing.
@@ -364,7 +365,7 @@ Release 1.2 is to cut the cells' power by 15%. These rows are the review of that
      - serious
      - The locked power window starts at the first round (cycle 36,479, 34,400 ns), and
        release 1.1's reference figure is taken on the same window.
-     - the baseline record (run 13) and the release run's goals check.
+     - the baseline record (run 13) and the goals check of release run 17.
 
 Three smaller points stand as instructions for the change. ``make ci`` keeps running every
 unit testbench. A mutant that survives needs a better case in one of the twelve runs, because
@@ -418,14 +419,14 @@ followed:
      - note
      - The plan gives the measured figures beside the estimates and says which gates are
        open more often.
-     - the goals check of runs 15 and 16 and of the release run (``cell_power_mw``).
+     - the goals check of runs 15 and 16 and of release run 17 (``cell_power_mw``).
    * - PR-4
      - The plan's text differed from the RTL in four places: the combiner's enables are
        longer than one or two gates, the removed selects were 5,047 and not 3,824, the gates
        are not on the chains, and level 3's adders drive three group heads.
      - note
      - Reworded, with level 3's 21 ps stated.
-     - the implementation plan, Power; setup slack in the release run.
+     - the implementation plan, Power; setup slack in release run 17 (+23.4 ps).
    * - PR-5
      - A one-cycle pulse on ``test_mode`` in the middle of the workload now corrupts symbols
        86 cycles later, where release 1.1 failed 58,000 cycles later, since every gate opens

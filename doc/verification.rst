@@ -634,6 +634,14 @@ one of the new gates, like survivor 23 of the earlier gates, was not in the swee
 expected to survive for the same reason. A draw that lands on one of these gets this reason. The tree memory's even gate tied open is caught by
 reset_core and reset_smp alone.
 
+The second draw (``--seed 2``) on release 1.2's RTL caught 25 of 30 and 18 of 20, one below
+the bar of 26 that release 1.0's draw met. Its survivors are release 1.0's six, renumbered 0,
+21, 23, 25, 91 and 109 (the same mutants as 0, 20, 21, 24, 91 and 108 above, with the same
+reasons), and 19: ``test_mode`` stuck at 0 at the test enable of the gate of a level 5 group
+in lane 2. That group then shifts only on its turn in the shift mode, which breaks its chain
+but not the function, and the specification gives no function with ``test_mode`` high, so no
+run at the ports can catch it. The scan shift check of a layout would.
+
 The delay lines' registers have no reset, like the shift registers before them, so a line
 gives its exact delay for values pushed after a core reset. The outputs that come from older
 values are the first half of a pass's group 0, which no node uses (slice specification, Code

@@ -28,6 +28,7 @@ Run                             Stage       WNS (SS)   TNS (SS)    Hold SS   Hol
 `14_gates_first.rst`_           eco         +34.3      0           +30.8     +9.7      not read    0           13,628 um2   14,421 (8.6%)
 `15_gates_signoff.rst`_         eco, twice  not read   not read    not read  not read  not read    0           12,960 um2   6,316 (4.1%)
 `16_record.rst`_                eco         +22.9      0           +31.2     +10.3     not read    0           12,958 um2   6,287 (4.1%)
+`17_release.rst`_               eco         +22.9      0           +31.2     +10.3     not read    0           12,958 um2   6,287 (4.1%)
 ==============================  ==========  =========  ==========  ========  ========  ==========  ==========  ===========  ==============
 
 The first try of run 01 was read only in the flow's own session, which times both corners
@@ -50,6 +51,7 @@ cells. The hold buffers' share is of that cell area, and must stay under 10%.
 .. _14_gates_first.rst: 14_gates_first.rst
 .. _15_gates_signoff.rst: 15_gates_signoff.rst
 .. _16_record.rst: 16_record.rst
+.. _17_release.rst: 17_release.rst
 
 Sign-off runs: run 03 (``03_signoff.rst``) failed slack in the shift mode, crossings, sdc,
 mutants and record; run 04 failed crossings and record; run 05 failed only the static drop
@@ -68,5 +70,6 @@ free flops; keeping each gate's flops together on the chains fixed that, and run
 the layout off but for the record of the figures that moved (38.61 mW of cells). Its layout
 had two repair rounds; run 16 is the same layout with one, as a clean checkout builds it, and
 renewed the record with SIGNOFF PASS. The ``rake_slice_eco1`` rows of ``runs/signoff.csv``
-are release 1.1's (run 11). Run 00 (``00_trial_placement.rst``) is the
+are release 1.1's (run 11). Run 17 is release 1.2: one clean-checkout run under the release
+bars, with run 16's layout byte for byte, SIGNOFF PASS. Run 00 (``00_trial_placement.rst``) is the
 first placement. The figures of the last whole run are in ``runs/signoff.csv``.

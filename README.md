@@ -14,7 +14,7 @@ fab's approved cell list, with 14 SRAM macros.
 
 | release | what it is | commit | run | sign-off |
 |---|---|---|---|---|
-| 1.2 | release 1.1's function built from RTL, with 124 more clock gates that cut the cells' power by 30% | RELEASE_COMMIT | run 17 (`runs/17_release.rst`) | `SIGNOFF PASS` under the release bars |
+| 1.2 | release 1.1's function built from RTL, with 124 more clock gates that cut the cells' power by 30% | 513671c | run 17 (`runs/17_release.rst`) | `SIGNOFF PASS` under the release bars |
 | 1.1 | release 1.0 with ECO 1, the interval status query (packet type 5), made on the released layout | d411b29 | run 12 (`runs/12_release.rst`) | `SIGNOFF PASS` under the release bars, for both its configurations |
 | 1.0 | the slice as first signed off | 8f32592 | run 10 (`runs/10_release.rst`), and again in run 12 | `SIGNOFF PASS` under the release bars |
 
@@ -22,7 +22,7 @@ Each release rebuilds from its own commit in a fresh clone with an empty build f
 
 | release | commands |
 |---|---|
-| 1.2 | `git checkout RELEASE_COMMIT && make signoff SIGNOFF_FLAGS=--release` (layout, sign-off and own checks), then `make handoff` |
+| 1.2 | `git checkout 513671c && make signoff SIGNOFF_FLAGS=--release` (layout, sign-off and own checks), then `make handoff` |
 | 1.1 | `git checkout d411b29 && make final && make eco && make eco1_layout` |
 | 1.0 | `git checkout 8f32592 && make final && make eco` |
 
@@ -38,10 +38,10 @@ levels 3 to 6 into register groups behind clock gates, with only one group shift
 and gates the fetch queue, the sample banks' read hold, the tree memory's words and the
 combiner's registers, which hold in most cycles (implementation plan, Power). It is laid out
 from RTL by the release scripts in the same outline. The figures below come from release run
-17, one clean-checkout `make signoff SIGNOFF_FLAGS=--release` of commit RELEASE_COMMIT at 8 threads,
-which ended
+17, one clean-checkout `make signoff SIGNOFF_FLAGS=--release` of commit 513671c (22 minutes at
+8 threads, then `make handoff` in the same clone), which ended
 
-    RELEASE_VERDICT
+    SIGNOFF PASS rake_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 with `release: true`, `signoff/pending` empty and every own check passing. The layout is the
 one in the picture above. The SRAMs' timing and power rest on typical-only views, so those
@@ -155,9 +155,10 @@ These stay open, each listed with its reason in the verification guide or the in
 notes:
 
 - mutant survivors that no test reaches at the ports: 22 in the default draw of every
-  release; for releases 1.0 and 1.1, 0, 20, 21, 24, 91 and 108 (109) in the second draw
-  (`--seed 2`), which met its bar of 26 with nothing to spare and has not been run on
-  release 1.2's RTL; 23 can come back when its proof is cut off;
+  release; in the second draw (`--seed 2`) release 1.0's six, and for release 1.2 also 19
+  (`test_mode` stuck at 0 at one delay line gate's test enable, which only the shift mode
+  shows), so that draw caught 25 of 30 on release 1.2's RTL, one below the bar of 26 that
+  release 1.0's draw met (run 17); 23 can come back when its proof is cut off;
 - release 1.2's clock gates bring mutants that cost only power and that no run at the ports
   can catch (a gate tied open, an enable widened, the operation and beat queue guards, which
   no run reaches, removed, `test_mode` tied low at a gate); a draw that lands on one leaves
