@@ -581,3 +581,114 @@ The fixes took 55 um2 of the 1,300 um2 that the outline left, and 0.59 mW of the
 margin. No SLVT was asked for: the repair's Vt swaps added one point. The worst path at
 813.8 ps is the ``sym_tready`` input, and the held-back candidates above are where to look
 for more margin.
+
+Release 1.4: spare cells
+------------------------
+
+Every change since release 1.0 has changed the base layers, so a late change of function has
+meant new masks for all of them. Release 1.4 is release 1.3 with spare cells: clusters of
+unused gates and one flop, spread over the standard-cell rows, that a later change can wire up
+in the metal and via layers alone. The RTL, the function, the ports, the pins, the outline, the
+supply grid, the reserved M7 tracks and both speed grades stay as release 1.3 has them, and so
+does every limit, the cells' power goal of 46.8 mW at 1.06 GHz included.
+
+Cluster contents
+~~~~~~~~~~~~~~~~
+
+A cluster holds the gates that small changes use. The wide gates let a 16-bit compare take
+about six gates, and the buffer mends hold and load, since the approved list has no delay cell
+at x1. Every cell is on the approved list, at x1 or larger and LVT, so none is SLVT. The tie
+cells hold every spare input, split so that each drives about 20 pins.
+
+======================  =====  ==========  =========  =============
+cell                    count  inputs      tied to    width (um)
+======================  =====  ==========  =========  =============
+NAND2x1                 2      2           high       0.324
+NOR2x1                  2      2           low        0.324
+INVx1                   2      1           high       0.162
+AND2x2                  1      2           high       0.324
+OR2x2                   1      2           low        0.324
+NAND3x1                 1      3           high       0.594
+NOR3x1                  1      3           low        0.594
+AND4x1                  1      4           high       0.378
+OR4x1                   1      4           low        0.378
+OR5x1                   1      5           low        0.432
+XOR2x1                  1      2           high       0.648
+AO22x1                  1      4           high       0.486
+BUFx2                   1      1           low        0.270
+DFFHQNx1                1      D           low        1.080
+TIEHIx1                 1      output      21 pins    0.162
+TIELOx1                 1      output      20 pins    0.162
+======================  =====  ==========  =========  =============
+
+That is 19 cells, 7.506 um of one row and 2.03 um2 a cluster. Spare outputs are left open. The
+flop's clock pin joins the ``core_clk`` net before the clock tree is built, so it is a timed
+sink that the tree balances like any other, and its D is tied low. A flop with its clock tied
+would be an unclocked register pin in both modes at both grades. The spare flops stay out of
+the scan chains, because the chains are stitched before the spares are placed and the spares
+carry no state that a test needs.
+
+Grid
+~~~~
+
+The core is cut into tiles of 25 x 25 um from its lower left corner, 11 columns by 8 rows, the
+last column and row narrower. A tile gets one cluster when a row inside it has a free stretch
+of 7.506 um: no fixed cell (tap, macro), no hard blockage (a macro and its 2 um keep-out) and no
+soft one (the 4 um strip in front of a macro's pins, which the buses use). The cluster takes
+the stretch nearest the tile's centre.
+
+A tile gets a second cluster when it lies within 40 um of a stream interface's port registers,
+where interface changes land. A port register is a flop that a ``tdata``, ``tvalid``,
+``tready``, ``tlast`` or ``tuser`` port of the ``smp_``, ``pkt_``, ``rpt_`` or ``sym_`` stream
+reaches through at most two cells (the port buffer and one gate), forward from an input and
+back from an output. The second cluster keeps three rows away from the first. The rule is a
+general one: it is not drawn round any one change.
+
+Queried on release 1.3's global placement, the rule gives these figures:
+
+================================================  ========
+figure                                            count
+================================================  ========
+port registers of ``smp_``                        136
+port registers of ``pkt_``                        72
+port registers of ``rpt_``                        33
+port registers of ``sym_``                        65
+tiles with a cluster (of 88)                      70
+tiles with a second cluster                       43
+clusters                                          113
+spare instances                                   2,147
+spare area                                        227 um2
+================================================  ========
+
+More tiles lie near the interfaces than the first estimate of about 19, because the sample
+FIFO's entries are port registers of ``smp_tdata`` and spread along the west side.
+
+Stage and keeping
+~~~~~~~~~~~~~~~~~
+
+A stage script places the clusters after global placement and before the placement repair,
+so after scan stitching and before the clock tree. It finds the tiles, rows, blockages and
+port registers by query, names every spare instance ``spare_<column>_<row>_<cluster>_<cell>``
+and its tie nets ``..._hi`` and ``..._lo``, fixes each instance in place, and marks the
+instances and tie nets as not to be touched. Nothing in it is random, so a rebuild gives the
+same placement. The stages after it leave the spares alone:
+
+* Placement repair, timing repair after the tree and after routing, and hold repair never
+  resize, buffer or remove an instance or net that is kept, and no spare is on a timed path.
+* The detailed placer moves no fixed cell and legalizes the rest round the clusters.
+* The tree builder must move each sink's clock pin onto a leaf net, so the spare flops are
+  freed for it and kept again as soon as the tree stands.
+* The filler fills only the free sites between cells.
+
+Cost
+~~~~
+
+The spares take 227 um2, 1.0 point of placed utilization on release 1.3's 54.6%, against the
+floorplan check's cap of 57%, which leaves about 1,245 um2. Their power at 1.06 GHz is the 113
+flops' clock pins and the tree's wires to them, and the leakage of 2,147 small LVT cells. Both
+are estimated at 0.3 mW or less against the 7.6 mW left under the goal of 46.8 mW (release 1.3
+draws 39.20 mW in its cells). The sign-off's structure check must list the spares' constant
+outputs and unread pins by name with their reason, and the equivalence check must accept
+registers that the synthesized netlist lacks. An early sign-off of the constraint and
+equivalence checks on a trial layout decides whether the flops stay. If a check cannot accept
+them, they are dropped and the spare set holds no state.
