@@ -62,7 +62,11 @@ export POST_PDN_TCL  = $(FLOW_DIR)hooks/check_supplies.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)hooks/check_placed.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)hooks/post_global_place.tcl
+
+# Spare cells
+# The clusters are placed after global placement, fixed and kept from repair, so that the
+# detailed placer legalizes the rest around them (flow/spare_cells.tsv holds the contents).
 
 # Scan chains
 # The flops are swapped after the floorplan and stitched after a first placement.

@@ -132,6 +132,7 @@ PLACED_DEF := $(FLOW_BUILD)/place/rake_slice_placed.def
 
 $(FLOW_BUILD)/stamps/place: FORCE $(ORFS_RESULTS)/2_floorplan.odb
 	@$(STAMP) $@ $(FLOW_BUILD)/stamps/floorplan flow/hooks/scan_stitch.tcl flow/hooks/check_placed.tcl \
+	  flow/hooks/post_global_place.tcl flow/hooks/spare_cells.tcl flow/spare_cells.tsv \
 	  flow/write_def.tcl flow/report_timing.tcl
 
 $(PLACED_DEF): $(FLOW_BUILD)/stamps/place

@@ -2,6 +2,13 @@
 
 set block [ord::get_db_block]
 
+# Keep the spare flops again
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # List the register tree's leaf nets below a clock net
 # The walk passes the tree's buffers only, so a leaf behind a clock gate is never chosen.
 proc leaf_nets {net} {

@@ -19,3 +19,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts: [llength $::macro_clock_pins] macro clock pins taken off the clock nets"
+
+# Free the spare flops for the tree builder
+# The builder moves each sink's clock pin onto a leaf net, which a kept instance refuses.
+# The flops are kept again once the tree stands.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match DFF* [[$inst getMaster] getName]]} continue
+  $inst setDoNotTouch 0
+  incr spare_flops
+}
+puts "cts: $spare_flops spare flops join the register tree"
