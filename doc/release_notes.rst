@@ -1,0 +1,369 @@
+Release notes
+=============
+
+Every release of ``rake_slice`` is one flat ASAP7 layout in the outline of 53,909 um2 (273.9 x
+196.8 um). The releases are listed newest first. Each one names the release run that signed it
+off from a clean checkout, and the README gives the commit and the command that rebuilds it.
+The SRAMs' timing and power rest on typical-only views in every release, so those figures are
+estimates.
+
+Release 1.3 (1.2288 GHz speed grade)
+------------------------------------
+
+Release 1.3 has release 1.2's RTL, ports, pins, outline, reserved M7 tracks and supply feed
+points, and changed no RTL. Its layout is closed against the faster clock (implementation
+plan, Release 1.3). Synthesis builds the adders' carry networks for 813.8 ps, the sample
+clock's tree is delayed to 49 ps ahead of the core clock's, and the repair round after routing
+recovers the setup that its shift-mode hold pass costs.
+
+The one layout is signed off under two configurations. ``signoff/rake_slice.toml`` runs at 943
+ps with every limit of release 1.2, the cells' power goal included, and
+``signoff/rake_slice_1228.toml`` at 813.8 ps with its own design file and bench cases. Release
+run 24 ran the fast grade with its own bench cases (``tests/cases_1228``, written by the model
+at 0.8138 ns), and the 1.06 GHz grade with the locked ones.
+
+The figures below come from release run 24, one clean-checkout ``make signoff
+SIGNOFF_FLAGS=--release`` of commit e9850b7 (44 minutes at 8 threads, then ``make handoff`` in
+the same clone), which signed off both configurations:
+
+.. code-block:: text
+
+   SIGNOFF PASS rake_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rake_slice_1228: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both reports have ``release: true``, ``signoff/pending`` is empty, every check of the
+project's own passes, and the routed DEF is byte for byte that of run 23, whose sign-off wrote
+the record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 20 8
+
+   * - target
+     - limit
+     - 1.06 GHz (0.943 ns)
+     - 1.2288 GHz (0.8138 ns)
+     - status
+   * - setup at SS 0.63 V 100 C, both modes
+     - slack >= 0
+     - +82.9 ps
+     - +11.1 ps
+     - met
+   * - hold at FF (and SS), 8 ps uncertainty
+     - slack >= 0
+     - +10.7 ps
+     - +10.7 ps
+     - met
+   * - cells' power on the workload's rounds (``power_mw - macro_power_mw`` from 34,400 ns,
+       TT)
+     - at most 46.8 mW at 1.06 GHz, no goal at 1.2288 GHz
+     - 39.20 mW
+     - 44.07 mW
+     - met
+   * - total power, SRAMs' share
+     - estimate
+     - 125.04 mW, SRAMs 85.85 mW
+     - 138.07 mW, SRAMs 94.00 mW
+     -
+   * - SLVT share
+     - at most 32% of instances
+     - 4.2%
+     - 4.2% (the same layout)
+     - met
+   * - hold buffers
+     - under 10% of cell area
+     - 4.0% (6,236)
+     - 4.0%
+     - met
+   * - static IR drop, worst rail, at each grade's own power
+     - 3%
+     - 1.98%
+     - 2.26%
+     - met
+   * - port budgets
+     - the top's, in ps, at both grades, scan ports half a period
+     - 470 ps scan ports
+     - 407 ps scan ports
+     - met
+   * - port registers round the mean arrival
+     - 5% of the period
+     - 6.8 ps
+     - 6.8 ps
+     - met
+   * - finger-block throughput, latency
+     - 260 cycles, 290 cycles
+     - ``FIGURE block_cycles 260``, 47 cycles
+     - ``FIGURE block_cycles 260``, 47 cycles
+     - met
+   * - coverage and mutants
+     - 90%, 26 of 30, 14 of 20
+     - 99.6%, 99.1%, 29 of 30, 20 of 20
+     - 99.6%, 99.1%, 29 of 30, 20 of 20
+     - met
+
+Both grades share the rest: the die of 53,909 um2 in release 1.2's outline, 56.4% routed
+utilization, pins equal to release 1.2's (the floorplan check compares each with
+``flow/pin_positions.tsv``), no instance off the approved list, signals on M1 to M7 with the
+reserved M7 tracks free, 59,243 cells after synthesis (22,002 registers), clean DRC, LVS and
+routing, and scan chains of 2,749 to 2,750 flops that shift in the project's own check.
+
+For the top, release 1.3 adds the 1.2288 GHz timing views and top SDC, and the sample clock's
+insertion is longer (integration notes, Release 1.3). Release 1.3 is **signed off** at both
+grades.
+
+Release 1.2 (power)
+-------------------
+
+Release 1.2 has release 1.1's function and ports. Its RTL puts the code tree's delay lines of
+levels 3 to 6 into register groups behind clock gates, with only one group shifting in a
+cycle, and gates the fetch queue, the sample banks' read hold, the tree memory's words and the
+combiner's registers, which hold in most cycles (implementation plan, Power). It is laid out
+from RTL by the release scripts in the same outline. Its 124 new clock gates cut the cells'
+power by 30%. The RTL changes are ECO 1's function rolled into the RTL (8ac8adc) and the clock
+gates (the merge 6620acf, with the plan's Power section).
+
+The figures below come from release run 17, one clean-checkout ``make signoff
+SIGNOFF_FLAGS=--release`` of commit 513671c (22 minutes at 8 threads, then ``make handoff`` in
+the same clone), which ended
+
+.. code-block:: text
+
+   SIGNOFF PASS rake_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``release: true``, ``signoff/pending`` empty and every check of the project's own
+passing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 36 16
+
+   * - target
+     - limit
+     - release 1.2
+     - status
+   * - cells' power on the workload's rounds (``power_mw - macro_power_mw`` from 34,400 ns)
+     - at most 46.8 mW (85% of release 1.1's 55.1)
+     - 38.61 mW (total 124.45 mW, SRAMs 85.84 mW)
+     - met
+   * - core clock, setup at SS 0.63 V 100 C
+     - 1.06 GHz (0.943 ns)
+     - worst setup slack +23.4 ps over both modes
+     - met
+   * - hold at SS and FF, 8 ps uncertainty
+     - slack >= 0
+     - +10.3 ps worst (FF)
+     - met
+   * - sample clock, asynchronous
+     - 122.88 MHz
+     - met, crossings listed and checked
+     - met
+   * - scan shift, eight chains
+     - 100 MHz, lengths within 2%
+     - 2,749 to 2,750 flops, one lockup latch, shift through every chain passes, also with
+       either clock 3 ns late
+     - met
+   * - new clock gates
+     - behind the wrapper, opened by ``test_mode``, enables timed at both corners in both
+       modes
+     - 124 gates (155 in all), each a ``rake_clock_gate``, the sign-off command times every
+       enable
+     - met
+   * - port budgets and skew at port registers
+     - per interface
+     - sdc and clocks checks pass, port registers within 11.1 ps of the mean
+     - met
+   * - outline: die area
+     - at most 56,100 um2 (goal)
+     - 53,909 um2 (273.9 x 196.8 um), release 1.1's outline
+     - met
+   * - outline: shape and starting utilization
+     - 1.4:1, 50%
+     - 1.391:1, 54.5% placed (check: 47 to 57%), 56.3% routed
+     - met
+   * - signal layers, reserved M7 tracks
+     - M1 to M7, every third M7 track free
+     - no net above M7, 1,426 of 1,426 reserved tracks obstructed
+     - met
+   * - static IR drop per rail, from the bump points
+     - 3%
+     - 1.97% worst rail
+     - met
+   * - hold buffers
+     - < 10% of cell area
+     - 4.1% (6,287)
+     - met
+   * - latency, last sample read to last combine write
+     - 290 cycles
+     - 47 cycles (RTL, node set 9)
+     - met
+   * - finger-block throughput
+     - 260 cycles
+     - ``FIGURE block_cycles 260``
+     - met
+   * - approved cell list, SLVT share
+     - no instance off the list, SLVT <= 32%
+     - 0 off the list, SLVT 3.2% of logic cells
+     - met
+   * - size
+     - 51,000 instances planned
+     - 59,521 cells after synthesis, 22,002 of them registers
+     - above the plan, as in every release
+   * - DRC, LVS, routing, antennas
+     - clean
+     - clean (ASAP7 has no antenna rules, the DRC deck's default draw of 112 of 560 windows)
+     - met
+   * - coverage and mutants
+     - 90% lines and branches, 26 of 30, 14 of 20
+     - 99.6% and 99.1%, 29 of 30, 20 of 20
+     - met
+
+The cells' power by unit on the same window, from ``make power_breakdown``. Release 1.1's
+column is the sign-off command's power check alone on release 1.1's routed layout, with the
+locked window (run 16). Release 1.2's is run 16, whose layout run 17 rebuilt.
+
+========================================================================  ================  ================
+unit                                                                      release 1.1 (mW)  release 1.2 (mW)
+========================================================================  ================  ================
+tree delay lines, four lanes                                              14.00             5.64
+clock tree buffers                                                        11.78             9.05
+tree butterflies and outputs                                              7.24              6.69
+fetch                                                                     5.99              3.80
+weights, correlators, code select                                         7.09              7.07
+combiner                                                                  3.05              1.25
+sample banks                                                              1.86              0.79
+hold buffers                                                              0.69              0.62
+clock gates                                                               0.02              0.35
+other units and ports                                                     3.36              3.36
+cells                                                                     55.08             38.61
+SRAMs (``macro_power_mw``, fixed figures and their models' clock energy)  85.85             85.84
+========================================================================  ================  ================
+
+For the top, the ports and outline are release 1.1's, but the south edge's pins lie 36.0 um
+further west and the ``sym_`` pins 2.112 um further north, and the timing views and top SDCs
+are new (integration notes, Release 1.2). Release 1.2 is **signed off**.
+
+Release 1.1 (ECO 1)
+-------------------
+
+Release 1.1 answers a new packet type 5, the interval status query, with the four status
+counts since the previous interval report (interface specification, Reports). It was made as a
+functional ECO on release 1.0's routed layout and signed off in release run 12, a
+clean-checkout ``make signoff SIGNOFF_FLAGS=--release`` of commit d411b29:
+
+.. code-block:: text
+
+   SIGNOFF PASS rake_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rake_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ECO added 402 cells and moved none, with setup +29.9 ps at SS, hold +9.7 ps at FF and a
+static drop of 2.13%. Run 11 gives its change list and its own targets. The main line now
+carries its function in the RTL, bench and cases. Release 1.1 is **signed off**, for both its
+configurations.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 8f32592, the slice as first signed off. Its figures come from release
+run 10. A clean checkout of that commit with an empty build folder and an empty ``HOME`` ran
+``make signoff SIGNOFF_FLAGS=--release`` in one pass of 19 minutes at 8 threads, then ``make
+handoff`` and ``make timing_record``. The sign-off command ended ``SIGNOFF PASS`` under its
+release bars, with ``signoff/pending`` empty, and every check of the project's own passed on
+the same layout. Run 12 built the same layout again from release 1.1's commit and passed it
+again.
+
+The RTL was frozen at commit 0df6c02. The changes after the freeze that release 1.0 carries
+each name their reason in the commit: efdd3b5 (a failing bench check) and 56c8a1b (design
+review DR-13 and DR-14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 38 14
+
+   * - target
+     - limit
+     - measured
+     - status
+   * - core clock, setup at SS 0.63 V 100 C
+     - 1.06 GHz (0.943 ns)
+     - worst setup slack +29.9 ps over both modes and corners
+     - met
+   * - hold at SS and FF, 8 ps uncertainty
+     - slack >= 0
+     - +9.7 ps worst (FF)
+     - met
+   * - sample clock, asynchronous
+     - 122.88 MHz
+     - met, crossings listed and checked
+     - met
+   * - scan shift, eight chains
+     - 100 MHz, lengths within 2%
+     - 2,730 to 2,731 flops, one lockup latch, shift through every chain passes, also with
+       either clock 3 ns late
+     - met
+   * - port budgets and skew at port registers
+     - per interface
+     - sdc and clocks checks pass, port registers within 7.7 ps of the mean
+     - met
+   * - a buffer at every port
+     - sign-off's electrical check
+     - every signal port buffered
+     - met
+   * - outline: die area
+     - at most 56,100 um2 (goal)
+     - 53,909 um2 (273.9 x 196.8 um)
+     - met
+   * - outline: shape and starting utilization
+     - 1.4:1, 50%
+     - 1.391:1, 52.0% at the floorplan, 56.0% placed (check: 47 to 57%), 57.4% routed
+     - met
+   * - signal layers, reserved M7 tracks
+     - M1 to M7, every third M7 track free
+     - no net above M7, 1,426 of 1,426 reserved tracks obstructed
+     - met
+   * - supply layers
+     - as the implementation plan gives
+     - M1 and M2 rails, M5 and M6 straps (10.0% and 14.2% of their tracks), thin M7 straps
+       (14.2% of the free M7 tracks), M8 and M9 mesh
+     - met
+   * - static IR drop per rail, from the bump points
+     - 3%
+     - 2.07% VDD, 2.13% VSS
+     - met
+   * - hold buffers
+     - < 10% of cell area
+     - 3.5% (5,870, none on an SRAM output)
+     - met
+   * - latency, last sample read to last combine write
+     - 290 cycles
+     - 47 cycles (measured on the RTL, node set 9)
+     - met
+   * - finger-block throughput
+     - 260 cycles
+     - ``FIGURE block_cycles 260``
+     - met
+   * - approved cell list, SLVT share
+     - no instance off the list, SLVT <= 32%
+     - 0 off the list, SLVT 3.7% of logic cells
+     - met
+   * - size
+     - 51,000 instances planned, 102,000 cells ceiling
+     - 69,130 cells after synthesis (36% above the plan)
+     - within the ceiling
+   * - DRC, LVS, routing, antennas
+     - clean
+     - clean (ASAP7 has no antenna rules), DRC see below
+     - met
+   * - coverage and mutants
+     - 90% lines and branches, 26 of 30, 14 of 20
+     - 99.6% and 99.1%, 29 of 30, 20 of 20 (a second draw: 26 of 30, 18 of 20)
+     - met
+
+On ASAP7 the sign-off command's DRC deck checks 112 of the die's 560 windows of 10 um in each
+draw, a fifth of the die. The release run used the default draw. Draws 2, 3, 4 and 5
+(``signoff run signoff/rake_slice.toml --only drc --seed N``) ran on the same layout and each
+passed. How many distinct windows the five draws covered together was not counted.
+
+The worst setup paths are ripple-carry adder chains in the update unit, the weight units and
+the tree (24 cell stages, 843 ps of the period). Release run 10 gives the worst paths of each
+group, the hold endpoints and the clock tree, with what to try first for margin. Release 1.0
+is **signed off**.
