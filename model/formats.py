@@ -136,7 +136,14 @@ def entry_word(value_i, value_q):
     return (unsigned(value_q, 16) << 16) | unsigned(value_i, 16)
 
 
-def symbol_packet(head, entries_i, entries_q):
+def symmetric(values):
+    """Soft symbols as they leave from release 1.5 on: -32,768 becomes -32,767."""
+    return [max(int(value), -32767) for value in values]
+
+
+def symbol_packet(head, entries_i, entries_q, symmetric_symbols=False):
+    if symmetric_symbols:
+        entries_i, entries_q = symmetric(entries_i), symmetric(entries_q)
     words = [entry_word(int(i), int(q)) for i, q in zip(entries_i, entries_q)]
     if len(words) % 2:
         words.append(0)

@@ -13,6 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import air
 import formats as fmt
 import lane
+import longcode
 import slice_model as sm
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -39,6 +40,7 @@ class Case:
     core_ns = sm.CORE_NS
     banner = BANNER
     smoke_banner = "// hand-written bring-up case"
+    symmetric = False
 
     def __init__(self, name, seed, lanes=4):
         self.name = name
@@ -58,6 +60,7 @@ class Case:
         self.model = None
         self.notes = []
         self.measured = {}
+        self.extra_samples = []
 
     # Air signal and stream
 
@@ -79,7 +82,7 @@ class Case:
             if beat % self.block_beats == 0:
                 tuser = self.markers.get(beat // self.block_beats, BLOCK_MARKER)
             beats.append((self.gaps[beat], tuser, self.beat_data[beat]))
-        return beats
+        return beats + self.extra_samples
 
     def stimulus(self):
         # a searcher that starts cleanly sends a no-op first, which the receiver's resync takes
@@ -87,7 +90,7 @@ class Case:
         resync = [(first, 1, fmt.header(fmt.TYPE_NOP))]
         return sm.Stimulus(lanes=self.lanes, release=RELEASE, samples=self.samples(),
                            packets=sorted(resync + self.packets, key=lambda p: p[0]), events=sorted(self.events),
-                           core_ns=self.core_ns)
+                           core_ns=self.core_ns, symmetric=self.symmetric)
 
     def timebase(self):
         model = sm.SliceModel(self.stimulus())
@@ -248,6 +251,8 @@ class Case:
                   [f"{(cycle << 32) | (kind << 24) | arg:016x}" for cycle, kind, arg in stim.events])
         write_hex(os.path.join(folder, "expect_sym.hex"), [f"{(flags << 64) | data:018x}" for flags, data in self.sym])
         write_hex(os.path.join(folder, "expect_rpt.hex"), [f"{(flags << 32) | data:09x}" for flags, data in self.rpt])
+        if self.symmetric:
+            write_record(os.path.join(folder, "eco2.tsv"), self.model.sym_blocks)
 
     def summary(self):
         sym_packets = sum(1 for flags, _ in self.sym if flags & 1)
@@ -286,6 +291,42 @@ def packet_starts(packets):
 
 def ignored(first, second):
     return (first * 0x9E3779B1 + second * 0x85EBCA6B) & ((1 << 41) - 1)
+
+
+def write_record(path, blocks):
+    """List the symbol values at the rails and the headers that ECO 2's rule must leave alone.
+
+    Each row gives the beat's index in expect_sym.hex, its part, and for a symbol the raw sum of
+    every pass, from which the combine buffer's value follows.
+    """
+    rows = []
+    beat = 0
+    for block in blocks:
+        if fmt.field(block.beats[0], 32, 16) == 0x8000:
+            rows.append((beat, "header", block, "-"))
+        for entry in range(len(block.entries_i)):
+            for part, passes in (("i", block.passes_i), ("q", block.passes_q)):
+                sums = [int(values[entry]) for values in passes]
+                stored = running_values(sums)
+                if stored[-1] in (-32768, 32767) or -32768 in stored[:-1]:
+                    place = ("even" if entry % 2 == 0 else "odd") + "_" + part
+                    rows.append((beat + 1 + entry // 2, place, block, ",".join(str(value) for value in sums)))
+        beat += len(block.beats)
+    with open(path, "w") as handle:
+        handle.write(f"# {Case.banner[3:]}\n")
+        handle.write("beat\tplace\tuser\tcell_block\tpasses\toptional\n")
+        for beat, place, block, sums in rows:
+            handle.write(f"{beat}\t{place}\t{block.user}\t{block.cbi}\t{sums}\t{int(block.optional)}\n")
+
+
+def running_values(sums):
+    """Combine buffer value after each pass."""
+    values = []
+    value = 0
+    for addend in sums:
+        value = min(max(value + addend, -32768), 32767)
+        values.append(value)
+    return values
 
 
 def write_hex(path, lines):
@@ -858,7 +899,7 @@ def case_smoke():
     packets = [(cycle, tlast, data) for cycle, tlast, data, _ in SMOKE_PACKETS]
     events = [(cycle, kind, arg) for cycle, kind, arg, _ in SMOKE_EVENTS]
     case.model = sm.SliceModel(sm.Stimulus(lanes=case.lanes, release=RELEASE, samples=samples, packets=packets,
-                                           events=events, core_ns=case.core_ns))
+                                           events=events, core_ns=case.core_ns, symmetric=case.symmetric))
     blocks, reports = case.model.run()
     case.sym, case.rpt = sm.expected_beats(blocks, reports)
     hand = [(flags, data) for flags, data, _ in SMOKE_REPORTS]
@@ -892,6 +933,8 @@ def case_smoke():
             handle.write(f"{case.smoke_banner}: {title}\n")
             for entry in entries:
                 handle.write(entry + "\n")
+    if case.symmetric:
+        write_record(os.path.join(folder, "eco2.tsv"), case.model.sym_blocks)
     return case
 
 
@@ -935,8 +978,165 @@ def case_overrun():
         case.status(quiet)
         if count != 100:
             case.interval(quiet)
-    case.finish(int(requests[300].hi) + 2000)
+    end = int(requests[300].hi) + 2000
+    if case.symmetric:
+        end = max(end, rail_round(case, model))
+    case.finish(end)
     return case
+
+
+# ECO 2: users of the round of cell block 128, one to a sample set (antenna, delay). Each
+# gives its four lanes the same samples and estimate, with the sums of one lane in pass 0 for
+# entries 0 and 1 as (I, Q). Pass 1's fingers are not valid (off), equal to pass 0's (same),
+# or have the estimate negated (negated). The last user has node set 0 and no signal.
+RAIL_CELL_BLOCK = 128
+RAIL_ESTIMATE = 127
+RAIL_USERS = [
+    (0, 2, (-8192, 8200), (-1000, -8192), "off"),
+    (0, 3, (3000, -8192), (-8192, -8190), "off"),
+    (0, 4, (-9000, -4000), (9000, -9000), "off"),
+    (0, 5, (-8190, -9000), (-9000, 0), "off"),
+    (1, 2, (-4096, -2000), (1000, -4096), "same"),
+    (1, 3, (0, -4096), (-4096, -4094), "same"),
+    (1, 4, (-5000, 5000), (-2500, -5000), "same"),
+    (1, 5, (-4000, -5000), (-5000, 100), "same"),
+    (0, 1026, (-9000, -9000), (-9000, -9000), "negated"),
+    (1, 1026, (0, 0), (0, 0), "off"),
+]
+RAIL_NODE_SET = 7
+WAIT_MARGIN = 1500
+
+
+def rail_round(case, model):
+    """Add a round of cell block 128 after the overruns, whose users' symbols reach the rails.
+
+    A block marker arrives every 16 beats while round 0 and then round 1 run, so the cell block
+    index steps on without a round. Blocks 128 to 130 are whole, and block 131's first word
+    starts the round of block 128 once round 1 has ended. Returns the cycle for the end event.
+    """
+    edge = sm.smp_edge_after_cycle(RELEASE, case.core_ns) + 2 + sum(gap for gap, _, _ in case.samples()[1:])
+    number = case.beat_count // case.block_beats
+
+    def append(gaps, data=None):
+        nonlocal edge, number
+        for beat, gap in enumerate(gaps):
+            edge += gap
+            case.extra_samples.append((gap, BLOCK_MARKER if beat == 0 else 0, data[beat] if data else 0))
+        number += 1
+
+    def wait(count, cycle, ahead=0):
+        """Gaps of count beats, after ahead beats at full rate, whose last lands after a cycle."""
+        extra = sm.smp_edge_after_cycle(cycle, case.core_ns) - edge - ahead - count
+        if extra < 0 or extra > 254 * count:
+            raise sm.MarginError(f"cannot wait {extra} smp_clk edges over {count} beats")
+        gaps = []
+        for _ in range(count):
+            step = min(extra, 254)
+            gaps.append(1 + step)
+            extra -= step
+        return gaps
+
+    # the first block after round 0 starts round 1, which has no valid user
+    append(wait(16, round_end(model.rounds[0]) + WAIT_MARGIN))
+    model = case.timebase()
+    carrier = model.rounds[-1]
+    first_rail = number + (RAIL_CELL_BLOCK - number) % sm.FRAME_BLOCKS
+
+    # Blocks of 16 beats up to cell block 127. As in round 0, a block that rewrites the slot
+    # of round 1's block lands its write in the middle of a pass.
+    while number < first_rail:
+        gaps = [1] * 16
+        if (number - carrier.block) % 4 == 0:
+            while True:
+                written = sm.core_cycle_of_smp_edge(edge + sum(gaps), case.core_ns) + sum(sm.WORD_WRITE_DELAY) / 2
+                if 110 <= (written - carrier.start.mid) % sm.PASS_CYCLES <= 190:
+                    break
+                gaps[0] += 1
+        append(gaps)
+
+    # three whole blocks with the users' samples, then block 131 once round 1 has ended
+    rng = np.random.default_rng(1280)
+    users = []
+    for user, (antenna, delay, even, odd, second) in enumerate(RAIL_USERS):
+        node_set = RAIL_NODE_SET if user < len(RAIL_USERS) - 1 else 0
+        context = fmt.UserContext(x=int(rng.integers(1, 1 << 25)), y=int(rng.integers(1, 1 << 25)),
+                                  block_index=int(rng.integers(0, sm.FRAME_BLOCKS)), node_set=node_set, valid=1)
+        users.append((context, antenna, delay, even, odd, second))
+    data = rail_samples(users)
+    append([1] * lane.BLOCK_SAMPLES, data[:lane.BLOCK_SAMPLES])
+    append([1] * lane.BLOCK_SAMPLES, data[lane.BLOCK_SAMPLES:2 * lane.BLOCK_SAMPLES])
+    third = [1] * (lane.BLOCK_SAMPLES - 32)
+    append(third + wait(32, round_end(carrier) + WAIT_MARGIN, len(third)), data[2 * lane.BLOCK_SAMPLES:])
+    append([1] * 32)
+    model = case.timebase()
+    rail = model.rounds[-1]
+    if len(model.rounds) != 3 or rail.cbi != RAIL_CELL_BLOCK:
+        raise sm.MarginError(f"rounds {[r.cbi for r in model.rounds]}, expected 0, {carrier.cbi} and "
+                             f"{RAIL_CELL_BLOCK}")
+
+    # set the users up once round 1 has written their entries back
+    setup_at = int(carrier.passes[case.passes * len(users) - 1].start.hi) + sm.WRITE_BACK[1] + 200
+    named = (carrier.cbi + 1) % sm.FRAME_BLOCKS
+    for user, (context, antenna, delay, _, _, second) in enumerate(users):
+        case.user_setup(setup_at, user, named, context)
+        for finger in range(8):
+            first_pass = finger < case.lanes
+            estimate = RAIL_ESTIMATE if first_pass or second == "same" else -RAIL_ESTIMATE
+            valid = int(first_pass or second != "off")
+            case.finger_setup(setup_at, user, finger, named,
+                              fmt.FingerContext(delay=delay, antenna=antenna, est_i=estimate, est_q=estimate,
+                                                valid=valid))
+    case.notes.append(f"round {carrier.index} carries cell blocks {carrier.cbi + 4} to {RAIL_CELL_BLOCK + 2}, "
+                      f"users set up at {setup_at}")
+    return int(rail.passes[case.passes * len(users) - 1].start.hi) + sm.PASS_END + WAIT_MARGIN
+
+
+def rail_samples(users):
+    """Beats of three blocks that give each user's lanes the sums asked for.
+
+    In node set 7 entry 0 sums all 256 weighted chips and entry 1 weights them with C(256, 64),
+    so the chips where that code is +1 carry half the sum of the two entries and the others
+    half their difference, spread evenly. Each chip's sample is the smallest one whose
+    descrambled and weighted value is the chip asked for.
+    """
+    code = lane.select_entries(lane.tree_direct(np.eye(lane.CHIPS, dtype=np.int64)), RAIL_NODE_SET)[:, 1]
+    plus = code > 0
+    tables = weight_tables(RAIL_ESTIMATE)
+    beats = np.zeros((3 * lane.BLOCK_SAMPLES, 2), dtype=np.int64)
+    for context, antenna, delay, even, odd, _ in users:
+        chips = np.zeros((lane.CHIPS, 2), dtype=np.int64)
+        for part in range(2):
+            for mask, total in ((plus, even[part] + odd[part]), (~plus, even[part] - odd[part])):
+                if total % 2:
+                    raise ValueError(f"entry sums {even} and {odd} of one part must add up to an even number")
+                chips[mask, part] = spread(total // 2, int(mask.sum()))
+        c1_neg, s_neg, _, _ = longcode.block_code(context.x, context.y)
+        for chip in range(lane.CHIPS):
+            sample = tables[c1_neg[chip], s_neg[chip]].get((int(chips[chip, 0]), int(chips[chip, 1])))
+            if sample is None:
+                raise ValueError(f"no sample gives the weighted chip {tuple(chips[chip])}")
+            position = delay + lane.SAMPLES_PER_CHIP * chip
+            beats[position, antenna] = (sample[0] & 0xFF) | (sample[1] & 0xFF) << 8
+    return [int(ant0 | ant1 << 16) for ant0, ant1 in beats]
+
+
+def spread(total, count):
+    share, rest = divmod(total, count)
+    return [share + (1 if index < rest else 0) for index in range(count)]
+
+
+def weight_tables(estimate):
+    """Smallest sample (I, Q) for each weighted chip, by the chip's descrambling code."""
+    grid = np.arange(-128, 128)
+    x_i, x_q = [axis.ravel() for axis in np.meshgrid(grid, grid, indexing="ij")]
+    order = np.argsort(np.abs(x_i) + np.abs(x_q), kind="stable")[::-1]
+    tables = {}
+    for c1_neg in (0, 1):
+        for s_neg in (0, 1):
+            y_i, y_q = lane.descramble(x_i[None, :], x_q[None, :], [c1_neg], [s_neg])
+            w_i, w_q = lane.weight(y_i, y_q, [estimate], [estimate], [1])
+            tables[c1_neg, s_neg] = {(int(w_i[0, k]), int(w_q[0, k])): (int(x_i[k]), int(x_q[k])) for k in order}
+    return tables
 
 
 def quiet_cycle(earlier, later_start):
@@ -1114,8 +1314,14 @@ def main():
     parser.add_argument("runs", nargs="*", default=list(RUNS), help="runs to write (default: all)")
     parser.add_argument("--core-ns", type=float, default=sm.CORE_NS,
                         help=f"core_clk period in ns (default: {sm.CORE_NS})")
-    parser.add_argument("--out", default=CASES_DIR, help="folder to write the runs into (default: tests/cases)")
+    parser.add_argument("--eco2", action="store_true",
+                        help="ECO 2: symmetric soft symbols, the overrun run's round of cell block 128, and a record "
+                             "of the values at the rails in eco2.tsv")
+    parser.add_argument("--out", help="folder to write the runs into (default: tests/cases, or tests/cases_eco2 "
+                                      "with --eco2)")
     args = parser.parse_args()
+    if args.out is None:
+        args.out = CASES_DIR + ("_eco2" if args.eco2 else "")
     unknown = [name for name in args.runs if name not in RUNS]
     if unknown:
         parser.error(f"unknown run {unknown[0]}; runs are {', '.join(RUNS)}")
@@ -1123,8 +1329,14 @@ def main():
     # name the period in every file written for another speed grade
     Case.folder = args.out
     Case.core_ns = args.core_ns
+    Case.symmetric = args.eco2
+    options = []
+    if args.eco2:
+        options.append("--eco2")
     if args.core_ns != sm.CORE_NS:
-        command = f"model/gen_cases.py --core-ns {args.core_ns:g}"
+        options.append(f"--core-ns {args.core_ns:g}")
+    if options:
+        command = " ".join(["model/gen_cases.py"] + options)
         Case.banner = f"// generated by {command} from a fixed seed, do not edit by hand"
         Case.smoke_banner = f"// hand-written bring-up case, written by {command}"
     period, first_edge = sm.core_clock(args.core_ns)

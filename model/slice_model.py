@@ -126,6 +126,7 @@ class Stimulus:
     packets: list            # (cycle, tlast, data)
     events: list             # (cycle, kind, arg)
     core_ns: float = CORE_NS
+    symmetric: bool = False  # ECO 2: -32,768 leaves sym_ as -32,767
 
 
 @dataclass
@@ -192,6 +193,8 @@ class SymbolBlock:
     node_set: int
     entries_i: np.ndarray = None
     entries_q: np.ndarray = None
+    passes_i: list = None
+    passes_q: list = None
     dropped: bool = False
     presented: Span = None
     done: Span = None
@@ -837,10 +840,14 @@ class SliceModel:
                     self.log.append(f"sample reset stops user {user} of round {round_.index} before its last pass")
                 if not block.cut:
                     total = None
+                    block.passes_i = []
+                    block.passes_q = []
                     for pass_ in passes:
                         if pass_.killed or pass_.weighted is None:
                             raise MarginError(f"user {user} has no results")
                         values = lane.select_entries(pass_.nodes, ctx.node_set).sum(axis=0)
+                        block.passes_i.append(values.real.astype(np.int64))
+                        block.passes_q.append(values.imag.astype(np.int64))
                         if total is None:
                             total_i = lane.saturate(values.real.astype(np.int64), 16)
                             total_q = lane.saturate(values.imag.astype(np.int64), 16)
@@ -900,7 +907,7 @@ class SliceModel:
                 head = fmt.symbol_header(block.user, block.block_index, block.cbi, block.node_set, count,
                                          drop_flag, drop_count)
                 drop_flag = 0
-                block.beats = fmt.symbol_packet(head, block.entries_i, block.entries_q)
+                block.beats = fmt.symbol_packet(head, block.entries_i, block.entries_q, self.stim.symmetric)
                 rate = SLOW_RATE if self.heavy_follower(block) else LIGHT_RATE
                 block.done = Span(finish_time(start.lo, len(block.beats), stalls_early),
                                   finish_time(start.hi, int(np.ceil(len(block.beats) * rate)), stalls_late))

@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import air
 import formats as fmt
+import gen_cases
 import lane
 import longcode as lc
 import slice_model as sm
@@ -395,6 +396,68 @@ def test_model_runs_at_two_and_eight_lanes():
         other = results[lanes]
         inside = (np.abs(reference.entries_i) < 32767) & (np.abs(other.entries_i) < 32767)
         assert np.array_equal(reference.entries_i[inside], other.entries_i[inside])
+
+
+# ECO 2
+
+def test_symmetric_symbols_map_only_symbol_beats():
+    head = fmt.symbol_header(5, 17, 128, 0, 1, 0, 0)
+    assert fmt.field(head, 32, 16) == 0x8000
+    beats = fmt.symbol_packet(head, [-32768, 32767, -32767], [-32768, -32768, 0], symmetric_symbols=True)
+    assert beats == [head, 0x8001_7FFF_8001_8001, 0x0000_0000_0000_8001]
+    assert fmt.symbol_packet(head, [-32768], [32767])[1] == 0x7FFF_8000
+
+
+def rail_run(symmetric):
+    users = [
+        (fmt.UserContext(x=0x1ABCDE, y=0x0F0F0F, block_index=9, node_set=7, valid=1), 0, 2,
+         (-8192, -8192), (-8192, -8192), "off"),
+        (fmt.UserContext(x=0x123457, y=0x1FFFFF, block_index=40, node_set=7, valid=1), 1, 3,
+         (-9000, -9000), (-9000, 9000), "negated"),
+    ]
+    data = gen_cases.rail_samples(users)
+    samples = []
+    for beat in range(4 * 1024 + 32):
+        block = beat // 1024
+        tuser = 0
+        if beat % 1024 == 0:
+            tuser = 3 if block == 1 else 1
+        word = data[beat - 1024] if 1 <= block <= 3 else 0
+        samples.append((1 if block < 4 else 8, tuser, word))
+    packets = [(26990, 1, fmt.header(fmt.TYPE_NOP))]
+    for user, (context, antenna, delay, _, _, second) in enumerate(users, start=4):
+        packets += [(27000, 0, fmt.header(fmt.TYPE_USER, user, 0, 0)), (27000, 1, context.word())]
+        for finger in range(8):
+            estimate = -127 if finger >= 4 and second == "negated" else 127
+            valid = int(finger < 4 or second != "off")
+            ctx = fmt.FingerContext(delay=delay, antenna=antenna, est_i=estimate, est_q=estimate, valid=valid)
+            packets += [(27000, 0, fmt.header(fmt.TYPE_FINGER, user, finger, 0)), (27000, 1, ctx.setup_word())]
+    model = sm.SliceModel(sm.Stimulus(lanes=4, release=20, samples=samples, packets=packets, events=[],
+                                      symmetric=symmetric))
+    blocks, _ = model.run()
+    return blocks
+
+
+def test_combine_buffer_keeps_minus_32768():
+    plain = rail_run(False)
+    blocks = rail_run(True)
+    assert [block.user for block in blocks] == [4, 5]
+
+    # one pass: the buffer holds -32768 in all four places and every one leaves as -32767
+    exact = blocks[0]
+    assert list(exact.entries_i) == [-32768, -32768] and list(exact.entries_q) == [-32768, -32768]
+    assert exact.beats[1] == 0x8001_8001_8001_8001
+    assert plain[0].beats[1] == 0x8000_8000_8000_8000
+
+    # pass 0 saturates at -32768, and pass 1 adds to -32768 itself, not to -32767
+    kept = blocks[1]
+    assert all(value < -32768 for value in kept.passes_i[0]) and kept.passes_q[0][0] < -32768
+    for total, second in ((kept.entries_i[0], kept.passes_i[1][0]), (kept.entries_i[1], kept.passes_i[1][1]),
+                          (kept.entries_q[0], kept.passes_q[1][0])):
+        assert second > 0 and total == -32768 + second
+    assert kept.passes_q[0][1] > 32767 and kept.entries_q[1] == 32767 + kept.passes_q[1][1]
+    assert kept.beats == plain[1].beats
+    assert exact.beats[0] == plain[0].beats[0]
 
 
 def run_all():
