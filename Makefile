@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/record.mk
 include flow/power.mk
+include eco/eco2_cases.mk
 
 # Continuous integration: model, unit testbenches, and the bench, coverage and mutants of both
 # speed grades; the flow through global placement with its checks and their mutations,
@@ -51,7 +52,7 @@ units:
 speed_grade_check:
 	$(PYTHON) scripts/speed_grade.py --check
 
-ci: speed_grade_check model_check units bench_extra
+ci: speed_grade_check model_check eco2_cases_check units bench_extra
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	signoff run $(SIGNOFF_FAST_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_1228
 	$(MAKE) place
