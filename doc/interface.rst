@@ -2,9 +2,10 @@ Marigold-RAKE interface specification
 =====================================
 
 The slice has four AXI4-Stream interfaces, two clocks with their resets, and the test
-controls. This specification describes release 1.1, which adds the interval status
-query (packet type 5) to release 1.0. Release 1.0 refuses type 5 with reason 1, and is
-otherwise the same at every port. All streams follow AXI4-Stream: a beat transfers in a cycle where ``tvalid`` and
+controls. This specification describes release 1.5. Release 1.1 added the interval status
+query (packet type 5), which release 1.0 refuses with reason 1, and release 1.5 (ECO 2) sends
+symmetric soft symbols (see Soft symbols). The releases are otherwise the same at every
+port. All streams follow AXI4-Stream: a beat transfers in a cycle where ``tvalid`` and
 ``tready`` are both high, and a source holds its beat until it transfers. The behaviour
 behind the ports is in the slice specification (``specification.rst``).
 
@@ -212,6 +213,11 @@ bits     header field
 Symbol beat ``i`` carries entries ``2i`` (bits 31:0) and ``2i + 1`` (bits 63:32), each
 ``{Q[15:0], I[15:0]}``; the odd half of a last beat with no entry is zero. Entry numbering is
 in the slice specification.
+
+From release 1.5 on, every I and Q value of a symbol beat lies in -32,767 to 32,767. A
+combined value of -32,768 is sent as -32,767 (``16'h8001``), and +32,767 is sent as it is.
+Header beats are sent unchanged, so a header of node set 0 in the round of cell block 128
+carries ``16'h8000`` in bits 47:32. Releases 1.0 to 1.4 send -32,768 as ``16'h8000``.
 
 Where requests meet
 -------------------

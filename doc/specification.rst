@@ -233,6 +233,12 @@ with ``a_prev = 0`` in the user's first pass and the stored value after it, ``sa
 clamping to -32,768 to 32,767 per component. Values of invalid fingers are 0. After the last
 pass the entries are the user-block's soft symbols.
 
+From release 1.5 on (ECO 2) the soft symbols are symmetric. The streamer sends an entry
+component of -32,768 as -32,767, whether a sum saturated or came to -32,768 exactly, and in
+either entry of a beat. The mapping applies to the symbol beats on ``sym_tdata`` alone. The
+combine buffer keeps -32,768, so a later pass adds to -32,768, and the headers are sent as
+formed.
+
 The combine buffer (256x64) has two halves of 128 words, each word two 32-bit entries
 (``{Q[15:0], I[15:0]}``, the even entry in bits 31:0). User ``u`` uses half ``u mod 2``.
 

@@ -684,6 +684,137 @@ The survivor is 22 at both grades, as in release 1.2. The RTL is release 1.2's, 
 second draw's survivors (``--seed 2``) stand as listed above; that draw was not run on the
 fast cases.
 
+ECO 2, symmetric soft symbols (release 1.5)
+-------------------------------------------
+
+From release 1.5 on, an I or Q value of -32,768 in a symbol beat leaves on ``sym_tdata`` as
+-32,767 (slice specification, Combining). The RTL change is ``eco/rtl.patch``, which maps the
+word on the symbol arm of the beat queue's entry select and leaves ``read_word``, the header
+arm and the combine buffer's write-back alone. It is applied to a copy of the sources with
+``patch -p1``, and ``rtl/`` stays release 1.4's.
+
+Model and cases
+~~~~~~~~~~~~~~~
+
+The model takes the rule as ``--eco2``, which is off by default, so ``make cases_check``
+still finds ``tests/cases`` and ``tests/cases_1228`` current. With the rule on, the streamer
+maps the symbol beats it sends, while the model's combine values keep -32,768 and every pass
+adds to them. ``model/test_model.py`` checks the rule by hand on a header with
+``16'h8000`` in bits 47:32, a -32,768 in each place and a +32,767, and runs a small round in
+which one user reaches -32,768 in one pass and another keeps -32,768 in the buffer for its
+second pass to add +36,000. The test failed as it should on a scratch copy of the model that
+mapped the buffer's value after each pass.
+
+``python3 model/gen_cases.py --eco2`` writes ``tests/cases_eco2`` (0.943 ns), and with
+``--core-ns 0.8138 --out tests/cases_eco2_1228`` the fast grade's set. Each holds the
+fourteen runs of ``tests/cases``. The runs keep their stimulus, workload's included, except
+overrun, which goes on after its reports into a round of cell block 128. In that round ten
+users have samples chosen chip by chip, so that their sums reach the rails as planned. Each
+folder's README gives the round's users and the events of every beat.
+
+=======================================  ================================================
+event                                    reached in (run, beat)
+=======================================  ================================================
+-32,768 exact, one pass                  overrun 1 (even I, odd Q), 3 (even Q, odd I)
+-32,768 saturated, one pass              overrun 5 (even I, odd Q), 7 (even Q, odd I)
+-32,768 exact, two passes                overrun 9 (even I, odd Q), 11 (even Q, odd I)
+-32,768 saturated, two passes            overrun 13 (even I, odd Q), 15 (even Q, odd I),
+                                         delay_window 1 (even Q)
++32,767 saturated                        overrun 1, 5 and 13, delay_window 140
+-32,768 kept in the buffer, pass 2 adds  overrun 17 (all four places, 3,232 expected)
+header with ``16'h8000`` in bits 47:32   overrun 18
+=======================================  ================================================
+
+The beats are the same at both grades. Only overrun and delay_window expect other beats than
+the cases without the rule.
+
+The event check ``model/eco2_events.py`` reads a case folder with the model's record
+``eco2.tsv`` of each run. It checks every recorded value against ``expect_sym.hex``, fails if
+a symbol beat holds ``16'h8000``, prints a table of run, beat, place and event, and fails
+unless every one of the 19 events (the first four rows in each of the four places, then one
+each of the last three rows) is reached. ``make eco2_cases_check`` (in ``eco/eco2_cases.mk``,
+part of ``make ci``) writes both folders again into ``build/eco2_cases_check``, compares them
+with the committed ones and runs the event check on both. It was seen to fail three ways:
+
+=============================================  ================================================
+bad input                                      result
+=============================================  ================================================
+``tests/cases_eco2`` copied without overrun    17 of the 19 events missing, ``FAIL``
+overrun's beat 1 edited back to ``16'h8000``   ``beat 1 even_i leaves as -32768`` and three
+in even I and odd Q                            more errors, two events missing, ``FAIL``
+``make eco2_cases_check`` with                 ``Only in ...cases_eco2: overrun``, make stops
+``ECO2_CASES_DIR`` naming that copy
+=============================================  ================================================
+
+Bench on both RTLs
+~~~~~~~~~~~~~~~~~~
+
+Release 1.4's RTL ran in the worktree with ``scripts/run_bench.sh --cases tests/cases_eco2``
+and ``scripts/run_bench.sh --period 0.8138 --cases tests/cases_eco2_1228``. For the patched
+RTL, ``design.json``, ``rtl``, ``tb``, ``model``, ``tests``, ``sim`` and ``scripts`` were
+copied into ``build/eco2_copy``, ``patch -p1`` applied the patch there, and the same two
+commands ran in the copy. Each command ran all fourteen runs.
+
+================  ===================  ===================  ===========  ============
+run               1.4, 0.943 ns        1.4, 0.8138 ns       patched,     patched,
+                                                            0.943 ns     0.8138 ns
+================  ===================  ===================  ===========  ============
+delay_window      FAIL, cycle 47,486   FAIL, cycle 53,260   pass         pass
+overrun           FAIL, cycle 137,661  FAIL, cycle 137,779  pass         pass
+other 12 runs     pass                 pass                 pass         pass
+================  ===================  ===================  ===========  ============
+
+Both failures stop at the first beat that the rule changes::
+
+    delay_window, 0.943 ns
+    cycle 47486: sym_ beat 1 of packet 0 differs from expected beat 1
+      expected  tlast 0 data 0011ffd28001fed4
+      received  tlast 0 data 0011ffd28000fed4
+    BENCH FAIL: sym_ data mismatch at cycle 47486
+
+    overrun, 0.943 ns
+    cycle 137661: sym_ beat 1 of packet 0 differs from expected beat 1
+      expected  tlast 1 data 8001f0607fff8001
+      received  tlast 1 data 8000f0607fff8000
+    BENCH FAIL: sym_ data mismatch at cycle 137661
+
+At 0.8138 ns the messages are the same but for the cycle. workload printed
+``FIGURE block_cycles 260`` on both RTLs.
+
+Two wrong versions of the patch, each in a scratch copy, show what the last two events are
+for. They were run with the same commands at both grades, and overrun failed on each while
+the other thirteen runs passed:
+
+=========================================  =================================================
+wrong patch                                overrun fails at
+=========================================  =================================================
+the mapping on both arms of the entry      beat 18, the header of user 9
+select                                     (``sym_ header mismatch``, ``090f800010000000``
+                                           expected, ``090f800110000000`` received)
+the mapping on ``read_word``, which the    beat 17, user 8 (``sym_ data mismatch``,
+write-back reads as well                   ``0ca00ca00ca00ca0`` expected,
+                                           ``0ca10ca10ca10ca1`` received)
+=========================================  =================================================
+
+Weaknesses
+~~~~~~~~~~
+
+- The testbench stops at the first mismatch, so on release 1.4's RTL each failing run shows
+  only its first changed beat. That the later beats of overrun fail as well was not seen.
+- Every event but delay_window's two comes from one round of one run, built from chosen
+  samples. Each user's four lanes read the same samples with the same estimate, so a pass's
+  sums are multiples of 4. No run expects -32,767 to -32,761 from a sum, and the nearest
+  values below the rail are -32,760 and -32,752, so a rule that also mapped ``16'h8002`` to
+  ``16'h8007`` would pass the cases.
+- The rails are reached in node set 7, whose symbols fill one beat, and in delay_window's
+  first beat. No run has a mapped value later in a long packet or in a packet that a stall
+  holds in the beat queue.
+- The sign-off command's bench, coverage and mutants read ``tests/cases`` and
+  ``tests/cases_1228`` only, so ECO 2's cases ran on the RTL through the bench script alone,
+  without gate-level runs, coverage or mutants.
+- The overruns that the extended overrun run adds come after its last report, so no report
+  counts them.
+
 Open items
 ----------
 

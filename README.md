@@ -246,7 +246,7 @@ way the build calls them are described in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the fast grade's design file and SDC checked against their generator, model self-tests and latency, the bench cases of both grades checked against their generator, every unit testbench (`make units`), the two bench runs beyond the sign-off command's twelve at both grades, `signoff run --only lock,design,bench,coverage,mutants` for both configurations, the flow through global placement with its checks and each floorplan rule shown failing once, equivalence of the placed netlist, and the early sign-off of the placed layout at both grades |
+| `make ci` | the test command: the fast grade's design file and SDC checked against their generator, model self-tests and latency, the bench cases of both grades checked against their generator, ECO 2's cases of both grades checked against their generator and for every event of the rule (`make eco2_cases_check`), every unit testbench (`make units`), the two bench runs beyond the sign-off command's twelve at both grades, `signoff run --only lock,design,bench,coverage,mutants` for both configurations, the flow through global placement with its checks and each floorplan rule shown failing once, equivalence of the placed netlist, and the early sign-off of the placed layout at both grades |
 | `make place` | synthesis, floorplan, power grid and global placement |
 | `make final` | the layout to a routed, filled GDS |
 | `make eco` | the repair round on the routed layout, from the router's database, then the final GDS |
