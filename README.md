@@ -82,7 +82,7 @@ command, `make ci NUM_CORES=8`.
 
 | command | what it does |
 |---|---|
-| `make ci` | generated files checked against their generators, model self-tests, unit testbenches (`make units`), two more bench runs, the sign-off command's lock, design, bench, coverage and mutants checks at both grades, placement with its checks and their mutations, equivalence and early sign-off |
+| `make ci` | generated files checked against their generators (ECO 2's cases too, with every event of the rule), model self-tests, unit testbenches (`make units`), two more bench runs, the sign-off command's lock, design, bench, coverage and mutants checks at both grades, placement with its checks and their mutations, equivalence and early sign-off |
 | `make place` | synthesis, floorplan, power grid and global placement |
 | `make final` | the layout to a routed, filled GDS |
 | `make eco` | the repair round on the router's database, then the final GDS |
