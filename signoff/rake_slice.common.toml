@@ -1,11 +1,6 @@
-# rake_slice sign-off settings that both speed grades share: the layout's files, the
-# tester's ports in the shift mode, the macros, scan, lockup latches and crossings.
-# signoff/rake_slice.toml (1.06 GHz) and signoff/rake_slice_1228.toml (1.2288 GHz) include it.
-
-[files]
-synth = "build/flow/synth/rake_slice.v"
-def = "build/flow/final/rake_slice.def"
-gds = "build/flow/final/rake_slice.gds"
+# rake_slice sign-off settings that every configuration shares: the tester's ports in the
+# shift mode, the macros, scan, lockup latches and crossings. The two speed grades'
+# configurations and ECO 2's two include it.
 
 # The tester's ports in shift mode: the specification gives only the 100 MHz shift clock,
 # so scan_in, scan_en and scan_out take 2 ns of the 10 ns period.

@@ -5,6 +5,12 @@ include = ["signoff/rake_slice_1228.limits.toml", "signoff/rake_slice.power.toml
 design = "designs/rake_slice_1228.json"
 patience = 4
 
+# Layout
+[files]
+synth = "build/flow/synth/rake_slice.v"
+def = "build/flow/final/rake_slice.def"
+gds = "build/flow/final/rake_slice.gds"
+
 # Modes: the functional one first, then shift, which is the same at both grades
 [[mode]]
 name = "func"
