@@ -8,6 +8,7 @@ include flow/handoff.mk
 include flow/record.mk
 include flow/power.mk
 include eco/eco2_cases.mk
+include eco/eco2.mk
 
 # Continuous integration: model, unit testbenches, and the bench, coverage and mutants of both
 # speed grades; the flow through global placement with its checks and their mutations,

@@ -1,0 +1,48 @@
+#!/usr/bin/env python3
+"""ECO 2 design file."""
+
+import argparse
+import json
+import os
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write a design file with the patched RTL and ECO 2's cases")
+    parser.add_argument("--source", required=True, help="the grade's design file")
+    parser.add_argument("--rtl", required=True, help="the patched copy of rtl/, from the project's root")
+    parser.add_argument("--cases", required=True, help="ECO 2's case folder for the grade")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    with open(arguments.source) as handle:
+        design = json.load(handle)
+
+    # Take the RTL from the patched copy
+    moved = 0
+    files = []
+    for path in design["files"]:
+        if path.startswith("rtl/"):
+            path = os.path.join(arguments.rtl, path[len("rtl/"):])
+            moved += 1
+        files.append(path)
+    design["files"] = files
+
+    # Run the bench on ECO 2's cases
+    bench = design["bench"]
+    bench["data"] = [arguments.cases]
+    bench["plusargs"] = [" ".join([word for word in entry.split() if not word.startswith("+cases=")]
+                                  + [f"+cases={arguments.cases}"]) for entry in bench["plusargs"]]
+
+    # Check that every named file is there
+    missing = [path for path in design["files"] + bench["files"] + bench["data"] if not os.path.exists(path)]
+    if missing or not moved:
+        raise SystemExit(f"design_json: ERROR: missing {', '.join(missing) or 'every rtl/ file'}")
+
+    with open(arguments.out, "w") as handle:
+        json.dump(design, handle, indent=1)
+        handle.write("\n")
+    print(f"design_json: {arguments.out}, {moved} files from {arguments.rtl}, {len(bench['plusargs'])} runs on {arguments.cases}")
+
+
+if __name__ == "__main__":
+    main()
