@@ -507,3 +507,70 @@ Release 1.3 changes no RTL: the fast grade is met by synthesis against its const
 delay on the sample clock's tree and a third pass of the repair round (the implementation
 plan, Release 1.3). No register, port stage or adder of a unit changed, so no design review
 of the microarchitecture was run.
+
+Release 1.4 and ECO 2 request
+-----------------------------
+
+Release 1.4 is to put spare cells into release 1.3's layout, and ECO 2 is to use them for a
+change of function in the metal and via layers alone. These rows are the review of that
+request. A first plan, which would have moved the block into a die 15% smaller, was dropped
+before it reached the project: release 1.3's cells and macros would start at 59.2% of the
+smaller core, against the requirements' starting utilization of 50%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-34
+     - A detector on the path from the beat queue to ``sym_tdata`` would also see header beats.
+       A node set 0 user (N = 1) in the round of cell block 128 has header bits 47:32 equal to
+       0x8000, so bit 32 would be set and the header would say N = 17, and a drop count of
+       32,768 would leave as 32,769. The workload has 23 node set 0 headers.
+     - serious
+     - The change sits on the symbol arm of the queue entries' select,
+       ``commit ? header : fix(read_word)``, in the RTL patch and in the layout. ``read_word``,
+       which also feeds the write-back, is unchanged.
+     - ``overrun`` in ECO 2's cases of both grades sends that header (beat 18) and keeps a
+       -32,768 in the combine buffer for a second pass (beat 17); a patch that also maps
+       headers, and one that maps ``read_word``, each fail it (verification guide, ECO 2).
+   * - DR-35
+     - With two-input gates alone a 16-bit compare takes 15 gates, about 64 for the four
+       values and 12 clusters, and few tiles lie near the ``sym_`` logic. A NAND2x1 driving
+       55 um of wire at SS takes about 72 ps.
+     - serious
+     - Each cluster holds wide gates (AND4, OR4, OR5, NAND3, NOR3) beside the two-input ones,
+       and tiles within 40 um of a stream interface's port registers get a second cluster
+       (implementation plan, Release 1.4). Because the flops give QN only, the detector is
+       built from the inverted bits: nine or ten gates a value, 38 in all.
+     - the ECO record and the slack of every path through a spare gate at 813.8 ps (run 27).
+   * - DR-36
+     - A spare flop with its clock pin tied is an unclocked register pin in the constraint
+       check, in both modes at both grades.
+     - serious
+     - Each spare flop's clock joins ``core_clk`` before the clock tree is built, with D tied
+       low; the flops stay out of the chains. Had a check refused them, they would have been
+       dropped.
+     - the constraint, equivalence and RTL checks on the trial layout (run 25): every register
+       clocked in both modes, both equivalence checks pass with the spare flops; then release
+       1.4's sign-off.
+   * - DR-37
+     - A configuration must include the locked limits file of its own name, and the lock held
+       only ``rake_slice`` and ``rake_slice_1228``.
+     - medium
+     - The lock adds ``rake_slice_eco2.limits.toml`` and ``rake_slice_eco2_1228.limits.toml``,
+       equal to their grade's limits.
+     - the lock check in ``make ci``.
+   * - DR-38
+     - With the RTL patch at ``sym_tdata``'s input and the gates between ``read_word`` and the
+       queue, bit 0 of each value in all four entries would differ in next state whenever
+       ``read_word`` holds 0x8000, and both equivalence checks would fail.
+     - medium
+     - One place is fixed before the patch is written: the RTL patch and the ECO change the
+       same register boundary, the D pins of the queue entries. The ECO script checks that
+       each gate it rewires reaches those D pins and nothing else.
+     - the equivalence checks of both ECO configurations (run 27).

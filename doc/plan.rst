@@ -692,3 +692,87 @@ outputs and unread pins by name with their reason, and the equivalence check mus
 registers that the synthesized netlist lacks. An early sign-off of the constraint and
 equivalence checks on a trial layout decides whether the flops stay. If a check cannot accept
 them, they are dropped and the spare set holds no state.
+
+ECO 2: symmetric soft symbols
+-----------------------------
+
+The decoder's soft-symbol format is symmetric, so from ECO 2 on a value of -32,768 in a
+symbol beat leaves the slice as -32,767 (specification, Combining). ECO 2 is made in the metal
+and via layers of release 1.4's routed layout with its spare cells, and becomes release 1.5.
+Release 1.4's RTL, cases and scripts stay as they are, so that make still rebuilds release
+1.4. The RTL change is a patch in ``eco/`` that make applies to a copy of ``rtl/``.
+
+Place of the change
+~~~~~~~~~~~~~~~~~~~
+
+The change sits on the symbol arm of the beat queue's entry select,
+``data <= commit ? header : symmetric(read_word)``. Header beats take the other arm, and
+``read_word``, which also feeds the combine buffer's write-back, is unchanged, so the buffer
+keeps -32,768 and a second pass adds to it. The RTL patch and the layout change the same
+register boundary, the D pins of the four entries, so the equivalence checks compare like
+registers.
+
+Synthesis shares one gate a bit among the four entries. For bit 0 of each value (bits 0, 16,
+32 and 48), the script follows the bit from its flop's QN through buffers and inverters,
+with the polarity, into the fan-in of the entries' D pins. The gate input where it meets the
+select is the arm. The script fails unless each arm gate reaches those four D pins and no
+other register pin.
+
+Gates
+~~~~~
+
+A value is -32,768 when bit 15 is set and bits 14 to 1 are clear, and the fix sets bit 0.
+``read_word``'s flops give QN only, so the detector is built from the inverted bits n1 to n15:
+
+==============  ==========================  ======================================
+gate            cell                        inputs
+==============  ==========================  ======================================
+t1              AND4x1                      n1 to n4
+u1              NAND3x1                     n5 to n7
+u2, u3          NAND2x1                     n8 n9, n10 n11
+t2              AND2x2                      n12 n13
+t3              NOR3x1                      u1 u2 u3 (n5 to n11 all high)
+z               AND4x1                      t1 t2 t3 n14 (bits 14 to 1 clear)
+b15             INVx1                       n15
+fix, true arm   AO22x1                      z b15, bit 0, and its fourth input tied high
+fix, QN arm     NAND2x1 and AND2x2          ~(z b15), then with the inverted bit 0
+==============  ==========================  ======================================
+
+That is nine gates for a value whose arm takes bit 0 true and ten for one that takes QN. On
+release 1.4's layout two arms are of each kind, so the change uses 38 spare gates. The first
+seven of a value are taken nearest the midpoint between its bit 8 flop and its arm, and the
+rest nearest the arm, each the nearest free spare of its cell by query. Tied inputs that a
+gate uses leave their tie nets, and the rest stay tied.
+
+Nets and routing
+~~~~~~~~~~~~~~~~
+
+The script removes the wires of every net whose pins changed, routes those nets again and
+leaves every other wire. The nets are, for each value, the 15 nets of bits 1 to 15 (each gains
+a load), the arm's net (it loses the arm pin), and the new nets of nine or ten gate outputs,
+and the tie nets of each cluster that gives up a pin, two at most:
+
+=============================================  =====
+nets                                           count
+=============================================  =====
+bits 1 to 15 of four values                    60
+arm nets                                       4
+gate outputs (10 a value at most)              40
+tie nets of the clusters used (2 a cluster)    24 at most (12 clusters)
+sum                                            128
+=============================================  =====
+
+The router may also move a few neighbours while it clears its violations, so the goal is the
+sum and a quarter, 160 nets. The trial on release 1.4's layout touched 114 nets (38 output
+nets, 60 bit nets, 4 arm nets and 12 tie nets of 6 clusters), and the router ended with no
+violation.
+
+Timing
+~~~~~~
+
+The detector adds four gate levels between ``read_word`` and the entries. Before the change
+this path had over 500 ps to spare at 813.8 ps. The spares used lie within 22 um of the arm,
+and the trial's worst path through them kept 356 ps at SS with the router's parasitics. Each
+bit of ``read_word`` gains one load, which also slows the write-back path through the
+saturating adders. No hold buffer was needed, because the change only lengthens paths. Were
+one needed, a spare BUFx2 would be wired in, since no cell may be added.
