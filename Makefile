@@ -11,8 +11,9 @@ include eco/eco2_cases.mk
 include eco/eco2.mk
 
 # Continuous integration: model, unit testbenches, and the bench, coverage and mutants of both
-# speed grades; the flow through global placement with its checks and their mutations,
-# equivalence of the placed netlist, and the early sign-off of the placed layout at both grades
+# speed grades and of ECO 2's patched RTL (its fast grade without mutants); the flow through
+# global placement with its checks and their mutations, equivalence of the placed netlist, and
+# the early sign-off of the placed layout at both grades
 .PHONY: ci model_check cases_check bench_extra units speed_grade_check
 
 model_check: cases_check
@@ -56,6 +57,9 @@ speed_grade_check:
 ci: speed_grade_check model_check eco2_cases_check units bench_extra
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	signoff run $(SIGNOFF_FAST_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_1228
+	$(MAKE) eco2_src
+	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_eco2
+	signoff run $(ECO2_FAST_CONFIG) --only lock,design,bench,coverage --out build/signoff_ci_eco2_1228
 	$(MAKE) place
 	$(MAKE) check_floorplan_mutations
 	$(MAKE) equiv
