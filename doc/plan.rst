@@ -641,8 +641,9 @@ A tile gets a second cluster when it lies within 40 um of a stream interface's p
 where interface changes land. A port register is a flop that a ``tdata``, ``tvalid``,
 ``tready``, ``tlast`` or ``tuser`` port of the ``smp_``, ``pkt_``, ``rpt_`` or ``sym_`` stream
 reaches through at most two cells (the port buffer and one gate), forward from an input and
-back from an output. The second cluster keeps three rows away from the first. The rule is a
-general one: it is not drawn round any one change.
+back from an output. The second cluster keeps three rows away from the first where the tile has
+room for it, and otherwise sits beside it. The rule is a general one: it is not drawn round
+any one change.
 
 Queried on release 1.3's global placement, the rule gives these figures:
 

@@ -193,6 +193,29 @@ proc place_cluster {block clock_net prefix row x layout} {
   $lo_net setDoNotTouch 1
 }
 
+# Free stretches of a tile that hold a cluster, nearest the centre first
+proc rank_places {block x0 y0 x1 y1 centre_x centre_y obstacles cluster_width} {
+  set places {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y0 || [$box yMax] > $y1} continue
+    foreach stretch [free_stretches $row $x0 $x1 $obstacles] {
+      lassign $stretch a b
+      if {$b - $a < $cluster_width} continue
+      set x [expr {max($a, min($b - $cluster_width, $centre_x - $cluster_width / 2))}]
+      set site [$row getSpacing]
+      lassign [$row getOrigin] origin_x
+      set x [expr {$origin_x + (($x - $origin_x) / $site) * $site}]
+      if {$x < $a} {
+        incr x $site
+      }
+      set cost [expr {hypot($x + $cluster_width / 2 - $centre_x, ([$box yMin] + [$box yMax]) / 2 - $centre_y)}]
+      lappend places [list $cost $row $x]
+    }
+  }
+  return [lsort -real -index 0 $places]
+}
+
 # Lay the grid over the core
 set core [$block getCoreArea]
 set tile [expr {round($tile_size * $dbu)}]
@@ -214,44 +237,36 @@ for {set row_index 0} {$row_index < $tile_rows} {incr row_index} {
     set distance [expr {[tile_distance $x0 $y0 $x1 $y1 $register_points] / double($dbu)}]
     set wanted [expr {$distance <= $interface_reach ? 2 : 1}]
 
-    # Rank the free stretches that hold a cluster by their distance to the centre
-    set places {}
-    foreach row [$block getRows] {
-      set box [$row getBBox]
-      if {[$box yMin] < $y0 || [$box yMax] > $y1} continue
-      foreach stretch [free_stretches $row $x0 $x1 $obstacles] {
-        lassign $stretch a b
-        if {$b - $a < $cluster_width} continue
-        set x [expr {max($a, min($b - $cluster_width, $centre_x - $cluster_width / 2))}]
-        set site [$row getSpacing]
-        lassign [$row getOrigin] origin_x
-        set x [expr {$origin_x + (($x - $origin_x) / $site) * $site}]
-        if {$x < $a} {
-          incr x $site
-        }
-        set cost [expr {hypot($x + $cluster_width / 2 - $centre_x, ([$box yMin] + [$box yMax]) / 2 - $centre_y)}]
-        lappend places [list $cost $row $x]
-      }
-    }
-    if {![llength $places]} continue
-
-    # Keep the second cluster off the first one's row and its neighbours
+    # Place each cluster in the free stretch nearest the tile's centre
+    # A second cluster keeps three rows from the first where the tile has room for it, and
+    # otherwise sits beside it.
     set used {}
-    foreach place [lsort -real -index 0 $places] {
-      if {[llength $used] == $wanted} break
-      lassign $place cost row x
-      set y [[$row getBBox] yMin]
-      set clear 1
-      foreach taken $used {
-        if {abs($y - $taken) < 3 * [[$row getBBox] dy]} {
-          set clear 0
+    for {set index 0} {$index < $wanted} {incr index} {
+      set places [rank_places $block $x0 $y0 $x1 $y1 $centre_x $centre_y $obstacles $cluster_width]
+      set apart {}
+      foreach place $places {
+        set y [[lindex $place 1] getBBox]
+        set clear 1
+        foreach taken $used {
+          if {abs([$y yMin] - $taken) < 3 * [$y dy]} {
+            set clear 0
+          }
+        }
+        if {$clear} {
+          lappend apart $place
         }
       }
-      if {!$clear} continue
-      set letter [lindex {a b} [llength $used]]
+      if {[llength $apart]} {
+        set places $apart
+      }
+      if {![llength $places]} break
+      lassign [lindex $places 0] cost row x
+      set y [[$row getBBox] yMin]
+      set letter [lindex {a b} $index]
       set prefix [format "spare_%02d_%02d_%s" $column $row_index $letter]
       place_cluster $block $clock_net $prefix $row $x $layout
       lappend used $y
+      lappend obstacles [list $x $y [expr {$x + $cluster_width}] [[$row getBBox] yMax]]
       incr clusters
       incr instances [llength $layout]
       if {$letter eq "b"} {
