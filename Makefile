@@ -55,6 +55,7 @@ ci: speed_grade_check model_check units bench_extra
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	signoff run $(SIGNOFF_FAST_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_1228
 	$(MAKE) place
+	$(MAKE) check_spares check_spares_mutations
 	$(MAKE) check_floorplan_mutations
 	$(MAKE) equiv
 	$(MAKE) signoff_early

@@ -39,7 +39,7 @@ STAMP        = $(PYTHON) scripts/stamp.py
 FORCE:
 .PHONY: FORCE cells synth check_constraints floorplan place picture check_floorplan_mutations check_flow_faults equiv \
         signoff_early cts grt route gds final eco signoff signoff_quick check_layout own_scripts power_sources \
-        check_layout_mutations
+        check_layout_mutations check_spares check_spares_mutations
 
 # Approved cells
 $(FLOW_BUILD)/stamps/cells: FORCE
@@ -179,6 +179,28 @@ check_floorplan_mutations: $(PLACED_DEF)
 	  fi; \
 	done
 
+# Spare cells of the placed layout, and each of their rules failing
+# SPARES_USED names the spares that an ECO has wired up, which the tie rule then skips.
+SPARES_USED ?=
+SPARE_CHECK  = $(PYTHON) scripts/check_spares.py --cells flow/spare_cells.tsv --config flow/config.mk \
+               $(if $(SPARES_USED),--used $(SPARES_USED))
+SPARE_MUTATIONS := missing-cluster floating-input connected-output moved-cluster extra-cell unfixed wrong-tie
+
+check_spares: $(PLACED_DEF)
+	$(SPARE_CHECK) --def $(PLACED_DEF)
+
+# A mutation counts as caught only with a fault of its own, since the layout may fail already.
+check_spares_mutations: $(PLACED_DEF)
+	@for mutation in $(SPARE_MUTATIONS); do \
+	  log=$(FLOW_BUILD)/place/spare_mutation_$$mutation.log; \
+	  if $(SPARE_CHECK) --def $(PLACED_DEF) --mutate $$mutation > $$log 2>&1 \
+	      || ! grep -q "mutation $$mutation caught" $$log; then \
+	    echo "flow: mutation $$mutation was not caught (see $$log)"; exit 1; \
+	  else \
+	    echo "flow: $$(grep -m1 "mutation $$mutation caught" $$log | sed 's/^check_spares: //')"; \
+	  fi; \
+	done
+
 # Picture of the placed layout
 runs/rake_slice_placed.png: $(PLACED_DEF) flow/save_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED_DEF) IMAGE=$@ FLOW_HOME=$(FLOW_HOME) \
@@ -303,6 +325,7 @@ check_layout: $(FINAL_GDS)
 	$(PYTHON) scripts/check_cells.py --def $(FINAL_DEF) --cells $(FLOW_BUILD)/cells
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk --chains $(FLOW_BUILD)/scan/chains.tsv \
 	  --util-max 0.80
+	$(SPARE_CHECK) --def $(FINAL_DEF)
 
 # Show that every rule of the layout checks can fail
 CELL_MUTATIONS := barred slvt hold
