@@ -221,6 +221,71 @@ the flop before it, and no latch elsewhere; ``make check_layout_mutations`` show
 lockup rules failing on a mutated copy (``lockup-clock``, ``lockup-master``, ``lockup-spare``,
 ``clock-label``, ``chain``).
 
+Spare cell check (release 1.4)
+------------------------------
+
+Release 1.4 places clusters of spare cells on a grid of 25 um tiles over the core (the
+implementation plan, Release 1.4: spare cells). ``scripts/check_spares.py`` works the
+placement rule out again from a DEF and compares it with the clusters that it finds there, so
+it never reads the stage's own record. It takes the cluster table ``flow/spare_cells.tsv``,
+the cell and macro LEFs and the core area from ``flow/config.mk``. You run it on the placed
+layout with ``make check_spares``, and ``make check_layout`` runs it on the routed one. It
+prints a line for each tile (the longest free stretch, the distance to the nearest port
+register, the clusters expected and found, the cells of each) and a PASS or FAIL line for
+each rule:
+
+====  ========================================================================================
+rule  requires
+====  ========================================================================================
+1     One cluster in every tile where a row that lies wholly inside the tile has a free
+      stretch as wide as a cluster (7.452 um), a second one where the tile also lies within
+      40 um of a port register, and every cluster inside its own tile.
+2     Each cluster holds exactly the table's cells and one TIEHIx1 and one TIELOx1, named
+      after its tile and letter and all FIXED. No other ``spare_`` instance exists.
+3     Every spare input is on its own cluster's tie net of the level that the table gives,
+      except the flop's CLK, which must be on the net of port ``core_clk`` or on a net that
+      buffers alone drive from it (the clock tree). Every output is open except the ties'.
+====  ========================================================================================
+
+A stretch is free when no placement blockage (hard or soft) and no fixed cell other than a
+spare or fill covers it. A port register is a flop (a master starting with SDF or DFF) that a
+port of the ``smp_``, ``pkt_``, ``rpt_`` or ``sym_`` stream reaches through at most two
+standard cells, forward from an input and back from an output. Registers still move in
+legalization and repair after the clusters are placed, so a tile between 37 and 43 um from
+the nearest port register passes with one cluster or two (``--tolerance``, 3 um). The placed
+DEF is written right after the spare stage, so there the distances are the ones that the
+stage measured. Spares that an ECO has wired up are listed in a file given with ``--used``
+(``SPARES_USED=`` for make). They skip rule 3 and still count in rules 1 and 2.
+
+``make check_spares_mutations`` breaks one rule at a time on the parsed layout and requires
+each mutation to fail. A mutation counts only when it adds a fault that the layout as read
+does not have, because the layout may fail already. On the placed DEF of release 1.4 (113
+clusters, 43 of them second ones, 2,147 instances):
+
+=========================================  ======  =================================================
+run                                        result  fault reported
+=========================================  ======  =================================================
+placed DEF as read                         FAIL    rule 1 in tile 06_06 (below), rules 2 and 3 pass
+``missing-cluster``                        FAIL    tile 01_00 has 0 clusters, expected 1
+``floating-input``                         FAIL    spare_00_03_a_nand2x1_0/A is on no net
+``connected-output``                       FAIL    spare_00_03_a_nand2x1_0/Y drives a net
+``moved-cluster``                          FAIL    spare_00_03_a lies outside its tile
+``extra-cell``                             FAIL    spare_00_03_a holds nand2x1_2, off the table
+``unfixed``                                FAIL    spare_00_03_a_dffhqnx1_0 is PLACED
+``wrong-tie``                              FAIL    an input of the high level is on the low tie net
+``floating-input`` with that NAND2 used    PASS    rule 3 (rule 1 still fails on tile 06_06)
+=========================================  ======  =================================================
+
+The check finds the same port registers as the plan (136, 72, 33 and 65) and 70 tiles with
+room for a cluster. Tile 06_06 fails rule 1. It lies on port registers (0.0 um), but only its
+three lowest rows (y 152.010 to 152.550 um) have a free stretch, because a macro and the soft
+blockage in front of its pins cover the rest. The second cluster must keep three rows from
+the first, so the stage places one and the plan's figure of 43 second clusters counts it that
+way. The check stays red on the placed layout until the rule or the stage is changed. The
+plan's cluster width of 7.506 um is one site more than the table's widths add up to, and the
+check uses the sum from the LEFs. It does not check that a cluster takes the stretch nearest
+the tile's centre, the three rows between two clusters, or what else a tie net drives.
+
 Mutants
 -------
 
