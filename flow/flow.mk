@@ -325,7 +325,7 @@ check_layout: $(FINAL_GDS)
 	$(PYTHON) scripts/check_cells.py --def $(FINAL_DEF) --cells $(FLOW_BUILD)/cells
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk --chains $(FLOW_BUILD)/scan/chains.tsv \
 	  --util-max 0.80
-	$(SPARE_CHECK) --def $(FINAL_DEF)
+	$(SPARE_CHECK) --def $(FINAL_DEF) --registers-from $(PLACED_DEF)
 
 # Show that every rule of the layout checks can fail
 CELL_MUTATIONS := barred slvt hold

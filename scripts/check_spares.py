@@ -348,16 +348,25 @@ def judge(layout, setup, verbose):
     say(f"core {(core[2] - core[0]) / dbu:.3f} x {(core[3] - core[1]) / dbu:.3f} um, "
         f"{columns} x {tile_rows} tiles of {TILE_UM:.0f} um")
 
-    # Find the port registers
-    registers = port_registers(layout, cells, setup["standard"])
+    # Find the port registers, and where they stand now
+    source = setup["registers_from"] or layout
+    registers = port_registers(source, cells, setup["standard"])
     points = []
+    gone = 0
     for stream in STREAMS:
         say(f"{len(registers[stream])} port registers of {stream}_")
         for name in registers[stream]:
-            box = component_box(layout["components"][name], cells, dbu)
+            component = layout["components"].get(name)
+            if component is None or component["x"] is None:
+                component = source["components"][name]
+                gone += 1
+            box = component_box(component, cells, dbu)
             points.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
         if not registers[stream]:
-            inputs_faults.append(f"no port registers of {stream}_, so the second clusters cannot be judged")
+            inputs_faults.append(f"no port registers of {stream}_, so the second clusters cannot be judged "
+                                 f"(a routed layout needs --registers-from with its placed DEF)")
+    if gone:
+        say(f"{gone} port registers are missing from the layout and are taken where they were placed")
 
     # Find the free stretches and the clusters wanted in each tile
     count = collect_obstacles(layout, cells, sites)
@@ -519,6 +528,8 @@ def main():
     parser.add_argument("--lef", nargs="*", help="cell and macro LEFs; by default the platform's")
     parser.add_argument("--tolerance", type=float, default=3.0,
                         help="um either side of the 40 um reach where one or two clusters pass")
+    parser.add_argument("--registers-from", help="placed DEF whose netlist gives the port registers; "
+                        "the positions still come from --def")
     parser.add_argument("--used", help="spare instances that an ECO has used, one a line")
     parser.add_argument("--mutate", choices=sorted(MUTATIONS), help="break one rule on purpose; the check must fail")
     arguments = parser.parse_args()
@@ -529,7 +540,8 @@ def main():
     lefs = arguments.lef or (
         [os.path.join(lef_dir, f"asap7sc7p5t_28_{flavor}_1x_220121a.lef") for flavor in ("L", "R", "SL")]
         + [os.path.join(lef_dir, f"{macro}.lef") for macro in settings.get("MACRO_MASTERS", "").split()])
-    for path in lefs + [arguments.def_file, arguments.cells] + ([arguments.used] if arguments.used else []):
+    optional = [path for path in (arguments.used, arguments.registers_from) if path]
+    for path in lefs + [arguments.def_file, arguments.cells] + optional:
         if not os.path.isfile(path):
             log(f"ERROR: missing {path}")
             sys.exit(2)
@@ -577,7 +589,15 @@ def main():
         f"{len(layout['blockages'])} placement blockages")
     setup = {"cells": cells, "sites": sites, "expected": expected, "width": width, "used": used,
              "standard": {name for name, cell in cells.items() if cell["class"] == "CORE"},
-             "core": [float(v) for v in settings["CORE_AREA"].split()], "tolerance": arguments.tolerance}
+             "core": [float(v) for v in settings["CORE_AREA"].split()], "tolerance": arguments.tolerance,
+             "registers_from": None}
+
+    # Take the port registers from the layout that the clusters were placed on
+    # Repair after placement puts hold buffers and inverter pairs between ports and their
+    # registers, so a routed layout no longer shows them within two cells of the ports.
+    if arguments.registers_from:
+        log(f"reading the port registers' netlist from {arguments.registers_from}")
+        setup["registers_from"] = read_def(arguments.registers_from)
 
     # Judge the layout as read, then mutated
     # A mutation must add a fault of its own, since the layout as read may already fail.
