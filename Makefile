@@ -61,6 +61,7 @@ ci: speed_grade_check model_check eco2_cases_check units bench_extra
 	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_eco2
 	signoff run $(ECO2_FAST_CONFIG) --only lock,design,bench,coverage --out build/signoff_ci_eco2_1228
 	$(MAKE) place
+	$(MAKE) check_spares check_spares_mutations
 	$(MAKE) check_floorplan_mutations
 	$(MAKE) equiv
 	$(MAKE) signoff_early
