@@ -621,7 +621,7 @@ TIEHIx1                 1      output      21 pins    0.162
 TIELOx1                 1      output      20 pins    0.162
 ======================  =====  ==========  =========  =============
 
-That is 19 cells, 7.506 um of one row and 2.03 um2 a cluster. Spare outputs are left open. The
+That is 19 cells, 7.452 um of one row and 2.01 um2 a cluster. Spare outputs are left open. The
 flop's clock pin joins the ``core_clk`` net before the clock tree is built, so it is a timed
 sink that the tree balances like any other, and its D is tied low. A flop with its clock tied
 would be an unclocked register pin in both modes at both grades. The spare flops stay out of
@@ -633,7 +633,7 @@ Grid
 
 The core is cut into tiles of 25 x 25 um from its lower left corner, 11 columns by 8 rows, the
 last column and row narrower. A tile gets one cluster when a row inside it has a free stretch
-of 7.506 um: no fixed cell (tap, macro), no hard blockage (a macro and its 2 um keep-out) and no
+of 7.452 um: no fixed cell (tap, macro), no hard blockage (a macro and its 2 um keep-out) and no
 soft one (the 4 um strip in front of a macro's pins, which the buses use). The cluster takes
 the stretch nearest the tile's centre.
 
@@ -645,7 +645,8 @@ back from an output. The second cluster keeps three rows away from the first whe
 room for it, and otherwise sits beside it. The rule is a general one: it is not drawn round
 any one change.
 
-Queried on release 1.3's global placement, the rule gives these figures:
+On release 1.4's global placement, which is release 1.3's with the clusters in it, the rule
+gives these figures:
 
 ================================================  ========
 figure                                            count
@@ -655,10 +656,10 @@ port registers of ``pkt_``                        72
 port registers of ``rpt_``                        33
 port registers of ``sym_``                        65
 tiles with a cluster (of 88)                      70
-tiles with a second cluster                       43
-clusters                                          113
-spare instances                                   2,147
-spare area                                        227 um2
+tiles with a second cluster                       44
+clusters                                          114
+spare instances                                   2,166
+spare area                                        229 um2
 ================================================  ========
 
 More tiles lie near the interfaces than the first estimate of about 19, because the sample
@@ -684,9 +685,9 @@ same placement. The stages after it leave the spares alone:
 Cost
 ~~~~
 
-The spares take 227 um2, 1.0 point of placed utilization on release 1.3's 54.6%, against the
-floorplan check's cap of 57%, which leaves about 1,245 um2. Their power at 1.06 GHz is the 113
-flops' clock pins and the tree's wires to them, and the leakage of 2,147 small LVT cells. Both
+The spares take 229 um2, about 1.0 point of placed utilization on release 1.3's 54.6%, against
+the floorplan check's cap of 57%, which leaves about 1,245 um2. Their power at 1.06 GHz is the
+114 flops' clock pins and the tree's wires to them, and the leakage of 2,166 small LVT cells. Both
 are estimated at 0.3 mW or less against the 7.6 mW left under the goal of 46.8 mW (release 1.3
 draws 39.20 mW in its cells). The sign-off's structure check must list the spares' constant
 outputs and unread pins by name with their reason, and the equivalence check must accept

@@ -348,7 +348,9 @@ def judge(layout, setup, verbose):
     say(f"core {(core[2] - core[0]) / dbu:.3f} x {(core[3] - core[1]) / dbu:.3f} um, "
         f"{columns} x {tile_rows} tiles of {TILE_UM:.0f} um")
 
-    # Find the port registers, and where they stand now
+    # Find the port registers where the spare stage saw them
+    # The stage judges the reach on the placed layout, so with --registers-from the registers'
+    # places come from that layout too. Legalization and repair move a stray one by 9 um.
     source = setup["registers_from"] or layout
     registers = port_registers(source, cells, setup["standard"])
     points = []
@@ -356,17 +358,17 @@ def judge(layout, setup, verbose):
     for stream in STREAMS:
         say(f"{len(registers[stream])} port registers of {stream}_")
         for name in registers[stream]:
-            component = layout["components"].get(name)
+            component = source["components"].get(name)
             if component is None or component["x"] is None:
-                component = source["components"][name]
                 gone += 1
+                continue
             box = component_box(component, cells, dbu)
             points.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
         if not registers[stream]:
             inputs_faults.append(f"no port registers of {stream}_, so the second clusters cannot be judged "
                                  f"(a routed layout needs --registers-from with its placed DEF)")
     if gone:
-        say(f"{gone} port registers are missing from the layout and are taken where they were placed")
+        inputs_faults.append(f"{gone} port registers have no place in {'the placed layout' if setup['registers_from'] else 'the layout'}")
 
     # Find the free stretches and the clusters wanted in each tile
     count = collect_obstacles(layout, cells, sites)
@@ -528,8 +530,8 @@ def main():
     parser.add_argument("--lef", nargs="*", help="cell and macro LEFs; by default the platform's")
     parser.add_argument("--tolerance", type=float, default=3.0,
                         help="um either side of the 40 um reach where one or two clusters pass")
-    parser.add_argument("--registers-from", help="placed DEF whose netlist gives the port registers; "
-                        "the positions still come from --def")
+    parser.add_argument("--registers-from", help="placed DEF whose netlist and places give the port "
+                        "registers, as the spare stage saw them")
     parser.add_argument("--used", help="spare instances that an ECO has used, one a line")
     parser.add_argument("--mutate", choices=sorted(MUTATIONS), help="break one rule on purpose; the check must fail")
     arguments = parser.parse_args()
