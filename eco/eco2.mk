@@ -101,6 +101,7 @@ eco2_checks: $(ECO2_GDS) $(ECO2_DESIGN)
 	$(PYTHON) scripts/check_cells.py --def $(ECO2_DEF) --cells $(FLOW_BUILD)/cells
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO2_DEF) --config flow/config.mk --chains $(FLOW_BUILD)/scan/chains.tsv \
 	  --util-max 0.80
+	$(SPARE_CHECK) --def $(ECO2_DEF) --registers-from $(PLACED_DEF) --used $(ECO2_USED)
 	$(ECO2_SCAN_CHECK)
 	$(ECO2_SCAN_CHECK) --skew 3000
 	$(ECO2_SCAN_CHECK) --skew -3000
