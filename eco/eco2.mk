@@ -11,14 +11,19 @@ ECO2_DESIGN_1228 := $(ECO2_DIR)/design_1228.json
 .PHONY: eco2_src eco2_synth eco2_layout eco2_checks eco2_paths eco2_handoff signoff_eco2
 
 # Patched copy of the RTL
+# The four-state reset check takes its testbench and memory models from beside the design
+# file, so those are copied too.
+ECO2_COPY := design.json rtl tb/checks sim
+
 $(ECO2_DIR)/stamps/src: FORCE
-	@$(STAMP) $@ eco/eco2.mk eco/rtl.patch $(sort $(shell find rtl -type f))
+	@$(STAMP) $@ eco/eco2.mk eco/rtl.patch $(sort $(shell find $(ECO2_COPY) -type f))
 
 $(ECO2_SRC)/copy.done: $(ECO2_DIR)/stamps/src
 	@echo "eco2: patched copy of the RTL"
 	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)
-	cp -r rtl $(ECO2_SRC)/
+	mkdir -p $(ECO2_SRC)/tb
+	cp -r design.json rtl sim $(ECO2_SRC)/
+	cp -r tb/checks $(ECO2_SRC)/tb/
 	patch -p1 --no-backup-if-mismatch -s -d $(ECO2_SRC) < eco/rtl.patch
 	@touch $@
 
@@ -97,7 +102,7 @@ runs/rake_slice_eco2_routed.png: $(ECO2_GDS) flow/save_image.tcl
 # on the patched RTL and on the netlist
 ECO2_SCAN_CHECK = scripts/check_scan.sh --def $(ECO2_DEF) --chains $(FLOW_BUILD)/scan/chains.tsv
 
-eco2_checks: $(ECO2_GDS) $(ECO2_DESIGN)
+eco2_checks: $(ECO2_GDS) $(ECO2_SRC)/copy.done
 	$(PYTHON) scripts/check_cells.py --def $(ECO2_DEF) --cells $(FLOW_BUILD)/cells
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO2_DEF) --config flow/config.mk --chains $(FLOW_BUILD)/scan/chains.tsv \
 	  --util-max 0.80
@@ -112,7 +117,7 @@ eco2_checks: $(ECO2_GDS) $(ECO2_DESIGN)
 	else \
 	  tail -5 $(ECO2_FINAL)/scan_bypass.log; echo "scan: the bypassed run failed for another reason"; exit 1; \
 	fi
-	scripts/check_reset_x.sh --design $(ECO2_DESIGN)
+	scripts/check_reset_x.sh --design $(ECO2_SRC)/design.json
 	scripts/check_reset_x.sh --def $(ECO2_DEF)
 
 # Sign-off of the ECO at both grades: release 1.4's layout with its repair round, the ECO on
