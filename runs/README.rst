@@ -36,6 +36,7 @@ Run                             Stage       WNS (SS)   TNS (SS)    Hold SS   Hol
 `22_recover_round.rst`_         eco         +2.4       0           not read  >+10      3 tracks    0           13,013 um2   6,236 (4.0%)
 `23_signoff.rst`_               eco         +11.1      0           +31.4     +10.7     3 tracks    0           13,013 um2   6,236 (4.0%)
 `24_release.rst`_               eco         +11.1      0           +31.4     +10.7     not read    0           13,013 um2   6,236 (4.0%)
+`25_spare_cells.rst`_           eco         +14.5      0           +29.0     +9.8      not read    0           13,186 um2   5,388 (3.4%)
 ==============================  ==========  =========  ==========  ========  ========  ==========  ==========  ===========  ==============
 
 The first try of run 01 was read only in the flow's own session, which times both corners
@@ -66,6 +67,7 @@ cells. The hold buffers' share is of that cell area, and must stay under 10%.
 .. _22_recover_round.rst: 22_recover_round.rst
 .. _23_signoff.rst: 23_signoff.rst
 .. _24_release.rst: 24_release.rst
+.. _25_spare_cells.rst: 25_spare_cells.rst
 
 Sign-off runs: run 03 (``03_signoff.rst``) failed slack in the shift mode, crossings, sdc,
 mutants and record; run 04 failed crossings and record; run 05 failed only the static drop
@@ -94,6 +96,7 @@ within the script's margin, or the repair round's own figure): run 19 synthesize
 813.8 ps, run 20 at high effort for speed, run 21 delayed the sample tree to the core tree's,
 and run 22 left it 48.8 ps ahead and added the recovery pass. Run 23 signed both grades off
 and renewed the record. Run 24 is release 1.3: one clean-checkout run under the release
-bars, with run 23's layout byte for byte, SIGNOFF PASS at both grades. Run 00
+bars, with run 23's layout byte for byte, SIGNOFF PASS at both grades. Run 25 adds release
+1.4's spare cells, signs both grades off and renews the record. Run 00
 (``00_trial_placement.rst``) is the
 first placement. The figures of the last whole run are in ``runs/signoff.csv``.
