@@ -772,9 +772,12 @@ violation.
 Timing
 ~~~~~~
 
-The detector adds four gate levels between ``read_word`` and the entries. Before the change
-this path had over 500 ps to spare at 813.8 ps. The spares used lie within 22 um of the arm,
-and the trial's worst path through them kept 356 ps at SS with the router's parasitics. Each
+The detector adds four gate levels between ``read_word`` and the entries. On release 1.4's
+layout at 813.8 ps, with run 25's sign-off parasitics, the worst path through the four arm
+gates keeps 220.4 ps at SS, and it comes from the commit select, not from ``read_word``. The
+spares used lie within 22 um of the arm, and the trial's worst path through them kept 356 ps
+at SS with the router's parasitics, so the detector does not become the arm's worst path. Each
 bit of ``read_word`` gains one load, which also slows the write-back path through the
-saturating adders. No hold buffer was needed, because the change only lengthens paths. Were
-one needed, a spare BUFx2 would be wired in, since no cell may be added.
+saturating adders by a few picoseconds. The arm's hold slack at FF is 44.7 ps, and the change
+only lengthens paths, so no hold buffer is foreseen. Were one needed, a spare BUFx2 would be
+wired in, since no cell may be added.
