@@ -7,6 +7,48 @@ off from a clean checkout, and the README gives the commit and the command that 
 The SRAMs' timing and power rest on typical-only views in every release, so those figures are
 estimates.
 
+Release 1.4 (spare cells)
+-------------------------
+
+Release 1.4 is release 1.3 with 114 clusters of spare cells over the standard-cell rows, so
+that a later change of function can be made in the metal and via layers alone (implementation
+plan, Release 1.4: spare cells). Each cluster holds 19 cells of the approved list (two each of
+NAND2x1, NOR2x1 and INVx1, one each of AND2x2, OR2x2, NAND3x1, NOR3x1, AND4x1, OR4x1, OR5x1,
+XOR2x1, AO22x1, BUFx2 and DFFHQNx1, and a TIEHIx1 and a TIELOx1 that hold every input). One
+cluster stands in each of the 70 tiles of 25 um that have a free stretch of row, and a second in
+each of the 44 tiles within 40 um of a stream interface's port registers: 2,166 instances and
+229 um2. The spare flops are sinks of the ``core_clk`` tree and stay off the scan chains. The
+RTL, function, ports, pins, outline, supply grid and reserved M7 tracks are release 1.3's.
+
+The figures come from release run 26, one clean-checkout ``make signoff
+SIGNOFF_FLAGS=--release`` of commit 867dd31, which rebuilt run 25's layout and signed off both
+grades:
+
+.. code-block:: text
+
+   SIGNOFF PASS rake_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rake_slice_1228: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=============================================  ==============  ==============
+figure                                         1.06 GHz        1.2288 GHz
+=============================================  ==============  ==============
+setup slack at SS, both modes                  +80.7 ps        +14.5 ps
+hold slack at FF, both modes                   +9.8 ps         +9.8 ps
+cells' power, workload's rounds (goal 46.8)    39.04 mW        43.88 mW
+total power, SRAMs' share (mW)                 124.89, 85.84   137.88, 94.00
+static drop, worst rail                        1.85%           2.08%
+SLVT instances, hold buffers                   6.6%, 3.4%      the same layout
+placed utilization (check 47% to 57%)          55.1%           55.1%
+cell area after routing                        13,186 um2      13,186 um2
+``FIGURE block_cycles``, latency               260, 47         260, 47
+coverage, mutants                              99.6%, 99.1%,   the same
+                                               29/30, 20/20
+=============================================  ==============  ==============
+
+The spare cells draw 0.150 mW at 1.06 GHz, almost all of it the flops' clock pins. The sign-off
+command's structure check finds no constant output or unread input among them, so the
+configurations list none (run 25). Release 1.4 is **signed off** at both grades.
+
 Release 1.3 (1.2288 GHz speed grade)
 ------------------------------------
 
