@@ -42,3 +42,32 @@ rake_slice_eco1,setup_slack_ns,0.029851
 rake_slice_eco1,synth_cells,69156
 rake_slice_eco1,timed_endpoints,91354
 rake_slice_eco1,wire_length_um,491050
+rake_slice_eco2,bench_block_cycles,260
+rake_slice_eco2,cell_area_um2,13185.9
+rake_slice_eco2,cell_power_mw,39.0486
+rake_slice_eco2,core_area_um2,52123.5
+rake_slice_eco2,die_area_um2,53909.4
+rake_slice_eco2,excepted_endpoints,110
+rake_slice_eco2,exceptions,11
+rake_slice_eco2,hold_slack_ns,0.009798
+rake_slice_eco2,max_delays_ns,0.943
+rake_slice_eco2,period_ns,0.943
+rake_slice_eco2,power_mw,124.893
+rake_slice_eco2,setup_slack_ns,0.080745
+rake_slice_eco2,synth_cells,58812
+rake_slice_eco2,timed_endpoints,92017
+rake_slice_eco2,wire_length_um,491060
+rake_slice_eco2_1228,bench_block_cycles,260
+rake_slice_eco2_1228,cell_area_um2,13185.9
+rake_slice_eco2_1228,core_area_um2,52123.5
+rake_slice_eco2_1228,die_area_um2,53909.4
+rake_slice_eco2_1228,excepted_endpoints,110
+rake_slice_eco2_1228,exceptions,11
+rake_slice_eco2_1228,hold_slack_ns,0.009798
+rake_slice_eco2_1228,max_delays_ns,0.8138
+rake_slice_eco2_1228,period_ns,0.8138
+rake_slice_eco2_1228,power_mw,137.881
+rake_slice_eco2_1228,setup_slack_ns,0.014545
+rake_slice_eco2_1228,synth_cells,58812
+rake_slice_eco2_1228,timed_endpoints,92017
+rake_slice_eco2_1228,wire_length_um,491060
