@@ -867,6 +867,20 @@ write-back reads as well                   ``0ca00ca00ca00ca0`` expected,
                                            ``0ca10ca10ca10ca1`` received)
 =========================================  =================================================
 
+Sign-off
+~~~~~~~~
+
+The ECO's configurations, ``signoff/rake_slice_eco2.toml`` and
+``signoff/rake_slice_eco2_1228.toml``, point the design file at the patched copy of the RTL
+and at ECO 2's cases of their grade (``eco/design_json.py`` writes them into ``build/eco2/``).
+The sign-off command's bench, coverage, mutants and gate-level runs therefore read those cases.
+In run 27 both configurations passed: every bench run on the patched RTL, the gate-level runs
+of the synthesized and the routed netlists from three random starts and from all ones,
+coverage of 99.6% of lines and 99.1% of branches, and 29 of 30 mutants and 20 of 20 in control
+logic caught (survivor 22 as in every release). No mutant of the default draw fell in the
+patch's function. ``make ci`` runs the lock, design, bench and coverage checks of both ECO
+configurations, and the mutants of the 1.06 GHz one.
+
 Weaknesses
 ~~~~~~~~~~
 
@@ -880,9 +894,7 @@ Weaknesses
 - The rails are reached in node set 7, whose symbols fill one beat, and in delay_window's
   first beat. No run has a mapped value later in a long packet or in a packet that a stall
   holds in the beat queue.
-- The sign-off command's bench, coverage and mutants read ``tests/cases`` and
-  ``tests/cases_1228`` only, so ECO 2's cases ran on the RTL through the bench script alone,
-  without gate-level runs, coverage or mutants.
+- The second mutant draw (``--seed 2``) was not run on the patched RTL.
 - The overruns that the extended overrun run adds come after its last report, so no report
   counts them.
 
