@@ -695,6 +695,27 @@ registers that the synthesized netlist lacks. An early sign-off of the constrain
 equivalence checks on a trial layout decides whether the flops stay. If a check cannot accept
 them, they are dropped and the spare set holds no state.
 
+Measured
+~~~~~~~~
+
+The early constraint, equivalence and RTL checks on a trial layout accepted the spare flops
+(run 25), so they stay. Run 25 and release run 26 give:
+
+============================================  ============  ============
+figure                                        estimate      measured
+============================================  ============  ============
+clusters, second ones                         113, 43       114, 44
+spare instances, area                         2,147, 227    2,166, 229 um2
+placed utilization (cap 57%)                  55.6%         55.1%
+spares' power at 1.06 GHz                     0.3 mW        0.150 mW
+cells' power at 1.06 GHz (goal 46.8 mW)       39.5 mW       39.04 mW
+============================================  ============  ============
+
+The second cluster of tile 06_06, whose free rows lie in a band three rows deep, came with
+the stage's fallback to a place beside the first. Setup at 813.8 ps came out at +14.5 ps
+against release 1.3's +11.1 ps, and the SLVT share at 6.6% against 4.2%, since the layout was
+placed and routed again round the clusters.
+
 ECO 2: symmetric soft symbols
 -----------------------------
 
@@ -781,3 +802,8 @@ bit of ``read_word`` gains one load, which also slows the write-back path throug
 saturating adders by a few picoseconds. The arm's hold slack at FF is 44.7 ps, and the change
 only lengthens paths, so no hold buffer is foreseen. Were one needed, a spare BUFx2 would be
 wired in, since no cell may be added.
+
+Measured in run 27: 38 spare gates from eight clusters within 22.0 um of the arms, 114 nets
+rerouted, no cell added, moved, resized or removed, and the router clean. The worst path
+through a spare keeps +333.1 ps at 813.8 ps (SS) and the least hold slack is +58.1 ps (FF),
+so no spare buffer was used. The slice's worst setup and hold slack did not move.

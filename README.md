@@ -4,35 +4,40 @@ Marigold-RAKE is the WCDMA uplink OVSF code-tree despreader and multicode rake s
 base-station baseband SoC, one per sector-carrier. Four correlator lanes despread the eight
 finger-paths of up to 128 users from two antennas through the OVSF tree (SF4 to SF256), and a
 combiner streams soft symbols to the decoder. The block, `rake_slice`, is closed flat in ASAP7
-on the fab's approved cell list, with 59,243 cells after synthesis and 14 SRAM macros. One
-layout is signed off at two speed grades, 1.06 GHz and 1.2288 GHz.
+on the fab's approved cell list, with 59,243 cells after synthesis, 2,166 spare cells and 14
+SRAM macros. One layout is signed off at two speed grades, 1.06 GHz and 1.2288 GHz.
 
-<img src="runs/rake_slice_routed.png" alt="routed layout of rake_slice" width="480">
+<img src="runs/rake_slice_eco2_routed.png" alt="routed layout of rake_slice, release 1.5" width="480">
 
 ## Results
 
-Release 1.3 (commit e9850b7) meets every target at both grades on one layout, as measured in
-[release run 24](runs/24_release.rst). The SRAMs' timing and power rest on typical-only views,
-so those figures are estimates. Every release is described in the
-[release notes](doc/release_notes.rst).
+Release 1.5 is release 1.4's layout with ECO 2, symmetric soft symbols, made in the metal and
+via layers alone: an I or Q value of -32,768 in a symbol beat leaves as -32,767. Release 1.4
+added 114 clusters of spare cells (2,166 instances) to release 1.3's layout, and ECO 2 wires 38
+of those spares. Both releases meet every target at both grades. The figures are release
+1.5's, from release run 28 (commit 85e1eeb), and release 1.4's are in the
+[release notes](doc/release_notes.rst). The SRAMs' timing and power rest on typical-only
+views, so those figures are estimates.
 
 | target | limit | 1.06 GHz | 1.2288 GHz |
 |---|---|---|---|
-| sign-off command, release bars | `SIGNOFF PASS` | pass, 29 checks | pass, 29 checks |
-| setup at SS 0.63 V 100 C, both modes | slack >= 0, period 0.943 and 0.8138 ns | +82.9 ps | +11.1 ps |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +10.7 ps (FF) | +10.7 ps (FF) |
-| cells' power, workload's rounds, TT | 46.8 mW (1.06 GHz only) | 39.20 mW | 44.07 mW |
-| total power, SRAMs' share | estimate | 125.04 mW, SRAMs 85.85 mW | 138.07 mW, SRAMs 94.00 mW |
-| static IR drop, worst rail | 3% | 1.98% | 2.26% |
+| sign-off command, release bars | `SIGNOFF PASS` | pass, 30 checks | pass, 30 checks |
+| metal-only change | no cell added, moved or removed; base layers, pins, outline and clock tree frozen | 0, 0, 0; frozen | 0, 0, 0; frozen |
+| rerouted nets | at most 160 (implementation plan, ECO 2) | 114 | 114 |
+| setup at SS 0.63 V 100 C, both modes | slack >= 0, period 0.943 and 0.8138 ns | +80.7 ps | +14.5 ps |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.8 ps (FF) | +9.8 ps (FF) |
+| cells' power, workload's rounds, TT | 46.8 mW (1.06 GHz only) | 39.05 mW | 43.89 mW |
+| total power, SRAMs' share | estimate | 124.89 mW, SRAMs 85.84 mW | 137.88 mW, SRAMs 94.00 mW |
+| static IR drop, worst rail | 3% | 1.85% | 2.08% |
 | port budgets | the top's, scan ports half a period | met, scan 470 ps | met, scan 407 ps |
-| port registers from the mean arrival | 5% of the period | 6.8 ps | 6.8 ps |
 | finger-block throughput | 260 cycles | `FIGURE block_cycles 260` | `FIGURE block_cycles 260` |
 | lane latency | 290 cycles | 47 cycles | 47 cycles |
-| line and branch coverage | 90% | 99.6%, 99.1% | 99.6%, 99.1% |
-| mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| line and branch coverage, patched RTL | 90% | 99.6%, 99.1% | 99.6%, 99.1% |
+| mutants, all and control, patched RTL | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | die area, pins | at most 56,100 um2, pins as in `flow/pin_positions.tsv` | 53,909 um2, 227 pins in place | 53,909 um2, 227 pins in place |
-| cell list, SLVT share | none off the approved list, SLVT at most 32% | 0 off, SLVT 4.2% | 0 off, SLVT 4.2% |
-| hold buffers | under 10% of cell area | 4.0% (6,236) | 4.0% (6,236) |
+| cell list, SLVT share | none off the approved list, SLVT at most 32% | 0 off, SLVT 6.6% | 0 off, SLVT 6.6% |
+| hold buffers | under 10% of cell area | 3.4% (5,388) | 3.4% (5,388) |
+| spare cells | a cluster per free 25 um tile, a second near the stream ports | 114 clusters, 2,166 instances, 38 wired by ECO 2 | the same layout |
 | scan shift, eight chains | 100 MHz, lengths within 2% | 2,749 to 2,750 flops, shift passes | 2,749 to 2,750 flops, shift passes |
 | DRC, LVS, routing, layers | clean, M1 to M7, every third M7 track free | met | met |
 
@@ -41,20 +46,29 @@ so those figures are estimates. Every release is described in the
 The verification guide and integration notes give the reasons.
 
 - Mutant 22 survives the default draw in every release, and 23 can come back when its proof is
-  cut off. The second draw (`--seed 2`) on release 1.2's RTL, which release 1.3 keeps, caught
-  25 of 30, one below the bar of 26 (run 17), leaving release 1.0's six and 19 (`test_mode`
-  stuck at 0 at a delay line gate's test enable, seen only in shift).
+  cut off. The second draw (`--seed 2`) on release 1.2's RTL, which releases 1.3 and 1.4 keep,
+  caught 25 of 30, one below the bar of 26 (run 17), leaving release 1.0's six and 19
+  (`test_mode` stuck at 0 at a delay line gate's test enable, seen only in shift). It was not
+  run on ECO 2's patched RTL.
 - Clock gate mutants that cost only power (a gate tied open, an enable widened, the operation
   and beat queue guards removed, `test_mode` tied low at a gate) cannot be caught at the
   ports, so a draw that lands on one leaves it alive.
+- ECO 2's cases reach the rails in one crafted round of `overrun` and in `delay_window`'s first
+  beat. A pass's sums are multiples of 4, so a rule that also mapped `16'h8002` would pass
+  them, and no mapped value comes late in a long packet or while a stall holds the queue.
+- The sign-off command's structure check finds no constant output or unread input among the
+  spare cells, and fails an `[[allow]]` that names them, so the configurations list none
+  (run 25). The spare check does not judge which free stretch a cluster takes, the three rows
+  between two clusters, or what else a tie net drives.
 - The scan checks simulate shifting only, with an ideal tree per clock domain.
 - The hand-off views and top-level SDCs are checked against flat timing at every signal port,
   not at a real top. The reset ports and `scan_in[0]` end on bounds that ignore clock latency,
-  so the views read them up to 282.7 ps optimistic (`core_rst_n` at SS, hand-off checks of run
-  23 and release run 24), and the check only bounds them. In shift, 12 scan ports have no flat
-  path. There are no TT views, and the top SDCs' outputs are optimistic at the corner where
-  they do not bind.
-- The 1.2288 GHz grade has +11.1 ps of setup at SS, at the `sym_tready` input.
+  so the views read them up to HANDOFF_BOUND ps optimistic (`core_rst_n` at SS, hand-off of
+  release run 28), and the check only bounds them. In shift, 12 scan ports have no flat path.
+  There are no TT views, and the top SDCs' outputs are optimistic at the corner where they do
+  not bind.
+- The 1.2288 GHz grade has +14.5 ps of setup at SS, on the `scan_in[0]` bound into the
+  sample FIFO's entry at the head of chain 0.
 - One of 68,209 equivalence compare points (`g_lane[3].u_lane.u_weight.z_i[16]`) rests on
   20,000 random cycles instead of a proof.
 - A stall bound holds with about 5 cycles to spare and cannot be a bench run, and the model
@@ -68,8 +82,8 @@ The verification guide and integration notes give the reasons.
   sample reset, are not covered.
 - The four-state reset check on a layout netlist does not judge `scan_out`, which follows
   chain flops without reset there.
-- A DRC draw checks 112 of the die's 560 windows. Release run 24 ran the default DRC and
-  mutant draws only.
+- A DRC draw checks 112 of the die's 560 windows. Release runs 26 and 28 ran the default DRC
+  and mutant draws only.
 
 ## Building and testing
 
@@ -82,12 +96,16 @@ command, `make ci NUM_CORES=8`.
 
 | command | what it does |
 |---|---|
-| `make ci` | generated files checked against their generators (ECO 2's cases too, with every event of the rule), model self-tests, unit testbenches (`make units`), two more bench runs, the sign-off command's lock, design, bench, coverage and mutants checks at both grades, placement with its checks and their mutations, equivalence and early sign-off |
+| `make ci` | generated files checked against their generators (ECO 2's cases too, with every event of the rule), model self-tests, unit testbenches (`make units`), two more bench runs, the sign-off command's lock, design, bench, coverage and mutants checks at both grades and on ECO 2's patched RTL, placement with its checks, the spare check and their mutations, equivalence and early sign-off |
 | `make place` | synthesis, floorplan, power grid and global placement |
 | `make final` | the layout to a routed, filled GDS |
 | `make eco` | the repair round on the router's database, then the final GDS |
 | `make signoff` | the layout, the sign-off command at both grades and the project's own checks, from a clean checkout. `SIGNOFF_FLAGS=--release` applies the release bars, `--record` renews `runs/signoff.csv`, and `SIGNOFF_FAST_FLAGS` sets the fast grade's flags apart |
 | `make handoff` | the hand-off views in `build/handoff/`, checked at every signal port |
+| `make check_spares` | the spare cell rules on the placed layout (`check_layout` runs them on the routed one) |
+| `make signoff_eco2` | release 1.4's layout with its repair round, ECO 2 on it in metal, the patched RTL and its synthesis, the sign-off command on both ECO configurations and the own checks of the ECO's layout; `SIGNOFF_FLAGS` as for `make signoff` |
+| `make eco2_handoff` | the hand-off views of the ECO's layout in `build/handoff/eco2/`, checked as above |
+| `make eco2_paths` | the slack of the worst path through each spare gate that ECO 2 uses, with the last ECO sign-off run's parasitics |
 | `make power_breakdown` | the cells' power by unit, from the last sign-off run |
 | `make timing_classes` | worst paths grouped by unit, macro, clock gate and port, at 813.8 ps by default (`CLASS_STAGE`, `CLASS_SDC`, `CLASS_MARGIN`) |
 | `make timing_record` | the final layout's worst paths, hold endpoints, hold buffers and clock arrivals |
@@ -107,12 +125,17 @@ Each release rebuilds from its commit in a fresh clone with an empty build folde
 
 | release | commit | release run | rebuild |
 |---|---|---|---|
-| 1.3 | e9850b7 | [run 24](runs/24_release.rst) | `git checkout e9850b7 && make signoff SIGNOFF_FLAGS=--release`, then `make handoff` |
+| 1.5 | 85e1eeb | [run 28](runs/28_release.rst) | `git checkout 85e1eeb && make signoff_eco2 SIGNOFF_FLAGS=--release`, then `make eco2_handoff` |
+| 1.4 | 867dd31 | [run 26](runs/26_release.rst) | `git checkout 867dd31 && make signoff SIGNOFF_FLAGS=--release`, then `make handoff` |
+| 1.3 | e9850b7 | [run 24](runs/24_release.rst) | `git checkout e9850b7 && make final && make eco && make handoff` |
 | 1.2 | 513671c | [run 17](runs/17_release.rst) | `git checkout 513671c && make final && make eco && make handoff` |
 | 1.1 | d411b29 | [run 12](runs/12_release.rst) | `git checkout d411b29 && make final && make eco && make eco1_layout` |
 | 1.0 | 8f32592 | [run 10](runs/10_release.rst), again in run 12 | `git checkout 8f32592 && make final && make eco` |
 
-At d411b29 and 8f32592, run `make eco` once only, since the repair round there starts from
-whatever the routed database holds. The sign-off command's lock check now expects release
-1.1's testbench, release 1.2's power goal and the 1.2288 GHz grade's limits, so it fails at
-the older commits, and their sign-off stands on their release runs.
+Release 1.5 is release 1.4's layout with ECO 2: its command rebuilds release 1.4 and applies
+the ECO, and release 1.4's command at 867dd31 still rebuilds release 1.4 alone. At d411b29 and
+8f32592, run `make eco` once only, since the repair round there starts from whatever the
+routed database holds. The sign-off command's lock check now expects release 1.1's testbench,
+release 1.2's power goal, the 1.2288 GHz grade's limits, the fast grade's workload case and
+the ECO 2 configurations' limits, so it fails at 1.3's commit and older ones, and their
+sign-off stands on their release runs.
