@@ -5,6 +5,52 @@ These notes are for the SoC team that places six slices, one per sector-carrier.
 and their protocols are in the interface specification, the function in the slice
 specification, and sizes and the floorplan in the implementation plan.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's layout with ECO 2, made in the metal and via layers alone, and is
+signed off at both grades (release run 28). It changes the function only. From release 1.5 on,
+an I or Q value of -32,768 in a symbol beat leaves on ``sym_tdata`` as -32,767, because the
+decoder's soft-symbol format is symmetric. Header beats and every other output are as in
+release 1.4 (interface specification, Soft symbols). For the top this changes:
+
+- Base layers, pins and outline. None changes. The sign-off's frozen check found the base
+  layers, ports, pins, pin order, outline and clock tree equal to release 1.4's routed layout,
+  and no cell was added, moved or removed. The abstract's pins and size equal release 1.4's,
+  and only its metal obstructions follow the 114 rerouted nets. ``pin_order.tcl`` is
+  unchanged.
+- Timing views. Every view has release 1.4's arcs. Against release 1.4's hand-off, the
+  hand-off check's flat and view slacks at the 225 signal ports moved by 1.8 ps at most
+  (``sym_tdata[7]`` in shift at SS), and the top SDCs differ only in the line that names the
+  layout. The ``minimum_period`` arcs and clock tree paths are those given for release 1.4.
+- Power. 124.89 mW at 1.06 GHz (cells 39.05 mW) and 137.88 mW at 1.2288 GHz (cells 43.89 mW),
+  within 0.01 mW of release 1.4's. The static drop is 1.85% and 2.08%.
+- The views come from ``make eco2_handoff``, which writes them into ``build/handoff/eco2/``
+  and checks them as ``make handoff`` does (5,248 port checks in run 28).
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with spare cells: 114 clusters of 19 cells over the standard-cell
+rows, for changes of function made later in the metal and via layers alone (implementation
+plan, Release 1.4: spare cells). The RTL, function, ports, pins, outline, reserved M7 tracks
+and supply feed points are release 1.3's, and both grades are signed off on the one layout
+(release run 26). For the top this changes:
+
+- Timing views and top SDCs. The layout was placed and routed again round the clusters, so
+  every view and top SDC is new and every port delay moves by a few picoseconds. Re-time the
+  block's ports at the top. The ``minimum_period`` arc is 788.2 ps at 1.06 GHz and 784.3 ps at
+  1.2288 GHz (SS).
+- Clock insertion. At SS ``core_clk``'s tree paths are 247.7 to 298.9 ps and ``smp_clk``'s
+  233.4 to 248.9 ps, against release 1.3's 239 to 291 and 206 to 222 ps. At FF they are 153.9
+  to 186.1 ps and 148.1 to 157.4 ps. The tables under Timing views below are release 1.3's.
+- Power. At 1.06 GHz the block draws 124.89 mW on the workload's rounds at TT, of which the
+  cells draw 39.04 mW (0.15 mW of it the spares) and the SRAMs' estimate 85.84 mW. At 1.2288 GHz
+  it draws 137.88 mW (cells 43.88 mW). The static drop is 1.85% and 2.08% on the worse rail.
+- Spare cells. Their instances are named ``spare_*``, and the 114 spare flops are sinks of the
+  ``core_clk`` tree, off the scan chains. The routed netlist and DEF carry them, with every
+  input tied and every output open.
+
 Release 1.3
 -----------
 

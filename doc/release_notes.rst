@@ -7,6 +7,53 @@ off from a clean checkout, and the README gives the commit and the command that 
 The SRAMs' timing and power rest on typical-only views in every release, so those figures are
 estimates.
 
+Release 1.5 (ECO 2, symmetric soft symbols)
+-------------------------------------------
+
+Release 1.5 is release 1.4's layout with ECO 2, made in the metal and via layers alone. An I or
+Q value of -32,768 in a symbol beat leaves the slice on ``sym_tdata`` as -32,767, because the
+decoder's soft-symbol format is symmetric. Header beats, the combine buffer's contents and
+every other output are unchanged (slice specification, Combining). The ECO wires 38 of release
+1.4's spare gates, in eight clusters within 22 um of the beat queue's entry select, and routes
+114 nets again. No cell is added, moved, resized or removed, fill included (implementation
+plan, ECO 2). The RTL change is ``eco/rtl.patch``, which make applies to a copy, and
+``rtl/`` stays release 1.4's.
+
+The release is signed off under ``signoff/rake_slice_eco2.toml`` (1.06 GHz) and
+``signoff/rake_slice_eco2_1228.toml`` (1.2288 GHz). Each includes its locked limits, which
+equal its grade's, and holds a ``[frozen]`` table that keeps the base layers, ports, pins, pin
+order, outline and clock tree of release 1.4's routed layout, with goals of no cell added,
+moved or removed and at most 160 rerouted nets. Release run 28 rebuilt release 1.4's layout
+from a clean checkout of commit 85e1eeb, applied the ECO and signed off both configurations
+under the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS rake_slice_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rake_slice_eco2_1228: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+=============================================  ==============  ==============
+figure                                         1.06 GHz        1.2288 GHz
+=============================================  ==============  ==============
+cells added, moved, removed, resized           0, 0, 0, 0      0, 0, 0, 0
+nets rerouted (goal at most 160)               114             114
+setup slack at SS, both modes                  +80.7 ps        +14.5 ps
+worst path through a spare gate, SS            +458.4 ps       +333.1 ps
+hold slack at FF, both modes                   +9.8 ps         +9.8 ps
+cells' power, workload's rounds (goal 46.8)    39.05 mW        43.89 mW
+total power, SRAMs' share (mW)                 124.89, 85.84   137.88, 94.00
+static drop, worst rail                        1.85%           2.08%
+``FIGURE block_cycles``, latency               260, 47         260, 47
+coverage, mutants (patched RTL)                99.6%, 99.1%,   the same
+                                               29/30, 20/20
+=============================================  ==============  ==============
+
+The bench, coverage, mutant and gate-level checks ran ECO 2's cases of each grade
+(``tests/cases_eco2`` and ``tests/cases_eco2_1228``), which reach -32,768 by exact sum and by
+saturation over one and two passes in each place of a beat, +32,767 by saturation, and a
+header with ``16'h8000`` in bits 47:32 (verification guide, ECO 2). Release 1.5 is **signed
+off** at both grades.
+
 Release 1.4 (spare cells)
 -------------------------
 

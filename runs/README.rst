@@ -39,6 +39,7 @@ Run                             Stage       WNS (SS)   TNS (SS)    Hold SS   Hol
 `25_spare_cells.rst`_           eco         +14.5      0           +29.0     +9.8      not read    0           13,186 um2   5,388 (3.4%)
 `26_release.rst`_               eco         +14.5      0           +29.0     +9.8      not read    0           13,186 um2   5,388 (3.4%)
 `27_eco2.rst`_                  eco2        +14.5      0           +29.0     +9.8      not read    0           13,186 um2   5,388 (3.4%)
+`28_release.rst`_               eco2        +14.5      0           +29.0     +9.8      not read    0           13,186 um2   5,388 (3.4%)
 ==============================  ==========  =========  ==========  ========  ========  ==========  ==========  ===========  ==============
 
 The first try of run 01 was read only in the flow's own session, which times both corners
@@ -72,6 +73,7 @@ cells. The hold buffers' share is of that cell area, and must stay under 10%.
 .. _25_spare_cells.rst: 25_spare_cells.rst
 .. _26_release.rst: 26_release.rst
 .. _27_eco2.rst: 27_eco2.rst
+.. _28_release.rst: 28_release.rst
 
 Sign-off runs: run 03 (``03_signoff.rst``) failed slack in the shift mode, crossings, sdc,
 mutants and record; run 04 failed crossings and record; run 05 failed only the static drop
@@ -103,6 +105,9 @@ and renewed the record. Run 24 is release 1.3: one clean-checkout run under the 
 bars, with run 23's layout byte for byte, SIGNOFF PASS at both grades. Run 25 adds release
 1.4's spare cells, signs both grades off and renews the record. Run 26 is release 1.4, with
 run 25's layout byte for byte, SIGNOFF PASS at both grades under the release bars. Run 27 is
-ECO 2 in metal on that layout, signed off under both ECO configurations with the record. Run 00
+ECO 2 in metal on that layout, signed off under both ECO configurations with the record. Run
+28 is release 1.5: release 1.4's layout rebuilt and ECO 2 applied from one clean checkout,
+both layouts byte for byte those of runs 25 and 27, SIGNOFF PASS at both grades under the
+release bars. Run 00
 (``00_trial_placement.rst``) is the
 first placement. The figures of the last whole run are in ``runs/signoff.csv``.

@@ -63,7 +63,7 @@ The verification guide and integration notes give the reasons.
 - The scan checks simulate shifting only, with an ideal tree per clock domain.
 - The hand-off views and top-level SDCs are checked against flat timing at every signal port,
   not at a real top. The reset ports and `scan_in[0]` end on bounds that ignore clock latency,
-  so the views read them up to HANDOFF_BOUND ps optimistic (`core_rst_n` at SS, hand-off of
+  so the views read them up to 282.1 ps optimistic (`core_rst_n` at SS, hand-off of
   release run 28), and the check only bounds them. In shift, 12 scan ports have no flat path.
   There are no TT views, and the top SDCs' outputs are optimistic at the corner where they do
   not bind.
