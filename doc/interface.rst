@@ -238,24 +238,24 @@ tree memory read and write, one word            never in one cycle (RTL assertio
                                                 dropped, one in transfer keeps its half
 status query and counter increments             order free: the report holds the counts of
                                                 the cycle in which it is formed
-interval query and a refused or late packet      never in one cycle, because the sender forms
+interval query and a refused or late packet     never in one cycle, because the sender forms
                                                 an interval report only when no error or late
                                                 report waits, so a refusal reported before it
                                                 is in its interval and one after it in the next
-interval query and an overrun or a dropped       in the report if the event lies two or more
-user-block                                       cycles before the forming cycle, else in the
+interval query and an overrun or a dropped      in the report if the event lies two or more
+user-block                                      cycles before the forming cycle, else in the
                                                 next interval
-two interval queries                             the second holds the refusals taken after the
+two interval queries                            the second holds the refusals taken after the
                                                 first forming cycle, and the overruns and drops
                                                 from one cycle before the first forming cycle to
                                                 two cycles before the second, so none is counted
                                                 twice
-interval query and status query                  answered in arrival order, and the status
+interval query and status query                 answered in arrival order, and the status
                                                 report keeps the totals since the core reset,
                                                 which the interval query does not clear
-interval query behind a held packet              waits with every packet behind the held one,
+interval query behind a held packet             waits with every packet behind the held one,
                                                 and its forming cycle sets its interval as above
-interval query and core reset                    the interval counters are zero after the reset,
+interval query and core reset                   the interval counters are zero after the reset,
                                                 and a report not yet sent is lost. A report in
                                                 transfer is cut after its transferred beats,
                                                 without its ``tlast`` beat, so the searcher
