@@ -14,7 +14,8 @@ SRAM macros. One layout is signed off at two speed grades, 1.06 GHz and 1.2288 G
 Release 1.5 is release 1.4's layout with ECO 2, symmetric soft symbols, made in the metal and
 via layers alone: an I or Q value of -32,768 in a symbol beat leaves as -32,767. Release 1.4
 added 114 clusters of spare cells (2,166 instances) to release 1.3's layout, and ECO 2 wires 38
-of those spares. Both releases meet every target at both grades. The figures are release
+of those spares. Both releases are signed off at both grades, release 1.4 by release run 26
+and release 1.5 by release run 28, and nothing is pending. The figures are release
 1.5's, from release run 28 (commit 85e1eeb), and release 1.4's are in the
 [release notes](doc/release_notes.rst). The SRAMs' timing and power rest on typical-only
 views, so those figures are estimates.
