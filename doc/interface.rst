@@ -5,7 +5,8 @@ The slice has four AXI4-Stream interfaces, two clocks with their resets, and the
 controls. This specification describes release 1.5. Release 1.1 added the interval status
 query (packet type 5), which release 1.0 refuses with reason 1, and release 1.5 (ECO 2) sends
 symmetric soft symbols (see Soft symbols). The releases are otherwise the same at every
-port. All streams follow AXI4-Stream: a beat transfers in a cycle where ``tvalid`` and
+port. The two-lane derivative (release 1.6) has release 1.5's ports, widths, formats and
+timing, and serves 64 users instead of 128 (see Packets). All streams follow AXI4-Stream: a beat transfers in a cycle where ``tvalid`` and
 ``tready`` are both high, and a source holds its beat until it transfers. The behaviour
 behind the ports is in the slice specification (``specification.rst``).
 
@@ -118,6 +119,11 @@ see the slice specification) is reported as well. A no-op is dropped silently. T
 and within one beat the lowest reason number; a one-beat type without ``tlast`` on its
 header is reason 4. Packets are handled strictly in arrival order, so a query or a bad
 packet behind a held packet waits too.
+
+In the two-lane derivative ``32 x LANES`` is 64: a packet of type 1 to 3 for user 64 to 255 is
+refused with reason 2, dropped up to its ``tlast`` and reported, as a packet for user 128 or
+above is in the four-lane slice. Its refused-packet counters and the status report count it in
+the same way. Nothing else changes at the ports.
 
 Context words
 -------------

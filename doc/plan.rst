@@ -807,3 +807,249 @@ Measured in run 27: 38 spare gates from eight clusters within 22.0 um of the arm
 rerouted, no cell added, moved, resized or removed, and the router clean. The worst path
 through a spare keeps +333.1 ps at 813.8 ps (SS) and the least hold slack is +58.1 ps (FF),
 so no spare buffer was used. The slice's worst setup and hold slack did not move.
+
+Release 1.6: a two-lane derivative
+----------------------------------
+
+A second SoC, for small cells, carries 64 users per sector-carrier and needs a smaller slice.
+The derivative is the same block at ``LANES = 2``, the low end of the sizing parameter's range,
+with release 1.5's function (ECO 2's symmetric soft symbols included), the same ports, widths,
+interfaces and packet formats, eight memories and its own outline. It is a hard block of its
+own, with its own layout and hand-off, signed off at 1.06 GHz only under the level name
+``rake_slice_l2``. The top module and the views keep the name ``rake_slice``, since the
+locked testbench instantiates that name; the small-cell SoC uses the derivative alone.
+
+The four-lane block stays as released. Its RTL, cases, floorplan settings, pin table and
+layout scripts are not changed for the derivative, and releases 1.4 and 1.5 rebuild from the
+head of the repository. A check compares the rebuilt release 1.4 routed DEF and ECO 2's with
+the digests that the release runs recorded, since ECO 2's frozen check compares against
+whatever make rebuilds.
+
+This part of the release takes the derivative to a routed first pass, judged by the sign-off
+command however many checks fail, and to its RTL freeze. Its closure and hand-off follow once
+its outline goal is among its locked limits.
+
+Sources
+~~~~~~~
+
+The locked testbench instantiates ``rake_slice`` with no parameter, so the derivative cannot
+be the four-lane RTL with an override. Its sources are a copy of ``rtl/`` that make writes into
+the build folder: ECO 2's patch from eco/ is applied, and the default of ``LANES`` in the top
+module is set to 2. The bench, synthesis and the equivalence check all read that one copy
+through the derivative's design file. The bench's configuration word carries the cases' lane
+count to the bench alone and does not size the design, so an own check reads the elaborated
+design and the synthesized netlist and requires two lanes and exactly the eight memories
+below. Four-lane sources fail it.
+
+Sizes
+~~~~~
+
+=============================  =================  ===========  ===========
+figure                         formula            LANES = 4    LANES = 2
+=============================  =================  ===========  ===========
+users                          32 x LANES         128          64
+passes per user, P             8 / LANES          2            4
+passes per round               users x P          256          256
+pass period                    fixed              260 cycles   260 cycles
+round length                   256 x 260          66,560       66,560
+spare of the block period      70,697 cycles      5.9%         5.9%
+sample buffer copies           LANES / 2          2            1
+finger context entries         users x P, a lane  256          256
+user context entries used      users              128          64 of 128
+memories                                          14           8
+=============================  =================  ===========  ===========
+
+A user's eight finger-paths run in four passes, lane ``l`` taking fingers ``l``, ``l + 2``,
+``l + 4`` and ``l + 6``. The pass period, the lane pipeline and its latency bound of 290 cycles
+do not change, so ``FIGURE block_cycles`` stays near 260 cycles. It must be measured over the
+derivative's 256 passes: the four-lane design reads the workload's headers every 520 cycles and
+would print 130.
+
+A user claims its half of the combine buffer at its first pass, and user ``u + 2`` claims
+user ``u``'s half five passes (1,300 cycles) after user ``u``'s last pass starts, against 780
+cycles at ``LANES = 4``. A user's passes 2 to 4 each read, add and write back its sums, so the
+streamer shares the port with three read-modify-write passes per user instead of one. The
+specification works out the streamer's free cycles and the stalls that lose nothing or a block
+at ``LANES = 2``.
+
+Memories
+~~~~~~~~
+
+========================  =====  ===================  ========================================
+use                       count  macro                accesses per pass (260 cycles)
+========================  =====  ===================  ========================================
+sample buffer             2      fakeram7_256x256     about 66 reads per lane, both lanes from
+                                                      one copy; one write per antenna word
+                                                      every 1,104 cycles
+tree memory               2      fakeregfile_128x64   one read and one write every cycle
+finger context            2      fakeram_256x64       one read, one write-back, packets;
+                                                      64 users x 4 passes = 256 entries
+combine buffer            1      fakeram_256x64       two halves of 128 words, user ``u`` in
+                                                      half ``u mod 2``; passes 2 to 4 read
+                                                      and write
+user context              1      fakeram7_128x64      one read a pass, one write a user; users
+                                                      0 to 63 in the lower half
+========================  =====  ===================  ========================================
+
+The macros take 2 x 2,793 + 3 x 702 + 2 x 281 + 361 = 8,615 um2, against 16,170 um2 for the
+four-lane block. The user context stays a fakeram7_128x64, as the requirements give for user
+contexts. A fakeregfile_64x64 would save 127 um2, but its views have two clocks, separate read
+and write addresses and a write mask, which the single-port RTL does not drive.
+
+The one sample-buffer copy serves the lane pair exactly as each copy of the four-lane block
+does, so each lane keeps a read slot every second cycle.
+
+Cell count
+~~~~~~~~~~
+
+The first synthesis of the four-lane block gave about 11,200 cells a lane, 2,200 for the bank
+of a lane pair and 18,000 for the shared units. At ``LANES = 2`` that is
+2 x 11,200 + 2,200 + 18,000 = 42,600, about 43,000 cells, against the requirements' estimate
+of 2 x 10,000 + 11,000 = 31,000 instances. The shared units do not halve: the packet
+receiver, report sender, scheduler, update unit, ingress, long-code generator and the
+combiner's output side serve any number of lanes. The four-lane netlist has since shrunk from
+68,754 to 59,257 cells (release 1.4's synthesis), mostly through release 1.2's clock gates in
+the lanes' code trees, so the derivative's first synthesis may come in below 43,000. The sign-off
+configuration's planned size is twice the requirements' estimate, 62,000 cells, and the
+sign-off command allows 1.5 times it. At the first synthesis's 0.154 um2 a cell, 43,000 cells
+take about 6,600 um2.
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of 1.4 to 1 that gives the netlist 50% starting utilization,
+counting macros, cells and taps, with the four-lane block's core-to-die margins of 1.944 um at
+the sides and 1.890 um at the bottom and top. From the estimate:
+
+=========================================  ===========
+content                                    area (um2)
+=========================================  ===========
+macros                                     8,615
+cells (43,000 at 0.154 um2)                6,600
+taps (as the four-lane core's 0.4%)        120
+sum                                        15,335
+core at 50%                                30,670
+core at 1.4:1                              207.2 x 148.0 um
+=========================================  ===========
+
+Rounded to whole sites (0.054 um) and rows (0.270 um), such a core is 3,837 sites by 548 rows,
+207.198 x 147.960 um, in a die of 211.086 x 151.740 um (32,030 um2, 1.391 to 1). The
+outline used for the layout is worked out again in the same way from the derivative's own
+first synthesis. At the RTL freeze, the frozen netlist's area at the floorplan and the die
+that 50% gives it are recorded here, so that the outline goal can join the derivative's
+limits. Later RTL changes then need a reason from a report, a review or a failing test.
+
+The floorplan check holds the placed layout to 47% to 57% utilization and the die to 1.4 to 1
+within 0.02, as for the four-lane block, and the derivative's memory list is part of it.
+
+Floorplan
+~~~~~~~~~
+
+The data flow runs west to east, as in the four-lane block.
+
+::
+
+   north: pkt_ rpt_       finger ctx 1     user ctx
+   +-----------------------------------------------------------------+
+   |  ingress band                | lane 1                 | tree 1 |  |
+   |------------------------------|                        |        |  | combine  east:
+   | A (MY)  |  channel  | B (R0)  |                        |        |  | buffer   sym_
+   | 33.25   |    40     | 33.25   | lane 0                 | tree 0 |  | combiner
+   |         |           |         |                        |        |  |
+   +-----------------------------------------------------------------+
+   south: clocks, resets, scan     finger ctx 0
+
+The two sample buffers are 84 um tall, so they do not stack on a core of about 148 um. They
+stand side by side on the west edge: antenna 0's copy mirrored (MY) with its pins facing east,
+antenna 1's unturned (R0) with its pins facing west, with the 40 um channel between them that
+holds the lane pair's read registers and sample select. A turned buffer would put its pin
+column on a horizontal edge. The buffers and channel take about 106.5 um of the core's width.
+They sit flush with the south edge, and the ingress band above them takes the ``smp_`` pins
+from the west edge and writes both buffers through the channel's mouth.
+
+Lane 0 takes the south half east of the buffers and lane 1 the north half, each with its tree
+memory at its east end. The combine buffer stands on the east edge, pins facing west toward
+the combiner, by the ``sym_`` pins. Finger context 0 sits on the south edge next to lane 0,
+finger context 1 and the user context on the north edge next to lane 1 and the ``pkt_`` and
+``rpt_`` pins, where the packet receiver and report sender lie. The macros keep the four-lane
+block's 2 um keep-out and the 4 um soft strip in front of their pins.
+
+The derivative has its own floorplan settings, macro placement script and pin table. The
+four-lane script finds its 14 macros by instance path and stops at ``g_copy[1]`` and lanes 2
+and 3, and its pin table belongs to a die that is about 63 um wider and 45 um taller. A change
+to those files could move a release 1.4 macro or pin, which the digest check would catch but
+ECO 2's frozen check would not. The macro script places each macro by master and instance path
+from the core's edges and the macros' sizes, by query, and requires each of the eight to be
+found exactly once.
+
+Pins
+~~~~
+
+The pins follow the four-lane block's side, layer and pitch rules: ``smp_`` on the west edge in
+M4, ``pkt_`` and ``rpt_`` on the north edge in M5, ``sym_`` on the east edge in M4, and the
+clocks, resets, ``test_mode`` and scan on the south edge in M5, each pin 0.024 um wide and
+0.084 um deep with neighbours 0.096 um apart, in the same bus order. Each group is centred on
+the logic that it feeds: the ``smp_`` pins on the ingress band, the north pins over the packet
+receiver and user context, the ``sym_`` pins on the combine buffer, and the south pins at the
+middle of the core's width. The derivative's table is written by a script from these rules and
+the derivative's outline, once, and committed with its generator. The pin script places every
+pin from the table, and the floorplan check compares each pin with it, as for the four-lane
+block.
+
+Grid, bumps and reserved tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply grid follows the four-lane rules on the derivative's outline: M1 and M2 followpins,
+M5 and M6 straps at 5.4 um, extra M5 straps at 2.16 um over the macros, thin M7 straps between
+the reserved tracks and a mesh of 1.6 um straps on M8 and M9 at 5.4 um. Every third M7 track
+from the die's west edge is left to the top. The bumps are the SoC's 40 um lattice, VDD and VSS
+offset by half a pitch, and the feed points on the M9 straps are written from the derivative's
+final DEF into its own power table by the same script as the four-lane block's. Macros and
+cells shrink with the die, so the power density and the drop are expected near the four-lane
+block's (1.85% in release 1.5).
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.4's rules hold: a cluster of the same 19 cells in each 25 x 25 um tile that has a free
+stretch of 7.452 um, and a second one in each tile within 40 um of a stream interface's port
+registers, placed by query after global placement, fixed and kept from repair. On a core of
+about 207 x 148 um that is 9 columns by 6 rows of tiles, of which the sample buffers cover
+about 8, so about 46 tiles get a first cluster and about 25 a second, some 70 clusters,
+1,350 instances and 140 um2. The spare check works the expected clusters out again from the
+derivative's DEF.
+
+Scan
+~~~~
+
+About 14,000 flip-flops (the four-lane block's 22,000 less two lanes' 7,400 and one bank's 550)
+are stitched into eight chains within 2% of each other, about 1,750 each, with the ``smp_clk``
+flops first and one lockup latch where a chain changes clock, as in the four-lane block. The
+shift check, the four-state reset check and the latency check run on the derivative's layout
+and sources.
+
+Clock tree and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree follows the four-lane rules: LVT buffers without inverters, a skew bound of 20 ps and
+the SRAMs' clock pins driven from the trunk after the tree is built. The derivative is signed off
+at 1.06 GHz only, so synthesis and layout close against the 943 ps constraints, with scan
+flops, clock gates, OCV derates and uncertainty in from the first placement. A placed layout
+whose worst slack at SS lies within about 5% of the period (47 ps) is taken on to the tree and
+routing.
+
+Sign-off and limits
+~~~~~~~~~~~~~~~~~~~
+
+The configuration ``rake_slice_l2`` includes its locked limits, which equal the four-lane 1.06
+GHz grade's clocks, uncertainties, port budgets, drop, macro powers, layers and throughput
+goal, with 62,000 planned cells and no power or outline goal. Its power window starts at the
+derivative's workload's first round, worked out from its own case. Its bench runs the
+model's cases at ``LANES = 2``, within the command's twelve runs, with ECO 2's rail events
+among them, ``bad_packets`` refusing a packet for user 64, and stalls long enough to lose a
+block. The own checks of the four-lane block run on the derivative: cell list and SLVT, hold
+buffers, floorplan and pins, spare cells, scan shift, four-state reset and latency.
+
+A fault that the derivative's runs find in logic that the four-lane block shares is listed as
+an erratum of releases 1.4 and 1.5, with a case that shows it at ``LANES = 4`` where one can.
+Its fix goes into the derivative's sources only.

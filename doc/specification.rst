@@ -17,24 +17,25 @@ with the interval status query, is the one that ``eco/bench.patch`` makes of it.
 Sizes
 -----
 
-``LANES`` is the one sizing parameter. It is 4 in this design, and the RTL also elaborates
-at 2 and 8.
+``LANES`` is the one sizing parameter. It is 4 in the slice, and 2 in its two-lane
+derivative, which carries the same function, ports and formats for up to 64 users and is
+signed off at 1.06 GHz only. The RTL also elaborates at 8.
 
-============================  ===============================  ==============
-figure                        formula                          at LANES = 4
-============================  ===============================  ==============
-users                         32 x LANES                       128
-finger-paths per user         8 (4 per antenna)                8
-passes per user, P            8 / LANES                        2
-passes per round              users x P                        256
-pass period                   fixed                            260 cycles
-round length                  256 x 260                        66,560 cycles
-block period                  256 chips at 3.84 Mcps           70,697 cycles
-spare                         1 - 66,560 / 70,697              5.9%
-sample buffer copies          LANES / 2 per antenna            2
-finger context entries        users x P, per lane              256
-user context entries          users                            128
-============================  ===============================  ==============
+============================  ===============================  ==============  ==============
+figure                        formula                          at LANES = 4    at LANES = 2
+============================  ===============================  ==============  ==============
+users                         32 x LANES                       128             64
+finger-paths per user         8 (4 per antenna)                8               8
+passes per user, P            8 / LANES                        2               4
+passes per round              users x P                        256             256
+pass period                   fixed                            260 cycles      260 cycles
+round length                  256 x 260                        66,560 cycles   66,560 cycles
+block period                  256 chips at 3.84 Mcps           70,697 cycles   70,697 cycles
+spare                         1 - 66,560 / 70,697              5.9%            5.9%
+sample buffer copies          LANES / 2 per antenna            2               1
+finger context entries        users x P, per lane              256             256
+user context entries          users                            128             64
+============================  ===============================  ==============  ==============
 
 Cycles are ``core_clk`` cycles at 0.943 ns. The slice also runs at a second speed grade,
 with ``core_clk`` at 0.8138 ns (1.2288 GHz). Every figure in cycles stays the same there, and
