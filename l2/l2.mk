@@ -28,3 +28,6 @@ $(L2_SRC)/copy.done: $(L2_DIR)/stamps/src
 	@touch $@
 
 l2_src: $(L2_SRC)/copy.done
+
+include l2/bench.mk
+include l2/layout.mk

@@ -1,0 +1,1 @@
+# rake_slice_l2: synthesis and layout of the derivative
