@@ -9,6 +9,7 @@ include flow/record.mk
 include flow/power.mk
 include eco/eco2_cases.mk
 include eco/eco2.mk
+include flow/released.mk
 include l2/l2.mk
 
 # Continuous integration: model, unit testbenches, and the bench, coverage and mutants of both

@@ -122,7 +122,7 @@ eco2_checks: $(ECO2_GDS) $(ECO2_SRC)/copy.done
 
 # Sign-off of the ECO at both grades: release 1.4's layout with its repair round, the ECO on
 # it, the patched RTL and its synthesis, the sign-off command on both ECO configurations, and
-# the own checks
+# the own checks, with both rebuilt layouts compared with the released ones
 ECO2_CONFIG      := signoff/rake_slice_eco2.toml
 ECO2_FAST_CONFIG := signoff/rake_slice_eco2_1228.toml
 
@@ -132,7 +132,7 @@ signoff_eco2:
 	$(MAKE) --no-print-directory eco2_layout eco2_src eco2_synth
 	signoff run $(ECO2_CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
 	  signoff run $(ECO2_FAST_CONFIG) $(SIGNOFF_FAST_FLAGS) || status=$$?; \
-	  $(MAKE) --no-print-directory eco2_checks || exit 1; exit $${status:-0}
+	  $(MAKE) --no-print-directory eco2_checks check_released || exit 1; exit $${status:-0}
 
 # Slack of the paths through the spare gates at SS (setup) and FF (hold), at both grades,
 # with the 1.2288 GHz sign-off run's parasitics
