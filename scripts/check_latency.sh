@@ -4,14 +4,18 @@ set -euo pipefail
 
 usage() {
   cat <<'USAGE'
-usage: scripts/check_latency.sh [--limit CYCLES] [--test RUN] [--period NS] [--cases DIR]
+usage: scripts/check_latency.sh [--limit CYCLES] [--test RUN] [--period NS] [--cases DIR] [--design FILE]
 
 Runs the slice testbench on the workload case (or RUN) inside a probe that
 times every finger-block from its last sample-buffer read to its last
 combine-buffer write, both at the macro pins, and fails above the limit
 (290 cycles unless given). The core period and the case folder default to
 0.943 ns and tests/cases; the 1.2288 GHz grade runs with --period 0.8138
---cases tests/cases_1228.
+--cases tests/cases_1228. --design FILE takes the RTL from another design
+file, whose paths start at the project's root, and the cases from its bench
+data unless --cases is given (build/l2/design.json for the two-lane
+derivative). The probe is built for the lane count of the case, and fails
+on a design with another.
 USAGE
 }
 
@@ -21,21 +25,51 @@ limit=290
 test=workload
 period_ns=0.943
 cases=tests/cases
+cases_given=0
+design=design.json
 while [ $# -gt 0 ]; do
   case "$1" in
     --limit) limit="$2"; shift ;;
     --test) test="$2"; shift ;;
     --period) period_ns="$2"; shift ;;
-    --cases) cases="${2%/}"; shift ;;
+    --cases) cases="${2%/}"; cases_given=1; shift ;;
+    --design) design="$2"; shift ;;
     -h|--help) usage; exit 0 ;;
     *) usage; exit 2 ;;
   esac
   shift
 done
 
-mapfile -t rtl_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+if [ ! -f "$design" ]; then
+  echo "latency: no design file $design"
+  echo "LATENCY FAIL"
+  exit 1
+fi
+mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 work=build/checks/latency
+if [ "$design" != design.json ]; then
+  if [ "$cases_given" -eq 0 ]; then
+    cases=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["data"][0])' "$design")
+    cases=${cases%/}
+  fi
+  name=${design%.json}
+  work=$work/${name//\//_}
+  echo "latency: design $design, ${#rtl_files[@]} RTL files"
+fi
 mkdir -p "$work"
+
+# take the lane count from the case, word 10 of its config.hex
+config=$cases/$test/config.hex
+if [ ! -f "$config" ]; then
+  echo "latency: case $cases/$test does not exist"
+  echo "LATENCY FAIL"
+  exit 1
+fi
+lanes=$(python3 -c 'import sys; words = [l.split("//")[0].strip() for l in open(sys.argv[1])]; print(int([w for w in words if w][10], 16))' "$config")
+if [ "$lanes" -ne 4 ]; then
+  work=$work/lanes_$lanes
+  mkdir -p "$work"
+fi
 
 # build, unless the probe is newer than every source
 binary=$work/obj/latency_tb
@@ -46,10 +80,11 @@ if [ -x "$binary" ] && [ -z "$(find "${sources[@]}" -newer "$binary" | head -n 1
   echo "latency: probe in $work is up to date"
 fi
 if [ "$stale" -eq 1 ]; then
-  echo "latency: building the probe into $work"
+  echo "latency: building the probe for $lanes lanes into $work"
   start=$(date +%s)
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-    --x-initial unique --x-assign unique -j "$(nproc)" --top-module latency_tb -Mdir "$work/obj" -o latency_tb \
+    --x-initial unique --x-assign unique -j "$(nproc)" --top-module latency_tb -GLANES="$lanes" \
+    -Mdir "$work/obj" -o latency_tb \
     "${sources[@]}" > "$work/build.log" 2>&1 || {
       grep -E '%Error' "$work/build.log" | head -20
       echo "latency: build failed, see $work/build.log"
@@ -59,11 +94,6 @@ if [ "$stale" -eq 1 ]; then
 fi
 
 # run
-if [ ! -d "$cases/$test" ]; then
-  echo "latency: case $cases/$test does not exist"
-  echo "LATENCY FAIL"
-  exit 1
-fi
 log=$work/$test.log
 if [ "$cases" != tests/cases ]; then
   log=$work/$(basename "$cases")_$test.log

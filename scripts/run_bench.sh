@@ -4,12 +4,17 @@ set -euo pipefail
 
 usage() {
   cat <<'EOF'
-usage: scripts/run_bench.sh [--four-state] [--seed N] [--no-assert] [--period NS] [--cases DIR] [RUN ...]
+usage: scripts/run_bench.sh [--four-state] [--seed N] [--no-assert] [--period NS] [--cases DIR]
+                           [--design FILE] [RUN ...]
 
 Builds the testbench once into build/bench/ and runs the named cases of
 tests/cases/, or all of them. --cases DIR reads the cases from DIR instead
 and writes their logs into a folder of build/bench/ named after DIR; the
 1.2288 GHz grade runs with --period 0.8138 --cases tests/cases_1228.
+--design FILE takes the RTL and testbench files from another design file,
+whose paths start at the project's root (build/l2/design.json for the
+two-lane derivative), builds into a folder of build/bench/ named after it,
+and reads the cases from its bench data unless --cases is given.
 --seed N starts every register, memory and testbench variable at random,
 as the gate-level runs do, and --no-assert turns the RTL assertions off,
 which a netlist does not have either. --four-state runs each case in the
@@ -24,6 +29,8 @@ seed=""
 no_assert=0
 period_ns=0.943
 cases=tests/cases
+cases_given=0
+design=design.json
 runs=()
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -31,7 +38,8 @@ while [ $# -gt 0 ]; do
     --seed) seed="$2"; shift ;;
     --no-assert) no_assert=1 ;;
     --period) period_ns="$2"; shift ;;
-    --cases) cases="${2%/}"; shift ;;
+    --cases) cases="${2%/}"; cases_given=1; shift ;;
+    --design) design="$2"; shift ;;
     -h|--help) usage; exit 0 ;;
     *) runs+=("$1") ;;
   esac
@@ -40,15 +48,32 @@ done
 
 # Collect the sources
 design_list() {
-  python3 - "$1" <<'EOF'
+  python3 - "$1" "$design" <<'EOF'
 import json, sys
-design = json.load(open("design.json"))
-table = design["bench"] if sys.argv[1] == "bench" else design
-print("\n".join(table.get("files") or []))
+design = json.load(open(sys.argv[2]))
+table = design["bench"] if sys.argv[1] in ("bench", "data") else design
+print("\n".join(table.get("data" if sys.argv[1] == "data" else "files") or []))
 EOF
 }
 
-if [ -f design.json ]; then
+if [ "$design" != design.json ]; then
+  if [ ! -f "$design" ]; then
+    echo "design file $design does not exist"
+    exit 1
+  fi
+  mapfile -t rtl_files < <(design_list design)
+  mapfile -t bench_files < <(design_list bench)
+  if [ "$cases_given" -eq 0 ]; then
+    cases=$(design_list data | head -n 1)
+    cases=${cases%/}
+  fi
+  for file in "${rtl_files[@]}" "${bench_files[@]}"; do
+    if [ ! -f "$file" ]; then
+      echo "$design lists $file, which does not exist"
+      exit 1
+    fi
+  done
+elif [ -f design.json ]; then
   mapfile -t rtl_files < <(design_list design)
   mapfile -t bench_files < <(design_list bench)
 else
@@ -87,12 +112,19 @@ if [ ${#runs[@]} -eq 0 ]; then
 fi
 
 build=build/bench
+if [ "$design" != design.json ]; then
+  name=${design%.json}
+  build=$build/${name//\//_}
+fi
 logs=$build
 if [ "$cases" != tests/cases ]; then
   logs=$build/$(basename "$cases")
 fi
 mkdir -p "$logs"
 echo "running ${#runs[@]} cases of $cases at core_clk $period_ns ns"
+if [ "$design" != design.json ]; then
+  echo "design $design, ${#rtl_files[@]} RTL files"
+fi
 
 # Build once
 if [ "$four_state" -eq 0 ]; then

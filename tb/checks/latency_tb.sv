@@ -3,7 +3,8 @@ module latency_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int LANES = 4;
+  // The lane count comes from the case (-GLANES), and must be the design's.
+  parameter int LANES = 4;
   localparam int OPS = 8;
   localparam int LIMIT_DEFAULT = 290;
 
@@ -15,6 +16,13 @@ module latency_tb;
   initial
     if (!$value$plusargs("limit=%d", limit))
       limit = LIMIT_DEFAULT;
+
+  initial
+    if ($bits(bench.dut.pass_start) != LANES) begin
+      $display("latency: the probe is built for %0d lanes, the design has %0d", LANES, $bits(bench.dut.pass_start));
+      $display("LATENCY FAIL");
+      $finish(0);
+    end
 
   always @(posedge bench.core_clk)
     cycle <= cycle + 1;
@@ -141,7 +149,7 @@ module latency_tb;
       $display("LATENCY FAIL");
     end else begin
       $display("latency worst %0d cycles (node set %0d)", worst, worst_nodeset);
-      $display("latency: worst in pass %0d (user %0d)", worst_pass % 256, (worst_pass % 256) / 2);
+      $display("latency: worst in pass %0d (user %0d)", worst_pass % 256, (worst_pass % 256) / (8 / LANES));
       $display("latency: the last chip leaves the fetch %0d to %0d cycles after the last read", lead_low, lead_high);
       if (worst <= limit)
         $display("LATENCY PASS");
