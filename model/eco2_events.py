@@ -7,11 +7,27 @@ import sys
 
 PLACES = ("even_i", "even_q", "odd_i", "odd_q")
 PLACE_BITS = {"even_i": 0, "even_q": 16, "odd_i": 32, "odd_q": 48}
+PASS_COUNTS = ("one pass", "two passes", "three passes", "four passes")
 
-# events that every case folder must reach
-REQUIRED = [f"-32768 {kind}, {passes}, {place}"
-            for place in PLACES for passes in ("one pass", "two passes") for kind in ("exact", "saturated")]
-REQUIRED += ["+32767 saturated", "-32768 kept, pass 2 adds", "header 0x8000 in bits 47:32"]
+
+def required(passes):
+    """Events that every case folder must reach, for a user's number of passes (8 / LANES)."""
+    events = [f"-32768 {kind}, {count}, {place}"
+              for place in PLACES for count in (PASS_COUNTS[0], PASS_COUNTS[passes - 1])
+              for kind in ("exact", "saturated")]
+    return events + ["+32767 saturated", kept_event(passes), "header 0x8000 in bits 47:32"]
+
+
+def kept_event(passes):
+    return "-32768 kept, pass 2 adds" if passes == 2 else "-32768 kept, a later pass adds"
+
+
+def read_lanes(path):
+    """LANES from word 10 of a run's config.hex."""
+    with open(path) as handle:
+        words = [line.split("//")[0].strip() for line in handle]
+    words = [int(word, 16) for word in words if word]
+    return words[10]
 
 
 def signed16(value):
@@ -46,7 +62,7 @@ def read_record(path):
 
 
 def classify(sums):
-    """Event of a symbol value from the raw sum of each pass, or None."""
+    """Event of a symbol value from the raw sum of each of a user's passes, or None."""
     stored = 0
     history = []
     for addend in sums:
@@ -55,17 +71,17 @@ def classify(sums):
         history.append((raw, stored))
     last = max([index for index, addend in enumerate(sums) if addend] or [0])
     raw, final = history[last]
-    passes = "one pass" if last == 0 else "two passes"
+    passes = PASS_COUNTS[last]
     if final == -32768:
         return f"-32768 {'exact' if raw == -32768 else 'saturated'}, {passes}", final
     if final == 32767 and raw > 32767:
         return "+32767 saturated", final
     if any(value == -32768 for _, value in history[:-1]):
-        return "-32768 kept, pass 2 adds", final
+        return kept_event(len(sums)), final
     return None, final
 
 
-def check_run(folder, run, table, errors):
+def check_run(folder, run, table, errors, passes):
     record_path = os.path.join(folder, run, "eco2.tsv")
     sym_path = os.path.join(folder, run, "expect_sym.hex")
     for path in (record_path, sym_path):
@@ -97,7 +113,11 @@ def check_run(folder, run, table, errors):
             event, place, value = "header 0x8000 in bits 47:32", "header", "0x8000"
         else:
             place = row["place"]
-            event, final = classify([int(value) for value in row["passes"].split(",")])
+            sums = [int(value) for value in row["passes"].split(",")]
+            if len(sums) != passes:
+                errors.append(f"{run}: beat {index} {place} has {len(sums)} pass sums, expected {passes}")
+                continue
+            event, final = classify(sums)
             leaves = -32767 if final == -32768 else final
             value = signed16((data >> PLACE_BITS[place]) & 0xFFFF)
             if header or value != leaves:
@@ -110,7 +130,8 @@ def check_run(folder, run, table, errors):
 
 def main():
     parser = argparse.ArgumentParser(description="Check that a case folder reaches every event of ECO 2's rule")
-    parser.add_argument("folders", nargs="+", help="case folders written by model/gen_cases.py --eco2")
+    parser.add_argument("folders", nargs="+", help="case folders written by model/gen_cases.py --eco2, at LANES = 4 "
+                                                   "or 2 (--lanes 2)")
     args = parser.parse_args()
 
     failed = False
@@ -123,8 +144,16 @@ def main():
         runs = sorted(name for name in os.listdir(folder) if os.path.isfile(os.path.join(folder, name, "config.hex")))
         table = []
         errors = []
+        lanes = sorted(set(read_lanes(os.path.join(folder, run, "config.hex")) for run in runs))
+        if len(lanes) > 1:
+            errors.append(f"the runs are written for LANES = {' and '.join(str(count) for count in lanes)}")
+        passes = 8 // lanes[0] if lanes and lanes[0] in (2, 4) else 2
+        if lanes and lanes[0] not in (2, 4):
+            errors.append(f"LANES = {lanes[0]}, the check knows 4 and 2")
+        if lanes and lanes[0] != 4:
+            print(f"  LANES = {lanes[0]}, {passes} passes a user")
         for run in runs:
-            check_run(folder, run, table, errors)
+            check_run(folder, run, table, errors, passes)
 
         print(f"  {'run':<16} {'beat':>5}  {'place':<7} {'value':>7}  {'passes':<14} event")
         for run, index, place, event, value, sums in table:
@@ -132,16 +161,17 @@ def main():
         reached = set()
         for _, _, place, event, _, _ in table:
             reached |= {event, f"{event}, {place}"}
-        missing = [event for event in REQUIRED if event not in reached]
+        events = required(passes)
+        missing = [event for event in events if event not in reached]
         for event in missing:
             print(f"  missing: {event}")
         for error in errors:
             print(f"  error: {error}")
         if missing or errors or not runs:
-            print(f"  FAIL: {len(missing)} of {len(REQUIRED)} events missing, {len(errors)} errors, {len(runs)} runs")
+            print(f"  FAIL: {len(missing)} of {len(events)} events missing, {len(errors)} errors, {len(runs)} runs")
             failed = True
         else:
-            print(f"  PASS: {len(REQUIRED)} events reached in {len(runs)} runs")
+            print(f"  PASS: {len(events)} events reached in {len(runs)} runs")
     return 1 if failed else 0
 
 

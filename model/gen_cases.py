@@ -41,12 +41,12 @@ class Case:
     banner = BANNER
     smoke_banner = "// hand-written bring-up case"
     symmetric = False
+    lanes = 4
 
-    def __init__(self, name, seed, lanes=4):
+    def __init__(self, name, seed):
         self.name = name
-        self.lanes = lanes
-        self.users = 32 * lanes
-        self.passes = 8 // lanes
+        self.users = 32 * self.lanes
+        self.passes = 8 // self.lanes
         self.rng = np.random.default_rng(seed)
         self.air_users = []
         self.contexts = {}
@@ -355,6 +355,11 @@ def setups_start(case, model, air_block):
     return int(case.word0(model, air_block).hi) + 200
 
 
+def by_lanes(four, two):
+    """The four-lane block's choice, or the two-lane derivative's."""
+    return two if Case.lanes == 2 else four
+
+
 def air_user_mix(case, numbers, node_sets, strength=1.0):
     for number, node_set in zip(numbers, node_sets):
         case.air_users.append(air.random_user(number, case.rng, node_set=node_set, strength=strength))
@@ -365,10 +370,11 @@ def air_user_mix(case, numbers, node_sets, strength=1.0):
 def case_workload():
     case = Case("workload", seed=101)
     case.flags = 1
-    air_user_mix(case, (0, 19, 38, 57, 76, 95, 114, 127), (0, 1, 2, 3, 4, 5, 6, 7))
+    air_user_mix(case, by_lanes((0, 19, 38, 57, 76, 95, 114, 127), (0, 9, 19, 28, 38, 47, 57, 63)),
+                 (0, 1, 2, 3, 4, 5, 6, 7))
 
     # make sure node sets 8 and 9 run whatever the random contexts give
-    for user, node_set in ((8, 8), (40, 8), (72, 9), (104, 9)):
+    for user, node_set in by_lanes(((8, 8), (40, 8), (72, 9), (104, 9)), ((8, 8), (20, 8), (36, 9), (52, 9))):
         user_ctx, fingers = case.random_contexts(np.random.default_rng(1000 + user))
         case.contexts[user] = (fmt.UserContext(**{**user_ctx.__dict__, "node_set": node_set}), fingers)
 
@@ -476,8 +482,8 @@ def quiet_point(case, model, passes):
 
 def case_reset_smp():
     case = Case("reset_smp", seed=303)
-    air_user_mix(case, (2, 9, 23, 44, 51, 70, 88, 99), (1, 9, 4, 8, 6, 0, 2, 7))
-    users = sorted(set([u.user for u in case.air_users] + list(range(40, 64))))
+    air_user_mix(case, by_lanes((2, 9, 23, 44, 51, 70, 88, 99), (2, 9, 23, 30, 44, 51, 35, 49)), (1, 9, 4, 8, 6, 0, 2, 7))
+    users = sorted(set([u.user for u in case.air_users] + list(by_lanes(range(40, 64), range(20, 32)))))
 
     blocks = 11
     case.make_stream(blocks)
@@ -495,9 +501,14 @@ def case_reset_smp():
     case.query(at(60, 100), 2, 0, 0)
     case.raw(at(80, 100), [fmt.header(10, 3, 0, 0)])
 
-    # sample reset in the middle of the first pass of a user, whose half is then never ready
-    reset_at, stopped, held = quiet_point(case, model, range(88, 120, 2))
-    case.notes.append(f"sample reset in pass {stopped}, user {stopped // 2}")
+    # Sample reset in the middle of the first pass of a user, whose half is then never ready.
+    # At LANES = 2 any pass but a user's last will do, and the reset must come late in the
+    # round: an earlier one lets the resumed stream reach the next round's word before the
+    # stopped round's nominal end, which the model takes for an overrun.
+    candidates = [index for index in range(by_lanes(88, 104), 120, by_lanes(2, 1))
+                  if index % case.passes != case.passes - 1]
+    reset_at, stopped, held = quiet_point(case, model, candidates)
+    case.notes.append(f"sample reset in pass {stopped}, user {stopped // case.passes}")
     release_at = reset_at + 500
     case.events.append((reset_at, sm.EV_SMP_LOW, 0))
     case.events.append((release_at, sm.EV_SMP_HIGH, 0))
@@ -546,8 +557,9 @@ def case_reset_smp():
 
 def case_packet_phases():
     case = Case("packet_phases", seed=404)
-    air_user_mix(case, (40, 60, 80, 100, 5, 25, 110, 120), (2, 9, 1, 8, 0, 4, 7, 3))
-    users = [u.user for u in case.air_users] + list(range(64, 80))
+    u40, u60, u80, u100, u110, u120 = by_lanes((40, 60, 80, 100, 110, 120), (20, 30, 40, 50, 55, 60))
+    air_user_mix(case, (u40, u60, u80, u100, 5, 25, u110, u120), (2, 9, 1, 8, 0, 4, 7, 3))
+    users = [u.user for u in case.air_users] + list(by_lanes(range(64, 80), range(32, 40)))
 
     blocks = 6
     case.make_stream(blocks)
@@ -559,44 +571,50 @@ def case_packet_phases():
     def at(pass_index, offset, cbi=0):
         return int(case.pass_start(model, cbi, pass_index).mid) + offset
 
+    def first(user):
+        return user * case.passes
+
+    def last(user):
+        return user * case.passes + case.passes - 1
+
     alt = np.random.default_rng(4040)
     other_user, other_fingers = case.random_contexts(alt)
 
     # user 40: before its first pass, naming the running block
-    case.finger_setup(at(80, -3000), 40, 2, 0, other_fingers[2])
-    case.user_setup(at(80, -2500), 40, 0, fmt.UserContext(**{**case.contexts_for(40, 1)[0].__dict__,
-                                                               "node_set": 5}))
-    case.query(at(80, -2000), 40, 2, 0)
+    case.finger_setup(at(first(u40), -3000), u40, 2, 0, other_fingers[2])
+    case.user_setup(at(first(u40), -2500), u40, 0, fmt.UserContext(**{**case.contexts_for(u40, 1)[0].__dict__,
+                                                                     "node_set": 5}))
+    case.query(at(first(u40), -2000), u40, 2, 0)
 
     # user 60: between its passes, naming the running block (late) and the next one (waits)
-    user60, fingers60 = case.contexts_for(60, 2)
-    case.user_setup(at(120, 180), 60, 0, user60)
-    case.finger_setup(at(120, 200), 60, 1, 0, fingers60[1])
-    case.user_setup(at(120, 220), 60, 1, fmt.UserContext(**{**user60.__dict__, "node_set": 3}))
-    case.finger_setup(at(121, 1500), 60, 6, 1, other_fingers[6])
-    case.query(at(121, 1800), 60, 6, 1)
+    user60, fingers60 = case.contexts_for(u60, 2)
+    case.user_setup(at(first(u60), 180), u60, 0, user60)
+    case.finger_setup(at(first(u60), 200), u60, 1, 0, fingers60[1])
+    case.user_setup(at(first(u60), 220), u60, 1, fmt.UserContext(**{**user60.__dict__, "node_set": 3}))
+    case.finger_setup(at(last(u60), 1500), u60, 6, 1, other_fingers[6])
+    case.query(at(last(u60), 1800), u60, 6, 1)
 
     # user 80: inside the update write-back window, naming the next block
-    user80, fingers80 = case.contexts_for(80, 2)
-    case.finger_setup(at(160, 420), 80, 0, 1, fingers80[0].with_update(delay=fingers80[0].delay + 1))
-    case.user_setup(at(161, 420), 80, 1, fmt.UserContext(**{**user80.__dict__, "node_set": 6}))
-    case.query(at(161, 2000), 80, 0, 1)
+    user80, fingers80 = case.contexts_for(u80, 2)
+    case.finger_setup(at(first(u80), 420), u80, 0, 1, fingers80[0].with_update(delay=fingers80[0].delay + 1))
+    case.user_setup(at(last(u80), 420), u80, 1, fmt.UserContext(**{**user80.__dict__, "node_set": 6}))
+    case.query(at(last(u80), 2000), u80, 0, 1)
 
     # user 100: just after its write-back, naming the next block
-    case.finger_setup(at(201, 1200), 100, 5, 1, other_fingers[5])
-    case.query(at(201, 1500), 100, 5, 1)
-    case.query(at(201, 1800), 100, 1, 1)
+    case.finger_setup(at(last(u100), 1200), u100, 5, 1, other_fingers[5])
+    case.query(at(last(u100), 1500), u100, 5, 1)
+    case.query(at(last(u100), 1800), u100, 1, 1)
 
     # queries after the round: every finger of two air users shows the update of block 0
     tail = at(255, 1200)
     for finger in range(8):
         case.query(tail + 40 * finger, 5, finger, 1)
-        case.query(tail + 400 + 40 * finger, 110, finger, 1)
+        case.query(tail + 400 + 40 * finger, u110, finger, 1)
 
     # in the second round: updates of block 1 and a late query
-    case.query(at(11, 130, cbi=1), 5, 0, 1)
-    case.query(at(11, 1500, cbi=1), 5, 0, 2)
-    case.query(at(11, 1800, cbi=1), 5, 6, 2)
+    case.query(at(last(5), 130, cbi=1), 5, 0, 1)
+    case.query(at(last(5), 1500, cbi=1), 5, 0, 2)
+    case.query(at(last(5), 1800, cbi=1), 5, 6, 2)
 
     # A query for a pass 0 entry that reaches the context unit 9 cycles after the second
     # round's first fetch request. Nothing is held then, so the fetch has gone and the query
@@ -616,7 +634,8 @@ def case_packet_phases():
 
 def case_bad_packets():
     case = Case("bad_packets", seed=505)
-    air_user_mix(case, (3, 12, 33, 47, 66, 90, 101, 127), (0, 9, 2, 5, 8, 1, 3, 7))
+    u66, u90, u101, u127 = by_lanes((66, 90, 101, 127), (40, 45, 55, 63))
+    air_user_mix(case, (3, 12, 33, 47, u66, u90, u101, u127), (0, 9, 2, 5, 8, 1, 3, 7))
     users = [u.user for u in case.air_users]
 
     blocks = 5
@@ -640,7 +659,7 @@ def case_bad_packets():
     # Type 5 is an interval query, so the three beats that the loop below gives it are
     # refused with tlast late (reason 4), while types 6 and above stay bad types.
     sequence = [
-        [fmt.header(fmt.TYPE_FINGER, 128, 1, 0), second_finger],
+        [fmt.header(fmt.TYPE_FINGER, case.users, 1, 0), second_finger],
         [fmt.header(fmt.TYPE_QUERY, 255, 7, 0)],
         [fmt.header(fmt.TYPE_USER, 200, 0, 0), second_user],
         [fmt.header(fmt.TYPE_NOP, 255, 7, 255)],
@@ -667,10 +686,10 @@ def case_bad_packets():
         [fmt.header(fmt.TYPE_FINGER, 47, 4, 150), second_finger],
         [fmt.header(fmt.TYPE_QUERY, 47, 4, 255)],
         [fmt.header(fmt.TYPE_USER, 47, 0, 200), second_user],
-        [fmt.header(fmt.TYPE_USER, 90, 0, 0), fmt.UserContext(**{**user_ctx.__dict__, "block_index": 150}).word()],
-        [fmt.header(fmt.TYPE_USER, 90, 0, 0), fmt.UserContext(**{**user_ctx.__dict__, "block_index": 255}).word()],
-        [fmt.header(fmt.TYPE_USER, 90, 0, 0), fmt.UserContext(**{**user_ctx.__dict__, "node_set": 10}).word()],
-        [fmt.header(fmt.TYPE_USER, 90, 0, 0), fmt.UserContext(**{**user_ctx.__dict__, "node_set": 15}).word()],
+        [fmt.header(fmt.TYPE_USER, u90, 0, 0), fmt.UserContext(**{**user_ctx.__dict__, "block_index": 150}).word()],
+        [fmt.header(fmt.TYPE_USER, u90, 0, 0), fmt.UserContext(**{**user_ctx.__dict__, "block_index": 255}).word()],
+        [fmt.header(fmt.TYPE_USER, u90, 0, 0), fmt.UserContext(**{**user_ctx.__dict__, "node_set": 10}).word()],
+        [fmt.header(fmt.TYPE_USER, u90, 0, 0), fmt.UserContext(**{**user_ctx.__dict__, "node_set": 15}).word()],
         [fmt.header(fmt.TYPE_NOP)],
         [fmt.header(fmt.TYPE_STATUS)],
         [fmt.header(fmt.TYPE_INTERVAL)],
@@ -683,16 +702,19 @@ def case_bad_packets():
     def at(pass_index, offset):
         return int(case.pass_start(model, 0, pass_index).mid) + offset
 
-    case.query(at(200, 0), 127, 7, 0)
-    case.finger_setup(at(6, 400), 3, 1, 0, fingers[1])
-    case.query(at(24, 400), 12, 0, 0)
-    case.user_setup(at(66, 300), 33, 0, user_ctx)
-    case.query(at(100, 200), 50, 2, 0)
+    def read(user, finger):
+        return user * case.passes + finger // case.lanes
+
+    case.query(at(200, 0), u127, 7, 0)
+    case.finger_setup(at(read(3, 1), 400), 3, 1, 0, fingers[1])
+    case.query(at(read(12, 0), 400), 12, 0, 0)
+    case.user_setup(at(read(33, 0), 300), 33, 0, user_ctx)
+    case.query(at(read(50, 2), 200), 50, 2, 0)
     case.raw(at(100, 800), [fmt.header(9, 1, 1, 1)])
-    case.finger_setup(at(180, 400), 90, 7, 0, fingers[7])
+    case.finger_setup(at(read(u90, 7), 140), u90, 7, 0, fingers[7])
     case.status(at(200, 100))
-    case.query(at(230, 100), 127, 1, 1)
-    case.query(at(230, 300), 101, 1, 1)
+    case.query(at(230, 100), u127, 1, 1)
+    case.query(at(230, 300), u101, 1, 1)
 
     # wait behind the query for user 127, which is held until the round writes it back
     case.interval(at(230, 200))
@@ -703,7 +725,7 @@ def case_bad_packets():
     tail = round_end(last)
     case.user_setup(tail + 1200, 3, 0, user_ctx)
     case.finger_setup(tail + 1400, 12, 5, 75, fingers[5])
-    case.finger_setup(tail + 1600, 66, 0, 80, fingers[0])
+    case.finger_setup(tail + 1600, u66, 0, 80, fingers[0])
     case.status(tail + 2000)
 
     # saturate the interval's late count, which then starts again from zero
@@ -711,7 +733,7 @@ def case_bad_packets():
         case.query(tail + 2400, index % case.users, index % 8, 75 + index % 75)
     case.interval(tail + 2400)
     for index in range(3):
-        case.query(tail + 8000, 100 + index, index, 149)
+        case.query(tail + 8000, by_lanes(100, 50) + index, index, 149)
     case.interval(tail + 8000)
     case.interval(tail + 8000)
     case.status(tail + 8000)
@@ -722,7 +744,7 @@ def case_bad_packets():
 def case_sym_stall():
     case = Case("sym_stall", seed=606)
     air_user_mix(case, (10, 12, 13, 14, 40, 41, 60, 61), (9, 4, 9, 1, 0, 9, 4, 1))
-    users = [u.user for u in case.air_users] + [8, 9, 38, 39, 42, 43, 62, 63, 90, 91]
+    users = [u.user for u in case.air_users] + [8, 9, 38, 39, 42, 43, 62, 63] + by_lanes([90, 91], [30, 31])
 
     blocks = 5
     case.make_stream(blocks)
@@ -735,15 +757,15 @@ def case_sym_stall():
         return int(model.rounds[0].passes[user * case.passes + case.passes - 1].start.mid)
 
     # user 40's block waits 100 cycles with node set 9 behind it, user 60's 300 cycles with a
-    # light node set behind it: nothing is lost
-    for user, length in ((40, 100), (60, 300)):
+    # light node set behind it: nothing is lost (600 and 800 cycles at LANES = 2)
+    for user, length in zip((40, 60), by_lanes((100, 300), (600, 800))):
         case.events.append((last_pass(user) + 240, sm.EV_SYM_LOW, 0))
         case.events.append((last_pass(user) + 240 + length, sm.EV_SYM_HIGH, 0))
 
-    # user 10's block waits 600 cycles: user 12 claims the half and loses its block, user 11 is
-    # invalid, so user 13's header is the first to carry the drop
+    # user 10's block waits 600 cycles (1,200 at LANES = 2): user 12 claims the half and loses
+    # its block, user 11 is invalid, so user 13's header is the first to carry the drop
     case.events.append((last_pass(10) + 240, sm.EV_SYM_LOW, 0))
-    case.events.append((last_pass(10) + 840, sm.EV_SYM_HIGH, 0))
+    case.events.append((last_pass(10) + 240 + by_lanes(600, 1200), sm.EV_SYM_HIGH, 0))
 
     # the drop falls between the first two interval queries
     case.interval(last_pass(10))
@@ -1003,6 +1025,22 @@ RAIL_USERS = [
     (0, 1026, (-9000, -9000), (-9000, -9000), "negated"),
     (1, 1026, (0, 0), (0, 0), "off"),
 ]
+
+# At LANES = 2 a pass adds the sums of two lanes, so the users that reach a rail in pass 0
+# take twice the lane sums, while the users whose four passes all add keep the table's. A
+# lane's entry sums must stay apart by less than about 32,500 per part, so each of the users
+# that saturate in pass 0 takes two places, and two users keep -32,768 for pass 2 to add to.
+# The later passes' fingers follow the pass's entry in the tuple.
+RAIL_USERS_L2 = [
+    (0, 2, (-16384, -2000), (-2000, -16384), "off"),
+    (0, 3, (-2000, -16384), (-16384, -2000), "off"),
+    (0, 4, (-17000, -2000), (-2000, -17000), "off"),
+    (0, 5, (-2000, -17000), (-17000, -2000), "off"),
+] + RAIL_USERS[4:8] + [
+    (0, 1026, (-17000, -17000), (0, 0), ("negated", "off", "off")),
+    (1, 1026, (0, 0), (-17000, -17000), ("negated", "off", "off")),
+    (1, 1027, (0, 0), (0, 0), "off"),
+]
 RAIL_NODE_SET = 7
 WAIT_MARGIN = 1500
 
@@ -1057,8 +1095,9 @@ def rail_round(case, model):
     # three whole blocks with the users' samples, then block 131 once round 1 has ended
     rng = np.random.default_rng(1280)
     users = []
-    for user, (antenna, delay, even, odd, second) in enumerate(RAIL_USERS):
-        node_set = RAIL_NODE_SET if user < len(RAIL_USERS) - 1 else 0
+    rail_users = by_lanes(RAIL_USERS, RAIL_USERS_L2)
+    for user, (antenna, delay, even, odd, second) in enumerate(rail_users):
+        node_set = RAIL_NODE_SET if user < len(rail_users) - 1 else 0
         context = fmt.UserContext(x=int(rng.integers(1, 1 << 25)), y=int(rng.integers(1, 1 << 25)),
                                   block_index=int(rng.integers(0, sm.FRAME_BLOCKS)), node_set=node_set, valid=1)
         users.append((context, antenna, delay, even, odd, second))
@@ -1079,10 +1118,12 @@ def rail_round(case, model):
     named = (carrier.cbi + 1) % sm.FRAME_BLOCKS
     for user, (context, antenna, delay, _, _, second) in enumerate(users):
         case.user_setup(setup_at, user, named, context)
+        later = second if isinstance(second, tuple) else (second,) * (case.passes - 1)
+        modes = ("same",) + later
         for finger in range(8):
-            first_pass = finger < case.lanes
-            estimate = RAIL_ESTIMATE if first_pass or second == "same" else -RAIL_ESTIMATE
-            valid = int(first_pass or second != "off")
+            mode = modes[finger // case.lanes]
+            estimate = RAIL_ESTIMATE if mode == "same" else -RAIL_ESTIMATE
+            valid = int(mode != "off")
             case.finger_setup(setup_at, user, finger, named,
                               fmt.FingerContext(delay=delay, antenna=antenna, est_i=estimate, est_q=estimate,
                                                 valid=valid))
@@ -1146,8 +1187,9 @@ def quiet_cycle(earlier, later_start):
 
 def case_stream_rounds():
     case = Case("stream_rounds", seed=1111)
-    air_user_mix(case, (20, 24, 126, 127), (9, 3, 9, 5))
-    users = [u.user for u in case.air_users] + [6, 7, 40, 41, 70]
+    u126, u127 = case.users - 2, case.users - 1
+    air_user_mix(case, (20, 24, u126, u127), (9, 3, 9, 5))
+    users = [u.user for u in case.air_users] + [6, 7, 40, 41, by_lanes(70, 50)]
 
     blocks = 6
     case.make_stream(blocks)
@@ -1169,8 +1211,8 @@ def case_stream_rounds():
     # Stall user 126's block into the next round, so that user 127's block waits ready
     # while the invalid users 0 and 1 of the next round pass by. Its header must still
     # name the first round's cell block.
-    case.events.append((last_pass(126) + 240, sm.EV_SYM_LOW, 0))
-    case.events.append((int(case.pass_start(model, 1, 3).mid) + 100, sm.EV_SYM_HIGH, 0))
+    case.events.append((last_pass(u126) + 240, sm.EV_SYM_LOW, 0))
+    case.events.append((int(case.pass_start(model, 1, 2 * case.passes - 1).mid) + 100, sm.EV_SYM_HIGH, 0))
 
     last = model.rounds[-1]
     case.status(round_end(last) + 1000)
@@ -1180,8 +1222,9 @@ def case_stream_rounds():
 
 def case_stall_mid_packet():
     case = Case("stall_mid_packet", seed=1313)
-    air_user_mix(case, (20, 21, 22, 24, 60, 61, 62, 64), (9, 2, 9, 3, 9, 9, 9, 1))
-    users = [u.user for u in case.air_users] + [5, 100]
+    u60 = by_lanes(60, 40)
+    air_user_mix(case, (20, 21, 22, 24, u60, u60 + 1, u60 + 2, u60 + 4), (9, 2, 9, 3, 9, 9, 9, 1))
+    users = [u.user for u in case.air_users] + [5, by_lanes(100, 50)]
 
     blocks = 5
     case.make_stream(blocks)
@@ -1196,27 +1239,29 @@ def case_stall_mid_packet():
     def rtl_last_pass(user):
         return case.rtl_pass_start(model, 0, user * case.passes + case.passes - 1)
 
-    # Hold both stalls until 320 cycles after users 22 and 62 claim the halves. Users 23
-    # and 63 are invalid, so the blocks queued behind the stalls meet no claim.
-    release = 3 * sm.PASS_CYCLES + 320
+    # Hold both stalls until 320 cycles after users 22 and 62 claim the halves, which comes
+    # one pass more than a user's passes after its last pass. Users 23 and 63 are invalid,
+    # so the blocks queued behind the stalls meet no claim.
+    release = (case.passes + 1) * sm.PASS_CYCLES + 320
 
     # Stall user 20's block after its header and 49 symbol beats. The model may finish a
     # block 98 cycles after its header, and a stall that starts later is too close to call
     # against the claim. User 21 is light, so that the stream reaches beat 50 in time. Both
-    # stalls are measured on the RTL from the start of the user's last pass.
-    after_beats = 370
+    # stalls are measured on the RTL from the start of the user's last pass. At LANES = 2 the
+    # lane sum has one adder stage less, so both come a cycle earlier.
+    after_beats = by_lanes(370, 369)
     case.events.append((rtl_last_pass(20) + after_beats, sm.EV_SYM_LOW, STALL_CHECK | 50))
     case.events.append((last_pass(20) + release, sm.EV_SYM_HIGH, 0))
 
     # stall user 60's header as it is presented
-    at_header = 301
-    case.events.append((rtl_last_pass(60) + at_header, sm.EV_SYM_LOW, STALL_CHECK))
-    case.events.append((last_pass(60) + release, sm.EV_SYM_HIGH, 0))
+    at_header = by_lanes(301, 300)
+    case.events.append((rtl_last_pass(u60) + at_header, sm.EV_SYM_LOW, STALL_CHECK))
+    case.events.append((last_pass(u60) + release, sm.EV_SYM_HIGH, 0))
 
     # one drop on each side of the first interval query
     case.interval(last_pass(20) + 3000)
-    case.status(last_pass(60) + 3000)
-    case.interval(last_pass(60) + 3000)
+    case.status(last_pass(u60) + 3000)
+    case.interval(last_pass(u60) + 3000)
     last = model.rounds[-1]
     case.status(round_end(last) + 1000)
     case.interval(round_end(last) + 1000)
@@ -1226,14 +1271,15 @@ def case_stall_mid_packet():
 
 def case_stall_drain():
     case = Case("stall_drain", seed=1414)
-    air_user_mix(case, (122, 123, 124, 125, 126, 127, 0, 1), (9,) * 8)
+    tail = list(range(case.users - 6, case.users))
+    air_user_mix(case, tail + [0, 1], (9,) * 8)
 
     blocks = 6
     case.make_stream(blocks)
     primed_stream(case, blocks)
     model = case.timebase()
     start = setups_start(case, model, 3)
-    case.setups(start, 0, 1, range(122, 128))
+    case.setups(start, 0, 1, tail)
 
     # users 0 and 1 join for the second round
     case.setups(int(case.pass_start(model, 0, 3).mid) + 1500, 1, 2, [0, 1])
@@ -1242,11 +1288,21 @@ def case_stall_drain():
         return int(case.pass_start(model, cbi, user * case.passes + case.passes - 1).mid)
 
     # Stall user 126, whose half is next claimed in the following round. With a claim 780
-    # cycles on, as elsewhere in a round, the model cannot call either stall.
+    # cycles on, as elsewhere in a round, the model cannot call either stall. At LANES = 2 the
+    # stalls end 280 and 600 cycles after the latest readiness, so that the block drains
+    # against the next user's passes 2 and 3, then 3 and 4.
     ready_first, ready_last = sm.BLOCK_READY
-    for cbi, length in ((0, 140), (1, 280)):
-        case.events.append((last_pass(126, cbi) + ready_first, sm.EV_SYM_LOW, 0))
-        case.events.append((last_pass(126, cbi) + ready_last + length, sm.EV_SYM_HIGH, 0))
+    stalled = case.users - 2
+    for cbi, length in zip((0, 1), by_lanes((140, 280), (280, 600))):
+        case.events.append((last_pass(stalled, cbi) + ready_first, sm.EV_SYM_LOW, 0))
+        case.events.append((last_pass(stalled, cbi) + ready_last + length, sm.EV_SYM_HIGH, 0))
+
+    # At LANES = 2 the first round also stalls user 58 past the claim of its half by user 60,
+    # which loses its block, and user 59's header carries the drop.
+    if case.lanes == 2:
+        lost = case.users - 6
+        case.events.append((last_pass(lost, 0) + ready_first, sm.EV_SYM_LOW, 0))
+        case.events.append((last_pass(lost, 0) + ready_first + 1100, sm.EV_SYM_HIGH, 0))
 
     last = model.rounds[-1]
     case.status(round_end(last) + 1000)
@@ -1317,11 +1373,14 @@ def main():
     parser.add_argument("--eco2", action="store_true",
                         help="ECO 2: symmetric soft symbols, the overrun run's round of cell block 128, and a record "
                              "of the values at the rails in eco2.tsv")
-    parser.add_argument("--out", help="folder to write the runs into (default: tests/cases, or tests/cases_eco2 "
-                                      "with --eco2)")
+    parser.add_argument("--lanes", type=int, choices=(2, 4), default=4,
+                        help="LANES of the design under test: 4 for the slice, 2 for its two-lane derivative "
+                             "(default: 4)")
+    parser.add_argument("--out", help="folder to write the runs into (default: tests/cases, tests/cases_eco2 "
+                                      "with --eco2, or tests/cases_l2 with --lanes 2)")
     args = parser.parse_args()
     if args.out is None:
-        args.out = CASES_DIR + ("_eco2" if args.eco2 else "")
+        args.out = CASES_DIR + ("_l2" if args.lanes == 2 else "_eco2" if args.eco2 else "")
     unknown = [name for name in args.runs if name not in RUNS]
     if unknown:
         parser.error(f"unknown run {unknown[0]}; runs are {', '.join(RUNS)}")
@@ -1330,7 +1389,10 @@ def main():
     Case.folder = args.out
     Case.core_ns = args.core_ns
     Case.symmetric = args.eco2
+    Case.lanes = args.lanes
     options = []
+    if args.lanes != 4:
+        options.append(f"--lanes {args.lanes}")
     if args.eco2:
         options.append("--eco2")
     if args.core_ns != sm.CORE_NS:
@@ -1340,7 +1402,7 @@ def main():
         Case.banner = f"// generated by {command} from a fixed seed, do not edit by hand"
         Case.smoke_banner = f"// hand-written bring-up case, written by {command}"
     period, first_edge = sm.core_clock(args.core_ns)
-    print(f"core_clk period {period * 1000:.0f} ps, first edge at {first_edge * 1000:.0f} ps, "
+    print(f"core_clk period {period * 1000:.0f} ps, first edge at {first_edge * 1000:.0f} ps, LANES = {args.lanes}, "
           f"writing into {os.path.relpath(args.out)}")
 
     total = 0
