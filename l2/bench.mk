@@ -1,1 +1,37 @@
 # rake_slice_l2: design file, cases and bench runs of the derivative
+
+L2_DESIGN      := build/l2/design.json
+L2_CASES_DIR   ?= tests/cases_l2
+L2_CASES_CHECK := build/l2_cases_check
+
+.PHONY: l2_design l2_cases_check l2_bench_extra l2_own_sources
+
+# Design file: the two-lane sources and the derivative's cases, paths from the project's root
+$(L2_DESIGN): $(L2_SRC)/copy.done design.json eco/design_json.py
+	$(PYTHON) eco/design_json.py --source design.json --rtl build/l2/src/rtl --cases $(L2_CASES_DIR) --out $@
+
+l2_design: $(L2_DESIGN)
+
+# Cases written again and compared with the committed set, then checked for every event of
+# ECO 2's rule at four passes a user
+l2_cases_check:
+	@echo "l2 cases: writing the set into $(L2_CASES_CHECK)"
+	rm -rf $(L2_CASES_CHECK)
+	mkdir -p $(L2_CASES_CHECK)
+	$(PYTHON) model/gen_cases.py --lanes 2 --eco2 --out $(L2_CASES_CHECK)/cases_l2 > $(L2_CASES_CHECK)/cases_l2.log
+	diff -r -x README.rst $(L2_CASES_DIR) $(L2_CASES_CHECK)/cases_l2
+	$(PYTHON) model/eco2_events.py $(L2_CASES_DIR)
+	@echo "l2 cases: $(L2_CASES_DIR) is current and reaches every event"
+
+# The sign-off command runs at most twelve bench runs, so the rest run here
+L2_BENCH_EXTRA := stall_mid_packet stall_drain
+
+l2_bench_extra: $(L2_DESIGN)
+	scripts/run_bench.sh --design $(L2_DESIGN) $(L2_BENCH_EXTRA)
+
+# Latency and four-state reset checks on the derivative's sources
+# The reset check takes its testbench and memory models from beside the copied design file.
+l2_own_sources: $(L2_DESIGN)
+	scripts/check_latency.sh --design $(L2_DESIGN)
+	scripts/check_reset_x.sh --design $(L2_SRC)/design.json
+
