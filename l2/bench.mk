@@ -3,8 +3,9 @@
 L2_DESIGN      := build/l2/design.json
 L2_CASES_DIR   ?= tests/cases_l2
 L2_CASES_CHECK := build/l2_cases_check
+L2_NETLIST     ?= $(L2_DIR)/flow/synth/rake_slice.v
 
-.PHONY: l2_design l2_cases_check l2_bench_extra l2_own_sources
+.PHONY: l2_design l2_cases_check l2_bench_extra l2_own_sources l2_design_check
 
 # Design file: the two-lane sources and the derivative's cases, paths from the project's root
 $(L2_DESIGN): $(L2_SRC)/copy.done design.json eco/design_json.py
@@ -35,3 +36,7 @@ l2_own_sources: $(L2_DESIGN)
 	scripts/check_latency.sh --design $(L2_DESIGN)
 	scripts/check_reset_x.sh --design $(L2_SRC)/design.json
 
+# Two lanes and the eight memories, in the elaborated sources and in the synthesized netlist
+# (L2_NETLIST, by default the derivative's own synthesis)
+l2_design_check: $(L2_DESIGN)
+	$(PYTHON) scripts/check_derivative.py --design $(L2_DESIGN) --netlist $(L2_NETLIST)
