@@ -272,6 +272,29 @@ the port free enough that a stall of up to 360 cycles loses nothing. A stall of 
 loses a block whenever the user two places after the stalled one is valid in the same round,
 since that user claims the half 780 cycles after the stalled block's last pass starts.
 
+At ``LANES = 2`` a user's passes 2 to 4 each read, add and write back its sums, so the streamer
+shares the port with three read-modify-write passes per user instead of one. A block is again
+ready at most 320 cycles after its last pass starts, and its half is next claimed 1,300 cycles
+after that start, five passes on, so all four passes of the next user fall in between. Each
+word operation keeps the streamer out of two cycles, its issue and its write. A node set 9 user
+has 97 words a pass, so each of its passes leaves the streamer about 66 of its 260 cycles. A
+stalled node set 9 block still needs 93 reads when the stall ends, since the beat queue holds
+four words, and at that rate they take about 370 cycles. With ``sym_tready`` high otherwise, a
+stall of up to 600 cycles from the moment a block becomes ready therefore loses nothing, even
+when the next user has node set 9. A next user of node set 8 or lighter leaves about 194 cycles
+of each pass free, and a stall of up to 850 cycles loses nothing. A stall of 1,100 cycles loses
+a block whenever the user two places after the stalled one is valid in the same round, since
+that user claims the half 1,300 cycles after the stalled block's last pass starts.
+
+The free cycles and the three stalls above are derived from the port's priority, the words of
+each node set and the latest readiness. Bench runs of the derivative's RTL on cases written by
+the model measured them, with a probe on the combine buffer's port. Between a block's
+readiness and the next claim of its half, about 1,037 cycles, a node set 9 user left 270 cycles
+free and a node set 8 user 775. A node set 9 block, ready 298 cycles after its last pass
+started, kept its half for stalls that ended up to 657 cycles after its readiness and lost it
+from 662 cycles on when the next user had node set 9, and 897 and 902 cycles when it had node
+set 8.
+
 A user whose passes did not all run, because a sample reset stopped the round, leaves a half
 that is never ready. It is discarded at the next claim of its half, without a count or flag.
 
