@@ -10,6 +10,10 @@ synth = "build/l2/flow/synth/rake_slice.v"
 def = "build/l2/flow/final/rake_slice.def"
 gds = "build/l2/flow/final/rake_slice.gds"
 
+[power]
+# Activity from the start of the derivative workload's first round (its MARK 0, cycle 36,479 of 0.943 ns) to its end
+from_ns = 34400
+
 # Modes
 [[mode]]
 name = "func"
