@@ -898,6 +898,221 @@ Weaknesses
 - The overruns that the extended overrun run adds come after its last report, so no report
   counts them.
 
+Two-lane derivative (release 1.6)
+---------------------------------
+
+The derivative ``rake_slice_l2`` is the slice at ``LANES = 2`` with release 1.5's function.
+``make l2_src`` writes its sources into ``build/l2/src``, a copy of ``rtl/`` with ECO 2's patch
+and the default of ``LANES`` set to 2, and ``make l2_design`` writes ``build/l2/design.json``
+from ``design.json`` with those sources and ``tests/cases_l2`` on each of the twelve runs. The
+sign-off configuration ``signoff/rake_slice_l2.toml`` reads that design file, so its bench,
+coverage and mutants run the derivative's cases on the derivative's RTL. The locked testbench
+takes the lane count from word 10 of each case's ``config.hex``. It uses the count for
+``FIGURE block_cycles`` alone and never checks the design's lanes, so a separate check does
+(`Structure check`_).
+
+Cases
+~~~~~
+
+``python3 model/gen_cases.py --lanes 2 --eco2`` writes ``tests/cases_l2``, the fourteen runs at
+``LANES = 2`` with ECO 2's rule on. The option defaults to 4, and ``make cases_check`` and
+``make eco2_cases_check`` still find the four-lane sets current byte for byte. The runs keep
+their stimulus and purpose, and the folder's README lists what each one does differently: the
+users above 63 that it replaces, packets placed against their own user's passes, the stalls
+and the rail round of overrun. Three runs concern the derivative most:
+
+- bad_packets starts its refusals with a finger setup for user 64, which is in range at
+  ``LANES = 4``.
+- workload runs all 64 users with eight fingers, and the testbench measures
+  ``FIGURE block_cycles`` over the 256 passes of a round, 65,522 cycles for 64 user-blocks at
+  four passes a user.
+- sym_stall, stall_mid_packet and stall_drain each stall a block past the claim of its half,
+  1,300 cycles after its last pass starts, so that a block is dropped and the next header
+  carries the drop.
+
+``make l2_cases_check`` writes the set again into ``build/l2_cases_check``, compares it with
+the committed one and runs the event check. The event check ``model/eco2_events.py`` reads the
+lane count from ``config.hex``. At four passes a user it requires -32,768 exact and saturated
+from the first pass alone and from all four passes in each of the four places, and once each
++32,767 saturated, -32,768 kept for a later pass, and the header with ``16'h8000``, 19 events
+in all. tests/cases_l2 reaches every one. At two passes the check prints what it printed
+before. It was seen to fail on three bad inputs:
+
+=================================================  ============================================
+bad input                                          result
+=================================================  ============================================
+``tests/cases_l2`` copied without overrun          17 of the 19 events missing, ``FAIL``
+that copy with overrun of ``tests/cases_eco2``     ``the runs are written for LANES = 2 and 4``
+                                                   and 23 errors such as ``beat 1 even_i has 2
+                                                   pass sums, expected 4``, ``FAIL``
+``make l2_cases_check`` with ``L2_CASES_DIR``      ``Only in ...cases_l2: overrun``, make stops
+naming the first copy
+=================================================  ============================================
+
+Stall bounds
+~~~~~~~~~~~~
+
+The slice specification (Streaming and back-pressure) derives the stalls that lose nothing
+at ``LANES = 2``. They were measured in scratch runs that are not kept. A probe around the
+testbench printed the cycles in which the combine buffer's port was free for the streamer, each
+block's readiness and each claim. The model wrote cases of users 20, 21 and 22, with its claim
+margin switched off, that stalled user 20's node set 9 block from 240 cycles after its last
+pass started until a cycle stepped by 5 or 10. The block was ready 298 cycles after its last
+pass started. The four-lane RTL ran the same sweep.
+
+==========================  ================  ====================  ==========  ==========
+design, next user           derived bound     free cycles, ready    kept up to  lost from
+                            (from readiness)  to next claim
+==========================  ================  ====================  ==========  ==========
+``LANES = 2``, node set 9   600               270 of 1,037          657         662
+``LANES = 2``, node set 8   850               775 of 1,038          897         902
+``LANES = 4``, node set 9   140               138 of 516            141         151
+==========================  ================  ====================  ==========  ==========
+
+The model cannot call a claim within 100 cycles of a block's end, so no kept run stalls a
+node set 9 block near either bound. sym_stall's stalls of 600 and 800 cycles fall on blocks of
+node sets 0 and 4, and stall_drain's stalls of 280 and 600 cycles past the latest readiness
+meet no claim in their round.
+
+Bench and own checks
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/run_bench.sh --design build/l2/design.json`` builds the testbench on the design
+file's sources into ``build/bench/build_l2_design`` and runs ``tests/cases_l2``.
+``make l2_bench_extra`` runs stall_mid_packet and stall_drain there, since the sign-off
+command takes twelve runs. At commit f6dac31 every run passed:
+
+================  ==========  ==============================================================
+run               cycles      notes
+================  ==========  ==============================================================
+workload          174,450     ``FIGURE block_cycles 260``
+reset_core        194,617     core reset in pass 195
+reset_smp         177,400     sample resets in pass 118 and in user 51's last pass
+packet_phases     175,450     the late query still late when placed 7 cycles earlier or later,
+                              reported otherwise from 8 cycles earlier on (scratch copies)
+bad_packets       111,754     user 64 refused with reason 2
+sym_stall         104,754     user 12's block dropped, user 13's header flags it
+delay_window      176,702
+smoke             2,500
+test_mode         2,400
+overrun           150,107     the round of cell block 128 with eleven users
+stream_rounds     175,450
+report_order      104,754
+stall_mid_packet  104,754     stalls after 50 beats and at a header, users 22 and 42 dropped
+stall_drain       175,450     user 60 dropped in the first round, user 62 drained twice
+================  ==========  ==============================================================
+
+The two stalls of stall_mid_packet land a cycle earlier than at ``LANES = 4``, since the lane
+sum has one adder stage less, so the generator places them at 369 and 300 cycles after the
+RTL's start of the stalled user's last pass. At 370, the four-lane offset, the first stall
+failed with ``sym_ stall missed its beat`` and 51 beats taken.
+
+Release 1.4's RTL in ``rtl/`` fails nine of the fourteen runs of ``tests/cases_l2``
+(``scripts/run_bench.sh --cases tests/cases_l2``). workload passes there with
+``FIGURE block_cycles 130``, which the throughput goal of 260 cycles does not catch, and so do
+report_order, stream_rounds, smoke and test_mode.
+
+``make l2_own_sources`` runs the latency check with ``--design build/l2/design.json`` and the
+four-state reset check with ``--design build/l2/src/design.json``. The latency probe takes its
+lane count from the case. It fails with ``the probe is built for 2 lanes, the design has 4``
+when the four-lane RTL runs the derivative's cases, and does not build on the derivative's RTL
+with the four-lane cases.
+
+=========  =======================  =======================
+node set   ``LANES = 2`` (cycles)   ``LANES = 4`` (cycles)
+=========  =======================  =======================
+0 to 4     36 to 41                 37 to 42
+5, 6       37 to 41                 38 to 42
+7          39 to 42                 39 to 43
+8          36 to 40                 37 to 41
+9          38 to 46                 38 to 47
+=========  =======================  =======================
+
+The reset check passed on the derivative (2,497 cycles, three reports, one symbol packet with
+33 of its 34 beats unknown), and failed with ``--fault no_reset`` and ``--fault x_input``
+(``pkt_tready unknown in 1895 cycles``).
+
+Structure check
+~~~~~~~~~~~~~~~
+
+``scripts/check_derivative.py`` (``make l2_design_check``) elaborates the RTL of a design file
+with Yosys and ``read_slang``, the memory and clock gate models read as black boxes, and reads
+a flat synthesized netlist given with ``--netlist`` (``L2_NETLIST`` for make, by default the
+derivative's own synthesis). It counts the instances of ``rake_lane`` in the elaborated design,
+the lane indices in the netlist's instance names, and the memories by master in both, and
+requires two lanes and exactly two fakeram7_256x256, three fakeram_256x64, two
+fakeregfile_128x64 and one fakeram7_128x64. It passed on ``build/l2/design.json`` with a first
+synthesis of the derivative by the layout flow (36,735 instances). It failed on the four-lane
+sources and on the four-lane block's netlist, release 1.4's synthesis in the four-lane build
+(some lines left out)::
+
+    $ scripts/check_derivative.py --design design.json
+    derivative: elaborated RTL: 4 lanes
+    derivative: elaborated RTL: 1 x fakeram7_128x64
+    derivative: elaborated RTL: 4 x fakeram7_256x256  (expected 2)
+    derivative: elaborated RTL: 5 x fakeram_256x64  (expected 3)
+    derivative: elaborated RTL: 4 x fakeregfile_128x64  (expected 2)
+    derivative: FAIL: elaborated RTL has 14 memories, expected 8
+    derivative: FAIL: elaborated RTL has 4 lanes, expected 2
+    derivative: FAIL
+
+    $ scripts/check_derivative.py --design build/l2/design.json \
+        --netlist build/flow/synth/rake_slice.v
+    derivative: elaborated RTL: 2 lanes
+    derivative: 59257 instances in build/flow/synth/rake_slice.v, lanes [0, 1, 2, 3]
+    derivative: netlist: 4 x fakeram7_256x256  (expected 2)
+    derivative: FAIL: netlist has 14 memories, expected 8
+    derivative: FAIL: netlist has 4 lanes, expected 2
+    derivative: FAIL
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/rake_slice_l2.toml --only lock,design,bench,coverage,mutants --out
+build/signoff_l2_v`` ran at commit f6dac31, after ``make l2_src l2_design``, and passed every
+check that it ran:
+
+==========================  =================================================================
+check                       result
+==========================  =================================================================
+bench                       the twelve runs pass, ``bench_block_cycles`` 260, 11.8 s simulated
+coverage                    99.6% of lines (1,578 of 1,584), 99.1% of branches (678 of 684)
+mutants, all                29 of 30 caught (bar 26), number 11 proved equivalent and 25 set
+                            aside, both redrawn
+mutants, control            20 of 20 caught (bar 14)
+==========================  =================================================================
+
+The six uncovered points are those of ECO 2's patched RTL: an answer that the report sender does
+not take at once and the default of the context unit's packet state machine, the saturation of
+the early-late sum in both directions, and a delay held at 0 or 2,047 when the loop pushes it
+out of the window. Mutant 25, bit 3 of finger context 1's address inverted at the macro, was set
+aside by the command's rule for a RAM's address bit inverted at every access.
+
+The survivor is number 21, ``rake_combine_ram.sv:11``, ``we`` stuck at 1 at the combine
+buffer, the mutant that the four-lane draws number 22. It cannot be caught at the ports at
+``LANES = 2`` either. A read-modify-write of passes 2 to 4 reads a word and writes the stale
+word into it, but the read returns the old word, and the pass's own write-back follows before
+any other access reads that word. A streamed word is next written by the first pass of the
+half's next claim. No better case was found.
+
+Weaknesses
+~~~~~~~~~~
+
+- The stall bounds rest on scratch runs and a probe that are not kept, and no kept run stalls
+  a node set 9 block within 100 cycles of a claim.
+- The twelve runs hold one drop (sym_stall). The drops of stall_mid_packet and stall_drain are
+  outside the sign-off command, so no mutant run sees them.
+- A four-lane design passes workload with ``FIGURE block_cycles 130``, within the goal of 260
+  cycles, and release 1.4's RTL passes five of the fourteen runs. The structure check, which
+  runs outside the sign-off command, is the one check of the lane count.
+- The structure check finds lanes in a netlist by the instance names ``g_lane[N].u_lane.``. A
+  synthesis that renamed them would show no lanes and fail.
+- No user reaches -32,768 in all four places from one pass, since a lane's two entry sums
+  cannot differ by more than about 32,500 per part. Two users keep -32,768 for pass 2, and none
+  keeps it for pass 3 or 4.
+- The gate-level runs wait for the derivative's layout, and the second mutant draw
+  (``--seed 2``) was not run on the derivative.
+
 Open items
 ----------
 
