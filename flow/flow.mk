@@ -29,9 +29,17 @@ FILE_LIST ?= $(FLOW_BUILD)/synth/files.f
 SOURCES    = $(shell cat $(FILE_LIST) 2>/dev/null)
 
 # Layout runs
+# The derivative's make file sets the settings, floorplan files, checks and pictures of its
+# own layout.
+LAYOUT_CONFIG    ?= flow/config.mk
+FLOORPLAN_FILES  ?= flow/floorplan.tcl flow/pin_positions.tsv
+FLOORPLAN_CHECKS ?=
+PLACED_PICTURE   ?= runs/rake_slice_placed.png
+ROUTED_PICTURE   ?= runs/rake_slice_routed.png
+POWER_TABLE      ?= signoff/rake_slice.power.toml
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/rake_slice/base
 ORFS_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-               DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_BUILD=$(FLOW_BUILD) \
+               DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) FLOW_BUILD=$(FLOW_BUILD) \
                WORK_HOME=$(FLOW_BUILD)/orfs OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
                DONT_USE_CELLS="$$(tr '\n' ' ' < $(FLOW_BUILD)/cells/dont_use.txt)"
 STAMP        = $(PYTHON) scripts/stamp.py
@@ -112,7 +120,7 @@ $(REGFILE_LEF): $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef flow/flow.mk
 # Floorplan: floorplan, pins, macros, taps, power grid and scan flops
 $(FLOW_BUILD)/stamps/floorplan: FORCE $(FLOW_BUILD)/checks/constraints.ok $(FLOW_SDC) $(REGFILE_LEF)
 	@$(STAMP) $@ $(FLOW_BUILD)/synth/rake_slice.v $(FLOW_SDC) $(FLOW_BUILD)/cells/dont_use.txt $(REGFILE_LEF) \
-	  flow/flow.mk flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pin_positions.tsv flow/pdn.tcl \
+	  flow/flow.mk $(LAYOUT_CONFIG) $(FLOORPLAN_FILES) flow/macro_rules.tcl flow/keep_outs.tcl flow/pins.tcl flow/pdn.tcl \
 	  flow/hooks/dont_use.tcl flow/hooks/check_constraints.tcl flow/hooks/check_macros.tcl flow/hooks/check_supplies.tcl \
 	  flow/hooks/post_floorplan.tcl flow/hooks/scan_swap.tcl \
 	  --text "$(TOOL_VERSIONS) $(NUM_CORES)"
@@ -146,7 +154,7 @@ $(PLACED_DEF): $(FLOW_BUILD)/stamps/place
 	@grep -E "^(wns|tns|worst slack)" $(FLOW_BUILD)/place/timing.rpt
 
 place: $(PLACED_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config $(LAYOUT_CONFIG) $(FLOORPLAN_CHECKS)
 	@echo "flow: placed layout in $(PLACED_DEF)"
 
 # Show that the flow's checks catch their faults
@@ -167,11 +175,11 @@ check_flow_faults: $(FLOW_BUILD)/checks/constraints.ok $(ORFS_RESULTS)/2_floorpl
 	@grep "^faults:" $(FLOW_BUILD)/checks/hook_faults.log
 
 # Show that every floorplan rule can fail
-FLOORPLAN_MUTATIONS := orientation pin-side bus-order pin-moved pin-renamed keep-out track layer utilization utilization-low aspect
+FLOORPLAN_MUTATIONS ?= orientation pin-side bus-order pin-moved pin-renamed keep-out track layer utilization utilization-low aspect
 
 check_floorplan_mutations: $(PLACED_DEF)
 	@for mutation in $(FLOORPLAN_MUTATIONS); do \
-	  if $(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --mutate $$mutation \
+	  if $(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config $(LAYOUT_CONFIG) $(FLOORPLAN_CHECKS) --mutate $$mutation \
 	      > $(FLOW_BUILD)/place/mutation_$$mutation.log 2>&1; then \
 	    echo "flow: mutation $$mutation was not caught"; exit 1; \
 	  else \
@@ -182,7 +190,7 @@ check_floorplan_mutations: $(PLACED_DEF)
 # Spare cells of the placed layout, and each of their rules failing
 # SPARES_USED names the spares that an ECO has wired up, which the tie rule then skips.
 SPARES_USED ?=
-SPARE_CHECK  = $(PYTHON) scripts/check_spares.py --cells flow/spare_cells.tsv --config flow/config.mk \
+SPARE_CHECK  = $(PYTHON) scripts/check_spares.py --cells flow/spare_cells.tsv --config $(LAYOUT_CONFIG) \
                $(if $(SPARES_USED),--used $(SPARES_USED))
 SPARE_MUTATIONS := missing-cluster floating-input connected-output moved-cluster extra-cell unfixed wrong-tie
 
@@ -202,11 +210,11 @@ check_spares_mutations: $(PLACED_DEF)
 	done
 
 # Picture of the placed layout
-runs/rake_slice_placed.png: $(PLACED_DEF) flow/save_image.tcl
+$(PLACED_PICTURE): $(PLACED_DEF) flow/save_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED_DEF) IMAGE=$@ FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_init flow/save_image.tcl > $(FLOW_BUILD)/place/image.log 2>&1
 
-picture: runs/rake_slice_placed.png
+picture: $(PLACED_PICTURE)
 
 # Constraints and taps of the placed layout, as sign-off judges them
 SIGNOFF_CONFIG ?= signoff/rake_slice.toml
@@ -307,7 +315,7 @@ $(FINAL_GDS): $(FLOW_BUILD)/stamps/gds
 gds: $(FINAL_GDS)
 
 # Picture of the routed layout
-runs/rake_slice_routed.png: $(FINAL_GDS) flow/save_image.tcl
+$(ROUTED_PICTURE): $(FINAL_GDS) flow/save_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) IMAGE=$@ FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_init flow/save_image.tcl > $(FINAL_DIR)/image.log 2>&1
 
@@ -317,14 +325,14 @@ $(FINAL_DIR)/reports.done: $(FINAL_GDS) scripts/clock_report.tcl flow/report_cor
 	$(call timing_report,$(ORFS_RESULTS)/6_final.odb,1,$(FINAL_DIR))
 	@touch $@
 
-final: $(FINAL_GDS) runs/rake_slice_routed.png $(FINAL_DIR)/reports.done
+final: $(FINAL_GDS) $(ROUTED_PICTURE) $(FINAL_DIR)/reports.done
 	$(MAKE) --no-print-directory check_layout
 
 # Own checks of the routed layout
 check_layout: $(FINAL_GDS)
 	$(PYTHON) scripts/check_cells.py --def $(FINAL_DEF) --cells $(FLOW_BUILD)/cells
-	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk --chains $(FLOW_BUILD)/scan/chains.tsv \
-	  --util-max 0.80
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config $(LAYOUT_CONFIG) $(FLOORPLAN_CHECKS) \
+	  --chains $(FLOW_BUILD)/scan/chains.tsv --util-max 0.80
 	$(SPARE_CHECK) --def $(FINAL_DEF) --registers-from $(PLACED_DEF)
 
 # Show that every rule of the layout checks can fail
@@ -340,7 +348,7 @@ check_layout_mutations: $(FINAL_GDS)
 	  fi; \
 	done
 	@for mutation in chain lockup-clock lockup-master lockup-spare clock-label; do \
-	  if $(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk --util-max 0.80 \
+	  if $(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config $(LAYOUT_CONFIG) $(FLOORPLAN_CHECKS) --util-max 0.80 \
 	      --chains $(FLOW_BUILD)/scan/chains.tsv --mutate $$mutation > $(FINAL_DIR)/mutation_$$mutation.log 2>&1; then \
 	    echo "flow: mutation $$mutation was not caught"; exit 1; \
 	  else \
@@ -381,8 +389,8 @@ eco: $(ROUTE_DB)
 	$(ORFS_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	LAYOUT_DB=$(ORFS_RESULTS)/6_final.odb LAYOUT_DEF=$(FINAL_DEF) $(PNR_RUN) flow/write_def.tcl
 	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_GDS)
-	rm -f $(FINAL_DIR)/reports.done runs/rake_slice_routed.png
-	$(MAKE) --no-print-directory -o $(FINAL_GDS) $(FINAL_DIR)/reports.done runs/rake_slice_routed.png
+	rm -f $(FINAL_DIR)/reports.done $(ROUTED_PICTURE)
+	$(MAKE) --no-print-directory -o $(FINAL_GDS) $(FINAL_DIR)/reports.done $(ROUTED_PICTURE)
 	$(MAKE) --no-print-directory -o $(FINAL_GDS) check_layout
 
 # Sign-off of the final layout
@@ -391,7 +399,7 @@ signoff_quick: $(FINAL_GDS)
 
 # Supply feed points of the static drop, from the final layout's M9 straps
 power_sources:
-	$(PYTHON) scripts/power_sources.py --def $(FINAL_DEF) --out signoff/rake_slice.power.toml
+	$(PYTHON) scripts/power_sources.py --def $(FINAL_DEF) --out $(POWER_TABLE)
 
 # Everything from the sources: the layout to GDS with its ECO, the sign-off command, and the
 # project's own checks of what the command does not measure

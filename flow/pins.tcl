@@ -1,14 +1,19 @@
 # rake_slice pin placement
 
 # The top is routed to release 1.2's pins, so every pin is placed from that layout's table
-# (scripts/pin_table.py) and never follows the cells.
+# (scripts/pin_table.py) and never follows the cells. The derivative has a table of its own.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 
 # Read the pin table
-set table_file [file join [file dirname [info script]] pin_positions.tsv]
+# PIN_TABLE names the table of another layout. The four-lane block's lies beside this script.
+if {[info exists ::env(PIN_TABLE)]} {
+  set table_file $::env(PIN_TABLE)
+} else {
+  set table_file [file join [file dirname [info script]] pin_positions.tsv]
+}
 set handle [open $table_file]
 set columns {}
 set header_seen 0

@@ -17,6 +17,8 @@ import sys
 #   orientation  column A sample buffers (u_buf_ant0) MY (DEF FN), pins facing east; every other
 #                macro R0 (DEF N), pins facing west; the combine buffer flush with the core's east edge,
 #                within one site
+#   memories     14 macros, or with --memories LIST each listed master and instance path found
+#                exactly once and no other macro (the derivative's eight)
 #   layers       MAX_ROUTING_LAYER is M7, no pin above M7, supply wires only on VDD and VSS
 #   tracks       an M7 obstruction over the full die height on tracks 3, 6, 9 and so on from the
 #                die's west edge, none elsewhere, and no M7 supply wire within 0.032 um of one
@@ -48,6 +50,7 @@ MUTATIONS = {
     "lockup-master": "make the first lockup latch a DHLx1, open while its clock is high",
     "lockup-spare": "put a lockup latch between flops 99 and 100 of chain 3, which share a clock",
     "clock-label": "list every flop of chain 5 on smp_clk",
+    "memory": "rename the combine buffer's instance to one that the memory list lacks",
 }
 CHAIN_MUTATIONS = ("chain", "lockup-clock", "lockup-master", "lockup-spare", "clock-label")
 
@@ -212,6 +215,9 @@ def mutate(layout, settings, sizes, name):
     elif name == "utilization-low":
         x0, y0, x1, y1 = (float(v) for v in settings["CORE_AREA"].split())
         layout["utilization_core"] = (x0, y0, x0 + 1.1 * (x1 - x0), y0 + 1.1 * (y1 - y0))
+    elif name == "memory":
+        macro = next(c for c in components if re.search(r"u_comb\.u_cbuf\.", c["name"]))
+        macro["name"] = macro["name"].replace("u_comb.u_cbuf.", "u_comb.u_spare_buf.")
     elif name == "aspect":
         die = layout["die"]
         layout["outline"] = (die[0], die[1], die[0] + round(1.04 * (die[2] - die[0])), die[3])
@@ -435,7 +441,33 @@ def check_pin_table(layout, table_file, faults):
     log(f"pin table: {len(signals)} signal pins against {len(table)} rows, {differing} differ, {len(missing)} missing")
 
 
-def check_orientation(layout, settings, sizes, faults):
+def read_memory_list(path):
+    memories = []
+    for line in open(path):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "master":
+            continue
+        memories.append((fields[0], fields[1]))
+    return memories
+
+
+def check_memories(layout, memory_list, faults):
+    macros = [c for c in layout["components"] if c["master"] in MACRO_MASTERS]
+    matched = set()
+    for master, path in memory_list:
+        found = [m for m in macros if m["master"] == master and m["name"].startswith(path)]
+        if len(found) != 1:
+            faults.append(f"{len(found)} instances of {master} at {path}, expected one")
+        matched.update(m["name"] for m in found)
+    others = [m["name"] for m in macros if m["name"] not in matched]
+    if others:
+        faults.append(f"{len(others)} macros that the memory list lacks, the first {others[0]}")
+    log(f"memories: {len(macros)} macros against {len(memory_list)} in the list, {len(others)} unlisted")
+
+
+def check_orientation(layout, settings, sizes, arguments, faults):
     dbu = layout["dbu"]
     core_x1 = round(float(settings["CORE_AREA"].split()[2]) * dbu)
     count = 0
@@ -452,7 +484,9 @@ def check_orientation(layout, settings, sizes, faults):
             if abs(macro_box(macro, sizes, dbu)[2] - core_x1) >= round(0.054 * dbu):
                 faults.append(f"{macro['name']} is not flush with the core's east edge")
     log(f"orientation: {count} macros")
-    if count != 14:
+    if arguments.memories:
+        check_memories(layout, read_memory_list(arguments.memories), faults)
+    elif count != 14:
         faults.append(f"{count} macros found, expected 14")
 
 
@@ -707,6 +741,7 @@ def main():
     parser.add_argument("--chains", help="chain list from the stitcher; traces every chain in the DEF")
     parser.add_argument("--chain-count", type=int, default=8)
     parser.add_argument("--pins", help="pin table; by default pin_positions.tsv beside --config")
+    parser.add_argument("--memories", help="memory list, a master and an instance path a line; by default 14 macros")
     parser.add_argument("--mutate", choices=sorted(MUTATIONS), help="break one rule on purpose; the check must fail")
     arguments = parser.parse_args()
 
@@ -715,7 +750,7 @@ def main():
     lefs = [os.path.join(arguments.platform, "lef", f"asap7sc7p5t_28_{flavor}_1x_220121a.lef") for flavor in ("L", "R", "SL")]
     lefs += [os.path.join(arguments.platform, "lef", f"{master}.lef") for master in MACRO_MASTERS]
     pin_table = arguments.pins or os.path.join(os.path.dirname(arguments.config), "pin_positions.tsv")
-    for path in lefs + [arguments.def_file, pin_table]:
+    for path in lefs + [arguments.def_file, pin_table] + ([arguments.memories] if arguments.memories else []):
         if not os.path.isfile(path):
             log(f"ERROR: missing {path}")
             sys.exit(2)
@@ -729,6 +764,9 @@ def main():
         if arguments.mutate in CHAIN_MUTATIONS and not arguments.chains:
             log(f"ERROR: mutation '{arguments.mutate}' needs --chains")
             sys.exit(2)
+        if arguments.mutate == "memory" and not arguments.memories:
+            log("ERROR: mutation 'memory' needs --memories")
+            sys.exit(2)
         mutate(layout, settings, sizes, arguments.mutate)
 
     # Run every rule
@@ -737,7 +775,7 @@ def main():
     check_keep_outs(layout, settings, sizes, faults)
     check_pins(layout, faults)
     check_pin_table(layout, pin_table, faults)
-    check_orientation(layout, settings, sizes, faults)
+    check_orientation(layout, settings, sizes, arguments, faults)
     check_layers(layout, settings, faults)
     check_tracks(layout, faults)
     check_scan(layout, arguments, faults)
