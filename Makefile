@@ -14,7 +14,8 @@ include l2/l2.mk
 # Continuous integration: model, unit testbenches, and the bench, coverage and mutants of both
 # speed grades and of ECO 2's patched RTL (its fast grade without mutants); the flow through
 # global placement with its checks and their mutations, equivalence of the placed netlist, and
-# the early sign-off of the placed layout at both grades
+# the early sign-off of the placed layout at both grades. The derivative's placement runs with
+# its checks and their mutations.
 .PHONY: ci model_check cases_check bench_extra units speed_grade_check
 
 model_check: cases_check
@@ -66,3 +67,4 @@ ci: speed_grade_check model_check eco2_cases_check units bench_extra
 	$(MAKE) check_floorplan_mutations
 	$(MAKE) equiv
 	$(MAKE) signoff_early
+	$(MAKE) l2_place_checks

@@ -12,7 +12,7 @@ L2_FINAL  := $(L2_FLOW)/final/rake_slice.def
 L2_CHAINS := $(L2_FLOW)/scan/chains.tsv
 
 .PHONY: l2_synth l2_place l2_place_checks l2_picture l2_pin_table l2_pin_table_check l2_final l2_eco \
-        l2_checks l2_check_mutations l2_power_sources l2_quick
+        l2_checks l2_check_mutations l2_congestion l2_paths l2_power_sources l2_quick l2_layout
 
 # Source list of the two-lane copy
 $(L2_FILES): $(L2_SRC)/copy.done
@@ -80,14 +80,54 @@ l2_checks: $(L2_FILES)
 	fi
 	scripts/check_reset_x.sh --design $(L2_SRC)/design.json --def $(L2_FINAL)
 
-# Each rule of the cell and chain checks failing once on the routed layout
+# Each rule of the cell and chain checks failing once on the routed layout, a chain listed one
+# flop long, and the four-state reset check without resets and with an unknown input
 l2_check_mutations: $(L2_FILES)
 	@$(L2_MAKE) -o $(L2_FLOW)/final/rake_slice.gds check_layout_mutations
+	@if $(L2_SCAN_CHECK) --wrong-length 3 > $(L2_FLOW)/final/scan_wrong_length.log 2>&1; then \
+	  echo "scan: the wrong length of chain 3 was not caught"; exit 1; \
+	else \
+	  echo "scan: wrong length caught: $$(grep -m1 'chain 3:' $(L2_FLOW)/final/scan_wrong_length.log)"; \
+	fi
+	@for fault in no_reset x_input; do \
+	  log=$(L2_FLOW)/final/reset_x_$$fault.log; \
+	  if scripts/check_reset_x.sh --design $(L2_SRC)/design.json --def $(L2_FINAL) --fault $$fault > $$log 2>&1; then \
+	    echo "reset_x: fault $$fault was not caught"; exit 1; \
+	  else \
+	    echo "reset_x: fault $$fault caught: $$(grep -m1 ' unknown in ' $$log)"; \
+	  fi; \
+	done
+
+# Congestion of the tree stage's layout, routed again globally for the picture
+L2_CTS_DEF := $(L2_FLOW)/cts/rake_slice_cts.def
+
+runs/rake_slice_l2_congestion.png: $(L2_FLOW)/orfs/results/asap7/rake_slice/base/4_cts.odb flow/congestion_image.tcl
+	@mkdir -p $(dir $(L2_CTS_DEF))
+	LAYOUT_DB=$< LAYOUT_DEF=$(L2_CTS_DEF) $(PNR_RUN) flow/write_def.tcl > $(L2_FLOW)/cts/write_def.log 2>&1
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(L2_CTS_DEF) IMAGE=$@ FLOW_HOME=$(FLOW_HOME) \
+	  MACRO_LEFS="$(foreach m,fakeram7_256x256 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(m).lef) $(L2_FLOW)/macros/fakeregfile_128x64.lef" \
+	  openroad -no_init -gui -threads 1 flow/congestion_image.tcl > $(L2_FLOW)/cts/congestion_image.log 2>&1
+	@sed -n '/GRT-0096/,/^Total/p' $(L2_FLOW)/cts/congestion_image.log | tail -1
+
+l2_congestion: runs/rake_slice_l2_congestion.png
+
+# Worst paths of the routed layout by unit, on the flow's own extraction at 943 ps
+l2_paths: $(L2_FILES)
+	@$(L2_MAKE) timing_classes CLASS_STAGE=routed CLASS_SDC=$(FUNC_SDC) CLASS_MARGIN=60
 
 # Supply feed points of the derivative's own bumps, from its final layout
 l2_power_sources:
 	@$(L2_MAKE) power_sources
 
+# The first full pass: the layout to GDS with its repair rounds, the own checks and their
+# faults, the congestion picture and the feed points
+l2_layout:
+	$(MAKE) --no-print-directory l2_final
+	$(MAKE) --no-print-directory l2_eco
+	$(MAKE) --no-print-directory l2_checks l2_check_mutations l2_congestion l2_power_sources
+
 # Slack, electrical rules and clocks of the final layout
-l2_quick:
+# The shared sign-off settings name the four-lane build's copy of the register file view,
+# which is made from the platform's by the same rule, so it is made here too.
+l2_quick: $(REGFILE_LEF)
 	signoff run signoff/rake_slice_l2.toml --only slack,electrical,clocks --out build/signoff_l2_quick

@@ -1,6 +1,6 @@
 # rake_slice_l2 sign-off: the two-lane derivative at 1.06 GHz, release 1.5's function at
 # LANES = 2, from the derivative's own sources, cases and layout
-include = ["signoff/rake_slice_l2.limits.toml", "signoff/rake_slice.common.toml"]
+include = ["signoff/rake_slice_l2.limits.toml", "signoff/rake_slice_l2.power.toml", "signoff/rake_slice.common.toml"]
 design = "build/l2/design.json"
 patience = 4
 
