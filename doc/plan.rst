@@ -1053,3 +1053,32 @@ buffers, floorplan and pins, spare cells, scan shift, four-state reset and laten
 A fault that the derivative's runs find in logic that the four-lane block shares is listed as
 an erratum of releases 1.4 and 1.5, with a case that shows it at ``LANES = 4`` where one can.
 Its fix goes into the derivative's sources only.
+
+Measured
+~~~~~~~~
+
+Runs 29 and 30 took the derivative from its first synthesis to a routed first pass. The
+outline was worked out again from that synthesis: 8,616 um2 of macros, 6,237 um2 of cells and
+about 120 um2 of taps need a core of 29,945 um2 at 50%, which rounds to 3,792 sites by 542
+rows, 204.768 x 146.340 um. The die is 208.656 x 150.120 um. This netlist is not the RTL
+freeze, so the outline goal is still to be recorded from the frozen one.
+
+===========================================  ======================  ======================
+figure                                       estimate                measured
+===========================================  ======================  ======================
+cells after synthesis                        about 43,000            36,735
+cells' area, area per cell                   6,600 um2, 0.154 um2    6,237 um2, 0.170 um2
+die                                          32,030 um2, 1.391 to 1  31,323 um2, 1.390 to 1
+placed utilization (check: 47% to 57%)                               54.2%
+flops, chain lengths                         14,000, about 1,750     13,302, 1,662 to 1,663
+spare clusters, second ones, instances       70, 25, 1,350           71, 32, 1,349
+setup at SS, placed (bar: -47 ps)                                    +44.7 ps
+setup at SS and hold at FF, routed                                   +36.5 ps, +7.3 ps
+routed utilization, hold buffers                                     56.1%, 4.4%
+feed points, VDD and VSS                                             20, 15
+===========================================  ======================  ======================
+
+The cell count is 14.6% below the estimate, which scaled the first four-lane synthesis.
+Release 1.4's four-lane netlist is 13.8% smaller than that one, and the same ratio gives
+37,060 cells. The routed setup and hold are the sign-off command's slack check on the routed
+layout, and the other checks of the command had not run.

@@ -1,0 +1,147 @@
+Run 30: the derivative's first full pass
+========================================
+
+Run 30 took run 29's placement of ``rake_slice_l2`` through the clock tree, routing, fill and
+GDS, and then through the three repair rounds on the routed database that ``make eco`` runs
+for the four-lane block (functional, shift, and a functional round that recovers setup by
+sizing). It used the four-lane block's clock tree, routing and repair settings
+(``flow/closing.mk`` and its hooks) unchanged, at eight threads::
+
+   make l2_final NUM_CORES=8
+   make l2_eco NUM_CORES=8
+   make l2_checks l2_check_mutations l2_congestion l2_power_sources NUM_CORES=8
+   make l2_paths l2_quick
+
+``make l2_layout`` runs the first three lines in one. The layout took three minutes from the
+synthesized netlist to the repaired GDS. This record covers the layout. The sign-off
+command's whole run, which reads the derivative's own bench and cases, is not part of it.
+
+Layout
+------
+
+The clock tree stage took the ten memory clock pins off the tree and hung each on a BUFx8 of
+its own within 13.2 um of a leaf buffer, and joined the 71 spare flops to the register tree.
+It measured the sample tree 108.5 ps ahead of the core tree at SS and added three BUFx4 at
+the ``smp_clk`` port, which left it 52.7 ps ahead. The repair after the tree found no setup
+miss and put in 2,715 hold buffers, and the repair after global routing 1,053 more.
+
+Global routing ended with no overflow on any layer, 13.8% of the resources used and 340,835
+um of wire. Detailed routing went from 2,164 violations in its first pass to none in its
+sixth, with 257,834 um of wire. The repair rounds read:
+
+========================  ==========  =========  ============  ==========
+pass                      setup (ps)  hold (ps)  hold buffers  rerouted
+========================  ==========  =========  ============  ==========
+functional, after         +32.7       +8.2       20            16 nets
+shift, after              (10 ns)     +10.8      186           19 nets
+recovery, after           +32.7       +8.2       0             0 nets
+========================  ==========  =========  ============  ==========
+
+The router ended each round with no violation. The rounds read both corners in one session,
+and the table below reads one corner a session.
+
+=================================================  ============  ===============
+figure                                             run 30        four-lane, 25
+=================================================  ============  ===============
+placed setup at SS, ideal clocks (943 ps)          +44.7 ps      not read
+after the tree's repair, setup and hold            +21.8, +10.0  not read
+routed setup at SS, 943 ps                         +32.5 ps      +80.7 ps
+routed hold at SS, FF                              +26.2, +6.6   +29.0, +9.8
+global route overflow                              0             not read
+detailed route violations                          0             0
+cell area after routing                            8,076 um2     13,186 um2
+routed utilization (check: at most 80%)            56.1%         not read
+SLVT instances (limit 32%)                         2.0% (894)    6.6%
+hold buffers, share of cell area (limit 10%)       4.4% (3,974)  3.4% (5,388)
+core_clk insertion at SS, spread                   250.1, 14.8   about 230, 22
+memory clock pins at SS, mean                      270.9 ps
+worst clock pin slew at SS                         38.4 ps
+=================================================  ============  ===============
+
+The four-lane column gives release 1.4's routed figures at 943 ps where run 25 has them. The
+derivative's routed slack is smaller than the four-lane block's because it was synthesized
+against 943 ps, not 813.8 ps, so its adders are sized for the slower clock.
+
+Worst paths
+-----------
+
+``make l2_paths`` groups each endpoint's worst path within 60 ps of the worst by unit, on the
+flow's own extraction of the routed layout at 943 ps:
+
+===========================================  =========  ==========================================
+class (setup at SS)                          worst ps   worst endpoint
+===========================================  =========  ==========================================
+input ``sym_tready``                         +32.5      ``u_comb.sym_tdata[19]``
+input ``scan_in[0]``                         +40.2      ``u_ingress.u_fifo.entries[1][29]``, SI
+lane descrambler to weight unit              +41.8      ``g_lane[0].u_lane.u_weight.qi_low[12]``
+update unit                                  +50.5      ``u_update.s3_early[19]``
+lane weight unit                             +53.4      ``g_lane[0].u_lane.u_weight.z_i[18]``
+===========================================  =========  ==========================================
+
+Only 21 endpoints lie within 60 ps of the clock, and none fails. At FF the least hold slack
+is +6.6 ps, from ``smp_tdata[3]`` into a sample FIFO entry, then +7.8 ps inside the update
+unit and +10.2 ps from ``smp_tuser[0]``.
+
+Sign-off command, quick
+-----------------------
+
+``signoff run signoff/rake_slice_l2.toml --only slack,electrical,clocks --out
+build/signoff_l2_quick`` read the routed layout in 5.4 minutes::
+
+   PASS  electrical   13 of 13 items passed, 140 s
+   PASS  slack        45 of 45 items passed, 142 s
+   PASS  clocks       16 of 16 items passed, 322 s
+   figures: period_ns=0.943 setup_slack_ns=0.036506 hold_slack_ns=0.007261
+
+Setup is +36.5 ps at SS and hold +7.3 ps at FF in the functional mode, and the shift mode
+holds with +10.7 ps at FF. The clock figures are 250.5 ps of latency, 17.0 ps of skew and
+6.2 ps between the port registers and the mean. The command read the derivative's design
+file, which the bench's make file writes, from a stand-in made with ``eco/design_json.py`` on
+the two-lane RTL and the four-lane cases. These three checks read its clocks and ports
+alone.
+
+Own checks
+----------
+
+Every own check of the routed layout passed, and each of its faults was caught:
+
+=====================================  ===============================================  ===========================
+check                                  result                                           faults caught
+=====================================  ===============================================  ===========================
+cells (``check_cells.py``)             0 off the approved list, SLVT 2.0%, hold 4.4%    barred cell, SLVT flop, hold
+floorplan and pins                     227 pins as in the table, 8 memories as listed   (placement's, run 29)
+chains and lockup latches              8 traced, 1,662 to 1,663 flops, 1 lockup latch   5 chain mutations
+spare cells                            71 clusters on 54 tiles, every rule              (placement's, run 29)
+scan shift (``check_scan.sh --def``)   8 chains shift, plain and either clock 3 ns late  bypassed lockup, wrong length
+four-state reset (``--def``)           every control output known from cycle 3          no reset, unknown input
+=====================================  ===============================================  ===========================
+
+The bypassed lockup latch left 864 of 1,729 bits wrong on chain 0 with ``smp_clk`` 3 ns
+ahead. As for the four-lane layout, the reset check does not judge ``scan_out``.
+
+Pictures and feed points
+------------------------
+
+.. image:: rake_slice_l2_routed.png
+   :width: 480
+
+.. image:: rake_slice_l2_congestion.png
+   :width: 480
+
+The congestion picture (``make l2_congestion``) routes the tree stage's layout again in the
+picture tool, with the flow's layers and its 0.25 adjustment, since that tool cannot read the
+layout tool's database. Its route used 13.5% of the resources with no overflow, near the
+flow's 13.8%. The channel between the sample buffers is the busiest region, where the
+256-bit read buses meet the read registers. The memories show full, since their views
+obstruct M1 to M4.
+
+``make l2_power_sources`` placed the SoC's 40 um bump lattice on the derivative's M9 straps,
+20 points for VDD and 15 for VSS, in ``signoff/rake_slice_l2.power.toml``, which the
+configuration now includes.
+
+Not checked
+-----------
+
+The sign-off command's other checks (drop, DRC, LVS, equivalence, power, structure and the
+bench) were not run on this layout, and no power figure exists. The latency check and the
+hand-off views were not run for the derivative.
