@@ -43,8 +43,16 @@ l2_place: $(L2_FILES)
 l2_pin_table: l2_place
 	$(PYTHON) l2/flow/pin_table.py --def $(L2_PLACED) --out $(L2_PINS)
 
+# The check must also fail on a copy of the table with core_clk one pin pitch east.
 l2_pin_table_check: l2_place
 	$(PYTHON) l2/flow/pin_table.py --def $(L2_PLACED) --out $(L2_PINS) --check
+	@awk -F '\t' -v OFS='\t' '$$1 == "core_clk" { $$4 += 96 } { print }' $(L2_PINS) > $(L2_FLOW)/place/pin_table_moved.tsv
+	@if $(PYTHON) l2/flow/pin_table.py --def $(L2_PLACED) --out $(L2_FLOW)/place/pin_table_moved.tsv --check \
+	    > $(L2_FLOW)/place/pin_table_moved.log 2>&1; then \
+	  echo "l2_pin_table: the moved core_clk was not caught"; exit 1; \
+	else \
+	  echo "l2_pin_table: moved core_clk caught: $$(grep -m1 '^-core_clk' $(L2_FLOW)/place/pin_table_moved.log)"; \
+	fi
 
 # Spare cells of the placed layout, and each rule of both checks failing once
 l2_place_checks: l2_place l2_pin_table_check

@@ -128,7 +128,8 @@ south  M5     22    x 103.308 to 105.324  the core's middle
 
 The first table was written from a floorplan of the synthesized netlist in a scratch session,
 since the pin script needs a table. ``make l2_pin_table_check`` writes the table again from
-the placed layout and compares, and it was current.
+the placed layout and compares, and it was current. The same check fails on a copy of the
+table with ``core_clk`` one pin pitch east.
 
 Placement
 ---------
