@@ -50,16 +50,12 @@ code trees. Scaled by that ratio (0.862), the estimate gives 37,060 cells, withi
 count. The sign-off configuration's planned size is 62,000 cells, so the netlist uses 59% of
 it.
 
-The synthesis report's worst slack is -92.8 ps, read with ideal clocks and wires by fan-out,
-before any repair. All eight endpoints below zero are lane 1's tree level 7 outputs, behind an
-inverter that drives 28 loads (180 ps)::
-
-   Endpoint g_lane[1].u_lane.u_tree.g_level[7].u_level.out_i[13]$_DFF_P_/D, slack -92.7545
-   Startpoint g_lane[1].u_lane.u_tree.g_level[6].u_level.start_out$_DFF_P_/CLK, rising edge of core_clk
-     179.8805   317.8892 ^     28    23.4456   334.3626  _53095_/A -> Y (INVx1_ASAP7_75t_R) _28975_
-
-Synthesis leaves the buffering of such nets to the layout (41 nets, FLOW-045), and its own
-estimate with those buffers gives 936 ps against the 943 ps clock.
+The synthesis report's worst slack is -92.8 ps (TNS -355.6 ps), read with ideal clocks and
+wires by fan-out, before any repair. All eight endpoints below zero are lane 1's tree level 7
+outputs, the worst ``g_level[7].u_level.out_i[13]`` from ``g_level[6].u_level.start_out``,
+behind an inverter that drives 28 loads and takes 180 ps. Synthesis leaves the buffers of 41
+such wide nets to the layout, and its own estimate with those buffers gives 936 ps against
+the 943 ps clock.
 
 Outline
 -------
@@ -149,22 +145,22 @@ setup WNS at SS (943 ps)                    -92.8 ps          +44.7 ps
 setup TNS at SS                             -355.6 ps         0
 hold WNS at SS                              not read          +40.3 ps
 buffers added by placement                                    1,745, and 221 at the ports
-utilization (check: 47% to 57%)             49.6% (no taps)   54.2%
+utilization (check: 47% to 57%)             49.6%, no taps    54.2%
 ==========================================  ================  ===========
 
 The worst placed path is lane 0's weight unit, a chain of eight full adders from the
 descrambler's prompt register. Placement buffered the tree's wide net (``rebuffer867``, a
-BUFx3 for 33 loads), and level 7's ``out_i[13]`` keeps +151.5 ps. The placed slack is inside the bar of -47 ps (5% of the period)
-with 92 ps to spare, so nothing in the floorplan, the placement settings or synthesis was
-changed, and no RTL change is needed.
+BUFx3 for 33 loads), and level 7's ``out_i[13]`` keeps +151.5 ps. The placed slack lies
+92 ps above the bar of -47 ps (5% of the period), so nothing in the floorplan, the placement
+settings or synthesis was changed, and no RTL change is needed.
 
 =============================================  =================================
 figure                                         value
 =============================================  =================================
 scan flops, chains                             13,302 in 8 chains of 1,662 to 1,663
 lockup latches                                 1 (chain 0, smp_clk to core_clk)
-port registers of smp_, pkt_, rpt_, sym_       135, 86, 33, 65
-spare clusters, second ones (tiles of 54)      71, 32 (39 tiles with a free stretch)
+port registers of ``smp_ pkt_ rpt_ sym_``       135, 86, 33, 65
+spare clusters, second ones                    71, 32 (39 of 54 tiles have room)
 spare instances, area                          1,349, 142.9 um2
 =============================================  =================================
 
@@ -177,8 +173,8 @@ by master and instance path. Each of its twelve mutations failed it, the new one
 
    flow: mutation memory caught: check_floorplan: FAIL: 0 instances of fakeram_256x64 at u_comb.u_cbuf., expected one
 
-The spare check passed with its three rules on all 54 tiles, and each of its seven
-mutations failed it.
+The spare check passed every rule on all 54 tiles, and each of its seven mutations failed
+it.
 
 .. image:: rake_slice_l2_placed.png
    :width: 480

@@ -38,35 +38,41 @@ recovery, after           +32.7       +8.2       0             0 nets
 ========================  ==========  =========  ============  ==========
 
 The router ended each round with no violation. The rounds read both corners in one session,
-and the table below reads one corner a session.
+while the table below reads one corner a session. Its second column is release 1.4's layout
+as this worktree rebuilt it for the digest check (run 25's layout byte for byte), with the
+same reports. Setup there is read at 813.8 ps, the period it closes against, so only the
+sign-off command's figures at 943 ps are given for it.
 
 =================================================  ============  ===============
-figure                                             run 30        four-lane, 25
+figure                                             run 30        release 1.4
 =================================================  ============  ===============
-placed setup at SS, ideal clocks (943 ps)          +44.7 ps      not read
-after the tree's repair, setup and hold            +21.8, +10.0  not read
-routed setup at SS, 943 ps                         +32.5 ps      +80.7 ps
-routed hold at SS, FF                              +26.2, +6.6   +29.0, +9.8
-global route overflow                              0             not read
+placed setup at SS, ideal clocks (943 ps)          +44.7 ps
+after the tree's repair, setup and hold            +21.8, +10.0
+routed setup at SS, 943 ps, own extraction         +32.5 ps
+routed hold at SS and FF, own extraction           +26.2, +6.6   +29.4, +10.1
+sign-off setup at SS and hold at FF, 943 ps        +36.5, +7.3   +80.7, +9.8
+global route, resources used and overflow          13.8%, 0      15.5%, 0
 detailed route violations                          0             0
+routed wire                                        257,834 um    489,636 um
 cell area after routing                            8,076 um2     13,186 um2
-routed utilization (check: at most 80%)            56.1%         not read
-SLVT instances (limit 32%)                         2.0% (894)    6.6%
+routed utilization (check: at most 80%)            56.1%         56.7%
+SLVT instances (limit 32%)                         2.0% (894)    6.6% (4,755)
 hold buffers, share of cell area (limit 10%)       4.4% (3,974)  3.4% (5,388)
-core_clk insertion at SS, spread                   250.1, 14.8   about 230, 22
-memory clock pins at SS, mean                      270.9 ps
-worst clock pin slew at SS                         38.4 ps
+core_clk insertion at SS, spread                   250.1, 14.8   296.9, 21.5
+memory clock pins at SS, mean                      270.9 ps      319.7 ps
+worst clock pin slew at SS                         38.4 ps       37.7 ps
 =================================================  ============  ===============
 
-The four-lane column gives release 1.4's routed figures at 943 ps where run 25 has them. The
-derivative's routed slack is smaller than the four-lane block's because it was synthesized
-against 943 ps, not 813.8 ps, so its adders are sized for the slower clock.
+The release 1.4 sign-off figures are release run 26's. The derivative's setup at 943 ps is
+smaller than the four-lane block's because it was synthesized against 943 ps, not 813.8 ps,
+so its adders are sized for the slower clock, with a third of the SLVT share. Its tree is
+47 ps shorter on a die 42% smaller.
 
 Worst paths
 -----------
 
-``make l2_paths`` groups each endpoint's worst path within 60 ps of the worst by unit, on the
-flow's own extraction of the routed layout at 943 ps:
+``make l2_paths`` groups by unit every endpoint with less than 60 ps of slack, on the flow's
+own extraction of the routed layout at 943 ps:
 
 ===========================================  =========  ==========================================
 class (setup at SS)                          worst ps   worst endpoint
@@ -78,7 +84,7 @@ update unit                                  +50.5      ``u_update.s3_early[19]`
 lane weight unit                             +53.4      ``g_lane[0].u_lane.u_weight.z_i[18]``
 ===========================================  =========  ==========================================
 
-Only 21 endpoints lie within 60 ps of the clock, and none fails. At FF the least hold slack
+Only 21 endpoints have less than 60 ps of setup slack, and none fails. At FF the least hold slack
 is +6.6 ps, from ``smp_tdata[3]`` into a sample FIFO entry, then +7.8 ps inside the update
 unit and +10.2 ps from ``smp_tuser[0]``.
 
@@ -105,19 +111,20 @@ Own checks
 
 Every own check of the routed layout passed, and each of its faults was caught:
 
-=====================================  ===============================================  ===========================
-check                                  result                                           faults caught
-=====================================  ===============================================  ===========================
-cells (``check_cells.py``)             0 off the approved list, SLVT 2.0%, hold 4.4%    barred cell, SLVT flop, hold
-floorplan and pins                     227 pins as in the table, 8 memories as listed   (placement's, run 29)
-chains and lockup latches              8 traced, 1,662 to 1,663 flops, 1 lockup latch   5 chain mutations
-spare cells                            71 clusters on 54 tiles, every rule              (placement's, run 29)
-scan shift (``check_scan.sh --def``)   8 chains shift, plain and either clock 3 ns late  bypassed lockup, wrong length
-four-state reset (``--def``)           every control output known from cycle 3          no reset, unknown input
-=====================================  ===============================================  ===========================
+====================================  ================================================  =============================
+check                                 result                                            faults caught
+====================================  ================================================  =============================
+cells (``check_cells.py``)            0 off the approved list, SLVT 2.0%, hold 4.4%     barred cell, SLVT flop, hold
+floorplan and pins                    227 pins as in the table, 8 memories as listed    those of run 29
+chains and lockup latches             8 traced, 1,662 to 1,663 flops, 1 lockup latch    5 chain mutations
+spare cells                           71 clusters on 54 tiles, every rule               those of run 29
+scan shift (``check_scan.sh --def``)  8 chains shift, plain and either clock 3 ns late  bypassed lockup, wrong length
+four-state reset (``--def``)          every control output known from cycle 3           no reset, unknown input
+====================================  ================================================  =============================
 
 The bypassed lockup latch left 864 of 1,729 bits wrong on chain 0 with ``smp_clk`` 3 ns
-ahead. As for the four-lane layout, the reset check does not judge ``scan_out``.
+ahead, and chain 3 listed one flop long measured 1,663 with 875 bits wrong. As for the
+four-lane layout, the reset check does not judge ``scan_out``.
 
 Pictures and feed points
 ------------------------
