@@ -574,3 +574,61 @@ smaller core, against the requirements' starting utilization of 50%.
        same register boundary, the D pins of the queue entries. The ECO script checks that
        each gate it rewires reaches those D pins and nothing else.
      - the equivalence checks of both ECO configurations (run 27).
+
+Release 1.6 two-lane derivative request
+---------------------------------------
+
+Release 1.6 is to build the slice at ``LANES = 2`` for a small-cell SoC, as a hard block of its
+own under the level name ``rake_slice_l2``, while the four-lane block and its releases 1.4 and
+1.5 stay as released. These rows are the review of that request's plan (implementation plan,
+Release 1.6). The lesser points were taken into the plan: the die is near 32,000 um2 with the
+four-lane core margins, the two sample buffers can only stand side by side, the views keep the
+cell name ``rake_slice``, and the stall cases need stalls longer than the four-lane's 600
+cycles, since a stalled block's half is next claimed 1,300 cycles after its last pass starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-39
+     - The locked testbench instantiates ``rake_slice`` with no parameter, so with ``LANES = 4``
+       as the RTL's default every derivative run would elaborate four lanes against cases
+       written for two. ``bad_packets`` would see user 64 accepted, and the workload's headers
+       would come every 520 cycles, so the bench would print ``FIGURE block_cycles 130``
+       without measuring the derivative. Rolling ECO 2's patch into ``rtl/`` would change
+       release 1.4's netlist; leaving it out would fail ECO 2's cases.
+     - serious
+     - The derivative's sources are a copy of ``rtl/`` with ECO 2's patch applied and ``LANES``
+       at 2, written by ``make l2_src`` and read alike by the bench, synthesis and the
+       equivalence check through the derivative's design file. ``scripts/check_derivative.py``
+       requires two lanes and the eight memories in the elaborated design and in the
+       synthesized netlist.
+     - ``make l2_design_check`` (fails on the four-lane sources and netlist); the derivative's
+       bench with ``bad_packets`` refusing user 64 and ``FIGURE block_cycles`` over 256 passes.
+   * - DR-40
+     - A fakeregfile_64x64 for the user context has two clocks, separate read and write
+       addresses and a 64-bit write mask in its LEF and Liberty; only the kit's Verilog model is
+       single-port, so a wrapper to that model would not link to the cell's views. It saves
+       127 um2.
+     - serious
+     - The user context stays one fakeram7_128x64, whose lower half holds users 0 to 63 with the
+       existing RTL.
+     - the derivative's memory list in its floorplan check and in ``make l2_design_check``.
+   * - DR-41
+     - The four-lane floorplan script requires one match for each of its 14 macros by path and
+       stops at ``g_copy[1]`` and lanes 2 and 3, and its pin table belongs to a die about 63 um
+       wider and 45 um taller. Changing those files for the derivative could move a release
+       1.4 macro by a site, and ECO 2's frozen check, which compares with the rebuilt release
+       1.4 layout, would still pass.
+     - serious
+     - The derivative has its own layout settings, macro script and pin table, derived by the
+       four-lane side, layer and pitch rules. ``scripts/check_released.py`` compares the
+       rebuilt release 1.4 routed DEF and ECO 2's with the digests that release runs 26 and 28
+       recorded.
+     - ``make check_released`` on a clean rebuild (run 31), ``make check_released_fault``
+       (fails on an instance moved by one site); the derivative's floorplan check.

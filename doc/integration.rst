@@ -5,6 +5,22 @@ These notes are for the SoC team that places six slices, one per sector-carrier.
 and their protocols are in the interface specification, the function in the slice
 specification, and sizes and the floorplan in the implementation plan.
 
+Release 1.6 (two-lane derivative, not released)
+-----------------------------------------------
+
+The two-lane derivative ``rake_slice_l2`` is for the small-cell SoC, which carries 64 users
+per sector-carrier and uses this block alone. It has release 1.5's function, ports, widths,
+protocols and 1.06 GHz timing budgets, and refuses a packet for user 64 or above (interface
+specification, Packets). Its die is 208.656 x 150.120 um and its pins follow the four-lane
+block's sides, layers and pitch, but not its positions (implementation plan, Release 1.6).
+It is at its first full pass; its hand-off views come with its release.
+
+Its views will keep the cell and module name ``rake_slice``, since its top module has that
+name. The four-lane and two-lane blocks therefore cannot share one netlist, library or LEF
+set: an SoC that wanted both would need a renaming step of its own, with its own checks. The
+four-lane block's releases 1.4 and 1.5 are unchanged by the derivative: their rebuilt routed
+layouts equal the released ones byte for byte (``make check_released``).
+
 Release 1.5
 -----------
 
