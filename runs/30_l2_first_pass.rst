@@ -13,8 +13,8 @@ sizing). It used the four-lane block's clock tree, routing and repair settings
    make l2_paths l2_quick
 
 ``make l2_layout`` runs the first three lines in one. The layout took three minutes from the
-synthesized netlist to the repaired GDS. This record covers the layout. The sign-off
-command's whole run, which reads the derivative's own bench and cases, is not part of it.
+synthesized netlist to the repaired GDS, and ``make signoff_l2`` rebuilt it in another build folder byte for byte (SHA-256 of the DEF 5b4598b6b0a6)
+before the sign-off command's whole run (below).
 
 Layout
 ------
@@ -88,23 +88,47 @@ Only 21 endpoints have less than 60 ps of setup slack, and none fails. At FF the
 is +6.6 ps, from ``smp_tdata[3]`` into a sample FIFO entry, then +7.8 ps inside the update
 unit and +10.2 ps from ``smp_tuser[0]``.
 
-Sign-off command, quick
------------------------
+Sign-off command
+----------------
 
-``signoff run signoff/rake_slice_l2.toml --only slack,electrical,clocks --out
-build/signoff_l2_quick`` read the routed layout in 5.4 minutes::
+The whole run was ``make signoff_l2 NUM_CORES=8`` at commit b5e52ae in the working build (17
+minutes): the layout again from the synthesized netlist, which came out as above, its own
+checks, the structure check, ``signoff run signoff/rake_slice_l2.toml`` in both modes, then the
+cases check, the two bench runs beyond the twelve, the latency check and the four-state reset
+check on the derivative's sources. Every own check passed. The sign-off command judged::
 
-   PASS  electrical   13 of 13 items passed, 140 s
-   PASS  slack        45 of 45 items passed, 142 s
-   PASS  clocks       16 of 16 items passed, 322 s
-   figures: period_ns=0.943 setup_slack_ns=0.036506 hold_slack_ns=0.007261
+   SIGNOFF FAIL rake_slice_l2 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   error run: runs/signoff.csv has no row for rake_slice_l2: run once with --record, and commit it
 
-Setup is +36.5 ps at SS and hold +7.3 ps at FF in the functional mode, and the shift mode
-holds with +10.7 ps at FF. The clock figures are 250.5 ps of latency, 17.0 ps of skew and
-6.2 ps between the port registers and the mean. The command read the derivative's design
-file, which the bench's make file writes, from a stand-in made with ``eco/design_json.py`` on
-the two-lane RTL and the four-lane cases. These three checks read its clocks and ports
-alone.
+==============  ======  ===================================================================
+class           result  what failed or what it measured
+==============  ======  ===================================================================
+record          FAIL    no row for ``rake_slice_l2`` in ``runs/signoff.csv``: a new
+                        configuration's first run
+timing          pass    slack, corners, clocks, constrained, exceptions, sdc: setup +36.5 ps
+                        at SS, hold +7.3 ps at FF, shift hold +10.7 ps at FF; latency
+                        250.5 ps, skew 17.0 ps, port registers 6.2 ps from the mean
+function        pass    bench (12 runs, ``FIGURE block_cycles 260``), coverage (99.6% lines,
+                        99.1% branches), mutants (29 of 30, 20 of 20; survivor 21), gatesim
+                        (24 of 24), equiv, rtl, design, goals
+layout          pass    drc (68 of 336 windows, 0 judged markers), lvs, routing, grid,
+                        placement, size, macros, parasitics, electrical, structure
+power           pass    68.71 mW in all, 47.15 mW of it the SRAMs' estimate, so 21.57 mW in
+                        the cells, from 34,400 ns to the workload's end; static drop 1.36%
+crossings       pass    the FIFO's pointers and data and the resets, as for the four-lane block
+==============  ======  ===================================================================
+
+``signoff run signoff/rake_slice_l2.toml --record`` then ran on the same layout at commit d417f00
+(9 minutes) and wrote the derivative's 14 figures into ``runs/signoff.csv``::
+
+   SIGNOFF PASS rake_slice_l2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: bench_block_cycles=260 synth_cells=36727 die_area_um2=31323 core_area_um2=29966 cell_area_um2=8075.9 wire_length_um=2.5805e+05 power_mw=68.713 period_ns=0.943 setup_slack_ns=0.036506 hold_slack_ns=0.007261 timed_endpoints=55511 exceptions=11 excepted_endpoints=110 max_delays_ns=0.943
+
+The worst setup path in the sign-off's report is ``scan_in[0]`` into the sample FIFO's entry at
+the head of chain 0 (+37.7 ps), as at the four-lane block's fast grade, and the worst hold
+path ``smp_tdata`` into a FIFO entry. The derivative has no power or outline goal yet, so the
+power figure is judged by nothing. The plan's Release 1.6 section records the RTL freeze from
+this run: the frozen netlist's area at the floorplan and the die that 50% gives it.
 
 Own checks
 ----------
@@ -149,6 +173,5 @@ configuration now includes.
 Not checked
 -----------
 
-The sign-off command's other checks (drop, DRC, LVS, equivalence, power, structure and the
-bench) were not run on this layout, and no power figure exists. The latency check and the
-hand-off views were not run for the derivative.
+The hand-off views were not written for the derivative, and the second mutant draw
+(``--seed 2``) was not run on its sources. The DRC draw covered 68 of the die's 336 windows.

@@ -40,10 +40,15 @@ Run                             Stage       WNS (SS)   TNS (SS)    Hold SS   Hol
 `26_release.rst`_               eco         +14.5      0           +29.0     +9.8      not read    0           13,186 um2   5,388 (3.4%)
 `27_eco2.rst`_                  eco2        +14.5      0           +29.0     +9.8      not read    0           13,186 um2   5,388 (3.4%)
 `28_release.rst`_               eco2        +14.5      0           +29.0     +9.8      not read    0           13,186 um2   5,388 (3.4%)
+`29_l2_placement.rst`_          place       +44.7      0           +40.3     not read  not run     not run     7,492 um2    not counted
+`30_l2_first_pass.rst`_         eco         +32.5      0           +26.2     +6.6      0           0           8,076 um2    3,974 (4.4%)
+`31_released_digests.rst`_      eco2        run 28     run 28      run 28    run 28    not read    run 28      run 28       run 28
 ==============================  ==========  =========  ==========  ========  ========  ==========  ==========  ===========  ==============
 
-The first try of run 01 was read only in the flow's own session, which times both corners
-together. Overflow is the global router's count of tracks over capacity on gcell edges, and DRC the
+Runs 29 and 30 are the two-lane derivative ``rake_slice_l2``, read at 943 ps. Run 31 rebuilt
+releases 1.4 and 1.5 and compared their routed DEFs with the released ones, which were equal,
+so its figures are run 28's. The first try of run 01 was read only in the flow's own session,
+which times both corners together. Overflow is the global router's count of tracks over capacity on gcell edges, and DRC the
 detailed router's count of violations. Cell area leaves out the macros, fill, decap and tap
 cells. The hold buffers' share is of that cell area, and must stay under 10%.
 
@@ -74,6 +79,9 @@ cells. The hold buffers' share is of that cell area, and must stay under 10%.
 .. _26_release.rst: 26_release.rst
 .. _27_eco2.rst: 27_eco2.rst
 .. _28_release.rst: 28_release.rst
+.. _29_l2_placement.rst: 29_l2_placement.rst
+.. _30_l2_first_pass.rst: 30_l2_first_pass.rst
+.. _31_released_digests.rst: 31_released_digests.rst
 
 Sign-off runs: run 03 (``03_signoff.rst``) failed slack in the shift mode, crossings, sdc,
 mutants and record; run 04 failed crossings and record; run 05 failed only the static drop
