@@ -1082,3 +1082,35 @@ The cell count is 14.6% below the estimate, which scaled the first four-lane syn
 Release 1.4's four-lane netlist is 13.8% smaller than that one, and the same ratio gives
 37,060 cells. The routed setup and hold are the sign-off command's slack check on the routed
 layout, and the other checks of the command had not run.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen with run 30. Its sources are those that ``make l2_src`` writes
+from release 1.4's ``rtl/``, ECO 2's patch and ``LANES`` at 2; the derivative has no change of
+its own. Its bench, coverage, mutants, gate-level runs and every other check of the sign-off
+command passed on them in run 30, and no fault was found that calls for a change. From here on
+an RTL change of the derivative needs a reason from a report, a review or a failing test, and
+it goes into the derivative's sources alone.
+
+The frozen netlist is run 29's and run 30's synthesis (release 1.4's script against 943 ps).
+Its area at the floorplan, each cell at its LEF size, and the die that 50% starting utilization
+gives it at 1.4 to 1 with the four-lane block's core margins:
+
+==========================================================  ============================
+content                                                     area (um2)
+==========================================================  ============================
+memories, eight                                             8,615.7
+cells of the synthesized netlist, 36,727                    6,237.1
+taps, 4,175                                                 121.7
+frozen netlist at the floorplan                             14,974.5
+core at 50%                                                 29,949
+core at 1.4 to 1                                            204.77 x 146.26 um
+core in whole sites and rows (3,792 x 542)                  204.768 x 146.340 um, 29,965.7
+die with margins of 1.944 um (sides) and 1.890 um (ends)    208.656 x 150.120 um, 31,323.4
+==========================================================  ============================
+
+The frozen netlist starts at 49.97% of that core, and the die is 1.390 to 1. The layout of
+runs 29 and 30 has this outline. Scan flops, spare cells and the buffers of global placement
+take the placed layout to 54.2% (check: 47% to 57%). The figure for the derivative's outline
+goal is therefore a die of 31,323 um2 (208.656 x 150.120 um).
