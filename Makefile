@@ -12,12 +12,17 @@ include eco/eco2.mk
 include flow/released.mk
 include l2/l2.mk
 
-# Continuous integration: model, unit testbenches, and the bench, coverage and mutants of both
+# Continuous integration, in two chains side by side
+# The four-lane block: model, unit testbenches, and the bench, coverage and mutants of both
 # speed grades and of ECO 2's patched RTL (its fast grade without mutants); the flow through
 # global placement with its checks and their mutations, equivalence of the placed netlist, and
-# the early sign-off of the placed layout at both grades. The derivative's placement runs with
-# its checks and their mutations.
-.PHONY: ci model_check cases_check bench_extra units speed_grade_check
+# the early sign-off of the placed layout at both grades.
+# The two-lane derivative: its cases checked against the generator, its placement with its
+# checks and their mutations, its structure check on the sources and the synthesized netlist,
+# and the bench, coverage and mutants of its sources.
+# The derivative places first, while the four-lane chain simulates, so the two layout runs do
+# not overlap; each chain's output is printed when the chain ends.
+.PHONY: ci ci_four_lane ci_l2 model_check cases_check bench_extra units speed_grade_check
 
 model_check: cases_check
 	$(PYTHON) model/test_model.py
@@ -57,7 +62,11 @@ units:
 speed_grade_check:
 	$(PYTHON) scripts/speed_grade.py --check
 
-ci: speed_grade_check model_check eco2_cases_check units bench_extra
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci_four_lane ci_l2
+
+ci_four_lane:
+	$(MAKE) speed_grade_check model_check eco2_cases_check units bench_extra
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	signoff run $(SIGNOFF_FAST_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_1228
 	$(MAKE) eco2_src
@@ -68,4 +77,9 @@ ci: speed_grade_check model_check eco2_cases_check units bench_extra
 	$(MAKE) check_floorplan_mutations
 	$(MAKE) equiv
 	$(MAKE) signoff_early
+
+ci_l2:
+	$(MAKE) l2_cases_check
 	$(MAKE) l2_place_checks
+	$(MAKE) l2_design_check $(REGFILE_LEF)
+	signoff run $(L2_CONFIG_TOML) --only lock,design,bench,coverage,mutants --out build/signoff_ci_l2
