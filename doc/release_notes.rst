@@ -1,11 +1,23 @@
 Release notes
 =============
 
-Every release of ``rake_slice`` is one flat ASAP7 layout in the outline of 53,909 um2 (273.9 x
-196.8 um). The releases are listed newest first. Each one names the release run that signed it
+Every release of the four-lane ``rake_slice`` is one flat ASAP7 layout in the outline of
+53,909 um2 (273.9 x 196.8 um). The releases are listed newest first. Each one names the release run that signed it
 off from a clean checkout, and the README gives the commit and the command that rebuilds it.
 The SRAMs' timing and power rest on typical-only views in every release, so those figures are
 estimates.
+
+Release 1.6, first part (two-lane derivative, not released)
+-----------------------------------------------------------
+
+Release 1.6 is to add ``rake_slice_l2``, the slice at ``LANES = 2`` for a small-cell SoC, as a
+block of its own with an outline of 31,323 um2 (208.656 x 150.120 um). It is not released: run
+30 took it to a routed first pass, which the sign-off command passed once its figures were
+recorded, and froze its RTL (implementation plan, Release 1.6). Its closure and hand-off
+follow once its outline goal is among its limits. The four-lane block's releases 1.4 and 1.5
+are unchanged: their routed layouts rebuild byte for byte (run 31). The derivative's runs
+found no fault in the logic that it shares with the four-lane block, so releases 1.4 and 1.5
+have no erratum from them.
 
 Release 1.5 (ECO 2, symmetric soft symbols)
 -------------------------------------------
