@@ -7,6 +7,52 @@ off from a clean checkout, and the README gives the commit and the command that 
 The SRAMs' timing and power rest on typical-only views in every release, so those figures are
 estimates.
 
+Open items of the four-lane block
+---------------------------------
+
+These items stand for releases 1.4 and 1.5. The verification guide and integration notes give
+the reasons.
+
+- Mutant 22 survives the default draw in every release, and 23 can come back when its proof is
+  cut off. The second draw (``--seed 2``) on release 1.2's RTL, which releases 1.3 and 1.4 keep,
+  caught 25 of 30, one below the bar of 26 (run 17), leaving release 1.0's six and 19
+  (``test_mode`` stuck at 0 at a delay line gate's test enable, seen only in shift). It was not
+  run on ECO 2's patched RTL.
+- Clock gate mutants that cost only power (a gate tied open, an enable widened, the operation
+  and beat queue guards removed, ``test_mode`` tied low at a gate) cannot be caught at the
+  ports, so a draw that lands on one leaves it alive.
+- ECO 2's cases reach the rails in one crafted round of ``overrun`` and in ``delay_window``'s first
+  beat. A pass's sums are multiples of 4, so a rule that also mapped ``16'h8002`` would pass
+  them, and no mapped value comes late in a long packet or while a stall holds the queue.
+- The sign-off command's structure check finds no constant output or unread input among the
+  spare cells, and fails an ``[[allow]]`` that names them, so the configurations list none
+  (run 25). The spare check does not judge which free stretch a cluster takes, the three rows
+  between two clusters, or what else a tie net drives.
+- The scan checks simulate shifting only, with an ideal tree per clock domain.
+- The hand-off views and top-level SDCs are checked against flat timing at every signal port,
+  not at a real top. The reset ports and ``scan_in[0]`` end on bounds that ignore clock latency,
+  so the views read them up to 282.1 ps optimistic (``core_rst_n`` at SS, hand-off of
+  release run 28), and the check only bounds them. In shift, 12 scan ports have no flat path.
+  There are no TT views, and the top SDCs' outputs are optimistic at the corner where they do
+  not bind.
+- The 1.2288 GHz grade has +14.5 ps of setup at SS, on the ``scan_in[0]`` bound into the
+  sample FIFO's entry at the head of chain 0.
+- One of 68,209 equivalence compare points (``g_lane[3].u_lane.u_weight.z_i[16]``) rests on
+  20,000 random cycles instead of a proof.
+- A stall bound holds with about 5 cycles to spare and cannot be a bench run, and the model
+  streams slower than the RTL at node set 9.
+- No run checks an overrun or drop at the exact cycle from source to report (the report
+  sender's unit testbench covers the cycle rule), and the 16-bit interval counts saturate only
+  in that testbench.
+- The report that reset_core's core reset cuts is optional, since the locked testbench drops a
+  cut packet, so a sender that presented nothing until the reset would pass too. A core reset
+  that cuts a report while ``rpt_tready`` is high, and a query during the context sweep after a
+  sample reset, are not covered.
+- The four-state reset check on a layout netlist does not judge ``scan_out``, which follows
+  chain flops without reset there.
+- A DRC draw checks 112 of the die's 560 windows. Release runs 26 and 28 ran the default DRC
+  and mutant draws only.
+
 Release 1.6, first part (two-lane derivative, not released)
 -----------------------------------------------------------
 

@@ -35,7 +35,7 @@ fakeram7_128x64 (``u_ctx.u_uctx``). The registers split by unit as the plan's pe
 expect: 3,723 and 3,665 in the two lanes, 545 in the one bank, and 5,375 in the shared units
 (1,895 in the combiner, 1,232 in the ingress and 668 in the update unit).
 
-Release 1.4's netlist, synthesized again in this worktree for the four-lane digest check
+Release 1.4's netlist, synthesized again in a build of its own for the four-lane digest check
 (against 813.8 ps), has 59,257 cells and 22,002 registers: 3,680 a lane, 545 a bank and 6,194
 in the shared units. The derivative's lanes and bank match that. Its shared units keep 5,375
 registers, since the combiner, context unit, update unit and scheduler each have a part for

@@ -39,7 +39,7 @@ recovery, after           +32.7       +8.2       0             0 nets
 
 The router ended each round with no violation. The rounds read both corners in one session,
 while the table below reads one corner a session. Its second column is release 1.4's layout
-as this worktree rebuilt it for the digest check (run 25's layout byte for byte), with the
+as a build of its own rebuilt it for the digest check (run 25's layout byte for byte), with the
 same reports. Setup there is read at 813.8 ps, the period it closes against, so only the
 sign-off command's figures at 943 ps are given for it.
 

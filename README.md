@@ -5,14 +5,18 @@ base-station baseband SoC, one per sector-carrier. Four correlator lanes desprea
 finger-paths of up to 128 users from two antennas through the OVSF tree (SF4 to SF256), and a
 combiner streams soft symbols to the decoder. The block, `rake_slice`, is closed flat in ASAP7
 on the fab's approved cell list, with 59,243 cells after synthesis, 2,166 spare cells and 14
-SRAM macros. One layout is signed off at two speed grades, 1.06 GHz and 1.2288 GHz.
+SRAM macros. One layout is signed off at two speed grades, 1.06 GHz and 1.2288 GHz. A
+two-lane derivative for small cells, `rake_slice_l2` (64 users, eight SRAMs, its own outline),
+is at its first full pass.
 
 <img src="runs/rake_slice_eco2_routed.png" alt="routed layout of rake_slice, release 1.5" width="480">
 
-## Results
+## Results: the four-lane block
 
-Release 1.5 is release 1.4's layout with ECO 2, symmetric soft symbols, made in the metal and
-via layers alone: an I or Q value of -32,768 in a symbol beat leaves as -32,767. Release 1.4
+Releases 1.5 and 1.4 are the four-lane block's signed-off state, and the derivative changes
+neither: their routed layouts rebuild from the head of the repository byte for byte
+(`make check_released`, run 31). Release 1.5 is release 1.4's layout with ECO 2, symmetric
+soft symbols, made in the metal and via layers alone: an I or Q value of -32,768 in a symbol beat leaves as -32,767. Release 1.4
 added 114 clusters of spare cells (2,166 instances) to release 1.3's layout, and ECO 2 wires 38
 of those spares. Both releases are signed off at both grades, release 1.4 by release run 26
 and release 1.5 by release run 28, and nothing is pending. The figures are release
@@ -42,49 +46,61 @@ views, so those figures are estimates.
 | scan shift, eight chains | 100 MHz, lengths within 2% | 2,749 to 2,750 flops, shift passes | 2,749 to 2,750 flops, shift passes |
 | DRC, LVS, routing, layers | clean, M1 to M7, every third M7 track free | met | met |
 
+## Results: the two-lane derivative
+
+`rake_slice_l2` is the slice at `LANES = 2` with release 1.5's function, signed off at 1.06 GHz
+only: 64 users, eight SRAMs, the same ports and formats, and a die of 208.656 x 150.120 um
+worked out from its own netlist at 50% starting utilization and 1.4 to 1. Its sources are
+release 1.4's RTL with ECO 2's patch and `LANES` at 2, written by `make l2_src`. It is at its
+first full pass (run 30, `make signoff_l2` at commit b5e52ae) and its RTL is frozen; its closure and hand-off
+follow once its outline goal is among its limits. Its pictures: [placed](runs/rake_slice_l2_placed.png),
+[routed](runs/rake_slice_l2_routed.png) and [congestion](runs/rake_slice_l2_congestion.png).
+
+Run 30's sign-off run passed 28 checks and failed one class, `record`, because
+`runs/signoff.csv` had no row for the derivative yet. `signoff run --record` on the same
+layout (commit d417f00) then gave `SIGNOFF PASS rake_slice_l2` with 28 checks passed and
+wrote that row. The figures are run 30's.
+
+| target | limit | run 30 |
+|---|---|---|
+| setup at SS 0.63 V 100 C, both modes | slack >= 0, period 0.943 ns | +36.5 ps |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.3 ps (FF) |
+| cells' power, workload's rounds, TT | no goal yet | 21.57 mW; total 68.71 mW, SRAMs 47.15 mW |
+| static IR drop, worst rail | 3% | 1.36% |
+| finger-block throughput, over 256 passes | 260 cycles | `FIGURE block_cycles 260` |
+| lane latency | 290 cycles | 46 cycles |
+| line and branch coverage | 90% | 99.6%, 99.1% |
+| mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 |
+| cells after synthesis | planned 62,000 | 36,735 (plan's estimate 43,000) |
+| die, utilization | no goal yet; placed 47% to 57% | 31,323 um2; 54.2% placed, 56.1% routed |
+| cell list, SLVT share, hold buffers | SLVT at most 32%, hold under 10% | 0 off, 2.0%, 4.4% |
+| spare cells, scan chains | release 1.4's rules; eight within 2% | 71 clusters (1,349 instances); 1,662 to 1,663 flops |
+| DRC, LVS, routing, layers | clean, M1 to M7, every third M7 track free | met |
+
 ## Open items
 
-The verification guide and integration notes give the reasons.
+The [release notes](doc/release_notes.rst) list every open item of the four-lane block, and
+the verification guide and integration notes give the reasons. The main ones:
 
-- Mutant 22 survives the default draw in every release, and 23 can come back when its proof is
-  cut off. The second draw (`--seed 2`) on release 1.2's RTL, which releases 1.3 and 1.4 keep,
-  caught 25 of 30, one below the bar of 26 (run 17), leaving release 1.0's six and 19
-  (`test_mode` stuck at 0 at a delay line gate's test enable, seen only in shift). It was not
-  run on ECO 2's patched RTL.
-- Clock gate mutants that cost only power (a gate tied open, an enable widened, the operation
-  and beat queue guards removed, `test_mode` tied low at a gate) cannot be caught at the
-  ports, so a draw that lands on one leaves it alive.
-- ECO 2's cases reach the rails in one crafted round of `overrun` and in `delay_window`'s first
-  beat. A pass's sums are multiples of 4, so a rule that also mapped `16'h8002` would pass
-  them, and no mapped value comes late in a long packet or while a stall holds the queue.
-- The sign-off command's structure check finds no constant output or unread input among the
-  spare cells, and fails an `[[allow]]` that names them, so the configurations list none
-  (run 25). The spare check does not judge which free stretch a cluster takes, the three rows
-  between two clusters, or what else a tie net drives.
-- The scan checks simulate shifting only, with an ideal tree per clock domain.
-- The hand-off views and top-level SDCs are checked against flat timing at every signal port,
-  not at a real top. The reset ports and `scan_in[0]` end on bounds that ignore clock latency,
-  so the views read them up to 282.1 ps optimistic (`core_rst_n` at SS, hand-off of
-  release run 28), and the check only bounds them. In shift, 12 scan ports have no flat path.
-  There are no TT views, and the top SDCs' outputs are optimistic at the corner where they do
-  not bind.
 - The 1.2288 GHz grade has +14.5 ps of setup at SS, on the `scan_in[0]` bound into the
   sample FIFO's entry at the head of chain 0.
-- One of 68,209 equivalence compare points (`g_lane[3].u_lane.u_weight.z_i[16]`) rests on
-  20,000 random cycles instead of a proof.
-- A stall bound holds with about 5 cycles to spare and cannot be a bench run, and the model
-  streams slower than the RTL at node set 9.
-- No run checks an overrun or drop at the exact cycle from source to report (the report
-  sender's unit testbench covers the cycle rule), and the 16-bit interval counts saturate only
-  in that testbench.
-- The report that reset_core's core reset cuts is optional, since the locked testbench drops a
-  cut packet, so a sender that presented nothing until the reset would pass too. A core reset
-  that cuts a report while `rpt_tready` is high, and a query during the context sweep after a
-  sample reset, are not covered.
-- The four-state reset check on a layout netlist does not judge `scan_out`, which follows
-  chain flops without reset there.
-- A DRC draw checks 112 of the die's 560 windows. Release runs 26 and 28 ran the default DRC
-  and mutant draws only.
+- Mutant 22 survives every default draw (as survivor 21 on the derivative), since no port sees
+  it; the second draw (`--seed 2`) caught 25 of 30 on release 1.2's RTL and was not run on ECO
+  2's or the derivative's sources. Clock gate mutants that cost only power cannot be caught at
+  the ports.
+- ECO 2's cases reach the rails in one crafted round, with sums that are multiples of 4, so a
+  rule that also mapped `16'h8002` would pass them.
+- The hand-off views are checked against flat timing at every signal port, not at a real top;
+  the reset ports and `scan_in[0]` are only bounded (up to 282.1 ps optimistic), 12 shift scan
+  ports have no flat path, and there are no TT views.
+- One of 68,209 equivalence compare points rests on 20,000 random cycles instead of a proof,
+  and the DRC draws check 112 of 560 windows (four-lane) and 68 of 336 (derivative).
+- The derivative has no outline goal or hand-off views yet, and its hold margin is +7.3 ps
+  (`smp_tdata` into the sample FIFO). The four-lane RTL passes its workload with
+  `FIGURE block_cycles 130`, so only `make l2_design_check`, outside the sign-off command,
+  shows that two lanes were built. Its stall drops in `stall_mid_packet` and `stall_drain` lie
+  outside the twelve sign-off runs, and no kept run stalls a node set 9 block within 100 cycles
+  of a claim.
 
 ## Building and testing
 
@@ -93,11 +109,23 @@ layout, simulation and equivalence tools, their versions and the way the build c
 described in [tools/README.rst](tools/README.rst).
 
 CI runs [.ci/run](.ci/run), which installs numpy and make when missing and runs the test
-command, `make ci NUM_CORES=8`.
+command, `make ci NUM_CORES=8`. It runs two chains side by side, the four-lane block's and the
+derivative's, and for each configuration these checks:
+
+| configuration | what CI runs |
+|---|---|
+| `rake_slice` (1.06 GHz) | the sign-off command's lock, design, bench, coverage and mutants; placement with the floorplan and spare checks and their mutations, equivalence of the placed netlist, early sign-off |
+| `rake_slice_1228` | lock, design, bench, coverage and mutants; early sign-off of the same placement |
+| `rake_slice_eco2` | lock, design, bench, coverage and mutants on ECO 2's patched RTL and cases |
+| `rake_slice_eco2_1228` | lock, design, bench and coverage |
+| `rake_slice_l2` | lock, design, bench, coverage and mutants on the derivative's sources and cases; its cases against the generator; placement with the floorplan, memory list, pin table and spare checks and their mutations; the structure check of its sources and netlist |
+
+Beside those, CI checks the generated files against their generators, runs the model's
+self-tests, the unit testbenches and the two bench runs beyond the sign-off command's twelve.
 
 | command | what it does |
 |---|---|
-| `make ci` | generated files checked against their generators (ECO 2's cases too, with every event of the rule), model self-tests, unit testbenches (`make units`), two more bench runs, the sign-off command's lock, design, bench, coverage and mutants checks at both grades and on ECO 2's patched RTL, placement with its checks, the spare check and their mutations, equivalence and early sign-off |
+| `make ci` | the checks in the table above |
 | `make place` | synthesis, floorplan, power grid and global placement |
 | `make final` | the layout to a routed, filled GDS |
 | `make eco` | the repair round on the router's database, then the final GDS |
@@ -106,6 +134,9 @@ command, `make ci NUM_CORES=8`.
 | `make check_spares` | the spare cell rules on the placed layout (`check_layout` runs them on the routed one) |
 | `make signoff_eco2` | release 1.4's layout with its repair round, ECO 2 on it in metal, the patched RTL and its synthesis, the sign-off command on both ECO configurations and the own checks of the ECO's layout; `SIGNOFF_FLAGS` as for `make signoff` |
 | `make eco2_handoff` | the hand-off views of the ECO's layout in `build/handoff/eco2/`, checked as above |
+| `make check_released` | the rebuilt routed DEFs of releases 1.4 and 1.5 against the released ones' SHA-256 (`check_released_fault` shows it failing) |
+| `make l2_place` | the derivative's synthesis, floorplan and global placement (`l2_place_checks` adds its checks) |
+| `make signoff_l2` | the derivative's layout with its repair rounds and own checks, the sign-off command on `rake_slice_l2`, and the own checks of its sources and cases |
 | `make eco2_paths` | the slack of the worst path through each spare gate that ECO 2 uses, with the last ECO sign-off run's parasitics |
 | `make power_breakdown` | the cells' power by unit, from the last sign-off run |
 | `make timing_classes` | worst paths grouped by unit, macro, clock gate and port, at 813.8 ps by default (`CLASS_STAGE`, `CLASS_SDC`, `CLASS_MARGIN`) |
