@@ -17,9 +17,10 @@ include l2/l2.mk
 # speed grades and of ECO 2's patched RTL (its fast grade without mutants); the flow through
 # global placement with its checks and their mutations, equivalence of the placed netlist, and
 # the early sign-off of the placed layout at both grades.
-# The two-lane derivative: its cases checked against the generator, its placement with its
-# checks and their mutations, its structure check on the sources and the synthesized netlist,
-# and the bench, coverage and mutants of its sources.
+# The two-lane derivative: its cases checked against the generator and its two bench runs
+# beyond the sign-off command's twelve, its placement with its checks and their mutations,
+# its structure check on the sources and the synthesized netlist, and the bench, coverage and
+# mutants of its sources.
 # The derivative places first, while the four-lane chain simulates, so the two layout runs do
 # not overlap; each chain's output is printed when the chain ends.
 .PHONY: ci ci_four_lane ci_l2 model_check cases_check bench_extra units speed_grade_check
@@ -79,7 +80,7 @@ ci_four_lane:
 	$(MAKE) signoff_early
 
 ci_l2:
-	$(MAKE) l2_cases_check
+	$(MAKE) l2_cases_check l2_bench_extra
 	$(MAKE) l2_place_checks
 	$(MAKE) l2_design_check $(REGFILE_LEF)
 	signoff run $(L2_CONFIG_TOML) --only lock,design,bench,coverage,mutants --out build/signoff_ci_l2

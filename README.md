@@ -118,7 +118,7 @@ derivative's, and for each configuration these checks:
 | `rake_slice_1228` | lock, design, bench, coverage and mutants; early sign-off of the same placement |
 | `rake_slice_eco2` | lock, design, bench, coverage and mutants on ECO 2's patched RTL and cases |
 | `rake_slice_eco2_1228` | lock, design, bench and coverage |
-| `rake_slice_l2` | lock, design, bench, coverage and mutants on the derivative's sources and cases; its cases against the generator; placement with the floorplan, memory list, pin table and spare checks and their mutations; the structure check of its sources and netlist |
+| `rake_slice_l2` | lock, design, bench, coverage and mutants on the derivative's sources and cases; its cases against the generator and its two bench runs beyond the twelve; placement with the floorplan, memory list, pin table and spare checks and their mutations; the structure check of its sources and netlist |
 
 Beside those, CI checks the generated files against their generators, runs the model's
 self-tests, the unit testbenches and the two bench runs beyond the sign-off command's twelve.
