@@ -22,7 +22,7 @@ include l2/l2.mk
 # its structure check on the sources and the synthesized netlist, and the bench, coverage and
 # mutants of its sources.
 # The derivative places first, while the four-lane chain simulates, so the two layout runs do
-# not overlap; each chain's output is printed when the chain ends.
+# not overlap.
 .PHONY: ci ci_four_lane ci_l2 model_check cases_check bench_extra units speed_grade_check
 
 model_check: cases_check
@@ -63,8 +63,21 @@ units:
 speed_grade_check:
 	$(PYTHON) scripts/speed_grade.py --check
 
+# The chains run as two plain makes, not under make -j, since the flow's inner make would
+# then run its own steps side by side. The derivative's chain writes its log, which is printed
+# when both have ended.
+CI_L2_LOG := build/ci_l2.log
+
 ci:
-	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci_four_lane ci_l2
+	@mkdir -p $(dir $(CI_L2_LOG))
+	@$(MAKE) --no-print-directory ci_l2 > $(CI_L2_LOG) 2>&1 & l2=$$!; \
+	  $(MAKE) --no-print-directory ci_four_lane; four=$$?; \
+	  wait $$l2; derivative=$$?; \
+	  echo "ci: the derivative's chain, from $(CI_L2_LOG):"; cat $(CI_L2_LOG); \
+	  if [ $$four -ne 0 -o $$derivative -ne 0 ]; then \
+	    echo "ci: FAIL, four-lane chain exit $$four, derivative's chain exit $$derivative"; exit 1; \
+	  fi; \
+	  echo "ci: both chains passed"
 
 ci_four_lane:
 	$(MAKE) speed_grade_check model_check eco2_cases_check units bench_extra
@@ -82,5 +95,5 @@ ci_four_lane:
 ci_l2:
 	$(MAKE) l2_cases_check l2_bench_extra
 	$(MAKE) l2_place_checks
-	$(MAKE) l2_design_check $(REGFILE_LEF)
+	$(MAKE) l2_design_check
 	signoff run $(L2_CONFIG_TOML) --only lock,design,bench,coverage,mutants --out build/signoff_ci_l2
