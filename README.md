@@ -52,14 +52,17 @@ views, so those figures are estimates.
 only: 64 users, eight SRAMs, the same ports and formats, and a die of 208.656 x 150.120 um
 worked out from its own netlist at 50% starting utilization and 1.4 to 1. Its sources are
 release 1.4's RTL with ECO 2's patch and `LANES` at 2, written by `make l2_src`. It is at its
-first full pass (run 30, `make signoff_l2` at commit b5e52ae) and its RTL is frozen; its closure and hand-off
-follow once its outline goal is among its limits. Its pictures: [placed](runs/rake_slice_l2_placed.png),
-[routed](runs/rake_slice_l2_routed.png) and [congestion](runs/rake_slice_l2_congestion.png).
+first full pass (run 30, `make signoff_l2` at commit b5e52ae) and its RTL is frozen; its
+closure and hand-off follow once its outline goal is among its limits. Its pictures:
+[placed](runs/rake_slice_l2_placed.png), [routed](runs/rake_slice_l2_routed.png) and
+[congestion](runs/rake_slice_l2_congestion.png).
 
 Run 30's sign-off run passed 28 checks and failed one class, `record`, because
 `runs/signoff.csv` had no row for the derivative yet. `signoff run --record` on the same
 layout (commit d417f00) then gave `SIGNOFF PASS rake_slice_l2` with 28 checks passed and
-wrote that row. The figures are run 30's.
+wrote that row. Run 32 rebuilt the derivative from a clean checkout of commit e68fcc4 in a bare
+environment, byte for byte, and the command passed it with that record: `SIGNOFF PASS
+rake_slice_l2: 29 passed`. The figures are run 30's, which run 32 repeated.
 
 | target | limit | run 30 |
 |---|---|---|
@@ -71,7 +74,7 @@ wrote that row. The figures are run 30's.
 | lane latency | 290 cycles | 46 cycles |
 | line and branch coverage | 90% | 99.6%, 99.1% |
 | mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 |
-| cells after synthesis | planned 62,000 | 36,735 (plan's estimate 43,000) |
+| cells after synthesis | planned 62,000 | 36,727 and 8 SRAMs (estimates: plan 43,000, requirements 31,000) |
 | die, utilization | no goal yet; placed 47% to 57% | 31,323 um2; 54.2% placed, 56.1% routed |
 | cell list, SLVT share, hold buffers | SLVT at most 32%, hold under 10% | 0 off, 2.0%, 4.4% |
 | spare cells, scan chains | release 1.4's rules; eight within 2% | 71 clusters (1,349 instances); 1,662 to 1,663 flops |
