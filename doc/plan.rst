@@ -1080,8 +1080,11 @@ feed points, VDD and VSS                                             20, 15
 
 The cell count is 14.6% below the estimate, which scaled the first four-lane synthesis.
 Release 1.4's four-lane netlist is 13.8% smaller than that one, and the same ratio gives
-37,060 cells. The routed setup and hold are the sign-off command's slack check on the routed
-layout, and the other checks of the command had not run.
+37,060 cells. The routed setup and hold are the sign-off command's, from run 30's whole run,
+which passed every check but the record of a new configuration; with the record written, the
+command passed the same layout (runs 30 and 32). The cells draw 21.57 mW over the workload's
+rounds at 1.06 GHz and the static drop is 1.36%, against the four-lane block's 39.05 mW and
+1.85%.
 
 RTL freeze
 ~~~~~~~~~~
