@@ -16,9 +16,9 @@ is at its first full pass.
 Releases 1.5 and 1.4 are the four-lane block's signed-off state, and the derivative changes
 neither: their routed layouts rebuild from the head of the repository byte for byte
 (`make check_released`, run 31). Release 1.5 is release 1.4's layout with ECO 2, symmetric
-soft symbols, made in the metal and via layers alone: an I or Q value of -32,768 in a symbol beat leaves as -32,767. Release 1.4
-added 114 clusters of spare cells (2,166 instances) to release 1.3's layout, and ECO 2 wires 38
-of those spares. Both releases are signed off at both grades, release 1.4 by release run 26
+soft symbols, made in the metal and via layers alone: an I or Q value of -32,768 in a symbol
+beat leaves as -32,767. Release 1.4 added 114 clusters of spare cells (2,166 instances) to
+release 1.3's layout, and ECO 2 wires 38 of those spares. Both releases are signed off at both grades, release 1.4 by release run 26
 and release 1.5 by release run 28, and nothing is pending. The figures are release
 1.5's, from release run 28 (commit 85e1eeb), and release 1.4's are in the
 [release notes](doc/release_notes.rst). The SRAMs' timing and power rest on typical-only
@@ -48,8 +48,7 @@ views, so those figures are estimates.
 
 ## Results: the two-lane derivative
 
-`rake_slice_l2` is the slice at `LANES = 2` with release 1.5's function, signed off at 1.06 GHz
-only: 64 users, eight SRAMs, the same ports and formats, and a die of 208.656 x 150.120 um
+`rake_slice_l2` is the slice at `LANES = 2` with release 1.5's function, for 1.06 GHz only: 64 users, eight SRAMs, the same ports and formats, and a die of 208.656 x 150.120 um
 worked out from its own netlist at 50% starting utilization and 1.4 to 1. Its sources are
 release 1.4's RTL with ECO 2's patch and `LANES` at 2, written by `make l2_src`. It is at its
 first full pass (run 30, `make signoff_l2` at commit b5e52ae) and its RTL is frozen; its
