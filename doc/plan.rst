@@ -951,11 +951,13 @@ The data flow runs west to east, as in the four-lane block.
 
    north: pkt_ rpt_       finger ctx 1     user ctx
    +-----------------------------------------------------------------+
-   |  ingress band                | lane 1                 | tree 1 |  |
-   |------------------------------|                        |        |  | combine  east:
-   | A (MY)  |  channel  | B (R0)  |                        |        |  | buffer   sym_
-   | 33.25   |    40     | 33.25   | lane 0                 | tree 0 |  | combiner
-   |         |           |         |                        |        |  |
+   |  open    | update unit,      | lane 1                 | tree 1 |  |
+   |          | report sender     |                        |        |  |
+   |  FIFO    |  ingress          |                        |        |  | combine  east:
+   |------------------------------|                        |        |  | buffer   sym_
+   | A (MY)  |  slots,   | B (R0)  |                        |        |  | combiner
+   | 33.25   |  words    | 33.25   | lane 0                 | tree 0 |  |
+   |         |  bank     |         |                        |        |  |
    +-----------------------------------------------------------------+
    south: clocks, resets, scan     finger ctx 0
 
@@ -964,8 +966,9 @@ stand side by side on the west edge: antenna 0's copy mirrored (MY) with its pin
 antenna 1's unturned (R0) with its pins facing west, with the 40 um channel between them that
 holds the lane pair's read registers and sample select. A turned buffer would put its pin
 column on a horizontal edge. The buffers and channel take about 106.5 um of the core's width.
-They sit flush with the south edge, and the ingress band above them takes the ``smp_`` pins
-from the west edge and writes both buffers through the channel's mouth.
+They sit flush with the south edge. The sample FIFO lies in the lowest rows of the band above
+them, facing the ``smp_`` pins, and the ingress's slot and word registers fill the channel's
+upper half between the two buffers' pin columns (see "Where the ingress lies" below).
 
 Lane 0 takes the south half east of the buffers and lane 1 the north half, each with its tree
 memory at its east end. The combine buffer stands on the east edge, pins facing west toward
@@ -989,7 +992,7 @@ The pins follow the four-lane block's side, layer and pitch rules: ``smp_`` on t
 M4, ``pkt_`` and ``rpt_`` on the north edge in M5, ``sym_`` on the east edge in M4, and the
 clocks, resets, ``test_mode`` and scan on the south edge in M5, each pin 0.024 um wide and
 0.084 um deep with neighbours 0.096 um apart, in the same bus order. Each group is centred on
-the logic that it feeds: the ``smp_`` pins on the ingress band, the north pins over the packet
+the logic that it feeds: the ``smp_`` pins on the sample FIFO, the north pins over the packet
 receiver and user context, the ``sym_`` pins on the combine buffer, and the south pins at the
 middle of the core's width. The derivative's table is written by a script from these rules and
 the derivative's outline, once, and committed with its generator. The pin script places every
@@ -1117,3 +1120,49 @@ The frozen netlist starts at 49.97% of that core, and the die is 1.390 to 1. The
 runs 29 and 30 has this outline. Scan flops, spare cells and the buffers of global placement
 take the placed layout to 54.2% (check: 47% to 57%). The figure for the derivative's outline
 goal is therefore a die of 31,323 um2 (208.656 x 150.120 um).
+
+Where the ingress lies
+~~~~~~~~~~~~~~~~~~~~~~
+
+The plan first drew the whole ingress in the band above the sample buffers and centred the
+``smp_`` pins on that band, 116 to 120 um up the west edge. Run 29's placement left the band's
+north-west corner, about 30 x 50 um above the west buffer, without logic, and the pins about
+47 um from the cells that they feed. The placement shows why. The ingress has 1,248 cells, and
+almost all of them are registers:
+
+============================================  =====  ===============================
+registers                                     count  placed at (x, y in um, run 29)
+============================================  =====  ===============================
+FIFO entries, written from the ``smp_`` pins  136    22 to 32, 90 to 100
+FIFO read registers and pointers              59     28 to 38, 88 to 104
+slot registers, from the FIFO's read data     480    43 to 65, 47 to 87
+word registers, to the buffers' data pins     512    38 to 47 and 62 to 68, 46 to 89
+============================================  =====  ===============================
+
+The 512 word registers drive the two buffers' 256 data pins each, which face each other across
+the channel, so the placer puts them along those pin columns and the slot registers between
+them. Only the 34 data, user and valid inputs pull the other way, and they reach the 136 FIFO
+entries alone. The FIFO therefore sits in the band's lowest 15 um, at the channel's mouth, and
+nothing else in the design has a connection into the corner above it. Holding the ingress in
+the band by a region would move 512 data wires away from their pins to shorten 34, so the
+layout is kept and the plan follows it.
+
+The ``smp_`` pins are now centred 7.5 um above the band's lower edge, on the FIFO, at 93.8 to
+97.1 um. Run 33 laid the derivative out again with that table alone changed (outline, macros
+and every four-lane file as before):
+
+==========================================  ====================  ====================
+figure                                      run 30 (band centre)  run 33 (FIFO)
+==========================================  ====================  ====================
+``smp_`` pins on the west edge              116.4 to 119.8 um     93.8 to 97.1 um
+routed wire from the 35 inputs to the FIFO  1,781 um, 50.9 a pin  1,146 um, 32.7 a pin
+hold at FF, ``smp_tdata`` into the FIFO     +7.3 ps               +10.6 ps
+setup at SS                                 +36.5 ps              +38.4 ps
+global route: resources used, overflow      13.8%, 0              14.0%, 0
+==========================================  ====================  ====================
+
+The FIFO stayed where it was (entries at 22 to 37 um and 90 to 98 um), which confirms that the
+data flow and not the pins decides its place. The hold slack at ``smp_tdata`` comes from the
+skew between the FIFO entry that the input budget's reference pin names and the entry that
+captures, on another leaf of the ``smp_clk`` tree, and not from the wire. The corner above the
+west buffer keeps only spare cells, taps and the supply grid.

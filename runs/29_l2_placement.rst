@@ -176,7 +176,7 @@ by master and instance path. Each of its twelve mutations failed it, the new one
 The spare check passed every rule on all 54 tiles, and each of its seven mutations failed
 it.
 
-.. image:: rake_slice_l2_placed.png
+.. image:: rake_slice_l2_placed_run29.png
    :width: 480
 
 The picture (``make l2_picture``) shows the two sample buffers at the west edge with the

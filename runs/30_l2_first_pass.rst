@@ -153,10 +153,10 @@ four-lane layout, the reset check does not judge ``scan_out``.
 Pictures and feed points
 ------------------------
 
-.. image:: rake_slice_l2_routed.png
+.. image:: rake_slice_l2_routed_run30.png
    :width: 480
 
-.. image:: rake_slice_l2_congestion.png
+.. image:: rake_slice_l2_congestion_run30.png
    :width: 480
 
 The congestion picture (``make l2_congestion``) routes the tree stage's layout again in the

@@ -11,6 +11,7 @@ SIDES = ("west", "north", "east", "south")
 COLUMNS = ("pin", "side", "layer", "x", "y", "width", "height", "orient")
 PITCH = 96
 HALO = 2000
+FIFO_ROWS = 15000
 
 
 def log(message):
@@ -101,13 +102,15 @@ def main():
         sizes[master] = tuple(round(float(v) * dbu) for v in size.groups())
 
     # Centre of each edge's group on the logic it feeds
-    # The sample pins face the ingress band above the sample buffers, the north pins the user
-    # context below them, the symbol pins the combine buffer, and the south pins the core's middle.
+    # The sample pins face the sample FIFO, the north pins the user context below them, the
+    # symbol pins the combine buffer, and the south pins the core's middle. The FIFO is the only
+    # logic that the sample pins reach. It fills the ingress band's lowest 15 um, just above the
+    # west sample buffer, because its read side feeds the slot registers in the channel's mouth.
     _, buffer_y = find_macro(macros, "fakeram7_256x256", "g_copy[0].u_bank.u_buf_ant0.")
     band_low = buffer_y + sizes["fakeram7_256x256"][1] + HALO
     user_x, _ = find_macro(macros, "fakeram7_128x64", "u_ctx.u_uctx.")
     _, combine_y = find_macro(macros, "fakeram_256x64", "u_comb.u_cbuf.")
-    centres = {"west": (band_low + core[3]) // 2,
+    centres = {"west": band_low + FIFO_ROWS // 2,
                "north": user_x + sizes["fakeram7_128x64"][0] // 2,
                "east": combine_y + sizes["fakeram_256x64"][1] // 2,
                "south": (core[0] + core[2]) // 2}
