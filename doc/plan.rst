@@ -1043,12 +1043,14 @@ Sign-off and limits
 
 The configuration ``rake_slice_l2`` includes its locked limits, which equal the four-lane 1.06
 GHz grade's clocks, uncertainties, port budgets, drop, macro powers, layers and throughput
-goal, with 62,000 planned cells and no power or outline goal. Its power window starts at the
-derivative's workload's first round, worked out from its own case. Its bench runs the
-model's cases at ``LANES = 2``, within the command's twelve runs, with ECO 2's rail events
-among them, ``bad_packets`` refusing a packet for user 64, and stalls long enough to lose a
-block. The own checks of the four-lane block run on the derivative: cell list and SLVT, hold
-buffers, floorplan and pins, spare cells, scan shift, four-state reset and latency.
+goal, with 62,000 planned cells and no power goal. Its outline goal, a die of at most 32,600
+um2, has joined them since the RTL freeze and has not yet been judged by the sign-off command.
+Its power window starts at the derivative's workload's first round, worked out from its own
+case. Its bench runs the model's cases at ``LANES = 2``, within the command's twelve runs, with
+ECO 2's rail events among them, ``bad_packets`` refusing a packet for user 64, and stalls long
+enough to lose a block. The own checks of the four-lane block run on the derivative: cell list
+and SLVT, hold buffers, floorplan and pins, spare cells, scan shift, four-state reset and
+latency.
 
 A fault that the derivative's runs find in logic that the four-lane block shares is listed as
 an erratum of releases 1.4 and 1.5, with a case that shows it at ``LANES = 4`` where one can.
@@ -1061,7 +1063,7 @@ Runs 29 and 30 took the derivative from its first synthesis to a routed first pa
 outline was worked out again from that synthesis: 8,616 um2 of macros, 6,237 um2 of cells and
 about 120 um2 of taps need a core of 29,945 um2 at 50%, which rounds to 3,792 sites by 542
 rows, 204.768 x 146.340 um. The die is 208.656 x 150.120 um. This netlist is not the RTL
-freeze, so the outline goal is still to be recorded from the frozen one.
+freeze, so the outline goal comes from the frozen one (RTL freeze, below).
 
 ===========================================  ======================  ======================
 figure                                       estimate                measured
@@ -1116,4 +1118,6 @@ die with margins of 1.944 um (sides) and 1.890 um (ends)    208.656 x 150.120 um
 The frozen netlist starts at 49.97% of that core, and the die is 1.390 to 1. The layout of
 runs 29 and 30 has this outline. Scan flops, spare cells and the buffers of global placement
 take the placed layout to 54.2% (check: 47% to 57%). The figure for the derivative's outline
-goal is therefore a die of 31,323 um2 (208.656 x 150.120 um).
+goal is therefore a die of 31,323 um2 (208.656 x 150.120 um). The locked limits hold the goal
+as a die of at most 32,600 um2, which adds the four-lane block's allowance of about 4%. The
+sign-off command has not yet judged it.

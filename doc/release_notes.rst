@@ -59,11 +59,25 @@ Release 1.6, first part (two-lane derivative, not released)
 Release 1.6 is to add ``rake_slice_l2``, the slice at ``LANES = 2`` for a small-cell SoC, as a
 block of its own with an outline of 31,323 um2 (208.656 x 150.120 um). It is not released: run
 30 took it to a routed first pass, which the sign-off command passed once its figures were
-recorded, and froze its RTL (implementation plan, Release 1.6). Its closure and hand-off
-follow once its outline goal is among its limits. The four-lane block's releases 1.4 and 1.5
-are unchanged: their routed layouts rebuild byte for byte (run 31). The derivative's runs
-found no fault in the logic that it shares with the four-lane block, so releases 1.4 and 1.5
-have no erratum from them.
+recorded, and froze its RTL (implementation plan, Release 1.6). Its outline goal is now among
+its limits, a die of at most 32,600 um2, which the sign-off command has not yet judged. Its
+closure and hand-off follow. The four-lane block's releases 1.4 and 1.5 are unchanged: their
+routed layouts rebuild byte for byte (run 31). The derivative's runs found no fault in the
+logic that it shares with the four-lane block, so releases 1.4 and 1.5 have no erratum from
+them.
+
+These items stand open for the derivative. The verification guide gives the reasons.
+
+- Its outline goal has not yet been judged by the sign-off command, and it has no hand-off
+  views yet.
+- Its hold margin is +7.3 ps (``smp_tdata`` into the sample FIFO).
+- The four-lane RTL passes its workload with ``FIGURE block_cycles 130``, so only ``make
+  l2_design_check``, outside the sign-off command, shows that two lanes were built.
+- Its stall drops in ``stall_mid_packet`` and ``stall_drain`` lie outside the twelve sign-off
+  runs, and no kept run stalls a node set 9 block within 100 cycles of a claim.
+- Mutant 21, which the four-lane draws number 22, survives since no port sees it. The second
+  draw (``--seed 2``) was not run on its sources.
+- A DRC draw checks 68 of its 336 windows.
 
 Release 1.5 (ECO 2, symmetric soft symbols)
 -------------------------------------------
