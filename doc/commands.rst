@@ -1,0 +1,160 @@
+Building and checking
+=====================
+
+The repository builds the four-lane block ``rake_slice`` at both speed grades, ECO 2 on its
+layout and the two-lane derivative ``rake_slice_l2``, each from a checkout of the repository
+and the installed tools. Every step is a make target. The flow digests each step's inputs into
+a stamp, so a step runs again when the content of one of its inputs changes.
+
+You need the sign-off command ``signoff``, configured in ``signoff/``, Python 3 with numpy,
+make, and OpenROAD-flow-scripts with the ASAP7 platform under ``FLOW_HOME`` (by default
+``/opt/orfs/flow``). The synthesis, layout, simulation and equivalence tools, their versions
+and the steps that each one runs are described in `Tools <../tools/README.rst>`_. Give
+``NUM_CORES`` the number of threads that you may use (8 by default). Every layout time below
+was measured at 8 threads and names the run that measured it. A target marked "not timed" has
+no recorded time.
+
+Continuous integration
+----------------------
+
+CI runs ``.ci/run``, which installs numpy and make when they are missing and runs the test
+command::
+
+   make ci NUM_CORES=8
+
+``make ci`` runs two chains side by side, the four-lane block's and the derivative's, and fails
+if either fails. The derivative's chain writes ``build/ci_l2.log``, which is printed when both
+have ended. The chains run as two plain makes, not under ``make -j``, since the flow's inner
+make would then run its own steps side by side. For each configuration CI runs these checks:
+
+===========================  ======================================================================
+configuration                what CI runs
+===========================  ======================================================================
+``rake_slice`` (1.06 GHz)    the sign-off command's lock, design, bench, coverage and mutants;
+                             placement with the floorplan and spare checks and their mutations,
+                             equivalence of the placed netlist, early sign-off
+``rake_slice_1228``          lock, design, bench, coverage and mutants; early sign-off of the same
+                             placement
+``rake_slice_eco2``          lock, design, bench, coverage and mutants on ECO 2's patched RTL and
+                             cases
+``rake_slice_eco2_1228``     lock, design, bench and coverage
+``rake_slice_l2``            lock, design, bench, coverage and mutants on the derivative's sources
+                             and cases; its cases against the generator and its two bench runs
+                             beyond the twelve; placement with the floorplan, memory list, pin
+                             table and spare checks and their mutations; the structure check of its
+                             sources and netlist
+===========================  ======================================================================
+
+Beside those, CI checks the generated files against their generators, runs the model's
+self-tests, the unit testbenches and the two bench runs beyond the sign-off command's twelve.
+No whole CI run has been timed.
+
+The four-lane block
+-------------------
+
+``make signoff`` and ``make signoff_eco2`` build everything that they sign off, from a clean
+checkout. ``make handoff``, ``make eco2_handoff``, ``make timing_record`` and the report
+targets read the final layout, and the last sign-off run where they need one, as they stand.
+
+=========================  ========================================================  =========================
+command                    what it does                                              time
+=========================  ========================================================  =========================
+``make ci``                the checks in the table above                             not timed
+``make place``             synthesis, floorplan, power grid and global placement     not timed
+``make equiv``             equivalence of the placed netlist and the RTL             not timed
+``make signoff_early``     the sign-off command's early checks of the placed layout  not timed
+                           at both grades
+``make final``             the layout to a routed, filled GDS                        see below
+``make eco``               the repair round on the router's database, then the       see below
+                           final GDS
+``make signoff``           the layout, the sign-off command at both grades and the   43 min with ``--release``
+                           project's own checks, from a clean checkout.              (release run 26), 42 min
+                           ``SIGNOFF_FLAGS=--release`` applies the release bars,     with ``--record`` (run
+                           ``--record`` renews ``runs/signoff.csv``, and             25)
+                           ``SIGNOFF_FAST_FLAGS`` sets the fast grade's flags apart
+``make handoff``           the hand-off views in ``build/handoff/``, checked at      10 min (release run 26)
+                           every signal port
+``make check_spares``      the spare cell rules on the placed layout                 not timed
+                           (``check_layout`` runs them on the routed one)
+``make signoff_eco2``      release 1.4's layout with its repair round, ECO 2 on it   51 min with ``--release``
+                           in metal, the patched RTL and its synthesis, the          (release run 28), 47 min
+                           sign-off command on both ECO configurations and the own   with ``--record`` (run
+                           checks of the ECO's layout. ``SIGNOFF_FLAGS`` is as for   27)
+                           ``make signoff``
+``make eco2_handoff``      the hand-off views of the ECO's layout in                 10 min (release run 28)
+                           ``build/handoff/eco2/``, checked as above
+``make check_released``    the rebuilt routed DEFs of releases 1.4 and 1.5 against   see below
+                           the released ones' SHA-256 (``check_released_fault``
+                           shows it failing)
+``make eco2_paths``        the slack of the worst path through each spare gate that  not timed
+                           ECO 2 uses, with the last ECO sign-off run's parasitics
+``make power_breakdown``   the cells' power by unit, from the last sign-off run      not timed
+``make timing_classes``    worst paths grouped by unit, macro, clock gate and port,  not timed
+                           at 813.8 ps by default (``CLASS_STAGE``, ``CLASS_SDC``,
+                           ``CLASS_MARGIN``)
+``make timing_record``     the final layout's worst paths, hold endpoints, hold      8 s (release run 10)
+                           buffers and clock arrivals
+=========================  ========================================================  =========================
+
+``make final``, ``make eco`` and ``make eco2_layout`` from a fresh clone, followed by ``make
+check_released check_released_fault``, took 6 minutes 54 seconds in all (run 31).
+
+The two-lane derivative
+-----------------------
+
+The derivative runs the four-lane flow's rules in an inner make with its own build folder
+(``build/l2/``), settings, pin table and constraints. It closes against the 943 ps functional
+constraints only.
+
+=========================  ========================================================  =========================
+command                    what it does                                              time
+=========================  ========================================================  =========================
+``make l2_src``            the two-lane copy of the RTL in ``build/l2/src``:         not timed
+                           release 1.4's RTL with ECO 2's patch and ``LANES`` at 2
+``make l2_place``          the derivative's synthesis, floorplan and global          not timed
+                           placement (``l2_place_checks`` adds its checks)
+``make l2_pin_table``      the committed pin table, written again from the placed    not timed
+                           macros
+``make l2_layout``         clock tree, routing and GDS, the three repair rounds,     3 min from the
+                           the own checks of the routed layout and their faults,     synthesized netlist to
+                           the congestion picture and the feed points                the repaired GDS (run 30)
+``make l2_design_check``   two lanes and the eight memories, in the elaborated       not timed
+                           sources and in the synthesized netlist
+``make l2_paths``          the routed layout's worst paths by unit, on the flow's    not timed
+                           own extraction at 943 ps
+``make l2_quick``          the sign-off command's slack, electrical and clock        not timed
+                           checks of the final layout
+``make signoff_l2``        the derivative's layout with its repair rounds and own    17 min (runs 30 and 32)
+                           checks, the sign-off command on ``rake_slice_l2``, and
+                           the own checks of its sources and cases
+=========================  ========================================================  =========================
+
+The sign-off command alone, ``signoff run signoff/rake_slice_l2.toml --record`` on run 30's
+layout, took 9 minutes (run 30).
+
+Single checks
+-------------
+
+The scripts in ``scripts/`` run single checks outside the sign-off command:
+``run_bench.sh [RUN]`` (the testbench, ``--period 0.8138 --cases tests/cases_1228`` for the
+fast grade), ``check_latency.sh``, ``check_reset_x.sh`` (``--def`` for a layout's netlist),
+``check_scan.sh`` (``--skew``) and ``speed_grade.py``, which writes the fast grade's design
+file and SDC (``--check`` compares). The twelve bench runs of ``design.json`` took 12.0 s in
+all, on one core each (verification guide, Run times).
+
+Rebuilding a release
+--------------------
+
+The README's release table gives each release's commit and rebuild command. Each release run
+was a fresh clone of its commit with an empty build folder, at 8 threads, and took:
+
+=======  ===========  ===============  ==============================
+release  release run  sign-off target  hand-off views
+=======  ===========  ===============  ==============================
+1.5      run 28       51 min           10 min (``make eco2_handoff``)
+1.4      run 26       43 min           10 min
+1.3      run 24       44 min           10 min
+1.2      run 17       22 min           not timed
+1.1      run 12       41 min           not run in the release run
+1.0      run 10       19 min 22 s      5 min 52 s
+=======  ===========  ===============  ==============================
