@@ -284,9 +284,13 @@ stall of up to 600 cycles from the moment a block becomes ready therefore loses 
 when the next user has node set 9. A next user of node set 8 or lighter leaves about 194 cycles
 of each pass free, and a stall of up to 850 cycles loses nothing. A stall of 1,100 cycles loses
 a block whenever the user two places after the stalled one is valid in the same round, since
-that user claims the half 1,300 cycles after the stalled block's last pass starts.
+that user claims the half 1,300 cycles after the stalled block's last pass starts. A shorter
+stall loses a block too when it ends just before that claim. A node set 9 block stalled from
+its readiness still has its header and 97 symbol beats to send, at most one a cycle, so a stall
+that ends 1,270 cycles after the block's last pass starts leaves it being sent until 1,368
+cycles after that start at the earliest, and the claiming user's block is dropped.
 
-The free cycles and the three stalls above are derived from the port's priority, the words of
+The free cycles and the stalls above are derived from the port's priority, the words of
 each node set and the latest readiness. Bench runs of the derivative's RTL on cases written by
 the model measured them, with a probe on the combine buffer's port. Between a block's
 readiness and the next claim of its half, about 1,037 cycles, a node set 9 user left 270 cycles

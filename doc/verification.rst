@@ -915,7 +915,8 @@ Cases
 ~~~~~
 
 ``python3 model/gen_cases.py --lanes 2 --eco2`` writes ``tests/cases_l2``, the fourteen runs at
-``LANES = 2`` with ECO 2's rule on. The option defaults to 4, and ``make cases_check`` and
+``LANES = 2`` with ECO 2's rule on, and stall_claim, a fifteenth run that only the derivative
+has (`Stall near a claim`_). The option defaults to 4, and ``make cases_check`` and
 ``make eco2_cases_check`` still find the four-lane sets current byte for byte. The runs keep
 their stimulus and purpose, and the folder's README lists what each one does differently: the
 users above 63 that it replaces, packets placed against their own user's passes, the stalls
@@ -969,18 +970,71 @@ design, next user           derived bound     free cycles, ready    kept up to  
 ``LANES = 4``, node set 9   140               138 of 516            141         151
 ==========================  ================  ====================  ==========  ==========
 
-The model cannot call a claim within 100 cycles of a block's end, so no kept run stalls a
-node set 9 block near either bound. sym_stall's stalls of 600 and 800 cycles fall on blocks of
-node sets 0 and 4, and stall_drain's stalls of 280 and 600 cycles past the latest readiness
-meet no claim in their round.
+The model cannot call a claim within 100 cycles of a block's end. sym_stall's stalls of 600
+and 800 cycles fall on blocks of node sets 0 and 4, and stall_drain's stalls of 280 and 600
+cycles past the latest readiness meet no claim in their round. Only stall_claim stalls a node
+set 9 block that far, and the generator gives its two claims their verdicts.
+
+Stall near a claim
+~~~~~~~~~~~~~~~~~~
+
+stall_claim stalls two node set 9 blocks, each with a node set 9 user behind it and a valid
+user two places on, so that the stalled block drains against the next user's passes and ends
+within the model's margin of the claim of its half. Both stalls start 270 cycles after the
+stalled user's last pass starts, counted from the RTL's round request, and their outcomes
+follow from the slice specification (Streaming and back-pressure):
+
+==========================  =========================  ==========================================
+stalled block               stall ends (after its      expected outcome
+                            last pass starts)
+==========================  =========================  ==========================================
+user 20, user 21 behind     920 cycles, 600 after the  kept: user 22 claims the half, its block
+                            latest readiness           is sent, no drop is flagged
+user 40, user 41 behind     1,270 cycles, 30 before    lost: the block is still being sent at
+                            the claim                  user 42's claim, so user 42's block is
+                                                       dropped and user 41's header flags it
+==========================  =========================  ==========================================
+
+The first stall is the specification's bound for a node set 9 user behind the block, taken
+from the latest readiness as in stall_drain. The second leaves the whole block, its header and
+97 symbol beats, to be sent after the stall, which takes until 1,368 cycles after the last
+pass starts at the earliest, past the claim. Users 23 and 43 are invalid, so nothing queued
+behind either stall meets a claim. Status queries after each stall read the drop count (0,
+then 1).
+
+The model cannot call either claim, since its window for the stalled block's last beat
+reaches within 100 cycles of it. The generator therefore passes the verdicts with the case
+(``Case.claims``, keyed by round and claiming user, as ``Case.measured`` passes a packet's
+verdict), and it stops with an error if the model could call the claim itself, so the run
+cannot drift out of that window unnoticed. Every symbol and report beat is compared with the
+model's as in the other runs. The run passes on the derivative's RTL, and it fails when either
+verdict is turned round in a scratch copy of the generator:
+
+=====================================  ======  ==================================================
+case                                   result  notes
+=====================================  ======  ==================================================
+``tests/cases_l2/stall_claim``         PASS    user 41's header at cycle 80,348 with the drop
+                                               flag and count 1
+user 22 expected dropped               FAIL    ``sym_ header mismatch at cycle 59447``, user 21's
+                                               header expected with the drop flag
+user 42 expected kept                  FAIL    ``sym_ header mismatch at cycle 80348``, user 41's
+                                               header received with the drop flag
+=====================================  ======  ==================================================
+
+Scratch copies of the case with the first stall made longer kept the block for stalls that
+ended up to 635 cycles after the latest readiness (657 after the RTL's readiness, 298 cycles) and
+lost it from 640 cycles on, which is the boundary of `Stall bounds`_ again. The kept stall
+therefore has 35 cycles to spare on the RTL. The run takes 104,754 cycles and about 1 s, and
+``make l2_bench_extra`` runs it with stall_mid_packet and stall_drain.
 
 Bench and own checks
 ~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/run_bench.sh --design build/l2/design.json`` builds the testbench on the design
 file's sources into ``build/bench/build_l2_design`` and runs ``tests/cases_l2``.
-``make l2_bench_extra`` runs stall_mid_packet and stall_drain there, since the sign-off
-command takes twelve runs. At commit f6dac31 every run passed:
+``make l2_bench_extra`` runs stall_mid_packet, stall_drain and stall_claim there, since the
+sign-off command takes twelve runs. At commit f6dac31 the first fourteen runs passed, and
+stall_claim passed when it was added:
 
 ================  ==========  ==============================================================
 run               cycles      notes
@@ -1000,6 +1054,8 @@ stream_rounds     175,450
 report_order      104,754
 stall_mid_packet  104,754     stalls after 50 beats and at a header, users 22 and 42 dropped
 stall_drain       175,450     user 60 dropped in the first round, user 62 drained twice
+stall_claim       104,754     user 20's block kept, user 42's dropped at claims that the model
+                              cannot call
 ================  ==========  ==============================================================
 
 The two stalls of stall_mid_packet land a cycle earlier than at ``LANES = 4``, since the lane
@@ -1098,10 +1154,12 @@ half's next claim. No better case was found.
 Weaknesses
 ~~~~~~~~~~
 
-- The stall bounds rest on scratch runs and a probe that are not kept, and no kept run stalls
-  a node set 9 block within 100 cycles of a claim.
-- The twelve runs hold one drop (sym_stall). The drops of stall_mid_packet and stall_drain are
-  outside the sign-off command, so no mutant run sees them.
+- The stall bounds rest on scratch runs and a probe that are not kept. stall_claim holds one
+  stall at the 600-cycle bound and one that ends just before a claim, but the model does not
+  decide either claim. Their verdicts are derived by hand in the specification and passed by
+  the generator, so a change of the RTL's stream rate needs them derived again.
+- The twelve runs hold one drop (sym_stall). The drops of stall_mid_packet, stall_drain and
+  stall_claim are outside the sign-off command, so no mutant run sees them.
 - A four-lane design passes workload with ``FIGURE block_cycles 130``, within the goal of 260
   cycles, and release 1.4's RTL passes five of the fourteen runs. The structure check, which
   runs outside the sign-off command, is the one check of the lane count.

@@ -25,7 +25,7 @@ l2_cases_check:
 	@echo "l2 cases: $(L2_CASES_DIR) is current and reaches every event"
 
 # The sign-off command runs at most twelve bench runs, so the rest run here
-L2_BENCH_EXTRA := stall_mid_packet stall_drain
+L2_BENCH_EXTRA := stall_mid_packet stall_drain stall_claim
 
 l2_bench_extra: $(L2_DESIGN)
 	scripts/run_bench.sh --design $(L2_DESIGN) $(L2_BENCH_EXTRA)

@@ -60,6 +60,7 @@ class Case:
         self.model = None
         self.notes = []
         self.measured = {}
+        self.claims = {}
         self.extra_samples = []
 
     # Air signal and stream
@@ -214,7 +215,7 @@ class Case:
             starts = sum(1 for first, _, _ in packet_starts(stimulus.packets) if first == cycle)
             if starts != 1:
                 raise ValueError(f"{starts} packets start at cycle {cycle}, which has a measured verdict")
-        self.model = MeasuredModel(stimulus, self.measured)
+        self.model = MeasuredModel(stimulus, self.measured, self.claims)
         blocks, reports = self.model.run()
         stuck = [a for a in self.model.actions if a[0] in ("waits", "held")]
         if stuck:
@@ -265,11 +266,17 @@ class Case:
 
 
 class MeasuredModel(sm.SliceModel):
-    """The model, with the verdicts of packets that a case places from cycles measured on the RTL."""
+    """The model, with the verdicts that a case gives itself where the model cannot call them.
 
-    def __init__(self, stimulus, measured):
+    measured maps a packet's first cycle to its verdict, measured on the RTL. claims maps a
+    claim, as (round index, user), to True when the half's block is sent completely before it
+    and False when it is still being sent, as derived in the specification.
+    """
+
+    def __init__(self, stimulus, measured, claims):
         super().__init__(stimulus)
         self.measured = measured
+        self.claims = claims
 
     def window(self, entry, block, accepted, cycle, known=None):
         if cycle not in self.measured:
@@ -279,6 +286,19 @@ class MeasuredModel(sm.SliceModel):
         rounds = [r for r in self.rounds if r.cbi == block and r.start.lo <= accepted.hi]
         self.seen_round = rounds[-1] if rounds else None
         return self.measured[cycle], accepted + (1, 2)
+
+    def sent_before(self, current, block, what):
+        verdict = self.claims.get((block.round_index, block.user))
+        if verdict is None:
+            return super().sent_before(current, block, what)
+
+        # a verdict is given only where the model cannot call the claim itself
+        try:
+            called = super().sent_before(current, block, what)
+        except sm.MarginError:
+            self.log.append(f"{what}: sent {'before' if verdict else 'after'} the claim, as given")
+            return verdict
+        raise ValueError(f"{what}: the model calls it ({called}), so the case needs no verdict")
 
 
 def packet_starts(packets):
@@ -1310,6 +1330,57 @@ def case_stall_drain():
     return case
 
 
+# At LANES = 2 a node set 9 block with a node set 9 user behind it drains in about 370 cycles
+# after a stall, and the claim of its half comes 1,300 cycles after its last pass starts. Both
+# stalls end so that the model's window for the block's last beat reaches within its margin of
+# that claim, and the case gives each claim's verdict as the specification derives it.
+KEPT_STALL = 600
+LOST_STALL_END = 1270
+
+
+def case_stall_claim():
+    case = Case("stall_claim", seed=1515)
+    air_user_mix(case, (20, 21, 22, 40, 41, 42), (9, 9, 3, 9, 9, 2))
+    users = [u.user for u in case.air_users]
+
+    blocks = 5
+    case.make_stream(blocks)
+    primed_stream(case, blocks)
+    model = case.timebase()
+    start = setups_start(case, model, 3)
+    case.setups(start, 0, 1, users)
+
+    def last_pass(user):
+        return int(model.rounds[0].passes[user * case.passes + case.passes - 1].start.mid)
+
+    def rtl_last_pass(user):
+        return case.rtl_pass_start(model, 0, user * case.passes + case.passes - 1)
+
+    # Stall user 20's block until 600 cycles after the latest readiness. It drains against
+    # user 21's passes and ends before user 22 claims the half, so nothing is lost.
+    ready_first, ready_last = sm.BLOCK_READY
+    case.events.append((rtl_last_pass(20) + ready_first, sm.EV_SYM_LOW, 0))
+    case.events.append((rtl_last_pass(20) + ready_last + KEPT_STALL, sm.EV_SYM_HIGH, 0))
+    case.claims[(0, 22)] = True
+
+    # Stall user 40's block until 30 cycles before user 42's claim. All 98 beats are still to
+    # be taken then, so the block is being sent at the claim and user 42's block is dropped.
+    # User 43 is invalid, so user 41's header is the next and carries the drop.
+    case.events.append((rtl_last_pass(40) + ready_first, sm.EV_SYM_LOW, 0))
+    case.events.append((rtl_last_pass(40) + LOST_STALL_END, sm.EV_SYM_HIGH, 0))
+    case.claims[(0, 42)] = False
+
+    # status between the two stalls and after the drop
+    case.status(last_pass(20) + 3000)
+    case.status(last_pass(40) + 3000)
+    case.interval(last_pass(40) + 3000)
+    last = model.rounds[-1]
+    case.status(round_end(last) + 1000)
+    case.interval(round_end(last) + 1000)
+    case.finish(round_end(last) + 1000 + END_SLACK)
+    return case
+
+
 def case_report_order():
     case = Case("report_order", seed=1212)
     air_user_mix(case, (3, 12, 33, 47), (0, 9, 2, 5))
@@ -1365,9 +1436,14 @@ RUNS = {
     "smoke": case_smoke,
 }
 
+# Runs that exist at LANES = 2 only
+RUNS_L2 = {
+    "stall_claim": case_stall_claim,
+}
+
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of the slice")
-    parser.add_argument("runs", nargs="*", default=list(RUNS), help="runs to write (default: all)")
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all of the lane count)")
     parser.add_argument("--core-ns", type=float, default=sm.CORE_NS,
                         help=f"core_clk period in ns (default: {sm.CORE_NS})")
     parser.add_argument("--eco2", action="store_true",
@@ -1381,9 +1457,13 @@ def main():
     args = parser.parse_args()
     if args.out is None:
         args.out = CASES_DIR + ("_l2" if args.lanes == 2 else "_eco2" if args.eco2 else "")
-    unknown = [name for name in args.runs if name not in RUNS]
+    runs = {**RUNS, **RUNS_L2} if args.lanes == 2 else RUNS
+    if not args.runs:
+        args.runs = list(runs)
+    unknown = [name for name in args.runs if name not in runs]
     if unknown:
-        parser.error(f"unknown run {unknown[0]}; runs are {', '.join(RUNS)}")
+        only = " (it is written for LANES = 2 only)" if unknown[0] in RUNS_L2 else ""
+        parser.error(f"unknown run {unknown[0]}{only}; runs are {', '.join(runs)}")
 
     # name the period in every file written for another speed grade
     Case.folder = args.out
@@ -1409,7 +1489,7 @@ def main():
     for name in args.runs:
         began = time.time()
         print(f"generating {name}", flush=True)
-        case = RUNS[name]()
+        case = runs[name]()
         total += case.end_cycle
         print(f"  {case.summary()} ({time.time() - began:.1f} s)", flush=True)
         for line in case.notes + case.model.log:

@@ -934,9 +934,12 @@ class SliceModel:
             current = holder[half]
             what = f"claim by user {block.user} against user {current.user if current else None}"
             if current is None or current.dropped or current.cut or \
-                    (current.done is not None and before(current.done, block.claim, what + " done")):
+                    (current.done is not None and self.sent_before(current, block, what + " done")):
                 holder[half] = block
                 continue
+
+            # A block still being sent ends after the claim, so every later header carries the
+            # drop and needs no check against it.
             if current.presented is not None and before(current.presented, block.claim, what + " presented"):
                 block.dropped = True
                 self.log.append(f"claim by user {block.user} drops itself, user {current.user} sends")
@@ -946,12 +949,16 @@ class SliceModel:
                     queue.remove(current)
                 holder[half] = block
                 self.log.append(f"claim by user {block.user} drops user {current.user}")
+                drop_times.append(block.claim)
             drop_count = min(drop_count + 1, 0xFFFF)
             drop_flag = 1
-            drop_times.append(block.claim)
             self.counter_events.append((block.claim, "dropped", None))
         advance(float("inf"))
         return [block for block in sent if not block.cut or block.optional]
+
+    def sent_before(self, current, block, what):
+        """True if the holder's block is surely sent before the claim, False if surely after."""
+        return before(current.done, block.claim, what)
 
     def heavy_follower(self, block):
         later_users = [b for b in self.user_blocks_cache
