@@ -17,7 +17,7 @@ include l2/l2.mk
 # speed grades and of ECO 2's patched RTL (its fast grade without mutants); the flow through
 # global placement with its checks and their mutations, equivalence of the placed netlist, and
 # the early sign-off of the placed layout at both grades.
-# The two-lane derivative: its cases checked against the generator and its two bench runs
+# The two-lane derivative: its cases checked against the generator and its three bench runs
 # beyond the sign-off command's twelve, its placement with its checks and their mutations,
 # its structure check on the sources and the synthesized netlist, and the bench, coverage and
 # mutants of its sources.
