@@ -1151,6 +1151,54 @@ word into it, but the read returns the old word, and the pass's own write-back f
 any other access reads that word. A streamed word is next written by the first pass of the
 half's next claim. No better case was found.
 
+The second draw ran on the same sources and runs, as
+``signoff run signoff/rake_slice_l2.toml --only mutants --seed 2 -j 4 --out
+build/signoff_l2_seed2``, at commit b138ce0 (4 minutes on four cores), and again at commit
+3568853 after stall_claim was added, with the same verdict for every mutant (run 34). Both
+draws meet the bars:
+
+===============  ============  ============  ================================  ================
+draw             all           control       replaced                          survivors
+===============  ============  ============  ================================  ================
+default, run 30  29 of 30      20 of 20      11 proved equivalent, 25 set      21
+                                             aside
+``--seed 2``     28 of 30      18 of 20      95 proved equivalent              0, 17, 91, 102
+===============  ============  ============  ================================  ================
+
+Control mutant 104, ``PACKET_HOLD`` in ``fetch_yield`` of the context unit, is drawn again and
+packet_phases catches it, as at four lanes. Each survivor is a mutant that the four-lane block's
+second draw leaves alive as well (`Second mutant draw`_), and each reason given there holds at
+``LANES = 2``:
+
+======  ==============================================  ===========  ==================================
+number  mutant                                          four-lane    why no port sees it at
+                                                        number       ``LANES = 2``
+======  ==============================================  ===========  ==================================
+0       ``rake_combiner.sv:474``, pairing slot 7        0            The order in which a pass's
+        never chosen in ``u_comb.slot_alloc``                        entries reach the pairing stage
+                                                                     depends on the node set alone,
+                                                                     so at most six halves are parked
+                                                                     at once (node set 9).
+17      ``rake_descramble.sv:52``, core reset stuck     20           ``first_out`` can differ only
+        inactive for ``first_out`` of lane 1's                       while the reset is asserted, and
+        descrambler                                                  the combiner and the update unit
+                                                                     take their strobes and tags from
+                                                                     lane 0.
+91      ``rake_lane.sv:266``, ``tags_load`` inverted    91           The pass bus changes only with
+        as the load condition of lane 0's                            ``pass_start``, 28 cycles before
+        ``out_cell_block``                                           ``tags_load``, and passes start
+                                                                     260 cycles apart at both lane
+                                                                     counts.
+102     ``rake_tree_level.sv:46``,                      108          The midpoint and ``start_out``
+        ``in_first_group && !midpoint`` inverted in                  are found after each chip 0
+        lane 1's tree level 7                                        exactly as in the design.
+======  ==============================================  ===========  ==================================
+
+Number 0's mutation was read in the command's mutated netlist, where it clears the select of
+slot 7 alone. Run with the mutant testbench that the command built, each survivor also passed
+stall_mid_packet, stall_drain and stall_claim. There is no new survivor, so no case was
+changed for the draw, and the twelve sign-off runs of ``tests/cases_l2`` stay as they were.
+
 Weaknesses
 ~~~~~~~~~~
 
@@ -1168,8 +1216,8 @@ Weaknesses
 - No user reaches -32,768 in all four places from one pass, since a lane's two entry sums
   cannot differ by more than about 32,500 per part. Two users keep -32,768 for pass 2, and none
   keeps it for pass 3 or 4.
-- The gate-level runs wait for the derivative's layout, and the second mutant draw
-  (``--seed 2``) was not run on the derivative.
+- The second mutant draw (``--seed 2``) leaves four survivors that no port can see, against
+  one in the default draw, and no other draw was run on the derivative.
 
 Open items
 ----------
