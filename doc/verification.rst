@@ -1068,6 +1068,47 @@ Release 1.4's RTL in ``rtl/`` fails nine of the fourteen runs of ``tests/cases_l
 ``FIGURE block_cycles 130``, which the throughput goal of 260 cycles does not catch, and so do
 report_order, stream_rounds, smoke and test_mode.
 
+``make l2_four_lane_bench`` runs the four-lane sources of release 1.5 (``rtl/`` with ECO 2's
+patch, ``LANES`` at 4, as ``make eco2_src`` writes them) on ``tests/cases_l2`` under the
+sign-off command's bench alone. It writes ``build/l2/four_lane/design.json`` with
+``eco/design_json.py`` and a copy of the derivative's configuration that reads it, and runs
+``signoff run build/l2/four_lane/rake_slice_l2_four_lane.toml --only bench``. The cases are
+written for two lanes, so the command is expected to fail, and the target fails with it. In
+run 35 six of the twelve runs failed and the command ended ``SIGNOFF FAIL``. The three runs
+beyond the twelve failed as well under ``scripts/run_bench.sh``:
+
+================  ======  ===============================================================
+run               result  first mismatch and its cause at ``LANES = 4``
+================  ======  ===============================================================
+workload          PASS    ``bench_block_cycles=130``, printed and not judged by the bench
+reset_core        FAIL    header at cycle 62,043: user 48's block, which the core reset cuts
+                          at two lanes, is complete at four and is sent
+reset_smp         FAIL    header at cycle 52,162: the sample reset falls on other users'
+                          passes, so user 29's block is sent
+packet_phases     FAIL    header at cycle 47,483: packets placed against user 20's passes
+                          at two lanes fall elsewhere against its two passes at four, and
+                          its block carries node set 2 instead of 5
+bad_packets       FAIL    report at cycle 36,509: user 64's finger setup is accepted, so the
+                          first refusal is the next one, for user 255
+sym_stall         FAIL    header at cycle 43,322: the stall meets no claim, so user 12's
+                          block is sent instead of dropped
+delay_window      PASS
+smoke             PASS
+test_mode         PASS
+overrun           FAIL    data at cycle 141,821: fingers 0 to 3 add in one pass at four
+                          lanes, so user 8's -34,000 and +34,000 cancel before any
+                          saturation and leave 0 instead of 1,232
+stream_rounds     PASS
+report_order      PASS
+stall_mid_packet  FAIL    header at cycle 48,003: no drop flag, the stall meets no claim
+stall_drain       FAIL    header at cycle 67,768: no drop flag, as above
+stall_claim       FAIL    header at cycle 59,027: no drop flag, as above
+================  ======  ===============================================================
+
+The sign-off command's bench therefore rejects the four-lane sources, but only through
+stimulus that depends on the lane count (the user range, the places of packets, resets and
+stalls, and the rail round's sums). Six runs pass unchanged, and none measures the lanes.
+
 ``make l2_own_sources`` runs the latency check with ``--design build/l2/design.json`` and the
 four-state reset check with ``--design build/l2/src/design.json``. The latency probe takes its
 lane count from the case. It fails with ``the probe is built for 2 lanes, the design has 4``
@@ -1209,8 +1250,10 @@ Weaknesses
 - The twelve runs hold one drop (sym_stall). The drops of stall_mid_packet, stall_drain and
   stall_claim are outside the sign-off command, so no mutant run sees them.
 - A four-lane design passes workload with ``FIGURE block_cycles 130``, within the goal of 260
-  cycles, and release 1.4's RTL passes five of the fourteen runs. The structure check, which
-  runs outside the sign-off command, is the one check of the lane count.
+  cycles. Release 1.4's RTL passes five of the fourteen runs, and release 1.5's four-lane
+  sources pass six of the twelve sign-off runs (run 35). The bench fails such a design only
+  through stimulus placed for two lanes, and the structure check (``make l2_design_check``),
+  which runs outside the sign-off command, is the one check that counts the lanes.
 - The structure check finds lanes in a netlist by the instance names ``g_lane[N].u_lane.``. A
   synthesis that renamed them would show no lanes and fail.
 - No user reaches -32,768 in all four places from one pass, since a lane's two entry sums

@@ -40,3 +40,25 @@ l2_own_sources: $(L2_DESIGN)
 # (L2_NETLIST, by default the derivative's own synthesis)
 l2_design_check: $(L2_DESIGN)
 	$(PYTHON) scripts/check_derivative.py --design $(L2_DESIGN) --netlist $(L2_NETLIST)
+
+# The four-lane sources (ECO 2's patched copy, LANES at 4) on the derivative's cases, under the
+# sign-off command's bench alone. The configuration is a copy of the derivative's that reads
+# this design file. The cases are written for two lanes, so failing runs are the expected
+# outcome, and the target fails with the command.
+L2_FOUR_LANE        := build/l2/four_lane
+L2_FOUR_LANE_DESIGN := $(L2_FOUR_LANE)/design.json
+L2_FOUR_LANE_CONFIG := $(L2_FOUR_LANE)/rake_slice_l2_four_lane.toml
+
+.PHONY: l2_four_lane_bench
+
+$(L2_FOUR_LANE_DESIGN): $(ECO2_SRC)/copy.done design.json eco/design_json.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) eco/design_json.py --source design.json --rtl build/eco2/src/rtl --cases $(L2_CASES_DIR) --out $@
+
+$(L2_FOUR_LANE_CONFIG): signoff/rake_slice_l2.toml
+	@mkdir -p $(dir $@)
+	sed 's#^design = .*#design = "$(L2_FOUR_LANE_DESIGN)"#' $< > $@
+	@grep -q '^design = "$(L2_FOUR_LANE_DESIGN)"$$' $@ || { echo "l2: no design line in $<"; exit 1; }
+
+l2_four_lane_bench: $(L2_FOUR_LANE_DESIGN) $(L2_FOUR_LANE_CONFIG)
+	signoff run $(L2_FOUR_LANE_CONFIG) --only bench -j $(NUM_CORES) --out build/signoff_l2_four_lane
