@@ -45,11 +45,13 @@ Run                             Stage       WNS (SS)   TNS (SS)    Hold SS   Hol
 `31_released_digests.rst`_      eco2        run 28     run 28      run 28    run 28    not read    run 28      run 28       run 28
 `32_l2_clean.rst`_              eco         run 30     run 30      run 30    run 30    run 30      run 30      run 30       run 30
 `34_l2_seed2.rst`_              rtl         not run    not run     not run   not run   not run     not run     not run      not run
+`35_l2_four_lane_cases.rst`_    rtl         not run    not run     not run   not run   not run     not run     not run      not run
 ==============================  ==========  =========  ==========  ========  ========  ==========  ==========  ===========  ==============
 
 Runs 29, 30 and 32 are the two-lane derivative ``rake_slice_l2``, read at 943 ps; run 32
-rebuilt run 30's layout byte for byte. Run 34 ran on the derivative's sources alone: the
-second mutant draw and the bench run stall_claim. Run 31 rebuilt
+rebuilt run 30's layout byte for byte. Runs 34 and 35 ran on sources alone: run 34 the
+derivative's second mutant draw and the bench run stall_claim, run 35 the four-lane sources on
+the derivative's cases. Run 31 rebuilt
 releases 1.4 and 1.5 and compared their routed DEFs with the released ones, which were equal,
 so its figures are run 28's. The first try of run 01 was read only in the flow's own session,
 which times both corners together. Overflow is the global router's count of tracks over capacity on gcell edges, and DRC the
@@ -88,6 +90,7 @@ cells. The hold buffers' share is of that cell area, and must stay under 10%.
 .. _31_released_digests.rst: 31_released_digests.rst
 .. _32_l2_clean.rst: 32_l2_clean.rst
 .. _34_l2_seed2.rst: 34_l2_seed2.rst
+.. _35_l2_four_lane_cases.rst: 35_l2_four_lane_cases.rst
 
 Sign-off runs: run 03 (``03_signoff.rst``) failed slack in the shift mode, crossings, sdc,
 mutants and record; run 04 failed crossings and record; run 05 failed only the static drop
