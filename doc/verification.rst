@@ -915,7 +915,8 @@ Cases
 ~~~~~
 
 ``python3 model/gen_cases.py --lanes 2 --eco2`` writes ``tests/cases_l2``, the fourteen runs at
-``LANES = 2`` with ECO 2's rule on. The option defaults to 4, and ``make cases_check`` and
+``LANES = 2`` with ECO 2's rule on, and stall_claim, a fifteenth run that only the derivative
+has (`Stall near a claim`_). The option defaults to 4, and ``make cases_check`` and
 ``make eco2_cases_check`` still find the four-lane sets current byte for byte. The runs keep
 their stimulus and purpose, and the folder's README lists what each one does differently: the
 users above 63 that it replaces, packets placed against their own user's passes, the stalls
@@ -969,18 +970,71 @@ design, next user           derived bound     free cycles, ready    kept up to  
 ``LANES = 4``, node set 9   140               138 of 516            141         151
 ==========================  ================  ====================  ==========  ==========
 
-The model cannot call a claim within 100 cycles of a block's end, so no kept run stalls a
-node set 9 block near either bound. sym_stall's stalls of 600 and 800 cycles fall on blocks of
-node sets 0 and 4, and stall_drain's stalls of 280 and 600 cycles past the latest readiness
-meet no claim in their round.
+The model cannot call a claim within 100 cycles of a block's end. sym_stall's stalls of 600
+and 800 cycles fall on blocks of node sets 0 and 4, and stall_drain's stalls of 280 and 600
+cycles past the latest readiness meet no claim in their round. Only stall_claim stalls a node
+set 9 block that far, and the generator gives its two claims their verdicts.
+
+Stall near a claim
+~~~~~~~~~~~~~~~~~~
+
+stall_claim stalls two node set 9 blocks, each with a node set 9 user behind it and a valid
+user two places on, so that the stalled block drains against the next user's passes and ends
+within the model's margin of the claim of its half. Both stalls start 270 cycles after the
+stalled user's last pass starts, counted from the RTL's round request, and their outcomes
+follow from the slice specification (Streaming and back-pressure):
+
+==========================  =========================  ==========================================
+stalled block               stall ends (after its      expected outcome
+                            last pass starts)
+==========================  =========================  ==========================================
+user 20, user 21 behind     920 cycles, 600 after the  kept: user 22 claims the half, its block
+                            latest readiness           is sent, no drop is flagged
+user 40, user 41 behind     1,270 cycles, 30 before    lost: the block is still being sent at
+                            the claim                  user 42's claim, so user 42's block is
+                                                       dropped and user 41's header flags it
+==========================  =========================  ==========================================
+
+The first stall is the specification's bound for a node set 9 user behind the block, taken
+from the latest readiness as in stall_drain. The second leaves the whole block, its header and
+97 symbol beats, to be sent after the stall, which takes until 1,368 cycles after the last
+pass starts at the earliest, past the claim. Users 23 and 43 are invalid, so nothing queued
+behind either stall meets a claim. Status queries after each stall read the drop count (0,
+then 1).
+
+The model cannot call either claim, since its window for the stalled block's last beat
+reaches within 100 cycles of it. The generator therefore passes the verdicts with the case
+(``Case.claims``, keyed by round and claiming user, as ``Case.measured`` passes a packet's
+verdict), and it stops with an error if the model could call the claim itself, so the run
+cannot drift out of that window unnoticed. Every symbol and report beat is compared with the
+model's as in the other runs. The run passes on the derivative's RTL, and it fails when either
+verdict is turned round in a scratch copy of the generator:
+
+=====================================  ======  ==================================================
+case                                   result  notes
+=====================================  ======  ==================================================
+``tests/cases_l2/stall_claim``         PASS    user 41's header at cycle 80,348 with the drop
+                                               flag and count 1
+user 22 expected dropped               FAIL    ``sym_ header mismatch at cycle 59447``, user 21's
+                                               header expected with the drop flag
+user 42 expected kept                  FAIL    ``sym_ header mismatch at cycle 80348``, user 41's
+                                               header received with the drop flag
+=====================================  ======  ==================================================
+
+Scratch copies of the case with the first stall made longer kept the block for stalls that
+ended up to 635 cycles after the latest readiness (657 after the RTL's readiness, 298 cycles) and
+lost it from 640 cycles on, which is the boundary of `Stall bounds`_ again. The kept stall
+therefore has 35 cycles to spare on the RTL. The run takes 104,754 cycles and about 1 s, and
+``make l2_bench_extra`` runs it with stall_mid_packet and stall_drain.
 
 Bench and own checks
 ~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/run_bench.sh --design build/l2/design.json`` builds the testbench on the design
 file's sources into ``build/bench/build_l2_design`` and runs ``tests/cases_l2``.
-``make l2_bench_extra`` runs stall_mid_packet and stall_drain there, since the sign-off
-command takes twelve runs. At commit f6dac31 every run passed:
+``make l2_bench_extra`` runs stall_mid_packet, stall_drain and stall_claim there, since the
+sign-off command takes twelve runs. At commit f6dac31 the first fourteen runs passed, and
+stall_claim passed when it was added:
 
 ================  ==========  ==============================================================
 run               cycles      notes
@@ -1000,6 +1054,8 @@ stream_rounds     175,450
 report_order      104,754
 stall_mid_packet  104,754     stalls after 50 beats and at a header, users 22 and 42 dropped
 stall_drain       175,450     user 60 dropped in the first round, user 62 drained twice
+stall_claim       104,754     user 20's block kept, user 42's dropped at claims that the model
+                              cannot call
 ================  ==========  ==============================================================
 
 The two stalls of stall_mid_packet land a cycle earlier than at ``LANES = 4``, since the lane
@@ -1011,6 +1067,47 @@ Release 1.4's RTL in ``rtl/`` fails nine of the fourteen runs of ``tests/cases_l
 (``scripts/run_bench.sh --cases tests/cases_l2``). workload passes there with
 ``FIGURE block_cycles 130``, which the throughput goal of 260 cycles does not catch, and so do
 report_order, stream_rounds, smoke and test_mode.
+
+``make l2_four_lane_bench`` runs the four-lane sources of release 1.5 (``rtl/`` with ECO 2's
+patch, ``LANES`` at 4, as ``make eco2_src`` writes them) on ``tests/cases_l2`` under the
+sign-off command's bench alone. It writes ``build/l2/four_lane/design.json`` with
+``eco/design_json.py`` and a copy of the derivative's configuration that reads it, and runs
+``signoff run build/l2/four_lane/rake_slice_l2_four_lane.toml --only bench``. The cases are
+written for two lanes, so the command is expected to fail, and the target fails with it. In
+run 35 six of the twelve runs failed and the command ended ``SIGNOFF FAIL``. The three runs
+beyond the twelve failed as well under ``scripts/run_bench.sh``:
+
+================  ======  ===============================================================
+run               result  first mismatch and its cause at ``LANES = 4``
+================  ======  ===============================================================
+workload          PASS    ``bench_block_cycles=130``, printed and not judged by the bench
+reset_core        FAIL    header at cycle 62,043: user 48's block, which the core reset cuts
+                          at two lanes, is complete at four and is sent
+reset_smp         FAIL    header at cycle 52,162: the sample reset falls on other users'
+                          passes, so user 29's block is sent
+packet_phases     FAIL    header at cycle 47,483: packets placed against user 20's passes
+                          at two lanes fall elsewhere against its two passes at four, and
+                          its block carries node set 2 instead of 5
+bad_packets       FAIL    report at cycle 36,509: user 64's finger setup is accepted, so the
+                          first refusal is the next one, for user 255
+sym_stall         FAIL    header at cycle 43,322: the stall meets no claim, so user 12's
+                          block is sent instead of dropped
+delay_window      PASS
+smoke             PASS
+test_mode         PASS
+overrun           FAIL    data at cycle 141,821: fingers 0 to 3 add in one pass at four
+                          lanes, so user 8's -34,000 and +34,000 cancel before any
+                          saturation and leave 0 instead of 1,232
+stream_rounds     PASS
+report_order      PASS
+stall_mid_packet  FAIL    header at cycle 48,003: no drop flag, the stall meets no claim
+stall_drain       FAIL    header at cycle 67,768: no drop flag, as above
+stall_claim       FAIL    header at cycle 59,027: no drop flag, as above
+================  ======  ===============================================================
+
+The sign-off command's bench therefore rejects the four-lane sources, but only through
+stimulus that depends on the lane count (the user range, the places of packets, resets and
+stalls, and the rail round's sums). Six runs pass unchanged, and none measures the lanes.
 
 ``make l2_own_sources`` runs the latency check with ``--design build/l2/design.json`` and the
 four-state reset check with ``--design build/l2/src/design.json``. The latency probe takes its
@@ -1095,23 +1192,75 @@ word into it, but the read returns the old word, and the pass's own write-back f
 any other access reads that word. A streamed word is next written by the first pass of the
 half's next claim. No better case was found.
 
+The second draw ran on the same sources and runs, as
+``signoff run signoff/rake_slice_l2.toml --only mutants --seed 2 -j 4 --out
+build/signoff_l2_seed2``, at commit b138ce0 (4 minutes on four cores), and again at commit
+3568853 after stall_claim was added, with the same verdict for every mutant (run 34). Both
+draws meet the bars:
+
+===============  ============  ============  ================================  ================
+draw             all           control       replaced                          survivors
+===============  ============  ============  ================================  ================
+default, run 30  29 of 30      20 of 20      11 proved equivalent, 25 set      21
+                                             aside
+``--seed 2``     28 of 30      18 of 20      95 proved equivalent              0, 17, 91, 102
+===============  ============  ============  ================================  ================
+
+Control mutant 104, ``PACKET_HOLD`` in ``fetch_yield`` of the context unit, is drawn again and
+packet_phases catches it, as at four lanes. Each survivor is a mutant that the four-lane block's
+second draw leaves alive as well (`Second mutant draw`_), and each reason given there holds at
+``LANES = 2``:
+
+======  ==============================================  ===========  ==================================
+number  mutant                                          four-lane    why no port sees it at
+                                                        number       ``LANES = 2``
+======  ==============================================  ===========  ==================================
+0       ``rake_combiner.sv:474``, pairing slot 7        0            The order in which a pass's
+        never chosen in ``u_comb.slot_alloc``                        entries reach the pairing stage
+                                                                     depends on the node set alone,
+                                                                     so at most six halves are parked
+                                                                     at once (node set 9).
+17      ``rake_descramble.sv:52``, core reset stuck     20           ``first_out`` can differ only
+        inactive for ``first_out`` of lane 1's                       while the reset is asserted, and
+        descrambler                                                  the combiner and the update unit
+                                                                     take their strobes and tags from
+                                                                     lane 0.
+91      ``rake_lane.sv:266``, ``tags_load`` inverted    91           The pass bus changes only with
+        as the load condition of lane 0's                            ``pass_start``, 28 cycles before
+        ``out_cell_block``                                           ``tags_load``, and passes start
+                                                                     260 cycles apart at both lane
+                                                                     counts.
+102     ``rake_tree_level.sv:46``,                      108          The midpoint and ``start_out``
+        ``in_first_group && !midpoint`` inverted in                  are found after each chip 0
+        lane 1's tree level 7                                        exactly as in the design.
+======  ==============================================  ===========  ==================================
+
+Number 0's mutation was read in the command's mutated netlist, where it clears the select of
+slot 7 alone. Run with the mutant testbench that the command built, each survivor also passed
+stall_mid_packet, stall_drain and stall_claim. There is no new survivor, so no case was
+changed for the draw, and the twelve sign-off runs of ``tests/cases_l2`` stay as they were.
+
 Weaknesses
 ~~~~~~~~~~
 
-- The stall bounds rest on scratch runs and a probe that are not kept, and no kept run stalls
-  a node set 9 block within 100 cycles of a claim.
-- The twelve runs hold one drop (sym_stall). The drops of stall_mid_packet and stall_drain are
-  outside the sign-off command, so no mutant run sees them.
+- The stall bounds rest on scratch runs and a probe that are not kept. stall_claim holds one
+  stall at the 600-cycle bound and one that ends just before a claim, but the model does not
+  decide either claim. Their verdicts are derived by hand in the specification and passed by
+  the generator, so a change of the RTL's stream rate needs them derived again.
+- The twelve runs hold one drop (sym_stall). The drops of stall_mid_packet, stall_drain and
+  stall_claim are outside the sign-off command, so no mutant run sees them.
 - A four-lane design passes workload with ``FIGURE block_cycles 130``, within the goal of 260
-  cycles, and release 1.4's RTL passes five of the fourteen runs. The structure check, which
-  runs outside the sign-off command, is the one check of the lane count.
+  cycles. Release 1.4's RTL passes five of the fourteen runs, and release 1.5's four-lane
+  sources pass six of the twelve sign-off runs (run 35). The bench fails such a design only
+  through stimulus placed for two lanes, and the structure check (``make l2_design_check``),
+  which runs outside the sign-off command, is the one check that counts the lanes.
 - The structure check finds lanes in a netlist by the instance names ``g_lane[N].u_lane.``. A
   synthesis that renamed them would show no lanes and fail.
 - No user reaches -32,768 in all four places from one pass, since a lane's two entry sums
   cannot differ by more than about 32,500 per part. Two users keep -32,768 for pass 2, and none
   keeps it for pass 3 or 4.
-- The gate-level runs wait for the derivative's layout, and the second mutant draw
-  (``--seed 2``) was not run on the derivative.
+- The second mutant draw (``--seed 2``) leaves four survivors that no port can see, against
+  one in the default draw, and no other draw was run on the derivative.
 
 Open items
 ----------
