@@ -4,22 +4,31 @@
 
 HANDOFF_DIR        := $(CURDIR)/build/handoff
 HANDOFF_WORK       := $(HANDOFF_DIR)/work
-HANDOFF_MACRO_LEFS := $(foreach m,$(filter-out fakeregfile_128x64,$(MACROS)),$(PLATFORM_DIR)/lef/$(m).lef) $(REGFILE_LEF)
-HANDOFF_LIBS_ss     = $(CORNER_LIBS_slow)
-HANDOFF_LIBS_ff     = $(CORNER_LIBS_fast)
 HANDOFF_RUN         = FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(FINAL_DEF) LAYOUT_MACRO_LEFS="$(HANDOFF_MACRO_LEFS)" \
                       HANDOFF_DIR=$(HANDOFF_DIR)
 TECH_LEF           := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 HANDOFF_CORNERS    := ss ff
 
+# Memories of the layout
+# The register file is read through the build's own copy of its view.
+HANDOFF_MACROS     ?= $(MACROS)
+HANDOFF_MACRO_LEFS := $(foreach m,$(filter-out fakeregfile_128x64,$(HANDOFF_MACROS)),$(PLATFORM_DIR)/lef/$(m).lef) \
+                      $(if $(filter fakeregfile_128x64,$(HANDOFF_MACROS)),$(REGFILE_LEF))
+HANDOFF_MACRO_LIBS := $(foreach m,$(HANDOFF_MACROS),$(LIB_DIR)/$(m).lib)
+HANDOFF_LIBS_ss     = $(CELL_LIBS) $(HANDOFF_MACRO_LIBS)
+HANDOFF_LIBS_ff     = $(FAST_CELL_LIBS) $(HANDOFF_MACRO_LIBS)
+
 # Modes with timing views and top constraints
 # Each mode's block SDC is flow/constraints/rake_slice_<mode>.sdc. The two speed grades'
 # functional views differ in core_clk's minimum period, so each grade has views of its own.
 # Scan shift has its own too, because the functional views hold scan_en and test_mode low.
-HANDOFF_MODES           := func 1228_func scan_shift
-HANDOFF_VIEW_func       := rake_slice
-HANDOFF_VIEW_1228_func  := rake_slice_1228
-HANDOFF_VIEW_scan_shift := rake_slice_scan_shift
+HANDOFF_MODES           ?= func 1228_func scan_shift
+HANDOFF_VIEW_func       ?= rake_slice
+HANDOFF_VIEW_1228_func  ?= rake_slice_1228
+HANDOFF_VIEW_scan_shift ?= rake_slice_scan_shift
+
+# The command that the top SDCs' headers name
+HANDOFF_COMMAND ?= make handoff
 
 .PHONY: handoff
 .NOTINTERMEDIATE: $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_BUILD)/stamps/handoff_parasitics_$(corner))
@@ -104,7 +113,7 @@ $(HANDOFF_DIR)/rake_slice_$(1)_top.sdc: $(HANDOFF_WORK)/arrivals_$(1)_ss.tsv $(H
   flow/constraints/rake_slice_$(1).sdc flow/handoff/top_sdc.tcl
 	@echo "handoff: constraints of $(1) for the top"
 	HANDOFF_MODE=$(1) HANDOFF_BLOCK_SDC=flow/constraints/rake_slice_$(1).sdc HANDOFF_VIEW=$(HANDOFF_VIEW_$(1)) \
-	  HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_TOP_SDC=$$@ LAYOUT_NAME=$$(patsubst $$(CURDIR)/%,%,$$(FINAL_DEF)) \
+	  HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_TOP_SDC=$$@ HANDOFF_COMMAND="$$(HANDOFF_COMMAND)" LAYOUT_NAME=$$(patsubst $$(CURDIR)/%,%,$$(FINAL_DEF)) \
 	  LAYOUT_DIGEST=$$$$(sha256sum $$(FINAL_DEF) | cut -c1-16) $$(PNR_RUN) flow/handoff/top_sdc.tcl \
 	  > $(HANDOFF_WORK)/top_sdc_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/top_sdc_$(1).log; exit 1; }
 	@grep "^top_sdc:" $(HANDOFF_WORK)/top_sdc_$(1).log
