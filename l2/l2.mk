@@ -31,6 +31,7 @@ l2_src: $(L2_SRC)/copy.done
 
 include l2/bench.mk
 include l2/layout.mk
+include l2/handoff.mk
 
 # The derivative's sign-off: its layout to GDS with the repair rounds and own layout checks,
 # its sources' checks, the sign-off command, then the own checks of the sources and cases.

@@ -1,0 +1,41 @@
+# rake_slice_l2: hand-off views of the derivative
+# The four-lane rules write the views in the derivative's inner make, so that its final
+# layout, stamps, register file view and cell list are read. It is signed off at 1.06 GHz
+# only, so it has views of the functional and scan shift modes and none of the 1.2288 GHz
+# grade.
+
+L2_HANDOFF_DIR := $(CURDIR)/build/handoff/l2
+L2_GDS         := $(L2_FLOW)/final/rake_slice.gds
+L2_MACROS      := $(sort $(shell awk -F '\t' '$$1 !~ /^(#|master$$)/ { print $$1 }' l2/flow/memories.tsv))
+
+L2_HANDOFF_MAKE = $(L2_MAKE) HANDOFF_DIR=$(L2_HANDOFF_DIR) HANDOFF_MODES="func scan_shift" \
+                  HANDOFF_VIEW_func=rake_slice_l2 HANDOFF_VIEW_scan_shift=rake_slice_l2_scan_shift \
+                  HANDOFF_MACROS="$(L2_MACROS)" HANDOFF_COMMAND="make l2_handoff"
+
+.PHONY: l2_handoff l2_handoff_fault
+
+# Views of the final layout as it stands, checked at every signal port
+l2_handoff:
+	@test -f $(L2_FINAL) -a -f $(L2_GDS) || { echo "l2_handoff: no derivative layout in $(L2_FLOW)/final; make signoff_l2 builds it"; exit 1; }
+	@test -n "$(L2_MACROS)" || { echo "l2_handoff: no memory masters in l2/flow/memories.tsv"; exit 1; }
+	@$(L2_HANDOFF_MAKE) handoff
+
+# The check must fail on a copy of the SS functional view whose setup arc at pkt_tvalid is
+# 15 ps later, just past the tolerance. The read-back then runs again on the real view.
+L2_FAULT_DIR := $(L2_HANDOFF_DIR)/work/fault
+L2_FAULT_LIB := $(L2_FAULT_DIR)/rake_slice_l2_ss.lib
+
+l2_handoff_fault: l2_handoff
+	@mkdir -p $(L2_FAULT_DIR)
+	$(PYTHON) scripts/shift_arc.py --lib $(L2_HANDOFF_DIR)/rake_slice_l2_ss.lib --pin pkt_tvalid --type setup_rising \
+	  --shift 15 --out $(L2_FAULT_LIB)
+	@if $(L2_HANDOFF_MAKE) handoff HANDOFF_CHECK_LIB_func_ss=$(L2_FAULT_LIB) > $(L2_FAULT_DIR)/check.log 2>&1; then \
+	  echo "l2_handoff_fault: the shifted arc was not caught"; exit 1; \
+	elif grep -q '^check_handoff: FAIL view func ss: setup at pkt_tvalid ' $(L2_FAULT_DIR)/check.log; then \
+	  echo "l2_handoff_fault: shifted arc caught:"; grep '^check_handoff: FAIL' $(L2_FAULT_DIR)/check.log; \
+	else \
+	  tail -20 $(L2_FAULT_DIR)/check.log; echo "l2_handoff_fault: the check failed for another reason"; exit 1; \
+	fi
+	@$(L2_HANDOFF_MAKE) handoff > $(L2_FAULT_DIR)/restore.log 2>&1 \
+	  || { tail -20 $(L2_FAULT_DIR)/restore.log; echo "l2_handoff_fault: the read-back of the real views failed"; exit 1; }
+	@echo "l2_handoff_fault: read-back of the real views passes again"
