@@ -44,10 +44,11 @@ Run                             Stage       WNS (SS)   TNS (SS)    Hold SS   Hol
 `30_l2_first_pass.rst`_         eco         +32.5      0           +26.2     +6.6      0           0           8,076 um2    3,974 (4.4%)
 `31_released_digests.rst`_      eco2        run 28     run 28      run 28    run 28    not read    run 28      run 28       run 28
 `32_l2_clean.rst`_              eco         run 30     run 30      run 30    run 30    run 30      run 30      run 30       run 30
+`36_l2_handoff.rst`_            handoff     run 30     run 30      run 30    run 30    run 30      run 30      run 30       run 30
 ==============================  ==========  =========  ==========  ========  ========  ==========  ==========  ===========  ==============
 
-Runs 29, 30 and 32 are the two-lane derivative ``rake_slice_l2``, read at 943 ps; run 32
-rebuilt run 30's layout byte for byte. Run 31 rebuilt
+Runs 29, 30, 32 and 36 are the two-lane derivative ``rake_slice_l2``, read at 943 ps; run 32
+rebuilt run 30's layout byte for byte, and run 36 wrote its hand-off views from that layout. Run 31 rebuilt
 releases 1.4 and 1.5 and compared their routed DEFs with the released ones, which were equal,
 so its figures are run 28's. The first try of run 01 was read only in the flow's own session,
 which times both corners together. Overflow is the global router's count of tracks over capacity on gcell edges, and DRC the
@@ -85,6 +86,7 @@ cells. The hold buffers' share is of that cell area, and must stay under 10%.
 .. _30_l2_first_pass.rst: 30_l2_first_pass.rst
 .. _31_released_digests.rst: 31_released_digests.rst
 .. _32_l2_clean.rst: 32_l2_clean.rst
+.. _36_l2_handoff.rst: 36_l2_handoff.rst
 
 Sign-off runs: run 03 (``03_signoff.rst``) failed slack in the shift mode, crossings, sdc,
 mutants and record; run 04 failed crossings and record; run 05 failed only the static drop
