@@ -11,15 +11,190 @@ Release 1.6 (two-lane derivative, not released)
 The two-lane derivative ``rake_slice_l2`` is for the small-cell SoC, which carries 64 users
 per sector-carrier and uses this block alone. It has release 1.5's function, ports, widths,
 protocols and 1.06 GHz timing budgets, and refuses a packet for user 64 or above (interface
-specification, Packets). Its die is 208.656 x 150.120 um and its pins follow the four-lane
-block's sides, layers and pitch, but not its positions (implementation plan, Release 1.6).
-It is at its first full pass; its hand-off views come with its release.
+specification, Packets). It is a hard block of its own, with its own outline, pins and views,
+and is signed off at 1.06 GHz only. Its layout is at its first full pass (runs 30 and 32) and
+is not released. Its pins, port delays and clock figures can still move. The four-lane
+block's releases 1.4 and 1.5 are unchanged by the derivative: their rebuilt routed layouts
+equal the released ones byte for byte (``make check_released``).
 
-Its views will keep the cell and module name ``rake_slice``, since its top module has that
-name. The four-lane and two-lane blocks therefore cannot share one netlist, library or LEF
-set: an SoC that wanted both would need a renaming step of its own, with its own checks. The
-four-lane block's releases 1.4 and 1.5 are unchanged by the derivative: their rebuilt routed
-layouts equal the released ones byte for byte (``make check_released``).
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 208.656 x 150.120 um (31,323 um2), with the four-lane block's core margins of
+1.944 um at the sides and 1.890 um at the bottom and top. Signals use M1 to M7 and the supply
+grid ends on M9, as in the four-lane block, and every third M7 track from the west edge (1,086
+of 3,260) is free for your routes over the block. The pins have the four-lane block's sides,
+layers, sizes and bus order, each 0.024 um wide and 0.084 um deep with its centre 0.042 um
+inside the edge, on a pitch of 0.096 um. Each group is centred on the logic that it serves,
+and the positions are the derivative's own (implementation plan, Release 1.6).
+
+=====  =====  ====  ======================  ===============================================
+edge   layer  pins  centres (um)            signals, from the lower coordinate
+=====  =====  ====  ======================  ===============================================
+west   M4     36    y = 116.412 to 119.772  ``smp_tdata``, ``smp_tuser``, ``smp_tvalid``,
+                                            ``smp_tready``
+north  M5     102   x = 166.716 to 176.412  ``rpt_tdata``, ``rpt_tvalid``, ``rpt_tlast``,
+                                            ``rpt_tready``, then the same of ``pkt_``
+east   M4     67    y = 71.868 to 78.204    ``sym_tdata``, ``sym_tvalid``, ``sym_tlast``,
+                                            ``sym_tready``
+south  M5     22    x = 103.308 to 105.324  ``core_clk``, ``smp_clk``, ``core_rst_n``,
+                                            ``smp_rst_n``, ``test_mode``, ``scan_en``,
+                                            ``scan_in``, ``scan_out``
+=====  =====  ====  ======================  ===============================================
+
+``pin_order.tcl`` gives every pin with its layer and centre. It is written from the routed DEF
+and equals the derivative's pin table, ``l2/flow/pin_positions.tsv``, from which the layout
+places each pin.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+On the workload's rounds at TT and 1.06 GHz the derivative draws 68.71 mW, of which the cells
+draw 21.57 mW and the SRAMs' estimate 47.15 mW (run 30). Its limit is a static drop of 3% per
+rail. The sign-off command fed the block at the 35 points where the SoC's 40 um bump lattice
+meets its M9 straps (20 for VDD and 15 for VSS, in ``signoff/rake_slice_l2.power.toml``), and
+the worse rail dropped 1.36%. Because the drops of the block and the top add, the top inherits
+the rest of the limit. From the bumps to the block's M9 straps at those points, your grid may
+drop at most 1.64% of the supply on each rail while the block draws the power above. The
+block's 1.36% holds only if every one of those points is fed. Fewer or weaker feeds send the
+current along the block's M9 straps and raise its own share.
+
+Views
+~~~~~
+
+``make l2_handoff`` writes the derivative's views into ``build/handoff/l2/`` from its final
+layout, the DEF and GDS in ``build/l2/flow/final/`` that ``make signoff_l2`` leaves after its
+repair rounds, and reads them back as ``make handoff`` does (see Hand-off views). It does not
+rebuild the layout. The derivative has views of the functional mode at 943 ps and of scan
+shift, at SS and FF. It is signed off at 1.06 GHz only and has no views or top SDC of the
+1.2288 GHz grade. Do not clock it at 813.8 ps, because its ``core_clk`` ``minimum_period`` arc
+is 901.2 ps at SS.
+
+====================================  ================================================
+view                                  use
+====================================  ================================================
+``rake_slice.gds``                    layout with the kit's cells merged in
+``rake_slice.def``                    routed layout
+``rake_slice.lef``                    abstract, 208.656 x 150.120 um, with the reserved
+                                      M7 tracks open
+``rake_slice.v``                      routed netlist
+``rake_slice_ss.spef``,               parasitics, the same values at both corners
+``rake_slice_ff.spef``
+``rake_slice_l2_ss.lib``,             timing views of the functional mode, written
+``rake_slice_l2_ff.lib``              without the SDC's driving cells
+``rake_slice_l2_scan_shift_ss.lib``,  timing views of the scan shift mode
+``rake_slice_l2_scan_shift_ff.lib``
+``rake_slice_func.sdc``,              the block's constraints for its own layout and
+``rake_slice_scan_shift.sdc``         sign-off, the four-lane block's files
+``rake_slice_func_top.sdc``,          constraints for the top, with port delays from
+``rake_slice_scan_shift_top.sdc``     the derivative's layout
+``pin_order.tcl``                     signal pins by edge, with layer and centre
+``cell_list.txt``                     the approved cell list, the four-lane block's
+====================================  ================================================
+
+The timing views' library names are ``rake_slice_l2_ss`` and so on, so that you can tell them
+from the four-lane block's. Every other file has the name that it has in the four-lane
+hand-off, and the top SDCs' headers name the derivative's layout and views. Read each top SDC
+with the views that its header names, and time setup at SS and hold at FF with it, as for the
+four-lane block. The abstract obstructs M7 from 0.128 um inside the west edge to 0.048 to
+0.176 um inside the east edge, apart from the reserved tracks, so the outermost M7 track on
+either side shows open over some or all of its length, as in the four-lane abstract.
+
+The clock tree paths of the views, for a rising edge at the smallest slew of the tables, and
+the arrivals at the reference registers from which the top SDCs count:
+
+======  ============  =============  ============  =====================================
+corner  clock         shortest (ps)  longest (ps)  top SDC (functional mode)
+======  ============  =============  ============  =====================================
+SS      ``core_clk``  214.9          258.5         late 247.7
+SS      ``smp_clk``   184.5          199.3         late 206.4
+FF      ``core_clk``  131.0          157.4         early 132.1
+FF      ``smp_clk``   114.0          123.3         early 110.9
+======  ============  =============  ============  =====================================
+
+In the scan shift mode the reference registers differ, and the ``core_clk`` arrivals are 246.6
+ps late at SS and 132.8 ps early at FF.
+
+In run 36 the read-back passed on run 30's layout with 3,476 port checks. Of the 225 signal
+ports besides the clocks, ``test_mode`` and ``scan_en`` are held constant in both modes. The
+largest differences through the views, timed with the flat port delays (view minus flat, in
+ps), were:
+
+==========  =====  ========  =======  ========  =======
+mode        ports  SS setup  SS hold  FF setup  FF hold
+==========  =====  ========  =======  ========  =======
+1.06 GHz    223    -0.86     -5.31    -0.64     -2.45
+scan shift  223    +1.00     -5.31    -0.40     -2.45
+==========  =====  ========  =======  ========  =======
+
+The hold differences lie at ``pkt_tvalid``, on the pessimistic side, as in the four-lane block.
+Read with the top SDCs, setup at SS and hold at FF agree with flat timing within 1.0 ps and
+2.5 ps, and every port delay lies within 0.04 ps of the block's own. At the other corner the
+inputs' hold at SS is up to 82.9 ps pessimistic (``pkt_tvalid``) and their setup at FF up to
+95.5 ps (``sym_tready``).
+
+Two kinds of port are only partly checked, for the reasons given under Timing views:
+
+- Bounded ports. In the functional mode the setup paths of ``core_rst_n``, ``smp_rst_n`` and
+  ``scan_in[0]`` end on bounds that ignore clock latency, so the views read them optimistic.
+  The check allows up to the views' longest clock tree path, of either edge (267.3 ps at SS,
+  162.5 ps at FF), and found:
+
+  ===============  ===========  ===========
+  port             SS (ps)      FF (ps)
+  ===============  ===========  ===========
+  ``core_rst_n``   +219.4       +127.7
+  ``smp_rst_n``    +219.6       +126.9
+  ``scan_in[0]``   +178.1       +109.5
+  ===============  ===========  ===========
+
+  Take these three slacks from the block's sign-off, not from the views. The three ports have
+  no hold path in that mode, flat or through the views.
+- No flat path in shift. Flat timing passes no clock edge through the clock gates that
+  ``test_mode`` opens, so ten scan ports have no flat path: ``scan_in[1]``, ``[2]``, ``[3]``,
+  ``[6]`` and ``[7]``, and ``scan_out[0]``, ``[1]``, ``[2]``, ``[5]`` and ``[6]``. The views
+  time them, and the check lists them and compares them with nothing.
+
+There are no views at TT.
+
+``make l2_handoff_fault`` shows the check failing. It reads back a copy of
+``rake_slice_l2_ss.lib`` whose ``setup_rising`` arc at ``pkt_tvalid`` is 15 ps later, expects
+the failure, and then reads the real views back again::
+
+   check_handoff: FAIL view func ss: setup at pkt_tvalid is -15.11 ps off the flat timing (80.13 ps) and must agree, within 10 ps
+   check_handoff: FAIL top func ss: setup at pkt_tvalid is -15.12 ps off the flat timing (80.13 ps) and must agree, within 10 ps
+
+The overrides of the four-lane check work with ``make l2_handoff`` too:
+``HANDOFF_CHECK_FUNC_TOP`` and ``HANDOFF_CHECK_SHIFT_TOP`` name the top SDCs that it reads,
+and ``HANDOFF_CHECK_LIB_func_ss`` and so on the views.
+
+Cell name
+~~~~~~~~~
+
+Every view names the cell and module ``rake_slice``, as the four-lane block's views do, because
+the locked testbench instantiates that name (implementation plan, Release 1.6). Only the
+timing views' library names differ. A library, netlist or LEF set that held both blocks would
+therefore hold two different cells under one name. The small-cell SoC uses the derivative
+alone, and the question does not arise there. An SoC that needs both
+blocks must rename one of them in every view (the GDS structure, the LEF macro, the netlist
+module, the Liberty cell, and the design in the DEF and SPEF) by a renaming step of its own,
+and check the renamed views, for example by reading them back against flat timing as
+``make l2_handoff`` does. The project has no such step.
+
+Estimates
+~~~~~~~~~
+
+The kit's views of the fakeram and fakeregfile memories have one corner, a typical one, which
+the layout and sign-off read at SS and at FF with a 10% derate. Figures that rest on them:
+
+- The SRAMs' 47.15 mW, and so the total of 68.71 mW and the static drop of 1.36% computed at
+  that power, which sets the top's share of 1.64%.
+- The timing of every path to and from a memory inside the block, which the block's sign-off
+  (setup +36.5 ps at SS and hold +7.3 ps at FF in run 30) and the views' ``minimum_period``
+  arcs cover.
+
+No port path starts or ends at a memory, so the port arcs of the views and the top SDCs'
+port delays do not rest on them.
 
 Release 1.5
 -----------
