@@ -63,7 +63,9 @@ recorded, and froze its RTL (implementation plan, Release 1.6). Its closure and 
 follow once its outline goal is among its limits. The four-lane block's releases 1.4 and 1.5
 are unchanged: their routed layouts rebuild byte for byte (run 31). The derivative's runs
 found no fault in the logic that it shares with the four-lane block, so releases 1.4 and 1.5
-have no erratum from them.
+have no erratum from them. ``make l2_handoff`` writes the derivative's views from its first
+full pass, and they pass the hand-off check at every signal port (run 36, integration notes,
+Release 1.6). They are not a release, and they follow the layout when it changes.
 
 Release 1.5 (ECO 2, symmetric soft symbols)
 -------------------------------------------

@@ -97,12 +97,13 @@ the verification guide and integration notes give the reasons. The main ones:
   ports have no flat path, and there are no TT views.
 - One of 68,209 equivalence compare points rests on 20,000 random cycles instead of a proof,
   and the DRC draws check 112 of 560 windows (four-lane) and 68 of 336 (derivative).
-- The derivative has no outline goal or hand-off views yet, and its hold margin is +7.3 ps
-  (`smp_tdata` into the sample FIFO). The four-lane RTL passes its workload with
-  `FIGURE block_cycles 130`, so only `make l2_design_check`, outside the sign-off command,
-  shows that two lanes were built. Its stall drops in `stall_mid_packet` and `stall_drain` lie
-  outside the twelve sign-off runs, and no kept run stalls a node set 9 block within 100 cycles
-  of a claim.
+- The derivative's hand-off views (run 36) come from its first full pass and are not a release.
+  They bound the same three ports (up to 219.6 ps optimistic), and 10 shift scan ports have no
+  flat path. Its hold margin is +7.3 ps (`smp_tdata` into the sample FIFO). The four-lane RTL
+  passes its workload with `FIGURE block_cycles 130`, so only `make l2_design_check`, outside
+  the sign-off command, shows that two lanes were built. Its stall drops in `stall_mid_packet`
+  and `stall_drain` lie outside the twelve sign-off runs, and no kept run stalls a node set 9
+  block within 100 cycles of a claim.
 
 ## Building and testing
 
@@ -139,6 +140,7 @@ self-tests, the unit testbenches and the two bench runs beyond the sign-off comm
 | `make check_released` | the rebuilt routed DEFs of releases 1.4 and 1.5 against the released ones' SHA-256 (`check_released_fault` shows it failing) |
 | `make l2_place` | the derivative's synthesis, floorplan and global placement (`l2_place_checks` adds its checks) |
 | `make signoff_l2` | the derivative's layout with its repair rounds and own checks, the sign-off command on `rake_slice_l2`, and the own checks of its sources and cases |
+| `make l2_handoff` | the derivative's hand-off views in `build/handoff/l2/`, checked as `make handoff` checks the four-lane views (`l2_handoff_fault` shows the check failing) |
 | `make eco2_paths` | the slack of the worst path through each spare gate that ECO 2 uses, with the last ECO sign-off run's parasitics |
 | `make power_breakdown` | the cells' power by unit, from the last sign-off run |
 | `make timing_classes` | worst paths grouped by unit, macro, clock gate and port, at 813.8 ps by default (`CLASS_STAGE`, `CLASS_SDC`, `CLASS_MARGIN`) |
