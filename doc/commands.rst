@@ -106,28 +106,34 @@ The derivative runs the four-lane flow's rules in an inner make with its own bui
 (``build/l2/``), settings, pin table and constraints. It closes against the 943 ps functional
 constraints only.
 
-=========================  ========================================================  =========================
-command                    what it does                                              time
-=========================  ========================================================  =========================
-``make l2_src``            the two-lane copy of the RTL in ``build/l2/src``:         not timed
-                           release 1.4's RTL with ECO 2's patch and ``LANES`` at 2
-``make l2_place``          the derivative's synthesis, floorplan and global          not timed
-                           placement (``l2_place_checks`` adds its checks)
-``make l2_pin_table``      the committed pin table, written again from the placed    not timed
-                           macros
-``make l2_layout``         clock tree, routing and GDS, the three repair rounds,     3 min from the
-                           the own checks of the routed layout and their faults,     synthesized netlist to
-                           the congestion picture and the feed points                the repaired GDS (run 30)
-``make l2_design_check``   two lanes and the eight memories, in the elaborated       not timed
-                           sources and in the synthesized netlist
-``make l2_paths``          the routed layout's worst paths by unit, on the flow's    not timed
-                           own extraction at 943 ps
-``make l2_quick``          the sign-off command's slack, electrical and clock        not timed
-                           checks of the final layout
-``make signoff_l2``        the derivative's layout with its repair rounds and own    17 min (runs 30 and 32)
-                           checks, the sign-off command on ``rake_slice_l2``, and
-                           the own checks of its sources and cases
-=========================  ========================================================  =========================
+=============================  ========================================================  =========================
+command                        what it does                                              time
+=============================  ========================================================  =========================
+``make l2_src``                the two-lane copy of the RTL in ``build/l2/src``:         not timed
+                               release 1.4's RTL with ECO 2's patch and ``LANES`` at 2
+``make l2_place``              the derivative's synthesis, floorplan and global          not timed
+                               placement (``l2_place_checks`` adds its checks)
+``make l2_pin_table``          the committed pin table, written again from the placed    not timed
+                               macros
+``make l2_layout``             clock tree, routing and GDS, the three repair rounds,     3 min from the
+                               the own checks of the routed layout and their faults,     synthesized netlist to
+                               the congestion picture and the feed points                the repaired GDS (run 30)
+``make l2_design_check``       two lanes and the eight memories, in the elaborated       not timed
+                               sources and in the synthesized netlist
+``make l2_paths``              the routed layout's worst paths by unit, on the flow's    not timed
+                               own extraction at 943 ps
+``make l2_quick``              the sign-off command's slack, electrical and clock        not timed
+                               checks of the final layout
+``make signoff_l2``            the derivative's layout with its repair rounds and own    17 min (runs 30 and 32)
+                               checks, the sign-off command on ``rake_slice_l2``, and
+                               the own checks of its sources and cases
+``make l2_handoff``            the derivative's hand-off views in ``build/handoff/l2/``  5 min 19 s at 4 threads
+                               from its final layout, read back at every signal port     into an empty folder
+                               as ``make handoff`` does (``l2_handoff_fault`` shows the  (run 36)
+                               check failing on a view with one arc shifted)
+``make l2_four_lane_bench``    the sign-off command's bench on the four-lane sources     not timed
+                               with the derivative's cases, which must fail (run 35)
+=============================  ========================================================  =========================
 
 The sign-off command alone, ``signoff run signoff/rake_slice_l2.toml --record`` on run 30's
 layout, took 9 minutes (run 30).
