@@ -5,15 +5,16 @@ These notes are for the SoC team that places six slices, one per sector-carrier.
 and their protocols are in the interface specification, the function in the slice
 specification, and sizes and the floorplan in the implementation plan.
 
-Release 1.6 (two-lane derivative, not released)
------------------------------------------------
+Release 1.6 (two-lane derivative)
+---------------------------------
 
 The two-lane derivative ``rake_slice_l2`` is for the small-cell SoC, which carries 64 users
 per sector-carrier and uses this block alone. It has release 1.5's function, ports, widths,
 protocols and 1.06 GHz timing budgets, and refuses a packet for user 64 or above (interface
 specification, Packets). It is a hard block of its own, with its own outline, pins and views,
-and is signed off at 1.06 GHz only. Its layout is at its first full pass (runs 30 and 32) and
-is not released. Its pins, port delays and clock figures can still move. The four-lane
+and is signed off at 1.06 GHz only. Release 1.6 is its first release, signed off under the
+release bars from a clean checkout (release run 38), and the figures below are that layout's.
+The four-lane
 block's releases 1.4 and 1.5 are unchanged by the derivative: their rebuilt routed layouts
 equal the released ones byte for byte (``make check_released``).
 
@@ -31,7 +32,7 @@ and the positions are the derivative's own (implementation plan, Release 1.6).
 =====  =====  ====  ======================  ===============================================
 edge   layer  pins  centres (um)            signals, from the lower coordinate
 =====  =====  ====  ======================  ===============================================
-west   M4     36    y = 116.412 to 119.772  ``smp_tdata``, ``smp_tuser``, ``smp_tvalid``,
+west   M4     36    y = 93.756 to 97.116    ``smp_tdata``, ``smp_tuser``, ``smp_tvalid``,
                                             ``smp_tready``
 north  M5     102   x = 166.716 to 176.412  ``rpt_tdata``, ``rpt_tvalid``, ``rpt_tlast``,
                                             ``rpt_tready``, then the same of ``pkt_``
@@ -49,14 +50,14 @@ places each pin.
 Power and drop
 ~~~~~~~~~~~~~~
 
-On the workload's rounds at TT and 1.06 GHz the derivative draws 68.71 mW, of which the cells
-draw 21.57 mW and the SRAMs' estimate 47.15 mW (run 30). Its limit is a static drop of 3% per
+On the workload's rounds at TT and 1.06 GHz the derivative draws 68.82 mW, of which the cells
+draw 21.67 mW and the SRAMs' estimate 47.15 mW (release run 38). Its limit is a static drop of 3% per
 rail. The sign-off command fed the block at the 35 points where the SoC's 40 um bump lattice
 meets its M9 straps (20 for VDD and 15 for VSS, in ``signoff/rake_slice_l2.power.toml``), and
-the worse rail dropped 1.36%. Because the drops of the block and the top add, the top inherits
+the worse rail dropped 1.45%. Because the drops of the block and the top add, the top inherits
 the rest of the limit. From the bumps to the block's M9 straps at those points, your grid may
-drop at most 1.64% of the supply on each rail while the block draws the power above. The
-block's 1.36% holds only if every one of those points is fed. Fewer or weaker feeds send the
+drop at most 1.55% of the supply on each rail while the block draws the power above. The
+block's 1.45% holds only if every one of those points is fed. Fewer or weaker feeds send the
 current along the block's M9 straps and raise its own share.
 
 Views
@@ -68,7 +69,7 @@ repair rounds, and reads them back as ``make handoff`` does (see Hand-off views)
 rebuild the layout. The derivative has views of the functional mode at 943 ps and of scan
 shift, at SS and FF. It is signed off at 1.06 GHz only and has no views or top SDC of the
 1.2288 GHz grade. Do not clock it at 813.8 ps, because its ``core_clk`` ``minimum_period`` arc
-is 901.2 ps at SS.
+is 909.6 ps at SS.
 
 ====================================  ================================================
 view                                  use
@@ -106,16 +107,17 @@ the arrivals at the reference registers from which the top SDCs count:
 ======  ============  =============  ============  =====================================
 corner  clock         shortest (ps)  longest (ps)  top SDC (functional mode)
 ======  ============  =============  ============  =====================================
-SS      ``core_clk``  214.9          258.5         late 247.7
-SS      ``smp_clk``   184.5          199.3         late 206.4
-FF      ``core_clk``  131.0          157.4         early 132.1
-FF      ``smp_clk``   114.0          123.3         early 110.9
+SS      ``core_clk``  190.8          240.0         late 224.7
+SS      ``smp_clk``   189.2          204.9         late 212.8
+FF      ``core_clk``  117.3          147.8         early 120.6
+FF      ``smp_clk``   117.6          129.2         early 116.9
 ======  ============  =============  ============  =====================================
 
-In the scan shift mode the reference registers differ, and the ``core_clk`` arrivals are 246.6
-ps late at SS and 132.8 ps early at FF.
+In the scan shift mode the reference registers differ, and the ``core_clk`` arrivals are 225.1
+ps late at SS and 119.0 ps early at FF.
 
-In run 36 the read-back passed on run 30's layout with 3,476 port checks. Of the 225 signal
+The read-back passed on the released layout with 3,492 port checks (run 37, repeated by release
+run 38). Of the 225 signal
 ports besides the clocks, ``test_mode`` and ``scan_en`` are held constant in both modes. The
 largest differences through the views, timed with the flat port delays (view minus flat, in
 ps), were:
@@ -123,36 +125,36 @@ ps), were:
 ==========  =====  ========  =======  ========  =======
 mode        ports  SS setup  SS hold  FF setup  FF hold
 ==========  =====  ========  =======  ========  =======
-1.06 GHz    223    -0.86     -5.31    -0.64     -2.45
-scan shift  223    +1.00     -5.31    -0.40     -2.45
+1.06 GHz    223    -0.79     -5.21    -0.59     -2.40
+scan shift  223    +1.90     -5.21    +0.94     -2.41
 ==========  =====  ========  =======  ========  =======
 
 The hold differences lie at ``pkt_tvalid``, on the pessimistic side, as in the four-lane block.
-Read with the top SDCs, setup at SS and hold at FF agree with flat timing within 1.0 ps and
-2.5 ps, and every port delay lies within 0.04 ps of the block's own. At the other corner the
-inputs' hold at SS is up to 82.9 ps pessimistic (``pkt_tvalid``) and their setup at FF up to
-95.5 ps (``sym_tready``).
+Read with the top SDCs, setup at SS and hold at FF agree with flat timing within 1.9 ps and
+2.5 ps, and every port delay lies within 0.04 ps of the block's own. At the other corner hold
+at SS is up to 76.0 ps pessimistic (``pkt_tvalid``) and setup at FF up to 85.8 ps
+(``rpt_tdata[2]``).
 
 Two kinds of port are only partly checked, for the reasons given under Timing views:
 
 - Bounded ports. In the functional mode the setup paths of ``core_rst_n``, ``smp_rst_n`` and
   ``scan_in[0]`` end on bounds that ignore clock latency, so the views read them optimistic.
-  The check allows up to the views' longest clock tree path, of either edge (267.3 ps at SS,
-  162.5 ps at FF), and found:
+  The check allows up to the views' longest clock tree path, of either edge (248.8 ps at SS,
+  152.6 ps at FF), and found:
 
   ===============  ===========  ===========
   port             SS (ps)      FF (ps)
   ===============  ===========  ===========
-  ``core_rst_n``   +219.4       +127.7
-  ``smp_rst_n``    +219.6       +126.9
-  ``scan_in[0]``   +178.1       +109.5
+  ``core_rst_n``   +228.7       +132.6
+  ``smp_rst_n``    +221.0       +131.1
+  ``scan_in[0]``   +187.4       +116.6
   ===============  ===========  ===========
 
   Take these three slacks from the block's sign-off, not from the views. The three ports have
   no hold path in that mode, flat or through the views.
 - No flat path in shift. Flat timing passes no clock edge through the clock gates that
-  ``test_mode`` opens, so ten scan ports have no flat path: ``scan_in[1]``, ``[2]``, ``[3]``,
-  ``[6]`` and ``[7]``, and ``scan_out[0]``, ``[1]``, ``[2]``, ``[5]`` and ``[6]``. The views
+  ``test_mode`` opens, so eight scan ports have no flat path: ``scan_in[1]``, ``[2]``, ``[3]``
+  and ``[6]``, and ``scan_out[0]``, ``[1]``, ``[2]`` and ``[5]``. The views
   time them, and the check lists them and compares them with nothing.
 
 There are no views at TT.
@@ -161,8 +163,8 @@ There are no views at TT.
 ``rake_slice_l2_ss.lib`` whose ``setup_rising`` arc at ``pkt_tvalid`` is 15 ps later, expects
 the failure, and then reads the real views back again::
 
-   check_handoff: FAIL view func ss: setup at pkt_tvalid is -15.11 ps off the flat timing (80.13 ps) and must agree, within 10 ps
-   check_handoff: FAIL top func ss: setup at pkt_tvalid is -15.12 ps off the flat timing (80.13 ps) and must agree, within 10 ps
+   check_handoff: FAIL view func ss: setup at pkt_tvalid is -15.36 ps off the flat timing (62.58 ps) and must agree, within 10 ps
+   check_handoff: FAIL top func ss: setup at pkt_tvalid is -15.36 ps off the flat timing (62.58 ps) and must agree, within 10 ps
 
 The overrides of the four-lane check work with ``make l2_handoff`` too:
 ``HANDOFF_CHECK_FUNC_TOP`` and ``HANDOFF_CHECK_SHIFT_TOP`` name the top SDCs that it reads,
@@ -187,10 +189,10 @@ Estimates
 The kit's views of the fakeram and fakeregfile memories have one corner, a typical one, which
 the layout and sign-off read at SS and at FF with a 10% derate. Figures that rest on them:
 
-- The SRAMs' 47.15 mW, and so the total of 68.71 mW and the static drop of 1.36% computed at
-  that power, which sets the top's share of 1.64%.
+- The SRAMs' 47.15 mW, and so the total of 68.82 mW and the static drop of 1.45% computed at
+  that power, which sets the top's share of 1.55%.
 - The timing of every path to and from a memory inside the block, which the block's sign-off
-  (setup +36.5 ps at SS and hold +7.3 ps at FF in run 30) and the views' ``minimum_period``
+  (setup +38.4 ps at SS and hold +10.6 ps at FF in release run 38) and the views' ``minimum_period``
   arcs cover.
 
 No port path starts or ends at a memory, so the port arcs of the views and the top SDCs'
