@@ -39,15 +39,15 @@ configuration                what CI runs
                              cases
 ``rake_slice_eco2_1228``     lock, design, bench and coverage
 ``rake_slice_l2``            lock, design, bench, coverage and mutants on the derivative's sources
-                             and cases; its cases against the generator and its two bench runs
+                             and cases; its cases against the generator and its three bench runs
                              beyond the twelve; placement with the floorplan, memory list, pin
                              table and spare checks and their mutations; the structure check of its
                              sources and netlist
 ===========================  ======================================================================
 
 Beside those, CI checks the generated files against their generators, runs the model's
-self-tests, the unit testbenches and the two bench runs beyond the sign-off command's twelve.
-No whole CI run has been timed.
+self-tests, the unit testbenches and the four-lane block's two bench runs beyond the sign-off
+command's twelve. A whole CI run in a fresh clone took 20 min 3 s at commit 20ced25.
 
 The four-lane block
 -------------------
@@ -124,12 +124,13 @@ command                        what it does                                     
                                own extraction at 943 ps
 ``make l2_quick``              the sign-off command's slack, electrical and clock        not timed
                                checks of the final layout
-``make signoff_l2``            the derivative's layout with its repair rounds and own    17 min (runs 30 and 32)
-                               checks, the sign-off command on ``rake_slice_l2``, and
-                               the own checks of its sources and cases
-``make l2_handoff``            the derivative's hand-off views in ``build/handoff/l2/``  5 min 19 s at 4 threads
-                               from its final layout, read back at every signal port     into an empty folder
-                               as ``make handoff`` does (``l2_handoff_fault`` shows the  (run 36)
+``make signoff_l2``            the derivative's layout with its repair rounds and own    18 min from a clean
+                               checks, the sign-off command on ``rake_slice_l2``, and    checkout (release run 38),
+                               the own checks of its sources and cases                   14 min on a built layout
+                                                                                         (run 37)
+``make l2_handoff``            the derivative's hand-off views in ``build/handoff/l2/``  4 min 17 s into an empty
+                               from its final layout, read back at every signal port     folder (release run 38)
+                               as ``make handoff`` does (``l2_handoff_fault`` shows the
                                check failing on a view with one arc shifted)
 ``make l2_four_lane_bench``    the sign-off command's bench on the four-lane sources     not timed
                                with the derivative's cases, which must fail (run 35)
@@ -157,6 +158,7 @@ was a fresh clone of its commit with an empty build folder, at 8 threads, and to
 =======  ===========  ===============  ==============================
 release  release run  sign-off target  hand-off views
 =======  ===========  ===============  ==============================
+1.6      run 38       18 min           4 min 17 s (``make l2_handoff``)
 1.5      run 28       51 min           10 min (``make eco2_handoff``)
 1.4      run 26       43 min           10 min
 1.3      run 24       44 min           10 min

@@ -826,8 +826,9 @@ the digests that the release runs recorded, since ECO 2's frozen check compares 
 whatever make rebuilds.
 
 This part of the release takes the derivative to a routed first pass, judged by the sign-off
-command however many checks fail, and to its RTL freeze. Its closure and hand-off follow once
-its outline goal is among its locked limits.
+command however many checks fail, and to its RTL freeze. Its closure, hand-off views and
+release followed once its outline goal was among its locked limits (runs 33 to 38, release
+1.6).
 
 Sources
 ~~~~~~~
@@ -1047,7 +1048,8 @@ Sign-off and limits
 The configuration ``rake_slice_l2`` includes its locked limits, which equal the four-lane 1.06
 GHz grade's clocks, uncertainties, port budgets, drop, macro powers, layers and throughput
 goal, with 62,000 planned cells and no power goal. Its outline goal, a die of at most 32,600
-um2, has joined them since the RTL freeze and has not yet been judged by the sign-off command.
+um2, has joined them since the RTL freeze, and the sign-off command found it met at 31,323 um2
+(run 37 and release run 38).
 Its power window starts at the derivative's workload's first round, worked out from its own
 case. Its bench runs the model's cases at ``LANES = 2``, within the command's twelve runs, with
 ECO 2's rail events among them, ``bad_packets`` refusing a packet for user 64, and stalls long
@@ -1122,8 +1124,8 @@ The frozen netlist starts at 49.97% of that core, and the die is 1.390 to 1. The
 runs 29 and 30 has this outline. Scan flops, spare cells and the buffers of global placement
 take the placed layout to 54.2% (check: 47% to 57%). The figure for the derivative's outline
 goal is therefore a die of 31,323 um2 (208.656 x 150.120 um). The locked limits hold the goal
-as a die of at most 32,600 um2, which adds the four-lane block's allowance of about 4%. The
-sign-off command has not yet judged it.
+as a die of at most 32,600 um2, which adds the four-lane block's allowance of about 4%, and the
+sign-off command found it met (run 37 and release run 38).
 
 Where the ingress lies
 ~~~~~~~~~~~~~~~~~~~~~~

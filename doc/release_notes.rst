@@ -32,9 +32,9 @@ the reasons.
 - The hand-off views and top-level SDCs are checked against flat timing at every signal port,
   not at a real top. The reset ports and ``scan_in[0]`` end on bounds that ignore clock latency,
   so the views read them up to 282.1 ps optimistic (``core_rst_n`` at SS, hand-off of
-  release run 28), and the check only bounds them. In shift, 12 scan ports have no flat path.
-  There are no TT views, and the top SDCs' outputs are optimistic at the corner where they do
-  not bind.
+  release runs 28 and 38), and the check only bounds them. In shift, 10 scan ports have no flat
+  path (12 on release 1.3's layout). There are no TT views, and the top SDCs' outputs are
+  optimistic at the corner where they do not bind.
 - The 1.2288 GHz grade has +14.5 ps of setup at SS, on the ``scan_in[0]`` bound into the
   sample FIFO's entry at the head of chain 0.
 - One of 68,209 equivalence compare points (``g_lane[3].u_lane.u_weight.z_i[16]``) rests on
@@ -53,30 +53,73 @@ the reasons.
 - A DRC draw checks 112 of the die's 560 windows. Release runs 26 and 28 ran the default DRC
   and mutant draws only.
 
-Release 1.6, first part (two-lane derivative, not released)
------------------------------------------------------------
+Release 1.6 (two-lane derivative)
+---------------------------------
 
-Release 1.6 is to add ``rake_slice_l2``, the slice at ``LANES = 2`` for a small-cell SoC, as a
-block of its own with an outline of 31,323 um2 (208.656 x 150.120 um). It is not released: run
-30 took it to a routed first pass, which the sign-off command passed once its figures were
-recorded, and froze its RTL (implementation plan, Release 1.6). Its outline goal is now among
-its limits, a die of at most 32,600 um2, which the sign-off command has not yet judged. Its
-closure and hand-off follow. The four-lane block's releases 1.4 and 1.5 are unchanged: their
-routed layouts rebuild byte for byte (run 31). The derivative's runs found no fault in the
-logic that it shares with the four-lane block, so releases 1.4 and 1.5 have no erratum from
-them.
+Release 1.6 adds ``rake_slice_l2``, the slice at ``LANES = 2`` for a small-cell SoC, as a hard
+block of its own. It has release 1.5's function, ports and 1.06 GHz budgets with two lanes, 64
+users and eight SRAMs, in a die of 31,323 um2 (208.656 x 150.120 um), and is signed off at 1.06
+GHz only. Its sources are release 1.4's RTL with ECO 2's patch and ``LANES`` at 2, frozen since
+run 30. Release run 38 built it from a clean checkout, signed it off under the release bars,
+wrote its hand-off views, and in the same checkout rebuilt releases 1.4 and 1.5 and signed both
+ECO configurations off again under the release bars. The four-lane releases are unchanged:
+their rebuilt routed DEFs equal the released ones byte for byte. The derivative's runs found no
+fault in the logic that it shares with the four-lane block, so releases 1.4 and 1.5 have no
+erratum from them.
 
-These items stand open for the derivative. The verification guide gives the reasons.
+Since the first full pass (run 30), the derivative's ``smp_`` pins face the sample FIFO, in the
+ingress band's lowest rows, instead of the band's middle (run 33). The placement showed that
+the FIFO is the only logic that those pins reach, and that the slot and word registers, which
+make up most of the ingress, sit between the two sample buffers' pin columns. The ``smp_`` wires
+fell from 1,781 to 1,146 um and the hold slack at ``smp_tdata`` rose from +7.3 to +10.6 ps. The
+bench gained stall_claim beside the twelve sign-off runs, the second mutant draw ran on the
+derivative's sources (run 34), and ``make l2_handoff`` writes its views (runs 36 and 37).
 
-- Its outline goal has not yet been judged by the sign-off command, and it has no hand-off
-  views yet.
-- Its hold margin is +7.3 ps (``smp_tdata`` into the sample FIFO).
-- The four-lane RTL passes its workload with ``FIGURE block_cycles 130``, so only ``make
-  l2_design_check``, outside the sign-off command, shows that two lanes were built.
-- Its stall drops in ``stall_mid_packet`` and ``stall_drain`` lie outside the twelve sign-off
-  runs, and no kept run stalls a node set 9 block within 100 cycles of a claim.
-- Mutant 21, which the four-lane draws number 22, survives since no port sees it. The second
-  draw (``--seed 2``) was not run on its sources.
+=============================================  ======================  ======================
+figure                                         limit or goal           release 1.6
+=============================================  ======================  ======================
+sign-off command, release bars                 ``SIGNOFF PASS``        pass, 29 checks
+setup at SS, 943 ps                            slack >= 0              +38.4 ps
+hold at FF                                     slack >= 0              +10.6 ps
+power on the workload's rounds, TT             none set                68.82 mW, cells 21.67
+static drop, worse rail                        3%                      1.45%
+die                                            at most 32,600 um2      31,323 um2
+``FIGURE block_cycles``                        260                     260
+latency, worst                                 290 cycles              46 cycles
+coverage, lines and branches                   90%                     99.6%, 99.1%
+mutants, default draw, all and control         26 of 30, 14 of 20      29 of 30, 20 of 20
+mutants, ``--seed 2``, all and control         26 of 30, 14 of 20      28 of 30, 18 of 20
+cells after synthesis                          planned 62,000          36,727 and 8 SRAMs
+SLVT, hold buffers                             32%, 10%                2.8%, 4.4%
+spare clusters, instances                                              73, 1,387
+scan chains                                    within 2%               1,662 to 1,663 flops
+hand-off port checks against flat timing       within 10 ps            3,492, worst -5.21 ps
+=============================================  ======================  ======================
+
+The SRAMs' 47.15 mW and every figure that rests on it, and the timing of paths through the
+memories, are estimates from typical-only views.
+
+These items stand open for the derivative. The verification guide and integration notes give
+the reasons.
+
+- Its worst hold slack is +10.6 ps, on ``smp_tdata`` into the sample FIFO, set by the skew
+  between two leaves of the ``smp_clk`` tree.
+- The sign-off command's bench on the four-lane sources with the derivative's cases fails six
+  of the twelve runs, each through stimulus placed for two lanes, and does not judge
+  ``block_cycles`` (130 there). Only ``make l2_design_check``, outside the command, counts the
+  lanes (run 35).
+- Its stall drops in ``stall_mid_packet``, ``stall_drain`` and ``stall_claim`` lie outside the
+  twelve sign-off runs, so no mutant run sees them, and stall_claim's two verdicts are derived
+  in the specification rather than by the model.
+- Mutant 21 of the default draw (the four-lane draws' 22) and mutants 0, 17, 91 and 102 of the
+  second draw survive, since no port sees them (run 34).
+- The hand-off views bound ``core_rst_n``, ``smp_rst_n`` and ``scan_in[0]`` only, up to 228.7
+  ps optimistic at SS, and eight shift scan ports have no flat path. There are no TT views.
+  Every view names the cell ``rake_slice``, as the four-lane block's do, and the project has no
+  renaming step for an SoC that holds both blocks.
+- The pin table check writes the table again and compares it, and does not judge where each
+  group is centred. The tree memories are not centred in their lanes' bands, and the corner
+  above the west sample buffer holds no logic, since nothing in the data flow needs it there.
 - A DRC draw checks 68 of its 336 windows.
 
 Release 1.5 (ECO 2, symmetric soft symbols)

@@ -49,11 +49,14 @@ Run                             Stage       WNS (SS)   TNS (SS)    Hold SS   Hol
 `35_l2_four_lane_cases.rst`_    rtl         not run    not run     not run   not run   not run     not run     not run      not run
 `36_l2_handoff.rst`_            handoff     run 30     run 30      run 30    run 30    run 30      run 30      run 30       run 30
 `37_l2_release_bars.rst`_       eco         +33.4      0           +36.4     +11.4     0           0           8,062 um2    4,017 (4.4%)
+`38_release.rst`_               eco, eco2   run 37     run 37      run 37    run 37    run 37      run 37      run 37       run 37
 ==============================  ==========  =========  ==========  ========  ========  ==========  ==========  ===========  ==============
 
 Runs 29, 30, 32, 33, 36 and 37 are the two-lane derivative ``rake_slice_l2``, read at 943 ps;
 run 32 rebuilt run 30's layout byte for byte, run 36 wrote hand-off views from that layout,
-and run 37 signed run 33's layout off under the release bars. Runs
+run 37 signed run 33's layout off under the release bars, and run 38, release 1.6, rebuilt
+it byte for byte from a clean checkout beside releases 1.4 and 1.5 (their figures are run
+28's). Runs
 34 and 35 ran on sources alone: run 34 the derivative's second mutant draw and the bench run
 stall_claim, run 35 the four-lane sources on the derivative's cases. Run 31 rebuilt
 releases 1.4 and 1.5 and compared their routed DEFs with the released ones, which were equal,
@@ -98,6 +101,7 @@ cells. The hold buffers' share is of that cell area, and must stay under 10%.
 .. _35_l2_four_lane_cases.rst: 35_l2_four_lane_cases.rst
 .. _36_l2_handoff.rst: 36_l2_handoff.rst
 .. _37_l2_release_bars.rst: 37_l2_release_bars.rst
+.. _38_release.rst: 38_release.rst
 
 Sign-off runs: run 03 (``03_signoff.rst``) failed slack in the shift mode, crossings, sdc,
 mutants and record; run 04 failed crossings and record; run 05 failed only the static drop

@@ -5,54 +5,53 @@ base-station baseband SoC, one per sector-carrier. Four correlator lanes desprea
 finger-paths of up to 128 users from two antennas through the OVSF tree (SF4 to SF256), and a
 combiner streams soft symbols to the decoder. The block, `rake_slice`, is closed flat in ASAP7
 on the fab's approved cell list, with 2,166 spare cells and 14 SRAM macros. One layout is
-signed off at two speed grades, 1.06 GHz and 1.2288 GHz. A two-lane derivative for small cells,
-`rake_slice_l2` (64 users, eight SRAMs, its own outline), is at its first full pass. It is the
-slice at `LANES = 2` with release 1.5's function, for 1.06 GHz only, and its sources are
-release 1.4's RTL with ECO 2's patch (`make l2_src`).
+signed off at two speed grades, 1.06 GHz and 1.2288 GHz. Release 1.6 adds a two-lane
+derivative for small cells, `rake_slice_l2` (64 users, eight SRAMs, its own outline), signed
+off at 1.06 GHz only. It is the slice at `LANES = 2` with release 1.5's function, and its
+sources are release 1.4's RTL with ECO 2's patch (`make l2_src`).
 
 <img src="runs/rake_slice_eco2_routed.png" alt="routed layout of rake_slice, release 1.5" width="480">
 
 ## Results
 
-The four-lane columns are release 1.5 from release run 28, and the derivative's column is run
-30. The SRAMs' timing and power rest on typical-only views, so those figures are estimates.
+The four-lane columns are release 1.5 from release run 28, and the derivative's column is
+release 1.6 from release run 38. The SRAMs' timing and power rest on typical-only views, so those figures are estimates.
 
 | target | limit | 1.06 GHz | 1.2288 GHz | `rake_slice_l2` |
 |---|---|---|---|---|
-| sign-off command | `SIGNOFF PASS`, release bars for the four-lane block | pass, 30 checks | pass, 30 checks | pass, 29 checks (run 32) |
+| sign-off command | `SIGNOFF PASS` under the release bars | pass, 30 checks | pass, 30 checks | pass, 29 checks |
 | ECO 2 in metal | no cell added, moved or removed, base layers, pins, outline and clock tree frozen, at most 160 rerouted nets (implementation plan, ECO 2) | 0, 0, 0, frozen, 114 nets | 0, 0, 0, frozen, 114 nets | not applicable |
-| setup at SS 0.63 V 100 C, both modes | slack >= 0, period 0.943 and 0.8138 ns | +80.7 ps | +14.5 ps | +36.5 ps |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.8 ps (FF) | +9.8 ps (FF) | +7.3 ps (FF) |
-| cells' power, workload's rounds, TT | 46.8 mW (1.06 GHz only), derivative none set | 39.05 mW | 43.89 mW | 21.57 mW |
-| total power, SRAMs' share | estimate | 124.89 mW, SRAMs 85.84 mW | 137.88 mW, SRAMs 94.00 mW | 68.71 mW, SRAMs 47.15 mW |
-| static IR drop, worst rail | 3% | 1.85% | 2.08% | 1.36% |
+| setup at SS 0.63 V 100 C, both modes | slack >= 0, period 0.943 and 0.8138 ns | +80.7 ps | +14.5 ps | +38.4 ps |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.8 ps (FF) | +9.8 ps (FF) | +10.6 ps (FF) |
+| cells' power, workload's rounds, TT | 46.8 mW (1.06 GHz only), derivative none set | 39.05 mW | 43.89 mW | 21.67 mW |
+| total power, SRAMs' share | estimate | 124.89 mW, SRAMs 85.84 mW | 137.88 mW, SRAMs 94.00 mW | 68.82 mW, SRAMs 47.15 mW |
+| static IR drop, worst rail | 3% | 1.85% | 2.08% | 1.45% |
 | port budgets | the top's, scan ports half a period | met, scan 470 ps | met, scan 407 ps | met |
 | finger-block throughput | 260 cycles | `FIGURE block_cycles 260` | `FIGURE block_cycles 260` | `FIGURE block_cycles 260` over 256 passes |
 | lane latency | 290 cycles | 47 cycles | 47 cycles | 46 cycles |
 | line and branch coverage, patched RTL | 90% | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% |
 | mutants, all and control, patched RTL | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| die area, pins, utilization | at most 56,100 um2 (derivative 32,600 um2), pins as in each block's pin table, placed 47% to 57% | 53,909 um2, 227 pins in place | 53,909 um2, 227 pins in place | 31,323 um2 (not yet judged by the sign-off command), 54.2% placed, 56.1% routed |
+| die area, pins, utilization | at most 56,100 um2 (derivative 32,600 um2), pins as in each block's pin table, placed 47% to 57% | 53,909 um2, 227 pins in place | 53,909 um2, 227 pins in place | 31,323 um2, pins as in its table, 56.1% routed |
 | cells after synthesis | derivative planned at 62,000 | 59,243 (release 1.4's netlist) | the same netlist | 36,727 and 8 SRAMs (estimates: plan 43,000, requirements 31,000) |
-| cell list, SLVT share | none off the approved list, SLVT at most 32% | 0 off, SLVT 6.6% | 0 off, SLVT 6.6% | 0 off, SLVT 2.0% |
-| hold buffers | under 10% of cell area | 3.4% (5,388) | 3.4% (5,388) | 4.4% |
-| spare cells | a cluster per free 25 um tile, a second near the stream ports | 114 clusters, 2,166 instances, 38 wired by ECO 2 | the same layout | 71 clusters (1,349 instances) |
-| scan shift, eight chains | 100 MHz, lengths within 2% | 2,749 to 2,750 flops, shift passes | 2,749 to 2,750 flops, shift passes | 1,662 to 1,663 flops |
+| cell list, SLVT share | none off the approved list, SLVT at most 32% | 0 off, SLVT 6.6% | 0 off, SLVT 6.6% | 0 off, SLVT 2.8% |
+| hold buffers | under 10% of cell area | 3.4% (5,388) | 3.4% (5,388) | 4.4% (4,017) |
+| spare cells | a cluster per free 25 um tile, a second near the stream ports | 114 clusters, 2,166 instances, 38 wired by ECO 2 | the same layout | 73 clusters (1,387 instances) |
+| scan shift, eight chains | 100 MHz, lengths within 2% | 2,749 to 2,750 flops, shift passes | 2,749 to 2,750 flops, shift passes | 1,662 to 1,663 flops, shift passes |
 | DRC, LVS, routing, layers | clean, M1 to M7, every third M7 track free | met | met | met |
 
 ## What is closed and what is open
 
-Releases 1.5 and 1.4 are the four-lane block's signed-off state, at both grades, and nothing
-is pending. The derivative is at its first full pass with its RTL frozen. It passes the
-sign-off command, but its outline goal has not yet been judged by that command, and it has no
-hand-off views and is not released. The main open items:
+Release 1.6 is signed off: the derivative under the release bars, and releases 1.5 and 1.4,
+rebuilt at the same commit byte for byte, at both grades. Nothing is pending. The main open
+items:
 
 - The 1.2288 GHz grade has +14.5 ps of setup at SS, on the `scan_in[0]` bound into the
   sample FIFO's entry at the head of chain 0.
-- Mutant 22 (survivor 21 on the derivative) survives every default draw, since no port sees
-  it.
-- The hand-off views are checked against flat timing at every signal port, not at a real top.
-- The derivative's hold margin is +7.3 ps, and only `make l2_design_check`, outside the
-  sign-off command, shows that two lanes were built.
+- Mutant 22 (21 on the derivative) survives every default draw, since no port sees it.
+- The hand-off views are checked against flat timing at every signal port, not at a real top,
+  and both blocks' views name the cell `rake_slice`.
+- The derivative's worst hold slack is +10.6 ps, and only `make l2_design_check`, outside the
+  sign-off command, counts the lanes that were built.
 
 The [release notes](doc/release_notes.rst) list every open item of both blocks, and the
 verification guide and integration notes give the reasons.
@@ -60,15 +59,11 @@ verification guide and integration notes give the reasons.
 ## Where the figures come from
 
 The four-lane figures are release 1.5's, from release run 28 (commit 85e1eeb), and release
-1.4's are in the release notes. Both routed layouts rebuild from the head of the repository
-byte for byte (`make check_released`, run 31). The derivative's figures are from run 30
-(`make signoff_l2` at commit b5e52ae). That run failed only `record`, because
-`runs/signoff.csv` had no row for the derivative yet, and `signoff run --record` on the same
-layout (commit d417f00) wrote the row. Run 32 rebuilt the derivative from a clean checkout of
-commit e68fcc4 byte for byte and ended `SIGNOFF PASS rake_slice_l2: 29 passed`. The
-derivative's [placed](runs/rake_slice_l2_placed.png), [routed](runs/rake_slice_l2_routed.png)
-and [congestion](runs/rake_slice_l2_congestion.png) pictures are in `runs/`, with the
-[run records](runs/README.rst).
+1.4's are in the release notes. The derivative's are release 1.6's, from release run 38
+(commit c455681), which also rebuilt releases 1.4 and 1.5 byte for byte and signed both off
+again under the release bars. The derivative's [placed](runs/rake_slice_l2_placed.png),
+[routed](runs/rake_slice_l2_routed.png) and [congestion](runs/rake_slice_l2_congestion.png)
+pictures are in `runs/`, with the [run records](runs/README.rst).
 
 ## Building and testing
 
@@ -90,6 +85,7 @@ Each release rebuilds from its commit in a fresh clone with an empty build folde
 
 | release | commit | release run | rebuild |
 |---|---|---|---|
+| 1.6 | c455681 | [run 38](runs/38_release.rst) | `git checkout c455681 && make signoff_l2 SIGNOFF_FLAGS=--release`, then `make l2_handoff` |
 | 1.5 | 85e1eeb | [run 28](runs/28_release.rst) | `git checkout 85e1eeb && make signoff_eco2 SIGNOFF_FLAGS=--release`, then `make eco2_handoff` |
 | 1.4 | 867dd31 | [run 26](runs/26_release.rst) | `git checkout 867dd31 && make signoff SIGNOFF_FLAGS=--release`, then `make handoff` |
 | 1.3 | e9850b7 | [run 24](runs/24_release.rst) | `git checkout e9850b7 && make final && make eco && make handoff` |
@@ -97,7 +93,8 @@ Each release rebuilds from its commit in a fresh clone with an empty build folde
 | 1.1 | d411b29 | [run 12](runs/12_release.rst) | `git checkout d411b29 && make final && make eco && make eco1_layout` |
 | 1.0 | 8f32592 | [run 10](runs/10_release.rst), again in run 12 | `git checkout 8f32592 && make final && make eco` |
 
-Release 1.5 is release 1.4's layout with ECO 2: its command rebuilds release 1.4 and applies
+Release 1.6 is the derivative alone. At its commit, `make signoff_eco2 SIGNOFF_FLAGS=--release`
+also rebuilds releases 1.4 and 1.5 and compares their DEFs with the released ones. Release 1.5 is release 1.4's layout with ECO 2: its command rebuilds release 1.4 and applies
 the ECO, and release 1.4's command at 867dd31 still rebuilds release 1.4 alone. At d411b29 and
 8f32592, run `make eco` once only, since the repair round there starts from whatever the
 routed database holds. The sign-off command's lock check now expects release 1.1's testbench,
