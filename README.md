@@ -15,11 +15,12 @@ sources are release 1.4's RTL with ECO 2's patch (`make l2_src`).
 ## Results
 
 The four-lane columns are release 1.5 from release run 28, and the derivative's column is
-release 1.6 from release run 38. The SRAMs' timing and power rest on typical-only views, so those figures are estimates.
+release 1.6 from release run 38. The SRAMs' timing and power rest on typical-only views, so
+those figures are estimates.
 
 | target | limit | 1.06 GHz | 1.2288 GHz | `rake_slice_l2` |
 |---|---|---|---|---|
-| sign-off command | `SIGNOFF PASS` under the release bars | pass, 30 checks | pass, 30 checks | pass, 29 checks |
+| sign-off command | `SIGNOFF PASS` under the release bars | pass, 30 checks | pass, 30 checks | pass, 29 checks (run 37; run 38 judged the lock apart) |
 | ECO 2 in metal | no cell added, moved or removed, base layers, pins, outline and clock tree frozen, at most 160 rerouted nets (implementation plan, ECO 2) | 0, 0, 0, frozen, 114 nets | 0, 0, 0, frozen, 114 nets | not applicable |
 | setup at SS 0.63 V 100 C, both modes | slack >= 0, period 0.943 and 0.8138 ns | +80.7 ps | +14.5 ps | +38.4 ps |
 | hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.8 ps (FF) | +9.8 ps (FF) | +10.6 ps (FF) |
