@@ -27,3 +27,90 @@ check_released_fault:
 	else \
 	  cat $(RELEASED_FAULT)/check.log; echo "check_released: the faulty run failed for another reason"; exit 1; \
 	fi
+
+# The derivative's routed layout against release 1.6's
+# Release 1.6 named the derivative's design rake_slice, and the layout that make builds now
+# names it rake_slice_l2, so the DEF and GDS are compared with the design name and the GDS
+# dates masked (scripts/layout_digest.py).
+LAYOUT_DIGEST       = $(PYTHON) scripts/layout_digest.py
+L2_RELEASED_TABLE  := flow/released_masked.tsv
+L2_DESIGN_NAME     ?= rake_slice_l2
+L2_RELEASED_DEF    := build/l2/flow/final/rake_slice_l2.def
+L2_RELEASED_GDS    := build/l2/flow/final/rake_slice_l2.gds
+L2_RELEASED_CHECK   = $(LAYOUT_DIGEST) check --table $(L2_RELEASED_TABLE) --release 1.6 --name $(L2_DESIGN_NAME)
+
+.PHONY: check_released_l2 check_released_l2_fault released_l2_table
+
+check_released_l2:
+	$(L2_RELEASED_CHECK)
+
+# Written once from a build of release 1.6's commit: RELEASE_BUILD is that build folder.
+released_l2_table:
+	@test -n "$(RELEASE_BUILD)" || { echo "released_l2_table: set RELEASE_BUILD to a build folder of release 1.6's commit"; exit 1; }
+	@test "$$(sha256sum < $(RELEASE_BUILD)/l2/flow/final/rake_slice.def | cut -c1-64)" = \
+	  598e4e6d653a737c88a12d606ac81c59c9d80deecf01df324656ff817526e683 \
+	  || { echo "released_l2_table: $(RELEASE_BUILD) does not hold release 1.6's routed DEF"; exit 1; }
+	sed -n '/^#/p' $(L2_RELEASED_TABLE) > $(L2_RELEASED_TABLE).new
+	$(LAYOUT_DIGEST) table --release 1.6 --name rake_slice --note "release run 38, commit c455681" \
+	  $(RELEASE_BUILD)/l2/flow/final/rake_slice.def=$(L2_RELEASED_DEF) \
+	  $(RELEASE_BUILD)/l2/flow/final/rake_slice.gds=$(L2_RELEASED_GDS) >> $(L2_RELEASED_TABLE).new
+	mv $(L2_RELEASED_TABLE).new $(L2_RELEASED_TABLE)
+
+# The check must fail on a DEF with one instance moved by one site and on a GDS with one
+# boundary point moved by one database unit.
+L2_RELEASED_FAULT := build/released_fault/l2
+
+check_released_l2_fault:
+	@rm -rf $(L2_RELEASED_FAULT) && mkdir -p $(L2_RELEASED_FAULT)
+	@$(foreach file,$(L2_RELEASED_DEF) $(L2_RELEASED_GDS),$(LAYOUT_DIGEST) plant $(file) $(L2_RELEASED_FAULT)/$(notdir $(file)) && \
+	  if $(L2_RELEASED_CHECK) --file $(file)=$(L2_RELEASED_FAULT)/$(notdir $(file)) > $(L2_RELEASED_FAULT)/$(notdir $(file)).log 2>&1; then \
+	    echo "check_released_l2: the fault in $(notdir $(file)) was not caught"; exit 1; \
+	  elif grep -q "FAIL release 1.6: $(L2_RELEASED_FAULT)/$(notdir $(file)) has masked" $(L2_RELEASED_FAULT)/$(notdir $(file)).log; then \
+	    echo "check_released_l2: fault caught: $$(grep -m1 'FAIL release' $(L2_RELEASED_FAULT)/$(notdir $(file)).log)"; \
+	  else \
+	    cat $(L2_RELEASED_FAULT)/$(notdir $(file)).log; echo "check_released_l2: the faulty run failed for another reason"; exit 1; \
+	  fi;)
+
+# The four-lane block's hand-off views against those of a build of release 1.5's commit
+# The shared hand-off rules serve both blocks, so the views that make eco2_handoff writes are
+# compared with release 1.5's: every file by SHA-256, the GDS with its dates masked.
+VIEWS_RELEASED_TABLE := flow/released_views.tsv
+VIEWS_RELEASED_CHECK  = $(LAYOUT_DIGEST) check --table $(VIEWS_RELEASED_TABLE) --release 1.5
+VIEWS_RELEASED_DIR   := build/handoff/eco2
+VIEWS_RELEASED_NAMES := rake_slice.def rake_slice.gds rake_slice.lef rake_slice.v pin_order.tcl cell_list.txt \
+                        rake_slice_ss.spef rake_slice_ff.spef \
+                        $(foreach view,rake_slice rake_slice_1228 rake_slice_scan_shift,$(view)_ss.lib $(view)_ff.lib) \
+                        $(foreach mode,func 1228_func scan_shift,rake_slice_$(mode).sdc rake_slice_$(mode)_top.sdc)
+
+.PHONY: check_released_views check_released_views_fault released_views_table
+
+check_released_views:
+	$(VIEWS_RELEASED_CHECK)
+
+# Written once from a build of release 1.5's commit with its make eco2_handoff: RELEASE_BUILD
+# is that build folder.
+released_views_table:
+	@test -n "$(RELEASE_BUILD)" || { echo "released_views_table: set RELEASE_BUILD to a build folder of release 1.5's commit"; exit 1; }
+	@test "$$(sha256sum < $(RELEASE_BUILD)/handoff/eco2/rake_slice.def | cut -c1-64)" = \
+	  dc2cff05fd0dd7aeebaad4b0b7dab52d5888bc418798566a6cd2ec58110f1e6b \
+	  || { echo "released_views_table: $(RELEASE_BUILD) does not hold release 1.5's views"; exit 1; }
+	sed -n '/^#/p' $(VIEWS_RELEASED_TABLE) > $(VIEWS_RELEASED_TABLE).new
+	$(LAYOUT_DIGEST) table --release 1.5 --name rake_slice --note "make eco2_handoff at commit 85e1eeb" \
+	  $(foreach name,$(VIEWS_RELEASED_NAMES),$(RELEASE_BUILD)/handoff/eco2/$(name)=$(VIEWS_RELEASED_DIR)/$(name)) \
+	  >> $(VIEWS_RELEASED_TABLE).new
+	mv $(VIEWS_RELEASED_TABLE).new $(VIEWS_RELEASED_TABLE)
+
+# The check must fail on a timing view with one byte changed.
+VIEWS_RELEASED_FAULT := build/released_fault/views
+
+check_released_views_fault:
+	@rm -rf $(VIEWS_RELEASED_FAULT) && mkdir -p $(VIEWS_RELEASED_FAULT)
+	@$(LAYOUT_DIGEST) plant $(VIEWS_RELEASED_DIR)/rake_slice_ff.lib $(VIEWS_RELEASED_FAULT)/rake_slice_ff.lib
+	@if $(VIEWS_RELEASED_CHECK) --file $(VIEWS_RELEASED_DIR)/rake_slice_ff.lib=$(VIEWS_RELEASED_FAULT)/rake_slice_ff.lib \
+	    > $(VIEWS_RELEASED_FAULT)/check.log 2>&1; then \
+	  echo "check_released_views: the changed view was not caught"; exit 1; \
+	elif grep -q "FAIL release 1.5: $(VIEWS_RELEASED_FAULT)/rake_slice_ff.lib has masked" $(VIEWS_RELEASED_FAULT)/check.log; then \
+	  echo "check_released_views: fault caught: $$(grep -m1 'FAIL release' $(VIEWS_RELEASED_FAULT)/check.log)"; \
+	else \
+	  cat $(VIEWS_RELEASED_FAULT)/check.log; echo "check_released_views: the faulty run failed for another reason"; exit 1; \
+	fi
