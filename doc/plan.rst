@@ -1172,3 +1172,86 @@ data flow and not the pins decides its place. The hold slack at ``smp_tdata`` co
 skew between the FIFO entry that the input budget's reference pin names and the entry that
 captures, on another leaf of the ``smp_clk`` tree, and not from the wire. The corner above the
 west buffer keeps only spare cells, taps and the supply grid.
+
+Release 1.7: the derivative under its own name
+----------------------------------------------
+
+Release 1.6 hands both blocks off under the cell name ``rake_slice``. A product library, a
+netlist or a GDS that holds both blocks, as an SoC with large and small carriers would, or a
+block catalogue, would then define two different cells under one name, and the renaming would
+be left to integration without a check. Release 1.7 gives the derivative the name
+``rake_slice_l2`` from its sources on, and signs off the layout that is handed off under that
+name. Nothing is renamed after sign-off.
+
+Name
+~~~~
+
+``make l2_src`` writes the derivative's top module as ``rake_slice_l2``; the module's name is
+the one change to the derivative's sources. Every testbench that the derivative's checks build
+is a copy in its source folder that instantiates ``rake_slice_l2`` and is otherwise its source
+byte for byte: the locked testbench, for the sign-off command's bench and for the latency
+check, and the project's four-state reset and scan shift benches. A check fails when a copy
+differs from its source in anything but that one name.
+
+The scripts that name the top (the derivative's structure check, the scan check's netlist
+writer, the synthesis and layout settings, the constraint check, the hand-off rules and the
+record) take it from the design file or from a make variable whose default is the four-lane
+block's. Synthesis, layout, sign-off and hand-off then carry ``rake_slice_l2`` as the top
+module, the DEF's design, the GDS's top structure, the LEF macro, the Liberty cell, the SPEF's
+design and the SDCs' design. The level name, the locked limits, the function, the pins, the
+outline, the floorplan, the grid and the repair rounds stay release 1.6's.
+
+Layout
+~~~~~~
+
+The netlist differs from release 1.6's in the module's name alone, so the routed layout is
+expected to do the same. A digest of release 1.6's routed DEF and GDS with the design name
+masked is taken once from a build of its commit and committed beside the four-lane digests,
+and release 1.7's layout is compared with it under the same mask. The mask covers the DEF's
+``DESIGN`` statement, the GDS's dates and every GDS name equal to the design name. Any other
+difference is recorded with its cause, and the layout is then closed again under the release
+bars.
+
+The shared scripts change, so the four-lane block's hand-off views (LEF, timing views,
+netlist, SPEF, SDCs and pin order) are compared by digest with those of a build of release
+1.5's commit, and its GDS by content. After the release, the derivative's routed layout joins
+the table of released digests.
+
+Library check
+~~~~~~~~~~~~~
+
+An integrator reads both blocks' views together, and so does the project. A reader that meets
+a name which two files define takes whichever it loaded first and gives no warning, so the
+library check counts the definitions in the files themselves: LEF macros, the cells of each
+Liberty library, netlist modules, SPEF designs and GDS structures. No cell of either block may
+be defined in the other's views, and the two top cells must differ. Each mode and corner is
+then read in an OpenROAD session of its own, with both blocks' views of the same mode and a
+netlist that instantiates one of each, which must link. In the GDS, a structure that both files
+define (the kit's cells, and the vias that the router and the grid generate) must have the same
+geometry in both, a memory that both only reference must be one that the LEFs name, and a merge
+of both under one top must rename nothing. The check is shown to fail once for each kind of
+view: on release 1.6's derivative views beside the four-lane block's, and on planted faults.
+Should a generated via of the derivative conflict with the four-lane block's, the derivative's
+is renamed in its own flow and the released block's stays.
+
+Scan shift in the hand-off check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off check's flat timing in the scan shift mode passes no rising clock edge through
+the clock gates that ``test_mode`` opens. Eight of the derivative's scan ports and ten of the
+four-lane block's are therefore compared with nothing, while the sign-off command's scan shift
+timing clocks every register sink behind those gates (13,382 in the derivative, as in the
+functional mode) and times those ports. The flat session stays an OpenROAD session on the
+layout with the block's own scan shift SDC; the cause is found in that session, and the views
+are not used to time themselves. The check then requires as many clocked register pins in scan
+shift as in the functional mode, and fails on a port that the views time and the flat session
+does not.
+
+Release
+~~~~~~~
+
+One clean clone of one commit, standing where the sign-off command finds the lock and with an
+empty build folder, runs the derivative's sign-off under the release bars, its hand-off, the
+library check, both ECO configurations' sign-off under the release bars with the digest checks
+of releases 1.4 and 1.5, and the four-lane hand-off. Each must pass, with the lock judged in
+each sign-off.
