@@ -12,10 +12,10 @@ import sys
 
 LANES = 2
 MEMORIES = {"fakeram7_256x256": 2, "fakeram_256x64": 3, "fakeregfile_128x64": 2, "fakeram7_128x64": 1}
-TOP = "rake_slice"
 LANE_MODULE = "rake_lane"
 
-# an instance in a flat netlist: master, optional parameters, name, open parenthesis
+# a module header, and an instance in a flat netlist: master, optional parameters, name, open parenthesis
+MODULE = re.compile(r"^\s*module\s+(\\\S+|[A-Za-z_][\w$]*)")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 LANE_NAME = re.compile(r"(?:^|\.)g_lane\[(\d+)\]\.u_lane\.")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule"}
@@ -42,7 +42,7 @@ def judge(what, lanes, memories, names):
     return faults
 
 
-def elaborate(design_path, yosys, work):
+def elaborate(design_path, top, yosys, work):
     """Lane and memory instances of the design file's RTL, elaborated by Yosys with read_slang."""
     with open(design_path) as handle:
         design = json.load(handle)
@@ -59,8 +59,8 @@ def elaborate(design_path, yosys, work):
     script = os.path.join(work, "elaborate.ys")
     with open(script, "w") as handle:
         handle.write(f"read_verilog -sv -lib {' '.join(models)}\n")
-        handle.write(f"read_slang --top {TOP} --ignore-assertions --best-effort-hierarchy {' '.join(files)}\n")
-        handle.write(f"hierarchy -top {TOP}\n")
+        handle.write(f"read_slang --top {top} --ignore-assertions --best-effort-hierarchy {' '.join(files)}\n")
+        handle.write(f"hierarchy -top {top}\n")
         handle.write(f"write_json {netlist}\n")
     log = os.path.join(work, "elaborate.log")
     print(f"derivative: elaborating {len(files)} RTL files of {design_path} with {yosys}, log in {log}", flush=True)
@@ -73,14 +73,14 @@ def elaborate(design_path, yosys, work):
 
     with open(netlist) as handle:
         modules = json.load(handle)["modules"]
-    if TOP not in modules:
-        raise SystemExit(f"derivative: ERROR: no module {TOP} after elaboration")
+    if top not in modules:
+        raise SystemExit(f"derivative: ERROR: no module {top} after elaboration")
 
     # walk the instance tree from the top
     lanes = 0
     memories = {}
     names = {}
-    stack = [(TOP, "")]
+    stack = [(top, "")]
     while stack:
         module, path = stack.pop()
         for name, cell in modules[module]["cells"].items():
@@ -98,13 +98,18 @@ def elaborate(design_path, yosys, work):
 
 
 def netlist_instances(path):
-    """Lane indices and memory instances of a flat synthesized netlist."""
+    """Lane indices, memory instances and module names of a flat synthesized netlist."""
     lanes = set()
     memories = {}
     names = {}
+    modules = []
     count = 0
     with open(path) as handle:
         for line in handle:
+            module = MODULE.match(line)
+            if module:
+                modules.append(module.group(1).lstrip("\\"))
+                continue
             match = INSTANCE.match(line)
             if not match or match.group(1) in KEYWORDS:
                 continue
@@ -118,8 +123,8 @@ def netlist_instances(path):
                 names.setdefault(master, []).append(name)
     if count == 0:
         raise SystemExit(f"derivative: ERROR: no instances in {path}")
-    print(f"derivative: {count} instances in {path}, lanes {sorted(lanes)}")
-    return len(lanes), memories, names
+    print(f"derivative: {count} instances in {path}, lanes {sorted(lanes)}, modules {' '.join(modules)}")
+    return len(lanes), memories, names, modules
 
 
 def main():
@@ -138,17 +143,24 @@ def main():
         raise SystemExit(f"derivative: ERROR: no netlist {arguments.netlist}")
     if shutil.which(arguments.yosys) is None:
         raise SystemExit(f"derivative: ERROR: {arguments.yosys} not found")
-    print(f"derivative: expecting {LANES} lanes and {sum(MEMORIES.values())} memories: "
+    with open(arguments.design) as handle:
+        top = json.load(handle).get("top")
+    if not top:
+        raise SystemExit(f"derivative: ERROR: {arguments.design} names no top")
+    print(f"derivative: top {top}, expecting {LANES} lanes and {sum(MEMORIES.values())} memories: "
           + ", ".join(f"{count} x {master}" for master, count in MEMORIES.items()))
 
     # check the elaborated RTL
     work = os.path.join(arguments.work, re.sub(r"[^\w.-]", "_", os.path.splitext(arguments.design)[0]))
     os.makedirs(work, exist_ok=True)
-    faults = judge("elaborated RTL", *elaborate(arguments.design, arguments.yosys, work))
+    faults = judge("elaborated RTL", *elaborate(arguments.design, top, arguments.yosys, work))
 
     # check the netlist
     if arguments.netlist:
-        faults += judge("netlist", *netlist_instances(arguments.netlist))
+        lanes, memories, names, modules = netlist_instances(arguments.netlist)
+        faults += judge("netlist", lanes, memories, names)
+        if modules != [top]:
+            faults.append(f"netlist defines {' '.join(modules) or 'no module'}, expected {top} alone")
     else:
         print("derivative: no netlist given, the RTL alone is checked")
 

@@ -11,11 +11,11 @@ times every finger-block from its last sample-buffer read to its last
 combine-buffer write, both at the macro pins, and fails above the limit
 (290 cycles unless given). The core period and the case folder default to
 0.943 ns and tests/cases; the 1.2288 GHz grade runs with --period 0.8138
---cases tests/cases_1228. --design FILE takes the RTL from another design
-file, whose paths start at the project's root, and the cases from its bench
-data unless --cases is given (build/l2/design.json for the two-lane
-derivative). The probe is built for the lane count of the case, and fails
-on a design with another.
+--cases tests/cases_1228. The RTL and the testbench files come from the
+design file. --design FILE takes them from another one, whose paths start at
+the project's root, and the cases from its bench data unless --cases is
+given (build/l2/design.json for the two-lane derivative). The probe is built
+for the lane count of the case, and fails on a design with another.
 USAGE
 }
 
@@ -46,6 +46,14 @@ if [ ! -f "$design" ]; then
   exit 1
 fi
 mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+mapfile -t bench_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+for file in "${rtl_files[@]}" "${bench_files[@]}"; do
+  if [ ! -f "$file" ]; then
+    echo "latency: $design lists $file, which does not exist"
+    echo "LATENCY FAIL"
+    exit 1
+  fi
+done
 work=build/checks/latency
 if [ "$design" != design.json ]; then
   if [ "$cases_given" -eq 0 ]; then
@@ -54,7 +62,7 @@ if [ "$design" != design.json ]; then
   fi
   name=${design%.json}
   work=$work/${name//\//_}
-  echo "latency: design $design, ${#rtl_files[@]} RTL files"
+  echo "latency: design $design, ${#rtl_files[@]} RTL files, testbench ${bench_files[*]}"
 fi
 mkdir -p "$work"
 
@@ -73,7 +81,7 @@ fi
 
 # build, unless the probe is newer than every source
 binary=$work/obj/latency_tb
-sources=("${rtl_files[@]}" sim/models/*.sv tb/rake_stream_checker.sv tb/rake_slice_tb.sv tb/checks/latency_tb.sv)
+sources=("${rtl_files[@]}" sim/models/*.sv "${bench_files[@]}" tb/checks/latency_tb.sv)
 stale=1
 if [ -x "$binary" ] && [ -z "$(find "${sources[@]}" -newer "$binary" | head -n 1)" ]; then
   stale=0

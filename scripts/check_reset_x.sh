@@ -16,8 +16,8 @@ last packet; both must fail.
 relative to its own folder, and the testbench (tb/checks/reset_x_tb.sv) and
 memory models (sim/models) from that folder. --def FILE simulates the netlist
 that scripts/check_scan.sh --netlist-only writes from the DEF instead of the
-RTL, with the kit cells modelled from the SS Liberty and the macros from the
-design's memory models.
+RTL, with the module named after the design file's top, the kit cells
+modelled from the SS Liberty and the macros from the design's memory models.
 USAGE
 }
 
@@ -102,7 +102,8 @@ fi
 # models from sim/models, because the kit's clock gate is then a Liberty model.
 if [ -n "$def" ]; then
   [ -f "$def" ] || fail "no layout DEF at $def"
-  scripts/check_scan.sh --def "$def" --netlist-only | tee "$work/netlist.log" || fail "no netlist from $def"
+  scripts/check_scan.sh --def "$def" --design "$design" --netlist-only | tee "$work/netlist.log" \
+    || fail "no netlist from $def"
   paths=$(sed -n 's/^scan: netlist \(.*\), cell models \(.*\)$/\1 \2/p' "$work/netlist.log")
   read -r netlist cell_models <<< "$paths"
   [ -f "$netlist" ] && [ -f "$cell_models" ] || fail "the scan check named no netlist for $def"

@@ -4,7 +4,7 @@ set -euo pipefail
 
 usage() {
   cat <<'USAGE'
-usage: scripts/check_scan.sh [--def FILE] [--chains FILE] [--work DIR] [--skew PS]
+usage: scripts/check_scan.sh [--def FILE] [--chains FILE] [--design FILE] [--work DIR] [--skew PS]
                              [--bypass-lockup] [--wrong-length CHAIN] [--netlist-only]
 
 Writes a netlist from the layout's DEF (the routed one if it exists, else the
@@ -20,6 +20,12 @@ SI pin behind each lockup latch to the latch's D net, which must fail once
 smp_clk leads core_clk by more than a clock-to-output. --wrong-length CHAIN
 adds one flop to that chain's listed length, which must fail.
 
+The netlist's module takes the top's name from the design file, and the
+testbench (tb/checks/scan_shift_tb.sv) and memory models (sim/models) come
+from the design file's folder. --design FILE takes them from another
+design.json than the project's (build/l2/src/design.json for the two-lane
+derivative).
+
 The netlist, the cell models, the logs and the simulator's cache are kept in
 a work folder named after the DEF's path (build/checks/scan/build_flow_final_rake_slice
 for build/flow/final/rake_slice.def), or in --work DIR. The netlist is written
@@ -32,6 +38,7 @@ USAGE
 cd "$(dirname "$0")/.."
 
 def=""
+design=design.json
 chains=${SCAN_CHAINS:-build/flow/scan/chains.tsv}
 wrong=-1
 skew=0
@@ -42,6 +49,7 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --def) def="$2"; shift ;;
     --chains) chains="$2"; shift ;;
+    --design) design="$2"; shift ;;
     --skew) skew="$2"; shift ;;
     --bypass-lockup) bypass=1 ;;
     --wrong-length) wrong="$2"; shift ;;
@@ -58,9 +66,35 @@ if ! [[ "$skew" =~ ^-?(0|[1-9][0-9]*)$ ]]; then
   exit 2
 fi
 
+# read the top and find the testbench
+if [ ! -f "$design" ]; then
+  echo "scan: no design file $design"
+  echo "FAIL"
+  exit 1
+fi
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("top") or "")' "$design")
+if [ -z "$top" ]; then
+  echo "scan: $design names no top"
+  echo "FAIL"
+  exit 1
+fi
+source_dir=$(dirname "$design")
+if [ "$source_dir" = . ]; then
+  source_dir=""
+else
+  source_dir=$source_dir/
+  echo "scan: design $design, top $top"
+fi
+bench=${source_dir}tb/checks/scan_shift_tb.sv
+if [ ! -f "$bench" ]; then
+  echo "scan: no testbench $bench"
+  echo "FAIL"
+  exit 1
+fi
+
 # find the layout
 if [ -z "$def" ]; then
-  for candidate in build/flow/final/rake_slice.def build/flow/place/rake_slice_placed.def; do
+  for candidate in build/flow/final/$top.def build/flow/place/${top}_placed.def; do
     if [ -f "$candidate" ]; then
       def=$candidate
       break
@@ -68,7 +102,7 @@ if [ -z "$def" ]; then
   done
 fi
 if [ -z "$def" ] || [ ! -f "$def" ]; then
-  echo "scan: no layout DEF yet (looked for build/flow/final/rake_slice.def and build/flow/place/rake_slice_placed.def)"
+  echo "scan: no layout DEF yet (looked for build/flow/final/$top.def and build/flow/place/${top}_placed.def)"
   echo "FAIL"
   exit 1
 fi
@@ -98,16 +132,18 @@ mkdir -p "$work"
 exec 9> "$work/.lock"
 flock 9
 
-# write the netlist
+# Write the netlist
+# The stamp holds the top's name beside the DEF's digest, so that the module is named again
+# when only the design file's top changed.
 netlist=$work/$(basename "$def" .def).v
 masters=$work/$(basename "$def" .def).cells
 stamp=$work/$(basename "$def" .def).sha256
 digest=$(sha256sum < "$def" | cut -d ' ' -f 1)
-if [ ! -f "$netlist" ] || [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$digest" ] \
+if [ ! -f "$netlist" ] || [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$digest $top" ] \
     || [ scripts/def_netlist.py -nt "$netlist" ]; then
   rm -f "$stamp"
-  python3 scripts/def_netlist.py "$def" -o "$netlist" --masters "$masters"
-  echo "$digest" > "$stamp"
+  python3 scripts/def_netlist.py "$def" --top "$top" -o "$netlist" --masters "$masters"
+  echo "$digest $top" > "$stamp"
   netlist_state=written
 else
   netlist_state=reused
@@ -217,9 +253,9 @@ if [ "$skew" -ne 0 ] || [ "$bypass" -eq 1 ]; then
 fi
 start=$(date +%s)
 status=0
-tools/four_state_sim.sh scan_shift_tb "$work/cache" "$models" sim/models/fakeram7_128x64.sv \
-  sim/models/fakeram7_256x256.sv sim/models/fakeram_256x64.sv sim/models/fakeregfile_128x64.sv "$netlist" \
-  tb/checks/scan_shift_tb.sv "${plusargs[@]}" > "$log" 2>&1 || status=$?
+tools/four_state_sim.sh scan_shift_tb "$work/cache" "$models" "${source_dir}sim/models/fakeram7_128x64.sv" \
+  "${source_dir}sim/models/fakeram7_256x256.sv" "${source_dir}sim/models/fakeram_256x64.sv" \
+  "${source_dir}sim/models/fakeregfile_128x64.sv" "$netlist" "$bench" "${plusargs[@]}" > "$log" 2>&1 || status=$?
 echo "scan: simulated in $(( $(date +%s) - start )) s, log in $log"
 grep '^scan:' "$log" || true
 

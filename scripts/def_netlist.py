@@ -139,7 +139,7 @@ def write_verilog(top, components, pins, nets, out):
 def main():
     parser = argparse.ArgumentParser(description="Write a Verilog netlist of a DEF's cells and signal nets")
     parser.add_argument("def_file")
-    parser.add_argument("--top", default="rake_slice")
+    parser.add_argument("--top", required=True, help="module name, the design file's top")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--masters", help="also write the masters used, one a line")
     args = parser.parse_args()
