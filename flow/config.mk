@@ -1,8 +1,10 @@
 # rake_slice layout settings
 
 # Design
-export DESIGN_NAME     = rake_slice
-export DESIGN_NICKNAME = rake_slice
+# The top module comes from the flow's make, and names the results folder too.
+DESIGN_TOP            ?= rake_slice
+export DESIGN_NAME     = $(DESIGN_TOP)
+export DESIGN_NICKNAME = $(DESIGN_TOP)
 export PLATFORM        = asap7
 FLOW_DIR              := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR           := $(abspath $(FLOW_DIR)/..)
@@ -21,7 +23,7 @@ export ADDITIONAL_LEFS = $(foreach m,$(filter-out fakeregfile_128x64,$(MACRO_MAS
 export ADDITIONAL_LIBS = $(foreach m,$(MACRO_MASTERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
 
 # Synthesis
-export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/rake_slice.v
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 export SDC_FILE            = $(FLOW_DIR)constraints/rake_slice_1228_func.sdc
 
 # Corners

@@ -5,6 +5,7 @@
 FLOW_HOME   ?= /opt/orfs/flow
 NUM_CORES   ?= 8
 FLOW_BUILD  ?= $(CURDIR)/build/flow
+DESIGN_TOP  ?= rake_slice
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
 PYTHON      ?= python3
@@ -37,7 +38,7 @@ FLOORPLAN_CHECKS ?=
 PLACED_PICTURE   ?= runs/rake_slice_placed.png
 ROUTED_PICTURE   ?= runs/rake_slice_routed.png
 POWER_TABLE      ?= signoff/rake_slice.power.toml
-ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/rake_slice/base
+ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/$(DESIGN_TOP)/base
 ORFS_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) FLOW_BUILD=$(FLOW_BUILD) \
                WORK_HOME=$(FLOW_BUILD)/orfs OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
@@ -70,27 +71,27 @@ $(FLOW_BUILD)/stamps/synth: FORCE $(FILE_LIST) $(FLOW_BUILD)/cells/dont_use.txt
 	@$(STAMP) $@ $(FILE_LIST) $(SOURCES) $(SYNTH_SCRIPT) $(CLOSE_SDC) $(FLOW_BUILD)/cells/dont_use.txt \
 	  --text "$(TOOL_VERSIONS) $(SYNTH_OPTIONS)" --text "$(CELL_LIBS) $(MACRO_LIBS)"
 
-$(FLOW_BUILD)/synth/rake_slice.v: $(FLOW_BUILD)/stamps/synth
+$(FLOW_BUILD)/synth/$(DESIGN_TOP).v: $(FLOW_BUILD)/stamps/synth
 	@echo "flow: synthesis of $(words $(SOURCES)) files"
 	rm -rf $(FLOW_BUILD)/synth/stages
 	mkdir -p $(FLOW_BUILD)/synth
 	SYNTH_OUT=$(FLOW_BUILD)/synth SYNTH_FILE_LIST=$(abspath $(FILE_LIST)) SYNTH_INCLUDE_LIST=$(FLOW_BUILD)/synth/include.f \
-	SYNTH_DONT_USE=$(FLOW_BUILD)/cells/dont_use.txt SYNTH_SDC=$(CLOSE_SDC) SYNTH_THREADS=$(NUM_CORES) \
+	SYNTH_DONT_USE=$(FLOW_BUILD)/cells/dont_use.txt SYNTH_SDC=$(CLOSE_SDC) SYNTH_THREADS=$(NUM_CORES) SYNTH_TOP=$(DESIGN_TOP) \
 	SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	$(SYNTH_RUN) > $(FLOW_BUILD)/synth/synth.log 2>&1 || { tail -30 $(FLOW_BUILD)/synth/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(FLOW_BUILD)/synth/synth.log || true
 
-synth: $(FLOW_BUILD)/synth/rake_slice.v
+synth: $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 
 # Constraint checks of both modes on the netlist
-$(FLOW_BUILD)/stamps/constraints: FORCE $(FLOW_BUILD)/synth/rake_slice.v
-	@$(STAMP) $@ $(FLOW_BUILD)/synth/rake_slice.v $(FUNC_SDC) $(FAST_SDC) $(SHIFT_SDC) flow/checks/constraints.tcl
+$(FLOW_BUILD)/stamps/constraints: FORCE $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
+	@$(STAMP) $@ $(FLOW_BUILD)/synth/$(DESIGN_TOP).v $(FUNC_SDC) $(FAST_SDC) $(SHIFT_SDC) flow/checks/constraints.tcl
 
 $(FLOW_BUILD)/checks/constraints.ok: $(FLOW_BUILD)/stamps/constraints
 	@mkdir -p $(dir $@)
 	@rm -f $@
 	for sdc in $(FUNC_SDC) $(FAST_SDC) $(SHIFT_SDC); do \
-	  CHECK_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" CHECK_NETLIST=$(FLOW_BUILD)/synth/rake_slice.v CHECK_SDC=$$sdc \
+	  CHECK_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" CHECK_NETLIST=$(FLOW_BUILD)/synth/$(DESIGN_TOP).v CHECK_TOP=$(DESIGN_TOP) CHECK_SDC=$$sdc \
 	  $(PNR_RUN) flow/checks/constraints.tcl > $(FLOW_BUILD)/checks/$$(basename $$sdc .sdc).log 2>&1 \
 	  || { grep -E "^check:|Warning|Error|ERROR" $(FLOW_BUILD)/checks/$$(basename $$sdc .sdc).log | tail -30; exit 1; }; \
 	  grep "^check:" $(FLOW_BUILD)/checks/$$(basename $$sdc .sdc).log; \
@@ -119,7 +120,7 @@ $(REGFILE_LEF): $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef flow/flow.mk
 
 # Floorplan: floorplan, pins, macros, taps, power grid and scan flops
 $(FLOW_BUILD)/stamps/floorplan: FORCE $(FLOW_BUILD)/checks/constraints.ok $(FLOW_SDC) $(REGFILE_LEF)
-	@$(STAMP) $@ $(FLOW_BUILD)/synth/rake_slice.v $(FLOW_SDC) $(FLOW_BUILD)/cells/dont_use.txt $(REGFILE_LEF) \
+	@$(STAMP) $@ $(FLOW_BUILD)/synth/$(DESIGN_TOP).v $(FLOW_SDC) $(FLOW_BUILD)/cells/dont_use.txt $(REGFILE_LEF) \
 	  flow/flow.mk $(LAYOUT_CONFIG) $(FLOORPLAN_FILES) flow/macro_rules.tcl flow/keep_outs.tcl flow/pins.tcl flow/pdn.tcl \
 	  flow/hooks/dont_use.tcl flow/hooks/check_constraints.tcl flow/hooks/check_macros.tcl flow/hooks/check_supplies.tcl \
 	  flow/hooks/post_floorplan.tcl flow/hooks/scan_swap.tcl \
@@ -129,14 +130,14 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/stamps/floorplan
 	@echo "flow: floorplan"
 	rm -rf $(FLOW_BUILD)/orfs
 	mkdir -p $(ORFS_RESULTS)
-	cp $(FLOW_BUILD)/synth/rake_slice.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(FLOW_BUILD)/synth/$(DESIGN_TOP).v $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS_MAKE) do-1_synth do-floorplan
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
 # Global placement, the layout that CI checks
-PLACED_DEF := $(FLOW_BUILD)/place/rake_slice_placed.def
+PLACED_DEF := $(FLOW_BUILD)/place/$(DESIGN_TOP)_placed.def
 
 $(FLOW_BUILD)/stamps/place: FORCE $(ORFS_RESULTS)/2_floorplan.odb
 	@$(STAMP) $@ $(FLOW_BUILD)/stamps/floorplan flow/hooks/scan_stitch.tcl flow/hooks/check_placed.tcl \
@@ -162,7 +163,7 @@ FAULT_SDCS := tests/cases/sdc_unmatched_port.sdc tests/cases/sdc_unconstrained_o
 
 check_flow_faults: $(FLOW_BUILD)/checks/constraints.ok $(ORFS_RESULTS)/2_floorplan.odb
 	@for sdc in $(FAULT_SDCS); do \
-	  if CHECK_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" CHECK_NETLIST=$(FLOW_BUILD)/synth/rake_slice.v CHECK_SDC=$$sdc \
+	  if CHECK_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" CHECK_NETLIST=$(FLOW_BUILD)/synth/$(DESIGN_TOP).v CHECK_TOP=$(DESIGN_TOP) CHECK_SDC=$$sdc \
 	      $(PNR_RUN) flow/checks/constraints.tcl > $(FLOW_BUILD)/checks/fault_$$(basename $$sdc .sdc).log 2>&1; then \
 	    echo "flow: $$sdc was not caught"; exit 1; \
 	  else \
@@ -278,7 +279,7 @@ $(FLOW_BUILD)/stamps/grt: FORCE $(CTS_DB)
 $(GRT_DB): $(FLOW_BUILD)/stamps/grt
 	@echo "flow: global routing"
 	$(ORFS_MAKE) do-5_1_grt
-	@grep -E "GRT-0096|GRT-0018|Total|overflow" $(FLOW_BUILD)/orfs/logs/asap7/rake_slice/base/5_1_grt.log | tail -15
+	@grep -E "GRT-0096|GRT-0018|Total|overflow" $(FLOW_BUILD)/orfs/logs/asap7/$(DESIGN_TOP)/base/5_1_grt.log | tail -15
 
 grt: $(GRT_DB)
 
@@ -293,14 +294,14 @@ $(ROUTE_DB): $(FLOW_BUILD)/stamps/route
 	@echo "flow: detailed routing"
 	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ROUTE_DB) $(ROUTE_UNREPAIRED)
-	@grep -E "DRT-0199|Number of violations|Total wire length" $(FLOW_BUILD)/orfs/logs/asap7/rake_slice/base/5_2_route.log | tail -4
+	@grep -E "DRT-0199|Number of violations|Total wire length" $(FLOW_BUILD)/orfs/logs/asap7/$(DESIGN_TOP)/base/5_2_route.log | tail -4
 
 route: $(ROUTE_DB)
 
 # Final database, DEF and GDS
 FINAL_DIR := $(FLOW_BUILD)/final
-FINAL_DEF := $(FINAL_DIR)/rake_slice.def
-FINAL_GDS := $(FINAL_DIR)/rake_slice.gds
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN_TOP).def
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN_TOP).gds
 
 $(FLOW_BUILD)/stamps/gds: FORCE $(ROUTE_DB)
 	@$(STAMP) $@ $(FLOW_BUILD)/stamps/route

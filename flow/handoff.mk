@@ -5,7 +5,7 @@
 HANDOFF_DIR        := $(CURDIR)/build/handoff
 HANDOFF_WORK       := $(HANDOFF_DIR)/work
 HANDOFF_RUN         = FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(FINAL_DEF) LAYOUT_MACRO_LEFS="$(HANDOFF_MACRO_LEFS)" \
-                      HANDOFF_DIR=$(HANDOFF_DIR)
+                      HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP=$(DESIGN_TOP)
 TECH_LEF           := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 HANDOFF_CORNERS    := ss ff
 
@@ -39,17 +39,17 @@ $(FLOW_BUILD)/stamps/handoff_layout: FORCE
 	@$(STAMP) $@ $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_MACRO_LEFS) $(TECH_LEF) flow/handoff/read_layout.tcl \
 	  flow/handoff/layout_views.tcl scripts/open_tracks.py --text "$(TOOL_VERSIONS)"
 
-$(HANDOFF_DIR)/rake_slice.gds $(HANDOFF_DIR)/rake_slice.def $(HANDOFF_DIR)/rake_slice.v \
-$(HANDOFF_DIR)/rake_slice.lef $(HANDOFF_DIR)/pin_order.tcl &: $(FLOW_BUILD)/stamps/handoff_layout
+$(HANDOFF_DIR)/$(DESIGN_TOP).gds $(HANDOFF_DIR)/$(DESIGN_TOP).def $(HANDOFF_DIR)/$(DESIGN_TOP).v \
+$(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/pin_order.tcl &: $(FLOW_BUILD)/stamps/handoff_layout
 	@echo "handoff: layout, netlist, abstract and pin order"
 	@mkdir -p $(HANDOFF_WORK)
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/rake_slice.gds
-	cp $(FINAL_DEF) $(HANDOFF_DIR)/rake_slice.def
-	$(HANDOFF_RUN) HANDOFF_RAW_LEF=$(HANDOFF_WORK)/rake_slice_raw.lef $(PNR_RUN) flow/handoff/layout_views.tcl \
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+	cp $(FINAL_DEF) $(HANDOFF_DIR)/$(DESIGN_TOP).def
+	$(HANDOFF_RUN) HANDOFF_RAW_LEF=$(HANDOFF_WORK)/$(DESIGN_TOP)_raw.lef $(PNR_RUN) flow/handoff/layout_views.tcl \
 	  > $(HANDOFF_WORK)/layout_views.log 2>&1 || { tail -20 $(HANDOFF_WORK)/layout_views.log; exit 1; }
 	@grep "^handoff:" $(HANDOFF_WORK)/layout_views.log
-	$(PYTHON) scripts/open_tracks.py --lef $(HANDOFF_WORK)/rake_slice_raw.lef --def $(FINAL_DEF) --tech-lef $(TECH_LEF) \
-	  --out $(HANDOFF_DIR)/rake_slice.lef
+	$(PYTHON) scripts/open_tracks.py --lef $(HANDOFF_WORK)/$(DESIGN_TOP)_raw.lef --def $(FINAL_DEF) --tech-lef $(TECH_LEF) \
+	  --out $(HANDOFF_DIR)/$(DESIGN_TOP).lef
 
 # Constraints for the timing views
 # Every mode without its driving cells, which the timing model would count into every arc
@@ -66,7 +66,7 @@ $(FLOW_BUILD)/stamps/handoff_parasitics_%: FORCE
 	@$(STAMP) $@ $(FINAL_DEF) $(HANDOFF_MACRO_LEFS) $(TECH_LEF) flow/handoff/read_layout.tcl flow/handoff/parasitics.tcl \
 	  --text "$(TOOL_VERSIONS)" --text "$(HANDOFF_LIBS_$*)"
 
-$(HANDOFF_DIR)/rake_slice_%.spef: $(FLOW_BUILD)/stamps/handoff_parasitics_%
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(FLOW_BUILD)/stamps/handoff_parasitics_%
 	@echo "handoff: parasitics at $*"
 	@mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_RUN) HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SPEF=$@ $(PNR_RUN) flow/handoff/parasitics.tcl > $(HANDOFF_WORK)/parasitics_$*.log 2>&1 \
@@ -76,14 +76,14 @@ $(HANDOFF_DIR)/rake_slice_%.spef: $(FLOW_BUILD)/stamps/handoff_parasitics_%
 # Timing view of one mode and corner, one a session
 # A session with both corners loaded gives the fast view the slow clock-to-output.
 define handoff_view
-$(FLOW_BUILD)/stamps/handoff_view_$(1)_$(2): FORCE $(HANDOFF_WORK)/rake_slice_$(1)_abstract.sdc $(HANDOFF_DIR)/rake_slice_$(2).spef
-	@$$(STAMP) $$@ $(HANDOFF_DIR)/rake_slice_$(2).spef $(HANDOFF_WORK)/rake_slice_$(1)_abstract.sdc $$(HANDOFF_MACRO_LEFS) \
+$(FLOW_BUILD)/stamps/handoff_view_$(1)_$(2): FORCE $(HANDOFF_WORK)/rake_slice_$(1)_abstract.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_$(2).spef
+	@$$(STAMP) $$@ $(HANDOFF_DIR)/$(DESIGN_TOP)_$(2).spef $(HANDOFF_WORK)/rake_slice_$(1)_abstract.sdc $$(HANDOFF_MACRO_LEFS) \
 	  $$(TECH_LEF) flow/handoff/read_layout.tcl flow/handoff/timing_view.tcl --text "$$(TOOL_VERSIONS)" --text "$$(HANDOFF_LIBS_$(2))"
 
 $(HANDOFF_DIR)/$(HANDOFF_VIEW_$(1))_$(2).lib: $(FLOW_BUILD)/stamps/handoff_view_$(1)_$(2)
 	@echo "handoff: timing view of $(1) at $(2)"
 	$$(HANDOFF_RUN) HANDOFF_CORNER=$(2) HANDOFF_LIBS="$$(HANDOFF_LIBS_$(2))" HANDOFF_SDC=$(HANDOFF_WORK)/rake_slice_$(1)_abstract.sdc \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/rake_slice_$(2).spef HANDOFF_LIB=$$@ $$(PNR_RUN) flow/handoff/timing_view.tcl \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(2).spef HANDOFF_LIB=$$@ $$(PNR_RUN) flow/handoff/timing_view.tcl \
 	  > $(HANDOFF_WORK)/timing_$(1)_$(2).log 2>&1 || { rm -f $$@; tail -20 $(HANDOFF_WORK)/timing_$(1)_$(2).log; exit 1; }
 	@grep -E "^(handoff:|worst slack)" $(HANDOFF_WORK)/timing_$(1)_$(2).log
 endef
@@ -94,12 +94,12 @@ endef
 # at every port.
 define handoff_flat
 $(HANDOFF_WORK)/arrivals_$(1)_$(2).tsv $(HANDOFF_WORK)/block_times_$(1)_$(2).tsv $(HANDOFF_WORK)/ports_$(1)_$(2).tsv &: \
-  $(HANDOFF_WORK)/rake_slice_$(1)_abstract.sdc $(HANDOFF_DIR)/rake_slice_$(2).spef flow/handoff/flat_timing.tcl \
+  $(HANDOFF_WORK)/rake_slice_$(1)_abstract.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_$(2).spef flow/handoff/flat_timing.tcl \
   flow/handoff/port_times.tcl flow/handoff/read_layout.tcl
 	@echo "handoff: flat timing of $(1) at $(2)"
 	@mkdir -p $(HANDOFF_WORK)
 	$$(HANDOFF_RUN) HANDOFF_CORNER=$(2) HANDOFF_LIBS="$$(HANDOFF_LIBS_$(2))" HANDOFF_MODE_SDC=$(HANDOFF_WORK)/rake_slice_$(1)_abstract.sdc \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/rake_slice_$(2).spef HANDOFF_ARRIVALS=$(HANDOFF_WORK)/arrivals_$(1)_$(2).tsv \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(2).spef HANDOFF_ARRIVALS=$(HANDOFF_WORK)/arrivals_$(1)_$(2).tsv \
 	  HANDOFF_PORT_TIMES=$(HANDOFF_WORK)/block_times_$(1)_$(2).tsv HANDOFF_PORT_PATHS=$(HANDOFF_WORK)/ports_$(1)_$(2).tsv \
 	  openroad -exit -no_init -threads $$(NUM_CORES) flow/handoff/flat_timing.tcl > $(HANDOFF_WORK)/flat_$(1)_$(2).log 2>&1 \
 	  || { rm -f $(HANDOFF_WORK)/arrivals_$(1)_$(2).tsv $(HANDOFF_WORK)/block_times_$(1)_$(2).tsv \
@@ -109,10 +109,10 @@ endef
 
 # Plain constraints for the top, one file a mode
 define handoff_top
-$(HANDOFF_DIR)/rake_slice_$(1)_top.sdc: $(HANDOFF_WORK)/arrivals_$(1)_ss.tsv $(HANDOFF_WORK)/arrivals_$(1)_ff.tsv \
+$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_top.sdc: $(HANDOFF_WORK)/arrivals_$(1)_ss.tsv $(HANDOFF_WORK)/arrivals_$(1)_ff.tsv \
   flow/constraints/rake_slice_$(1).sdc flow/handoff/top_sdc.tcl
 	@echo "handoff: constraints of $(1) for the top"
-	HANDOFF_MODE=$(1) HANDOFF_BLOCK_SDC=flow/constraints/rake_slice_$(1).sdc HANDOFF_VIEW=$(HANDOFF_VIEW_$(1)) \
+	HANDOFF_MODE=$(1) HANDOFF_BLOCK_SDC=flow/constraints/rake_slice_$(1).sdc HANDOFF_VIEW=$(HANDOFF_VIEW_$(1)) HANDOFF_TOP=$(DESIGN_TOP) \
 	  HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_TOP_SDC=$$@ HANDOFF_COMMAND="$$(HANDOFF_COMMAND)" LAYOUT_NAME=$$(patsubst $$(CURDIR)/%,%,$$(FINAL_DEF)) \
 	  LAYOUT_DIGEST=$$$$(sha256sum $$(FINAL_DEF) | cut -c1-16) $$(PNR_RUN) flow/handoff/top_sdc.tcl \
 	  > $(HANDOFF_WORK)/top_sdc_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/top_sdc_$(1).log; exit 1; }
@@ -123,10 +123,10 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_top,$(mode))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(mode),$(corner))) \
     $(eval $(call handoff_flat,$(mode),$(corner)))))
 
-# The block's constraints by mode and the approved cells
-$(HANDOFF_DIR)/rake_slice_%.sdc: flow/constraints/rake_slice_%.sdc
+# The block's constraints by mode, under the top's name, and the approved cells
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: flow/constraints/rake_slice_%.sdc
 	@mkdir -p $(dir $@)
-	cp $< $@
+	sed '1s/^# rake_slice /# $(DESIGN_TOP) /' $< > $@
 
 $(HANDOFF_DIR)/cell_list.txt: $(FLOW_BUILD)/cells/dont_use.txt
 	@mkdir -p $(dir $@)
@@ -136,17 +136,17 @@ $(HANDOFF_DIR)/cell_list.txt: $(FLOW_BUILD)/cells/dont_use.txt
 # A port path through a timing view may differ from the flat timing by this much (ps).
 HANDOFF_TOLERANCE ?= 10
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,rake_slice.gds rake_slice.def rake_slice.v rake_slice.lef pin_order.tcl \
-                 $(foreach corner,$(HANDOFF_CORNERS),rake_slice_$(corner).spef) \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(addprefix $(DESIGN_TOP),.gds .def .v .lef) pin_order.tcl \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_TOP)_$(corner).spef) \
                  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW_$(mode))_$(corner).lib) \
-                   rake_slice_$(mode).sdc rake_slice_$(mode)_top.sdc) \
+                   $(DESIGN_TOP)_$(mode).sdc $(DESIGN_TOP)_$(mode)_top.sdc) \
                  cell_list.txt)
 
 # The top constraints and timing views that the check reads back
 # Point one at an altered copy to see the check fail, a view as HANDOFF_CHECK_LIB_<mode>_<corner>.
-HANDOFF_CHECK_FUNC_TOP       ?= $(HANDOFF_DIR)/rake_slice_func_top.sdc
-HANDOFF_CHECK_1228_TOP       ?= $(HANDOFF_DIR)/rake_slice_1228_func_top.sdc
-HANDOFF_CHECK_SHIFT_TOP      ?= $(HANDOFF_DIR)/rake_slice_scan_shift_top.sdc
+HANDOFF_CHECK_FUNC_TOP       ?= $(HANDOFF_DIR)/$(DESIGN_TOP)_func_top.sdc
+HANDOFF_CHECK_1228_TOP       ?= $(HANDOFF_DIR)/$(DESIGN_TOP)_1228_func_top.sdc
+HANDOFF_CHECK_SHIFT_TOP      ?= $(HANDOFF_DIR)/$(DESIGN_TOP)_scan_shift_top.sdc
 HANDOFF_CHECK_TOP_func        = $(HANDOFF_CHECK_FUNC_TOP)
 HANDOFF_CHECK_TOP_1228_func   = $(HANDOFF_CHECK_1228_TOP)
 HANDOFF_CHECK_TOP_scan_shift  = $(HANDOFF_CHECK_SHIFT_TOP)
@@ -158,13 +158,13 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 define handoff_check
 $(HANDOFF_WORK)/check_view_$(1)_$(2).log $(HANDOFF_WORK)/check_top_$(1)_$(2).log &: $(HANDOFF_CHECK_LIB_$(1)_$(2)) \
   $(HANDOFF_CHECK_TOP_$(1)) $(HANDOFF_WORK)/ports_$(1)_$(2).tsv $(HANDOFF_WORK)/rake_slice_$(1)_abstract.sdc \
-  $(HANDOFF_DIR)/rake_slice.lef flow/handoff/check_views.tcl flow/handoff/port_times.tcl FORCE
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) CHECK_MODE=$(1) CHECK_CORNER=$(2) \
+  $(HANDOFF_DIR)/$(DESIGN_TOP).lef flow/handoff/check_views.tcl flow/handoff/port_times.tcl FORCE
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_TOP=$(DESIGN_TOP) CHECK_MODE=$(1) CHECK_CORNER=$(2) \
 	  CHECK_LIB=$(HANDOFF_CHECK_LIB_$(1)_$(2)) CHECK_PORTS=$(HANDOFF_WORK)/ports_$(1)_$(2).tsv \
 	  HANDOFF_SDC=$(HANDOFF_WORK)/rake_slice_$(1)_abstract.sdc FLOW_HOME=$$(FLOW_HOME) \
 	  openroad -exit -no_init flow/handoff/check_views.tcl > $(HANDOFF_WORK)/check_view_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/check_view_$(1)_$(2).log; exit 1; }
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) CHECK_MODE=$(1) CHECK_CORNER=$(2) \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_TOP=$(DESIGN_TOP) CHECK_MODE=$(1) CHECK_CORNER=$(2) \
 	  CHECK_LIB=$(HANDOFF_CHECK_LIB_$(1)_$(2)) CHECK_PORTS=$(HANDOFF_WORK)/ports_$(1)_$(2).tsv \
 	  CHECK_TOP_SDC=$(HANDOFF_CHECK_TOP_$(1)) FLOW_HOME=$$(FLOW_HOME) \
 	  openroad -exit -no_init flow/handoff/check_views.tcl > $(HANDOFF_WORK)/check_top_$(1)_$(2).log 2>&1 \

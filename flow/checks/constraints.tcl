@@ -5,7 +5,7 @@ foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
 read_verilog $::env(CHECK_NETLIST)
-link_design rake_slice
+link_design $::env(CHECK_TOP)
 
 # Make every query that finds nothing an error
 # A constraint on a name that matches nothing is otherwise only a warning and is lost.

@@ -4,11 +4,12 @@ set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
 set out $::env(HANDOFF_DIR)
 set work $::env(HANDOFF_WORK)
+set top $::env(HANDOFF_TOP)
 
 # Read the abstract
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-read_lef $out/rake_slice.lef
-set master [[ord::get_db] findMaster rake_slice]
+read_lef $out/$top.lef
+set master [[ord::get_db] findMaster $top]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set signal_pins 0
 foreach mterm [$master getMTerms] {
@@ -55,7 +56,7 @@ set wrapper $work/check_$corner.v
 set file [open $wrapper w]
 puts $file "module handoff_check ([join $ports ", "]);"
 puts $file [join $declarations "\n"]
-puts $file "  rake_slice u_block (\n[join $connections ",\n"]\n  );\nendmodule"
+puts $file "  $top u_block (\n[join $connections ",\n"]\n  );\nendmodule"
 close $file
 
 # Read the timing view

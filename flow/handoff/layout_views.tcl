@@ -2,10 +2,11 @@
 
 source [file join [file dirname [info script]] read_layout.tcl]
 set out $::env(HANDOFF_DIR)
+set top $::env(HANDOFF_TOP)
 
 # Write the routed netlist
-write_verilog $out/rake_slice.v
-puts "handoff: wrote $out/rake_slice.v"
+write_verilog $out/$top.v
+puts "handoff: wrote $out/$top.v"
 
 # Write the abstract
 # The reserved M7 tracks are opened afterwards (scripts/open_tracks.py).
@@ -32,7 +33,7 @@ foreach bterm [$block getBTerms] {
 
 # Write the pin order
 set file [open $out/pin_order.tcl w]
-puts $file "# rake_slice pin order"
+puts $file "# $top pin order"
 puts $file ""
 puts $file "# Each entry gives the pin, its layer and the centre of its shape in um. West and east"
 puts $file "# run from south to north, south and north from west to east."

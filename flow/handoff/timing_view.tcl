@@ -27,5 +27,5 @@ report_worst_slack -min -digits 1
 # Write the timing model
 set lib $::env(HANDOFF_LIB)
 set name [file rootname [file tail $lib]]
-write_timing_model -library_name $name -cell_name rake_slice $lib
+write_timing_model -library_name $name -cell_name $::env(HANDOFF_TOP) $lib
 puts "handoff: wrote $lib"

@@ -130,7 +130,7 @@ set file [open $::env(HANDOFF_TOP_SDC) w]
 if {$mode ne "scan_shift"} {
   regexp {^create_clock -name core_clk -period (\S+) } [lindex [lsearch -inline -all -regexp $commands \
     {^create_clock -name core_clk }] 0] -> period
-  write_header $file [lsort -unique [dict values $references]] "rake_slice functional mode at the top, core_clk $period ps"
+  write_header $file [lsort -unique [dict values $references]] "$::env(HANDOFF_TOP) functional mode at the top, core_clk $period ps"
 
   puts $file "# Clocks"
   copy_commands $file {^create_clock }
@@ -209,7 +209,7 @@ if {$mode ne "scan_shift"} {
   puts $file "# The clocks are asynchronous, so hold between them has no meaning, in either direction."
   copy_commands $file {^set_false_path -hold -from \[get_clocks \w+\] -to \[get_clocks \w+\]$}
 } else {
-  write_header $file [lsort -unique [dict values $references]] "rake_slice scan shift mode at the top"
+  write_header $file [lsort -unique [dict values $references]] "$::env(HANDOFF_TOP) scan shift mode at the top"
 
   puts $file "# Clocks"
   puts $file "# Both clocks come from one tester source in shift, so they are in phase and timed against"
