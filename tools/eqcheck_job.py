@@ -28,6 +28,7 @@ def copy_netlist(arguments):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--job", required=True, help="job file to write")
+    parser.add_argument("--top", required=True, help="top module of both designs")
     parser.add_argument("--reference", required=True, help="reference netlist, relative to the job's folder")
     parser.add_argument("--netlist", required=True, help="netlist, relative to the job's folder")
     parser.add_argument("--source-netlist", help="netlist to copy to --netlist, less the outputs of --remove-output")
@@ -49,8 +50,8 @@ def main():
         "input_paths:",
         f"  - ['{arguments.reference}', '{boxes}']",
         f"  - ['{arguments.netlist}', '{boxes}']",
-        "verilog_design1_top: 'rake_slice'",
-        "verilog_design2_top: 'rake_slice'",
+        f"verilog_design1_top: '{arguments.top}'",
+        f"verilog_design2_top: '{arguments.top}'",
         "liberty_files: [" + ", ".join(f"'{lib}'" for lib in arguments.lib) + "]",
         "mode: replace",
         "golden_x: free",

@@ -1,4 +1,4 @@
-# Synthesis of rake_slice
+# Block synthesis
 
 # Read the settings that make passes
 set out_dir     $::env(SYNTH_OUT)
@@ -7,6 +7,7 @@ set dont_use    $::env(SYNTH_DONT_USE)
 set sdc_file    $::env(SYNTH_SDC)
 set cell_libs   $::env(SYNTH_CELL_LIBS)
 set macro_libs  $::env(SYNTH_MACRO_LIBS)
+set top         $::env(SYNTH_TOP)
 set_thread_count $::env(SYNTH_THREADS)
 file mkdir $out_dir
 
@@ -33,8 +34,8 @@ if {[file exists $::env(SYNTH_INCLUDE_LIST)]} {
   }
 }
 puts "synth: [llength $sources] source files"
-read_rtl -top rake_slice {*}$includes {*}$sources
-link_design rake_slice
+read_rtl -top $top {*}$includes {*}$sources
+link_design $top
 
 # Keep the reset synchronizers as written
 # Their test bypass must stay an AND and an OR, so that test_mode = 0 visibly cuts the raw
@@ -53,7 +54,7 @@ puts "synth: options '$options'"
 synthesize -stages $out_dir/stages {*}$options
 
 # Write the netlist and reports
-write_netlist -flat $out_dir/rake_slice.v
+write_netlist -flat $out_dir/$top.v
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt

@@ -2,8 +2,10 @@
 # Everything that names the synthesis, layout and equivalence tools lives here, so the rest
 # of the build can move to other tools by changing this file.
 
-# The build folder, as flow/flow.mk sets it; rules below name it before that file is read
+# The build folder and the top, as flow/flow.mk sets them, since rules below name them before
+# that file is read
 FLOW_BUILD    ?= $(CURDIR)/build/flow
+DESIGN_TOP    ?= rake_slice
 
 SYNTH_EXE     ?= gatesyn
 PNR_EXE       ?= /usr/local/bin/laypnr
@@ -18,7 +20,7 @@ SYNTH_OPTIONS ?= -effort high -goal speed
 SYNTH_RUN = SYNTH_OPTIONS="$(SYNTH_OPTIONS)" $(SYNTH_EXE) $(SYNTH_SCRIPT)
 
 # Reference netlist for the equivalence check
-SYNTH_REF_RUN = $(SYNTH_EXE) ref --top rake_slice
+SYNTH_REF_RUN = $(SYNTH_EXE) ref --top $(DESIGN_TOP)
 
 # Layout tool in batch, pinned to NUM_CORES threads
 PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
@@ -37,10 +39,10 @@ TOOL_VERSIONS := $(shell $(SYNTH_EXE) --version 2>/dev/null | head -1) $(shell $
 # inputs one folder below.
 EQUIV_DIR     = $(FLOW_BUILD)/eqcheck
 PLACED_DB     = $(ORFS_RESULTS)/3_3_place_gp.odb
-PLACED_NET    = $(FLOW_BUILD)/place/rake_slice_placed.v
+PLACED_NET    = $(FLOW_BUILD)/place/$(DESIGN_TOP)_placed.v
 
-$(FLOW_BUILD)/stamps/eqcheck: FORCE $(FLOW_BUILD)/place/rake_slice_placed.def
-	@$(STAMP) $@ $(FLOW_BUILD)/place/rake_slice_placed.def $(SOURCES) tools/tools.mk $(EQUIV_JOB_GEN)
+$(FLOW_BUILD)/stamps/eqcheck: FORCE $(FLOW_BUILD)/place/$(DESIGN_TOP)_placed.def
+	@$(STAMP) $@ $(FLOW_BUILD)/place/$(DESIGN_TOP)_placed.def $(SOURCES) tools/tools.mk $(EQUIV_JOB_GEN)
 
 $(EQUIV_DIR)/pass: $(FLOW_BUILD)/stamps/eqcheck
 	@echo "flow: equivalence of the placed netlist and the RTL"
@@ -53,7 +55,7 @@ $(EQUIV_DIR)/pass: $(FLOW_BUILD)/stamps/eqcheck
 	  > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_DIR)/inputs/stages
 	$(PYTHON) $(EQUIV_JOB_GEN) --job $(EQUIV_DIR)/job.yaml --reference inputs/reference.v \
-	  --netlist inputs/rake_slice.v --source-netlist $(PLACED_NET) --remove-output scan_out \
+	  --top $(DESIGN_TOP) --netlist inputs/$(DESIGN_TOP).v --source-netlist $(PLACED_NET) --remove-output scan_out \
 	  --hints inputs/stages $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	  --clock core_clk --clock smp_clk --constant scan_en=0 --threads $(NUM_CORES)
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
