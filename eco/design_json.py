@@ -11,6 +11,8 @@ def main():
     parser.add_argument("--source", required=True, help="the grade's design file")
     parser.add_argument("--rtl", required=True, help="the patched copy of rtl/, from the project's root")
     parser.add_argument("--cases", required=True, help="ECO 2's case folder for the grade")
+    parser.add_argument("--top", help="top module of the copy, if it is named apart from the source's")
+    parser.add_argument("--bench-copies", help="folder that holds copies of the testbench files, by their paths")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -26,9 +28,13 @@ def main():
             moved += 1
         files.append(path)
     design["files"] = files
+    if arguments.top:
+        design["top"] = arguments.top
 
     # Run the bench on ECO 2's cases
     bench = design["bench"]
+    if arguments.bench_copies:
+        bench["files"] = [os.path.join(arguments.bench_copies, path) for path in bench["files"]]
     bench["data"] = [arguments.cases]
     bench["plusargs"] = [" ".join([word for word in entry.split() if not word.startswith("+cases=")]
                                   + [f"+cases={arguments.cases}"]) for entry in bench["plusargs"]]
@@ -41,7 +47,8 @@ def main():
     with open(arguments.out, "w") as handle:
         json.dump(design, handle, indent=1)
         handle.write("\n")
-    print(f"design_json: {arguments.out}, {moved} files from {arguments.rtl}, {len(bench['plusargs'])} runs on {arguments.cases}")
+    print(f"design_json: {arguments.out}, top {design['top']}, {moved} files from {arguments.rtl}, "
+          f"testbench {' '.join(bench['files'])}, {len(bench['plusargs'])} runs on {arguments.cases}")
 
 
 if __name__ == "__main__":

@@ -3,13 +3,15 @@
 L2_DESIGN      := build/l2/design.json
 L2_CASES_DIR   ?= tests/cases_l2
 L2_CASES_CHECK := build/l2_cases_check
-L2_NETLIST     ?= $(L2_DIR)/flow/synth/rake_slice.v
+L2_NETLIST     ?= $(L2_DIR)/flow/synth/$(L2_TOP).v
 
 .PHONY: l2_design l2_cases_check l2_bench_extra l2_own_sources l2_design_check
 
-# Design file: the two-lane sources and the derivative's cases, paths from the project's root
+# Design file: the two-lane sources under the derivative's top, the copied testbench and the
+# derivative's cases, paths from the project's root
 $(L2_DESIGN): $(L2_SRC)/copy.done design.json eco/design_json.py
-	$(PYTHON) eco/design_json.py --source design.json --rtl build/l2/src/rtl --cases $(L2_CASES_DIR) --out $@
+	$(PYTHON) eco/design_json.py --source design.json --rtl build/l2/src/rtl --top $(L2_TOP) --bench-copies build/l2/src \
+	  --cases $(L2_CASES_DIR) --out $@
 
 l2_design: $(L2_DESIGN)
 

@@ -1,14 +1,13 @@
 # rake_slice_l2 hand-off views
 
 L2_HANDOFF_DIR := $(CURDIR)/build/handoff/l2
-L2_GDS         := $(L2_FLOW)/final/rake_slice.gds
 L2_MACROS      := $(sort $(shell awk -F '\t' '$$1 !~ /^(#|master$$)/ { print $$1 }' l2/flow/memories.tsv))
 
 # The four-lane rules run in the derivative's inner make, so that they read its final layout,
 # stamps, register file view and cell list. The derivative is signed off at 1.06 GHz only, so
 # it has views of the functional and scan shift modes and none of the 1.2288 GHz grade.
 L2_HANDOFF_MAKE = $(L2_MAKE) HANDOFF_DIR=$(L2_HANDOFF_DIR) HANDOFF_MODES="func scan_shift" \
-                  HANDOFF_VIEW_func=rake_slice_l2 HANDOFF_VIEW_scan_shift=rake_slice_l2_scan_shift \
+                  HANDOFF_VIEW_func=$(L2_TOP) HANDOFF_VIEW_scan_shift=$(L2_TOP)_scan_shift \
                   HANDOFF_MACROS="$(L2_MACROS)" HANDOFF_COMMAND="make l2_handoff"
 
 .PHONY: l2_handoff l2_handoff_fault

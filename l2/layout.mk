@@ -7,8 +7,9 @@ L2_FLOW   := $(L2_DIR)/flow
 L2_FILES  := $(L2_DIR)/files.f
 L2_CONFIG := l2/flow/config.mk
 L2_PINS   := l2/flow/pin_positions.tsv
-L2_PLACED := $(L2_FLOW)/place/rake_slice_placed.def
-L2_FINAL  := $(L2_FLOW)/final/rake_slice.def
+L2_PLACED := $(L2_FLOW)/place/$(L2_TOP)_placed.def
+L2_FINAL  := $(L2_FLOW)/final/$(L2_TOP).def
+L2_GDS    := $(L2_FLOW)/final/$(L2_TOP).gds
 L2_CHAINS := $(L2_FLOW)/scan/chains.tsv
 
 .PHONY: l2_synth l2_place l2_place_checks l2_picture l2_pin_table l2_pin_table_check l2_final l2_eco \
@@ -22,7 +23,7 @@ $(L2_FILES): $(L2_SRC)/copy.done
 # The inner make's settings
 # The floorplan check also holds the layout to the derivative's eight memories, which the
 # memory mutation breaks.
-L2_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(L2_FLOW) FILE_LIST=$(L2_FILES) CLOSE_SDC=$(FUNC_SDC) \
+L2_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(L2_FLOW) FILE_LIST=$(L2_FILES) DESIGN_TOP=$(L2_TOP) CLOSE_SDC=$(FUNC_SDC) \
           LAYOUT_CONFIG=$(L2_CONFIG) FLOORPLAN_FILES="l2/flow/floorplan.tcl $(L2_PINS)" \
           FLOORPLAN_CHECKS="--memories l2/flow/memories.tsv" \
           FLOORPLAN_MUTATIONS="orientation pin-side bus-order pin-moved pin-renamed keep-out track layer utilization utilization-low aspect memory" \
@@ -72,10 +73,10 @@ l2_eco: $(L2_FILES)
 # Cell list, SLVT and hold buffers, floorplan, pins, memories and chains, and spare cells
 # (check_layout), then the scan shift through every chain, plain, with either clock 3 ns late
 # and failing with the lockup latch bypassed, and the four-state reset check on the netlist.
-L2_SCAN_CHECK = scripts/check_scan.sh --def $(L2_FINAL) --chains $(L2_CHAINS)
+L2_SCAN_CHECK = scripts/check_scan.sh --design $(L2_SRC)/design.json --def $(L2_FINAL) --chains $(L2_CHAINS)
 
 l2_checks: $(L2_FILES)
-	@$(L2_MAKE) -o $(L2_FLOW)/final/rake_slice.gds check_layout
+	@$(L2_MAKE) -o $(L2_GDS) check_layout
 	$(L2_SCAN_CHECK)
 	$(L2_SCAN_CHECK) --skew 3000
 	$(L2_SCAN_CHECK) --skew -3000
@@ -91,7 +92,7 @@ l2_checks: $(L2_FILES)
 # Each rule of the cell and chain checks failing once on the routed layout, a chain listed one
 # flop long, and the four-state reset check without resets and with an unknown input
 l2_check_mutations: $(L2_FILES)
-	@$(L2_MAKE) -o $(L2_FLOW)/final/rake_slice.gds check_layout_mutations
+	@$(L2_MAKE) -o $(L2_GDS) check_layout_mutations
 	@if $(L2_SCAN_CHECK) --wrong-length 3 > $(L2_FLOW)/final/scan_wrong_length.log 2>&1; then \
 	  echo "scan: the wrong length of chain 3 was not caught"; exit 1; \
 	else \
@@ -107,9 +108,9 @@ l2_check_mutations: $(L2_FILES)
 	done
 
 # Congestion of the tree stage's layout, routed again globally for the picture
-L2_CTS_DEF := $(L2_FLOW)/cts/rake_slice_cts.def
+L2_CTS_DEF := $(L2_FLOW)/cts/$(L2_TOP)_cts.def
 
-runs/rake_slice_l2_congestion.png: $(L2_FLOW)/orfs/results/asap7/rake_slice/base/4_cts.odb flow/congestion_image.tcl
+runs/rake_slice_l2_congestion.png: $(L2_FLOW)/orfs/results/asap7/$(L2_TOP)/base/4_cts.odb flow/congestion_image.tcl
 	@mkdir -p $(dir $(L2_CTS_DEF))
 	LAYOUT_DB=$< LAYOUT_DEF=$(L2_CTS_DEF) $(PNR_RUN) flow/write_def.tcl > $(L2_FLOW)/cts/write_def.log 2>&1
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(L2_CTS_DEF) IMAGE=$@ FLOW_HOME=$(FLOW_HOME) \

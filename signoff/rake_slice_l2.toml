@@ -6,9 +6,9 @@ patience = 4
 
 # Layout
 [files]
-synth = "build/l2/flow/synth/rake_slice.v"
-def = "build/l2/flow/final/rake_slice.def"
-gds = "build/l2/flow/final/rake_slice.gds"
+synth = "build/l2/flow/synth/rake_slice_l2.v"
+def = "build/l2/flow/final/rake_slice_l2.def"
+gds = "build/l2/flow/final/rake_slice_l2.gds"
 
 [power]
 # Activity from the start of the derivative workload's first round (its MARK 0, cycle 36,479 of 0.943 ns) to its end

@@ -1,8 +1,10 @@
 # rake_slice_l2 layout settings
 
 # Design
-export DESIGN_NAME     = rake_slice
-export DESIGN_NICKNAME = rake_slice
+# The top module comes from the derivative's inner make, and names the results folder too.
+DESIGN_TOP            ?= rake_slice_l2
+export DESIGN_NAME     = $(DESIGN_TOP)
+export DESIGN_NICKNAME = $(DESIGN_TOP)
 export PLATFORM        = asap7
 L2_FLOW_DIR           := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR           := $(abspath $(L2_FLOW_DIR)/../..)
@@ -22,7 +24,7 @@ export ADDITIONAL_LIBS = $(foreach m,$(MACRO_MASTERS),$(FLOW_HOME)/platforms/asa
 
 # Synthesis
 # The derivative is signed off at 1.06 GHz only, so it closes against the 943 ps constraints.
-export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/rake_slice.v
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 export SDC_FILE            = $(FLOW_DIR)constraints/rake_slice_func.sdc
 
 # Corners
