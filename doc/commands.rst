@@ -110,7 +110,11 @@ constraints only.
 command                        what it does                                              time
 =============================  ========================================================  =========================
 ``make l2_src``                the two-lane copy of the RTL in ``build/l2/src``:         not timed
-                               release 1.4's RTL with ECO 2's patch and ``LANES`` at 2
+                               release 1.4's RTL with ECO 2's patch, ``LANES`` at 2 and
+                               the top named ``rake_slice_l2``, with copies of the
+                               testbenches that instantiate it, each checked against
+                               its source (``l2_bench_copies_fault`` shows the check
+                               failing)
 ``make l2_place``              the derivative's synthesis, floorplan and global          not timed
                                placement (``l2_place_checks`` adds its checks)
 ``make l2_pin_table``          the committed pin table, written again from the placed    not timed
@@ -145,7 +149,7 @@ Single checks
 The scripts in ``scripts/`` run single checks outside the sign-off command:
 ``run_bench.sh [RUN]`` (the testbench, ``--period 0.8138 --cases tests/cases_1228`` for the
 fast grade), ``check_latency.sh``, ``check_reset_x.sh`` (``--def`` for a layout's netlist),
-``check_scan.sh`` (``--skew``) and ``speed_grade.py``, which writes the fast grade's design
+``check_scan.sh`` (``--skew``, ``--design`` for another design file's top and testbench) and ``speed_grade.py``, which writes the fast grade's design
 file and SDC (``--check`` compares). The twelve bench runs of ``design.json`` took 12.0 s in
 all, on one core each (verification guide, Run times).
 

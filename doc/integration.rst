@@ -71,31 +71,31 @@ shift, at SS and FF. It is signed off at 1.06 GHz only and has no views or top S
 1.2288 GHz grade. Do not clock it at 813.8 ps, because its ``core_clk`` ``minimum_period`` arc
 is 909.6 ps at SS.
 
-====================================  ================================================
-view                                  use
-====================================  ================================================
-``rake_slice.gds``                    layout with the kit's cells merged in
-``rake_slice.def``                    routed layout
-``rake_slice.lef``                    abstract, 208.656 x 150.120 um, with the reserved
-                                      M7 tracks open
-``rake_slice.v``                      routed netlist
-``rake_slice_ss.spef``,               parasitics, the same values at both corners
-``rake_slice_ff.spef``
-``rake_slice_l2_ss.lib``,             timing views of the functional mode, written
-``rake_slice_l2_ff.lib``              without the SDC's driving cells
-``rake_slice_l2_scan_shift_ss.lib``,  timing views of the scan shift mode
+=====================================  ================================================
+view                                   use
+=====================================  ================================================
+``rake_slice_l2.gds``                  layout with the kit's cells merged in
+``rake_slice_l2.def``                  routed layout
+``rake_slice_l2.lef``                  abstract, 208.656 x 150.120 um, with the reserved
+                                       M7 tracks open
+``rake_slice_l2.v``                    routed netlist
+``rake_slice_l2_ss.spef``,             parasitics, the same values at both corners
+``rake_slice_l2_ff.spef``
+``rake_slice_l2_ss.lib``,              timing views of the functional mode, written
+``rake_slice_l2_ff.lib``               without the SDC's driving cells
+``rake_slice_l2_scan_shift_ss.lib``,   timing views of the scan shift mode
 ``rake_slice_l2_scan_shift_ff.lib``
-``rake_slice_func.sdc``,              the block's constraints for its own layout and
-``rake_slice_scan_shift.sdc``         sign-off, the four-lane block's files
-``rake_slice_func_top.sdc``,          constraints for the top, with port delays from
-``rake_slice_scan_shift_top.sdc``     the derivative's layout
-``pin_order.tcl``                     signal pins by edge, with layer and centre
-``cell_list.txt``                     the approved cell list, the four-lane block's
-====================================  ================================================
+``rake_slice_l2_func.sdc``,            the block's constraints for its own layout and
+``rake_slice_l2_scan_shift.sdc``       sign-off, the four-lane block's files under the
+                                       derivative's name
+``rake_slice_l2_func_top.sdc``,        constraints for the top, with port delays from
+``rake_slice_l2_scan_shift_top.sdc``   the derivative's layout
+``pin_order.tcl``                      signal pins by edge, with layer and centre
+``cell_list.txt``                      the approved cell list, the four-lane block's
+=====================================  ================================================
 
 The timing views' library names are ``rake_slice_l2_ss`` and so on, so that you can tell them
-from the four-lane block's. Every other file has the name that it has in the four-lane
-hand-off, and the top SDCs' headers name the derivative's layout and views. Read each top SDC
+from the four-lane block's, and the top SDCs' headers name the derivative's layout and views. Read each top SDC
 with the views that its header names, and time setup at SS and hold at FF with it, as for the
 four-lane block. The abstract obstructs M7 from 0.128 um inside the west edge to 0.048 to
 0.176 um inside the east edge, apart from the reserved tracks, so the outermost M7 track on
@@ -173,15 +173,11 @@ and ``HANDOFF_CHECK_LIB_func_ss`` and so on the views.
 Cell name
 ~~~~~~~~~
 
-Every view names the cell and module ``rake_slice``, as the four-lane block's views do, because
-the locked testbench instantiates that name (implementation plan, Release 1.6). Only the
-timing views' library names differ. A library, netlist or LEF set that held both blocks would
-therefore hold two different cells under one name. The small-cell SoC uses the derivative
-alone, and the question does not arise there. An SoC that needs both
-blocks must rename one of them in every view (the GDS structure, the LEF macro, the netlist
-module, the Liberty cell, and the design in the DEF and SPEF) by a renaming step of its own,
-and check the renamed views, for example by reading them back against flat timing as
-``make l2_handoff`` does. The project has no such step.
+Every view names the cell and module ``rake_slice_l2``: the GDS top structure, the LEF macro,
+the netlist module, the Liberty cell, and the design in the DEF and SPEF. The name is given in
+the derivative's sources and carried through synthesis, layout and sign-off, so nothing is
+renamed after sign-off. The four-lane block's views name ``rake_slice``, so the two blocks' top
+cells differ in every view.
 
 Estimates
 ~~~~~~~~~
