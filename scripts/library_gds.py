@@ -1,0 +1,235 @@
+#!/usr/bin/env python3
+"""Both blocks' GDS read together."""
+
+import argparse
+import os
+import re
+import sys
+
+import klayout.db as db
+
+failures = []
+
+
+def log(message):
+    print(f"library_check: {message}", flush=True)
+
+
+def fail(message):
+    failures.append(message)
+    log(f"FAIL {message}")
+
+
+def lef_macros(paths):
+    names = set()
+    for path in paths:
+        if not os.path.isfile(path):
+            fail(f"{path}: no such file")
+            continue
+        with open(path) as handle:
+            names.update(re.findall(r"^MACRO\s+(\S+)\s*$", handle.read(), re.M))
+    return names
+
+
+def load(path, options=None):
+    layout = db.Layout()
+    if options is None:
+        layout.read(path)
+    else:
+        layout.read(path, options)
+    return layout
+
+
+def content(layout, cell, rename=lambda name: name):
+    """Shapes by layer and instances of one structure, in a form to compare exactly."""
+    shapes = {}
+    for index in layout.layer_indexes():
+        items = []
+        for shape in cell.shapes(index).each():
+            if shape.is_text():
+                items.append(("text", str(shape.text)))
+            elif shape.is_box() or shape.is_polygon() or shape.is_path() or shape.is_simple_polygon():
+                items.append(("polygon", str(shape.polygon)))
+            else:
+                items.append(("other", str(shape)))
+        if items:
+            info = layout.get_info(index)
+            shapes[f"{info.layer}/{info.datatype}"] = sorted(items)
+    instances = sorted(
+        (rename(layout.cell(inst.cell_index).name), str(inst.cplx_trans), inst.na, inst.nb, str(inst.a), str(inst.b))
+        for inst in cell.each_inst())
+    return shapes, instances
+
+
+def difference(first, second, dbu):
+    """The first difference between two structures, in words."""
+    shapes_a, instances_a = first
+    shapes_b, instances_b = second
+    for layer in sorted(set(shapes_a) | set(shapes_b)):
+        a = shapes_a.get(layer, [])
+        b = shapes_b.get(layer, [])
+        if a != b:
+            only_a = [item for item in a if item not in b][:2]
+            only_b = [item for item in b if item not in a][:2]
+            return (f"layer {layer} has {plural(len(a), 'shape')} against {len(b)}, "
+                    f"{scaled(only_a, dbu)} against {scaled(only_b, dbu)}")
+    if instances_a != instances_b:
+        return f"{plural(len(instances_a), 'instance')} against {len(instances_b)}, or placed otherwise"
+    return None
+
+
+def plural(count, word):
+    return f"{count:,} {word}" + ("" if count == 1 else "s")
+
+
+def scaled(items, dbu):
+    text = []
+    for kind, item in items:
+        if kind == "polygon":
+            polygon = db.Polygon.from_s(item)
+            text.append(str(polygon.to_dtype(dbu)) + " um")
+        else:
+            text.append(item)
+    return "[" + ", ".join(text) + "]" if text else "nothing"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--gds", nargs=3, action="append", required=True, metavar=("BLOCK", "CELL", "PATH"))
+    parser.add_argument("--memory-lef", nargs="+", required=True, help="the memories' LEFs")
+    parser.add_argument("--merge-top", default="library_top")
+    args = parser.parse_args()
+    if len(args.gds) != 2:
+        sys.exit("library_check: two GDS files are needed")
+
+    memories = lef_macros(args.memory_lef)
+    log(f"memory LEFs: {len(args.memory_lef)} files, {len(memories)} macros ({', '.join(sorted(memories))})")
+
+    # Read each file alone
+    layouts = {}
+    defined = {}
+    referenced = {}
+    for block, cell_name, path in args.gds:
+        if not os.path.isfile(path):
+            fail(f"{path}: no such file")
+            continue
+        layout = load(path)
+        layouts[block] = layout
+        defined[block] = {cell.name for cell in layout.each_cell() if not (cell.is_ghost_cell() or cell.is_empty())}
+        referenced[block] = {cell.name for cell in layout.each_cell() if cell.is_ghost_cell() or cell.is_empty()}
+        tops = sorted(layout.cell(index).name for index in layout.each_top_cell())
+        log(f"{block} GDS {os.path.basename(path)}: {len(defined[block]) + len(referenced[block])} structures, "
+            f"{len(defined[block])} defined, {len(referenced[block])} referenced only, top {', '.join(tops)}")
+        if tops != [cell_name]:
+            fail(f"{block} GDS {os.path.basename(path)} has the top structures {', '.join(tops)}, not {cell_name} alone")
+
+        # Structures referenced and not defined
+        for name in sorted(referenced[block]):
+            if name not in memories:
+                fail(f"{block} GDS references {name} without defining it, and no memory LEF names it")
+        log(f"{block} GDS references {len(referenced[block])} memories that the LEFs name"
+            if referenced[block] <= memories else f"{block} GDS references structures that no LEF names")
+
+    if len(layouts) != 2:
+        log("GDS FAIL, a file is missing")
+        log("GDS done")
+        return 1
+    (first, first_cell, first_path), (second, second_cell, second_path) = args.gds
+
+    # The tops and each block's cell in the other file
+    if first_cell == second_cell:
+        fail(f"the top structures share the name {first_cell}")
+    for block, cell_name, _ in args.gds:
+        other = second if block == first else first
+        if layouts[other].has_cell(cell_name) and first_cell != second_cell:
+            fail(f"the {other} GDS holds a structure {cell_name}, the {block} block's cell")
+
+    # Structures in one file defined, in the other only referenced
+    for block in (first, second):
+        other = second if block == first else first
+        for name in sorted(defined[block] & referenced[other]):
+            fail(f"{name} is defined in the {block} GDS and only referenced in the {other} GDS")
+
+    # The shared structures and the merge
+    # A plain read adds a second file's structure to a same-named one, so a conflict would go
+    # unseen. The merge renames every structure that both files define, and each renamed copy
+    # must then equal its original.
+    options = db.LoadLayoutOptions()
+    options.cell_conflict_resolution = db.LoadLayoutOptions.RenameCell
+    merged = load(first_path, options)
+    before = {cell.name for cell in merged.each_cell()}
+    merged.read(second_path, options)
+    if abs(layouts[first].dbu - layouts[second].dbu) > 1e-12:
+        fail(f"the GDS files have database units of {layouts[first].dbu} and {layouts[second].dbu} um")
+    second_names = {cell.name for cell in layouts[second].each_cell()}
+    renamed = {}
+    for cell in merged.each_cell():
+        if cell.name in before or cell.name in second_names:
+            continue
+        original = re.sub(r"\$\d+$", "", cell.name)
+        if original not in before:
+            fail(f"the merge made a structure {cell.name} that neither file names")
+            continue
+        renamed[cell.name] = original
+
+    def original_name(name):
+        return renamed.get(name, name)
+
+    shared = sorted(defined[first] & defined[second])
+    vias = [name for name in shared if name.startswith("VIA")]
+    differing = []
+    for copy, original in sorted(renamed.items(), key=lambda item: item[1]):
+        if original in (first_cell, second_cell):
+            fail(f"the merge renamed the top structure {original} to {copy}, because both files define it")
+            continue
+        first_content = content(merged, merged.cell(original), original_name)
+        second_content = content(merged, merged.cell(copy), original_name)
+        change = difference(first_content, second_content, merged.dbu)
+        if change:
+            differing.append(original)
+            fail(f"{original} differs between the {first} and the {second} GDS: {change}")
+    if sorted(renamed.values()) != shared:
+        fail(f"the merge renamed {len(renamed)} structures, and {len(shared)} are defined in both files")
+    log(f"GDS structures defined in both files: {len(shared)} ({len(shared) - len(vias)} cells, {len(vias)} vias), "
+        f"{len(shared) - len(differing)} of them identical")
+
+    conflicts = len(renamed) - (len(shared) - len(differing))
+    log(f"GDS merge with renaming: {plural(len(renamed), 'structure')} renamed and compared with the first file's, "
+        f"{conflicts} of them in conflict")
+
+    # One top over both blocks
+    # With no conflict, the library takes every shared structure once, and must then hold
+    # exactly the names of both files.
+    if conflicts:
+        log(f"GDS library under {args.merge_top} not built: {plural(conflicts, 'conflict')}")
+    else:
+        options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+        library = load(first_path, options)
+        library.read(second_path, options)
+        top = library.create_cell(args.merge_top)
+        for name in (first_cell, second_cell):
+            top.insert(db.CellInstArray(library.cell_by_name(name), db.Trans()))
+        names = {cell.name for cell in library.each_cell()}
+        expected = before | second_names | {args.merge_top}
+        if names != expected:
+            extra = sorted(names - expected)[:5]
+            missing = sorted(expected - names)[:5]
+            fail(f"the library under {args.merge_top} holds {', '.join(extra) or 'nothing'} beyond both files' "
+                 f"structures and lacks {', '.join(missing) or 'nothing'}")
+        tops = sorted(library.cell(index).name for index in library.each_top_cell())
+        if tops != [args.merge_top]:
+            fail(f"the library has the top structures {', '.join(tops)}, not {args.merge_top} alone")
+        for name, path in ((first_cell, first_path), (second_cell, second_path)):
+            alone = layouts[first if path == first_path else second]
+            if library.cell(library.cell_by_name(name)).bbox() != alone.cell(alone.cell_by_name(name)).bbox():
+                fail(f"{name} in the library has another extent than in {os.path.basename(path)}")
+        log(f"GDS library under {args.merge_top}: {len(names)} structures, each name of both files once, "
+            f"none renamed, {first_cell} and {second_cell} beneath it")
+
+    log(f"GDS {'FAIL, ' + plural(len(failures), 'failure') if failures else 'pass'}")
+    log("GDS done")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
