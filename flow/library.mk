@@ -84,3 +84,54 @@ library_check:
 
 	@$(PYTHON) scripts/library_summary.py --work $(LIBRARY_WORK) --stages views $(LIBRARY_SESSIONS) gds \
 	  --unpaired $(filter-out $(LIBRARY_PAIRED),$(LIBRARY_FOUR_MODES) $(LIBRARY_L2_MODES))
+
+# Faults, each planted into a copy of the derivative's views
+# The copy links every file of the derivative's folder but the one that takes the fault. The
+# check must fail on each copy with the fault's own message, which the check of the views as
+# they stand must not give.
+LIBRARY_FAULT_DIR := $(CURDIR)/build/library_faults
+LIBRARY_FAULT_VIA ?= VIA_VIA23_1_3_36_36
+LIBRARY_PLANT      = $(PYTHON) scripts/library_fault.py plant --source $(LIBRARY_L2_DIR) --old $(LIBRARY_FOUR_CELL) \
+                     --new $(LIBRARY_L2_CELL) --kind $(1) --view $(2)
+LIBRARY_BOTH       = FAIL views: $(LIBRARY_FOUR_CELL) is defined in the views of both blocks: .* the derivative block's
+
+# Plant one fault and require its message
+# $(1) names the fault, $(2) is the command that writes the copy into the folder given after
+# it, and $(3) the message expected.
+define library_fault
+	@echo "library_check_faults: $(1)"
+	@rm -rf $(LIBRARY_FAULT_DIR)/$(1) && mkdir -p $(LIBRARY_FAULT_DIR)/$(1)
+	@$(2) $(LIBRARY_FAULT_DIR)/$(1)/views > $(LIBRARY_FAULT_DIR)/$(1)/plant.log 2>&1 \
+	  || { cat $(LIBRARY_FAULT_DIR)/$(1)/plant.log; echo "library_check_faults: $(1) could not be planted"; exit 1; }
+	@! grep -qE "$(strip $(3))" $(LIBRARY_FAULT_DIR)/clean.log \
+	  || { echo "library_check_faults: the views as they stand already give the message of $(1)"; exit 1; }
+	@if $(MAKE) --no-print-directory library_check LIBRARY_L2_DIR=$(LIBRARY_FAULT_DIR)/$(1)/views \
+	    LIBRARY_WORK=$(LIBRARY_FAULT_DIR)/$(1)/work > $(LIBRARY_FAULT_DIR)/$(1)/check.log 2>&1; then \
+	  echo "library_check_faults: $(1) was not caught"; exit 1; \
+	elif grep -qE "$(strip $(3))" $(LIBRARY_FAULT_DIR)/$(1)/check.log; then \
+	  echo "library_check_faults: $(1) caught:"; grep -E "$(strip $(3))" $(LIBRARY_FAULT_DIR)/$(1)/check.log | sed 's/^/  /'; \
+	else \
+	  tail -20 $(LIBRARY_FAULT_DIR)/$(1)/check.log; echo "library_check_faults: $(1) failed for another reason"; exit 1; \
+	fi
+endef
+
+library_check_faults:
+	@rm -rf $(LIBRARY_FAULT_DIR) && mkdir -p $(LIBRARY_FAULT_DIR)
+	@$(MAKE) --no-print-directory library_check LIBRARY_WORK=$(LIBRARY_FAULT_DIR)/clean/work \
+	  > $(LIBRARY_FAULT_DIR)/clean.log 2>&1; \
+	  echo "library_check_faults: the views as they stand: $$(grep -E '^library_check: (PASS|FAIL, )' $(LIBRARY_FAULT_DIR)/clean.log)"
+	$(call library_fault,shared_name,$(PYTHON) scripts/library_fault.py rename --source $(LIBRARY_L2_DIR) \
+	  --old $(LIBRARY_L2_CELL) --new $(LIBRARY_FOUR_CELL) --out,\
+	  FAIL views: $(LIBRARY_FOUR_CELL) is defined in the views of both blocks)
+	$(call library_fault,lef,$(call LIBRARY_PLANT,lef,$(LIBRARY_L2_CELL).lef) --other $(call library_lef,FOUR) --out,\
+	  $(LIBRARY_BOTH) $(LIBRARY_L2_CELL).lef)
+	$(call library_fault,liberty,$(call LIBRARY_PLANT,liberty,$(LIBRARY_L2_VIEW_scan_shift)_ss.lib) --out,\
+	  $(LIBRARY_BOTH) $(LIBRARY_L2_VIEW_scan_shift)_ss.lib)
+	$(call library_fault,netlist,$(call LIBRARY_PLANT,netlist,$(LIBRARY_L2_CELL).v) --out,$(LIBRARY_BOTH) $(LIBRARY_L2_CELL).v)
+	$(call library_fault,spef,$(call LIBRARY_PLANT,spef,$(LIBRARY_L2_CELL)_ff.spef) --out,\
+	  $(LIBRARY_BOTH) $(LIBRARY_L2_CELL)_ff.spef)
+	$(call library_fault,gds,$(call LIBRARY_PLANT,gds,$(LIBRARY_L2_CELL).gds) --via $(LIBRARY_FAULT_VIA) --out,\
+	  FAIL gds: $(LIBRARY_FAULT_VIA) differs between the four-lane and the derivative GDS)
+	$(call library_fault,link,$(call LIBRARY_PLANT,link,$(LIBRARY_L2_CELL).lef) --out,\
+	  FAIL link_func_ss: the session failed with exit code 1: .*two_lane)
+	@echo "library_check_faults: every fault caught"

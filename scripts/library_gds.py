@@ -61,7 +61,7 @@ def content(layout, cell, rename=lambda name: name):
     return shapes, instances
 
 
-def difference(first, second, dbu):
+def difference(first, second, dbu, labels):
     """The first difference between two structures, in words."""
     shapes_a, instances_a = first
     shapes_b, instances_b = second
@@ -71,10 +71,11 @@ def difference(first, second, dbu):
         if a != b:
             only_a = [item for item in a if item not in b][:2]
             only_b = [item for item in b if item not in a][:2]
-            return (f"layer {layer} has {plural(len(a), 'shape')} against {len(b)}, "
-                    f"{scaled(only_a, dbu)} against {scaled(only_b, dbu)}")
+            return (f"layer {layer} holds {scaled(only_a, dbu)} in the {labels[0]} GDS and {scaled(only_b, dbu)} "
+                    f"in the {labels[1]} GDS ({plural(len(a), 'shape')} against {len(b)})")
     if instances_a != instances_b:
-        return f"{plural(len(instances_a), 'instance')} against {len(instances_b)}, or placed otherwise"
+        return (f"{plural(len(instances_a), 'instance')} in the {labels[0]} GDS against {len(instances_b)} "
+                f"in the {labels[1]} GDS, or placed otherwise")
     return None
 
 
@@ -184,7 +185,7 @@ def main():
             continue
         first_content = content(merged, merged.cell(original), original_name)
         second_content = content(merged, merged.cell(copy), original_name)
-        change = difference(first_content, second_content, merged.dbu)
+        change = difference(first_content, second_content, merged.dbu, (first, second))
         if change:
             differing.append(original)
             fail(f"{original} differs between the {first} and the {second} GDS: {change}")

@@ -50,9 +50,7 @@ def main():
                 sessions.append(mode_corner)
             elif not found:
                 reason = errors[0] if errors else (lines[-1] if lines else "no output")
-                failures.append(f"{stage}: the session ended with exit code {code} before linking: {reason}")
-            elif errors and not any("FAIL" in line for line in errors):
-                failures.append(f"{stage}: {errors[0]}")
+                failures.append(f"{stage}: the session failed with exit code {code}: {reason}")
         else:
             marker = "views done" if stage == "views" else "GDS done"
             done = f"library_check: {marker}" in lines

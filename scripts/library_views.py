@@ -220,7 +220,7 @@ def main():
 
     # A cell of one block in the other's views
     for name, places in sorted(defined.items()):
-        owners = sorted({block for block, _, _ in places})
+        owners = [block for block in blocks if any(owner == block for owner, _, _ in places)]
         if len(owners) > 1:
             where = []
             for owner in owners:
