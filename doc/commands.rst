@@ -139,6 +139,32 @@ command                        what it does                                     
 The sign-off command alone, ``signoff run signoff/rake_slice_l2.toml --record`` on run 30's
 layout, took 9 minutes (run 30).
 
+Both blocks
+-----------
+
+``make library_check`` reads the hand-off views of both blocks together, as a library that
+holds them both would, from ``build/handoff/eco2/`` and ``build/handoff/l2/``. It counts the
+definitions in every file, links one instance of each block in an OpenROAD session per mode
+and corner that both blocks have, and compares and merges the two GDS files. The integration
+notes describe what it requires. The files follow the cell names, ``LIBRARY_FOUR_CELL`` and
+``LIBRARY_L2_CELL``, and the folders are ``LIBRARY_FOUR_DIR`` and ``LIBRARY_L2_DIR``, so you
+can point the check at other views. Release 1.6's views, which name both cells
+``rake_slice``, are read with ``LIBRARY_L2_CELL=rake_slice``.
+
+==============================  ========================================================  =========================
+command                         what it does                                              time
+==============================  ========================================================  =========================
+``make library_check``          both blocks' views counted, linked and merged, with one   not timed
+                                line for each file, session and instance, and a PASS or
+                                FAIL verdict
+``make library_check_faults``   the check on copies of the derivative's views with one    not timed
+                                fault each (its cell under the four-lane name, the
+                                four-lane cell in its LEF, Liberty view, netlist and
+                                SPEF, a shared via changed in its GDS, an abstract that
+                                stops the link), each of which must fail with its own
+                                message
+==============================  ========================================================  =========================
+
 Single checks
 -------------
 

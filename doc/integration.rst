@@ -183,6 +183,25 @@ module, the Liberty cell, and the design in the DEF and SPEF) by a renaming step
 and check the renamed views, for example by reading them back against flat timing as
 ``make l2_handoff`` does. The project has no such step.
 
+A library can hold both blocks when no file of one block defines a cell of the other and the
+two top cells differ. A reader takes a name that two files define from whichever it loads
+first, without a warning, so ``make library_check`` counts the definitions in the files
+themselves: LEF macros, the cells and names of the Liberty libraries, netlist modules, and
+SPEF and DEF designs. It then links an instance of each block in one OpenROAD session per
+mode and corner, with both blocks' timing views of that mode, and each instance must take
+its own block's abstract and timing view. The functional and scan shift modes are paired at
+SS and FF. The four-lane block's 1.2288 GHz views are counted and paired with nothing,
+because the derivative has no such grade.
+
+Both GDS files define the kit's cells and the vias that the router and the power grid
+generate, and a structure that both define must have the same geometry in both. The
+memories are only referenced, and each must be a macro of the kit's memory LEFs. The check
+merges the two files under one top with every shared name renamed, so that a conflict is
+seen, compares each renamed structure with its original, and then builds the library with
+each name once. Release 1.6's views fail the check on the shared name ``rake_slice`` and on
+the grid via ``VIA_VIA56_1_2_66_58``, whose M6 shape is 0.104 x 0.110 um in the four-lane GDS
+and 0.104 x 0.086 um in the derivative's.
+
 Estimates
 ~~~~~~~~~
 
