@@ -32,13 +32,14 @@ LIBRARY_KIT_LIBS_ss  = $(CELL_LIBS) $(LIBRARY_MEMORY_LIBS)
 LIBRARY_KIT_LIBS_ff  = $(FAST_CELL_LIBS) $(LIBRARY_MEMORY_LIBS)
 
 # Files of one block: layout, netlist, abstract, parasitics and timing views
-# $(1) is FOUR or L2, and $(2) the label of the block in the report.
+# library_views takes FOUR or L2 and the block's label in the report.
 library_lef   = $(LIBRARY_$(1)_DIR)/$(LIBRARY_$(1)_CELL).lef
 library_lib   = $(LIBRARY_$(1)_DIR)/$(LIBRARY_$(1)_VIEW_$(2))_$(3).lib
 library_views = --view $(2) lef $(call library_lef,$(1)) \
                 --view $(2) v $(LIBRARY_$(1)_DIR)/$(LIBRARY_$(1)_CELL).v \
                 --view $(2) def $(LIBRARY_$(1)_DIR)/$(LIBRARY_$(1)_CELL).def \
-                $(foreach corner,$(LIBRARY_CORNERS),--view $(2) spef:$(corner) $(LIBRARY_$(1)_DIR)/$(LIBRARY_$(1)_CELL)_$(corner).spef) \
+                $(foreach corner,$(LIBRARY_CORNERS),\
+                  --view $(2) spef:$(corner) $(LIBRARY_$(1)_DIR)/$(LIBRARY_$(1)_CELL)_$(corner).spef) \
                 $(foreach mode,$(LIBRARY_$(1)_MODES),$(foreach corner,$(LIBRARY_CORNERS),\
                   --view $(2) lib:$(mode):$(corner) $(call library_lib,$(1),$(mode),$(corner))))
 
@@ -57,7 +58,8 @@ library_check:
 # Count the definitions in the files
 	@$(PYTHON) scripts/library_views.py --cell four-lane $(LIBRARY_FOUR_CELL) --cell derivative $(LIBRARY_L2_CELL) \
 	  $(call library_views,FOUR,four-lane) $(call library_views,L2,derivative) \
-	  --kit-lef $(LIBRARY_KIT_LEFS) $(foreach corner,$(LIBRARY_CORNERS),$(foreach lib,$(LIBRARY_KIT_LIBS_$(corner)),--kit-lib $(corner) $(lib))) \
+	  --kit-lef $(LIBRARY_KIT_LEFS) \
+	  $(foreach corner,$(LIBRARY_CORNERS),$(foreach lib,$(LIBRARY_KIT_LIBS_$(corner)),--kit-lib $(corner) $(lib))) \
 	  --pair $(LIBRARY_PAIRED) > $(LIBRARY_WORK)/views.log 2>&1; echo $$? > $(LIBRARY_WORK)/views.rc
 	@grep '^library_check:' $(LIBRARY_WORK)/views.log || true
 
@@ -91,6 +93,7 @@ library_check:
 # they stand must not give.
 LIBRARY_FAULT_DIR := $(CURDIR)/build/library_faults
 LIBRARY_FAULT_VIA ?= VIA_VIA23_1_3_36_36
+LIBRARY_FAULT_PIN ?= smp_tvalid
 LIBRARY_PLANT      = $(PYTHON) scripts/library_fault.py plant --source $(LIBRARY_L2_DIR) --old $(LIBRARY_FOUR_CELL) \
                      --new $(LIBRARY_L2_CELL) --kind $(1) --view $(2)
 LIBRARY_BOTH       = FAIL views: $(LIBRARY_FOUR_CELL) is defined in the views of both blocks: .* the derivative block's
@@ -134,4 +137,6 @@ library_check_faults:
 	  FAIL gds: $(LIBRARY_FAULT_VIA) differs between the four-lane and the derivative GDS)
 	$(call library_fault,link,$(call LIBRARY_PLANT,link,$(LIBRARY_L2_CELL).lef) --out,\
 	  FAIL link_func_ss: the session failed with exit code 1: .*two_lane)
+	$(call library_fault,link_pin,$(call LIBRARY_PLANT,pin,$(LIBRARY_L2_VIEW_func)_ff.lib) --pin $(LIBRARY_FAULT_PIN) --out,\
+	  FAIL link_func_ff: func ff instance two_lane has .* $(LIBRARY_FAULT_PIN) only in the LEF)
 	@echo "library_check_faults: every fault caught"

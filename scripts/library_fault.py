@@ -139,6 +139,15 @@ def plant(args):
         copy = name_pattern(args.new).sub(args.old.encode(), data[match.start():end], count=1)
         write(target, data[:end] + b"\n" + copy + data[end:])
 
+    # Timing view with one pin under another name
+    elif args.kind == "pin":
+        data = read(source)
+        pattern = rb'(^\s*pin\s*\(\s*"?)' + re.escape(args.pin.encode()) + rb'("?\s*\))'
+        data, count = re.subn(pattern, rb"\g<1>" + args.pin.encode() + rb"_renamed\g<2>", data, count=1, flags=re.M)
+        if count != 1:
+            sys.exit(f"library_fault: {source} has no pin {args.pin}")
+        write(target, data)
+
     # Empty module under the other block's name
     elif args.kind == "netlist":
         data = read(source)
@@ -181,10 +190,11 @@ def main():
     parser.add_argument("--old", required=True, help="the four-lane block's cell, or the name to replace")
     parser.add_argument("--new", required=True, help="the derivative's cell, or the name to give")
     parser.add_argument("--files", action="store_true", help="rename the files as well")
-    parser.add_argument("--kind", choices=("lef", "link", "liberty", "netlist", "spef", "gds"))
+    parser.add_argument("--kind", choices=("lef", "link", "pin", "liberty", "netlist", "spef", "gds"))
     parser.add_argument("--view", help="file of the derivative's views that takes the fault")
     parser.add_argument("--other", help="the four-lane block's LEF")
     parser.add_argument("--via", help="via structure to change")
+    parser.add_argument("--pin", help="Liberty pin to rename")
     args = parser.parse_args()
 
     if args.action == "rename":

@@ -76,15 +76,25 @@ foreach {instance cell lef lib} $::env(LINK_BLOCKS) {
     error "link: FAIL $label instance $instance took Liberty cell $liberty_name of $library, not $cell of [file tail $lib]"
   }
 
-  # Count the pins on both sides
-  set signal_pins 0
+  # Compare the pins of the abstract and the timing view
+  set lef_pins {}
   foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} { incr signal_pins }
+    if {[$mterm getSigType] ni {POWER GROUND}} { lappend lef_pins [$mterm getName] }
   }
-  set liberty_pins [llength [get_pins $instance/*]]
-  if {$liberty_pins != $signal_pins} {
-    error "link: FAIL $label instance $instance has $signal_pins signal pins in its LEF and $liberty_pins in its Liberty cell"
+  set liberty_pins {}
+  foreach port [get_lib_pins $library/$liberty_name/*] {
+    if {![$port is_bus]} { lappend liberty_pins [get_name $port] }
   }
+  set lef_pins [lsort $lef_pins]
+  set liberty_pins [lsort $liberty_pins]
+  if {$lef_pins ne $liberty_pins} {
+    set only_lef [lmap pin $lef_pins { if {$pin in $liberty_pins} continue; set pin }]
+    set only_liberty [lmap pin $liberty_pins { if {$pin in $lef_pins} continue; set pin }]
+    error "link: FAIL $label instance $instance has [llength $lef_pins] signal pins in its LEF and\
+      [llength $liberty_pins] in its Liberty cell, [join [lrange $only_lef 0 3] ", "] only in the LEF and\
+      [join [lrange $only_liberty 0 3] ", "] only in the Liberty cell"
+  }
+  set signal_pins [llength $lef_pins]
   puts [format "link: %s instance %s master %s (%.3f x %.3f um, %d signal pins), Liberty cell %s of %s" $label \
     $instance $master_name [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}] \
     $signal_pins $liberty_name $library]
