@@ -161,8 +161,8 @@ command                         what it does                                    
                                 fault each (its cell under the four-lane name, the
                                 four-lane cell in its LEF, Liberty view, netlist and
                                 SPEF, a shared via changed in its GDS, an abstract that
-                                stops the link), each of which must fail with its own
-                                message
+                                stops the link, a timing view with one pin renamed),
+                                each of which must fail with its own message
 ==============================  ========================================================  =========================
 
 Single checks
