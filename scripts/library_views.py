@@ -139,7 +139,7 @@ def count_file(path, kind):
     """Definitions in one file, as (library name, names)."""
     if not os.path.isfile(path):
         fail(f"{path}: no such file")
-        return None, []
+        return None, None
     data = read(path)
     if kind == "lef":
         return None, lef_macros(path, data)
@@ -177,6 +177,8 @@ def main():
     for block, kind, path in args.view:
         base = kind.split(":")[0]
         library, names = count_file(path, base)
+        if names is None:
+            continue
         files += 1
         totals[base] += len(names)
         label = f"{block} {KIND_NAMES[base]} {os.path.basename(path)}"
@@ -198,6 +200,8 @@ def main():
     kit_defined = collections.defaultdict(list)
     for path in args.kit_lef:
         _, names = count_file(path, "lef")
+        if names is None:
+            continue
         files += 1
         totals["kit lef"] += len(names)
         log(f"kit LEF {os.path.basename(path)}: {plural(len(names), 'macro')}")
@@ -206,6 +210,8 @@ def main():
     kit_libraries = collections.defaultdict(list)
     for corner, path in args.kit_lib:
         library, names = count_file(path, "lib")
+        if names is None:
+            continue
         files += 1
         totals["kit lib"] += len(names)
         log(f"kit Liberty {os.path.basename(path)} ({corner}): library {library}, {plural(len(names), 'cell')}")
@@ -259,7 +265,7 @@ def main():
                     fail(f"{block} has no {mode} view at {corner}")
                 else:
                     session.append(entry)
-            libraries = collections.Counter(library for library, _, _ in session)
+            libraries = collections.Counter(library for library, _, _ in session if library)
             cell_counts = collections.Counter(name for _, names, _ in session for name in names)
             for library, count in sorted(libraries.items()):
                 if count > 1:
