@@ -114,7 +114,7 @@ def plant(args):
     link_views(args.source, args.out, skip={view})
     target = os.path.join(args.out, view)
 
-    # Macro of the other block in this LEF
+    # Add the other block's macro to the LEF
     if args.kind == "lef":
         other = read(args.other)
         macro = lef_macro(other, args.old, args.other).group(0)
@@ -122,14 +122,14 @@ def plant(args):
         data = data.replace(b"\nEND LIBRARY", b"\n" + macro + b"\nEND LIBRARY", 1)
         write(target, data)
 
-    # Abstract under another macro name, so the link finds no master
+    # Rename the abstract's macro, so that the link finds no master
     elif args.kind == "link":
         data = read(source)
         match = lef_macro(data, args.new, source)
         macro = name_pattern(args.new).sub(f"{args.new}_abstract".encode(), match.group(0))
         write(target, data[:match.start()] + macro + data[match.end():])
 
-    # Second cell under the other block's name
+    # Copy the cell under the other block's name
     elif args.kind == "liberty":
         data = read(source)
         match = re.search(rb'^\s*cell\s*\(\s*"?' + re.escape(args.new.encode()) + rb'"?\s*\)', data, re.M)
@@ -139,7 +139,7 @@ def plant(args):
         copy = name_pattern(args.new).sub(args.old.encode(), data[match.start():end], count=1)
         write(target, data[:end] + b"\n" + copy + data[end:])
 
-    # Timing view with one pin under another name
+    # Rename one pin of the timing view
     elif args.kind == "pin":
         data = read(source)
         pattern = rb'(^\s*pin\s*\(\s*"?)' + re.escape(args.pin.encode()) + rb'("?\s*\))'
@@ -148,12 +148,12 @@ def plant(args):
             sys.exit(f"library_fault: {source} has no pin {args.pin}")
         write(target, data)
 
-    # Empty module under the other block's name
+    # Add an empty module under the other block's name
     elif args.kind == "netlist":
         data = read(source)
         write(target, data + f"\nmodule {args.old} ();\nendmodule\n".encode())
 
-    # Parasitics that name the other block
+    # Name the other block in the parasitics
     elif args.kind == "spef":
         data = read(source)
         data, count = re.subn(rb'^\*DESIGN "[^"]*"', f'*DESIGN "{args.old}"'.encode(), data, count=1, flags=re.M)
@@ -161,7 +161,7 @@ def plant(args):
             sys.exit(f"library_fault: {source} has no *DESIGN line")
         write(target, data)
 
-    # Generated via that both files define, one cut wider in this one
+    # Widen one shape of a via that both files define by 1 nm
     elif args.kind == "gds":
         import klayout.db as db
 

@@ -124,7 +124,7 @@ def main():
         if tops != [cell_name]:
             fail(f"{block} GDS {os.path.basename(path)} has the top structures {', '.join(tops)}, not {cell_name} alone")
 
-        # Structures referenced and not defined
+        # Check the structures referenced and not defined
         for name in sorted(referenced[block]):
             if name not in memories:
                 fail(f"{block} GDS references {name} without defining it, and no memory LEF names it")
@@ -137,7 +137,7 @@ def main():
         return 1
     (first, first_cell, first_path), (second, second_cell, second_path) = args.gds
 
-    # The tops and each block's cell in the other file
+    # Compare the tops and look for each block's cell in the other file
     if first_cell == second_cell:
         fail(f"the top structures share the name {first_cell}")
     for block, cell_name, _ in args.gds:
@@ -145,13 +145,13 @@ def main():
         if layouts[other].has_cell(cell_name) and first_cell != second_cell:
             fail(f"the {other} GDS holds a structure {cell_name}, the {block} block's cell")
 
-    # Structures in one file defined, in the other only referenced
+    # Look for structures defined in one file and only referenced in the other
     for block in (first, second):
         other = second if block == first else first
         for name in sorted(defined[block] & referenced[other]):
             fail(f"{name} is defined in the {block} GDS and only referenced in the {other} GDS")
 
-    # The shared structures and the merge
+    # Merge with every shared name renamed
     # A plain read adds a second file's structure to a same-named one, so a conflict would go
     # unseen. The merge renames every structure that both files define, and each renamed copy
     # must then equal its original.
@@ -198,7 +198,7 @@ def main():
     log(f"GDS merge with renaming: {plural(len(renamed), 'structure')} renamed and compared with the first file's, "
         f"{conflicts} of them in conflict")
 
-    # One top over both blocks
+    # Build the library under one top
     # With no conflict, the library takes every shared structure once, and must then hold
     # exactly the names of both files.
     if conflicts:

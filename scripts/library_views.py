@@ -219,12 +219,12 @@ def main():
         for name in names:
             kit_defined[name].append(("lib", path))
 
-    # The two top cells
+    # Compare the two top cells
     first, second = blocks
     if cells[first] == cells[second]:
         fail(f"the top cells share the name {cells[first]}: the {first} block and the {second} block")
 
-    # A cell of one block in the other's views
+    # Look for a cell of one block in the other's views
     for name, places in sorted(defined.items()):
         owners = [block for block in blocks if any(owner == block for owner, _, _ in places)]
         if len(owners) > 1:
@@ -235,14 +235,14 @@ def main():
                 where.append(f"the {owner} block's {shown}")
             fail(f"{name} is defined in the views of both blocks: {' and '.join(where)}")
 
-    # A block cell that the kit defines too
+    # Look for block cells that the kit defines too
     for name, places in sorted(defined.items()):
         if name in kit_defined:
             block, _, path = places[0]
             fail(f"{name} of the {block} block ({os.path.basename(path)}) is defined in the kit's "
                  f"{os.path.basename(kit_defined[name][0][1])}")
 
-    # Macros read together in every session
+    # Check the macros that every session reads
     lef_names = collections.Counter()
     for name, places in defined.items():
         lef_names[name] += sum(1 for _, base, _ in places if base == "lef")
@@ -254,7 +254,7 @@ def main():
     log(f"LEFs of a session: {plural(sum(lef_names.values()), 'macro')}, each defined once" if not doubled else
         f"LEFs of a session: {plural(len(doubled), 'macro')} defined more than once")
 
-    # Libraries read together in each session
+    # Check the libraries that each session reads
     corners = sorted({kind.split(":")[2] for _, kind, _ in args.view if kind.startswith("lib:")})
     for mode in args.pair:
         for corner in corners:
@@ -277,7 +277,7 @@ def main():
                 f"{plural(len(libraries), 'library name')}, {plural(sum(cell_counts.values()), 'cell')}, "
                 f"{plural(len(doubled), 'cell')} defined twice")
 
-    # Modes of one block alone
+    # Report the modes of one block alone
     for block in blocks:
         own = sorted({kind.split(":")[1] for b, kind, _ in args.view if b == block and kind.startswith("lib:")})
         for mode in own:

@@ -51,7 +51,7 @@ link_design $::env(LINK_TOP)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Each instance must take its own block's views
+# Check that each instance takes its own block's views
 set masters {}
 foreach {instance cell lef lib} $::env(LINK_BLOCKS) {
   set inst [$block findInst $instance]
