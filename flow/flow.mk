@@ -299,6 +299,13 @@ $(ROUTE_DB): $(FLOW_BUILD)/stamps/route
 route: $(ROUTE_DB)
 
 # Final database, DEF and GDS
+# With VIA_PREFIX set, the block's own vias (those that its DEF defines, from the grid and
+# the router) carry that prefix in the DEF that the GDS is streamed from and in the final DEF,
+# so that a library holding this block beside another never meets one via name with two
+# geometries. The four-lane block sets none.
+VIA_PREFIX      ?=
+PREFIX_VIAS      = $(PYTHON) scripts/prefix_vias.py --prefix $(VIA_PREFIX)
+PREFIX_VIAS_GDS  = $(PREFIX_VIAS) $(ORFS_RESULTS)/6_final.def $(ORFS_RESULTS)/6_final.def && $(ORFS_MAKE) do-gds
 FINAL_DIR := $(FLOW_BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN_TOP).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN_TOP).gds
@@ -308,9 +315,11 @@ $(FLOW_BUILD)/stamps/gds: FORCE $(ROUTE_DB)
 
 $(FINAL_GDS): $(FLOW_BUILD)/stamps/gds
 	@echo "flow: final database and GDS"
-	$(ORFS_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ORFS_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report$(if $(VIA_PREFIX),, do-gds)
+	$(if $(VIA_PREFIX),$(PREFIX_VIAS_GDS))
 	@mkdir -p $(FINAL_DIR)
 	LAYOUT_DB=$(ORFS_RESULTS)/6_final.odb LAYOUT_DEF=$(FINAL_DEF) $(PNR_RUN) flow/write_def.tcl
+	$(if $(VIA_PREFIX),$(PREFIX_VIAS) $(FINAL_DEF) $(FINAL_DEF))
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
 gds: $(FINAL_GDS)
@@ -387,8 +396,10 @@ eco: $(ROUTE_DB)
 	  || { tail -20 $(ECO_DIR)/eco_recover.log; exit 1; }
 	@grep -E "^(eco:|worst slack)|RSZ-0032|DRT-0199" $(ECO_DIR)/eco_recover.log | tail -8
 	cp $(ECO_DIR)/5_route_recover.odb $(ROUTE_DB)
-	$(ORFS_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ORFS_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report$(if $(VIA_PREFIX),, do-gds)
+	$(if $(VIA_PREFIX),$(PREFIX_VIAS_GDS))
 	LAYOUT_DB=$(ORFS_RESULTS)/6_final.odb LAYOUT_DEF=$(FINAL_DEF) $(PNR_RUN) flow/write_def.tcl
+	$(if $(VIA_PREFIX),$(PREFIX_VIAS) $(FINAL_DEF) $(FINAL_DEF))
 	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_GDS)
 	rm -f $(FINAL_DIR)/reports.done $(ROUTED_PICTURE)
 	$(MAKE) --no-print-directory -o $(FINAL_GDS) $(FINAL_DIR)/reports.done $(ROUTED_PICTURE)

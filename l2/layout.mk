@@ -23,7 +23,7 @@ $(L2_FILES): $(L2_SRC)/copy.done
 # The inner make's settings
 # The floorplan check also holds the layout to the derivative's eight memories, which the
 # memory mutation breaks.
-L2_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(L2_FLOW) FILE_LIST=$(L2_FILES) DESIGN_TOP=$(L2_TOP) CLOSE_SDC=$(FUNC_SDC) \
+L2_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(L2_FLOW) FILE_LIST=$(L2_FILES) DESIGN_TOP=$(L2_TOP) VIA_PREFIX=$(L2_TOP)_ CLOSE_SDC=$(FUNC_SDC) \
           LAYOUT_CONFIG=$(L2_CONFIG) FLOORPLAN_FILES="l2/flow/floorplan.tcl $(L2_PINS)" \
           FLOORPLAN_CHECKS="--memories l2/flow/memories.tsv" \
           FLOORPLAN_MUTATIONS="orientation pin-side bus-order pin-moved pin-renamed keep-out track layer utilization utilization-low aspect memory" \
