@@ -3,8 +3,37 @@
 set corner $::env(HANDOFF_CORNER)
 
 # Read the corner's libraries and the layout
+# OpenSTA turns off a cell's unconditional arc while another arc between the same pins has a
+# condition that holds. An ASAP7 clock gate's rising edge has only the unconditional arc, so
+# with SE held at 1, which makes the open gate's condition (ENA + !ENA * SE) hold, no rising
+# edge passed. The gates are read without that condition. The closed gate's arc keeps its
+# own, so a gate with ENA and SE held at 0 still stops the clock.
+set work [file dirname $::env(HANDOFF_PORT_PATHS)]
 foreach lib $::env(HANDOFF_LIBS) {
-  read_liberty $lib
+  set file [open $lib]
+  if {[file extension $lib] eq ".gz"} {
+    zlib push gunzip $file
+  }
+  set text [read $file]
+  close $file
+  set gates [regexp -all {clock_gating_integrated_cell} $text]
+  if {!$gates} {
+    read_liberty $lib
+    continue
+  }
+
+  # Take the condition out of each gate's open arc
+  set opened [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} \
+    $text {\1} text]
+  if {$opened != $gates} {
+    error "flat: [file tail $lib] has $gates clock gates but $opened open-gate arcs"
+  }
+  set file [file tempfile copy [file join $work gates.lib]]
+  puts -nonewline $file $text
+  close $file
+  read_liberty $copy
+  file delete $copy
+  puts "flat: [file tail $lib] read without the open-gate condition of its $gates clock gates"
 }
 source [file join [file dirname [info script]] read_layout.tcl]
 
