@@ -104,6 +104,15 @@ def flat_rows(path, faults):
     return rows
 
 
+def clocked_registers(path, faults):
+    """Clocked register clock pins and all of them, from a flat timing log."""
+    text = read_log(path, faults)
+    found = re.findall(r"^flat: (\d+) of (\d+) register clock pins clocked at \w+$", text, re.M)
+    if text and len(found) != 1:
+        faults.append(f"{os.path.basename(path)} gives no count of clocked register clock pins")
+    return tuple(int(number) for number in found[0]) if len(found) == 1 else None
+
+
 def outcome(row):
     """Slack of a flat row, or the reason it has none."""
     return row["far_end"] if row["slack"] == "-" else float(row["slack"])
@@ -265,6 +274,7 @@ def compare(kind, mode, corner, flat, other_corner, timed, tolerance, tree, faul
             elif isinstance(value, float):
                 view_only.append(f"{port} {check}")
                 table.append([kind, mode, corner, port, check, "no path", f"{value:.2f}", "-", "view only"])
+                faults.append(f"{where}: {check} at {port} has no path flat and slack {value:.2f} ps through the view")
             else:
                 untimed.append(f"{port} {check}")
                 table.append([kind, mode, corner, port, check, "no path", value, "-", "no path in either"])
@@ -328,6 +338,23 @@ def main():
         log(f"spef {corner}: {count} nets, {routed} of the DEF's {total} nets have wires")
         if count != routed:
             faults.append(f"rake_slice_{corner}.spef has {count} nets, the DEF {routed} with wires")
+
+    # Every mode clocks as many registers as the functional one
+    # A mode that clocks fewer has lost a clock edge somewhere, and its ports behind the
+    # lost registers are not timed flat.
+    if "func" not in arguments.modes:
+        faults.append("no functional mode to count clocked registers against")
+    for corner in CORNERS:
+        counts = {mode: clocked_registers(os.path.join(arguments.logs, f"flat_{mode}_{corner}.log"), faults)
+                  for mode in arguments.modes}
+        functional = counts.get("func")
+        for mode, count in counts.items():
+            if count is None:
+                continue
+            log(f"flat {mode} {corner}: {count[0]} of {count[1]} register clock pins clocked")
+            if functional and count[0] < functional[0]:
+                faults.append(f"flat {mode} {corner}: {count[0]} register clock pins clocked, "
+                              f"{functional[0]} in the functional mode")
 
     table = []
     compared = 0

@@ -56,6 +56,27 @@ foreach clock [all_clocks] {
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 
+# Count the register clock pins that their active clock edge reaches
+set registers [all_registers -edge_triggered -clock_pins]
+set active_edges {}
+set clocked 0
+foreach pin $registers {
+  set cell [get_property [$pin instance] ref_name]
+  if {![dict exists $active_edges $cell]} {
+    dict set active_edges $cell {}
+    foreach edge [get_timing_edges -from $pin] {
+      if {[$edge role] eq "Reg Clk to Q"} {
+        dict set active_edges $cell [[lindex [$edge timing_arcs] 0] from_edge_name]
+      }
+    }
+  }
+  set edge [dict get $active_edges $cell]
+  if {$edge ne "" && [regexp {^-?[0-9.]+(e[-+]?[0-9]+)?$} [get_property $pin arrival_max_$edge]]} {
+    incr clocked
+  }
+}
+puts "flat: $clocked of [llength $registers] register clock pins clocked at $corner"
+
 # Measure the rising edge at each reference register
 set file [open $::env(HANDOFF_ARRIVALS) w]
 puts $file [join {clock reference early late} \t]
