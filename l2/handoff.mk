@@ -38,3 +38,28 @@ l2_handoff_fault: l2_handoff
 	@$(L2_HANDOFF_MAKE) handoff > $(L2_FAULT_DIR)/restore.log 2>&1 \
 	  || { tail -20 $(L2_FAULT_DIR)/restore.log; echo "l2_handoff_fault: the read-back of the real views failed"; exit 1; }
 	@echo "l2_handoff_fault: read-back of the real views passes again"
+
+# The check must also fail on scan shift timed flat with the clock gates' libraries as read,
+# in which no rising edge passes the gates. That session runs at SS into a copy of the work
+# folder, which then takes back the real arrivals and port times, so that the top SDC is
+# neither rebuilt nor compared against the old session.
+L2_SHIFT_FAULT_DIR := $(L2_HANDOFF_DIR)/shift_fault
+L2_SHIFT_FAULT_MAKE = $(L2_HANDOFF_MAKE) HANDOFF_WORK=$(L2_SHIFT_FAULT_DIR)
+
+.PHONY: l2_handoff_shift_fault
+l2_handoff_shift_fault: l2_handoff
+	@rm -rf $(L2_SHIFT_FAULT_DIR)
+	@mkdir -p $(L2_SHIFT_FAULT_DIR)
+	cp -p $(L2_HANDOFF_DIR)/work/*.* $(L2_SHIFT_FAULT_DIR)/
+	rm $(L2_SHIFT_FAULT_DIR)/ports_scan_shift_ss.tsv
+	HANDOFF_GATES_AS_READ=1 $(L2_SHIFT_FAULT_MAKE) $(L2_SHIFT_FAULT_DIR)/ports_scan_shift_ss.tsv
+	cp -p $(L2_HANDOFF_DIR)/work/arrivals_scan_shift_ss.tsv $(L2_HANDOFF_DIR)/work/block_times_scan_shift_ss.tsv \
+	  $(L2_SHIFT_FAULT_DIR)/
+	@if $(L2_SHIFT_FAULT_MAKE) handoff > $(L2_SHIFT_FAULT_DIR)/check.log 2>&1; then \
+	  echo "l2_handoff_shift_fault: the closed clock gates were not caught"; exit 1; \
+	elif grep -q '^check_handoff: FAIL flat scan_shift ss: .* register clock pins clocked' $(L2_SHIFT_FAULT_DIR)/check.log \
+	  && grep -q '^check_handoff: FAIL top scan_shift ss: .* has no path flat' $(L2_SHIFT_FAULT_DIR)/check.log; then \
+	  echo "l2_handoff_shift_fault: closed clock gates caught:"; grep '^check_handoff: FAIL' $(L2_SHIFT_FAULT_DIR)/check.log; \
+	else \
+	  tail -20 $(L2_SHIFT_FAULT_DIR)/check.log; echo "l2_handoff_shift_fault: the check failed for another reason"; exit 1; \
+	fi

@@ -7,7 +7,8 @@ set corner $::env(HANDOFF_CORNER)
 # condition that holds. An ASAP7 clock gate's rising edge has only the unconditional arc, so
 # with SE held at 1, which makes the open gate's condition (ENA + !ENA * SE) hold, no rising
 # edge passed. The gates are read without that condition. The closed gate's arc keeps its
-# own, so a gate with ENA and SE held at 0 still stops the clock.
+# own, so a gate with ENA and SE held at 0 still stops the clock. HANDOFF_GATES_AS_READ
+# reads them unchanged, to show the check failing.
 set work [file dirname $::env(HANDOFF_PORT_PATHS)]
 foreach lib $::env(HANDOFF_LIBS) {
   set file [open $lib]
@@ -17,7 +18,7 @@ foreach lib $::env(HANDOFF_LIBS) {
   set text [read $file]
   close $file
   set gates [regexp -all {clock_gating_integrated_cell} $text]
-  if {!$gates} {
+  if {!$gates || [info exists ::env(HANDOFF_GATES_AS_READ)]} {
     read_liberty $lib
     continue
   }
