@@ -152,10 +152,12 @@ Two kinds of port are only partly checked, for the reasons given under Timing vi
 
   Take these three slacks from the block's sign-off, not from the views. The three ports have
   no hold path in that mode, flat or through the views.
-- No flat path in shift. Flat timing passes no clock edge through the clock gates that
-  ``test_mode`` opens, so eight scan ports have no flat path: ``scan_in[1]``, ``[2]``, ``[3]``
-  and ``[6]``, and ``scan_out[0]``, ``[1]``, ``[2]`` and ``[5]``. The views
-  time them, and the check lists them and compares them with nothing.
+- No flat path in shift. In run 37 flat timing passed no rising clock edge through the clock
+  gates that ``test_mode`` opens, so eight scan ports (``scan_in[1]``, ``[2]``, ``[3]`` and
+  ``[6]``, and ``scan_out[0]``, ``[1]``, ``[2]`` and ``[5]``) had no flat path and were
+  compared with nothing. Flat timing now clocks all 13,389 register clock pins in shift, as
+  in the functional mode, and the eight ports are compared like the others (``make
+  l2_handoff_shift_fault`` shows the check failing on the old reading).
 
 There are no views at TT.
 
@@ -441,7 +443,7 @@ scan shift      223    +0.9            -4.8            +0.5            -4.4
 The largest differences lie at ``scan_out[7]`` and ``rpt_tvalid`` (SS setup), ``pkt_tready``
 and ``core_rst_n`` (FF setup), and ``pkt_tvalid`` and ``rpt_tready`` (the holds, on the
 pessimistic side and not explained). In the shift mode the 12 scan ports without a flat path
-(below) are counted in the 223 but compared with nothing. Three kinds of port
+on that layout (below) were counted in the 223 but compared with nothing. Three kinds of port
 are compared differently:
 
 - Bounded paths. In the functional modes the setup paths of ``core_rst_n`` and
@@ -455,16 +457,16 @@ are compared differently:
   at SS, 196.3 ps at FF). Do not take these three slacks from the views. The block's sign-off times them.
 - No path at all. In the functional modes the reset ports and ``scan_in[0]`` have no hold
   path, flat or through the views, because their hold checks are false paths.
-- No path flat. In the scan shift mode OpenROAD passes no rising clock edge through a clock
-  gate whose ``SE`` pin ``test_mode`` holds high, so flat timing has no path at
-  ``scan_in[1]``, ``[2]`` and ``[4]`` to ``[7]`` and at ``scan_out[0]``, ``[1]`` and ``[3]``
-  to ``[6]``, whose chain ends lie behind gates. The views time them, because the router's
-  timer passes the edge. The check lists these 12 ports and accepts them, so they are not
-  compared with anything.
+- No path flat. With the clock gates' libraries as read, OpenROAD passes no rising clock edge
+  through a gate whose ``SE`` pin ``test_mode`` holds high, so on release 1.3's layout flat
+  timing had no path at 12 scan ports whose chain ends lie behind gates. Flat timing now reads
+  the gates without their open-gate condition (``flow/handoff/flat_timing.tcl``), and the
+  check fails on a port that the views time and flat timing does not, and on a mode that
+  clocks fewer register clock pins flat than the functional mode.
 
 Some uses of the views are not validated:
 
-- The slacks at the bounds and at the 12 scan ports above.
+- The slacks at the bounds above.
 - There are no views of the TT corner.
 - Ideal clocks at the top differ from flat timing as described above.
 - Drivers at the ports are left out of the check, as they are of the views.
@@ -527,9 +529,9 @@ the other arrival and removes the common clock path's pessimism, which left ``pk
 
 Note that in OpenROAD's reading of the block's scan shift SDC no rising clock edge passes the
 clock gates (31 in release 1.1, 155 in release 1.2), whose ``SE`` pins ``test_mode`` holds
-high. The registers behind them (about 2,250 and 13,300) are not clocked in that mode. They
-drop out of the helper's mean, and no path reaches six of the eight ``scan_out`` ports. The
-router's timer passes the edge, so the scan shift views time those ports.
+high. The registers behind them (about 2,250 and 13,300) were then not clocked in that mode,
+and no path reached six of the eight ``scan_out`` ports. The flat timing now reads the gates
+as described under Timing views, so every register is clocked and every scan port has a path.
 
 ``make handoff`` reads each top SDC back on the one-instance top of its views at each corner.
 The check fails in any of these cases:
