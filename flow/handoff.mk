@@ -178,7 +178,7 @@ HANDOFF_CHECK_LOGS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF
 
 $(HANDOFF_WORK)/checks.ok: $(HANDOFF_VIEWS) $(HANDOFF_CHECK_LOGS) scripts/check_handoff.py FORCE
 	@rm -f $@
-	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --logs $(HANDOFF_WORK) --tolerance $(HANDOFF_TOLERANCE) \
+	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --name $(DESIGN_TOP) --logs $(HANDOFF_WORK) --tolerance $(HANDOFF_TOLERANCE) \
 	  --views $(notdir $(HANDOFF_VIEWS)) --modes $(HANDOFF_MODES) \
 	  $(foreach mode,$(HANDOFF_MODES),--top $(mode)=$(HANDOFF_CHECK_TOP_$(mode)) \
 	    $(foreach corner,$(HANDOFF_CORNERS),--lib $(mode):$(corner)=$(HANDOFF_CHECK_LIB_$(mode)_$(corner))))

@@ -31,13 +31,16 @@ check_released_fault:
 # The derivative's routed layout against release 1.6's
 # Release 1.6 named the derivative's design rake_slice, and the layout that make builds now
 # names it rake_slice_l2, so the DEF and GDS are compared with the design name and the GDS
-# dates masked (scripts/layout_digest.py).
+# dates masked (scripts/layout_digest.py). Release 1.7 also gives the derivative's own vias
+# its name as a prefix (VIA_PREFIX in l2/layout.mk), which release 1.6's vias lack, so that
+# prefix is taken out of the new files before the digest.
 LAYOUT_DIGEST       = $(PYTHON) scripts/layout_digest.py
 L2_RELEASED_TABLE  := flow/released_masked.tsv
 L2_DESIGN_NAME     ?= rake_slice_l2
 L2_RELEASED_DEF    := build/l2/flow/final/rake_slice_l2.def
 L2_RELEASED_GDS    := build/l2/flow/final/rake_slice_l2.gds
-L2_RELEASED_CHECK   = $(LAYOUT_DIGEST) check --table $(L2_RELEASED_TABLE) --release 1.6 --name $(L2_DESIGN_NAME)
+L2_RELEASED_CHECK   = $(LAYOUT_DIGEST) check --table $(L2_RELEASED_TABLE) --release 1.6 --name $(L2_DESIGN_NAME) \
+                      --via-prefix $(L2_DESIGN_NAME)_
 
 .PHONY: check_released_l2 check_released_l2_fault released_l2_table
 

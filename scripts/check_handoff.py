@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Summary of the rake_slice hand-off views."""
+"""Summary of a block's hand-off views."""
 
 import argparse
 import csv
@@ -313,6 +313,7 @@ def compare(kind, mode, corner, flat, other_corner, timed, tolerance, tree, faul
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True, help="hand-off folder")
+    parser.add_argument("--name", required=True, help="the block's cell name, which names its DEF and SPEF files")
     parser.add_argument("--logs", required=True, help="folder of the check logs and the flat port timing")
     parser.add_argument("--tolerance", type=float, required=True,
                         help="largest difference in ps between a port's slack through a view and flat")
@@ -332,12 +333,12 @@ def main():
             faults.append(f"{view} is missing or empty")
 
     # Every net with wires is in each SPEF
-    total, routed = routed_nets(os.path.join(arguments.dir, "rake_slice.def"))
+    total, routed = routed_nets(os.path.join(arguments.dir, f"{arguments.name}.def"))
     for corner in CORNERS:
-        count = spef_nets(os.path.join(arguments.dir, f"rake_slice_{corner}.spef"))
+        count = spef_nets(os.path.join(arguments.dir, f"{arguments.name}_{corner}.spef"))
         log(f"spef {corner}: {count} nets, {routed} of the DEF's {total} nets have wires")
         if count != routed:
-            faults.append(f"rake_slice_{corner}.spef has {count} nets, the DEF {routed} with wires")
+            faults.append(f"{arguments.name}_{corner}.spef has {count} nets, the DEF {routed} with wires")
 
     # Every mode clocks as many registers as the functional one
     # A mode that clocks fewer has lost a clock edge somewhere, and its ports behind the

@@ -4,7 +4,9 @@
 A DEF is read line by line with its DESIGN statement masked. A GDS is read record by record:
 the dates of the library and of every structure are zeroed, and a structure name, reference
 or library name equal to the design name is masked. Every other byte counts. Any other file
-is digested as it stands.
+is digested as it stands. With --via-prefix, that prefix of the block's own vias is taken out
+of every DEF line and every GDS name first, so that a layout whose vias were renamed compares
+with one whose vias were not.
 
   layout_digest.py digest [--name NAME] FILE...
       print kind, masked SHA-256 and plain SHA-256 of each file
@@ -55,8 +57,10 @@ def plain_digest(path):
     return sha.hexdigest()
 
 
-def def_digest(path, name):
+def def_digest(path, name, via_prefix=None):
     sha = hashlib.sha256()
+    prefix = via_prefix.encode() if via_prefix else None
+    stripped = 0
     designs = 0
     pattern = re.compile(rb"^\s*DESIGN\s+(\S+)\s*;\s*$")
     with open(path, "rb") as handle:
@@ -67,14 +71,21 @@ def def_digest(path, name):
                 if name is not None and found.group(1).decode() != name and name != "*":
                     fail(f"{path}: DESIGN {found.group(1).decode()}, expected {name}")
                 line = b"DESIGN " + MASK + b" ;\n"
+            elif prefix and prefix in line:
+                stripped += line.count(prefix)
+                line = line.replace(prefix, b"")
             sha.update(line)
     if designs != 1:
         fail(f"{path}: {designs} DESIGN statements, expected one")
+    if prefix and not stripped:
+        fail(f"{path}: no via carries the prefix {via_prefix}")
     return sha.hexdigest()
 
 
-def gds_digest(path, name):
+def gds_digest(path, name, via_prefix=None):
     sha = hashlib.sha256()
+    prefix = via_prefix.encode() if via_prefix else None
+    stripped = 0
     data = open(path, "rb").read()
     position = 0
     records = 0
@@ -93,6 +104,10 @@ def gds_digest(path, name):
         elif kind in NAMED and key is not None and payload.rstrip(b"\0") == key:
             payload = MASK
             masked += 1
+        elif kind in NAMED and prefix and prefix in payload:
+            payload = payload.rstrip(b"\0").replace(prefix, b"", 1)
+            payload += b"\0" * (len(payload) % 2)
+            stripped += 1
         sha.update(struct.pack(">HH", len(payload) + 4, kind))
         sha.update(payload)
         records += 1
@@ -106,17 +121,21 @@ def gds_digest(path, name):
         fail(f"{path}: data after ENDLIB")
     if key is not None and masked == 0:
         fail(f"{path}: no structure named {name}")
+    if prefix and not stripped:
+        fail(f"{path}: no structure carries the prefix {via_prefix}")
     return sha.hexdigest()
 
 
-def masked_digest(path, name):
+def masked_digest(path, name, via_prefix=None):
     if not os.path.isfile(path):
         fail(f"{path} is missing")
     kind = kind_of(path)
     if kind == "def":
-        return def_digest(path, name)
+        return def_digest(path, name, via_prefix)
     if kind == "gds":
-        return gds_digest(path, name)
+        return gds_digest(path, name, via_prefix)
+    if via_prefix:
+        fail(f"{path}: --via-prefix serves a DEF or GDS only")
     return plain_digest(path)
 
 
@@ -179,6 +198,7 @@ def main():
     sub = parser.add_subparsers(dest="command", required=True)
     one = sub.add_parser("digest")
     one.add_argument("--name")
+    one.add_argument("--via-prefix")
     one.add_argument("files", nargs="+")
     table = sub.add_parser("table")
     table.add_argument("--release", required=True)
@@ -189,6 +209,7 @@ def main():
     check.add_argument("--table", required=True)
     check.add_argument("--release", action="append")
     check.add_argument("--name", help="the design name that the built files must carry")
+    check.add_argument("--via-prefix", help="the prefix of the built files' own vias, taken out before the digest")
     check.add_argument("--file", action="append", default=[], metavar="AS_BUILT=PATH",
                        help="read PATH for the table's AS_BUILT file")
     planted = sub.add_parser("plant")
@@ -202,7 +223,8 @@ def main():
 
     if arguments.command == "digest":
         for path in arguments.files:
-            log(f"{kind_of(path)} {path} masked {masked_digest(path, arguments.name)} plain {plain_digest(path)}")
+            found = masked_digest(path, arguments.name, arguments.via_prefix)
+            log(f"{kind_of(path)} {path} masked {found} plain {plain_digest(path)}")
         return
 
     if arguments.command == "table":
@@ -223,6 +245,20 @@ def main():
     rows = [row for row in read_table(arguments.table) if not arguments.release or row[0] in arguments.release]
     if not rows:
         fail(f"no row of release {', '.join(arguments.release)} in {arguments.table}")
+    if arguments.release:
+        missing = [release for release in arguments.release if release not in {row[0] for row in rows}]
+        if missing:
+            fail(f"no row of release {', '.join(missing)} in {arguments.table}")
+        # A file in several of the releases asked for takes the row of the last one asked for.
+        order = {release: position for position, release in enumerate(arguments.release)}
+        latest = {}
+        for row in rows:
+            if row[1] not in latest or order[row[0]] > order[latest[row[1]][0]]:
+                latest[row[1]] = row
+        for row in rows:
+            if latest[row[1]] is not row and order[row[0]] < order[latest[row[1]][0]]:
+                log(f"release {row[0]}'s {row[1]} is replaced by release {latest[row[1]][0]}'s ({latest[row[1]][4]})")
+        rows = [row for row in rows if latest[row[1]] is row]
     unknown = sorted(set(overrides) - {row[1] for row in rows})
     if unknown:
         fail(f"no row for {', '.join(unknown)} in {arguments.table}")
@@ -233,7 +269,7 @@ def main():
             log(f"FAIL release {release}: {path} is missing; build it first")
             failed += 1
             continue
-        found = masked_digest(path, arguments.name or released_name)
+        found = masked_digest(path, arguments.name or released_name, arguments.via_prefix)
         if found == expected:
             log(f"PASS release {release}: {path} equals the released {built} under the mask ({expected[:16]}, {note})")
         else:
