@@ -200,6 +200,12 @@ each name once. Release 1.6's views fail the check on the shared name ``rake_sli
 the grid via ``VIA_VIA56_1_2_66_58``, whose M6 shape is 0.104 x 0.110 um in the four-lane GDS
 and 0.104 x 0.086 um in the derivative's.
 
+The derivative's own vias, the 20 that its DEF defines for the grid and the router, carry
+its name as a prefix (``rake_slice_l2_VIA56_1_2_66_58``, in the GDS
+``VIA_rake_slice_l2_VIA56_1_2_66_58``), so they never meet another block's via of the same
+parameters. The technology's vias (``VIA_VIA12`` to ``VIA_VIA67``) keep their names and are
+the same in both files. The four-lane block's vias stay as released.
+
 Estimates
 ~~~~~~~~~
 
