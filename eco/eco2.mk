@@ -147,8 +147,10 @@ eco2_paths:
 	  || { grep "^eco2_paths:" $(ECO2_FINAL)/paths_$(corner)_$(notdir $(sdc)).log || tail -20 $(ECO2_FINAL)/paths_$(corner)_$(notdir $(sdc)).log; exit 1; }; \
 	grep "^eco2_paths:" $(ECO2_FINAL)/paths_$(corner)_$(notdir $(sdc)).log;))
 
-# Hand-off views of the ECO's layout, beside the release's, from the layout as it stands
+# Hand-off views of the ECO's layout, beside the release's, from the layout as it stands, then
+# compared with release 1.5's views
 eco2_handoff:
 	@test -f $(ECO2_DEF) -a -f $(ECO2_GDS) || { echo "handoff: no ECO 2 layout in $(ECO2_FINAL); make signoff_eco2 builds it"; exit 1; }
 	$(MAKE) --no-print-directory handoff FINAL_DIR=$(ECO2_FINAL) FINAL_DEF=$(ECO2_DEF) FINAL_GDS=$(ECO2_GDS) \
 	  HANDOFF_DIR=$(CURDIR)/build/handoff/eco2
+	$(MAKE) --no-print-directory check_released_views

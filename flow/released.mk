@@ -78,14 +78,14 @@ check_released_l2_fault:
 # The shared hand-off rules serve both blocks, so the views that make eco2_handoff writes are
 # compared with release 1.5's: every file by SHA-256, the GDS with its dates masked.
 VIEWS_RELEASED_TABLE := flow/released_views.tsv
-VIEWS_RELEASED_CHECK  = $(LAYOUT_DIGEST) check --table $(VIEWS_RELEASED_TABLE) --release 1.5
+VIEWS_RELEASED_CHECK  = $(LAYOUT_DIGEST) check --table $(VIEWS_RELEASED_TABLE) --release 1.5 --release 1.7
 VIEWS_RELEASED_DIR   := build/handoff/eco2
 VIEWS_RELEASED_NAMES := rake_slice.def rake_slice.gds rake_slice.lef rake_slice.v pin_order.tcl cell_list.txt \
                         rake_slice_ss.spef rake_slice_ff.spef \
                         $(foreach view,rake_slice rake_slice_1228 rake_slice_scan_shift,$(view)_ss.lib $(view)_ff.lib) \
                         $(foreach mode,func 1228_func scan_shift,rake_slice_$(mode).sdc rake_slice_$(mode)_top.sdc)
 
-.PHONY: check_released_views check_released_views_fault released_views_table
+.PHONY: check_released_views check_released_views_fault released_views_table released_views_change
 
 check_released_views:
 	$(VIEWS_RELEASED_CHECK)
@@ -102,6 +102,16 @@ released_views_table:
 	  $(foreach name,$(VIEWS_RELEASED_NAMES),$(RELEASE_BUILD)/handoff/eco2/$(name)=$(VIEWS_RELEASED_DIR)/$(name)) \
 	  >> $(VIEWS_RELEASED_TABLE).new
 	mv $(VIEWS_RELEASED_TABLE).new $(VIEWS_RELEASED_TABLE)
+
+# A view that release 1.7 writes otherwise, on purpose, gets a row of its own, written from the
+# views that make eco2_handoff wrote at release 1.7's commit, which the check then takes in
+# place of release 1.5's row. VIEW is the file's name and NOTE the reason.
+released_views_change:
+	@test -n "$(VIEW)" -a -n "$(NOTE)" || { echo "released_views_change: set VIEW and NOTE"; exit 1; }
+	@! grep -q "^1.7	$(VIEWS_RELEASED_DIR)/$(VIEW)	" $(VIEWS_RELEASED_TABLE) \
+	  || { echo "released_views_change: $(VIEW) has a release 1.7 row already"; exit 1; }
+	$(LAYOUT_DIGEST) table --release 1.7 --name rake_slice --note "$(NOTE)" \
+	  $(VIEWS_RELEASED_DIR)/$(VIEW)=$(VIEWS_RELEASED_DIR)/$(VIEW) >> $(VIEWS_RELEASED_TABLE)
 
 # The check must fail on a timing view with one byte changed.
 VIEWS_RELEASED_FAULT := build/released_fault/views

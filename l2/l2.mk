@@ -65,7 +65,8 @@ include l2/layout.mk
 include l2/handoff.mk
 
 # The derivative's sign-off: its layout to GDS with the repair rounds and own layout checks,
-# its sources' checks, the sign-off command, then the own checks of the sources and cases.
+# its sources' checks, the sign-off command, then the own checks of the sources and cases and
+# the comparison of the layout with release 1.6's under the mask.
 # The target fails if the command or any own check fails, after every step has run.
 L2_CONFIG_TOML := signoff/rake_slice_l2.toml
 
@@ -75,4 +76,4 @@ signoff_l2:
 	$(MAKE) --no-print-directory l2_layout
 	$(MAKE) --no-print-directory l2_design $(REGFILE_LEF) l2_design_check
 	signoff run $(L2_CONFIG_TOML) $(SIGNOFF_FLAGS) || status=$$?; \
-	  $(MAKE) --no-print-directory l2_cases_check l2_bench_extra l2_own_sources || exit 1; exit $${status:-0}
+	  $(MAKE) --no-print-directory l2_cases_check l2_bench_extra l2_own_sources check_released_l2 || exit 1; exit $${status:-0}
