@@ -113,8 +113,10 @@ FF      ``core_clk``  117.3          147.8         early 120.6
 FF      ``smp_clk``   117.6          129.2         early 116.9
 ======  ============  =============  ============  =====================================
 
-In the scan shift mode the reference registers differ, and the ``core_clk`` arrivals are 225.1
-ps late at SS and 119.0 ps early at FF.
+In the scan shift mode the flat session clocks the registers behind the clock gates too, so
+the helper picks the functional mode's reference registers and arrivals. Release 1.6's views,
+whose flat session left those registers unclocked, counted from 225.1 ps late at SS and
+119.0 ps early at FF.
 
 The read-back passed on the released layout with 3,492 port checks (run 37, repeated by release
 run 38). Of the 225 signal
@@ -522,7 +524,10 @@ chooses as reference, and for an output the budget minus that arrival. The ``-ma
 take the late arrival at SS and the ``-min`` delays the early arrival at FF, the corners where
 setup and hold bind. In the functional modes these are the arrivals of the table above. In the
 scan shift mode the helper chooses other registers (``core_clk`` late 282.6 ps at SS and
-early 155.7 ps at FF on release 1.3's layout).
+early 155.1 ps at FF on release 1.5's layout). Release 1.5's scan shift top SDC counts from
+288.7 and 150.0 ps, because the flat session that wrote it left the registers behind the clock
+gates unclocked; release 1.7's rules write the file with the new figures, and the other
+four-lane views stay as released.
 
 Three parts of the block's SDCs are left out:
 
