@@ -94,7 +94,7 @@ ci_four_lane:
 	$(MAKE) signoff_early
 
 ci_l2:
-	$(MAKE) l2_cases_check l2_bench_extra
+	$(MAKE) l2_cases_check l2_bench_extra l2_bench_copies_fault
 	$(MAKE) l2_place_checks
 	$(MAKE) l2_design_check
 	signoff run $(L2_CONFIG_TOML) --only lock,design,bench,coverage,mutants --out build/signoff_ci_l2

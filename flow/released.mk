@@ -1,13 +1,14 @@
 # The four-lane block as released
 # Releases 1.4 and 1.5 must rebuild from the head of the repository byte for byte. ECO 2's
 # frozen check compares its layout with whatever make rebuilds as release 1.4, so the rebuilt
-# routed DEFs are compared here with the digests that the release runs recorded.
+# routed DEFs are compared here with the digests that the release runs recorded. The table
+# may hold other blocks' layouts too; this target compares the four-lane ones.
 RELEASED_CHECK = $(PYTHON) scripts/check_released.py --table flow/released_layouts.tsv
 
 .PHONY: check_released check_released_fault
 
 check_released:
-	$(RELEASED_CHECK)
+	$(RELEASED_CHECK) --release 1.4 --release 1.5
 
 # The check must fail on a DEF that differs from the released one: one instance of a copy of
 # release 1.4's DEF is moved by one site.
