@@ -90,9 +90,10 @@ library_check:
 # Faults, each planted into a copy of the derivative's views
 # The copy links every file of the derivative's folder but the one that takes the fault. The
 # check must fail on each copy with the fault's own message, which the check of the views as
-# they stand must not give.
+# they stand must not give. The planted via is one of the technology's, which both GDS files
+# define; the derivative's own vias carry its name.
 LIBRARY_FAULT_DIR := $(CURDIR)/build/library_faults
-LIBRARY_FAULT_VIA ?= VIA_VIA23_1_3_36_36
+LIBRARY_FAULT_VIA ?= VIA_VIA23
 LIBRARY_FAULT_PIN ?= smp_tvalid
 LIBRARY_PLANT      = $(PYTHON) scripts/library_fault.py plant --source $(LIBRARY_L2_DIR) --old $(LIBRARY_FOUR_CELL) \
                      --new $(LIBRARY_L2_CELL) --kind $(1) --view $(2)
