@@ -82,7 +82,12 @@ command                    what it does                                         
                            checks of the ECO's layout. ``SIGNOFF_FLAGS`` is as for   27)
                            ``make signoff``
 ``make eco2_handoff``      the hand-off views of the ECO's layout in                 10 min (release run 28)
-                           ``build/handoff/eco2/``, checked as above
+                           ``build/handoff/eco2/``, checked as above, then
+                           ``make check_released_views``: the views against release
+                           1.5's by digest (``flow/released_views.tsv``, the GDS
+                           with its dates masked; ``check_released_views_fault``
+                           shows it failing; ``released_views_table`` wrote the
+                           table from a build of 85e1eeb)
 ``make check_released``    the rebuilt routed DEFs of releases 1.4 and 1.5 against   see below
                            the released ones' SHA-256 (``check_released_fault``
                            shows it failing)
@@ -129,13 +134,21 @@ command                        what it does                                     
 ``make l2_quick``              the sign-off command's slack, electrical and clock        not timed
                                checks of the final layout
 ``make signoff_l2``            the derivative's layout with its repair rounds and own    18 min from a clean
-                               checks, the sign-off command on ``rake_slice_l2``, and    checkout (release run 38),
-                               the own checks of its sources and cases                   14 min on a built layout
-                                                                                         (run 37)
+                               checks, the sign-off command on ``rake_slice_l2``, the    checkout (release run 38),
+                               own checks of its sources and cases, and                  15 min on a built layout
+                               ``make check_released_l2``                                (run 42)
+``make check_released_l2``     the routed DEF and GDS against release 1.6's, with the    under a minute
+                               design name, the GDS dates and the derivative's via
+                               prefix masked (``flow/released_masked.tsv``;
+                               ``check_released_l2_fault`` shows it failing;
+                               ``released_l2_table`` wrote the table from a build of
+                               c455681)
 ``make l2_handoff``            the derivative's hand-off views in ``build/handoff/l2/``  4 min 17 s into an empty
                                from its final layout, read back at every signal port     folder (release run 38)
                                as ``make handoff`` does (``l2_handoff_fault`` shows the
-                               check failing on a view with one arc shifted)
+                               check failing on a view with one arc shifted, and
+                               ``l2_handoff_shift_fault`` on scan shift timed with the
+                               clock gates' libraries as read)
 ``make l2_four_lane_bench``    the sign-off command's bench on the four-lane sources     not timed
                                with the derivative's cases, which must fail (run 35)
 =============================  ========================================================  =========================

@@ -32,9 +32,10 @@ the reasons.
 - The hand-off views and top-level SDCs are checked against flat timing at every signal port,
   not at a real top. The reset ports and ``scan_in[0]`` end on bounds that ignore clock latency,
   so the views read them up to 282.1 ps optimistic (``core_rst_n`` at SS, hand-off of
-  release runs 28 and 38), and the check only bounds them. In shift, 10 scan ports have no flat
-  path (12 on release 1.3's layout). There are no TT views, and the top SDCs' outputs are
-  optimistic at the corner where they do not bind.
+  release runs 28 and 38), and the check only bounds them. In shift, 10 scan ports had no flat
+  path until release 1.7's rules (12 on release 1.3's layout), and release 1.5's scan shift
+  top SDC is 5.1 to 6.1 ps off the block's constraints (erratum under release 1.7). There are
+  no TT views, and the top SDCs' outputs are optimistic at the corner where they do not bind.
 - The 1.2288 GHz grade has +14.5 ps of setup at SS, on the ``scan_in[0]`` bound into the
   sample FIFO's entry at the head of chain 0.
 - One of 68,209 equivalence compare points (``g_lane[3].u_lane.u_weight.z_i[16]``) rests on
@@ -52,6 +53,60 @@ the reasons.
   chain flops without reset there.
 - A DRC draw checks 112 of the die's 560 windows. Release runs 26 and 28 ran the default DRC
   and mutant draws only.
+
+Release 1.7 (the derivative under its own name)
+-----------------------------------------------
+
+Release 1.7 hands the two-lane derivative off as ``rake_slice_l2``: its top module, the DEF's
+design, the GDS's top structure, the LEF macro, the timing views' cell and libraries, the
+SPEFs' design and its SDCs carry that name from its sources on, and the layout that is handed
+off is the one that was signed off under it. The 20 vias that its DEF defines for the grid
+and the router carry the name as a prefix, because release 1.6's GDS defined
+``VIA_VIA56_1_2_66_58`` with another M6 shape than the four-lane block's. With the design name
+and that prefix masked, the routed DEF and GDS are release 1.6's byte for byte, and every
+figure is release 1.6's. The derivative's RTL is unchanged but for its module's name. Release
+run 43 built it from a clean checkout, signed it off under the release bars, wrote its views,
+read both blocks' views together, and in the same checkout rebuilt releases 1.4 and 1.5 byte
+for byte and signed both ECO configurations off again under the release bars.
+
+``make library_check`` reads both blocks' hand-off views as an integrator would: it counts
+the definitions in the files, links one instance of each block in an OpenROAD session for each
+paired mode and corner, and compares and merges the two GDS files (run 40). Release 1.6's
+views fail it; release 1.7's pass.
+
+The hand-off check's flat timing in scan shift now clocks the registers behind the clock gates
+(run 41), so every scan port is compared, and the check fails on fewer clocked registers than
+in the functional mode and on a port that the views time and flat timing does not. The
+four-lane block's scan shift top SDC changes with it: release 1.5's counts its port delays from
+``core_clk`` 288.7 ps late at SS and 150.0 ps early at FF, at reference registers that the
+block SDC's helper picked while the gated registers were unclocked, and is 5.1 to 6.1 ps off the
+block's constraints as the sign-off command reads them. Release 1.7's rules write it from 282.6
+and 155.1 ps. This is an erratum of release 1.5's scan shift top SDC; its other 19 views are
+unchanged.
+
+=============================================  ======================  ======================
+figure                                         limit or goal           release 1.7
+=============================================  ======================  ======================
+sign-off command, release bars                 ``SIGNOFF PASS``        pass, 29 checks
+routed layout against release 1.6's            name and vias masked    equal, DEF and GDS
+hand-off port checks against flat timing       within 10 ps            3,556, worst -5.21 ps
+library check, both blocks' views              pass                    pass, 4 sessions
+four-lane views against release 1.5's          unchanged               19 of 20, scan shift top SDC corrected
+=============================================  ======================  ======================
+
+Release 1.6's table below holds for every other figure.
+
+These items stand open for the derivative beside release 1.6's list, less the shared cell name:
+
+- The library check pairs the functional and scan shift modes; the four-lane block's 1.2288
+  GHz views are counted and paired with nothing. It does not compare the DEFs' via sections,
+  or the kit's cells in the GDS files with the kit's own GDS.
+- The flat session reads the kit's clock gate libraries from a run-time copy without the open
+  gate's condition, found by its text; a library whose condition reads otherwise stops the
+  session. It counts 13,389 clocked register pins in the derivative, where the sign-off command
+  reports 13,382 register sinks, and the difference of seven was not traced.
+- The views still bound ``core_rst_n``, ``smp_rst_n`` and ``scan_in[0]`` only, up to 228.7 ps
+  optimistic at SS, and there are no TT views.
 
 Release 1.6 (two-lane derivative)
 ---------------------------------
@@ -116,7 +171,8 @@ the reasons.
 - The hand-off views bound ``core_rst_n``, ``smp_rst_n`` and ``scan_in[0]`` only, up to 228.7
   ps optimistic at SS, and eight shift scan ports have no flat path. There are no TT views.
   Every view names the cell ``rake_slice``, as the four-lane block's do, and the project has no
-  renaming step for an SoC that holds both blocks.
+  renaming step for an SoC that holds both blocks. (Release 1.7 closes the last three points
+  but the TT views.)
 - The pin table check writes the table again and compares it, and does not judge where each
   group is centred. The tree memories are not centred in their lanes' bands, and the corner
   above the west sample buffer holds no logic, since nothing in the data flow needs it there.
