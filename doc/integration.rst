@@ -119,7 +119,8 @@ whose flat session left those registers unclocked, counted from 225.1 ps late at
 119.0 ps early at FF.
 
 The read-back passed on the released layout with 3,492 port checks (run 37, repeated by release
-run 38). Of the 225 signal
+run 38), and with 3,556 once flat timing clocked the registers behind the clock gates in
+shift (run 42, repeated by release run 43). Of the 225 signal
 ports besides the clocks, ``test_mode`` and ``scan_en`` are held constant in both modes. The
 largest differences through the views, timed with the flat port delays (view minus flat, in
 ps), were:
