@@ -46,10 +46,19 @@ four-lane macro in the derivative's LEF                ``... the derivative bloc
 ``rake_slice`` cell in the derivative's shift view     ``... rake_slice_l2_scan_shift_ss.lib`` (the sessions link)
 empty ``rake_slice`` module in the derivative's netlist ``... rake_slice_l2.v``
 FF SPEF naming ``rake_slice``                          ``... rake_slice_l2_ff.spef``
-``VIA_VIA23_1_3_36_36`` 1 nm wider                     ``VIA_VIA23_1_3_36_36 differs between the four-lane and ...``
+a shared via 1 nm wider (see below)                    ``... differs between the four-lane and the derivative GDS``
 derivative's LEF macro under another name              ``link_func_ss: ... instance two_lane LEF master rake_slice_l2 not found``
 pin ``smp_tvalid`` renamed in the func FF view         ``link_func_ff: ... smp_tvalid only in the LEF``
 =====================================================  ==========================================================
+
+These faults were first planted in a copy of release 1.6's derivative views renamed by hand,
+with the grid via ``VIA_VIA23_1_3_36_36`` as the shared via. Release 1.7's derivative names
+its own vias with its prefix, so the fault now widens the technology's ``VIA_VIA23``, which
+both files define; on release 1.7's views every fault was caught again (run 42)::
+
+   library_check: FAIL gds: VIA_VIA23 differs between the four-lane and the derivative GDS: layer 20/0 holds
+   [(-0.014,-0.009;-0.014,0.009;0.014,0.009;0.014,-0.009) um] in the four-lane GDS and
+   [(-0.014,-0.009;-0.014,0.009;0.015,0.009;0.015,-0.009) um] in the derivative GDS (1 shape against 1)
 
 The pass of the check on release 1.7's views is in run 42. The DEF ``VIAS`` sections are not
 compared, and the kit's cells are compared between the two GDS files, not with the kit's own

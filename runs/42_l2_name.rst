@@ -103,4 +103,5 @@ The first ``make library_check_faults`` here stopped at its first fault, because
 build's hand-off folder still held release 1.6's files under the old names, which the fault's
 copy took in; they were removed. The second stopped before its GDS fault: the fault named
 ``VIA_VIA23_1_3_36_36``, which the derivative's GDS no longer defines under that name. The
-fault now takes the technology's ``VIA_VIA23``, which both files define (commit 11b1223).
+fault now takes the technology's ``VIA_VIA23``, which both files define (commit 11b1223), and
+the third run caught all eight faults in 9 minutes 4 seconds at four threads.
