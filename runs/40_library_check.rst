@@ -38,18 +38,18 @@ step prints the same commands as before.
 ``make library_check_faults`` plants one fault for each kind of view in a copy of the
 derivative's views, each message absent from the check of the views as they stand:
 
-=====================================================  ==========================================================
-fault                                                  message
-=====================================================  ==========================================================
-derivative's views under the four-lane cell name       ``rake_slice is defined in the views of both blocks``
-four-lane macro in the derivative's LEF                ``... the derivative block's rake_slice_l2.lef``
-``rake_slice`` cell in the derivative's shift view     ``... rake_slice_l2_scan_shift_ss.lib`` (the sessions link)
-empty ``rake_slice`` module in the derivative's netlist ``... rake_slice_l2.v``
-FF SPEF naming ``rake_slice``                          ``... rake_slice_l2_ff.spef``
-a shared via 1 nm wider (see below)                    ``... differs between the four-lane and the derivative GDS``
-derivative's LEF macro under another name              ``link_func_ss: ... instance two_lane LEF master rake_slice_l2 not found``
-pin ``smp_tvalid`` renamed in the func FF view         ``link_func_ff: ... smp_tvalid only in the LEF``
-=====================================================  ==========================================================
+=========================================================  ==========================================================
+fault                                                      message
+=========================================================  ==========================================================
+derivative's views under the four-lane cell name           ``rake_slice is defined in the views of both blocks``
+four-lane macro in the derivative's LEF                    ``... the derivative block's rake_slice_l2.lef``
+``rake_slice`` cell in the derivative's shift view         ``... rake_slice_l2_scan_shift_ss.lib`` (the sessions link)
+empty ``rake_slice`` module in the derivative's netlist    ``... rake_slice_l2.v``
+FF SPEF naming ``rake_slice``                              ``... rake_slice_l2_ff.spef``
+a shared via 1 nm wider (see below)                        ``... differs between the four-lane and the derivative GDS``
+derivative's LEF macro under another name                  ``link_func_ss: ... instance two_lane LEF master rake_slice_l2 not found``
+pin ``smp_tvalid`` renamed in the func FF view             ``link_func_ff: ... smp_tvalid only in the LEF``
+=========================================================  ==========================================================
 
 These faults were first planted in a copy of release 1.6's derivative views renamed by hand,
 with the grid via ``VIA_VIA23_1_3_36_36`` as the shared via. Release 1.7's derivative names
