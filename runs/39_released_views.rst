@@ -1,5 +1,5 @@
 Run 39: digests of release 1.6's layout and release 1.5's views
-==============================================================
+===============================================================
 
 Release 1.7 renames the derivative and changes scripts that both blocks use, so two references
 were taken before any layout under the new name, each from a build of the released commit.
