@@ -42,7 +42,8 @@ configuration                what CI runs
                              and cases; its cases against the generator and its three bench runs
                              beyond the twelve; placement with the floorplan, memory list, pin
                              table and spare checks and their mutations; the structure check of its
-                             sources and netlist
+                             sources and netlist; the testbench copies against their sources, and
+                             the copy check's fault
 ===========================  ======================================================================
 
 Beside those, CI checks the generated files against their generators, runs the model's
@@ -139,7 +140,8 @@ command                        what it does                                     
                                ``make check_released_l2``                                (run 42)
 ``make check_released_l2``     the routed DEF and GDS against release 1.6's, with the    under a minute
                                design name, the GDS dates and the derivative's via
-                               prefix masked (``flow/released_masked.tsv``;
+                               prefix masked, and the routed DEF against release 1.7's
+                               byte for byte (``flow/released_masked.tsv``;
                                ``check_released_l2_fault`` shows it failing;
                                ``released_l2_table`` wrote the table from a build of
                                c455681)
@@ -171,10 +173,10 @@ can point the check at other views. Release 1.6's views, which name both cells
 ==============================  ========================================================  =========================
 command                         what it does                                              time
 ==============================  ========================================================  =========================
-``make library_check``          both blocks' views counted, linked and merged, with one   not timed
+``make library_check``          both blocks' views counted, linked and merged, with one   1 min 7 s (release run 43)
                                 line for each file, session and instance, and a PASS or
                                 FAIL verdict
-``make library_check_faults``   the check on copies of the derivative's views with one    not timed
+``make library_check_faults``   the check on copies of the derivative's views with one    9 min 50 s (release run 43)
                                 fault each (its cell under the four-lane name, the
                                 four-lane cell in its LEF, Liberty view, netlist and
                                 SPEF, a shared via changed in its GDS, an abstract that
@@ -201,6 +203,7 @@ was a fresh clone of its commit with an empty build folder, at 8 threads, and to
 =======  ===========  ===============  ==============================
 release  release run  sign-off target  hand-off views
 =======  ===========  ===============  ==============================
+1.7      run 43       18 min 18 s      4 min 54 s (``make l2_handoff``)
 1.6      run 38       18 min           4 min 17 s (``make l2_handoff``)
 1.5      run 28       51 min           10 min (``make eco2_handoff``)
 1.4      run 26       43 min           10 min

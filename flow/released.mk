@@ -34,7 +34,8 @@ check_released_fault:
 # names it rake_slice_l2, so the DEF and GDS are compared with the design name and the GDS
 # dates masked (scripts/layout_digest.py). Release 1.7 also gives the derivative's own vias
 # its name as a prefix (VIA_PREFIX in l2/layout.mk), which release 1.6's vias lack, so that
-# prefix is taken out of the new files before the digest.
+# prefix is taken out of the new files before the digest. Release 1.7's routed DEF is then
+# compared byte for byte with the one that its release run recorded.
 LAYOUT_DIGEST       = $(PYTHON) scripts/layout_digest.py
 L2_RELEASED_TABLE  := flow/released_masked.tsv
 L2_DESIGN_NAME     ?= rake_slice_l2
@@ -47,6 +48,7 @@ L2_RELEASED_CHECK   = $(LAYOUT_DIGEST) check --table $(L2_RELEASED_TABLE) --rele
 
 check_released_l2:
 	$(L2_RELEASED_CHECK)
+	$(RELEASED_CHECK) --release 1.7
 
 # Written once from a build of release 1.6's commit: RELEASE_BUILD is that build folder.
 released_l2_table:

@@ -50,13 +50,22 @@ Run                             Stage       WNS (SS)   TNS (SS)    Hold SS   Hol
 `36_l2_handoff.rst`_            handoff     run 30     run 30      run 30    run 30    run 30      run 30      run 30       run 30
 `37_l2_release_bars.rst`_       eco         +33.4      0           +36.4     +11.4     0           0           8,062 um2    4,017 (4.4%)
 `38_release.rst`_               eco, eco2   run 37     run 37      run 37    run 37    run 37      run 37      run 37       run 37
+`39_released_views.rst`_        handoff     run 38     run 38      run 38    run 38    run 38      run 38      run 38       run 38
+`40_library_check.rst`_         handoff     run 38     run 38      run 38    run 38    run 38      run 38      run 38       run 38
+`41_scan_shift_flat.rst`_       handoff     run 38     run 38      run 38    run 38    run 38      run 38      run 38       run 38
+`42_l2_name.rst`_               eco         +33.4      0           +36.4     +11.4     0           0           8,062 um2    4,017 (4.4%)
+`43_release.rst`_               eco, eco2   run 42     run 42      run 42    run 42    run 42      run 42      run 42       run 42
 ==============================  ==========  =========  ==========  ========  ========  ==========  ==========  ===========  ==============
 
 Runs 29, 30, 32, 33, 36 and 37 are the two-lane derivative ``rake_slice_l2``, read at 943 ps;
 run 32 rebuilt run 30's layout byte for byte, run 36 wrote hand-off views from that layout,
 run 37 signed run 33's layout off under the release bars, and run 38, release 1.6, rebuilt
 it byte for byte from a clean checkout beside releases 1.4 and 1.5 (their figures are run
-28's). Runs
+28's). Runs 39 to 41 worked on release run 38's layouts and views: digests of release 1.6's
+layout and release 1.5's views, the library check of both blocks' views, and scan shift in
+the hand-off check. Run 42 rebuilt the derivative as ``rake_slice_l2``, equal to run 33's
+layout but for the design's and its vias' names, and run 43, release 1.7, built it from a
+clean checkout beside releases 1.4 and 1.5. Runs
 34 and 35 ran on sources alone: run 34 the derivative's second mutant draw and the bench run
 stall_claim, run 35 the four-lane sources on the derivative's cases. Run 31 rebuilt
 releases 1.4 and 1.5 and compared their routed DEFs with the released ones, which were equal,
@@ -102,6 +111,11 @@ cells. The hold buffers' share is of that cell area, and must stay under 10%.
 .. _36_l2_handoff.rst: 36_l2_handoff.rst
 .. _37_l2_release_bars.rst: 37_l2_release_bars.rst
 .. _38_release.rst: 38_release.rst
+.. _39_released_views.rst: 39_released_views.rst
+.. _40_library_check.rst: 40_library_check.rst
+.. _41_scan_shift_flat.rst: 41_scan_shift_flat.rst
+.. _42_l2_name.rst: 42_l2_name.rst
+.. _43_release.rst: 43_release.rst
 
 Sign-off runs: run 03 (``03_signoff.rst``) failed slack in the shift mode, crossings, sdc,
 mutants and record; run 04 failed crossings and record; run 05 failed only the static drop

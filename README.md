@@ -8,19 +8,21 @@ on the fab's approved cell list, with 2,166 spare cells and 14 SRAM macros. One 
 signed off at two speed grades, 1.06 GHz and 1.2288 GHz. Release 1.6 adds a two-lane
 derivative for small cells, `rake_slice_l2` (64 users, eight SRAMs, its own outline), signed
 off at 1.06 GHz only. It is the slice at `LANES = 2` with release 1.5's function, and its
-sources are release 1.4's RTL with ECO 2's patch (`make l2_src`).
+sources are release 1.4's RTL with ECO 2's patch (`make l2_src`). Release 1.7 hands the
+derivative off under its own cell name, `rake_slice_l2`, in every view, so that one library
+can hold both blocks (`make library_check`).
 
 <img src="runs/rake_slice_eco2_routed.png" alt="routed layout of rake_slice, release 1.5" width="480">
 
 ## Results
 
 The four-lane columns are release 1.5 from release run 28, and the derivative's column is
-release 1.6 from release run 38. The SRAMs' timing and power rest on typical-only views, so
+release 1.7 from release run 43 (its layout is release 1.6's with the names changed). The SRAMs' timing and power rest on typical-only views, so
 those figures are estimates.
 
 | target | limit | 1.06 GHz | 1.2288 GHz | `rake_slice_l2` |
 |---|---|---|---|---|
-| sign-off command | `SIGNOFF PASS` under the release bars | pass, 30 checks | pass, 30 checks | pass, 29 checks (run 37; run 38 judged the lock apart) |
+| sign-off command | `SIGNOFF PASS` under the release bars | pass, 30 checks | pass, 30 checks | pass, 29 checks |
 | ECO 2 in metal | no cell added, moved or removed, base layers, pins, outline and clock tree frozen, at most 160 rerouted nets (implementation plan, ECO 2) | 0, 0, 0, frozen, 114 nets | 0, 0, 0, frozen, 114 nets | not applicable |
 | setup at SS 0.63 V 100 C, both modes | slack >= 0, period 0.943 and 0.8138 ns | +80.7 ps | +14.5 ps | +38.4 ps |
 | hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.8 ps (FF) | +9.8 ps (FF) | +10.6 ps (FF) |
@@ -39,18 +41,20 @@ those figures are estimates.
 | spare cells | a cluster per free 25 um tile, a second near the stream ports | 114 clusters, 2,166 instances, 38 wired by ECO 2 | the same layout | 73 clusters (1,387 instances) |
 | scan shift, eight chains | 100 MHz, lengths within 2% | 2,749 to 2,750 flops, shift passes | 2,749 to 2,750 flops, shift passes | 1,662 to 1,663 flops, shift passes |
 | DRC, LVS, routing, layers | clean, M1 to M7, every third M7 track free | met | met | met |
+| hand-off views | every signal port within 10 ps of flat timing; one library holds both blocks | 5,248 port checks (5,328 with release 1.7's scan shift check) | the same views | 3,556 port checks; library check passes |
 
 ## What is closed and what is open
 
-Release 1.6 is signed off: the derivative under the release bars, and releases 1.5 and 1.4,
-rebuilt at the same commit byte for byte, at both grades. Nothing is pending. The main open
-items:
+Release 1.7 is signed off: the derivative under its own name under the release bars, with
+both blocks' views read together, and releases 1.5 and 1.4, rebuilt at the same commit byte
+for byte, at both grades. Nothing is pending. The main open items:
 
 - The 1.2288 GHz grade has +14.5 ps of setup at SS, on the `scan_in[0]` bound into the
   sample FIFO's entry at the head of chain 0.
 - Mutant 22 (21 on the derivative) survives every default draw, since no port sees it.
-- The hand-off views are checked against flat timing at every signal port, not at a real top,
-  and both blocks' views name the cell `rake_slice`.
+- The hand-off views are checked against flat timing at every signal port, not at a real top.
+  Release 1.5's scan shift top SDC is 5 to 6 ps off the block's constraints; release 1.7's
+  rules write it corrected, and the four-lane block's other views are unchanged.
 - The derivative's worst hold slack is +10.6 ps, and only `make l2_design_check`, outside the
   sign-off command, counts the lanes that were built.
 
@@ -60,8 +64,8 @@ verification guide and integration notes give the reasons.
 ## Where the figures come from
 
 The four-lane figures are release 1.5's, from release run 28 (commit 85e1eeb), and release
-1.4's are in the release notes. The derivative's are release 1.6's, from release run 38
-(commit c455681), which also rebuilt releases 1.4 and 1.5 byte for byte and signed both off
+1.4's are in the release notes. The derivative's are release 1.7's, from release run 43
+(commit 11b1223), which also rebuilt releases 1.4 and 1.5 byte for byte and signed both off
 again under the release bars. The derivative's [placed](runs/rake_slice_l2_placed.png),
 [routed](runs/rake_slice_l2_routed.png) and [congestion](runs/rake_slice_l2_congestion.png)
 pictures are in `runs/`, with the [run records](runs/README.rst).
@@ -86,6 +90,7 @@ Each release rebuilds from its commit in a fresh clone with an empty build folde
 
 | release | commit | release run | rebuild |
 |---|---|---|---|
+| 1.7 | 11b1223 | [run 43](runs/43_release.rst) | `git checkout 11b1223 && make signoff_l2 SIGNOFF_FLAGS=--release`, then `make l2_handoff`; with `make signoff_eco2 SIGNOFF_FLAGS=--release` and `make eco2_handoff`, `make library_check` |
 | 1.6 | c455681 | [run 38](runs/38_release.rst) | `git checkout c455681 && make signoff_l2 SIGNOFF_FLAGS=--release`, then `make l2_handoff` |
 | 1.5 | 85e1eeb | [run 28](runs/28_release.rst) | `git checkout 85e1eeb && make signoff_eco2 SIGNOFF_FLAGS=--release`, then `make eco2_handoff` |
 | 1.4 | 867dd31 | [run 26](runs/26_release.rst) | `git checkout 867dd31 && make signoff SIGNOFF_FLAGS=--release`, then `make handoff` |
@@ -94,7 +99,7 @@ Each release rebuilds from its commit in a fresh clone with an empty build folde
 | 1.1 | d411b29 | [run 12](runs/12_release.rst) | `git checkout d411b29 && make final && make eco && make eco1_layout` |
 | 1.0 | 8f32592 | [run 10](runs/10_release.rst), again in run 12 | `git checkout 8f32592 && make final && make eco` |
 
-Release 1.6 is the derivative alone. At its commit, `make signoff_eco2 SIGNOFF_FLAGS=--release`
+Releases 1.6 and 1.7 are the derivative alone. At their commits, `make signoff_eco2 SIGNOFF_FLAGS=--release`
 also rebuilds releases 1.4 and 1.5 and compares their DEFs with the released ones. Release 1.5 is release 1.4's layout with ECO 2: its command rebuilds release 1.4 and applies
 the ECO, and release 1.4's command at 867dd31 still rebuilds release 1.4 alone. At d411b29 and
 8f32592, run `make eco` once only, since the repair round there starts from whatever the
