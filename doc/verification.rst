@@ -1162,6 +1162,22 @@ sources and on the four-lane block's netlist, release 1.4's synthesis in the fou
     derivative: FAIL: netlist has 4 lanes, expected 2
     derivative: FAIL
 
+Top name and testbench copies (release 1.7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since release 1.7 ``make l2_src`` names the derivative's top module ``rake_slice_l2`` in the
+copied ``rake_slice.sv`` and in the copied design file, and copies the testbenches that its
+checks build into ``build/l2/src/tb``: the locked testbench and its stream checker, for the
+sign-off command's bench and the latency check, and the four-state reset and scan shift
+benches. The three that instantiate the top name it ``rake_slice_l2``.
+``scripts/check_bench_copies.py`` then holds each copy to its source but for that one name and
+fails otherwise; ``make l2_bench_copies_fault`` changes the sample clock's period in a copy of
+the locked testbench as well, and the check fails (``copies: FAIL tb/rake_slice_tb.sv: line 11
+differs from the source``; run 42). The structure check takes the top from the design file and
+fails when the netlist defines any other module, so release 1.6's netlist fails it (``netlist
+defines rake_slice, expected rake_slice_l2 alone``). The latency, reset and scan checks take
+their testbenches from beside the design file that they are given.
+
 Sign-off
 ~~~~~~~~
 
