@@ -1212,6 +1212,12 @@ and release 1.7's layout is compared with it under the same mask. The mask cover
 difference is recorded with its cause, and the layout is then closed again under the release
 bars.
 
+Outcome (runs 40 and 42): the library check found that release 1.6's derivative GDS defines
+the grid via ``VIA_VIA56_1_2_66_58`` with another M6 shape than the four-lane block's. The
+derivative's own flow therefore gives the 20 vias of its DEF its name as a prefix, before the
+GDS is streamed. With the design name and that prefix masked, the routed DEF and GDS are
+release 1.6's byte for byte, and the sign-off figures are release 1.6's.
+
 The shared scripts change, so the four-lane block's hand-off views (LEF, timing views,
 netlist, SPEF, SDCs and pin order) are compared by digest with those of a build of release
 1.5's commit, and its GDS by content. After the release, the derivative's routed layout joins
@@ -1246,6 +1252,13 @@ layout with the block's own scan shift SDC; the cause is found in that session, 
 are not used to time themselves. The check then requires as many clocked register pins in scan
 shift as in the functional mode, and fails on a port that the views time and the flat session
 does not.
+
+Outcome (run 41): the kit's clock gate has its rising edge only on an arc without a condition,
+which OpenSTA turns off while the open gate's conditional arc holds, as it does with the test
+enable at 1. The flat session reads the gates' libraries without that condition. The block
+SDC's helper then picks other reference registers in scan shift, so the four-lane block's scan
+shift top SDC moves by 5 to 6 ps; release 1.7's rules write it corrected, and the four-lane
+block's other views stay release 1.5's.
 
 Release
 ~~~~~~~
