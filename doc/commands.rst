@@ -48,7 +48,7 @@ configuration                what CI runs
 
 Beside those, CI checks the generated files against their generators, runs the model's
 self-tests, the unit testbenches and the four-lane block's two bench runs beyond the sign-off
-command's twelve. A whole CI run in a fresh clone took 19 min 18 s at commit bbf546e.
+command's twelve. A whole CI run in a fresh clone took 21 min 24 s at commit 60acd77.
 
 The four-lane block
 -------------------
