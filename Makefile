@@ -11,6 +11,7 @@ include eco/eco2_cases.mk
 include eco/eco2.mk
 include flow/released.mk
 include l2/l2.mk
+include l8/l8.mk
 include flow/library.mk
 
 # Continuous integration, in two chains side by side

@@ -1,0 +1,70 @@
+# rake_slice_l8: the eight-lane derivative
+# The derivative's sources are a copy of rtl/ with ECO 2's patch applied, LANES at 8 and the
+# top module named rake_slice_l8, followed by the derivative's own patches (L8_PATCHES, in
+# that order). The bench, synthesis and the equivalence check all read this one copy; rtl/ and
+# every released file stay as they are.
+
+L8_DIR := $(CURDIR)/build/l8
+L8_SRC := $(L8_DIR)/src
+L8_TOP := rake_slice_l8
+
+# The derivative's own changes to the RTL, applied after ECO 2's patch
+L8_PATCHES :=
+
+.PHONY: l8_src l8_bench_copies_fault
+
+# Every testbench that the derivative's checks build is copied beside the design file, and
+# the copies instantiate the derivative's top, which is named in its module and in the copied
+# design file. The check then holds each copy to its source but for that name.
+L8_BENCHES     := tb/rake_stream_checker.sv tb/rake_slice_tb.sv $(sort $(wildcard tb/checks/*.sv))
+L8_COPY        := design.json rtl sim $(L8_BENCHES)
+L8_COPIES_CHECK = $(PYTHON) scripts/check_bench_copies.py --top rake_slice --name $(L8_TOP)
+
+$(L8_DIR)/stamps/src: FORCE
+	@$(STAMP) $@ l8/l8.mk eco/rtl.patch $(L8_PATCHES) scripts/check_bench_copies.py $(sort $(shell find $(L8_COPY) -type f))
+
+$(L8_SRC)/copy.done: $(L8_DIR)/stamps/src
+	@echo "l8: eight-lane copy of the RTL with ECO 2's patch and the derivative's own, top $(L8_TOP)"
+	rm -rf $(L8_SRC)
+	mkdir -p $(L8_SRC)
+	cp -r design.json rtl sim $(L8_SRC)/
+	cp --parents $(L8_BENCHES) $(L8_SRC)/
+	patch -p1 --no-backup-if-mismatch -s -d $(L8_SRC) < eco/rtl.patch
+	sed -i 's/^  parameter int LANES = 4$$/  parameter int LANES = 8/' $(L8_SRC)/rtl/rake_slice.sv
+	@grep -q '^  parameter int LANES = 8$$' $(L8_SRC)/rtl/rake_slice.sv \
+	  || { echo "l8: LANES was not set to 8 in rake_slice.sv"; exit 1; }
+	sed -i 's/^module rake_slice #($$/module $(L8_TOP) #(/' $(L8_SRC)/rtl/rake_slice.sv
+	@grep -q '^module $(L8_TOP) #($$' $(L8_SRC)/rtl/rake_slice.sv \
+	  || { echo "l8: the module in rake_slice.sv was not named $(L8_TOP)"; exit 1; }
+	sed -i 's/^ "top": "rake_slice",$$/ "top": "$(L8_TOP)",/' $(L8_SRC)/design.json
+	@grep -q '^ "top": "$(L8_TOP)",$$' $(L8_SRC)/design.json \
+	  || { echo "l8: the top in $(L8_SRC)/design.json was not named $(L8_TOP)"; exit 1; }
+	@for p in $(L8_PATCHES); do \
+	  echo "l8: applying $$p"; \
+	  patch -p1 --no-backup-if-mismatch -s -d $(L8_SRC) < $$p || { echo "l8: $$p does not apply"; exit 1; }; \
+	done
+	sed -i -E 's/^(\s*)rake_slice(\s+dut\s*\()/\1$(L8_TOP)\2/' $(addprefix $(L8_SRC)/,$(L8_BENCHES))
+	$(L8_COPIES_CHECK) --copies $(L8_SRC) $(L8_BENCHES)
+	@touch $@
+
+l8_src: $(L8_SRC)/copy.done
+
+# The copy check must fail on a copy of the testbench whose sample clock period differs too.
+L8_COPIES_FAULT := $(L8_DIR)/copies_fault
+
+l8_bench_copies_fault: $(L8_SRC)/copy.done
+	@rm -rf $(L8_COPIES_FAULT) && mkdir -p $(L8_COPIES_FAULT)
+	@cp -r $(L8_SRC)/tb $(L8_COPIES_FAULT)/
+	@sed -i 's/^  localparam real SMP_PERIOD_NS = 8.138;$$/  localparam real SMP_PERIOD_NS = 8.000;/' $(L8_COPIES_FAULT)/tb/rake_slice_tb.sv
+	@cmp -s $(L8_SRC)/tb/rake_slice_tb.sv $(L8_COPIES_FAULT)/tb/rake_slice_tb.sv \
+	  && { echo "l8_bench_copies_fault: the fault changed nothing"; exit 1; } || true
+	@if $(L8_COPIES_CHECK) --copies $(L8_COPIES_FAULT) $(L8_BENCHES) > $(L8_COPIES_FAULT)/check.log 2>&1; then \
+	  echo "l8_bench_copies_fault: the changed period was not caught"; exit 1; \
+	elif grep -q '^copies: FAIL tb/rake_slice_tb.sv: line [0-9]* differs from the source' $(L8_COPIES_FAULT)/check.log; then \
+	  echo "l8_bench_copies_fault: changed period caught: $$(grep -m1 '^copies: FAIL tb/' $(L8_COPIES_FAULT)/check.log)"; \
+	else \
+	  cat $(L8_COPIES_FAULT)/check.log; echo "l8_bench_copies_fault: the check failed for another reason"; exit 1; \
+	fi
+
+-include l8/bench.mk
+-include l8/layout.mk
