@@ -15,10 +15,11 @@ import sys
 #   pin table    every signal pin has the layer, centre, size and orientation that --pins gives
 #                (flow/pin_positions.tsv, release 1.2's pins), and the table names no other pin
 #   orientation  column A sample buffers (u_buf_ant0) MY (DEF FN), pins facing east; every other
-#                macro R0 (DEF N), pins facing west; the combine buffer flush with the core's east edge,
-#                within one site
+#                macro R0 (DEF N), pins facing west, unless the memory list gives each its own; the
+#                combine buffer flush with the core's east edge, within one site, or with
+#                --combine-buffer centre across the core's vertical centre line
 #   memories     14 macros, or with --memories LIST each listed master and instance path found
-#                exactly once and no other macro (the derivative's eight)
+#                exactly once and no other macro (the derivatives' eight and 27)
 #   layers       MAX_ROUTING_LAYER is M7, no pin above M7, supply wires only on VDD and VSS
 #   tracks       an M7 obstruction over the full die height on tracks 3, 6, 9 and so on from the
 #                die's west edge, none elsewhere, and no M7 supply wire within 0.032 um of one
@@ -449,14 +450,21 @@ def read_memory_list(path):
         fields = line.rstrip("\n").split("\t")
         if fields[0] == "master":
             continue
-        memories.append((fields[0], fields[1]))
+        memories.append((fields[0], fields[1], fields[2] if len(fields) > 2 else None))
     return memories
+
+
+def listed_orientation(macro, memory_list):
+    for master, path, orient in memory_list:
+        if macro["master"] == master and macro["name"].startswith(path):
+            return orient
+    return None
 
 
 def check_memories(layout, memory_list, faults):
     macros = [c for c in layout["components"] if c["master"] in MACRO_MASTERS]
     matched = set()
-    for master, path in memory_list:
+    for master, path, _ in memory_list:
         found = [m for m in macros if m["master"] == master and m["name"].startswith(path)]
         if len(found) != 1:
             faults.append(f"{len(found)} instances of {master} at {path}, expected one")
@@ -470,22 +478,27 @@ def check_memories(layout, memory_list, faults):
 def check_orientation(layout, settings, sizes, arguments, faults):
     dbu = layout["dbu"]
     core_x1 = round(float(settings["CORE_AREA"].split()[2]) * dbu)
+    core_x0 = round(float(settings["CORE_AREA"].split()[0]) * dbu)
+    memory_list = read_memory_list(arguments.memories) if arguments.memories else []
     count = 0
     for macro in layout["components"]:
         if macro["master"] not in MACRO_MASTERS:
             continue
         count += 1
-        want = "FN" if re.search(r"\.u_buf_ant0\.", macro["name"]) else "N"
+        want = listed_orientation(macro, memory_list) or ("FN" if re.search(r"\.u_buf_ant0\.", macro["name"]) else "N")
         if macro["orient"] != want:
             faults.append(f"{macro['name']} is {macro['orient']}, expected {want}")
         if macro["status"] not in ("FIXED", "PLACED", "COVER"):
             faults.append(f"{macro['name']} is not placed")
         if re.search(r"u_comb\.u_cbuf\.", macro["name"]):
-            if abs(macro_box(macro, sizes, dbu)[2] - core_x1) >= round(0.054 * dbu):
+            box = macro_box(macro, sizes, dbu)
+            if arguments.combine_buffer == "east" and abs(box[2] - core_x1) >= round(0.054 * dbu):
                 faults.append(f"{macro['name']} is not flush with the core's east edge")
+            if arguments.combine_buffer == "centre" and not box[0] <= (core_x0 + core_x1) // 2 <= box[2]:
+                faults.append(f"{macro['name']} does not stand across the core's centre line")
     log(f"orientation: {count} macros")
     if arguments.memories:
-        check_memories(layout, read_memory_list(arguments.memories), faults)
+        check_memories(layout, memory_list, faults)
     elif count != 14:
         faults.append(f"{count} macros found, expected 14")
 
@@ -741,7 +754,10 @@ def main():
     parser.add_argument("--chains", help="chain list from the stitcher; traces every chain in the DEF")
     parser.add_argument("--chain-count", type=int, default=8)
     parser.add_argument("--pins", help="pin table; by default pin_positions.tsv beside --config")
-    parser.add_argument("--memories", help="memory list, a master and an instance path a line; by default 14 macros")
+    parser.add_argument("--memories", help="memory list, a master, an instance path and optionally a DEF orientation "
+                                               "a line; by default 14 macros")
+    parser.add_argument("--combine-buffer", choices=("east", "centre"), default="east",
+                        help="where the combine buffer stands: flush with the core's east edge, or across its centre line")
     parser.add_argument("--mutate", choices=sorted(MUTATIONS), help="break one rule on purpose; the check must fail")
     arguments = parser.parse_args()
 
