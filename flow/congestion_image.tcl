@@ -29,6 +29,9 @@ gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
 gui::set_heatmap Routing rebuild
 gui::fit
+if {[info exists ::env(HEATMAP_CSV)]} {
+  gui::dump_heatmap Routing $::env(HEATMAP_CSV)
+}
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 save_image -resolution 0.2 -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
