@@ -64,7 +64,7 @@ l8_picture: $(L8_FILES)
 
 # Cell density of the placed layout by region
 l8_density: l8_place
-	$(PYTHON) scripts/region_density.py --def $(L8_PLACED) --regions l8/flow/regions.tsv
+	$(PYTHON) scripts/region_density.py --def $(L8_PLACED)
 
 # Clock tree, routing and GDS, then the repair rounds on the routed database
 l8_final: $(L8_FILES)
@@ -117,10 +117,11 @@ L8_CTS_DEF := $(L8_FLOW)/cts/$(L8_TOP)_cts.def
 runs/rake_slice_l8_congestion.png: $(L8_FLOW)/orfs/results/asap7/$(L8_TOP)/base/4_cts.odb flow/congestion_image.tcl
 	@mkdir -p $(dir $(L8_CTS_DEF))
 	LAYOUT_DB=$< LAYOUT_DEF=$(L8_CTS_DEF) $(PNR_RUN) flow/write_def.tcl > $(L8_FLOW)/cts/write_def.log 2>&1
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(L8_CTS_DEF) IMAGE=$@ FLOW_HOME=$(FLOW_HOME) \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(L8_CTS_DEF) IMAGE=$@ FLOW_HOME=$(FLOW_HOME) HEATMAP_CSV=$(L8_FLOW)/cts/congestion.csv \
 	  MACRO_LEFS="$(foreach m,fakeram7_256x256 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(m).lef) $(L8_FLOW)/macros/fakeregfile_128x64.lef" \
 	  openroad -no_init -gui -threads 1 flow/congestion_image.tcl > $(L8_FLOW)/cts/congestion_image.log 2>&1
 	@sed -n '/GRT-0096/,/^Total/p' $(L8_FLOW)/cts/congestion_image.log | tail -1
+	$(PYTHON) scripts/region_density.py --def $(L8_CTS_DEF) --heatmap $(L8_FLOW)/cts/congestion.csv
 
 l8_congestion: runs/rake_slice_l8_congestion.png
 
