@@ -51,6 +51,10 @@ if {[info exists ::env(SYNTH_OPTIONS)]} {
   set options $::env(SYNTH_OPTIONS)
 }
 puts "synth: options '$options'"
+if {[info exists ::env(SYNTH_FIGURES)] && $::env(SYNTH_FIGURES) ne ""} {
+  puts "synth: layout figures '$::env(SYNTH_FIGURES)'"
+  set_layout_estimate -figures $::env(SYNTH_FIGURES)
+}
 synthesize -stages $out_dir/stages {*}$options
 
 # Write the netlist and reports

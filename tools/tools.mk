@@ -17,7 +17,20 @@ EQUIV_JOB_GEN := tools/eqcheck_job.py
 # High effort with the goal of speed met 813.8 ps at global route with 11 um2 more than release
 # 1.2's netlist, against 99 um2 at the default effort (runs 19 and 20).
 SYNTH_OPTIONS ?= -effort high -goal speed
-SYNTH_RUN = SYNTH_OPTIONS="$(SYNTH_OPTIONS)" $(SYNTH_EXE) $(SYNTH_SCRIPT)
+SYNTH_FIGURES ?=
+
+# The eight-lane derivative's ports count from the registers' mean clock arrival, as the SDC's
+# helper sets them once the tree is built, but gatesyn takes them from the clock's source and
+# counts a tree of 40,000 registers against them. Its output paths then missed by 24 to 36 ps,
+# and it aimed the whole clock that late: placed timing read -58.7 ps on the lanes' adders.
+# With the tree's latency at 0 the clock is met, and goal balanced builds for 943 ps where
+# goal speed would free the period (483 ps, 125,903 cells).
+ifeq ($(DESIGN_TOP),rake_slice_l8)
+SYNTH_OPTIONS := -effort high -goal balanced
+SYNTH_FIGURES := latency 0
+endif
+
+SYNTH_RUN = SYNTH_OPTIONS="$(SYNTH_OPTIONS)" SYNTH_FIGURES="$(SYNTH_FIGURES)" $(SYNTH_EXE) $(SYNTH_SCRIPT)
 
 # Reference netlist for the equivalence check
 SYNTH_REF_RUN = $(SYNTH_EXE) ref --top $(DESIGN_TOP)
