@@ -69,7 +69,7 @@ $(FLOW_BUILD)/synth/files.f: FORCE
 
 $(FLOW_BUILD)/stamps/synth: FORCE $(FILE_LIST) $(FLOW_BUILD)/cells/dont_use.txt
 	@$(STAMP) $@ $(FILE_LIST) $(SOURCES) $(SYNTH_SCRIPT) $(CLOSE_SDC) $(FLOW_BUILD)/cells/dont_use.txt \
-	  --text "$(TOOL_VERSIONS) $(SYNTH_OPTIONS)" --text "$(CELL_LIBS) $(MACRO_LIBS)"
+	  --text "$(TOOL_VERSIONS) $(SYNTH_OPTIONS)$(if $(SYNTH_FIGURES), $(SYNTH_FIGURES))" --text "$(CELL_LIBS) $(MACRO_LIBS)"
 
 $(FLOW_BUILD)/synth/$(DESIGN_TOP).v: $(FLOW_BUILD)/stamps/synth
 	@echo "flow: synthesis of $(words $(SOURCES)) files"
