@@ -2,8 +2,8 @@
 # Cell density and routing congestion by region of the eight-lane floorplan
 #
 # Reads a placed or routed DEF of rake_slice_l8, finds its regions from the macros (each half's
-# lanes, the central strip, the bands and channels of both sample buffer pairs, the corners
-# above the pairs and the context row), and reports the share of each region's free area that
+# lanes, the central strip, the bands and channels of both sample buffer pairs and the gaps
+# below the pairs), and reports the share of each region's free area that
 # standard cells cover, fill, decap and taps left out. With --heatmap, a routing congestion map
 # written by the picture step (one gcell a line: x0, y0, x1, y1, usage in percent), it also
 # reports each region's mean, 90th percentile and worst gcell usage.
@@ -74,32 +74,27 @@ def regions_of(core, macros, halo):
     column = {(copy, antenna): find(macros, rf"g_copy\[{copy}\]\.u_bank\.u_buf_ant{antenna}\.")[0]
               for copy in range(4) for antenna in (0, 1)}
     trees = {lane: find(macros, rf"g_lane\[{lane}\]\.u_lane\.u_tree\.u_tree_mem\.")[0] for lane in range(8)}
-    contexts = find(macros, r"u_ctx\.")
-    row_low = min(box[1] for box in contexts)
-    row_west = min(box[0] for box in contexts)
-    row_east = max(box[2] for box in contexts)
 
     west_x1 = max(box[2] for box in (column[(0, 0)], column[(0, 1)]))
     east_x0 = min(box[0] for box in (column[(2, 0)], column[(2, 1)]))
     tree_west_x0 = min(trees[lane][0] for lane in range(4))
     tree_east_x1 = max(trees[lane][2] for lane in range(4, 8))
-    lanes_top = row_low - halo
+    pairs_low = min(column[(copy, 0)][1] for copy in (0, 2))
 
     def channel(copy):
         a, b = sorted((column[(copy, 0)], column[(copy, 1)]))
         return (a[2], max(a[1], b[1]), b[0], min(a[3], b[3]))
 
     return [
-        ("west lanes", (west_x1 + halo, y0, tree_west_x0 - halo, lanes_top)),
-        ("central strip", (tree_west_x0 - halo, y0, tree_east_x1 + halo, lanes_top)),
-        ("east lanes", (tree_east_x1 + halo, y0, east_x0 - halo, lanes_top)),
+        ("west lanes", (west_x1 + halo, y0, tree_west_x0 - halo, y1)),
+        ("central strip", (tree_west_x0 - halo, y0, tree_east_x1 + halo, y1)),
+        ("east lanes", (tree_east_x1 + halo, y0, east_x0 - halo, y1)),
         ("west band", (x0, column[(0, 0)][3], west_x1, column[(1, 0)][1])),
         ("east band", (east_x0, column[(2, 0)][3], x1, column[(3, 0)][1])),
         ("west channels", channel(0), channel(1)),
         ("east channels", channel(2), channel(3)),
-        ("north-west corner", (x0, column[(1, 0)][3], west_x1 + halo, y1)),
-        ("north-east corner", (east_x0 - halo, column[(3, 0)][3], x1, y1)),
-        ("context row", (row_west - halo, row_low - halo, row_east + halo, y1)),
+        ("south-west gap", (x0, y0, west_x1 + halo, pairs_low)),
+        ("south-east gap", (east_x0 - halo, y0, x1, pairs_low)),
     ]
 
 

@@ -102,17 +102,17 @@ def main():
 
     # Centre of each edge's group on the logic it feeds
     # The sample pins face the west pair's band, which holds the ingress, the north pins the
-    # two user contexts in the middle of the context row, the symbol pins the corner above the
-    # east pair, where the register slice stands, and the south pins the core's middle.
+    # packet units between the two user contexts, the symbol pins the gap below the east pair,
+    # where the register slice stands, and the south pins the core's middle.
     _, south_y = find_macro(macros, "fakeram7_256x256", "g_copy[0].u_bank.u_buf_ant0.")
     _, north_y = find_macro(macros, "fakeram7_256x256", "g_copy[1].u_bank.u_buf_ant0.")
-    _, east_y = find_macro(macros, "fakeram7_256x256", "g_copy[3].u_bank.u_buf_ant0.")
+    _, east_y = find_macro(macros, "fakeram7_256x256", "g_copy[2].u_bank.u_buf_ant0.")
     low_x, _ = find_macro(macros, "fakeram7_128x64", "u_ctx.u_uctx.u_ram")
     high_x, _ = find_macro(macros, "fakeram7_128x64", "u_ctx.u_uctx.g_high.")
     buffer_h = sizes["fakeram7_256x256"][1]
     centres = {"west": (south_y + buffer_h + north_y) // 2,
                "north": (low_x + high_x + sizes["fakeram7_128x64"][0]) // 2,
-               "east": (east_y + buffer_h + HALO + core[3]) // 2,
+               "east": (core[1] + east_y - HALO) // 2,
                "south": (core[0] + core[2]) // 2}
 
     # Place each edge's pins in the four-lane order, one every second track of their layer
