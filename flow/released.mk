@@ -130,3 +130,48 @@ check_released_views_fault:
 	else \
 	  cat $(VIEWS_RELEASED_FAULT)/check.log; echo "check_released_views: the faulty run failed for another reason"; exit 1; \
 	fi
+
+# The derivative's hand-off views against those of a build of release 1.7's commit
+# The views that make l2_handoff writes are compared with release 1.7's: every file by SHA-256,
+# the GDS with its dates masked and the DEF with its DESIGN statement masked. The design name
+# stays rake_slice_l2.
+L2_VIEWS_RELEASED_TABLE := flow/released_views_l2.tsv
+L2_VIEWS_RELEASED_CHECK  = $(LAYOUT_DIGEST) check --table $(L2_VIEWS_RELEASED_TABLE) --release 1.7
+L2_VIEWS_RELEASED_DIR   := build/handoff/l2
+L2_VIEWS_RELEASED_NAMES := rake_slice_l2.def rake_slice_l2.gds rake_slice_l2.lef rake_slice_l2.v pin_order.tcl cell_list.txt \
+                           rake_slice_l2_ss.spef rake_slice_l2_ff.spef \
+                           $(foreach view,rake_slice_l2 rake_slice_l2_scan_shift,$(view)_ss.lib $(view)_ff.lib) \
+                           $(foreach mode,func scan_shift,rake_slice_l2_$(mode).sdc rake_slice_l2_$(mode)_top.sdc)
+
+.PHONY: check_released_views_l2 check_released_views_l2_fault released_views_l2_table
+
+check_released_views_l2:
+	$(L2_VIEWS_RELEASED_CHECK)
+
+# Written once from a build of release 1.7's commit with its make l2_layout l2_handoff:
+# RELEASE_BUILD is that build folder.
+released_views_l2_table:
+	@test -n "$(RELEASE_BUILD)" || { echo "released_views_l2_table: set RELEASE_BUILD to a build folder of release 1.7's commit"; exit 1; }
+	@test "$$(sha256sum < $(RELEASE_BUILD)/l2/flow/final/rake_slice_l2.def | cut -c1-64)" = \
+	  2b24aeef3bbf1773bec369e7921d173e07d6b80e834c3aa23567543ebd699020 \
+	  || { echo "released_views_l2_table: $(RELEASE_BUILD) does not hold release 1.7's routed DEF"; exit 1; }
+	sed -n '/^#/p' $(L2_VIEWS_RELEASED_TABLE) > $(L2_VIEWS_RELEASED_TABLE).new
+	$(LAYOUT_DIGEST) table --release 1.7 --name rake_slice_l2 --note "make l2_handoff at commit 11b1223" \
+	  $(foreach name,$(L2_VIEWS_RELEASED_NAMES),$(RELEASE_BUILD)/handoff/l2/$(name)=$(L2_VIEWS_RELEASED_DIR)/$(name)) \
+	  >> $(L2_VIEWS_RELEASED_TABLE).new
+	mv $(L2_VIEWS_RELEASED_TABLE).new $(L2_VIEWS_RELEASED_TABLE)
+
+# The check must fail on a timing view with one byte changed.
+L2_VIEWS_RELEASED_FAULT := build/released_fault/views_l2
+
+check_released_views_l2_fault:
+	@rm -rf $(L2_VIEWS_RELEASED_FAULT) && mkdir -p $(L2_VIEWS_RELEASED_FAULT)
+	@$(LAYOUT_DIGEST) plant $(L2_VIEWS_RELEASED_DIR)/rake_slice_l2_ff.lib $(L2_VIEWS_RELEASED_FAULT)/rake_slice_l2_ff.lib
+	@if $(L2_VIEWS_RELEASED_CHECK) --file $(L2_VIEWS_RELEASED_DIR)/rake_slice_l2_ff.lib=$(L2_VIEWS_RELEASED_FAULT)/rake_slice_l2_ff.lib \
+	    > $(L2_VIEWS_RELEASED_FAULT)/check.log 2>&1; then \
+	  echo "check_released_views_l2: the changed view was not caught"; exit 1; \
+	elif grep -q "FAIL release 1.7: $(L2_VIEWS_RELEASED_FAULT)/rake_slice_l2_ff.lib has masked" $(L2_VIEWS_RELEASED_FAULT)/check.log; then \
+	  echo "check_released_views_l2: fault caught: $$(grep -m1 'FAIL release' $(L2_VIEWS_RELEASED_FAULT)/check.log)"; \
+	else \
+	  cat $(L2_VIEWS_RELEASED_FAULT)/check.log; echo "check_released_views_l2: the faulty run failed for another reason"; exit 1; \
+	fi
