@@ -1268,3 +1268,310 @@ empty build folder, runs the derivative's sign-off under the release bars, its h
 library check, both ECO configurations' sign-off under the release bars with the digest checks
 of releases 1.4 and 1.5, and the four-lane hand-off. Each must pass, with the lock judged in
 each sign-off.
+
+Release 1.8: an eight-lane derivative
+-------------------------------------
+
+A third SoC, for macro cells, carries 256 users per sector-carrier. The derivative
+``rake_slice_l8`` is the same block at ``LANES = 8``, the top of the sizing parameter's range,
+with release 1.5's function (ECO 2's symmetric soft symbols included), the same ports, widths,
+interfaces and packet formats, 27 memories and its own outline. It is a hard block of its own,
+signed off at 1.06 GHz only, and carries the name ``rake_slice_l8`` as its level name and its
+cell name from its sources on, by release 1.7's procedure. It has its own settings, build
+folder, floorplan, macro script and pin table.
+
+The four-lane block and the two-lane derivative stay as released. Their RTL, cases, settings,
+pin tables and layout scripts are not changed for this derivative, and their layouts and views
+rebuild byte for byte from the head, checked against the released digests.
+
+Sources
+~~~~~~~
+
+``make l8_src`` writes the derivative's sources into its build folder as a copy of ``rtl/``:
+ECO 2's patch from ``eco/`` is applied, the default of ``LANES`` in the top module is set to 8,
+and the top module is named ``rake_slice_l8``. The derivative's own patches then follow in a
+fixed order, and each must apply:
+
+* the streamer reads the combine buffer in the issue cycle of a plain write (DR-52, see Sizes
+  below and the slice specification), and
+* the pass-0 fetch of a round waits while the packet receiver holds a command for the round's
+  block (DR-53).
+
+Both are changes of this derivative alone. The released blocks' sources keep the behaviour
+that they were signed off with, and DR-53 is listed as their erratum instead. Every testbench
+that the derivative's checks build is a copy in its source folder that instantiates
+``rake_slice_l8`` and is otherwise its source byte for byte, and the copy check fails on any
+other difference. An own check reads the elaborated design and the synthesized netlist and
+requires eight lanes and exactly the 27 memories below.
+
+Sizes
+~~~~~
+
+=============================  =================  ===========  ===========  ===========
+figure                         formula            LANES = 4    LANES = 2    LANES = 8
+=============================  =================  ===========  ===========  ===========
+users                          32 x LANES         128          64           256
+passes per user, P             8 / LANES          2            4            1
+passes per round               users x P          256          256          256
+pass period                    fixed              260 cycles   260 cycles   260 cycles
+round length                   256 x 260          66,560       66,560       66,560
+spare of the block period      70,697 cycles      5.9%         5.9%         5.9%
+sample buffer copies           LANES / 2          2            1            4
+finger context entries         users x P, a lane  256          256          256
+user context entries used      users              128          64 of 128    256 in two
+memories                                          14           8            27
+=============================  =================  ===========  ===========  ===========
+
+A user's eight finger-paths run in one pass, lane ``l`` taking finger ``l``, so every pass is
+its user's first and last. The pass period, the lane pipeline and its latency bound of 290
+cycles do not change, and ``FIGURE block_cycles`` stays near 260 cycles over the 256 passes.
+
+A user claims its half of the combine buffer at its pass, and user ``u + 2`` claims user
+``u``'s half two passes (520 cycles) after user ``u``'s pass starts, against 780 cycles after
+the last pass at ``LANES = 4``. A block is ready about 298 cycles after its pass starts, so it
+has about 222 cycles to leave. The combine buffer takes plain writes only, and the streamer
+shares the port with them. In the released RTL every word operation keeps the streamer out of
+two cycles, its issue and its write. A node set 9 neighbour, whose pass writes 97 words, then
+leaves the streamer about 58 of those 222 cycles for 98 beats, and at full load a block is
+dropped with ``sym_tready`` high. The derivative's first patch lets the streamer read in the
+issue cycle of a plain write, which does not use the port, so a write costs the streamer one
+cycle. The slice specification works out the free cycles and the stalls that lose nothing or
+a block at ``LANES = 8``.
+
+The soft-symbol stream carries twice the four-lane rate. A user-block is at most 128 beats, so
+256 users take at most half of a round's cycles on ``sym_``.
+
+Memories
+~~~~~~~~
+
+========================  =====  ===================  ========================================
+use                       count  macro                accesses per pass (260 cycles)
+========================  =====  ===================  ========================================
+sample buffer             8      fakeram7_256x256     about 66 reads per lane, copy ``k``
+                                                      feeding lanes ``2k`` and ``2k + 1``; one
+                                                      write per antenna word every 1,104
+                                                      cycles, to all four copies
+tree memory               8      fakeregfile_128x64   one read and one write every cycle
+finger context            8      fakeram_256x64       one read, one write-back, packets;
+                                                      256 users x 1 pass = 256 entries
+combine buffer            1      fakeram_256x64       two halves of 128 words, user ``u`` in
+                                                      half ``u mod 2``; plain writes (at most
+                                                      97 a pass) and the streamer's reads
+user context              2      fakeram7_128x64      one read and one write-back in the
+                                                      memory of the pass's user, users 0 to
+                                                      127 and 128 to 255
+========================  =====  ===================  ========================================
+
+The RTL builds the second user context memory at ``LANES = 8`` alone, as ``u_ctx.u_uctx.g_high``
+beside ``u_ctx.u_uctx.u_ram``, and selects it with the top bit of the user. At the LEF sizes
+the macros take 8 x 2,793.0 + 9 x 702.2 + 8 x 280.9 + 2 x 361.2 = 31,634 um2, against
+16,170 um2 for the four-lane block, and at the requirements' powers they draw
+8 x 5 + 9 x 1.5 + 10 x 1 = 63.5 mW, against 32.5 mW.
+
+Cell count
+~~~~~~~~~~
+
+Release 1.4's four-lane netlist has 59,257 cells and the two-lane derivative's first synthesis
+36,735 (run 29). They differ by two lanes with their share of a bank, 22,522 cells, so a lane
+takes about 11,300 cells (11,261) and the parts that do not scale about 14,200 (14,213). The
+per-lane parts of the combiner, context unit, update unit and scheduler fall in the lanes' share,
+as run 29 found. At ``LANES = 8`` that gives 8 x 11,261 + 14,213 = 104,301, about 104,000
+cells, against the requirements' estimate of 8 x 10,000 + 11,000 = 91,000 instances. The
+sign-off configuration's planned size is twice the requirements' estimate, 182,000 cells, and
+the sign-off command allows 1.5 times it. At the two-lane synthesis's 0.170 um2 a cell, 104,300
+cells take about 17,700 um2.
+
+The first synthesis's cell count, registers and cell area are recorded here at that synthesis,
+beside this estimate.
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of 1.4 to 1 that gives the netlist 50% starting utilization,
+counting macros, cells and taps, with the four-lane block's core-to-die margins of 1.944 um at
+the sides and 1.890 um at the bottom and top. From the estimate:
+
+=========================================  ================
+content                                    area (um2)
+=========================================  ================
+macros, 27                                 31,634
+cells (104,300 at 0.170 um2)               17,731
+taps (0.4% of the core, as in both cores)  400
+sum                                        49,765
+core at 50%                                99,530
+core at 1.4:1                              373.3 x 266.6 um
+=========================================  ================
+
+Rounded to whole sites (0.054 um) and rows (0.270 um), such a core is 6,913 sites by 988 rows,
+373.302 x 266.760 um (99,582 um2), in a die of 377.190 x 270.540 um (102,045 um2, 1.394 to
+1). The estimate starts at 49.97% of it. This is an estimate. The outline used for the layout
+is worked out again in the same way from the derivative's own first synthesis, and at the RTL
+freeze the frozen netlist's area at the floorplan and the die that 50% gives it are recorded
+here, so that the outline goal can join the derivative's locked limits. Later RTL changes then
+need a reason from a report, a review or a failing test.
+
+The floorplan check holds the placed layout to 47% to 57% utilization and the die to 1.4 to 1
+within 0.02, as for the other two blocks, and the derivative's memory list is part of it.
+
+Floorplan
+~~~~~~~~~
+
+Four copies per antenna do not stack in one column (4 x 84 um against a core of about 267 um).
+Two column pairs side by side on the west edge would take 213 um of the core's width and leave
+the eight lanes about 87 um between them and the tree memories, near 70% cell density where
+the lanes converge. The floorplan is therefore mirrored about the core's vertical centre line.
+Each half is the four-lane block's west end and lanes: a column pair on its outer edge and four
+lanes running toward the centre, each with its tree memory at its inner end. The west half
+holds copies 0 and 1 and lanes 0 to 3, the east half copies 2 and 3 and lanes 4 to 7.
+
+::
+
+   north:  finger ctx 2, 3        user ctx, pkt_ rpt_         finger ctx 6, 7
+   +-------------------------------------------------------------------------------+
+   | A1 |ch| B1 | lane 3        |t3| context unit, |t7|        lane 7 | B3 |ch| A3 |
+   | MY |  | R0 | lane 2        |t2| packet units  |t6|        lane 6 | MY |  | R0 |
+   |----+  +----|               |  |               |  |               |----+  +----|
+   | band: smp_ |               |  | code select,  |  |               | band: east |
+   | ingress    |               |  | combiner      |  |               | words      |
+   |----+  +----|               |  |               |  |               |----+  +----|
+   | A0 |ch| B0 | lane 1        |t1| combine       |t5|        lane 5 | B2 |ch| A2 |
+   | MY |  | R0 | lane 0        |t0| buffer        |t4|        lane 4 | MY |  | R0 |
+   |------------|               |  |               |  |               |------------|
+   | open       |               |  |               |  |               | sym_ slice |  east:
+   |            |               |  |               |  |               |            |  sym_
+   +-------------------------------------------------------------------------------+
+   south:  finger ctx 0, 1        clocks, resets, scan        finger ctx 4, 5
+
+A column pair is the four-lane block's west end, 106.5 um wide (2 x 33.25 um buffers and the
+40 um channel) and 193.05 um tall (two 84 um buffers and the 25 um band between them). Column A
+holds antenna 0's copies and column B antenna 1's, one copy south and one north, and their pin
+columns face each other across the channel, which holds the lane pair's read registers and
+sample select. In the west pair column A is mirrored (MY) and column B unturned, as in the
+four-lane block. The east pair is their mirror image, column A unturned on the east edge and
+column B mirrored, so each pair's pins still face its channel. Both pairs stand flush with the
+north edge and leave 266.76 - 193.05 = 73.7 um at the south end of the core.
+
+The code select, combiner and combine buffer stand in the central strip, where the eight
+lanes end, so the lanes' fan-in converges from both sides. The soft-symbol stream leaves the
+combine buffer through registers to the ``sym_`` pins on the east edge, which lie in the gap
+below the east pair, about 190 um from the core's centre. A register slice by the pins drives
+``sym_tvalid`` and ``sym_tdata`` and registers ``sym_tready``, so that no port path crosses the
+die. The slice is part of the derivative's sources. It keeps the ports' behaviour as the
+interface specification gives it, and it lies after the last combine-buffer write, outside the
+290-cycle latency.
+
+The ``smp_`` pins and the ingress stay on the west edge in the west pair's band. The sample
+words reach the east pair at one word per antenna about every 1,100 cycles, in one of two ways:
+
+* the ingress sends the words through pipeline registers across the west lanes, or
+* it sends the narrower sample stream, and a second word register in the east band assembles
+  the words there.
+
+The choice is made at the first placement, from the congestion across the west lanes.
+
+The user contexts, the context unit, the packet receiver and the report sender lie by the
+``pkt_`` and ``rpt_`` pins on the north edge near the centre. Each finger context stands on the
+edge nearest its lane, as in the four-lane block: those of lanes 0, 1, 4 and 5 on the south
+edge and those of lanes 2, 3, 6 and 7 on the north edge. Clock, reset and scan pins are on the
+south edge. The gap below the west pair holds no macro. The macros keep the four-lane block's
+2 um keep-out and the 4 um soft strip in front of their pins.
+
+The macro script places each macro by master and instance path from the core's edges and the
+macros' sizes, by query, and requires each of the 27 to be found exactly once. The four-lane
+and two-lane scripts and tables are not used, for the reasons given in release 1.6.
+
+Pins
+~~~~
+
+The pins follow the four-lane block's side, layer and pitch rules: ``smp_`` on the west edge in
+M4, ``pkt_`` and ``rpt_`` on the north edge in M5, ``sym_`` on the east edge in M4, and the
+clocks, resets, ``test_mode`` and scan on the south edge in M5, each pin 0.024 um wide and
+0.084 um deep with neighbours 0.096 um apart, in the same bus order. Each group is centred on
+the logic that it feeds: the ``smp_`` pins on the sample FIFO in the west band, the north pins
+over the packet receiver and report sender, the ``sym_`` pins on the register slice, and the
+south pins at the middle of the core's width. Release 1.6 found that the data flow, not the
+pins, decides where the FIFO is placed, so the ``smp_`` pins are centred on the FIFO where the
+first placement puts it. The derivative's table is written by a script from these rules and
+its outline, once, and committed with its generator. The pin script places every pin from the
+table, and the floorplan check compares each pin with it.
+
+Grid, bumps and reserved tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply grid follows the four-lane rules on the derivative's outline: M1 and M2 followpins,
+M5 and M6 straps at 5.4 um, extra M5 straps at 2.16 um over the macros, thin M7 straps between
+the reserved tracks and a mesh of 1.6 um straps on M8 and M9 at 5.4 um. Every third M7 track
+from the die's west edge is left to the top. The bumps are the SoC's 40 um lattice, VDD and
+VSS offset by half a pitch, and the feed points on the M9 straps are written from the
+derivative's final DEF into its own power table by the same script as the four-lane block's.
+The memories draw 0.64 mW per 1,000 um2 of core against the four-lane block's 0.62, so the
+drop is expected near the four-lane block's (1.85% in release 1.5) and is held within 3% per
+rail.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.4's rules hold: a cluster of the same 19 cells in each 25 x 25 um tile that has a free
+stretch of 7.452 um, and a second one in each tile within 40 um of a stream interface's port
+registers, placed by query after global placement, fixed and kept from repair. On a core of
+about 373 x 267 um that is 15 columns by 11 rows of tiles, the last column and row narrower.
+The spare check works the expected clusters out again from the derivative's DEF.
+
+Scan
+~~~~
+
+The four-lane netlist has 22,002 registers and the two-lane one 13,308, so eight lanes give
+about 22,002 + 2 x 8,694 = 39,400 flip-flops. They are stitched into eight chains within 2% of
+each other, about 4,900 each, with the ``smp_clk`` flops first and one lockup latch where a
+chain changes clock, as in the four-lane block. The shift check, the four-state reset check
+and the latency check run on the derivative's layout and sources.
+
+Clock tree and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree follows the four-lane rules: LVT buffers without inverters, a skew bound of 20 ps and
+the 27 SRAMs' clock pins driven from the trunk after the tree is built. The derivative is signed
+off at 1.06 GHz only, so synthesis and layout close against the 943 ps constraints, with scan
+flops, clock gates, OCV derates and uncertainty in from the first placement. A placed layout
+whose worst slack at SS lies within about 5% of the period (47 ps) is taken on to the tree and
+routing.
+
+Risks
+~~~~~
+
+The lanes' regions and the central strip carry the known congestion risk, with a third of M7
+left to the top. The withdrawn compact plan showed how density rises where lanes converge
+(DR-49), so the floorplan is judged region by region at placement and global route, before
+detailed routing: each lane's region, the channels, the central strip and the path of the
+sample words to the east pair.
+
+The combiner sums eight lanes where the four-lane block sums four. If placed timing shows the
+fan-in failing, it is pipelined in the RTL at the first synthesis, within the 290-cycle
+latency, of which the four-lane block uses 47 (run 26), and the change goes into the derivative's sources
+alone.
+
+Sign-off and limits
+~~~~~~~~~~~~~~~~~~~
+
+The configuration ``rake_slice_l8`` includes its locked limits, which equal the four-lane 1.06
+GHz grade's clocks, uncertainties, port budgets, drop, macro powers, layers and throughput
+goal, with 182,000 planned cells and no power goal. The outline goal joins them at the RTL
+freeze. Every new locked file makes the sign-off command's lock check fail at older commits,
+so the sign-off of releases 1.4 to 1.7 at their own commits stands on their release runs, and
+the head rebuilds them and signs them off again.
+
+The bench runs the model's cases at ``LANES = 8`` within the command's twelve runs, with ECO 2's
+rail events among them. Among them are a full-load case with every user at node set 9 and
+``sym_tready`` high, which must drop nothing and give ``FIGURE block_cycles`` 260, stall cases on
+both sides of the new limit, and a case that sets up user 0 and its eight fingers for the block
+of resumption after each reset. The own checks of the four-lane block run on the derivative:
+cell list and SLVT, hold buffers, floorplan and pins, spare cells, scan shift, four-state reset
+and latency. The hand-off is the four-lane block's views under ``rake_slice_l8``, and the library
+check reads all three blocks' views together.
+
+Measured
+~~~~~~~~
+
+The first synthesis's figures (cells, registers, cell area, memories found) and the outline
+worked out from them are recorded at the first synthesis. The frozen netlist's area at the
+floorplan, its die and the outline goal are recorded at the RTL freeze.
