@@ -1295,7 +1295,8 @@ fixed order, and each must apply:
 * the streamer reads the combine buffer in the issue cycle of a plain write (DR-52, see Sizes
   below and the slice specification), and
 * the pass-0 fetch of a round waits while the packet receiver holds a command for the round's
-  block (DR-53).
+  block, with the patience and the round's lead that the slice specification derives from
+  1 + ``LANES`` setups (DR-53).
 
 Both are changes of this derivative alone. The released blocks' sources keep the behaviour
 that they were signed off with, and DR-53 is listed as their erratum instead. Every testbench
@@ -1328,15 +1329,17 @@ cycles do not change, and ``FIGURE block_cycles`` stays near 260 cycles over the
 
 A user claims its half of the combine buffer at its pass, and user ``u + 2`` claims user
 ``u``'s half two passes (520 cycles) after user ``u``'s pass starts, against 780 cycles after
-the last pass at ``LANES = 4``. A block is ready about 298 cycles after its pass starts, so it
-has about 222 cycles to leave. The combine buffer takes plain writes only, and the streamer
-shares the port with them. In the released RTL every word operation keeps the streamer out of
-two cycles, its issue and its write. A node set 9 neighbour, whose pass writes 97 words, then
-leaves the streamer about 58 of those 222 cycles for 98 beats, and at full load a block is
-dropped with ``sym_tready`` high. The derivative's first patch lets the streamer read in the
-issue cycle of a plain write, which does not use the port, so a write costs the streamer one
-cycle. The slice specification works out the free cycles and the stalls that lose nothing or
-a block at ``LANES = 8``.
+the last pass at ``LANES = 4``. A block is ready about 298 cycles after its pass starts, and
+the combiner judges the claim about 35 cycles after the claiming pass starts, when that pass's
+first outputs reach it, so the block has about 255 cycles to leave. The combine buffer takes
+plain writes only, and the streamer shares the port with them. In the released RTL every word
+operation keeps the streamer out of two cycles, its issue and its write. A node set 9
+neighbour, whose pass writes 97 words, then leaves the streamer about 66 of those cycles for
+98 beats, and at full load a block is dropped with ``sym_tready`` high. The derivative's first
+patch lets the streamer read in the issue cycle of a plain write, which does not use the port,
+so a write costs the streamer one cycle and the neighbour leaves it about 160. The slice
+specification works out the free cycles and the stalls that lose nothing or a block at
+``LANES = 8``.
 
 The soft-symbol stream carries twice the four-lane rate. A user-block is at most 128 beats, so
 256 users take at most half of a round's cycles on ``sym_``.
