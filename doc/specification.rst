@@ -17,25 +17,28 @@ with the interval status query, is the one that ``eco/bench.patch`` makes of it.
 Sizes
 -----
 
-``LANES`` is the one sizing parameter. It is 4 in the slice, and 2 in its two-lane
-derivative, which carries the same function, ports and formats for up to 64 users and is
-signed off at 1.06 GHz only. The RTL also elaborates at 8.
+``LANES`` is the one sizing parameter. It is 4 in the slice, 2 in the two-lane derivative
+``rake_slice_l2`` and 8 in the eight-lane derivative ``rake_slice_l8``. The derivatives carry
+the same function, ports and formats for up to 64 and 256 users, and each is signed off at
+1.06 GHz only. The eight-lane derivative's sources also change the streamer's use of the
+combine buffer's port (Streaming and back-pressure) and the fetch of pass 0 (Contexts and
+packets).
 
-============================  ===============================  ==============  ==============
-figure                        formula                          at LANES = 4    at LANES = 2
-============================  ===============================  ==============  ==============
-users                         32 x LANES                       128             64
-finger-paths per user         8 (4 per antenna)                8               8
-passes per user, P            8 / LANES                        2               4
-passes per round              users x P                        256             256
-pass period                   fixed                            260 cycles      260 cycles
-round length                  256 x 260                        66,560 cycles   66,560 cycles
-block period                  256 chips at 3.84 Mcps           70,697 cycles   70,697 cycles
-spare                         1 - 66,560 / 70,697              5.9%            5.9%
-sample buffer copies          LANES / 2 per antenna            2               1
-finger context entries        users x P, per lane              256             256
-user context entries          users                            128             64
-============================  ===============================  ==============  ==============
+============================  =======================  =============  =============  =============
+figure                        formula                  at LANES = 4   at LANES = 2   at LANES = 8
+============================  =======================  =============  =============  =============
+users                         32 x LANES               128            64             256
+finger-paths per user         8 (4 per antenna)        8              8              8
+passes per user, P            8 / LANES                2              4              1
+passes per round              users x P                256            256            256
+pass period                   fixed                    260 cycles     260 cycles     260 cycles
+round length                  256 x 260                66,560 cycles  66,560 cycles  66,560 cycles
+block period                  256 chips at 3.84 Mcps   70,697 cycles  70,697 cycles  70,697 cycles
+spare                         1 - 66,560 / 70,697      5.9%           5.9%           5.9%
+sample buffer copies          LANES / 2 per antenna    2              1              4
+finger context entries        users x P, per lane      256            256            256
+user context entries          users                    128            64             256 (2 x 128)
+============================  =======================  =============  =============  =============
 
 Cycles are ``core_clk`` cycles at 0.943 ns. The slice also runs at a second speed grade,
 with ``core_clk`` at 0.8138 ns (1.2288 GHz). Every figure in cycles stays the same there, and
@@ -91,7 +94,8 @@ Schedule
 
 Pass ``p`` of a round (0 to 255) serves user ``u = p div P`` and pass index
 ``k = p mod P``. Lane ``l`` runs finger ``f = k x LANES + l`` of that user. With
-``LANES = 4`` fingers 0 to 3 run in pass 0 and fingers 4 to 7 in pass 1. Passes start
+``LANES = 4`` fingers 0 to 3 run in pass 0 and fingers 4 to 7 in pass 1. With ``LANES = 8``
+all eight run in one pass, and pass ``p`` serves user ``p``. Passes start
 exactly 260 cycles apart, so the lanes' output streams never overlap. Every pass runs, valid
 or not; an invalid user or finger produces no output and no context update.
 
@@ -299,6 +303,63 @@ started, kept its half for stalls that ended up to 657 cycles after its readines
 from 662 cycles on when the next user had node set 9, and 897 and 902 cycles when it had node
 set 8.
 
+At ``LANES = 8`` every pass is its user's first and last, so the combine buffer takes plain
+writes only, and user ``u + 2`` claims user ``u``'s half two passes (520 cycles) after user
+``u``'s pass starts. The combiner judges a claim when the claiming pass's first outputs reach
+it, about 35 cycles after that pass starts. The probe above shows that offset as the
+difference between the cycles from readiness to the next claim and the passes' spacing: 516
+against 482 at ``LANES = 4``, and 1,037 against 1,002 at ``LANES = 2``. A block that is ready
+about 298 cycles after its pass starts therefore has about 255 cycles before its half is
+claimed again, and the next user's pass writes its words in that time.
+
+In the eight-lane derivative the streamer may read in the issue cycle of a plain write, which
+does not use the port, so a plain write keeps the streamer out of one cycle, its write. A
+stream read and a write-back never share the port, and read data never arrives in the cycle
+that a read-modify-write takes its read word (RTL assertions). A node set 9 pass completes
+its words three in every eight cycles, in three consecutive cycles, so its writes leave the
+streamer five cycles in eight. The streamer's free cycles in a 260-cycle pass are then:
+
+=================  ============  ========================  ========================
+user of the pass   words a pass  free cycles, ``LANES``    free cycles, two a word
+                                 ``= 8`` derivative        (released streamer)
+=================  ============  ========================  ========================
+node set 9         97            163                       66
+node set 8         33            227                       194
+node set 0         1             259                       258
+not valid          0             260                       260
+=================  ============  ========================  ========================
+
+The streamer issues at most three reads in four cycles, since its beat queue and the reads in
+flight, which take three cycles, hold at most four words. With ``sym_tready`` high, a node set
+9 block (a header and 97 symbol beats) behind which a node set 9 user writes is sent in about
+194 cycles from its readiness, about 60 cycles before the claim, so a full load of node set 9
+users drops nothing and ``FIGURE block_cycles`` stays at 260. The released streamer would leave
+it about 66 of the 255 cycles, and the block of user ``u + 2`` would be dropped.
+
+The streamer presents a block's header as soon as the block is ready, so a stall that lasts
+past the claim keeps the stalled block and drops the block of the user two places after it,
+counted and flagged in the next header, when that user is valid in the same round. With
+``sym_tready`` high otherwise, a node set 9 block stalled from the moment it becomes ready
+fares as follows:
+
+=============================  ===========================  ======================
+next user                      stall that loses nothing     stall that loses the
+                                                            next claimer's block
+=============================  ===========================  ======================
+node set 9                     up to 50 cycles              80 cycles
+node set 8 or lighter          up to 110 cycles             150 cycles
+not valid                      up to 110 cycles             150 cycles
+=============================  ===========================  ======================
+
+A user-block is at most 98 beats, and never more than a header and a half's 128 words, so the
+256 user-blocks of a round need at most half of its cycles on ``sym_``, twice the four-lane
+slice's rate. The eight-lane figures are worked cycle by cycle from the port's priority, the
+streamer's queue and the words of each node set, with the readiness of 298 cycles and the
+claim offset of 35 cycles measured at two and four lanes. Worked the same way, the four-lane
+bound comes out at 148 cycles, between the 141 kept and the 151 lost that the probe measured.
+The eight-lane figures are to be measured on the derivative's RTL by a full-load case with
+every user at node set 9 and by stall cases on both sides of each bound.
+
 A user whose passes did not all run, because a sample reset stopped the round, leaves a half
 that is never ready. It is discarded at the next claim of its half, without a count or flag.
 
@@ -348,6 +409,35 @@ that would leave the window stays at its end, and ``acc`` is still cleared.
 
 The new delay, estimate and ``acc`` are written back to the finger's context entry.
 
+Update and context budget
+-------------------------
+
+The update unit takes a pass's correlations when they arrive after the pass's last chip. It
+visits the lanes one a cycle, and each lane's update passes six register stages to its
+write-back, so the write-backs come one a cycle in lane order. Each pass gives every finger
+context and the user context of the pass's user one read and one write-back:
+
+=========================  =================================  ===============================
+unit or memory             work in each 260-cycle pass        cycles at ``LANES = 8``
+=========================  =================================  ===============================
+update unit                scan of the lanes, six stages,     8 + 6 = 14 (10 at ``LANES =
+                           one write-back a lane              4``)
+finger context, each lane  the fetch's read of the next       1 read, requested 24 cycles
+                           pass's entry; the write-back of    before the next pass; 1 write in
+                           the pass's entry                   the update's burst of 8
+user context, the memory   the fetch's read; the user         1 read with the fetch; 1 write
+of the pass's user         write-back once the long-code      when the generator has run 256
+                           generator has run 256 chips        chips
+packets                    one held packet, in its window     at most one access to its entry
+=========================  =================================  ===============================
+
+The next pass's correlations come 260 cycles after, so the unit is busy 14 cycles of each
+pass and never holds two passes (RTL assertion). The pass fetch waits while a write-back is
+in progress, at most the eight cycles of a burst, and a packet waits for the write-back of
+its own entry. At ``LANES = 8`` users 0 to 127 are in one user context memory and users 128
+to 255 in the other, so each pass reads and writes one of them and leaves the other to
+packets.
+
 Contexts and packets
 --------------------
 
@@ -383,12 +473,29 @@ starts, there is no latest round and every packet waits; it is judged by the sam
 the next round's start.
 
 The window is the same whether the entry is valid or not: it opens where the entry's
-write-back would be. A packet that waits for the first round after a reset and names that
-round's block is applied at its start, before the first read. The
-fetch of a pass waits while the context unit holds a packet in its window, for up to 16
-cycles at pass 0 and 8 cycles at later passes, so a user setup and its first pass's finger
-setups that wait for the first round are all applied before pass 0 reads them. A packet still
-waiting when the fetch goes is late.
+write-back would be. The fetch of a pass waits while the context unit holds a packet in its
+window or has a command to take from the receiver, for up to 16 cycles at pass 0 and 8 cycles
+at later passes. A packet still waiting when the fetch goes is late.
+
+Setups that wait for the first round after a reset are judged at its start one after another.
+The held one is applied in the round's first cycle and the command queued behind it two
+cycles later, and each further two-beat setup follows about 4 cycles after the one before, as
+the receiver takes its beats. In releases 1.4 to 1.7 the fetch of pass 0 goes once the context
+unit has nothing to take, about 4 cycles after the round starts. Only the user setup and the
+first finger setup then reach user 0's entries before pass 0 reads them, and the later finger
+setups for pass 0 are late (release notes, erratum DR-53).
+
+In the eight-lane derivative the fetch of pass 0 also waits while the receiver holds a command
+for the round's block, so the setups that wait for the first round and name its block are
+applied one after another before pass 0 reads, until the fetch's patience runs out. User 0's
+user setup and its eight finger setups come first in the searcher's order. These 1 + ``LANES``
+setups take about 4 x 9 = 36 cycles from the round start, so the patience at pass 0 is at
+least 36 cycles. The round's lead must exceed the patience by six cycles: two from the round
+request to the fetch's first chance, three to the fetched words and one to the launch. Pass 0
+then starts at least 43 cycles after the round request, against 25 in the released RTL with
+its patience of 16. The round keeps its 66,560 cycles, and the longer lead comes out of the block
+period's spare. These figures are derived, and a case that sets up user 0 and its eight
+fingers for the block of resumption after each reset is to measure them on the RTL.
 
 A user setup loads the long-code registers for chip 0 of block ``B``, the user's block index
 at ``B``, its node set and valid bit. The user write-back after the user's last pass stores
