@@ -6,7 +6,8 @@ controls. This specification describes release 1.5. Release 1.1 added the interv
 query (packet type 5), which release 1.0 refuses with reason 1, and release 1.5 (ECO 2) sends
 symmetric soft symbols (see Soft symbols). The releases are otherwise the same at every
 port. The two-lane derivative (release 1.6) has release 1.5's ports, widths, formats and
-timing, and serves 64 users instead of 128 (see Packets). All streams follow AXI4-Stream: a beat transfers in a cycle where ``tvalid`` and
+timing, and serves 64 users instead of 128 (see Packets). The eight-lane derivative
+``rake_slice_l8`` (release 1.8) has them too, and serves 256 users. All streams follow AXI4-Stream: a beat transfers in a cycle where ``tvalid`` and
 ``tready`` are both high, and a source holds its beat until it transfers. The behaviour
 behind the ports is in the slice specification (``specification.rst``).
 
@@ -124,6 +125,16 @@ In the two-lane derivative ``32 x LANES`` is 64: a packet of type 1 to 3 for use
 refused with reason 2, dropped up to its ``tlast`` and reported, as a packet for user 128 or
 above is in the four-lane slice. Its refused-packet counters and the status report count it in
 the same way. Nothing else changes at the ports.
+
+In the eight-lane derivative ``32 x LANES`` is 256, so packets of type 1 to 3 for users 128 to
+255, which the four-lane slice refuses, are accepted and applied like those for users 0 to 127.
+Every value of the 8-bit user field is then in range, and reason 2 is never reported. Each
+round gives up to 256 soft-symbol packets on ``sym_``, one for each valid user, which is twice
+the four-lane slice's rate. The header's user field carries users 128 to 255 in the same 8
+bits. After a reset, the setups that wait for the first round and name its block are applied
+before pass 0 reads them, up to the fetch's patience, where releases 1.4 to 1.7 report user
+0's later finger setups for pass 0 as late (reason 6; slice specification, Contexts and
+packets). Nothing else changes at the ports.
 
 Context words
 -------------
