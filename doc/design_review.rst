@@ -717,3 +717,125 @@ committed, so that the release run builds one derivative layout.
        views time and the flat session does not.
      - the hand-off check of both blocks (``make l2_handoff``, ``make eco2_handoff``), failing
        once on a planted fault (``make l2_handoff_shift_fault``; runs 41 and 43).
+
+Withdrawn release 1.8 plan: area recovery
+-----------------------------------------
+
+A first plan for release 1.8 would have shrunk the four-lane block into a compact revision at
+60% starting utilization, in a die of at most 46,800 um2, under the cell name ``rake_slice``.
+Its review found the first fault below, which ends the plan, so the plan was withdrawn before
+any request was filed and the eight-lane derivative took its place. DR-49 and DR-50 carry over
+to the eight-lane derivative's placement and to its library and copy checks, and DR-51 to the
+sign-off of every released block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-47
+     - The requirements fix the outline at 50% starting utilization, and release 1.4's netlist
+       already starts at about 50.6% on today's core. A die of 46,800 um2 holds 22,570 um2 at
+       50%, about 3,800 um2 less than the netlist. The review of the release 1.4 request
+       refused a smaller die for the same netlist on the same ground.
+     - serious
+     - The plan is withdrawn. Area can come back only through the netlist, within the 50%
+       rule.
+     - none, since no request was filed.
+   * - DR-48
+     - At 1.4:1 and 46,800 um2 the core is 665 rows (179.55 um) high. Two stacked 84 um sample
+       buffers with their 2 um keep-outs leave 27 rows (7.3 um) for the ingress band, against 77
+       today, and side by side the two column pairs take 213 of the core's 251 um.
+     - serious
+     - The plan is withdrawn. The eight-lane floorplan takes its column pairs' height from the
+       stacked buffers and the four-lane band (193.05 um).
+     - none, since no request was filed.
+   * - DR-49
+     - The east-edge combine buffer fixes the unused corners, so about 70% of the removed core
+       would come out of the lanes' region. Its density would rise from about 44% to 61%,
+       where release 1.3 had 3 tracks of overflow.
+     - serious
+     - The plan is withdrawn. The eight-lane floorplan, whose lanes converge on a central
+       strip, is judged region by region at placement and global route, before detailed
+       routing.
+     - the eight-lane derivative's trial placement and global route, region by region (to
+       come).
+   * - DR-50
+     - A second cell named ``rake_slice`` with another outline, pins and timing would be taken
+       by whichever view a reader loads first, and a build under that name would overwrite
+       release 1.4's routed database, which ECO 2's scripts read.
+     - serious
+     - Every derivative carries its own cell name from its sources on, with its own settings
+       and build folder. The eight-lane one is ``rake_slice_l8``.
+     - the copy check in ``make l8_src`` and its fault target ``make l8_bench_copies_fault``;
+       the library check over the three blocks' views at the derivative's hand-off (to come).
+   * - DR-51
+     - Each new locked limits file must exist in the project for the lock check to pass, so the
+       README's rebuild commands for releases at older commits end ``SIGNOFF FAIL``. Releases
+       1.4 and 1.5 already do since the two-lane limits were locked, and the eight-lane limits
+       add releases 1.6 and 1.7.
+     - serious
+     - The sign-off of releases 1.4 to 1.7 at their own commits stands on their release runs
+       (26, 28, 38 and 43). The head rebuilds each of them and signs it off again, and the
+       README says so.
+     - the README's release table; release 1.8's release run, which rebuilds releases 1.4 to
+       1.7 from the head and signs them off again (to come).
+
+Release 1.8 eight-lane derivative request
+-----------------------------------------
+
+Release 1.8 is to build the slice at ``LANES = 8`` for a macro-cell SoC, as a hard block of its
+own under the level and cell name ``rake_slice_l8``, while the four-lane block and the two-lane
+derivative stay as released. These rows are the review of that request's plan (implementation
+plan, Release 1.8), read against the built design's specification and RTL at ``LANES = 8``,
+the memories' LEFs and the run records. The review found these budgets to hold: the
+66,560-cycle round, the update unit's 8 scan cycles and 6 stages after each pass, one read and
+one write-back per context memory a pass, about 48 cycles of latency, 27 memories of 31,634 um2
+and 63.5 mW, about 49,700 um2 at the floorplan, and users 128 to 255 in the second user context
+memory. The lesser point was taken into the plan: a register slice by the ``sym_`` pins keeps
+``sym_tready`` from crossing the die to the combiner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-52
+     - At one pass a user a block is ready about 298 cycles after its pass starts, and its half
+       is claimed two passes on. Each plain write keeps the released streamer out of two
+       cycles, so a node set 9 neighbour (97 words) leaves it about 58 of the 222 cycles
+       between for 98 beats, and with ``sym_tready`` high the block of user ``u + 2`` is
+       dropped. Timed as the combiner judges the claim, about 35 cycles into the claiming
+       pass, the neighbour leaves about 66 of 255 cycles, and the block is still dropped. With node sets drawn from 0 to 9, a pair of node set 9 users before a valid one
+       comes about 2.5 times a round, and one drop makes ``FIGURE block_cycles`` 261.
+     - serious
+     - In the eight-lane sources alone the streamer reads in the issue cycle of a plain write,
+       which does not use the port, so a write costs it one cycle, and read data and
+       write-backs never meet. The slice specification states the new free cycles (163 in a
+       node set 9 pass) and the stall limits (50 cycles behind a node set 9 user).
+     - a full-load case with every user at node set 9 and ``sym_tready`` high, with no drop
+       and ``block_cycles`` 260; stall cases on both sides of each new limit (the
+       derivative's first full bench, to come).
+   * - DR-53
+     - After a reset the held user setup is applied in cycle 1 and one finger setup by cycle 3,
+       and the pass-0 fetch goes in cycle 4 with the context unit idle, so user 0's finger
+       setups 1 to 7 are late, although the specification said that all of them are applied
+       before pass 0 reads them. The four-lane block loses fingers 1 to 3 the same way, and its
+       cases let user 0 join in the second round.
+     - serious
+     - In the eight-lane sources the pass-0 fetch waits while the receiver holds a command for
+       the round's block, with its patience (at least 36 cycles) and the round's lead (pass 0 at
+       least 43 cycles after the round request) derived from 1 + ``LANES`` setups, and the
+       model follows. The slice specification states the released behaviour, and the release
+       notes list it as an erratum of releases 1.4 to 1.7.
+     - a case that sets up user 0 and its eight fingers for the block of resumption after each
+       reset; a four-lane case that shows the erratum, kept as a listed miss outside the
+       released benches (to come).
