@@ -54,6 +54,28 @@ the reasons.
 - A DRC draw checks 112 of the die's 560 windows. Release runs 26 and 28 ran the default DRC
   and mutant draws only.
 
+Erratum of releases 1.4 to 1.7: setups for the first round after a reset
+-------------------------------------------------------------------------
+
+After a core or sample reset every packet waits for the first round, and the slice
+specification of these releases said that a user setup and its first pass's finger setups that
+wait for that round are all applied before pass 0 reads them. Only the first two are applied in
+time. The held setup is applied in the round's first cycle and the command queued behind it by
+the third, and the fetch of pass 0 goes in the fourth, while the receiver is still taking the
+next setup's beats. User 0's later finger setups for pass 0 then find their entries read, so
+they are reported late (reason 6) and dropped. These are fingers 1 to 3 in the four-lane block
+(releases 1.4 and 1.5) and finger 1 in the two-lane derivative (releases 1.6 and 1.7). Those
+fingers take no part in user 0's first block. Setups for the second round and later are applied
+as specified.
+
+The released cases set user 0 up for the second round after each reset, so the released benches
+do not meet the fault. A four-lane case in the repository is written to show it, with user 0
+and its fingers set up for the first round after a reset. It is kept as a listed miss outside
+the released benches, since it is expected to fail on their RTL. To avoid the fault, set user 0
+up for the block after the first round, as the released cases do. The released sources stay as
+they are, and the eight-lane derivative's sources hold the fetch of pass 0 for these setups
+(slice specification, Contexts and packets, and design review DR-53).
+
 Release 1.7 (the derivative under its own name)
 -----------------------------------------------
 
