@@ -1319,7 +1319,7 @@ round length                   256 x 260          66,560       66,560       66,5
 spare of the block period      70,697 cycles      5.9%         5.9%         5.9%
 sample buffer copies           LANES / 2          2            1            4
 finger context entries         users x P, a lane  256          256          256
-user context entries used      users              128          64 of 128    256 in two
+user context entries used      users              128          64 of 128    2 x 128
 memories                                          14           8            27
 =============================  =================  ===========  ===========  ===========
 
@@ -1341,8 +1341,9 @@ so a write costs the streamer one cycle and the neighbour leaves it about 160. T
 specification works out the free cycles and the stalls that lose nothing or a block at
 ``LANES = 8``.
 
-The soft-symbol stream carries twice the four-lane rate. A user-block is at most 128 beats, so
-256 users take at most half of a round's cycles on ``sym_``.
+The soft-symbol stream carries twice the four-lane rate. A user-block is at most 98 beats (a
+header and 97 symbol beats at node set 9) and never more than a header and a half's 128 words,
+so 256 users take at most half of a round's cycles on ``sym_``.
 
 Memories
 ~~~~~~~~
@@ -1384,8 +1385,7 @@ sign-off configuration's planned size is twice the requirements' estimate, 182,0
 the sign-off command allows 1.5 times it. At the two-lane synthesis's 0.170 um2 a cell, 104,300
 cells take about 17,700 um2.
 
-The first synthesis's cell count, registers and cell area are recorded here at that synthesis,
-beside this estimate.
+The first synthesis's cell count is recorded under Measured below, beside this estimate.
 
 Outline
 ~~~~~~~
@@ -1407,8 +1407,8 @@ core at 1.4:1                              373.3 x 266.6 um
 
 Rounded to whole sites (0.054 um) and rows (0.270 um), such a core is 6,913 sites by 988 rows,
 373.302 x 266.760 um (99,582 um2), in a die of 377.190 x 270.540 um (102,045 um2, 1.394 to
-1). The estimate starts at 49.97% of it. This is an estimate. The outline used for the layout
-is worked out again in the same way from the derivative's own first synthesis, and at the RTL
+1). The estimated netlist starts at 49.97% of it. These figures are an estimate. The outline
+used for the layout is worked out again in the same way from the derivative's own first synthesis, and at the RTL
 freeze the frozen netlist's area at the floorplan and the die that 50% gives it are recorded
 here, so that the outline goal can join the derivative's locked limits. Later RTL changes then
 need a reason from a report, a review or a failing test.
@@ -1550,8 +1550,8 @@ sample words to the east pair.
 
 The combiner sums eight lanes where the four-lane block sums four. If placed timing shows the
 fan-in failing, it is pipelined in the RTL at the first synthesis, within the 290-cycle
-latency, of which the four-lane block uses 47 (run 26), and the change goes into the derivative's sources
-alone.
+latency, of which the four-lane block uses 47 (run 26), and the change goes into the
+derivative's sources alone.
 
 Sign-off and limits
 ~~~~~~~~~~~~~~~~~~~
