@@ -329,7 +329,7 @@ node set 0         1             259                       258
 not valid          0             260                       260
 =================  ============  ========================  ========================
 
-The streamer issues at most three reads in four cycles, since its beat queue and the reads in
+The streamer issues at most four reads in five cycles, since its beat queue and the reads in
 flight, which take three cycles, hold at most four words. With ``sym_tready`` high, a node set
 9 block (a header and 97 symbol beats) behind which a node set 9 user writes is sent in about
 194 cycles from its readiness, about 60 cycles before the claim, so a full load of node set 9
