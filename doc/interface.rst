@@ -133,7 +133,7 @@ round gives up to 256 soft-symbol packets on ``sym_``, one for each valid user, 
 the four-lane slice's rate. The header's user field carries users 128 to 255 in the same 8
 bits. After a reset, the setups that wait for the first round and name its block are applied
 before pass 0 reads them, up to the fetch's patience, where releases 1.4 to 1.7 report user
-0's later finger setups for pass 0 as late (reason 6; slice specification, Contexts and
+0's later finger setups for pass 0 as late with reason 6 (slice specification, Contexts and
 packets). Nothing else changes at the ports.
 
 Context words
