@@ -55,6 +55,7 @@ Run                             Stage       WNS (SS)   TNS (SS)    Hold SS   Hol
 `41_scan_shift_flat.rst`_       handoff     run 38     run 38      run 38    run 38    run 38      run 38      run 38       run 38
 `42_l2_name.rst`_               eco         +33.4      0           +36.4     +11.4     0           0           8,062 um2    4,017 (4.4%)
 `43_release.rst`_               eco, eco2   run 42     run 42      run 42    run 42    run 42      run 42      run 42       run 42
+`44_released_at_head.rst`_      eco, eco2   run 42     run 42      run 42    run 42    run 42      run 42      run 42       run 42
 ==============================  ==========  =========  ==========  ========  ========  ==========  ==========  ===========  ==============
 
 Runs 29, 30, 32, 33, 36 and 37 are the two-lane derivative ``rake_slice_l2``, read at 943 ps;
@@ -65,7 +66,8 @@ it byte for byte from a clean checkout beside releases 1.4 and 1.5 (their figure
 layout and release 1.5's views, the library check of both blocks' views, and scan shift in
 the hand-off check. Run 42 rebuilt the derivative as ``rake_slice_l2``, equal to run 33's
 layout but for the design's and its vias' names, and run 43, release 1.7, built it from a
-clean checkout beside releases 1.4 and 1.5. Runs
+clean checkout beside releases 1.4 and 1.5. Run 44 rebuilt releases 1.4, 1.5 and 1.7 at the
+head before the eight-lane layout, equal to the released layouts and views. Runs
 34 and 35 ran on sources alone: run 34 the derivative's second mutant draw and the bench run
 stall_claim, run 35 the four-lane sources on the derivative's cases. Run 31 rebuilt
 releases 1.4 and 1.5 and compared their routed DEFs with the released ones, which were equal,
@@ -116,6 +118,7 @@ cells. The hold buffers' share is of that cell area, and must stay under 10%.
 .. _41_scan_shift_flat.rst: 41_scan_shift_flat.rst
 .. _42_l2_name.rst: 42_l2_name.rst
 .. _43_release.rst: 43_release.rst
+.. _44_released_at_head.rst: 44_released_at_head.rst
 
 Sign-off runs: run 03 (``03_signoff.rst``) failed slack in the shift mode, crossings, sdc,
 mutants and record; run 04 failed crossings and record; run 05 failed only the static drop
