@@ -9,7 +9,7 @@ L8_SRC := $(L8_DIR)/src
 L8_TOP := rake_slice_l8
 
 # The derivative's own changes to the RTL, applied after ECO 2's patch
-L8_PATCHES := l8/stream_beside_write.patch
+L8_PATCHES := l8/stream_beside_write.patch l8/round_start_setups.patch
 
 .PHONY: l8_src l8_bench_copies_fault
 
