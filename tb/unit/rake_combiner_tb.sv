@@ -141,6 +141,13 @@ module rake_combiner_tb;
     count_before <= drop_count;
   end
 
+  // count cycles for the messages
+  int cycle_count = 0;
+
+  always @(posedge clk) begin
+    cycle_count <= cycle_count + 1;
+  end
+
   // compare every beat
   logic        held_valid;
   logic [64:0] held_beat;
@@ -164,7 +171,7 @@ module rake_combiner_tb;
         end
         received++;
         if (errors > 10) begin
-          $error("combiner: too many errors");
+          $error("combiner: too many errors, drop count %0d at cycle %0d", drop_count, cycle_count);
           $finish;
         end
       end

@@ -60,7 +60,11 @@ def pack_entry(i, q):
     return ((q & 0xffff) << 16) | (i & 0xffff)
 
 
-def build(lanes, scenario, seed):
+def symmetric(value):
+    return -32767 if value == -32768 else value
+
+
+def build(lanes, scenario, seed, symmetric_symbols=False):
     rng = random.Random(seed)
     passes_per_user = 8 // lanes
 
@@ -83,6 +87,11 @@ def build(lanes, scenario, seed):
         follower = int(scenario.split("n")[1]) if "n" in scenario[5:] else 9
         for n in range(8):
             users.append((n, True, 9 if n < 2 else follower))
+        stalls = []
+    elif scenario.startswith("full"):
+        # every user valid at one node set with the decoder always ready (full9)
+        for n in range(int(scenario[5:] or 24)):
+            users.append((n, True, int(scenario[4])))
         stalls = []
     else:
         raise SystemExit("unknown scenario " + scenario)
@@ -221,6 +230,8 @@ def build(lanes, scenario, seed):
             drop_flag = 0
             beats_out.append((0, header))
             for n, word in enumerate(words):
+                if symmetric_symbols:
+                    word = [[symmetric(value) for value in entry] for entry in word]
                 data = pack_entry(*word[0])
                 if len(word) == 2:
                     data |= pack_entry(*word[1]) << 32
@@ -268,8 +279,9 @@ def main():
     parser.add_argument("--scenario", default="basic")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--symmetric", action="store_true", help="expect symbols of -32768 sent as -32767")
     args = parser.parse_args()
-    run = build(args.lanes, args.scenario, args.seed)
+    run = build(args.lanes, args.scenario, args.seed, args.symmetric)
     write(run, args.out)
     close = [m for m in run["margins"] if m < 30]
     print("vectors: %s, LANES %d, %d cycles, %d beats, %d drops %s, closest claim %s"

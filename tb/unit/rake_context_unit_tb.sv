@@ -44,6 +44,8 @@ module rake_context_unit_tb
   logic [7:0]             cmd_block = '0;
   logic [63:0]            cmd_data = '0;
   logic                   ctx_accept;
+  logic                   rx_hold_valid = 1'b0;
+  logic [7:0]             rx_hold_block = '0;
   logic                   late_valid;
   logic                   late_ready = 1'b0;
   logic [3:0]             late_type;

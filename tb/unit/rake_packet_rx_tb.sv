@@ -26,6 +26,8 @@ module rake_packet_rx_tb;
   logic [2:0]  cmd_finger;
   logic [7:0]  cmd_block;
   logic [63:0] cmd_data;
+  logic        hold_valid;
+  logic [7:0]  hold_block;
   logic        err_valid;
   logic        err_ready;
   logic [3:0]  err_reason;

@@ -114,6 +114,11 @@ module rake_scheduler_tb
   int          pass_index = 0;
   int          request_cycle = 0;
   int          starts = 0;
+  int          pass0_delay = 25;
+
+  initial begin
+    void'($value$plusargs("pass0_delay=%d", pass0_delay));
+  end
   logic [1:0]  expected_sel;
   logic [7:0]  expected_cbi;
 
@@ -121,8 +126,8 @@ module rake_scheduler_tb
     if (!rst && pass_start[0]) begin
       int u;
       u = pass_index / P;
-      if (pass_index == 0 && cycle - request_cycle != 25) begin
-        $error("pass 0 started %0d cycles after the request", cycle - request_cycle);
+      if (pass_index == 0 && cycle - request_cycle != pass0_delay) begin
+        $error("pass 0 started %0d cycles after the request, expected %0d", cycle - request_cycle, pass0_delay);
         errors++;
       end
       if (pass_index != 0 && cycle - last_start != PASS_CYCLES) begin
