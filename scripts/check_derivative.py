@@ -10,6 +10,7 @@ import shutil
 import subprocess
 import sys
 
+# the two-lane derivative's, unless the options name others
 LANES = 2
 MEMORIES = {"fakeram7_256x256": 2, "fakeram_256x64": 3, "fakeregfile_128x64": 2, "fakeram7_128x64": 1}
 LANE_MODULE = "rake_lane"
@@ -21,13 +22,13 @@ LANE_NAME = re.compile(r"(?:^|\.)g_lane\[(\d+)\]\.u_lane\.")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule"}
 
 
-def judge(what, lanes, memories, names):
+def judge(what, expected_lanes, expected_memories, lanes, memories, names):
     """Print the counts of one view and return its faults."""
     faults = []
     print(f"derivative: {what}: {lanes} lanes")
-    for master in sorted(set(MEMORIES) | set(memories)):
+    for master in sorted(set(expected_memories) | set(memories)):
         found = memories.get(master, 0)
-        expected = MEMORIES.get(master, 0)
+        expected = expected_memories.get(master, 0)
         mark = "" if found == expected else f"  (expected {expected})"
         print(f"derivative: {what}: {found} x {master}{mark}")
         for name in sorted(names.get(master, [])):
@@ -35,14 +36,14 @@ def judge(what, lanes, memories, names):
         if found != expected:
             faults.append(f"{what} has {found} {master}, expected {expected}")
     total = sum(memories.values())
-    if total != sum(MEMORIES.values()):
-        faults.append(f"{what} has {total} memories, expected {sum(MEMORIES.values())}")
-    if lanes != LANES:
-        faults.append(f"{what} has {lanes} lanes, expected {LANES}")
+    if total != sum(expected_memories.values()):
+        faults.append(f"{what} has {total} memories, expected {sum(expected_memories.values())}")
+    if lanes != expected_lanes:
+        faults.append(f"{what} has {lanes} lanes, expected {expected_lanes}")
     return faults
 
 
-def elaborate(design_path, top, yosys, work):
+def elaborate(design_path, top, yosys, work, masters):
     """Lane and memory instances of the design file's RTL, elaborated by Yosys with read_slang."""
     with open(design_path) as handle:
         design = json.load(handle)
@@ -89,7 +90,7 @@ def elaborate(design_path, top, yosys, work):
             if master.split("$")[0] == LANE_MODULE:
                 lanes += 1
             blackbox = master in modules and modules[master].get("attributes", {}).get("blackbox")
-            if master in MEMORIES or (blackbox and master.startswith("fake")):
+            if master in masters or (blackbox and master.startswith("fake")):
                 memories[master] = memories.get(master, 0) + 1
                 names.setdefault(master, []).append(here)
             elif master in modules and not blackbox:
@@ -97,7 +98,7 @@ def elaborate(design_path, top, yosys, work):
     return lanes, memories, names
 
 
-def netlist_instances(path):
+def netlist_instances(path, masters):
     """Lane indices, memory instances and module names of a flat synthesized netlist."""
     lanes = set()
     memories = {}
@@ -118,7 +119,7 @@ def netlist_instances(path):
             lane = LANE_NAME.search(name)
             if lane:
                 lanes.add(int(lane.group(1)))
-            if master in MEMORIES or master.startswith("fakeram") or master.startswith("fakeregfile"):
+            if master in masters or master.startswith("fakeram") or master.startswith("fakeregfile"):
                 memories[master] = memories.get(master, 0) + 1
                 names.setdefault(master, []).append(name)
     if count == 0:
@@ -127,14 +128,30 @@ def netlist_instances(path):
     return len(lanes), memories, names, modules
 
 
+def memory_count(text):
+    """One MASTER=COUNT option."""
+    master, _, count = text.partition("=")
+    if not master or not count.isdigit():
+        raise argparse.ArgumentTypeError(f"expected MASTER=COUNT, got {text}")
+    return master, int(count)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Require two lanes and the derivative's eight memories in the "
-                                                 "elaborated RTL and in a synthesized netlist")
+    parser = argparse.ArgumentParser(description="Require a derivative's lanes and memories in the elaborated RTL "
+                                                 "and in a synthesized netlist (by default two lanes and the "
+                                                 "two-lane derivative's eight memories)")
     parser.add_argument("--design", required=True, help="design file whose RTL is elaborated, paths from the root")
     parser.add_argument("--netlist", help="flat synthesized netlist of the same design")
     parser.add_argument("--yosys", default=os.environ.get("YOSYS", "yosys"), help="Yosys with read_slang")
     parser.add_argument("--work", default="build/checks/derivative", help="folder for the elaboration's files")
+    parser.add_argument("--lanes", type=int, default=LANES, help="lanes expected")
+    parser.add_argument("--memory", type=memory_count, action="append", metavar="MASTER=COUNT",
+                        help="memories expected of one master, repeated for each; the masters given replace "
+                             "the two-lane table")
     arguments = parser.parse_args()
+    memories = dict(arguments.memory) if arguments.memory else dict(MEMORIES)
+    if arguments.memory and len(memories) != len(arguments.memory):
+        raise SystemExit("derivative: ERROR: a memory master is given twice")
 
     os.chdir(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     if not os.path.isfile(arguments.design):
@@ -147,18 +164,19 @@ def main():
         top = json.load(handle).get("top")
     if not top:
         raise SystemExit(f"derivative: ERROR: {arguments.design} names no top")
-    print(f"derivative: top {top}, expecting {LANES} lanes and {sum(MEMORIES.values())} memories: "
-          + ", ".join(f"{count} x {master}" for master, count in MEMORIES.items()))
+    print(f"derivative: top {top}, expecting {arguments.lanes} lanes and {sum(memories.values())} memories: "
+          + ", ".join(f"{count} x {master}" for master, count in memories.items()))
 
     # check the elaborated RTL
     work = os.path.join(arguments.work, re.sub(r"[^\w.-]", "_", os.path.splitext(arguments.design)[0]))
     os.makedirs(work, exist_ok=True)
-    faults = judge("elaborated RTL", *elaborate(arguments.design, top, arguments.yosys, work))
+    faults = judge("elaborated RTL", arguments.lanes, memories,
+                   *elaborate(arguments.design, top, arguments.yosys, work, memories))
 
     # check the netlist
     if arguments.netlist:
-        lanes, memories, names, modules = netlist_instances(arguments.netlist)
-        faults += judge("netlist", lanes, memories, names)
+        found_lanes, found_memories, names, modules = netlist_instances(arguments.netlist, memories)
+        faults += judge("netlist", arguments.lanes, memories, found_lanes, found_memories, names)
         if modules != [top]:
             faults.append(f"netlist defines {' '.join(modules) or 'no module'}, expected {top} alone")
     else:
