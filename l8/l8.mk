@@ -68,3 +68,32 @@ l8_bench_copies_fault: $(L8_SRC)/copy.done
 
 -include l8/bench.mk
 -include l8/layout.mk
+
+# Eight lanes and the 27 memories, in the elaborated sources and in the synthesized netlist
+# (L8_NETLIST, by default the derivative's own synthesis). The design file comes from the
+# bench's rules, so these rules follow them.
+L8_DESIGN  ?= build/l8/design.json
+L8_NETLIST ?= $(L8_DIR)/flow/synth/$(L8_TOP).v
+L8_DESIGN_CHECK = $(PYTHON) scripts/check_derivative.py --lanes 8 --memory fakeram7_256x256=8 \
+  --memory fakeregfile_128x64=8 --memory fakeram_256x64=9 --memory fakeram7_128x64=2
+
+.PHONY: l8_design_check l8_design_check_fault
+
+l8_design_check: $(L8_DESIGN)
+	$(L8_DESIGN_CHECK) --design $(L8_DESIGN) --netlist $(L8_NETLIST)
+
+# The same check must fail on the four-lane sources (ECO 2's copy) for their lanes and for
+# each memory count that differs.
+L8_DESIGN_FAULT := $(L8_DIR)/design_fault
+
+l8_design_check_fault: $(ECO2_DESIGN)
+	@rm -rf $(L8_DESIGN_FAULT) && mkdir -p $(L8_DESIGN_FAULT)
+	@if $(L8_DESIGN_CHECK) --design $(ECO2_DESIGN) --work $(L8_DESIGN_FAULT) > $(L8_DESIGN_FAULT)/check.log 2>&1; then \
+	  cat $(L8_DESIGN_FAULT)/check.log; echo "l8_design_check_fault: the four-lane sources passed"; exit 1; \
+	fi
+	@for fault in "has 4 lanes, expected 8" "has 4 fakeram7_256x256, expected 8" "has 4 fakeregfile_128x64, expected 8" \
+	    "has 5 fakeram_256x64, expected 9" "has 1 fakeram7_128x64, expected 2" "has 14 memories, expected 27"; do \
+	  grep -q "^derivative: FAIL: elaborated RTL $$fault$$" $(L8_DESIGN_FAULT)/check.log \
+	    || { cat $(L8_DESIGN_FAULT)/check.log; echo "l8_design_check_fault: not reported: $$fault"; exit 1; }; \
+	  echo "l8_design_check_fault: four-lane sources caught: elaborated RTL $$fault"; \
+	done
