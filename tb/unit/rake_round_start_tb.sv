@@ -245,12 +245,19 @@ module rake_round_start_tb
     end
   end
 
-  // pause the source for a while after the round start
+  // pause the source for a while, some cycles after the round start
+  int pause_at = 0;
   int pause_length = 0;
   int pause_left = 0;
+  int since_start = -1;
 
   always @(posedge clk) begin
     if (round_start) begin
+      since_start <= 0;
+    end else if (since_start >= 0) begin
+      since_start <= since_start + 1;
+    end
+    if ((pause_at == 0 && round_start) || (pause_at != 0 && since_start + 1 == pause_at)) begin
       pause_left <= pause_length;
     end else if (pause_left != 0) begin
       pause_left <= pause_left - 1;
@@ -296,10 +303,12 @@ module rake_round_start_tb
   end
 
   int errors = 0;
+  int latest_seen = 0;
 
   // run one reset and round: setups for the round's block, setups for the next block
   task automatic run_round(input string name, input int round_setups, input int other_setups,
-                           input int least_applied, input int latest_fetch, input int pause = 0);
+                           input int least_applied, input int latest_fetch, input int pause = 0,
+                           input int pause_cycle = 0, input bit sweep = 1'b0);
     rst = 1'b1;
     round_request = 1'b0;
     beat_total = 0;
@@ -311,6 +320,7 @@ module rake_round_start_tb
     beat_last[0] = 1'b1;
     beat_total = 1;
     pause_length = pause;
+    pause_at = pause_cycle;
     for (int n = 0; n < round_setups; n++) begin
       if (n % (FINGERS + 1) == 0) begin
         add_user(n / (FINGERS + 1), round_block, 9);
@@ -324,6 +334,7 @@ module rake_round_start_tb
     repeat (5) @(negedge clk);
     beat_sent = 0;
     start_cycle = -1;
+    since_start = -1;
     fetch0_cycle = -1;
     launch0_cycle = -1;
     applied_round = 0;
@@ -341,6 +352,11 @@ module rake_round_start_tb
     wait (launch0_cycle >= 0);
     repeat (200) @(negedge clk);
 
+    // a sweep run only looks for the latest fetch
+    if (sweep) begin
+      latest_seen = (fetch0_cycle - start_cycle > latest_seen) ? fetch0_cycle - start_cycle : latest_seen;
+      return;
+    end
     $display("round start: %s: fetch of pass 0 in cycle %0d, pass 0 in cycle %0d, %0d setups for the round's block applied (last in cycle %0d), %0d after the fetch, %0d late",
              name, fetch0_cycle - start_cycle, launch0_cycle - start_cycle, applied_round,
              last_applied < 0 ? -1 : last_applied - start_cycle, applied_after, late_reports);
@@ -374,6 +390,22 @@ module rake_round_start_tb
       run_round($sformatf("two users for the round's block, source paused for %0d cycles", pause),
                 2 * (1 + FINGERS), 0, 1 + LANES, 1000, pause);
     end
+
+    // One pause somewhere in the stream, in every place, finds the run in which a setup is
+    // applied just as the fetch runs out of patience, the latest that pass 0 can be fetched.
+    for (int at = 1; at <= SETUP_CYCLES * (1 + LANES); at++) begin
+      for (int pause = 1; pause <= 2; pause++) begin
+        run_round("sweep", 2 * (1 + FINGERS), 0, 0, 1000, pause, at, 1'b1);
+      end
+    end
+    $display("round start: pause sweep: latest fetch of pass 0 in cycle %0d, pass 0 in cycle %0d", latest_seen,
+             launch0_cycle - start_cycle);
+    if (latest_seen != SETUP_CYCLES * (1 + LANES) + 2) begin
+      $display("round start: FAIL pause sweep: latest fetch in cycle %0d, expected %0d", latest_seen,
+               SETUP_CYCLES * (1 + LANES) + 2);
+      errors++;
+    end
+
     if (errors == 0) begin
       $display("round start: PASS");
     end else begin

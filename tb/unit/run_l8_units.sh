@@ -136,5 +136,12 @@ if make_fault round_start rake_context_unit.sv 's/^                        | rou
   expect_failure round_start_8_fault "round start: PASS"
 fi
 
+# shellcheck disable=SC2046
+if make_fault round_lead rake_scheduler.sv \
+    's/^  localparam int ROUND_LEAD = FETCH_LATEST + FETCH_CYCLES;/  localparam int ROUND_LEAD = FETCH_LATEST + FETCH_CYCLES - 1;/' \
+    && build rake_round_start_tb "$fault_rtl" 8 $(control_files "$fault_rtl"); then
+  expect_failure round_start_8_lead_fault "round start: PASS"
+fi
+
 echo "l8 units: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
