@@ -493,9 +493,11 @@ setups take about 4 x 9 = 36 cycles from the round start, so the patience at pas
 least 36 cycles. The round's lead must exceed the patience by six cycles: two from the round
 request to the fetch's first chance, three to the fetched words and one to the launch. Pass 0
 then starts at least 43 cycles after the round request, against 25 in the released RTL with
-its patience of 16. The round keeps its 66,560 cycles, and the longer lead comes out of the block
-period's spare. These figures are derived, and a case that sets up user 0 and its eight
-fingers for the block of resumption after each reset is to measure them on the RTL.
+its patience of 16. The derivative's RTL takes the patience as 4 x (1 + ``LANES``) = 36 cycles
+and the lead as the patience plus 7, so pass 0 starts 44 cycles after the round request. The
+round keeps its 66,560 cycles, and the longer lead comes out of the block period's spare. A
+case that sets up user 0 and its eight fingers for the block of resumption after each reset
+measures them on the RTL.
 
 A user setup loads the long-code registers for chip 0 of block ``B``, the user's block index
 at ``B``, its node set and valid bit. The user write-back after the user's last pass stores
