@@ -52,6 +52,7 @@ MUTATIONS = {
     "lockup-spare": "put a lockup latch between flops 99 and 100 of chain 3, which share a clock",
     "clock-label": "list every flop of chain 5 on smp_clk",
     "memory": "rename the combine buffer's instance to one that the memory list lacks",
+    "combine-moved": "move the combine buffer west by a quarter of the core's width",
 }
 CHAIN_MUTATIONS = ("chain", "lockup-clock", "lockup-master", "lockup-spare", "clock-label")
 
@@ -216,6 +217,10 @@ def mutate(layout, settings, sizes, name):
     elif name == "utilization-low":
         x0, y0, x1, y1 = (float(v) for v in settings["CORE_AREA"].split())
         layout["utilization_core"] = (x0, y0, x0 + 1.1 * (x1 - x0), y0 + 1.1 * (y1 - y0))
+    elif name == "combine-moved":
+        x0, _, x1, _ = (float(v) for v in settings["CORE_AREA"].split())
+        macro = next(c for c in components if re.search(r"u_comb\.u_cbuf\.", c["name"]))
+        macro["x"] -= round((x1 - x0) / 4 * layout["dbu"])
     elif name == "memory":
         macro = next(c for c in components if re.search(r"u_comb\.u_cbuf\.", c["name"]))
         macro["name"] = macro["name"].replace("u_comb.u_cbuf.", "u_comb.u_spare_buf.")
