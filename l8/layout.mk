@@ -26,7 +26,7 @@ $(L8_FILES): $(L8_SRC)/copy.done
 L8_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(L8_FLOW) FILE_LIST=$(L8_FILES) DESIGN_TOP=$(L8_TOP) VIA_PREFIX=$(L8_TOP)_ CLOSE_SDC=$(FUNC_SDC) \
           LAYOUT_CONFIG=$(L8_CONFIG) FLOORPLAN_FILES="l8/flow/floorplan.tcl $(L8_PINS)" \
           FLOORPLAN_CHECKS="--memories l8/flow/memories.tsv --combine-buffer centre" \
-          FLOORPLAN_MUTATIONS="orientation pin-side bus-order pin-moved pin-renamed keep-out track layer utilization utilization-low aspect memory" \
+          FLOORPLAN_MUTATIONS="orientation pin-side bus-order pin-moved pin-renamed keep-out track layer utilization utilization-low aspect memory combine-moved" \
           PLACED_PICTURE=runs/rake_slice_l8_placed.png ROUTED_PICTURE=runs/rake_slice_l8_routed.png \
           POWER_TABLE=signoff/rake_slice_l8.power.toml
 
