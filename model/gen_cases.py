@@ -375,8 +375,10 @@ def setups_start(case, model, air_block):
     return int(case.word0(model, air_block).hi) + 200
 
 
-def by_lanes(four, two):
-    """The four-lane block's choice, or the two-lane derivative's."""
+def by_lanes(four, two, eight=None):
+    """The four-lane block's choice, the two-lane derivative's, or the eight-lane derivative's."""
+    if Case.lanes == 8 and eight is not None:
+        return eight
     return two if Case.lanes == 2 else four
 
 
@@ -390,11 +392,13 @@ def air_user_mix(case, numbers, node_sets, strength=1.0):
 def case_workload():
     case = Case("workload", seed=101)
     case.flags = 1
-    air_user_mix(case, by_lanes((0, 19, 38, 57, 76, 95, 114, 127), (0, 9, 19, 28, 38, 47, 57, 63)),
+    air_user_mix(case, by_lanes((0, 19, 38, 57, 76, 95, 114, 127), (0, 9, 19, 28, 38, 47, 57, 63),
+                                (0, 37, 73, 110, 146, 183, 219, 255)),
                  (0, 1, 2, 3, 4, 5, 6, 7))
 
     # make sure node sets 8 and 9 run whatever the random contexts give
-    for user, node_set in by_lanes(((8, 8), (40, 8), (72, 9), (104, 9)), ((8, 8), (20, 8), (36, 9), (52, 9))):
+    for user, node_set in by_lanes(((8, 8), (40, 8), (72, 9), (104, 9)), ((8, 8), (20, 8), (36, 9), (52, 9)),
+                                   ((8, 8), (80, 8), (144, 9), (208, 9))):
         user_ctx, fingers = case.random_contexts(np.random.default_rng(1000 + user))
         case.contexts[user] = (fmt.UserContext(**{**user_ctx.__dict__, "node_set": node_set}), fingers)
 
@@ -404,10 +408,12 @@ def case_workload():
     model = case.timebase()
 
     # Pass 0 reads its entries as the first round starts, before a held packet can reach
-    # them, so user 0 joins for the second round.
+    # them, so user 0 joins for the second round. At LANES = 8 the fetch waits for user 0's
+    # setups, and user 1, whose setups would be applied too close to its read, joins instead.
     start = setups_start(case, model, 3)
-    case.setups(start, 0, 1, range(1, case.users))
-    case.setups(int(case.pass_start(model, 0, 1).mid) + 1500, 1, 2, [0])
+    late_user = by_lanes(0, 0, 1)
+    case.setups(start, 0, 1, [user for user in range(case.users) if user != late_user])
+    case.setups(int(case.pass_start(model, 0, 1).mid) + 1500, 1, 2, [late_user])
     last = model.rounds[-1]
     end = round_end(last) + END_SLACK
     for round_ in model.rounds:
@@ -416,10 +422,34 @@ def case_workload():
     return case
 
 
+def case_full_load():
+    case = Case("full_load", seed=1616)
+    case.flags = 1
+    for user in range(case.users):
+        user_ctx, fingers = case.random_contexts(case.rng)
+        case.contexts[user] = (fmt.UserContext(**{**user_ctx.__dict__, "node_set": 9}), fingers)
+
+    blocks = 6
+    case.make_stream(blocks)
+    primed_stream(case, blocks)
+    model = case.timebase()
+
+    # Every user streams 98 beats a block with sym_tready high. Users 0 and 1 join for the
+    # second round, which then holds every user, so that the round has no setup near a read.
+    start = setups_start(case, model, 3)
+    case.setups(start, 0, 1, range(2, case.users))
+    case.setups(int(case.pass_start(model, 0, 1).mid) + 1500, 1, 2, [0, 1])
+    last = model.rounds[-1]
+    case.status(round_end(last) + 1000)
+    case.finish(round_end(last) + 1000 + END_SLACK)
+    return case
+
+
 def case_reset_core():
     case = Case("reset_core", seed=202)
-    air_user_mix(case, (1, 6, 11, 16, 21, 26, 31, 36), (9, 8, 7, 3, 0, 1, 5, 2))
-    users = [u.user for u in case.air_users] + list(range(40, 64))
+    air_user_mix(case, by_lanes((1, 6, 11, 16, 21, 26, 31, 36), (1, 6, 11, 16, 21, 26, 31, 36),
+                                (0, 6, 11, 16, 21, 26, 31, 136)), (9, 8, 7, 3, 0, 1, 5, 2))
+    users = [u.user for u in case.air_users] + list(by_lanes(range(40, 64), range(40, 64), range(200, 224)))
 
     blocks = 11
     case.make_stream(blocks)
@@ -434,10 +464,12 @@ def case_reset_core():
 
     # Place the core reset in the middle of a user's last pass and of a finger setup. A reset
     # in a first pass leaves the user's block half combined, which the model cannot call.
-    last_passes = [user * case.passes + case.passes - 1 for user in range(48, 55)]
+    first_user = by_lanes(48, 48, 208)
+    last_passes = [user * case.passes + case.passes - 1 for user in range(first_user, first_user + 7)]
     reset_at, stopped, held = quiet_point(case, model, last_passes)
     case.notes.append(f"core reset in pass {stopped}")
-    case.finger_setup(reset_at - 1, 50, 3, 1, case.contexts_for(50, 1)[1][3])
+    cut_user = first_user + 2
+    case.finger_setup(reset_at - 1, cut_user, 3, 1, case.contexts_for(cut_user, 1)[1][3])
     release_at = reset_at + 200
     case.events.append((reset_at, sm.EV_CORE_LOW, 0))
     case.events.append((release_at, sm.EV_CORE_HIGH, 0))
@@ -502,8 +534,10 @@ def quiet_point(case, model, passes):
 
 def case_reset_smp():
     case = Case("reset_smp", seed=303)
-    air_user_mix(case, by_lanes((2, 9, 23, 44, 51, 70, 88, 99), (2, 9, 23, 30, 44, 51, 35, 49)), (1, 9, 4, 8, 6, 0, 2, 7))
-    users = sorted(set([u.user for u in case.air_users] + list(by_lanes(range(40, 64), range(20, 32)))))
+    air_user_mix(case, by_lanes((2, 9, 23, 44, 51, 70, 88, 99), (2, 9, 23, 30, 44, 51, 35, 49),
+                                (0, 9, 23, 44, 51, 170, 188, 199)), (1, 9, 4, 8, 6, 0, 2, 7))
+    users = sorted(set([u.user for u in case.air_users] + list(by_lanes(range(40, 64), range(20, 32),
+                                                                         range(140, 164)))))
 
     blocks = 11
     case.make_stream(blocks)
@@ -525,8 +559,8 @@ def case_reset_smp():
     # At LANES = 2 any pass but a user's last will do, and the reset must come late in the
     # round: an earlier one lets the resumed stream reach the next round's word before the
     # stopped round's nominal end, which the model takes for an overrun.
-    candidates = [index for index in range(by_lanes(88, 104), 120, by_lanes(2, 1))
-                  if index % case.passes != case.passes - 1]
+    candidates = [index for index in range(by_lanes(88, 104, 176), by_lanes(120, 120, 200), by_lanes(2, 1))
+                  if index % case.passes != case.passes - 1 or case.passes == 1]
     reset_at, stopped, held = quiet_point(case, model, candidates)
     case.notes.append(f"sample reset in pass {stopped}, user {stopped // case.passes}")
     release_at = reset_at + 500
@@ -577,9 +611,10 @@ def case_reset_smp():
 
 def case_packet_phases():
     case = Case("packet_phases", seed=404)
-    u40, u60, u80, u100, u110, u120 = by_lanes((40, 60, 80, 100, 110, 120), (20, 30, 40, 50, 55, 60))
+    u40, u60, u80, u100, u110, u120 = by_lanes((40, 60, 80, 100, 110, 120), (20, 30, 40, 50, 55, 60),
+                                               (140, 160, 180, 200, 210, 220))
     air_user_mix(case, (u40, u60, u80, u100, 5, 25, u110, u120), (2, 9, 1, 8, 0, 4, 7, 3))
-    users = [u.user for u in case.air_users] + list(by_lanes(range(64, 80), range(32, 40)))
+    users = [u.user for u in case.air_users] + list(by_lanes(range(64, 80), range(32, 40), range(164, 180)))
 
     blocks = 6
     case.make_stream(blocks)
@@ -654,7 +689,7 @@ def case_packet_phases():
 
 def case_bad_packets():
     case = Case("bad_packets", seed=505)
-    u66, u90, u101, u127 = by_lanes((66, 90, 101, 127), (40, 45, 55, 63))
+    u66, u90, u101, u127 = by_lanes((66, 90, 101, 127), (40, 45, 55, 63), (166, 190, 201, 250))
     air_user_mix(case, (3, 12, 33, 47, u66, u90, u101, u127), (0, 9, 2, 5, 8, 1, 3, 7))
     users = [u.user for u in case.air_users]
 
@@ -685,6 +720,17 @@ def case_bad_packets():
         [fmt.header(fmt.TYPE_NOP, 255, 7, 255)],
         [fmt.header(fmt.TYPE_FINGER, 129, 0, 3), second_finger],
     ]
+
+    # At LANES = 8 the user field reaches no user out of range, so the same users name a
+    # block past the frame instead.
+    if case.lanes == 8:
+        sequence = [
+            [fmt.header(fmt.TYPE_FINGER, 255, 1, 150), second_finger],
+            [fmt.header(fmt.TYPE_QUERY, 255, 7, 255)],
+            [fmt.header(fmt.TYPE_USER, 200, 0, 200), second_user],
+            [fmt.header(fmt.TYPE_NOP, 255, 7, 255)],
+            [fmt.header(fmt.TYPE_FINGER, 129, 0, 151), second_finger],
+        ]
     for kind in range(5, 16):
         beats = [fmt.header(kind, kind * 7, kind % 8, kind * 9)]
         if kind % 3 == 0:
@@ -935,16 +981,29 @@ SMOKE_REPORTS = [
 ]
 
 
+# At LANES = 8 user 200 is in range, so its finger setup names block 200 instead.
+SMOKE_L8 = {
+    (40, 0, 0x2C860A0000000000, "finger setup for user 200"):
+        (40, 0, 0x2C87900000000000, "finger setup for user 200, block 200"),
+    (1, 0x222C8050, "error: user out of range"): (1, 0x252C8C80, "error: field out of range"),
+}
+
+
 def case_smoke():
     case = Case("smoke", seed=0)
+    smoke_packets = SMOKE_PACKETS
+    smoke_reports = SMOKE_REPORTS
+    if case.lanes == 8:
+        smoke_packets = [SMOKE_L8.get(row, row) for row in SMOKE_PACKETS]
+        smoke_reports = [SMOKE_L8.get(row, row) for row in SMOKE_REPORTS]
     samples = [(word >> 34, (word >> 32) & 3, word & 0xFFFFFFFF) for word in SMOKE_SAMPLES]
-    packets = [(cycle, tlast, data) for cycle, tlast, data, _ in SMOKE_PACKETS]
+    packets = [(cycle, tlast, data) for cycle, tlast, data, _ in smoke_packets]
     events = [(cycle, kind, arg) for cycle, kind, arg, _ in SMOKE_EVENTS]
     case.model = sm.SliceModel(sm.Stimulus(lanes=case.lanes, release=RELEASE, samples=samples, packets=packets,
                                            events=events, core_ns=case.core_ns, symmetric=case.symmetric))
     blocks, reports = case.model.run()
     case.sym, case.rpt = sm.expected_beats(blocks, reports)
-    hand = [(flags, data) for flags, data, _ in SMOKE_REPORTS]
+    hand = [(flags, data) for flags, data, _ in smoke_reports]
     if case.sym or case.rpt != hand:
         model_beats = " ".join(f"{flags:x}{data:08x}" for flags, data in case.rpt)
         raise ValueError(f"the model disagrees with the hand-written smoke reports: {model_beats}")
@@ -963,12 +1022,12 @@ def case_smoke():
                        [f"{value:08x}" for value in config]),
         "samples.hex": ("a frame marker and 23 more samples", [f"{word:09x}" for word in SMOKE_SAMPLES]),
         "packets.hex": ("packet beats {cycle, 31'b0, tlast, tdata}",
-                        lines(SMOKE_PACKETS, lambda row: f"{(row[0] << 96) | (row[1] << 64) | row[2]:032x}")),
+                        lines(smoke_packets, lambda row: f"{(row[0] << 96) | (row[1] << 64) | row[2]:032x}")),
         "events.hex": ("events {cycle, kind, arg}",
                        lines(SMOKE_EVENTS, lambda row: f"{(row[0] << 32) | (row[1] << 24) | row[2]:016x}")),
         "expect_sym.hex": ("no symbols, since no round runs", []),
         "expect_rpt.hex": ("report beats {flags, tdata}",
-                           lines(SMOKE_REPORTS, lambda row: f"{row[0]:x}{row[1]:08x}")),
+                           lines(smoke_reports, lambda row: f"{row[0]:x}{row[1]:08x}")),
     }
     for name, (title, entries) in files.items():
         with open(os.path.join(folder, name), "w") as handle:
@@ -1140,8 +1199,14 @@ def rail_round(case, model):
         case.user_setup(setup_at, user, named, context)
         later = second if isinstance(second, tuple) else (second,) * (case.passes - 1)
         modes = ("same",) + later
+        group = case.lanes
+
+        # one pass at LANES = 8: lanes 4 to 7 take the four-lane table's second pass
+        if case.lanes == 8:
+            modes = ("same", second)
+            group = 4
         for finger in range(8):
-            mode = modes[finger // case.lanes]
+            mode = modes[finger // group]
             estimate = RAIL_ESTIMATE if mode == "same" else -RAIL_ESTIMATE
             valid = int(mode != "off")
             case.finger_setup(setup_at, user, finger, named,
@@ -1208,7 +1273,7 @@ def quiet_cycle(earlier, later_start):
 def case_stream_rounds():
     case = Case("stream_rounds", seed=1111)
     u126, u127 = case.users - 2, case.users - 1
-    air_user_mix(case, (20, 24, u126, u127), (9, 3, 9, 5))
+    air_user_mix(case, (20, by_lanes(24, 24, 28), u126, u127), (9, 3, 9, 5))
     users = [u.user for u in case.air_users] + [6, 7, 40, 41, by_lanes(70, 50)]
 
     blocks = 6
@@ -1313,8 +1378,12 @@ def case_stall_drain():
     # against the next user's passes 2 and 3, then 3 and 4.
     ready_first, ready_last = sm.BLOCK_READY
     stalled = case.users - 2
+
+    # At LANES = 8 the stall starts 20 cycles before the latest readiness, so that it
+    # stays clear of the claim by user 255 of user 253's half, one pass earlier.
+    stall_from = by_lanes(ready_first, ready_first, ready_last - 20)
     for cbi, length in zip((0, 1), by_lanes((140, 280), (280, 600))):
-        case.events.append((last_pass(stalled, cbi) + ready_first, sm.EV_SYM_LOW, 0))
+        case.events.append((last_pass(stalled, cbi) + stall_from, sm.EV_SYM_LOW, 0))
         case.events.append((last_pass(stalled, cbi) + ready_last + length, sm.EV_SYM_HIGH, 0))
 
     # At LANES = 2 the first round also stalls user 58 past the claim of its half by user 60,
@@ -1441,6 +1510,12 @@ RUNS_L2 = {
     "stall_claim": case_stall_claim,
 }
 
+# Runs of the eight-lane derivative beyond those of the slice
+RUNS_L8 = {
+    "full_load": case_full_load,
+    "stall_claim": case_stall_claim,
+}
+
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of the slice")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all of the lane count)")
@@ -1449,20 +1524,20 @@ def main():
     parser.add_argument("--eco2", action="store_true",
                         help="ECO 2: symmetric soft symbols, the overrun run's round of cell block 128, and a record "
                              "of the values at the rails in eco2.tsv")
-    parser.add_argument("--lanes", type=int, choices=(2, 4), default=4,
-                        help="LANES of the design under test: 4 for the slice, 2 for its two-lane derivative "
+    parser.add_argument("--lanes", type=int, choices=(2, 4, 8), default=4,
+                        help="LANES of the design under test: 4 for the slice, 2 or 8 for its derivatives "
                              "(default: 4)")
     parser.add_argument("--out", help="folder to write the runs into (default: tests/cases, tests/cases_eco2 "
-                                      "with --eco2, or tests/cases_l2 with --lanes 2)")
+                                      "with --eco2, or tests/cases_l2 and tests/cases_l8 with --lanes)")
     args = parser.parse_args()
     if args.out is None:
-        args.out = CASES_DIR + ("_l2" if args.lanes == 2 else "_eco2" if args.eco2 else "")
-    runs = {**RUNS, **RUNS_L2} if args.lanes == 2 else RUNS
+        args.out = CASES_DIR + (f"_l{args.lanes}" if args.lanes != 4 else "_eco2" if args.eco2 else "")
+    runs = {**RUNS, **{2: RUNS_L2, 8: RUNS_L8}.get(args.lanes, {})}
     if not args.runs:
         args.runs = list(runs)
     unknown = [name for name in args.runs if name not in runs]
     if unknown:
-        only = " (it is written for LANES = 2 only)" if unknown[0] in RUNS_L2 else ""
+        only = " (it is written for the derivatives only)" if unknown[0] in {**RUNS_L2, **RUNS_L8} else ""
         parser.error(f"unknown run {unknown[0]}{only}; runs are {', '.join(runs)}")
 
     # name the period in every file written for another speed grade

@@ -38,6 +38,9 @@ REPORT_DELAY = (1, 6)
 HEADER_DELAY = (1, 4)
 SLOW_RATE = 3.3
 LIGHT_RATE = 1.2
+FETCH_PATIENCE = 80
+STREAM_READ = 4
+CHAIN_ACCEPT = (1, 3)
 
 # Event kinds of the case files
 EV_CORE_LOW = 1
@@ -212,6 +215,12 @@ class SliceModel:
         self.log = []
         self.resets = self._resets()
         self.user_blocks_cache = None
+
+        # The eight-lane sources hold the pass-0 fetch while the receiver holds a command for
+        # the round's block, so the setups that wait for a round all reach pass 0.
+        self.fetch_waits = self.lanes == 8
+        self.held_ahead = {}
+        self.chain_open = {}
 
     # Resets and port events
 
@@ -488,11 +497,13 @@ class SliceModel:
         free = Span.at(self.stim.release) + SWEEP_END
         discard = True
         known = None
+        behind = None
 
         for cycle, beats in self.group_packets():
             kind, user, finger, block = fmt.parse_header(beats[0])
             count = len(beats)
             start = later(Span.at(cycle), free)
+            held_before, behind = behind, None
 
             # a core reset closes the port, loses what is held and cuts the packet in transfer
             cut = False
@@ -530,6 +541,12 @@ class SliceModel:
 
             # command: the context unit holds it until its window opens or finds it late
             accepted = done + CTX_ACCEPT
+
+            # At one pass a user the setups that wait for a round meet their reads within a
+            # pass, so the model follows the receiver more closely there: a command taken
+            # whole while the one before it was held is ready as soon as that one is done.
+            if self.fetch_waits and held_before is not None and cycle + count <= held_before[0].lo:
+                accepted = held_before[1] + CHAIN_ACCEPT
             for reset_start, sweep_start, sweep_end in self.sample_sweeps():
                 if reset_start - 20 <= accepted.hi and accepted.lo <= sweep_end.hi + 20:
                     raise MarginError(f"packet at {cycle} reaches the context unit around a sample reset")
@@ -539,6 +556,8 @@ class SliceModel:
                 entry = self.finger_entry(user, finger)
             outcome, when = self.window(entry, block, accepted, cycle, known)
             known = self.seen_round
+            if outcome != "waits":
+                behind = (accepted, when)
             if outcome == "waits":
                 actions.append(("waits", accepted, beats, entry))
                 free = Span.at(float("inf"))
@@ -608,6 +627,11 @@ class SliceModel:
                 running = (same or (following and not done)) and \
                     before(now, self.round_end(current), what + " against the round's end")
                 read = self.read_span(entry, current, now)
+                held = self.holds_fetch(entry, current, cycle, now, what, same and running)
+                if held and self.entry_passes(entry, current)[0].index == 0:
+                    applied = now + CTX_APPLY
+                    self.held_ahead.setdefault(current.index, []).append(applied)
+                    return "apply", applied
                 if same and running:
                     if read is not None and before(read, now, what + " against the entry read"):
                         return "late", now + (1, 2)
@@ -628,6 +652,29 @@ class SliceModel:
             now = later(now, self.round_pulse(upcoming) + (1, 2))
             started = upcoming
 
+    def holds_fetch(self, entry, round_, cycle, now, what, eligible):
+        """True for a packet that pass 0's fetch waits for, in the eight-lane sources.
+
+        The fetch waits while the receiver holds a command for the round's block, so every
+        packet that arrived before the round started and names its block is judged ahead of
+        the fetch, one after another, until the first packet that does not. The wait ends
+        after FETCH_PATIENCE cycles, and a pass-0 entry applied near that end is too close to
+        call.
+        """
+        if not self.fetch_waits or not self.chain_open.get(round_.index, True):
+            return False
+        pulse = self.round_pulse(round_)
+        if not eligible or cycle >= pulse.lo:
+            self.chain_open[round_.index] = False
+            return False
+        # the chain counts from the round start, so its distance from it is known to the cycle
+        if self.entry_passes(entry, round_)[0].index == 0:
+            waited = now.hi - pulse.hi + CTX_APPLY[1]
+            if waited + 4 > FETCH_PATIENCE:
+                raise MarginError(f"{what} is applied up to {waited} cycles after the round start, near the end of "
+                                  f"pass 0's wait of {FETCH_PATIENCE}")
+        return True
+
     # Context state through time
 
     def run(self):
@@ -642,7 +689,10 @@ class SliceModel:
             for pass_ in round_.passes:
                 if pass_.cancelled:
                     continue
-                events.append((pass_.start.mid + FINGER_READ[1] - 0.5, 1, "read", pass_))
+                read = pass_.start.mid + FINGER_READ[1] - 0.5
+                if pass_.index == 0 and round_.index in self.held_ahead:
+                    read = max([read] + [applied.mid + 0.5 for applied in self.held_ahead[round_.index]])
+                events.append((read, 1, "read", pass_))
                 if not pass_.killed:
                     events.append((pass_.start.mid + WRITE_BACK[0], 2, "writeback", pass_))
         for action in actions:
@@ -908,9 +958,13 @@ class SliceModel:
                                          drop_flag, drop_count)
                 drop_flag = 0
                 block.beats = fmt.symbol_packet(head, block.entries_i, block.entries_q, self.stim.symmetric)
-                rate = SLOW_RATE if self.heavy_follower(block) else LIGHT_RATE
+                if self.passes_per_user == 1:
+                    slowest = len(block.beats) + self.follower_words(block) + STREAM_READ
+                else:
+                    rate = SLOW_RATE if self.heavy_follower(block) else LIGHT_RATE
+                    slowest = int(np.ceil(len(block.beats) * rate))
                 block.done = Span(finish_time(start.lo, len(block.beats), stalls_early),
-                                  finish_time(start.hi, int(np.ceil(len(block.beats) * rate)), stalls_late))
+                                  finish_time(start.hi, slowest, stalls_late))
                 free = block.done
                 sent.append(block)
 
@@ -958,7 +1012,30 @@ class SliceModel:
 
     def sent_before(self, current, block, what):
         """True if the holder's block is surely sent before the claim, False if surely after."""
+        if self.passes_per_user == 1 and self.sent_unstalled(current, block):
+            return True
         return before(current.done, block.claim, what)
+
+    def sent_unstalled(self, current, block):
+        """At one pass a user, a block that is presented as it becomes ready and meets no stall
+        before the claim of its half is sent before that claim.
+
+        The claim comes two passes after the block's pass starts, and in between the streamer
+        shares the port only with the next user's plain writes, which leave it enough cycles
+        for any node set.
+        """
+        shift = (ROUND_DELAY[1] - ROUND_DELAY[0]) / 2 + BEAT_TOLERANCE
+        if current.presented is None or current.presented.hi > (current.ready + HEADER_DELAY).hi:
+            return False
+        return not any(low - shift <= block.claim.hi and high + shift >= current.presented.lo
+                       for low, high in self.stall_intervals())
+
+    def follower_words(self, block):
+        """Combine buffer words that the next user of the round writes, at one pass a user."""
+        for other in self.user_blocks_cache:
+            if other.round_index == block.round_index and other.user == block.user + 1:
+                return (lane.symbol_count(other.node_set) + 1) // 2
+        return 0
 
     def heavy_follower(self, block):
         later_users = [b for b in self.user_blocks_cache
