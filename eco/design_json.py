@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--cases", required=True, help="ECO 2's case folder for the grade")
     parser.add_argument("--top", help="top module of the copy, if it is named apart from the source's")
     parser.add_argument("--bench-copies", help="folder that holds copies of the testbench files, by their paths")
+    parser.add_argument("--runs", nargs="+", help="bench runs in place of the source's, by case name")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -36,11 +37,15 @@ def main():
     if arguments.bench_copies:
         bench["files"] = [os.path.join(arguments.bench_copies, path) for path in bench["files"]]
     bench["data"] = [arguments.cases]
+    if arguments.runs:
+        bench["plusargs"] = [f"+test={run}" for run in arguments.runs]
     bench["plusargs"] = [" ".join([word for word in entry.split() if not word.startswith("+cases=")]
                                   + [f"+cases={arguments.cases}"]) for entry in bench["plusargs"]]
 
     # Check that every named file is there
     missing = [path for path in design["files"] + bench["files"] + bench["data"] if not os.path.exists(path)]
+    missing += [os.path.join(arguments.cases, run, "config.hex") for run in arguments.runs or []
+                if not os.path.exists(os.path.join(arguments.cases, run, "config.hex"))]
     if missing or not moved:
         raise SystemExit(f"design_json: ERROR: missing {', '.join(missing) or 'every rtl/ file'}")
 
