@@ -12,10 +12,13 @@ PASS_COUNTS = ("one pass", "two passes", "three passes", "four passes")
 
 def required(passes):
     """Events that every case folder must reach, for a user's number of passes (8 / LANES)."""
+    counts = sorted({PASS_COUNTS[0], PASS_COUNTS[passes - 1]}, key=PASS_COUNTS.index)
     events = [f"-32768 {kind}, {count}, {place}"
-              for place in PLACES for count in (PASS_COUNTS[0], PASS_COUNTS[passes - 1])
-              for kind in ("exact", "saturated")]
-    return events + ["+32767 saturated", kept_event(passes), "header 0x8000 in bits 47:32"]
+              for place in PLACES for count in counts for kind in ("exact", "saturated")]
+
+    # with one pass a user no later pass can add to a kept -32768
+    kept = [kept_event(passes)] if passes > 1 else []
+    return events + ["+32767 saturated"] + kept + ["header 0x8000 in bits 47:32"]
 
 
 def kept_event(passes):
@@ -130,8 +133,8 @@ def check_run(folder, run, table, errors, passes):
 
 def main():
     parser = argparse.ArgumentParser(description="Check that a case folder reaches every event of ECO 2's rule")
-    parser.add_argument("folders", nargs="+", help="case folders written by model/gen_cases.py --eco2, at LANES = 4 "
-                                                   "or 2 (--lanes 2)")
+    parser.add_argument("folders", nargs="+", help="case folders written by model/gen_cases.py --eco2, at LANES = 4, "
+                                                   "2 (--lanes 2) or 8 (--lanes 8)")
     args = parser.parse_args()
 
     failed = False
@@ -147,11 +150,11 @@ def main():
         lanes = sorted(set(read_lanes(os.path.join(folder, run, "config.hex")) for run in runs))
         if len(lanes) > 1:
             errors.append(f"the runs are written for LANES = {' and '.join(str(count) for count in lanes)}")
-        passes = 8 // lanes[0] if lanes and lanes[0] in (2, 4) else 2
-        if lanes and lanes[0] not in (2, 4):
-            errors.append(f"LANES = {lanes[0]}, the check knows 4 and 2")
+        passes = 8 // lanes[0] if lanes and lanes[0] in (2, 4, 8) else 2
+        if lanes and lanes[0] not in (2, 4, 8):
+            errors.append(f"LANES = {lanes[0]}, the check knows 4, 2 and 8")
         if lanes and lanes[0] != 4:
-            print(f"  LANES = {lanes[0]}, {passes} passes a user")
+            print(f"  LANES = {lanes[0]}, {passes} {'pass' if passes == 1 else 'passes'} a user")
         for run in runs:
             check_run(folder, run, table, errors, passes)
 
