@@ -40,7 +40,7 @@ SLOW_RATE = 3.3
 LIGHT_RATE = 1.2
 FETCH_PATIENCE = 80
 STREAM_READ = 4
-CHAIN_ACCEPT = (1, 3)
+CHAIN_ACCEPT = (1, 2)
 
 # Event kinds of the case files
 EV_CORE_LOW = 1
@@ -627,10 +627,10 @@ class SliceModel:
                 running = (same or (following and not done)) and \
                     before(now, self.round_end(current), what + " against the round's end")
                 read = self.read_span(entry, current, now)
-                held = self.holds_fetch(entry, current, cycle, now, what, same and running)
-                if held and self.entry_passes(entry, current)[0].index == 0:
+                if self.holds_fetch(entry, current, cycle, now, what, same and running):
                     applied = now + CTX_APPLY
-                    self.held_ahead.setdefault(current.index, []).append(applied)
+                    if self.entry_passes(entry, current)[0].index == 0:
+                        self.held_ahead.setdefault(current.index, []).append(applied)
                     return "apply", applied
                 if same and running:
                     if read is not None and before(read, now, what + " against the entry read"):
@@ -663,16 +663,23 @@ class SliceModel:
         """
         if not self.fetch_waits or not self.chain_open.get(round_.index, True):
             return False
+        if self.entry_passes(entry, round_)[0].cancelled:
+            self.chain_open[round_.index] = False
+            return False
         pulse = self.round_pulse(round_)
         if not eligible or cycle >= pulse.lo:
             self.chain_open[round_.index] = False
             return False
-        # the chain counts from the round start, so its distance from it is known to the cycle
-        if self.entry_passes(entry, round_)[0].index == 0:
-            waited = now.hi - pulse.hi + CTX_APPLY[1]
-            if waited + 4 > FETCH_PATIENCE:
-                raise MarginError(f"{what} is applied up to {waited} cycles after the round start, near the end of "
-                                  f"pass 0's wait of {FETCH_PATIENCE}")
+        # The chain counts from the round start, so its distance from the round's reads is
+        # known more closely than the round's own start.
+        waited = now.hi - pulse.hi + CTX_APPLY[1]
+        first, _ = self.entry_passes(entry, round_)
+        if first.index == 0 and waited + 4 > FETCH_PATIENCE:
+            raise MarginError(f"{what} is applied up to {waited} cycles after the round start, near the end of "
+                              f"pass 0's wait of {FETCH_PATIENCE}")
+        if first.index > 0 and waited + ROUND_LEAD[1] + MARGIN > first.index * PASS_CYCLES + FINGER_READ[0]:
+            raise MarginError(f"{what} is applied up to {waited} cycles after the round start, near the read of "
+                              f"pass {first.index}")
         return True
 
     # Context state through time
