@@ -42,6 +42,7 @@ class Case:
     smoke_banner = "// hand-written bring-up case"
     symmetric = False
     lanes = 4
+    setups_first = False
 
     def __init__(self, name, seed):
         self.name = name
@@ -216,6 +217,7 @@ class Case:
             if starts != 1:
                 raise ValueError(f"{starts} packets start at cycle {cycle}, which has a measured verdict")
         self.model = MeasuredModel(stimulus, self.measured, self.claims)
+        self.model.fetch_waits = self.model.fetch_waits or self.setups_first
         blocks, reports = self.model.run()
         stuck = [a for a in self.model.actions if a[0] in ("waits", "held")]
         if stuck:
@@ -1488,6 +1490,25 @@ def case_report_order():
     return case
 
 
+def case_first_round_setups():
+    case = Case("first_round_setups", seed=1717)
+    air_user_mix(case, (0, 5, 40, 100), (9, 2, 8, 5))
+    users = [u.user for u in case.air_users]
+
+    blocks = 5
+    case.make_stream(blocks)
+    primed_stream(case, blocks)
+    model = case.timebase()
+
+    # user 0 and its eight fingers wait for the first round after the reset, as do the others
+    start = setups_start(case, model, 3)
+    case.setups(start, 0, 1, users)
+    last = model.rounds[-1]
+    case.status(round_end(last) + 1000)
+    case.finish(round_end(last) + 1000 + END_SLACK)
+    return case
+
+
 RUNS = {
     "workload": case_workload,
     "reset_core": case_reset_core,
@@ -1516,6 +1537,11 @@ RUNS_L8 = {
     "stall_claim": case_stall_claim,
 }
 
+# Errata of the released slice: the specification's outcome, which the RTL misses
+RUNS_ERRATA = {
+    "first_round_setups": case_first_round_setups,
+}
+
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of the slice")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all of the lane count)")
@@ -1527,12 +1553,20 @@ def main():
     parser.add_argument("--lanes", type=int, choices=(2, 4, 8), default=4,
                         help="LANES of the design under test: 4 for the slice, 2 or 8 for its derivatives "
                              "(default: 4)")
+    parser.add_argument("--errata", action="store_true",
+                        help="the errata cases at LANES = 4, written to the specification's rule that pass 0's "
+                             "fetch waits for the setups held for its round")
     parser.add_argument("--out", help="folder to write the runs into (default: tests/cases, tests/cases_eco2 "
                                       "with --eco2, or tests/cases_l2 and tests/cases_l8 with --lanes)")
     args = parser.parse_args()
     if args.out is None:
-        args.out = CASES_DIR + (f"_l{args.lanes}" if args.lanes != 4 else "_eco2" if args.eco2 else "")
+        args.out = CASES_DIR + ("_errata" if args.errata else f"_l{args.lanes}" if args.lanes != 4
+                                else "_eco2" if args.eco2 else "")
     runs = {**RUNS, **{2: RUNS_L2, 8: RUNS_L8}.get(args.lanes, {})}
+    if args.errata:
+        if args.lanes != 4:
+            parser.error("the errata cases are written for LANES = 4")
+        runs = RUNS_ERRATA
     if not args.runs:
         args.runs = list(runs)
     unknown = [name for name in args.runs if name not in runs]
@@ -1545,11 +1579,14 @@ def main():
     Case.core_ns = args.core_ns
     Case.symmetric = args.eco2
     Case.lanes = args.lanes
+    Case.setups_first = args.errata
     options = []
     if args.lanes != 4:
         options.append(f"--lanes {args.lanes}")
     if args.eco2:
         options.append("--eco2")
+    if args.errata:
+        options.append("--errata")
     if args.core_ns != sm.CORE_NS:
         options.append(f"--core-ns {args.core_ns:g}")
     if options:
