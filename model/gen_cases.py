@@ -810,6 +810,8 @@ def case_bad_packets():
 
 
 def case_sym_stall():
+    if Case.lanes == 8:
+        return case_sym_stall_l8()
     case = Case("sym_stall", seed=606)
     air_user_mix(case, (10, 12, 13, 14, 40, 41, 60, 61), (9, 4, 9, 1, 0, 9, 4, 1))
     users = [u.user for u in case.air_users] + [8, 9, 38, 39, 42, 43, 62, 63] + by_lanes([90, 91], [30, 31])
@@ -836,6 +838,56 @@ def case_sym_stall():
     case.events.append((last_pass(10) + 240 + by_lanes(600, 1200), sm.EV_SYM_HIGH, 0))
 
     # the drop falls between the first two interval queries
+    case.interval(last_pass(10))
+    case.status(last_pass(10) + 3000)
+    case.interval(last_pass(10) + 3000)
+    last = model.rounds[-1]
+    case.status(round_end(last) + 1000)
+    case.interval(round_end(last) + 1000)
+    case.finish(round_end(last) + 1000 + END_SLACK)
+    return case
+
+
+# At LANES = 8 a block is ready about 296 cycles after its pass starts, and the user two
+# places on claims its half about 551 cycles after that start. The stalls end these many
+# cycles after the stalled user's pass starts on the RTL: the longest that loses nothing with
+# a node set 9 user behind it and with a light one, the shortest that loses a block, and one
+# that ends just before the claim.
+STALL_KEPT_L8 = 361
+STALL_LIGHT_L8 = 446
+STALL_LOST_L8 = 366
+STALL_CLAIM_L8 = 521
+
+
+def case_sym_stall_l8():
+    case = Case("sym_stall", seed=606)
+    air_user_mix(case, (10, 12, 13, 14, 40, 41, 60, 61), (9, 4, 9, 1, 9, 9, 9, 1))
+    users = [u.user for u in case.air_users] + [8, 9, 11, 38, 39, 42, 43, 62, 63, 90, 91, 200, 201]
+
+    blocks = 5
+    case.make_stream(blocks)
+    primed_stream(case, blocks)
+    model = case.timebase()
+    start = setups_start(case, model, 3)
+    case.setups(start, 0, 1, users)
+
+    def last_pass(user):
+        return int(model.rounds[0].passes[user].start.mid)
+
+    # Every stall starts before the block is ready, and each ends on one side of the limit
+    # measured on the RTL. Users 40 and 10 have a node set 9 user behind them, user 60 a
+    # light one. The model cannot call these claims, so the case gives them.
+    ready_first, _ = sm.BLOCK_READY
+    for user, end, kept in ((40, STALL_KEPT_L8, True), (60, STALL_LIGHT_L8, True), (10, STALL_LOST_L8, False)):
+        case.events.append((case.rtl_pass_start(model, 0, user) + ready_first, sm.EV_SYM_LOW, 0))
+        case.events.append((case.rtl_pass_start(model, 0, user) + end, sm.EV_SYM_HIGH, 0))
+        case.claims[(0, user + 2)] = kept
+
+    # The next user's block waits behind the one kept at the limit, and is still sent before
+    # the claim of its half by the user after it.
+    case.claims[(0, 43)] = True
+
+    # user 12's block is lost, and user 11's header carries the drop
     case.interval(last_pass(10))
     case.status(last_pass(10) + 3000)
     case.interval(last_pass(10) + 3000)
@@ -1310,7 +1362,10 @@ def case_stream_rounds():
 def case_stall_mid_packet():
     case = Case("stall_mid_packet", seed=1313)
     u60 = by_lanes(60, 40)
-    air_user_mix(case, (20, 21, 22, 24, u60, u60 + 1, u60 + 2, u60 + 4), (9, 2, 9, 3, 9, 9, 9, 1))
+
+    # at LANES = 8 the light users behind the stalls claim their halves three passes later
+    light = by_lanes(4, 4, 6)
+    air_user_mix(case, (20, 21, 22, 20 + light, u60, u60 + 1, u60 + 2, u60 + light), (9, 2, 9, 3, 9, 9, 9, 1))
     users = [u.user for u in case.air_users] + [5, by_lanes(100, 50)]
 
     blocks = 5
@@ -1428,17 +1483,19 @@ def case_stall_claim():
         return case.rtl_pass_start(model, 0, user * case.passes + case.passes - 1)
 
     # Stall user 20's block until 600 cycles after the latest readiness. It drains against
-    # user 21's passes and ends before user 22 claims the half, so nothing is lost.
+    # user 21's passes and ends before user 22 claims the half, so nothing is lost. At LANES = 8
+    # the stall ends at the longest that loses nothing.
     ready_first, ready_last = sm.BLOCK_READY
     case.events.append((rtl_last_pass(20) + ready_first, sm.EV_SYM_LOW, 0))
-    case.events.append((rtl_last_pass(20) + ready_last + KEPT_STALL, sm.EV_SYM_HIGH, 0))
+    case.events.append((rtl_last_pass(20) + by_lanes(ready_last + KEPT_STALL, ready_last + KEPT_STALL, STALL_KEPT_L8),
+                        sm.EV_SYM_HIGH, 0))
     case.claims[(0, 22)] = True
 
     # Stall user 40's block until 30 cycles before user 42's claim. All 98 beats are still to
     # be taken then, so the block is being sent at the claim and user 42's block is dropped.
     # User 43 is invalid, so user 41's header is the next and carries the drop.
     case.events.append((rtl_last_pass(40) + ready_first, sm.EV_SYM_LOW, 0))
-    case.events.append((rtl_last_pass(40) + LOST_STALL_END, sm.EV_SYM_HIGH, 0))
+    case.events.append((rtl_last_pass(40) + by_lanes(LOST_STALL_END, LOST_STALL_END, STALL_CLAIM_L8), sm.EV_SYM_HIGH, 0))
     case.claims[(0, 42)] = False
 
     # status between the two stalls and after the drop
