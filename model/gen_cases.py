@@ -29,9 +29,11 @@ STALL_CHECK = 1 << 23
 LATE_BURST = 260
 
 # RTL round timing: the round request follows the core clock's first view of word 0's last
-# beat, and pass 0 starts ROUND_LEAD + 1 cycles after the request
+# beat, and pass 0 starts ROUND_LEAD + 1 cycles after the request (44 at LANES = 8, whose
+# round lead makes room for user 0's setups)
 REQUEST_DELAY = 4
 PASS0_DELAY = 25
+PASS0_DELAY_L8 = 44
 
 
 class Case:
@@ -205,7 +207,8 @@ class Case:
         return int(np.ceil(seen)) + REQUEST_DELAY
 
     def rtl_pass_start(self, model, cbi, pass_index):
-        return self.rtl_request(model, cbi) + PASS0_DELAY + sm.PASS_CYCLES * pass_index
+        return self.rtl_request(model, cbi) + by_lanes(PASS0_DELAY, PASS0_DELAY, PASS0_DELAY_L8) + \
+            sm.PASS_CYCLES * pass_index
 
     # Run the model and write the files
 
@@ -587,8 +590,14 @@ def case_reset_smp():
     # the sweep after the reset clears every context, so the searcher sets every user up
     # again; a query before that shows a finger cleared
     start = setups_start(case, model, 8)
-    case.query(start - 50, users[0], 2, 0)
-    case.setups(start, 0, 6, users)
+    if case.lanes == 8:
+        # user 0's nine setups must come first at the round start, ahead of the query
+        case.setups(start - 100, 0, 6, users[:1])
+        case.query(start - 50, users[1], 2, 0)
+        case.setups(start, 0, 6, users[1:])
+    else:
+        case.query(start - 50, users[0], 2, 0)
+        case.setups(start, 0, 6, users)
 
     # The stopped user's half is claimed again early in the resumed round, which discards
     # it without a drop.
@@ -848,21 +857,24 @@ def case_sym_stall():
     return case
 
 
-# At LANES = 8 a block is ready about 296 cycles after its pass starts, and the user two
-# places on claims its half about 551 cycles after that start. The stalls end these many
-# cycles after the stalled user's pass starts on the RTL: the longest that loses nothing with
-# a node set 9 user behind it and with a light one, the shortest that loses a block, and one
-# that ends just before the claim.
-STALL_KEPT_L8 = 361
-STALL_LIGHT_L8 = 446
-STALL_LOST_L8 = 366
-STALL_CLAIM_L8 = 521
+# At LANES = 8 a node set 9 block is ready 295 cycles after its pass starts on the RTL, and the
+# user two places on claims its half 550 cycles after that start. The stalls end these many
+# cycles after the stalled user's pass starts: the longest that loses nothing with a node set
+# 9 user behind it and with a node set 1 user, the shortest that loses a block with a node set
+# 9 user behind it, and one that ends 30 cycles before the claim. The first three were found by
+# moving the end a cycle at a time on the RTL.
+STALL_KEPT_L8 = 359
+STALL_LIGHT_L8 = 420
+STALL_LOST_L8 = 360
+STALL_CLAIM_L8 = 520
 
 
 def case_sym_stall_l8():
     case = Case("sym_stall", seed=606)
     air_user_mix(case, (10, 12, 13, 14, 40, 41, 60, 61), (9, 4, 9, 1, 9, 9, 9, 1))
     users = [u.user for u in case.air_users] + [8, 9, 11, 38, 39, 42, 43, 62, 63, 90, 91, 200, 201]
+    user_ctx, fingers = case.contexts_for(11, 1)
+    case.contexts[11] = (fmt.UserContext(**{**user_ctx.__dict__, "node_set": 9}), fingers)
 
     blocks = 5
     case.make_stream(blocks)
@@ -883,8 +895,9 @@ def case_sym_stall_l8():
         case.events.append((case.rtl_pass_start(model, 0, user) + end, sm.EV_SYM_HIGH, 0))
         case.claims[(0, user + 2)] = kept
 
-    # The next user's block waits behind the one kept at the limit, and is still sent before
-    # the claim of its half by the user after it.
+    # The next user's block waits behind a stalled one, and is still sent before the claim of
+    # its half by the user after it.
+    case.claims[(0, 13)] = True
     case.claims[(0, 43)] = True
 
     # user 12's block is lost, and user 11's header carries the drop
@@ -1390,13 +1403,15 @@ def case_stall_mid_packet():
     # block 98 cycles after its header, and a stall that starts later is too close to call
     # against the claim. User 21 is light, so that the stream reaches beat 50 in time. Both
     # stalls are measured on the RTL from the start of the user's last pass. At LANES = 2 the
-    # lane sum has one adder stage less, so both come a cycle earlier.
-    after_beats = by_lanes(370, 369)
-    case.events.append((rtl_last_pass(20) + after_beats, sm.EV_SYM_LOW, STALL_CHECK | 50))
+    # lane sum has one adder stage less, so both come a cycle earlier. At LANES = 8 the block
+    # is ready four cycles earlier than at LANES = 4, and the streamer leaves a gap after beat
+    # 50, so the first stall lands after beat 49.
+    after_beats, taken = by_lanes((370, 50), (369, 50), (363, 49))
+    case.events.append((rtl_last_pass(20) + after_beats, sm.EV_SYM_LOW, STALL_CHECK | taken))
     case.events.append((last_pass(20) + release, sm.EV_SYM_HIGH, 0))
 
     # stall user 60's header as it is presented
-    at_header = by_lanes(301, 300)
+    at_header = by_lanes(301, 300, 297)
     case.events.append((rtl_last_pass(u60) + at_header, sm.EV_SYM_LOW, STALL_CHECK))
     case.events.append((last_pass(u60) + release, sm.EV_SYM_HIGH, 0))
 

@@ -38,7 +38,7 @@ REPORT_DELAY = (1, 6)
 HEADER_DELAY = (1, 4)
 SLOW_RATE = 3.3
 LIGHT_RATE = 1.2
-FETCH_PATIENCE = 80
+ROUND_LATER_L8 = 19
 STREAM_READ = 4
 CHAIN_ACCEPT = (1, 2)
 
@@ -221,6 +221,12 @@ class SliceModel:
         self.fetch_waits = self.lanes == 8
         self.held_ahead = {}
         self.chain_open = {}
+        self.chain_length = {}
+
+        # Pass 0 starts 19 cycles later after the round request there, to make room for them.
+        later_start = ROUND_LATER_L8 if self.lanes == 8 else 0
+        self.round_delay = (ROUND_DELAY[0] + later_start, ROUND_DELAY[1] + later_start)
+        self.round_lead = (ROUND_LEAD[0] - later_start, ROUND_LEAD[1] - later_start)
 
     # Resets and port events
 
@@ -365,7 +371,7 @@ class SliceModel:
             target = blocks[block.number - 3]
             if target.aligned_at != block.aligned_at:
                 continue
-            start = block.words[0] + ROUND_DELAY
+            start = block.words[0] + self.round_delay
             if previous_end is not None and not before(previous_end, start, f"overrun at block {block.number}", 0):
                 self.overruns.append(start)
                 continue
@@ -571,7 +577,7 @@ class SliceModel:
 
     def round_pulse(self, round_):
         """Cycle of the round start pulse, some cycles before pass 0 starts."""
-        return round_.start + ROUND_LEAD
+        return round_.start + self.round_lead
 
     def window(self, entry, block, accepted, cycle, known=None):
         """Late, applied or waiting, by the window rule of the context unit.
@@ -657,9 +663,8 @@ class SliceModel:
 
         The fetch waits while the receiver holds a command for the round's block, so every
         packet that arrived before the round started and names its block is judged ahead of
-        the fetch, one after another, until the first packet that does not. The wait ends
-        after FETCH_PATIENCE cycles, and a pass-0 entry applied near that end is too close to
-        call.
+        the fetch, one after another, until the first packet that does not. The wait's patience
+        covers the first 1 + LANES of them, and a pass-0 entry behind those is not called.
         """
         if not self.fetch_waits or not self.chain_open.get(round_.index, True):
             return False
@@ -674,10 +679,11 @@ class SliceModel:
         # known more closely than the round's own start.
         waited = now.hi - pulse.hi + CTX_APPLY[1]
         first, _ = self.entry_passes(entry, round_)
-        if first.index == 0 and waited + 4 > FETCH_PATIENCE:
-            raise MarginError(f"{what} is applied up to {waited} cycles after the round start, near the end of "
-                              f"pass 0's wait of {FETCH_PATIENCE}")
-        if first.index > 0 and waited + ROUND_LEAD[1] + MARGIN > first.index * PASS_CYCLES + FINGER_READ[0]:
+        self.chain_length[round_.index] = self.chain_length.get(round_.index, 0) + 1
+        if first.index == 0 and self.chain_length[round_.index] > 1 + self.lanes:
+            raise MarginError(f"{what} comes {self.chain_length[round_.index]}th at the round start, past the "
+                              f"{1 + self.lanes} setups that pass 0's fetch waits for")
+        if first.index > 0 and waited + self.round_lead[1] + MARGIN > first.index * PASS_CYCLES + FINGER_READ[0]:
             raise MarginError(f"{what} is applied up to {waited} cycles after the round start, near the read of "
                               f"pass {first.index}")
         return True
