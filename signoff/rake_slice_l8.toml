@@ -12,8 +12,10 @@ def = "build/l8/flow/final/rake_slice_l8.def"
 gds = "build/l8/flow/final/rake_slice_l8.gds"
 
 [power]
-# Activity from the start of the derivative workload's first round to its end
-from_ns = 34400
+# Activity from the start of the derivative workload's first round (its MARK 0, cycle 36,498 of
+# 0.943 ns) to its end. Pass 0 starts 44 cycles after the round request, 19 later than in the
+# released blocks, so the window opens 18 ns after theirs.
+from_ns = 34418
 
 # Modes
 [[mode]]
