@@ -23,9 +23,14 @@ include flow/library.mk
 # beyond the sign-off command's twelve, its placement with its checks and their mutations,
 # its structure check on the sources and the synthesized netlist, and the bench, coverage and
 # mutants of its sources.
-# The derivative places first, while the four-lane chain simulates, so the two layout runs do
-# not overlap.
-.PHONY: ci ci_four_lane ci_l2 model_check cases_check bench_extra units speed_grade_check
+# The eight-lane derivative: its cases and the four-lane erratum case checked against the
+# generator and its four bench runs beyond the twelve, its unit tests, its placement with its
+# checks and their mutations and the early sign-off of that placement, its structure check on
+# the sources and the netlist with the check's fault, its testbench copies, and the bench,
+# coverage and mutants of its sources.
+# The two-lane derivative places first, while the four-lane chain simulates, and the eight-lane
+# chain simulates before it places.
+.PHONY: ci ci_four_lane ci_l2 ci_l8 model_check cases_check bench_extra units speed_grade_check
 
 model_check: cases_check
 	$(PYTHON) model/test_model.py
@@ -65,21 +70,24 @@ units:
 speed_grade_check:
 	$(PYTHON) scripts/speed_grade.py --check
 
-# The chains run as two plain makes, not under make -j, since the flow's inner make would
-# then run its own steps side by side. The derivative's chain writes its log, which is printed
-# when both have ended.
+# The chains run as three plain makes, not under make -j, since the flow's inner make would
+# then run its own steps side by side. Each derivative's chain writes its log, which is printed
+# when all three have ended.
 CI_L2_LOG := build/ci_l2.log
+CI_L8_LOG := build/ci_l8.log
 
 ci:
 	@mkdir -p $(dir $(CI_L2_LOG))
 	@$(MAKE) --no-print-directory ci_l2 > $(CI_L2_LOG) 2>&1 & l2=$$!; \
+	  $(MAKE) --no-print-directory ci_l8 > $(CI_L8_LOG) 2>&1 & l8=$$!; \
 	  $(MAKE) --no-print-directory ci_four_lane; four=$$?; \
-	  wait $$l2; derivative=$$?; \
-	  echo "ci: the derivative's chain, from $(CI_L2_LOG):"; cat $(CI_L2_LOG); \
-	  if [ $$four -ne 0 -o $$derivative -ne 0 ]; then \
-	    echo "ci: FAIL, four-lane chain exit $$four, derivative's chain exit $$derivative"; exit 1; \
+	  wait $$l2; two=$$?; wait $$l8; eight=$$?; \
+	  echo "ci: the two-lane derivative's chain, from $(CI_L2_LOG):"; cat $(CI_L2_LOG); \
+	  echo "ci: the eight-lane derivative's chain, from $(CI_L8_LOG):"; cat $(CI_L8_LOG); \
+	  if [ $$four -ne 0 -o $$two -ne 0 -o $$eight -ne 0 ]; then \
+	    echo "ci: FAIL, four-lane chain exit $$four, two-lane chain exit $$two, eight-lane chain exit $$eight"; exit 1; \
 	  fi; \
-	  echo "ci: both chains passed"
+	  echo "ci: all three chains passed"
 
 ci_four_lane:
 	$(MAKE) speed_grade_check model_check eco2_cases_check units bench_extra
@@ -99,3 +107,11 @@ ci_l2:
 	$(MAKE) l2_place_checks
 	$(MAKE) l2_design_check
 	signoff run $(L2_CONFIG_TOML) --only lock,design,bench,coverage,mutants --out build/signoff_ci_l2
+
+ci_l8:
+	$(MAKE) l8_cases_check errata_cases_check l8_bench_extra l8_bench_copies_fault
+	tb/unit/run_l8_units.sh
+	signoff run $(L8_CONFIG_TOML) --only lock,design,bench,coverage,mutants --out build/signoff_ci_l8
+	$(MAKE) l8_place_checks
+	signoff run $(L8_CONFIG_TOML) --early $(L8_PLACED)
+	$(MAKE) l8_design_check l8_design_check_fault

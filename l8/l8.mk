@@ -98,3 +98,16 @@ l8_design_check_fault: $(ECO2_DESIGN)
 	    || { cat $(L8_DESIGN_FAULT)/check.log; echo "l8_design_check_fault: not reported: $$fault"; exit 1; }; \
 	  echo "l8_design_check_fault: four-lane sources caught: elaborated RTL $$fault"; \
 	done
+
+# The derivative's sign-off: its layout to GDS with the repair rounds and own layout checks,
+# its sources' checks, the sign-off command, then the own checks of the sources and cases.
+# The target fails if the command or any own check fails, after every step has run.
+L8_CONFIG_TOML := signoff/rake_slice_l8.toml
+
+.PHONY: signoff_l8
+
+signoff_l8:
+	$(MAKE) --no-print-directory l8_layout
+	$(MAKE) --no-print-directory l8_design $(REGFILE_LEF) l8_design_check
+	signoff run $(L8_CONFIG_TOML) $(SIGNOFF_FLAGS) || status=$$?; \
+	  $(MAKE) --no-print-directory l8_cases_check l8_bench_extra l8_own_sources || exit 1; exit $${status:-0}
