@@ -112,6 +112,6 @@ ci_l8:
 	$(MAKE) l8_cases_check errata_cases_check l8_bench_extra l8_bench_copies_fault
 	tb/unit/run_l8_units.sh
 	signoff run $(L8_CONFIG_TOML) --only lock,design,bench,coverage,mutants --out build/signoff_ci_l8
-	$(MAKE) l8_place_checks
+	$(MAKE) l8_place_checks $(REGFILE_LEF)
 	signoff run $(L8_CONFIG_TOML) --early $(L8_PLACED)
 	$(MAKE) l8_design_check l8_design_check_fault
