@@ -862,10 +862,12 @@ def case_sym_stall():
 # cycles after the stalled user's pass starts: the longest that loses nothing with a node set
 # 9 user behind it and with a node set 1 user, the shortest that loses a block with a node set
 # 9 user behind it, and one that ends 30 cycles before the claim. The first three were found by
-# moving the end a cycle at a time on the RTL.
-STALL_KEPT_L8 = 359
-STALL_LIGHT_L8 = 420
-STALL_LOST_L8 = 360
+# moving the end a cycle at a time on the RTL with all five of the derivative's patches. The
+# symbol register slice holds two beats of a stalled block, so the limits lie two to five
+# cycles later than on the bare port.
+STALL_KEPT_L8 = 364
+STALL_LIGHT_L8 = 422
+STALL_LOST_L8 = 365
 STALL_CLAIM_L8 = 520
 
 
@@ -1404,14 +1406,15 @@ def case_stall_mid_packet():
     # against the claim. User 21 is light, so that the stream reaches beat 50 in time. Both
     # stalls are measured on the RTL from the start of the user's last pass. At LANES = 2 the
     # lane sum has one adder stage less, so both come a cycle earlier. At LANES = 8 the block
-    # is ready four cycles earlier than at LANES = 4, and the streamer leaves a gap after beat
-    # 50, so the first stall lands after beat 49.
-    after_beats, taken = by_lanes((370, 50), (369, 50), (363, 49))
+    # is ready four cycles earlier than at LANES = 4, the symbol register slice delays the port
+    # by a cycle, and the streamer leaves a gap after beat 50, so the first stall lands after
+    # beat 49.
+    after_beats, taken = by_lanes((370, 50), (369, 50), (364, 49))
     case.events.append((rtl_last_pass(20) + after_beats, sm.EV_SYM_LOW, STALL_CHECK | taken))
     case.events.append((last_pass(20) + release, sm.EV_SYM_HIGH, 0))
 
     # stall user 60's header as it is presented
-    at_header = by_lanes(301, 300, 297)
+    at_header = by_lanes(301, 300, 298)
     case.events.append((rtl_last_pass(u60) + at_header, sm.EV_SYM_LOW, STALL_CHECK))
     case.events.append((last_pass(u60) + release, sm.EV_SYM_HIGH, 0))
 
