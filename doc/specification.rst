@@ -357,8 +357,26 @@ slice's rate. The eight-lane figures are worked cycle by cycle from the port's p
 streamer's queue and the words of each node set, with the readiness of 298 cycles and the
 claim offset of 35 cycles measured at two and four lanes. Worked the same way, the four-lane
 bound comes out at 148 cycles, between the 141 kept and the 151 lost that the probe measured.
-The eight-lane figures are to be measured on the derivative's RTL by a full-load case with
-every user at node set 9 and by stall cases on both sides of each bound.
+
+Bench runs measured the eight-lane limits on the derivative's sources with all five of its
+patches, moving the end of a single stall a cycle at a time. A node set 9 block there is ready
+295 cycles after its pass starts, and the register slice on the symbol port delays its header
+on ``sym_`` by one cycle. A stall ends in the cycle of the event that raises ``sym_tready``.
+Counted from the block's readiness, the limits are:
+
+=============================  ===========================  ======================
+next user                      last stall end that loses    first stall end that
+                               nothing                      loses a block
+=============================  ===========================  ======================
+node set 9                     69 cycles                    70 cycles
+node set 1                     127 cycles                   128 cycles
+not valid                      134 cycles                   135 cycles
+=============================  ===========================  ======================
+
+The worked bounds above hold. The register slice holds two beats of a stalled block, so the
+limits lie later than on the sources without it, where the same runs kept the block up to 64,
+125 and 132 cycles. The derivative's stall cases stall one cycle on each side of the node set 9
+limit and at the node set 1 limit, and its full-load case runs every user at node set 9.
 
 A user whose passes did not all run, because a sample reset stopped the round, leaves a half
 that is never ready. It is discarded at the next claim of its half, without a count or flag.
