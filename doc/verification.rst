@@ -1278,6 +1278,176 @@ Weaknesses
 - The second mutant draw (``--seed 2``) leaves four survivors that no port can see, against
   one in the default draw, and no other draw was run on the derivative.
 
+Eight-lane derivative (release 1.8)
+-----------------------------------
+
+The derivative ``rake_slice_l8`` is the slice at ``LANES = 8``, one pass a user, with release
+1.5's function and two changes of its own: the streamer reads beside a plain write (DR-52),
+and the pass-0 fetch waits for the setups that the receiver holds for the round's block
+(DR-53). ``make l8_src`` writes its sources into ``build/l8/src``: a copy of ``rtl/`` with ECO
+2's patch, ``LANES`` at 8, the top named ``rake_slice_l8``, and the five patches of
+``L8_PATCHES`` in ``l8/l8.mk``. The last three are the layout's (a register stage on the east
+pair's sample writes, a register slice on the symbol port, the weight sum split over two
+stages). ``make l8_design`` writes ``build/l8/design.json`` with those sources and
+``tests/cases_l8`` on the twelve runs of ``l8/bench.mk``, and
+``signoff/rake_slice_l8.toml`` reads it.
+
+Cases
+~~~~~
+
+``python3 model/gen_cases.py --lanes 8 --eco2`` writes ``tests/cases_l8``, the fourteen runs
+of the slice at eight lanes and two of the derivative's own: full_load and stall_claim. The
+folder's README says what each run does at eight lanes. ``make l8_cases_check`` writes the set
+again, compares it with the committed one and runs the event check, which requires each
+-32,768 case in the four places at one pass a user, +32,767 saturated and the header with
+``16'h8000``. It passed (10 events reached in 16 runs), and ``make cases_check
+eco2_cases_check l2_cases_check errata_cases_check`` still found the four-lane, fast-grade, ECO
+2, two-lane and errata sets current byte for byte.
+
+================  ==============================================================================
+run               what it shows at ``LANES = 8``
+================  ==============================================================================
+workload          users of node sets 0 to 9 with user 0 in the first round, ``FIGURE
+                  block_cycles 260`` over the second round's 256 passes
+full_load         every user at node set 9 with ``sym_tready`` high: 254 user-blocks in the
+                  first round and 256 in the second, no drop, ``FIGURE block_cycles 260``
+reset_core        a core reset in pass 209, after which the users, user 0 first, are set up
+                  again for the block of resumption
+reset_smp         sample resets in two rounds, with user 0's setups ahead of a query that reads
+                  a cleared finger
+sym_stall         node set 9 blocks stalled on both sides of the limits below, user 12's block
+                  dropped and user 11's header flagging it
+stall_mid_packet  stalls after 49 beats and at a header, users 22 and 62 dropped
+stall_drain       user 254's block stalled twice past the latest readiness and drained
+stall_claim       user 20's block kept at the node set 9 limit, user 42's dropped by a stall
+                  that ends 30 cycles before its claim
+packet_phases     packets placed against the passes of users 140 to 220
+bad_packets       refusals that name a block past the frame, since no 8-bit user is out of range
+overrun           a round of ten users, then the round of cell block 128 in one pass a user
+stream_rounds     users 254 and 255, and user 28's claim after user 20's throttled block
+delay_window      the users of ``tests/cases``
+test_mode         the stimulus and reports of ``tests/cases``
+report_order      the users of ``tests/cases``
+smoke             a finger setup for user 200 refused for its field
+================  ==============================================================================
+
+Stall limits
+~~~~~~~~~~~~
+
+The model cannot call a claim this close to a block's end, so the limits were measured on the
+RTL and the generator gives the verdicts of sym_stall and stall_claim (``Case.claims``).
+Scratch cases with one node set 9 block stalled from 270 cycles after its pass started moved
+the end of the stall a cycle at a time, with the verdict given both ways. A stall ends in the
+cycle of the event that raises ``sym_tready``, and the block is ready 295 cycles after its pass
+starts.
+
+=================  ======================  ======================  =========================
+user behind it     all five patches        all but the symbol      the two RTL changes
+                   (kept, lost)            register slice          alone (kept, lost)
+=================  ======================  ======================  =========================
+node set 9         364, 365                359, 360                359, 360
+node set 1         422, 423                420, 421                420, 421
+not valid          429, 430                427, 428                427, 428
+=================  ======================  ======================  =========================
+
+Cycles are counted from the start of the stalled user's pass, so the node set 9 block is kept
+for stalls that end up to 69 cycles after its readiness. The register slice moves every limit
+on its own, since it holds the stalled block's header and first symbol beat. The same slice
+delays each beat on ``sym_`` by a cycle, so stall_mid_packet stalls 364 and 298 cycles after
+the pass starts (363 and 297 before the slice). sym_stall and stall_claim end their stalls at
+364, 422 and 365 cycles. Each of these was moved one cycle across its limit in a scratch copy
+of the generator, and the run failed at the first header whose drop flag changed:
+
+===========================================  ======  =======================================
+case                                         result  notes
+===========================================  ======  =======================================
+``tests/cases_l8/sym_stall``                 PASS    user 11's header at cycle 39,704 flags
+                                                     the drop
+sym_stall, user 40's stall ends at 365       FAIL    ``sym_ header mismatch at cycle 47504``
+sym_stall, user 60's stall ends at 423       FAIL    ``sym_ header mismatch at cycle 52703``
+sym_stall, user 10's stall ends at 364       FAIL    ``sym_ header mismatch at cycle 39704``
+stall_claim, user 20's stall ends at 365     FAIL    ``sym_ header mismatch at cycle 42304``
+===========================================  ======  =======================================
+
+Round start and the erratum
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+workload, reset_core and reset_smp set user 0 up for the block that its first pass reads, up to
+nine setups held at the round start (DR-53), and every beat matched the model.
+``tb/unit/run_l8_units.sh`` runs the pass-0 fetch behind the held setups in
+``rake_round_start_tb`` at two, four and eight lanes with the combiner, scheduler, context unit
+and receiver testbenches on the patched units. All 24 passed, and each of the three changes
+undone in a copy was caught. The same
+situation shows an erratum of releases 1.4 to 1.7 at four lanes, which
+``tests/cases_errata/first_round_setups`` (``gen_cases.py --eco2 --errata``) holds.
+``make errata_bench`` runs it on ECO 2's four-lane sources under the sign-off command's bench,
+and the target is expected to fail. It failed with ``rpt_ header mismatch at cycle 36513``, a
+late finger setup for user 0 where the final status report was expected. The case stays a
+listed miss, outside CI and every released configuration.
+
+Bench and own checks
+~~~~~~~~~~~~~~~~~~~~
+
+``make l8_bench_extra`` runs smoke, stall_mid_packet, stall_drain and stall_claim, which the
+sign-off command's twelve leave out, and all four passed. Every run passes the symbol beats
+through the register slice, and the stream checker held ``sym_`` to the hold rule in each.
+``make l8_own_sources`` runs the latency check (511 finger-block passes, 38 to 44 cycles
+against the limit of 290) and the four-state reset check (2,497 cycles, three reports, one
+symbol packet), and both passed.
+
+The structure check counts eight lanes and 27 memories (eight fakeram7_256x256, eight
+fakeregfile_128x64, nine fakeram_256x64, two fakeram7_128x64). Its elaborated part passed on
+``build/l8/design.json`` (``scripts/check_derivative.py`` with the target's counts and no
+netlist), and ``make l8_design_check_fault`` found the four-lane sources short on the lanes,
+on every memory count that differs and on the total of 14. The netlist part was
+not run here, since no synthesis of these sources was built. ``make l8_src`` holds the five
+testbench copies to their sources but for the top's name (three instantiations renamed), and
+``make l8_bench_copies_fault`` fails the copy check on a changed sample period (``copies: FAIL
+tb/rake_slice_tb.sv: line 11 differs from the source``).
+
+Sign-off
+~~~~~~~~
+
+``signoff run --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_l8_bench2``
+ran at commit 273f3e2 on a copy of ``signoff/rake_slice_l8.toml`` without the power include,
+which the branch did not have. Every check that it ran passed:
+
+==========================  =================================================================
+check                       result
+==========================  =================================================================
+bench                       the twelve runs pass, ``bench_block_cycles`` 260
+coverage                    99.1% of lines (1,612 of 1,626), 98.6% of branches (696 of 706)
+mutants, all                28 of 30 caught (bar 85%), two others proved equivalent
+mutants, control            20 of 20 caught (bar 70%)
+==========================  =================================================================
+
+The two survivors also passed the four extra runs with the command's mutant testbench:
+
+======  ==============================================  ==============================================
+number  mutant                                          why no run sees it
+======  ==============================================  ==============================================
+24      ``rake_combine_ram.sv:11``, ``we`` stuck at 1   The four-lane draw's 22. At one pass a user the
+        at the combine buffer                           buffer takes plain writes only, so a stale
+                                                        write lands on a word that the streamer has
+                                                        read or that the next pass writes first.
+8       ``rake_lane_fetch.sv:94``, bit 7 of lane 7's    Only the first of the lane's 65 words a pass
+        read address inverted as it is loaded           is read 128 words away, since every later
+                                                        load inverts the bit again. Scratch cases
+                                                        with finger 7 on each user's strongest path
+                                                        passed with the mutant too, and the reason
+                                                        is not established.
+======  ==============================================  ==============================================
+
+Weaknesses
+~~~~~~~~~~
+
+- The stall limits are tied to the RTL's exact timing. Any change of the symbol port or the
+  streamer needs them measured again, and the scratch cases of the scan are not kept.
+- The twelve runs hold one drop (sym_stall). stall_claim and stall_mid_packet, which stall at
+  the other limits, are outside the sign-off command, so no mutant run sees them.
+- Survivor 8 has no explanation and no case yet.
+- The structure check's netlist part and the second mutant draw were not run on these sources.
+
 Open items
 ----------
 
