@@ -4,7 +4,7 @@ module scan_shift_tb;
   timeprecision 1ps;
 
   localparam int CHAINS = 8;
-  localparam int MAX_SHIFTS = 8192;
+  localparam int MAX_SHIFTS = 16384;
   localparam int TAIL = 64;
 
   logic        tester_clk = 1'b0;
