@@ -34,13 +34,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# Area from the derivative's first synthesis: macros 31,634 um2 (8 x 2,793 + 9 x 702 + 8 x 281
-# + 2 x 361), cells 18,030 um2 and taps about 407 um2. At 50% utilization the core needs
-# 100,140 um2, which at 1.4:1 is 374.43 x 267.45 um. Rounded to the sites (0.054 um) and rows
-# (0.27 um), the core is 6,934 sites by 991 rows, 374.436 x 267.570 um. The margin of 36
-# sites and 7 rows is the four-lane block's.
-export CORE_AREA = 1.944 1.890 376.380 269.460
-export DIE_AREA  = 0 0 378.324 271.350
+# Area of the frozen netlist: macros 31,634 um2 (8 x 2,793 + 9 x 702 + 8 x 281 + 2 x 361),
+# cells 18,479 um2 and taps 379 um2. At 50% utilization the core needs 100,984 um2, which at
+# 1.4:1 is 376.00 x 268.57 um. Rounded to the sites (0.054 um) and rows (0.27 um), the core is
+# 6,963 sites by 995 rows, 376.002 x 268.650 um. The margin of 36 sites and 7 rows is the
+# four-lane block's.
+export CORE_AREA = 1.944 1.890 377.946 270.540
+export DIE_AREA  = 0 0 379.890 272.430
 export FOOTPRINT_TCL  = $(L8_FLOW_DIR)floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)pins.tcl
 export PIN_TABLE      = $(L8_FLOW_DIR)pin_positions.tsv
@@ -61,8 +61,8 @@ export PDN_TCL       = $(FLOW_DIR)pdn.tcl
 export POST_PDN_TCL  = $(FLOW_DIR)hooks/check_supplies.tcl
 
 # Global placement
-# The placed cells fill about 42% of the free core (7,600 of 18,100 um2), near the four-lane
-# block's 37%, so its density of 0.55 stays.
+# The placed cells fill about 33% of the free core (22,900 of 68,600 um2), below the
+# four-lane block's 37%, so its density of 0.55 stays.
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -64,15 +64,18 @@ foreach {lanes x edge} [list \
 
 # Tree memories, at the inner end of each lane
 # The west half's memories face west and the east half's east, each toward its lane, with
-# 14.4 um of combiner cells between them and the combine buffer. They are spread evenly
-# between the finger context rows, lanes 0 and 4 lowest.
+# 14.4 um of combiner cells between them and the combine buffer. Lanes 0 and 4 lie lowest,
+# above the south finger contexts. The band's height is kept free of them, since the east
+# pair's sample words cross the strip there. Spread evenly, lanes 2 and 3 left 9.8 um between
+# their keep-outs, and global routing overflowed by 69 tracks on M2, M4 and M6 beside them.
 lassign [macro_size fakeregfile_128x64] tree_w tree_h
 set combiner_width 14.4
 set tree_x(west) [expr {$combine_x - $combiner_width - $tree_w}]
 set tree_x(east) [expr {$combine_x + $context_w + $combiner_width}]
-set tree_bottom [expr {$core_y0 + $context_h + 2 * $halo}]
-set tree_top [expr {$core_y1 - $context_h - 2 * $halo - $tree_h}]
-set step [expr {($tree_top - $tree_bottom) / 3}]
+set tree_y(0) [expr {$core_y0 + $context_h + 2 * $halo}]
+set tree_y(2) [expr {$copy_y(south) + $buffer_h - $tree_h}]
+set tree_y(1) [expr {($tree_y(0) + $tree_y(2)) / 2}]
+set tree_y(3) $copy_y(north)
 foreach lane {0 1 2 3 4 5 6 7} {
   set level [expr {$lane % 4}]
   if {$lane < 4} {
@@ -83,7 +86,7 @@ foreach lane {0 1 2 3 4 5 6 7} {
     set orient MY
   }
   put_macro [find_macro fakeregfile_128x64 "g_lane\\\[$lane\\\]\\.u_lane\\.u_tree\\.u_tree_mem\\."] \
-    $tree_x($half) [expr {$tree_bottom + $level * $step}] $orient
+    $tree_x($half) $tree_y($level) $orient
 }
 
 source [file join [file dirname [info script]] .. .. flow keep_outs.tcl]
