@@ -29,9 +29,11 @@ STALL_CHECK = 1 << 23
 LATE_BURST = 260
 
 # RTL round timing: the round request follows the core clock's first view of word 0's last
-# beat, and pass 0 starts ROUND_LEAD + 1 cycles after the request
+# beat, and pass 0 starts ROUND_LEAD + 1 cycles after the request (44 at LANES = 8, whose
+# round lead makes room for user 0's setups)
 REQUEST_DELAY = 4
 PASS0_DELAY = 25
+PASS0_DELAY_L8 = 44
 
 
 class Case:
@@ -42,6 +44,7 @@ class Case:
     smoke_banner = "// hand-written bring-up case"
     symmetric = False
     lanes = 4
+    setups_first = False
 
     def __init__(self, name, seed):
         self.name = name
@@ -204,7 +207,8 @@ class Case:
         return int(np.ceil(seen)) + REQUEST_DELAY
 
     def rtl_pass_start(self, model, cbi, pass_index):
-        return self.rtl_request(model, cbi) + PASS0_DELAY + sm.PASS_CYCLES * pass_index
+        return self.rtl_request(model, cbi) + by_lanes(PASS0_DELAY, PASS0_DELAY, PASS0_DELAY_L8) + \
+            sm.PASS_CYCLES * pass_index
 
     # Run the model and write the files
 
@@ -216,6 +220,7 @@ class Case:
             if starts != 1:
                 raise ValueError(f"{starts} packets start at cycle {cycle}, which has a measured verdict")
         self.model = MeasuredModel(stimulus, self.measured, self.claims)
+        self.model.fetch_waits = self.model.fetch_waits or self.setups_first
         blocks, reports = self.model.run()
         stuck = [a for a in self.model.actions if a[0] in ("waits", "held")]
         if stuck:
@@ -375,8 +380,10 @@ def setups_start(case, model, air_block):
     return int(case.word0(model, air_block).hi) + 200
 
 
-def by_lanes(four, two):
-    """The four-lane block's choice, or the two-lane derivative's."""
+def by_lanes(four, two, eight=None):
+    """The four-lane block's choice, the two-lane derivative's, or the eight-lane derivative's."""
+    if Case.lanes == 8 and eight is not None:
+        return eight
     return two if Case.lanes == 2 else four
 
 
@@ -390,11 +397,13 @@ def air_user_mix(case, numbers, node_sets, strength=1.0):
 def case_workload():
     case = Case("workload", seed=101)
     case.flags = 1
-    air_user_mix(case, by_lanes((0, 19, 38, 57, 76, 95, 114, 127), (0, 9, 19, 28, 38, 47, 57, 63)),
+    air_user_mix(case, by_lanes((0, 19, 38, 57, 76, 95, 114, 127), (0, 9, 19, 28, 38, 47, 57, 63),
+                                (0, 37, 73, 110, 146, 183, 219, 255)),
                  (0, 1, 2, 3, 4, 5, 6, 7))
 
     # make sure node sets 8 and 9 run whatever the random contexts give
-    for user, node_set in by_lanes(((8, 8), (40, 8), (72, 9), (104, 9)), ((8, 8), (20, 8), (36, 9), (52, 9))):
+    for user, node_set in by_lanes(((8, 8), (40, 8), (72, 9), (104, 9)), ((8, 8), (20, 8), (36, 9), (52, 9)),
+                                   ((8, 8), (80, 8), (144, 9), (208, 9))):
         user_ctx, fingers = case.random_contexts(np.random.default_rng(1000 + user))
         case.contexts[user] = (fmt.UserContext(**{**user_ctx.__dict__, "node_set": node_set}), fingers)
 
@@ -404,10 +413,12 @@ def case_workload():
     model = case.timebase()
 
     # Pass 0 reads its entries as the first round starts, before a held packet can reach
-    # them, so user 0 joins for the second round.
+    # them, so user 0 joins for the second round. At LANES = 8 the fetch waits for user 0's
+    # setups, and user 1, whose setups would be applied too close to its read, joins instead.
     start = setups_start(case, model, 3)
-    case.setups(start, 0, 1, range(1, case.users))
-    case.setups(int(case.pass_start(model, 0, 1).mid) + 1500, 1, 2, [0])
+    late_user = by_lanes(0, 0, 1)
+    case.setups(start, 0, 1, [user for user in range(case.users) if user != late_user])
+    case.setups(int(case.pass_start(model, 0, 1).mid) + 1500, 1, 2, [late_user])
     last = model.rounds[-1]
     end = round_end(last) + END_SLACK
     for round_ in model.rounds:
@@ -416,10 +427,34 @@ def case_workload():
     return case
 
 
+def case_full_load():
+    case = Case("full_load", seed=1616)
+    case.flags = 1
+    for user in range(case.users):
+        user_ctx, fingers = case.random_contexts(case.rng)
+        case.contexts[user] = (fmt.UserContext(**{**user_ctx.__dict__, "node_set": 9}), fingers)
+
+    blocks = 6
+    case.make_stream(blocks)
+    primed_stream(case, blocks)
+    model = case.timebase()
+
+    # Every user streams 98 beats a block with sym_tready high. Users 0 and 1 join for the
+    # second round, which then holds every user, so that the round has no setup near a read.
+    start = setups_start(case, model, 3)
+    case.setups(start, 0, 1, range(2, case.users))
+    case.setups(int(case.pass_start(model, 0, 1).mid) + 1500, 1, 2, [0, 1])
+    last = model.rounds[-1]
+    case.status(round_end(last) + 1000)
+    case.finish(round_end(last) + 1000 + END_SLACK)
+    return case
+
+
 def case_reset_core():
     case = Case("reset_core", seed=202)
-    air_user_mix(case, (1, 6, 11, 16, 21, 26, 31, 36), (9, 8, 7, 3, 0, 1, 5, 2))
-    users = [u.user for u in case.air_users] + list(range(40, 64))
+    air_user_mix(case, by_lanes((1, 6, 11, 16, 21, 26, 31, 36), (1, 6, 11, 16, 21, 26, 31, 36),
+                                (0, 6, 11, 16, 21, 26, 31, 136)), (9, 8, 7, 3, 0, 1, 5, 2))
+    users = [u.user for u in case.air_users] + list(by_lanes(range(40, 64), range(40, 64), range(200, 224)))
 
     blocks = 11
     case.make_stream(blocks)
@@ -434,10 +469,12 @@ def case_reset_core():
 
     # Place the core reset in the middle of a user's last pass and of a finger setup. A reset
     # in a first pass leaves the user's block half combined, which the model cannot call.
-    last_passes = [user * case.passes + case.passes - 1 for user in range(48, 55)]
+    first_user = by_lanes(48, 48, 208)
+    last_passes = [user * case.passes + case.passes - 1 for user in range(first_user, first_user + 7)]
     reset_at, stopped, held = quiet_point(case, model, last_passes)
     case.notes.append(f"core reset in pass {stopped}")
-    case.finger_setup(reset_at - 1, 50, 3, 1, case.contexts_for(50, 1)[1][3])
+    cut_user = first_user + 2
+    case.finger_setup(reset_at - 1, cut_user, 3, 1, case.contexts_for(cut_user, 1)[1][3])
     release_at = reset_at + 200
     case.events.append((reset_at, sm.EV_CORE_LOW, 0))
     case.events.append((release_at, sm.EV_CORE_HIGH, 0))
@@ -502,8 +539,10 @@ def quiet_point(case, model, passes):
 
 def case_reset_smp():
     case = Case("reset_smp", seed=303)
-    air_user_mix(case, by_lanes((2, 9, 23, 44, 51, 70, 88, 99), (2, 9, 23, 30, 44, 51, 35, 49)), (1, 9, 4, 8, 6, 0, 2, 7))
-    users = sorted(set([u.user for u in case.air_users] + list(by_lanes(range(40, 64), range(20, 32)))))
+    air_user_mix(case, by_lanes((2, 9, 23, 44, 51, 70, 88, 99), (2, 9, 23, 30, 44, 51, 35, 49),
+                                (0, 9, 23, 44, 51, 170, 188, 199)), (1, 9, 4, 8, 6, 0, 2, 7))
+    users = sorted(set([u.user for u in case.air_users] + list(by_lanes(range(40, 64), range(20, 32),
+                                                                         range(140, 164)))))
 
     blocks = 11
     case.make_stream(blocks)
@@ -525,8 +564,8 @@ def case_reset_smp():
     # At LANES = 2 any pass but a user's last will do, and the reset must come late in the
     # round: an earlier one lets the resumed stream reach the next round's word before the
     # stopped round's nominal end, which the model takes for an overrun.
-    candidates = [index for index in range(by_lanes(88, 104), 120, by_lanes(2, 1))
-                  if index % case.passes != case.passes - 1]
+    candidates = [index for index in range(by_lanes(88, 104, 176), by_lanes(120, 120, 200), by_lanes(2, 1))
+                  if index % case.passes != case.passes - 1 or case.passes == 1]
     reset_at, stopped, held = quiet_point(case, model, candidates)
     case.notes.append(f"sample reset in pass {stopped}, user {stopped // case.passes}")
     release_at = reset_at + 500
@@ -551,8 +590,14 @@ def case_reset_smp():
     # the sweep after the reset clears every context, so the searcher sets every user up
     # again; a query before that shows a finger cleared
     start = setups_start(case, model, 8)
-    case.query(start - 50, users[0], 2, 0)
-    case.setups(start, 0, 6, users)
+    if case.lanes == 8:
+        # user 0's nine setups must come first at the round start, ahead of the query
+        case.setups(start - 100, 0, 6, users[:1])
+        case.query(start - 50, users[1], 2, 0)
+        case.setups(start, 0, 6, users[1:])
+    else:
+        case.query(start - 50, users[0], 2, 0)
+        case.setups(start, 0, 6, users)
 
     # The stopped user's half is claimed again early in the resumed round, which discards
     # it without a drop.
@@ -577,9 +622,10 @@ def case_reset_smp():
 
 def case_packet_phases():
     case = Case("packet_phases", seed=404)
-    u40, u60, u80, u100, u110, u120 = by_lanes((40, 60, 80, 100, 110, 120), (20, 30, 40, 50, 55, 60))
+    u40, u60, u80, u100, u110, u120 = by_lanes((40, 60, 80, 100, 110, 120), (20, 30, 40, 50, 55, 60),
+                                               (140, 160, 180, 200, 210, 220))
     air_user_mix(case, (u40, u60, u80, u100, 5, 25, u110, u120), (2, 9, 1, 8, 0, 4, 7, 3))
-    users = [u.user for u in case.air_users] + list(by_lanes(range(64, 80), range(32, 40)))
+    users = [u.user for u in case.air_users] + list(by_lanes(range(64, 80), range(32, 40), range(164, 180)))
 
     blocks = 6
     case.make_stream(blocks)
@@ -654,7 +700,7 @@ def case_packet_phases():
 
 def case_bad_packets():
     case = Case("bad_packets", seed=505)
-    u66, u90, u101, u127 = by_lanes((66, 90, 101, 127), (40, 45, 55, 63))
+    u66, u90, u101, u127 = by_lanes((66, 90, 101, 127), (40, 45, 55, 63), (166, 190, 201, 250))
     air_user_mix(case, (3, 12, 33, 47, u66, u90, u101, u127), (0, 9, 2, 5, 8, 1, 3, 7))
     users = [u.user for u in case.air_users]
 
@@ -685,6 +731,17 @@ def case_bad_packets():
         [fmt.header(fmt.TYPE_NOP, 255, 7, 255)],
         [fmt.header(fmt.TYPE_FINGER, 129, 0, 3), second_finger],
     ]
+
+    # At LANES = 8 the user field reaches no user out of range, so the same users name a
+    # block past the frame instead.
+    if case.lanes == 8:
+        sequence = [
+            [fmt.header(fmt.TYPE_FINGER, 255, 1, 150), second_finger],
+            [fmt.header(fmt.TYPE_QUERY, 255, 7, 255)],
+            [fmt.header(fmt.TYPE_USER, 200, 0, 200), second_user],
+            [fmt.header(fmt.TYPE_NOP, 255, 7, 255)],
+            [fmt.header(fmt.TYPE_FINGER, 129, 0, 151), second_finger],
+        ]
     for kind in range(5, 16):
         beats = [fmt.header(kind, kind * 7, kind % 8, kind * 9)]
         if kind % 3 == 0:
@@ -762,6 +819,8 @@ def case_bad_packets():
 
 
 def case_sym_stall():
+    if Case.lanes == 8:
+        return case_sym_stall_l8()
     case = Case("sym_stall", seed=606)
     air_user_mix(case, (10, 12, 13, 14, 40, 41, 60, 61), (9, 4, 9, 1, 0, 9, 4, 1))
     users = [u.user for u in case.air_users] + [8, 9, 38, 39, 42, 43, 62, 63] + by_lanes([90, 91], [30, 31])
@@ -788,6 +847,60 @@ def case_sym_stall():
     case.events.append((last_pass(10) + 240 + by_lanes(600, 1200), sm.EV_SYM_HIGH, 0))
 
     # the drop falls between the first two interval queries
+    case.interval(last_pass(10))
+    case.status(last_pass(10) + 3000)
+    case.interval(last_pass(10) + 3000)
+    last = model.rounds[-1]
+    case.status(round_end(last) + 1000)
+    case.interval(round_end(last) + 1000)
+    case.finish(round_end(last) + 1000 + END_SLACK)
+    return case
+
+
+# At LANES = 8 a node set 9 block is ready 295 cycles after its pass starts on the RTL, and the
+# user two places on claims its half 550 cycles after that start. The stalls end these many
+# cycles after the stalled user's pass starts: the longest that loses nothing with a node set
+# 9 user behind it and with a node set 1 user, the shortest that loses a block with a node set
+# 9 user behind it, and one that ends 30 cycles before the claim. The first three were found by
+# moving the end a cycle at a time on the RTL.
+STALL_KEPT_L8 = 359
+STALL_LIGHT_L8 = 420
+STALL_LOST_L8 = 360
+STALL_CLAIM_L8 = 520
+
+
+def case_sym_stall_l8():
+    case = Case("sym_stall", seed=606)
+    air_user_mix(case, (10, 12, 13, 14, 40, 41, 60, 61), (9, 4, 9, 1, 9, 9, 9, 1))
+    users = [u.user for u in case.air_users] + [8, 9, 11, 38, 39, 42, 43, 62, 63, 90, 91, 200, 201]
+    user_ctx, fingers = case.contexts_for(11, 1)
+    case.contexts[11] = (fmt.UserContext(**{**user_ctx.__dict__, "node_set": 9}), fingers)
+
+    blocks = 5
+    case.make_stream(blocks)
+    primed_stream(case, blocks)
+    model = case.timebase()
+    start = setups_start(case, model, 3)
+    case.setups(start, 0, 1, users)
+
+    def last_pass(user):
+        return int(model.rounds[0].passes[user].start.mid)
+
+    # Every stall starts before the block is ready, and each ends on one side of the limit
+    # measured on the RTL. Users 40 and 10 have a node set 9 user behind them, user 60 a
+    # light one. The model cannot call these claims, so the case gives them.
+    ready_first, _ = sm.BLOCK_READY
+    for user, end, kept in ((40, STALL_KEPT_L8, True), (60, STALL_LIGHT_L8, True), (10, STALL_LOST_L8, False)):
+        case.events.append((case.rtl_pass_start(model, 0, user) + ready_first, sm.EV_SYM_LOW, 0))
+        case.events.append((case.rtl_pass_start(model, 0, user) + end, sm.EV_SYM_HIGH, 0))
+        case.claims[(0, user + 2)] = kept
+
+    # The next user's block waits behind a stalled one, and is still sent before the claim of
+    # its half by the user after it.
+    case.claims[(0, 13)] = True
+    case.claims[(0, 43)] = True
+
+    # user 12's block is lost, and user 11's header carries the drop
     case.interval(last_pass(10))
     case.status(last_pass(10) + 3000)
     case.interval(last_pass(10) + 3000)
@@ -935,16 +1048,29 @@ SMOKE_REPORTS = [
 ]
 
 
+# At LANES = 8 user 200 is in range, so its finger setup names block 200 instead.
+SMOKE_L8 = {
+    (40, 0, 0x2C860A0000000000, "finger setup for user 200"):
+        (40, 0, 0x2C87900000000000, "finger setup for user 200, block 200"),
+    (1, 0x222C8050, "error: user out of range"): (1, 0x252C8C80, "error: field out of range"),
+}
+
+
 def case_smoke():
     case = Case("smoke", seed=0)
+    smoke_packets = SMOKE_PACKETS
+    smoke_reports = SMOKE_REPORTS
+    if case.lanes == 8:
+        smoke_packets = [SMOKE_L8.get(row, row) for row in SMOKE_PACKETS]
+        smoke_reports = [SMOKE_L8.get(row, row) for row in SMOKE_REPORTS]
     samples = [(word >> 34, (word >> 32) & 3, word & 0xFFFFFFFF) for word in SMOKE_SAMPLES]
-    packets = [(cycle, tlast, data) for cycle, tlast, data, _ in SMOKE_PACKETS]
+    packets = [(cycle, tlast, data) for cycle, tlast, data, _ in smoke_packets]
     events = [(cycle, kind, arg) for cycle, kind, arg, _ in SMOKE_EVENTS]
     case.model = sm.SliceModel(sm.Stimulus(lanes=case.lanes, release=RELEASE, samples=samples, packets=packets,
                                            events=events, core_ns=case.core_ns, symmetric=case.symmetric))
     blocks, reports = case.model.run()
     case.sym, case.rpt = sm.expected_beats(blocks, reports)
-    hand = [(flags, data) for flags, data, _ in SMOKE_REPORTS]
+    hand = [(flags, data) for flags, data, _ in smoke_reports]
     if case.sym or case.rpt != hand:
         model_beats = " ".join(f"{flags:x}{data:08x}" for flags, data in case.rpt)
         raise ValueError(f"the model disagrees with the hand-written smoke reports: {model_beats}")
@@ -963,12 +1089,12 @@ def case_smoke():
                        [f"{value:08x}" for value in config]),
         "samples.hex": ("a frame marker and 23 more samples", [f"{word:09x}" for word in SMOKE_SAMPLES]),
         "packets.hex": ("packet beats {cycle, 31'b0, tlast, tdata}",
-                        lines(SMOKE_PACKETS, lambda row: f"{(row[0] << 96) | (row[1] << 64) | row[2]:032x}")),
+                        lines(smoke_packets, lambda row: f"{(row[0] << 96) | (row[1] << 64) | row[2]:032x}")),
         "events.hex": ("events {cycle, kind, arg}",
                        lines(SMOKE_EVENTS, lambda row: f"{(row[0] << 32) | (row[1] << 24) | row[2]:016x}")),
         "expect_sym.hex": ("no symbols, since no round runs", []),
         "expect_rpt.hex": ("report beats {flags, tdata}",
-                           lines(SMOKE_REPORTS, lambda row: f"{row[0]:x}{row[1]:08x}")),
+                           lines(smoke_reports, lambda row: f"{row[0]:x}{row[1]:08x}")),
     }
     for name, (title, entries) in files.items():
         with open(os.path.join(folder, name), "w") as handle:
@@ -1140,8 +1266,14 @@ def rail_round(case, model):
         case.user_setup(setup_at, user, named, context)
         later = second if isinstance(second, tuple) else (second,) * (case.passes - 1)
         modes = ("same",) + later
+        group = case.lanes
+
+        # one pass at LANES = 8: lanes 4 to 7 take the four-lane table's second pass
+        if case.lanes == 8:
+            modes = ("same", second)
+            group = 4
         for finger in range(8):
-            mode = modes[finger // case.lanes]
+            mode = modes[finger // group]
             estimate = RAIL_ESTIMATE if mode == "same" else -RAIL_ESTIMATE
             valid = int(mode != "off")
             case.finger_setup(setup_at, user, finger, named,
@@ -1208,7 +1340,7 @@ def quiet_cycle(earlier, later_start):
 def case_stream_rounds():
     case = Case("stream_rounds", seed=1111)
     u126, u127 = case.users - 2, case.users - 1
-    air_user_mix(case, (20, 24, u126, u127), (9, 3, 9, 5))
+    air_user_mix(case, (20, by_lanes(24, 24, 28), u126, u127), (9, 3, 9, 5))
     users = [u.user for u in case.air_users] + [6, 7, 40, 41, by_lanes(70, 50)]
 
     blocks = 6
@@ -1243,7 +1375,10 @@ def case_stream_rounds():
 def case_stall_mid_packet():
     case = Case("stall_mid_packet", seed=1313)
     u60 = by_lanes(60, 40)
-    air_user_mix(case, (20, 21, 22, 24, u60, u60 + 1, u60 + 2, u60 + 4), (9, 2, 9, 3, 9, 9, 9, 1))
+
+    # at LANES = 8 the light users behind the stalls claim their halves three passes later
+    light = by_lanes(4, 4, 6)
+    air_user_mix(case, (20, 21, 22, 20 + light, u60, u60 + 1, u60 + 2, u60 + light), (9, 2, 9, 3, 9, 9, 9, 1))
     users = [u.user for u in case.air_users] + [5, by_lanes(100, 50)]
 
     blocks = 5
@@ -1268,13 +1403,15 @@ def case_stall_mid_packet():
     # block 98 cycles after its header, and a stall that starts later is too close to call
     # against the claim. User 21 is light, so that the stream reaches beat 50 in time. Both
     # stalls are measured on the RTL from the start of the user's last pass. At LANES = 2 the
-    # lane sum has one adder stage less, so both come a cycle earlier.
-    after_beats = by_lanes(370, 369)
-    case.events.append((rtl_last_pass(20) + after_beats, sm.EV_SYM_LOW, STALL_CHECK | 50))
+    # lane sum has one adder stage less, so both come a cycle earlier. At LANES = 8 the block
+    # is ready four cycles earlier than at LANES = 4, and the streamer leaves a gap after beat
+    # 50, so the first stall lands after beat 49.
+    after_beats, taken = by_lanes((370, 50), (369, 50), (363, 49))
+    case.events.append((rtl_last_pass(20) + after_beats, sm.EV_SYM_LOW, STALL_CHECK | taken))
     case.events.append((last_pass(20) + release, sm.EV_SYM_HIGH, 0))
 
     # stall user 60's header as it is presented
-    at_header = by_lanes(301, 300)
+    at_header = by_lanes(301, 300, 297)
     case.events.append((rtl_last_pass(u60) + at_header, sm.EV_SYM_LOW, STALL_CHECK))
     case.events.append((last_pass(u60) + release, sm.EV_SYM_HIGH, 0))
 
@@ -1313,8 +1450,12 @@ def case_stall_drain():
     # against the next user's passes 2 and 3, then 3 and 4.
     ready_first, ready_last = sm.BLOCK_READY
     stalled = case.users - 2
+
+    # At LANES = 8 the stall starts 20 cycles before the latest readiness, so that it
+    # stays clear of the claim by user 255 of user 253's half, one pass earlier.
+    stall_from = by_lanes(ready_first, ready_first, ready_last - 20)
     for cbi, length in zip((0, 1), by_lanes((140, 280), (280, 600))):
-        case.events.append((last_pass(stalled, cbi) + ready_first, sm.EV_SYM_LOW, 0))
+        case.events.append((last_pass(stalled, cbi) + stall_from, sm.EV_SYM_LOW, 0))
         case.events.append((last_pass(stalled, cbi) + ready_last + length, sm.EV_SYM_HIGH, 0))
 
     # At LANES = 2 the first round also stalls user 58 past the claim of its half by user 60,
@@ -1357,17 +1498,19 @@ def case_stall_claim():
         return case.rtl_pass_start(model, 0, user * case.passes + case.passes - 1)
 
     # Stall user 20's block until 600 cycles after the latest readiness. It drains against
-    # user 21's passes and ends before user 22 claims the half, so nothing is lost.
+    # user 21's passes and ends before user 22 claims the half, so nothing is lost. At LANES = 8
+    # the stall ends at the longest that loses nothing.
     ready_first, ready_last = sm.BLOCK_READY
     case.events.append((rtl_last_pass(20) + ready_first, sm.EV_SYM_LOW, 0))
-    case.events.append((rtl_last_pass(20) + ready_last + KEPT_STALL, sm.EV_SYM_HIGH, 0))
+    case.events.append((rtl_last_pass(20) + by_lanes(ready_last + KEPT_STALL, ready_last + KEPT_STALL, STALL_KEPT_L8),
+                        sm.EV_SYM_HIGH, 0))
     case.claims[(0, 22)] = True
 
     # Stall user 40's block until 30 cycles before user 42's claim. All 98 beats are still to
     # be taken then, so the block is being sent at the claim and user 42's block is dropped.
     # User 43 is invalid, so user 41's header is the next and carries the drop.
     case.events.append((rtl_last_pass(40) + ready_first, sm.EV_SYM_LOW, 0))
-    case.events.append((rtl_last_pass(40) + LOST_STALL_END, sm.EV_SYM_HIGH, 0))
+    case.events.append((rtl_last_pass(40) + by_lanes(LOST_STALL_END, LOST_STALL_END, STALL_CLAIM_L8), sm.EV_SYM_HIGH, 0))
     case.claims[(0, 42)] = False
 
     # status between the two stalls and after the drop
@@ -1419,6 +1562,25 @@ def case_report_order():
     return case
 
 
+def case_first_round_setups():
+    case = Case("first_round_setups", seed=1717)
+    air_user_mix(case, (0, 5, 40, 100), (9, 2, 8, 5))
+    users = [u.user for u in case.air_users]
+
+    blocks = 5
+    case.make_stream(blocks)
+    primed_stream(case, blocks)
+    model = case.timebase()
+
+    # user 0 and its eight fingers wait for the first round after the reset, as do the others
+    start = setups_start(case, model, 3)
+    case.setups(start, 0, 1, users)
+    last = model.rounds[-1]
+    case.status(round_end(last) + 1000)
+    case.finish(round_end(last) + 1000 + END_SLACK)
+    return case
+
+
 RUNS = {
     "workload": case_workload,
     "reset_core": case_reset_core,
@@ -1441,6 +1603,17 @@ RUNS_L2 = {
     "stall_claim": case_stall_claim,
 }
 
+# Runs of the eight-lane derivative beyond those of the slice
+RUNS_L8 = {
+    "full_load": case_full_load,
+    "stall_claim": case_stall_claim,
+}
+
+# Errata of the released slice: the specification's outcome, which the RTL misses
+RUNS_ERRATA = {
+    "first_round_setups": case_first_round_setups,
+}
+
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of the slice")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all of the lane count)")
@@ -1449,20 +1622,28 @@ def main():
     parser.add_argument("--eco2", action="store_true",
                         help="ECO 2: symmetric soft symbols, the overrun run's round of cell block 128, and a record "
                              "of the values at the rails in eco2.tsv")
-    parser.add_argument("--lanes", type=int, choices=(2, 4), default=4,
-                        help="LANES of the design under test: 4 for the slice, 2 for its two-lane derivative "
+    parser.add_argument("--lanes", type=int, choices=(2, 4, 8), default=4,
+                        help="LANES of the design under test: 4 for the slice, 2 or 8 for its derivatives "
                              "(default: 4)")
+    parser.add_argument("--errata", action="store_true",
+                        help="the errata cases at LANES = 4, written to the specification's rule that pass 0's "
+                             "fetch waits for the setups held for its round")
     parser.add_argument("--out", help="folder to write the runs into (default: tests/cases, tests/cases_eco2 "
-                                      "with --eco2, or tests/cases_l2 with --lanes 2)")
+                                      "with --eco2, or tests/cases_l2 and tests/cases_l8 with --lanes)")
     args = parser.parse_args()
     if args.out is None:
-        args.out = CASES_DIR + ("_l2" if args.lanes == 2 else "_eco2" if args.eco2 else "")
-    runs = {**RUNS, **RUNS_L2} if args.lanes == 2 else RUNS
+        args.out = CASES_DIR + ("_errata" if args.errata else f"_l{args.lanes}" if args.lanes != 4
+                                else "_eco2" if args.eco2 else "")
+    runs = {**RUNS, **{2: RUNS_L2, 8: RUNS_L8}.get(args.lanes, {})}
+    if args.errata:
+        if args.lanes != 4:
+            parser.error("the errata cases are written for LANES = 4")
+        runs = RUNS_ERRATA
     if not args.runs:
         args.runs = list(runs)
     unknown = [name for name in args.runs if name not in runs]
     if unknown:
-        only = " (it is written for LANES = 2 only)" if unknown[0] in RUNS_L2 else ""
+        only = " (it is written for the derivatives only)" if unknown[0] in {**RUNS_L2, **RUNS_L8} else ""
         parser.error(f"unknown run {unknown[0]}{only}; runs are {', '.join(runs)}")
 
     # name the period in every file written for another speed grade
@@ -1470,11 +1651,14 @@ def main():
     Case.core_ns = args.core_ns
     Case.symmetric = args.eco2
     Case.lanes = args.lanes
+    Case.setups_first = args.errata
     options = []
     if args.lanes != 4:
         options.append(f"--lanes {args.lanes}")
     if args.eco2:
         options.append("--eco2")
+    if args.errata:
+        options.append("--errata")
     if args.core_ns != sm.CORE_NS:
         options.append(f"--core-ns {args.core_ns:g}")
     if options:
