@@ -1575,6 +1575,52 @@ check reads all three blocks' views together.
 Measured
 ~~~~~~~~
 
-The first synthesis's figures (cells, registers, cell area, memories found) and the outline
-worked out from them are recorded at the first synthesis. The frozen netlist's area at the
-floorplan, its die and the outline goal are recorded at the RTL freeze.
+The first synthesis, of the sources before the derivative's own patches (run 45), gave 103,929
+cells, the 27 memories among them, with 39,324 registers and 18,030 um2 of cells at their LEF
+size. That is within 0.1% of the plan's estimate of 104,000 and 14% over the requirements'
+91,000. Its outline, worked out as above, was a core of 374.436 x 267.570 um and a die of
+378.324 x 271.350 um (102,658 um2), which the first full pass used.
+
+=====================================  ==================  ==================
+figure                                 estimate            first synthesis
+=====================================  ==================  ==================
+cells                                  104,000 (plan),     103,929
+                                       91,000 (req.)
+cell area                              17,731 um2          18,030 um2
+macros                                 31,634 um2          31,634 um2
+die                                    102,045 um2         102,658 um2
+=====================================  ==================  ==================
+
+The two functional patches (DR-52, DR-53) followed, and placement then called for three more
+patches of the derivative's own, applied after them: a register stage on the east pair's sample writes, the register slice on the
+symbol port, and the weight unit's sum split over two of its stages (runs 45 and 46). None
+of them changes the lane latency, which stays 38 to 44 cycles against 290. The sample words
+reach the east pair through that register stage, so they cross the west lanes and the central
+strip as full words. Synthesis takes the clock tree's latency as 0 and the balanced goal for
+this block, because a tree of 40,000 registers counted against the port budgets made it aim
+the whole clock 24 to 36 ps late.
+
+RTL freeze
+^^^^^^^^^^
+
+The derivative's RTL is frozen at the five patches of commit e0e278f. Its netlist takes
+50,491.9 um2 at the floorplan:
+
+==============================  ==============
+content                         area (um2)
+==============================  ==============
+macros, 27                      31,633.6
+cells, 106,976                  18,479.0
+taps, 13,006                    379.3
+sum                             50,491.9
+core at 50%                     100,984
+==============================  ==============
+
+At 1.4 to 1 that core is 376.00 x 268.57 um, and rounded to whole sites and rows it is 6,963
+sites by 995 rows, 376.002 x 268.650 um. With the four-lane block's core margins the die is
+379.890 x 272.430 um, 103,493 um2 (1.394 to 1). This is the outline that the derivative's
+layout uses from run 46 on, and the figure from which its outline goal is to be set among its
+locked limits. Any later change to the derivative's RTL needs a reason from a report, a
+review or a failing test. The first is already known: the flow's own global route overflows
+by 134 tracks where the sample words cross the band (run 46), and sending the narrower sample
+stream to a word register in the east band would take about 500 wires out of that corridor.
