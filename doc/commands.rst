@@ -2,7 +2,8 @@ Building and checking
 =====================
 
 The repository builds the four-lane block ``rake_slice`` at both speed grades, ECO 2 on its
-layout and the two-lane derivative ``rake_slice_l2``, each from a checkout of the repository
+layout, the two-lane derivative ``rake_slice_l2`` and the eight-lane derivative ``rake_slice_l8``,
+each from a checkout of the repository
 and the installed tools. Every step is a make target. The flow digests each step's inputs into
 a stamp, so a step runs again when the content of one of its inputs changes.
 
@@ -22,9 +23,9 @@ command::
 
    make ci NUM_CORES=8
 
-``make ci`` runs two chains side by side, the four-lane block's and the derivative's, and fails
-if either fails. The derivative's chain writes ``build/ci_l2.log``, which is printed when both
-have ended. The chains run as two plain makes, not under ``make -j``, since the flow's inner
+``make ci`` runs three chains side by side, the four-lane block's and the two derivatives', and
+fails if any fails. Each derivative's chain writes its log (``build/ci_l2.log``,
+``build/ci_l8.log``), which is printed when all three have ended. The chains run as plain makes, not under ``make -j``, since the flow's inner
 make would then run its own steps side by side. For each configuration CI runs these checks:
 
 ===========================  ======================================================================
@@ -43,6 +44,13 @@ configuration                what CI runs
                              beyond the twelve; placement with the floorplan, memory list, pin
                              table and spare checks and their mutations; the structure check of its
                              sources and netlist; the testbench copies against their sources, and
+                             the copy check's fault
+``rake_slice_l8``            lock, design, bench, coverage and mutants on the derivative's sources
+                             and cases; its cases and the four-lane erratum case against the
+                             generator and its four bench runs beyond the twelve; its unit tests;
+                             placement with the floorplan, memory list, pin table and spare checks
+                             and their mutations, and the early sign-off of that placement; the
+                             structure check of its sources and netlist with the check's fault;
                              the copy check's fault
 ===========================  ======================================================================
 
@@ -150,13 +158,54 @@ command                        what it does                                     
                                as ``make handoff`` does (``l2_handoff_fault`` shows the
                                check failing on a view with one arc shifted, and
                                ``l2_handoff_shift_fault`` on scan shift timed with the
-                               clock gates' libraries as read)
+                               clock gates' libraries as read), then compared with
+                               release 1.7's views (``check_released_views_l2``, whose
+                               table ``released_views_l2_table`` wrote from a build of
+                               11b1223, run 44; ``check_released_views_l2_fault`` shows
+                               it failing)
 ``make l2_four_lane_bench``    the sign-off command's bench on the four-lane sources     not timed
                                with the derivative's cases, which must fail (run 35)
 =============================  ========================================================  =========================
 
 The sign-off command alone, ``signoff run signoff/rake_slice_l2.toml --record`` on run 30's
 layout, took 9 minutes (run 30).
+
+The eight-lane derivative
+-------------------------
+
+The eight-lane derivative runs the same rules in its own inner make and build folder
+(``build/l8/``), with its own settings, macro script, pin table and constraints. It closes
+against the 943 ps functional constraints only. Its RTL is frozen (implementation plan,
+release 1.8, RTL freeze), and it is at its first full pass, not signed off.
+
+=============================  ========================================================  =========================
+command                        what it does                                              time
+=============================  ========================================================  =========================
+``make l8_src``                the eight-lane copy of the RTL in ``build/l8/src``:       not timed
+                               release 1.4's RTL with ECO 2's patch, ``LANES`` at 8,
+                               the top named ``rake_slice_l8``, then the derivative's
+                               five patches in ``L8_PATCHES``, with the testbench
+                               copies checked (``l8_bench_copies_fault`` shows the
+                               check failing)
+``make l8_place``              synthesis, floorplan and global placement                 about 5 min (run 46)
+                               (``l8_place_checks`` adds its checks, ``l8_density`` the
+                               cell density by region)
+``make l8_layout``             clock tree, routing and GDS, the repair rounds, the own   23 min 15 s with its
+                               checks of the routed layout and their faults, the         checks (run 46)
+                               congestion picture with the routing use by region, and
+                               the feed points
+``make l8_design_check``       eight lanes and the 27 memories, in the elaborated        not timed
+                               sources and in the synthesized netlist
+                               (``l8_design_check_fault`` shows it failing on the
+                               four-lane sources)
+``make l8_quick``              the sign-off command's slack, electrical and clock        29 min 30 s (run 46)
+                               checks of the final layout
+``make signoff_l8``            the layout with its own checks, the structure check, the  see run 47
+                               sign-off command on ``rake_slice_l8`` and the own checks
+                               of its sources and cases
+``make errata_bench``          the sign-off command's bench on the four-lane sources     not timed
+                               with the DR-53 erratum case, which must fail
+=============================  ========================================================  =========================
 
 Both blocks
 -----------
