@@ -69,9 +69,13 @@ fingers take no part in user 0's first block. Setups for the second round and la
 as specified.
 
 The released cases set user 0 up for the second round after each reset, so the released benches
-do not meet the fault. A four-lane case in the repository is written to show it, with user 0
-and its fingers set up for the first round after a reset. It is kept as a listed miss outside
-the released benches, since it is expected to fail on their RTL. To avoid the fault, set user 0
+do not meet the fault. The four-lane case ``tests/cases_errata/first_round_setups`` is
+written to show it, with user 0 and its fingers set up for the first round after a reset.
+``make errata_bench`` runs it under the sign-off command's bench on ECO 2's sources, where it
+fails at the first late report (``rpt_ header mismatch at cycle 36513``); fingers 1, 2 and 3
+are reported late at cycles 36,510, 36,513 and 36,519, after the pass-0 fetch at 36,506. It is
+kept as a listed miss outside the released benches and CI, since it is expected to fail on
+their RTL. To avoid the fault, set user 0
 up for the block after the first round, as the released cases do. The released sources stay as
 they are, and the eight-lane derivative's sources hold the fetch of pass 0 for these setups
 (slice specification, Contexts and packets, and design review DR-53).
