@@ -56,6 +56,10 @@ Run                             Stage       WNS (SS)   TNS (SS)    Hold SS   Hol
 `42_l2_name.rst`_               eco         +33.4      0           +36.4     +11.4     0           0           8,062 um2    4,017 (4.4%)
 `43_release.rst`_               eco, eco2   run 42     run 42      run 42    run 42    run 42      run 42      run 42       run 42
 `44_released_at_head.rst`_      eco, eco2   run 42     run 42      run 42    run 42    run 42      run 42      run 42       run 42
+`45_l8_first_pass.rst`_         eco         +27.3      0           not read  +9.5      69 tracks   0           24,352 um2   4.2%
+`46_l8_freeze.rst`_             eco         +33.6      0           not read  +9.8      134 tracks  0           24,350 um2   3.9%
+`47_l8_signoff.rst`_            eco         +33.2      0           +29.5     +9.8      run 46      0           24,350 um2   10,717 (3.7%)
+`48_released_at_freeze.rst`_    eco, eco2   run 42     run 42      run 42    run 42    run 42      run 42      run 42       run 42
 ==============================  ==========  =========  ==========  ========  ========  ==========  ==========  ===========  ==============
 
 Runs 29, 30, 32, 33, 36 and 37 are the two-lane derivative ``rake_slice_l2``, read at 943 ps;
@@ -67,7 +71,11 @@ layout and release 1.5's views, the library check of both blocks' views, and sca
 the hand-off check. Run 42 rebuilt the derivative as ``rake_slice_l2``, equal to run 33's
 layout but for the design's and its vias' names, and run 43, release 1.7, built it from a
 clean checkout beside releases 1.4 and 1.5. Run 44 rebuilt releases 1.4, 1.5 and 1.7 at the
-head before the eight-lane layout, equal to the released layouts and views. Runs
+head before the eight-lane layout, equal to the released layouts and views, and run 48 did so
+again at the eight-lane derivative's RTL freeze. Runs 45 to 47 are the eight-lane derivative
+``rake_slice_l8``, read at 943 ps: its first synthesis and full pass, the pass at its frozen
+outline, and that layout rebuilt and judged by the sign-off command (28 checks passed, the
+record failed). Runs
 34 and 35 ran on sources alone: run 34 the derivative's second mutant draw and the bench run
 stall_claim, run 35 the four-lane sources on the derivative's cases. Run 31 rebuilt
 releases 1.4 and 1.5 and compared their routed DEFs with the released ones, which were equal,
@@ -119,6 +127,10 @@ cells. The hold buffers' share is of that cell area, and must stay under 10%.
 .. _42_l2_name.rst: 42_l2_name.rst
 .. _43_release.rst: 43_release.rst
 .. _44_released_at_head.rst: 44_released_at_head.rst
+.. _45_l8_first_pass.rst: 45_l8_first_pass.rst
+.. _46_l8_freeze.rst: 46_l8_freeze.rst
+.. _47_l8_signoff.rst: 47_l8_signoff.rst
+.. _48_released_at_freeze.rst: 48_released_at_freeze.rst
 
 Sign-off runs: run 03 (``03_signoff.rst``) failed slack in the shift mode, crossings, sdc,
 mutants and record; run 04 failed crossings and record; run 05 failed only the static drop

@@ -7,23 +7,24 @@ combiner streams soft symbols to the decoder. The block, `rake_slice`, is closed
 on the fab's approved cell list, with 2,166 spare cells and 14 SRAM macros. One layout is
 signed off at two speed grades, 1.06 GHz and 1.2288 GHz. Release 1.6 adds a two-lane
 derivative for small cells, `rake_slice_l2` (64 users, eight SRAMs, its own outline), signed
-off at 1.06 GHz only. It is the slice at `LANES = 2` with release 1.5's function, and its
-sources are release 1.4's RTL with ECO 2's patch (`make l2_src`). Release 1.7 hands the
-derivative off under its own cell name, `rake_slice_l2`, in every view, so that one library
-can hold both blocks (`make library_check`).
+off at 1.06 GHz only: the slice at `LANES = 2` with release 1.5's function. Release 1.7 hands
+it off under its own cell name in every view, so that one library can hold both blocks
+(`make library_check`). Release 1.8, in progress, adds an eight-lane
+derivative for macro cells, `rake_slice_l8` (256 users, 27 SRAMs, its own outline), now at its
+RTL freeze and first full pass, not yet signed off.
 
 <img src="runs/rake_slice_eco2_routed.png" alt="routed layout of rake_slice, release 1.5" width="480">
 
 ## Results
 
 The four-lane columns are release 1.5 from release run 28, and the derivative's column is
-release 1.7 from release run 43 (its layout is release 1.6's with the names changed). The SRAMs' timing and power rest on typical-only views, so
+release 1.7 from release run 43. The SRAMs' timing and power rest on typical-only views, so
 those figures are estimates.
 
 | target | limit | 1.06 GHz | 1.2288 GHz | `rake_slice_l2` |
 |---|---|---|---|---|
 | sign-off command | `SIGNOFF PASS` under the release bars | pass, 30 checks | pass, 30 checks | pass, 29 checks |
-| ECO 2 in metal | no cell added, moved or removed, base layers, pins, outline and clock tree frozen, at most 160 rerouted nets (implementation plan, ECO 2) | 0, 0, 0, frozen, 114 nets | 0, 0, 0, frozen, 114 nets | not applicable |
+| ECO 2 in metal | nothing added, moved or removed, base layers frozen, at most 160 rerouted nets | 0, 0, 0, frozen, 114 nets | 0, 0, 0, frozen, 114 nets | not applicable |
 | setup at SS 0.63 V 100 C, both modes | slack >= 0, period 0.943 and 0.8138 ns | +80.7 ps | +14.5 ps | +38.4 ps |
 | hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.8 ps (FF) | +9.8 ps (FF) | +10.6 ps (FF) |
 | cells' power, workload's rounds, TT | 46.8 mW (1.06 GHz only), derivative none set | 39.05 mW | 43.89 mW | 21.67 mW |
@@ -43,11 +44,31 @@ those figures are estimates.
 | DRC, LVS, routing, layers | clean, M1 to M7, every third M7 track free | met | met | met |
 | hand-off views | every signal port within 10 ps of flat timing; one library holds both blocks | 5,248 port checks (5,328 with release 1.7's scan shift check) | the same views | 3,556 port checks; library check passes |
 
+### The eight-lane derivative, first full pass
+
+`rake_slice_l8` at its RTL freeze, from run 47 (commit e0e278f): `make signoff_l8` built the
+layout and ran the sign-off command, which ended `SIGNOFF FAIL`, 28 checks passed and one
+failed, the record, since the new configuration has no recorded figures yet. Every own check
+passed. No outline or power goal is locked yet.
+
+| figure | limit | run 47 |
+|---|---|---|
+| setup at SS / hold at FF | slack >= 0 | +33.2 ps / +9.8 ps |
+| power, TT | none set | 244.28 mW, cells 77.08 mW, SRAMs' estimate 167.20 mW |
+| static IR drop | 3% | 1.59% |
+| `FIGURE block_cycles`, latency | 260, 290 cycles | 260 over 256 passes, 44 cycles |
+| coverage; mutants, all and control | 90%; 26 of 30, 14 of 20 | 99.1%, 98.6%; 28 of 30, 20 of 20 |
+| cells after synthesis | planned 182,000 | 106,976 and 27 SRAMs (estimates 104,000 and 91,000) |
+| die, utilization | goal at freeze | 103,493 um2 (379.890 x 272.430 um), 55.8% routed |
+| SLVT, hold buffers, scan | 32%, 10%, chains within 2% | 5.1%, 3.7%, 8 chains of 5,050 to 5,051 |
+| DRC, LVS, routing | clean | met; global route overflowed by 134 tracks before detailed routing cleared it |
+
 ## What is closed and what is open
 
-Release 1.7 is signed off: the derivative under its own name under the release bars, with
-both blocks' views read together, and releases 1.5 and 1.4, rebuilt at the same commit byte
-for byte, at both grades. Nothing is pending. The main open items:
+Releases 1.5 and 1.7 are the signed-off state, unchanged: the four-lane block with ECO 2 at
+both grades, and the two-lane derivative under its own name, both under the release bars
+(release run 43). The head rebuilds releases 1.4, 1.5 and 1.7 byte for byte, layouts and
+hand-off views (runs 44 and 48). Nothing is pending. The main open items:
 
 - The 1.2288 GHz grade has +14.5 ps of setup at SS, on the `scan_in[0]` bound into the
   sample FIFO's entry at the head of chain 0.
@@ -55,8 +76,11 @@ for byte, at both grades. Nothing is pending. The main open items:
 - The hand-off views are checked against flat timing at every signal port, not at a real top.
   Release 1.5's scan shift top SDC is 5 to 6 ps off the block's constraints; release 1.7's
   rules write it corrected, and the four-lane block's other views are unchanged.
-- The derivative's worst hold slack is +10.6 ps, and only `make l2_design_check`, outside the
-  sign-off command, counts the lanes that were built.
+- The two-lane derivative's worst hold slack is +10.6 ps, and only `make l2_design_check`,
+  outside the sign-off command, counts the lanes that were built.
+- The eight-lane derivative is not signed off: its record row, outline goal, hand-off views
+  and library check are still to come, its flow's global route overflows in the band where the
+  sample words cross the die, and mutants 8 and 24 survive.
 
 The [release notes](doc/release_notes.rst) list every open item of both blocks, and the
 verification guide and integration notes give the reasons.
@@ -66,9 +90,9 @@ verification guide and integration notes give the reasons.
 The four-lane figures are release 1.5's, from release run 28 (commit 85e1eeb), and release
 1.4's are in the release notes. The derivative's are release 1.7's, from release run 43
 (commit 11b1223), which also rebuilt releases 1.4 and 1.5 byte for byte and signed both off
-again under the release bars. The derivative's [placed](runs/rake_slice_l2_placed.png),
-[routed](runs/rake_slice_l2_routed.png) and [congestion](runs/rake_slice_l2_congestion.png)
-pictures are in `runs/`, with the [run records](runs/README.rst).
+again under the release bars. The eight-lane figures are run 47's (commit e0e278f). Each
+derivative's placed, routed and congestion pictures (`runs/rake_slice_l2_*.png`,
+`runs/rake_slice_l8_*.png`) are in `runs/`, with the [run records](runs/README.rst).
 
 ## Building and testing
 
@@ -79,9 +103,10 @@ numpy and make when missing and runs the test command:
 
     make ci NUM_CORES=8
 
-[Building and checking](doc/commands.rst) lists what CI runs for each configuration and every
-make target with what it does and how long it takes. The specifications, plan, design review,
-integration notes, verification guide and release notes are in `doc/`.
+CI runs three chains, one for each block, and took 42 min 8 s at commit 2fd79e9 with a
+sign-off run beside it. [Building and checking](doc/commands.rst) lists what each chain runs
+and every make target. The specifications, plan, design review, integration notes,
+verification guide and release notes are in `doc/`.
 
 ## Releases
 
@@ -99,11 +124,11 @@ Each release rebuilds from its commit in a fresh clone with an empty build folde
 | 1.1 | d411b29 | [run 12](runs/12_release.rst) | `git checkout d411b29 && make final && make eco && make eco1_layout` |
 | 1.0 | 8f32592 | [run 10](runs/10_release.rst), again in run 12 | `git checkout 8f32592 && make final && make eco` |
 
-Releases 1.6 and 1.7 are the derivative alone. At their commits, `make signoff_eco2 SIGNOFF_FLAGS=--release`
-also rebuilds releases 1.4 and 1.5 and compares their DEFs with the released ones. Release 1.5 is release 1.4's layout with ECO 2: its command rebuilds release 1.4 and applies
-the ECO, and release 1.4's command at 867dd31 still rebuilds release 1.4 alone. At d411b29 and
-8f32592, run `make eco` once only, since the repair round there starts from whatever the
-routed database holds. The sign-off command's lock check now expects release 1.1's testbench,
-release 1.2's power goal, the 1.2288 GHz grade's limits, the fast grade's workload case and
-the ECO 2 configurations' limits, so it fails at 1.3's commit and older ones, and their
-sign-off stands on their release runs.
+Releases 1.6 and 1.7 are the two-lane derivative alone; at their commits `make signoff_eco2
+SIGNOFF_FLAGS=--release` also rebuilds releases 1.4 and 1.5. Release 1.5's command rebuilds
+release 1.4 and applies ECO 2. At d411b29 and 8f32592, run `make eco` once only. The sign-off
+command's lock check fails at every release's own commit once a later limits file is locked
+(now the eight-lane derivative's), so the sign-off of releases 1.4 to 1.7 stands on their
+release runs. The head rebuilds them and signs them off again: `make signoff_eco2
+SIGNOFF_FLAGS=--release` and `make signoff_l2 SIGNOFF_FLAGS=--release`, with the digest checks
+of their layouts and views.
