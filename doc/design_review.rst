@@ -762,8 +762,9 @@ sign-off of every released block.
      - The plan is withdrawn. The eight-lane floorplan, whose lanes converge on a central
        strip, is judged region by region at placement and global route, before detailed
        routing.
-     - the eight-lane derivative's trial placement and global route, region by region (to
-       come).
+     - runs 45 and 46: cell density near 40% in the lanes and 36% in the central strip, mean
+       routing use under 67% in every region; the flow's global route overflows by 134 tracks
+       in the band, where the sample words cross the die, and stays open.
    * - DR-50
      - A second cell named ``rake_slice`` with another outline, pins and timing would be taken
        by whichever view a reader loads first, and a build under that name would overwrite
@@ -771,8 +772,9 @@ sign-off of every released block.
      - serious
      - Every derivative carries its own cell name from its sources on, with its own settings
        and build folder. The eight-lane one is ``rake_slice_l8``.
-     - the copy check in ``make l8_src`` and its fault target ``make l8_bench_copies_fault``;
-       the library check over the three blocks' views at the derivative's hand-off (to come).
+     - the copy check in ``make l8_src`` and its fault target ``make l8_bench_copies_fault``,
+       both in CI; the library check over the three blocks' views at the derivative's hand-off
+       (to come).
    * - DR-51
      - Each new locked limits file must exist in the project for the lock check to pass, so the
        README's rebuild commands for releases at older commits end ``SIGNOFF FAIL``. Releases
@@ -782,8 +784,9 @@ sign-off of every released block.
      - The sign-off of releases 1.4 to 1.7 at their own commits stands on their release runs
        (26, 28, 38 and 43). The head rebuilds each of them and signs it off again, and the
        README says so.
-     - the README's release table; release 1.8's release run, which rebuilds releases 1.4 to
-       1.7 from the head and signs them off again (to come).
+     - the README's release table; runs 44 and 48, which rebuilt releases 1.4, 1.5 and 1.7 at
+       the head byte for byte, layouts and views; release 1.8's release run, which signs them
+       off again (to come).
 
 Release 1.8 eight-lane derivative request
 -----------------------------------------
@@ -820,10 +823,12 @@ memory. The lesser point was taken into the plan: a register slice by the ``sym_
      - In the eight-lane sources alone the streamer reads in the issue cycle of a plain write,
        which does not use the port, so a write costs it one cycle, and read data and
        write-backs never meet. The slice specification states the new free cycles (163 in a
-       node set 9 pass) and the stall limits (50 cycles behind a node set 9 user).
-     - a full-load case with every user at node set 9 and ``sym_tready`` high, with no drop
-       and ``block_cycles`` 260; stall cases on both sides of each new limit (the
-       derivative's first full bench, to come).
+       node set 9 pass) and the stall limits, measured with all five derivative patches (69
+       cycles after readiness kept behind a node set 9 user, 70 lost).
+     - ``full_load`` (every user at node set 9, ``sym_tready`` high, no drop,
+       ``block_cycles`` 260) and ``sym_stall`` among the twelve sign-off runs, ``stall_claim``,
+       ``stall_mid_packet`` and ``stall_drain`` beside them, each stall one cycle from its
+       limit; the unit test of the combiner at full load; run 47.
    * - DR-53
      - After a reset the held user setup is applied in cycle 1 and one finger setup by cycle 3,
        and the pass-0 fetch goes in cycle 4 with the context unit idle, so user 0's finger
@@ -836,6 +841,7 @@ memory. The lesser point was taken into the plan: a register slice by the ``sym_
        least 43 cycles after the round request) derived from 1 + ``LANES`` setups, and the
        model follows. The slice specification states the released behaviour, and the release
        notes list it as an erratum of releases 1.4 to 1.7.
-     - a case that sets up user 0 and its eight fingers for the block of resumption after each
-       reset; a four-lane case that shows the erratum, kept as a listed miss outside the
-       released benches (to come).
+     - ``reset_core`` and ``reset_smp``, which set up user 0 and its eight fingers for the block
+       of resumption after each reset, and ``workload`` with user 0 in the first round; the
+       round-start unit test; ``tests/cases_errata/first_round_setups`` on the four-lane
+       sources (``make errata_bench``), which fails as listed; run 47.
