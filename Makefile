@@ -7,27 +7,22 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/record.mk
 include flow/power.mk
-include eco/eco2_cases.mk
-include eco/eco2.mk
-include flow/released.mk
 include l2/l2.mk
 include l8/l8.mk
 include flow/library.mk
 
-# Continuous integration, in two chains side by side
+# Continuous integration, in three chains side by side
 # The four-lane block: model, unit testbenches, and the bench, coverage and mutants of both
-# speed grades and of ECO 2's patched RTL (its fast grade without mutants); the flow through
-# global placement with its checks and their mutations, equivalence of the placed netlist, and
-# the early sign-off of the placed layout at both grades.
-# The two-lane derivative: its cases checked against the generator and its three bench runs
-# beyond the sign-off command's twelve, its placement with its checks and their mutations,
-# its structure check on the sources and the synthesized netlist, and the bench, coverage and
+# speed grades; the flow through global placement with its checks and their mutations,
+# equivalence of the placed netlist, and the early sign-off of the placed layout at both grades.
+# The two-lane derivative: its cases checked against the generator and its bench runs beyond
+# the sign-off command's twelve, its placement with its checks and their mutations, its
+# structure check on the sources and the synthesized netlist, and the bench, coverage and
 # mutants of its sources.
-# The eight-lane derivative: its cases and the four-lane erratum case checked against the
-# generator and its four bench runs beyond the twelve, its unit tests, its placement with its
-# checks and their mutations and the early sign-off of that placement, its structure check on
-# the sources and the netlist with the check's fault, its testbench copies, and the bench,
-# coverage and mutants of its sources.
+# The eight-lane derivative: its cases checked against the generator and its bench runs beyond
+# the twelve, its unit tests, its placement with its checks and their mutations and the early
+# sign-off of that placement, its structure check on the sources and the netlist with the
+# check's fault, its testbench copies, and the bench, coverage and mutants of its sources.
 # The two-lane derivative places first, while the four-lane chain simulates, and the eight-lane
 # chain simulates before it places.
 .PHONY: ci ci_four_lane ci_l2 ci_l8 model_check cases_check bench_extra units speed_grade_check
@@ -90,12 +85,9 @@ ci:
 	  echo "ci: all three chains passed"
 
 ci_four_lane:
-	$(MAKE) speed_grade_check model_check eco2_cases_check units bench_extra
+	$(MAKE) speed_grade_check model_check units bench_extra
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	signoff run $(SIGNOFF_FAST_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_1228
-	$(MAKE) eco2_src
-	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_eco2
-	signoff run $(ECO2_FAST_CONFIG) --only lock,design,bench,coverage --out build/signoff_ci_eco2_1228
 	$(MAKE) place
 	$(MAKE) check_spares check_spares_mutations
 	$(MAKE) check_floorplan_mutations
@@ -109,7 +101,7 @@ ci_l2:
 	signoff run $(L2_CONFIG_TOML) --only lock,design,bench,coverage,mutants --out build/signoff_ci_l2
 
 ci_l8:
-	$(MAKE) l8_cases_check errata_cases_check l8_bench_extra l8_bench_copies_fault
+	$(MAKE) l8_cases_check l8_bench_extra l8_bench_copies_fault
 	tb/unit/run_l8_units.sh
 	signoff run $(L8_CONFIG_TOML) --only lock,design,bench,coverage,mutants --out build/signoff_ci_l8
 	$(MAKE) l8_place_checks $(REGFILE_LEF)

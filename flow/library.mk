@@ -3,7 +3,7 @@
 # The two blocks' views
 # The derivative's file names follow its cell name, so release 1.6's views, which still name
 # the cell rake_slice, are read with LIBRARY_L2_CELL=rake_slice.
-LIBRARY_FOUR_DIR             ?= $(CURDIR)/build/handoff/eco2
+LIBRARY_FOUR_DIR             ?= $(CURDIR)/build/handoff
 LIBRARY_FOUR_CELL            ?= rake_slice
 LIBRARY_FOUR_MODES           ?= func 1228_func scan_shift
 LIBRARY_FOUR_VIEW_func       ?= rake_slice

@@ -9,8 +9,8 @@ L2_NETLIST     ?= $(L2_DIR)/flow/synth/$(L2_TOP).v
 
 # Design file: the two-lane sources under the derivative's top, the copied testbench and the
 # derivative's cases, paths from the project's root
-$(L2_DESIGN): $(L2_SRC)/copy.done design.json eco/design_json.py
-	$(PYTHON) eco/design_json.py --source design.json --rtl build/l2/src/rtl --top $(L2_TOP) --bench-copies build/l2/src \
+$(L2_DESIGN): $(L2_SRC)/copy.done design.json scripts/design_json.py
+	$(PYTHON) scripts/design_json.py --source design.json --rtl build/l2/src/rtl --top $(L2_TOP) --bench-copies build/l2/src \
 	  --cases $(L2_CASES_DIR) --out $@
 
 l2_design: $(L2_DESIGN)
@@ -43,7 +43,7 @@ l2_own_sources: $(L2_DESIGN)
 l2_design_check: $(L2_DESIGN)
 	$(PYTHON) scripts/check_derivative.py --design $(L2_DESIGN) --netlist $(L2_NETLIST)
 
-# The four-lane sources (ECO 2's patched copy, LANES at 4) on the derivative's cases, under the
+# The four-lane sources on the derivative's cases, under the
 # sign-off command's bench alone. The configuration is a copy of the derivative's that reads
 # this design file. The cases are written for two lanes, so failing runs are the expected
 # outcome, and the target fails with the command.
@@ -53,9 +53,9 @@ L2_FOUR_LANE_CONFIG := $(L2_FOUR_LANE)/rake_slice_l2_four_lane.toml
 
 .PHONY: l2_four_lane_bench
 
-$(L2_FOUR_LANE_DESIGN): $(ECO2_SRC)/copy.done design.json eco/design_json.py
+$(L2_FOUR_LANE_DESIGN): design.json scripts/design_json.py
 	@mkdir -p $(dir $@)
-	$(PYTHON) eco/design_json.py --source design.json --rtl build/eco2/src/rtl --cases $(L2_CASES_DIR) --out $@
+	$(PYTHON) scripts/design_json.py --source design.json --rtl rtl --cases $(L2_CASES_DIR) --out $@
 
 $(L2_FOUR_LANE_CONFIG): signoff/rake_slice_l2.toml
 	@mkdir -p $(dir $@)

@@ -12,13 +12,11 @@ L2_HANDOFF_MAKE = $(L2_MAKE) HANDOFF_DIR=$(L2_HANDOFF_DIR) HANDOFF_MODES="func s
 
 .PHONY: l2_handoff l2_handoff_fault
 
-# Views of the final layout as it stands, checked at every signal port, then compared with
-# release 1.7's
+# Views of the final layout as it stands, checked at every signal port
 l2_handoff:
 	@test -f $(L2_FINAL) -a -f $(L2_GDS) || { echo "l2_handoff: no derivative layout in $(L2_FLOW)/final; make signoff_l2 builds it"; exit 1; }
 	@test -n "$(L2_MACROS)" || { echo "l2_handoff: no memory masters in l2/flow/memories.tsv"; exit 1; }
 	@$(L2_HANDOFF_MAKE) handoff
-	$(MAKE) --no-print-directory check_released_views_l2
 
 # The check must fail on a copy of the SS functional view whose setup arc at pkt_tvalid is
 # 15 ps later, just past the tolerance. The read-back then runs again on the real view.

@@ -1,6 +1,6 @@
 # rake_slice_l2: the two-lane derivative
-# The derivative's sources are a copy of rtl/ with ECO 2's patch applied, LANES at 2 and the
-# top module named rake_slice_l2. The bench, synthesis and the equivalence check all read this
+# The derivative's sources are a copy of rtl/ with LANES at 2 and the top module named
+# rake_slice_l2. The bench, synthesis and the equivalence check all read this
 # one copy; rtl/ and every four-lane file stay as they are.
 
 L2_DIR := $(CURDIR)/build/l2
@@ -19,15 +19,14 @@ L2_COPY        := design.json rtl sim $(L2_BENCHES)
 L2_COPIES_CHECK = $(PYTHON) scripts/check_bench_copies.py --top rake_slice --name $(L2_TOP)
 
 $(L2_DIR)/stamps/src: FORCE
-	@$(STAMP) $@ l2/l2.mk eco/rtl.patch scripts/check_bench_copies.py $(sort $(shell find $(L2_COPY) -type f))
+	@$(STAMP) $@ l2/l2.mk scripts/check_bench_copies.py $(sort $(shell find $(L2_COPY) -type f))
 
 $(L2_SRC)/copy.done: $(L2_DIR)/stamps/src
-	@echo "l2: two-lane copy of the RTL with ECO 2's patch, top $(L2_TOP)"
+	@echo "l2: two-lane copy of the RTL, top $(L2_TOP)"
 	rm -rf $(L2_SRC)
 	mkdir -p $(L2_SRC)
 	cp -r design.json rtl sim $(L2_SRC)/
 	cp --parents $(L2_BENCHES) $(L2_SRC)/
-	patch -p1 --no-backup-if-mismatch -s -d $(L2_SRC) < eco/rtl.patch
 	sed -i 's/^  parameter int LANES = 4$$/  parameter int LANES = 2/' $(L2_SRC)/rtl/rake_slice.sv
 	@grep -q '^  parameter int LANES = 2$$' $(L2_SRC)/rtl/rake_slice.sv \
 	  || { echo "l2: LANES was not set to 2 in rake_slice.sv"; exit 1; }
@@ -65,8 +64,7 @@ include l2/layout.mk
 include l2/handoff.mk
 
 # The derivative's sign-off: its layout to GDS with the repair rounds and own layout checks,
-# its sources' checks, the sign-off command, then the own checks of the sources and cases and
-# the comparison of the layout with release 1.6's under the mask.
+# its sources' checks, the sign-off command, then the own checks of the sources and cases.
 # The target fails if the command or any own check fails, after every step has run.
 L2_CONFIG_TOML := signoff/rake_slice_l2.toml
 
@@ -76,4 +74,4 @@ signoff_l2:
 	$(MAKE) --no-print-directory l2_layout
 	$(MAKE) --no-print-directory l2_design $(REGFILE_LEF) l2_design_check
 	signoff run $(L2_CONFIG_TOML) $(SIGNOFF_FLAGS) || status=$$?; \
-	  $(MAKE) --no-print-directory l2_cases_check l2_bench_extra l2_own_sources check_released_l2 || exit 1; exit $${status:-0}
+	  $(MAKE) --no-print-directory l2_cases_check l2_bench_extra l2_own_sources || exit 1; exit $${status:-0}

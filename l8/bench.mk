@@ -12,8 +12,8 @@ L8_BENCH_RUNS := workload full_load reset_core reset_smp packet_phases bad_packe
 
 # Design file: the eight-lane sources under the derivative's top, the copied testbench and the
 # derivative's cases, paths from the project's root
-$(L8_DESIGN): $(L8_SRC)/copy.done design.json eco/design_json.py
-	$(PYTHON) eco/design_json.py --source design.json --rtl build/l8/src/rtl --top $(L8_TOP) --bench-copies build/l8/src \
+$(L8_DESIGN): $(L8_SRC)/copy.done design.json scripts/design_json.py
+	$(PYTHON) scripts/design_json.py --source design.json --rtl build/l8/src/rtl --top $(L8_TOP) --bench-copies build/l8/src \
 	  --cases $(L8_CASES_DIR) --runs $(L8_BENCH_RUNS) --out $@
 
 l8_design: $(L8_DESIGN)
@@ -40,38 +40,3 @@ l8_bench_extra: $(L8_DESIGN)
 l8_own_sources: $(L8_DESIGN)
 	scripts/check_latency.sh --design $(L8_DESIGN)
 	scripts/check_reset_x.sh --design $(L8_SRC)/design.json
-
-# The erratum that the derivative's pass-0 case found in releases 1.4 to 1.7: the released
-# sources (ECO 2's patched copy, LANES at 4) lose user 0's setups for the first round after a
-# reset. Its case stays outside every released configuration's bench and outside CI. The
-# configuration is a copy of ECO 2's that reads a design file with that one run, so failing
-# runs are the expected outcome, and the target fails with the command.
-ERRATA_CASES_DIR   ?= tests/cases_errata
-ERRATA_CASES_CHECK := build/errata_cases_check
-ERRATA_DIR         := build/errata
-ERRATA_DESIGN      := $(ERRATA_DIR)/design.json
-ERRATA_CONFIG      := $(ERRATA_DIR)/rake_slice_eco2_errata.toml
-ERRATA_RUNS        := first_round_setups
-
-.PHONY: errata_cases_check errata_bench
-
-errata_cases_check:
-	@echo "errata cases: writing the set into $(ERRATA_CASES_CHECK)"
-	rm -rf $(ERRATA_CASES_CHECK)
-	mkdir -p $(ERRATA_CASES_CHECK)
-	$(PYTHON) model/gen_cases.py --eco2 --errata --out $(ERRATA_CASES_CHECK)/cases_errata > $(ERRATA_CASES_CHECK)/cases_errata.log
-	diff -r -x README.rst $(ERRATA_CASES_DIR) $(ERRATA_CASES_CHECK)/cases_errata
-	@echo "errata cases: $(ERRATA_CASES_DIR) is current"
-
-$(ERRATA_DESIGN): $(ECO2_SRC)/copy.done design.json eco/design_json.py
-	@mkdir -p $(dir $@)
-	$(PYTHON) eco/design_json.py --source design.json --rtl build/eco2/src/rtl --cases $(ERRATA_CASES_DIR) \
-	  --runs $(ERRATA_RUNS) --out $@
-
-$(ERRATA_CONFIG): signoff/rake_slice_eco2.toml
-	@mkdir -p $(dir $@)
-	sed 's#^design = .*#design = "$(ERRATA_DESIGN)"#' $< > $@
-	@grep -q '^design = "$(ERRATA_DESIGN)"$$' $@ || { echo "errata: no design line in $<"; exit 1; }
-
-errata_bench: $(ERRATA_DESIGN) $(ERRATA_CONFIG)
-	signoff run $(ERRATA_CONFIG) --only bench -j 3 --out build/signoff_errata

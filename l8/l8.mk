@@ -1,16 +1,15 @@
 # rake_slice_l8: the eight-lane derivative
-# The derivative's sources are a copy of rtl/ with ECO 2's patch applied, LANES at 8 and the
-# top module named rake_slice_l8, followed by the derivative's own patches (L8_PATCHES, in
-# that order). The bench, synthesis and the equivalence check all read this one copy; rtl/ and
-# every released file stay as they are.
+# The derivative's sources are a copy of rtl/ with LANES at 8 and the top module named
+# rake_slice_l8, followed by the derivative's own patches (L8_PATCHES, in that order). The
+# bench, synthesis and the equivalence check all read this one copy; rtl/ and every
+# four-lane file stay as they are.
 
 L8_DIR := $(CURDIR)/build/l8
 L8_SRC := $(L8_DIR)/src
 L8_TOP := rake_slice_l8
 
-# The derivative's own changes to the RTL, applied after ECO 2's patch
-L8_PATCHES := l8/stream_beside_write.patch l8/round_start_setups.patch \
-              l8/east_words.patch l8/sym_slice.patch l8/weight_split.patch
+# The derivative's own changes to the RTL
+L8_PATCHES := l8/stream_beside_write.patch l8/east_words.patch l8/sym_slice.patch l8/weight_split.patch
 
 .PHONY: l8_src l8_bench_copies_fault
 
@@ -22,15 +21,14 @@ L8_COPY        := design.json rtl sim $(L8_BENCHES)
 L8_COPIES_CHECK = $(PYTHON) scripts/check_bench_copies.py --top rake_slice --name $(L8_TOP)
 
 $(L8_DIR)/stamps/src: FORCE
-	@$(STAMP) $@ l8/l8.mk eco/rtl.patch $(L8_PATCHES) scripts/check_bench_copies.py $(sort $(shell find $(L8_COPY) -type f))
+	@$(STAMP) $@ l8/l8.mk $(L8_PATCHES) scripts/check_bench_copies.py $(sort $(shell find $(L8_COPY) -type f))
 
 $(L8_SRC)/copy.done: $(L8_DIR)/stamps/src
-	@echo "l8: eight-lane copy of the RTL with ECO 2's patch and the derivative's own, top $(L8_TOP)"
+	@echo "l8: eight-lane copy of the RTL with the derivative's patches, top $(L8_TOP)"
 	rm -rf $(L8_SRC)
 	mkdir -p $(L8_SRC)
 	cp -r design.json rtl sim $(L8_SRC)/
 	cp --parents $(L8_BENCHES) $(L8_SRC)/
-	patch -p1 --no-backup-if-mismatch -s -d $(L8_SRC) < eco/rtl.patch
 	sed -i 's/^  parameter int LANES = 4$$/  parameter int LANES = 8/' $(L8_SRC)/rtl/rake_slice.sv
 	@grep -q '^  parameter int LANES = 8$$' $(L8_SRC)/rtl/rake_slice.sv \
 	  || { echo "l8: LANES was not set to 8 in rake_slice.sv"; exit 1; }
@@ -83,13 +81,13 @@ L8_DESIGN_CHECK = $(PYTHON) scripts/check_derivative.py --lanes 8 --memory faker
 l8_design_check: $(L8_DESIGN)
 	$(L8_DESIGN_CHECK) --design $(L8_DESIGN) --netlist $(L8_NETLIST)
 
-# The same check must fail on the four-lane sources (ECO 2's copy) for their lanes and for
-# each memory count that differs.
+# The same check must fail on the four-lane sources for their lanes and for each memory count
+# that differs.
 L8_DESIGN_FAULT := $(L8_DIR)/design_fault
 
-l8_design_check_fault: $(ECO2_DESIGN)
+l8_design_check_fault:
 	@rm -rf $(L8_DESIGN_FAULT) && mkdir -p $(L8_DESIGN_FAULT)
-	@if $(L8_DESIGN_CHECK) --design $(ECO2_DESIGN) --work $(L8_DESIGN_FAULT) > $(L8_DESIGN_FAULT)/check.log 2>&1; then \
+	@if $(L8_DESIGN_CHECK) --design design.json --work $(L8_DESIGN_FAULT) > $(L8_DESIGN_FAULT)/check.log 2>&1; then \
 	  cat $(L8_DESIGN_FAULT)/check.log; echo "l8_design_check_fault: the four-lane sources passed"; exit 1; \
 	fi
 	@for fault in "has 4 lanes, expected 8" "has 4 fakeram7_256x256, expected 8" "has 4 fakeregfile_128x64, expected 8" \

@@ -42,6 +42,8 @@ module rake_context_unit
   input  logic [7:0]             cmd_block,
   input  logic [63:0]            cmd_data,
   output logic                   ctx_accept,
+  input  logic                   rx_hold_valid,
+  input  logic [7:0]             rx_hold_block,
 
   output logic                   late_valid,
   input  logic                   late_ready,
@@ -64,6 +66,9 @@ module rake_context_unit
   localparam int PASS_SHIFT = $clog2(PASSES_PER_USER);
   localparam int LANE_BITS = $clog2(LANES);
   localparam int USER_DEPTH = (LANES > 4) ? 256 : 128;
+  localparam int ROUND_PATIENCE = SETUP_CYCLES * (1 + LANES);
+  localparam int PASS_PATIENCE = 8;
+  localparam int PATIENCE_W = $clog2(ROUND_PATIENCE + 1);
 
   // reset sweep
   // A core reset sweeps at once. A sample reset sweeps once it is released and the
@@ -268,23 +273,29 @@ module rake_context_unit
   assign user_wb = uwb_valid & uwb_write;
   // Let packets in their window, and a command about to be judged, go ahead of the
   // pass fetch until the fetch runs out of patience. Pass 0 has more, because no
-  // write-back competes at a round start and setups often wait for it.
-  logic [4:0] fetch_patience;
-  logic       fetch_yield;
+  // write-back competes at a round start and setups often wait for it. It also waits
+  // while the receiver holds a command for the round's block, because the receiver
+  // hands setups over one at a time and is empty for a cycle between two of them.
+  logic [PATIENCE_W-1:0] fetch_patience;
+  logic                  fetch_yield;
+  logic                  round_setup_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_patience <= '0;
     end else if (fetch_req) begin
-      fetch_patience <= (fetch_pass == 8'd0) ? 5'd16 : 5'd8;
+      fetch_patience <= (fetch_pass == 8'd0) ? PATIENCE_W'(ROUND_PATIENCE) : PATIENCE_W'(PASS_PATIENCE);
     end else if (fetch_patience != '0) begin
-      fetch_patience <= fetch_patience - 5'd1;
+      fetch_patience <= fetch_patience - 1'b1;
     end
   end
 
+  assign round_setup_held = (fetch_pass == 8'd0) & rx_hold_valid & (rx_hold_block == round_block);
+
   assign fetch_yield = (fetch_patience != '0)
                      & (((packet_state == PACKET_HOLD) & packet_in_window)
-                        | ((packet_state == PACKET_IDLE) & cmd_valid & cmd_ready));
+                        | ((packet_state == PACKET_IDLE) & cmd_valid & cmd_ready)
+                        | round_setup_held);
   assign fetch_grant = fetch_pending & ~sweeping & ~wb_valid & ~uwb_valid & ~packet_grant & ~fetch_yield;
 
   always_comb begin

@@ -22,6 +22,8 @@ module rake_packet_rx
   output logic [2:0]  cmd_finger,
   output logic [7:0]  cmd_block,
   output logic [63:0] cmd_data,
+  output logic        hold_valid,
+  output logic [7:0]  hold_block,
 
   // report sender
   output logic        err_valid,
@@ -257,6 +259,10 @@ module rake_packet_rx
       cmd_data <= (state == RX_DATA) ? head_data : 64'd0;
     end
   end
+
+  // oldest command held here, a buffered header included
+  assign hold_valid = cmd_valid | (state == RX_DATA) | ((state == RX_HEADER) & head_valid & type_addressed);
+  assign hold_block = (cmd_valid | (state == RX_DATA)) ? cmd_block : beat_block;
 
   // error or status event to the report sender
   always_ff @(posedge clk) begin

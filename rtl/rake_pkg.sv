@@ -15,6 +15,9 @@ package rake_pkg;
   // The lanes and the long-code generator both depend on it.
   localparam int CHIP_LEAD = 12;
 
+  // The packet receiver passes on one two-beat setup about every SETUP_CYCLES.
+  localparam int SETUP_CYCLES = 4;
+
   // field widths
   localparam int DELAY_W = 11;
   localparam int EST_W = 8;

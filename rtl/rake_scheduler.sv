@@ -57,8 +57,12 @@ module rake_scheduler
 
   // Pass 0 starts ROUND_LEAD + 1 cycles after the round request, so that setups
   // waiting for the round get ahead of its first fetch. Every later pass is fetched
-  // PREFETCH_LEAD cycles ahead, which leaves room for one write-back burst.
-  localparam int ROUND_LEAD = 24;
+  // PREFETCH_LEAD cycles ahead, which leaves room for one write-back burst. The round
+  // lead can be the longer, so no prefetch is made before pass 0 starts.
+  localparam int ROUND_PATIENCE = SETUP_CYCLES * (1 + LANES);
+  localparam int FETCH_LATEST = ROUND_PATIENCE + 3;
+  localparam int FETCH_CYCLES = 4;
+  localparam int ROUND_LEAD = FETCH_LATEST + FETCH_CYCLES;
   localparam int PREFETCH_LEAD = 24;
 
   logic [8:0]  timer;
@@ -108,7 +112,7 @@ module rake_scheduler
       next_pass <= '0;
     end else begin
       round_start <= start;
-      fetch_req <= start | (passes_active & ~sample_rst & (timer == 9'(PREFETCH_LEAD)));
+      fetch_req <= start | (passes_active & ~sample_rst & (next_pass != 8'd0) & (timer == 9'(PREFETCH_LEAD)));
       if (start) begin
         passes_active <= 1'b1;
         timer <= 9'(ROUND_LEAD - 1);

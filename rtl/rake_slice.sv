@@ -223,6 +223,8 @@ module rake_slice #(
   logic [7:0]  cmd_block;
   logic [63:0] cmd_data;
   logic        ctx_accept;
+  logic        rx_hold_valid;
+  logic [7:0]  rx_hold_block;
   logic        late_valid;
   logic        late_ready;
   logic [3:0]  late_type;
@@ -280,6 +282,8 @@ module rake_slice #(
     .cmd_block         (cmd_block),
     .cmd_data          (cmd_data),
     .ctx_accept        (ctx_accept),
+    .rx_hold_valid     (rx_hold_valid),
+    .rx_hold_block     (rx_hold_block),
     .late_valid        (late_valid),
     .late_ready        (late_ready),
     .late_type         (late_type),
@@ -487,6 +491,8 @@ module rake_slice #(
     .cmd_finger (cmd_finger),
     .cmd_block  (cmd_block),
     .cmd_data   (cmd_data),
+    .hold_valid (rx_hold_valid),
+    .hold_block (rx_hold_block),
     .err_valid  (err_valid),
     .err_ready  (err_ready),
     .err_reason (err_reason),

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""ECO 2 design file."""
+"""Design file of a copy of the RTL."""
 
 import argparse
 import json
@@ -7,10 +7,10 @@ import os
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write a design file with the patched RTL and ECO 2's cases")
+    parser = argparse.ArgumentParser(description="Write a design file that reads a copy of rtl/ and its own cases")
     parser.add_argument("--source", required=True, help="the grade's design file")
-    parser.add_argument("--rtl", required=True, help="the patched copy of rtl/, from the project's root")
-    parser.add_argument("--cases", required=True, help="ECO 2's case folder for the grade")
+    parser.add_argument("--rtl", required=True, help="the copy of rtl/, from the project's root")
+    parser.add_argument("--cases", required=True, help="the case folder of the copy")
     parser.add_argument("--top", help="top module of the copy, if it is named apart from the source's")
     parser.add_argument("--bench-copies", help="folder that holds copies of the testbench files, by their paths")
     parser.add_argument("--runs", nargs="+", help="bench runs in place of the source's, by case name")
@@ -20,7 +20,7 @@ def main():
     with open(arguments.source) as handle:
         design = json.load(handle)
 
-    # Take the RTL from the patched copy
+    # Take the RTL from the copy
     moved = 0
     files = []
     for path in design["files"]:
@@ -32,7 +32,7 @@ def main():
     if arguments.top:
         design["top"] = arguments.top
 
-    # Run the bench on ECO 2's cases
+    # Run the bench on the copy's cases
     bench = design["bench"]
     if arguments.bench_copies:
         bench["files"] = [os.path.join(arguments.bench_copies, path) for path in bench["files"]]
