@@ -72,10 +72,12 @@ module rake_sample_ingress
   logic       aligned;
   logic [1:0] blocks_aligned;
   logic       word_done;
+  logic [7:0] next_cell_block;
 
   assign frame_marker = beat[33];
   assign block_marker = beat[32] | beat[33];
   assign word_done = beat_valid & ~block_marker & ~block_full & (position == 4'd15);
+  assign next_cell_block = (frame_marker || cell_block == 8'(FRAME_BLOCKS - 1)) ? '0 : cell_block + 8'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -92,11 +94,7 @@ module rake_sample_ingress
         word_index <= '0;
         block_full <= 1'b0;
         block_count <= block_count + 2'd1;
-        if (frame_marker || cell_block == 8'(FRAME_BLOCKS - 1)) begin
-          cell_block <= '0;
-        end else begin
-          cell_block <= cell_block + 8'd1;
-        end
+        cell_block <= next_cell_block;
         if (frame_marker && !aligned) begin
           aligned <= 1'b1;
           blocks_aligned <= '0;
@@ -110,6 +108,17 @@ module rake_sample_ingress
           block_full <= (word_index == 6'd63);
         end
       end
+    end
+  end
+
+  // keep each block's cell block index with its buffer quarter
+  // A frame marker may come off the 150-block grid, so the index of block m - 3 can't be
+  // derived from block m's.
+  logic [3:0][7:0] quarter_cell_block;
+
+  always_ff @(posedge clk) begin
+    if (beat_valid && block_marker) begin
+      quarter_cell_block[block_count + 2'd1] <= next_cell_block;
     end
   end
 
@@ -176,7 +185,7 @@ module rake_sample_ingress
     if (word_done) begin
       wr_addr <= {block_count, word_index};
       round_block_sel <= block_count + 2'd1;
-      round_cell_block <= (cell_block < 8'd3) ? cell_block + 8'(FRAME_BLOCKS - 3) : cell_block - 8'd3;
+      round_cell_block <= quarter_cell_block[block_count + 2'd1];
     end
   end
 
