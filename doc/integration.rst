@@ -614,18 +614,22 @@ Clocks and resets
 
 ``core_clk`` and ``smp_clk`` are asynchronous. The slice synchronizes both resets itself, so
 they can be driven directly from the SoC's reset controller, asserted asynchronously. Assert
-``core_rst_n`` for at least three ``core_clk`` cycles and ``smp_rst_n`` for at least three
-``smp_clk`` cycles. After a core reset the slice zeroes its contexts in at most 256 cycles
-with ``pkt_tready`` low; the searcher then sends a one-beat no-op packet before its first
-real packet.
+``core_rst_n`` and ``smp_rst_n`` each for at least three ``smp_clk`` cycles. A shorter core
+reset can leave the core reading stale entries of the sample FIFO (slice specification,
+Resets). After a core reset the slice zeroes its contexts in at most 256 cycles with
+``pkt_tready`` low; the searcher then sends a one-beat no-op packet before its first real
+packet.
 
 A sample reset alone also clears every context, once it is released and the running pass is
 written back, because the contexts then refer to a block that will not be processed. The
 slice sends a one-beat sample reset report (``4'h4`` in bits 31:28) when the contexts are
-clear. The searcher must then set every user up again, with user and finger setups that name
-the block of resumption or later. Packets that name a block whose round has passed, or one
-75 or more blocks ahead of the latest round, are late and reported; keep setups within 74
-blocks ahead.
+clear. Packets sent before the report keep their place in arrival order and are judged
+against the rounds after the resumption, so a setup among them can still be applied after the
+report. The searcher must then set every user up again, with user and finger setups that name
+the block of resumption or later and no block earlier than a packet still waiting from before
+the report. A setup queued behind a packet for a later block can otherwise be late. Packets
+that name a block whose round has passed, or one 75 or more blocks ahead of the latest round,
+are late and reported; keep setups within 74 blocks ahead.
 
 Placement at the top
 --------------------

@@ -176,8 +176,10 @@ Error report, one beat:
 range, 3 ``tlast`` early, 4 ``tlast`` late, 5 field out of range, 6 late packet. The fields
 are those of the refused header.
 
-Sample reset report, one beat, sent when the context sweep after a sample reset ends (see the
-slice specification): ``{4'h4, 28'b0}``. Every context is zero from then on.
+Sample reset report, one beat, sent when the context sweep after a sample reset ends:
+``{4'h4, 28'b0}``. The sweep leaves every context zero. Packets sent before the report keep
+their place in arrival order and are judged against the rounds after the resumption, so a
+setup among them can still be applied after the report (slice specification, Resets).
 
 Status report, the answer to a status query, two beats:
 

@@ -572,7 +572,9 @@ Resets
 Each domain has an asynchronous active-low reset, synchronised in its own domain. The
 synchroniser output closes the domain's ports (``tready`` and ``tvalid`` low) in the cycle
 the reset is asserted, so no port accepts a transfer while the logic behind it is in reset.
-Either reset clears both sides of the sample FIFO.
+Both resets must be asserted for at least three ``smp_clk`` cycles. Either reset then clears
+both sides of the sample FIFO. Its write side is cleared on an ``smp_clk`` edge, so a shorter
+core reset can leave the core reading stale entries.
 
 - ``core_rst_n`` alone: the core logic, its counters and the alignment are reset. Then the
   context unit writes every finger and user context entry to zero (1 to 256 cycles), with
@@ -587,13 +589,16 @@ Either reset clears both sides of the sample FIFO.
   indices of a block that will not be processed, while the core resumes at a frame start, so
   none of them can be used again. Once the sample reset is released in the core and the
   running pass is written back, the context unit therefore writes every finger and user context
-  entry to zero (256 cycles, packets wait meanwhile) and sends a sample reset report. From the
-  sample reset until the next round there is no latest round, so a packet held through the
-  sweep keeps waiting and is judged when that round starts. The core waits for the next frame
-  marker and resumes three blocks after it. Every user is then invalid until the searcher,
-  told by the report, sets it up again with user and finger setups naming the block of
-  resumption or later. Setups applied before the report are cleared by the sweep. A sample
-  reset still asserted when a core reset ends is a sample reset on its own.
+  entry to zero (256 cycles, packets wait meanwhile) and sends a sample reset report. The core
+  waits for the next frame marker and resumes three blocks after it. From the sample reset
+  until the next round there is no latest round, so packets sent before the report keep their
+  place in arrival order and are judged against the rounds after the resumption. A setup held
+  through the sweep can therefore still be applied after the report. The setups sent after
+  the report must name the block of resumption or later, and no block earlier than a packet
+  still waiting from before it, because a packet behind one for a later block waits for it
+  and can then be late. A sample reset asserted before an earlier one's sweep has started
+  shares that sweep and its report, and a later one has its own. A sample reset still
+  asserted when a core reset ends is a sample reset on its own.
 
 Test mode
 ---------
