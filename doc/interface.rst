@@ -50,9 +50,9 @@ and ``scan_en`` high. Eight chains of near-equal length run from ``scan_in[i]`` 
 Samples
 -------
 
-One beat carries one sample of each antenna, at four samples per chip (15.36 Msample/s, a
-beat every eight ``smp_clk`` cycles in operation). The stream may pause; the time base comes
-from the markers, not from the beat rate.
+One beat carries one sample of each antenna, at four samples per chip (15.36 Msample/s). The
+source never sends faster than one beat every eight ``smp_clk`` cycles. It may pause, but does
+not catch up faster. The time base comes from the markers, not from the beat rate.
 
 =========  =======================
 bits       field
@@ -220,7 +220,7 @@ Each valid user of each round gives one packet on ``sym_``: a header beat and
 bits     header field
 =======  =========================================================
 63:56    user ``u``
-55:48    the user's block index
+55:48    the user's block index of the block sent
 47:40    cell block of the round
 39:36    node set
 35:28    symbol count ``N``

@@ -64,12 +64,14 @@ are discarded). So sample ``s`` of the stream, counted from a block start at a m
 The cell block index ``cbi`` of a block is 0 at a frame marker, else the previous block's
 index plus 1, modulo 150. The block count ``m`` mod 4 comes from the markers.
 
-The core is *aligned* from the first frame marker after either reset. Let ``W(m)`` be the
-cycle in which word 0 of block ``m`` is written. If the core is aligned and block ``m`` is
-at least the third block after the aligning frame marker, the round for block ``n = m - 3``
-starts a fixed number of cycles after ``W(m)``. A round that would start while the previous
-one runs is skipped and counted as an overrun (status report). So the first round after
-alignment processes the frame marker's block.
+Samples after a reset before the first block marker are discarded. The core is *aligned*
+from the first frame marker after either reset. Let ``W(m)`` be the cycle in which word 0 of
+block ``m`` is written. If the core is aligned and block ``m`` is at least the third block
+after the aligning frame marker, the round for block ``n = m - 3`` starts a fixed number of
+cycles after ``W(m)``. So the first round after alignment processes the frame marker's block.
+A round that would start while the previous one runs is skipped and counted as an overrun
+(status report). A skipped round writes no context back, so every user then lags the cell
+blocks by one block until it is set up again.
 
 Finger delays and the delay window
 ----------------------------------
@@ -84,7 +86,9 @@ three come from the finger's antenna. Because the round for block ``n`` starts o
 of block ``n + 3`` is written, every sample of the whole delay range is in the buffer when
 the round starts, and the oldest one (the early sample of chip 0 at ``D < 2``, in block
 ``n - 1``) is overwritten only when word 63 of block ``n + 3`` arrives, about 69,550 cycles
-later, after the last pass has read it. The supported delay window is therefore the whole
+later, after the last pass has read it. The first round after a reset is the exception: that
+oldest sample lies in the block before the frame marker, and its value is unspecified unless
+that block arrived whole after the reset. The supported delay window is therefore the whole
 field, 0 to 511.75 chips, against the 10 km cell's round trip (about 256 chips), a
 multipath spread of some tens of chips and a soft-handover leg's grid offset of up to 255
 chips, which together can exceed it. A finger outside the window cannot be configured.
@@ -252,6 +256,8 @@ Streaming and back-pressure
 
 A user-block becomes ready after its last combine write and is streamed in order of
 readiness, as one AXI4-Stream packet on ``sym_`` (format in the interface specification).
+With the streamer idle, a block's header is on ``sym_`` two cycles after it becomes ready,
+three in the eight-lane derivative behind its register slice.
 A user claims its half when its first pass starts, and only a valid user claims one. If the
 half still holds a block that has not been sent completely:
 
@@ -262,7 +268,9 @@ half still holds a block that has not been sent completely:
 Either way the drop is counted and flagged in the next header. No block is ever sent in
 part. A block is being sent from the cycle in which the streamer presents its header,
 whatever ``sym_tready`` does, and the streamer takes the next ready block as soon as it is
-idle.
+idle. In the eight-lane derivative a block is being sent once its header enters the
+streamer's queue, up to two beats before it shows on ``sym_`` while the register slice holds
+the end of the block before it.
 
 The combine buffer has one port, which a user's later passes share with the streamer. The
 passes' writes and read-modify-writes always take the port first, since the lanes cannot
@@ -468,8 +476,8 @@ setup or query, and user context entry ``u`` for a user setup. Its window opens 
 entry's write-back in the round for block ``B - 1`` is done and closes when the entry is read
 for the round for block ``B``. The context unit holds one packet at a time and applies it
 (or answers the query) in its window, so both passes of a user see the same context and a
-write-back never restores a field that a packet changed. The receiver keeps one more command
-ready behind the held one and takes at most one further beat; ``pkt_tready`` is then low.
+write-back never restores a field that a packet changed. Behind the held packet the receiver
+keeps at most one more command and one further beat, with ``pkt_tready`` low.
 Packets are applied in arrival order. The searcher therefore sends packets sorted by block,
 user and finger.
 
