@@ -504,7 +504,7 @@ window or has a command to take from the receiver, for up to 16 cycles at pass 0
 at later passes. A packet still waiting when the fetch goes is late.
 
 Setups that wait for the first round after a reset are judged at its start one after another.
-The held one is applied in the round's first cycle and the command queued behind it two
+The held one is applied in the round's first cycle and a command held whole behind it two
 cycles later, and each further two-beat setup follows about 4 cycles after the one before, as
 the receiver takes its beats. In releases 1.4 to 1.7 the fetch of pass 0 goes once the context
 unit has nothing to take, about 4 cycles after the round starts. Only the user setup and the
