@@ -50,9 +50,9 @@ and ``scan_en`` high. Eight chains of near-equal length run from ``scan_in[i]`` 
 Samples
 -------
 
-One beat carries one sample of each antenna, at four samples per chip (15.36 Msample/s, a
-beat every eight ``smp_clk`` cycles in operation). The stream may pause; the time base comes
-from the markers, not from the beat rate.
+One beat carries one sample of each antenna, at four samples per chip (15.36 Msample/s). The
+source never sends faster than one beat every eight ``smp_clk`` cycles. It may pause, but does
+not catch up faster. The time base comes from the markers, not from the beat rate.
 
 =========  =======================
 bits       field
@@ -176,8 +176,10 @@ Error report, one beat:
 range, 3 ``tlast`` early, 4 ``tlast`` late, 5 field out of range, 6 late packet. The fields
 are those of the refused header.
 
-Sample reset report, one beat, sent when the context sweep after a sample reset ends (see the
-slice specification): ``{4'h4, 28'b0}``. Every context is zero from then on.
+Sample reset report, one beat, sent when the context sweep after a sample reset ends:
+``{4'h4, 28'b0}``. The sweep leaves every context zero. Packets sent before the report keep
+their place in arrival order and are judged against the rounds after the resumption, so a
+setup among them can still be applied after the report (slice specification, Resets).
 
 Status report, the answer to a status query, two beats:
 
@@ -218,7 +220,7 @@ Each valid user of each round gives one packet on ``sym_``: a header beat and
 bits     header field
 =======  =========================================================
 63:56    user ``u``
-55:48    the user's block index
+55:48    the user's block index of the block sent
 47:40    cell block of the round
 39:36    node set
 35:28    symbol count ``N``
