@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# ECO 2 event check
+# Symmetric symbol event check
 
 import argparse
 import os
@@ -132,8 +132,9 @@ def check_run(folder, run, table, errors, passes):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check that a case folder reaches every event of ECO 2's rule")
-    parser.add_argument("folders", nargs="+", help="case folders written by model/gen_cases.py --eco2, at LANES = 4, "
+    parser = argparse.ArgumentParser(description="Check that a case folder reaches every event of the symmetric "
+                                                 "symbol rule")
+    parser.add_argument("folders", nargs="+", help="case folders written by model/gen_cases.py, at LANES = 4, "
                                                    "2 (--lanes 2) or 8 (--lanes 8)")
     args = parser.parse_args()
 

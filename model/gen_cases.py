@@ -29,11 +29,10 @@ STALL_CHECK = 1 << 23
 LATE_BURST = 260
 
 # RTL round timing: the round request follows the core clock's first view of word 0's last
-# beat, and pass 0 starts ROUND_LEAD + 1 cycles after the request (44 at LANES = 8, whose
-# round lead makes room for user 0's setups)
+# beat, and pass 0 starts ROUND_LEAD + 1 cycles after the request. The round lead is the
+# pass-0 fetch's patience, SETUP_CYCLES for each of user 0's 1 + LANES setups, plus 7.
 REQUEST_DELAY = 4
-PASS0_DELAY = 25
-PASS0_DELAY_L8 = 44
+PASS0_LATER = 8
 
 
 class Case:
@@ -42,9 +41,7 @@ class Case:
     core_ns = sm.CORE_NS
     banner = BANNER
     smoke_banner = "// hand-written bring-up case"
-    symmetric = False
     lanes = 4
-    setups_first = False
 
     def __init__(self, name, seed):
         self.name = name
@@ -94,7 +91,7 @@ class Case:
         resync = [(first, 1, fmt.header(fmt.TYPE_NOP))]
         return sm.Stimulus(lanes=self.lanes, release=RELEASE, samples=self.samples(),
                            packets=sorted(resync + self.packets, key=lambda p: p[0]), events=sorted(self.events),
-                           core_ns=self.core_ns, symmetric=self.symmetric)
+                           core_ns=self.core_ns)
 
     def timebase(self):
         model = sm.SliceModel(self.stimulus())
@@ -207,7 +204,7 @@ class Case:
         return int(np.ceil(seen)) + REQUEST_DELAY
 
     def rtl_pass_start(self, model, cbi, pass_index):
-        return self.rtl_request(model, cbi) + by_lanes(PASS0_DELAY, PASS0_DELAY, PASS0_DELAY_L8) + \
+        return self.rtl_request(model, cbi) + sm.SETUP_CYCLES * (1 + self.lanes) + PASS0_LATER + \
             sm.PASS_CYCLES * pass_index
 
     # Run the model and write the files
@@ -220,7 +217,6 @@ class Case:
             if starts != 1:
                 raise ValueError(f"{starts} packets start at cycle {cycle}, which has a measured verdict")
         self.model = MeasuredModel(stimulus, self.measured, self.claims)
-        self.model.fetch_waits = self.model.fetch_waits or self.setups_first
         blocks, reports = self.model.run()
         stuck = [a for a in self.model.actions if a[0] in ("waits", "held")]
         if stuck:
@@ -257,8 +253,7 @@ class Case:
                   [f"{(cycle << 32) | (kind << 24) | arg:016x}" for cycle, kind, arg in stim.events])
         write_hex(os.path.join(folder, "expect_sym.hex"), [f"{(flags << 64) | data:018x}" for flags, data in self.sym])
         write_hex(os.path.join(folder, "expect_rpt.hex"), [f"{(flags << 32) | data:09x}" for flags, data in self.rpt])
-        if self.symmetric:
-            write_record(os.path.join(folder, "eco2.tsv"), self.model.sym_blocks)
+        write_record(os.path.join(folder, "eco2.tsv"), self.model.sym_blocks)
 
     def summary(self):
         sym_packets = sum(1 for flags, _ in self.sym if flags & 1)
@@ -319,7 +314,7 @@ def ignored(first, second):
 
 
 def write_record(path, blocks):
-    """List the symbol values at the rails and the headers that ECO 2's rule must leave alone.
+    """List the symbol values at the rails and the headers that the symmetric rule must leave alone.
 
     Each row gives the beat's index in expect_sym.hex, its part, and for a symbol the raw sum of
     every pass, from which the combine buffer's value follows.
@@ -412,9 +407,10 @@ def case_workload():
     primed_stream(case, blocks)
     model = case.timebase()
 
-    # Pass 0 reads its entries as the first round starts, before a held packet can reach
-    # them, so user 0 joins for the second round. At LANES = 8 the fetch waits for user 0's
-    # setups, and user 1, whose setups would be applied too close to its read, joins instead.
+    # One user joins for the second round, so that the first round runs without setups held
+    # at its start (the first_round runs have those). User 0 does at four and two lanes, as in
+    # the released cases. At LANES = 8 the first round holds user 0's setups, and user 1, whose
+    # setups would be applied too close to its read, joins late instead.
     start = setups_start(case, model, 3)
     late_user = by_lanes(0, 0, 1)
     case.setups(start, 0, 1, [user for user in range(case.users) if user != late_user])
@@ -523,16 +519,26 @@ def quiet_point(case, model, passes):
     testbench holds through the reset is known. Returns the cycle, the pass and the last beat
     that transfers before it.
     """
-    times = np.array(case.timebase().beat_times)
-    best = None
-    for index in passes:
-        target = int(model.rounds[0].passes[index].start.mid) + 130
-        distance = np.abs(times - target).min()
-        if best is None or distance > best[0]:
-            best = (distance, target, index)
-    distance, target, index = best
-    if distance < 25:
+    # Every last pass lies at one of two phases of the beats at a beat in eight, so when both
+    # lie near a beat, the beats after the round's word 0 come an smp_clk edge later.
+    nudged = (model.rounds[0].block + 3) * lane.BLOCK_SAMPLES + 16
+    for nudge in range(8):
+        if nudge:
+            case.gaps[nudged] += 1
+        times = np.array(case.timebase().beat_times)
+        best = None
+        for index in passes:
+            target = int(model.rounds[0].passes[index].start.mid) + 130
+            distance = np.abs(times - target).min()
+            if best is None or distance > best[0]:
+                best = (distance, target, index)
+        distance, target, index = best
+        if distance >= 25:
+            break
+    else:
         raise sm.MarginError("every candidate reset point is close to a sample beat")
+    if nudge:
+        case.notes.append(f"beats from {nudged} on {nudge} smp_clk edges later, clear of the reset")
     held = int(np.nonzero(times < target)[0].max())
     return target, index, held
 
@@ -1069,7 +1075,7 @@ def case_smoke():
     packets = [(cycle, tlast, data) for cycle, tlast, data, _ in smoke_packets]
     events = [(cycle, kind, arg) for cycle, kind, arg, _ in SMOKE_EVENTS]
     case.model = sm.SliceModel(sm.Stimulus(lanes=case.lanes, release=RELEASE, samples=samples, packets=packets,
-                                           events=events, core_ns=case.core_ns, symmetric=case.symmetric))
+                                           events=events, core_ns=case.core_ns))
     blocks, reports = case.model.run()
     case.sym, case.rpt = sm.expected_beats(blocks, reports)
     hand = [(flags, data) for flags, data, _ in smoke_reports]
@@ -1103,8 +1109,7 @@ def case_smoke():
             handle.write(f"{case.smoke_banner}: {title}\n")
             for entry in entries:
                 handle.write(entry + "\n")
-    if case.symmetric:
-        write_record(os.path.join(folder, "eco2.tsv"), case.model.sym_blocks)
+    write_record(os.path.join(folder, "eco2.tsv"), case.model.sym_blocks)
     return case
 
 
@@ -1148,17 +1153,15 @@ def case_overrun():
         case.status(quiet)
         if count != 100:
             case.interval(quiet)
-    end = int(requests[300].hi) + 2000
-    if case.symmetric:
-        end = max(end, rail_round(case, model))
+    end = max(int(requests[300].hi) + 2000, rail_round(case, model))
     case.finish(end)
     return case
 
 
-# ECO 2: users of the round of cell block 128, one to a sample set (antenna, delay). Each
-# gives its four lanes the same samples and estimate, with the sums of one lane in pass 0 for
-# entries 0 and 1 as (I, Q). Pass 1's fingers are not valid (off), equal to pass 0's (same),
-# or have the estimate negated (negated). The last user has node set 0 and no signal.
+# Symmetric soft symbols: users of the round of cell block 128, one to a sample set (antenna,
+# delay). Each gives its four lanes the same samples and estimate, with the sums of one lane in
+# pass 0 for entries 0 and 1 as (I, Q). Pass 1's fingers are not valid (off), equal to pass 0's
+# (same), or have the estimate negated (negated). The last user has node set 0 and no signal.
 RAIL_CELL_BLOCK = 128
 RAIL_ESTIMATE = 127
 RAIL_USERS = [
@@ -1567,7 +1570,7 @@ def case_report_order():
 
 def case_first_round_setups():
     case = Case("first_round_setups", seed=1717)
-    air_user_mix(case, (0, 5, 40, 100), (9, 2, 8, 5))
+    air_user_mix(case, by_lanes((0, 5, 40, 100), (0, 5, 40, 50)), (9, 2, 8, 5))
     users = [u.user for u in case.air_users]
 
     blocks = 5
@@ -1578,6 +1581,148 @@ def case_first_round_setups():
     # user 0 and its eight fingers wait for the first round after the reset, as do the others
     start = setups_start(case, model, 3)
     case.setups(start, 0, 1, users)
+    last = model.rounds[-1]
+    case.status(round_end(last) + 1000)
+    case.finish(round_end(last) + 1000 + END_SLACK)
+    return case
+
+
+def case_frame_markers():
+    case = Case("frame_markers", seed=1818)
+    user = 20
+    air_user_mix(case, (user,), (3,))
+
+    # Frame markers on stream blocks 1 and 5, so that the rounds for blocks 2 to 5 carry cell
+    # blocks 1, 2, 3 and 0
+    blocks = 9
+    case.make_stream(blocks)
+    primed_stream(case, blocks)
+    case.markers[5] = FRAME_MARKER
+    model = case.timebase()
+    cell_blocks = [round_.cbi for round_ in model.rounds]
+    if cell_blocks != [0, 1, 2, 3, 0]:
+        raise ValueError(f"rounds for cell blocks {cell_blocks}, expected 0, 1, 2, 3 and 0")
+
+    # the user runs from cell block 1 on
+    start = setups_start(case, model, 3)
+    case.setups(start, 1, 2, [user])
+
+    # A finger setup naming cell block 1 in the round for cell block 3 lies 148 blocks ahead,
+    # so it is late. A query in cell block 1 after the next round shows that entry as that
+    # round wrote it back.
+    _, fingers = case.contexts_for(user, 2)
+    moved = fingers[2].with_update(delay=fingers[2].delay + 40, est_i=-fingers[2].est_i)
+    case.finger_setup(int(case.pass_start(model, 3, 100).mid), user, 2, 1, moved)
+    last = model.rounds[-1]
+    case.query(round_end(last) + 1000, user, 2, 1)
+    case.status(round_end(last) + 1000)
+    case.finish(round_end(last) + 1000 + END_SLACK)
+    return case
+
+
+def first_round_users(case):
+    """Users 0, 1 and 2 for the first round after a reset, and users 5 and 40 for a round before it.
+
+    At LANES = 8 user 1's setups would be applied too close to its read, so user 3 takes its place.
+    """
+    first = by_lanes([0, 1, 2], [0, 1, 2], [0, 2, 3])
+    air_user_mix(case, first + [5, 40], (9, 2, 5, 3, 8))
+    return first, [5, 40]
+
+
+def case_first_round_smp_later():
+    case = Case("first_round_smp_later", seed=1919)
+    first, _ = first_round_users(case)
+
+    # Power-on with smp_rst_n held 450 cycles past core_rst_n: a sample reset on its own, whose
+    # sweep and report come after the core reset's sweep
+    smp_release = RELEASE + 450
+    case.events.append((RELEASE, sm.EV_SMP_LOW, 0))
+    case.events.append((smp_release, sm.EV_SMP_HIGH, 0))
+
+    blocks = 5
+    case.make_stream(blocks)
+    primed_stream(case, blocks)
+    model = case.timebase()
+    _, _, sweep_end = model.sample_sweeps()[0]
+    if sweep_end.lo <= smp_release + 100:
+        raise sm.MarginError(f"the sample reset's sweep ends at {sweep_end}, before the setups")
+
+    # the searcher sends the no-op and the setups at once, while the sweep runs
+    case.setups(smp_release + 100, 0, 1, first)
+    last = model.rounds[-1]
+    case.status(round_end(last) + 1000)
+    case.finish(round_end(last) + 1000 + END_SLACK)
+    return case
+
+
+def invalid_passes(case):
+    """Passes of users that are never set up, for a reset that cuts no user's block."""
+    return list(range(by_lanes(120, 160, 100), by_lanes(134, 176, 116)))
+
+
+def case_first_round_reset_smp():
+    case = Case("first_round_reset_smp", seed=2020)
+    first, before = first_round_users(case)
+
+    blocks = 11
+    case.make_stream(blocks)
+    primed_stream(case, blocks, rate_from=4)
+    model = case.timebase()
+    case.setups(setups_start(case, model, 3), 0, 1, before)
+
+    # sample reset in the middle of a pass of an invalid user
+    reset_at, stopped, held = quiet_point(case, model, invalid_passes(case))
+    case.notes.append(f"sample reset in pass {stopped}")
+    case.events.append((reset_at, sm.EV_SMP_LOW, 0))
+    case.events.append((reset_at + 500, sm.EV_SMP_HIGH, 0))
+
+    # resume after the next frame marker
+    for beat in range(held + 2, 9 * lane.BLOCK_SAMPLES):
+        case.gaps[beat] = 1
+    case.markers[6] = FRAME_MARKER
+    case.block_gap(9, blocks - 1, 8)
+    case.beat_count = 9 * lane.BLOCK_SAMPLES + 32
+    model = case.timebase()
+
+    # the setups for the block of resumption follow the sample reset report
+    _, _, sweep_end = model.sample_sweeps()[0]
+    case.setups(int(sweep_end.hi) + sm.REPORT_DELAY[1] + 1, 0, 6, first)
+    last = model.rounds[-1]
+    case.status(round_end(last) + 1000)
+    case.finish(round_end(last) + 1000 + END_SLACK)
+    return case
+
+
+def case_first_round_reset_core():
+    case = Case("first_round_reset_core", seed=2121)
+    first, before = first_round_users(case)
+
+    blocks = 11
+    case.make_stream(blocks)
+    primed_stream(case, blocks, rate_from=4)
+    model = case.timebase()
+    case.setups(setups_start(case, model, 3), 0, 1, before)
+
+    # core reset in the middle of a pass of an invalid user
+    reset_at, stopped, held = quiet_point(case, model, invalid_passes(case))
+    case.notes.append(f"core reset in pass {stopped}")
+    release_at = reset_at + 200
+    case.events.append((reset_at, sm.EV_CORE_LOW, 0))
+    case.events.append((release_at, sm.EV_CORE_HIGH, 0))
+
+    # prime again after the release
+    for beat in range(held + 2, 9 * lane.BLOCK_SAMPLES):
+        case.gaps[beat] = 1
+    case.markers[4] = BLOCK_MARKER
+    case.markers[6] = FRAME_MARKER
+    case.block_gap(9, blocks - 1, 8)
+    case.beat_count = 9 * lane.BLOCK_SAMPLES + 32
+    model = case.timebase()
+
+    # the no-op and the setups for the block of resumption, sent as the reset ends
+    case.nop(release_at + 1)
+    case.setups(release_at + 1, 0, 6, first)
     last = model.rounds[-1]
     case.status(round_end(last) + 1000)
     case.finish(round_end(last) + 1000 + END_SLACK)
@@ -1599,6 +1744,11 @@ RUNS = {
     "stall_drain": case_stall_drain,
     "report_order": case_report_order,
     "smoke": case_smoke,
+    "frame_markers": case_frame_markers,
+    "first_round_setups": case_first_round_setups,
+    "first_round_smp_later": case_first_round_smp_later,
+    "first_round_reset_smp": case_first_round_reset_smp,
+    "first_round_reset_core": case_first_round_reset_core,
 }
 
 # Runs that exist at LANES = 2 only
@@ -1612,36 +1762,21 @@ RUNS_L8 = {
     "stall_claim": case_stall_claim,
 }
 
-# Errata of the released slice: the specification's outcome, which the RTL misses
-RUNS_ERRATA = {
-    "first_round_setups": case_first_round_setups,
-}
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of the slice")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all of the lane count)")
     parser.add_argument("--core-ns", type=float, default=sm.CORE_NS,
                         help=f"core_clk period in ns (default: {sm.CORE_NS})")
-    parser.add_argument("--eco2", action="store_true",
-                        help="ECO 2: symmetric soft symbols, the overrun run's round of cell block 128, and a record "
-                             "of the values at the rails in eco2.tsv")
     parser.add_argument("--lanes", type=int, choices=(2, 4, 8), default=4,
                         help="LANES of the design under test: 4 for the slice, 2 or 8 for its derivatives "
                              "(default: 4)")
-    parser.add_argument("--errata", action="store_true",
-                        help="the errata cases at LANES = 4, written to the specification's rule that pass 0's "
-                             "fetch waits for the setups held for its round")
-    parser.add_argument("--out", help="folder to write the runs into (default: tests/cases, tests/cases_eco2 "
-                                      "with --eco2, or tests/cases_l2 and tests/cases_l8 with --lanes)")
+    parser.add_argument("--out", help="folder to write the runs into (default: tests/cases, or tests/cases_l2 and "
+                                      "tests/cases_l8 with --lanes)")
     args = parser.parse_args()
     if args.out is None:
-        args.out = CASES_DIR + ("_errata" if args.errata else f"_l{args.lanes}" if args.lanes != 4
-                                else "_eco2" if args.eco2 else "")
+        args.out = CASES_DIR + (f"_l{args.lanes}" if args.lanes != 4 else "")
     runs = {**RUNS, **{2: RUNS_L2, 8: RUNS_L8}.get(args.lanes, {})}
-    if args.errata:
-        if args.lanes != 4:
-            parser.error("the errata cases are written for LANES = 4")
-        runs = RUNS_ERRATA
     if not args.runs:
         args.runs = list(runs)
     unknown = [name for name in args.runs if name not in runs]
@@ -1652,16 +1787,10 @@ def main():
     # name the period in every file written for another speed grade
     Case.folder = args.out
     Case.core_ns = args.core_ns
-    Case.symmetric = args.eco2
     Case.lanes = args.lanes
-    Case.setups_first = args.errata
     options = []
     if args.lanes != 4:
         options.append(f"--lanes {args.lanes}")
-    if args.eco2:
-        options.append("--eco2")
-    if args.errata:
-        options.append("--errata")
     if args.core_ns != sm.CORE_NS:
         options.append(f"--core-ns {args.core_ns:g}")
     if options:

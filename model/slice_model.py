@@ -23,8 +23,8 @@ MARGIN = 100
 # Estimate windows, in core cycles
 BEAT_TOLERANCE = 12
 WORD_WRITE_DELAY = (3, 10)
-ROUND_DELAY = (0, 24)
-ROUND_LEAD = (-24, -8)
+ROUND_DELAY = (3, 27)
+ROUND_LEAD = (-27, -11)
 FINGER_READ = (-80, 0)
 WRITE_BACK = (256, 900)
 BLOCK_READY = (270, 320)
@@ -38,7 +38,7 @@ REPORT_DELAY = (1, 6)
 HEADER_DELAY = (1, 4)
 SLOW_RATE = 3.3
 LIGHT_RATE = 1.2
-ROUND_LATER_L8 = 19
+SETUP_CYCLES = 4
 STREAM_READ = 4
 CHAIN_ACCEPT = (1, 2)
 
@@ -129,7 +129,7 @@ class Stimulus:
     packets: list            # (cycle, tlast, data)
     events: list             # (cycle, kind, arg)
     core_ns: float = CORE_NS
-    symmetric: bool = False  # ECO 2: -32,768 leaves sym_ as -32,767
+    symmetric: bool = True   # -32,768 leaves sym_ as -32,767
 
 
 @dataclass
@@ -216,15 +216,15 @@ class SliceModel:
         self.resets = self._resets()
         self.user_blocks_cache = None
 
-        # The eight-lane sources hold the pass-0 fetch while the receiver holds a command for
-        # the round's block, so the setups that wait for a round all reach pass 0.
-        self.fetch_waits = self.lanes == 8
+        # The pass-0 fetch waits while the receiver holds a command for the round's block, so
+        # the setups that wait for a round all reach pass 0.
         self.held_ahead = {}
         self.chain_open = {}
         self.chain_length = {}
 
-        # Pass 0 starts 19 cycles later after the round request there, to make room for them.
-        later_start = ROUND_LATER_L8 if self.lanes == 8 else 0
+        # ROUND_DELAY and ROUND_LEAD hold at four lanes. The round lead grows by SETUP_CYCLES
+        # a lane, to make room for those setups.
+        later_start = SETUP_CYCLES * (self.lanes - 4)
         self.round_delay = (ROUND_DELAY[0] + later_start, ROUND_DELAY[1] + later_start)
         self.round_lead = (ROUND_LEAD[0] - later_start, ROUND_LEAD[1] - later_start)
 
@@ -548,13 +548,16 @@ class SliceModel:
             # command: the context unit holds it until its window opens or finds it late
             accepted = done + CTX_ACCEPT
 
-            # At one pass a user the setups that wait for a round meet their reads within a
-            # pass, so the model follows the receiver more closely there: a command taken
-            # whole while the one before it was held is ready as soon as that one is done.
-            if self.fetch_waits and held_before is not None and cycle + count <= held_before[0].lo:
+            # The setups that wait for a round meet pass 0's read within a few dozen cycles,
+            # so the model follows the receiver closely there: a command taken whole while
+            # the one before it was held is ready as soon as that one is done.
+            if held_before is not None and cycle + count <= held_before[0].lo:
                 accepted = held_before[1] + CHAIN_ACCEPT
-            for reset_start, sweep_start, sweep_end in self.sample_sweeps():
-                if reset_start - 20 <= accepted.hi and accepted.lo <= sweep_end.hi + 20:
+            # A command that reaches the context unit after a sample reset waits for the next
+            # round, so the sweep only delays it. One that arrives around the reset may or may
+            # not be judged against the round before it.
+            for reset_start, _ in self.sample_resets():
+                if reset_start - 20 <= accepted.hi and accepted.lo <= reset_start + 20:
                     raise MarginError(f"packet at {cycle} reaches the context unit around a sample reset")
             if kind == fmt.TYPE_USER:
                 entry = ("user", 0, user)
@@ -659,14 +662,14 @@ class SliceModel:
             started = upcoming
 
     def holds_fetch(self, entry, round_, cycle, now, what, eligible):
-        """True for a packet that pass 0's fetch waits for, in the eight-lane sources.
+        """True for a packet that pass 0's fetch waits for.
 
         The fetch waits while the receiver holds a command for the round's block, so every
         packet that arrived before the round started and names its block is judged ahead of
         the fetch, one after another, until the first packet that does not. The wait's patience
         covers the first 1 + LANES of them, and a pass-0 entry behind those is not called.
         """
-        if not self.fetch_waits or not self.chain_open.get(round_.index, True):
+        if not self.chain_open.get(round_.index, True):
             return False
         if self.entry_passes(entry, round_)[0].cancelled:
             self.chain_open[round_.index] = False
@@ -1057,7 +1060,7 @@ class SliceModel:
 
     def cut_at_reset(self, sent, queue, time):
         """Blocks that a core reset cuts are absent, and those it may cut are optional."""
-        slack = 20 + BEAT_TOLERANCE + ROUND_DELAY[1]
+        slack = 20 + BEAT_TOLERANCE + ROUND_DELAY[1] - ROUND_DELAY[0]
         for item in sent:
             if item.done.hi + slack < time:
                 continue
