@@ -11,8 +11,8 @@ def = "build/l2/flow/final/rake_slice_l2.def"
 gds = "build/l2/flow/final/rake_slice_l2.gds"
 
 [power]
-# Activity from the start of the derivative workload's first round (its MARK 0, cycle 36,479 of 0.943 ns) to its end
-from_ns = 34400
+# Activity from the start of the derivative workload's first round (its MARK 0, cycle 36,474 of 0.943 ns) to its end
+from_ns = 34395
 
 # Modes
 [[mode]]
