@@ -31,7 +31,8 @@ model_check: cases_check
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/schedule.py
 
-# Bench cases of both speed grades, written again and compared with the committed sets
+# Bench cases of both speed grades, written again and compared with the committed sets, then
+# checked for every event of the symmetric symbol rule
 FAST_DESIGN := designs/rake_slice_1228.json
 FAST_CORE_NS = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(FAST_DESIGN)"))["clocks"][0]["period_ns"])')
 CASES_DIR ?= tests/cases
@@ -46,10 +47,12 @@ cases_check:
 	$(PYTHON) model/gen_cases.py --core-ns $(FAST_CORE_NS) --out $(CASES_CHECK)/cases_1228 > $(CASES_CHECK)/cases_1228.log
 	diff -r -x README.rst -x '*.sdc' $(CASES_DIR) $(CASES_CHECK)/cases
 	diff -r -x README.rst $(CASES_1228_DIR) $(CASES_CHECK)/cases_1228
-	@echo "cases: $(CASES_DIR) and $(CASES_1228_DIR) are current"
+	$(PYTHON) model/eco2_events.py $(CASES_DIR) $(CASES_1228_DIR)
+	@echo "cases: $(CASES_DIR) and $(CASES_1228_DIR) are current and reach every event"
 
 # The sign-off command runs at most twelve bench runs, so the rest run here, at both grades
-BENCH_EXTRA := stall_mid_packet stall_drain
+BENCH_EXTRA := stall_mid_packet stall_drain frame_markers first_round_setups first_round_smp_later \
+               first_round_reset_smp first_round_reset_core
 
 bench_extra:
 	scripts/run_bench.sh $(BENCH_EXTRA)

@@ -16,18 +16,19 @@ $(L2_DESIGN): $(L2_SRC)/copy.done design.json scripts/design_json.py
 l2_design: $(L2_DESIGN)
 
 # Cases written again and compared with the committed set, then checked for every event of
-# ECO 2's rule at four passes a user
+# the symmetric symbol rule at four passes a user
 l2_cases_check:
 	@echo "l2 cases: writing the set into $(L2_CASES_CHECK)"
 	rm -rf $(L2_CASES_CHECK)
 	mkdir -p $(L2_CASES_CHECK)
-	$(PYTHON) model/gen_cases.py --lanes 2 --eco2 --out $(L2_CASES_CHECK)/cases_l2 > $(L2_CASES_CHECK)/cases_l2.log
+	$(PYTHON) model/gen_cases.py --lanes 2 --out $(L2_CASES_CHECK)/cases_l2 > $(L2_CASES_CHECK)/cases_l2.log
 	diff -r -x README.rst $(L2_CASES_DIR) $(L2_CASES_CHECK)/cases_l2
 	$(PYTHON) model/eco2_events.py $(L2_CASES_DIR)
 	@echo "l2 cases: $(L2_CASES_DIR) is current and reaches every event"
 
 # The sign-off command runs at most twelve bench runs, so the rest run here
-L2_BENCH_EXTRA := stall_mid_packet stall_drain stall_claim
+L2_BENCH_EXTRA := stall_mid_packet stall_drain stall_claim frame_markers first_round_setups first_round_smp_later \
+                  first_round_reset_smp first_round_reset_core
 
 l2_bench_extra: $(L2_DESIGN)
 	scripts/run_bench.sh --design $(L2_DESIGN) $(L2_BENCH_EXTRA)

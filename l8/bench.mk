@@ -19,18 +19,19 @@ $(L8_DESIGN): $(L8_SRC)/copy.done design.json scripts/design_json.py
 l8_design: $(L8_DESIGN)
 
 # Cases written again and compared with the committed set, then checked for every event of
-# ECO 2's rule at one pass a user
+# the symmetric symbol rule at one pass a user
 l8_cases_check:
 	@echo "l8 cases: writing the set into $(L8_CASES_CHECK)"
 	rm -rf $(L8_CASES_CHECK)
 	mkdir -p $(L8_CASES_CHECK)
-	$(PYTHON) model/gen_cases.py --lanes 8 --eco2 --out $(L8_CASES_CHECK)/cases_l8 > $(L8_CASES_CHECK)/cases_l8.log
+	$(PYTHON) model/gen_cases.py --lanes 8 --out $(L8_CASES_CHECK)/cases_l8 > $(L8_CASES_CHECK)/cases_l8.log
 	diff -r -x README.rst $(L8_CASES_DIR) $(L8_CASES_CHECK)/cases_l8
 	$(PYTHON) model/eco2_events.py $(L8_CASES_DIR)
 	@echo "l8 cases: $(L8_CASES_DIR) is current and reaches every event"
 
 # The sign-off command runs at most twelve bench runs, so the rest run here
-L8_BENCH_EXTRA := smoke stall_mid_packet stall_drain stall_claim
+L8_BENCH_EXTRA := smoke stall_mid_packet stall_drain stall_claim frame_markers first_round_setups \
+                  first_round_smp_later first_round_reset_smp first_round_reset_core
 
 l8_bench_extra: $(L8_DESIGN)
 	scripts/run_bench.sh --design $(L8_DESIGN) $(L8_BENCH_EXTRA)
