@@ -23,42 +23,53 @@ port rules in every cycle: no ``tready`` or ``tvalid`` high while the reset behi
 is asserted, no unknown ``tvalid`` or ``tlast`` after the first release, and a beat held
 stable until it is taken.
 
-================  ==========  =======  ==========================================================
-run               cycles      time     what it covers
-================  ==========  =======  ==========================================================
-workload          174,450     1.3 s    127 and then 128 users of eight fingers, node sets 0 to 9,
-                                       ``FIGURE block_cycles``
-reset_core        173,232     1.3 s    core reset inside a pass, inside a packet and inside a
-                                       status report after its first beat, resync, the next frame
-reset_smp         177,400     1.2 s    sample resets at cycle 67,316 (user 59's first pass) and
-                                       161,023 (user 99's last pass), the context sweep and its
-                                       report, interval queries around both, a query reading a
-                                       cleared finger, every user set up again, resumption after
-                                       the next frame marker
-packet_phases     175,450     1.3 s    setups and queries before, between and after a user's
-                                       passes, late packets, a query just after the fetch of
-                                       pass 0
-bad_packets       111,754     0.6 s    every refusal reason, late packets (also for an ended
-                                       round's block and 75 and 80 blocks ahead), status counters
-sym_stall         104,754     0.7 s    ``sym_tready`` low for 100, 300 and 600 cycles, one drop
-delay_window      176,702     1.4 s    delays 0 and 2,047, a frame wrap, pilot fields, the
-                                       early-late loop
-smoke             2,500       0.0 s    hand-written bring-up case around a core reset
-test_mode         2,400       0.0 s    both resets asserted with ``test_mode`` set
-overrun           48,294      0.5 s    overrun count at 40, 100 and saturated at 255
-stream_rounds     175,450     0.9 s    throttled ``sym_tready``, a stall across two rounds
-report_order      104,754     0.8 s    a refused packet and a status query behind a held query
-                                       and a late packet, reported in arrival order
-stall_mid_packet  104,754     0.6 s    node set 9 blocks stalled after 50 beats and at the
-                                       header, past the claim of their half
-stall_drain       175,450     1.0 s    a node set 9 block stalled 140 and 280 cycles past its
-                                       readiness, drained against the next user's passes
-================  ==========  =======  ==========================================================
+======================  ==========  =======  ====================================================
+run                     cycles      time     what it covers
+======================  ==========  =======  ====================================================
+workload                174,453     2.4 s    127 and then 128 users of eight fingers, node sets 0
+                                             to 9, ``FIGURE block_cycles``
+reset_core              172,329     2.8 s    core reset inside a pass, inside a packet and inside
+                                             a status report after its first beat, resync, the
+                                             next frame
+reset_smp               176,497     2.4 s    sample resets at cycle 66,279 (user 57's first pass)
+                                             and 160,120 (user 99's last pass), the context sweep
+                                             and its report, interval queries around both, a
+                                             query reading a cleared finger, every user set up
+                                             again, resumption after the next frame marker
+packet_phases           175,453     2.9 s    setups and queries before, between and after a
+                                             user's passes, late packets, a query just after the
+                                             fetch of pass 0
+bad_packets             111,757     1.4 s    every refusal reason, late packets (also for an
+                                             ended round's block and 75 and 80 blocks ahead),
+                                             status counters
+sym_stall               104,757     1.7 s    ``sym_tready`` low for 100, 300 and 600 cycles, one
+                                             drop
+delay_window            176,705     3.2 s    delays 0 and 2,047, a frame wrap, pilot fields, the
+                                             early-late loop
+smoke                   2,500       0.0 s    hand-written bring-up case around a core reset
+test_mode               2,400       0.0 s    both resets asserted with ``test_mode`` set
+overrun                 143,887     2.5 s    overrun count at 40, 100 and saturated at 255, then
+                                             the round of cell block 128 at the rails
+stream_rounds           175,453     2.4 s    throttled ``sym_tready``, a stall across two rounds
+report_order            104,757     1.9 s    a refused packet and a status query behind a held
+                                             query and a late packet, reported in arrival order
+stall_mid_packet        104,757     2.0 s    node set 9 blocks stalled after 50 beats and at the
+                                             header, past the claim of their half
+stall_drain             175,453     2.9 s    a node set 9 block stalled 140 and 280 cycles past
+                                             its readiness, drained against the next user's
+                                             passes
+frame_markers           387,541     6.1 s    frame markers four blocks apart, the cell block of
+                                             each round's headers and a setup judged against it
+first_round_setups      104,757     1.6 s    user 0's setups for the first round after power-on
+first_round_smp_later   105,205     1.7 s    the same with ``smp_rst_n`` released 450 cycles
+                                             after ``core_rst_n``
+first_round_reset_smp   180,363     3.4 s    the same after a sample reset in operation
+first_round_reset_core  180,061     3.2 s    the same after a core reset in operation
+======================  ==========  =======  ====================================================
 
-The fourteen runs take about 14 s together on one core, and the build adds about 13 s on
-four. The sign-off command runs the first twelve (its limit) and allows them 40 s. Its bench
-step simulated them for 11.6 s and 11.9 s in the two mutant draws of `Second mutant draw`_.
-``make bench_extra`` runs the last two, in CI as well.
+The nineteen runs took 45 s together on one core of a shared machine, against about 14 s for
+the first fourteen on an idle one. The sign-off command runs the first twelve (its limit) and
+allows them 40 s. ``make bench_extra`` runs the last seven, at both grades and in CI as well.
 
 Three runs were added for mutants that the first eight missed, and report_order for a fault
 that one of them showed (see `Open items`_):
@@ -767,8 +778,7 @@ arm and the combine buffer's write-back alone. It is applied to a copy of the so
 Model and cases
 ~~~~~~~~~~~~~~~
 
-The model takes the rule as ``--eco2``, which is off by default, so ``make cases_check``
-still finds ``tests/cases`` and ``tests/cases_1228`` current. With the rule on, the streamer
+``rtl/`` holds the rule, so the model and the generator always apply it. The model's streamer
 maps the symbol beats it sends, while the model's combine values keep -32,768 and every pass
 adds to them. ``model/test_model.py`` checks the rule by hand on a header with
 ``16'h8000`` in bits 47:32, a -32,768 in each place and a +32,767, and runs a small round in
@@ -776,12 +786,12 @@ which one user reaches -32,768 in one pass and another keeps -32,768 in the buff
 second pass to add +36,000. The test failed as it should on a scratch copy of the model that
 mapped the buffer's value after each pass.
 
-``python3 model/gen_cases.py --eco2`` writes ``tests/cases_eco2`` (0.943 ns), and with
-``--core-ns 0.8138 --out tests/cases_eco2_1228`` the fast grade's set. Each holds the
-fourteen runs of ``tests/cases``. The runs keep their stimulus, workload's included, except
-overrun, which goes on after its reports into a round of cell block 128. In that round ten
-users have samples chosen chip by chip, so that their sums reach the rails as planned. Each
-folder's README gives the round's users and the events of every beat.
+Every case set is written with the rule, and ``tests/cases`` and ``tests/cases_1228`` hold
+the runs that ``tests/cases_eco2`` and ``tests/cases_eco2_1228`` held while the rule was a
+patch. The runs keep their stimulus, workload's included, except overrun, which goes on after
+its reports into a round of cell block 128. In that round ten users have samples chosen chip by
+chip, so that their sums reach the rails as planned. The README of ``tests/cases`` gives the
+round's users and the events of every beat.
 
 =======================================  ================================================
 event                                    reached in (run, beat)
@@ -797,24 +807,24 @@ header with ``16'h8000`` in bits 47:32   overrun 18
 =======================================  ================================================
 
 The beats are the same at both grades. Only overrun and delay_window expect other beats than
-the cases without the rule.
+they would without the rule.
 
 The event check ``model/eco2_events.py`` reads a case folder with the model's record
 ``eco2.tsv`` of each run. It checks every recorded value against ``expect_sym.hex``, fails if
 a symbol beat holds ``16'h8000``, prints a table of run, beat, place and event, and fails
 unless every one of the 19 events (the first four rows in each of the four places, then one
-each of the last three rows) is reached. ``make eco2_cases_check`` (in ``eco/eco2_cases.mk``,
-part of ``make ci``) writes both folders again into ``build/eco2_cases_check``, compares them
-with the committed ones and runs the event check on both. It was seen to fail three ways:
+each of the last three rows) is reached. ``make cases_check`` (part of ``make ci``) writes both
+sets again into ``build/cases_check``, compares them with the committed ones and runs the event
+check on both. It was seen to fail three ways:
 
 =============================================  ================================================
 bad input                                      result
 =============================================  ================================================
-``tests/cases_eco2`` copied without overrun    17 of the 19 events missing, ``FAIL``
+``tests/cases`` copied without overrun         17 of the 19 events missing, ``FAIL``
 overrun's beat 1 edited back to ``16'h8000``   ``beat 1 even_i leaves as -32768`` and three
 in even I and odd Q                            more errors, two events missing, ``FAIL``
-``make eco2_cases_check`` with                 ``Only in ...cases_eco2: overrun``, make stops
-``ECO2_CASES_DIR`` naming that copy
+``make cases_check`` with ``CASES_DIR``        ``Only in build/cases_check/cases: overrun``,
+naming the first copy                          make stops
 =============================================  ================================================
 
 Bench on both RTLs
@@ -914,10 +924,9 @@ takes the lane count from word 10 of each case's ``config.hex``. It uses the cou
 Cases
 ~~~~~
 
-``python3 model/gen_cases.py --lanes 2 --eco2`` writes ``tests/cases_l2``, the fourteen runs at
-``LANES = 2`` with ECO 2's rule on, and stall_claim, a fifteenth run that only the derivative
-has (`Stall near a claim`_). The option defaults to 4, and ``make cases_check`` and
-``make eco2_cases_check`` still find the four-lane sets current byte for byte. The runs keep
+``python3 model/gen_cases.py --lanes 2`` writes ``tests/cases_l2``, the nineteen runs of
+``tests/cases`` at ``LANES = 2``, and stall_claim, a run that only the derivative has (`Stall
+near a claim`_). The option defaults to 4. The runs keep
 their stimulus and purpose, and the folder's README lists what each one does differently: the
 users above 63 that it replaces, packets placed against their own user's passes, the stalls
 and the rail round of overrun. Three runs concern the derivative most:
@@ -943,7 +952,7 @@ before. It was seen to fail on three bad inputs:
 bad input                                          result
 =================================================  ============================================
 ``tests/cases_l2`` copied without overrun          17 of the 19 events missing, ``FAIL``
-that copy with overrun of ``tests/cases_eco2``     ``the runs are written for LANES = 2 and 4``
+that copy with overrun of ``tests/cases``          ``the runs are written for LANES = 2 and 4``
                                                    and 23 errors such as ``beat 1 even_i has 2
                                                    pass sums, expected 4``, ``FAIL``
 ``make l2_cases_check`` with ``L2_CASES_DIR``      ``Only in ...cases_l2: overrun``, make stops
@@ -1032,8 +1041,9 @@ Bench and own checks
 
 ``scripts/run_bench.sh --design build/l2/design.json`` builds the testbench on the design
 file's sources into ``build/bench/build_l2_design`` and runs ``tests/cases_l2``.
-``make l2_bench_extra`` runs stall_mid_packet, stall_drain and stall_claim there, since the
-sign-off command takes twelve runs. At commit f6dac31 the first fourteen runs passed, and
+``make l2_bench_extra`` runs stall_mid_packet, stall_drain, stall_claim and the five runs of
+`Cell block index and first-round setups`_ there, since the sign-off command takes twelve runs.
+At commit f6dac31 the first fourteen runs passed, and
 stall_claim passed when it was added:
 
 ================  ==========  ==============================================================
@@ -1295,14 +1305,12 @@ stages). ``make l8_design`` writes ``build/l8/design.json`` with those sources a
 Cases
 ~~~~~
 
-``python3 model/gen_cases.py --lanes 8 --eco2`` writes ``tests/cases_l8``, the fourteen runs
-of the slice at eight lanes and two of the derivative's own: full_load and stall_claim. The
+``python3 model/gen_cases.py --lanes 8`` writes ``tests/cases_l8``, the nineteen runs of the
+slice at eight lanes and two of the derivative's own: full_load and stall_claim. The
 folder's README says what each run does at eight lanes. ``make l8_cases_check`` writes the set
 again, compares it with the committed one and runs the event check, which requires each
 -32,768 case in the four places at one pass a user, +32,767 saturated and the header with
-``16'h8000``. It passed (10 events reached in 16 runs), and ``make cases_check
-eco2_cases_check l2_cases_check errata_cases_check`` still found the four-lane, fast-grade, ECO
-2, two-lane and errata sets current byte for byte.
+``16'h8000``. It passed (10 events reached in 21 runs).
 
 ================  ==============================================================================
 run               what it shows at ``LANES = 8``
@@ -1377,19 +1385,16 @@ nine setups held at the round start (DR-53), and every beat matched the model.
 ``tb/unit/run_l8_units.sh`` runs the pass-0 fetch behind the held setups in
 ``rake_round_start_tb`` at two, four and eight lanes with the combiner, scheduler, context unit
 and receiver testbenches on the patched units. All 24 passed, and each of the three changes
-undone in a copy was caught. The same
-situation shows an erratum of releases 1.4 to 1.7 at four lanes, which
-``tests/cases_errata/first_round_setups`` (``gen_cases.py --eco2 --errata``) holds.
-``make errata_bench`` runs it on ECO 2's four-lane sources under the sign-off command's bench,
-and the target is expected to fail. It failed with ``rpt_ header mismatch at cycle 36513``, a
-late finger setup for user 0 where the final status report was expected. The case stays a
-listed miss, outside CI and every released configuration.
+undone in a copy was caught. The same rule now holds at every lane count, and the runs of
+`Cell block index and first-round setups`_ set user 0 up for the first round after each kind
+of reset at eight lanes too.
 
 Bench and own checks
 ~~~~~~~~~~~~~~~~~~~~
 
-``make l8_bench_extra`` runs smoke, stall_mid_packet, stall_drain and stall_claim, which the
-sign-off command's twelve leave out, and all four passed. Every run passes the symbol beats
+``make l8_bench_extra`` runs smoke, stall_mid_packet, stall_drain, stall_claim and the five
+runs of `Cell block index and first-round setups`_, which the sign-off command's twelve leave
+out, and all nine passed. Every run passes the symbol beats
 through the register slice, and the stream checker held ``sym_`` to the hold rule in each.
 ``make l8_own_sources`` runs the latency check (511 finger-block passes, 38 to 44 cycles
 against the limit of 290) and the four-state reset check (2,497 cycles, three reports, one
@@ -1447,6 +1452,121 @@ Weaknesses
   the other limits, are outside the sign-off command, so no mutant run sees them.
 - Survivor 8 has no explanation and no case yet.
 - The structure check's netlist part and the second mutant draw were not run on these sources.
+
+Cell block index and first-round setups
+---------------------------------------
+
+Two repairs of the shared sources change all three blocks. A round now takes the cell block
+index that was kept for its block's buffer quarter at the block's marker, so a frame marker off
+the 150-block grid no longer shifts the headers and the packet window of the rounds before it.
+The pass-0 fetch waits while the packet receiver holds a command for the round's block, with a
+patience of 4 x (1 + ``LANES``) cycles, and pass 0 starts 4 x (1 + ``LANES``) + 8 cycles after
+the round request: 28 at four lanes, 20 at two and 44 at eight (DR-53). The model follows the
+fetch rule and the round start at every lane count, and it already took a round's cell block
+from the round's own block. Every case set was written again, and ``tests/cases_errata`` and the
+generator's ``--errata`` option are gone.
+
+Cases
+~~~~~
+
+Five runs were added to every set. They run in ``make bench_extra`` (both grades),
+``make l2_bench_extra`` and ``make l8_bench_extra``, and so in CI, while the design files keep
+their twelve runs.
+
+======================  ======================================================================
+run                     what it checks
+======================  ======================================================================
+frame_markers           Frame markers on stream blocks 1 and 5, and user 20 (node set 3) set
+                        up for cell block 1. Its headers must name cell blocks 1, 2, 3 and 0.
+                        A finger setup for cell block 1, sent in the round for cell block 3,
+                        lies 148 blocks ahead and must be late, and a query after the last
+                        round must read the entry as that round wrote it back.
+first_round_setups      Users 0, 5, 40 and 100 (50 at two lanes) set up for the first round
+                        after power-on, both resets released together (the former errata
+                        case).
+first_round_smp_later   ``smp_rst_n`` released 450 cycles after ``core_rst_n``, which is a
+                        sample reset on its own with its sweep and report, and the no-op and
+                        the setups of users 0, 1 and 2 sent 100 cycles after the release,
+                        during the sweep.
+first_round_reset_smp   Users 5 and 40 in a first round, a sample reset in a pass of an
+                        invalid user, and users 0, 1 and 2 set up for the block of resumption
+                        right after the sample reset report.
+first_round_reset_core  The same with a core reset, and the no-op and the setups sent as the
+                        reset ends.
+======================  ======================================================================
+
+At eight lanes user 3 takes user 1's place, since user 1's setups would be applied too close to
+its read. The testbench needed no change for first_round_smp_later: a sample reset low event in
+the cycle of the first release keeps ``smp_rst_n`` asserted from power-on while ``core_rst_n``
+is released. The model takes a command that reaches the context unit during a sample reset's
+sweep as waiting for the next round (slice specification, Resets), and only one within 20
+cycles of the reset itself is too close to call.
+
+Failures on the pre-mend sources
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Copies of the sources before both repairs were built in ``build/premend``: commit dec65ea's
+``rtl/`` with ECO 2's patch, for two lanes with ``LANES`` and the top renamed as ``l2/l2.mk``
+does, and for eight lanes the output of ``make l8_src`` in a scratch clone at dec65ea. Each ran
+the new cases through a design file written by ``scripts/design_json.py``, with the testbench
+renamed for the derivatives. Each run stops at its first mismatch:
+
+======================  ===============  ===============  ===============  ===============
+run                     four lanes,      four lanes,      two lanes        eight lanes
+                        0.943 ns         0.8138 ns
+======================  ===============  ===============  ===============  ===============
+frame_markers           ``sym_`` header  ``sym_`` header  ``sym_`` header  ``sym_`` header
+                        at 118,178       at 135,156       at 129,097       at 112,739
+first_round_setups      ``rpt_`` header  ``rpt_`` header  ``rpt_`` header  pass
+                        at 36,513        at 42,287        at 36,513
+first_round_smp_later   at 36,962        at 42,737        at 36,962        pass
+first_round_reset_smp   at 112,120       at 124,827       at 120,758       pass
+first_round_reset_core  at 111,818       at 124,527       at 120,456       pass
+======================  ===============  ===============  ===============  ===============
+
+frame_markers fails at user 20's first header, which names cell block 147 where 1 is expected.
+Every first_round failure is the report ``26200000``, a late finger setup for user 0 and block
+0, received where the status report (``30000000``) was expected, after the sample reset report
+in the two runs that have one. The eight-lane sources had the fetch rule already, so the four
+first_round runs pass there. A scratch copy of frame_markers without user 20's setups, which
+leaves the late finger setup and the query alone, passes on the mended sources and fails on the
+pre-mend four-lane copy with ``rpt_ header mismatch at cycle 386951``: the query's answer
+arrives where the late report was expected.
+
+Bench and sign-off
+~~~~~~~~~~~~~~~~~~
+
+On the mended sources every set passes: 19 runs at 0.943 ns and 19 at 0.8138 ns
+(``scripts/run_bench.sh``, with ``--period 0.8138 --cases tests/cases_1228``), 20 on
+``build/l2/design.json`` and 21 on ``build/l8/design.json``, with ``FIGURE block_cycles 260``
+from workload and full_load. ``make model_check``, ``l2_cases_check`` and ``l8_cases_check``
+find the sets current. ``signoff run CONFIG --only design,bench,coverage,mutants -j 5`` passed
+on all three configurations:
+
+========================  ==============  ================  ==========  =========  ===========
+configuration             lines           branches          mutants     control    survivors
+========================  ==============  ================  ==========  =========  ===========
+``rake_slice.toml``       99.6% (1,580    99.1% (680 of     29 of 30    20 of 20   22
+                          of 1,586)       686)
+``rake_slice_l2.toml``    99.6% (1,580    99.1% (680 of     29 of 30    20 of 20   21
+                          of 1,586)       686)
+``rake_slice_l8.toml``    99.1% (1,613    98.6% (696 of     28 of 30    20 of 20   8, 24
+                          of 1,627)       706)
+========================  ==============  ================  ==========  =========  ===========
+
+Every survivor is the one of earlier draws: the combine buffer's write enable stuck at 1 (22, 21
+and 24) and the eight-lane survivor 8. Mutant 30 of each draw holds the receiver's new
+``hold_valid`` output high, and packet_phases catches it.
+
+Weaknesses
+~~~~~~~~~~
+
+- The five runs are outside the twelve, so no mutant run sees them. The fetch rule acts in
+  every run whose setups wait for the first round, but at four and two lanes none of the twelve
+  sets user 0 up for it, so no mutant run there sees a pass-0 setup that the rule saves.
+- The model applies every setup that waits for a first round before pass 0 reads, whatever the
+  receiver holds. That the receiver holds only the next header after the order of
+  first_round_smp_later is timed on the RTL alone.
 
 Open items
 ----------
