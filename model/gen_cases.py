@@ -411,14 +411,18 @@ def case_workload():
     # at its start (the first_round runs have those). User 0 does at four and two lanes, as in
     # the released cases. At LANES = 8 the first round holds user 0's setups, and user 1, whose
     # setups would be applied too close to its read, joins late instead.
+    # The four-lane workload's stimulus is locked with the specification's power window, so
+    # its marks, late setups and end keep the round timing of the sources before the pass-0
+    # rule, 3 cycles ahead of pass 0 as it starts now. Every window's margin takes that up.
+    locked = by_lanes(3, 0, 0)
     start = setups_start(case, model, 3)
     late_user = by_lanes(0, 0, 1)
     case.setups(start, 0, 1, [user for user in range(case.users) if user != late_user])
-    case.setups(int(case.pass_start(model, 0, 1).mid) + 1500, 1, 2, [late_user])
+    case.setups(int(case.pass_start(model, 0, 1).mid) + 1500 - locked, 1, 2, [late_user])
     last = model.rounds[-1]
-    end = round_end(last) + END_SLACK
+    end = round_end(last) + END_SLACK - locked
     for round_ in model.rounds:
-        case.events.append((int(round_.start.lo), sm.EV_MARK, round_.index))
+        case.events.append((int(round_.start.lo) - locked, sm.EV_MARK, round_.index))
     case.finish(end)
     return case
 
