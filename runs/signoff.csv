@@ -1,33 +1,33 @@
 name,figure,value
 rake_slice,bench_block_cycles,260
-rake_slice,cell_area_um2,13185.9
-rake_slice,cell_power_mw,39.0447
+rake_slice,cell_area_um2,13247.4
+rake_slice,cell_power_mw,39.2247
 rake_slice,core_area_um2,52123.5
 rake_slice,die_area_um2,53909.4
 rake_slice,excepted_endpoints,110
 rake_slice,exceptions,11
-rake_slice,hold_slack_ns,0.009795
+rake_slice,hold_slack_ns,0.010269
 rake_slice,max_delays_ns,0.943
 rake_slice,period_ns,0.943
-rake_slice,power_mw,124.889
-rake_slice,setup_slack_ns,0.080745
-rake_slice,synth_cells,59243
-rake_slice,timed_endpoints,92017
-rake_slice,wire_length_um,489978
+rake_slice,power_mw,125.059
+rake_slice,setup_slack_ns,0.094913
+rake_slice,synth_cells,58743
+rake_slice,timed_endpoints,92145
+rake_slice,wire_length_um,486276
 rake_slice_1228,bench_block_cycles,260
-rake_slice_1228,cell_area_um2,13185.9
+rake_slice_1228,cell_area_um2,13247.4
 rake_slice_1228,core_area_um2,52123.5
 rake_slice_1228,die_area_um2,53909.4
 rake_slice_1228,excepted_endpoints,110
 rake_slice_1228,exceptions,11
-rake_slice_1228,hold_slack_ns,0.009795
+rake_slice_1228,hold_slack_ns,0.010269
 rake_slice_1228,max_delays_ns,0.8138
 rake_slice_1228,period_ns,0.8138
-rake_slice_1228,power_mw,137.877
-rake_slice_1228,setup_slack_ns,0.014545
-rake_slice_1228,synth_cells,59243
-rake_slice_1228,timed_endpoints,92017
-rake_slice_1228,wire_length_um,489978
+rake_slice_1228,power_mw,138.083
+rake_slice_1228,setup_slack_ns,0.016542
+rake_slice_1228,synth_cells,58743
+rake_slice_1228,timed_endpoints,92145
+rake_slice_1228,wire_length_um,486276
 rake_slice_eco1,bench_block_cycles,260
 rake_slice_eco1,cell_area_um2,13590.7
 rake_slice_eco1,core_area_um2,52123.5
