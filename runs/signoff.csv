@@ -72,16 +72,16 @@ rake_slice_eco2_1228,synth_cells,58812
 rake_slice_eco2_1228,timed_endpoints,92017
 rake_slice_eco2_1228,wire_length_um,491060
 rake_slice_l2,bench_block_cycles,260
-rake_slice_l2,cell_area_um2,8061.5
+rake_slice_l2,cell_area_um2,8119.63
 rake_slice_l2,core_area_um2,29965.7
 rake_slice_l2,die_area_um2,31323.4
 rake_slice_l2,excepted_endpoints,110
 rake_slice_l2,exceptions,11
-rake_slice_l2,hold_slack_ns,0.010559
+rake_slice_l2,hold_slack_ns,0.006822
 rake_slice_l2,max_delays_ns,0.943
 rake_slice_l2,period_ns,0.943
-rake_slice_l2,power_mw,68.8202
-rake_slice_l2,setup_slack_ns,0.038409
-rake_slice_l2,synth_cells,36727
+rake_slice_l2,power_mw,68.589
+rake_slice_l2,setup_slack_ns,0.049741
+rake_slice_l2,synth_cells,36878
 rake_slice_l2,timed_endpoints,55511
-rake_slice_l2,wire_length_um,261571
+rake_slice_l2,wire_length_um,258024
