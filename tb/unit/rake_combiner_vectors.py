@@ -61,10 +61,11 @@ def pack_entry(i, q):
 
 
 def symmetric(value):
+    """A symbol of -32768 leaves the slice as -32767 (slice specification, Combining)."""
     return -32767 if value == -32768 else value
 
 
-def build(lanes, scenario, seed, symmetric_symbols=False):
+def build(lanes, scenario, seed):
     rng = random.Random(seed)
     passes_per_user = 8 // lanes
 
@@ -230,8 +231,7 @@ def build(lanes, scenario, seed, symmetric_symbols=False):
             drop_flag = 0
             beats_out.append((0, header))
             for n, word in enumerate(words):
-                if symmetric_symbols:
-                    word = [[symmetric(value) for value in entry] for entry in word]
+                word = [[symmetric(value) for value in entry] for entry in word]
                 data = pack_entry(*word[0])
                 if len(word) == 2:
                     data |= pack_entry(*word[1]) << 32
@@ -279,9 +279,8 @@ def main():
     parser.add_argument("--scenario", default="basic")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--symmetric", action="store_true", help="expect symbols of -32768 sent as -32767")
     args = parser.parse_args()
-    run = build(args.lanes, args.scenario, args.seed, args.symmetric)
+    run = build(args.lanes, args.scenario, args.seed)
     write(run, args.out)
     close = [m for m in run["margins"] if m < 30]
     print("vectors: %s, LANES %d, %d cycles, %d beats, %d drops %s, closest claim %s"

@@ -50,6 +50,7 @@ module rake_sample_ingress_tb #(
   bit           discarding = 1;
   int           block_count = 0;
   int           cell_block = 0;
+  int           quarter_cell_block [4];  // each buffer quarter's cell block index, set at its block marker
   bit           aligned = 0;
   int           blocks_aligned = 0;
 
@@ -70,6 +71,7 @@ module rake_sample_ingress_tb #(
       discarding = 0;
       block_count = (block_count + 1) % 4;
       cell_block = (user[1] || cell_block == 149) ? 0 : cell_block + 1;
+      quarter_cell_block[block_count] = cell_block;
       if (user[1] && !aligned) begin
         aligned = 1;
         blocks_aligned = 0;
@@ -89,7 +91,9 @@ module rake_sample_ingress_tb #(
       word.ant1 = build_ant1;
       word.request = (word_index == 0) && aligned && (blocks_aligned == 3);
       word.block_sel = 2'(block_count + 1);
-      word.cell_block = 8'((cell_block + 147) % 150);
+      // the round requested at block m processes block m - 3, in quarter block_count + 1,
+      // with that block's own index, wherever the frame markers came
+      word.cell_block = 8'(quarter_cell_block[(block_count + 1) % 4]);
       expected.push_back(word);
       position = 0;
       word_index++;

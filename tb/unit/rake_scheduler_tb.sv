@@ -114,7 +114,7 @@ module rake_scheduler_tb
   int          pass_index = 0;
   int          request_cycle = 0;
   int          starts = 0;
-  int          pass0_delay = 25;
+  int          pass0_delay = 4 * (1 + LANES) + 8;  // the specification's pass-0 offset: 20, 28 and 44 cycles at 2, 4 and 8 lanes
 
   initial begin
     void'($value$plusargs("pass0_delay=%d", pass0_delay));

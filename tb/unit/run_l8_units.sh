@@ -56,11 +56,11 @@ python3 "$root/tb/unit/control_vectors.py" "$out" > "$out/control_vectors.log" 2
   || { echo "l8 units: FAIL: control vectors, see $out/control_vectors.log"; exit 1; }
 
 for lanes in 2 4 8; do
-  # streamer beside plain writes, every symbol as ECO 2 sends it
+  # streamer beside plain writes, every symbol as the symmetric rule sends it
   # shellcheck disable=SC2046
   if build rake_combiner_tb "$rtl" "$lanes" $(combiner_files "$rtl"); then
     for scenario in basic stall full9; do
-      python3 "$root/tb/unit/rake_combiner_vectors.py" --symmetric --lanes "$lanes" --scenario "$scenario" \
+      python3 "$root/tb/unit/rake_combiner_vectors.py" --lanes "$lanes" --scenario "$scenario" \
         --out "$out/vectors_${scenario}_$lanes" > "$out/vectors_${scenario}_$lanes.log" || exit 1
       judge "combiner_${scenario}_$lanes" "combiner: PASS" +vectors="$out/vectors_${scenario}_$lanes"
     done
