@@ -1,10 +1,9 @@
 Building and checking
 =====================
 
-The repository builds the four-lane block ``rake_slice`` at both speed grades, ECO 2 on its
-layout, the two-lane derivative ``rake_slice_l2`` and the eight-lane derivative ``rake_slice_l8``,
-each from a checkout of the repository
-and the installed tools. Every step is a make target. The flow digests each step's inputs into
+The repository builds the four-lane block ``rake_slice`` at both speed grades, the two-lane
+derivative ``rake_slice_l2`` and the eight-lane derivative ``rake_slice_l8``, each from a
+checkout of the repository and the installed tools. Every step is a make target. The flow digests each step's inputs into
 a stamp, so a step runs again when the content of one of its inputs changes.
 
 You need the sign-off command ``signoff``, configured in ``signoff/``, Python 3 with numpy,
@@ -36,18 +35,15 @@ configuration                what CI runs
                              equivalence of the placed netlist, early sign-off
 ``rake_slice_1228``          lock, design, bench, coverage and mutants; early sign-off of the same
                              placement
-``rake_slice_eco2``          lock, design, bench, coverage and mutants on ECO 2's patched RTL and
-                             cases
-``rake_slice_eco2_1228``     lock, design, bench and coverage
 ``rake_slice_l2``            lock, design, bench, coverage and mutants on the derivative's sources
-                             and cases; its cases against the generator and its three bench runs
+                             and cases; its cases against the generator and its eight bench runs
                              beyond the twelve; placement with the floorplan, memory list, pin
                              table and spare checks and their mutations; the structure check of its
                              sources and netlist; the testbench copies against their sources, and
                              the copy check's fault
 ``rake_slice_l8``            lock, design, bench, coverage and mutants on the derivative's sources
-                             and cases; its cases and the four-lane erratum case against the
-                             generator and its four bench runs beyond the twelve; its unit tests;
+                             and cases; its cases against the generator and its nine bench runs
+                             beyond the twelve; its unit tests;
                              placement with the floorplan, memory list, pin table and spare checks
                              and their mutations, and the early sign-off of that placement; the
                              structure check of its sources and netlist with the check's fault;
@@ -55,15 +51,16 @@ configuration                what CI runs
 ===========================  ======================================================================
 
 Beside those, CI checks the generated files against their generators, runs the model's
-self-tests, the unit testbenches and the four-lane block's two bench runs beyond the sign-off
-command's twelve. A whole CI run in a fresh clone took 21 min 24 s at commit 60acd77.
+self-tests, the unit testbenches and the four-lane block's seven bench runs beyond the sign-off
+command's twelve, at both grades. A whole CI run in a fresh clone took 14 min 46 s at commit a25979d, with a sign-off run
+beside it.
 
 The four-lane block
 -------------------
 
-``make signoff`` and ``make signoff_eco2`` build everything that they sign off, from a clean
-checkout. ``make handoff``, ``make eco2_handoff``, ``make timing_record`` and the report
-targets read the final layout, and the last sign-off run where they need one, as they stand.
+``make signoff`` builds everything that it signs off, from a clean checkout. ``make
+handoff``, ``make timing_record`` and the report targets read the final layout, and the last
+sign-off run where they need one, as they stand.
 
 =========================  ========================================================  =========================
 command                    what it does                                              time
@@ -76,32 +73,15 @@ command                    what it does                                         
 ``make final``             the layout to a routed, filled GDS                        see below
 ``make eco``               the repair round on the router's database, then the       see below
                            final GDS
-``make signoff``           the layout, the sign-off command at both grades and the   43 min with ``--release``
-                           project's own checks, from a clean checkout.              (release run 26), 42 min
-                           ``SIGNOFF_FLAGS=--release`` applies the release bars,     with ``--record`` (run
-                           ``--record`` renews ``runs/signoff.csv``, and             25)
+``make signoff``           the layout, the sign-off command at both grades and the   50 min with ``--release
+                           project's own checks, from a clean checkout.              -j 8`` and
+                           ``SIGNOFF_FLAGS=--release`` applies the release bars,     ``NUM_CORES=8`` (run 50)
+                           ``--record`` renews ``runs/signoff.csv``, and
                            ``SIGNOFF_FAST_FLAGS`` sets the fast grade's flags apart
-``make handoff``           the hand-off views in ``build/handoff/``, checked at      10 min (release run 26)
-                           every signal port
+``make handoff``           the hand-off views in ``build/handoff/``, checked at      8 min with
+                           every signal port                                         ``NUM_CORES=4`` (run 50)
 ``make check_spares``      the spare cell rules on the placed layout                 not timed
                            (``check_layout`` runs them on the routed one)
-``make signoff_eco2``      release 1.4's layout with its repair round, ECO 2 on it   51 min with ``--release``
-                           in metal, the patched RTL and its synthesis, the          (release run 28), 47 min
-                           sign-off command on both ECO configurations and the own   with ``--record`` (run
-                           checks of the ECO's layout. ``SIGNOFF_FLAGS`` is as for   27)
-                           ``make signoff``
-``make eco2_handoff``      the hand-off views of the ECO's layout in                 10 min (release run 28)
-                           ``build/handoff/eco2/``, checked as above, then
-                           ``make check_released_views``: the views against release
-                           1.5's by digest (``flow/released_views.tsv``, the GDS
-                           with its dates masked; ``check_released_views_fault``
-                           shows it failing; ``released_views_table`` wrote the
-                           table from a build of 85e1eeb)
-``make check_released``    the rebuilt routed DEFs of releases 1.4 and 1.5 against   see below
-                           the released ones' SHA-256 (``check_released_fault``
-                           shows it failing)
-``make eco2_paths``        the slack of the worst path through each spare gate that  not timed
-                           ECO 2 uses, with the last ECO sign-off run's parasitics
 ``make power_breakdown``   the cells' power by unit, from the last sign-off run      not timed
 ``make timing_classes``    worst paths grouped by unit, macro, clock gate and port,  not timed
                            at 813.8 ps by default (``CLASS_STAGE``, ``CLASS_SDC``,
@@ -110,8 +90,12 @@ command                    what it does                                         
                            buffers and clock arrivals
 =========================  ========================================================  =========================
 
-``make final``, ``make eco`` and ``make eco2_layout`` from a fresh clone, followed by ``make
-check_released check_released_fault``, took 6 minutes 54 seconds in all (run 31).
+ECO 2's make files, layout and path scripts and RTL patch stay in ``eco/``, and the checks of
+the rebuilt releases against their digests in ``flow/released.mk``. No make file includes
+them, since the head's four-lane layout is built from the mended RTL. They run at commit
+dec65ea, whose make targets ``signoff_eco2``, ``eco2_handoff``, ``check_released`` and
+``check_released_l2`` rebuild releases 1.4, 1.5 and 1.7 and compare them with the released
+digests.
 
 The two-lane derivative
 -----------------------
@@ -124,7 +108,7 @@ constraints only.
 command                        what it does                                              time
 =============================  ========================================================  =========================
 ``make l2_src``                the two-lane copy of the RTL in ``build/l2/src``:         not timed
-                               release 1.4's RTL with ECO 2's patch, ``LANES`` at 2 and
+                               ``rtl/`` with ``LANES`` at 2 and
                                the top named ``rake_slice_l2``, with copies of the
                                testbenches that instantiate it, each checked against
                                its source (``l2_bench_copies_fault`` shows the check
@@ -143,26 +127,14 @@ command                        what it does                                     
 ``make l2_quick``              the sign-off command's slack, electrical and clock        not timed
                                checks of the final layout
 ``make signoff_l2``            the derivative's layout with its repair rounds and own    18 min from a clean
-                               checks, the sign-off command on ``rake_slice_l2``, the    checkout (release run 38),
-                               own checks of its sources and cases, and                  15 min on a built layout
-                               ``make check_released_l2``                                (run 42)
-``make check_released_l2``     the routed DEF and GDS against release 1.6's, with the    under a minute
-                               design name, the GDS dates and the derivative's via
-                               prefix masked, and the routed DEF against release 1.7's
-                               byte for byte (``flow/released_masked.tsv``;
-                               ``check_released_l2_fault`` shows it failing;
-                               ``released_l2_table`` wrote the table from a build of
-                               c455681)
+                               checks, the sign-off command on ``rake_slice_l2`` and     checkout (release run 38)
+                               the own checks of its sources and cases
 ``make l2_handoff``            the derivative's hand-off views in ``build/handoff/l2/``  4 min 17 s into an empty
                                from its final layout, read back at every signal port     folder (release run 38)
                                as ``make handoff`` does (``l2_handoff_fault`` shows the
                                check failing on a view with one arc shifted, and
                                ``l2_handoff_shift_fault`` on scan shift timed with the
-                               clock gates' libraries as read), then compared with
-                               release 1.7's views (``check_released_views_l2``, whose
-                               table ``released_views_l2_table`` wrote from a build of
-                               11b1223, run 44; ``check_released_views_l2_fault`` shows
-                               it failing)
+                               clock gates' libraries as read)
 ``make l2_four_lane_bench``    the sign-off command's bench on the four-lane sources     not timed
                                with the derivative's cases, which must fail (run 35)
 =============================  ========================================================  =========================
@@ -175,16 +147,17 @@ The eight-lane derivative
 
 The eight-lane derivative runs the same rules in its own inner make and build folder
 (``build/l8/``), with its own settings, macro script, pin table and constraints. It closes
-against the 943 ps functional constraints only. Its RTL is frozen (implementation plan,
-release 1.8, RTL freeze), and it is at its first full pass, not signed off.
+against the 943 ps functional constraints only. Its RTL was frozen (implementation plan,
+Release 1.8, RTL freeze) and has since taken the two mends of the shared RTL. It is not signed
+off.
 
 =============================  ========================================================  =========================
 command                        what it does                                              time
 =============================  ========================================================  =========================
 ``make l8_src``                the eight-lane copy of the RTL in ``build/l8/src``:       not timed
-                               release 1.4's RTL with ECO 2's patch, ``LANES`` at 8,
+                               ``rtl/`` with ``LANES`` at 8,
                                the top named ``rake_slice_l8``, then the derivative's
-                               five patches in ``L8_PATCHES``, with the testbench
+                               four patches in ``L8_PATCHES``, with the testbench
                                copies checked (``l8_bench_copies_fault`` shows the
                                check failing)
 ``make l8_place``              synthesis, floorplan and global placement                 about 5 min (run 46)
@@ -203,15 +176,13 @@ command                        what it does                                     
 ``make signoff_l8``            the layout with its own checks, the structure check, the  see run 47
                                sign-off command on ``rake_slice_l8`` and the own checks
                                of its sources and cases
-``make errata_bench``          the sign-off command's bench on the four-lane sources     not timed
-                               with the DR-53 erratum case, which must fail
 =============================  ========================================================  =========================
 
 Both blocks
 -----------
 
 ``make library_check`` reads the hand-off views of both blocks together, as a library that
-holds them both would, from ``build/handoff/eco2/`` and ``build/handoff/l2/``. It counts the
+holds them both would, from ``build/handoff/`` and ``build/handoff/l2/``. It counts the
 definitions in every file, links one instance of each block in an OpenROAD session per mode
 and corner that both blocks have, and compares and merges the two GDS files. The integration
 notes describe what it requires. The files follow the cell names, ``LIBRARY_FOUR_CELL`` and

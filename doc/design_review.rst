@@ -782,11 +782,10 @@ sign-off of every released block.
        add releases 1.6 and 1.7.
      - serious
      - The sign-off of releases 1.4 to 1.7 at their own commits stands on their release runs
-       (26, 28, 38 and 43). The head rebuilds each of them and signs it off again, and the
-       README says so.
-     - the README's release table; runs 44 and 48, which rebuilt releases 1.4, 1.5 and 1.7 at
-       the head byte for byte, layouts and views; release 1.8's release run, which signs them
-       off again (to come).
+       (26, 28, 38 and 43). Commit dec65ea, the last one that builds their sources, rebuilds
+       each of them byte for byte, and the README says so.
+     - the README's release table; runs 44 and 48, which rebuilt releases 1.4, 1.5 and 1.7
+       byte for byte, layouts and views, with the build files of dec65ea.
 
 Release 1.8 eight-lane derivative request
 -----------------------------------------
@@ -832,16 +831,26 @@ memory. The lesser point was taken into the plan: a register slice by the ``sym_
    * - DR-53
      - After a reset the held user setup is applied in cycle 1 and one finger setup by cycle 3,
        and the pass-0 fetch goes in cycle 4 with the context unit idle, so user 0's finger
-       setups 1 to 7 are late, although the specification said that all of them are applied
-       before pass 0 reads them. The four-lane block loses fingers 1 to 3 the same way, and its
-       cases let user 0 join in the second round.
+       setups 1 to 7 are late, although the specification says that all of them are applied
+       before pass 0 reads them. The four-lane block loses fingers 1 to 3 the same way, and the
+       two-lane block finger 1 (releases 1.4 to 1.7).
      - serious
-     - In the eight-lane sources the pass-0 fetch waits while the receiver holds a command for
-       the round's block, with its patience (at least 36 cycles) and the round's lead (pass 0 at
-       least 43 cycles after the round request) derived from 1 + ``LANES`` setups, and the
-       model follows. The slice specification states the released behaviour, and the release
-       notes list it as an erratum of releases 1.4 to 1.7.
-     - ``reset_core`` and ``reset_smp``, which set up user 0 and its eight fingers for the block
-       of resumption after each reset, and ``workload`` with user 0 in the first round; the
-       round-start unit test; ``tests/cases_errata/first_round_setups`` on the four-lane
-       sources (``make errata_bench``), which fails as listed; run 47.
+     - In the shared sources the pass-0 fetch waits while the receiver holds a command for the
+       round's block, with a patience of 4 x (1 + ``LANES``) cycles and a round lead of the
+       patience plus 7 (pass 0 at 20, 28 and 44 cycles after the round request at two, four
+       and eight lanes), and the model follows.
+     - ``first_round_setups``, ``first_round_smp_later``, ``first_round_reset_smp`` and
+       ``first_round_reset_core`` beside the twelve sign-off runs of every block, which fail on
+       the sources of releases 1.4 to 1.7; ``reset_core`` and ``reset_smp``; the round-start
+       and scheduler unit tests; runs 49 to 52.
+   * - DR-54
+     - Frame markers come on stream blocks 1 and 5 with a user valid from cell block 1. The
+       round for block ``n = m - 3`` took its cell block as block ``m``'s minus 3, so the
+       rounds for stream blocks 2 to 4 carried cell blocks 147 to 149 instead of 1 to 3, and a
+       setup naming cell block 1, sent in the round for cell block 3, was applied instead of
+       being reported late (releases 1.4 to 1.7 and the eight-lane sources).
+     - serious
+     - Each block's cell block index is kept with its buffer quarter at its block marker, and
+       the round request carries its quarter's index.
+     - ``frame_markers`` beside the twelve sign-off runs of every block, which fails on the
+       earlier sources; the sample ingress unit test; runs 49 to 52.

@@ -5,6 +5,50 @@ These notes are for the SoC team that places six slices, one per sector-carrier.
 and their protocols are in the interface specification, the function in the slice
 specification, and sizes and the floorplan in the implementation plan.
 
+Release 1.8 (layouts of the mended RTL)
+---------------------------------------
+
+Release 1.8 mends two defects of the RTL that the blocks share (release notes) and lays out the
+four-lane block and the two-lane derivative again from the mended sources. Each keeps its
+released outline, pin table, reserved M7 tracks and supply feed points, and its views keep
+their names. For the top this changes:
+
+- Function. Setups that wait for the first round after a reset are applied before pass 0
+  reads their entries, so after either reset you can set every user up again for the block of
+  resumption, user 0 and its fingers included, and none is reported late. The soft-symbol
+  headers carry the right cell block when a frame marker comes off the 150-block grid.
+- Pins and outline. None changes. The floorplan check holds every pin to the block's pin
+  table, and ``pin_order.tcl`` is written from the routed DEF as before.
+- Timing views and top SDCs. The layouts were placed and routed again, so every view and top
+  SDC is new, and you must re-time the blocks' ports at the top. The hand-off check compared
+  5,328 port checks of the four-lane block (run 50) and 3,556 of the derivative (run 51) with
+  flat timing, the largest difference through the views -4.15 ps and -4.46 ps.
+
+  ======================================  ===================  ===================
+  figure (SS unless named)                four-lane block      two-lane derivative
+  ======================================  ===================  ===================
+  ``core_clk`` ``minimum_period`` arc     797.6 ps (1.06 GHz)  898.7 ps
+                                          793.7 ps (1.2288
+                                          GHz)
+  longest clock tree path, SS and FF      297.2 ps, 186.4 ps   235.6 ps, 144.5 ps
+  power on the workload's rounds, TT      125.06 mW at 1.06    68.59 mW (cells
+                                          GHz (cells 39.23     21.44 mW, SRAMs'
+                                          mW, SRAMs' estimate  estimate 47.15 mW)
+                                          85.83 mW), 138.08
+                                          mW at 1.2288 GHz
+                                          (cells 44.10 mW)
+  static drop, worse rail                 1.96%, 2.24%         1.46%
+  ======================================  ===================  ===================
+
+- Supply. The drops of the block and the top add, so your grid may drop at most 1.04% of the
+  supply on each rail at the four-lane block's 1.06 GHz feed points (0.76% at 1.2288 GHz) and
+  1.54% at the derivative's, while the block draws the power above.
+- Views. ``make handoff`` writes the four-lane views into ``build/handoff/``, where release 1.5's
+  came from ``build/handoff/eco2/``, and ``make l2_handoff`` the derivative's into
+  ``build/handoff/l2/``. ``make library_check`` passes on both sets read together (run 51).
+
+The figures in the sections on releases 1.6 and earlier below are those releases' own.
+
 Release 1.6 (two-lane derivative)
 ---------------------------------
 

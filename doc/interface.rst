@@ -1,15 +1,18 @@
 Marigold-RAKE interface specification
 =====================================
 
-The slice has four AXI4-Stream interfaces, two clocks with their resets, and the test
-controls. This specification describes release 1.5. Release 1.1 added the interval status
-query (packet type 5), which release 1.0 refuses with reason 1, and release 1.5 (ECO 2) sends
-symmetric soft symbols (see Soft symbols). The releases are otherwise the same at every
-port. The two-lane derivative (release 1.6) has release 1.5's ports, widths, formats and
-timing, and serves 64 users instead of 128 (see Packets). The eight-lane derivative
-``rake_slice_l8`` (release 1.8) has them too, and serves 256 users. All streams follow AXI4-Stream: a beat transfers in a cycle where ``tvalid`` and
-``tready`` are both high, and a source holds its beat until it transfers. The behaviour
-behind the ports is in the slice specification (``specification.rst``).
+The slice has four AXI4-Stream interfaces, two clocks with their resets, and the test controls.
+This specification describes release 1.8. Release 1.1 added the interval status query (packet
+type 5), which release 1.0 refuses with reason 1, and release 1.5 (ECO 2) sends symmetric soft
+symbols (see Soft symbols). Release 1.8 mends two defects of the slice's behaviour behind these
+ports: setups that wait for the first round after a reset are applied before pass 0 reads them,
+and the header's cell block is right wherever the frame markers lie (release notes). The
+releases are otherwise the same at every port. The two-lane derivative (release 1.6) has
+release 1.5's ports, widths, formats and timing, and serves 64 users instead of 128 (see
+Packets). The eight-lane derivative ``rake_slice_l8`` (release 1.8) has them too, and serves
+256 users. All streams follow AXI4-Stream: a beat transfers in a cycle where ``tvalid`` and
+``tready`` are both high, and a source holds its beat until it transfers. The behaviour behind
+the ports is in the slice specification.
 
 Ports
 -----
@@ -131,10 +134,7 @@ In the eight-lane derivative ``32 x LANES`` is 256, so packets of type 1 to 3 fo
 Every value of the 8-bit user field is then in range, and reason 2 is never reported. Each
 round gives up to 256 soft-symbol packets on ``sym_``, one for each valid user, which is twice
 the four-lane slice's rate. The header's user field carries users 128 to 255 in the same 8
-bits. After a reset, the setups that wait for the first round and name its block are applied
-before pass 0 reads them, up to the fetch's patience, where releases 1.4 to 1.7 report user
-0's later finger setups for pass 0 as late with reason 6 (slice specification, Contexts and
-packets). Nothing else changes at the ports.
+bits. Nothing else changes at the ports.
 
 Context words
 -------------

@@ -1280,26 +1280,20 @@ signed off at 1.06 GHz only, and carries the name ``rake_slice_l8`` as its level
 cell name from its sources on, by release 1.7's procedure. It has its own settings, build
 folder, floorplan, macro script and pin table.
 
-The four-lane block and the two-lane derivative stay as released. Their RTL, cases, settings,
-pin tables and layout scripts are not changed for this derivative, and their layouts and views
-rebuild byte for byte from the head, checked against the released digests.
+The four-lane block and the two-lane derivative keep their settings, pin tables and layout
+scripts. Their RTL changes only with the two mends of the shared sources below (Mends in the
+shared RTL), which all three blocks take.
 
 Sources
 ~~~~~~~
 
 ``make l8_src`` writes the derivative's sources into its build folder as a copy of ``rtl/``:
-ECO 2's patch from ``eco/`` is applied, the default of ``LANES`` in the top module is set to 8,
-and the top module is named ``rake_slice_l8``. The derivative's own patches then follow in a
-fixed order, and each must apply:
-
-* the streamer reads the combine buffer in the issue cycle of a plain write (DR-52, see Sizes
-  below and the slice specification), and
-* the pass-0 fetch of a round waits while the packet receiver holds a command for the round's
-  block, with the patience and the round's lead that the slice specification derives from
-  1 + ``LANES`` setups (DR-53).
-
-Both are changes of this derivative alone. The released blocks' sources keep the behaviour
-that they were signed off with, and DR-53 is listed as their erratum instead. Every testbench
+the default of ``LANES`` in the top module is set to 8, and the top module is named
+``rake_slice_l8``. The derivative's own patches then follow in a fixed order, and each must
+apply. The first makes the streamer read the combine buffer in the issue cycle of a plain
+write (DR-52, see Sizes below and the slice specification), and the three timing patches that
+placement called for follow it (see Measured). The pass-0 rule for setups that wait for a
+round (DR-53) is in the shared sources. Every testbench
 that the derivative's checks build is a copy in its source folder that instantiates
 ``rake_slice_l8`` and is otherwise its source byte for byte, and the copy check fails on any
 other difference. An own check reads the elaborated design and the synthesized netlist and
@@ -1603,7 +1597,9 @@ the whole clock 24 to 36 ps late.
 RTL freeze
 ^^^^^^^^^^
 
-The derivative's RTL is frozen at the five patches of commit e0e278f. Its netlist takes
+The derivative's RTL was frozen at the five patches of commit e0e278f; since then its pass-0
+patch has moved into the shared sources and the cell block mend has joined them (Mends in the
+shared RTL). At the freeze its netlist took
 50,491.9 um2 at the floorplan:
 
 ==============================  ==============
@@ -1624,3 +1620,29 @@ locked limits. Any later change to the derivative's RTL needs a reason from a re
 review or a failing test. The first is already known: the flow's own global route overflows
 by 134 tracks where the sample words cross the band (run 46), and sending the narrower sample
 stream to a word register in the east band would take about 500 wires out of that corridor.
+
+Mends in the shared RTL
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two defects of the shared sources change all three blocks (design review DR-53 and DR-54):
+
+* the fetch of pass 0 waits while the packet receiver holds a command for the round's block,
+  with the patience and round lead of the slice specification (Contexts and packets), which
+  the eight-lane derivative's sources already had as a patch of their own, and
+* each block's cell block index is kept with its buffer quarter in a four-entry table written
+  at each block marker and read with the round's quarter (slice specification, Time base).
+
+Each block gets one new layout from the mended sources, by a new run of its own flow rather
+than an ECO. The second mend adds 32 flops and their read multiplexer to the sample ingress, and
+each flow rebuilds its block in minutes, so a new run is the plain way to one layout with both
+mends. The four-lane block's RTL takes ECO 2's symmetric
+symbols with the mends, so its layout is one flow run from its sources again, with the
+repair rounds that every layout gets and no ECO in metal. ECO 2's scripts and patch stay in
+``eco/``, outside the build, for the rebuild of releases 1.4 to 1.7 at their commit
+(commands guide, The four-lane block).
+
+Every block keeps its outline, floorplan, pin table and settings. Bench runs on the pre-mend
+sources show each defect (verification guide), and the new layouts are signed off: the
+four-lane block at both grades and the two-lane derivative under the release bars, the
+eight-lane derivative as far as its release has come. The run records 49 to 52 give the
+results.

@@ -10,8 +10,8 @@ estimates.
 Open items of the four-lane block
 ---------------------------------
 
-These items stand for releases 1.4 and 1.5. The verification guide and integration notes give
-the reasons.
+These items stand for releases 1.4 and 1.5 and for release 1.8's four-lane layout, except
+where an item names a release. The verification guide and integration notes give the reasons.
 
 - Mutant 22 survives the default draw in every release, and 23 can come back when its proof is
   cut off. The second draw (``--seed 2``) on release 1.2's RTL, which releases 1.3 and 1.4 keep,
@@ -36,8 +36,9 @@ the reasons.
   path until release 1.7's rules (12 on release 1.3's layout), and release 1.5's scan shift
   top SDC is 5.1 to 6.1 ps off the block's constraints (erratum under release 1.7). There are
   no TT views, and the top SDCs' outputs are optimistic at the corner where they do not bind.
-- The 1.2288 GHz grade has +14.5 ps of setup at SS, on the ``scan_in[0]`` bound into the
-  sample FIFO's entry at the head of chain 0.
+- The 1.2288 GHz grade has +16.5 ps of setup at SS on release 1.8's layout, at the
+  ``pkt_tvalid`` input into the packet receiver (releases 1.4 and 1.5: +14.5 ps, on the
+  ``scan_in[0]`` bound into the sample FIFO's entry at the head of chain 0).
 - One of 68,209 equivalence compare points (``g_lane[3].u_lane.u_weight.z_i[16]``) rests on
   20,000 random cycles instead of a proof.
 - A stall bound holds with about 5 cycles to spare and cannot be a bench run, and the model
@@ -54,31 +55,53 @@ the reasons.
 - A DRC draw checks 112 of the die's 560 windows. Release runs 26 and 28 ran the default DRC
   and mutant draws only.
 
-Erratum of releases 1.4 to 1.7: setups for the first round after a reset
--------------------------------------------------------------------------
+Release 1.8, in progress: two mends of the shared RTL
+-----------------------------------------------------
 
-After a core or sample reset every packet waits for the first round, and the slice
-specification of these releases said that a user setup and its first pass's finger setups that
-wait for that round are all applied before pass 0 reads them. Only the first two are applied in
-time. The held setup is applied in the round's first cycle and the command queued behind it by
-the third, and the fetch of pass 0 goes in the fourth, while the receiver is still taking the
-next setup's beats. User 0's later finger setups for pass 0 then find their entries read, so
-they are reported late (reason 6) and dropped. These are fingers 1 to 3 in the four-lane block
-(releases 1.4 and 1.5) and finger 1 in the two-lane derivative (releases 1.6 and 1.7). Those
-fingers take no part in user 0's first block. Setups for the second round and later are applied
-as specified.
+Release 1.8 mends two defects of the RTL that all three blocks share, and adds the eight-lane
+derivative (implementation plan, Release 1.8). The four-lane block and the two-lane derivative
+get new layouts from the mended sources, in their released outlines and with their released
+pins, and are signed off under the release bars (runs 49 to 51). The eight-lane derivative's
+layout is rebuilt from the same sources and judged by the sign-off command as far as its
+release has come (run 52).
 
-The released cases set user 0 up for the second round after each reset, so the released benches
-do not meet the fault. The four-lane case ``tests/cases_errata/first_round_setups`` is
-written to show it, with user 0 and its fingers set up for the first round after a reset.
-``make errata_bench`` runs it under the sign-off command's bench on ECO 2's sources, where it
-fails at the first late report (``rpt_ header mismatch at cycle 36513``); fingers 1, 2 and 3
-are reported late at cycles 36,510, 36,513 and 36,519, after the pass-0 fetch at 36,506. It is
-kept as a listed miss outside the released benches and CI, since it is expected to fail on
-their RTL. To avoid the fault, set user 0
-up for the block after the first round, as the released cases do. The released sources stay as
-they are, and the eight-lane derivative's sources hold the fetch of pass 0 for these setups
-(slice specification, Contexts and packets, and design review DR-53).
+- The fetch of pass 0 waits while the packet receiver holds a command for the round's block,
+  with a patience of 4 x (1 + ``LANES``) cycles, and pass 0 starts 28 cycles after the round
+  request at four lanes and 20 at two (slice specification, Contexts and packets). Every
+  setup that waits for the first round after a reset and names its block is applied before
+  pass 0 reads it, after either reset and in either order of the two resets' release. In
+  releases 1.4 to 1.7 user 0's later finger setups for that round were reported late (reason
+  6) and dropped (design review DR-53).
+- Each block's cell block index is kept with its buffer quarter, so a round carries its own
+  block's index in bits 47:40 of the soft-symbol headers and judges packets against it
+  wherever the frame markers lie. In releases 1.4 to 1.7 a frame marker off the 150-block
+  grid gave the three rounds before it the wrong index (DR-54).
+
+ECO 2's symmetric soft symbols are part of the four-lane RTL now, so the four-lane block is
+one layout from its sources again, with no ECO. Nothing else changes at the ports. Both
+layouts pass the sign-off command under the release bars at every grade, with every own
+check, and their hand-off views pass the library check together (runs 50 and 51):
+
+=====================================  ================  ================  ================
+figure                                 four-lane,        four-lane,        two-lane
+                                       1.06 GHz          1.2288 GHz
+=====================================  ================  ================  ================
+sign-off command, release bars         pass, 29 checks   pass, 29 checks   pass, 29 checks
+setup at SS                            +94.9 ps          +16.5 ps          +49.7 ps
+hold at FF                             +10.3 ps          +10.3 ps          +6.8 ps
+power on the workload, TT (cells)      125.06 mW         138.08 mW         68.59 mW
+                                       (39.23 mW)        (44.10 mW)        (21.44 mW)
+static IR drop                         1.96%             2.24%             1.46%
+cells after synthesis                  58,743            58,743            36,878
+``FIGURE block_cycles``, latency       260, 47 cycles    260, 47 cycles    260, 46 cycles
+coverage; mutants, all and control     99.6%, 99.1%;     the same          99.6%, 99.1%;
+                                       29 of 30, 20 of                     29 of 30, 20 of
+                                       20                                  20
+SLVT, hold buffers                     4.8%, 3.9%        the same layout   2.2%, 4.5%
+hand-off port checks, worst            5,328, -4.15 ps   the same views    3,556, -4.46 ps
+=====================================  ================  ================  ================
+
+The eight-lane derivative's layout of the mended sources is in run 52.
 
 Release 1.7 (the derivative under its own name)
 -----------------------------------------------

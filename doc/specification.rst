@@ -7,8 +7,8 @@ them at each finger's delay, descramble with the user's long code, weight by the
 channel estimate and run the OVSF code tree from SF4 to SF256. A combiner sums the lanes,
 accumulates a user's two passes and streams soft symbols to the decoder. The path searcher
 configures users and fingers with in-band packets and receives reports. The ports, packets,
-reports and symbol format are in the interface specification (``interface.rst``), and the
-floorplan and clocking in the implementation plan (``plan.rst``).
+reports and symbol format are in the interface specification, and the
+floorplan and clocking in the implementation plan.
 
 This document fixes the behaviour bit-exactly. The reference model in ``model/`` follows it
 line by line, and the testbench compares the RTL against the model. The model of release 1.1,
@@ -62,7 +62,9 @@ are discarded). So sample ``s`` of the stream, counted from a block start at a m
 1,024, lies in word ``(s >> 4) mod 256`` at position ``s mod 16``.
 
 The cell block index ``cbi`` of a block is 0 at a frame marker, else the previous block's
-index plus 1, modulo 150. The block count ``m`` mod 4 comes from the markers.
+index plus 1, modulo 150. The block count ``m`` mod 4 comes from the markers. Each block's
+``cbi`` is kept with its buffer quarter, so a round carries its own block's index and packets
+are judged against it wherever the frame markers lie.
 
 Samples after a reset before the first block marker are discarded. The core is *aligned*
 from the first frame marker after either reset. Let ``W(m)`` be the cycle in which word 0 of
@@ -242,7 +244,7 @@ with ``a_prev = 0`` in the user's first pass and the stored value after it, ``sa
 clamping to -32,768 to 32,767 per component. Values of invalid fingers are 0. After the last
 pass the entries are the user-block's soft symbols.
 
-From release 1.5 on (ECO 2) the soft symbols are symmetric. The streamer sends an entry
+The soft symbols are symmetric (from release 1.5 on). The streamer sends an entry
 component of -32,768 as -32,767, whether a sum saturated or came to -32,768 exactly, and in
 either entry of a beat. The mapping applies to the symbol beats on ``sym_tdata`` alone. The
 combine buffer keeps -32,768, so a later pass adds to -32,768, and the headers are sent as
@@ -500,30 +502,31 @@ the next round's start.
 
 The window is the same whether the entry is valid or not: it opens where the entry's
 write-back would be. The fetch of a pass waits while the context unit holds a packet in its
-window or has a command to take from the receiver, for up to 16 cycles at pass 0 and 8 cycles
-at later passes. A packet still waiting when the fetch goes is late.
+window or has a command to take from the receiver, and the fetch of pass 0 also waits while
+the receiver holds a command for the round's block. It waits for up to 4 x (1 + ``LANES``)
+cycles at pass 0 and 8 cycles at later passes. A packet still waiting when the fetch goes is
+late.
 
 Setups that wait for the first round after a reset are judged at its start one after another.
 The held one is applied in the round's first cycle and a command held whole behind it two
 cycles later, and each further two-beat setup follows about 4 cycles after the one before, as
-the receiver takes its beats. In releases 1.4 to 1.7 the fetch of pass 0 goes once the context
-unit has nothing to take, about 4 cycles after the round starts. Only the user setup and the
-first finger setup then reach user 0's entries before pass 0 reads them, and the later finger
-setups for pass 0 are late (release notes, erratum DR-53).
+the receiver takes its beats. User 0's user setup and its ``LANES`` finger setups come first
+in the searcher's order, so they reach user 0's entries about 4 x (1 + ``LANES``) cycles after
+the round start, which sets the patience at pass 0. The round's lead must exceed the patience
+by six cycles: two from the round request to the fetch's first chance, three to the fetched
+words and one to the launch. The RTL takes the lead as the patience plus 7:
 
-In the eight-lane derivative the fetch of pass 0 also waits while the receiver holds a command
-for the round's block, so the setups that wait for the first round and name its block are
-applied one after another before pass 0 reads, until the fetch's patience runs out. User 0's
-user setup and its eight finger setups come first in the searcher's order. These 1 + ``LANES``
-setups take about 4 x 9 = 36 cycles from the round start, so the patience at pass 0 is at
-least 36 cycles. The round's lead must exceed the patience by six cycles: two from the round
-request to the fetch's first chance, three to the fetched words and one to the launch. Pass 0
-then starts at least 43 cycles after the round request, against 25 in the released RTL with
-its patience of 16. The derivative's RTL takes the patience as 4 x (1 + ``LANES``) = 36 cycles
-and the lead as the patience plus 7, so pass 0 starts 44 cycles after the round request. The
-round keeps its 66,560 cycles, and the longer lead comes out of the block period's spare. A
-case that sets up user 0 and its eight fingers for the block of resumption after each reset
-measures them on the RTL.
+========= ================== ======================================
+``LANES`` patience at pass 0 pass 0 starts after the round request
+========= ================== ======================================
+2         12 cycles          20 cycles
+4         20 cycles          28 cycles
+8         36 cycles          44 cycles
+========= ================== ======================================
+
+The round keeps its 66,560 cycles, and the lead comes out of the block period's spare. Every
+setup that waits for the first round after a reset and names its block is then applied before
+pass 0 reads its entry, after either reset and in either order of the two resets' release.
 
 A user setup loads the long-code registers for chip 0 of block ``B``, the user's block index
 at ``B``, its node set and valid bit. The user write-back after the user's last pass stores

@@ -9,8 +9,10 @@ testbench never looks inside the design, so the same runs serve the RTL, the gat
 netlists and the mutants of the sign-off command. Three checks of the project's own look
 where the ports cannot: unknown values after reset, the lane latency and the scan chains of
 the layout. The units also have testbenches of their own in ``tb/unit/``, for what the ports
-cannot show to the cycle. ``make units`` runs every one of them (the control, search and lane
-units, the tree among them), and ``make ci`` runs it after the model's self-tests.
+cannot show to the cycle. ``make units`` runs those of the control, search and lane units (the
+tree among them), and ``make ci`` runs it after the model's self-tests. The round-start
+testbench runs in ``tb/unit/run_l8_units.sh``, which the eight-lane chain of ``make ci`` runs
+(`Round start`_).
 
 Testbench runs
 --------------
@@ -134,18 +136,17 @@ second stall a cycle early (scratch copy)  FAIL    ``sym_ stall missed its beat`
 Four-state reset check
 ----------------------
 
-``scripts/check_reset_x.sh`` simulates ``tb/checks/reset_x_tb.sv`` in the four-state
-simulator, where every register and memory starts unknown. Both resets are asserted from
-the start and released at cycle 20. Four blocks of 16 beats then start a round that reads
-sample buffer words that were never written, user 0 streams one block of node set 1, and a
+``scripts/check_reset_x.sh`` simulates ``tb/checks/reset_x_tb.sv`` in the four-state simulator,
+where every register and memory starts unknown. Both resets are asserted from the start and
+released at cycle 20. Four blocks of 16 beats then start a round that reads sample buffer words
+that were never written, user 0 streams one block of node set 1, and a status query, an interval
 status query and a refused packet get their reports. From cycle 3 to cycle 2,500 every
-``tvalid``, ``tready``, ``tlast`` and ``scan_out`` must be 0 or 1 in every cycle of its
-clock.
+``tvalid``, ``tready``, ``tlast`` and ``scan_out`` must be 0 or 1 in every cycle of its clock.
 
 ==========================  ========  ===========================================================
 command                     result    notes
 ==========================  ========  ===========================================================
-``check_reset_x.sh``        PASS      2,497 cycles checked, 2 reports, 1 symbol packet, 33 of its
+``check_reset_x.sh``        PASS      2,497 cycles checked, 3 reports, 1 symbol packet, 33 of its
                                       34 beats carry unknown data (unwritten samples)
 ``--fault no_reset``        FAIL      the resets are never asserted, all outputs unknown from
                                       cycle 3
@@ -354,16 +355,16 @@ six change nothing at the ports.
 
 Mutant 104 inverts bit 0 of ``PACKET_HOLD`` in ``fetch_yield`` of the context unit
 (``rake_context_unit.sv:286``). The fetch of a pass then waits while the context unit is idle
-and the fields of its last packet still lie in their window, instead of while it holds a
-packet. The term that the mutant loses is redundant. A held packet in its window stops the
-fetch anyway through its own grant or its target's write-back, and a held query that waits for
-staged words has no fetch pending behind it. The term that the mutant gains makes a fetch wait
-up to 16 cycles at pass 0 (8 later) with nothing to wait for, and a packet for that pass's
-entry arriving meanwhile is applied instead of late. packet_phases therefore sends a query for
-user 0, finger 1, block 1 that reaches the context unit 9 cycles after the second round's
-first fetch request (cycle 107,199), right behind the tail queries that name block 1. The
-design has read the entry by then and reports the query late (``0x26300010``). The mutant
-answers it with a finger report and fails with ``rpt_ header mismatch at cycle 107214``.
+and the fields of its last packet still lie in their window, instead of while it holds a packet.
+The term that the mutant loses is redundant. A held packet in its window stops the fetch anyway
+through its own grant or its target's write-back, and a held query that waits for staged words
+has no fetch pending behind it. The term that the mutant gains made a fetch wait up to 16 cycles
+at pass 0 on that RTL (8 later) with nothing to wait for, and a packet for that pass's entry
+arriving meanwhile was applied instead of late. packet_phases therefore sends a query for user
+0, finger 1, block 1 that reaches the context unit 9 cycles after the second round's first fetch
+request (cycle 107,199), right behind the tail queries that name block 1. The design has read
+the entry by then and reports the query late (``0x26300010``). The mutant answers it with a
+finger report and fails with ``rpt_ header mismatch at cycle 107214``.
 
 The model cannot call a packet this close to the read, so the generator gives this query its
 verdict itself (``Case.measured``). Its cycle is measured on the RTL, like the stall events
@@ -524,7 +525,8 @@ takes the rest of that packet. The interval query in the first cycle after the r
 therefore answered, while in smoke, where no packet is in transfer, it is discarded.
 
 The unit testbenches check what the ports cannot show to the cycle, and CI runs every one of
-them with ``make units``. These and the four-state reset check test the interval counters:
+them, with ``make units`` and, for the round-start testbench, ``tb/unit/run_l8_units.sh``. These
+and the four-state reset check test the interval counters:
 
 =======================  ===================================================================
 testbench                cases
@@ -574,8 +576,8 @@ total          11.4 s          11.0 s          12.0 s
 
 The machine was shared, so the differences between the columns are mostly noise. Two runs of
 one case on the main line differed by up to 1.0 s (reset_core, 0.92 s and 1.95 s). Against
-release 1.0, bad_packets runs 6,000 cycles longer (111,754 in all), and on the main line
-reset_smp runs 3,866 cycles longer (177,400). Run as a pair, with
+release 1.0, bad_packets ran 6,000 cycles longer (111,754 in all), and in the main line's
+column reset_smp ran 3,866 cycles longer (177,400). Run as a pair, with
 ``scripts/run_bench.sh reset_smp reset_core`` (median of five), reset_smp took 1.20 s and
 reset_core 1.29 s.
 
@@ -649,7 +651,7 @@ mutants check. In run 13 the twelve runs caught 28 of 30 and 20 of 20, with surv
 23. Number 23 is the inverted test enable at ``SE`` of ``u_update.u_corr_gate``, which costs
 only power and is listed above. Release 1.1's draw proved it equivalent, but its proof is cut
 off after about a minute, so it can survive a draw, and the reason above still holds. The second
-draw (``--seed 2``) has not been run on the main line's RTL.
+draw (``--seed 2``) was not run on the RTL of run 13.
 
 For release 1.1 the sign-off command drew the mutants from the patched copy in its ECO
 configuration:
@@ -670,19 +672,19 @@ overrun count's saturation test (14) and the status type stuck out of ``type_sta
 Resets meeting reports (release 1.2)
 ------------------------------------
 
-Release 1.2 folds both reset gaps of release 1.1 into existing runs. In reset_core
-``rpt_tready`` is high for one cycle inside the stall across the core reset, so the first beat
-of a status report is taken at cycle 62,797. The reset at cycle 62,896 cuts that report and
-loses the refusal and interval reports queued behind it. The cut report is optional in the case,
-since the testbench drops a cut packet and expects it again, so a sender that presented nothing
-until the reset would also pass. In reset_smp the sample reset at cycle 67,316 stops user 59
-after its first pass, and a second one at cycle 161,023 lands in user 99's last pass. Interval
-reports before, during and after the first read 1, 2 (one late) and 1 refusals in order with the
-sample reset report, one in the resumed round reads no drop after user 9's claim discards user
-59's half, and one during the second reads 1. Still open are a query that arrives during the
-context sweep after a sample reset, whose report the specification does not order against the
-sample reset report (the RTL sends it after), and a core reset that cuts a report while
-``rpt_tready`` is high, which the model cannot place to the cycle.
+Release 1.2 folds both reset gaps of release 1.1 into existing runs. In release 1.2's reset_core
+``rpt_tready`` was high for one cycle inside the stall across the core reset, so the first beat
+of a status report was taken at cycle 62,797. The reset at cycle 62,896 cut that report and lost
+the refusal and interval reports queued behind it. The cut report is optional in the case, since
+the testbench drops a cut packet and expects it again, so a sender that presented nothing until
+the reset would also pass. In release 1.2's reset_smp the sample reset at cycle 67,316 stopped
+user 59 after its first pass, and a second one at cycle 161,023 landed in user 99's last pass.
+Interval reports before, during and after the first read 1, 2 (one late) and 1 refusals in order
+with the sample reset report, one in the resumed round read no drop after user 9's claim
+discarded user 59's half, and one during the second read 1. Still open are a query that arrives
+during the context sweep after a sample reset, whose report the specification does not order
+against the sample reset report (the RTL sends it after), and a core reset that cuts a report
+while ``rpt_tready`` is high, which the model cannot place to the cycle.
 
 Clock gates (release 1.2)
 -------------------------
@@ -690,9 +692,9 @@ Clock gates (release 1.2)
 Release 1.2 adds 124 clock gates: the gated delay lines of tree levels 3 to 6 and the gates on
 the fetch queue, the sample banks' read hold, the tree memory's words and the combiner's
 registers (implementation plan, Power). The ports see the same function, so the twelve runs
-and their cases are those of release 1.1. They pass on the RTL and, in the sign-off command's
-gate-level check, on the netlists of run 15, and the workload still prints ``FIGURE
-block_cycles 260``. The latency check gives 47 cycles at node set 9, as before.
+and their cases of release 1.2 were those of release 1.1. They passed on the RTL and, in the
+sign-off command's gate-level check, on the netlists of run 15, and the workload still printed
+``FIGURE block_cycles 260``. The latency check gave 47 cycles at node set 9, as before.
 
 The delay line has a unit testbench of its own, ``tb/unit/rake_delay_line_tb.sv``, which the
 lane runner includes. It compares the line with a plain shift register on random data at the
@@ -738,17 +740,18 @@ cases. ``designs/rake_slice_1228.json`` is written by ``scripts/speed_grade.py``
 the twelve runs. The model takes the core period as ``--core-ns`` and writes the set, which
 ``tests/cases_1228/README.rst`` describes. The testbench draws the clock on whole
 picoseconds, so the runs go at 814 ps, and the model places every event for that clock. The
-samples pace the rounds in time while packets, events and passes count cycles, so the first
-round starts at cycle 42,279 instead of 36,507, and the runs take 1,853,764 cycles in all
-instead of 1,707,344.
+samples pace the rounds in time while packets, events and passes count cycles, so the model's
+pass 0 of the first round comes at cycle 42,282 instead of 36,510, and the nineteen runs take
+2,981,916 cycles in all instead of 2,759,085.
 
-Every case keeps its purpose at 0.8138 ns. Every run expects the same report beats as at
-0.943 ns, and all but reset_core the same symbol beats: reset_core's core reset falls in
-user 49's last pass, so 49 ``sym_`` packets are expected instead of 50. The events that must
-land on an exact cycle (packet_phases' late query and stall_mid_packet's two stalls) are
-counted from the RTL's round request, which the generator derives from the period.
-``make model_check`` writes both sets again and fails if a committed file differs (shown on
-an edited copy of sym_stall's events).
+Every case keeps its purpose at 0.8138 ns. Every run expects the same report beats as at 0.943
+ns, and all but reset_core and reset_smp the same symbol beats: reset_core's core reset falls in
+user 49's last pass, so 49 ``sym_`` packets are expected instead of 48, and reset_smp's sample
+reset falls in pass 118 (user 59) rather than 114 (user 57). The events that must land on an
+exact cycle (packet_phases' late query and stall_mid_packet's two stalls) are counted from the
+RTL's round request, which the generator derives from the period. ``make model_check`` writes
+both sets again and fails if a committed file differs (shown on an edited copy of sym_stall's
+events).
 
 ====================================  ================  ================
 check (release run 24 and ``make``)   0.943 ns          0.8138 ns
@@ -762,18 +765,19 @@ line and branch coverage              99.6%, 99.1%      99.6%, 99.1%
 mutants, all and control              29/30, 20/20      29/30, 20/20
 ====================================  ================  ================
 
-The survivor is 22 at both grades, as in release 1.2. The RTL is release 1.2's, so the
-second draw's survivors (``--seed 2``) stand as listed above; that draw was not run on the
+The survivor is 22 at both grades, as in release 1.2. Release 1.3's RTL was release 1.2's, so
+the second draw's survivors (``--seed 2``) stand as listed above; that draw was not run on the
 fast cases.
 
 ECO 2, symmetric soft symbols (release 1.5)
 -------------------------------------------
 
 From release 1.5 on, an I or Q value of -32,768 in a symbol beat leaves on ``sym_tdata`` as
--32,767 (slice specification, Combining). The RTL change is ``eco/rtl.patch``, which maps the
-word on the symbol arm of the beat queue's entry select and leaves ``read_word``, the header
-arm and the combine buffer's write-back alone. It is applied to a copy of the sources with
-``patch -p1``, and ``rtl/`` stays release 1.4's.
+-32,767 (slice specification, Combining). ``rtl/rake_combiner.sv`` maps the word on the symbol
+arm of the beat queue's entry select and leaves ``read_word``, the header arm and the combine
+buffer's write-back alone. Release 1.5 carried the change as ``eco/rtl.patch`` on a copy of
+release 1.4's sources. The make files and scripts that built and checked that copy stay in
+``eco/``, which no make file includes, and run at commit dec65ea.
 
 Model and cases
 ~~~~~~~~~~~~~~~
@@ -830,66 +834,27 @@ naming the first copy                          make stops
 Bench on both RTLs
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.4's RTL ran in the worktree with ``scripts/run_bench.sh --cases tests/cases_eco2``
-and ``scripts/run_bench.sh --period 0.8138 --cases tests/cases_eco2_1228``. For the patched
-RTL, ``design.json``, ``rtl``, ``tb``, ``model``, ``tests``, ``sim`` and ``scripts`` were
-copied into ``build/eco2_copy``, ``patch -p1`` applied the patch there, and the same two
-commands ran in the copy. Each command ran all fourteen runs.
-
-================  ===================  ===================  ===========  ============
-run               1.4, 0.943 ns        1.4, 0.8138 ns       patched,     patched,
-                                                            0.943 ns     0.8138 ns
-================  ===================  ===================  ===========  ============
-delay_window      FAIL, cycle 47,486   FAIL, cycle 53,260   pass         pass
-overrun           FAIL, cycle 137,661  FAIL, cycle 137,779  pass         pass
-other 12 runs     pass                 pass                 pass         pass
-================  ===================  ===================  ===========  ============
-
-Both failures stop at the first beat that the rule changes::
-
-    delay_window, 0.943 ns
-    cycle 47486: sym_ beat 1 of packet 0 differs from expected beat 1
-      expected  tlast 0 data 0011ffd28001fed4
-      received  tlast 0 data 0011ffd28000fed4
-    BENCH FAIL: sym_ data mismatch at cycle 47486
-
-    overrun, 0.943 ns
-    cycle 137661: sym_ beat 1 of packet 0 differs from expected beat 1
-      expected  tlast 1 data 8001f0607fff8001
-      received  tlast 1 data 8000f0607fff8000
-    BENCH FAIL: sym_ data mismatch at cycle 137661
-
-At 0.8138 ns the messages are the same but for the cycle. workload printed
-``FIGURE block_cycles 260`` on both RTLs.
-
-Two wrong versions of the patch, each in a scratch copy, show what the last two events are
-for. They were run with the same commands at both grades, and overrun failed on each while
-the other thirteen runs passed:
-
-=========================================  =================================================
-wrong patch                                overrun fails at
-=========================================  =================================================
-the mapping on both arms of the entry      beat 18, the header of user 9
-select                                     (``sym_ header mismatch``, ``090f800010000000``
-                                           expected, ``090f800110000000`` received)
-the mapping on ``read_word``, which the    beat 17, user 8 (``sym_ data mismatch``,
-write-back reads as well                   ``0ca00ca00ca00ca0`` expected,
-                                           ``0ca10ca10ca10ca1`` received)
-=========================================  =================================================
+For release 1.5 the fourteen runs of ECO 2's own case sets, ``tests/cases_eco2`` and
+``tests/cases_eco2_1228``, ran at both grades on release 1.4's RTL and on a copy patched with
+``eco/rtl.patch``. On release 1.4's RTL delay_window and overrun failed at both grades, each at
+the first beat that the rule changes (``sym_ data mismatch`` at cycles 47,486 and 137,661 at
+0.943 ns), and the other twelve runs passed. On the patched copy all fourteen passed, and
+workload printed ``FIGURE block_cycles 260`` on both RTLs. Two wrong versions of the patch
+failed overrun alone, which is what the last two events are for: the mapping on both arms of
+the entry select at beat 18, user 9's header, and the mapping on ``read_word``, which the
+write-back reads as well, at beat 17, user 8's data.
 
 Sign-off
 ~~~~~~~~
 
-The ECO's configurations, ``signoff/rake_slice_eco2.toml`` and
-``signoff/rake_slice_eco2_1228.toml``, point the design file at the patched copy of the RTL
-and at ECO 2's cases of their grade (``eco/design_json.py`` writes them into ``build/eco2/``).
-The sign-off command's bench, coverage, mutants and gate-level runs therefore read those cases.
-In run 27 both configurations passed: every bench run on the patched RTL, the gate-level runs
-of the synthesized and the routed netlists from three random starts and from all ones,
-coverage of 99.6% of lines and 99.1% of branches, and 29 of 30 mutants and 20 of 20 in control
-logic caught (survivor 22 as in every release). No mutant of the default draw fell in the
-patch's function. ``make ci`` runs the lock, design, bench and coverage checks of both ECO
-configurations, and the mutants of the 1.06 GHz one.
+For release 1.5 the ECO's configurations, ``signoff/rake_slice_eco2.toml`` and
+``signoff/rake_slice_eco2_1228.toml``, pointed the design file at the patched copy of the RTL
+and at ECO 2's cases of their grade, in ``build/eco2/``. In run 27 both configurations passed:
+every bench run on the patched RTL, the gate-level runs of the synthesized and the routed
+netlists from three random starts and from all ones, coverage of 99.6% of lines and 99.1% of
+branches, and 29 of 30 mutants and 20 of 20 in control logic caught (survivor 22 as in every
+release). No mutant of the default draw fell in the patch's function. Only the make files in
+``eco/`` write ``build/eco2/``, and ``make ci`` runs neither configuration.
 
 Weaknesses
 ~~~~~~~~~~
@@ -911,15 +876,15 @@ Weaknesses
 Two-lane derivative (release 1.6)
 ---------------------------------
 
-The derivative ``rake_slice_l2`` is the slice at ``LANES = 2`` with release 1.5's function.
-``make l2_src`` writes its sources into ``build/l2/src``, a copy of ``rtl/`` with ECO 2's patch
-and the default of ``LANES`` set to 2, and ``make l2_design`` writes ``build/l2/design.json``
-from ``design.json`` with those sources and ``tests/cases_l2`` on each of the twelve runs. The
-sign-off configuration ``signoff/rake_slice_l2.toml`` reads that design file, so its bench,
-coverage and mutants run the derivative's cases on the derivative's RTL. The locked testbench
-takes the lane count from word 10 of each case's ``config.hex``. It uses the count for
-``FIGURE block_cycles`` alone and never checks the design's lanes, so a separate check does
-(`Structure check`_).
+The derivative ``rake_slice_l2`` is the slice of ``rtl/`` at ``LANES = 2``. ``make l2_src``
+writes its sources into ``build/l2/src``, a copy of ``rtl/`` with the default of ``LANES`` set
+to 2 and the top named ``rake_slice_l2`` (`Top name and testbench copies (release 1.7)`_), and
+``make l2_design`` writes ``build/l2/design.json`` from ``design.json`` with those sources and
+``tests/cases_l2`` on each of the twelve runs. The sign-off configuration
+``signoff/rake_slice_l2.toml`` reads that design file, so its bench, coverage and mutants run
+the derivative's cases on the derivative's RTL. The locked testbench takes the lane count from
+word 10 of each case's ``config.hex``. It uses the count for ``FIGURE block_cycles`` alone and
+never checks the design's lanes, so a separate check does (`Structure check`_).
 
 Cases
 ~~~~~
@@ -1073,19 +1038,19 @@ sum has one adder stage less, so the generator places them at 369 and 300 cycles
 RTL's start of the stalled user's last pass. At 370, the four-lane offset, the first stall
 failed with ``sym_ stall missed its beat`` and 51 beats taken.
 
-Release 1.4's RTL in ``rtl/`` fails nine of the fourteen runs of ``tests/cases_l2``
-(``scripts/run_bench.sh --cases tests/cases_l2``). workload passes there with
-``FIGURE block_cycles 130``, which the throughput goal of 260 cycles does not catch, and so do
-report_order, stream_rounds, smoke and test_mode.
+Release 1.4's RTL, which ``rtl/`` held then, failed nine of the fourteen runs of
+``tests/cases_l2`` of that time (``scripts/run_bench.sh --cases tests/cases_l2``). workload
+passed there with ``FIGURE block_cycles 130``, which the throughput goal of 260 cycles does not
+catch, and so did report_order, stream_rounds, smoke and test_mode.
 
-``make l2_four_lane_bench`` runs the four-lane sources of release 1.5 (``rtl/`` with ECO 2's
-patch, ``LANES`` at 4, as ``make eco2_src`` writes them) on ``tests/cases_l2`` under the
-sign-off command's bench alone. It writes ``build/l2/four_lane/design.json`` with
-``eco/design_json.py`` and a copy of the derivative's configuration that reads it, and runs
+``make l2_four_lane_bench`` runs the four-lane sources in ``rtl/`` on ``tests/cases_l2`` under
+the sign-off command's bench alone. It writes ``build/l2/four_lane/design.json`` with
+``scripts/design_json.py`` and a copy of the derivative's configuration that reads it, and runs
 ``signoff run build/l2/four_lane/rake_slice_l2_four_lane.toml --only bench``. The cases are
-written for two lanes, so the command is expected to fail, and the target fails with it. In
-run 35 six of the twelve runs failed and the command ended ``SIGNOFF FAIL``. The three runs
-beyond the twelve failed as well under ``scripts/run_bench.sh``:
+written for two lanes, so the command is expected to fail, and the target fails with it. Run 35
+ran the four-lane sources of release 1.5 (release 1.4's ``rtl/`` with ECO 2's patch) this way:
+six of the twelve runs failed and the command ended ``SIGNOFF FAIL``. The three runs beyond the
+twelve failed as well under ``scripts/run_bench.sh``:
 
 ================  ======  ===============================================================
 run               result  first mismatch and its cause at ``LANES = 4``
@@ -1115,9 +1080,9 @@ stall_drain       FAIL    header at cycle 67,768: no drop flag, as above
 stall_claim       FAIL    header at cycle 59,027: no drop flag, as above
 ================  ======  ===============================================================
 
-The sign-off command's bench therefore rejects the four-lane sources, but only through
-stimulus that depends on the lane count (the user range, the places of packets, resets and
-stalls, and the rail round's sums). Six runs pass unchanged, and none measures the lanes.
+In run 35 the sign-off command's bench therefore rejected the four-lane sources, but only
+through stimulus that depends on the lane count (the user range, the places of packets, resets
+and stalls, and the rail round's sums). Six runs passed unchanged, and none measures the lanes.
 
 ``make l2_own_sources`` runs the latency check with ``--design build/l2/design.json`` and the
 four-state reset check with ``--design build/l2/src/design.json``. The latency probe takes its
@@ -1264,7 +1229,7 @@ number  mutant                                          four-lane    why no port
 Number 0's mutation was read in the command's mutated netlist, where it clears the select of
 slot 7 alone. Run with the mutant testbench that the command built, each survivor also passed
 stall_mid_packet, stall_drain and stall_claim. There is no new survivor, so no case was
-changed for the draw, and the twelve sign-off runs of ``tests/cases_l2`` stay as they were.
+changed for the draw, and the twelve sign-off runs of ``tests/cases_l2`` stayed as they were.
 
 Weaknesses
 ~~~~~~~~~~
@@ -1276,8 +1241,8 @@ Weaknesses
 - The twelve runs hold one drop (sym_stall). The drops of stall_mid_packet, stall_drain and
   stall_claim are outside the sign-off command, so no mutant run sees them.
 - A four-lane design passes workload with ``FIGURE block_cycles 130``, within the goal of 260
-  cycles. Release 1.4's RTL passes five of the fourteen runs, and release 1.5's four-lane
-  sources pass six of the twelve sign-off runs (run 35). The bench fails such a design only
+  cycles. Release 1.4's RTL passed five of the fourteen runs of that time, and release 1.5's
+  four-lane sources six of the twelve sign-off runs (run 35). The bench fails such a design only
   through stimulus placed for two lanes, and the structure check (``make l2_design_check``),
   which runs outside the sign-off command, is the one check that counts the lanes.
 - The structure check finds lanes in a netlist by the instance names ``g_lane[N].u_lane.``. A
@@ -1291,14 +1256,13 @@ Weaknesses
 Eight-lane derivative (release 1.8)
 -----------------------------------
 
-The derivative ``rake_slice_l8`` is the slice at ``LANES = 8``, one pass a user, with release
-1.5's function and two changes of its own: the streamer reads beside a plain write (DR-52),
-and the pass-0 fetch waits for the setups that the receiver holds for the round's block
-(DR-53). ``make l8_src`` writes its sources into ``build/l8/src``: a copy of ``rtl/`` with ECO
-2's patch, ``LANES`` at 8, the top named ``rake_slice_l8``, and the five patches of
-``L8_PATCHES`` in ``l8/l8.mk``. The last three are the layout's (a register stage on the east
-pair's sample writes, a register slice on the symbol port, the weight sum split over two
-stages). ``make l8_design`` writes ``build/l8/design.json`` with those sources and
+The derivative ``rake_slice_l8`` is the slice of ``rtl/`` at ``LANES = 8``, one pass a user,
+with one change of its own: the streamer reads beside a plain write (DR-52). ``make l8_src``
+writes its sources into ``build/l8/src``: a copy of ``rtl/`` with ``LANES`` at 8, the top named
+``rake_slice_l8``, and the four patches of ``L8_PATCHES`` in ``l8/l8.mk``. The first is that
+change (``l8/stream_beside_write.patch``), and the last three are the layout's (a register stage
+on the east pair's sample writes, a register slice on the symbol port, the weight sum split
+over two stages). ``make l8_design`` writes ``build/l8/design.json`` with those sources and
 ``tests/cases_l8`` on the twelve runs of ``l8/bench.mk``, and
 ``signoff/rake_slice_l8.toml`` reads it.
 
@@ -1350,8 +1314,8 @@ cycle of the event that raises ``sym_tready``, and the block is ready 295 cycles
 starts.
 
 =================  ======================  ======================  =========================
-user behind it     all five patches        all but the symbol      the two RTL changes
-                   (kept, lost)            register slice          alone (kept, lost)
+user behind it     with all its patches    all but the symbol      without the layout's
+                   (kept, lost)            register slice          patches (kept, lost)
 =================  ======================  ======================  =========================
 node set 9         364, 365                359, 360                359, 360
 node set 1         422, 423                420, 421                420, 421
@@ -1377,17 +1341,19 @@ sym_stall, user 10's stall ends at 364       FAIL    ``sym_ header mismatch at c
 stall_claim, user 20's stall ends at 365     FAIL    ``sym_ header mismatch at cycle 42304``
 ===========================================  ======  =======================================
 
-Round start and the erratum
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Round start
+~~~~~~~~~~~
 
 workload, reset_core and reset_smp set user 0 up for the block that its first pass reads, up to
 nine setups held at the round start (DR-53), and every beat matched the model.
 ``tb/unit/run_l8_units.sh`` runs the pass-0 fetch behind the held setups in
-``rake_round_start_tb`` at two, four and eight lanes with the combiner, scheduler, context unit
-and receiver testbenches on the patched units. All 24 passed, and each of the three changes
-undone in a copy was caught. The same rule now holds at every lane count, and the runs of
-`Cell block index and first-round setups`_ set user 0 up for the first round after each kind
-of reset at eight lanes too.
+``rake_round_start_tb``, and the combiner, scheduler, context unit and receiver testbenches, at
+two, four and eight lanes on the derivative's sources in ``build/l8/src``. It then undoes three
+changes in copies of those sources (the streamer beside a plain write, the pass-0 fetch's wait
+for the held setups and the round lead), and each must be caught. At commit a25979d it reported
+24 passed, the three faults among them. The pass-0 rule is in ``rtl/`` and holds at every lane
+count, and the runs of `Cell block index and first-round setups`_ set user 0 up for the first
+round after each kind of reset at eight lanes too.
 
 Bench and own checks
 ~~~~~~~~~~~~~~~~~~~~
@@ -1403,12 +1369,13 @@ symbol packet), and both passed.
 The structure check counts eight lanes and 27 memories (eight fakeram7_256x256, eight
 fakeregfile_128x64, nine fakeram_256x64, two fakeram7_128x64). Its elaborated part passed on
 ``build/l8/design.json`` (``scripts/check_derivative.py`` with the target's counts and no
-netlist), and ``make l8_design_check_fault`` found the four-lane sources short on the lanes,
-on every memory count that differs and on the total of 14. The netlist part was
-not run here, since no synthesis of these sources was built. ``make l8_src`` holds the five
-testbench copies to their sources but for the top's name (three instantiations renamed), and
-``make l8_bench_copies_fault`` fails the copy check on a changed sample period (``copies: FAIL
-tb/rake_slice_tb.sv: line 11 differs from the source``).
+netlist), and ``make l8_design_check_fault`` found the four-lane sources short on the lanes, on
+every memory count that differs and on the total of 14. The netlist part was not run then, since
+no synthesis of these sources had been built; in run 47 it passed on the derivative's synthesis
+(eight lanes, 27 memories). ``make l8_src`` holds the five testbench copies to their sources but
+for the top's name (three instantiations renamed), and ``make l8_bench_copies_fault`` fails the
+copy check on a changed sample period (``copies: FAIL tb/rake_slice_tb.sv: line 11 differs from
+the source``).
 
 Sign-off
 ~~~~~~~~
@@ -1451,7 +1418,7 @@ Weaknesses
 - The twelve runs hold one drop (sym_stall). stall_claim and stall_mid_packet, which stall at
   the other limits, are outside the sign-off command, so no mutant run sees them.
 - Survivor 8 has no explanation and no case yet.
-- The structure check's netlist part and the second mutant draw were not run on these sources.
+- The second mutant draw (``--seed 2``) was not run on these sources.
 
 Cell block index and first-round setups
 ---------------------------------------
