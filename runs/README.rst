@@ -60,6 +60,9 @@ Run                             Stage       WNS (SS)   TNS (SS)    Hold SS   Hol
 `46_l8_freeze.rst`_             eco         +33.6      0           not read  +9.8      134 tracks  0           24,350 um2   3.9%
 `47_l8_signoff.rst`_            eco         +33.2      0           +29.5     +9.8      run 46      0           24,350 um2   10,717 (3.7%)
 `48_released_at_freeze.rst`_    eco, eco2   run 42     run 42      run 42    run 42    run 42      run 42      run 42       run 42
+`49_shared_rtl_mends.rst`_      eco         +19.6      0           +31.2     +10.2     2 tracks    0           13,247 um2   6,155 (3.9%)
+`50_four_lane_release.rst`_     signoff     run 49     run 49      run 49    run 49    run 49      run 49      run 49       run 49
+`51_l2_mended.rst`_             eco         +44.3      0           +30.7     +6.3      0           0           8,120 um2    4,150 (4.5%)
 ==============================  ==========  =========  ==========  ========  ========  ==========  ==========  ===========  ==============
 
 Runs 29, 30, 32, 33, 36 and 37 are the two-lane derivative ``rake_slice_l2``, read at 943 ps;
@@ -131,6 +134,9 @@ cells. The hold buffers' share is of that cell area, and must stay under 10%.
 .. _46_l8_freeze.rst: 46_l8_freeze.rst
 .. _47_l8_signoff.rst: 47_l8_signoff.rst
 .. _48_released_at_freeze.rst: 48_released_at_freeze.rst
+.. _49_shared_rtl_mends.rst: 49_shared_rtl_mends.rst
+.. _50_four_lane_release.rst: 50_four_lane_release.rst
+.. _51_l2_mended.rst: 51_l2_mended.rst
 
 Sign-off runs: run 03 (``03_signoff.rst``) failed slack in the shift mode, crossings, sdc,
 mutants and record; run 04 failed crossings and record; run 05 failed only the static drop
