@@ -79,6 +79,13 @@ switch $::env(ECO_ROUND) {
   shift {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   }
+  slew {
+    # Sign-off limits the slew of every net, also where case analysis holds it constant, so
+    # the test controls' trees to the clock gates' SE pins are repaired with the case
+    # analysis taken off. The timing rounds never see those nets.
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+  }
   recover {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence sizeup,swap,vt_swap -verbose
   }

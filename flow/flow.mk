@@ -378,6 +378,14 @@ ECO_RUN  = ECO_LIBS_SLOW="$(CORNER_LIBS_slow)" ECO_LIBS_FAST="$(CORNER_LIBS_fast
            ECO_DONT_USE=$(FLOW_BUILD)/cells/dont_use.txt ECO_REPORTS=$(ECO_DIR) SETUP_SLACK_MARGIN=10 \
            FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) flow/eco.tcl
 
+# A block can take a slew round between the shift and recovery rounds (ECO_SLEW_ROUND=1). It
+# repairs the slew of the nets that the timing rounds hold constant, 10% inside the limit as a
+# margin against sign-off's own extraction.
+ECO_SLEW_COMMANDS = ECO_DB=$(ECO_DIR)/5_route_shift.odb ECO_SDC=$(ORFS_RESULTS)/5_route.sdc ECO_ROUND=slew \
+  HOLD_SLACK_MARGIN=0 SLEW_MARGIN=10 ECO_OUT=$(ECO_DIR)/5_route_slew.odb $(ECO_RUN) > $(ECO_DIR)/eco_slew.log 2>&1 \
+  || { tail -20 $(ECO_DIR)/eco_slew.log; exit 1; }; \
+  grep -E "^(eco:|worst slack)|RSZ-0032|DRT-0199" $(ECO_DIR)/eco_slew.log | tail -8
+
 # The round starts from the routed database as the router left it, so that it can run again.
 eco: $(ROUTE_DB)
 	@echo "flow: repairs on the routed layout"
@@ -391,7 +399,8 @@ eco: $(ROUTE_DB)
 	  ECO_OUT=$(ECO_DIR)/5_route_shift.odb $(ECO_RUN) > $(ECO_DIR)/eco_shift.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/eco_shift.log; exit 1; }
 	@grep -E "^(eco:|worst slack)|RSZ-0032|DRT-0199" $(ECO_DIR)/eco_shift.log | tail -8
-	ECO_DB=$(ECO_DIR)/5_route_shift.odb ECO_SDC=$(ORFS_RESULTS)/5_route.sdc ECO_ROUND=recover HOLD_SLACK_MARGIN=0 \
+	$(if $(ECO_SLEW_ROUND),$(ECO_SLEW_COMMANDS))
+	ECO_DB=$(ECO_DIR)/$(if $(ECO_SLEW_ROUND),5_route_slew.odb,5_route_shift.odb) ECO_SDC=$(ORFS_RESULTS)/5_route.sdc ECO_ROUND=recover HOLD_SLACK_MARGIN=0 \
 	  ECO_OUT=$(ECO_DIR)/5_route_recover.odb $(ECO_RUN) > $(ECO_DIR)/eco_recover.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/eco_recover.log; exit 1; }
 	@grep -E "^(eco:|worst slack)|RSZ-0032|DRT-0199" $(ECO_DIR)/eco_recover.log | tail -8

@@ -22,8 +22,11 @@ $(L8_FILES): $(L8_SRC)/copy.done
 
 # The inner make's settings
 # The memory list gives each of the 27 macros its orientation too, since the east half's
-# macros face the other way, and the combine buffer stands in the central strip.
+# macros face the other way, and the combine buffer stands in the central strip. The slew
+# round of the repairs is this block's alone: its test_mode tree broke sign-off's slew limit
+# at the clock gates' SE pins (run 52).
 L8_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(L8_FLOW) FILE_LIST=$(L8_FILES) DESIGN_TOP=$(L8_TOP) VIA_PREFIX=$(L8_TOP)_ CLOSE_SDC=$(FUNC_SDC) \
+          ECO_SLEW_ROUND=1 \
           LAYOUT_CONFIG=$(L8_CONFIG) FLOORPLAN_FILES="l8/flow/floorplan.tcl $(L8_PINS)" \
           FLOORPLAN_CHECKS="--memories l8/flow/memories.tsv --combine-buffer centre" \
           FLOORPLAN_MUTATIONS="orientation pin-side bus-order pin-moved pin-renamed keep-out track layer utilization utilization-low aspect memory combine-moved" \
