@@ -51,4 +51,12 @@ generator and the eight bench runs beyond the twelve.
 Hold at FF is 3.8 ps lower than release 1.7's, still at an ``smp_`` input into the sample
 FIFO.
 
+``make l2_handoff NUM_CORES=4`` then rebuilt the layout, since a picture step at another
+thread count had renewed the floorplan and placement stamps, and the routed DEF came out equal
+to the signed-off one (b1ba2813396d…). It wrote the 16 views into ``build/handoff/l2/`` and
+compared 3,556 port checks with flat timing, the largest difference through the views -4.46 ps
+at ``pkt_tvalid`` (FF hold). ``make library_check`` read these views with the four-lane
+block's of run 50 and passed: 67 files, 4 of 4 link sessions, 284 GDS structures merged under
+one top with none renamed. ``make library_check_faults`` caught every planted fault.
+
 Not run: a second mutant draw and other DRC draws.
