@@ -10,8 +10,10 @@ You need the sign-off command ``signoff``, configured in ``signoff/``, Python 3 
 make, and OpenROAD-flow-scripts with the ASAP7 platform under ``FLOW_HOME`` (by default
 ``/opt/orfs/flow``). The synthesis, layout, simulation and equivalence tools, their versions
 and the steps that each one runs are described in `Tools <../tools/README.rst>`_. Give
-``NUM_CORES`` the number of threads that you may use (8 by default). Every layout time below
-was measured at 8 threads and names the run that measured it. A target marked "not timed" has
+``NUM_CORES`` the number of threads that you may use (8 by default). The thread count is part
+of each layout stage's stamp, so a make with another count builds the stages again, and two
+makes of one block must not run side by side. Each time below names its thread count or was
+measured at 8 threads, and names the run that measured it. A target marked "not timed" has
 no recorded time.
 
 Continuous integration
@@ -173,8 +175,8 @@ command                        what it does                                     
                                four-lane sources)
 ``make l8_quick``              the sign-off command's slack, electrical and clock        29 min 30 s (run 46)
                                checks of the final layout
-``make signoff_l8``            the layout with its own checks, the structure check, the  see run 47
-                               sign-off command on ``rake_slice_l8`` and the own checks
+``make signoff_l8``            the layout with its own checks, the structure check, the  54 min with ``-j 8`` and
+                               sign-off command on ``rake_slice_l8`` and the own checks  ``NUM_CORES=8`` (run 52)
                                of its sources and cases
 =============================  ========================================================  =========================
 

@@ -1646,3 +1646,10 @@ sources show each defect (verification guide), and the new layouts are signed of
 four-lane block at both grades and the two-lane derivative under the release bars, the
 eight-lane derivative as far as its release has come. The run records 49 to 52 give the
 results.
+
+The eight-lane layout of the mended sources broke the sign-off command's slew limit of 320 ps
+at 13 pins of one ``test_mode`` net, which a BUFx2 drove to six clock gates' ``SE`` pins over
+about 110 um (run 52). Both SDCs hold ``test_mode`` constant, so the repair rounds never timed
+that net. The derivative's repairs therefore take a slew round between the shift and recovery
+rounds, with the case analysis taken off and 10% margin, and the other blocks' repairs are
+unchanged.
