@@ -1057,9 +1057,9 @@ enough to lose a block. The own checks of the four-lane block run on the derivat
 and SLVT, hold buffers, floorplan and pins, spare cells, scan shift, four-state reset and
 latency.
 
-A fault that the derivative's runs find in logic that the four-lane block shares is listed as
-an erratum of releases 1.4 and 1.5, with a case that shows it at ``LANES = 4`` where one can.
-Its fix goes into the derivative's sources only.
+A fault that the derivative's runs find in logic that the four-lane block shares is mended in
+the shared sources, with cases that show it on every block, and each block is laid out again
+(Mends in the shared RTL).
 
 Measured
 ~~~~~~~~

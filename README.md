@@ -90,9 +90,8 @@ verification guide and integration notes give the reasons.
 The four-lane figures are run 50's and the two-lane derivative's run 51's, from commit
 a25979d. Later commits change documents, run records and the eight-lane derivative's repairs,
 and the four-lane and two-lane repair commands expand as before. The eight-lane figures are
-run 52's, from commit 6f37d7e. Each
-block's placed, routed and congestion pictures (`runs/rake_slice_*.png`) are in `runs/`, with
-the [run records](runs/README.rst). Release 1.5's and 1.7's own figures are in the release
+run 52's, from commit 6f37d7e. Each block's placed, routed and congestion pictures
+(`runs/rake_slice_*.png`) are in `runs/`, with the [run records](runs/README.rst). Release 1.5's and 1.7's own figures are in the release
 notes.
 
 ## Building and testing
