@@ -54,8 +54,7 @@ configuration                what CI runs
 
 Beside those, CI checks the generated files against their generators, runs the model's
 self-tests, the unit testbenches and the four-lane block's seven bench runs beyond the sign-off
-command's twelve, at both grades. A whole CI run in a fresh clone took 14 min 46 s at commit a25979d, with a sign-off run
-beside it.
+command's twelve, at both grades. A whole CI run in a fresh clone took 13 min 5 s at commit 9b4fcf2.
 
 The four-lane block
 -------------------
