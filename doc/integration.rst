@@ -15,8 +15,10 @@ their names. For the top this changes:
 
 - Function. Setups that wait for the first round after a reset are applied before pass 0
   reads their entries, so after either reset you can set every user up again for the block of
-  resumption, user 0 and its fingers included, and none is reported late. The soft-symbol
-  headers carry the right cell block when a frame marker comes off the 150-block grid.
+  resumption, user 0 and its fingers included, and none is reported late. After a sample
+  reset, name no block earlier than a packet still waiting from before the report (see Clocks
+  and resets): a setup queued behind a packet for a later block waits for it and is late. The
+  soft-symbol headers carry the right cell block when a frame marker comes off the 150-block grid.
 - Pins and outline. None changes. The floorplan check holds every pin to the block's pin
   table, and ``pin_order.tcl`` is written from the routed DEF as before.
 - Timing views and top SDCs. The layouts were placed and routed again, so every view and top

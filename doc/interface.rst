@@ -5,7 +5,8 @@ The slice has four AXI4-Stream interfaces, two clocks with their resets, and the
 This specification describes release 1.8. Release 1.1 added the interval status query (packet
 type 5), which release 1.0 refuses with reason 1, and release 1.5 (ECO 2) sends symmetric soft
 symbols (see Soft symbols). Release 1.8 mends two defects of the slice's behaviour behind these
-ports: setups that wait for the first round after a reset are applied before pass 0 reads them,
+ports: setups that wait for the first round after a reset are applied before pass 0 reads them
+(unless queued behind a packet for a later block, slice specification, Resets),
 and the header's cell block is right wherever the frame markers lie (release notes). The
 releases are otherwise the same at every port. The two-lane derivative (release 1.6) has
 release 1.5's ports, widths, formats and timing, and serves 64 users instead of 128 (see

@@ -69,7 +69,10 @@ release has come (run 52).
   with a patience of 4 x (1 + ``LANES``) cycles, and pass 0 starts 28 cycles after the round
   request at four lanes and 20 at two (slice specification, Contexts and packets). Every
   setup that waits for the first round after a reset and names its block is applied before
-  pass 0 reads it, after either reset and in either order of the two resets' release. In
+  pass 0 reads it, after either reset and in either order of the two resets' release, unless
+  it is queued behind a packet for a later block. After a sample reset the setups sent after
+  the report therefore name no block earlier than a packet still waiting from before it
+  (slice specification, Resets). In
   releases 1.4 to 1.7 user 0's later finger setups for that round were reported late (reason
   6) and dropped (design review DR-53).
 - Each block's cell block index is kept with its buffer quarter, so a round carries its own

@@ -526,7 +526,8 @@ words and one to the launch. The RTL takes the lead as the patience plus 7:
 
 The round keeps its 66,560 cycles, and the lead comes out of the block period's spare. Every
 setup that waits for the first round after a reset and names its block is then applied before
-pass 0 reads its entry, after either reset and in either order of the two resets' release.
+pass 0 reads its entry, after either reset and in either order of the two resets' release,
+unless it is queued behind a packet for a later block (see Resets).
 
 A user setup loads the long-code registers for chip 0 of block ``B``, the user's block index
 at ``B``, its node set and valid bit. The user write-back after the user's last pass stores
