@@ -11,7 +11,7 @@ Sizing
 The sizing parameter is ``LANES``. It must divide the eight finger-paths of a user, and each
 sample buffer copy serves a lane pair, so 2, 4 and 8 are legal. The planned value is 4, which
 the first synthesis confirmed as nearest to the specification's 51,000 instances (see
-`Cell count`_).
+`Cell count <sizing-cell-count_>`_).
 
 At ``LANES = 4`` a round of 256 passes takes 66,560 cycles of the 70,697-cycle block period
 (66.67 us at 0.943 ns), which leaves 5.9% spare. Each lane carries 256 finger-blocks a block period, so 128 users of
@@ -239,6 +239,8 @@ edges and beyond its north and east edges, and most of its drop was spread throu
 and M9 mesh between them. Most of VDD's was in the rails at the row ends beside the tree
 memories. Halving the M5, M8 and M9 pitches gave 2.0% on VDD and 2.1% on VSS on the same
 placement, with the same bumps.
+
+.. _sizing-cell-count:
 
 Cell count
 ----------
