@@ -1590,9 +1590,9 @@ die                                    102,045 um2         102,658 um2
 The two functional patches (DR-52, DR-53) followed, and placement then called for three more
 patches of the derivative's own, applied after them: a register stage on the east pair's sample writes, the register slice on the
 symbol port, and the weight unit's sum split over two of its stages (runs 45 and 46). None
-of them changes the lane latency, which stays 38 to 44 cycles against 290. The sample words
-reach the east pair through that register stage, so they cross the west lanes and the central
-strip as full words. Synthesis takes the clock tree's latency as 0 and the balanced goal for
+of them changes the lane latency, which stays 38 to 44 cycles against 290. Through that
+register stage the sample words crossed the west lanes and the central strip as full words,
+until the stream below took its place (The east pair's sample stream). Synthesis takes the clock tree's latency as 0 and the balanced goal for
 this block, because a tree of 40,000 registers counted against the port budgets made it aim
 the whole clock 24 to 36 ps late.
 
@@ -1655,3 +1655,27 @@ about 110 um (run 52). Both SDCs hold ``test_mode`` constant, so the repair roun
 that net. The derivative's repairs therefore take a slew round between the shift and recovery
 rounds, with the case analysis taken off and 10% margin, and the other blocks' repairs are
 unchanged.
+
+The east pair's sample stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's own global route overflowed by 134 and then 139 tracks (runs 46 and 52), all on
+horizontal edges of the band where the east pair's two 256-bit sample words and their address
+crossed the die from the ingress. This is the reason for the second way that the floorplan
+section allowed: the ingress now sends the east pair the sample stream, and a second word
+register beside the east pair assembles the words (``l8/east_stream.patch``, in place of the
+register stage on the words).
+
+* The ingress passes on each beat that goes into a word: its 32 bits, its slot (0 to 14, or
+  15 for the beat that ends the word) and the word's address, registered once, 45 wires in
+  all where the words took 521.
+* Beside the east pair, 15 slots of 32 bits take the beats, and the beat of slot 15 loads the
+  word register with them. Its write reaches the east pair a cycle after the west pair's, as
+  the register stage's did, so the banks see the same writes in the same cycles as before.
+* The cost is 480 more flops and 16 clock gates. The lane latency, ``FIGURE block_cycles`` and
+  the stall limits do not change, since no read or write moves by a cycle.
+
+All 21 bench runs of the derivative pass on the new sources, and the bench fails when the
+east word takes antenna 0's top sample in place of antenna 1's. Global routing of the new
+layout ends with 1 track over on one gcell edge, at the pin face of the west pair's north
+buffer, where the register stage's layout ended with 139 (run 54).

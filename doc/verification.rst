@@ -1260,9 +1260,9 @@ The derivative ``rake_slice_l8`` is the slice of ``rtl/`` at ``LANES = 8``, one 
 with one change of its own: the streamer reads beside a plain write (DR-52). ``make l8_src``
 writes its sources into ``build/l8/src``: a copy of ``rtl/`` with ``LANES`` at 8, the top named
 ``rake_slice_l8``, and the four patches of ``L8_PATCHES`` in ``l8/l8.mk``. The first is that
-change (``l8/stream_beside_write.patch``), and the last three are the layout's (a register stage
-on the east pair's sample writes, a register slice on the symbol port, the weight sum split
-over two stages). ``make l8_design`` writes ``build/l8/design.json`` with those sources and
+change (``l8/stream_beside_write.patch``), and the last three are the layout's (the sample
+stream to a second word register beside the east pair, a register slice on the symbol port,
+the weight sum split over two stages). ``make l8_design`` writes ``build/l8/design.json`` with those sources and
 ``tests/cases_l8`` on the twelve runs of ``l8/bench.mk``, and
 ``signoff/rake_slice_l8.toml`` reads it.
 

@@ -9,7 +9,7 @@ L8_SRC := $(L8_DIR)/src
 L8_TOP := rake_slice_l8
 
 # The derivative's own changes to the RTL
-L8_PATCHES := l8/stream_beside_write.patch l8/east_words.patch l8/sym_slice.patch l8/weight_split.patch
+L8_PATCHES := l8/stream_beside_write.patch l8/east_stream.patch l8/sym_slice.patch l8/weight_split.patch
 
 .PHONY: l8_src l8_bench_copies_fault
 
