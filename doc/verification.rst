@@ -1282,7 +1282,8 @@ run               what it shows at ``LANES = 8``
 workload          users of node sets 0 to 9 with user 0 in the first round, ``FIGURE
                   block_cycles 260`` over the second round's 256 passes
 full_load         every user at node set 9 with ``sym_tready`` high: 254 user-blocks in the
-                  first round and 256 in the second, no drop, ``FIGURE block_cycles 260``
+                  first round and 256 in the second, no drop, ``FIGURE block_cycles 260``,
+                  the second round starting pass 0 on the other parity of the core cycle
 reset_core        a core reset in pass 209, after which the users, user 0 first, are set up
                   again for the block of resumption
 reset_smp         sample resets in two rounds, with user 0's setups ahead of a query that reads
@@ -1393,22 +1394,84 @@ mutants, all                28 of 30 caught (bar 85%), two others proved equival
 mutants, control            20 of 20 caught (bar 70%)
 ==========================  =================================================================
 
-The two survivors also passed the four extra runs with the command's mutant testbench:
+The two survivors also passed the four extra runs with the command's mutant testbench. The
+next section gives the cause of each.
 
-======  ==============================================  ==============================================
-number  mutant                                          why no run sees it
-======  ==============================================  ==============================================
-24      ``rake_combine_ram.sv:11``, ``we`` stuck at 1   The four-lane draw's 22. At one pass a user the
-        at the combine buffer                           buffer takes plain writes only, so a stale
-                                                        write lands on a word that the streamer has
-                                                        read or that the next pass writes first.
-8       ``rake_lane_fetch.sv:94``, bit 7 of lane 7's    Only the first of the lane's 65 words a pass
-        read address inverted as it is loaded           is read 128 words away, since every later
-                                                        load inverts the bit again. Scratch cases
-                                                        with finger 7 on each user's strongest path
-                                                        passed with the mutant too, and the reason
-                                                        is not established.
-======  ==============================================  ==============================================
+Survivors 8 and 24
+~~~~~~~~~~~~~~~~~~
+
+Each mutant was applied by hand to its own copy of ``build/l8/src``, with a design file that
+names the copy, and all 21 runs ran on it with ``scripts/run_bench.sh --no-assert``, because
+the command runs its mutants without assertions.
+
+Mutant 8 inverts bit 7 at the output of the ``if (setup)`` multiplexer of ``rd_addr`` in lane
+7's fetch. Yosys reads the register as a flip-flop without an enable, fed by that multiplexer,
+so the bit is inverted at every edge and not only at a load. The address therefore flips
+between its own quarter and the quarter two blocks away in every cycle after the setup. Lane 7
+is the odd lane of its sample bank, which grants it in alternate cycles only. A read granted an
+even number of cycles after the setup cycle takes the right word, and one granted an odd number
+of cycles after it takes the word 128 places away. Passes start 260 cycles apart, so within a
+round finger 7 reads every word of every pass right, or every word from the other block.
+
+A counter of the first grant's distance from the setup, in a copy of the fetch, showed that
+every round with a valid user in the twelve runs falls on the right side. Most runs start pass 0
+at cycle 36,545 and, where they have a second round, at 107,241, and the rounds resumed after the
+resets of reset_core and reset_smp fall the same way. Only overrun's round for cell block 11,
+which has no valid user, starts on the other parity (68,830). Rounds of the other kind come in
+frame_markers (cell blocks 2 and 3, from cycle 177,938), first_round_smp_later and
+first_round_reset_core, which catch the mutant but are outside the twelve. With an enable on
+the register, only the first word of each pass would move. A copy built that way fails 19 of the
+21 runs, as does a copy that inverts only the loaded start address, so neither is the mutant
+that survived. Yosys's own ``mutate`` command, applied to the fetch module after
+``proc`` and written back as Verilog for lane 7 alone, gave the same verdict as the copy
+written by hand in every run. On the new cases 17 of the 21 runs pass with it.
+
+full_load now starts block 5 one ``smp_clk`` edge late, so its second round's pass 0 starts at
+cycle 107,250, on the other parity from the first round's. The symbols do not change, and the
+generator stops if the two rounds start pass 0 on the same parity (tried once with the edge
+taken out).
+
+=========================  ==================  ==============================================
+full_load                  unmutated sources   mutant 8 (Yosys's mutant, no assertions)
+=========================  ==================  ==============================================
+second round at 107,241    PASS                PASS
+second round at 107,250    PASS                FAIL, ``sym_ data mismatch at cycle 107553``
+=========================  ==================  ==============================================
+
+The failure is at user 0's first symbol beat in the second round. No other run of the twelve
+changed its verdict. The command's mutant check was not run again on the new case.
+
+Mutant 24 holds the combine buffer's write enable at 1, so every read cycle also writes
+``ram_wdata``, the word of the last write-back, into the word being read. The memory reads
+before it writes, so the read returns the old word and only the stored word changes. At one
+pass a user this cannot reach an output, for any input in functional mode:
+
+- Every pass is its user's first and last (the scheduler ties ``pass_first`` to 1 when
+  ``LANES`` is 8), so no operation reads before it writes and every read is the streamer's.
+- The streamer reads each word of a block once, while its half is in ``HALF_SEND``. The half
+  leaves that state at the block's last beat or at a core reset, and a claim of a half in
+  ``HALF_SEND`` drops the claimer and writes nothing.
+- A half is streamed again only after a claim whose pass has delivered every entry, so every
+  word of the next block is written before it is read. A half that a reset leaves in
+  accumulation is claimed again before it is streamed.
+
+Every word that the mutant changes is therefore written again before its next read, and
+``rd_out`` is the same as in the unmutated design in every cycle. A copy with a shadow of the
+buffer counted over the 21 runs:
+
+==================================================  ==========
+count                                               21 runs
+==================================================  ==========
+read-modify-write reads                             0
+stream reads, each also a write with the mutant     68,893
+words that the extra write changed                  67,588
+reads of a changed word before its next write       0
+==================================================  ==========
+
+While ``test_mode`` is high every gated register loads on every edge, so the operation queue
+no longer holds what the passes pushed, and the specification gives that mode no function. A
+core reset must follow any change of ``test_mode``, and after it the argument above holds
+again. No run sends traffic in test mode, and none was tried for this mutant.
 
 Weaknesses
 ~~~~~~~~~~
@@ -1417,7 +1480,12 @@ Weaknesses
   streamer needs them measured again, and the scratch cases of the scan are not kept.
 - The twelve runs hold one drop (sym_stall). stall_claim and stall_mid_packet, which stall at
   the other limits, are outside the sign-off command, so no mutant run sees them.
-- Survivor 8 has no explanation and no case yet.
+- Mutant 24 of the default draw (the combine buffer's write enable stuck at 1) cannot be
+  caught at the ports at one pass a user, for the reason given in `Survivors 8 and 24`_, so
+  it stays a survivor of every draw that picks it.
+- Only full_load catches mutant 8 among the twelve runs, through the parity of its second
+  round's start. Any change of the round timing needs that parity checked again, which the
+  generator does from the RTL's round request.
 - The second mutant draw (``--seed 2``) was not run on these sources.
 
 Cell block index and first-round setups

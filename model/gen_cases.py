@@ -437,7 +437,16 @@ def case_full_load():
     blocks = 6
     case.make_stream(blocks)
     primed_stream(case, blocks)
+
+    # Start block 5 one smp_clk edge late, so that the second round starts pass 0 on the
+    # other parity of the core cycle. A sample bank grants its two lanes in alternate cycles,
+    # so each lane then reads in both phases of that slot, which no other run of the twelve
+    # does.
+    case.gaps[5 * lane.BLOCK_SAMPLES] += 1
     model = case.timebase()
+    starts = [case.rtl_pass_start(model, cbi, 0) for cbi in (0, 1)]
+    if starts[0] % 2 == starts[1] % 2:
+        raise sm.MarginError(f"both rounds start pass 0 on one parity, at cycles {starts[0]} and {starts[1]}")
 
     # Every user streams 98 beats a block with sym_tready high. Users 0 and 1 join for the
     # second round, which then holds every user, so that the round has no setup near a read.
