@@ -177,33 +177,59 @@ command                        what it does                                     
 ``make signoff_l8``            the layout with its own checks, the structure check, the  54 min with ``-j 8`` and
                                sign-off command on ``rake_slice_l8`` and the own checks  ``NUM_CORES=8`` (run 52)
                                of its sources and cases
+``make l8_handoff``            the derivative's hand-off views in ``build/handoff/l8/``  11 min 4 s with
+                               from its final layout, read back at every signal port     ``NUM_CORES=4`` into an
+                               as ``make handoff`` does (``l8_handoff_fault`` and        empty folder (trial
+                               ``l8_handoff_shift_fault`` show the check failing, as     build)
+                               the two-lane targets do)
 =============================  ========================================================  =========================
 
-Both blocks
------------
+``make l8_handoff`` does not rebuild the layout. It reads the DEF and GDS that ``make
+l8_layout`` leaves in ``build/l8/flow/final/``, as they stand.
 
-``make library_check`` reads the hand-off views of both blocks together, as a library that
-holds them both would, from ``build/handoff/`` and ``build/handoff/l2/``. It counts the
-definitions in every file, links one instance of each block in an OpenROAD session per mode
-and corner that both blocks have, and compares and merges the two GDS files. The integration
-notes describe what it requires. The files follow the cell names, ``LIBRARY_FOUR_CELL`` and
-``LIBRARY_L2_CELL``, and the folders are ``LIBRARY_FOUR_DIR`` and ``LIBRARY_L2_DIR``, so you
-can point the check at other views. Release 1.6's views, which name both cells
-``rake_slice``, are read with ``LIBRARY_L2_CELL=rake_slice``.
+All three blocks
+----------------
+
+``make library_check`` reads the hand-off views of the three blocks together, as a library that
+holds them all would, from ``build/handoff/``, ``build/handoff/l2/`` and ``build/handoff/l8/``.
+It counts the definitions in every file, links one instance of each block in an OpenROAD
+session per mode and corner that two blocks or more have, and compares and merges the three GDS
+files. The integration notes describe what it requires. ``LIBRARY_BLOCKS`` lists the blocks
+that it reads (``FOUR L2 L8`` by default). The files follow the cell names,
+``LIBRARY_FOUR_CELL``, ``LIBRARY_L2_CELL`` and ``LIBRARY_L8_CELL``, and the folders are
+``LIBRARY_FOUR_DIR``, ``LIBRARY_L2_DIR`` and ``LIBRARY_L8_DIR``, so you can point the check at
+other views. Views from before the eight-lane derivative had any are read with
+``LIBRARY_BLOCKS="FOUR L2"``, and release 1.6's views, which name both cells ``rake_slice``,
+also need ``LIBRARY_L2_CELL=rake_slice``.
 
 ==============================  ========================================================  =========================
 command                         what it does                                              time
 ==============================  ========================================================  =========================
-``make library_check``          both blocks' views counted, linked and merged, with one   1 min 7 s (release run 43)
-                                line for each file, session and instance, and a PASS or
-                                FAIL verdict
-``make library_check_faults``   the check on copies of the derivative's views with one    9 min 50 s (release run 43)
-                                fault each (its cell under the four-lane name, the
-                                four-lane cell in its LEF, Liberty view, netlist and
-                                SPEF, a shared via changed in its GDS, an abstract that
-                                stops the link, a timing view with one pin renamed),
-                                each of which must fail with its own message
+``make library_check``          the blocks' views counted, linked and merged, with one    1 min 17 s with
+                                line for each file, session and instance, and a PASS or   ``NUM_CORES=4`` (trial
+                                FAIL verdict                                              build)
+``make library_check_faults``   the check on copies of a derivative's views with one      14 min 27 s with
+                                fault each (below), each of which must fail with its own  ``NUM_CORES=4`` (trial
+                                message                                                   build)
 ==============================  ========================================================  =========================
+
+The faults of ``make library_check_faults`` are:
+
+=================  ===========  ======================================================================
+fault              block        what the copy holds
+=================  ===========  ======================================================================
+``shared_name``    two-lane     its cell under the four-lane name in every view
+``lef``            two-lane     the four-lane cell in its LEF
+``liberty``        two-lane     the four-lane cell in its SS scan shift timing view
+``netlist``        two-lane     an empty module under the four-lane name in its netlist
+``spef``           two-lane     the four-lane design named in its FF parasitics
+``gds``            two-lane     the technology via ``VIA_VIA23`` with one shape 1 nm wider in its GDS
+``link``           two-lane     an abstract under another name, which stops the link
+``link_pin``       two-lane     ``smp_tvalid`` renamed in its FF functional timing view
+``l8_lef``         eight-lane   the two-lane cell in its LEF
+``l8_gds``         eight-lane   the technology via ``VIA_VIA23`` with one shape 1 nm wider in its GDS
+``l8_link_pin``    eight-lane   ``smp_tvalid`` renamed in its SS scan shift timing view
+=================  ===========  ======================================================================
 
 Single checks
 -------------

@@ -47,7 +47,14 @@ their names. For the top this changes:
   1.54% at the derivative's, while the block draws the power above.
 - Views. ``make handoff`` writes the four-lane views into ``build/handoff/``, where release 1.5's
   came from ``build/handoff/eco2/``, and ``make l2_handoff`` the derivative's into
-  ``build/handoff/l2/``. ``make library_check`` passes on both sets read together (run 51).
+  ``build/handoff/l2/``. ``make library_check`` passed on both sets read together (run 51).
+- Eight-lane views. ``make l8_handoff`` writes views of the eight-lane derivative
+  ``rake_slice_l8`` into ``build/handoff/l8/``, under its own cell name. As for the two-lane
+  derivative, there are timing views and top SDCs of the functional mode at 943 ps and of scan
+  shift, at SS and FF, and none of the 1.2288 GHz grade. That layout is not signed off, so use
+  these views for trial integration only. In a trial build the read-back compared 3,556 port
+  checks with flat timing, the largest difference through the views -5.42 ps (hold at
+  ``pkt_tvalid``, SS), and ``make library_check`` passed on the three sets read together.
 
 The figures in the sections on releases 1.6 and earlier below are those releases' own.
 
@@ -227,33 +234,42 @@ Cell name
 Every view names the cell and module ``rake_slice_l2``: the GDS top structure, the LEF macro,
 the netlist module, the Liberty cell, and the design in the DEF and SPEF. The name is given in
 the derivative's sources and carried through synthesis, layout and sign-off, so nothing is
-renamed after sign-off. The four-lane block's views name ``rake_slice``, so the two blocks' top
-cells differ in every view.
+renamed after sign-off. The four-lane block's views name ``rake_slice`` and the eight-lane
+derivative's ``rake_slice_l8``, so the three blocks' top cells differ in every view.
 
-A library can hold both blocks when no file of one block defines a cell of the other and the
-two top cells differ. A reader takes a name that two files define from whichever it loads
-first, without a warning, so ``make library_check`` counts the definitions in the files
-themselves: LEF macros, the cells and names of the Liberty libraries, netlist modules, and
-SPEF and DEF designs. It then links an instance of each block in one OpenROAD session per
-mode and corner, with both blocks' timing views of that mode, and each instance must take
-its own block's abstract and timing view. The functional and scan shift modes are paired at
-SS and FF. The four-lane block's 1.2288 GHz views are counted and paired with nothing,
-because the derivative has no such grade.
+A library can hold the blocks when no file of one block defines a cell of another and the top
+cells differ. A reader takes a name that two files define from whichever it loads first,
+without a warning, so ``make library_check`` counts the definitions in the files themselves:
+LEF macros, the cells and names of the Liberty libraries, netlist modules, and SPEF and DEF
+designs. It then links one instance of each block in one OpenROAD session per mode and corner,
+with every block's timing view of that mode, and each instance must take its own block's
+abstract and timing view. A mode is linked when two blocks or more have it. The functional and
+scan shift modes, which all three blocks have, are linked at SS and FF. The four-lane block's
+1.2288 GHz views are counted and paired with nothing, because the derivatives have no such
+grade.
 
-Both GDS files define the kit's cells and the vias that the router and the power grid
-generate, and a structure that both define must have the same geometry in both. The
-memories are only referenced, and each must be a macro of the kit's memory LEFs. The check
-merges the two files under one top with every shared name renamed, so that a conflict is
-seen, compares each renamed structure with its original, and then builds the library with
-each name once. Release 1.6's views fail the check on the shared name ``rake_slice`` and on
-the grid via ``VIA_VIA56_1_2_66_58``, whose M6 shape is 0.104 x 0.110 um in the four-lane GDS
-and 0.104 x 0.086 um in the derivative's.
+Every GDS file defines the kit's cells and the vias that the router and the power grid
+generate, and a structure that two files define must have the same geometry in both. The
+memories are only referenced, and each must be a macro of the kit's memory LEFs. The three
+blocks use the same four memory masters. The check merges the files under one top, in the
+order four-lane, two-lane, eight-lane, with every name that an earlier file defines renamed, so
+that a conflict is seen. It compares each renamed structure with the structure of the file
+that defined the name first, and then builds the library with each name once. Release 1.6's
+views fail the check on the shared name ``rake_slice`` and on the grid via
+``VIA_VIA56_1_2_66_58``, whose M6 shape is 0.104 x 0.110 um in the four-lane GDS and 0.104 x
+0.086 um in the derivative's.
 
-The derivative's own vias, the 20 that its DEF defines for the grid and the router, carry
-its name as a prefix (``rake_slice_l2_VIA56_1_2_66_58``, in the GDS
-``VIA_rake_slice_l2_VIA56_1_2_66_58``), so they never meet another block's via of the same
-parameters. The technology's vias (``VIA_VIA12`` to ``VIA_VIA67``) keep their names and are
-the same in both files. The four-lane block's vias stay as released.
+Each derivative's own vias carry its cell name as a prefix, so they never meet another block's
+via of the same parameters. The two-lane DEF defines 20 for the grid and the router
+(``rake_slice_l2_VIA56_1_2_66_58``, in the GDS ``VIA_rake_slice_l2_VIA56_1_2_66_58``) and the
+eight-lane DEF 24 (``rake_slice_l8_VIA56_1_2_66_58`` and so on). The technology's vias
+(``VIA_VIA12`` to ``VIA_VIA67``) keep their names and are the same in all three files. The
+four-lane block's vias stay as released.
+
+In a trial run on the four-lane and two-lane views and the eight-lane views of a trial build,
+the three GDS files define 228 structures in more than one file (222 kit
+cells and the six technology vias), every one identical wherever it is defined, and the
+library under one top holds 333 structures.
 
 Estimates
 ~~~~~~~~~

@@ -67,6 +67,7 @@ l8_bench_copies_fault: $(L8_SRC)/copy.done
 
 -include l8/bench.mk
 -include l8/layout.mk
+include l8/handoff.mk
 
 # Eight lanes and the 27 memories, in the elaborated sources and in the synthesized netlist
 # (L8_NETLIST, by default the derivative's own synthesis). The design file comes from the

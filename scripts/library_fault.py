@@ -104,7 +104,7 @@ def lef_macro(data, name, path):
 
 
 def plant(args):
-    """Plant one fault into a copy of the derivative's views."""
+    """Plant one fault into a copy of one block's views."""
     view = args.view
     if os.path.basename(view) != view:
         sys.exit(f"library_fault: --view takes a file name, not the path {view}")
@@ -185,14 +185,14 @@ def plant(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("action", choices=("rename", "plant"))
-    parser.add_argument("--source", required=True, help="folder of the derivative's views")
+    parser.add_argument("--source", required=True, help="folder of the views that take the fault")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--old", required=True, help="the four-lane block's cell, or the name to replace")
-    parser.add_argument("--new", required=True, help="the derivative's cell, or the name to give")
+    parser.add_argument("--old", required=True, help="the other block's cell, or the name to replace")
+    parser.add_argument("--new", required=True, help="the cell of the views' block, or the name to give")
     parser.add_argument("--files", action="store_true", help="rename the files as well")
     parser.add_argument("--kind", choices=("lef", "link", "pin", "liberty", "netlist", "spef", "gds"))
-    parser.add_argument("--view", help="file of the derivative's views that takes the fault")
-    parser.add_argument("--other", help="the four-lane block's LEF")
+    parser.add_argument("--view", help="file of the views that takes the fault")
+    parser.add_argument("--other", help="the other block's LEF")
     parser.add_argument("--via", help="via structure to change")
     parser.add_argument("--pin", help="Liberty pin to rename")
     args = parser.parse_args()

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Both blocks' GDS read together."""
+"""The blocks' GDS files read together."""
 
 import argparse
 import os
@@ -100,8 +100,8 @@ def main():
     parser.add_argument("--memory-lef", nargs="+", required=True, help="the memories' LEFs")
     parser.add_argument("--merge-top", default="library_top")
     args = parser.parse_args()
-    if len(args.gds) != 2:
-        sys.exit("library_check: two GDS files are needed")
+    if len(args.gds) < 2:
+        sys.exit("library_check: two GDS files or more are needed")
 
     memories = lef_macros(args.memory_lef)
     log(f"memory LEFs: {len(args.memory_lef)} files, {len(memories)} macros ({', '.join(sorted(memories))})")
@@ -131,101 +131,123 @@ def main():
         log(f"{block} GDS references {len(referenced[block])} memories that the LEFs name"
             if referenced[block] <= memories else f"{block} GDS references structures that no LEF names")
 
-    if len(layouts) != 2:
+    if len(layouts) != len(args.gds):
         log("GDS FAIL, a file is missing")
         log("GDS done")
         return 1
-    (first, first_cell, first_path), (second, second_cell, second_path) = args.gds
+    blocks = [block for block, _, _ in args.gds]
+    cells = {block: cell_name for block, cell_name, _ in args.gds}
+    paths = {block: path for block, _, path in args.gds}
+    pairs = [(first, second) for index, first in enumerate(blocks) for second in blocks[index + 1:]]
 
-    # Compare the tops and look for each block's cell in the other file
-    if first_cell == second_cell:
-        fail(f"the top structures share the name {first_cell}")
-    for block, cell_name, _ in args.gds:
-        other = second if block == first else first
-        if layouts[other].has_cell(cell_name) and first_cell != second_cell:
-            fail(f"the {other} GDS holds a structure {cell_name}, the {block} block's cell")
+    # Compare the tops and look for each block's cell in the other files
+    for first, second in pairs:
+        if cells[first] == cells[second]:
+            fail(f"the top structures of the {first} and the {second} GDS share the name {cells[first]}")
+    for block in blocks:
+        for other in blocks:
+            if other != block and cells[other] != cells[block] and layouts[other].has_cell(cells[block]):
+                fail(f"the {other} GDS holds a structure {cells[block]}, the {block} block's cell")
 
-    # Look for structures defined in one file and only referenced in the other
-    for block in (first, second):
-        other = second if block == first else first
-        for name in sorted(defined[block] & referenced[other]):
-            fail(f"{name} is defined in the {block} GDS and only referenced in the {other} GDS")
+    # Look for structures defined in one file and only referenced in another
+    for block in blocks:
+        for other in blocks:
+            if other != block:
+                for name in sorted(defined[block] & referenced[other]):
+                    fail(f"{name} is defined in the {block} GDS and only referenced in the {other} GDS")
 
     # Merge with every shared name renamed
-    # A plain read adds a second file's structure to a same-named one, so a conflict would go
-    # unseen. The merge renames every structure that both files define, and each renamed copy
-    # must then equal its original.
+    # A plain read adds a later file's structure to a same-named one, so a conflict would go
+    # unseen. The merge renames every structure that an earlier file already defines, and each
+    # renamed copy must then equal the structure of the file that defined the name first.
     options = db.LoadLayoutOptions()
     options.cell_conflict_resolution = db.LoadLayoutOptions.RenameCell
-    merged = load(first_path, options)
-    before = {cell.name for cell in merged.each_cell()}
-    merged.read(second_path, options)
-    if abs(layouts[first].dbu - layouts[second].dbu) > 1e-12:
-        fail(f"the GDS files have database units of {layouts[first].dbu} and {layouts[second].dbu} um")
-    second_names = {cell.name for cell in layouts[second].each_cell()}
+    merged = load(paths[blocks[0]], options)
+    owner = {cell.name: blocks[0] for cell in merged.each_cell()}
     renamed = {}
-    for cell in merged.each_cell():
-        if cell.name in before or cell.name in second_names:
-            continue
-        original = re.sub(r"\$\d+$", "", cell.name)
-        if original not in before:
-            fail(f"the merge made a structure {cell.name} that neither file names")
-            continue
-        renamed[cell.name] = original
+    for block in blocks[1:]:
+        if abs(layouts[block].dbu - layouts[blocks[0]].dbu) > 1e-12:
+            fail(f"the {blocks[0]} and the {block} GDS have database units of {layouts[blocks[0]].dbu} and "
+                 f"{layouts[block].dbu} um")
+        before = {cell.name for cell in merged.each_cell()}
+        merged.read(paths[block], options)
+        own_names = {cell.name for cell in layouts[block].each_cell()}
+        for cell in merged.each_cell():
+            if cell.name in before:
+                continue
+            if cell.name in own_names:
+                owner[cell.name] = block
+                continue
+            original = re.sub(r"\$\d+$", "", cell.name)
+            if original not in before:
+                fail(f"the merge made a structure {cell.name} that no file names")
+                continue
+            renamed[cell.name] = (original, block)
 
     def original_name(name):
-        return renamed.get(name, name)
+        return renamed[name][0] if name in renamed else name
 
-    shared = sorted(defined[first] & defined[second])
+    definers = {}
+    for block in blocks:
+        for name in defined[block]:
+            definers.setdefault(name, []).append(block)
+    shared = sorted(name for name, holders in definers.items() if len(holders) > 1)
     vias = [name for name in shared if name.startswith("VIA")]
-    differing = []
-    for copy, original in sorted(renamed.items(), key=lambda item: item[1]):
-        if original in (first_cell, second_cell):
-            fail(f"the merge renamed the top structure {original} to {copy}, because both files define it")
+    for first, second in pairs:
+        both = defined[first] & defined[second]
+        log(f"GDS structures that the {first} and the {second} files both define: {len(both)} "
+            f"({sum(1 for name in both if name.startswith('VIA'))} vias)")
+
+    differing = set()
+    conflicts = 0
+    for copy, (original, block) in sorted(renamed.items(), key=lambda item: (item[1][0], item[0])):
+        if original in cells.values():
+            fail(f"the merge renamed the top structure {original} to {copy}, because two files define it")
             continue
         first_content = content(merged, merged.cell(original), original_name)
         second_content = content(merged, merged.cell(copy), original_name)
-        change = difference(first_content, second_content, merged.dbu, (first, second))
+        change = difference(first_content, second_content, merged.dbu, (owner[original], block))
         if change:
-            differing.append(original)
-            fail(f"{original} differs between the {first} and the {second} GDS: {change}")
-    if sorted(renamed.values()) != shared:
-        fail(f"the merge renamed {len(renamed)} structures, and {len(shared)} are defined in both files")
-    log(f"GDS structures defined in both files: {len(shared)} ({len(shared) - len(vias)} cells, {len(vias)} vias), "
-        f"{len(shared) - len(differing)} of them identical")
-
-    conflicts = len(renamed) - (len(shared) - len(differing))
-    log(f"GDS merge with renaming: {plural(len(renamed), 'structure')} renamed and compared with the first file's, "
-        f"{conflicts} of them in conflict")
+            differing.add(original)
+            conflicts += 1
+            fail(f"{original} differs between the {owner[original]} and the {block} GDS: {change}")
+    expected = sorted(name for name in shared for _ in definers[name][1:])
+    if sorted(original for original, _ in renamed.values()) != expected:
+        fail(f"the merge renamed {len(renamed)} structures, and the files define {len(expected)} names again")
+    log(f"GDS structures defined in more than one file: {len(shared)} ({len(shared) - len(vias)} cells, "
+        f"{len(vias)} vias), {len(shared) - len(differing)} of them identical in every file")
+    log(f"GDS merge with renaming: {plural(len(renamed), 'structure')} renamed and compared with the first "
+        f"file's, {conflicts} of them in conflict")
 
     # Build the library under one top
     # With no conflict, the library takes every shared structure once, and must then hold
-    # exactly the names of both files.
+    # exactly the names of all the files.
     if conflicts:
         log(f"GDS library under {args.merge_top} not built: {plural(conflicts, 'conflict')}")
     else:
         options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
-        library = load(first_path, options)
-        library.read(second_path, options)
+        library = load(paths[blocks[0]], options)
+        for block in blocks[1:]:
+            library.read(paths[block], options)
         top = library.create_cell(args.merge_top)
-        for name in (first_cell, second_cell):
-            top.insert(db.CellInstArray(library.cell_by_name(name), db.Trans()))
+        for block in blocks:
+            top.insert(db.CellInstArray(library.cell_by_name(cells[block]), db.Trans()))
         names = {cell.name for cell in library.each_cell()}
-        expected = before | second_names | {args.merge_top}
-        if names != expected:
-            extra = sorted(names - expected)[:5]
-            missing = sorted(expected - names)[:5]
-            fail(f"the library under {args.merge_top} holds {', '.join(extra) or 'nothing'} beyond both files' "
+        expected_names = set(owner) | {args.merge_top}
+        if names != expected_names:
+            extra = sorted(names - expected_names)[:5]
+            missing = sorted(expected_names - names)[:5]
+            fail(f"the library under {args.merge_top} holds {', '.join(extra) or 'nothing'} beyond the files' "
                  f"structures and lacks {', '.join(missing) or 'nothing'}")
         tops = sorted(library.cell(index).name for index in library.each_top_cell())
         if tops != [args.merge_top]:
             fail(f"the library has the top structures {', '.join(tops)}, not {args.merge_top} alone")
-        for name, path in ((first_cell, first_path), (second_cell, second_path)):
-            alone = layouts[first if path == first_path else second]
-            if library.cell(library.cell_by_name(name)).bbox() != alone.cell(alone.cell_by_name(name)).bbox():
-                fail(f"{name} in the library has another extent than in {os.path.basename(path)}")
-        log(f"GDS library under {args.merge_top}: {len(names)} structures, each name of both files once, "
-            f"none renamed, {first_cell} and {second_cell} beneath it")
+        for block in blocks:
+            alone = layouts[block]
+            if library.cell(library.cell_by_name(cells[block])).bbox() != alone.cell(alone.cell_by_name(cells[block])).bbox():
+                fail(f"{cells[block]} in the library has another extent than in {os.path.basename(paths[block])}")
+        log(f"GDS library under {args.merge_top}: {len(names)} structures, each name of the files once, "
+            f"none renamed, {', '.join(cells[block] for block in blocks)} beneath it")
 
     log(f"GDS {'FAIL, ' + plural(len(failures), 'failure') if failures else 'pass'}")
     log("GDS done")

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Definitions in both blocks' hand-off views."""
+"""Definitions in the blocks' hand-off views."""
 
 import argparse
 import collections
 import gzip
+import io
 import os
 import re
 import sys
@@ -95,7 +96,7 @@ def netlist_modules(path, data):
 
 def spef_designs(path, data):
     names = []
-    for line in data.split(b"\n"):
+    for line in io.BytesIO(data):
         line = line.strip()
         if not line or line.startswith(b"//"):
             continue
@@ -161,13 +162,13 @@ def main():
     parser.add_argument("--kit-lef", nargs="+", default=[], help="cell and memory LEFs of the kit")
     parser.add_argument("--kit-lib", nargs=2, action="append", default=[], metavar=("CORNER", "PATH"),
                         help="a cell or memory library of the kit at a corner")
-    parser.add_argument("--pair", nargs="+", required=True, help="modes that both blocks have")
+    parser.add_argument("--pair", nargs="+", required=True, help="modes that two blocks or more have")
     args = parser.parse_args()
 
     cells = dict(args.cell)
     blocks = list(cells)
-    if len(blocks) != 2:
-        sys.exit("library_check: two blocks are needed")
+    if len(blocks) < 2:
+        sys.exit("library_check: two blocks or more are needed")
 
     # Count the blocks' views
     defined = collections.defaultdict(list)
@@ -219,12 +220,13 @@ def main():
         for name in names:
             kit_defined[name].append(("lib", path))
 
-    # Compare the two top cells
-    first, second = blocks
-    if cells[first] == cells[second]:
-        fail(f"the top cells share the name {cells[first]}: the {first} block and the {second} block")
+    # Compare the top cells
+    for index, first in enumerate(blocks):
+        for second in blocks[index + 1:]:
+            if cells[first] == cells[second]:
+                fail(f"the top cells share the name {cells[first]}: the {first} block and the {second} block")
 
-    # Look for a cell of one block in the other's views
+    # Look for a cell of one block in another's views
     for name, places in sorted(defined.items()):
         owners = [block for block in blocks if any(owner == block for owner, _, _ in places)]
         if len(owners) > 1:
@@ -233,7 +235,8 @@ def main():
                 paths = [os.path.basename(path) for block, _, path in places if block == owner]
                 shown = ", ".join(paths) if len(paths) <= 3 else f"{len(paths)} files ({', '.join(paths[:3])}, ...)"
                 where.append(f"the {owner} block's {shown}")
-            fail(f"{name} is defined in the views of both blocks: {' and '.join(where)}")
+            count = {2: "two", 3: "three"}.get(len(owners), str(len(owners)))
+            fail(f"{name} is defined in the views of {count} blocks: {' and '.join(where)}")
 
     # Look for block cells that the kit defines too
     for name, places in sorted(defined.items()):
@@ -255,11 +258,17 @@ def main():
         f"LEFs of a session: {plural(len(doubled), 'macro')} defined more than once")
 
     # Check the libraries that each session reads
+    # A session links the blocks that have views of its mode.
     corners = sorted({kind.split(":")[2] for _, kind, _ in args.view if kind.startswith("lib:")})
+    modes = {block: {kind.split(":")[1] for b, kind, _ in args.view if b == block and kind.startswith("lib:")}
+             for block in blocks}
     for mode in args.pair:
+        holders = [block for block in blocks if mode in modes[block]]
+        if len(holders) < 2:
+            fail(f"mode {mode} is paired, but only {plural(len(holders), 'block')} has views of it")
         for corner in corners:
             session = [(library, names, path) for library, names, path in kit_libraries[corner]]
-            for block in blocks:
+            for block in holders:
                 entry = library_names.get((block, f"lib:{mode}:{corner}"))
                 if entry is None:
                     fail(f"{block} has no {mode} view at {corner}")
@@ -279,11 +288,9 @@ def main():
 
     # Report the modes of one block alone
     for block in blocks:
-        own = sorted({kind.split(":")[1] for b, kind, _ in args.view if b == block and kind.startswith("lib:")})
-        for mode in own:
+        for mode in sorted(modes[block]):
             if mode not in args.pair:
-                others = [b for b in blocks if b != block]
-                log(f"{block} {mode} views counted, not paired: the {others[0]} block has no {mode} mode")
+                log(f"{block} {mode} views counted, not paired: no other block has a {mode} mode")
 
     log(f"read {plural(files, 'file')}: {totals['lef']} block LEF macros, {totals['lib']} block Liberty cells, "
         f"{totals['v']} netlist modules, {totals['spef']} SPEF designs, {totals['def']} DEF designs, "

@@ -1,4 +1,4 @@
-# Both blocks linked in one session
+# Blocks linked in one session
 
 set mode $::env(LINK_MODE)
 set corner $::env(LINK_CORNER)
