@@ -209,18 +209,21 @@ longest chain, and requires for each chain:
   QN, and
 - every later bit equal to the input that many shifts before, with that inversion.
 
+The table is from the four-lane layout of runs 50 and 53 (routed DEF e5376354e567…), and
+each row was run on it.
+
 =====================================  ========  =================================================
 command                                result    notes
 =====================================  ========  =================================================
-``check_scan.sh`` (routed DEF)         PASS      chains of 2,729 and 2,730 flops, one lockup
-                                                 latch in chain 0, about 2,800 bits compared
-                                                 a chain, 11 s of simulation
+``check_scan.sh`` (routed DEF)         PASS      chains of 2,753 and 2,754 flops, one lockup
+                                                 latch in chain 0, about 2,820 bits compared
+                                                 a chain
 ``check_scan.sh --def`` (placed DEF)   PASS      the same lengths
-``--wrong-length 3``                   FAIL      chain 3 listed as 2,731 flops, measured 2,730
+``--wrong-length 3``                   FAIL      chain 3 listed as 2,755 flops, measured 2,754
 ``--skew 3000``, ``--skew -3000``      PASS      every chain, either clock 3 ns later (also at
                                                  4 ns)
 ``--bypass-lockup --skew -3000``       FAIL      the latch's input drives the next flop:
-                                                 chain 0 measures 2,728 flops, 1,399 bits
+                                                 chain 0 measures 2,752 flops, 1,407 bits
                                                  wrong
 ``--bypass-lockup --skew -60``         PASS      smp_clk leads by less than the clock-to-output
 ``--bypass-lockup --skew -80``         FAIL      the same fault as at -3,000 ps
