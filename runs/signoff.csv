@@ -85,3 +85,17 @@ rake_slice_l2,setup_slack_ns,0.049741
 rake_slice_l2,synth_cells,36878
 rake_slice_l2,timed_endpoints,55511
 rake_slice_l2,wire_length_um,258024
+rake_slice_l8,bench_block_cycles,260
+rake_slice_l8,cell_area_um2,24351.7
+rake_slice_l8,core_area_um2,101013
+rake_slice_l8,die_area_um2,103493
+rake_slice_l8,excepted_endpoints,110
+rake_slice_l8,exceptions,11
+rake_slice_l8,hold_slack_ns,0.010183
+rake_slice_l8,max_delays_ns,0.943
+rake_slice_l8,period_ns,0.943
+rake_slice_l8,power_mw,243.897
+rake_slice_l8,setup_slack_ns,0.014354
+rake_slice_l8,synth_cells,108242
+rake_slice_l8,timed_endpoints,171513
+rake_slice_l8,wire_length_um,1.01631e+06
