@@ -1442,7 +1442,9 @@ second round at 107,250    PASS                FAIL, ``sym_ data mismatch at cyc
 =========================  ==================  ==============================================
 
 The failure is at user 0's first symbol beat in the second round. No other run of the twelve
-changed its verdict. The command's mutant check was not run again on the new case.
+changed its verdict. The command's mutant check in run 54, on the new case and the sources
+with the sample stream, caught mutant 8 and left mutant 24 alone (29 of 30, and 20 of 20 in
+control logic).
 
 Mutant 24 holds the combine buffer's write enable at 1, so every read cycle also writes
 ``ram_wdata``, the word of the last write-back, into the word being read. The memory reads
@@ -1595,6 +1597,10 @@ configuration             lines           branches          mutants     control 
 Every survivor is the one of earlier draws: the combine buffer's write enable stuck at 1 (22, 21
 and 24) and the eight-lane survivor 8. Mutant 30 of each draw holds the receiver's new
 ``hold_valid`` output high, and packet_phases catches it.
+
+Run 54 signed the eight-lane derivative off with the sample stream to the east pair and the
+new full_load: 99.1% of lines (1,628 of 1,642), 98.6% of branches (700 of 710), 29 of 30
+mutants with survivor 24 alone, and 20 of 20 in control logic.
 
 Weaknesses
 ~~~~~~~~~~
