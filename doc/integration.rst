@@ -51,10 +51,10 @@ their names. For the top this changes:
 - Eight-lane views. ``make l8_handoff`` writes views of the eight-lane derivative
   ``rake_slice_l8`` into ``build/handoff/l8/``, under its own cell name. As for the two-lane
   derivative, there are timing views and top SDCs of the functional mode at 943 ps and of scan
-  shift, at SS and FF, and none of the 1.2288 GHz grade. That layout is not signed off, so use
-  these views for trial integration only. In a trial build the read-back compared 3,556 port
-  checks with flat timing, the largest difference through the views -5.42 ps (hold at
-  ``pkt_tvalid``, SS), and ``make library_check`` passed on the three sets read together.
+  shift, at SS and FF, and none of the 1.2288 GHz grade. The layout that they come from is
+  the one signed off in run 54. The read-back compared 3,556 port checks with flat timing, the
+  largest difference through the views -7.13 ps (hold at ``smp_tvalid``, SS), and ``make
+  library_check`` passed on the three sets read together (run 54).
 
 The figures in the sections on releases 1.6 and earlier below are those releases' own.
 
@@ -266,10 +266,9 @@ eight-lane DEF 24 (``rake_slice_l8_VIA56_1_2_66_58`` and so on). The technology'
 (``VIA_VIA12`` to ``VIA_VIA67``) keep their names and are the same in all three files. The
 four-lane block's vias stay as released.
 
-In a trial run on the four-lane and two-lane views and the eight-lane views of a trial build,
-the three GDS files define 228 structures in more than one file (222 kit
-cells and the six technology vias), every one identical wherever it is defined, and the
-library under one top holds 333 structures.
+In run 54, with the four-lane and two-lane views of runs 50 and 51, the three GDS files define
+227 structures in more than one file (221 kit cells and the six technology vias), every one
+identical wherever it is defined, and the library under one top holds 337 structures.
 
 Estimates
 ~~~~~~~~~
