@@ -175,12 +175,13 @@ command                        what it does                                     
 ``make l8_quick``              the sign-off command's slack, electrical and clock        29 min 30 s (run 46)
                                checks of the final layout
 ``make signoff_l8``            the layout with its own checks, the structure check, the  54 min with ``-j 8`` and
-                               sign-off command on ``rake_slice_l8`` and the own checks  ``NUM_CORES=8`` (run 52)
+                               sign-off command on ``rake_slice_l8`` and the own checks  ``NUM_CORES=8`` (release
+                                                                                         run 55, layout built)
                                of its sources and cases
-``make l8_handoff``            the derivative's hand-off views in ``build/handoff/l8/``  11 min 4 s with
-                               from its final layout, read back at every signal port     ``NUM_CORES=4`` into an
-                               as ``make handoff`` does (``l8_handoff_fault`` and        empty folder (trial
-                               ``l8_handoff_shift_fault`` show the check failing, as     build)
+``make l8_handoff``            the derivative's hand-off views in ``build/handoff/l8/``  8 min 51 s with
+                               from its final layout, read back at every signal port     ``NUM_CORES=8`` into an
+                               as ``make handoff`` does (``l8_handoff_fault`` and        empty folder (release
+                               ``l8_handoff_shift_fault`` show the check failing, as     run 55)
                                the two-lane targets do)
 =============================  ========================================================  =========================
 
@@ -205,12 +206,12 @@ also need ``LIBRARY_L2_CELL=rake_slice``.
 ==============================  ========================================================  =========================
 command                         what it does                                              time
 ==============================  ========================================================  =========================
-``make library_check``          the blocks' views counted, linked and merged, with one    1 min 17 s with
-                                line for each file, session and instance, and a PASS or   ``NUM_CORES=4`` (trial
-                                FAIL verdict                                              build)
-``make library_check_faults``   the check on copies of a derivative's views with one      14 min 27 s with
-                                fault each (below), each of which must fail with its own  ``NUM_CORES=4`` (trial
-                                message                                                   build)
+``make library_check``          the blocks' views counted, linked and merged, with one    68 s with
+                                line for each file, session and instance, and a PASS or   ``NUM_CORES=8`` (release
+                                FAIL verdict                                              run 55)
+``make library_check_faults``   the check on copies of a derivative's views with one      13 min 11 s with
+                                fault each (below), each of which must fail with its own  ``NUM_CORES=8`` (release
+                                message                                                   run 55)
 ==============================  ========================================================  =========================
 
 The faults of ``make library_check_faults`` are:
@@ -245,11 +246,18 @@ Rebuilding a release
 --------------------
 
 The README's release table gives each release's commit and rebuild command. Each release run
-was a fresh clone of its commit with an empty build folder, at 8 threads, and took:
+was a fresh clone of its commit with an empty build folder, at 8 threads, and took the times
+below. Run 55's clone built the eight-lane layout at commit 7accc00 first (10 min 27 s) and
+was moved to 2b39aaf, which adds only the recorded figures and pictures, before its sign-off
+target, whose time leaves the layout out:
 
 =======  ===========  ===============  ==============================
 release  release run  sign-off target  hand-off views
 =======  ===========  ===============  ==============================
+1.8      run 53       57 min (both     7 min 23 s (``make handoff``)
+                      grades), 20 min  3 min 50 s (``make l2_handoff``)
+                      55 s (two-lane)
+1.8      run 55       54 min 3 s       8 min 51 s (``make l8_handoff``)
 1.7      run 43       18 min 18 s      4 min 54 s (``make l2_handoff``)
 1.6      run 38       18 min           4 min 17 s (``make l2_handoff``)
 1.5      run 28       51 min           10 min (``make eco2_handoff``)

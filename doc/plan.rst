@@ -1679,3 +1679,9 @@ All 21 bench runs of the derivative pass on the new sources, and the bench fails
 east word takes antenna 0's top sample in place of antenna 1's. Global routing of the new
 layout ends with 1 track over on one gcell edge, at the pin face of the west pair's north
 buffer, where the register stage's layout ended with 139 (run 54).
+
+On that layout the derivative was signed off with its record (run 54) and then released from
+a clean checkout under the release bars (run 55): setup +14.4 ps at SS, hold +10.2 ps at FF,
+29 of 30 mutants, and views that pass the hand-off check (3,556 port checks, worst -7.13 ps)
+and the library check with the other two blocks'. Its outline goal is still to join its
+locked limits, from the frozen outline above.

@@ -55,15 +55,16 @@ where an item names a release. The verification guide and integration notes give
 - A DRC draw checks 112 of the die's 560 windows. Release runs 26 and 28 ran the default DRC
   and mutant draws only.
 
-Release 1.8, in progress: two mends of the shared RTL
------------------------------------------------------
+Release 1.8: two mends of the shared RTL and the eight-lane derivative
+----------------------------------------------------------------------
 
 Release 1.8 mends two defects of the RTL that all three blocks share, and adds the eight-lane
-derivative (implementation plan, Release 1.8). The four-lane block and the two-lane derivative
-get new layouts from the mended sources, in their released outlines and with their released
-pins, and are signed off under the release bars (runs 49 to 51). The eight-lane derivative's
-layout is rebuilt from the same sources and judged by the sign-off command as far as its
-release has come (run 52).
+derivative ``rake_slice_l8`` (implementation plan, Release 1.8). The four-lane block and the
+two-lane derivative get new layouts from the mended sources, in their released outlines and
+with their released pins, and release run 53 signed both off under the release bars from a
+clean checkout of commit d04be97. The eight-lane derivative is released from a clean checkout
+of commit 2b39aaf (release run 55), whose clone built the layout at 7accc00 first; the two
+commits differ only in the recorded figures and pictures.
 
 - The fetch of pass 0 waits while the packet receiver holds a command for the round's block,
   with a patience of 4 x (1 + ``LANES``) cycles, and pass 0 starts 28 cycles after the round
@@ -72,9 +73,8 @@ release has come (run 52).
   pass 0 reads it, after either reset and in either order of the two resets' release, unless
   it is queued behind a packet for a later block. After a sample reset the setups sent after
   the report therefore name no block earlier than a packet still waiting from before it
-  (slice specification, Resets). In
-  releases 1.4 to 1.7 user 0's later finger setups for that round were reported late (reason
-  6) and dropped (design review DR-53).
+  (slice specification, Resets). In releases 1.4 to 1.7 user 0's later finger setups for that
+  round were reported late (reason 6) and dropped (design review DR-53).
 - Each block's cell block index is kept with its buffer quarter, so a round carries its own
   block's index in bits 47:40 of the soft-symbol headers and judges packets against it
   wherever the frame markers lie. In releases 1.4 to 1.7 a frame marker off the 150-block
@@ -83,7 +83,8 @@ release has come (run 52).
 ECO 2's symmetric soft symbols are part of the four-lane RTL now, so the four-lane block is
 one layout from its sources again, with no ECO. Nothing else changes at the ports. Both
 layouts pass the sign-off command under the release bars at every grade, with every own
-check, and their hand-off views pass the library check together (runs 50 and 51):
+check, and their hand-off views pass the library check together (runs 50 and 51, and again
+in release run 53 with the same layouts):
 
 =====================================  ================  ================  ================
 figure                                 four-lane,        four-lane,        two-lane
@@ -104,7 +105,43 @@ SLVT, hold buffers                     4.8%, 3.9%        the same layout   2.2%,
 hand-off port checks, worst            5,328, -4.15 ps   the same views    3,556, -4.46 ps
 =====================================  ================  ================  ================
 
-The eight-lane derivative's layout of the mended sources is in run 52.
+The eight-lane derivative is the shared RTL at ``LANES = 8`` with four patches of its own: the
+streamer reads beside a plain write (DR-52), the ingress sends the east pair the sample stream
+and a word register beside it assembles the words, a register slice drives the symbol port,
+and the weight sum is split over two stages. It has release 1.5's ports, widths, formats and
+timing and serves users 0 to 255 (interface specification). Its views carry its own name, and
+``make library_check`` reads them with the other two blocks' (runs 54 and 55):
+
+=====================================  ================================================
+figure                                 eight-lane, 1.06 GHz
+=====================================  ================================================
+sign-off command, release bars         pass, 29 checks
+setup at SS, hold at FF                +14.4 ps, +10.2 ps
+power on the workload, TT (cells)      243.90 mW (76.70 mW)
+static IR drop                         1.59%
+cells after synthesis                  108,242 and 27 SRAMs
+die, utilization                       103,493 um2 (379.890 x 272.430 um), 55.8%
+``FIGURE block_cycles``, latency       260, 44 cycles
+coverage; mutants, all and control     99.1%, 98.6%; 29 of 30, 20 of 20
+SLVT, hold buffers                     6.5%, 3.6%
+hand-off port checks, worst            3,556, -7.13 ps
+=====================================  ================================================
+
+Open items of the eight-lane derivative:
+
+- Its locked limits hold no outline or power goal. The plan gives the frozen outline of
+  103,493 um2 from which the outline goal is to be set.
+- Its flow's global route ends 1 track over on one gcell edge, at the pin face of the west
+  pair's north antenna-0 buffer; detailed routing clears it (run 54).
+- Mutant 24 (the combine buffer's write enable stuck at 1) cannot reach a port at one pass a
+  user, and only full_load catches mutant 8 among the twelve sign-off runs, through the parity
+  of its second round's start (verification guide, Survivors 8 and 24).
+- The stall limits of the slice specification were measured on the sources with the register
+  stage on the east pair's words. The sample stream writes the east pair in the same cycles,
+  and the stall runs one cycle on each side of the limits pass, but the limits were not
+  measured again cycle by cycle.
+- Its hand-off views' worst difference from flat timing, -7.13 ps, is the nearest of the
+  three blocks to the 10 ps bound.
 
 Release 1.7 (the derivative under its own name)
 -----------------------------------------------

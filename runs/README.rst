@@ -66,6 +66,7 @@ Run                             Stage       WNS (SS)   TNS (SS)    Hold SS   Hol
 `52_l8_mended.rst`_             eco         +12.4      0           +31.5     +7.3      139 tracks  0           24,320 um2   11,808 (4.1%)
 `53_release_four_two.rst`_      signoff     run 50     run 50      run 50    run 50    run 50      run 50      run 50       run 50
 `54_l8_sample_stream.rst`_      eco         +14.7      0           +31.5     +10.2     1 track     0           24,352 um2   10,528 (3.6%)
+`55_release_l8.rst`_            signoff     run 54     run 54      run 54    run 54    run 54      run 54      run 54       run 54
 ==============================  ==========  =========  ==========  ========  ========  ==========  ==========  ===========  ==============
 
 Runs 29, 30, 32, 33, 36 and 37 are the two-lane derivative ``rake_slice_l2``, read at 943 ps;
@@ -89,8 +90,8 @@ on the slew of its test_mode tree until a slew round joined its repairs. Run 53 
 release run of the four-lane block and the two-lane derivative from a clean checkout, with the
 layouts of runs 50 and 51 byte for byte (the derivative's figures are run 51's). Run 54 is the
 eight-lane derivative with the sample stream to the east pair in place of the word register
-stage, which took the global route overflow from 139 tracks to 1, signed off with its record.
-Runs
+stage, which took the global route overflow from 139 tracks to 1, signed off with its record,
+and run 55 its release run from a clean checkout, with run 54's layout and views. Runs
 34 and 35 ran on sources alone: run 34 the derivative's second mutant draw and the bench run
 stall_claim, run 35 the four-lane sources on the derivative's cases. Run 31 rebuilt
 releases 1.4 and 1.5 and compared their routed DEFs with the released ones, which were equal,
@@ -152,6 +153,7 @@ cells. The hold buffers' share is of that cell area, and must stay under 10%.
 .. _52_l8_mended.rst: 52_l8_mended.rst
 .. _53_release_four_two.rst: 53_release_four_two.rst
 .. _54_l8_sample_stream.rst: 54_l8_sample_stream.rst
+.. _55_release_l8.rst: 55_release_l8.rst
 
 Sign-off runs: run 03 (``03_signoff.rst``) failed slack in the shift mode, crossings, sdc,
 mutants and record; run 04 failed crossings and record; run 05 failed only the static drop
