@@ -54,7 +54,7 @@ configuration                what CI runs
 
 Beside those, CI checks the generated files against their generators, runs the model's
 self-tests, the unit testbenches and the four-lane block's seven bench runs beyond the sign-off
-command's twelve, at both grades. A whole CI run in a fresh clone took 13 min 5 s at commit 9b4fcf2.
+command's twelve, at both grades. A whole CI run in a fresh clone took 14 min 47 s at commit 1007989.
 
 The four-lane block
 -------------------

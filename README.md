@@ -87,8 +87,8 @@ numpy and make when missing and runs the test command:
 
     make ci NUM_CORES=8
 
-CI runs three chains, one for each block, and took 13 min 5 s in a fresh clone at commit
-9b4fcf2. [Building and checking](doc/commands.rst) lists what each chain runs
+CI runs three chains, one for each block, and took 14 min 47 s in a fresh clone at commit
+1007989. [Building and checking](doc/commands.rst) lists what each chain runs
 and every make target. The specifications, plan, design review, integration notes,
 verification guide and release notes are in `doc/`.
 
